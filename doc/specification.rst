@@ -1,0 +1,637 @@
+=====================================================
+Hythe Dictionary Unifier Prototype: Specification
+=====================================================
+
+1 Design
+========
+
+The prototype carries the dictionary-unifier subsystem on an LFE5U-85F-7BG554
+(ECP5, 85K LUTs, speed grade 7, caBGA554). Two RGMII ports receive pages in
+the UDP page format of section 3. A dictionary page carries 8-byte values of
+one row group. Every value is looked up in, or inserted into, a 16,384-entry
+global hash table held in eight hash banks, and the global code of every
+value is written into the local-to-global remap of its row group. A data page
+carries 16-bit local codes, which are translated through the remap of its row
+group. Every page is answered on the transmit side of the port it came from.
+
+A 32-bit USB FIFO bridge carries the host register bus and the trace readout.
+Trace events are written into an external 512K x 36 synchronous SRAM.
+
+The RTL follows the style of the ASIC. SRAM macros, clock gates and clock
+dividers are instantiated through wrapper modules (``hy_sram_1r1w``,
+``hy_sram_2clk``, ``hy_clock_gate`` and the PLL wrapper), which become DP16KD
+block RAM, clock enables and PLL outputs on the FPGA.
+
+The units are listed in the table below with their clocks.
+
+=====================================  =====  ===================  =====================================
+Unit                                   Count  Clocks               Function
+=====================================  =====  ===================  =====================================
+RGMII port                             2      rx, tx, core         MAC, CRC-32, frame filter, receive
+                                                                   and transmit buffers, PAUSE
+Insertion lane                         4      core                 hash, walk contexts, chain walk,
+                                                                   64-bit compare
+Lane arbiter, crossbar, filter         1      core                 4 x 8 bank crossbar, bucket locks
+Hash bank                              8      core                 entries, heads, SECDED, clear
+Remap and translation lane             4      core                 double-buffered 4K remap
+Sequencer and code allocator           1      core                 page order, dispatch, retirement
+Trace capture and SRAM controller      1      core, sram           event merge, SRAM ring, overflow
+USB bridge, register bus, CSRs         1      usb, core            host commands, registers, readout
+=====================================  =====  ===================  =====================================
+
+2 Clocks and Resets
+===================
+
+2.1 Clocks
+----------
+
+The design has six clock domains, given in the table below. PLL0 takes the
+25 MHz board oscillator and runs its VCO at 500 MHz. PLL1 takes the bridge
+clock and returns it with zero delay.
+
+==========  ==============  =======================  =========================================
+Clock       Frequency       Source                   Logic
+==========  ==============  =======================  =========================================
+clk_core    50 MHz          PLL0                     sequencer, lanes, crossbar, banks, remap,
+                                                     CSRs, trace merge, port core sides
+clk_sram    100 MHz         PLL0                     SRAM controller
+clk_tx      125 MHz         PLL0, with 90 degree     both transmit MACs
+                            copy for TXC
+clk_rx0/1   125 MHz         PHY RXC, PCLK pin        receive MAC, receive buffer write side
+clk_usb     100 MHz         bridge CLK, PLL1         bridge interface, command parser, readout
+==========  ==============  =======================  =========================================
+
+A receive clock may be up to 200 ppm away from clk_tx. A unit that sits on a
+divided clock receives that clock itself, never a clock and an enable, at its
+boundary.
+
+2.2 Resets
+----------
+
+Every domain has its own active-low reset, asserted asynchronously and
+released through a two-flop synchronizer in that domain. The sources of each
+reset are given below.
+
+==========  ==========================================================================
+Reset       Sources
+==========  ==========================================================================
+core        board reset pin, PLL0 lock
+sram        board reset pin, PLL0 lock, DOMAIN_RESET.sram
+tx          board reset pin, PLL0 lock, DOMAIN_RESET.tx
+rx0/rx1     board reset pin, PORTn_CONTROL.reset, receive clock watchdog, drain hold
+usb         board reset pin, PLL1 lock
+==========  ==========================================================================
+
+What a reset of one domain alone does to the others is given below. No port
+accepts a transfer while the logic behind it is in reset, and every
+asynchronous FIFO reads as empty to its reader and full to its writer until
+both of its sides are out of reset.
+
+==========  ==========================================================================
+Reset       Effect on the other domains
+==========  ==========================================================================
+core        All table, remap and row-group state is lost. Both receive buffers and
+            both transmit buffers are emptied, the trace FIFO is emptied and its
+            words are counted into the next overflow marker. Register requests in
+            flight are answered with an error.
+rx0/rx1     The receive MAC of that port stops and its partial frame is discarded.
+            Committed frames stay in the receive buffer and are drained and answered
+            by the core (section 2.3). The other port and the core run on.
+tx          Both transmit MACs stop at once, a frame on the wire is cut short and
+            both transmit buffers are emptied. Replies built while tx is in reset are
+            discarded and counted. Receive and insertion run on.
+sram        The SRAM ring is emptied. Trace words that are lost are counted into the
+            next overflow marker. The core runs on.
+usb         Host commands in flight are lost. The core runs on and trace capture
+            continues into the SRAM.
+==========  ==========================================================================
+
+2.3 Receive clock watchdog and port reset
+-----------------------------------------
+
+A free-running divider on RXC toggles a bit every 16 receive clocks. No reset
+reaches the divider, because the watchdog needs the toggle to release the
+reset of that same domain. The bit is synchronized into clk_core, and the
+clock is declared lost when it has not changed for 64 core clocks. The clock
+is declared alive again after the bit has toggled throughout 256 core clocks.
+
+The port reset is requested by a lost clock or by PORTn_CONTROL.reset. While
+it is requested the receive MAC is held in reset and its partial frame is
+discarded. The receive buffer keeps its committed frames and the core keeps
+reading them until the committed count is exhausted. Only then are both sides
+of the receive buffer reset. The port leaves reset when the clock is alive,
+the control bit is clear and the drain has finished, and it accepts the next
+frame that starts after that. The open row group of the port is failed with
+PORT_RESET when the reset is requested, unless its dictionary is already
+complete. The same sequence brings a port up at power-on, while the PHY is
+still in reset and RXC is absent.
+
+3 Page Format
+=============
+
+3.1 Framing
+-----------
+
+Pages travel in Ethernet II frames with an IPv4 header of 20 bytes and no
+options, and a UDP header. A receive frame is accepted only when the checks
+below pass, in this order. Any other frame is counted and dropped.
+
+=================  ============================================================
+Check              Condition
+=================  ============================================================
+preamble           seven 0x55 bytes and 0xD5 before the destination address
+CRC                Ethernet FCS correct
+destination MAC    equal to PORTn local MAC, or broadcast
+type               0x0800
+IPv4               version 4, IHL 5, header checksum correct, not fragmented,
+                   protocol 17, destination equal to PORTn local IP
+UDP                destination port equal to PORTn local UDP port, length at
+                   least 8 + 24 and within the IPv4 length
+frame size         at most 1,518 bytes including FCS
+=================  ============================================================
+
+Only the UDP payload, cut at the UDP length, enters the receive buffer. Its
+first byte is bits 63:56 of the first 64-bit word, and the last word is
+padded with zeros. A frame that does not fit in the free space of the buffer
+is dropped whole and counted as an overflow.
+
+Replies are sent from the local MAC, IP and UDP port of the port to the host
+MAC, IP and UDP port of the same port. The IPv4 identification is zero, DF
+is set, TTL is 64 and the UDP checksum is zero. A frame shorter than 64
+bytes is padded with zeros to 64 bytes.
+
+3.2 Request header
+------------------
+
+Every request starts with the 24-byte header below. Multi-byte fields are
+big-endian.
+
+======  =====  =================  ===========================================
+Offset  Bytes  Field              Meaning
+======  =====  =================  ===========================================
+0       2      magic              0x4854
+2       1      version            0x01
+3       1      page type          0x01 dictionary, 0x02 data, 0x03 column reset
+4       4      row group          row group number
+8       2      index              fragment index (dictionary), page index (data)
+10      2      first local        local index of the first value (dictionary)
+12      2      count              values (1 to 181) or codes (1 to 724)
+14      2      dictionary size    values in the whole dictionary, 1 to 4,096
+16      4      host tag           free for the host, not returned
+20      1      flags              bit 0 LAST, the last fragment of a dictionary
+21      3      reserved           zero
+======  =====  =================  ===========================================
+
+A dictionary fragment carries count 8-byte values after the header, each
+big-endian. A data page carries count 16-bit local codes, big-endian. A
+column reset carries no payload, and its row group, index and count are zero.
+
+A frame whose payload is shorter than 24 bytes or whose magic is wrong is
+dropped and counted, because no reply can be formed for it. A request with
+any other fault receives a reply with status BAD_PAGE, count 0 and its row
+group and index echoed. The faults are: an unknown version or page type, a
+count of zero or above the maximum of its type, a payload shorter than the
+header and count need, a dictionary size of zero or above 4,096, and
+first local + count above the dictionary size.
+
+3.3 Reply header
+----------------
+
+Every accepted request receives exactly one reply, with the 16-byte header
+below.
+
+======  =====  =================  ===========================================
+Offset  Bytes  Field              Meaning
+======  =====  =================  ===========================================
+0       2      magic              0x4854
+2       1      page type          request type with bit 7 set
+3       1      status             section 3.4
+4       4      row group          from the request
+8       2      index              from the request
+10      2      count              number of 16-bit codes that follow
+12      4      info               dispatch number (dictionary, column reset),
+                                  number of out-of-range codes (data)
+======  =====  =================  ===========================================
+
+A dictionary reply carries the global code of every value in request order,
+or 0xFFFF for a value whose insertion failed. A data page reply carries the
+translated code of every local code. A column reset reply carries no codes.
+A reply is therefore always at least eight bytes shorter than its request,
+and never longer on the wire.
+
+3.4 Status codes
+----------------
+
+The reply status takes one of the values below. A row group keeps the first
+failure that it meets, and every later reply for it carries that status.
+
+=====  ===============  ======================================================
+Value  Name             Cause
+=====  ===============  ======================================================
+0x00   OK
+0x01   TABLE_FULL       a new value found all 16,384 codes in use
+0x02   ECC_ERROR        a walk read an uncorrectable word
+0x03   WALK_LIMIT       a walk passed 16,384 steps
+0x04   OUT_OF_RANGE     a data page held a code at or above the dictionary size
+0x05   FRAGMENT_GAP     a fragment did not continue its dictionary
+0x06   DICT_INCOMPLETE  a data page found its dictionary short of values
+0x07   NO_REMAP         a data page named a row group with no remap on its port
+0x08   PORT_RESET       the port was reset while the dictionary was open
+0x09   COLUMN_RESET     a column reset cut the dictionary
+0x0A   BAD_PAGE         the request header is malformed
+=====  ===============  ======================================================
+
+A data page of a failed row group is answered with the failure status and
+its local codes echoed unchanged. A data page of a good row group that holds
+a code at or above the dictionary size is answered with OUT_OF_RANGE, with
+0xFFFF for each such code and the number of them in the info field. This
+status belongs to the page, not to the row group.
+
+4 Row Groups and Remap
+======================
+
+4.1 Dictionary fragments
+------------------------
+
+Each port holds two row-group records, build and active, and each record owns
+one remap buffer in both translation lanes of the port. A fragment with index
+0 opens a new build record, which replaces whatever the build record held,
+even a complete dictionary that no data page used. A fragment with a higher
+index continues the build record when its row group, index and first local
+index follow the previous fragment of that record exactly. A fragment that
+does not follow fails its row group with FRAGMENT_GAP. When it names the row
+group of the build record that record is failed, and otherwise it opens a new,
+failed, build record. The values of a failed row group are still inserted,
+and their codes are still returned.
+
+The dictionary is complete when a fragment with the LAST flag has been
+accepted and the values received equal the dictionary size. Every fragment
+header carries the dictionary size, so a missing last fragment is seen by the
+first data page.
+
+4.2 Data pages and remap swap
+-----------------------------
+
+A data page for the row group of the build record waits until every value of
+that record that has been dispatched has retired and been written into the
+remap. The build and active records are then swapped, and the page and all
+later pages of that row group use the active record. A data page for the row
+group of the active record uses it at once. A data page for any other row
+group is answered with NO_REMAP.
+
+When a record is swapped in with fewer values than its dictionary size, or
+without its LAST fragment, the row group is failed with DICT_INCOMPLETE.
+
+4.3 Translation
+---------------
+
+Each port has two translation lanes, and each lane translates one code per
+core clock. A code c of a good row group is translated to remap[c] when c is
+below the dictionary size, and to 0xFFFF otherwise. Remap entries at or
+beyond the dictionary size are never read, so a remap buffer is not cleared
+between row groups.
+
+5 Hash Table
+============
+
+5.1 Layout
+----------
+
+A global code is a table slot. Slot s is held in bank s mod 8 at row s div 8.
+An entry holds the value, a next pointer and a last flag under one SECDED
+code, as the table below gives. The table has 8,192 buckets, and the head of
+bucket b is held in bank b mod 8 at row b div 8.
+
+===========  ====  ===============================================================
+Word         Bits  Layout (data bits, low first)
+===========  ====  ===============================================================
+entry data   79    value[63:0], next[77:64], last[78]
+entry check  8     Hsiao SECDED over the 79 data bits
+head data    15    pointer[13:0], valid[14]
+head check   6     Hsiao SECDED over the 15 data bits
+===========  ====  ===============================================================
+
+The bucket of a value v is the H3 hash: the XOR of H3_ROW[i] over every bit
+i that is set in v. The check bits of a word are the XOR of COLUMN[i] over
+every data bit i that is set. The codeword is {check, data}, with the check
+bits above the data. H3_ROW, ENTRY_COLUMN and HEAD_COLUMN are generated by
+``tools/gen_tables.py`` into one SystemVerilog package and one Python module,
+so the RTL and the model cannot differ.
+
+A syndrome of zero is a good word. A syndrome equal to the column of a data
+bit, or of weight one for a check bit, is corrected and counted. Any other
+nonzero syndrome is uncorrectable.
+
+5.2 Lookup and insert
+---------------------
+
+A lookup reads the head of the bucket of the value. When the head is valid
+it reads the entry at the head pointer and compares the value, and it
+follows next pointers until the value is found or an entry with the last
+flag ends the chain. A new value is inserted at the head of its chain. Its
+entry is written with the old head as next pointer, and last set when the
+old head was not valid, and the head is then written with the new slot. A
+walk that passes 16,384 entry reads ends with WALK_LIMIT.
+
+5.3 Column reset
+----------------
+
+A column reset request is a page of its own, and it is dispatched between
+fragments with a dispatch number of its own. Dispatch stops, every value in
+flight retires and is answered, the code allocator and the bucket locks are
+reset, every head is cleared in 1,024 core clocks, and dispatch reopens. The
+reply is sent when dispatch reopens. Every build record whose dictionary is
+not complete, on either port, is failed with COLUMN_RESET. Complete records
+and active records are kept, because their codes were valid in the column in
+which they were built.
+
+6 Insertion Order
+=================
+
+6.1 Dispatch
+------------
+
+Dictionary fragments and column resets of both ports are dispatched one at a
+time, in the order in which their headers reach the sequencer, port 0 first
+when both arrive in one clock. Each receives the next dispatch number, which
+counts from 0 after a core reset and is returned in its reply. The values of
+a fragment are dispatched in order, at most one per core clock, and each
+value takes the next sequence number.
+
+A value is dispatched only when a retirement queue entry is free for its
+sequence number, when no value in flight has the same bucket, and when a walk
+context is free. The queue has 32 entries indexed by the sequence number, so
+a value that finishes its walk always finds its own entry. Two equal values
+have the same bucket, so they never walk at once, and the later one finds the
+entry of the earlier one.
+
+6.2 Retirement and code allocation
+----------------------------------
+
+Results retire strictly in sequence order, at most one per core clock. A found
+value retires with its stored code. A new value receives the next free code,
+which is the number of codes in use, and its entry and head are then written.
+When all 16,384 codes are in use a new value retires with TABLE_FULL and no
+write. A value whose walk ended with ECC_ERROR or WALK_LIMIT retires with that
+outcome, no code and no write, so a later lookup of the same value cannot
+create a second code for it while the chain is damaged.
+
+The bucket of a value stays locked until its retirement is finished, and for
+a new value until the bank has performed both writes. The bank signals this
+with a write-done one clock after the write edge. A value counts toward the
+completion of its row group only after its remap write is done.
+
+As a result, global codes are allocated in dispatch order of first
+occurrence, whichever lane finishes first, and the model reproduces every
+code from the dispatch numbers in the replies.
+
+7 Trace
+=======
+
+7.1 Trace words
+---------------
+
+Every trace word is 36 bits, a 4-bit type above a 32-bit payload. The types
+are listed below. Reserved payload bits are zero.
+
+====  ===========  ============================================================
+Type  Name         Payload
+====  ===========  ============================================================
+0x0   PAD          none, fills the last readout group
+0x1   DISPATCH     [31] port, [30:28] kind (0 fragment, 1 column reset),
+                   [27:16] fragment index bits 11:0, [15:0] dispatch number
+                   bits 15:0
+0x2   INSERT       [31:29] outcome (0 found, 1 inserted, 2 table full,
+                   3 ECC error, 4 walk limit), [28] port, [27:26] zero,
+                   [25:14] local index, [13:0] code
+0x3   ROW_GROUP    [31] port, [30:24] status, [23:0] row group bits 23:0,
+                   written when a record is swapped in
+0x4   DATA_PAGE    [31] port, [30:24] status, [23:16] zero,
+                   [15:0] page index
+0x5   ERROR        [31:28] source, [27:0] detail (section 7.2)
+0x6   TIMESTAMP    core clock count bits 31:0
+0x7   OVERFLOW     number of words lost since the previous word written
+====  ===========  ============================================================
+
+One INSERT word is written for every retired value, in retirement order, so
+the INSERT words of a trace give the insertion order directly. A trace
+decodes back to the model's insertion order when its INSERT words, split by
+the DISPATCH words before them, equal the model's results for the same
+dispatch numbers.
+
+7.2 Error sources
+-----------------
+
+The ERROR word names its source in bits 31:28, as given below.
+
+======  ===================  ======================================================
+Source  Event                Detail
+======  ===================  ======================================================
+0x1     ECC corrected        [27:25] bank, [24] head, [23:12] row bits 11:0
+0x2     ECC uncorrectable    as for 0x1
+0x3     frame dropped        [27] port, [26:24] reason (0 CRC, 1 filter,
+                             2 overflow, 3 short or bad magic)
+0x4     port reset           [27] port, [26] 1 at request, 0 at release
+======  ===================  ======================================================
+
+7.3 Overflow
+------------
+
+Trace never drops a word silently. When the trace FIFO or the SRAM ring has
+no room, the word is dropped and counted. The next word that is written is
+an OVERFLOW word carrying the count, and the count restarts. Words discarded
+by a reset of the core, SRAM or USB domain are counted in the same way.
+
+8 Host Bridge
+=============
+
+8.1 Commands
+------------
+
+The host writes commands as 32-bit words to the bridge, and the design
+answers on the same bridge. Bits 31:28 of the first word hold the opcode.
+
+======  ===========  =======================  ==================================
+Opcode  Command      Words from the host      Words to the host
+======  ===========  =======================  ==================================
+0x1     REG_READ     [15:0] address           header, data
+0x2     REG_WRITE    [15:0] address, data     header
+0x3     TRACE_READ   [15:0] groups wanted     header, 9 words a group
+======  ===========  =======================  ==================================
+
+The response header holds the opcode in bits 31:28 and a status in bits
+27:24 (0 done, 1 domain in reset, 2 no such register, 3 unknown opcode).
+Bits 15:0 hold the address, or for TRACE_READ the number of groups that
+follow. A group carries eight trace words: words 0 to 7 are their payloads
+and word 8 holds their types, type k in bits 4k+3:4k. A group with fewer
+than eight words waiting is completed with PAD words.
+
+8.2 Register map
+----------------
+
+Registers are 32 bits wide at word addresses. Writes to read-only registers
+are ignored, and an unmapped address is answered with status 2.
+
+=======  =================  ======  ============  ==============================================
+Address  Name               Access  Reset         Contents
+=======  =================  ======  ============  ==============================================
+0x000    ID                 RO      0x48595448
+0x001    VERSION            RO      0x00010000
+0x002    CONTROL            RW      0x00000001    [0] trace enable
+0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
+0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,
+                                                  [3] rx1 alive, [4] rx0 in reset,
+                                                  [5] rx1 in reset, [6] engine idle,
+                                                  [7] clear busy
+0x005    CODES_USED         RO      0
+0x006    DISPATCH_COUNT     RO      0
+0x007    VALUES_RETIRED     RO      0
+0x008    ECC_CORRECTED      RO      0
+0x009    ECC_UNCORRECTABLE  RO      0
+0x00A    WALK_STEPS         RO      0
+0x00B    DISPATCH_STALLS    RO      0
+0x00C    INJECT             RW      0             [0] arm, [7:1] bit a, [14:8] bit b, [15] double;
+                                                  arm clears when the next entry write takes it
+0x00D    CYCLE_COUNT        RO      0             core clocks, bits 31:0
+0x040    PORT0 block        --      --            per-port registers below, port 1 at 0x060
+0x080    TRACE_CONTROL      RW      0x00000010    [4:0] timestamp period, log2 core clocks
+0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
+0x082    TRACE_DROPPED      RO      0             words counted into overflow words
+0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
+=======  =================  ======  ============  ==============================================
+
+The per-port registers are given below as offsets from 0x040 for port 0 and
+0x060 for port 1. Configuration may be changed only while ENABLE is clear.
+
+======  =================  ======  ==============  ===========================================
+Offset  Name               Access  Reset           Contents
+======  =================  ======  ==============  ===========================================
+0x00    CONTROL            RW      0x00000001      [0] enable, [1] reset, held while set
+0x01    LOCAL_MAC_HIGH     RW      0x00000248      MAC bits 47:32
+0x02    LOCAL_MAC_LOW      RW      0x5954480n      MAC bits 31:0, n the port number
+0x03    LOCAL_IP           RW      0x0A000n02      10.0.n.2
+0x04    LOCAL_UDP          RW      0x00004854
+0x05    HOST_MAC_HIGH      RW      0x00000248
+0x06    HOST_MAC_LOW       RW      0x5954488n
+0x07    HOST_IP            RW      0x0A000n01      10.0.n.1
+0x08    HOST_UDP           RW      0x00004854
+0x09    PAUSE_QUANTA       RW      0x0000FFFF
+0x10    FRAMES_COMMITTED   RO      0
+0x11    FRAMES_CRC_ERROR   RO      0
+0x12    FRAMES_FILTERED    RO      0
+0x13    FRAMES_OVERFLOW    RO      0
+0x14    FRAMES_SENT        RO      0
+0x15    PAUSE_SENT         RO      0
+0x16    FIFO_PEAK          RO      0               [10:0] receive words, [26:16] transmit words
+0x17    PAGES_BAD          RO      0               BAD_PAGE replies and dropped short pages
+0x18    ROW_GROUPS_FAILED  RO      0
+======  =================  ======  ==============  ===========================================
+
+9 Unit Interfaces
+=================
+
+9.1 Conventions
+---------------
+
+Every unit is a SystemVerilog module named ``hy_<unit>``. Types and limits
+come from ``hythe_pkg`` and the generated ``hythe_tables_pkg``. Resets are
+active low, asynchronous in assertion and already synchronized to the clock
+of the logic they reach. A valid and ready pair transfers on a clock edge at
+which both are high. Memories are instantiated only through
+``hy_sram_1r1w`` and ``hy_sram_2clk``, clock gates through ``hy_clock_gate``,
+and I/O cells through the ``hy_io_*`` wrappers.
+
+9.2 RGMII port
+--------------
+
+``hy_rgmii_port`` has the ports below. The receive stream and the transmit
+interface are in clk_core.
+
+=========================  ====  ==================================================
+Port                       Dir   Meaning
+=========================  ====  ==================================================
+clk_rx                     in    RXC from its PCLK pin
+clk_tx, clk_tx90           in    transmit clock and its 90 degree copy for TXC
+clk_core                   in
+board_reset_n              in    raw board reset, asynchronous
+tx_reset_n, core_reset_n   in    synchronized resets of clk_tx and clk_core
+rgmii_rxd[3:0], rx_ctl     in    pins
+rgmii_txc, txd[3:0],       out   pins
+tx_ctl
+config (port_config_t)     in    clk_core, static while enable is clear
+status (port_status_t)     out   clk_core
+rx_valid, rx_word,         --    receive stream (rx_word_t), one committed frame
+rx_ready                         after another
+port_reset_request         out   clk_core, high while the port reset is requested
+tx_ready                   out   both sides of the transmit buffer out of reset
+tx_space                   out   room for a reply of 1,464 bytes
+tx_write, tx_data[31:0]    in    append a payload word after the reserved header
+tx_header_write,           in    write header word 0 to 3 of the open reply
+tx_header_index[1:0],
+tx_header_data[31:0]
+tx_commit,                 in    commit the open reply with its UDP payload length
+tx_length[10:0]                  in bytes, and reserve the next header
+trace_drop (trace_event_t) out   ERROR words for dropped frames and port resets
+=========================  ====  ==================================================
+
+9.3 Insertion engine
+--------------------
+
+``hy_insertion_engine`` holds the lanes, crossbar, duplicate filter,
+retirement queue, code allocator and the eight ``hy_hash_bank`` instances.
+Its ports are given below, all in clk_core.
+
+=========================  ====  ==================================================
+Port                       Dir   Meaning
+=========================  ====  ==================================================
+dispatch_valid/ready       --    one value a clock (dispatch_t)
+dispatch                   in
+retire_valid, retire       out   one result a clock in sequence order (retire_t),
+                                 never stalled by the receiver
+clear_start                in    pulse, only while status.idle is high
+inject (inject_config_t)   in
+inject_taken               out   pulse when an armed injection is applied
+status (engine_status_t)   out
+trace_ecc (trace_event_t)  out   ERROR words for ECC events
+=========================  ====  ==================================================
+
+``hy_hash_bank`` has a read port with a fixed latency and a write port, as
+below. The testbench watches these ports to check that no read of a locked
+head or of a newly allocated slot is issued before its write is performed.
+
+=========================  ====  ==================================================
+Port                       Dir   Meaning
+=========================  ====  ==================================================
+read_valid, read_head      in    read a head (read_head high) or an entry
+read_row[10:0], read_tag   in    row, and a tag returned with the data
+result_valid, result_tag   out   fixed latency after the read
+result_data[78:0]          out   corrected data bits (head in bits 14:0)
+result_corrected,          out   single-bit error corrected, uncorrectable error
+result_uncorrectable
+entry_write, entry_row,    in    write an entry
+entry_data[78:0]
+head_write, head_row,      in    write a head
+head_data[14:0]
+entry_write_done,          out   one clock after the write edge
+head_write_done
+clear_start, clear_busy    --    clear every head
+=========================  ====  ==================================================
+
+9.4 Sequencer, remap and translation
+------------------------------------
+
+``hy_sequencer`` takes both receive streams, runs the row-group records of
+section 4, dispatches to the engine, consumes retirements, writes the remaps,
+drives the four ``hy_translate_lane`` instances and builds every reply into
+the transmit interfaces. It emits the DISPATCH, INSERT, ROW_GROUP and
+DATA_PAGE trace words on ``trace_dispatch``, ``trace_insert`` and
+``trace_page`` (trace_event_t, one word a clock each). It reports
+PAGES_BAD, ROW_GROUPS_FAILED and DISPATCH_COUNT to the CSRs.
+
+9.5 Host, trace and SRAM
+------------------------
+
+``hy_host`` holds the bridge interface, command parser, register bus, CSRs,
+trace merge, trace FIFO, SRAM controller and readout. It takes the status of
+every unit and drives their configuration. Its trace inputs are the five
+trace_event_t streams named above, each at most one word a clock.
