@@ -527,6 +527,53 @@ Offset  Name               Access  Reset           Contents
 0x18    ROW_GROUPS_FAILED  RO      0
 ======  =================  ======  ==============  ===========================================
 
+8.3 Bridge cycles
+-----------------
+
+The bridge is a 32-bit synchronous FIFO in 245 mode. Every pin is sampled and
+driven on the rising edge of CLK, as given below. The design registers every
+bridge pin in its I/O cell, so it sees a handshake pin one clock late and its
+own outputs act one clock after it decides them.
+
+=========  ====  ==============================================================
+Pin        Dir   Rule
+=========  ====  ==============================================================
+RXF_N      in    low when the bridge holds at least one word from the host
+OE_N       out   low to make the bridge drive DATA and BE
+RD_N       out   at an edge where the bridge sees RD_N, OE_N and RXF_N low,
+                 the word on DATA is taken and the bridge moves to its next word
+TXE_N      in    low when the bridge can take at least 4 more words
+WR_N       out   at an edge where the bridge sees WR_N low, the word the design
+                 drives on DATA is taken
+BE[3:0]    io    all ones on every word in both directions
+RESET_N    out   bridge reset, low while the usb domain is in reset
+=========  ====  ==============================================================
+
+A read edge at which RXF_N was high takes no word, so the design counts a word
+only where its own RD_N and the sampled RXF_N were both low at the same edge.
+
+8.4 SRAM cycles
+---------------
+
+The trace SRAM is a 512K x 36 pipelined no-bus-latency synchronous SRAM. Its
+clock is clk_sram inverted, so it samples address and control at the falling
+edge of clk_sram, half a cycle after the design drives them. The cycle rules
+are given below, counted in SRAM clock edges.
+
+==============  ================================================================
+Cycle           Rule
+==============  ================================================================
+write           address, CE_N low, WE_N low and ADV/LD low sampled at edge n;
+                data on DQ sampled at edge n + 2
+read            address, CE_N low, WE_N high and ADV/LD low sampled at edge n;
+                data driven on DQ from edge n + 2 until edge n + 3
+turnaround      none is needed, reads and writes may alternate every edge
+==============  ================================================================
+
+The design captures read data on the falling edge of clk_sram that follows SRAM
+edge n + 2, and OE_N stays low except while the design drives DQ. Byte writes
+are tied enabled on the board.
+
 9 Unit Interfaces
 =================
 
@@ -623,15 +670,69 @@ clear_start, clear_busy    --    clear every head
 ``hy_sequencer`` takes both receive streams, runs the row-group records of
 section 4, dispatches to the engine, consumes retirements, writes the remaps,
 drives the four ``hy_translate_lane`` instances and builds every reply into
-the transmit interfaces. It emits the DISPATCH, INSERT, ROW_GROUP and
-DATA_PAGE trace words on ``trace_dispatch``, ``trace_insert`` and
-``trace_page`` (trace_event_t, one word a clock each). It reports
-PAGES_BAD, ROW_GROUPS_FAILED and DISPATCH_COUNT to the CSRs.
+the transmit interfaces. Its ports are given below, all in clk_core. Arrays
+of two are indexed by port.
+
+==============================  ====  ==============================================
+Port                            Dir   Meaning
+==============================  ====  ==============================================
+clk_core, reset_n               in
+rx_valid[2], rx_word[2],        --    receive streams of both ports
+rx_ready[2]
+port_reset_request[2]           in    from the ports, section 2.3
+tx_ready[2], tx_space[2]        in    transmit interfaces of both ports, section 9.2
+tx_write[2], tx_data[2]         out
+tx_header_write[2],             out
+tx_header_index[2],
+tx_header_data[2]
+tx_commit[2], tx_length[2]      out
+dispatch_valid, dispatch,       --    to the engine
+dispatch_ready
+retire_valid, retire            in    from the engine
+clear_start                     out
+engine_status                   in
+trace_dispatch                  out   DISPATCH words
+trace_insert                    out   INSERT words
+trace_page                      out   ROW_GROUP and DATA_PAGE words
+status (sequencer_status_t)     out   DISPATCH_COUNT, PAGES_BAD, ROW_GROUPS_FAILED
+==============================  ====  ==============================================
 
 9.5 Host, trace and SRAM
 ------------------------
 
 ``hy_host`` holds the bridge interface, command parser, register bus, CSRs,
-trace merge, trace FIFO, SRAM controller and readout. It takes the status of
-every unit and drives their configuration. Its trace inputs are the five
-trace_event_t streams named above, each at most one word a clock.
+trace merge, trace FIFO, SRAM controller and readout. Its ports are given
+below.
+
+==============================  ====  ==============================================
+Port                            Dir   Meaning
+==============================  ====  ==============================================
+clk_core, core_reset_n          in
+clk_sram, sram_reset_n          in
+clk_usb, usb_reset_n            in    clk_usb is the deskewed bridge clock
+usb_data[31:0], usb_be[3:0]     io    bridge pins, section 8.3
+usb_rxf_n, usb_txe_n            in
+usb_rd_n, usb_wr_n, usb_oe_n    out
+usb_reset_n_pin                 out   bridge reset
+sram_clk                        out   inverted clk_sram through an ODDR
+sram_address[18:0]              out   SRAM pins, section 8.4
+sram_data[35:0]                 io
+sram_ce_n, sram_we_n,           out
+sram_adv_ld, sram_oe_n
+pll_lock[1:0]                   in    PLL0 and PLL1 lock, for STATUS
+port_config[2]                  out   port_config_t
+port_status[2]                  in    port_status_t
+mdio_control[2], mdio_in[2]     --    mdio_control_t and the MDIO input bit
+domain_reset                    out   domain_reset_t, clk_core
+engine_status                   in
+inject, inject_taken            --    inject_config_t and its pulse
+sequencer_status                in
+trace_dispatch, trace_insert,   in    trace_event_t, clk_core, one word a clock each
+trace_page, trace_ecc,
+trace_drop[2]
+==============================  ====  ==============================================
+
+Each port block of the register map holds MDIO_CONTROL at offset 0x0A (RW,
+reset 0x00000008): [0] MDC, [1] MDIO output, [2] MDIO drive, [3] PHY reset
+released, [4] MDIO input (read only). The host drives the PHY management
+interface through it, and sets the PHYs to RGMII-ID mode at bring-up.

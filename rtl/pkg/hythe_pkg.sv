@@ -170,6 +170,27 @@ package hythe_pkg;
     logic [31:0]           dispatch_stalls;
   } engine_status_t;
 
+  typedef struct packed {
+    logic [31:0]      dispatch_count;
+    logic [1:0][31:0] pages_bad;
+    logic [1:0][31:0] row_groups_failed;
+  } sequencer_status_t;
+
+  // ===========================================================================
+  // Board control from the CSRs
+  // ===========================================================================
+  typedef struct packed {
+    logic mdc;
+    logic mdio_out;
+    logic mdio_drive;
+    logic phy_reset_n;
+  } mdio_control_t;
+
+  typedef struct packed {
+    logic tx;
+    logic sram;
+  } domain_reset_t;
+
   // ===========================================================================
   // Trace
   // ===========================================================================
