@@ -736,3 +736,79 @@ Each port block of the register map holds MDIO_CONTROL at offset 0x0A (RW,
 reset 0x00000008): [0] MDC, [1] MDIO output, [2] MDIO drive, [3] PHY reset
 released, [4] MDIO input (read only). The host drives the PHY management
 interface through it, and sets the PHYs to RGMII-ID mode at bring-up.
+
+10 Budgets
+==========
+
+10.1 Line rate
+--------------
+
+Line rate is taken with 1,518-byte frames, an 8-byte preamble and a 12-byte
+gap, 1,538 byte times a frame. The figures below follow from it and from the
+page format of section 3.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+frame time                                     12.304 us             1,538 x 8 ns
+frames per port                                81,274 per second
+core clocks per frame                          615.2                 12.304 us x 50 MHz
+UDP payload of a full frame                    1,472 bytes           1,518 - 14 - 20 - 8 - 4
+codes per full data page                       724                   (1,472 - 24) / 2
+values per full dictionary fragment            181                   (1,472 - 24) / 8
+codes, both ports                              117.7 million/s       2 x 724 x 81,274
+translation capacity                           200 million/s         4 lanes x 50 MHz, 59 % load
+data page translation time                     362 core clocks       724 / 2 lanes, against 615.2
+values, both ports, dictionary pages only      29.4 million/s        0.59 per core clock
+dispatch feed                                  50 million/s          one value a core clock, 59 % load
+=============================================  ====================  =========================================
+
+10.2 Clock offset
+-----------------
+
+Ethernet allows each end of a link 100 ppm, so a receive clock may run up to
+200 ppm faster than clk_tx. Replies must therefore never take longer on the
+wire than their requests. A full data page reply is 8 bytes shorter, 1,530
+byte times against 1,538, which is 0.52 % shorter against the 0.02 % needed.
+The smallest request is a column reset of 70 bytes, whose reply is padded to
+64 bytes and is still six bytes shorter. The receive buffer therefore only
+fills while the core is slower than the wire, as on a chain of values forced
+into one bucket. PAUSE is a backstop for that case, not for the clock offset.
+
+10.3 Buffers
+------------
+
+The buffer depths are given below.
+
+==================  ===========  ============  ==================================================
+Buffer              Size         Blocks        Holds
+==================  ===========  ============  ==================================================
+receive, per port   1K x 72      4 DP16KD      8,192 bytes of payload, 5.5 full pages
+transmit, per port  1K x 36      2 DP16KD      4,096 bytes, 2.7 full replies of 1,472 bytes
+trace FIFO          1K x 36      2 DP16KD      20 us of trace at one word a core clock
+readout FIFO        512 x 36     1 DP16KD
+SRAM ring           512K x 36    external      10.5 ms at one word a core clock
+==================  ===========  ============  ==================================================
+
+Capture at one word a core clock takes 50 % of the SRAM's 100 million word
+cycles a second, and readout uses what remains.
+
+10.4 Pins
+---------
+
+The pin counts by interface are given below. The bottom and left banks (4, 6,
+7 and 8) bond 107 pins on this package. The nominal pin counts of the two
+parts there are 64 for the SRAM and 45 for the bridge, 109 in all, so both
+cannot hold. The bonded count is kept because it is fixed by the package, and
+the pin lists are reduced. The SRAM byte writes are tied enabled on the board
+because trace writes whole words, and the bridge keeps one reset and no
+wake-up or GPIO pins, which gives 60 and 43 pins, 103 in all.
+
+==================  ====  ===================================================================
+Interface           Pins  Contents
+==================  ====  ===================================================================
+RGMII port, each    15    RXC, RXD[3:0], RX_CTL, TXC, TXD[3:0], TX_CTL, MDC, MDIO, PHY reset
+SRAM                60    CLK, A[18:0], DQ[35:0], CE_N, WE_N, ADV/LD, OE_N
+USB bridge          43    CLK, DATA[31:0], BE[3:0], RXF_N, TXE_N, RD_N, WR_N, OE_N, RESET_N
+board               6     oscillator, reset, 4 LEDs
+==================  ====  ===================================================================

@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# mutants.py : draws and runs planted faults
+# -----------------------------------------------------------------------------
+"""Planted-fault checks.
+
+  mutants.py draw --count N [--seed S] [--constraints]
+      Draw N new rows into tests/mutants.tsv. Rows already there are kept.
+  mutants.py run [--only ID ...] [--jobs J]
+      Plant each live row in its own copy of the tracked tree, run the row's
+      check, and fail unless every live row is caught.
+  mutants.py status
+      Show which rows are live, gone or equivalent.
+
+A row is live while its file still holds its original line text. A row whose
+line is gone, or whose copy does not build, is reported and must be removed by
+hand with its reason in the commit message. A row found equivalent stays in
+the table with status 'equivalent' and its reason, and a new row is drawn.
+"""
+import argparse
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TABLE = ROOT / "tests" / "mutants.tsv"
+WORK = ROOT / "build" / "mutants"
+COLUMNS = ["id", "file", "line", "operator", "check", "status", "original"]
+
+# =============================================================================
+# Operators
+# =============================================================================
+# Each operator rewrites the first match in a line. The list is fixed; new
+# operators are only ever appended.
+RTL_OPERATORS = [
+    ("equality-invert", re.compile(r"(?<![=!<>])==(?!=)"), "!="),
+    ("inequality-invert", re.compile(r"!=(?!=)"), "=="),
+    ("and-to-or", re.compile(r"&&"), "||"),
+    ("or-to-and", re.compile(r"\|\|"), "&&"),
+    ("bit-one-to-zero", re.compile(r"1'b1"), "1'b0"),
+    ("bit-zero-to-one", re.compile(r"1'b0"), "1'b1"),
+    ("less-to-less-equal", re.compile(r"(?<![<=])<(?![<=])"), "<="),
+    ("greater-equal-to-greater", re.compile(r">="), ">"),
+    ("plus-to-minus", re.compile(r"(?<=\w) \+ (?=\w)"), " - "),
+]
+
+CONSTRAINT_OPERATORS = [
+    ("frequency-halve", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHZ"), None),
+    ("iotype-swap", re.compile(r"IO_TYPE=LVCMOS25"), "IO_TYPE=LVCMOS33"),
+]
+
+AREA_CHECKS = {
+    "rtl/port": "test-port",
+    "rtl/engine": "test-engine",
+    "rtl/core": "test-core",
+    "rtl/host": "test-host",
+    "rtl/lib": "tb-short",
+    "rtl/top": "tb-short",
+    "constraints": "pins-check",
+}
+
+
+def apply_operator(operator, text):
+    for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS:
+        if name != operator:
+            continue
+        if name == "frequency-halve":
+            match = pattern.search(text)
+            if not match:
+                return None
+            halved = f"{float(match.group(3)) / 2:g}"
+            return text[:match.start(3)] + halved + text[match.end(3):]
+        new_text, count = pattern.subn(replacement, text, count=1)
+        return new_text if count else None
+    raise SystemExit(f"unknown operator {operator}")
+
+
+# =============================================================================
+# Table
+# =============================================================================
+def read_table():
+    if not TABLE.exists():
+        return []
+    rows = []
+    for number, line in enumerate(TABLE.read_text().splitlines(), 1):
+        if not line or line.startswith("#") or line.startswith("id\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise SystemExit(f"{TABLE.name}:{number}: expected {len(COLUMNS)} fields")
+        row = dict(zip(COLUMNS, fields))
+        row["line"] = int(row["line"])
+        rows.append(row)
+    return rows
+
+
+def write_table(rows):
+    lines = ["# Planted faults, drawn by tools/mutants.py. Rows are only appended.",
+             "\t".join(COLUMNS)]
+    for row in rows:
+        lines.append("\t".join(str(row[c]) for c in COLUMNS))
+    TABLE.write_text("\n".join(lines) + "\n")
+
+
+def area_check(path):
+    for prefix, check in AREA_CHECKS.items():
+        if path.startswith(prefix + "/"):
+            return check
+    return None
+
+
+def tracked_files():
+    out = subprocess.run(["git", "ls-files"], cwd=ROOT, check=True,
+                         capture_output=True, text=True).stdout
+    return [f for f in out.splitlines() if f]
+
+
+def is_code_line(text):
+    stripped = text.strip()
+    return stripped and not stripped.startswith("//") and not stripped.startswith("#")
+
+
+# =============================================================================
+# Draw
+# =============================================================================
+def draw(count, seed, constraints):
+    rows = read_table()
+    taken = {(r["file"], r["line"]) for r in rows}
+    rng = random.Random(seed if seed is not None else len(rows) + 1)
+    files = tracked_files()
+    if constraints:
+        pool_files = [f for f in files if f.startswith("constraints/") and f.endswith(".lpf")]
+        operators = CONSTRAINT_OPERATORS
+    else:
+        pool_files = [f for f in files if f.startswith("rtl/") and f.endswith(".sv")
+                      and "/pkg/" not in f and area_check(f)]
+        operators = RTL_OPERATORS
+
+    candidates = []
+    for path in pool_files:
+        for number, text in enumerate((ROOT / path).read_text().splitlines(), 1):
+            if (path, number) in taken or not is_code_line(text):
+                continue
+            names = [name for name, pattern, _ in operators if pattern.search(text)]
+            if names:
+                candidates.append((path, number, text, names))
+    if len(candidates) < count:
+        raise SystemExit(f"only {len(candidates)} candidate lines for {count} draws")
+
+    next_id = max([int(r["id"][1:]) for r in rows] + [0]) + 1
+    for path, number, text, names in rng.sample(candidates, count):
+        rows.append({"id": f"M{next_id:03d}", "file": path, "line": number,
+                     "operator": rng.choice(names), "check": area_check(path),
+                     "status": "live", "original": text.strip()})
+        print(f"drew M{next_id:03d} {path}:{number} {rows[-1]['operator']}")
+        next_id += 1
+    write_table(rows)
+
+
+# =============================================================================
+# Run
+# =============================================================================
+def line_state(row):
+    path = ROOT / row["file"]
+    if not path.exists():
+        return "gone"
+    lines = path.read_text().splitlines()
+    if row["line"] > len(lines) or lines[row["line"] - 1].strip() != row["original"]:
+        return "gone"
+    return "present"
+
+
+def plant(row):
+    copy = WORK / row["id"]
+    if copy.exists():
+        shutil.rmtree(copy)
+    for path in tracked_files():
+        target = copy / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(ROOT / path, target)
+    path = copy / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    original = lines[row["line"] - 1]
+    mutated = apply_operator(row["operator"], original)
+    if mutated is None or mutated == original:
+        raise SystemExit(f"{row['id']}: operator {row['operator']} does not apply")
+    lines[row["line"] - 1] = mutated
+    path.write_text("".join(lines))
+    return copy
+
+
+def run_check(copy, check, timeout):
+    start = time.time()
+    try:
+        result = subprocess.run(["make", "-C", str(copy), check], capture_output=True,
+                                text=True, timeout=timeout)
+        code = result.returncode
+        tail = (result.stdout + result.stderr).splitlines()[-5:]
+    except subprocess.TimeoutExpired:
+        code, tail = None, ["timed out"]
+    return code, tail, time.time() - start
+
+
+def run(only, timeout):
+    rows = [r for r in read_table() if not only or r["id"] in only]
+    if not rows:
+        print("no planted faults in the table")
+        print("0 passed, 1 failed")
+        return 1
+    caught = missed = 0
+    for row in rows:
+        if row["status"] == "equivalent":
+            print(f"{row['id']} listed as equivalent, not run")
+            continue
+        if line_state(row) == "gone":
+            print(f"{row['id']} FAILED: line {row['file']}:{row['line']} is gone, redraw")
+            missed += 1
+            continue
+        copy = plant(row)
+        code, tail, seconds = run_check(copy, row["check"], timeout)
+        if code is None:
+            print(f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s")
+            missed += 1
+        elif code != 0:
+            print(f"{row['id']} caught by {row['check']} in {seconds:.0f} s")
+            caught += 1
+            shutil.rmtree(copy)
+        else:
+            print(f"{row['id']} FAILED: survived {row['check']} "
+                  f"({row['file']}:{row['line']} {row['operator']})")
+            missed += 1
+    print(f"{caught} passed, {missed} failed")
+    return 0 if missed == 0 and caught >= 3 else 1
+
+
+def status():
+    for row in read_table():
+        print(f"{row['id']} {row['status']:<10} {line_state(row):<8} "
+              f"{row['file']}:{row['line']} {row['operator']} -> {row['check']}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    draw_parser = sub.add_parser("draw")
+    draw_parser.add_argument("--count", type=int, required=True)
+    draw_parser.add_argument("--seed", type=int)
+    draw_parser.add_argument("--constraints", action="store_true")
+    run_parser = sub.add_parser("run")
+    run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--timeout", type=int, default=900)
+    sub.add_parser("status")
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args.count, args.seed, args.constraints)
+        return 0
+    if args.command == "run":
+        return run(args.only, args.timeout)
+    return status()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
