@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# model.mk : reference model, case generator and run checker
+# -----------------------------------------------------------------------------
+
+MODEL_BUILD := $(BUILD)/model
+CASES_DIR   ?= tests/cases
+CASE_NAMES   = $(notdir $(wildcard $(CASES_DIR)/*))
+MODEL_PY    := env PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+
+.PHONY: test-model cases cases-check cases-rate model-dumps chain-length check-run
+
+# =============================================================================
+# Unit tests
+# =============================================================================
+test-model:
+	$(MODEL_PY) -c "import pytest"
+	timeout 60 $(MODEL_PY) -m pytest -q -p no:cacheprovider model/tests
+
+# =============================================================================
+# Test cases
+# =============================================================================
+cases:
+	$(MODEL_PY) tools/gen_cases.py cases --out tests/cases
+
+cases-check:
+	rm -rf $(MODEL_BUILD)/cases-check
+	$(MODEL_PY) tools/gen_cases.py cases --out $(MODEL_BUILD)/cases-check
+	diff -r -q $(MODEL_BUILD)/cases-check $(CASES_DIR)
+
+# Full-length rate cases stay in the build folder because of their size.
+cases-rate:
+	$(MODEL_PY) tools/gen_cases.py rate --out $(MODEL_BUILD)/rate
+
+# =============================================================================
+# Model dumps and statistics
+# =============================================================================
+model-dumps:
+	@set -eo pipefail; test -n "$(CASE_NAMES)"; for name in $(CASE_NAMES); do \
+	  $(MODEL_PY) tools/gen_cases.py emulate $(CASES_DIR)/$$name $(MODEL_BUILD)/dumps/$$name; \
+	  $(MODEL_PY) tools/check_run.py $(CASES_DIR)/$$name $(MODEL_BUILD)/dumps/$$name | tail -n 1; \
+	done
+
+chain-length:
+	mkdir -p $(MODEL_BUILD)
+	set -o pipefail; $(MODEL_PY) tools/gen_cases.py chains --seed 1 | tee $(MODEL_BUILD)/chain-length.txt
+
+# Usage: make check-run CASE=tests/cases/overlap DUMP=build/<area>/<dump>
+check-run:
+	test -n "$(CASE)" -a -n "$(DUMP)"
+	$(MODEL_PY) tools/check_run.py $(CASE) $(DUMP)

@@ -1,0 +1,473 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_run.py : compares a simulation dump with the reference model
+# -----------------------------------------------------------------------------
+"""Check a simulation dump against the reference model.
+
+Usage: check_run.py <case-folder> <dump-folder>
+
+Prints one line per failed check and ends with 'N passed, N failed'. The exit
+status is non-zero on any failure and on any input that cannot be parsed.
+"""
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from hythe import trace                                              # noqa: E402
+from hythe.casefile import FormatError, load_case, load_dump          # noqa: E402
+from hythe.constants import (DROP_OVERFLOW, ERROR_FRAME_DROPPED,  # noqa: E402
+                             ERROR_PORT_RESET, OUTCOME_FOUND, OUTCOME_INSERTED, PAGE_DATA,
+                             PAGE_REPLY_FLAG, STATUS_NAMES, STATUS_PORT_RESET,
+                             TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
+                             TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+from hythe.pages import (check_reply_frame, decode_reply, decode_request,  # noqa: E402
+                         encode_reply, receive_frame, reply_frame)
+from hythe.unifier import Unifier                                     # noqa: E402
+
+
+class Results:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failed += 1
+            print(f"FAIL {message}")
+        return condition
+
+    def fail(self, message):
+        return self.check(False, message)
+
+
+def status_name(status):
+    return STATUS_NAMES.get(status, f"{status:#04x}")
+
+
+# =============================================================================
+# Requests and replies
+# =============================================================================
+class Entry:
+    def __init__(self, port, frame_index, frame):
+        self.port = port
+        self.frame_index = frame_index
+        self.frame = frame
+        self.request = None
+        self.drop = None
+        self.reply_frame = None
+        self.reply = None
+
+    @property
+    def name(self):
+        return f"port {self.port} frame {self.frame_index}"
+
+    @property
+    def key(self):
+        r = self.request
+        return (r.page_type | PAGE_REPLY_FLAG, r.row_group, r.index)
+
+
+def read_requests(case, results, may_drop):
+    entries = [[], []]
+    for port in (0, 1):
+        no_reply = case.index_set("expect_no_reply", port)
+        for frame_index, frame in enumerate(case.frames(port)):
+            entry = Entry(port, frame_index, frame)
+            received = receive_frame(frame, port)
+            if received.accepted:
+                entry.request = decode_request(received.payload)
+            else:
+                entry.drop = received
+            if frame_index in no_reply:
+                results.check(not received.accepted,
+                              f"{entry.name}: listed in expect_no_reply but the model accepts it")
+            elif not received.accepted and frame_index not in may_drop[port]:
+                results.fail(f"{entry.name}: the model drops it ({received.detail}) "
+                             f"but expect_no_reply does not list it")
+            entries[port].append(entry)
+    return entries
+
+
+def read_replies(dump, results):
+    replies = [[], []]
+    for port in (0, 1):
+        for number, frame in enumerate(dump.replies[port]):
+            payload, problems = check_reply_frame(frame, port)
+            label = f"port {port} reply {number}"
+            results.check(not problems, f"{label}: framing: {'; '.join(problems)}")
+            reply = None
+            if payload is not None:
+                try:
+                    reply = decode_reply(payload)
+                except ValueError as error:
+                    results.fail(f"{label}: {error}")
+            replies[port].append((frame, reply))
+    return replies
+
+
+def pair(case, entries, replies, may_drop, results):
+    for port in (0, 1):
+        no_reply = case.index_set("expect_no_reply", port)
+        queue = [(number, frame, reply) for number, (frame, reply) in enumerate(replies[port])
+                 if reply is not None]
+        position = 0
+        unmatched = []
+
+        def matches(place, entry):
+            if place >= len(queue):
+                return False
+            reply = queue[place][2]
+            return (reply.page_type, reply.row_group, reply.index) == entry.key
+
+        for entry in entries[port]:
+            if entry.request is None or entry.frame_index in no_reply:
+                continue
+
+            # one reply of look-ahead, so a stray reply does not shift every later pair
+            if not matches(position, entry) and matches(position + 1, entry):
+                unmatched.append(queue[position][0])
+                position += 1
+            if matches(position, entry):
+                _, entry.reply_frame, entry.reply = queue[position]
+                position += 1
+            elif entry.frame_index not in may_drop[port]:
+                results.fail(f"{entry.name}: no reply (type {entry.request.page_type:#04x}, "
+                             f"row group {entry.request.row_group}, index {entry.request.index})")
+        unmatched += [number for number, _, _ in queue[position:]]
+        for number in unmatched:
+            results.fail(f"port {port} reply {number}: matches no request")
+        for entry in entries[port]:
+            if entry.reply_frame is not None:
+                results.check(len(entry.reply_frame) <= len(entry.frame),
+                              f"{entry.name}: reply of {len(entry.reply_frame)} bytes is longer "
+                              f"than the request of {len(entry.frame)}")
+
+
+# =============================================================================
+# Trace
+# =============================================================================
+def read_trace(words, results):
+    events = [trace.decode_word(item) for item in words]
+    known = {TRACE_DISPATCH, TRACE_INSERT, TRACE_ROW_GROUP, TRACE_DATA_PAGE, TRACE_ERROR,
+             TRACE_TIMESTAMP, TRACE_OVERFLOW}
+    bad = [e for e in events if e.kind not in known]
+    results.check(not bad, f"trace: {len(bad)} words of an unknown type or PAD")
+    return events
+
+
+def check_overflow(events, label, allowed, results):
+    """OVERFLOW words are allowed nowhere, anywhere, or only before any DISPATCH word."""
+    lost = 0
+    leading = True
+    for event in events:
+        leading &= event.kind != TRACE_DISPATCH
+        if event.kind == TRACE_OVERFLOW and not (allowed == "any" or (allowed == "leading" and leading)):
+            lost += event.payload
+    results.check(lost == 0, f"trace{label}: OVERFLOW words report {lost} lost words")
+
+
+def swap_positions(events):
+    """Each ROW_GROUP word as (DISPATCH words before it, trace position), by port."""
+    swaps = [[], []]
+    dispatched = 0
+    for position, event in enumerate(events):
+        if event.kind == TRACE_DISPATCH:
+            dispatched += 1
+        elif event.kind == TRACE_ROW_GROUP:
+            swaps[event.payload >> 31].append((dispatched, position))
+    return swaps
+
+
+def port_resets(events):
+    """Port reset requests as [port, DISPATCH words before it, applied, trace position]."""
+    resets = []
+    dispatched = 0
+    for position, event in enumerate(events):
+        if event.kind == TRACE_DISPATCH:
+            dispatched += 1
+        elif event.kind == TRACE_ERROR:
+            fields = event.fields()
+            if fields["source"] == ERROR_PORT_RESET and (fields["detail"] >> 26) & 1:
+                resets.append([(fields["detail"] >> 27) & 1, dispatched, False, position])
+    return resets
+
+
+# =============================================================================
+# Replay
+# =============================================================================
+def replay(entries, resets, swaps, results):
+    """Apply the paired requests in the order that the dump reports.
+
+    Dispatched requests follow their dispatch numbers, and every other request
+    follows the one before it on its port. A remap swap and a port reset are
+    placed by the DISPATCH words before them in the trace, because a column
+    reset of the other port or a port reset can fail the build record first.
+    """
+    unifier = Unifier()
+    queues = [[e for e in entries[port] if e.reply is not None] for port in (0, 1)]
+    heads = [0, 0]
+    expected = {}
+
+    def apply_resets():
+        for reset in resets:
+            port, count, applied, position = reset
+            if applied or count > unifier.dispatch_count:
+                continue
+            if swaps[port] and swaps[port][0][1] < position and swaps[port][0][0] <= count:
+                continue
+            unifier.port_reset(port)
+            reset[2] = True
+
+    def swapping(entry):
+        build = unifier.ports[entry.port].build
+        return (not entry.request.bad and entry.request.page_type == PAGE_DATA
+                and build is not None and build.row_group == entry.request.row_group)
+
+    def blocked(entry):
+        if not swapping(entry) or not swaps[entry.port]:
+            return False
+        count, position = swaps[entry.port][0]
+        if count > unifier.dispatch_count:
+            return True
+        return any(not r[2] and r[0] == entry.port and r[3] < position for r in resets)
+
+    def take(port):
+        entry = queues[port][heads[port]]
+        if swapping(entry) and swaps[port]:
+            swaps[port].pop(0)
+        number = unifier.dispatch_count
+        reply = unifier.handle(port, entry.request)
+
+        # a reset requested while this fragment was in flight reaches its reply
+        if (unifier.dispatched(entry.request) and entry.reply.status == STATUS_PORT_RESET
+                and reply.status != STATUS_PORT_RESET):
+            for reset in resets:
+                if not reset[2] and reset[0] == port and reset[1] > number:
+                    unifier.port_reset(port)
+                    reset[2] = True
+                    reply.status = unifier.ports[port].build.status
+                    break
+        expected[id(entry)] = reply
+        heads[port] += 1
+        apply_resets()
+
+    def ready(port):
+        return heads[port] < len(queues[port])
+
+    apply_resets()
+    while True:
+        moved = True
+        while moved:
+            moved = False
+            for port in (0, 1):
+                if (ready(port) and not unifier.dispatched(queues[port][heads[port]].request)
+                        and not blocked(queues[port][heads[port]])):
+                    take(port)
+                    moved = True
+        candidates = [port for port in (0, 1) if ready(port)]
+        if not candidates:
+            break
+        wanted = unifier.dispatch_count
+        chosen = [port for port in candidates
+                  if unifier.dispatched(queues[port][heads[port]].request)
+                  and queues[port][heads[port]].reply.info == wanted]
+        if chosen:
+            take(chosen[0])
+            continue
+        stuck = [port for port in candidates if blocked(queues[port][heads[port]])]
+        if stuck:
+            results.fail(f"replay: port {stuck[0]} swap cannot be placed by the trace")
+            swaps[stuck[0]].clear()
+            continue
+        found = ", ".join(f"port {p} has {queues[p][heads[p]].reply.info}" for p in candidates)
+        results.fail(f"replay: dispatch number {wanted} is next in neither port ({found}); "
+                     f"later requests are not replayed")
+        break
+    apply_resets()
+    return unifier, expected
+
+
+def compare_replies(entries, expected, results):
+    for port in (0, 1):
+        for entry in entries[port]:
+            model = expected.get(id(entry))
+            if model is None:
+                continue
+            hardware = entry.reply
+            differences = []
+            for field in ("page_type", "status", "row_group", "index", "info"):
+                got, want = getattr(hardware, field), getattr(model, field)
+                if got != want:
+                    if field == "status":
+                        got, want = status_name(got), status_name(want)
+                    differences.append(f"{field} {got} (model {want})")
+            if len(hardware.codes) != len(model.codes):
+                differences.append(f"count {len(hardware.codes)} (model {len(model.codes)})")
+            else:
+                wrong = [i for i, (a, b) in enumerate(zip(hardware.codes, model.codes)) if a != b]
+                if wrong:
+                    i = wrong[0]
+                    differences.append(f"{len(wrong)} codes differ, first at {i}: "
+                                       f"{hardware.codes[i]:#06x} (model {model.codes[i]:#06x})")
+            if not differences and entry.reply_frame != reply_frame(encode_reply(model), port):
+                differences.append("frame bytes differ from the model's frame")
+            results.check(not differences, f"{entry.name}: " + "; ".join(differences))
+
+
+def compare_trace(events, unifier, entries, case, resets, prefix, label, results):
+    def select(kind, port=None):
+        out = []
+        for event in events:
+            if event.kind == kind:
+                fields = event.fields()
+                if port is None or fields.get("port") == port:
+                    out.append(fields)
+        return out
+
+    model_events = [trace.decode_word(item) for item in unifier.trace]
+
+    def select_model(kind, port=None):
+        out = []
+        for event in model_events:
+            if event.kind == kind:
+                fields = event.fields()
+                if port is None or fields.get("port") == port:
+                    out.append(fields)
+        return out
+
+    def same_list(kind, got, want, key=lambda item: item):
+        if prefix and len(got) > len(want):
+            got = got[:len(want)]
+        if len(got) != len(want):
+            return results.fail(f"trace{label}: {len(got)} {kind} words, model has {len(want)}")
+        for number, (a, b) in enumerate(zip(got, want)):
+            if key(a) != key(b):
+                return results.fail(f"trace{label}: {kind} word {number} is {a}, model has {b}")
+        return results.check(True, "")
+
+    same_list("DISPATCH", select(TRACE_DISPATCH), select_model(TRACE_DISPATCH))
+
+    def insert_key(fields):
+        good = fields["outcome"] in (OUTCOME_FOUND, OUTCOME_INSERTED)
+        return (fields["outcome"], fields["port"], fields["zero"], fields["local_index"],
+                fields["code"] if good else None)
+
+    # INSERT words follow sequence order, so each dispatch owns the next run
+    # of words as long as its value count.
+    owners = [(number, offset) for number, _, _, _, count in unifier.dispatches
+              for offset in range(count)]
+    got, want = select(TRACE_INSERT), select_model(TRACE_INSERT)
+    if prefix:
+        got = got[:len(want)]
+    wrong = [i for i, (a, b) in enumerate(zip(got, want)) if insert_key(a) != insert_key(b)]
+    if wrong:
+        number, offset = owners[wrong[0]]
+        results.fail(f"trace{label}: {len(wrong)} INSERT words differ, first of dispatch "
+                     f"{number} value {offset}: {got[wrong[0]]}, model has {want[wrong[0]]}")
+    else:
+        results.check(len(got) == len(want),
+                      f"trace{label}: {len(got)} INSERT words, model has {len(want)}")
+
+    for port in (0, 1):
+        same_list(f"port {port} ROW_GROUP", select(TRACE_ROW_GROUP, port),
+                  select_model(TRACE_ROW_GROUP, port))
+        same_list(f"port {port} DATA_PAGE", select(TRACE_DATA_PAGE, port),
+                  select_model(TRACE_DATA_PAGE, port))
+
+    if prefix or resets or any(case.index_set("may_drop", port) for port in (0, 1)):
+        return
+    for port in (0, 1):
+        drops = [f for f in select(TRACE_ERROR)
+                 if f["source"] == ERROR_FRAME_DROPPED and (f["detail"] >> 27) & 1 == port
+                 and (f["detail"] >> 24) & 7 != DROP_OVERFLOW]
+        model_drops = sum(1 for entry in entries[port] if entry.drop is not None)
+        results.check(len(drops) == model_drops,
+                      f"trace{label}: port {port} has {len(drops)} frame-dropped words, "
+                      f"model drops {model_drops} frames")
+
+
+# =============================================================================
+# Main
+# =============================================================================
+def epoch_split(case, dump, results):
+    """Halves of a run around a core reset, as run.json marks them."""
+    epoch = dump.run.get("epoch") or {}
+    words = epoch.get("trace_words", -1)
+    if not isinstance(words, int) or words < 0:
+        return None
+    replies = epoch.get("replies")
+    if (not isinstance(replies, list) or len(replies) != 2
+            or not all(isinstance(n, int) and n >= 0 for n in replies)):
+        results.fail(f"run.json: epoch replies {replies} cannot be used")
+        return None
+    return [case.frames_before_hold(port) for port in (0, 1)], replies, words
+
+
+def check_half(case, entries, replies, events, may_drop, lenient, overflow, label, results):
+    pair(case, entries, replies, may_drop, results)
+    check_overflow(events, label, overflow, results)
+    resets = port_resets(events)
+    unifier, expected = replay(entries, resets, swap_positions(events), results)
+    compare_replies(entries, expected, results)
+    compare_trace(events, unifier, entries, case, resets, lenient, label, results)
+
+
+def check(case_folder, dump_folder):
+    results = Results()
+    try:
+        case = load_case(case_folder)
+        dump = load_dump(dump_folder)
+    except (FormatError, OSError) as error:
+        results.fail(f"cannot read input: {error}")
+        return results
+
+    results.check(dump.run.get("completed") is True, "run.json: run did not complete")
+    results.check(dump.run.get("case") == case.name,
+                  f"run.json: case '{dump.run.get('case')}' is not '{case.name}'")
+    results.check(isinstance(dump.run.get("core_cycles"), int),
+                  "run.json: core_cycles missing")
+    if not any(dump.replies) and not dump.trace_words:
+        results.fail("dump is empty")
+
+    may_drop = [case.index_set("may_drop", port) for port in (0, 1)]
+    split = epoch_split(case, dump, results)
+    if split is not None:
+        frames, reply_counts, words = split
+        for port in (0, 1):
+            may_drop[port] |= set(range(frames[port]))
+
+    entries = read_requests(case, results, may_drop)
+    replies = read_replies(dump, results)
+    events = read_trace(dump.trace_words, results)
+    if split is None:
+        check_half(case, entries, replies, events, may_drop, False, "none", "", results)
+        return results
+
+    # A core reset loses every record, so each half starts a model of its own.
+    # Before the reset, lost replies are allowed and the trace is compared as
+    # a prefix, because the reset cuts both at a point that timing decides.
+    first = [[e for e in entries[p] if e.frame_index < frames[p]] for p in (0, 1)]
+    second = [[e for e in entries[p] if e.frame_index >= frames[p]] for p in (0, 1)]
+    check_half(case, first, [replies[p][:reply_counts[p]] for p in (0, 1)], events[:words],
+               may_drop, True, "any", " before the core reset", results)
+    check_half(case, second, [replies[p][reply_counts[p]:] for p in (0, 1)], events[words:],
+               [case.index_set("may_drop", p) for p in (0, 1)], False, "leading",
+               " after the core reset", results)
+    return results
+
+
+def main(argv):
+    if len(argv) != 3:
+        print(__doc__.strip())
+        print("0 passed, 1 failed")
+        return 2
+    results = check(argv[1], argv[2])
+    print(f"{results.passed} passed, {results.failed} failed")
+    return 1 if results.failed or not results.passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
