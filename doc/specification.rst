@@ -291,6 +291,36 @@ below the dictionary size, and to 0xFFFF otherwise. Remap entries at or
 beyond the dictionary size are never read, so a remap buffer is not cleared
 between row groups.
 
+4.4 Settled cases
+-----------------
+
+The rules below settle cases that the sections above leave open. The model
+and the RTL follow them.
+
+* A fragment whose dictionary size differs from that of its record does not
+  follow, so it fails the row group with FRAGMENT_GAP.
+* A fragment that follows exactly after the LAST fragment still continues the
+  record. A dictionary is complete only when LAST has been seen and the values
+  received equal the dictionary size.
+* Fragment 0 with a nonzero first local index opens a record, which is then
+  failed with DICT_INCOMPLETE at its swap.
+* When the build and the active record hold the same row group, a data page
+  swaps in the build record.
+* A NO_REMAP reply and the reply to a data page of a failed row group echo the
+  local codes, with info 0.
+* A BAD_PAGE request is never dispatched. It takes no dispatch number, writes
+  no trace word and changes no record. The dictionary-size and first-local
+  checks apply to dictionary pages only, and a column reset with a nonzero
+  count is BAD_PAGE.
+* A column reset fails the incomplete build records at the moment it is
+  dispatched.
+* A value whose insertion failed is written into the remap as 0xFFFF, and the
+  code field of its INSERT word is zero.
+* A corrected ECC error is not written back to the bank.
+* A port reset never replaces the first failure of a row group.
+* A ROW_GROUP word carries the status of the record after its swap. A DATA_PAGE
+  word is written for every data page except BAD_PAGE ones, NO_REMAP included.
+
 5 Hash Table
 ============
 
@@ -331,7 +361,8 @@ follows next pointers until the value is found or an entry with the last
 flag ends the chain. A new value is inserted at the head of its chain. Its
 entry is written with the old head as next pointer, and last set when the
 old head was not valid, and the head is then written with the new slot. A
-walk that passes 16,384 entry reads ends with WALK_LIMIT.
+walk that has read 16,384 entries without a match or a last flag ends with
+WALK_LIMIT.
 
 5.3 Column reset
 ----------------
