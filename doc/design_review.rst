@@ -34,8 +34,8 @@ R4    Reply header queued long before a late out-of-range code    low       Repl
 R5    Lane and crossbar band between the middle EBR rows too      medium    Lane and crossbar region widened to the band from the       ``make pnr`` record in runs/ (utilization by region and
       small (92 % before SECDED logic)                                      upper DSP row to the lowest EBR row                         chain-walk slack)
 R6    Reset of one side of an asynchronous FIFO left the other    high      Every asynchronous FIFO reset from the union of both        per-domain reset scenarios in ``make tb-short``;
-      side's pointer stale, so old frames were read again                   sides, empty and full until both are released; trace       ``make test-port``, ``make test-host``
-                                                                            words flushed by a reset counted into the overflow word
+      side's pointer stale, so old frames were read again                   sides, empty and full until both are released; trace         ``make test-port``, ``make test-host``
+                                                                            flushed trace words counted into the overflow word
 R7    Commit pointer jumped a whole frame in one clock, so a      high      Commit crosses as a frame count that steps by one, length   Gray step assertions in ``make test-port`` and
       sampled Gray value decoded past the committed end                     in a side queue; routed skew of each Gray bus bounded       ``make tb-short``; crossing list of ``make pnr``
 R8    Contexts held until in-order retirement, so the slowest     medium    Context freed at the end of its walk into the retirement    rate figures in ``make test-engine`` (table above 75 %);
@@ -67,9 +67,9 @@ ID    Failing case                                                Severity  Fix 
 S1    Loss of a receive clock reset the receive buffer from both  high      Only the receive MAC is reset, the buffer keeps committed   ``make test-port`` (clock stop with committed frames);
       sides, so committed fragments vanished and the dispatcher             frames until the core drains them, then both sides are      directed RXC stop scenario in ``make tb-short``
       waited on port 0 while port 1 stalled                                 reset before release
-S2    Retirement queue filled with younger results while an      high      Queue entry reserved at dispatch by sequence number,        message model with reservation off (deadlock found) and
-      older value walked a long chain, so the engine deadlocked             dispatch stalls when none is free                           on (passes) in ``make model``; long-chain test in
-                                                                                                                                        ``make test-engine``
+S2    Retirement queue filled with younger results while an       high      Queue entry reserved at dispatch by sequence number,          message model with reservation off (deadlock found) and
+      older value walked a long chain, so the engine deadlocked             dispatch stalls when none is free                             on (passes) in ``make model``; long-chain test in
+                                                                                                                                          ``make test-engine``
 S3    A lost last fragment could not be detected, so valid codes  medium    Dictionary size in every fragment header; DICT_INCOMPLETE   case missing_last_fragment in ``make tb-short``;
       came back as out of range                                             at swap                                                     ``make test-core``
 S4    Column reset in the middle of a row group let its later     high      Reset applied between fragments only, with its own          case column_reset_mid in ``make tb-short``
@@ -78,3 +78,4 @@ S4    Column reset in the middle of a row group let its later     high      Rese
 S5    A walk ending in an uncorrectable error retired as a miss   high      ECC_ERROR and WALK_LIMIT outcomes retire with no code and   ECC injection test in ``make test-engine``; message model
       and inserted a second code for a value already present                no write                                                    with the fix off (two codes found) in ``make model``
 ====  ==========================================================  ========  ==========================================================  ============================================================
+

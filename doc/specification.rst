@@ -7,8 +7,9 @@ Hythe Dictionary Unifier Prototype: Specification
 
 The prototype carries the dictionary-unifier subsystem on an LFE5U-85F-7BG554
 (ECP5, 85K LUTs, speed grade 7, caBGA554). Two RGMII ports receive pages in
-the UDP page format of section 3. A dictionary page carries 8-byte values of
-one row group. Every value is looked up in, or inserted into, a 16,384-entry
+the UDP page format of Hythe Dictionary Unifier Prototype: External
+Interface, section 3. A dictionary page carries 8-byte values of one row
+group. Every value is looked up in, or inserted into, a 16,384-entry
 global hash table held in eight hash banks, and the global code of every
 value is written into the local-to-global remap of its row group. A data page
 carries 16-bit local codes, which are translated through the remap of its row
@@ -129,123 +130,8 @@ still in reset and RXC is absent.
 3 Page Format
 =============
 
-3.1 Framing
------------
-
-Pages travel in Ethernet II frames with an IPv4 header of 20 bytes and no
-options, and a UDP header. A receive frame is accepted only when the checks
-below pass, in this order. Any other frame is counted and dropped.
-
-=================  ============================================================
-Check              Condition
-=================  ============================================================
-preamble           seven 0x55 bytes and 0xD5 before the destination address
-CRC                Ethernet FCS correct
-destination MAC    equal to PORTn local MAC, or broadcast
-type               0x0800
-IPv4               version 4, IHL 5, header checksum correct, not fragmented,
-                   protocol 17, destination equal to PORTn local IP
-UDP                destination port equal to PORTn local UDP port, length at
-                   least 8 + 24 and within the IPv4 length
-frame size         at most 1,518 bytes including FCS
-=================  ============================================================
-
-Only the UDP payload, cut at the UDP length, enters the receive buffer. Its
-first byte is bits 63:56 of the first 64-bit word, and the last word is
-padded with zeros. A frame that does not fit in the free space of the buffer
-is dropped whole and counted as an overflow.
-
-Replies are sent from the local MAC, IP and UDP port of the port to the host
-MAC, IP and UDP port of the same port. The IPv4 identification is zero, DF
-is set, TTL is 64 and the UDP checksum is zero. A frame shorter than 64
-bytes is padded with zeros to 64 bytes.
-
-3.2 Request header
-------------------
-
-Every request starts with the 24-byte header below. Multi-byte fields are
-big-endian.
-
-======  =====  =================  ===========================================
-Offset  Bytes  Field              Meaning
-======  =====  =================  ===========================================
-0       2      magic              0x4854
-2       1      version            0x01
-3       1      page type          0x01 dictionary, 0x02 data, 0x03 column reset
-4       4      row group          row group number
-8       2      index              fragment index (dictionary), page index (data)
-10      2      first local        local index of the first value (dictionary)
-12      2      count              values (1 to 181) or codes (1 to 724)
-14      2      dictionary size    values in the whole dictionary, 1 to 4,096
-16      4      host tag           free for the host, not returned
-20      1      flags              bit 0 LAST, the last fragment of a dictionary
-21      3      reserved           zero
-======  =====  =================  ===========================================
-
-A dictionary fragment carries count 8-byte values after the header, each
-big-endian. A data page carries count 16-bit local codes, big-endian. A
-column reset carries no payload, and its row group, index and count are zero.
-
-A frame whose payload is shorter than 24 bytes or whose magic is wrong is
-dropped and counted, because no reply can be formed for it. A request with
-any other fault receives a reply with status BAD_PAGE, count 0 and its row
-group and index echoed. The faults are: an unknown version or page type, a
-count of zero or above the maximum of its type, a payload shorter than the
-header and count need, a dictionary size of zero or above 4,096, and
-first local + count above the dictionary size.
-
-3.3 Reply header
-----------------
-
-Every accepted request receives exactly one reply, with the 16-byte header
-below.
-
-======  =====  =================  ===========================================
-Offset  Bytes  Field              Meaning
-======  =====  =================  ===========================================
-0       2      magic              0x4854
-2       1      page type          request type with bit 7 set
-3       1      status             section 3.4
-4       4      row group          from the request
-8       2      index              from the request
-10      2      count              number of 16-bit codes that follow
-12      4      info               dispatch number (dictionary, column reset),
-                                  number of out-of-range codes (data)
-======  =====  =================  ===========================================
-
-A dictionary reply carries the global code of every value in request order,
-or 0xFFFF for a value whose insertion failed. A data page reply carries the
-translated code of every local code. A column reset reply carries no codes.
-A reply is therefore always at least eight bytes shorter than its request,
-and never longer on the wire.
-
-3.4 Status codes
-----------------
-
-The reply status takes one of the values below. A row group keeps the first
-failure that it meets, and every later reply for it carries that status.
-
-=====  ===============  ======================================================
-Value  Name             Cause
-=====  ===============  ======================================================
-0x00   OK
-0x01   TABLE_FULL       a new value found all 16,384 codes in use
-0x02   ECC_ERROR        a walk read an uncorrectable word
-0x03   WALK_LIMIT       a walk passed 16,384 steps
-0x04   OUT_OF_RANGE     a data page held a code at or above the dictionary size
-0x05   FRAGMENT_GAP     a fragment did not continue its dictionary
-0x06   DICT_INCOMPLETE  a data page found its dictionary short of values
-0x07   NO_REMAP         a data page named a row group with no remap on its port
-0x08   PORT_RESET       the port was reset while the dictionary was open
-0x09   COLUMN_RESET     a column reset cut the dictionary
-0x0A   BAD_PAGE         the request header is malformed
-=====  ===============  ======================================================
-
-A data page of a failed row group is answered with the failure status and
-its local codes echoed unchanged. A data page of a good row group that holds
-a code at or above the dictionary size is answered with OUT_OF_RANGE, with
-0xFFFF for each such code and the number of them in the info field. This
-status belongs to the page, not to the row group.
+The page format, with the framing checks, headers and status codes, is given
+in Hythe Dictionary Unifier Prototype: External Interface, section 3.
 
 4 Row Groups and Remap
 ======================
@@ -419,191 +305,14 @@ code from the dispatch numbers in the replies.
 7 Trace
 =======
 
-7.1 Trace words
----------------
-
-Every trace word is 36 bits, a 4-bit type above a 32-bit payload. The types
-are listed below. Reserved payload bits are zero.
-
-====  ===========  ============================================================
-Type  Name         Payload
-====  ===========  ============================================================
-0x0   PAD          none, fills the last readout group
-0x1   DISPATCH     [31] port, [30:28] kind (0 fragment, 1 column reset),
-                   [27:16] fragment index bits 11:0, [15:0] dispatch number
-                   bits 15:0
-0x2   INSERT       [31:29] outcome (0 found, 1 inserted, 2 table full,
-                   3 ECC error, 4 walk limit), [28] port, [27:26] zero,
-                   [25:14] local index, [13:0] code
-0x3   ROW_GROUP    [31] port, [30:24] status, [23:0] row group bits 23:0,
-                   written when a record is swapped in
-0x4   DATA_PAGE    [31] port, [30:24] status, [23:16] zero,
-                   [15:0] page index
-0x5   ERROR        [31:28] source, [27:0] detail (section 7.2)
-0x6   TIMESTAMP    core clock count bits 31:0
-0x7   OVERFLOW     number of words lost since the previous word written
-====  ===========  ============================================================
-
-One INSERT word is written for every retired value, in retirement order, so
-the INSERT words of a trace give the insertion order directly. A trace
-decodes back to the model's insertion order when its INSERT words, split by
-the DISPATCH words before them, equal the model's results for the same
-dispatch numbers.
-
-7.2 Error sources
------------------
-
-The ERROR word names its source in bits 31:28, as given below.
-
-======  ===================  ======================================================
-Source  Event                Detail
-======  ===================  ======================================================
-0x1     ECC corrected        [27:25] bank, [24] head, [23:12] row bits 11:0
-0x2     ECC uncorrectable    as for 0x1
-0x3     frame dropped        [27] port, [26:24] reason (0 CRC, 1 filter,
-                             2 overflow, 3 short or bad magic)
-0x4     port reset           [27] port, [26] 1 at request, 0 at release
-======  ===================  ======================================================
-
-7.3 Overflow
-------------
-
-Trace never drops a word silently. When the trace FIFO or the SRAM ring has
-no room, the word is dropped and counted. The next word that is written is
-an OVERFLOW word carrying the count, and the count restarts. Words discarded
-by a reset of the core, SRAM or USB domain are counted in the same way.
+The trace words, error sources and overflow rule are given in Hythe
+Dictionary Unifier Prototype: External Interface, section 5.
 
 8 Host Bridge
 =============
 
-8.1 Commands
-------------
-
-The host writes commands as 32-bit words to the bridge, and the design
-answers on the same bridge. Bits 31:28 of the first word hold the opcode.
-
-======  ===========  =======================  ==================================
-Opcode  Command      Words from the host      Words to the host
-======  ===========  =======================  ==================================
-0x1     REG_READ     [15:0] address           header, data
-0x2     REG_WRITE    [15:0] address, data     header
-0x3     TRACE_READ   [15:0] groups wanted     header, 9 words a group
-======  ===========  =======================  ==================================
-
-The response header holds the opcode in bits 31:28 and a status in bits
-27:24 (0 done, 1 domain in reset, 2 no such register, 3 unknown opcode).
-Bits 15:0 hold the address, or for TRACE_READ the number of groups that
-follow. A group carries eight trace words: words 0 to 7 are their payloads
-and word 8 holds their types, type k in bits 4k+3:4k. A group with fewer
-than eight words waiting is completed with PAD words.
-
-8.2 Register map
-----------------
-
-Registers are 32 bits wide at word addresses. Writes to read-only registers
-are ignored, and an unmapped address is answered with status 2.
-
-=======  =================  ======  ============  ==============================================
-Address  Name               Access  Reset         Contents
-=======  =================  ======  ============  ==============================================
-0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010000
-0x002    CONTROL            RW      0x00000001    [0] trace enable
-0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
-0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,
-                                                  [3] rx1 alive, [4] rx0 in reset,
-                                                  [5] rx1 in reset, [6] engine idle,
-                                                  [7] clear busy
-0x005    CODES_USED         RO      0
-0x006    DISPATCH_COUNT     RO      0
-0x007    VALUES_RETIRED     RO      0
-0x008    ECC_CORRECTED      RO      0
-0x009    ECC_UNCORRECTABLE  RO      0
-0x00A    WALK_STEPS         RO      0
-0x00B    DISPATCH_STALLS    RO      0
-0x00C    INJECT             RW      0             [0] arm, [7:1] bit a, [14:8] bit b, [15] double;
-                                                  arm clears when the next entry write takes it
-0x00D    CYCLE_COUNT        RO      0             core clocks, bits 31:0
-0x040    PORT0 block        --      --            per-port registers below, port 1 at 0x060
-0x080    TRACE_CONTROL      RW      0x00000010    [4:0] timestamp period, log2 core clocks
-0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
-0x082    TRACE_DROPPED      RO      0             words counted into overflow words
-0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
-=======  =================  ======  ============  ==============================================
-
-The per-port registers are given below as offsets from 0x040 for port 0 and
-0x060 for port 1. Configuration may be changed only while ENABLE is clear.
-
-======  =================  ======  ==============  ===========================================
-Offset  Name               Access  Reset           Contents
-======  =================  ======  ==============  ===========================================
-0x00    CONTROL            RW      0x00000001      [0] enable, [1] reset, held while set
-0x01    LOCAL_MAC_HIGH     RW      0x00000248      MAC bits 47:32
-0x02    LOCAL_MAC_LOW      RW      0x5954480n      MAC bits 31:0, n the port number
-0x03    LOCAL_IP           RW      0x0A000n02      10.0.n.2
-0x04    LOCAL_UDP          RW      0x00004854
-0x05    HOST_MAC_HIGH      RW      0x00000248
-0x06    HOST_MAC_LOW       RW      0x5954488n
-0x07    HOST_IP            RW      0x0A000n01      10.0.n.1
-0x08    HOST_UDP           RW      0x00004854
-0x09    PAUSE_QUANTA       RW      0x0000FFFF
-0x10    FRAMES_COMMITTED   RO      0
-0x11    FRAMES_CRC_ERROR   RO      0
-0x12    FRAMES_FILTERED    RO      0
-0x13    FRAMES_OVERFLOW    RO      0
-0x14    FRAMES_SENT        RO      0
-0x15    PAUSE_SENT         RO      0
-0x16    FIFO_PEAK          RO      0               [10:0] receive words, [26:16] transmit words
-0x17    PAGES_BAD          RO      0               BAD_PAGE replies and dropped short pages
-0x18    ROW_GROUPS_FAILED  RO      0
-======  =================  ======  ==============  ===========================================
-
-8.3 Bridge cycles
------------------
-
-The bridge is a 32-bit synchronous FIFO in 245 mode. Every pin is sampled and
-driven on the rising edge of CLK, as given below. The design registers every
-bridge pin in its I/O cell, so it sees a handshake pin one clock late and its
-own outputs act one clock after it decides them.
-
-=========  ====  ==============================================================
-Pin        Dir   Rule
-=========  ====  ==============================================================
-RXF_N      in    low when the bridge holds at least one word from the host
-OE_N       out   low to make the bridge drive DATA and BE
-RD_N       out   at an edge where the bridge sees RD_N, OE_N and RXF_N low,
-                 the word on DATA is taken and the bridge moves to its next word
-TXE_N      in    low when the bridge can take at least 4 more words
-WR_N       out   at an edge where the bridge sees WR_N low, the word the design
-                 drives on DATA is taken
-BE[3:0]    io    all ones on every word in both directions
-RESET_N    out   bridge reset, low while the usb domain is in reset
-=========  ====  ==============================================================
-
-A read edge at which RXF_N was high takes no word, so the design counts a word
-only where its own RD_N and the sampled RXF_N were both low at the same edge.
-
-8.4 SRAM cycles
----------------
-
-The trace SRAM is a 512K x 36 pipelined no-bus-latency synchronous SRAM. Its
-clock is clk_sram inverted, so it samples address and control at the falling
-edge of clk_sram, half a cycle after the design drives them. The cycle rules
-are given below, counted in SRAM clock edges.
-
-==============  ================================================================
-Cycle           Rule
-==============  ================================================================
-write           address, CE_N low, WE_N low and ADV/LD low sampled at edge n;
-                data on DQ sampled at edge n + 2
-read            address, CE_N low, WE_N high and ADV/LD low sampled at edge n;
-                data driven on DQ from edge n + 2 until edge n + 3
-turnaround      none is needed, reads and writes may alternate every edge
-==============  ================================================================
-
-The design captures read data on the falling edge of clk_sram that follows SRAM
-edge n + 2, and OE_N stays low except while the design drives DQ. Byte writes
-are tied enabled on the board.
+The host commands, register map, bridge cycles and SRAM cycles are given in
+Hythe Dictionary Unifier Prototype: External Interface, sections 4 and 6.
 
 9 Unit Interfaces
 =================
@@ -649,7 +358,8 @@ tx_header_index[1:0],
 tx_header_data[31:0]
 tx_commit,                 in    commit the open reply with its UDP payload length
 tx_length[10:0]                  in bytes, and reserve the next header
-trace_drop (trace_event_t) out   ERROR words for dropped frames and port resets
+trace_drop                 out   ERROR words for dropped frames and port resets
+                                 (trace_event_t)
 =========================  ====  ==================================================
 
 9.3 Insertion engine
@@ -741,12 +451,12 @@ Port                            Dir   Meaning
 clk_core, core_reset_n          in
 clk_sram, sram_reset_n          in
 clk_usb, usb_reset_n            in    clk_usb is the deskewed bridge clock
-usb_data[31:0], usb_be[3:0]     io    bridge pins, section 8.3
+usb_data[31:0], usb_be[3:0]     io    bridge pins, External Interface 6.1
 usb_rxf_n, usb_txe_n            in
 usb_rd_n, usb_wr_n, usb_oe_n    out
 usb_reset_n_pin                 out   bridge reset
 sram_clk                        out   inverted clk_sram through an ODDR
-sram_address[18:0]              out   SRAM pins, section 8.4
+sram_address[18:0]              out   SRAM pins, External Interface 6.2
 sram_data[35:0]                 io
 sram_ce_n, sram_we_n,           out
 sram_adv_ld, sram_oe_n
@@ -763,10 +473,9 @@ trace_page, trace_ecc,
 trace_drop[2]
 ==============================  ====  ==============================================
 
-Each port block of the register map holds MDIO_CONTROL at offset 0x0A (RW,
-reset 0x00000008): [0] MDC, [1] MDIO output, [2] MDIO drive, [3] PHY reset
-released, [4] MDIO input (read only). The host drives the PHY management
-interface through it, and sets the PHYs to RGMII-ID mode at bring-up.
+The MDIO_CONTROL register behind mdio_control is given with the port
+registers in Hythe Dictionary Unifier Prototype: External Interface, section
+4.3.
 
 10 Budgets
 ==========
@@ -776,7 +485,7 @@ interface through it, and sets the PHYs to RGMII-ID mode at bring-up.
 
 Line rate is taken with 1,518-byte frames, an 8-byte preamble and a 12-byte
 gap, 1,538 byte times a frame. The figures below follow from it and from the
-page format of section 3.
+page format (External Interface, section 3).
 
 =============================================  ====================  =========================================
 Quantity                                       Value                 Derivation

@@ -1,0 +1,779 @@
+========================================================
+Hythe Dictionary Unifier Prototype: External Interface
+========================================================
+
+1 Design
+========
+
+The prototype is an LFE5U-85F-7BG554 on a board with two gigabit PHYs, a USB
+FIFO bridge and a 512K x 36 trace SRAM. Its interfaces are listed in the
+table below. The two RGMII ports carry requests and replies in the UDP
+page format of section 3. The bridge carries the host commands, the register
+map and the trace readout of sections 4 and 5. The SRAM holds the trace ring
+and is driven only by the device.
+
+==============  ==========  ============  ========  ==========================
+Interface       Clock       Rate          Standard  Carries
+==============  ==========  ============  ========  ==========================
+RGMII port 0    RXC, TXC    125 MHz DDR   LVCMOS25  pages of port 0, MDIO
+RGMII port 1    RXC, TXC    125 MHz DDR   LVCMOS25  pages of port 1, MDIO
+USB bridge      bridge CLK  100 MHz       LVCMOS33  commands, registers, trace
+Trace SRAM      clk_sram    100 MHz       LVCMOS33  trace ring
+Board           osc_25      25 MHz        LVCMOS33  oscillator, reset, LEDs
+==============  ==========  ============  ========  ==========================
+
+This document gives everything that can be seen at the pins and through the
+registers. The contract between the units inside the device is given in Hythe
+Dictionary Unifier Prototype: Specification.
+
+2 Pins
+======
+
+The pins are summarized by interface in the table below. The ball of every
+pin is given in Hythe Dictionary Unifier Prototype: Pinout and Clocks,
+section 2, which is the only ball list. Every pin except the clock inputs and
+the board reset is registered in its I/O cell, as the last column gives.
+
+==============  ============================  ====  ===  ====  ========  ============================
+Interface       Signals                       Pins  Dir  Bank  Standard  I/O cell
+==============  ============================  ====  ===  ====  ========  ============================
+RGMII port 0    rgmii0_rxc                    1     in   2     LVCMOS25  PCLK pin, primary clock
+                rgmii0_rxd[3:0],              5     in   2     LVCMOS25  DELAYG, IDDRX1F on RXC
+                rgmii0_rx_ctl
+                rgmii0_txc                    1     out  2     LVCMOS25  ODDRX1F on clk_tx90
+                rgmii0_txd[3:0],              5     out  2     LVCMOS25  ODDRX1F on clk_tx
+                rgmii0_tx_ctl
+                mdio0_mdc, phy0_reset_n       2     out  2     LVCMOS25  output register on clk_core
+                mdio0_mdio                    1     io   2     LVCMOS25  I/O registers on clk_core
+RGMII port 1    rgmii1_*, mdio1_*,            15    --   3     LVCMOS25  as port 0
+                phy1_reset_n
+USB bridge      usb_clk                       1     in   7     LVCMOS33  ULC_GPLL0 input of PLL1
+                usb_rxf_n, usb_txe_n          2     in   7     LVCMOS33  input register
+                usb_rd_n, usb_wr_n,           3     out  7     LVCMOS33  output register
+                usb_oe_n
+                usb_data[25:0]                26    io   7     LVCMOS33  input, output and
+                                                                         tristate registers
+                usb_data[31:26], usb_be[3:0]  10    io   4     LVCMOS33  as usb_data[25:0]
+                usb_reset_n                   1     out  4     LVCMOS33  output register
+Trace SRAM      sram_clk                      1     out  6     LVCMOS33  ODDRX1F, D0 = 0, D1 = 1
+                sram_address[18:0]            19    out  6     LVCMOS33  output register
+                sram_ce_n, sram_we_n,         4     out  6     LVCMOS33  output register
+                sram_adv_ld, sram_oe_n
+                sram_data[23:0]               24    io   6     LVCMOS33  ODDRX1F with equal halves,
+                                                                         tristate register, IDDRX1F
+                sram_data[35:24]              12    io   8     LVCMOS33  as sram_data[23:0]
+Board           osc_25                        1     in   1     LVCMOS33  URC_GPLL1 input of PLL0
+                board_reset_n                 1     in   0     LVCMOS33  none, pull-up
+                led[3:0]                      4     out  0     LVCMOS33  output register on clk_core
+==============  ============================  ====  ===  ====  ========  ============================
+
+The MDIO pins follow the MDIO_CONTROL bits of section 4.3 one core clock
+after a register write, so the host sets the MDC rate and no MDIO timing is
+budgeted.
+
+3 Page Format
+=============
+
+3.1 Framing
+-----------
+
+Pages travel in Ethernet II frames with an IPv4 header of 20 bytes and no
+options, and a UDP header. A receive frame is accepted only when the checks
+below pass, in this order. Any other frame is counted and dropped.
+
+=================  ============================================================
+Check              Condition
+=================  ============================================================
+preamble           seven 0x55 bytes and 0xD5 before the destination address
+CRC                Ethernet FCS correct
+destination MAC    equal to PORTn local MAC, or broadcast
+type               0x0800
+IPv4               version 4, IHL 5, header checksum correct, not fragmented,
+                   protocol 17, destination equal to PORTn local IP
+UDP                destination port equal to PORTn local UDP port, length at
+                   least 8 + 24 and within the IPv4 length
+frame size         at most 1,518 bytes including FCS
+=================  ============================================================
+
+Only the UDP payload, cut at the UDP length, enters the receive buffer. Its
+first byte is bits 63:56 of the first 64-bit word, and the last word is
+padded with zeros. A frame that does not fit in the free space of the buffer
+is dropped whole and counted as an overflow.
+
+Replies are sent from the local MAC, IP and UDP port of the port to the host
+MAC, IP and UDP port of the same port. The IPv4 identification is zero, DF
+is set, TTL is 64 and the UDP checksum is zero. A frame shorter than 64
+bytes is padded with zeros to 64 bytes.
+
+3.2 Request header
+------------------
+
+Every request starts with the 24-byte header below. Multi-byte fields are
+big-endian.
+
+======  =====  =================  ===========================================
+Offset  Bytes  Field              Meaning
+======  =====  =================  ===========================================
+0       2      magic              0x4854
+2       1      version            0x01
+3       1      page type          0x01 dictionary, 0x02 data, 0x03 column reset
+4       4      row group          row group number
+8       2      index              fragment index (dictionary), page index (data)
+10      2      first local        local index of the first value (dictionary)
+12      2      count              values (1 to 181) or codes (1 to 724)
+14      2      dictionary size    values in the whole dictionary, 1 to 4,096
+16      4      host tag           free for the host, not returned
+20      1      flags              bit 0 LAST, the last fragment of a dictionary
+21      3      reserved           zero
+======  =====  =================  ===========================================
+
+A dictionary fragment carries count 8-byte values after the header, each
+big-endian. A data page carries count 16-bit local codes, big-endian. A
+column reset carries no payload, and its row group, index and count are zero.
+
+A frame whose payload is shorter than 24 bytes or whose magic is wrong is
+dropped and counted, because no reply can be formed for it. A request with
+any other fault receives a reply with status BAD_PAGE, count 0 and its row
+group and index echoed. The faults are an unknown version or page type, a
+count of zero or above the maximum of its type, a payload shorter than the
+header and count need, a dictionary size of zero or above 4,096, and
+first local + count above the dictionary size.
+
+3.3 Reply header
+----------------
+
+Every accepted request receives exactly one reply, with the 16-byte header
+below.
+
+======  =====  =================  ===========================================
+Offset  Bytes  Field              Meaning
+======  =====  =================  ===========================================
+0       2      magic              0x4854
+2       1      page type          request type with bit 7 set
+3       1      status             section 3.4
+4       4      row group          from the request
+8       2      index              from the request
+10      2      count              number of 16-bit codes that follow
+12      4      info               dispatch number (dictionary, column reset),
+                                  number of out-of-range codes (data)
+======  =====  =================  ===========================================
+
+A dictionary reply carries the global code of every value in request order,
+or 0xFFFF for a value whose insertion failed. A data page reply carries the
+translated code of every local code. A column reset reply carries no codes.
+A reply is therefore always at least eight bytes shorter than its request,
+and never longer on the wire.
+
+3.4 Status codes
+----------------
+
+The reply status takes one of the values below. A row group keeps the first
+failure that it meets, and every later reply for it carries that status.
+
+=====  ===============  ======================================================
+Value  Name             Cause
+=====  ===============  ======================================================
+0x00   OK
+0x01   TABLE_FULL       a new value found all 16,384 codes in use
+0x02   ECC_ERROR        a walk read an uncorrectable word
+0x03   WALK_LIMIT       a walk passed 16,384 steps
+0x04   OUT_OF_RANGE     a data page held a code at or above the dictionary size
+0x05   FRAGMENT_GAP     a fragment did not continue its dictionary
+0x06   DICT_INCOMPLETE  a data page found its dictionary short of values
+0x07   NO_REMAP         a data page named a row group with no remap on its port
+0x08   PORT_RESET       the port was reset while the dictionary was open
+0x09   COLUMN_RESET     a column reset cut the dictionary
+0x0A   BAD_PAGE         the request header is malformed
+=====  ===============  ======================================================
+
+A data page of a failed row group is answered with the failure status and
+its local codes echoed unchanged. A data page of a good row group that holds
+a code at or above the dictionary size is answered with OUT_OF_RANGE, with
+0xFFFF for each such code and the number of them in the info field. This
+status belongs to the page, not to the row group.
+
+4 Host Commands and Registers
+=============================
+
+4.1 Commands
+------------
+
+The host writes commands as 32-bit words to the bridge, and the design
+answers on the same bridge. Bits 31:28 of the first word hold the opcode, as
+given below.
+
+======  ===========  =======================  ==================================
+Opcode  Command      Words from the host      Words to the host
+======  ===========  =======================  ==================================
+0x1     REG_READ     [15:0] address           header, data
+0x2     REG_WRITE    [15:0] address, data     header
+0x3     TRACE_READ   [15:0] groups wanted     header, 9 words a group
+======  ===========  =======================  ==================================
+
+The response header holds the opcode in bits 31:28 and a status in bits
+27:24 (0 done, 1 domain in reset, 2 no such register, 3 unknown opcode).
+Bits 15:0 hold the address, or for TRACE_READ the number of groups that
+follow. A group carries eight trace words. Words 0 to 7 are their payloads
+and word 8 holds their types, type k in bits 4k+3:4k. A group with fewer
+than eight words waiting is completed with PAD words.
+
+4.2 Register map
+----------------
+
+Registers are 32 bits wide at word addresses, and the map is given below.
+Writes to read-only registers are ignored, and an unmapped address is
+answered with status 2.
+
+=======  =================  ======  ============  ==============================================
+Address  Name               Access  Reset         Contents
+=======  =================  ======  ============  ==============================================
+0x000    ID                 RO      0x48595448
+0x001    VERSION            RO      0x00010000
+0x002    CONTROL            RW      0x00000001    [0] trace enable
+0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
+0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,
+                                                  [3] rx1 alive, [4] rx0 in reset,
+                                                  [5] rx1 in reset, [6] engine idle,
+                                                  [7] clear busy
+0x005    CODES_USED         RO      0
+0x006    DISPATCH_COUNT     RO      0
+0x007    VALUES_RETIRED     RO      0
+0x008    ECC_CORRECTED      RO      0
+0x009    ECC_UNCORRECTABLE  RO      0
+0x00A    WALK_STEPS         RO      0
+0x00B    DISPATCH_STALLS    RO      0
+0x00C    INJECT             RW      0             [0] arm, [7:1] bit a, [14:8] bit b, [15] double;
+                                                  arm clears when the next entry write takes it
+0x00D    CYCLE_COUNT        RO      0             core clocks, bits 31:0
+0x040    PORT0 block        --      --            per-port registers of section 4.3
+0x060    PORT1 block        --      --            per-port registers of section 4.3
+0x080    TRACE_CONTROL      RW      0x00000010    [4:0] timestamp period, log2 core clocks
+0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
+0x082    TRACE_DROPPED      RO      0             words counted into overflow words
+0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
+=======  =================  ======  ============  ==============================================
+
+4.3 Port registers
+------------------
+
+The per-port registers are given below as offsets from 0x040 for port 0 and
+0x060 for port 1. Configuration may be changed only while ENABLE is clear.
+The host drives the PHY management interface through MDIO_CONTROL, and sets
+the PHYs to RGMII-ID mode at bring-up (section 7.3 gives the transmit delay
+setting that the budget needs).
+
+======  =================  ======  ==============  ===========================================
+Offset  Name               Access  Reset           Contents
+======  =================  ======  ==============  ===========================================
+0x00    CONTROL            RW      0x00000001      [0] enable, [1] reset, held while set
+0x01    LOCAL_MAC_HIGH     RW      0x00000248      MAC bits 47:32
+0x02    LOCAL_MAC_LOW      RW      0x5954480n      MAC bits 31:0, n the port number
+0x03    LOCAL_IP           RW      0x0A000n02      10.0.n.2
+0x04    LOCAL_UDP          RW      0x00004854
+0x05    HOST_MAC_HIGH      RW      0x00000248
+0x06    HOST_MAC_LOW       RW      0x5954488n
+0x07    HOST_IP            RW      0x0A000n01      10.0.n.1
+0x08    HOST_UDP           RW      0x00004854
+0x09    PAUSE_QUANTA       RW      0x0000FFFF
+0x0A    MDIO_CONTROL       RW      0x00000008      [0] MDC, [1] MDIO output, [2] MDIO drive,
+                                                   [3] PHY reset released,
+                                                   [4] MDIO input (read only)
+0x10    FRAMES_COMMITTED   RO      0
+0x11    FRAMES_CRC_ERROR   RO      0
+0x12    FRAMES_FILTERED    RO      0
+0x13    FRAMES_OVERFLOW    RO      0
+0x14    FRAMES_SENT        RO      0
+0x15    PAUSE_SENT         RO      0
+0x16    FIFO_PEAK          RO      0               [10:0] receive words, [26:16] transmit words
+0x17    PAGES_BAD          RO      0               BAD_PAGE replies and dropped short pages
+0x18    ROW_GROUPS_FAILED  RO      0
+======  =================  ======  ==============  ===========================================
+
+5 Trace
+=======
+
+5.1 Trace words
+---------------
+
+Every trace word is 36 bits, a 4-bit type above a 32-bit payload. The types
+are listed below. Reserved payload bits are zero.
+
+====  ===========  ============================================================
+Type  Name         Payload
+====  ===========  ============================================================
+0x0   PAD          none, fills the last readout group
+0x1   DISPATCH     [31] port, [30:28] kind (0 fragment, 1 column reset),
+                   [27:16] fragment index bits 11:0, [15:0] dispatch number
+                   bits 15:0
+0x2   INSERT       [31:29] outcome (0 found, 1 inserted, 2 table full,
+                   3 ECC error, 4 walk limit), [28] port, [27:26] zero,
+                   [25:14] local index, [13:0] code
+0x3   ROW_GROUP    [31] port, [30:24] status, [23:0] row group bits 23:0,
+                   written when a record is swapped in
+0x4   DATA_PAGE    [31] port, [30:24] status, [23:16] zero,
+                   [15:0] page index
+0x5   ERROR        [31:28] source, [27:0] detail (section 5.2)
+0x6   TIMESTAMP    core clock count bits 31:0
+0x7   OVERFLOW     number of words lost since the previous word written
+====  ===========  ============================================================
+
+One INSERT word is written for every retired value, in retirement order, so
+the INSERT words of a trace give the insertion order directly. A trace
+decodes back to the model's insertion order when its INSERT words, split by
+the DISPATCH words before them, equal the model's results for the same
+dispatch numbers.
+
+5.2 Error sources
+-----------------
+
+The ERROR word names its source in bits 31:28, as given below.
+
+======  ===================  ======================================================
+Source  Event                Detail
+======  ===================  ======================================================
+0x1     ECC corrected        [27:25] bank, [24] head, [23:12] row bits 11:0
+0x2     ECC uncorrectable    as for 0x1
+0x3     frame dropped        [27] port, [26:24] reason (0 CRC, 1 filter,
+                             2 overflow, 3 short or bad magic)
+0x4     port reset           [27] port, [26] 1 at request, 0 at release
+======  ===================  ======================================================
+
+5.3 Overflow
+------------
+
+Trace never drops a word silently. When the trace FIFO or the SRAM ring has
+no room, the word is dropped and counted. The next word that is written is
+an OVERFLOW word carrying the count, and the count restarts. Words discarded
+by a reset of the core, SRAM or USB domain are counted in the same way.
+
+6 Bus Cycles
+============
+
+6.1 Bridge cycles
+-----------------
+
+The bridge is a 32-bit synchronous FIFO in 245 mode. Every pin is sampled and
+driven on the rising edge of CLK, as given below. The design registers every
+bridge pin in its I/O cell, so it sees a handshake pin one clock late and its
+own outputs act one clock after it decides them.
+
+=========  ====  ==============================================================
+Pin        Dir   Rule
+=========  ====  ==============================================================
+RXF_N      in    low when the bridge holds at least one word from the host
+OE_N       out   low to make the bridge drive DATA and BE
+RD_N       out   at an edge where the bridge sees RD_N, OE_N and RXF_N low,
+                 the word on DATA is taken and the bridge moves to its next word
+TXE_N      in    low when the bridge can take at least 4 more words
+WR_N       out   at an edge where the bridge sees WR_N low, the word the design
+                 drives on DATA is taken
+BE[3:0]    io    all ones on every word in both directions
+RESET_N    out   bridge reset, low while the usb domain is in reset
+=========  ====  ==============================================================
+
+A read edge at which RXF_N was high takes no word, so the design counts a word
+only where its own RD_N and the sampled RXF_N were both low at the same edge.
+
+6.2 SRAM cycles
+---------------
+
+The trace SRAM is a 512K x 36 pipelined no-bus-latency synchronous SRAM. Its
+clock is clk_sram inverted, so it samples address and control at the falling
+edge of clk_sram, half a cycle after the design drives them. The cycle rules
+are given below, counted in SRAM clock edges.
+
+==============  ================================================================
+Cycle           Rule
+==============  ================================================================
+write           address, CE_N low, WE_N low and ADV/LD low sampled at edge n;
+                data on DQ sampled at edge n + 2
+read            address, CE_N low, WE_N high and ADV/LD low sampled at edge n;
+                data driven on DQ from edge n + 2 until edge n + 3
+turnaround      none is needed, reads and writes may alternate every edge
+==============  ================================================================
+
+The design captures read data on the falling edge of clk_sram that follows SRAM
+edge n + 2, and OE_N stays low except while the design drives DQ. Byte writes
+are tied enabled on the board.
+
+7 Timing Budgets
+================
+
+7.1 Method
+----------
+
+Every external interface is budgeted by hand, because nextpnr cannot check
+any of them. Of the LPF timing preferences, nextpnr applies only the clock
+frequencies. It accepts INPUT_SETUP and CLOCK_TO_OUT without applying them
+and reports every pin path as an unconstrained cross-domain path, so no path
+between a pin and its I/O register is timed against the device on the other
+side. Its database also holds no delay for the DELAYG, and it cannot derive
+clk_usb through the zero-delay feedback of PLL1. The budgets in this section
+are therefore the only timing check of the pins, and the routed timing
+report covers only the paths behind the I/O registers.
+
+The on-chip figures are the grade-7 delays of the Trellis timing database
+(cells.json of speed_7). Every path here stays inside its I/O cell, so the
+general routing classes of interconnect.json do not enter. The database has
+no entry for the primary clock tree, the PCLK input, the DELAYG, the PLL
+phase or the PLL feedback route, so those figures are assumed and marked so
+in the tables. The figures of the PHY, the SRAM, the bridge and the board are
+assumed as well.
+
+Each check is made at two corners. The fast corner takes the minimum of every
+database figure and the slow corner the maximum. In the tables, the Min and
+Max columns of a database or assumed on-chip figure are its fast and slow
+corner values, and those of an external figure are its range. Within a
+corner, every on-chip delay is derated by 5 % (assumed) in the direction that
+hurts the check, to allow for variation across the die. External and board
+figures are taken at whichever end of their range hurts the check. The
+tables are written by ``tools/io_budget.py``, which fails when a database
+entry is missing or a budget does not close, and which checks that the
+tables in this section are the ones it computes.
+
+7.2 RGMII receive
+-----------------
+
+The PHY runs in RGMII-ID mode, so it delays RXC and presents each data half
+in a window about the RXC edge at the device pins. The window is the
+receiver setup and hold of the timing specifics in Reduced Gigabit Media
+Independent Interface (RGMII), version 2.0. RXC enters on a PCLK pin and
+reaches the IDDRX1F cells through the primary clock tree. Every RXD and
+RX_CTL pin passes a DELAYG into its IDDRX1F, and the delay is chosen to
+centre the window at the IDDRX1F. The falling-edge capture of the IDDRX1F is
+taken to have the same setup and hold as the rising edge, because the
+database gives only the rising edge. The terms are given below.
+
+.. begin io_budget rgmii-rx-terms, generated by tools/io_budget.py
+
+======================================  ======  ======  ======================
+Term                                    Min ns  Max ns  Source
+======================================  ======  ======  ======================
+data valid before RXC edge at the pins  1.000   1.000   assumed
+data valid after RXC edge at the pins   1.000   1.000   assumed
+RXD, RX_CTL and RXC input buffer        0.857   0.940   database, PIO LVCMOS25
+RXC primary clock tree to IDDRX1F       2.000   2.400   assumed
+DELAYG insertion at zero steps          0.100   0.150   assumed
+DELAYG step                             0.022   0.028   assumed
+IDDRX1F setup, DI to CLK                0.353   0.353   database, IDDRX1F
+IDDRX1F hold, DI to CLK                 0.215   0.215   database, IDDRX1F
+======================================  ======  ======  ======================
+
+.. end io_budget rgmii-rx-terms
+
+The slack at zero steps and at the chosen setting is given below.
+
+.. begin io_budget rgmii-rx-results, generated by tools/io_budget.py
+
+============  ======  ==============  =============
+DELAYG steps  Corner  Setup slack ns  Hold slack ns
+============  ======  ==============  =============
+0             fast    2.356           -1.306
+0             slow    2.676           -1.687
+79            fast    0.531           0.345
+79            slow    0.353           0.415
+============  ======  ==============  =============
+
+Settings from 64 to 91 steps close at both corners. The setting of 79 steps
+leaves 0.345 ns at the worst check.
+
+.. end io_budget rgmii-rx-results
+
+The DELAYG of all ten receive pins is set to DEL_MODE USER_DEFINED with the
+chosen step count as DEL_VALUE. Without it, hold fails at both corners, as
+the zero-step rows show, because the clock tree delays RXC far more than the
+input buffer delays the data.
+
+7.3 RGMII transmit
+------------------
+
+TXD and TX_CTL leave through ODDRX1F cells on clk_tx, and TXC through an
+ODDRX1F on clk_tx90 with D0 = 1 and D1 = 0. Both clocks come from PLL0, and
+clk_tx90 trails clk_tx by one VCO period of 2 ns, which is 90 degrees at
+125 MHz. TXC therefore rises and falls in the middle of each data half, with
+identical cells and buffers on both paths. The PHY must add no transmit
+clock delay of its own, because that would move TXC onto the data edges. Its
+receive clock delay is on, as section 7.2 needs. The terms are given below.
+
+.. begin io_budget rgmii-tx-terms, generated by tools/io_budget.py
+
+========================================  ======  ======  ======================
+Term                                      Min ns  Max ns  Source
+========================================  ======  ======  ======================
+TXC delay, 90 degrees of clk_tx           2.000   2.000   design, PLL0 phase
+ODDRX1F clock to output                   0.861   0.865   database, ODDRX1F
+output buffer                             1.841   1.844   database, PIO LVCMOS25
+PLL0 phase error, CLKOS3 against CLKOS2   0.100   0.100   assumed
+clk_tx against clk_tx90 at the I/O cells  0.150   0.150   assumed
+clk_tx half-period error                  0.150   0.150   assumed
+board skew, TXC against TXD and TX_CTL    0.100   0.100   assumed
+PHY setup at its pins                     1.000   1.000   assumed
+PHY hold at its pins                      1.000   1.000   assumed
+========================================  ======  ======  ======================
+
+.. end io_budget rgmii-tx-terms
+
+The slack at the PHY pins is given below. Setup and hold are equal because
+the nominal offset is 2 ns on both sides of every TXC edge.
+
+.. begin io_budget rgmii-tx-results, generated by tools/io_budget.py
+
+=========================  ======  ==============  =============
+Check                      Corner  Setup slack ns  Hold slack ns
+=========================  ======  ==============  =============
+TXD and TX_CTL at the PHY  fast    0.230           0.230
+TXD and TX_CTL at the PHY  slow    0.229           0.229
+=========================  ======  ==============  =============
+
+.. end io_budget rgmii-tx-results
+
+7.4 Trace SRAM
+--------------
+
+The SRAM clock is clk_sram forwarded through an ODDRX1F with D0 = 0 and
+D1 = 1, so the SRAM clock rises half a cycle after the rising edge of
+clk_sram. Address and control leave output registers on the rising edge, and
+write data leaves an ODDRX1F with equal halves, the cell that the
+falling-edge capture of the same pin needs. All three are therefore centred
+on the SRAM clock edge that samples them. Read data is launched by an SRAM
+clock edge and captured by the falling-edge half of an IDDRX1F at the falling
+edge of clk_sram one period later, as the cycle rules of section 6.2 give.
+That path runs out through the clock pin, through the SRAM and back, so its
+setup carries the whole round trip. The SRAM figures are assumed for a
+pipelined part of a speed grade above 100 MHz, run at 100 MHz. The terms are
+given below.
+
+.. begin io_budget sram-terms, generated by tools/io_budget.py
+
+=====================================  ======  ======  ======================
+Term                                   Min ns  Max ns  Source
+=====================================  ======  ======  ======================
+ODDRX1F clock to output, clock and DQ  0.861   0.865   database, ODDRX1F
+output register clock to output        1.109   1.109   database, OREG
+output buffer                          1.903   2.433   database, PIO LVCMOS33
+input buffer                           0.956   1.055   database, PIO LVCMOS33
+IDDRX1F setup, DI to CLK               0.353   0.353   database, IDDRX1F
+IDDRX1F hold, DI to CLK                0.215   0.215   database, IDDRX1F
+board trace, every SRAM signal         0.200   0.400   assumed
+clk_sram half-period error             0.150   0.150   assumed
+clk_sram skew between its I/O cells    0.200   0.200   assumed
+SRAM output valid after its clock      1.500   3.400   assumed
+SRAM setup                             1.500   1.500   assumed
+SRAM hold                              0.500   0.500   assumed
+=====================================  ======  ======  ======================
+
+.. end io_budget sram-terms
+
+The slack of every check is given below.
+
+.. begin io_budget sram-results, generated by tools/io_budget.py
+
+===============================  ======  ==============  =============
+Check                            Corner  Setup slack ns  Hold slack ns
+===============================  ======  ==============  =============
+address and control at the SRAM  fast    2.413           3.909
+address and control at the SRAM  slow    2.364           3.852
+write data at the SRAM           fast    2.674           3.674
+write data at the SRAM           slow    2.620           3.620
+read data at the IDDRX1F         fast    1.341           5.019
+read data at the IDDRX1F         slow    0.676           5.620
+===============================  ======  ==============  =============
+
+The read capture closes for an SRAM clock to output of up to 4.076 ns.
+
+.. end io_budget sram-results
+
+The read capture sets the part that may be fitted. A part whose clock to
+output exceeds the figure above fails the read setup at the slow corner,
+while the hold side has a wide margin.
+
+7.5 USB bridge
+--------------
+
+The bridge CLK enters the dedicated input of PLL1, which returns clk_usb with
+its feedback taken from the clk_usb primary net, so clk_usb at the I/O cells
+follows the CLK pin by about the input buffer delay. Every data and
+handshake pin is registered in its I/O cell on the rising edge of clk_usb,
+so the input buffer delay appears on both the clock and the data side of
+every input check. The pins in bank 4 meet the same figures as those in
+bank 7, because their I/O registers are clocked by the same primary net and
+the fabric stage behind them is timed by nextpnr. The terms are given below.
+
+.. begin io_budget usb-terms, generated by tools/io_budget.py
+
+=================================================  ======  ======  ======================
+Term                                               Min ns  Max ns  Source
+=================================================  ======  ======  ======================
+bridge output valid after CLK                      1.000   7.000   assumed
+bridge input setup                                 2.000   2.000   assumed
+bridge input hold                                  0.500   0.500   assumed
+board trace, every bridge signal                   0.200   0.600   assumed
+board skew, CLK against any bridge trace           0.100   0.100   assumed
+input buffer, CLK and data                         0.956   1.055   database, PIO LVCMOS33
+output buffer                                      1.903   2.433   database, PIO LVCMOS33
+input register setup, DI to CLK                    0.378   0.378   database, IREG
+input register hold, DI to CLK                     0.285   0.285   database, IREG
+output register clock to output                    1.109   1.109   database, OREG
+PLL1 static phase error                            0.100   0.100   assumed
+PLL1 feedback route                                0.300   0.800   assumed
+clk_usb skew, feedback tap to any bridge I/O cell  0.300   0.300   assumed
+=================================================  ======  ======  ======================
+
+.. end io_budget usb-terms
+
+The slack of every check is given below.
+
+.. begin io_budget usb-results, generated by tools/io_budget.py
+
+============================  ======  ==============  =============
+Check                         Corner  Setup slack ns  Hold slack ns
+============================  ======  ==============  =============
+inputs at the input register  fast    1.226           0.419
+inputs at the input register  slow    1.216           0.409
+outputs at the bridge         fast    2.534           2.470
+outputs at the bridge         slow    1.873           3.067
+============================  ======  ==============  =============
+
+.. end io_budget usb-results
+
+Without PLL1, clk_usb would reach the input registers after the whole
+primary clock tree, as RXC does in section 7.2, and hold would fail. The
+feedback route is the least certain of the assumed terms, and its routed
+delay replaces the assumed figure once the design is placed.
+
+The bus turns without overlap, so the turn needs no budget. The design
+releases DATA at the edge at which it drives OE_N low, a clock before the
+bridge can drive it, and drives DATA again only a whole clock after the
+bridge has seen OE_N high.
+
+8 Contention
+============
+
+8.1 Pages and tables
+--------------------
+
+The cases below are those in which two requests can meet on one value,
+bucket, record, buffer or pin, and the outcome of each. Where the order is
+free, the table says so, and a test may not depend on it.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+equal values on two lanes, from one port    The later value is not dispatched while the
+or both                                     earlier one is in flight, because both have the
+                                            same bucket. It then finds the earlier entry and
+                                            retires found with the same code.
+values of one bucket that differ            Dispatched one at a time in sequence order. Both
+                                            are inserted, the later at the head of the chain.
+walks that finish out of order              The finishing order is free. Results retire in
+                                            sequence order and codes are allocated in that
+                                            order, so the codes do not depend on it.
+two new values and one free code            The value with the lower sequence number takes the
+                                            last code, and the other retires with TABLE_FULL.
+fragments or column resets of both ports    Port 0 is dispatched first. Each fragment is
+reaching the sequencer in one clock         dispatched whole before the next, and dispatch
+                                            numbers follow the dispatch order.
+a column reset while the other port's       That record fails with COLUMN_RESET when the column
+dictionary is open                          reset is dispatched. Its later fragments still
+                                            follow the record, are inserted into the cleared
+                                            table and return codes, and every reply of the row
+                                            group carries COLUMN_RESET. Complete and active
+                                            records of both ports are kept.
+a column reset from each port in one clock  Port 0 first. The second waits until dispatch
+                                            reopens after the first, then clears again. Each
+                                            reply is sent when dispatch reopens after it.
+an equal value behind a walk that ends in   The failed walk retires with no code and no table
+ECC_ERROR or WALK_LIMIT                     write and releases its bucket. The later value then
+                                            walks the chain itself, and it can never receive a
+                                            second code for a value already in the table.
+the same row group number on both ports     Each port keeps its own records, so the two
+                                            dictionaries stay separate. Equal values in them
+                                            still receive one code.
+a BAD_PAGE request between two fragments    It is never dispatched and changes no record, so
+of a dictionary                             the next fragment still follows.
+a column reset dispatched while a data      The order of the two decides. A record still in
+page waits for its build record             build when the column reset is dispatched fails
+                                            with COLUMN_RESET if its dictionary is incomplete,
+                                            and the page is answered with that status after
+                                            the swap. A record swapped in first keeps
+                                            DICT_INCOMPLETE or OK and is not touched.
+a data page for a row group whose           The page, and the pages behind it on that port,
+dictionary is still retiring                wait until every dispatched value of the record has
+                                            retired and its remap write is done. The records
+                                            are then swapped. DICT_INCOMPLETE is set if values
+                                            or LAST are missing. The other port is not held.
+a data page of the active row group while   No interaction. Translation reads the active remap
+the next dictionary is being built          buffer and retirement writes the build buffer.
+build and active records of one row group   A data page swaps in the build record.
+fragment 0 while the build record holds a   The build record is replaced. A later data page for
+complete dictionary that no page used       the replaced row group receives NO_REMAP unless it
+                                            is the active one.
+a read and a write of one bank word in one  The read returns the old word. The bucket locks
+clock                                       keep every walk from reading a locked head or a
+                                            newly allocated entry before its write is done, so
+                                            no result depends on that old word.
+a port reset while frames are committed     The receive MAC stops and its partial frame is lost.
+                                            Committed frames are still read and answered. The
+                                            open row group fails with PORT_RESET unless its
+                                            dictionary is complete, and an earlier failure is
+                                            kept.
+a tx reset while a reply is on the wire     The frame is cut short, both transmit buffers are
+                                            emptied, and replies built during the reset are
+                                            discarded and counted. Receive and insertion run on.
+a frame that does not fit the receive       Dropped whole, counted in FRAMES_OVERFLOW and traced
+buffer                                      as a frame-dropped ERROR word.
+no free walk context or retirement entry    Dispatch stalls, and DISPATCH_STALLS counts the
+                                            clocks.
+==========================================  ===================================================
+
+8.2 Host and registers
+----------------------
+
+The host sees the cases below. Commands are carried out one at a time in the
+order in which they arrive, and each is answered before the next starts.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+a register access during a core reset       Not performed, and answered with status 1. The
+                                            request link stays in reset until both the core and
+                                            the usb domain are out of reset, so no request is
+                                            replayed afterwards.
+a register access during a usb reset        The command is lost, with no response.
+a register access during an rx, tx or sram  Performed as usual, because every register is held
+reset                                       in clk_core. A counter kept in the domain in reset
+                                            reads the last value copied into clk_core.
+a configuration write while ENABLE is set   Ignored and answered with status 0. CONTROL and
+                                            MDIO_CONTROL are always written.
+an INJECT write in the clock in which an    The write wins, so the newly written arm stays set.
+armed injection is taken
+PORTn_CONTROL.reset and a lost receive      One port reset. The port leaves it only when the
+clock at once                               clock is alive, the bit is clear and the drain is
+                                            done.
+RXF_N high at an edge where RD_N is low     No word is taken, and none is counted.
+==========================================  ===================================================
+
+8.3 Trace
+---------
+
+The trace cases are given below.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+trace FIFO or SRAM ring full                The word is dropped and counted. The next word
+                                            written is an OVERFLOW word with the count.
+several events in one core clock            Written in the order DISPATCH, INSERT, ROW_GROUP or
+                                            DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
+                                            TIMESTAMP, after any OVERFLOW word that is due.
+capture and readout on the SRAM             A word is never read before its write reaches the
+                                            SRAM. Words are read out once each, in the order
+                                            written. How capture and readout share the SRAM
+                                            cycles is free.
+TRACE_READ with fewer words waiting than    The number of groups is fixed from the words
+groups wanted                               waiting when the header is sent, and the last group
+                                            is completed with PAD words.
+an sram reset during a TRACE_READ           The rest of the open group is filled with PAD words,
+                                            and the lost words are counted into the next
+                                            OVERFLOW word.
+==========================================  ===================================================
