@@ -302,6 +302,36 @@ As a result, global codes are allocated in dispatch order of first
 occurrence, whichever lane finishes first, and the model reproduces every
 code from the dispatch numbers in the replies.
 
+6.3 Hand-off rules
+------------------
+
+The rules below were settled while the protocol was model-checked (see the
+protocol model document). The RTL follows them, and no bypass is allowed
+beyond what they state.
+
+* A walk context is free in the clock after the retirement queue has taken
+  its result.
+* A queue entry is freed at retirement. The bucket lock alone covers the entry
+  and head writes that follow.
+* Retiring a new value takes two clocks, the entry write request and then the
+  head write request, and the next retirement waits, so the two writes never
+  meet on a bank write port.
+* Each write passes one crossbar register before the bank write port. The lock
+  of a new value is released at the edge at which the head write-done is seen.
+  Found, TABLE_FULL, ECC_ERROR and WALK_LIMIT values release their lock at
+  their retirement edge.
+* Dispatch sees a released lock, a freed queue entry and a freed context one
+  clock after the release.
+* Only the holder of a bucket lock reads the head of that bucket.
+* A walk whose head read is uncorrectable has no old head, so it retires with
+  ECC_ERROR and writes nothing.
+* The bank read arbiter is round robin, because the models show only that
+  progress is possible, not that an arbiter provides it.
+* A column reset starts its clear only when no lane is busy, the queue is
+  empty, and no write, write-done or lock is pending. The allocator then
+  restarts at code 0. Old entries stay in the banks and are unreachable once
+  the heads are clear.
+
 7 Trace
 =======
 
