@@ -1,0 +1,56 @@
+# Out-of-Context Timing of hy_sequencer
+
+`make ooc-core` synthesizes `hy_sequencer` with its four translation lanes in Yosys (`read_slang`, `synth_ecp5 -nowidelut`) and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 67 --seed 1`. The target fails when nextpnr reports clk_core below 67 MHz or when the report line is missing. The 67 MHz target is a third above the 50 MHz of clk_core, which leaves room for the longer routes of the full chip.
+
+## Runs
+
+Six runs were made while the unit was written. The table below gives their figures, all on seed 1.
+
+| Run | RTL state | clk_core | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| 1 | first complete version | 75.94 MHz | 2,864 | 1,539 | 32 |
+| 2 | word 0 of a page taken in idle | 73.30 MHz | 2,849 | 1,539 | 32 |
+| 3 | receive ready held low in reset | 73.50 MHz | 2,867 | 1,539 | 32 |
+| 4 | record completeness kept in a flop | 70.71 MHz | 2,983 | 1,541 | 32 |
+| 5 | fragment joins its record at grant | 80.96 MHz | 2,979 | 1,541 | 32 |
+| 6 | record update in one combinational block, written for Icarus | 87.53 MHz | 2,893 | 1,541 | 32 |
+
+In run 3 the critical path ran from the received count of a build record through the 13-bit compare with the dictionary size and the swap status into the enable of the ROW_GROUPS_FAILED counter.
+
+```
+Info: Critical path report for clock 'clk_core' (posedge -> posedge):
+Info:                          Sink status_TRELLIS_FF_Q_49.CE
+Info:      setup  0.00  13.61 Source status_TRELLIS_FF_Q_49.CE
+```
+
+The completeness of a record was then computed once, when a fragment joins it, and kept in the record. Run 4 still ended on the counter enable, from a record flop through a carry chain, and came out lower, so the change alone did not decide the figure. Run 5 carries a functional fix found by the unit testbench (a fragment that waited for the dispatcher during a column reset completed its record before the reset was applied). Its path now ends in the range compare of a translation lane and is mostly routing.
+
+```
+Info:                          Sink g_port[0].page.g_lane[1].translate.stage_miss_TRELLIS_FF_Q_DI_...
+Info:      setup  0.00  12.35 Source g_port[0].page.g_lane[1].translate.stage_miss_...
+Info: 3.66 ns logic, 8.69 ns routing
+```
+
+Run 6 is meant to change no function, and the unit testbench passes on it as before. The next state of the build record is computed in one combinational block instead of with automatic variables inside the clocked block, and enum selections and struct patterns are written so that Icarus reads them. Its path runs from a build record flop into the bypass flag of a page.
+
+```
+Info:                          Sink g_port[1].page.page_bypass_TRELLIS_FF_Q.DI
+Info:      setup  0.00  11.43 Source g_port[1].page.page_bypass_TRELLIS_FF_Q.DI
+Info: 3.62 ns logic, 7.80 ns routing
+```
+
+The spread of 70.7 to 87.5 MHz between runs of nearly equal logic comes mostly from placement. The netlists of runs 5 and 6 were therefore also routed on two more seeds.
+
+| Seed | Run 5 | Run 6 |
+|---|---|---|
+| 1 | 80.96 MHz | 87.53 MHz |
+| 2 | 83.34 MHz | 82.53 MHz |
+| 3 | 84.07 MHz | 79.99 MHz |
+
+## Check of the target
+
+With `CORE_FREQ=90` on the run 3 RTL, nextpnr stopped after routing with `ERROR: Max frequency for clock 'clk_core': 73.50 MHz (FAIL at 90.00 MHz)` and the make target failed. The final awk step was also run on a log without a frequency line, and it exited with status 1.
+
+## Not checked
+
+Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 6 at 87.53 MHz on seed 1 is the committed figure, and its worst seed of the three reached 79.99 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
