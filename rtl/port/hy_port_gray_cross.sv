@@ -1,0 +1,64 @@
+// -----------------------------------------------------------------------------
+// hy_port_gray_cross.sv : Gray-coded count crossing between clocks
+// -----------------------------------------------------------------------------
+
+module hy_port_gray_cross #(
+  parameter int WIDTH = 8
+) (
+  input  logic             source_clk,
+  input  logic             source_reset_n,
+  input  logic             source_clear,
+  input  logic [WIDTH-1:0] source_value,
+
+  input  logic             dest_clk,
+  input  logic             dest_reset_n,
+  output logic [WIDTH-1:0] dest_value
+);
+
+  // ===========================================================================
+  // Source side
+  // ===========================================================================
+  logic [WIDTH-1:0] source_gray;
+
+  always_ff @(posedge source_clk or negedge source_reset_n)
+    if (!source_reset_n)   source_gray <= '0;
+    else if (source_clear) source_gray <= '0;
+    else                   source_gray <= source_value ^ (source_value >> 1);
+
+  // ===========================================================================
+  // Destination side
+  // ===========================================================================
+  logic [WIDTH-1:0] dest_gray;
+
+  hy_sync2 #(.WIDTH(WIDTH)) gray_sync (
+    .clk     (dest_clk),
+    .reset_n (dest_reset_n),
+    .in      (source_gray),
+    .out     (dest_gray)
+  );
+
+  always_comb
+    for (int i = 0; i < WIDTH; i++) dest_value[i] = ^(dest_gray >> i);
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+`ifndef SYNTHESIS
+  logic [WIDTH-1:0] previous_gray;
+  logic             previous_valid;
+
+  initial previous_valid = 1'b0;
+
+  // A clear may move several bits, but only while the destination side is
+  // held in reset, so clear cycles are exempt.
+  always @(posedge source_clk) begin
+    if (previous_valid && source_reset_n && !source_clear)
+      assert ($countones(source_gray ^ previous_gray) <= 1)
+        else $error("%m: Gray bus moved from %h to %h in one clock",
+                    previous_gray, source_gray);
+    previous_gray  <= source_gray;
+    previous_valid <= source_reset_n && !source_clear;
+  end
+`endif
+
+endmodule

@@ -1,0 +1,106 @@
+# Out-of-context timing of hy_rgmii_port
+
+`make ooc-port` synthesizes `hy_rgmii_port` alone with `read_slang` and
+`synth_ecp5 -nowidelut`, then places and routes it with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context`, seed 1,
+with clk_rx, clk_tx and clk_tx90 at 167 MHz and clk_core at 67 MHz. Out of
+context the pins are not pads, so DELAYG, IDDRX1F and ODDRX1F cannot be
+packed. The run replaces the three I/O cell wrappers by fabric registers
+(`rtl/port/ooc/hy_io_cells_ooc.sv`), so the paths between the cells and the
+fabric are timed but the cells themselves are not.
+
+## Cause and fix
+
+The first netlist closed clk_core but reached only about 121 MHz on both line
+clocks. The receive MAC judged a frame in the clock in which DV fell, with
+the CRC compare, the IPv4 length compare and every header flag in front of
+the commit enables. Every header byte was checked by an 11-bit position
+compare in front of an 8-bit compare, and the destination MAC was compared
+through a byte select of the configuration. The transmit MAC chose each byte
+from a 42-way header mux behind an adder and a compare, and summed the
+static IPv4 checksum in one clock.
+
+The fixes, in the order they were run, were these. The receive frame is now
+judged over two extra states (FINISH registers the decision, COMMIT acts on
+it). The checksum folds, the IPv4 end, the UDP limit and the field positions
+are registered one clock ahead, each checked header byte sets its own miss
+bit, and the destination MAC is compared against a shift register. The
+transmit header is loaded into a 42-byte shift register at the end of the
+preamble, the byte source, the start conditions and the payload read are
+decided one clock ahead, and the static checksum is summed over three
+clocks. LUT use changed by less than 2 %.
+
+Run 10 passed every clock on seed 1, with clk_tx limited by the DP16KD read
+output into the payload word register. nextpnr gives that output 5.05 ns from
+the clock, which leaves 0.94 ns of routing at 167 MHz. Seed 2 of the same
+netlist failed on the same path with 1.71 ns of routing.
+
+```
+Info:   clk-to-q  5.05  5.05 Source tx_buffer.memory.0.1.DOB1
+Info:    routing  1.71  6.76 Net tx_read_data[19] (60,22) -> (60,4)
+Info:                          Sink tx_mac.word_TRELLIS_FF_Q_18.M
+```
+
+Run 11 puts a plain register (read_stage) between the block RAM and the
+payload word, so no logic shares that path, and reads one clock earlier. The
+path is then the block RAM output into one flip-flop, and it still fails on
+every seed and placer tried, because the flip-flop is placed 9 to 17 rows
+from the EBR row. clk_rx and clk_core pass on every one of these runs.
+
+```
+Info:   clk-to-q  5.05  5.05 Source tx_buffer.memory.0.0.DOB9
+Info:    routing  1.33  6.38 Net tx_read_data[9] (60,22) -> (60,13)
+Info:                          Sink tx_mac.read_stage_TRELLIS_FF_Q_9.M
+ERROR: Max frequency for clock   'clk_tx': 156.74 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 176.99 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 133.90 MHz (PASS at 67.00 MHz)
+```
+
+clk_tx therefore misses the 167 MHz target. At the real 125 MHz the worst of
+these paths (6.79 ns) has 1.2 ns of slack. The fix is the output register of
+the DP16KD (REGMODE OUTREG), which needs a registered-output option in
+`hy_sram_2clk` and takes the place of read_stage.
+
+## Runs
+
+Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
+
+| Run | Change                                                        | clk_rx | clk_tx | clk_core |
+|-----|---------------------------------------------------------------|-------:|-------:|---------:|
+| 1   | first netlist                                                 | 120.76 | 121.83 | 133.74   |
+| 2   | FINISH state, checksum folds, split static sum                | 144.68 | 136.26 | 133.00   |
+| 3   | header checks in group flags, start conditions registered     | 137.91 | 130.06 | 121.71   |
+| 4   | header shift register, payload flag                           | 158.88 | 152.70 | 132.86   |
+| 5   | MAC compare by shift register, byte source registered         | 158.86 | 137.59 | 130.21   |
+| 6   | field flags a clock ahead, byte source without an adder       | 156.27 | 151.17 | 121.43   |
+| 7   | one miss bit a checked byte, header load flag                 | 163.13 | 165.81 | 125.44   |
+| 8   | COMMIT state                                                  | 159.34 | 156.54 | 127.75   |
+| 9   | UDP limit taken from the IPv4 length a clock ahead            | 170.21 | 148.61 | 132.15   |
+| 10  | payload read decided a clock ahead                            | 175.99 | 167.20 | 133.56   |
+| 10  | same netlist, seed 2                                          | 167.36 | 147.95 | 131.44   |
+| 11  | read_stage register after the block RAM                       | 176.99 | 156.74 | 133.90   |
+| 11  | same netlist, seed 2                                          | 167.73 | 147.21 | 125.47   |
+| 11  | same netlist, seed 3                                          | 172.50 | 155.52 | 123.17   |
+| 11  | seed 1, `--placer sa`                                         | 167.79 | 159.26 | 124.12   |
+| 11  | seed 1, `--placer-heap-timingweight 30`                       | 161.47 | 147.71 | 129.18   |
+
+The resources of run 11 are given below.
+
+| Resource     | Used  |
+|--------------|------:|
+| TRELLIS_COMB | 2,923 |
+| TRELLIS_FF   | 1,843 |
+| TRELLIS_RAMW | 18    |
+| DP16KD       | 6     |
+
+The cross-domain paths were reported between 1.09 and 2.02 ns. They start at
+Gray registers, synchronizer inputs and the static configuration, and
+nextpnr does not constrain them.
+
+## Not checked
+
+clk_tx does not meet 167 MHz, as above. The I/O cells, the DELAYG setting and the pin paths
+were not timed, and belong to the receive and transmit budgets of the
+interface document. The skew between the bits of each Gray bus was not
+extracted from the routed delays. The RTL changed between the numbered
+runs, and `make test-port` passed before each run from run 2 on.
