@@ -1,0 +1,298 @@
+=====================================================
+Hythe Host Unit: Datasheet
+=====================================================
+
+1 Design
+========
+
+``hy_host`` connects the USB FIFO bridge to the register bus and carries
+trace from the core to the external SRAM and back to the bridge. It spans
+three clocks. The bridge interface, command parser and readout side run on
+clk_usb, the CSRs and the trace merge on clk_core, and the SRAM controller on
+clk_sram. Every crossing is one of three structures: an asynchronous FIFO
+(``hy_async_fifo``), a held-data handshake, or a two-flop synchronizer.
+
+The blocks are listed below with their clocks.
+
+=============================  ===========  ==============================================
+Block                          Clock        Function
+=============================  ===========  ==============================================
+``hy_host_bridge``             usb          bridge pins, word queues of 16 each way
+``hy_host_parser``             usb          REG_READ, REG_WRITE, TRACE_READ
+``hy_host_reg_cross``          usb, core    request and acknowledge toggles, held data
+``hy_host_csr``                core         register map, port and board controls
+``hy_host_trace_merge``        core         six inputs and TIMESTAMP into one stream
+``hy_async_fifo`` (trace)      core, sram   1K x 36, 2 DP16KD
+``hy_host_sram_ctrl``          sram         512K x 36 ring, OVERFLOW words
+``hy_async_fifo`` (readout)    sram, usb    512 x 36, 1 DP16KD
+``hy_host_snapshot``           sram, core   ring counters for the CSRs, held-word counts
+=============================  ===========  ==============================================
+
+The ports are those of the specification, section 9.5 (Host, trace and
+SRAM), with one parameter added. ``RING_BITS`` (default 19) sets the ring to
+2^RING_BITS words, and the unit testbench sets it to 12 so that the ring
+fills in a short run.
+
+2 Bridge Interface
+==================
+
+2.1 Pipeline
+------------
+
+Every bridge pin is registered in its I/O cell. Every output also passes one
+fabric register before its cell, and every data input one fabric register
+after it, because the data and byte-enable bits in bank 4 need a whole clock
+to cross the die. The handshake pins use the same output stages, so all
+outputs reach the pins together. The clock numbers below count from the
+clock c in which the design decides an action.
+
+==========================================  ===========
+Event                                       Clock
+==========================================  ===========
+decision (RD, WR, OE, drive, data)          c
+fabric output register                      c + 1
+pin driven by the I/O register              c + 2
+edge at which the bridge acts on the pin    end of c + 2
+RXF_N and DATA captured in the I/O cell     end of c + 2
+word written to the inbound queue           c + 4
+==========================================  ===========
+
+2.2 Reading
+-----------
+
+The design drives OE_N low for at least one clock before it drives RD_N low,
+so the bridge already drives DATA at the first read edge. A word is counted
+only where the delayed copies of its own RD_N and OE_N pins and the sampled
+RXF_N were all low at the same edge. Up to four read decisions are unresolved
+at any time. A new one is made only while the queue level plus the
+unresolved decisions, the new one included, stays within the 16 words of the
+queue. That sum grows only by a new decision, so its test is registered a
+clock ahead.
+
+2.3 Writing
+-----------
+
+TXE_N low promises room for four words. A write decided in clock c reaches
+the bridge at the end of clock c + 2, and the TXE_N sampled at the start of
+clock c reflects every word taken up to the end of clock c - 2. At most four words
+are therefore in flight against one sample, and the design writes on every
+clock in which the sampled TXE_N is low.
+
+2.4 Bus direction
+-----------------
+
+The bus is in read direction unless the outbound queue holds a word. On a
+change to writing, OE_N is raised and two idle decisions follow, so the bridge
+releases DATA one whole clock before the design drives it. On the change back,
+the design stops driving in the same clock in which OE_N goes low, and the
+bridge starts driving one clock later. The byte enables are driven all ones
+with the data, and are ignored on input. RESET_N follows the usb reset through
+an output register, so it stays high if clk_usb stops while PLL1 is unlocked.
+
+3 Commands and Register Access
+==============================
+
+3.1 Parser
+----------
+
+Commands follow the specification, section 8.1 (Commands). The choices below
+were made where the specification is silent.
+
+==========================  ======================================================
+Case                        Behaviour
+==========================  ======================================================
+REG_READ with an error      header with the status, then a data word of zero
+unknown opcode              one header, status 3, bits 15:0 copied from the command
+TRACE_READ group count      min(groups wanted, ceil(W / 8)), W the words visible to
+                            the parser when the command is decoded
+TRACE_READ words            exactly min(W, 8 x groups) trace words, the rest PAD
+SRAM reset during a group   remaining slots of the open groups are PAD words
+==========================  ======================================================
+
+The count is fixed before the header is sent, so a response never waits for
+trace, and a host that wants more simply sends TRACE_READ again. Each trace
+word passes a register in the parser on its way to the outbound queue,
+because the readout FIFO output comes straight from block RAM.
+
+3.2 Register crossing
+---------------------
+
+A request toggles a bit in clk_usb with its address and data held in
+registers. The core side sees the toggle through two flops, performs the
+access in one clock, registers the response and toggles its acknowledge. The
+parser takes the response when the synchronized acknowledge matches, at least
+two clk_usb clocks after the response was registered. Both ends of the
+handshake are reset by the union of the usb and core resets, synchronized into
+each clock. A request made while that union is in reset is answered at once
+with status 1, and a request in flight when the core is reset is answered
+with status 1 when the union reset reaches the usb side. A request is never
+replayed to a core that has just left reset.
+
+3.3 CSRs
+--------
+
+The register map is that of the specification, section 8.2 (Register map),
+with MDIO_CONTROL at offset 0x0A of each port block. The rules below were
+chosen where the specification is silent.
+
+===============================  ===============================================
+Register                         Behaviour
+===============================  ===============================================
+port offsets 0x01 to 0x09        writes are ignored while CONTROL.enable is set,
+                                 so ``port_config`` never changes under traffic
+unused bits of RW registers      read as zero, writes ignored
+DOMAIN_RESET bits 1:0            read as zero
+INJECT                           a write in the same clock as inject_taken wins
+STATUS, PLL lock and MDIO input  synchronized into clk_core
+TRACE_WRITTEN, TRACE_DROPPED,    copied from clk_sram by a held-data snapshot,
+TRACE_LEVEL                      a few clocks old when read, and cleared by a
+                                 reset of the sram domain
+===============================  ===============================================
+
+4 Trace Capture
+===============
+
+4.1 Merge
+---------
+
+The six trace inputs and the TIMESTAMP word are registered as one row of
+eight slots. Slot 0 carries an OVERFLOW word for rows dropped before it, and
+slots 1 to 7 hold dispatch, insert, page, ECC, drop 0, drop 1 and timestamp,
+in that order. A row with any valid slot enters a queue of 16 rows, and a
+serializer writes one word a clock into the trace FIFO, lowest slot first.
+Words of one clock therefore keep the source order above, and words of
+different clocks keep their arrival order. TIMESTAMP is due when the low
+TRACE_CONTROL[4:0] bits of the core clock count are zero. CONTROL.trace_enable
+gates every slot at the input.
+
+The queue is sized from the drain rate of one word a clock. A burst of B words
+over T clocks needs B - T words of storage, held in at most T rows. With 16
+rows the merge absorbs every input firing together for two clocks (12 words)
+followed by any load at or below one word a clock, and any burst of up to 16
+clocks whose excess fits in the rows. A sustained load above one word a clock
+fills the queue, and rows are then dropped and counted.
+
+4.2 SRAM ring
+-------------
+
+The SRAM controller follows the specification, section 8.4 (SRAM cycles).
+The clock numbers below count from the clock c in which the controller
+chooses a cycle, with clk_sram rising at the start of each clock.
+
+===================================================  ===================
+Event                                                Time
+===================================================  ===================
+choice of a read or write                            c
+address and control on the pins                      c + 2
+SRAM edge n (falling clk_sram)                       middle of c + 2
+write data driven on DQ, OE_N high                   c + 4
+SRAM edge n + 2, write data sampled                  middle of c + 4
+read data driven by the SRAM                         middle of c + 4 to
+                                                     middle of c + 5
+read data captured (falling clk_sram)                middle of c + 5
+read data in fabric (IDDRX1F falling output)         c + 6
+===================================================  ===================
+
+By these rules a write chosen one clock after a read would drive DQ while the
+read data is still on it, and OE_N high would cut the read short. The
+controller therefore leaves one idle clock after a read before a write. Reads
+run in bursts of up to eight, and a read burst starts only when no trace word
+is waiting, so capture at one word a core clock (half of the SRAM cycles)
+keeps up. A word is read back no sooner than four clocks after its write.
+Reads are issued only while the readout FIFO has room for them and every read
+in flight. The trace FIFO output is registered in the controller before it is
+used, and that register is emptied and counted with the FIFO when the core
+side is reset.
+
+5 Overflow and Resets
+=====================
+
+Trace never drops a word silently. Each place that can lose words counts them,
+and the OVERFLOW word is placed in the stream where the lost words would have
+been. The sources are listed below.
+
+=======================  ==============================  ================================
+Loss                     Counted in                      OVERFLOW word placed
+=======================  ==============================  ================================
+merge queue full         merge, exact                    slot 0 of the next row
+ring full                SRAM controller, exact          next word written to the ring
+reset of core            SRAM controller, from the last  next word written to the ring
+                         trace FIFO level and the last
+                         merge count seen
+reset of sram            merge, from the last trace      next word into the trace FIFO
+                         FIFO level and the last ring
+                         and readout counts seen
+reset of usb             SRAM controller, from the last  directly into the readout FIFO,
+                         readout FIFO level              ahead of the ring
+=======================  ==============================  ================================
+
+An OVERFLOW word that meets another OVERFLOW word in the SRAM controller is
+merged into one word with the sum. Counts saturate at 0xFFFFFFFF.
+
+Counts taken across a reset are built from the last values seen across the
+crossing, so they can be short by the words moved in the last few clocks
+before the reset. The testbench measured shortfalls of up to 10 words for
+core and sram resets, and of two words for a usb reset (the words held in
+the output stages of the readout FIFO and of the parser), and it fails when a
+count is long, or short by more than 16 (2 for a usb reset).
+
+6 Asynchronous FIFO
+===================
+
+``hy_async_fifo`` is a Gray-pointer FIFO through ``hy_sram_2clk`` with a
+first-word fall-through output. Either side's reset clears both sides through
+a reset synchronizer in each clock, and each side reports itself active only
+when the other side has also left reset. Until then it reads as empty and as
+full. The synchronized pointer is decoded into a register before the level
+arithmetic, which makes full and empty one clock later and never early. Under
+simulation an assertion checks that each Gray pointer changes by at most one
+bit a clock outside reset. The write and read levels are outputs, so a user
+can count what a reset discards.
+
+7 Resources and Timing
+======================
+
+The out-of-context run of ``make ooc-host`` is recorded with its figures in
+the run record for this unit. The I/O cell wrappers are replaced by fabric
+models in that run, because the pins are not pads out of context.
+
+8 Verification
+==============
+
+``make test-host`` builds the unit testbench in Verilator and runs it with a
+two-minute limit. The testbench holds a bridge model that applies the pin
+rules of the specification, section 8.3, and checks every read and write edge,
+bus contention and transmit-buffer overflow. An SRAM model applies the cycle
+rules of section 8.4 on the forwarded clock pin and checks that write data is
+driven at its edge and that OE_N stays low through every read window. The
+tests are listed below.
+
+====================================  ====================================================
+Test                                  Checks
+====================================  ====================================================
+global and port registers             every reset value, read-only writes ignored,
+                                      read-write fields, unmapped addresses, unknown
+                                      opcode, configuration held while enabled,
+                                      MDIO_CONTROL, INJECT arm cleared by inject_taken
+core domain in reset                  status 1 while in reset, status 1 for a request
+                                      in flight, correct access in the first clock after
+random capture with bursts            every word read back through TRACE_READ in order
+one word a clock with bursts          no loss, every word in order
+merge overload (1.24 words a clock)   each OVERFLOW count equal to the words missing
+ring full                             ring level 4,096, one OVERFLOW word with the exact
+                                      count, TRACE_DROPPED equal to the total
+sram, core and usb resets             OVERFLOW word present, count within the bound
+in mid-traffic                        of section 5, traffic resumes
+timestamps                            TIMESTAMP every 16 core clocks at period 4
+====================================  ====================================================
+
+9 Open Points
+=============
+
+The SRAM data pins use ``hy_io_bidir_reg`` for the registered output and
+output enable, and ``hy_io_iddr`` on the same pad for the falling-edge
+capture, because the input register of ``hy_io_bidir_reg`` samples on the
+rising edge. This simulates correctly but cannot be packed, since one pad
+takes one I/O cell. A wrapper that combines the registered output, the
+registered output enable and an IDDRX1F input behind one BB is needed before
+the top level is placed.

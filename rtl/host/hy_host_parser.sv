@@ -1,0 +1,261 @@
+// -----------------------------------------------------------------------------
+// hy_host_parser.sv : host command parser and trace readout groups
+// -----------------------------------------------------------------------------
+
+module hy_host_parser #(
+  parameter int LEVEL_BITS = 10
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  input  logic                  command_valid,
+  output logic                  command_ready,
+  input  logic [31:0]           command_data,
+
+  output logic                  response_valid,
+  input  logic                  response_ready,
+  output logic [31:0]           response_data,
+
+  output logic                  register_start,
+  output logic                  register_write,
+  output logic [15:0]           register_address,
+  output logic [31:0]           register_data,
+  input  logic                  register_link_up,
+  input  logic                  register_done,
+  input  logic                  register_failed,
+  input  logic                  register_error,
+  input  logic [31:0]           register_read_data,
+
+  input  logic                  trace_active,
+  input  logic                  trace_valid,
+  output logic                  trace_ready,
+  input  logic [35:0]           trace_word,
+  input  logic [LEVEL_BITS-1:0] trace_level
+);
+
+  localparam logic [3:0] OP_REG_READ   = 4'h1;
+  localparam logic [3:0] OP_REG_WRITE  = 4'h2;
+  localparam logic [3:0] OP_TRACE_READ = 4'h3;
+
+  localparam logic [3:0] STATUS_DONE     = 4'd0;
+  localparam logic [3:0] STATUS_IN_RESET = 4'd1;
+  localparam logic [3:0] STATUS_NO_REG   = 4'd2;
+  localparam logic [3:0] STATUS_BAD_OP   = 4'd3;
+
+  typedef enum logic [3:0] {
+    PARSE_IDLE,
+    PARSE_WRITE_DATA,
+    PARSE_ISSUE,
+    PARSE_WAIT,
+    PARSE_PLAN,
+    PARSE_HEADER,
+    PARSE_DATA,
+    PARSE_GROUP_WORD,
+    PARSE_GROUP_TYPES
+  } parse_state_e;
+
+  parse_state_e parse_state;
+  logic [3:0]   opcode;
+  logic [3:0]   status;
+  logic [15:0]  field;
+  logic [31:0]  data_word;
+
+  // ===========================================================================
+  // Trace group plan
+  // ===========================================================================
+  // The plan is made from a registered copy of the words already visible in
+  // the readout FIFO, held while the header is built, so no group ever waits
+  // for trace. The copy can only be lower than the words available.
+  logic [LEVEL_BITS-1:0] plan_level;
+  logic [LEVEL_BITS:0]   groups_ready;
+  logic [15:0]           groups_sent;
+  logic [15:0]           groups_total;
+  logic [LEVEL_BITS-1:0] words_left;
+  logic [2:0]            slot;
+  logic [31:0]           types;
+  logic [15:0]           header_groups;
+  logic [18:0]           words_in_groups;
+
+  // Trace stage
+  // The readout FIFO output comes straight from block RAM, so each word is
+  // registered before it reaches the outbound queue.
+  logic        stage_valid;
+  logic [35:0] stage_word;
+  logic        stage_take;
+  logic        stage_load;
+
+  assign stage_load  = trace_valid && (!stage_valid || stage_take);
+  assign trace_ready = stage_load;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      stage_valid <= 1'b0;
+      stage_word  <= '0;
+    end else if (!trace_active) begin
+      stage_valid <= 1'b0;
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+      stage_word  <= trace_word;
+    end else if (stage_take) begin
+      stage_valid <= 1'b0;
+    end
+
+  assign groups_ready    = ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+  assign header_groups   = (16'(groups_ready) < field) ? 16'(groups_ready) : field;
+  assign words_in_groups = {groups_total, 3'b000};
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)                                                   plan_level <= '0;
+    else if (parse_state != PARSE_PLAN && parse_state != PARSE_HEADER)
+      plan_level <= trace_level + LEVEL_BITS'(stage_valid);
+
+  // A reset of the SRAM side empties the readout FIFO, so the rest of an open
+  // group is filled with PAD words.
+  logic word_from_fifo;
+  assign word_from_fifo = (words_left != '0) && trace_active;
+  assign stage_take     = (parse_state == PARSE_GROUP_WORD) && word_from_fifo && stage_valid &&
+                          response_ready;
+
+  // ===========================================================================
+  // Outputs
+  // ===========================================================================
+  always_comb begin
+    command_ready  = 1'b0;
+    response_valid = 1'b0;
+    response_data  = '0;
+    register_start = 1'b0;
+
+    case (parse_state)
+      PARSE_IDLE, PARSE_WRITE_DATA: command_ready = 1'b1;
+      PARSE_ISSUE:                  register_start = register_link_up;
+      PARSE_HEADER: begin
+        response_valid = 1'b1;
+        response_data  = {opcode, status, 8'h00,
+                          (opcode == OP_TRACE_READ && status == STATUS_DONE) ? groups_total : field};
+      end
+      PARSE_DATA: begin
+        response_valid = 1'b1;
+        response_data  = data_word;
+      end
+      PARSE_GROUP_WORD: begin
+        response_valid = !word_from_fifo || stage_valid;
+        response_data  = word_from_fifo ? stage_word[31:0] : 32'h0;
+      end
+      PARSE_GROUP_TYPES: begin
+        response_valid = 1'b1;
+        response_data  = types;
+      end
+      default: ;
+    endcase
+  end
+
+  assign register_write   = (opcode == OP_REG_WRITE);
+  assign register_address = field;
+  assign register_data    = data_word;
+
+  // ===========================================================================
+  // Command sequence
+  // ===========================================================================
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      parse_state  <= PARSE_IDLE;
+      opcode       <= '0;
+      status       <= '0;
+      field        <= '0;
+      data_word    <= '0;
+      groups_sent  <= '0;
+      groups_total <= '0;
+      words_left   <= '0;
+      slot         <= '0;
+      types        <= '0;
+    end else begin
+      case (parse_state)
+        PARSE_IDLE:
+          if (command_valid) begin
+            opcode    <= command_data[31:28];
+            field     <= command_data[15:0];
+            status    <= STATUS_DONE;
+            data_word <= '0;
+            case (command_data[31:28])
+              OP_REG_READ:   parse_state <= PARSE_ISSUE;
+              OP_REG_WRITE:  parse_state <= PARSE_WRITE_DATA;
+              OP_TRACE_READ: parse_state <= PARSE_PLAN;
+              default: begin
+                status      <= STATUS_BAD_OP;
+                parse_state <= PARSE_HEADER;
+              end
+            endcase
+          end
+
+        PARSE_WRITE_DATA:
+          if (command_valid) begin
+            data_word   <= command_data;
+            parse_state <= PARSE_ISSUE;
+          end
+
+        PARSE_ISSUE:
+          if (register_link_up) parse_state <= PARSE_WAIT;
+          else begin
+            status      <= STATUS_IN_RESET;
+            data_word   <= '0;
+            parse_state <= PARSE_HEADER;
+          end
+
+        PARSE_WAIT:
+          if (register_failed) begin
+            status      <= STATUS_IN_RESET;
+            data_word   <= '0;
+            parse_state <= PARSE_HEADER;
+          end else if (register_done) begin
+            status      <= register_error ? STATUS_NO_REG : STATUS_DONE;
+            data_word   <= register_error ? 32'h0 : register_read_data;
+            parse_state <= PARSE_HEADER;
+          end
+
+        PARSE_PLAN: begin
+          groups_total <= header_groups;
+          groups_sent  <= '0;
+          slot         <= '0;
+          types        <= '0;
+          parse_state  <= PARSE_HEADER;
+        end
+
+        PARSE_HEADER:
+          if (response_ready) begin
+            if (opcode == OP_TRACE_READ && status == STATUS_DONE) begin
+              words_left  <= (19'(plan_level) < words_in_groups) ? plan_level :
+                                                                  LEVEL_BITS'(words_in_groups);
+              parse_state <= (groups_total == '0) ? PARSE_IDLE : PARSE_GROUP_WORD;
+            end
+            else
+              parse_state <= (opcode == OP_REG_READ) ? PARSE_DATA : PARSE_IDLE;
+          end
+
+        PARSE_DATA:
+          if (response_ready) parse_state <= PARSE_IDLE;
+
+        PARSE_GROUP_WORD:
+          if (response_valid && response_ready) begin
+            if (!trace_active) begin
+              words_left <= '0;
+            end else if (word_from_fifo) begin
+              words_left <= words_left - 1'b1;
+              types      <= types | (32'(stage_word[35:32]) << {slot, 2'b00});
+            end
+            slot <= slot + 1'b1;
+            if (slot == 3'd7) parse_state <= PARSE_GROUP_TYPES;
+          end
+
+        PARSE_GROUP_TYPES:
+          if (response_ready) begin
+            types       <= '0;
+            groups_sent <= groups_sent + 1'b1;
+            parse_state <= (groups_sent + 1'b1 == groups_total) ? PARSE_IDLE :
+                                                                 PARSE_GROUP_WORD;
+          end
+
+        default: parse_state <= PARSE_IDLE;
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,123 @@
+// -----------------------------------------------------------------------------
+// hy_host_reg_cross.sv : register request handshake, usb to core
+// -----------------------------------------------------------------------------
+
+module hy_host_reg_cross
+  import hythe_pkg::*;
+(
+  input  logic          clk_usb,
+  input  logic          usb_reset_n,
+  input  logic          clk_core,
+  input  logic          core_reset_n,
+
+  input  logic          start,
+  input  logic          write,
+  input  logic [15:0]   address,
+  input  logic [31:0]   write_data,
+  output logic          link_up,
+  output logic          done,
+  output logic          failed,
+  output logic          error,
+  output logic [31:0]   read_data,
+
+  output reg_request_t  request,
+  input  reg_response_t response
+);
+
+  // ===========================================================================
+  // Link reset
+  // ===========================================================================
+  // Both ends of the handshake are cleared by a reset of either domain, so a
+  // request in flight is never replayed to a core that has just left reset.
+  logic link_reset_n;
+  logic link_usb_n;
+  logic link_core_n;
+
+  assign link_reset_n = usb_reset_n & core_reset_n;
+
+  hy_reset_sync usb_link_sync (
+    .clk         (clk_usb),
+    .reset_in_n  (link_reset_n),
+    .reset_out_n (link_usb_n)
+  );
+
+  hy_reset_sync core_link_sync (
+    .clk         (clk_core),
+    .reset_in_n  (link_reset_n),
+    .reset_out_n (link_core_n)
+  );
+
+  assign link_up = link_usb_n;
+
+  // ===========================================================================
+  // Usb side
+  // ===========================================================================
+  logic        request_toggle;
+  logic        acknowledge_toggle;
+  logic        acknowledge_synced;
+  logic        pending;
+  logic        held_write;
+  logic [15:0] held_address;
+  logic [31:0] held_data;
+  logic        response_error;
+  logic [31:0] response_data;
+
+  hy_sync2 acknowledge_sync (
+    .clk     (clk_usb),
+    .reset_n (link_usb_n),
+    .in      (acknowledge_toggle),
+    .out     (acknowledge_synced)
+  );
+
+  always_ff @(posedge clk_usb or negedge link_usb_n)
+    if (!link_usb_n) begin
+      request_toggle <= 1'b0;
+      held_write     <= 1'b0;
+      held_address   <= '0;
+      held_data      <= '0;
+    end else if (start && !pending) begin
+      request_toggle <= ~request_toggle;
+      held_write     <= write;
+      held_address   <= address;
+      held_data      <= write_data;
+    end
+
+  always_ff @(posedge clk_usb or negedge usb_reset_n)
+    if (!usb_reset_n)                    pending <= 1'b0;
+    else if (start && !pending && link_up) pending <= 1'b1;
+    else if (done || failed)             pending <= 1'b0;
+
+  assign failed    = pending && !link_up;
+  assign done      = pending && link_up && (acknowledge_synced == request_toggle);
+  assign error     = response_error;
+  assign read_data = response_data;
+
+  // ===========================================================================
+  // Core side
+  // ===========================================================================
+  logic request_synced;
+
+  hy_sync2 request_sync (
+    .clk     (clk_core),
+    .reset_n (link_core_n),
+    .in      (request_toggle),
+    .out     (request_synced)
+  );
+
+  assign request.valid   = (request_synced != acknowledge_toggle);
+  assign request.write   = held_write;
+  assign request.address = held_address;
+  assign request.data    = held_data;
+
+  always_ff @(posedge clk_core or negedge link_core_n)
+    if (!link_core_n) begin
+      acknowledge_toggle <= 1'b0;
+      response_error     <= 1'b0;
+      response_data      <= '0;
+    end else if (request.valid) begin
+      acknowledge_toggle <= request_synced;
+      response_error     <= response.error;
+      response_data      <= response.data;
+    end
+
+endmodule

@@ -1,0 +1,207 @@
+// -----------------------------------------------------------------------------
+// hy_async_fifo.sv : Gray-pointer FIFO between two clocks
+// -----------------------------------------------------------------------------
+
+module hy_async_fifo #(
+  parameter int WIDTH     = 36,
+  parameter int DEPTH     = 1024,
+  parameter int ADDR_BITS = $clog2(DEPTH)
+) (
+  input  logic                 write_clk,
+  input  logic                 write_reset_n,
+  input  logic                 write_valid,
+  output logic                 write_ready,
+  input  logic [WIDTH-1:0]     write_data,
+  output logic [ADDR_BITS:0]   write_level,
+  output logic                 write_active,
+
+  input  logic                 read_clk,
+  input  logic                 read_reset_n,
+  output logic                 read_valid,
+  input  logic                 read_ready,
+  output logic [WIDTH-1:0]     read_data,
+  output logic [ADDR_BITS:0]   read_level,
+  output logic                 read_active
+);
+
+  localparam int PTR_BITS = ADDR_BITS + 1;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] gray);
+    logic [PTR_BITS-1:0] value;
+    for (int i = 0; i < PTR_BITS; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  logic [PTR_BITS-1:0] write_gray;
+  logic [PTR_BITS-1:0] read_gray;
+
+  // ===========================================================================
+  // Union reset
+  // ===========================================================================
+  // Either side's reset clears both sides, so neither keeps a pointer that the
+  // other has forgotten. Each side then waits for the other to leave reset.
+  logic both_reset_n;
+  logic write_side_n;
+  logic read_side_n;
+  logic write_peer_up;
+  logic read_peer_up;
+
+  assign both_reset_n = write_reset_n & read_reset_n;
+
+  hy_reset_sync write_reset_sync (
+    .clk         (write_clk),
+    .reset_in_n  (both_reset_n),
+    .reset_out_n (write_side_n)
+  );
+
+  hy_reset_sync read_reset_sync (
+    .clk         (read_clk),
+    .reset_in_n  (both_reset_n),
+    .reset_out_n (read_side_n)
+  );
+
+  hy_sync2 write_peer_sync (
+    .clk     (write_clk),
+    .reset_n (write_side_n),
+    .in      (read_side_n),
+    .out     (write_peer_up)
+  );
+
+  hy_sync2 read_peer_sync (
+    .clk     (read_clk),
+    .reset_n (read_side_n),
+    .in      (write_side_n),
+    .out     (read_peer_up)
+  );
+
+  assign write_active = write_peer_up;
+  assign read_active  = read_peer_up;
+
+  // ===========================================================================
+  // Write side
+  // ===========================================================================
+  logic [PTR_BITS-1:0] write_binary;
+  logic [PTR_BITS-1:0] read_gray_synced;
+  logic [PTR_BITS-1:0] read_binary_synced;
+  logic                write_fire;
+
+  hy_sync2 #(.WIDTH(PTR_BITS)) read_pointer_sync (
+    .clk     (write_clk),
+    .reset_n (write_side_n),
+    .in      (read_gray),
+    .out     (read_gray_synced)
+  );
+
+  // The decoded pointer is registered to keep the Gray decode out of the
+  // level arithmetic. The extra clock only makes full and empty later.
+  always_ff @(posedge write_clk or negedge write_side_n)
+    if (!write_side_n) read_binary_synced <= '0;
+    else               read_binary_synced <= from_gray(read_gray_synced);
+
+  assign write_level        = write_binary - read_binary_synced;
+  assign write_ready        = write_active && (write_level != PTR_BITS'(DEPTH));
+  assign write_fire         = write_valid && write_ready;
+
+  always_ff @(posedge write_clk or negedge write_side_n)
+    if (!write_side_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_fire) begin
+      write_binary <= write_binary + 1'b1;
+      write_gray   <= to_gray(write_binary + 1'b1);
+    end
+
+  // ===========================================================================
+  // Read side
+  // ===========================================================================
+  logic [PTR_BITS-1:0] read_binary;
+  logic [PTR_BITS-1:0] write_gray_synced;
+  logic [PTR_BITS-1:0] write_binary_synced;
+  logic                memory_read;
+  logic                output_valid;
+
+  hy_sync2 #(.WIDTH(PTR_BITS)) write_pointer_sync (
+    .clk     (read_clk),
+    .reset_n (read_side_n),
+    .in      (write_gray),
+    .out     (write_gray_synced)
+  );
+
+  // First-word fall-through. The memory output register is the output stage,
+  // and it is read again only when its word is taken.
+  always_ff @(posedge read_clk or negedge read_side_n)
+    if (!read_side_n) write_binary_synced <= '0;
+    else              write_binary_synced <= from_gray(write_gray_synced);
+
+  assign memory_read = read_active && (read_binary != write_binary_synced) &&
+                       (!output_valid || read_ready);
+  assign read_valid  = output_valid;
+  assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(output_valid);
+
+  always_ff @(posedge read_clk or negedge read_side_n)
+    if (!read_side_n) begin
+      read_binary  <= '0;
+      read_gray    <= '0;
+      output_valid <= 1'b0;
+    end else begin
+      if (memory_read) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray   <= to_gray(read_binary + 1'b1);
+      end
+      if (memory_read)     output_valid <= 1'b1;
+      else if (read_ready) output_valid <= 1'b0;
+    end
+
+  // ===========================================================================
+  // Storage
+  // ===========================================================================
+  hy_sram_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+    .write_clk     (write_clk),
+    .write_enable  (write_fire),
+    .write_address (write_binary[ADDR_BITS-1:0]),
+    .write_data    (write_data),
+    .read_clk      (read_clk),
+    .read_enable   (memory_read),
+    .read_address  (read_binary[ADDR_BITS-1:0]),
+    .read_data     (read_data)
+  );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+`ifndef SYNTHESIS
+  logic [PTR_BITS-1:0] write_gray_previous;
+  logic [PTR_BITS-1:0] read_gray_previous;
+  logic                write_previous_valid;
+  logic                read_previous_valid;
+
+  initial begin
+    write_previous_valid = 1'b0;
+    read_previous_valid  = 1'b0;
+  end
+
+  // A reset may clear several bits at once, so the cycle after it is exempt.
+  always_ff @(posedge write_clk) begin
+    if (write_previous_valid && write_side_n)
+      assert ($countones(write_gray ^ write_gray_previous) <= 1)
+        else $error("%m: write Gray pointer moved from %h to %h in one clock",
+                    write_gray_previous, write_gray);
+    write_gray_previous  <= write_gray;
+    write_previous_valid <= write_side_n;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_previous_valid && read_side_n)
+      assert ($countones(read_gray ^ read_gray_previous) <= 1)
+        else $error("%m: read Gray pointer moved from %h to %h in one clock",
+                    read_gray_previous, read_gray);
+    read_gray_previous  <= read_gray;
+    read_previous_valid <= read_side_n;
+  end
+`endif
+
+endmodule
