@@ -1,0 +1,301 @@
+==============================================
+Hythe Prototype: Top-Level Verification Plan
+==============================================
+
+1 Testbench
+===========
+
+The top-level testbench ``tb_top`` places ``hythe_top`` on a model of its
+board. Two RGMII PHY models drive the receive pins and decode the transmit
+pins, an SRAM model answers the trace SRAM pins, and a bridge model with a
+host command driver answers the USB FIFO pins. A 25 MHz oscillator and the
+board reset pin complete the board. The testbench is written in
+SystemVerilog and runs in Verilator with timing support. A reduced build runs
+in Icarus for four-state checks on the RTL as Yosys elaborates it, because
+Icarus cannot read the RTL itself. The same testbench drives the netlist from
+synthesis.
+
+A run takes one case folder of ``tests/cases`` (``port0.frames``,
+``port1.frames`` and ``meta.json``). After reset the host reads ID and polls
+STATUS until both receive clocks are alive and both ports are out of reset.
+Each port then sends its items with the stated gaps while the host reads the
+trace in the background and the bridge stalls at random. When every expected
+reply has arrived, the host reads the counters, disables the trace, reads the
+trace out until the ring is empty and writes the dump folder. The model
+comparison is then made by ``tools/check_run.py``.
+
+The files of the testbench are listed below.
+
+==============================  ============================================================
+File                            Contents
+==============================  ============================================================
+tb/top/tb_top.sv                board, host commands, trace readout, run record
+tb/top/tb_rgmii_phy.sv          PHY model and host port of one RGMII link
+tb/top/tb_sram.sv               512K x 36 pipelined no-bus-latency SRAM
+tb/top/tb_usb_bridge.sv         32-bit synchronous FIFO bridge in 245 mode
+tb/top/tb_bank_scoreboard.sv    read-before-write checks on the eight hash banks
+tb/top/tb_gray_check.sv         one-count step check, bound into every Gray crossing
+tb/top/tb_binds.sv              bind directives of the design checkers
+tb/top/tb_status_pkg.sv         error count shared by the bound checkers
+tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
+tb/top/tb_internals.svh         scoreboard wiring to the bank ports
+tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
+tb/top/tb_dut.svh               ``hythe_top`` instance and board nets
+tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks
+tools/run_case.py               build, run, time-out and model comparison of one case
+tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
+==============================  ============================================================
+
+2 Board Models
+==============
+
+2.1 RGMII PHY
+-------------
+
+Every receive byte takes one RXC period. The low nibble and DV are driven a
+quarter period before the rising edge of RXC, and the high nibble and DV xor
+ER a quarter period before the falling edge, which is the RGMII-ID timing
+with the data centred on both edges. A frame is sent as seven 0x55 bytes,
+0xD5, the frame from the case and 12 idle bytes, and an ``idle n`` item adds
+n byte times.
+
+Each receive clock runs at 125 MHz with the offset of the case (``ppm`` in
+``meta.json``) plus a triangular drift of 20 ppm peak, taking 200 us from one
+extreme to the other. The sum is held within 200 ppm either way. RXC stops while the PHY reset
+pin is low, at power-on in the ``power_on_no_rxc`` scenario, and while a
+scenario stops it.
+
+The transmit side samples TXD and TX_CTL on both edges of TXC. A frame must
+start with the preamble and delimiter, be 64 to 1,518 bytes long, carry a
+correct FCS and follow at least 12 idle bytes, and TX_ER must never be seen.
+An 802.3x PAUSE frame is not a reply. It is counted and holds the next frame
+of that port for its quanta. Every other frame is written to the reply file
+of its port.
+
+2.2 Trace SRAM
+--------------
+
+The model follows the cycle rules of the specification (section 8.4) on the
+forwarded ``sram_clk`` pin. The assumed part figures are a clock-to-output
+time of 3.0 ns and an output hold of 1.0 ns. Read data is unknown from 1.0 ns
+to 3.0 ns after edge n + 2 and valid from then until 1.0 ns after edge n + 3.
+DQ is driven only while OE_N is low. Once reset has been released the model
+fails any of the cases below.
+
+* A control pin is unknown, or the address is unknown while CE_N is low.
+* ADV/LD is high while CE_N is low, which would start a burst.
+* OE_N is low, or DQ is unknown, at the edge where write data is sampled.
+* OE_N is high at the edge that ends a read's data window.
+* Write data is due at an edge that also ends a read's data window.
+
+2.3 USB bridge and host
+-----------------------
+
+The model follows the bridge rules of the specification (section 8.3). It
+drives CLK at 100 MHz and changes its outputs 1.0 ns after each rising edge,
+with the new value valid at 7.0 ns (assumed figures). A word is taken from
+the host queue only at an edge where RD_N, OE_N and RXF_N are low, and the
+word must have been driven since the edge before. A word is taken from the
+design at every edge where WR_N is low, with BE all ones. A write into a full
+16-word bridge buffer, a write while the bridge drives DATA, and WR_N and OE_N
+low together are failures. RXF_N and TXE_N are raised at random for the
+percentage given by ``--stall`` (20 % by default), and the host drains the
+bridge buffer at the same random rate.
+
+The host driver issues one command at a time. REG_READ expects a header and a
+data word, REG_WRITE a header, and TRACE_READ a header and nine words for
+each group it reports. After a REG_READ with a non-zero status the data word
+is accepted but not required, because the specification does not say whether
+it is sent. Trace words are written to ``trace.words`` without PAD words. A
+PAD word with a payload, an unknown type, an OVERFLOW word with a zero count
+and a response that does not arrive within 20,000 bridge clocks are failures.
+
+3 Case Flow
+===========
+
+``tools/run_case.py`` builds the Verilator model once for each content of the
+RTL, testbench and flags, in ``build/tb/obj_<key>``, with a lock against
+concurrent builds. It turns each ``.frames`` file into a token stream, runs
+the model with a wall-clock limit and a simulated-time limit, and then runs
+``tools/check_run.py``. A run fails when a tool is missing or fails, a file
+cannot be parsed, the run does not complete, the testbench counts an error,
+the simulator log holds an error, or the checker reports a failure or gives
+no summary line. A ``marker n`` item lets a scenario start at that point of
+the stream, and a ``hold n`` item stops the stream until the scenario has
+released it n times.
+
+The dump folder holds the reply files, ``trace.words`` and ``run.json``. The
+fields of ``run.json`` beyond case, completed and core_cycles are given below.
+
+====================  ==========================================================
+Field                 Contents
+====================  ==========================================================
+errors                failures counted by the testbench, by source in
+                      error_sources
+frames_sent           frames sent on each port
+replies_expected      frames that expect a reply, may_drop frames excluded
+pause_received        PAUSE frames from the design on each port
+cut_frames            frames cut on the wire inside a transmit reset window
+epoch                 reply counts and trace words read when the second half of
+                      a split run starts, -1 when the run is not split
+registers             counters read at the end of the run
+gray_steps            Gray crossing steps seen by the bound checkers
+scoreboard_reads      bank reads checked by the scoreboard
+====================  ==========================================================
+
+4 Checks on the Design
+======================
+
+4.1 Bank read scoreboard
+------------------------
+
+The scoreboard watches the ports of every ``hy_hash_bank`` at
+``tb_top.dut.engine.bank[b].store`` and the dispatch and retirement ports of
+``tb_top.dut.engine``. A slot counts as written when its entry write-done has
+been seen since the last clear. A head counts as locked from the retirement of
+an inserted value of its bucket until the head write-done. Rows of writes are
+queued per bank, so a bank that registers a write before it performs it is
+handled. A retirement reported after its writes does not lock the head. The
+scoreboard fails a read of an unwritten slot, a read of a locked head, a read
+of a head whose bucket has no value in flight, a retirement without a
+dispatch, and a write-done without a write.
+
+4.2 Gray crossings
+------------------
+
+``tb_gray_check`` is bound into every ``hy_port_gray_cross`` and onto both
+pointers of every ``hy_async_fifo`` (with the union reset of its side). It
+decodes the source-side Gray value at each source clock and fails any step
+other than 0 or +1, except in clocks where the crossing is cleared or its
+source is in reset.
+
+4.3 Unknown outputs
+-------------------
+
+From 3 us after the board reset is released, TXC, TX_CTL, MDC, the PHY resets,
+RD_N, WR_N, OE_N, the bridge reset, and every SRAM control pin and the SRAM
+clock are sampled on each oscillator edge, and an unknown value is a failure.
+This check only has force in the Icarus run, because Verilator has two
+states.
+
+5 Cases and Scenarios
+=====================
+
+The cases of ``tools/gen_cases.py`` are run as they are. The directed cases
+below are written by ``tb/gen_directed.py``. Each one names a scenario in its
+``meta.json`` and carries its own checks in ``tb_scenarios.svh``. Frames that
+a reset may lose are listed under ``may_drop``. Where a core reset loses
+every record, the run is split at the ``hold`` item and checked in two
+halves. The table gives each directed case, its checks and the review finding
+that it covers (section 2 and 3 of the design review record).
+
+=====================  ==============================================================  =========
+Case                   Checks beyond the model comparison                              Finding
+=====================  ==============================================================  =========
+top_reset_core         core reset forced in mid-traffic and held until both streams    R6
+                       stop; REG_READ during it answers status 1; REG_READ in the
+                       first clocks after it answers ID; DISPATCH_COUNT and
+                       CODES_USED read zero; the second half is compared alone
+top_reset_usb          bridge domain reset forced with a command in flight; a          R6
+                       command waiting when it ends is answered correctly
+top_reset_tx           DOMAIN_RESET.tx in mid-traffic; frames may be cut only inside   R6
+                       the window; replies resume
+top_reset_sram         DOMAIN_RESET.sram while timestamps stream at one per 16         R6
+                       clocks; TRACE_READ during it answers status 1 with no groups
+top_reset_rx0, _rx1    CSR port reset between frames; the held frame starts in the     R2, S1
+                       first receive clock after the MAC reset ends and is answered;
+                       the other port runs on
+top_port_reset_long    CSR port reset from mid-frame, held over 64 core clocks         R2
+top_rxc_stop           RXC stopped 10 us in mid-frame while pages wait behind a        R2, S1
+                       one-bucket dictionary; the committed pages are answered,
+                       port 1 runs on, and port 0 answers traffic after it resumes
+top_power_on           RXC absent at power-on; STATUS must show both ports dead and    R2
+                       in reset after 50 us; traffic after RXC starts is answered
+top_trace_overflow     one timestamp a clock with the SRAM side held 40 us; an         (trace)
+                       OVERFLOW word with a count must appear, TRACE_DROPPED must be
+                       non-zero and at least the sum of the counts read
+column_reset_mid       column reset from port 1 between the fragments of a port 0      R9, S4
+                       dictionary, then a rerun column
+every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
+=====================  ==============================================================  =========
+
+6 Make Targets
+==============
+
+The targets of the testbench are listed below.
+
+============  ==================================================================
+Target        Action
+============  ==================================================================
+tb-build      builds the Verilator model of the current RTL
+tb-short      checks the directed cases against their generator, then runs every
+              case in ``tests/cases`` (CI)
+tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
+              rate checks (no PAUSE, no receive overflow), outside CI
+tb-icarus     elaborates the RTL with Yosys (``proc`` only) and runs
+              ``short_frames`` in Icarus with four-state checks
+tb-gate       writes the netlist of the flow's synthesis as Verilog and runs
+              ``short_frames`` on it in Verilator
+coverage      runs every case with line coverage and reports the RTL figure
+              against a minimum of 90 %
+============  ==================================================================
+
+7 Status
+========
+
+7.1 Results
+-----------
+
+The runs below were made on the RTL as it stood at the time of each run,
+while the units were still changing. The last ``make tb-short`` ran all 23
+cases in 74 s of wall time with the model already built. The results are
+given below.
+
+=====================  ================================================================
+Run                    Result
+=====================  ================================================================
+make tb-short          22 of 23 cases passed. bad_page failed the model comparison: a
+                       column reset page with a count of 1 was executed (status OK),
+                       where the model answers BAD_PAGE, and the replay stops there.
+make coverage          94.8 % of the Verilator line coverage points of the RTL (1,959
+                       of 2,067), with bad_page failing as above. The lowest file is
+                       hy_host_csr.sv at 67.5 %. Verilator counts statement blocks,
+                       not every source line.
+make tb-icarus         One run of short_frames passed on the RTL of one moment (171
+                       replies, 334 trace words, no unknown control output). On later
+                       RTL, vvp crashes in its scheduler before the first reply. The
+                       cause is not known.
+make tb-gate           The netlist of the flow's synthesis builds and runs at about
+                       10 us of simulated time a second. Both ports commit frames,
+                       but every page is counted in PAGES_BAD and no reply is sent,
+                       so the smoke test fails. The cause is not known.
+make tb-rate           Not run.
+=====================  ================================================================
+
+Two faults of the testbench were found by these runs and fixed. The end of a
+run was tested on the reply counts in the same step in which a stream raised
+them, so a case whose frames were all queued at once (one_bucket) ended
+without its replies. It then failed only in the model comparison. The Gray
+checks on ``hy_async_fifo`` first took the port resets instead of the union
+resets of each side, and failed on the clears that follow a reset of the
+other side.
+
+Each check was also shown to fail once on a bad input. The models and
+checkers were fed one fault each in a scratch testbench (write data sampled
+with OE_N low, RD_N without OE_N a clock before, a Gray step of two counts, a
+read of an unwritten slot, a reply with a wrong FCS), and each counted it.
+``tools/run_case.py`` failed on an unparsable ``.frames`` line, on a
+``meta.json`` without ``ppm``, on a simulated time-out and on missing coverage
+data, and ``tb/gen_directed.py --check`` failed on an edited case file.
+
+7.2 Not yet run
+---------------
+
+* The ``tb-rate`` runs, which need hours of simulation.
+* A passing smoke test on the netlist, and a passing four-state run on the
+  current RTL.
+* The MDIO interface, because the PHY models do not answer management frames.
+* Receive errors (RX_ER) inside frames, which the token stream supports but no
+  case uses yet.
+* Reads of a locked head in the clocks between allocation and the retirement
+  report, when the engine reports a retirement after its writes.

@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# tb.mk : top-level testbench targets
+# -----------------------------------------------------------------------------
+
+TB_BUILD       := $(BUILD)/tb
+TB_RUN         := $(PYTHON) tools/run_case.py
+TB_CASES       := $(sort $(wildcard tests/cases/*/meta.json))
+TB_SHORT_WALL  := 300
+TB_RATE_CASES  := $(TB_BUILD)/rate_cases
+TB_SMOKE       := tests/cases/short_frames
+COVERAGE_MIN   := 90
+
+.PHONY: tb-build tb-short tb-rate tb-icarus tb-gate coverage tb-directed
+
+# =============================================================================
+# Model build and short runs
+# =============================================================================
+tb-build:
+	$(TB_RUN) --build-only
+
+tb-directed:
+	$(PYTHON) tb/gen_directed.py --check
+
+# Every case folder runs, and the target fails at the end if any run failed.
+tb-short: tb-build tb-directed
+	@failed=0; for meta in $(TB_CASES); do \
+	  case_dir=$$(dirname $$meta); \
+	  $(TB_RUN) $$case_dir --dump $(TB_BUILD)/short/$$(basename $$case_dir) \
+	    --wall $(TB_SHORT_WALL) || failed=$$((failed + 1)); \
+	done; \
+	echo "tb-short: $$failed of $(words $(TB_CASES)) cases failed"; test $$failed -eq 0
+
+# =============================================================================
+# Full-length runs, outside CI
+# =============================================================================
+tb-rate: tb-build
+	rm -rf $(TB_RATE_CASES)
+	$(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
+	@failed=0; for case_dir in $(TB_RATE_CASES)/*/; do \
+	  $(TB_RUN) $$case_dir --dump $(TB_BUILD)/rate/$$(basename $$case_dir) \
+	    --wall 43200 --rate || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# =============================================================================
+# Four-state run in Icarus
+# =============================================================================
+tb-icarus:
+	$(TB_RUN) $(TB_SMOKE) --simulator icarus --dump $(TB_BUILD)/icarus/dump --wall 3600
+
+# =============================================================================
+# Synthesized netlist
+# =============================================================================
+# The netlist is written from the synthesis result of the flow, so the smoke
+# test runs on exactly what is placed.
+TB_GATE_NETLIST := $(TB_BUILD)/gate/hythe_top_gate.v
+
+$(TB_GATE_NETLIST): $(SYNTH_JSON)
+	mkdir -p $(TB_BUILD)/gate
+	yosys -q -l $(TB_BUILD)/gate/netlist.log -p \
+	  "read_json $<; write_verilog -noattr -norename $@"
+
+tb-gate: $(TB_GATE_NETLIST)
+	$(TB_RUN) $(TB_SMOKE) --simulator gate --gate-netlist $(TB_GATE_NETLIST) \
+	  --dump $(TB_BUILD)/gate/dump --wall 7200
+
+# =============================================================================
+# Line coverage
+# =============================================================================
+coverage: tb-directed
+	rm -rf $(TB_BUILD)/coverage
+	@failed=0; for meta in $(TB_CASES); do \
+	  case_dir=$$(dirname $$meta); \
+	  $(TB_RUN) $$case_dir --coverage --dump $(TB_BUILD)/coverage/$$(basename $$case_dir) \
+	    --wall 900 || failed=$$((failed + 1)); \
+	done; \
+	$(TB_RUN) --coverage-report $(TB_BUILD)/coverage --minimum $(COVERAGE_MIN) || failed=$$((failed + 1)); \
+	test $$failed -eq 0

@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// tb_paths.svh : design instance paths watched or forced by the testbench
+// -----------------------------------------------------------------------------
+
+`ifndef TB_PATHS_SVH
+`define TB_PATHS_SVH
+
+// ============================================================================
+// Synchronized domain resets, active low
+// ============================================================================
+`define TB_CORE_RESET_N   tb_top.dut.core_reset_n
+`define TB_SRAM_RESET_N   tb_top.dut.sram_reset_n
+`define TB_TX_RESET_N     tb_top.dut.tx_reset_n
+`define TB_USB_RESET_N    tb_top.dut.usb_domain_reset_n
+
+// ============================================================================
+// Insertion engine and its banks
+// ============================================================================
+`define TB_ENGINE         tb_top.dut.engine
+`define TB_BANK(b)        tb_top.dut.engine.bank[b].store
+
+// ============================================================================
+// Receive MAC reset of port p, active low
+// ============================================================================
+`define TB_RX_MAC_RESET_N(p) tb_top.dut.port[p].rgmii.rx_mac_reset_n
+
+`endif
