@@ -156,6 +156,7 @@ register is empty, the engine is idle and no retirement is in the pipeline,
 pulses clear_start, and waits for clear_busy to rise and fall. It then fails
 every incomplete build record on both ports with COLUMN_RESET, and the
 requesting port writes its reply with the dispatch number in the info field.
+From the grant to the reopen a data page that needs a record swap waits.
 The engine must raise clear_busy in some clock after the pulse, or the
 dispatcher stays held.
 
@@ -193,7 +194,7 @@ The rules below fill places where the specification is silent.
 
 * The dictionary size, first local and count checks apply to dictionary
   fragments, and the count and length checks to data pages. A column reset
-  is checked for version and type only.
+  with a nonzero count is BAD_PAGE.
 * A fragment with index 0 and a nonzero first local opens a new record that
   is already failed with FRAGMENT_GAP.
 * A fragment does not follow when its dictionary size differs from the
@@ -204,7 +205,10 @@ The rules below fill places where the specification is silent.
   replies. A dropped page writes an ERROR word (source 3, reason 3) on
   trace_page.
 * The failure of a column reset is applied to the build records when
-  dispatch reopens.
+  dispatch reopens. No record is swapped in from the grant of a column reset
+  to its reopen, so the result is the same as failing the records at the
+  grant, while every fragment dispatched earlier still replies with the
+  status it had before the column reset.
 * INSERT words of failed values carry code 0.
 * The reply words are big-endian, the first byte in bits 31:24 of tx_data.
 

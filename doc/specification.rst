@@ -185,11 +185,11 @@ and the RTL follow them.
 
 * A fragment whose dictionary size differs from that of its record does not
   follow, so it fails the row group with FRAGMENT_GAP.
-* A fragment that follows exactly after the LAST fragment still continues the
-  record. A dictionary is complete only when LAST has been seen and the values
-  received equal the dictionary size.
-* Fragment 0 with a nonzero first local index opens a record, which is then
-  failed with DICT_INCOMPLETE at its swap.
+* A fragment after the LAST fragment of its record does not follow. A
+  dictionary is complete only when LAST has been seen and the values received
+  equal the dictionary size.
+* Fragment 0 with a nonzero first local index opens a record that is already
+  failed with FRAGMENT_GAP.
 * When the build and the active record hold the same row group, a data page
   swaps in the build record.
 * A NO_REMAP reply and the reply to a data page of a failed row group echo the
@@ -199,13 +199,19 @@ and the RTL follow them.
   checks apply to dictionary pages only, and a column reset with a nonzero
   count is BAD_PAGE.
 * A column reset fails the incomplete build records at the moment it is
-  dispatched.
+  dispatched. A data page that needs a record swap waits from the dispatch of
+  a column reset until dispatch reopens, and a fragment dispatched before the
+  column reset replies with the status its row group had before it.
 * A value whose insertion failed is written into the remap as 0xFFFF, and the
   code field of its INSERT word is zero.
 * A corrected ECC error is not written back to the bank.
 * A port reset never replaces the first failure of a row group.
 * A ROW_GROUP word carries the status of the record after its swap. A DATA_PAGE
-  word is written for every data page except BAD_PAGE ones, NO_REMAP included.
+  word is written for every data page, BAD_PAGE and NO_REMAP included. A page
+  dropped for a short payload or a wrong magic writes an ERROR word (source 3,
+  reason 3).
+* A fragment joins its record when the dispatcher grants it, so a column reset
+  dispatched ahead of the LAST fragment of a row group fails that row group.
 
 5 Hash Table
 ============
@@ -269,8 +275,8 @@ which they were built.
 ------------
 
 Dictionary fragments and column resets of both ports are dispatched one at a
-time, in the order in which their headers reach the sequencer, port 0 first
-when both arrive in one clock. Each receives the next dispatch number, which
+time, in the order in which their headers reach the sequencer. When both
+ports wait at once, the port that was not served last goes first. Each receives the next dispatch number, which
 counts from 0 after a core reset and is returned in its reply. The values of
 a fragment are dispatched in order, at most one per core clock, and each
 value takes the next sequence number.

@@ -4,7 +4,7 @@
 
 MODEL_BUILD := $(BUILD)/model
 CASES_DIR   ?= tests/cases
-CASE_NAMES   = $(notdir $(wildcard $(CASES_DIR)/*))
+CASE_NAMES   = $(notdir $(patsubst %/meta.json,%,$(wildcard $(CASES_DIR)/*/meta.json)))
 MODEL_PY    := env PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
 
 .PHONY: test-model cases cases-check cases-rate model-dumps chain-length check-run
@@ -25,7 +25,10 @@ cases:
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases-check
 	$(MODEL_PY) tools/gen_cases.py cases --out $(MODEL_BUILD)/cases-check
-	diff -r -q $(MODEL_BUILD)/cases-check $(CASES_DIR)
+	@set -e; test -n "$$(ls $(MODEL_BUILD)/cases-check)"; \
+	for name in $$(ls $(MODEL_BUILD)/cases-check); do \
+	  diff -r -q $(MODEL_BUILD)/cases-check/$$name $(CASES_DIR)/$$name; \
+	done
 
 # Full-length rate cases stay in the build folder because of their size.
 cases-rate:

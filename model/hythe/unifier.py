@@ -90,6 +90,8 @@ class Unifier:
         return not request.bad and request.page_type in (PAGE_DICT, PAGE_COLUMN_RESET)
 
     def bad_page(self, port, request):
+        if request.page_type == PAGE_DATA:
+            self._emit(trace.data_page_word(port, STATUS_BAD_PAGE, request.index))
         return Reply(request.page_type | PAGE_REPLY_FLAG, STATUS_BAD_PAGE,
                      request.row_group, request.index)
 
@@ -107,9 +109,12 @@ class Unifier:
         follows = (record is not None and record.row_group == request.row_group
                    and request.index == record.next_index
                    and request.first_local == record.next_first
-                   and request.dict_size == record.dict_size)
+                   and request.dict_size == record.dict_size
+                   and not record.last_seen)
         if request.index == 0:
             record = Record(request.row_group, request.dict_size)
+            if request.first_local != 0:
+                record.fail(STATUS_FRAGMENT_GAP)
             state.build = record
         elif not follows:
             if record is not None and record.row_group == request.row_group:

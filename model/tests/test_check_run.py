@@ -50,7 +50,7 @@ def rewrite_reply(dump, port, number, edit):
 # =============================================================================
 # Committed cases against their model dumps
 # =============================================================================
-@pytest.mark.parametrize("name", sorted(p.name for p in CASES.iterdir()))
+@pytest.mark.parametrize("name", sorted(p.parent.name for p in CASES.glob("*/meta.json")))
 def test_committed_case_passes_on_model_dump(name, tmp_path):
     code, lines = check(CASES / name, model_dump(CASES / name, tmp_path / name))
     assert code == 0, lines

@@ -56,6 +56,7 @@ module hy_sequencer
   logic [1:0]                 value_ready;
   logic [1:0]                 column_done;
   logic                       column_fail;
+  logic                       column_pending;
   logic [1:0]                 port_retire_valid;
   logic [1:0]                 retire_busy;
   logic [1:0]                 trace_valid;
@@ -135,6 +136,7 @@ module hy_sequencer
       .value_ready        (value_ready[port]),
       .column_done        (column_done[port]),
       .column_fail        (column_fail),
+      .column_pending     (column_pending),
       .retire_valid       (port_retire_valid[port]),
       .retire_local       (retire_q_local),
       .retire_code        (retire_q_code),
@@ -188,6 +190,11 @@ module hy_sequencer
       else if (request_rise[1] && !request_seen[0])
         first_port <= 1'b1;
     end
+
+  // A record swap waits from the grant of a column reset to its reopen, so a
+  // data page never swaps in a record that the column reset is about to fail.
+  assign column_pending = (grant_any && request_kind[grant_port] == KIND_COLUMN_RESET) ||
+                          (dispatch_state != D_IDLE && dispatch_state != D_STREAM);
 
   assign request_grant[0] = grant_any && !grant_port;
   assign request_grant[1] = grant_any &&  grant_port;

@@ -41,6 +41,7 @@ module hy_sequencer_port
 
   input  logic                  column_done,
   input  logic                  column_fail,
+  input  logic                  column_pending,
 
   input  logic                  retire_valid,
   input  logic [LOCAL_BITS-1:0] retire_local,
@@ -110,6 +111,8 @@ module hy_sequencer_port
                   17'(header.first_local) + 17'(header.count) > 17'(header.dict_size);
     if (is_data)
       bad_page |= header.count == 16'd0 || header.count > 16'(MAX_DATA_CODES);
+    if (is_column)
+      bad_page |= header.count != 16'd0;
     if (is_dict || is_data)
       bad_page |= needed_bytes > 20'(frame_length);
   end
@@ -204,7 +207,7 @@ module hy_sequencer_port
   assign lookup_valid[1] = state == S_DATA_FEED && rx_valid && codes_left >= 10'd2;
   assign lookup_code[0]  = code_half ? rx_word.data[31:16] : rx_word.data[63:48];
   assign lookup_code[1]  = code_half ? rx_word.data[15:0]  : rx_word.data[47:32];
-  assign lane_swap       = state == S_DATA_SWAP && !trace_valid;
+  assign lane_swap       = state == S_DATA_SWAP && !trace_valid && !column_pending;
   assign remap_write     = retire_valid;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
@@ -415,7 +418,7 @@ module hy_sequencer_port
           if (build.dispatched == build.retired && !retire_busy) state <= S_DATA_SWAP;
 
         S_DATA_SWAP:
-          if (!trace_valid) state <= S_DATA_FEED;
+          if (lane_swap) state <= S_DATA_FEED;
 
         S_DATA_FEED:
           if (rx_valid) begin
@@ -455,7 +458,7 @@ module hy_sequencer_port
       endcase
 
       // swap takes its status from the record it brings in
-      if (state == S_DATA_SWAP && !trace_valid) begin
+      if (lane_swap) begin
         page_size   <= build.dict_size;
         page_status <= swap_status;
         page_bypass <= swap_status != STATUS_OK;
