@@ -18,6 +18,7 @@ const
   VALUES        : 4;
   SLOTS         : 3;
   RETIRE_DEPTH  : 2;
+  WRITERS       : 2;
   DISPATCHES    : 5;
   READ_ERRORS   : 1;
   COLUMN_RESETS : 1;
@@ -34,6 +35,7 @@ type
   SlotCount  : 0 .. SLOTS;
   Sequence   : 0 .. DISPATCHES;
   QueueIndex : 0 .. RETIRE_DEPTH - 1;
+  WriterId   : 0 .. WRITERS - 1;
   HeadRow    : 0 .. HEAD_ROWS - 1;
 
   Outcome : enum { FOUND, MISSED, ECC_ERROR, WALK_LIMIT };
@@ -86,28 +88,30 @@ type
     code     : SlotId;
   end;
 
-  Writer : record
+  -- ===========================================================================
+  -- Write path
+  -- ===========================================================================
+  -- One entry write and one head write leave the allocator a clock, each on
+  -- its own port of every bank.
+  EntryWrite : record
+    valid : boolean;
+    slot  : SlotId;
+    word  : Entry;
+  end;
+
+  HeadWrite : record
+    valid  : boolean;
+    bucket : BucketId;
+    slot   : SlotId;
+  end;
+
+  -- Trackers are taken and freed in retirement order, and the write-done
+  -- pulses carry no bucket, only a position in that order.
+  Tracker : record
+    valid         : boolean;
     entry_pending : boolean;
     head_pending  : boolean;
-  end;
-
-  WriteDone : record
-    valid  : boolean;
-    bucket : BucketId;
-  end;
-
-  -- crossbar register between the allocator and a bank write port
-  EntryPath : record
-    valid  : boolean;
-    slot   : SlotId;
-    bucket : BucketId;
-    word   : Entry;
-  end;
-
-  HeadPath : record
-    valid  : boolean;
-    bucket : BucketId;
-    slot   : SlotId;
+    bucket        : BucketId;
   end;
 
   ResetPhase : enum { RESET_OPEN, RESET_DRAIN, RESET_CLEAR };
@@ -118,16 +122,23 @@ var
   retired        : Sequence;
   codes_used     : SlotCount;
 
-  head_write     : boolean;
-  head_bucket    : BucketId;
-  head_slot      : SlotId;
-  entry_path     : EntryPath;
-  head_path      : HeadPath;
-  entry_done     : WriteDone;
-  head_done      : WriteDone;
-  writers        : array [BucketId] of Writer;
+  entry_request  : EntryWrite;
+  entry_port     : EntryWrite;
+  entry_done     : boolean;
+  head_staged    : HeadWrite;
+  head_request   : HeadWrite;
+  head_port      : HeadWrite;
+  head_done      : boolean;
+
+  trackers       : array [WriterId] of Tracker;
+  writer_tail    : WriterId;
+  writer_oldest  : WriterId;
+  entry_done_at  : WriterId;
+  head_done_at   : WriterId;
+
   locked         : array [BucketId] of boolean;
   holder         : array [BucketId] of Sequence;
+  just_released  : array [BucketId] of boolean;
 
   heads          : array [BucketId] of Pointer;
   entries        : array [SlotId] of Entry;
@@ -183,8 +194,10 @@ begin
   return (forall l : LaneId do lanes[l].state = LANE_IDLE endforall)
        & (forall q : QueueIndex do queue[q].state = QUEUE_FREE endforall)
        & (forall b : BucketId do !locked[b] endforall)
-       & !head_write & !entry_path.valid & !head_path.valid
-       & !entry_done.valid & !head_done.valid;
+       & (forall w : WriterId do !trackers[w].valid endforall)
+       & !entry_request.valid & !entry_port.valid & !entry_done
+       & !head_staged.valid & !head_request.valid & !head_port.valid
+       & !head_done;
 end;
 
 function finished() : boolean;
@@ -279,6 +292,19 @@ begin
   endif;
   locked[b] := false;
   undefine holder[b];
+  just_released[b] := true;
+end;
+
+procedure clear_entry_write(var stage : EntryWrite);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure clear_head_write(var stage : HeadWrite);
+begin
+  undefine stage;
+  stage.valid := false;
 end;
 
 -- =============================================================================
@@ -307,12 +333,9 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
   var b             : BucketId;
   var s             : SlotId;
   var code          : SlotId;
-  var entry_write   : boolean;
-  var entry_slot    : SlotId;
-  var entry_word    : Entry;
-  var entry_bucket  : BucketId;
-  var last_done     : WriteDone;
-  var head_last     : WriteDone;
+  var inserts       : boolean;
+  var new_word      : Entry;
+  var freeing       : boolean;
   begin
     -- -------------------------------------------------------------------------
     -- Decisions from the registers of this clock
@@ -332,8 +355,11 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
                endexists));
     endfor;
 
+    -- The candidate register compares locks a clock ahead, so a lock freed
+    -- at the last edge still holds its bucket for this clock.
     dispatch_lane := LANES;
     if input != VALUES & !locked[bucket_of(input)]
+       & !just_released[bucket_of(input)]
        & (!RESERVE_AT_DISPATCH
           | queue[dispatched % RETIRE_DEPTH].state = QUEUE_FREE) then
       for l : LaneId do
@@ -344,7 +370,8 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
     endif;
 
     retire_now := false;
-    if !head_write & reset_phase != RESET_CLEAR then
+    if !(forall w : WriterId do trackers[w].valid endforall)
+       & reset_phase != RESET_CLEAR then
       for q : QueueIndex do
         if queue[q].state = QUEUE_FILLED & queue[q].sequence = retired then
           retire_now := true;
@@ -354,13 +381,11 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
     endif;
 
     drained := engine_empty();
-    last_done := entry_done;
-    head_last := head_done;
-    undefine entry_done;
-    entry_done.valid := false;
-    undefine head_done;
-    head_done.valid := false;
-    entry_write := false;
+    freeing := trackers[writer_oldest].valid
+               & !trackers[writer_oldest].entry_pending
+               & !trackers[writer_oldest].head_pending;
+    for k : BucketId do just_released[k] := false; endfor;
+    inserts := false;
 
     -- -------------------------------------------------------------------------
     -- Bank read ports
@@ -491,18 +516,13 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
           reference_code[queue[retire_queue].value] := code;
           reference_used := reference_used + 1;
 
-          -- entry now, head on the next clock
-          entry_write  := true;
-          entry_slot   := code;
-          entry_bucket := b;
-          undefine entry_word;
-          entry_word.value := queue[retire_queue].value;
-          entry_word.last  := !queue[retire_queue].old_head.valid;
-          if !entry_word.last then
-            entry_word.next := queue[retire_queue].old_head;
+          inserts := true;
+          undefine new_word;
+          new_word.value := queue[retire_queue].value;
+          new_word.last  := !queue[retire_queue].old_head.valid;
+          if !new_word.last then
+            new_word.next := queue[retire_queue].old_head;
           endif;
-          writers[b].entry_pending := true;
-          writers[b].head_pending  := true;
           pending_entry[code] := true;
           pending_head[b]     := true;
         else
@@ -520,58 +540,88 @@ ruleset input : ValueInput; winner : LaneId; failing : LaneChoice;
     endif;
 
     -- -------------------------------------------------------------------------
-    -- Bank write ports and write-done
+    -- Write trackers
     -- -------------------------------------------------------------------------
-    if last_done.valid then
-      writers[last_done.bucket].entry_pending := false;
+    if freeing then
+      release(trackers[writer_oldest].bucket);
+      undefine trackers[writer_oldest];
+      trackers[writer_oldest].valid := false;
+      writer_oldest := (writer_oldest + 1) % WRITERS;
     endif;
-    if head_last.valid then
-      writers[head_last.bucket].head_pending := false;
-    endif;
-    for k : BucketId do
-      if locked[k] & (last_done.valid & last_done.bucket = k
-                      | head_last.valid & head_last.bucket = k)
-         & !writers[k].entry_pending & !writers[k].head_pending then
-        release(k);
+
+    if entry_done then
+      if !trackers[entry_done_at].valid
+         | !trackers[entry_done_at].entry_pending then
+        error "entry write-done without a pending entry write";
       endif;
-    endfor;
-
-    if head_path.valid then
-      heads[head_path.bucket].valid := true;
-      heads[head_path.bucket].slot  := head_path.slot;
-      pending_head[head_path.bucket] := false;
-      head_done.valid  := true;
-      head_done.bucket := head_path.bucket;
-      undefine head_path;
-      head_path.valid := false;
+      trackers[entry_done_at].entry_pending := false;
+      entry_done_at := (entry_done_at + 1) % WRITERS;
     endif;
 
-    if entry_path.valid then
-      entries[entry_path.slot] := entry_path.word;
-      pending_entry[entry_path.slot] := false;
-      entry_done.valid  := true;
-      entry_done.bucket := entry_path.bucket;
-      undefine entry_path;
-      entry_path.valid := false;
+    if head_done then
+      if !trackers[head_done_at].valid
+         | !trackers[head_done_at].head_pending then
+        error "head write-done without a pending head write";
+      endif;
+      trackers[head_done_at].head_pending := false;
+      head_done_at := (head_done_at + 1) % WRITERS;
     endif;
 
-    if head_write then
-      head_path.valid  := true;
-      head_path.bucket := head_bucket;
-      head_path.slot   := head_slot;
-      head_write := false;
-      undefine head_bucket;
-      undefine head_slot;
+    if inserts then
+      if trackers[writer_tail].valid then
+        error "write tracker taken while in use";
+      endif;
+      trackers[writer_tail].valid         := true;
+      trackers[writer_tail].entry_pending := true;
+      trackers[writer_tail].head_pending  := true;
+      trackers[writer_tail].bucket        := b;
+      writer_tail := (writer_tail + 1) % WRITERS;
     endif;
 
-    if entry_write then
-      entry_path.valid  := true;
-      entry_path.slot   := entry_slot;
-      entry_path.bucket := entry_bucket;
-      entry_path.word   := entry_word;
-      head_write  := true;
-      head_bucket := entry_bucket;
-      head_slot   := entry_slot;
+    -- -------------------------------------------------------------------------
+    -- Head write port
+    -- -------------------------------------------------------------------------
+    head_done := head_port.valid;
+    if head_port.valid then
+      if reset_phase = RESET_CLEAR then
+        error "head write while heads are cleared";
+      endif;
+      heads[head_port.bucket].valid := true;
+      heads[head_port.bucket].slot  := head_port.slot;
+      pending_head[head_port.bucket] := false;
+    endif;
+
+    head_port := head_request;
+    head_request := head_staged;
+
+    if inserts then
+      head_staged.valid  := true;
+      head_staged.bucket := b;
+      head_staged.slot   := code;
+    else
+      clear_head_write(head_staged);
+    endif;
+
+    -- -------------------------------------------------------------------------
+    -- Entry write port
+    -- -------------------------------------------------------------------------
+    entry_done := entry_port.valid;
+    if entry_port.valid then
+      if reset_phase = RESET_CLEAR then
+        error "entry write while heads are cleared";
+      endif;
+      entries[entry_port.slot] := entry_port.word;
+      pending_entry[entry_port.slot] := false;
+    endif;
+
+    entry_port := entry_request;
+
+    if inserts then
+      entry_request.valid := true;
+      entry_request.slot  := code;
+      entry_request.word  := new_word;
+    else
+      clear_entry_write(entry_request);
     endif;
 
     -- -------------------------------------------------------------------------
@@ -638,25 +688,30 @@ begin
   retired    := 0;
   codes_used := 0;
 
-  head_write := false;
-  undefine head_bucket;
-  undefine head_slot;
-  undefine entry_path;
-  entry_path.valid := false;
-  undefine head_path;
-  head_path.valid := false;
-  undefine entry_done;
-  entry_done.valid := false;
-  undefine head_done;
-  head_done.valid := false;
+  clear_entry_write(entry_request);
+  clear_entry_write(entry_port);
+  entry_done := false;
+  clear_head_write(head_staged);
+  clear_head_write(head_request);
+  clear_head_write(head_port);
+  head_done := false;
+
+  for w : WriterId do
+    undefine trackers[w];
+    trackers[w].valid := false;
+  endfor;
+  writer_tail   := 0;
+  writer_oldest := 0;
+  entry_done_at := 0;
+  head_done_at  := 0;
+
   undefine holder;
   undefine heads;
   for b : BucketId do
-    writers[b].entry_pending := false;
-    writers[b].head_pending  := false;
-    locked[b]       := false;
-    heads[b].valid  := false;
-    pending_head[b] := false;
+    locked[b]        := false;
+    just_released[b] := false;
+    heads[b].valid   := false;
+    pending_head[b]  := false;
   endfor;
   undefine entries;
   for s : SlotId do pending_entry[s] := false; endfor;
@@ -699,10 +754,10 @@ invariant "walks hold their bucket lock"
    endforall);
 
 invariant "writes pending only under the bucket lock"
-  forall b : BucketId do
-    (writers[b].entry_pending | writers[b].head_pending | pending_head[b])
-    -> locked[b]
-  endforall;
+  (forall b : BucketId do pending_head[b] -> locked[b] endforall)
+  & (forall w : WriterId do
+       trackers[w].valid -> locked[trackers[w].bucket]
+     endforall);
 
 invariant "every code names exactly one value"
   forall s1 : SlotId do forall s2 : SlotId do
@@ -714,6 +769,11 @@ invariant "inserted values reachable from their head"
   forall v : ValueId do
     (!isundefined(reference_code[v]) & !pending_head[bucket_of(v)])
     -> reaches(bucket_of(v), reference_code[v])
+  endforall;
+
+invariant "heads name written entries"
+  forall b : BucketId do
+    heads[b].valid -> !pending_entry[heads[b].slot]
   endforall;
 
 invariant "chains end within the table"

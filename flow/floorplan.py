@@ -1,0 +1,76 @@
+# -----------------------------------------------------------------------------
+# floorplan.py : nextpnr region constraints for hythe_top
+# -----------------------------------------------------------------------------
+# Run by nextpnr-ecp5 through --pre-place, with ctx bound to the design.
+
+# =============================================================================
+# Device rows
+# =============================================================================
+# LFE5U-85F block rows in nextpnr coordinates, from its DP16KD and MULT18X18D
+# BEL locations. The die spans X 0 to 125 and Y 0 to 95.
+EBR_ROWS = (22, 46, 70, 82)
+DSP_ROWS = (10, 34, 58)
+RIGHT_HALF = 64
+PORT_COLUMN = 72
+SRAM_COLUMN = 32
+
+# =============================================================================
+# Regions
+# =============================================================================
+# Name prefixes follow the instance names of hythe_top. A prefix that matches
+# no cell stops the run, because a renamed instance would otherwise lose its
+# region without notice. Logic groups take LUTs, flops and LUT RAM only, so
+# I/O cells stay on their pins.
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+GROUPS = [
+    ("hash_banks",   {"DP16KD"}, ("engine.bank[",)),
+    ("remap",        {"DP16KD"}, ("sequencer.g_port[",)),
+    ("lane_band",    LOGIC,      ("engine.lane[", "engine.crossbar.")),
+    ("ports",        LOGIC,      ("port[0].", "port[1].")),
+    ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
+]
+
+
+def ram_bels(rows, first_column):
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "DP16KD":
+            continue
+        location = ctx.getBelLocation(bel)
+        if location.y in rows and location.x >= first_column:
+            yield bel
+
+
+# two middle EBR rows, all columns
+ctx.createRectangularRegion("hash_banks", 0, EBR_ROWS[1], 125, EBR_ROWS[2])
+
+# upper and lower EBR rows, right half, next to the RGMII banks
+ctx.createRectangularRegion("remap", RIGHT_HALF, EBR_ROWS[0], 125, EBR_ROWS[0])
+for bel in ram_bels((EBR_ROWS[3],), RIGHT_HALF):
+    ctx.addBelToRegion("remap", bel)
+
+# DSP row 34 down to the lowest EBR row, 43,296 LUTs
+ctx.createRectangularRegion("lane_band", 0, DSP_ROWS[1], 125, EBR_ROWS[3])
+
+# Port logic stays by the right-hand banks, above EBR row 70, because the
+# placer otherwise pulls it across the die towards the sequencer.
+ctx.createRectangularRegion("ports", PORT_COLUMN, 0, 125, EBR_ROWS[2])
+
+# The SRAM controller stays by banks 6 and 8 on the left edge, for the same
+# reason.
+ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
+
+# =============================================================================
+# Cell assignment
+# =============================================================================
+counts = {}
+for name, cell in ctx.cells:
+    for region, cell_types, prefixes in GROUPS:
+        if cell.type in cell_types and name.startswith(prefixes):
+            ctx.constrainCellToRegion(name, region)
+            counts[region] = counts.get(region, 0) + 1
+            break
+
+for region, _, _ in GROUPS:
+    print(f"floorplan: {counts.get(region, 0):6d} cells in region {region}")
+    if not counts.get(region):
+        raise RuntimeError(f"floorplan: no cell matches region {region}")

@@ -1,0 +1,28 @@
+# -----------------------------------------------------------------------------
+# synth.tcl : yosys synthesis for the ECP5
+# -----------------------------------------------------------------------------
+
+yosys -import
+
+set top    $::env(FLOW_TOP)
+set output $::env(FLOW_OUTPUT)
+set rtl    [split [string trim [read [open $::env(FLOW_FILELIST)]]] "\n"]
+
+# =============================================================================
+# Read
+# =============================================================================
+# The ECP5 cell models are read first so that read_slang resolves the I/O
+# and PLL primitives inside the hy_io and hy_pll wrappers as black boxes.
+set cells [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
+read_verilog -lib -specify +/ecp5/cells_sim.v
+read_slang -D SYNTHESIS --libfile $cells --top $top {*}$rtl
+
+# =============================================================================
+# Synthesize
+# =============================================================================
+synth_ecp5 -nowidelut -top $top -json [file join $output $top.json]
+
+# =============================================================================
+# Report
+# =============================================================================
+tee -q -o [file join $output utilization.txt] stat -top $top

@@ -1,0 +1,179 @@
+# -----------------------------------------------------------------------------
+# flow.mk : lint, synthesis, packing, place and route
+# -----------------------------------------------------------------------------
+
+FLOW_BUILD     := $(BUILD)/flow
+FLOW_TOP       := hythe_top
+FLOW_LPF       := constraints/hythe.lpf
+FLOW_DEVICE    := --85k --package CABGA554 --speed 7
+FLOW_SEED      := $(shell cat flow/seed)
+FLOW_SEEDS     := $(FLOW_SEED) 11 23 37
+FLOW_PNR_FLAGS := --placer static --detailed-timing-report
+FLOW_CLOCKS    := clk_core=50 clk_sram=100 clk_tx=125 clk_usb=100 \
+                  rgmii0_rxc=125.025 rgmii1_rxc=125.025
+
+# Files named in FLOW_STANDINS replace the RTL file of the same name, or are
+# added when there is none, so the flow can run before every unit exists.
+FLOW_STANDINS  ?=
+FLOW_RTL       := $(filter-out $(addprefix %/,$(notdir $(FLOW_STANDINS))),$(RTL_ALL)) \
+                  $(FLOW_STANDINS)
+
+# Stage outputs live in folders named by a hash of their inputs' contents,
+# so an edit rebuilds the stage and a touch does not.
+flow_utilization = grep -E '^Info:[[:space:]]+[A-Za-z0-9_]+:[[:space:]]+[0-9]+/' $(1) | grep -v ' 0/'
+flow_hash       = $(shell (sha256sum $(1) && echo '$(2)') | sha256sum | cut -c1-12)
+FLOW_YOSYS     := $(shell yosys -V 2>/dev/null)
+FLOW_NEXTPNR   := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
+
+.PHONY: lint synth pack pnr seeds ooc flow-pins flow-tools-check
+
+# =============================================================================
+# Lint
+# =============================================================================
+lint:
+	verilator --lint-only -Wall --timing --no-sched-zero-delay \
+	  --top-module $(FLOW_TOP) flow/lint_waivers.vlt $(FLOW_RTL)
+
+# =============================================================================
+# Pins
+# =============================================================================
+flow-pins:
+	$(PYTHON) tools/gen_pins.py --check
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+SYNTH_KEY      := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl,$(FLOW_YOSYS) $(FLOW_TOP))
+SYNTH_DIR      := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
+SYNTH_JSON     := $(SYNTH_DIR)/$(FLOW_TOP).json
+
+$(SYNTH_JSON):
+	rm -rf $(SYNTH_DIR).partial && mkdir -p $(SYNTH_DIR).partial
+	printf '%s\n' $(FLOW_RTL) > $(SYNTH_DIR).partial/files.txt
+	FLOW_TOP=$(FLOW_TOP) FLOW_OUTPUT=$(SYNTH_DIR).partial \
+	  FLOW_FILELIST=$(SYNTH_DIR).partial/files.txt \
+	  yosys -q -l $(SYNTH_DIR).partial/synth.log -c flow/synth.tcl
+	rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).partial $(SYNTH_DIR)
+
+synth: $(SYNTH_JSON)
+	@echo "netlist $(SYNTH_JSON)"
+	@sed -n '/=== $(FLOW_TOP) ===/,$$p' $(SYNTH_DIR)/utilization.txt | grep -E '^ +[0-9]+ +[A-Z$$]'
+
+# =============================================================================
+# Packing
+# =============================================================================
+PACK_KEY       := $(call flow_hash,$(FLOW_LPF),$(SYNTH_KEY) $(FLOW_NEXTPNR))
+PACK_LOG       := $(FLOW_BUILD)/pack/$(SYNTH_KEY)-$(PACK_KEY)/pack.log
+
+$(PACK_LOG): $(SYNTH_JSON)
+	$(PYTHON) tools/gen_pins.py --check --no-doc --netlist $(SYNTH_JSON) --top $(FLOW_TOP)
+	mkdir -p $(dir $@)
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(SYNTH_JSON) --lpf $(FLOW_LPF) --pack-only \
+	  -l $@.partial > $(dir $@)console.txt 2>&1 || { tail -n 20 $@.partial; exit 1; }
+	mv $@.partial $@
+
+pack: $(PACK_LOG)
+	@$(call flow_utilization,$(PACK_LOG))
+
+# =============================================================================
+# Place and route
+# =============================================================================
+# One folder per seed, keyed by the netlist, constraints, floorplan, flow
+# settings and tool version. A routed run that fails timing keeps its folder
+# and its exit status, so the report and the seed table can still read it.
+pnr_key         = $(call flow_hash,$(FLOW_LPF) flow/floorplan.py,$(SYNTH_KEY) $(FLOW_NEXTPNR) $(FLOW_PNR_FLAGS) $(1))
+pnr_dir         = $(FLOW_BUILD)/pnr/$(SYNTH_KEY)-$(call pnr_key,$(1))-seed$(1)
+
+define pnr_rules
+$(call pnr_dir,$(1))/pnr.log: $(SYNTH_JSON)
+	$(PYTHON) tools/gen_pins.py --check --no-doc --netlist $(SYNTH_JSON) --top $(FLOW_TOP)
+	rm -rf $(call pnr_dir,$(1)).partial && mkdir -p $(call pnr_dir,$(1)).partial
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(SYNTH_JSON) --lpf $(FLOW_LPF) \
+	  --pre-place flow/floorplan.py $(FLOW_PNR_FLAGS) --seed $(1) --threads 1 \
+	  --write $(call pnr_dir,$(1)).partial/routed.json \
+	  --textcfg $(call pnr_dir,$(1)).partial/hythe.config \
+	  --report $(call pnr_dir,$(1)).partial/report.json \
+	  -l $(call pnr_dir,$(1)).partial/pnr.log > $(call pnr_dir,$(1)).partial/console.txt 2>&1; \
+	  echo $$$$? > $(call pnr_dir,$(1)).partial/exit_status
+	rm -rf $(call pnr_dir,$(1)) && mv $(call pnr_dir,$(1)).partial $(call pnr_dir,$(1))
+endef
+$(foreach seed,$(FLOW_SEEDS),$(eval $(call pnr_rules,$(seed))))
+
+PNR_DIR        := $(call pnr_dir,$(FLOW_SEED))
+SEED_LOGS      := $(foreach seed,$(FLOW_SEEDS),$(seed)=$(call pnr_dir,$(seed))/pnr.log)
+
+# The bitstream and the picture are made even when timing fails, for
+# inspection, and the target then fails on the timing report.
+pnr: $(PNR_DIR)/pnr.log
+	@$(call flow_utilization,$(PNR_DIR)/pnr.log)
+	@echo "nextpnr exit status $$(cat $(PNR_DIR)/exit_status), results in $(PNR_DIR)"
+	ecppack --compress $(PNR_DIR)/hythe.config $(PNR_DIR)/hythe.bit
+	$(PYTHON) tools/placement_picture.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
+	$(PYTHON) tools/timing_report.py $(PNR_DIR)/pnr.log --nets $(PNR_DIR)/report.json \
+	  $(addprefix --expect ,$(FLOW_CLOCKS)) --output $(PNR_DIR)/timing.txt
+	test "$$(cat $(PNR_DIR)/exit_status)" = 0
+
+# Every seed is routed even when one fails timing, and the table shows all
+# four. The target fails unless the committed seed meets every clock.
+seeds: $(foreach log,$(SEED_LOGS),$(lastword $(subst =, ,$(log))))
+	$(PYTHON) tools/timing_report.py --compare $(SEED_LOGS) \
+	  $(addprefix --expect ,$(FLOW_CLOCKS))
+
+# =============================================================================
+# Out-of-context runs
+# =============================================================================
+# make ooc UNIT=hy_insertion_engine FREQ=50
+OOC_KEY        := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl,$(FLOW_YOSYS) $(UNIT) $(FREQ) $(FLOW_NEXTPNR))
+OOC_DIR        := $(FLOW_BUILD)/ooc/$(UNIT)-$(FREQ)-$(OOC_KEY)
+
+ifneq ($(filter ooc,$(MAKECMDGOALS)),)
+ifeq ($(and $(UNIT),$(FREQ)),)
+$(error usage: make ooc UNIT=<module> FREQ=<MHz>)
+endif
+endif
+
+$(OOC_DIR)/pnr.log:
+	rm -rf $(OOC_DIR).partial && mkdir -p $(OOC_DIR).partial
+	printf '%s\n' $(FLOW_RTL) > $(OOC_DIR).partial/files.txt
+	FLOW_TOP=$(UNIT) FLOW_OUTPUT=$(OOC_DIR).partial FLOW_FILELIST=$(OOC_DIR).partial/files.txt \
+	  yosys -q -l $(OOC_DIR).partial/synth.log -c flow/synth.tcl
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(OOC_DIR).partial/$(UNIT).json --out-of-context \
+	  --freq $(FREQ) --placer static --seed $(FLOW_SEED) --threads 1 \
+	  --report $(OOC_DIR).partial/report.json -l $(OOC_DIR).partial/pnr.log \
+	  > $(OOC_DIR).partial/console.txt 2>&1; echo $$? > $(OOC_DIR).partial/exit_status
+	rm -rf $(OOC_DIR) && mv $(OOC_DIR).partial $(OOC_DIR)
+
+ooc: $(OOC_DIR)/pnr.log
+	@$(call flow_utilization,$(OOC_DIR)/pnr.log)
+	$(PYTHON) tools/timing_report.py $(OOC_DIR)/pnr.log --output $(OOC_DIR)/timing.txt
+	test "$$(cat $(OOC_DIR)/exit_status)" = 0
+
+# =============================================================================
+# Flow tool checks
+# =============================================================================
+# Each tool must accept its good case and reject every bad case in
+# tests/cases/flow.
+FLOW_CASES     := tests/cases/flow
+
+flow-tools-check:
+	$(PYTHON) tools/gen_pins.py --check
+	$(PYTHON) tools/timing_report.py $(FLOW_CASES)/good_nextpnr.txt --expect clk_core=50 \
+	  --nets $(FLOW_CASES)/good_nets.json
+	@for plan in $(FLOW_CASES)/pins_*.txt; do \
+	  if $(PYTHON) tools/gen_pins.py --plan $$plan --lpf /dev/null --no-doc > /dev/null 2>&1; then \
+	    echo "FAIL: gen_pins accepted $$plan"; exit 1; \
+	  else echo "ok: gen_pins rejects $$plan"; fi; \
+	done
+	@for log in $(FLOW_CASES)/nextpnr_*.txt; do \
+	  if $(PYTHON) tools/timing_report.py $$log --expect clk_core=50 > /dev/null 2>&1; then \
+	    echo "FAIL: timing_report accepted $$log"; exit 1; \
+	  else echo "ok: timing_report rejects $$log"; fi; \
+	done
+	@for nets in $(FLOW_CASES)/nets_*.json; do \
+	  if $(PYTHON) tools/timing_report.py $(FLOW_CASES)/good_nextpnr.txt --nets $$nets > /dev/null 2>&1; then \
+	    echo "FAIL: timing_report accepted $$nets"; exit 1; \
+	  else echo "ok: timing_report rejects $$nets"; fi; \
+	done
+	@if $(PYTHON) tools/placement_picture.py $(FLOW_CASES)/placed_unplaced.json /dev/null > /dev/null 2>&1; then \
+	  echo "FAIL: placement_picture accepted an unplaced netlist"; exit 1; \
+	else echo "ok: placement_picture rejects an unplaced netlist"; fi

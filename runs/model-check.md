@@ -7,21 +7,21 @@ document Insertion Protocol Model Checks.
 ## Final run
 
 ```
-	1004493 states, 3766298 rules fired in 94s.
+	1004493 states, 3766298 rules fired in 96s.
 messages: pass
-	120707 states, 749072 rules fired in 14s.
+	261046 states, 1561406 rules fired in 28s.
 pipeline: pass
-	2703 states, 6090 rules fired in 1s.
+	2703 states, 6090 rules fired in 0s.
 messages_no_reserve: expected failure found
-	26807 states, 133134 rules fired in 3s.
+	48557 states, 245946 rules fired in 6s.
 pipeline_no_reserve: expected failure found
 	7274 states, 21751 rules fired in 0s.
 messages_failed_walk_insert: expected failure found
-	3859 states, 25114 rules fired in 0s.
+	8519 states, 60998 rules fired in 2s.
 pipeline_failed_walk_insert: expected failure found
 ```
 
-The whole target took 3 min 47 s. The message model is the long run, at 94 s
+The whole target took 3 min 59 s. The message model is the long run, at 96 s
 against the 300 s limit, so neither model was cut down. The failing runs
 stopped on these errors:
 
@@ -31,6 +31,64 @@ pipeline_no_reserve          liveness property "engine drains" violated
 messages_failed_walk_insert  second code allocated for one value
 pipeline_failed_walk_insert  second code allocated for one value
 ```
+
+## Retirement in one clock
+
+The pipeline model first passed with a new value retiring over two clocks,
+the entry write requested in the first and the head write in the second,
+and the next retirement held for the second clock. The engine RTL retires a
+new value in one clock and writes entries and heads on separate ports of
+every bank, with the head one clock after its entry, and does not hold the
+next retirement. It also passes each write through two registers before the
+RAM, frees the write trackers in retirement order one clock after both
+write-dones are seen, and registers the lock compare at dispatch. The model
+therefore passed on a timing that the engine does not have.
+
+The write path of the pipeline model was rebuilt register for register from
+the retirement queue and the bank, with two in-order write trackers whose
+write-done carries only a position, and the lock released when a tracker is
+freed. Dispatch is held for one more clock on a bucket released at the last
+edge. Retirement now waits only for a full set of trackers. Two checks were
+added: a head never names an entry whose write is pending, and every
+write-done finds its tracker pending. The message model already lets the
+allocator take the next result before the writes are done and delivers the
+writes in any order, so it was run again unchanged.
+
+The rebuilt model found no fault. Before and after, from the verifier logs:
+
+```
+before  pipeline                     120707 states, 749072 rules fired in 14s.    No error found.
+after   pipeline                     261046 states, 1561406 rules fired in 28s.   No error found.
+before  pipeline_no_reserve           26807 states, 133134 rules fired in 3s.
+after   pipeline_no_reserve           48557 states, 245946 rules fired in 6s.
+before  pipeline_failed_walk_insert    3859 states, 25114 rules fired in 0s.
+after   pipeline_failed_walk_insert    8519 states, 60998 rules fired in 2s.
+```
+
+The failing pipeline runs still stop on their expected errors. The trace with
+a failed walk inserting grew from 13 to 16 clocks, because the equal value is
+now dispatched seven clocks after retirement instead of four. The deadlock
+trace without reservation now inserts v0 before v1 and walks v0 again.
+
+Copies of the rebuilt model with one change each were run once on one
+thread, to show that it reaches the new cases and stops on faults in them:
+
+```
+lock released at retirement      head read before its write is performed       1792 states
+no hold on full trackers         write tracker taken while in use              2792 states
+head one clock before its entry  invariant "heads name written entries" failed  370 states
+back-to-back new values (cover)  invariant "cover back to back" failed          416 states
+full tracker set (cover)         invariant "cover tracker full" failed          416 states
+three write trackers             No error found.                             265988 states
+```
+
+| Run | Two-clock retirement | One-clock retirement |
+|---|---|---|
+| pipeline model | 120,707 states, 14 s, no error | 261,046 states, 28 s, no error |
+| pipeline, no reservation | 26,807 states, drain violated | 48,557 states, drain violated |
+| pipeline, failed walk inserts | 3,859 states, second code, 13 clocks | 8,519 states, second code, 16 clocks |
+| lock of a new value released at retirement | 374 states, head read before write | 1,792 states, head read before write |
+| whole `make model` | 3 min 47 s | 3 min 59 s |
 
 ## Runs that changed the models
 
@@ -98,3 +156,7 @@ only. The full target was run again afterwards and passed.
 Starvation is not checked, because the bank read port winner is free in every
 clock. The models have one context a lane, one uncorrectable read a run and a
 walk limit of three reads. Row groups, remap and replies are outside them.
+The pipeline model has two write trackers where the engine has eight, and it
+offers any value to dispatch in every clock where the engine dispatches in
+order from its candidate register. The checks of the target were not run
+again after the write path was rebuilt.
