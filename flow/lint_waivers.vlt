@@ -13,3 +13,7 @@ lint_off -rule SYNCASYNCNET
 
 // Units read only the fields they need from the shared package structs.
 lint_off -rule UNUSEDSIGNAL -file "*" -match "Bits of signal are not used: *"
+
+// Host byte enables are all ones by the bridge rule, and they are sampled
+// only so that every bridge pin is registered in its I/O cell.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host/hy_host_bridge.sv" -match "*be_sampled*"

@@ -21,7 +21,8 @@ module hy_insertion_engine
   output logic             inject_taken,
 
   output engine_status_t   status,
-  output trace_event_t     trace_ecc
+  output trace_event_t     trace_ecc,
+  output logic [3:0]       trace_ecc_lost
 );
 
   localparam int TAG_BITS      = 17;
@@ -381,8 +382,9 @@ module hy_insertion_engine
   // ECC events
   // ===========================================================================
   // Each bank holds one waiting ERROR word and the words leave one a clock,
-  // lowest bank first. An event that finds its bank's word still waiting is
-  // counted but gets no word of its own.
+  // lowest bank first. An event that finds its bank's word still waiting gets
+  // no word of its own, and it is reported on trace_ecc_lost so that the trace
+  // merge counts it into the next OVERFLOW word.
   logic [BANKS-1:0]        error_waiting;
   logic [BANKS-1:0][31:0]  error_word;
   logic [BANKS-1:0]        error_capture;
@@ -424,6 +426,19 @@ module hy_insertion_engine
   end
 
   assign trace_ecc = '{valid: trace_valid, kind: TRACE_ERROR, payload: trace_payload};
+
+  logic [3:0] error_missed;
+
+  always_comb begin
+    error_missed = '0;
+    for (int b = 0; b < BANKS; b++)
+      error_missed += 4'(result_valid[b] && (result_corrected[b] || result_uncorrectable[b])
+                         && !error_capture[b]);
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) trace_ecc_lost <= '0;
+    else          trace_ecc_lost <= error_missed;
 
   // ===========================================================================
   // Status counters

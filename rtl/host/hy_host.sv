@@ -45,6 +45,7 @@ module hy_host
   input  trace_event_t      trace_insert,
   input  trace_event_t      trace_page,
   input  trace_event_t      trace_ecc,
+  input  logic [3:0]        trace_ecc_lost,
   input  trace_event_t      trace_drop [2]
 );
 
@@ -202,6 +203,7 @@ module hy_host
     .clk               (clk_core),
     .reset_n           (core_reset_n),
     .events            (trace_events),
+    .upstream_lost     (trace_ecc_lost),
     .trace_enable      (trace_enable),
     .trace_period      (trace_period),
     .cycle_count       (cycle_count),

@@ -352,22 +352,12 @@ module hy_host_sram_ctrl
   logic [35:0] read_sample;
 
   for (genvar i = 0; i < 36; i++) begin : data_cells
-    logic rising_unused;
-    logic captured_unused;
-
-    hy_io_bidir_reg drive_cell (
+    hy_io_bidir_reg #(.CAPTURE_FALLING(1'b1)) drive_cell (
       .clk   (clk),
       .d     (data_stage[2][i]),
       .drive (drive_stage[2]),
-      .q     (captured_unused),
+      .q     (read_sample[i]),
       .pad   (sram_data[i])
-    );
-
-    hy_io_iddr capture_cell (
-      .clk    (clk),
-      .pad    (sram_data[i]),
-      .q_rise (rising_unused),
-      .q_fall (read_sample[i])
     );
   end
 

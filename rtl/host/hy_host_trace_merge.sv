@@ -12,6 +12,7 @@ module hy_host_trace_merge
   input  logic                  reset_n,
 
   input  trace_event_t          events [6],
+  input  logic [3:0]            upstream_lost,
   input  logic                  trace_enable,
   input  logic [4:0]            trace_period,
   input  logic [31:0]           cycle_count,
@@ -141,6 +142,8 @@ module hy_host_trace_merge
     lost_now = row_push ? '0 : lost;
     if (arriving.valid != '0 && queue_full)
       lost_now = add_saturated(lost_now, 32'(arriving_count));
+    if (trace_enable)
+      lost_now = add_saturated(lost_now, 32'(upstream_lost));
 
     reset_lost_now = (send_overflow && fifo_ready) ? '0 : reset_lost;
     if (fifo_lost)

@@ -193,12 +193,19 @@ module hy_port_rx_mac (
 
   assign header_byte = header_window && byte_taken;
 
-  // The limit is taken from the IPv4 length first, so the compare that
-  // follows has no adder in front of it. A borrow marks a length under 20.
+  // The limit is taken from the IPv4 length first, and the compare is a
+  // registered subtraction, so each step is one carry chain. A borrow marks
+  // a length under 20 or a UDP length beyond the limit.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] udp_margin;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clk) begin
-    udp_limit <= 18'(ip_total) - 18'd20;
-    udp_fits  <= !udp_limit[17] && 18'(udp_length) <= udp_limit;
+    udp_limit  <= 18'(ip_total) - 18'd20;
+    udp_margin <= udp_limit - 18'(udp_length);
   end
+
+  assign udp_fits = !udp_limit[17] && !udp_margin[17];
 
   always_ff @(posedge clk or negedge mac_reset_n)
     if (!mac_reset_n) miss <= '0;

@@ -172,6 +172,7 @@ module hythe_top
   trace_event_t      trace_insert;
   trace_event_t      trace_page;
   trace_event_t      trace_ecc;
+  logic [3:0]        trace_ecc_lost;
 
   hy_sequencer sequencer (
     .clk_core           (clk_core),
@@ -214,7 +215,8 @@ module hythe_top
     .inject         (inject),
     .inject_taken   (inject_taken),
     .status         (engine_status),
-    .trace_ecc      (trace_ecc)
+    .trace_ecc      (trace_ecc),
+    .trace_ecc_lost (trace_ecc_lost)
   );
 
   // ===========================================================================
@@ -259,6 +261,7 @@ module hythe_top
     .trace_insert     (trace_insert),
     .trace_page       (trace_page),
     .trace_ecc        (trace_ecc),
+    .trace_ecc_lost   (trace_ecc_lost),
     .trace_drop       (trace_drop)
   );
 

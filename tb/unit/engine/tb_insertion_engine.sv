@@ -35,7 +35,8 @@ module tb_insertion_engine;
     .inject         (inject),
     .inject_taken   (inject_taken),
     .status         (status),
-    .trace_ecc      (trace_ecc)
+    .trace_ecc      (trace_ecc),
+    .trace_ecc_lost ()
   );
 
   int     errors = 0;

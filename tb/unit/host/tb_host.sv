@@ -103,6 +103,7 @@ module tb_host;
     .trace_insert     (trace_insert),
     .trace_page       (trace_page),
     .trace_ecc        (trace_ecc),
+    .trace_ecc_lost   (4'd0),
     .trace_drop       (trace_drop)
   );
 
