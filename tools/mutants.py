@@ -49,18 +49,18 @@ RTL_OPERATORS = [
 ]
 
 CONSTRAINT_OPERATORS = [
-    ("frequency-halve", re.compile(r"FREQUENCY (PORT|NET) (\"[^\"]+\") ([0-9.]+) MHZ"), None),
-    ("iotype-swap", re.compile(r"IO_TYPE=LVCMOS25"), "IO_TYPE=LVCMOS33"),
+    ("iotype-swap", re.compile(r"\bLVCMOS25\b"), "LVCMOS33"),
+    ("iotype-swap-back", re.compile(r"\bLVCMOS33\b"), "LVCMOS25"),
 ]
 
+# Lines are drawn from the unit folders, whose own testbenches run in a
+# minute or two, so that every planted fault fits the CI time.
 AREA_CHECKS = {
     "rtl/port": "test-port",
     "rtl/engine": "test-engine",
     "rtl/core": "test-core",
     "rtl/host": "test-host",
-    "rtl/lib": "tb-short",
-    "rtl/top": "tb-short",
-    "constraints": "pins-check",
+    "constraints": "flow-pins",
 }
 
 
@@ -68,12 +68,6 @@ def apply_operator(operator, text):
     for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS:
         if name != operator:
             continue
-        if name == "frequency-halve":
-            match = pattern.search(text)
-            if not match:
-                return None
-            halved = f"{float(match.group(3)) / 2:g}"
-            return text[:match.start(3)] + halved + text[match.end(3):]
         new_text, count = pattern.subn(replacement, text, count=1)
         return new_text if count else None
     raise SystemExit(f"unknown operator {operator}")
@@ -133,7 +127,7 @@ def draw(count, seed, constraints):
     rng = random.Random(seed if seed is not None else len(rows) + 1)
     files = tracked_files()
     if constraints:
-        pool_files = [f for f in files if f.startswith("constraints/") and f.endswith(".lpf")]
+        pool_files = [f for f in files if f == "constraints/pins.txt"]
         operators = CONSTRAINT_OPERATORS
     else:
         pool_files = [f for f in files if f.startswith("rtl/") and f.endswith(".sv")
@@ -164,14 +158,23 @@ def draw(count, seed, constraints):
 # =============================================================================
 # Run
 # =============================================================================
-def line_state(row):
+def locate(row):
+    """Current line number of the row's original text, or None when gone.
+
+    Edits elsewhere in the file move a line, so the text is looked up and the
+    occurrence nearest the recorded line is taken."""
     path = ROOT / row["file"]
     if not path.exists():
-        return "gone"
+        return None
     lines = path.read_text().splitlines()
-    if row["line"] > len(lines) or lines[row["line"] - 1].strip() != row["original"]:
-        return "gone"
-    return "present"
+    hits = [n for n, text in enumerate(lines, 1) if text.strip() == row["original"]]
+    if not hits:
+        return None
+    return min(hits, key=lambda n: abs(n - row["line"]))
+
+
+def line_state(row):
+    return "gone" if locate(row) is None else "present"
 
 
 def plant(row):
@@ -184,11 +187,12 @@ def plant(row):
         shutil.copy2(ROOT / path, target)
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
-    original = lines[row["line"] - 1]
+    number = locate(row)
+    original = lines[number - 1]
     mutated = apply_operator(row["operator"], original)
     if mutated is None or mutated == original:
         raise SystemExit(f"{row['id']}: operator {row['operator']} does not apply")
-    lines[row["line"] - 1] = mutated
+    lines[number - 1] = mutated
     path.write_text("".join(lines))
     return copy
 
