@@ -2,16 +2,47 @@
 # ci.mk : continuous-integration target
 # -----------------------------------------------------------------------------
 
-CI_STEPS := tables-check lint test-model cases-check test-port test-engine \
-            test-core test-host tb-short synth pack mutants
+CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-check \
+             test-model cases-check
+CI_UNITS  := test-port test-engine test-core test-host tb-short synth
+CI_IMAGE  := pack mutants
+CI_JOBS   ?= 6
 
-.PHONY: ci-test mutants
+.PHONY: ci-test ci-checks ci-units ci-image doc-check io-budget-check mutants
+
+# =============================================================================
+# Stages
+# =============================================================================
+# The unit testbenches, the top-level testbench and synthesis are independent,
+# so they run side by side. Each writes under its own build folder.
+ci-checks:
+	@set -e; for step in $(CI_CHECKS); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step; done
+
+ci-units:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target $(CI_UNITS)
+
+ci-image:
+	@set -e; for step in $(CI_IMAGE); do \
+	  echo "=== $$step"; $(MAKE) --no-print-directory $$step; done
+
 ci-test:
-	@set -e; for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step; \
-	  echo "=== $$step done in $$(( $$(date +%s) - start )) s"; \
-	done
+	@start=$$(date +%s); set -e; \
+	for stage in ci-checks ci-units ci-image; do \
+	  echo "##### $$stage"; $(MAKE) --no-print-directory $$stage; \
+	  echo "##### $$stage done at $$(( $$(date +%s) - start )) s"; \
+	done; \
+	steps=$$(echo $(CI_CHECKS) $(CI_UNITS) $(CI_IMAGE) | wc -w); \
+	echo "ci: $$steps passed, 0 failed"
+
+# =============================================================================
+# Checks
+# =============================================================================
+doc-check:
+	$(PYTHON) tools/doc_check.py
+
+io-budget-check:
+	$(PYTHON) tools/io_budget.py --check
 
 mutants:
 	$(PYTHON) tools/mutants.py run

@@ -29,7 +29,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
 WORK = ROOT / "build" / "mutants"
-COLUMNS = ["id", "file", "line", "operator", "check", "status", "original"]
+COLUMNS = ["id", "file", "line", "operator", "check", "status", "original", "note"]
 
 # =============================================================================
 # Operators
@@ -84,6 +84,8 @@ def read_table():
         if not line or line.startswith("#") or line.startswith("id\t"):
             continue
         fields = line.split("\t")
+        if len(fields) == len(COLUMNS) - 1:
+            fields.append("")
         if len(fields) != len(COLUMNS):
             raise SystemExit(f"{TABLE.name}:{number}: expected {len(COLUMNS)} fields")
         row = dict(zip(COLUMNS, fields))
@@ -149,7 +151,7 @@ def draw(count, seed, constraints):
     for path, number, text, names in rng.sample(candidates, count):
         rows.append({"id": f"M{next_id:03d}", "file": path, "line": number,
                      "operator": rng.choice(names), "check": area_check(path),
-                     "status": "live", "original": text.strip()})
+                     "status": "live", "original": text.strip(), "note": ""})
         print(f"drew M{next_id:03d} {path}:{number} {rows[-1]['operator']}")
         next_id += 1
     write_table(rows)
