@@ -75,8 +75,8 @@ The parameters are given below.
 Parameter       Default  Meaning
 ==============  =======  ======================================================
 PORT            0        port number written into the trace words
-RX_DELAY_STEPS  68       DELAYG steps on RXD and RX_CTL, set by the receive
-                         timing budget
+RX_DELAY_STEPS  79       DELAYG steps on RXD and RX_CTL, the middle of the
+                         64 to 91 steps that close the receive budget
 ==============  =======  ======================================================
 
 tx_write and tx_header_write must not be asserted in the same clock, because

@@ -6,7 +6,7 @@ module hy_rgmii_port
   import hythe_pkg::*;
 #(
   parameter int PORT           = 0,
-  parameter int RX_DELAY_STEPS = 68
+  parameter int RX_DELAY_STEPS = 79
 ) (
   input  logic         clk_rx,
   input  logic         clk_tx,
