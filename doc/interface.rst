@@ -389,7 +389,9 @@ write           address, CE_N low, WE_N low and ADV/LD low sampled at edge n;
                 data on DQ sampled at edge n + 2
 read            address, CE_N low, WE_N high and ADV/LD low sampled at edge n;
                 data driven on DQ from edge n + 2 until edge n + 3
-turnaround      none is needed, reads and writes may alternate every edge
+turnaround      a read may follow a write at the next edge. A write waits one
+                idle edge after a read, because its data would meet the read
+                data on DQ
 ==============  ================================================================
 
 The design captures read data on the falling edge of clk_sram that follows SRAM
