@@ -33,13 +33,26 @@ tb-short: tb-build tb-directed
 # =============================================================================
 # Full-length runs, outside CI
 # =============================================================================
-tb-rate: tb-build
-	rm -rf $(TB_RATE_CASES)
-	$(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
-	@failed=0; for case_dir in $(TB_RATE_CASES)/*/; do \
-	  $(TB_RUN) $$case_dir --dump $(TB_BUILD)/rate/$$(basename $$case_dir) \
-	    --wall 43200 --rate || failed=$$((failed + 1)); \
-	done; test $$failed -eq 0
+# The fill case is given 32 data pages a row group, so the second dictionary of
+# port 0 arrives together with the first of port 1 after its 1.6 ms of idle,
+# and 85 % found values, so its six dictionaries stay within the table. Every
+# receive clock is held at its offset without drift, which is the worst case.
+TB_RATE_DUMPS := $(TB_BUILD)/rate
+TB_RATE_WALL  := 7200
+TB_RATE_GEN   := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
+
+tb-rate:
+	rm -rf $(TB_RATE_CASES) $(TB_RATE_DUMPS)
+	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed
+	$(TB_RATE_GEN) --only rate_dict4k --set groups=4 overlap=0.6 seed=204 'name="rate_dict4k_long"'
+	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
+	$(TB_RUN) --build-only --rate
+	@failed=0; cases=0; for case_dir in $(TB_RATE_CASES)/*/; do \
+	  cases=$$((cases + 1)); \
+	  $(TB_RUN) $$case_dir --dump $(TB_RATE_DUMPS)/$$(basename $$case_dir) \
+	    --wall $(TB_RATE_WALL) --rate --plusarg drift_ppm=0 || failed=$$((failed + 1)); \
+	done; \
+	echo "tb-rate: $$failed of $$cases cases failed"; test $$cases -eq 4 -a $$failed -eq 0
 
 # =============================================================================
 # Four-state run in Icarus

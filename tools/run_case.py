@@ -5,7 +5,7 @@
 """Run one test case folder through the top-level testbench.
 
 Usage: run_case.py CASE [--dump DIR] [--simulator verilator|icarus|gate]
-                        [--wall SECONDS] [--sim-us MICROSECONDS] [--no-model]
+                        [--wall SECONDS] [--sim-us MICROSECONDS] [--no-model] [--rate]
 
 The Verilator model is built once for each content of its sources and kept
 under build/tb/. The dump folder receives the replies, the trace words and
@@ -32,7 +32,8 @@ CHECKER = ROOT / "tools" / "check_run.py"
 
 TB_COMMON = ["tb_status_pkg.sv", "tb_gray_check.sv", "tb_bank_scoreboard.sv",
              "tb_rgmii_phy.sv", "tb_sram.sv", "tb_usb_bridge.sv", "tb_top.sv"]
-TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_scenarios.svh"]
+TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_scenarios.svh",
+               "tb_rate_monitor.svh"]
 
 TOKEN_FRAME = 0x1
 TOKEN_IDLE = 0x2
@@ -40,6 +41,9 @@ TOKEN_WAIT = 0x3
 TOKEN_MARKER = 0x4
 TOKEN_HOLD = 0x5
 TOKEN_END = 0xF
+
+RATE_NEED = 0.59            # values a core clock, both ports sending dictionaries
+RATE_PHASE_VALUES = 2000    # least values in a phase that is held to RATE_NEED
 
 
 class RunError(Exception):
@@ -298,12 +302,14 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--plusarg", action="append", default=[])
     parser.add_argument("--rate", action="store_true",
-                        help="also require no PAUSE and no receive overflow")
+                        help="build with the rate monitor and require no PAUSE, no drop and "
+                             "the dispatch rate")
     args = parser.parse_args()
 
     try:
         if args.build_only:
-            binary = build_verilator(args.coverage, [Path(p) for p in args.extra], args.define)
+            defines = args.define + (["TB_RATE_MONITOR"] if args.rate else [])
+            binary = build_verilator(args.coverage, [Path(p) for p in args.extra], defines)
             print(f"run_case: model ready in {binary.parent.relative_to(ROOT)}")
             return 0
         if args.coverage_report:
@@ -321,10 +327,13 @@ def main():
         meta = load_meta(case)
         items_by_port = [parse_frames(case / f"port{port}.frames") for port in (0, 1)]
 
+        defines = args.define + (["TB_RATE_MONITOR"] if args.rate else [])
         if args.simulator == "verilator":
-            command = [str(build_verilator(args.coverage, [Path(p) for p in args.extra], args.define))]
+            command = [str(build_verilator(args.coverage, [Path(p) for p in args.extra], defines))]
         elif args.simulator == "icarus":
-            command = build_icarus([Path(p) for p in args.extra], args.define)
+            if args.rate:
+                raise RunError("--rate needs the Verilator model")
+            command = build_icarus([Path(p) for p in args.extra], defines)
         else:
             if not args.gate_netlist:
                 raise RunError("--simulator gate needs --gate-netlist")
@@ -365,25 +374,97 @@ def main():
             raise RunError(f"run did not complete, see {dump / 'sim.log'}")
         if record.get("errors", 1) != 0 or log_errors:
             raise RunError(f"testbench reported {max(record.get('errors', 1), len(log_errors))} errors")
-        if args.rate:
-            registers = record.get("registers", {})
-            for port in (0, 1):
-                if registers.get(f"port{port}_frames_overflow", 1) or record["pause_received"][port]:
-                    raise RunError(f"port {port} dropped frames or sent PAUSE in a rate run")
+        rate_faults = rate_checks(record, dump) if args.rate else []
 
         summaries = ["model comparison not run (--no-model)"] if args.no_model else \
             [run_checker(case, dump, dump / "check.log")]
+        if rate_faults:
+            raise RunError("; ".join(rate_faults))
     except RunError as error:
         print(f"run_case: {case.name}: FAIL: {error}")
+        if args.rate:
+            rate_summary(case, dump, started, str(error))
         return 1
     except (OSError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"run_case: {case.name}: FAIL: {type(error).__name__}: {error}")
         return 1
 
     elapsed = time.time() - started
+    if args.rate:
+        rate_summary(case, dump, started, "; ".join(summaries))
     print(f"run_case: {case.name}: PASS in {elapsed:.0f} s, {record['core_cycles']} core cycles, "
           + "; ".join(summaries))
     return 0
+
+
+# =============================================================================
+# Rate runs
+# =============================================================================
+def rate_checks(record, dump):
+    """Faults of a rate run: PAUSE, drops, receive overflow or a slow dispatch."""
+    path = dump / "rate.json"
+    if not path.exists():
+        raise RunError("simulation wrote no rate.json")
+    rate = json.loads(path.read_text())
+    registers = record.get("registers", {})
+    faults = []
+    for port in (0, 1):
+        for name in ("frames_overflow", "pause_sent", "fifo_peak"):
+            if f"port{port}_{name}" not in registers:
+                raise RunError(f"run.json has no port{port}_{name}")
+        if registers[f"port{port}_frames_overflow"]:
+            faults.append(f"port {port} dropped {registers[f'port{port}_frames_overflow']} frames")
+        if registers[f"port{port}_pause_sent"] or record["pause_received"][port]:
+            faults.append(f"port {port} sent PAUSE")
+        elif rate["pause_request_clocks"][port]:
+            faults.append(f"port {port} requested PAUSE for {rate['pause_request_clocks'][port]} clocks")
+    if rate["values_started"] == 0 or not rate["phases"]:
+        raise RunError("no value was dispatched")
+    if rate["values_per_flowing_clock"] < RATE_NEED:
+        faults.append(f"{rate['values_per_flowing_clock']:.3f} values a clock against {RATE_NEED}")
+    for number, phase in enumerate(rate["phases"]):
+        if phase["values"] >= RATE_PHASE_VALUES and phase["values_per_flowing_clock"] < RATE_NEED:
+            faults.append(f"phase {number} carried {phase['values_per_flowing_clock']:.3f} "
+                          f"values a clock against {RATE_NEED}")
+    return faults
+
+
+def rate_summary(case, dump, started, result):
+    """Figures of one rate run in summary.json and one line of the log."""
+    if not dump.is_dir():
+        return
+    loaded = {}
+    for name in ("run", "rate"):
+        try:
+            loaded[name] = json.loads((dump / f"{name}.json").read_text())
+        except (OSError, json.JSONDecodeError):
+            loaded[name] = {}
+    record, rate = loaded["run"], loaded["rate"]
+    registers = record.get("registers", {})
+    peaks = [registers.get(f"port{port}_fifo_peak", 0) for port in (0, 1)]
+    summary = {
+        "case": case.name,
+        "result": result,
+        "wall_s": round(time.time() - started, 1),
+        "sim_time_ns": record.get("sim_time_ns"),
+        "core_cycles": record.get("core_cycles"),
+        "replies": record.get("replies_received"),
+        "pause_sent": [registers.get(f"port{port}_pause_sent") for port in (0, 1)],
+        "pause_received": record.get("pause_received"),
+        "frames_overflow": [registers.get(f"port{port}_frames_overflow") for port in (0, 1)],
+        "fifo_peak_rx": [peak & 0x7FF for peak in peaks],
+        "fifo_peak_tx": [(peak >> 16) & 0x7FF for peak in peaks],
+        "row_groups_failed": [registers.get(f"port{port}_row_groups_failed") for port in (0, 1)],
+        "codes_used": registers.get("codes_used"),
+        "rate": rate,
+    }
+    (dump / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    if rate:
+        print(f"run_case: {case.name}: {rate['values_per_flowing_clock']:.3f} values a flowing clock, "
+              f"{rate['busy_mean_flowing']:.1f} contexts busy (peak {rate['busy_peak']}), "
+              f"receive peak {summary['fifo_peak_rx']} words, transmit peak {summary['fifo_peak_tx']} "
+              f"words, PAUSE {summary['pause_sent']}, dropped {summary['frames_overflow']}, "
+              f"{summary['wall_s']:.0f} s wall, {(summary['sim_time_ns'] or 0) / 1e6:.3f} ms simulated")
 
 
 def coverage_report(folder, minimum):

@@ -18,10 +18,12 @@
 // ============================================================================
 `define TB_ENGINE         tb_top.dut.engine
 `define TB_BANK(b)        tb_top.dut.engine.bank[b].store
+`define TB_SEQUENCER      tb_top.dut.sequencer
 
 // ============================================================================
 // Receive MAC reset of port p, active low
 // ============================================================================
 `define TB_RX_MAC_RESET_N(p) tb_top.dut.port[p].rgmii.rx_mac_reset_n
+`define TB_RGMII(p)          tb_top.dut.port[p].rgmii
 
 `endif

@@ -38,6 +38,7 @@ module tb_rgmii_phy #(
   localparam int  MAX_FRAME       = 2048;
 
   real    offset_ppm;
+  real    drift_peak_ppm;
   string  stimulus_name;
   string  dump_name;
   integer stimulus_file;
@@ -48,6 +49,9 @@ module tb_rgmii_phy #(
     ppm_int = 0;
     void'($value$plusargs($sformatf("ppm%0d=%%d", PORT), ppm_int));
     offset_ppm = ppm_int;
+    ppm_int = int'(DRIFT_PPM);
+    void'($value$plusargs("drift_ppm=%d", ppm_int));
+    drift_peak_ppm = ppm_int;
     if (!$value$plusargs($sformatf("stim%0d=%%s", PORT), stimulus_name))
       stimulus_name = "";
     if (!$value$plusargs("dump=%s", dump_name)) dump_name = ".";
@@ -91,7 +95,7 @@ module tb_rgmii_phy #(
     real ppm;
     phase = now / DRIFT_HALF_TIME;
     phase = phase - 2.0 * $floor(phase / 2.0);
-    ppm = offset_ppm + DRIFT_PPM * (phase < 1.0 ? 2.0 * phase - 1.0 : 3.0 - 2.0 * phase);
+    ppm = offset_ppm + drift_peak_ppm * (phase < 1.0 ? 2.0 * phase - 1.0 : 3.0 - 2.0 * phase);
     if (ppm > 200.0)  ppm = 200.0;
     if (ppm < -200.0) ppm = -200.0;
     return ppm;

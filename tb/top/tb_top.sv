@@ -588,6 +588,9 @@ module tb_top;
     record_register("trace_dropped",     REG_TRACE_DROPPED);
 
     write_run_record();
+`ifdef TB_RATE_MONITOR
+    write_rate_record();
+`endif
     $fclose(trace_file);
     $finish;
   endtask
@@ -639,5 +642,12 @@ module tb_top;
     $display("tb: %s finished, %0d errors, replies %0d and %0d, %0d trace words",
              case_name, total_errors(), replies_received[0], replies_received[1], trace_words_read);
   endtask
+
+  // ===========================================================================
+  // Rate figures
+  // ===========================================================================
+`ifdef TB_RATE_MONITOR
+`include "tb_rate_monitor.svh"
+`endif
 
 endmodule
