@@ -39,22 +39,27 @@ fills in a short run.
 2.1 Pipeline
 ------------
 
-Every bridge pin is registered in its I/O cell. Every output also passes one
-fabric register before its cell, and every data input one fabric register
-after it, because the data and byte-enable bits in bank 4 need a whole clock
-to cross the die. The handshake pins use the same output stages, so all
-outputs reach the pins together. The clock numbers below count from the
-clock c in which the design decides an action.
+Every bridge pin is registered in its I/O cell. Every output also passes two
+fabric registers before its cell, and every data input two fabric registers
+after it. The data bits 31:26, the byte enables and RESET_N sit in bank 4 at
+the far corner of the die from the logic and from bank 7, and the two stages
+give each half of that trip a whole clock. The handshake pins, RESET_N and the
+output enables take the same stages, so every pin keeps the latency of the
+others. Each bank has its own output-enable register (``drive_near`` for
+bank 7, ``drive_far`` for bank 4), kept apart in synthesis so that each can be
+placed beside its pads. The clock numbers below count from the clock c in
+which the design decides an action.
 
 ==========================================  ===========
 Event                                       Clock
 ==========================================  ===========
 decision (RD, WR, OE, drive, data)          c
-fabric output register                      c + 1
-pin driven by the I/O register              c + 2
-edge at which the bridge acts on the pin    end of c + 2
-RXF_N and DATA captured in the I/O cell     end of c + 2
-word written to the inbound queue           c + 4
+first fabric output register                c + 1
+second fabric output register               c + 2
+pin driven by the I/O register              c + 3
+edge at which the bridge acts on the pin    end of c + 3
+RXF_N and DATA captured in the I/O cell     end of c + 3
+word written to the inbound queue           c + 6
 ==========================================  ===========
 
 2.2 Reading
@@ -63,7 +68,7 @@ word written to the inbound queue           c + 4
 The design drives OE_N low for at least one clock before it drives RD_N low,
 so the bridge already drives DATA at the first read edge. A word is counted
 only where the delayed copies of its own RD_N and OE_N pins and the sampled
-RXF_N were all low at the same edge. Up to four read decisions are unresolved
+RXF_N were all low at the same edge. Up to six read decisions are unresolved
 at any time. A new one is made only while the queue level plus the
 unresolved decisions, the new one included, stays within the 16 words of the
 queue. That sum grows only by a new decision, so its test is registered a
@@ -73,10 +78,15 @@ clock ahead.
 -----------
 
 TXE_N low promises room for four words. A write decided in clock c reaches
-the bridge at the end of clock c + 2, and the TXE_N sampled at the start of
-clock c reflects every word taken up to the end of clock c - 2. At most four words
-are therefore in flight against one sample, and the design writes on every
-clock in which the sampled TXE_N is low.
+the bridge at the end of clock c + 3, and the TXE_N sampled at the start of
+clock c reflects every word taken up to the end of clock c - 2. The decisions
+of clocks c - 4 to c are therefore all unseen by one sample. The design writes
+in a clock in which the sampled TXE_N is low unless it wrote in each of the
+four clocks before, so at most four words are in flight against one sample.
+A long write burst runs at four words in five clocks (320 Mbyte/s at
+100 MHz). Responses from the parser pass one register before the outbound
+queue, and both queues keep their level in a counter with registered flags,
+so no queue flag waits on pointer arithmetic.
 
 2.4 Bus direction
 -----------------
@@ -87,7 +97,8 @@ releases DATA one whole clock before the design drives it. On the change back,
 the design stops driving in the same clock in which OE_N goes low, and the
 bridge starts driving one clock later. The byte enables are driven all ones
 with the data, and are ignored on input. RESET_N follows the usb reset through
-an output register, so it stays high if clk_usb stops while PLL1 is unlocked.
+the two fabric stages, which are cleared at once by the reset, and an output
+register, so it stays high if clk_usb stops while PLL1 is unlocked.
 
 3 Commands and Register Access
 ==============================
@@ -176,13 +187,15 @@ fills the queue, and rows are then dropped and counted.
 -------------
 
 The SRAM controller follows the specification, section 8.4 (SRAM cycles).
-The clock numbers below count from the clock c in which the controller
-chooses a cycle, with clk_sram rising at the start of each clock.
+The clock numbers below count from the clock c in which the cycle is held in
+``cycle_write`` or ``cycle_read``, with clk_sram rising at the start of each
+clock.
 
 ===================================================  ===================
 Event                                                Time
 ===================================================  ===================
-choice of a read or write                            c
+choice of a read or write                            c - 1
+cycle register, pointer and level update             c
 address and control on the pins                      c + 2
 SRAM edge n (falling clk_sram)                       middle of c + 2
 write data driven on DQ, OE_N high                   c + 4
@@ -201,8 +214,25 @@ is waiting, so capture at one word a core clock (half of the SRAM cycles)
 keeps up. A word is read back no sooner than four clocks after its write.
 Reads are issued only while the readout FIFO has room for them and every read
 in flight. The trace FIFO output is registered in the controller before it is
-used, and that register is emptied and counted with the FIFO when the core
-side is reset.
+used. A word in that register has left the FIFO, so it is written as usual
+after a reset of the core side, and only the words still in the FIFO are
+counted as lost. The count waits until that register is empty, so the
+OVERFLOW word follows the older word. A count still waiting at a second reset
+is added to the new one.
+
+The choice is made a clock ahead, so the pointers, the level, the CE_N and
+WE_N stages and the loss count all start from a register. The choice looks at
+the state as the cycle in the current clock will leave it. The ring-full test
+is exact, taken from the level's top bit and a registered flag for a level of
+2^RING_BITS - 1. Where the next state depends on something not yet known (a
+reset of the core or usb side, or a count carried in a dropped OVERFLOW
+word), the choice takes the case that allows less and waits a clock. A
+chosen write therefore always finds a word and a free place, and a chosen
+read always finds a visible word. A lost word reaches the loss count one
+clock after it is counted, and no write is chosen for that clock, so every
+OVERFLOW word carries its whole count. The readout room is compared against
+a registered sum of the words claimed in the readout FIFO, two clocks old,
+which can only make a read late.
 
 5 Overflow and Resets
 =====================
@@ -264,7 +294,10 @@ two-minute limit. The testbench holds a bridge model that applies the pin
 rules of the specification, section 8.3, and checks every read and write edge,
 bus contention and transmit-buffer overflow. An SRAM model applies the cycle
 rules of section 8.4 on the forwarded clock pin and checks that write data is
-driven at its edge and that OE_N stays low through every read window. The
+driven at its edge and that OE_N stays low through every read window. At
+every clk_usb edge the testbench also checks that the drive enables of banks
+4 and 7 agree, and assertions in the SRAM controller check that every write
+cycle finds a word and a free place and every read cycle a visible word. The
 tests are listed below.
 
 ====================================  ====================================================

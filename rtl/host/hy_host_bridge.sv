@@ -27,33 +27,70 @@ module hy_host_bridge (
   // ===========================================================================
   // Pin cells
   // ===========================================================================
-  // Every output passes one fabric stage before its I/O register, and every
-  // data input one fabric stage after it, because the bits in the far bank
-  // need a whole clock to cross the die. A decision made in clock c reaches
-  // the pins in clock c + 2 and the bridge acts on it at the edge after.
+  // Every output passes two fabric stages before its I/O register, and every
+  // data input two after it, because the data and byte-enable bits in bank 4
+  // are a die width away from the logic and get a whole clock for each half
+  // of the trip. The handshake pins and RESET_N take the same stages, so every
+  // pin keeps the latency of the others.
   logic        oe_stage;
   logic        rd_stage;
   logic        wr_stage;
   logic        drive_stage;
   logic [31:0] data_stage;
+  logic        oe_late;
+  logic        rd_late;
+  logic        wr_late;
+  logic [31:0] data_late;
+  logic        reset_stage;
+  logic        reset_late;
   logic        rxf_sampled_n;
   logic        txe_sampled_n;
   logic [31:0] data_sampled;
+  logic [31:0] data_arrived;
   logic [3:0]  be_sampled;
+
+  // Each bank gets its own drive enable register, kept apart so that each can
+  // be placed beside its own pads.
+  (* keep *) logic drive_near;
+  (* keep *) logic drive_far;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      oe_late      <= 1'b0;
+      rd_late      <= 1'b0;
+      wr_late      <= 1'b0;
+      drive_near   <= 1'b0;
+      drive_far    <= 1'b0;
+      data_late    <= '0;
+      data_arrived <= '0;
+      reset_stage  <= 1'b0;
+      reset_late   <= 1'b0;
+    end else begin
+      oe_late      <= oe_stage;
+      rd_late      <= rd_stage;
+      wr_late      <= wr_stage;
+      drive_near   <= drive_stage;
+      drive_far    <= drive_stage;
+      data_late    <= data_stage;
+      data_arrived <= data_sampled;
+      reset_stage  <= 1'b1;
+      reset_late   <= reset_stage;
+    end
 
   hy_io_in_reg rxf_cell (.clk(clk), .pad(usb_rxf_n), .q(rxf_sampled_n));
   hy_io_in_reg txe_cell (.clk(clk), .pad(usb_txe_n), .q(txe_sampled_n));
 
-  hy_io_out_reg rd_cell    (.clk(clk), .d(~rd_stage), .pad(usb_rd_n));
-  hy_io_out_reg wr_cell    (.clk(clk), .d(~wr_stage), .pad(usb_wr_n));
-  hy_io_out_reg oe_cell    (.clk(clk), .d(~oe_stage), .pad(usb_oe_n));
-  hy_io_out_reg reset_cell (.clk(clk), .d(reset_n),   .pad(usb_reset_n_pin));
+  hy_io_out_reg rd_cell    (.clk(clk), .d(~rd_late),   .pad(usb_rd_n));
+  hy_io_out_reg wr_cell    (.clk(clk), .d(~wr_late),   .pad(usb_wr_n));
+  hy_io_out_reg oe_cell    (.clk(clk), .d(~oe_late),   .pad(usb_oe_n));
+  hy_io_out_reg reset_cell (.clk(clk), .d(reset_late), .pad(usb_reset_n_pin));
 
+  // data bits 25:0 in bank 7, 31:26 in bank 4
   for (genvar i = 0; i < 32; i++) begin : data_cells
     hy_io_bidir_reg pad_cell (
       .clk   (clk),
-      .d     (data_stage[i]),
-      .drive (drive_stage),
+      .d     (data_late[i]),
+      .drive ((i < 26) ? drive_near : drive_far),
       .q     (data_sampled[i]),
       .pad   (usb_data[i])
     );
@@ -63,7 +100,7 @@ module hy_host_bridge (
     hy_io_bidir_reg pad_cell (
       .clk   (clk),
       .d     (1'b1),
-      .drive (drive_stage),
+      .drive (drive_far),
       .q     (be_sampled[i]),
       .pad   (usb_be[i])
     );
@@ -93,12 +130,29 @@ module hy_host_bridge (
     .level       (inbound_level)
   );
 
+  // The response passes a register before the outbound queue, so the parser
+  // logic stays off the queue flags.
+  logic        response_held;
+  logic [31:0] response_word;
+  logic        outbound_ready;
+
+  assign response_ready = !response_held || outbound_ready;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      response_held <= 1'b0;
+      response_word <= '0;
+    end else if (response_ready) begin
+      response_held <= response_valid;
+      response_word <= response_data;
+    end
+
   hy_host_word_fifo #(.WIDTH(32), .DEPTH(16)) outbound (
     .clk         (clk),
     .reset_n     (reset_n),
-    .write_valid (response_valid),
-    .write_ready (response_ready),
-    .write_data  (response_data),
+    .write_valid (response_held),
+    .write_ready (outbound_ready),
+    .write_data  (response_word),
     .read_valid  (outbound_valid),
     .read_ready  (outbound_take),
     .read_data   (outbound_data),
@@ -110,11 +164,13 @@ module hy_host_bridge (
   // ===========================================================================
   // A word is taken at an edge where the pins showed RD_N and OE_N low and the
   // bridge showed RXF_N low. The pin copies are kept in fabric so that they
-  // line up with the sampled RXF_N.
+  // line up with the sampled RXF_N, and the verdict waits a clock so that it
+  // lines up with the word.
   logic oe_pin;
   logic rd_pin;
   logic oe_at_edge;
   logic rd_at_edge;
+  logic taken_early;
   logic taken;
 
   always_ff @(posedge clk or negedge reset_n)
@@ -123,18 +179,33 @@ module hy_host_bridge (
       rd_pin       <= 1'b0;
       oe_at_edge   <= 1'b0;
       rd_at_edge   <= 1'b0;
+      taken_early  <= 1'b0;
       taken        <= 1'b0;
       inbound_data <= '0;
     end else begin
-      oe_pin       <= oe_stage;
-      rd_pin       <= rd_stage;
+      oe_pin       <= oe_late;
+      rd_pin       <= rd_late;
       oe_at_edge   <= oe_pin;
       rd_at_edge   <= rd_pin;
-      taken        <= oe_at_edge && rd_at_edge && !rxf_sampled_n;
-      inbound_data <= data_sampled;
+      taken_early  <= oe_at_edge && rd_at_edge && !rxf_sampled_n;
+      taken        <= taken_early;
+      inbound_data <= data_arrived;
     end
 
   assign inbound_write = taken;
+
+  // Write history
+  logic wr_pin;
+  logic wr_at_edge;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      wr_pin     <= 1'b0;
+      wr_at_edge <= 1'b0;
+    end else begin
+      wr_pin     <= wr_late;
+      wr_at_edge <= wr_pin;
+    end
 
   // ===========================================================================
   // Bus direction
@@ -151,13 +222,15 @@ module hy_host_bridge (
   logic        read_decision;
   logic        write_decision;
   logic        room_for_read;
+  logic        write_room;
 
   // Every read decision stays counted until its word, if any, is in the
   // queue. Queue level plus reads in flight grows only by a new decision, so
   // room for the next one is worked out a clock ahead.
   logic [5:0] committed;
 
-  assign reads_in_flight = 3'(rd_stage) + 3'(rd_pin) + 3'(rd_at_edge) + 3'(taken);
+  assign reads_in_flight = 3'(rd_stage) + 3'(rd_late) + 3'(rd_pin) + 3'(rd_at_edge) +
+                           3'(taken_early) + 3'(taken);
   assign committed       = 6'(inbound_level) + 6'(reads_in_flight);
 
   always_ff @(posedge clk or negedge reset_n)
@@ -167,7 +240,12 @@ module hy_host_bridge (
 
   assign read_decision  = (bus_state == BUS_READ) && !outbound_valid && oe_stage &&
                           room_for_read;
-  assign write_decision = (bus_state == BUS_WRITE) && outbound_valid && !txe_sampled_n;
+  // A low TXE_N promises room for four words, and five write decisions can
+  // be on their way when it is sampled, so one clock in five at most is left
+  // idle.
+  assign write_room     = !(wr_stage && wr_late && wr_pin && wr_at_edge);
+  assign write_decision = (bus_state == BUS_WRITE) && outbound_valid && !txe_sampled_n &&
+                          write_room;
   assign outbound_take  = write_decision;
 
   always_ff @(posedge clk or negedge reset_n)

@@ -69,8 +69,11 @@ module hy_host_parser #(
   logic [LEVEL_BITS-1:0] plan_level;
   logic [LEVEL_BITS:0]   groups_ready;
   logic [15:0]           groups_sent;
+  logic                  last_group;
   logic [15:0]           groups_total;
   logic [LEVEL_BITS-1:0] words_left;
+  logic                  words_owed;
+  logic                  group_word;
   logic [2:0]            slot;
   logic [31:0]           types;
   logic [15:0]           header_groups;
@@ -85,7 +88,7 @@ module hy_host_parser #(
   logic        stage_load;
 
   assign stage_load  = trace_valid && (!stage_valid || stage_take);
-  assign trace_ready = stage_load;
+  assign trace_ready = !stage_valid || stage_take;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -100,7 +103,14 @@ module hy_host_parser #(
       stage_valid <= 1'b0;
     end
 
-  assign groups_ready    = ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+  // The plan takes two clocks, so the group count of the first is registered
+  // before the second clamps it to the groups wanted.
+  logic plan_wait;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) groups_ready <= '0;
+    else          groups_ready <= ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+
   assign header_groups   = (16'(groups_ready) < field) ? 16'(groups_ready) : field;
   assign words_in_groups = {groups_total, 3'b000};
 
@@ -112,8 +122,19 @@ module hy_host_parser #(
   // A reset of the SRAM side empties the readout FIFO, so the rest of an open
   // group is filled with PAD words.
   logic word_from_fifo;
-  assign word_from_fifo = (words_left != '0) && trace_active;
-  assign stage_take     = (parse_state == PARSE_GROUP_WORD) && word_from_fifo && stage_valid &&
+  assign word_from_fifo = words_owed && trace_active;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (reset_n)
+      assert (words_owed == (words_left != '0) && group_word == (parse_state == PARSE_GROUP_WORD) &&
+              (parse_state != PARSE_GROUP_TYPES || last_group == (groups_sent + 1'b1 == groups_total)))
+        else $error("%m: a registered flag does not match the parser state");
+`endif
+  // The group word state and the last group are also held in flags of their
+  // own, so the take, the readout FIFO read and the command queue skip the
+  // state decode and the group compare.
+  assign stage_take     = group_word && word_from_fifo && stage_valid &&
                           response_ready;
 
   // ===========================================================================
@@ -165,7 +186,11 @@ module hy_host_parser #(
       data_word    <= '0;
       groups_sent  <= '0;
       groups_total <= '0;
+      last_group   <= 1'b0;
+      plan_wait    <= 1'b0;
       words_left   <= '0;
+      words_owed   <= 1'b0;
+      group_word   <= 1'b0;
       slot         <= '0;
       types        <= '0;
     end else begin
@@ -212,20 +237,27 @@ module hy_host_parser #(
             parse_state <= PARSE_HEADER;
           end
 
-        PARSE_PLAN: begin
-          groups_total <= header_groups;
-          groups_sent  <= '0;
-          slot         <= '0;
-          types        <= '0;
-          parse_state  <= PARSE_HEADER;
-        end
+        PARSE_PLAN:
+          if (!plan_wait) plan_wait <= 1'b1;
+          else begin
+            plan_wait    <= 1'b0;
+            groups_total <= header_groups;
+            groups_sent  <= '0;
+            last_group   <= (16'(groups_ready) == 16'd1 && field != '0) ||
+                            (field == 16'd1 && groups_ready != '0);
+            slot         <= '0;
+            types        <= '0;
+            parse_state  <= PARSE_HEADER;
+          end
 
         PARSE_HEADER:
           if (response_ready) begin
             if (opcode == OP_TRACE_READ && status == STATUS_DONE) begin
               words_left  <= (19'(plan_level) < words_in_groups) ? plan_level :
                                                                   LEVEL_BITS'(words_in_groups);
+              words_owed  <= (plan_level != '0) && (groups_total != '0);
               parse_state <= (groups_total == '0) ? PARSE_IDLE : PARSE_GROUP_WORD;
+              group_word  <= (groups_total != '0);
             end
             else
               parse_state <= (opcode == OP_REG_READ) ? PARSE_DATA : PARSE_IDLE;
@@ -238,23 +270,32 @@ module hy_host_parser #(
           if (response_valid && response_ready) begin
             if (!trace_active) begin
               words_left <= '0;
+              words_owed <= 1'b0;
             end else if (word_from_fifo) begin
               words_left <= words_left - 1'b1;
+              words_owed <= (words_left != LEVEL_BITS'(1));
               types      <= types | (32'(stage_word[35:32]) << {slot, 2'b00});
             end
             slot <= slot + 1'b1;
-            if (slot == 3'd7) parse_state <= PARSE_GROUP_TYPES;
+            if (slot == 3'd7) begin
+              parse_state <= PARSE_GROUP_TYPES;
+              group_word  <= 1'b0;
+            end
           end
 
         PARSE_GROUP_TYPES:
           if (response_ready) begin
             types       <= '0;
             groups_sent <= groups_sent + 1'b1;
-            parse_state <= (groups_sent + 1'b1 == groups_total) ? PARSE_IDLE :
-                                                                 PARSE_GROUP_WORD;
+            last_group  <= (groups_sent + 16'd2 == groups_total);
+            parse_state <= last_group ? PARSE_IDLE : PARSE_GROUP_WORD;
+            group_word  <= !last_group;
           end
 
-        default: parse_state <= PARSE_IDLE;
+        default: begin
+          parse_state <= PARSE_IDLE;
+          group_word  <= 1'b0;
+        end
       endcase
     end
 

@@ -42,17 +42,17 @@ module hy_host_sram_ctrl
 );
 
   localparam int READ_LATENCY = 6;
+  localparam int TOP          = (1 << RING_BITS) - 1;
 
   // ===========================================================================
   // Input stage
   // ===========================================================================
   // The trace FIFO output comes straight from block RAM, so it is registered
-  // before the choice and the loss arithmetic. The stage belongs to the FIFO
-  // and is emptied with it.
+  // before the choice and the loss arithmetic. A word in this stage has left
+  // the FIFO, so a reset of the core side does not discard it.
   logic        staged_valid;
   logic [35:0] staged_word;
   logic        staged_take;
-  logic        staged_live;
 
   assign in_ready = !staged_valid || staged_take;
 
@@ -60,8 +60,6 @@ module hy_host_sram_ctrl
     if (!reset_n) begin
       staged_valid <= 1'b0;
       staged_word  <= '0;
-    end else if (!in_active) begin
-      staged_valid <= 1'b0;
     end else if (in_ready) begin
       staged_valid <= in_valid;
       staged_word  <= in_word;
@@ -80,79 +78,121 @@ module hy_host_sram_ctrl
   logic [RING_BITS:0] read_pointer;
   logic [RING_BITS:0] level;
   logic               ring_full;
+  logic               ring_top;
   logic [2:0]         recent_writes;
   logic [READ_LATENCY:1] reads_pending;
   logic [3:0]         reads_in_flight;
   logic [RING_BITS:0] visible;
-  logic               readable;
-  logic               readout_room;
-  logic               room_registered;
+  logic               visible_any;
+  logic               visible_many;
+  logic               room_one;
+  logic               room_two;
 
-  assign ring_full    = level[RING_BITS];
-
-  // A word is read back no sooner than three clocks after its write was
-  // issued, when its data has reached the SRAM. The visible count holds the
-  // words old enough, and the readable flag is worked out from it a clock
-  // ahead, which can only make it late.
-
-  always_comb begin
-    reads_in_flight = '0;
-    for (int i = 1; i <= READ_LATENCY; i++) reads_in_flight += 4'(reads_pending[i]);
-  end
-
-  // The room is worked out a clock ahead from the level, the reads in flight
-  // and the read chosen in that clock, which bounds the level one clock on.
-  assign readout_room = room_registered && out_active;
+  assign ring_full = level[RING_BITS];
 
   // ===========================================================================
   // Operation choice
   // ===========================================================================
-  // Reads run in bursts of up to READ_RUN, and a write never follows a read
-  // at the next edge, because its data would meet the read data on DQ.
-  logic        last_read;
+  // The cycle of each clock is chosen in the clock before and held in
+  // cycle_write and cycle_read, so the counters and pins start from registers.
+  // The choice therefore looks at the state as the current cycle leaves it.
+  // Where that state is not yet known, it assumes the case that allows
+  // less, so a chosen write always finds a word and a free place.
+  logic        cycle_write;
+  logic        cycle_read;
   logic [3:0]  read_run;
   logic [31:0] lost;
   logic [31:0] readout_lost;
-  logic        head_is_overflow;
-  logic        want_write;
-  logic        want_read;
-  logic        do_write;
-  logic        do_read;
-  logic        send_overflow;
-  logic        drop_word;
-  logic [35:0] write_word;
-
-  assign head_is_overflow = staged_live && (staged_word[35:32] == TRACE_OVERFLOW);
   logic        lost_any;
   logic        readout_lost_any;
+  logic        head_is_overflow;
+  logic        send_overflow;
+  logic        drop_word;
+  logic        drop_next_held;
+  logic [35:0] write_word;
 
-  // The staged word is not taken while the FIFO is in reset, because it is
-  // counted as lost with the FIFO.
-  assign staged_live      = staged_valid && in_active;
-  assign want_write       = !ring_full && (staged_live || lost_any);
-  assign want_read        = readable && readout_room && !readout_lost_any;
-
-  always_comb begin
-    do_write = 1'b0;
-    do_read  = 1'b0;
-    if (last_read) begin
-      if (want_read && (!want_write || read_run < 4'(READ_RUN))) do_read = 1'b1;
-    end else if (want_write) begin
-      do_write = 1'b1;
-    end else if (want_read) begin
-      do_read = 1'b1;
-    end
-  end
-
-  assign send_overflow = do_write && lost_any;
-  assign drop_word     = staged_live && ring_full;
-  assign staged_take   = (do_write && (!send_overflow || head_is_overflow)) || drop_word;
+  assign head_is_overflow = staged_valid && (staged_word[35:32] == TRACE_OVERFLOW);
+  assign send_overflow    = cycle_write && lost_any;
+  assign drop_word        = drop_next_held;
+  // The take ignores staged_valid, which in_ready and staged_next already test.
+  assign staged_take      = (cycle_write && (!lost_any || staged_word[35:32] == TRACE_OVERFLOW)) ||
+                            drop_word;
 
   always_comb begin
     if (!send_overflow)        write_word = staged_word;
     else if (head_is_overflow) write_word = {TRACE_OVERFLOW, add_saturated(lost, staged_word[31:0])};
     else                       write_word = {TRACE_OVERFLOW, lost};
   end
+
+  // State one clock on
+  logic full_next;
+  logic staged_next;
+  logic lost_next;
+  logic loss_arriving;
+  logic pending_move;
+  logic pending_held;
+  logic readable_next;
+  logic room_next;
+  logic run_open_next;
+  logic want_write;
+  logic want_read;
+  logic next_write;
+  logic next_read;
+
+  assign full_next     = (ring_full && !cycle_read) || (ring_top && cycle_write);
+  assign staged_next   = (staged_valid && !staged_take) || in_valid;
+  assign lost_next     = (lost_any && !cycle_write) || (drop_word && !head_is_overflow);
+  assign readable_next = visible_many || (visible_any && !cycle_read) || recent_writes[2];
+  assign room_next     = cycle_read ? room_two : room_one;
+  assign run_open_next = read_run < 4'(READ_RUN - 1);
+
+  // A loss counted in this clock reaches the count one clock later, so no
+  // write is chosen for that clock and an OVERFLOW word always carries its
+  // whole count.
+  assign pending_move  = !staged_valid;
+  assign loss_arriving = drop_word || (pending_move && pending_held);
+
+  assign want_write = !full_next && (staged_next || lost_next) && !loss_arriving;
+  assign want_read  = readable_next && room_next && out_active && !readout_lost_any;
+
+  // Reads run in bursts of up to READ_RUN, and a write never follows a read
+  // at the next edge, because its data would meet the read data on DQ.
+  always_comb begin
+    next_write = 1'b0;
+    next_read  = 1'b0;
+    if (cycle_read) begin
+      if (want_read && (!want_write || run_open_next)) next_read = 1'b1;
+    end else if (want_write) begin
+      next_write = 1'b1;
+    end else if (want_read) begin
+      next_read = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      cycle_write    <= 1'b0;
+      cycle_read     <= 1'b0;
+      drop_next_held <= 1'b0;
+    end else begin
+      cycle_write    <= next_write;
+      cycle_read     <= next_read;
+      drop_next_held <= staged_next && full_next;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (reset_n) begin
+      assert (!cycle_write || (!ring_full && (staged_valid || lost_any)))
+        else $error("%m: write cycle without a word or a free place");
+      assert (!cycle_read || (visible != '0))
+        else $error("%m: read cycle without a visible word");
+      assert (drop_word == (staged_valid && ring_full))
+        else $error("%m: registered drop differs from the staged word and full ring");
+      assert (!out_valid || out_ready || !out_active)
+        else $error("%m: readout word offered without room, the claimed-word sum is wrong");
+    end
+`endif
 
   // ===========================================================================
   // Loss count
@@ -165,9 +205,12 @@ module hy_host_sram_ctrl
   logic [31:0]         lost_now;
   logic [31:0]         readout_lost_now;
   logic                send_readout_overflow;
+  logic                readout_room;
   logic [31:0]         reset_pending;
   logic [31:0]         reset_pending_now;
   logic [31:0]         lost_increment;
+  logic [31:0]         lost_step;
+  logic [10:0]         readout_loss;
   logic [10:0]         readout_increment;
   logic [31:0]         dropped_increment;
 
@@ -175,28 +218,34 @@ module hy_host_sram_ctrl
   // OVERFLOW word goes straight into the readout FIFO, and reads wait for it.
   // Reads are issued only with room, so a returning read finds the FIFO
   // unable to take it only when the FIFO has been reset.
+  assign readout_room          = room_one && out_active;
   assign send_readout_overflow = readout_lost_any && !read_returned && readout_room;
 
   // A reset of the core side loses the trace FIFO and the words held in the
-  // merge, the latter as last reported. The loss waits in its own register for a
-  // clock without a drop, so one adder serves both.
+  // merge, the latter as last reported. The loss waits in its own register
+  // until the input stage is empty, because the staged word is older than the
+  // lost ones and must be written first. Each reset's loss is summed in a
+  // register of its own and added to any loss still waiting a clock later.
+  logic        reset_event;
+  logic        reset_loss_due;
+  logic [31:0] reset_loss;
+
   always_comb begin
-    reset_pending_now = reset_pending;
-    if (in_active_before && !in_active)
-      reset_pending_now = add_saturated(32'(in_level_before) + 32'(staged_valid),
-                                        in_held_beyond);
+    reset_event = in_active_before && !in_active;
+
+    reset_pending_now = add_saturated(pending_move ? '0 : reset_pending, reset_loss);
 
     lost_increment = '0;
-    if (drop_word)                lost_increment = head_is_overflow ? staged_word[31:0] : 32'd1;
-    else if (reset_pending != '0) lost_increment = reset_pending;
-    if (!drop_word) reset_pending_now = (in_active_before && !in_active) ? reset_pending_now : '0;
+    if (drop_word)         lost_increment = head_is_overflow ? staged_word[31:0] : 32'd1;
+    else if (pending_move) lost_increment = reset_pending;
 
     // The sum does not wait for the choice of cycle, which only selects it.
-    lost_now = send_overflow ? lost_increment : add_saturated(lost, lost_increment);
+    lost_now = send_overflow ? lost_step : add_saturated(lost, lost_step);
 
-    readout_increment = '0;
-    if (out_active_before && !out_active) readout_increment = 11'(out_level_before);
-    if (read_returned && !out_active)     readout_increment = readout_increment + 11'd1;
+    // The readout loss passes a register before it is summed.
+    readout_loss = '0;
+    if (out_active_before && !out_active) readout_loss = 11'(out_level_before);
+    if (read_returned && !out_active)     readout_loss = readout_loss + 11'd1;
     readout_lost_now = send_readout_overflow ? 32'(readout_increment) :
                        add_saturated(readout_lost, 32'(readout_increment));
   end
@@ -206,13 +255,19 @@ module hy_host_sram_ctrl
   logic [RING_BITS:0] visible_up;
   logic [RING_BITS:0] visible_down;
 
-  logic [10:0] readout_committed;
-  logic        room_after_read;
-  logic        room_without_read;
+  // Readout room, one and two reads ahead. The words claimed in the readout
+  // FIFO are summed into a register from the registered FIFO level, and the
+  // room flags compare that sum with the depth less the read and OVERFLOW
+  // word of the current clock, so no adder lies between the FIFO pointers and
+  // a flag. The sum is two clocks old, which can only make the room late.
+  logic [10:0] readout_claimed;
+  logic [1:0]  readout_adds;
+  logic [3:0]  readout_fits;
 
-  assign readout_committed = 11'(out_level) + 11'(reads_in_flight);
-  assign room_after_read   = (readout_committed + 11'd1) < 11'(OUT_DEPTH);
-  assign room_without_read = readout_committed < 11'(OUT_DEPTH);
+  assign readout_adds = 2'(cycle_read) + 2'(send_readout_overflow);
+
+  always_comb
+    for (int i = 0; i < 4; i++) readout_fits[i] = readout_claimed < 11'(OUT_DEPTH - i);
 
   assign level_up     = level + 1'b1;
   assign level_down   = level - 1'b1;
@@ -228,17 +283,26 @@ module hy_host_sram_ctrl
       read_pointer      <= '0;
       recent_writes     <= '0;
       reads_pending     <= '0;
-      last_read         <= 1'b0;
       read_run          <= '0;
       lost              <= '0;
       readout_lost      <= '0;
       reset_pending     <= '0;
       lost_any          <= 1'b0;
+      lost_step         <= '0;
+      pending_held      <= 1'b0;
+      reset_loss_due    <= 1'b0;
+      reset_loss        <= '0;
       readout_lost_any  <= 1'b0;
       level             <= '0;
+      ring_top          <= 1'b0;
       visible           <= '0;
-      readable          <= 1'b0;
-      room_registered   <= 1'b0;
+      visible_any       <= 1'b0;
+      visible_many      <= 1'b0;
+      room_one          <= 1'b0;
+      room_two          <= 1'b0;
+      readout_increment <= '0;
+      reads_in_flight   <= '0;
+      readout_claimed   <= '0;
       dropped_increment <= '0;
       words_written     <= '0;
       words_dropped     <= '0;
@@ -247,40 +311,65 @@ module hy_host_sram_ctrl
       in_active_before  <= 1'b0;
       out_active_before <= 1'b0;
     end else begin
-      if (do_write) write_pointer <= write_pointer + 1'b1;
-      if (do_read)  read_pointer  <= read_pointer + 1'b1;
-      recent_writes <= {recent_writes[1:0], do_write};
-      reads_pending <= {reads_pending[READ_LATENCY-1:1], do_read};
-      last_read     <= do_read;
-      read_run      <= do_read ? read_run + 1'b1 : '0;
-      lost          <= lost_now;
-      readout_lost  <= readout_lost_now;
-      reset_pending <= reset_pending_now;
+      if (cycle_write) write_pointer <= write_pointer + 1'b1;
+      if (cycle_read)  read_pointer  <= read_pointer + 1'b1;
+      recent_writes <= {recent_writes[1:0], cycle_write};
+      reads_pending <= {reads_pending[READ_LATENCY-1:1], cycle_read};
+      read_run      <= cycle_read ? read_run + 1'b1 : '0;
+
+      // Loss counts
+      lost             <= lost_now;
       lost_any         <= (send_overflow ? 1'b0 : lost_any) || (lost_increment != '0);
+      lost_step        <= lost_increment;
+      reset_loss_due   <= reset_event;
+      reset_loss       <= reset_event ? add_saturated(32'(in_level_before), in_held_beyond) : '0;
+      reset_pending    <= reset_pending_now;
+      pending_held     <= reset_event || reset_loss_due || (pending_held && !pending_move);
+      readout_lost     <= readout_lost_now;
       readout_lost_any <= (send_readout_overflow ? 1'b0 : readout_lost_any) ||
                           (readout_increment != '0);
 
-      // Both sums are formed before the choice, which only selects one.
-      if (do_write)     level <= level_up;
-      else if (do_read) level <= level_down;
+      if (cycle_write) begin
+        level    <= level_up;
+        ring_top <= (level_up == (RING_BITS+1)'(TOP));
+      end else if (cycle_read) begin
+        level    <= level_down;
+        ring_top <= (level_down == (RING_BITS+1)'(TOP));
+      end
 
-      case ({recent_writes[2], do_read})
-        2'b10:   visible <= visible_up;
-        2'b01:   visible <= visible_down;
+      // A word is read back no sooner than four clocks after its write cycle,
+      // so the visible count takes each write three clocks late.
+      case ({recent_writes[2], cycle_read})
+        2'b10: begin
+          visible      <= visible_up;
+          visible_any  <= 1'b1;
+          visible_many <= (visible_up[RING_BITS:1] != '0);
+        end
+        2'b01: begin
+          visible      <= visible_down;
+          visible_any  <= (visible_down != '0);
+          visible_many <= (visible_down[RING_BITS:1] != '0);
+        end
         default: ;
       endcase
-      readable <= (visible[RING_BITS:1] != '0) || (visible[0] && !do_read) || recent_writes[2];
 
-      room_registered <= do_read ? room_after_read : room_without_read;
+      // Readout FIFO room
+      reads_in_flight   <= reads_in_flight + 4'(cycle_read) - 4'(read_returned);
+      readout_increment <= readout_loss;
+      readout_claimed   <= 11'(out_level_before) + 11'(reads_in_flight) + 11'(readout_adds);
+      room_one          <= readout_fits[readout_adds];
+      room_two          <= readout_fits[readout_adds + 2'd1];
 
-      if (do_write) words_written <= add_saturated(words_written, 32'd1);
-      if (do_write && write_word[35:32] == TRACE_OVERFLOW) dropped_increment <= write_word[31:0];
+      if (cycle_write) words_written <= add_saturated(words_written, 32'd1);
+      if (cycle_write && write_word[35:32] == TRACE_OVERFLOW) dropped_increment <= write_word[31:0];
       else if (send_readout_overflow)                      dropped_increment <= readout_lost;
       else                                                 dropped_increment <= '0;
       words_dropped <= add_saturated(words_dropped, dropped_increment);
 
       in_level_before   <= in_level - IN_BITS'(in_valid && in_ready);
-      out_level_before  <= out_level + OUT_BITS'(out_valid && out_ready);
+      // A write is refused only while the FIFO is in reset, because reads
+      // are issued only with room.
+      out_level_before  <= out_level + OUT_BITS'(out_valid && out_active);
       in_active_before  <= in_active;
       out_active_before <= out_active;
     end
@@ -299,7 +388,7 @@ module hy_host_sram_ctrl
       held_pending <= '0;
       words_held   <= '0;
     end else begin
-      held_ring    <= 32'(level) + 32'(out_level) + 32'(reads_in_flight) + 32'(staged_valid);
+      held_ring    <= 32'(level) + 32'(out_level_before) + 32'(reads_in_flight) + 32'(staged_valid);
       held_lost    <= add_saturated(lost, readout_lost);
       held_pending <= add_saturated(held_lost, reset_pending);
       words_held   <= add_saturated(held_ring, held_pending);
@@ -323,16 +412,16 @@ module hy_host_sram_ctrl
       select_stage  <= 1'b0;
       write_stage   <= 1'b0;
     end else begin
-      address_stage <= 19'(do_write ? write_pointer[RING_BITS-1:0] : read_pointer[RING_BITS-1:0]);
-      select_stage  <= do_write || do_read;
-      write_stage   <= do_write;
+      address_stage <= 19'(cycle_write ? write_pointer[RING_BITS-1:0] : read_pointer[RING_BITS-1:0]);
+      select_stage  <= cycle_write || cycle_read;
+      write_stage   <= cycle_write;
     end
 
   // The data stages have no reset, so a write cycle already given to the
   // SRAM still gets its data when the domain is reset. They are clean three
   // clocks into any reset, because no write is chosen while it is held.
   always_ff @(posedge clk) begin
-    drive_stage <= {drive_stage[1:0], do_write};
+    drive_stage <= {drive_stage[1:0], cycle_write};
     data_stage  <= '{write_word, data_stage[0], data_stage[1]};
   end
 

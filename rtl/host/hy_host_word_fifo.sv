@@ -22,44 +22,61 @@ module hy_host_word_fifo #(
 );
 
   logic [WIDTH-1:0]     memory [DEPTH];
-  logic [ADDR_BITS:0]   write_pointer;
-  logic [ADDR_BITS:0]   read_pointer;
+  logic [ADDR_BITS-1:0] write_pointer;
+  logic [ADDR_BITS-1:0] read_pointer;
   logic                 write_fire;
   logic                 read_fire;
 
-  // Both flags are registered, so neither side's decision waits on the level
-  // arithmetic.
+  // The level is a counter of its own, and the flags for each possible next
+  // level are formed from registers, so the two fire signals only select.
   logic                 has_room;
   logic                 has_word;
-  logic [ADDR_BITS:0]   level_next;
-
-  assign level       = write_pointer - read_pointer;
-  assign write_ready = has_room;
+  logic                 one_word;
+  logic                 one_space;
   logic [ADDR_BITS:0]   level_up;
   logic [ADDR_BITS:0]   level_down;
 
   assign level_up    = level + 1'b1;
   assign level_down  = level - 1'b1;
-  assign level_next  = (write_fire == read_fire) ? level : (write_fire ? level_up : level_down);
+  assign write_ready = has_room;
   assign read_valid  = has_word;
-  assign read_data   = memory[read_pointer[ADDR_BITS-1:0]];
+  assign read_data   = memory[read_pointer];
   assign write_fire  = write_valid && write_ready;
   assign read_fire   = read_valid && read_ready;
 
   always_ff @(posedge clk)
-    if (write_fire) memory[write_pointer[ADDR_BITS-1:0]] <= write_data;
+    if (write_fire) memory[write_pointer] <= write_data;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      level         <= '0;
       has_room      <= 1'b1;
       has_word      <= 1'b0;
+      one_word      <= 1'b0;
+      one_space     <= 1'b0;
     end else begin
-      has_room <= (level_next != (ADDR_BITS+1)'(DEPTH));
-      has_word <= (level_next != '0);
       if (write_fire) write_pointer <= write_pointer + 1'b1;
       if (read_fire)  read_pointer  <= read_pointer + 1'b1;
+
+      case ({write_fire, read_fire})
+        2'b10: begin
+          level     <= level_up;
+          has_word  <= 1'b1;
+          has_room  <= !one_space;
+          one_word  <= !has_word;
+          one_space <= (level_up == (ADDR_BITS+1)'(DEPTH - 1));
+        end
+        2'b01: begin
+          level     <= level_down;
+          has_word  <= !one_word;
+          has_room  <= 1'b1;
+          one_word  <= (level_down == (ADDR_BITS+1)'(1));
+          one_space <= !has_room;
+        end
+        default: ;
+      endcase
     end
 
 endmodule

@@ -28,7 +28,9 @@ module hy_io_out_reg (
 
 endmodule
 
-module hy_io_bidir_reg (
+module hy_io_bidir_reg #(
+  parameter bit CAPTURE_FALLING = 1'b0
+) (
   input  logic clk,
   input  logic d,
   input  logic drive,
@@ -38,11 +40,14 @@ module hy_io_bidir_reg (
 
   logic data_out;
   logic driving;
+  logic fall_sample;
+
+  always_ff @(negedge clk) fall_sample <= pad;
 
   always_ff @(posedge clk) begin
     data_out <= d;
     driving  <= drive;
-    q        <= pad;
+    q        <= CAPTURE_FALLING ? fall_sample : pad;
   end
 
   assign pad = data_out & driving;

@@ -344,6 +344,16 @@ module tb_host;
   endtask
 
   // ===========================================================================
+  // Drive enables of both bridge banks
+  // ===========================================================================
+  always @(posedge clk_usb)
+    if (dut.bridge.data_cells[31].pad_cell.driving !== dut.bridge.data_cells[0].pad_cell.driving ||
+        dut.bridge.be_cells[0].pad_cell.driving !== dut.bridge.data_cells[0].pad_cell.driving) begin
+      $display("ERROR bridge: bank 4 and bank 7 drive enables differ");
+      errors++;
+    end
+
+  // ===========================================================================
   // Static inputs
   // ===========================================================================
   initial begin

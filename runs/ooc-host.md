@@ -64,6 +64,76 @@ The trace FIFO takes two DP16KD and the readout FIFO one. The LUT RAM holds the 
 
 The check was first written with the pattern `for clock 'clk_usb'`, which never matched, because nextpnr pads the shorter clock name with a second space (`for clock  'clk_usb'`). The check therefore failed on every run for want of a line, and the pattern now allows any number of spaces. The final awk step was also run on a log without frequency lines, and it exited with status 1.
 
-## Not met or not checked
+## Not met or not checked in run 10
 
 The 133 MHz target of clk_sram is not met on any of the three seeds, with 125.44 MHz as the best, and that of clk_usb is met on seeds 2 and 3 but not on seed 1. Both clocks run at 100 MHz in the chip, and runs 8 to 10 are above that on every seed tried. Cross-clock paths (the held-data handshakes and the Gray pointers) are reported by nextpnr but not constrained, and their skew bound is not checked here. Hold time is not reported by this flow. The I/O cells are fabric models in this run, so the pin timing of the bridge and the SRAM is not part of these figures.
+
+## Bank 4 pipeline and cycle choice a clock ahead
+
+The routed full design ran clk_sram at 86.10 to 90.04 MHz and clk_usb at 91.28 to 107.54 MHz on its four seeds, against 100 MHz for both. On seed 1 the clk_sram path started at a controller register, passed six LUTs that decided `do_read` and `do_write`, and ended in the CE_N stage and the carry chain of `level`. Yosys had merged the two level sums that the RTL formed ahead of the choice back into one adder with the choice on its carry input.
+
+```
+Info:      logic  0.21  7.18 Source host.sram_ctrl.do_write_LUT4_Z.F
+Info:    routing  1.91  9.09 Net host.sram_ctrl.do_read_TRELLIS_FF_CE_Q_CCU2C_B1_B0[2] (39,45) -> (60,38)
+Info:                          Sink host.sram_ctrl.ce_cell.d_LUT4_Z_D_TRELLIS_FF_Q_DI_LUT4_Z.C
+```
+
+On the same seed the clk_usb path ran from the bridge's single drive-enable register, through the inverter in front of the tristate register, to a byte-enable pad in bank 4 at the far corner of the die. It had 8.60 ns of routing in 9.36 ns. On the other three seeds the clk_usb path ran from the outbound queue pointers through the level subtraction, TXE_N and the queue take into a second carry chain.
+
+```
+Info:    routing  5.67  9.26 Net host.bridge.bus_state_LUT4_B_Z_TRELLIS_FF_DI_Q_LUT4_D_Z (57,49) -> (116,95)
+Info:                          Sink host.bridge.be_cells[2].pad_cell.buffer$IOL.TSDATA0
+```
+
+The committed RTL could not be run out of context at all, because the fabric model of `hy_io_bidir_reg` in `rtl/host/ooc/hy_io_cells_ooc.sv` had not been given the CAPTURE_FALLING parameter that the SRAM data pins now use.
+
+```
+rtl/host/hy_host_sram_ctrl.sv:355:24: error: parameter 'CAPTURE_FALLING' does not exist in 'hy_io_bidir_reg' [-Wundefined-param-override]
+```
+
+The model was given the parameter and a falling-edge sample, and the "before" figures below are from the committed RTL with that model.
+
+### Fix
+
+Every bridge output now passes two fabric registers before its I/O register, and every data input two after it. RD_N, WR_N, OE_N and RESET_N take the same two stages, so every pin keeps one latency. The drive enable has one register for bank 7 and one for bank 4 (`drive_near`, `drive_far`), kept apart with the keep attribute so that each can be placed by its pads. The read accounting follows the longer pipeline, with up to six reads unresolved. Five write decisions are now unseen by one TXE_N sample, so a write is skipped after four in a row, which keeps the four-word promise of TXE_N. Responses pass a register before the outbound queue, and both queues count their level in a register with flags chosen by the fire signals. The parser keeps flags for a nonzero word count, the group word state and the last group, and it plans a TRACE_READ over two clocks, so none of its compares reaches a queue.
+
+The SRAM controller chooses each cycle a clock ahead into `cycle_write` and `cycle_read`, so the pointers, the level, the CE_N and WE_N stages and the loss counts start from registers. The choice uses the state as the current cycle leaves it. The full test is exact, from the level's top bit and a flag for a level of one less. The readable test uses registered flags of the visible count, and the readout room compares a registered sum of claimed words with constants. Where the next state is not known (a reset of the core or usb side, or a dropped OVERFLOW word), the choice takes the case that allows less. Loss increments pass a register before they are summed, and no write is chosen in the clock after a loss is counted, so an OVERFLOW word always carries its whole count. A word already in the controller's input register is now written after a core reset instead of being counted as lost, and the reset loss waits until that register is empty, so the OVERFLOW word follows it. Simulation assertions check that every write cycle finds a word and a free place and every read cycle a visible word.
+
+### Results
+
+`make test-host` passes. The reset counts of the final RTL are given below, with the bound of the testbench.
+
+| Reset | Words counted | Words missing | Bound |
+|---|---|---|---|
+| sram | 303 | 309 | short by at most 16 |
+| core | 170 | 179 | short by at most 16 |
+| usb | 350 | 352 | short by at most 2 |
+
+The out-of-context figures are given below. "Before" is the committed RTL with the corrected model, "after" the final RTL, and both were placed and routed from one synthesis each.
+
+| Seed | RTL | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| 1 | before | 120.16 MHz | 129.85 MHz | 75.27 MHz |
+| 2 | before | 120.42 MHz | 131.51 MHz | 87.24 MHz |
+| 3 | before | 119.40 MHz | 133.46 MHz | 88.39 MHz |
+| 1 | after | 134.32 MHz | 147.17 MHz | 82.50 MHz |
+| 2 | after | 144.61 MHz | 148.10 MHz | 80.67 MHz |
+| 3 | after | 141.62 MHz | 142.61 MHz | 77.23 MHz |
+
+Every clock meets its target on all three seeds after the change. Before it, clk_sram failed on all three seeds and clk_usb on seeds 1 and 2. `make ooc-host` passes on seed 1 with the lines below.
+
+```
+Info: Max frequency for clock 'clk_sram': 134.32 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 82.50 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock  'clk_usb': 147.17 MHz (PASS at 133.01 MHz)
+```
+
+On seed 1 the clk_sram path now runs inside the readout FIFO, from its pointers through the full test to the block RAM write enable (2.37 ns of logic in 7.45 ns), and the clk_usb path from the RD_N stage through the sum of queue level and reads in flight into the read room flag (2.86 ns in 6.79 ns). The placed design uses 4,782 LUTs (4,592 before), 2,856 flip-flops (2,630 before), 89 LUT RAMs and 3 DP16KD.
+
+Nine intermediate netlists were routed while the later paths were found, the first seven on seeds 1 and 2 and the last two on seeds 1 and 3. Their figures moved by several MHz between netlists with small changes, from placement alone, so the margin on seed 1 is small (1.3 MHz for clk_sram). Two of those runs were stopped in the router, which was still clearing congestion after about 30,000 iterations. The paths found on the way, after the bank stages and the cycle choice, were the readout room sum, the readout and trace loss sums, the chained adders of the reset loss, the FIFO level behind the held-word count, and the parser's group count and word count compares into the queues. One test run failed on the way. With the staged word written after a core reset, an OVERFLOW word for that reset was written ahead of the older staged word, and the testbench reported the words out of order. The loss now waits until the stage is empty.
+
+The new testbench check of the two drive enables was tried on a copy of the bridge in which `drive_far` lagged `drive_near` by a clock. The testbench reported the difference at every turn of the bus and failed with 1,212 errors.
+
+### Not run or not checked
+
+The full design was not placed and routed again, so the figures of the routed design and the placement of the two drive-enable registers beside their banks are not confirmed. Out of context the pins are not pads, so the long route to bank 4 does not appear in these runs at all. Hold time is not reported by this flow. The readout write rate of four words in five clocks was not measured against the bridge model beyond the unit tests. Hythe Dictionary Unifier Prototype: External Interface, section 6.1, still says that the design's outputs act one clock after it decides them, and section 7.5 speaks of one fabric stage behind the bank 4 pins. Both describe the design before the fabric stages and are not changed here.
