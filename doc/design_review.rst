@@ -5,77 +5,91 @@ Hythe Prototype: Design Review Record
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had the
-requirements and the plan and nothing else. Each finding below was shown with
-a concrete failing case, and the plan was changed before any RTL was written.
-A second reading of the plan against the requirements gave the findings of
-section 3. The last column names the test or run that covers each finding,
-and says plainly where that test does not exist yet.
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding was shown with a concrete failing
+case, and the plan was changed before the RTL was written. A second reading
+of the plan against the requirements gave the findings of section 3. The last
+column names the test or run that covers each finding and its result at this
+commit.
 
 2 First Review
 ==============
 
 The findings of the first review are listed in the table below.
 
-====  ==========================================================  ========  ==========================================================  ============================================================
-ID    Failing case                                                Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ==========================================================  ============================================================
-R1    Receive buffer read 32 bits a clock, so dispatch reached    high      Receive buffer read side 72 bits wide, one value a clock;   ``make tb-rate`` case rate_dict_4k (both ports, +200 ppm,
-      0.49 values a clock against 0.59 needed for both ports at             a dispatch-feed row in the budget (specification 10)        4K dictionaries, about 100 data pages a row group)
-      +200 ppm, so PAUSE fired or fragments were dropped
-R2    Clock-alive divider sat under the reset it had to           high      Divider reset only by the board reset; release also waits   ``make test-port`` (RXC absent at power-on, stop and
-      release, so a port with RXC absent at power-on or stopped             for the CSR port reset to clear                             resume, CSR reset over 64 clocks); ``make tb-short``
-      for over 64 clocks stayed dead until a core reset                                                                                 directed scenarios
-R3    Bucket released at retirement, three clocks before the      medium    Lock held until write-done of both writes; a value counts   bank-read scoreboard in ``make test-engine`` and
-      head write reached the RAM, so an equal value from the                toward row-group completion after its remap write           ``make tb-short``; case dup_split_ports; pipeline model
-      other port read the old head and got a second code                                                                                in ``make model``
-R4    Reply header queued long before a late out-of-range code    low       Reply committed only when complete, status written last     case late_out_of_range in ``make tb-short``;
-      was translated, so its status could not be reported                   into the reserved header slot                               ``make test-core``
-R5    Lane and crossbar band between the middle EBR rows too      medium    Lane and crossbar region widened to the band from the       ``make pnr`` record in runs/ (utilization by region and
-      small (92 % before SECDED logic)                                      upper DSP row to the lowest EBR row                         chain-walk slack)
-R6    Reset of one side of an asynchronous FIFO left the other    high      Every asynchronous FIFO reset from the union of both        per-domain reset scenarios in ``make tb-short``;
-      side's pointer stale, so old frames were read again                   sides, empty and full until both are released; trace         ``make test-port``, ``make test-host``
-                                                                            flushed trace words counted into the overflow word
-R7    Commit pointer jumped a whole frame in one clock, so a      high      Commit crosses as a frame count that steps by one, length   Gray step assertions in ``make test-port`` and
-      sampled Gray value decoded past the committed end                     in a side queue; routed skew of each Gray bus bounded       ``make tb-short``; crossing list of ``make pnr``
-R8    Contexts held until in-order retirement, so the slowest     medium    Context freed at the end of its walk into the retirement    rate figures in ``make test-engine`` (table above 75 %);
-      older value set the occupancy and 16 contexts carried                 queue; budget from the model's chain-length distribution    runs/chain-length.md; ``make tb-rate`` case
-      0.52 to 0.56 values a clock against 0.59                                                                                          rate_full_table
-R9    Column reset with values in flight revived stale chains     medium    Sequenced column reset (stop, drain, reset allocator and    case column_reset_mid in ``make tb-short``;
-      and could close a loop that no walk leaves                            locks, clear heads, reopen) and a walk limit                ``make test-engine`` clear test
-R10   RGMII receive capture failed hold by about 1.7 ns on        high      PHY in RGMII-ID mode and a DELAYG on every RXD and RX_CTL   RGMII receive budget in doc/interface.rst; placed design
-      grade 7 with no input delay                                           input; budget from the fixed I/O-cell paths                 check of IDDRX1F and DELAYG in ``make pnr``
-R11   Bridge inputs failed hold on the primary clock, and the     high      Oscillator on the PLL0 input in bank 1, bridge clock on     bridge budget in doc/interface.rst; LPF; clk_usb timing
-      deskew PLL had no free input                                          the PLL1 input in bank 7 with zero-delay feedback           in ``make pnr``
-R12   SRAM hold was zero with a clock forwarded in phase          medium    SRAM clock inverted through an ODDR, read data captured     SRAM budget in doc/interface.rst; SRAM model in the
-                                                                            on the falling edge 2.5 cycles after the address            testbench with the stated latency (``make test-host``,
-                                                                                                                                        ``make tb-short``)
-R13   Walk contexts too few at a full table with found values     high      Five contexts a lane, freed at the end of the walk; count   rate figures of ``make test-engine``;
-      deep in their chains                                                  derived again from the model's chain lengths                ``make tb-rate`` case rate_full_table
-R14   Bridge handshake split across the die needed about 13 ns    low       Clock and handshake pins in bank 7, bank 4 carries only     LPF and doc/pinout.rst; clk_usb timing in ``make pnr``
-      against a 10 ns cycle                                                 data, byte enables and reset, pipelined to one latency
-====  ==========================================================  ========  ==========================================================  ============================================================
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at this commit
+====  ==================================================  ========  ==================================================  ==========================================================
+R1    The receive buffer gave one 32-bit word a clock,    high      Receive buffer read side 72 bits wide, one value a  ``make tb-rate`` cases rate_dict4k and rate_dict4k_mixed:
+      so dispatch peaked at 0.49 values a clock against             clock, and a dispatch-feed row in the budget.       0.60 values a clock in every both-port phase, no PAUSE, no
+      0.59 for both ports at +200 ppm, and PAUSE fired                                                                  dropped frame (runs/rate.md).
+      or fragments were dropped.
+R2    The clock-alive divider sat under the reset it had  high      Divider reset only by the board reset, and release  ``make test-port`` (clock stop and resume, CSR reset held
+      to release, so a port with RXC absent at power-on,            also waits for the CSR port reset to clear.         200 clocks) and ``make tb-short`` cases top_power_on,
+      or stopped for over 64 clocks, stayed dead until a                                                                top_rxc_stop, top_port_reset_long: pass.
+      core reset.
+R3    A bucket was released at retirement, three clocks   medium    Lock held until the write-done of both writes, and  Bank-port scoreboard in ``make test-engine`` and ``make
+      before its head write reached the RAM, so an equal            a value counts toward its row group only after its  tb-short``, case lane_split, and the pipeline model of
+      value from the other port read the old head and               remap write.                                        ``make model``: pass, no read before its write.
+      took a second code.
+R4    A data page reply header was queued about 362       low       Reply committed only when complete, with the        ``make tb-short`` case out_of_range (last code of a full
+      clocks before a late out-of-range code was                    status word written last into the reserved header   page out of range) and ``make test-core``: pass.
+      translated, so its status could not be reported.              slot.
+R5    The band between the two middle EBR rows holds      medium    Lane and crossbar region from the upper DSP row to  ``make pnr`` and ``make seeds`` (runs/pnr.md): placed,
+      about 21,600 LUTs, so lanes and crossbar filled 92            the lowest EBR row, set by the pre-place            clk_core met on all four seeds.
+      % of it before the SECDED logic.                              floorplan.
+R6    A reset of one side of an asynchronous FIFO left    high      Every asynchronous FIFO reset from the union of     ``make tb-short`` cases top_reset_core, top_reset_sram,
+      the other side's pointer stale, so old frames were            both sides, reading empty and full until both are   top_reset_tx, top_reset_usb, top_reset_rx0, top_reset_rx1,
+      read again and stale trace words were sent.                   released. Flushed trace words counted into the      and ``make test-port``, ``make test-host``: pass.
+                                                                    OVERFLOW word.
+R7    The commit pointer jumped a whole frame in one      high      Commit crosses as a frame count stepping by one     Gray step assertions in ``make test-port``, ``make test-
+      clock, so a sampled Gray value decoded past the               with lengths in a side queue. Gray skew bounded     host`` and ``make tb-short``: pass. Gray skew from ``make
+      committed end.                                                from routed delays.                                 pnr``: within the smaller period on every bus
+                                                                                                                        (runs/pnr.md).
+R8    Contexts were held until in-order retirement, so    medium    Context freed at the end of its walk into the       runs/chain-length.md, ``make test-engine`` (0.66 values a
+      16 contexts carried 0.52 to 0.56 values a clock at            retirement queue, and the budget taken from the     clock at a full table) and ``make tb-rate`` case
+      a full table against 0.59.                                    model's chain lengths.                              rate_fill75 (0.73 to 0.75 above 75 % full): pass.
+R9    A column reset with values in flight revived stale  medium    Sequenced column reset (stop, drain, reset          ``make tb-short`` cases column_reset and column_reset_mid,
+      chains and could close a loop that no walk leaves.            allocator and locks, clear heads, reopen) and a     and the clear and walk-limit tests of ``make test-
+                                                                    walk limit.                                         engine``: pass.
+R10   RGMII receive capture on the primary clock with no  high      PHY in RGMII-ID receive mode and a DELAYG on every  Receive budget in doc/interface.rst, checked by
+      input delay failed hold by about 1.7 ns on grade              RXD and RX_CTL input, budget from the fixed         ``tools/io_budget.py --check`` in CI. ``make pnr`` places
+      7.                                                            I/O-cell paths.                                     IDDRX1F behind DELAYG on all ten receive pins.
+R11   Bridge inputs failed hold on the primary clock,     high      Oscillator on the PLL0 input in bank 1, bridge      Bridge budget in doc/interface.rst, pins in
+      and the deskew PLL had no free input.                         clock on the PLL1 input in bank 7 with zero-delay   constraints/pins.txt, and clk_usb in ``make pnr``: met on
+                                                                    feedback.                                           all four seeds.
+R12   The SRAM clock forwarded in phase left about 0 ns   medium    SRAM clock inverted through an ODDRX1F and read     SRAM budget in doc/interface.rst, and the SRAM models of
+      of hold at the SRAM.                                          data captured on a falling edge.                    ``make test-host`` and ``make tb-short``: pass.
+R13   At a full table with found values deep in their     high      Five contexts a lane, freed at the end of the       ``make test-engine`` and ``make tb-rate``: 14.2 of 20
+      chains, 16 contexts ran at or above full load.                walk, and the count derived again from the chain    contexts busy on average above 75 % full, 0.73 values a
+                                                                    lengths.                                            clock or more (runs/rate.md).
+R14   A bridge handshake split across the die needed      low       Clock and handshake pins in bank 7, and bank 4      constraints/pins.txt and doc/pinout.rst, and clk_usb in
+      about 13 ns against a 10 ns cycle.                            carries only data, byte enables and reset,          ``make pnr``: met on all four seeds.
+                                                                    pipelined to one latency.
+====  ==================================================  ========  ==================================================  ==========================================================
 
 3 Second Review
 ===============
 
-The findings of the second review are listed in the table below.
+The findings of the second review are listed in the table below. Every case
+held for the plan as written, and each was fixed in the specification before
+the RTL was written.
 
-====  ==========================================================  ========  ==========================================================  ============================================================
-ID    Failing case                                                Severity  Fix                                                         Covered by
-====  ==========================================================  ========  ==========================================================  ============================================================
-S1    Loss of a receive clock reset the receive buffer from both  high      Only the receive MAC is reset, the buffer keeps committed   ``make test-port`` (clock stop with committed frames);
-      sides, so committed fragments vanished and the dispatcher             frames until the core drains them, then both sides are      directed RXC stop scenario in ``make tb-short``
-      waited on port 0 while port 1 stalled                                 reset before release
-S2    Retirement queue filled with younger results while an       high      Queue entry reserved at dispatch by sequence number,          message model with reservation off (deadlock found) and
-      older value walked a long chain, so the engine deadlocked             dispatch stalls when none is free                             on (passes) in ``make model``; long-chain test in
-                                                                                                                                          ``make test-engine``
-S3    A lost last fragment could not be detected, so valid codes  medium    Dictionary size in every fragment header; DICT_INCOMPLETE   case missing_last_fragment in ``make tb-short``;
-      came back as out of range                                             at swap                                                     ``make test-core``
-S4    Column reset in the middle of a row group let its later     high      Reset applied between fragments only, with its own          case column_reset_mid in ``make tb-short``
-      values take codes from 0 again, merging two values                    dispatch number; incomplete build records fail with
-                                                                            COLUMN_RESET
-S5    A walk ending in an uncorrectable error retired as a miss   high      ECC_ERROR and WALK_LIMIT outcomes retire with no code and   ECC injection test in ``make test-engine``; message model
-      and inserted a second code for a value already present                no write                                                    with the fix off (two codes found) in ``make model``
-====  ==========================================================  ========  ==========================================================  ============================================================
-
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at this commit
+====  ==================================================  ========  ==================================================  ==========================================================
+S1    Loss of a receive clock reset the receive buffer    high      Only the receive MAC is reset. The buffer keeps     ``make test-port`` (clock stop with three committed
+      from both sides, so committed fragments vanished              its committed frames until the core drains them,    frames) and ``make tb-short`` case top_rxc_stop: pass.
+      and the dispatcher waited on the dead port.                   and both sides are reset before release.
+S2    The retirement queue filled with younger results    high      Queue entry reserved at dispatch by sequence        ``make model`` with the reservation off finds the deadlock
+      while an older value walked a long chain, so the              number, and dispatch stalls when none is free.      and with it on passes. Directed test
+      engine deadlocked.                                                                                                queue_reserve_long_walk in ``make test-engine``: pass.
+S3    A lost last fragment could not be detected, so      medium    Dictionary size in every fragment header, and       ``make tb-short`` case dict_incomplete and ``make test-
+      valid codes came back as out of range.                        DICT_INCOMPLETE at the swap.                        core``: pass.
+S4    A column reset in the middle of a row group let     high      Column reset applied between fragments only, with   ``make tb-short`` cases column_reset and column_reset_mid,
+      its later values take codes from 0 again, merging             its own dispatch number, failing incomplete build   and ``make test-core``: pass.
+      two values.                                                   records with COLUMN_RESET.
+S5    A walk that ended in an uncorrectable error         high      ECC_ERROR and WALK_LIMIT outcomes retire with no    ``make model`` with the fix off finds two codes for one
+      retired as a miss and gave a second code to a                 code and no write.                                  value and with it on passes. Directed test
+      value already present.                                                                                            ecc_walk_no_insert in ``make test-engine``: pass.
+====  ==================================================  ========  ==================================================  ==========================================================

@@ -362,7 +362,10 @@ active low, asynchronous in assertion and already synchronized to the clock
 of the logic they reach. A valid and ready pair transfers on a clock edge at
 which both are high. Memories are instantiated only through
 ``hy_sram_1r1w`` and ``hy_sram_2clk``, clock gates through ``hy_clock_gate``,
-and I/O cells through the ``hy_io_*`` wrappers.
+and I/O cells through the ``hy_io_*`` wrappers. The SRAM data pins use
+``hy_io_bidir_reg`` with CAPTURE_FALLING set, which packs the output, tristate
+and IDDRX1F input registers into one I/O logic block. Port arrays of two are
+indexed by port, and they are packed in the sequencer and unpacked in the host.
 
 9.2 RGMII port
 --------------
@@ -378,10 +381,12 @@ clk_tx, clk_tx90           in    transmit clock and its 90 degree copy for TXC
 clk_core                   in
 board_reset_n              in    raw board reset, asynchronous
 tx_reset_n, core_reset_n   in    synchronized resets of clk_tx and clk_core
-rgmii_rxd[3:0], rx_ctl     in    pins
-rgmii_txc, txd[3:0],       out   pins
-tx_ctl
-config (port_config_t)     in    clk_core, static while enable is clear
+rgmii_rxd[3:0],            in    pins
+rgmii_rx_ctl
+rgmii_txc, rgmii_txd[3:0]  out   pins
+rgmii_tx_ctl
+port_config                in    port_config_t, clk_core, static while enable is
+                                 clear
 status (port_status_t)     out   clk_core
 rx_valid, rx_word,         --    receive stream (rx_word_t), one committed frame
 rx_ready                         after another
@@ -403,7 +408,7 @@ trace_drop                 out   ERROR words for dropped frames and port resets
 
 ``hy_insertion_engine`` holds the lanes, crossbar, duplicate filter,
 retirement queue, code allocator and the eight ``hy_hash_bank`` instances.
-Its ports are given below, all in clk_core.
+Its ports are given below, all in clk_core, with its reset on reset_n.
 
 =========================  ====  ==================================================
 Port                       Dir   Meaning
@@ -417,6 +422,9 @@ inject (inject_config_t)   in
 inject_taken               out   pulse when an armed injection is applied
 status (engine_status_t)   out
 trace_ecc (trace_event_t)  out   ERROR words for ECC events
+trace_ecc_lost[3:0]        out   ECC events in this clock that found no free ERROR
+                                 word, counted by the trace merge into the next
+                                 OVERFLOW word
 =========================  ====  ==================================================
 
 ``hy_hash_bank`` has a read port with a fixed latency and a write port, as
@@ -427,7 +435,8 @@ head or of a newly allocated slot is issued before its write is performed.
 Port                       Dir   Meaning
 =========================  ====  ==================================================
 read_valid, read_head      in    read a head (read_head high) or an entry
-read_row[10:0], read_tag   in    row, and a tag returned with the data
+read_row[10:0], read_tag   in    row (a head row uses bits 9:0), and a 17-bit tag
+                                 returned with the data, which carries the row
 result_valid, result_tag   out   fixed latency after the read
 result_data[78:0]          out   corrected data bits (head in bits 14:0)
 result_corrected,          out   single-bit error corrected, uncorrectable error
@@ -438,8 +447,13 @@ head_write, head_row,      in    write a head
 head_data[14:0]
 entry_write_done,          out   one clock after the write edge
 head_write_done
-clear_start, clear_busy    --    clear every head
+clear_start, clear_busy    --    clear every head, clear_busy rises the clock after
+                                 clear_start
+entry_inject, inject       in    apply inject_config_t to the next entry write
 =========================  ====  ==================================================
+
+The write edge is the edge at which the bank writes its RAM, two clocks after
+the write request, because the bank registers the request first.
 
 9.4 Sequencer, remap and translation
 ------------------------------------
