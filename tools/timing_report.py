@@ -122,21 +122,54 @@ def crossing_nets(path):
     return buses
 
 
+HELD_LIST = Path(__file__).resolve().parent.parent / "flow" / "held_crossings.txt"
+
+
+def held_crossings():
+    """Buses held stable by a handshake, each with the delay it is allowed."""
+    if not HELD_LIST.is_file():
+        raise ReportError(f"{HELD_LIST.name} not found")
+    held = []
+    for number, line in enumerate(HELD_LIST.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            held.append((fields[0], float(fields[1])))
+        except (IndexError, ValueError):
+            raise ReportError(f"{HELD_LIST.name}:{number}: unparsed line") from None
+    return held
+
+
 def render_nets(buses, periods):
-    out = ["From             To               Bits  Max ns  Skew ns  Bound ns  Bus"]
+    """Gray buses are checked for skew and other buses for delay, both against
+    the smaller period, except held buses, which have their own bound."""
+    held = held_crossings()
+    out = ["From             To               Bits  Max ns  Skew ns  Bound ns  Check  Bus"]
     over = []
     for (source, sink, name), bus in sorted(buses.items()):
         gray = "gray" in name.lower()
         bound = min((periods.get(clock_name(edge)) for edge in (source, sink)
                      if periods.get(clock_name(edge))), default=None)
         skew = bus["high"] - bus["low"]
-        mark = "-"
-        if gray and bound is not None:
-            mark = f"{bound:.2f}"
+        check, mark = "delay", "-"
+        limit = next((limit for prefix, limit in held if name.startswith(prefix)), None)
+        if bound is None:
+            check = "async"
+        elif gray:
+            check, mark = "skew", f"{bound:.2f}"
             if skew > bound:
                 over.append(f"{name} ({source} -> {sink}) skew {skew:.2f} ns")
+        elif limit is not None:
+            check, mark = "held", f"{limit:.2f}"
+            if bus["high"] > limit:
+                over.append(f"{name} ({source} -> {sink}) delay {bus['high']:.2f} ns")
+        else:
+            mark = f"{bound:.2f}"
+            if bus["high"] > bound:
+                over.append(f"{name} ({source} -> {sink}) delay {bus['high']:.2f} ns")
         out.append(f"{clock_name(source):<16} {clock_name(sink):<16} {len(bus['bits']):>4}  "
-                   f"{bus['high']:>6.2f}  {skew:>7.2f}  {mark:>8}  {name}")
+                   f"{bus['high']:>6.2f}  {skew:>7.2f}  {mark:>8}  {check:<5}  {name}")
     return out, over
 
 
@@ -200,7 +233,10 @@ def compare(runs, expected):
         try:
             lines = Path(path).read_text(errors="replace").splitlines()
             clocks, crossings, idle, hold_count, holds = parse(lines)
-            _, failed, missing, over = render(clocks, crossings, idle, hold_count, holds, expected)
+            _, failed, missing, _ = render(clocks, crossings, idle, hold_count, holds, expected)
+            report = Path(path).with_name("report.json")
+            periods = {name: 1000.0 / clock["target"] for name, clock in clocks.items()}
+            _, over = render_nets(crossing_nets(report), periods)
             good = not (failed or missing or over)
             columns.append((label, clocks, hold_count, "meets all" if good else "fails"))
             statuses.append(good)
@@ -267,7 +303,8 @@ def main():
                 raise ReportError(f"no Gray bus among the crossing nets of {args.nets}")
             periods = {name: 1000.0 / clock["target"] for name, clock in clocks.items()}
             table, skewed = render_nets(buses, periods)
-            out += ["", "Crossing nets, Gray buses checked for skew against the smaller period"] + table
+            out += ["", "Crossing nets: Gray buses checked for skew, held buses against their",
+                    "handshake bound, and other buses for delay, against the smaller period"] + table
     except (ReportError, OSError) as error:
         print(f"timing_report: error: {error}", file=sys.stderr)
         return 2
@@ -289,7 +326,7 @@ def main():
         print(f"timing_report: note, worst crossing paths over the smaller period: "
               f"{', '.join(over)}", file=sys.stderr)
     if skewed:
-        print(f"timing_report: Gray buses over their skew bound: {', '.join(skewed)}",
+        print(f"timing_report: crossing buses over their bound: {', '.join(skewed)}",
               file=sys.stderr)
         status = 1
     return status

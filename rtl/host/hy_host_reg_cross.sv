@@ -87,6 +87,22 @@ module hy_host_reg_cross
     else if (start && !pending && link_up) pending <= 1'b1;
     else if (done || failed)             pending <= 1'b0;
 
+`ifndef SYNTHESIS
+  // The core reads the held request through its register decode over more
+  // than one core clock, which the crossing report bounds by the handshake,
+  // so the held request must not move while a request is pending.
+  logic        pending_before;
+  logic [48:0] held_before;
+
+  always_ff @(posedge clk_usb) begin
+    pending_before <= pending;
+    held_before    <= {held_write, held_address, held_data};
+    if (link_usb_n && pending && pending_before)
+      assert ({held_write, held_address, held_data} == held_before)
+        else $error("%m: held request changed while a request is pending");
+  end
+`endif
+
   assign failed    = pending && !link_up;
   assign done      = pending && link_up && (acknowledge_synced == request_toggle);
   assign error     = response_error;
