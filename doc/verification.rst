@@ -41,7 +41,8 @@ tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
 tb/top/tb_internals.svh         scoreboard wiring to the bank ports
 tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
 tb/top/tb_dut.svh               ``hythe_top`` instance and board nets
-tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks
+tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks or leaves
+                                as black boxes
 tools/run_case.py               build, run, time-out and model comparison of one case
 tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
 ==============================  ============================================================
@@ -143,10 +144,82 @@ gray_steps            Gray crossing steps seen by the bound checkers
 scoreboard_reads      bank reads checked by the scoreboard
 ====================  ==========================================================
 
-4 Checks on the Design
+4 Four-State and Netlist Runs
+=============================
+
+4.1 Four-state run
+------------------
+
+Icarus cannot read the RTL, so Yosys elaborates it first (``read_slang`` with
+``SYNTHESIS`` defined, then ``proc``, ``bwmuxmap`` and ``opt_clean``) and writes
+it as plain Verilog with every process kept. Icarus compiles the result with
+the testbench at ``-g2012``, and ``tb_gate_cells.sv`` supplies the I/O, DDR,
+delay and PLL cells. The bank scoreboard, the Gray checks and the directed
+scenarios are left out, because Icarus has no ``bind`` and the elaboration
+renames the design internals. The run takes ``short_frames`` and is compared
+with the model like any other case. Its purpose is the check of section 5.3
+and the pin checks of the SRAM and bridge models, which fail on any unknown
+value.
+
+Note that Icarus 13.0 evaluates the index of an output argument in the context
+of the called task when both tasks are automatic. An element selected by a
+loop variable crashes vvp, and one selected by a variable of the calling task
+is silently left unwritten. Testbench code must therefore receive into a plain
+variable and copy the value into the array afterwards.
+
+4.2 Netlist run
+---------------
+
+The netlist is written with ``write_verilog -noattr -norename`` from the JSON
+of ``make synth``, into a folder named by the synthesis key, so the smoke test
+runs on the cells that are placed. Verilator builds it with the Yosys ECP5
+library and ``tb_gate_cells.sv``. The library is copied into the build folder
+with its includes expanded, without the TRELLIS_IO test of the pad against z
+(which Verilator cannot take) and without its black boxes. Before the build,
+``tools/run_case.py`` lists the cell types of the netlist and fails on any
+type that has no model, because an empty cell would read zero.
+
+The models taken from ``tb_gate_cells.sv`` are listed below.
+
+=========  ==================================================================
+Cell       Model
+=========  ==================================================================
+EHXPLLL    measures CLKI over 32 edges, then runs every enabled output with
+           its divider and phase, and raises LOCK
+DELAYG     passes the input through without delay
+IDDRX1F    samples D on both edges and presents both samples at the rising
+           edge
+ODDRX1F    drives the registered D0 in the high half and D1 in the low half
+           of SCLK
+DP16KD     block RAM in the configurations of the next table
+=========  ==================================================================
+
+The DP16KD model accepts the settings below and stops the run at time zero on
+any other.
+
+==============  ==============================================================
+Setting         Values modelled
+==============  ==============================================================
+DATA_WIDTH      1, 2, 4, 9 or 18, equal on both ports, or 36 on both ports for
+                the pseudo-dual-port use (port A writes DIB and DIA, port B
+                reads DOB and DOA)
+byte enables    ADA and ADB bits 1 to 0 at 18 bits, ADA bits 3 to 0 at 36 bits
+WRITEMODE       NORMAL (output held), WRITETHROUGH, READBEFOREWRITE
+REGMODE         NOREG, OUTREG (output register enabled by OCE)
+RESETMODE       SYNC, ASYNC (RST clears the output, not the array)
+INITVAL         zero
+==============  ==============================================================
+
+A read of the word that the other port writes at the same edge returns the old
+word. The device leaves this case undefined and the RTL wrappers give the old
+word as well, so neither run can show a design that relies on it. The netlist
+run has no delays and no unknown values, so it checks the function after
+synthesis, not its timing.
+
+5 Checks on the Design
 ======================
 
-4.1 Bank read scoreboard
+5.1 Bank read scoreboard
 ------------------------
 
 The scoreboard watches the ports of every ``hy_hash_bank`` at
@@ -160,7 +233,7 @@ scoreboard fails a read of an unwritten slot, a read of a locked head, a read
 of a head whose bucket has no value in flight, a retirement without a
 dispatch, and a write-done without a write.
 
-4.2 Gray crossings
+5.2 Gray crossings
 ------------------
 
 ``tb_gray_check`` is bound into every ``hy_port_gray_cross`` and onto both
@@ -169,7 +242,7 @@ decodes the source-side Gray value at each source clock and fails any step
 other than 0 or +1, except in clocks where the crossing is cleared or its
 source is in reset.
 
-4.3 Unknown outputs
+5.3 Unknown outputs
 -------------------
 
 From 3 us after the board reset is released, TXC, TX_CTL, MDC, the PHY resets,
@@ -178,7 +251,7 @@ clock are sampled on each oscillator edge, and an unknown value is a failure.
 This check only has force in the Icarus run, because Verilator has two
 states.
 
-5 Cases and Scenarios
+6 Cases and Scenarios
 =====================
 
 The cases of ``tools/gen_cases.py`` are run as they are. The directed cases
@@ -219,7 +292,7 @@ column_reset_mid       column reset from port 1 between the fragments of a port 
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
 =====================  ==============================================================  =========
 
-6 Make Targets
+7 Make Targets
 ==============
 
 The targets of the testbench are listed below.
@@ -232,43 +305,40 @@ tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases`` (CI)
 tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
               rate checks (no PAUSE, no receive overflow), outside CI
-tb-icarus     elaborates the RTL with Yosys (``proc`` only) and runs
-              ``short_frames`` in Icarus with four-state checks
-tb-gate       writes the netlist of the flow's synthesis as Verilog and runs
-              ``short_frames`` on it in Verilator
+tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
+              with the four-state checks (section 4.1)
+tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
+              if the RTL has changed, and runs ``short_frames`` on it in
+              Verilator (section 4.2)
 coverage      runs every case with line coverage and reports the RTL figure
               against a minimum of 90 %
 ============  ==================================================================
 
-7 Status
+8 Status
 ========
 
-7.1 Results
+8.1 Results
 -----------
 
 The runs below were made on the RTL as it stood at the time of each run,
-while the units were still changing. The last ``make tb-short`` ran all 23
-cases in 74 s of wall time with the model already built. The results are
-given below.
+while the units were still changing. The results are given below.
 
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make tb-short          22 of 23 cases passed. bad_page failed the model comparison: a
-                       column reset page with a count of 1 was executed (status OK),
-                       where the model answers BAD_PAGE, and the replay stops there.
+make tb-short          All 23 cases passed in 132 s of wall time, including the model
+                       build.
 make coverage          94.8 % of the Verilator line coverage points of the RTL (1,959
-                       of 2,067), with bad_page failing as above. The lowest file is
-                       hy_host_csr.sv at 67.5 %. Verilator counts statement blocks,
-                       not every source line.
-make tb-icarus         One run of short_frames passed on the RTL of one moment (171
-                       replies, 334 trace words, no unknown control output). On later
-                       RTL, vvp crashes in its scheduler before the first reply. The
-                       cause is not known.
-make tb-gate           The netlist of the flow's synthesis builds and runs at about
-                       10 us of simulated time a second. Both ports commit frames,
-                       but every page is counted in PAGES_BAD and no reply is sent,
-                       so the smoke test fails. The cause is not known.
+                       of 2,067), on an earlier RTL on which bad_page failed. The
+                       lowest file is hy_host_csr.sv at 67.5 %. Verilator counts
+                       statement blocks, not every source line.
+make tb-icarus         short_frames passed in 83 s of wall time with 171 replies, 334
+                       trace words, 526 model checks and no unknown control output.
+make tb-gate           The steps of the target were run on the netlist of the one
+                       synthesis made. short_frames failed in 25 s, after a model
+                       build of 5 minutes. All 171 replies matched the model, but
+                       three trace words followed a PAD word and the last trace word
+                       was never read out (section 8.2).
 make tb-rate           Not run.
 =====================  ================================================================
 
@@ -288,12 +358,98 @@ read of an unwritten slot, a reply with a wrong FCS), and each counted it.
 ``meta.json`` without ``ppm``, on a simulated time-out and on missing coverage
 data, and ``tb/gen_directed.py --check`` failed on an edited case file.
 
-7.2 Not yet run
+8.2 Four-state and netlist runs
+-------------------------------
+
+Before the changes below, ``make tb-gate`` counted every page in PAGES_BAD and
+sent no reply, and vvp crashed in ``make tb-icarus`` before the first reply.
+Both runs took ``short_frames``. The results before and after are given below.
+
+==============  ============================================  ==========================================
+Run             Before                                        After
+==============  ============================================  ==========================================
+make tb-gate    no reply, every page in PAGES_BAD, no value   171 of 171 replies correct, three trace
+                dispatched                                    words after a PAD word, last trace word
+                                                              missing (525 of 526 model checks)
+make tb-icarus  vvp segmentation fault at 10.19 us            passed, 526 model checks, no unknown
+                                                              control output
+==============  ============================================  ==========================================
+
+The Yosys ECP5 library declares DP16KD as a black box, with its ports and
+parameters but no function. Verilator took the empty module, so every block
+RAM read returned zero. The receive buffer of each port is block RAM, so the
+page parser saw a zero magic in every header, dropped the page and counted it
+in PAGES_BAD, and no reply was ever built. The run record of a run cut at
+30 us shows the ports committing frames while nothing behind them moved::
+
+    "port0_frames_committed": 29,
+    "port0_pages_bad": 31,
+    "codes_used": 0,
+    "dispatch_count": 0,
+
+The fix is the DP16KD model of section 4.2. The copy of the Yosys library now
+drops every black box, and ``tools/run_case.py`` fails on a netlist cell type
+without a model, so an empty cell stops the build. This was shown by a check
+of the netlist against the library alone, which failed on DELAYG, DP16KD,
+EHXPLLL, IDDRX1F and ODDRX1F.
+
+vvp stopped in ``vvp_fun_signal4_aa::vec4_value``, called from the
+``%ix/getv/s`` instruction, at 10.19 us. This was the first TRACE_READ that
+returned a group, as its first payload word was stored. ``trace_read``
+received each word with ``host_receive(payload[index], ...)``, where
+``index`` is the variable of a loop inside an automatic task. Icarus 13.0
+evaluates that index after ``host_receive`` returns, but in the context of
+``host_receive``, where the loop variable does not exist. A reduced case of
+13 lines, in which one automatic task passes ``payload[k]`` as an output
+argument to another, leaves the element unknown, and with ``k`` declared in
+a loop vvp crashes. The crash was the same with ``-g2009`` and ``-g2012``,
+with ``-gshared-loop-index`` and ``-gno-shared-loop-index``, and with vvp run
+under ``-n``, ``-i`` and ``-s``. The elaboration of the RTL plays no part, and
+the record of the one earlier passing run does not show how it avoided the
+fault. The testbench now receives each word into a plain variable and copies
+it. After the fix, one X was forced on SRAM OE_N for 100 ns in a scratch copy
+of the testbench, and the run counted 13 errors (2 unknown control outputs and
+11 SRAM pin errors), so the four-state checks have force.
+
+The remaining failure of the netlist run is the last trace word (a port 0
+DATA_PAGE word), which the run never reads out, where the model and both RTL
+runs have it. A probe on the readout FIFO of the netlist shows a zero word
+(type PAD) written into the FIFO at 2.28 us, after the board reset and before
+any trace word was captured. The FIFO then took 333 trace words, identical to
+those of the RTL runs, while the SRAM model saw 334 writes and 334 reads. From
+16 us on, the ring level read zero while one written word had not yet reached
+the FIFO, so the last word stayed in the ring. This points to one read of the
+empty ring after the reset, which the level count of the trace SRAM
+controller then lacked.
+
+The testbench now fails a trace word that follows a PAD word in a TRACE_READ
+response, because PAD only completes a response. The netlist run reports the
+fault directly in this way::
+
+    ERROR tb: trace word 600000000 after a PAD word at     10350.0 ns
+
+The model comparison, run by hand on the same dump, gives::
+
+    FAIL trace: 44 port 0 DATA_PAGE words, model has 45
+    525 passed, 1 failed
+
+The netlist was synthesized while ``hy_host_sram_ctrl.sv`` was being
+reworked, and the RTL of that moment could not be run for comparison. The
+current RTL passes in Verilator and in Icarus, so whether the fault remains
+must be decided by a netlist run of the current RTL.
+
+8.3 Not yet run
 ---------------
 
 * The ``tb-rate`` runs, which need hours of simulation.
-* A passing smoke test on the netlist, and a passing four-state run on the
-  current RTL.
+* The netlist run of the current RTL. Synthesis was run once, and the host RTL
+  changed after it.
+* The netlist run with delays. The models have none, and no timing is
+  annotated.
+* Unknown outputs in the first 3 us after the board reset. In the four-state
+  run TX_CTL of both ports was unknown at the first TXC edges, while the board
+  reset was still held.
+* The four-state run of any case other than ``short_frames``.
 * The MDIO interface, because the PHY models do not answer management frames.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.

@@ -64,13 +64,16 @@ tb-icarus:
 # Synthesized netlist
 # =============================================================================
 # The netlist is written from the synthesis result of the flow, so the smoke
-# test runs on exactly what is placed.
-TB_GATE_NETLIST := $(TB_BUILD)/gate/hythe_top_gate.v
+# test runs on exactly what is placed. Its folder is named by the synthesis key,
+# so a netlist of other RTL is never taken for the current one.
+TB_GATE_DIR     := $(TB_BUILD)/gate/$(SYNTH_KEY)
+TB_GATE_NETLIST := $(TB_GATE_DIR)/hythe_top_gate.v
 
 $(TB_GATE_NETLIST): $(SYNTH_JSON)
-	mkdir -p $(TB_BUILD)/gate
-	yosys -q -l $(TB_BUILD)/gate/netlist.log -p \
-	  "read_json $<; write_verilog -noattr -norename $@"
+	mkdir -p $(TB_GATE_DIR)
+	yosys -q -l $(TB_GATE_DIR)/netlist.log -p \
+	  "read_json $<; write_verilog -noattr -norename $@.partial"
+	mv $@.partial $@
 
 tb-gate: $(TB_GATE_NETLIST)
 	$(TB_RUN) $(TB_SMOKE) --simulator gate --gate-netlist $(TB_GATE_NETLIST) \

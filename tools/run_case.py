@@ -159,8 +159,7 @@ def build_icarus(extra_sources=(), defines=()):
                       + [TB_DIR / name for name in TB_INCLUDES], flags)
     folder = BUILD / ("icarus_" + key)
     image = folder / "tb_top.vvp"
-    # vvp has been seen to crash with buffered output to a file, so it runs
-    # unbuffered.
+    # vvp runs unbuffered, so that its log keeps every line up to a crash.
     runner = ["stdbuf", "-o0", "-e0", "vvp", "-n", str(image)]
     if image.exists():
         return runner
@@ -498,23 +497,50 @@ def coverage_report(folder, minimum):
 
 
 def gate_cells(folder):
-    """The Yosys ECP5 cell models with their includes expanded, and the pad
-    test of TRELLIS_IO against z removed, which Verilator cannot take."""
+    """The Yosys ECP5 cell models with their includes expanded. The pad test
+    of TRELLIS_IO against z is removed, because Verilator cannot take it, and
+    every black box is removed, so that a cell without a model stops the
+    build instead of reading zero."""
     source = yosys_cells()
     text = source.read_text()
     for name in re.findall(r'`include "([^"]+)"', text):
         text = text.replace(f'`include "{name}"', (source.parent / name).read_text())
     text = text.replace("if (T === 1'bz) T_pd = 1'b0; else T_pd = T;", "T_pd = T;")
+    text = re.sub(r"\(\*\s*blackbox\s*\*\)\s*module\s.*?\bendmodule\b", "", text, flags=re.S)
     folder.mkdir(parents=True, exist_ok=True)
     target = folder / "cells_sim_gate.v"
     target.write_text(text)
     return target
 
 
+def check_cell_models(netlist, models):
+    """Fails on a cell type of the netlist that no model source defines."""
+    defined = set()
+    for path in models:
+        defined |= set(re.findall(r"^\s*module\s+([A-Za-z_][\w$]*)", Path(path).read_text(), flags=re.M))
+    used = set()
+    with open(netlist) as handle:
+        for line in handle:
+            match = re.match(r"  ([A-Za-z_\\$][\w$]*) (?:#\(|[\\A-Za-z_])", line)
+            if match and match.group(1) not in ("wire", "reg", "input", "output", "inout", "assign"):
+                used.add(match.group(1))
+    if not used:
+        raise RunError(f"{netlist} instantiates no cells")
+    missing = sorted(used - defined)
+    if missing:
+        raise RunError("no simulation model for cell types " + " ".join(missing))
+    return sorted(used)
+
+
 def build_gate(netlist):
     """Verilator model of the synthesized netlist with the testbench."""
+    if not netlist.exists():
+        raise RunError(f"{netlist} is missing")
     cells = gate_cells(BUILD / "gate")
-    sources = [cells, TB_DIR / "tb_gate_cells.sv", netlist] + \
+    models = [cells, TB_DIR / "tb_gate_cells.sv"]
+    used = check_cell_models(netlist, models)
+    print(f"run_case: netlist cell types {' '.join(used)}", flush=True)
+    sources = models + [netlist] + \
         [TB_DIR / name for name in TB_COMMON if name != "tb_bank_scoreboard.sv"]
     sources = [ROOT / "rtl/pkg/hythe_tables_pkg.sv", ROOT / "rtl/pkg/hythe_pkg.sv"] + sources
     flags = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_top",
@@ -523,16 +549,18 @@ def build_gate(netlist):
     for path in sources:
         if not Path(path).exists():
             raise RunError(f"missing {path}")
-    key = content_key(sources, flags)
+    key = content_key(sources + [TB_DIR / name for name in TB_INCLUDES], flags)
     folder = BUILD / ("gate_" + key)
     binary = folder / "Vtb_top"
     if binary.exists():
         return binary
     folder.mkdir(parents=True, exist_ok=True)
     print(f"run_case: building the netlist model in {folder.relative_to(ROOT)}", flush=True)
-    command = ["verilator", *flags, "-j", "2", "--Mdir", str(folder), "-o", "Vtb_top",
-               *[str(path) for path in sources]]
+    command = ["verilator", *flags, "-j", os.environ.get("TB_JOBS", "2"), "--Mdir", str(folder),
+               "-o", "Vtb_top", *[str(path) for path in sources]]
     run_tool(command, folder / "build.log", timeout=5400)
+    if not binary.exists():
+        raise RunError(f"Verilator did not produce {binary}")
     return binary
 
 

@@ -191,6 +191,179 @@ module ODDRX1F #(
 
 endmodule
 
+// =============================================================================
+// Block RAM
+// =============================================================================
+// The Yosys library declares DP16KD as a black box, whose outputs would read
+// zero. A read of the word that the other port writes at the same edge returns
+// the old word, where the device leaves it undefined.
+module DP16KD #(
+  parameter integer DATA_WIDTH_A        = 18,
+  parameter integer DATA_WIDTH_B        = 18,
+  parameter         REGMODE_A           = "NOREG",
+  parameter         REGMODE_B           = "NOREG",
+  parameter         RESETMODE           = "SYNC",
+  parameter         ASYNC_RESET_RELEASE = "SYNC",
+  parameter         CSDECODE_A          = "0b000",
+  parameter         CSDECODE_B          = "0b000",
+  parameter         WRITEMODE_A         = "NORMAL",
+  parameter         WRITEMODE_B         = "NORMAL",
+  parameter         CLKAMUX             = "CLKA",
+  parameter         CLKBMUX             = "CLKB",
+  parameter         GSR                 = "ENABLED",
+  parameter         INIT_DATA           = "STATIC",
+  parameter [319:0] INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0,
+  parameter [319:0] INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0,
+  parameter [319:0] INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0,
+  parameter [319:0] INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0,
+  parameter [319:0] INITVAL_10 = 320'h0, INITVAL_11 = 320'h0, INITVAL_12 = 320'h0, INITVAL_13 = 320'h0,
+  parameter [319:0] INITVAL_14 = 320'h0, INITVAL_15 = 320'h0, INITVAL_16 = 320'h0, INITVAL_17 = 320'h0,
+  parameter [319:0] INITVAL_18 = 320'h0, INITVAL_19 = 320'h0, INITVAL_1A = 320'h0, INITVAL_1B = 320'h0,
+  parameter [319:0] INITVAL_1C = 320'h0, INITVAL_1D = 320'h0, INITVAL_1E = 320'h0, INITVAL_1F = 320'h0,
+  parameter [319:0] INITVAL_20 = 320'h0, INITVAL_21 = 320'h0, INITVAL_22 = 320'h0, INITVAL_23 = 320'h0,
+  parameter [319:0] INITVAL_24 = 320'h0, INITVAL_25 = 320'h0, INITVAL_26 = 320'h0, INITVAL_27 = 320'h0,
+  parameter [319:0] INITVAL_28 = 320'h0, INITVAL_29 = 320'h0, INITVAL_2A = 320'h0, INITVAL_2B = 320'h0,
+  parameter [319:0] INITVAL_2C = 320'h0, INITVAL_2D = 320'h0, INITVAL_2E = 320'h0, INITVAL_2F = 320'h0,
+  parameter [319:0] INITVAL_30 = 320'h0, INITVAL_31 = 320'h0, INITVAL_32 = 320'h0, INITVAL_33 = 320'h0,
+  parameter [319:0] INITVAL_34 = 320'h0, INITVAL_35 = 320'h0, INITVAL_36 = 320'h0, INITVAL_37 = 320'h0,
+  parameter [319:0] INITVAL_38 = 320'h0, INITVAL_39 = 320'h0, INITVAL_3A = 320'h0, INITVAL_3B = 320'h0,
+  parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0,
+  parameter integer WID                 = 0
+) (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+  input  DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+  output DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+  input  DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+  output DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+
+  localparam int WIDTH = DATA_WIDTH_A;
+  localparam int DEPTH = WIDTH == 36 ? 512 : WIDTH == 18 ? 1024 : WIDTH == 9 ? 2048 : 16384 / WIDTH;
+  localparam int LOW   = $clog2(16384 / DEPTH);
+  localparam [319:0] INIT_ANY =
+    INITVAL_00 | INITVAL_01 | INITVAL_02 | INITVAL_03 | INITVAL_04 | INITVAL_05 | INITVAL_06 | INITVAL_07 |
+    INITVAL_08 | INITVAL_09 | INITVAL_0A | INITVAL_0B | INITVAL_0C | INITVAL_0D | INITVAL_0E | INITVAL_0F |
+    INITVAL_10 | INITVAL_11 | INITVAL_12 | INITVAL_13 | INITVAL_14 | INITVAL_15 | INITVAL_16 | INITVAL_17 |
+    INITVAL_18 | INITVAL_19 | INITVAL_1A | INITVAL_1B | INITVAL_1C | INITVAL_1D | INITVAL_1E | INITVAL_1F |
+    INITVAL_20 | INITVAL_21 | INITVAL_22 | INITVAL_23 | INITVAL_24 | INITVAL_25 | INITVAL_26 | INITVAL_27 |
+    INITVAL_28 | INITVAL_29 | INITVAL_2A | INITVAL_2B | INITVAL_2C | INITVAL_2D | INITVAL_2E | INITVAL_2F |
+    INITVAL_30 | INITVAL_31 | INITVAL_32 | INITVAL_33 | INITVAL_34 | INITVAL_35 | INITVAL_36 | INITVAL_37 |
+    INITVAL_38 | INITVAL_39 | INITVAL_3A | INITVAL_3B | INITVAL_3C | INITVAL_3D | INITVAL_3E | INITVAL_3F;
+
+  // ===========================================================================
+  // Configuration checks
+  // ===========================================================================
+  initial begin
+    if (DATA_WIDTH_A != DATA_WIDTH_B || WIDTH != 1 && WIDTH != 2 && WIDTH != 4 && WIDTH != 9 &&
+        WIDTH != 18 && WIDTH != 36)
+      $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+    if (INIT_ANY != 0)
+      $fatal(1, "DP16KD %m: initial contents are not modelled");
+    if (REGMODE_A != "NOREG" && REGMODE_A != "OUTREG" || REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+      $fatal(1, "DP16KD %m: REGMODE is not modelled");
+    if (WRITEMODE_A != "NORMAL" && WRITEMODE_A != "WRITETHROUGH" && WRITEMODE_A != "READBEFOREWRITE" ||
+        WRITEMODE_B != "NORMAL" && WRITEMODE_B != "WRITETHROUGH" && WRITEMODE_B != "READBEFOREWRITE")
+      $fatal(1, "DP16KD %m: WRITEMODE is not modelled");
+    if (RESETMODE != "SYNC" && RESETMODE != "ASYNC")
+      $fatal(1, "DP16KD %m: RESETMODE is not modelled");
+  end
+
+  // ===========================================================================
+  // Pins by port
+  // ===========================================================================
+  wire [1:0][17:0] data_in = {{DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                               DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0},
+                              {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                               DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0}};
+  wire [1:0][13:0] address = {{ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4,
+                               ADB3, ADB2, ADB1, ADB0},
+                              {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4,
+                               ADA3, ADA2, ADA1, ADA0}};
+  wire [1:0]       clock         = {CLKBMUX == "INV" ? ~CLKB : CLKB, CLKAMUX == "INV" ? ~CLKA : CLKA};
+  wire [1:0]       enable        = {CEB, CEA};
+  wire [1:0]       output_enable = {OCEB, OCEA};
+  wire [1:0]       reset         = {RSTB, RSTA};
+  // At 36 bits port A writes DIB:DIA and port B only reads, onto DOB:DOA.
+  wire [1:0]       write         = {WEB && WIDTH != 36, WEA};
+  wire [1:0]       select        = {{CSB2, CSB1, CSB0} == {CSDECODE_B[23:16] == "1",
+                                                          CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"},
+                                    {CSA2, CSA1, CSA0} == {CSDECODE_A[23:16] == "1",
+                                                          CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"}};
+  wire [1:0]       write_through = {WRITEMODE_B == "WRITETHROUGH", WRITEMODE_A == "WRITETHROUGH"};
+  wire [1:0]       read_first    = {WRITEMODE_B == "READBEFOREWRITE", WRITEMODE_A == "READBEFOREWRITE"};
+  wire [1:0]       outreg        = {REGMODE_B == "OUTREG", REGMODE_A == "OUTREG"};
+
+  // ===========================================================================
+  // Array
+  // ===========================================================================
+  reg [WIDTH-1:0] memory [DEPTH];
+
+  initial for (int word = 0; word < DEPTH; word++) memory[word] = '0;
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  wire [1:0][WIDTH-1:0] read_data;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    wire [$clog2(DEPTH)-1:0] word = address[port][13:LOW];
+    wire [WIDTH-1:0]         data = WIDTH == 36 ? WIDTH'(data_in) : WIDTH'(data_in[port]);
+    reg  [WIDTH-1:0]         mask;
+    reg  [WIDTH-1:0]         latch  = '0;
+    reg  [WIDTH-1:0]         stage  = '0;
+
+    // Byte enables sit on the low address pins in the 18 and 36-bit modes.
+    always @* begin
+      mask = '1;
+      if (WIDTH == 18)
+        mask = {{9{address[port][1]}}, {9{address[port][0]}}};
+      if (WIDTH == 36)
+        for (int lane = 0; lane < 4; lane++) mask[9 * lane +: 9] = {9{address[port][lane]}};
+    end
+
+    // A synchronous reset leaves the reset input out of the event list.
+    wire async_reset = RESETMODE == "ASYNC" && reset[port];
+
+    always @(posedge clock[port] or posedge async_reset)
+      if (reset[port]) begin
+        latch <= '0;
+        stage <= '0;
+      end else begin
+        if (enable[port] && select[port]) begin
+          if (write[port]) begin
+            memory[word] <= memory[word] & ~mask | data & mask;
+            if (write_through[port])     latch <= memory[word] & ~mask | data & mask;
+            else if (read_first[port]) latch <= memory[word];
+          end else begin
+            latch <= memory[word];
+          end
+        end
+        if (output_enable[port]) stage <= latch;
+      end
+
+    assign read_data[port] = outreg[port] ? stage : latch;
+  end
+
+  // ===========================================================================
+  // Outputs
+  // ===========================================================================
+  wire [35:0] pins = WIDTH == 36 ? 36'(read_data[1]) : {18'(read_data[1]), 18'(read_data[0])};
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = pins[17:0];
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = pins[35:18];
+
+endmodule
+
 `ifdef TB_IO_CELLS
 
 // =============================================================================

@@ -316,9 +316,12 @@ module tb_top;
   task automatic trace_read(input int groups, output int received, output logic [3:0] status);
     logic [31:0] header;
     logic [31:0] payload [8];
+    logic [31:0] word;
     logic [31:0] types;
     logic        ok;
+    logic        pad_seen;
     received = 0;
+    pad_seen = 1'b0;
     status   = 4'hF;
     host_send({OP_TRACE_READ, 12'h000, groups[15:0]});
     host_receive(header, ok, RESPONSE_TIMEOUT);
@@ -331,12 +334,16 @@ module tb_top;
     received = header[15:0];
     if (received > groups) fail($sformatf("TRACE_READ returned %0d groups of %0d", received, groups));
     for (int group = 0; group < received; group++) begin
+      // Each word is received into a plain variable and copied, because
+      // Icarus evaluates the index of an output argument in the context of
+      // the called task, which writes the wrong element or crashes vvp.
       for (int index = 0; index < 8; index++) begin
-        host_receive(payload[index], ok, RESPONSE_TIMEOUT);
+        host_receive(word, ok, RESPONSE_TIMEOUT);
         if (!ok) begin
           fail("TRACE_READ group cut short");
           return;
         end
+        payload[index] = word;
       end
       host_receive(types, ok, RESPONSE_TIMEOUT);
       if (!ok) begin
@@ -347,9 +354,12 @@ module tb_top;
       for (int index = 0; index < 8; index++) begin
         logic [3:0] kind;
         kind = types[4 * index +: 4];
+        // PAD only completes a response, so no trace word follows one.
         if (kind == TRACE_PAD) begin
           if (payload[index] != 0) fail("PAD trace word with a payload");
+          pad_seen = 1'b1;
         end else begin
+          if (pad_seen) fail($sformatf("trace word %h%h after a PAD word", kind, payload[index]));
           if (kind > TRACE_OVERFLOW) fail($sformatf("trace word of unknown type %h", kind));
           if (kind == TRACE_OVERFLOW) begin
             trace_overflow_words++;
