@@ -1,0 +1,109 @@
+# Full-size place and route
+
+## Final run
+
+The whole design was synthesized with `synth_ecp5 -nowidelut` and placed and
+routed with `make seeds` and `make pnr` on the LFE5U-85F-7BG554, with the
+static placer, the pre-place floorplan of `flow/floorplan.py` and no
+allow-fail or allow-unconstrained option. The RTL is that of commit c526286
+(the later commits change only documents and tests). The netlist hash is
+eea761d3151e, and it is the same netlist as hash 0068329b0f63 of commit
+6273b98, which differs only in a simulation assertion. Both gave identical
+figures on seed 1.
+
+The committed seed 1 and seeds 11 and 23 meet every clock with no hold
+violation reported. Seed 37 misses clk_tx.
+
+| Clock      | Target MHz | Seed 1 | Seed 11 | Seed 23 | Seed 37  |
+|------------|-----------:|-------:|--------:|--------:|---------:|
+| clk_core   | 50         | 66.32  | 68.09   | 68.32   | 66.89    |
+| clk_sram   | 100        | 133.28 | 127.58  | 126.28  | 125.49   |
+| clk_tx     | 125        | 154.23 | 144.78  | 150.47  | 117.16 ✗ |
+| clk_usb    | 100        | 100.50 | 105.40  | 107.79  | 104.64   |
+| rgmii0_rxc | 125.025    | 143.04 | 150.94  | 150.65  | 137.85   |
+| rgmii1_rxc | 125.025    | 141.08 | 140.35  | 148.13  | 133.26   |
+| hold       |            | 0      | 0       | 0       | 0        |
+
+Utilization on seed 1, from the nextpnr report:
+
+```
+Info:           TRELLIS_IO:     139/    365    38%
+Info:                 DCCA:       7/     56    12%
+Info:               DP16KD:     143/    208    68%
+Info:              EHXPLLL:       2/      4    50%
+Info:              IOLOGIC:     107/    224    47%
+Info:             SIOLOGIC:      27/    141    19%
+Info:           TRELLIS_FF:   15325/  83640    18%
+Info:         TRELLIS_COMB:   30560/  83640    36%
+Info:         TRELLIS_RAMW:     259/  10455     2%
+```
+
+The 148 block RAMs of the estimate came out as 143 DP16KD, and the 51,000
+LUTs of the estimate as 23,702 LUT4, 2,087 carry cells and 259 LUT-RAM
+blocks after synthesis. The counts were neither padded nor cut.
+
+The placement of seed 1 is in `pnr-placement.png`. The hash banks sit in the
+EBR rows that the floorplan gives them, with the lanes and crossbar around
+them, the ports at the right edge and the host at the left.
+
+## Worst paths
+
+The thinnest clock on seed 1 is clk_usb, with 0.05 ns of slack. Its path
+runs from the bank 4 drive-enable register `host.bridge.drive_far` through one
+LUT to the tristate input of a byte-enable pad:
+
+```
+clk-to-q  0.46  0.46 Source host.bridge.drive_far_TRELLIS_FF_Q.Q
+   logic  0.21  2.01 Source host.bridge.drive_far_LUT4_D.F
+   setup  0.10  9.95 Source host.bridge.be_cells[1].pad_cell.buffer$IOL.TSDATA0
+```
+
+The register was given its own keep attribute so that it could sit by the
+bank 4 pads, but the floorplan does not place it there. A location for it in
+the floorplan is the next step if the margin is lost.
+
+Seed 37 misses clk_tx at 117.16 MHz. The other three seeds reach 144 to 154
+MHz on the same netlist, so this is placement spread, not a logic depth
+problem.
+
+## Crossings
+
+`tools/timing_report.py` lists every net that leaves one clock domain for
+another from the routed net report. Gray buses are checked for bit-to-bit
+skew against the smaller period of their two clocks, every other bus for its
+delay against the same period, and buses listed in `flow/held_crossings.txt`
+against their handshake bound. On seed 1 every Gray bus is within its bound
+(30 Gray buses, the largest skew 0.57 ns against 8 ns) and one held bus is over the
+period but within its bound:
+
+```
+From             To               Bits  Max ns  Skew ns  Bound ns  Check  Bus
+clk_usb          clk_core           19   10.15     8.19     20.00  held   host.register_response
+```
+
+## Earlier runs
+
+The first full-size run (netlist 685b963a40c0, before the unit timing fixes)
+met no seed. The two receive clocks reached 89 to 115 MHz, because the UDP
+length check in the receive MAC was mapped to a rippled LUT compare of 13
+levels, and clk_sram reached 86 to 90 MHz, because the SRAM controller
+decided each read or write through a six-deep LUT chain and then updated its
+level counter in the same clock. The length check was made a registered
+subtraction, and the SRAM controller now chooses each cycle a clock ahead.
+
+| Clock      | First run, seeds 1/11/23/37 | Final run, seeds 1/11/23/37 |
+|------------|-----------------------------|-----------------------------|
+| clk_sram   | 86.9 / 90.0 / 86.1 / 90.0   | 133.3 / 127.6 / 126.3 / 125.5 |
+| clk_usb    | 106.8 / 107.5 / 91.3 / 103.0 | 100.5 / 105.4 / 107.8 / 104.6 |
+| rgmii0_rxc | 95.4 / 98.9 / 103.2 / 114.9 | 143.0 / 150.9 / 150.7 / 137.9 |
+| rgmii1_rxc | 94.0 / 98.5 / 99.6 / 89.1   | 141.1 / 140.4 / 148.1 / 133.3 |
+
+A run between the two (netlist d951cb7085e8) used a working tree in which
+the host timing changes were half done. It met every clock on all four seeds,
+but it belongs to no commit, so its figures are not used.
+
+## Not checked
+
+nextpnr prints hold results only for violations, so "0" means none was
+reported. The external interfaces are timed by hand in `doc/interface.rst`,
+because nextpnr does not check pins against external delays.
