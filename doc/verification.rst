@@ -328,18 +328,17 @@ Run                    Result
 =====================  ================================================================
 make tb-short          All 23 cases passed in 132 s of wall time, including the model
                        build.
-make coverage          94.8 % of the Verilator line coverage points of the RTL (1,959
-                       of 2,067), on an earlier RTL on which bad_page failed. The
-                       lowest file is hy_host_csr.sv at 67.5 %. Verilator counts
-                       statement blocks, not every source line.
+make coverage          94.9 % of the Verilator line coverage points of the RTL (2,084
+                       of 2,196) on commit 6273b98, with every case passing.
+                       Verilator counts statement blocks, not every source line.
 make tb-icarus         short_frames passed in 83 s of wall time with 171 replies, 334
                        trace words, 526 model checks and no unknown control output.
-make tb-gate           The steps of the target were run on the netlist of the one
-                       synthesis made. short_frames failed in 25 s, after a model
-                       build of 5 minutes. All 171 replies matched the model, but
-                       three trace words followed a PAD word and the last trace word
-                       was never read out (section 8.2).
-make tb-rate           Not run.
+make tb-gate           Run on the netlist of commit c526286 (synthesis hash
+                       eea761d3151e). short_frames failed. All 171 replies matched
+                       the model, but three trace words followed a PAD word at
+                       10.36 us and the last trace word was never read out
+                       (section 8.2).
+make tb-rate           All four rate cases passed on commit 566cc01 (runs/rate.md).
 =====================  ================================================================
 
 Two faults of the testbench were found by these runs and fixed. The end of a
@@ -433,17 +432,14 @@ The model comparison, run by hand on the same dump, gives::
     FAIL trace: 44 port 0 DATA_PAGE words, model has 45
     525 passed, 1 failed
 
-The netlist was synthesized while ``hy_host_sram_ctrl.sv`` was being
-reworked, and the RTL of that moment could not be run for comparison. The
-current RTL passes in Verilator and in Icarus, so whether the fault remains
-must be decided by a netlist run of the current RTL.
+The netlist of commit c526286 fails in the same way, with three trace words
+after a PAD word at 10.36 us, while the same RTL passes in Verilator and in
+Icarus. The fault is therefore a difference between the RTL and the netlist,
+and its cause has not been found.
 
 8.3 Not yet run
 ---------------
 
-* The ``tb-rate`` runs, which need hours of simulation.
-* The netlist run of the current RTL. Synthesis was run once, and the host RTL
-  changed after it.
 * The netlist run with delays. The models have none, and no timing is
   annotated.
 * Unknown outputs in the first 3 us after the board reset. In the four-state

@@ -143,7 +143,7 @@ var
   pending_entry  : array [SlotId] of boolean;
 
 -- =============================================================================
--- Helpers
+-- Functions
 -- =============================================================================
 function bucket_of(v : ValueId) : BucketId;
 begin
