@@ -64,14 +64,12 @@ K16   LUT use against the estimate                  note        Synthesis uses 2
                                                                 the 51,000 LUTs estimated, and 143 DP16KD against 148. The estimates were
                                                                 neither padded nor cut to. The hash banks alone take more than their line
                                                                 because every bank has its own SECDED logic.
-K17   Netlist smoke test fails on trace words       failing     ``make tb-gate`` on the netlist of this commit (synthesis hash eea761d3151e)
-                                                    test        answers all 171 pages of short_frames and every reply matches the model, but
-                                                                three trace words follow a PAD word at 10.36 us in one TRACE_READ response
-                                                                and the last trace word is not read out. Probes on an earlier netlist
-                                                                pointed at a read of the empty ring by the SRAM controller just after reset.
-                                                                The register-level runs in Verilator and Icarus pass, so this is a
-                                                                difference between the RTL and the netlist that has not been found
-                                                                (doc/verification.rst).
+K17   I/O cell simulation models switch on the      weakness    The behavioural branch of ``hy_io_oddr`` drives its pad through a
+      edge                                                      multiplexer on the clock, so a sampler on the switching edge would see the
+                                                                other half's old bit. The testbench's ODDRX1F model had the same pattern and
+                                                                stored every trace word one word late in the netlist run, and it now drives
+                                                                the pad from one register. ``hy_io_oddr`` is left as it is because nothing
+                                                                samples on its switching edge in the current design.
 K18   Lane and bank counters not built              not built   The chain-length and conflict counters of every lane and bank, readable on
                                                                 the register bus and emitted as trace words, are later work and are not in
                                                                 this design.

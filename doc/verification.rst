@@ -334,10 +334,8 @@ make coverage          94.9 % of the Verilator line coverage points of the RTL (
 make tb-icarus         short_frames passed in 83 s of wall time with 171 replies, 334
                        trace words, 526 model checks and no unknown control output.
 make tb-gate           Run on the netlist of commit c526286 (synthesis hash
-                       eea761d3151e). short_frames failed. All 171 replies matched
-                       the model, but three trace words followed a PAD word at
-                       10.36 us and the last trace word was never read out
-                       (section 8.2).
+                       eea761d3151e). short_frames passed in 296 s with 526 model
+                       checks, after the ODDRX1F model was corrected (section 8.2).
 make tb-rate           All four rate cases passed on commit 566cc01 (runs/rate.md).
 =====================  ================================================================
 
@@ -367,9 +365,8 @@ Both runs took ``short_frames``. The results before and after are given below.
 ==============  ============================================  ==========================================
 Run             Before                                        After
 ==============  ============================================  ==========================================
-make tb-gate    no reply, every page in PAGES_BAD, no value   171 of 171 replies correct, three trace
-                dispatched                                    words after a PAD word, last trace word
-                                                              missing (525 of 526 model checks)
+make tb-gate    no reply, every page in PAGES_BAD, no value   passed, 526 model checks, replies and
+                dispatched                                    trace identical to the RTL run
 make tb-icarus  vvp segmentation fault at 10.19 us            passed, 526 model checks, no unknown
                                                               control output
 ==============  ============================================  ==========================================
@@ -432,10 +429,15 @@ The model comparison, run by hand on the same dump, gives::
     FAIL trace: 44 port 0 DATA_PAGE words, model has 45
     525 passed, 1 failed
 
-The netlist of commit c526286 fails in the same way, with three trace words
-after a PAD word at 10.36 us, while the same RTL passes in Verilator and in
-Icarus. The fault is therefore a difference between the RTL and the netlist,
-and its cause has not been found.
+The netlist of commit c526286 failed in the same way, with three trace words
+after a PAD word at 10.36 us. The cause was the ODDRX1F model of the
+testbench, not the design. It drove its pad through a multiplexer on the
+clock, so at the falling edge the pad showed the low half's bit of the
+previous clock for one simulation step. The SRAM model is clocked by another
+ODDRX1F of the same clock, which rises at exactly that edge, so it stored
+every write one word late. In the device the pad changes only after each
+edge. The model now drives the pad from one register loaded at both edges,
+and the netlist run passes with replies and trace identical to the RTL run.
 
 8.3 Not yet run
 ---------------

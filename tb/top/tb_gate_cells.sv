@@ -176,18 +176,20 @@ module ODDRX1F #(
   output Q
 );
 
-  reg high_half = 1'b0;
   reg low_stage = 1'b0;
-  reg low_half  = 1'b0;
+  reg output_bit = 1'b0;
 
+  // The pad changes only after each edge, as in the device. A multiplexer on
+  // SCLK would show the other half's old bit to any sampler on the same edge,
+  // such as the SRAM model clocked by another ODDRX1F of this clock.
   always @(posedge SCLK) begin
-    high_half <= D0;
-    low_stage <= D1;
+    output_bit <= D0;
+    low_stage  <= D1;
   end
 
-  always @(negedge SCLK) low_half <= low_stage;
+  always @(negedge SCLK) output_bit <= low_stage;
 
-  assign Q = SCLK ? high_half : low_half;
+  assign Q = output_bit;
 
 endmodule
 
