@@ -26,6 +26,9 @@ from hythe.constants import (FLAG_LAST, MAX_DICT_VALUES, PAGE_COLUMN_RESET,  # n
 from hythe.hashing import bucket_values                                    # noqa: E402
 from hythe.pages import Request, encode_request, request_frame             # noqa: E402
 
+import directed_phy                                                        # noqa: E402
+import directed_regs                                                       # noqa: E402
+
 GENERATOR = "tb/gen_directed.py"
 
 
@@ -260,6 +263,8 @@ def all_cases():
         case_power_on(),
         case_column_reset_mid(),
     ]
+    cases += directed_regs.cases(sys.modules[__name__])
+    cases += directed_phy.cases(sys.modules[__name__])
     return cases
 
 

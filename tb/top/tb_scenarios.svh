@@ -250,10 +250,14 @@
     start_second_half();
   endtask
 
+`include "tb_scenarios_regs.svh"
+`include "tb_scenarios_phy.svh"
+
   // ===========================================================================
   // Dispatch
   // ===========================================================================
   task automatic run_scenario();
+    bit handled;
     if      (scenario == "reset_core")        scenario_reset_core();
     else if (scenario == "reset_usb")         scenario_reset_usb();
     else if (scenario == "reset_tx")          scenario_reset_tx();
@@ -263,6 +267,9 @@
     else if (scenario == "port_reset_long")   scenario_reset_rx(0, 1'b1);
     else if (scenario == "rxc_stop")          scenario_rxc_stop();
     else if (scenario == "trace_overflow")    scenario_trace_overflow();
-    else if (scenario != "none" && scenario != "power_on_no_rxc")
-      fail($sformatf("unknown scenario %s", scenario));
+    else if (scenario != "none" && scenario != "power_on_no_rxc") begin
+      run_scenario_regs(handled);
+      if (!handled) run_scenario_phy(handled);
+      if (!handled) fail($sformatf("unknown scenario %s", scenario));
+    end
   endtask
