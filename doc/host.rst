@@ -45,10 +45,16 @@ after it. The data bits 31:26, the byte enables and RESET_N sit in bank 4 at
 the far corner of the die from the logic and from bank 7, and the two stages
 give each half of that trip a whole clock. The handshake pins, RESET_N and the
 output enables take the same stages, so every pin keeps the latency of the
-others. Each bank has its own output-enable register (``drive_near`` for
-bank 7, ``drive_far`` for bank 4), kept apart in synthesis so that each can be
-placed beside its pads. The clock numbers below count from the clock c in
-which the design decides an action.
+others. The second fabric stage of each bank is kept apart in synthesis
+(``near_data`` and ``near_tristate`` for bank 7, ``far_data`` and
+``far_tristate`` for bank 4), and the floorplan places the bank 4 group beside
+its pads, so the long route across the die ends on these registers. The
+tristate registers hold the released level and feed the tristate registers of
+the pads with no logic between. RESET_N is cleared without a clock when the
+usb domain enters reset, so it also goes low while the bridge clock is stopped
+and PLL1 has lost lock, and it is released three clocks after the domain. The
+clock numbers below count from the clock c in which the design decides an
+action.
 
 ==========================================  ===========
 Event                                       Clock

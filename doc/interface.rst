@@ -54,7 +54,7 @@ USB bridge      usb_clk                       1     in   7     LVCMOS33  ULC_GPL
                 usb_data[25:0]                26    io   7     LVCMOS33  input, output and
                                                                          tristate registers
                 usb_data[31:26], usb_be[3:0]  10    io   4     LVCMOS33  as usb_data[25:0]
-                usb_reset_n                   1     out  4     LVCMOS33  output register
+                usb_reset_n                   1     out  4     LVCMOS33  output register, asynchronous clear
 Trace SRAM      sram_clk                      1     out  6     LVCMOS33  ODDRX1F, D0 = 0, D1 = 1
                 sram_address[18:0]            19    out  6     LVCMOS33  output register
                 sram_ce_n, sram_we_n,         4     out  6     LVCMOS33  output register
@@ -369,7 +369,9 @@ TXE_N      in    low when the bridge can take at least 4 more words
 WR_N       out   at an edge where the bridge sees WR_N low, the word the design
                  drives on DATA is taken
 BE[3:0]    io    all ones on every word in both directions
-RESET_N    out   bridge reset, low while the usb domain is in reset
+RESET_N    out   bridge reset, low while the usb domain is in reset. It goes
+                 low without a clock when the domain enters reset and rises
+                 three clocks after the domain leaves it
 =========  ====  ==============================================================
 
 A read edge at which RXF_N was high takes no word, so the design counts a word
@@ -743,7 +745,12 @@ a register access during a core reset       Not performed, and answered with sta
                                             request link stays in reset until both the core and
                                             the usb domain are out of reset, so no request is
                                             replayed afterwards.
-a register access during a usb reset        The command is lost, with no response.
+a register access during a usb reset        RESET_N goes low with the domain, without a
+                                            clock, so the bridge keeps every command it holds
+                                            and none is taken during the reset. Those commands
+                                            are answered in order after the reset. A command
+                                            already taken and not yet answered is lost, with no
+                                            response.
 a register access during an rx, tx or sram  Performed as usual, because every register is held
 reset                                       in clk_core. A counter kept in the domain in reset
                                             reads the last value copied into clk_core.

@@ -13,6 +13,8 @@ DSP_ROWS = (10, 34, 58)
 RIGHT_HALF = 64
 PORT_COLUMN = 72
 SRAM_COLUMN = 32
+BANK4_COLUMNS = (100, 125)
+BANK4_ROWS = (86, 95)
 
 # =============================================================================
 # Regions
@@ -28,6 +30,7 @@ GROUPS = [
     ("lane_band",    LOGIC,      ("engine.lane[", "engine.crossbar.")),
     ("ports",        LOGIC,      ("port[0].", "port[1].")),
     ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
+    ("bridge_far",   LOGIC,      ("host.bridge.far_",)),
 ]
 
 
@@ -58,6 +61,12 @@ ctx.createRectangularRegion("ports", PORT_COLUMN, 0, 125, EBR_ROWS[2])
 # The SRAM controller stays by banks 6 and 8 on the left edge, for the same
 # reason.
 ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
+
+# The last stage of the bridge pins in bank 4 sits beside those pads, so the
+# long route from the bridge logic ends on these registers and not on the
+# tristate and data registers of the pads.
+ctx.createRectangularRegion("bridge_far", BANK4_COLUMNS[0], BANK4_ROWS[0],
+                            BANK4_COLUMNS[1], BANK4_ROWS[1])
 
 # =============================================================================
 # Cell assignment

@@ -51,10 +51,9 @@ PORT_SEED     := 1
 
 ooc-port:
 	mkdir -p $(PORT_BUILD)/ooc
-	yosys -q -l $(PORT_BUILD)/ooc/synth.log -p \
-	  "read_slang -D SYNTHESIS $(PORT_OOC_RTL) --top hy_rgmii_port; \
-	   synth_ecp5 -nowidelut -top hy_rgmii_port -json $(PORT_BUILD)/ooc/hy_rgmii_port.json; \
-	   tee -o $(PORT_BUILD)/ooc/stat.txt stat"
+	printf '%s\n' $(PORT_OOC_RTL) > $(PORT_BUILD)/ooc/files.txt
+	FLOW_TOP=hy_rgmii_port FLOW_OUTPUT=$(PORT_BUILD)/ooc FLOW_FILELIST=$(PORT_BUILD)/ooc/files.txt \
+	  yosys -q -l $(PORT_BUILD)/ooc/synth.log -c flow/synth.tcl
 	printf 'ctx.addClock("%s", %s)\n' clk_rx $(PORT_LINE_MHZ) clk_tx $(PORT_LINE_MHZ) \
 	  clk_tx90 $(PORT_LINE_MHZ) clk_core $(PORT_CORE_MHZ) > $(PORT_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \

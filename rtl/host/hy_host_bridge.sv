@@ -40,7 +40,6 @@ module hy_host_bridge (
   logic        oe_late;
   logic        rd_late;
   logic        wr_late;
-  logic [31:0] data_late;
   logic        reset_stage;
   logic        reset_late;
   logic        rxf_sampled_n;
@@ -49,32 +48,49 @@ module hy_host_bridge (
   logic [31:0] data_arrived;
   logic [3:0]  be_sampled;
 
-  // Each bank gets its own drive enable register, kept apart so that each can
-  // be placed beside its own pads.
-  (* keep *) logic drive_near;
-  (* keep *) logic drive_far;
+  // The second stage of each bank is kept apart and named by its bank, so the
+  // floorplan can place the bank 4 group beside its pads. The tristate
+  // registers hold the released level, so nothing lies between them and the
+  // enable registers of the pads.
+  localparam int NEAR_BITS = 26;
+
+  (* keep *) logic                 near_tristate;
+  (* keep *) logic [NEAR_BITS-1:0] near_data;
+  (* keep *) logic                 far_tristate;
+  (* keep *) logic [31:NEAR_BITS]  far_data;
+
+`ifndef SYNTHESIS
+  // Configuration leaves a preset register set, so the pads start released
+  // before the first edge of the reset.
+  initial begin
+    near_tristate = 1'b1;
+    far_tristate  = 1'b1;
+  end
+`endif
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      oe_late      <= 1'b0;
-      rd_late      <= 1'b0;
-      wr_late      <= 1'b0;
-      drive_near   <= 1'b0;
-      drive_far    <= 1'b0;
-      data_late    <= '0;
-      data_arrived <= '0;
-      reset_stage  <= 1'b0;
-      reset_late   <= 1'b0;
+      oe_late       <= 1'b0;
+      rd_late       <= 1'b0;
+      wr_late       <= 1'b0;
+      near_tristate <= 1'b1;
+      far_tristate  <= 1'b1;
+      near_data     <= '0;
+      far_data      <= '0;
+      data_arrived  <= '0;
+      reset_stage   <= 1'b0;
+      reset_late    <= 1'b0;
     end else begin
-      oe_late      <= oe_stage;
-      rd_late      <= rd_stage;
-      wr_late      <= wr_stage;
-      drive_near   <= drive_stage;
-      drive_far    <= drive_stage;
-      data_late    <= data_stage;
-      data_arrived <= data_sampled;
-      reset_stage  <= 1'b1;
-      reset_late   <= reset_stage;
+      oe_late       <= oe_stage;
+      rd_late       <= rd_stage;
+      wr_late       <= wr_stage;
+      near_tristate <= !drive_stage;
+      far_tristate  <= !drive_stage;
+      near_data     <= data_stage[NEAR_BITS-1:0];
+      far_data      <= data_stage[31:NEAR_BITS];
+      data_arrived  <= data_sampled;
+      reset_stage   <= 1'b1;
+      reset_late    <= reset_stage;
     end
 
   hy_io_in_reg rxf_cell (.clk(clk), .pad(usb_rxf_n), .q(rxf_sampled_n));
@@ -83,26 +99,44 @@ module hy_host_bridge (
   hy_io_out_reg rd_cell    (.clk(clk), .d(~rd_late),   .pad(usb_rd_n));
   hy_io_out_reg wr_cell    (.clk(clk), .d(~wr_late),   .pad(usb_wr_n));
   hy_io_out_reg oe_cell    (.clk(clk), .d(~oe_late),   .pad(usb_oe_n));
-  hy_io_out_reg reset_cell (.clk(clk), .d(reset_late), .pad(usb_reset_n_pin));
+
+  // RESET_N is cleared without a clock, because the domain also enters reset
+  // when the bridge clock stops and PLL1 loses lock.
+  hy_io_out_reg_clear reset_cell (
+    .clk     (clk),
+    .clear_n (reset_n),
+    .d       (reset_late),
+    .pad     (usb_reset_n_pin)
+  );
 
   // data bits 25:0 in bank 7, 31:26 in bank 4
   for (genvar i = 0; i < 32; i++) begin : data_cells
-    hy_io_bidir_reg pad_cell (
-      .clk   (clk),
-      .d     (data_late[i]),
-      .drive ((i < 26) ? drive_near : drive_far),
-      .q     (data_sampled[i]),
-      .pad   (usb_data[i])
-    );
+    if (i < NEAR_BITS) begin : near
+      hy_io_bidir_reg pad_cell (
+        .clk      (clk),
+        .d        (near_data[i]),
+        .tristate (near_tristate),
+        .q        (data_sampled[i]),
+        .pad      (usb_data[i])
+      );
+    end else begin : far
+      hy_io_bidir_reg pad_cell (
+        .clk      (clk),
+        .d        (far_data[i]),
+        .tristate (far_tristate),
+        .q        (data_sampled[i]),
+        .pad      (usb_data[i])
+      );
+    end
   end
 
   for (genvar i = 0; i < 4; i++) begin : be_cells
     hy_io_bidir_reg pad_cell (
-      .clk   (clk),
-      .d     (1'b1),
-      .drive (drive_far),
-      .q     (be_sampled[i]),
-      .pad   (usb_be[i])
+      .clk      (clk),
+      .d        (1'b1),
+      .tristate (far_tristate),
+      .q        (be_sampled[i]),
+      .pad      (usb_be[i])
     );
   end
 

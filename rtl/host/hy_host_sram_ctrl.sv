@@ -442,11 +442,11 @@ module hy_host_sram_ctrl
 
   for (genvar i = 0; i < 36; i++) begin : data_cells
     hy_io_bidir_reg #(.CAPTURE_FALLING(1'b1)) drive_cell (
-      .clk   (clk),
-      .d     (data_stage[2][i]),
-      .drive (drive_stage[2]),
-      .q     (read_sample[i]),
-      .pad   (sram_data[i])
+      .clk      (clk),
+      .d        (data_stage[2][i]),
+      .tristate (~drive_stage[2]),
+      .q        (read_sample[i]),
+      .pad      (sram_data[i])
     );
   end
 

@@ -3,13 +3,15 @@
 // -----------------------------------------------------------------------------
 
 // With CAPTURE_FALLING set, q is the pad sampled at the falling edge of clk and
-// presented at the next rising edge, as q_fall of hy_io_iddr.
+// presented at the next rising edge, as q_fall of hy_io_iddr. A high tristate
+// releases the pad one clock later. It enters the cell's own register without
+// inversion, so a register in the fabric can drive it with no logic between.
 module hy_io_bidir_reg #(
   parameter bit CAPTURE_FALLING = 1'b0
 ) (
   input  logic clk,
   input  logic d,
-  input  logic drive,
+  input  logic tristate,
   output logic q,
   inout  wire  pad
 );
@@ -17,22 +19,22 @@ module hy_io_bidir_reg #(
 `ifdef SYNTHESIS
 
   logic data_out;
-  logic tristate;
+  logic pad_released;
   logic data_in;
 
-  // The enable register holds the tristate level and presets to one, so the
-  // pad is released from configuration until the first drive.
+  // The enable register presets to one, so the pad is released from
+  // configuration until the first drive.
   OFS1P3BX enable_cell (
-    .D    (~drive),
+    .D    (tristate),
     .SP   (1'b1),
     .SCLK (clk),
     .PD   (1'b0),
-    .Q    (tristate)
+    .Q    (pad_released)
   );
 
   BB buffer (
     .I (data_out),
-    .T (tristate),
+    .T (pad_released),
     .O (data_in),
     .B (pad)
   );
@@ -89,7 +91,7 @@ module hy_io_bidir_reg #(
 
   always_ff @(posedge clk) begin
     data_out <= d;
-    driving  <= drive;
+    driving  <= !tristate;
   end
 
   always_ff @(negedge clk) fall_sample <= pad;

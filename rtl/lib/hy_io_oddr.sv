@@ -21,27 +21,28 @@ module hy_io_oddr (
 
 `else
 
-  logic high_half;
   logic low_stage;
-  logic low_half;
+  logic rise_part;
+  logic fall_part;
 
   // power-up state of the cell
   initial begin
-    high_half = 1'b0;
     low_stage = 1'b0;
-    low_half  = 1'b0;
+    rise_part = 1'b0;
+    fall_part = 1'b0;
   end
 
+  // The pad is the sum of one register on each edge, so it changes only
+  // after an edge, as in the cell. A sampler on the same edge sees the old
+  // bit. The low-half bit is retimed at the falling edge.
   always_ff @(posedge clk) begin
-    high_half <= d_rise;
+    rise_part <= d_rise ^ fall_part;
     low_stage <= d_fall;
   end
 
-  // The low-half bit is retimed on the falling edge, as in the cell, so the
-  // pad never shows it during the high half.
-  always_ff @(negedge clk) low_half <= low_stage;
+  always_ff @(negedge clk) fall_part <= low_stage ^ rise_part;
 
-  assign pad = clk ? high_half : low_half;
+  assign pad = rise_part ^ fall_part;
 
 `endif
 

@@ -59,19 +59,38 @@ module hy_pll_usb (
 `else
 
   // A zero-delay copy of the input. Lock follows a fixed count of input
-  // edges.
+  // edges, and drops when no input edge has come for four input periods.
   localparam int LOCK_EDGES = 32;
 
-  int edges;
+  int  edges;
+  real period;
+  real last_edge;
 
   initial begin
-    edges = 0;
-    lock  = 1'b0;
+    edges     = 0;
+    lock      = 1'b0;
+    period    = 0.0;
+    last_edge = 0.0;
   end
 
   always @(posedge clk_bridge) begin
+    if (edges > 0) period <= $realtime - last_edge;
+    last_edge <= $realtime;
     if (edges < LOCK_EDGES) edges <= edges + 1;
     lock <= edges >= LOCK_EDGES - 1;
+  end
+
+  initial forever begin
+    if (period > 0.0) begin
+      #(period);
+      if ($realtime - last_edge > 4.0 * period) begin
+        edges  = 0;
+        period = 0.0;
+        lock   = 1'b0;
+      end
+    end else begin
+      @(posedge clk_bridge);
+    end
   end
 
   assign clk_usb = clk_bridge;

@@ -124,7 +124,8 @@ module hy_port_tx_mac (
   assign length_read  = state == TX_IDLE;
 
   // A payload word is read every fourth byte from position 39, decided one
-  // clock ahead, and waits a clock in read_stage before it reaches word.
+  // clock ahead, and waits a clock in the block RAM output register before it
+  // reaches word.
   logic fetch;
 
   always_ff @(posedge clk or negedge reset_n)
@@ -222,14 +223,10 @@ module hy_port_tx_mac (
   // ===========================================================================
   // Payload words
   // ===========================================================================
-  // The block RAM output takes about 5 ns from its clock, so it is registered
-  // once with nothing else on the path before the byte logic sees it.
-  logic [31:0] read_stage;
-
-  always_ff @(posedge clk) begin
-    read_stage <= read_data;
-    if (state == TX_BODY && position[1:0] == 2'd1) word <= read_stage;
-  end
+  // The transmit buffer is read through its block RAM output register, because
+  // the array output alone takes about 5 ns from the clock.
+  always_ff @(posedge clk)
+    if (state == TX_BODY && position[1:0] == 2'd1) word <= read_data;
 
   // ===========================================================================
   // Byte selection

@@ -451,7 +451,7 @@ module hy_rgmii_port
   logic        tx_length_read;
   logic [10:0] tx_length_read_data;
 
-  hy_sram_2clk #(.WIDTH(36), .DEPTH(1024)) tx_buffer (
+  hy_sram_2clk #(.WIDTH(36), .DEPTH(1024), .OUTPUT_REG(1'b1)) tx_buffer (
     .write_clk     (clk_core),
     .write_enable  (tx_write_enable),
     .write_address (tx_write_address),

@@ -279,11 +279,11 @@ module hythe_top
   );
 
   hy_io_bidir_reg mdio0_cell (
-    .clk   (clk_core),
-    .d     (mdio_control[0].mdio_out),
-    .drive (mdio_control[0].mdio_drive),
-    .q     (mdio_sample[0]),
-    .pad   (mdio0_mdio)
+    .clk      (clk_core),
+    .d        (mdio_control[0].mdio_out),
+    .tristate (~mdio_control[0].mdio_drive),
+    .q        (mdio_sample[0]),
+    .pad      (mdio0_mdio)
   );
 
   hy_io_out_reg phy0_reset_cell (
@@ -299,11 +299,11 @@ module hythe_top
   );
 
   hy_io_bidir_reg mdio1_cell (
-    .clk   (clk_core),
-    .d     (mdio_control[1].mdio_out),
-    .drive (mdio_control[1].mdio_drive),
-    .q     (mdio_sample[1]),
-    .pad   (mdio1_mdio)
+    .clk      (clk_core),
+    .d        (mdio_control[1].mdio_out),
+    .tristate (~mdio_control[1].mdio_drive),
+    .q        (mdio_sample[1]),
+    .pad      (mdio1_mdio)
   );
 
   hy_io_out_reg phy1_reset_cell (

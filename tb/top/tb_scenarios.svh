@@ -93,7 +93,8 @@
     #1000.0;
     host_flush();
 
-    // a command already waiting when the bridge side leaves reset
+    // RESET_N went low with the domain, so the STATUS command was never taken
+    // and is answered first, then a command sent during the reset.
     host_send({OP_REG_READ, 12'h000, REG_ID});
     @(posedge usb_clk);
     release `TB_USB_RESET_N;
@@ -101,11 +102,17 @@
       logic [31:0] header;
       logic        ok;
       host_receive(header, ok, RESPONSE_TIMEOUT);
-      if (!ok) fail("no response to a command waiting across a bridge reset");
+      if (!ok) fail("no response to a command held across a bridge reset");
       else begin
-        check_header(header, OP_REG_READ, REG_ID, 1'b1);
+        check_header(header, OP_REG_READ, REG_STATUS, 1'b1);
         host_receive(value, ok, RESPONSE_TIMEOUT);
-        if (!ok || value != ID_VALUE) fail($sformatf("ID after a bridge reset reads %h", value));
+        host_receive(header, ok, RESPONSE_TIMEOUT);
+        if (!ok) fail("no response to a command waiting across a bridge reset");
+        else begin
+          check_header(header, OP_REG_READ, REG_ID, 1'b1);
+          host_receive(value, ok, RESPONSE_TIMEOUT);
+          if (!ok || value != ID_VALUE) fail($sformatf("ID after a bridge reset reads %h", value));
+        end
       end
     end
     release_host();

@@ -28,29 +28,42 @@ module hy_io_out_reg (
 
 endmodule
 
+module hy_io_out_reg_clear (
+  input  logic clk,
+  input  logic clear_n,
+  input  logic d,
+  output logic pad
+);
+
+  always_ff @(posedge clk or negedge clear_n)
+    if (!clear_n) pad <= 1'b0;
+    else          pad <= d;
+
+endmodule
+
 module hy_io_bidir_reg #(
   parameter bit CAPTURE_FALLING = 1'b0
 ) (
   input  logic clk,
   input  logic d,
-  input  logic drive,
+  input  logic tristate,
   output logic q,
   inout  wire  pad
 );
 
   logic data_out;
-  logic driving;
+  logic released;
   logic fall_sample;
 
   always_ff @(negedge clk) fall_sample <= pad;
 
   always_ff @(posedge clk) begin
     data_out <= d;
-    driving  <= drive;
+    released <= tristate;
     q        <= CAPTURE_FALLING ? fall_sample : pad;
   end
 
-  assign pad = data_out & driving;
+  assign pad = data_out & ~released;
 
 endmodule
 

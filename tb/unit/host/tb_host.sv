@@ -117,7 +117,7 @@ module tb_host;
     .usb_wr_n        (usb_wr_n),
     .usb_oe_n        (usb_oe_n),
     .usb_reset_n_pin (usb_reset_n_pin),
-    .design_driving  (dut.bridge.data_cells[0].pad_cell.driving),
+    .design_driving  (dut.bridge.data_cells[0].near.pad_cell.driving),
     .drain_percent   (drain_percent)
   );
 
@@ -347,8 +347,8 @@ module tb_host;
   // Drive enables of both bridge banks
   // ===========================================================================
   always @(posedge clk_usb)
-    if (dut.bridge.data_cells[31].pad_cell.driving !== dut.bridge.data_cells[0].pad_cell.driving ||
-        dut.bridge.be_cells[0].pad_cell.driving !== dut.bridge.data_cells[0].pad_cell.driving) begin
+    if (dut.bridge.data_cells[31].far.pad_cell.driving !== dut.bridge.data_cells[0].near.pad_cell.driving ||
+        dut.bridge.be_cells[0].pad_cell.driving !== dut.bridge.data_cells[0].near.pad_cell.driving) begin
       $display("ERROR bridge: bank 4 and bank 7 drive enables differ");
       errors++;
     end

@@ -52,7 +52,7 @@ module tb_host_bridge_model #(
     be_seen   = usb_be;
 
     if (driving && design_driving) begin
-      $display("ERROR bridge: DATA driven by both sides");
+      $display("ERROR bridge: DATA driven by both sides at %0t", $realtime);
       errors++;
     end
 
