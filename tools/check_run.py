@@ -9,6 +9,7 @@ Usage: check_run.py <case-folder> <dump-folder>
 Prints one line per failed check and ends with 'N passed, N failed'. The exit
 status is non-zero on any failure and on any input that cannot be parsed.
 """
+import json
 import sys
 from pathlib import Path
 
@@ -16,8 +17,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from hythe import trace                                              # noqa: E402
 from hythe.casefile import FormatError, load_case, load_dump          # noqa: E402
-from hythe.constants import (DROP_OVERFLOW, ERROR_FRAME_DROPPED,  # noqa: E402
-                             ERROR_PORT_RESET, OUTCOME_FOUND, OUTCOME_INSERTED, PAGE_DATA,
+from hythe.constants import (DROP_OVERFLOW, ERROR_ECC_CORRECTED,  # noqa: E402
+                             ERROR_ECC_UNCORRECTABLE, ERROR_FRAME_DROPPED, ERROR_PORT_RESET, OUTCOME_FOUND, OUTCOME_INSERTED, PAGE_DATA,
                              PAGE_REPLY_FLAG, STATUS_NAMES, STATUS_PORT_RESET,
                              TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
                              TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
@@ -198,7 +199,7 @@ def port_resets(events):
 # =============================================================================
 # Replay
 # =============================================================================
-def replay(entries, resets, swaps, results):
+def replay(entries, resets, swaps, results, injections=()):
     """Apply the paired requests in the order that the dump reports.
 
     Dispatched requests follow their dispatch numbers, and every other request
@@ -207,6 +208,7 @@ def replay(entries, resets, swaps, results):
     reset of the other port or a port reset can fail the build record first.
     """
     unifier = Unifier()
+    armed = {item["dispatch"]: item for item in injections}
     queues = [[e for e in entries[port] if e.reply is not None] for port in (0, 1)]
     heads = [0, 0]
     expected = {}
@@ -239,6 +241,9 @@ def replay(entries, resets, swaps, results):
         if swapping(entry) and swaps[port]:
             swaps[port].pop(0)
         number = unifier.dispatch_count
+        if unifier.dispatched(entry.request) and number in armed:
+            item = armed.pop(number)
+            unifier.table.arm_injection(item["bit_a"], item.get("bit_b"), bool(item.get("double")))
         reply = unifier.handle(port, entry.request)
 
         # a reset requested while this fragment was in flight reaches its reply
@@ -287,6 +292,8 @@ def replay(entries, resets, swaps, results):
                      f"later requests are not replayed")
         break
     apply_resets()
+    for number in armed:
+        results.fail(f"replay: injection before dispatch {number} was never placed")
     return unifier, expected
 
 
@@ -377,7 +384,22 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
         same_list(f"port {port} DATA_PAGE", select(TRACE_DATA_PAGE, port),
                   select_model(TRACE_DATA_PAGE, port))
 
-    if prefix or resets or any(case.index_set("may_drop", port) for port in (0, 1)):
+    if prefix:
+        return
+
+    # ECC words are written when a walk reads the word, not when its value
+    # retires, so only the set of them is compared.
+    def ecc_words(fields_list):
+        return sorted((f["source"], f["detail"]) for f in fields_list
+                      if f["source"] in (ERROR_ECC_CORRECTED, ERROR_ECC_UNCORRECTABLE))
+
+    got_ecc, want_ecc = ecc_words(select(TRACE_ERROR)), ecc_words(select_model(TRACE_ERROR))
+    results.check(got_ecc == want_ecc,
+                  f"trace{label}: ECC words {[f'{s:x}:{d:07x}' for s, d in got_ecc][:6]} "
+                  f"({len(got_ecc)}), model has {[f'{s:x}:{d:07x}' for s, d in want_ecc][:6]} "
+                  f"({len(want_ecc)})")
+
+    if resets or any(case.index_set("may_drop", port) for port in (0, 1)):
         return
     for port in (0, 1):
         drops = [f for f in select(TRACE_ERROR)
@@ -406,13 +428,104 @@ def epoch_split(case, dump, results):
     return [case.frames_before_hold(port) for port in (0, 1)], replies, words
 
 
-def check_half(case, entries, replies, events, may_drop, lenient, overflow, label, results):
+def check_half(case, entries, replies, events, may_drop, lenient, overflow, label, results,
+               registers=None, injections=()):
     pair(case, entries, replies, may_drop, results)
     check_overflow(events, label, overflow, results)
     resets = port_resets(events)
-    unifier, expected = replay(entries, resets, swap_positions(events), results)
+    unifier, expected = replay(entries, resets, swap_positions(events), results, injections)
     compare_replies(entries, expected, results)
     compare_trace(events, unifier, entries, case, resets, lenient, label, results)
+    if registers is not None:
+        check_ecc_counts(unifier, registers, label, results)
+    return unifier
+
+
+def check_ecc_counts(unifier, registers, label, results):
+    table = unifier.table
+    for name, want in (("ecc_corrected", table.ecc_corrected),
+                       ("ecc_uncorrectable", table.ecc_uncorrectable)):
+        if name not in registers:
+            results.fail(f"run.json: no register {name}")
+        else:
+            results.check(registers[name] == want,
+                          f"registers{label}: {name.upper()} reads {registers[name]}, model {want}")
+
+
+def testbench_record(dump):
+    return "error_sources" in dump.run and dump.run.get("source") != "model"
+
+
+def final_registers(dump, results):
+    """Registers read at the end of the run, or None for a dump that the
+    testbench did not write."""
+    if not testbench_record(dump):
+        return None
+    registers = dump.run.get("registers")
+    if not isinstance(registers, dict):
+        results.fail("run.json: no registers")
+        return None
+    return registers
+
+
+def injections_of(case, results):
+    items = case.meta.get("inject", [])
+    good = isinstance(items, list) and all(
+        isinstance(item, dict) and isinstance(item.get("dispatch"), int)
+        and isinstance(item.get("bit_a"), int) for item in items)
+    if not good:
+        results.fail("meta.json: inject must list objects with dispatch and bit_a")
+        return []
+    return items
+
+
+# =============================================================================
+# Trace loss
+# =============================================================================
+def check_trace_loss(dump_folder, dump, registers, results):
+    """Words lost, counted by the testbench, against the OVERFLOW words and
+    TRACE_DROPPED.
+
+    The testbench counts the event words that the merge registers and the ECC
+    words that the engine reports lost. Every one of them that was not read
+    must be counted by exactly one OVERFLOW word, and TRACE_DROPPED must hold
+    the sum of the OVERFLOW words written since the last SRAM reset.
+    """
+    path = Path(dump_folder) / "trace_count.json"
+    if not path.exists():
+        if not testbench_record(dump) or dump.run.get("scoreboard_reads", 0) == 0:
+            print("NOTE trace loss not counted: the build has no design internals")
+            return
+        results.fail("trace loss: trace_count.json is missing")
+        return
+    try:
+        count = json.loads(path.read_text())
+        made = int(count["events_made"])
+        mark = int(count["words_read_at_sram_reset"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        results.fail(f"trace loss: trace_count.json cannot be read: {error}")
+        return
+
+    kinds = [trace.split(item)[0] for item in dump.trace_words]
+    payloads = [trace.split(item)[1] for item in dump.trace_words]
+    read = sum(1 for kind in kinds if kind != TRACE_OVERFLOW)
+    reported = sum(p for kind, p in zip(kinds, payloads) if kind == TRACE_OVERFLOW)
+    lost = made - read
+    results.check(lost == reported,
+                  f"trace loss: {made} event words made, {read} read, so {lost} lost, "
+                  f"but OVERFLOW words report {reported}")
+    if registers is None:
+        return
+    if not 0 <= mark <= len(kinds):
+        results.fail(f"trace loss: {mark} words read at the SRAM reset, trace has {len(kinds)}")
+        return
+    since = sum(p for kind, p in zip(kinds[mark:], payloads[mark:]) if kind == TRACE_OVERFLOW)
+    if "trace_dropped" not in registers:
+        results.fail("run.json: no register trace_dropped")
+    else:
+        results.check(registers["trace_dropped"] == since,
+                      f"trace loss: TRACE_DROPPED reads {registers['trace_dropped']}, OVERFLOW "
+                      f"words since the last SRAM reset report {since}")
 
 
 def check(case_folder, dump_folder):
@@ -442,9 +555,15 @@ def check(case_folder, dump_folder):
     entries = read_requests(case, results, may_drop)
     replies = read_replies(dump, results)
     events = read_trace(dump.trace_words, results)
+    registers = final_registers(dump, results)
+    injections = injections_of(case, results)
+    check_trace_loss(dump_folder, dump, registers, results)
     if split is None:
-        check_half(case, entries, replies, events, may_drop, False, "none", "", results)
+        check_half(case, entries, replies, events, may_drop, False, "none", "", results,
+                   registers, injections)
         return results
+    if injections:
+        results.fail("meta.json: inject is not supported in a run split by a core reset")
 
     # A core reset loses every record, so each half starts a model of its own.
     # Before the reset, lost replies are allowed and the trace is compared as
@@ -455,7 +574,7 @@ def check(case_folder, dump_folder):
                may_drop, True, "any", " before the core reset", results)
     check_half(case, second, [replies[p][reply_counts[p]:] for p in (0, 1)], events[words:],
                [case.index_set("may_drop", p) for p in (0, 1)], False, "leading",
-               " after the core reset", results)
+               " after the core reset", results, registers)
     return results
 
 

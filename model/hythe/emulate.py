@@ -29,9 +29,12 @@ def emulate(case: Case, first_on_tie=0):
 
     Frames are committed at the end of their last byte, and requests are
     applied in commit order with first_on_tie first on a tie. The engine is taken
-    as one value per core clock, which only matters for wait lines.
+    as one value per core clock, which only matters for wait lines. An
+    injection listed in the case's inject key is armed before the dispatch
+    number that it names, as the testbench arms it at a hold.
     """
     unifier = Unifier()
+    armed = {item["dispatch"]: item for item in case.meta.get("inject", [])}
     replies = [[], []]
     pending = [list(case.items[0]), list(case.items[1])]
     clock = [0.0, 0.0]
@@ -71,6 +74,9 @@ def emulate(case: Case, first_on_tie=0):
                 ERROR_FRAME_DROPPED, (port << 27) | (received.drop_reason << 24)))
             continue
         request = decode_request(received.payload)
+        if unifier.dispatched(request) and unifier.dispatch_count in armed:
+            item = armed.pop(unifier.dispatch_count)
+            unifier.table.arm_injection(item["bit_a"], item.get("bit_b"), bool(item.get("double")))
         reply = unifier.handle(port, request)
 
         work = len(request.values) * CORE_BYTES

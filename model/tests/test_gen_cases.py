@@ -43,8 +43,9 @@ def test_cases_reach_every_frame_status():
         for port in (0, 1):
             for frame in replies[port]:
                 statuses.add(decode_reply(check_reply_frame(frame, port)[0]).status)
-    # ECC_ERROR, WALK_LIMIT and PORT_RESET need injection or a reset, not frames
-    assert statuses == set(range(11)) - {0x02, 0x03, 0x08}
+    # WALK_LIMIT and PORT_RESET need a long chain or a reset, not frames.
+    # ECC_ERROR comes from the injection listed in top_ecc_inject.
+    assert statuses == set(range(11)) - {0x03, 0x08}
 
 
 def test_one_bucket_case_uses_one_bucket():

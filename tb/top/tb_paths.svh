@@ -26,4 +26,18 @@
 `define TB_RX_MAC_RESET_N(p) tb_top.dut.port[p].rgmii.rx_mac_reset_n
 `define TB_RGMII(p)          tb_top.dut.port[p].rgmii
 
+// ============================================================================
+// Host side: PLL1, bridge, parser, trace merge and SRAM controller
+// ============================================================================
+`define TB_PLL_LOCK       tb_top.dut.pll_lock
+`define TB_USB_LOCK       tb_top.dut.clock_reset.usb_lock
+`define TB_USB_CLOCK      tb_top.dut.clk_usb
+`define TB_TX_CLOCK       tb_top.dut.clk_tx
+`define TB_SRAM_CLOCK     tb_top.dut.clk_sram
+`define TB_RX_VALID       tb_top.dut.rx_valid
+`define TB_PARSER         tb_top.dut.host.parser
+`define TB_TRACE_MERGE    tb_top.dut.host.merge
+`define TB_SRAM_CTRL      tb_top.dut.host.sram_ctrl
+`define TB_CSR            tb_top.dut.host.csr
+
 `endif
