@@ -781,3 +781,55 @@ an sram reset during a TRACE_READ           The rest of the open group is filled
                                             and the lost words are counted into the next
                                             OVERFLOW word.
 ==========================================  ===================================================
+
+9 Resets
+========
+
+9.1 First access after a reset
+------------------------------
+
+A domain leaves reset at the first edge of its own clock after its
+synchronized reset is released (Hythe Dictionary Unifier Prototype:
+Specification, section 2.2). The outcome of an access that falls in that
+first clock is given below for every domain. Where the specification leaves
+the outcome open, the table settles it, and the tests check it.
+
+======  ===============================================  ======================================================
+Domain  Access in the first clock                        Outcome
+======  ===============================================  ======================================================
+core    register command issued by the bridge side       Refused with status 1 and not performed, because the
+                                                         request link leaves reset two clocks of each side
+                                                         after both the core and the usb domain. The next
+                                                         command is performed.
+sram    trace words waiting in the merge                 The words are kept. The first word written to the
+                                                         SRAM is an OVERFLOW word that counts the words lost
+                                                         to the reset, and the waiting words follow it.
+tx      requests waiting in both receive buffers         Kept. A request is not started while the transmit
+                                                         side is in reset, so it waits in its receive buffer
+                                                         and is answered after the release. Only a reply that
+                                                         was being built when the reset began is discarded.
+usb     command word waiting in the bridge               Read and answered as usual.
+rx0     frame whose preamble starts in that clock        Received and answered as usual.
+rx1     as rx0                                           As rx0.
+======  ===============================================  ======================================================
+
+9.2 Trace loss count
+--------------------
+
+The count of an OVERFLOW word is a number of event words, so OVERFLOW words
+themselves are never counted. Where an OVERFLOW word is itself lost, its count
+is carried into the next one. Over a run that is read out to the end, the sum
+of the OVERFLOW counts read equals exactly the number of event words that were
+registered by the trace merge, or reported lost by the insertion engine, and
+never read. TRACE_DROPPED restarts at an SRAM reset and then holds the sum of
+the counts of the OVERFLOW words written since.
+
+9.3 Bridge reset pin
+--------------------
+
+RESET_N is driven low without a clock as soon as the usb domain enters reset,
+which includes the loss of PLL1 lock when the bridge stops its CLK. It is
+released synchronously, no earlier than the second clk_usb edge after the
+usb domain reset is released. The testbench takes PLL1 to lose lock within
+5 us of the last CLK edge (assumed) and requires RESET_N low within 100 ns
+of the usb domain reset.

@@ -254,9 +254,14 @@ states.
 6 Cases and Scenarios
 =====================
 
+6.1 Directed cases
+------------------
+
 The cases of ``tools/gen_cases.py`` are run as they are. The directed cases
-below are written by ``tb/gen_directed.py``. Each one names a scenario in its
-``meta.json`` and carries its own checks in ``tb_scenarios.svh``. Frames that
+below are written by ``tb/gen_directed.py``, with the register and reset
+cases in ``tb/directed_regs.py``. Each one names a scenario in its
+``meta.json`` and carries its own checks in ``tb_scenarios.svh`` or
+``tb_scenarios_regs.svh``. Frames that
 a reset may lose are listed under ``may_drop``. Where a core reset loses
 every record, the run is split at the ``hold`` item and checked in two
 halves. The table gives each directed case, its checks and the review finding
@@ -289,8 +294,46 @@ top_trace_overflow     one timestamp a clock with the SRAM side held 40 us; an  
                        non-zero and at least the sum of the counts read
 column_reset_mid       column reset from port 1 between the fragments of a port 0      R9, S4
                        dictionary, then a rerun column
+top_ecc_inject         INJECT arms a single-bit error in a new value, then a           (ECC)
+                       double-bit error at the head of a two-entry chain; the arm
+                       must be taken, ECC_CORRECTED and ECC_UNCORRECTABLE must count,
+                       and the replies, ECC words and counters must match the model
+top_first_core         as top_reset_core, with a REG_WRITE issued after the release    R6
+                       and before the first core edge; it must answer status 1 and
+                       not be performed, and the next command must succeed
+top_first_tx           transmit reset forced with every reply in; pages arriving       R6
+                       during it wait in both receive buffers at the first clk_tx
+                       edge and are all answered afterwards
+top_first_sram         SRAM reset forced with a timestamp a clock; words wait in the   R6
+                       merge at the first clk_sram edge, and the first SRAM write
+                       after it must be an OVERFLOW word
+top_bridge_clock_stop  bridge CLK stopped 20 us; PLL1 lock must drop within 5 us and   R6
+                       RESET_N must go low within 100 ns of the usb domain reset;
+                       pages are answered meanwhile; RESET_N rises only after two
+                       clk_usb edges and commands are answered again
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
+every case             trace loss count of section 6.2, ECC counters and ECC words     (trace)
+                       against the model
 =====================  ==============================================================  =========
+
+The first access after a usb, rx0 or rx1 reset is covered by top_reset_usb,
+top_reset_rx0 and top_reset_rx1. Each injection of top_ecc_inject is listed
+under ``inject`` in ``meta.json`` with the dispatch number before which it is
+armed, and the checker and ``make model-dumps`` arm the model at the same
+point. Outcomes that the specification left open are settled in Hythe
+Dictionary Unifier Prototype: External Interface, section 9.
+
+6.2 Trace loss count
+--------------------
+
+The testbench counts every event word that the trace merge registers and
+every ECC word that the engine reports lost, and writes the count to
+``trace_count.json`` in the dump folder with the number of words read before
+the last SRAM reset. The checker requires the count less the event words read
+to equal the sum of the OVERFLOW counts read, and TRACE_DROPPED to equal the
+sum of those read since the last SRAM reset (External Interface, section
+9.2). The count needs the design internals, so the Icarus and netlist runs
+print a note instead, and a Verilator run without the file fails.
 
 7 Make Targets
 ==============
