@@ -30,8 +30,12 @@ GROUPS = [
     ("lane_band",    LOGIC,      ("engine.lane[", "engine.crossbar.")),
     ("ports",        LOGIC,      ("port[0].", "port[1].")),
     ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
-    ("bridge_far",   LOGIC,      ("host.bridge.far_",)),
 ]
+
+# The bank 4 stage of the bridge is picked by exact flip-flop name, because a
+# prefix would also take the register before it, whose net names it inherits.
+BRIDGE_FAR = {"host.bridge.far_tristate_TRELLIS_FF_Q"} | {
+    f"host.bridge.data_cells[{bit}].far.pad_cell.d_TRELLIS_FF_Q" for bit in range(26, 32)}
 
 
 def ram_bels(rows, first_column):
@@ -73,6 +77,10 @@ ctx.createRectangularRegion("bridge_far", BANK4_COLUMNS[0], BANK4_ROWS[0],
 # =============================================================================
 counts = {}
 for name, cell in ctx.cells:
+    if name in BRIDGE_FAR and cell.type == "TRELLIS_FF":
+        ctx.constrainCellToRegion(name, "bridge_far")
+        counts["bridge_far"] = counts.get("bridge_far", 0) + 1
+        continue
     for region, cell_types, prefixes in GROUPS:
         if cell.type in cell_types and name.startswith(prefixes):
             ctx.constrainCellToRegion(name, region)
@@ -83,3 +91,7 @@ for region, _, _ in GROUPS:
     print(f"floorplan: {counts.get(region, 0):6d} cells in region {region}")
     if not counts.get(region):
         raise RuntimeError(f"floorplan: no cell matches region {region}")
+
+print(f"floorplan: {counts.get('bridge_far', 0):6d} cells in region bridge_far")
+if counts.get("bridge_far", 0) != len(BRIDGE_FAR):
+    raise RuntimeError(f"floorplan: {len(BRIDGE_FAR)} bank 4 bridge registers expected")
