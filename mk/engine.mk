@@ -39,7 +39,7 @@ test-engine: lint-engine $(ENGINE_BUILD)/bank/Vtb_hash_bank $(ENGINE_BUILD)/sim/
 	  test $$status -eq 0 && grep -q '^PASS tb_hash_bank' $(ENGINE_BUILD)/bank.log \
 	  && ! grep -q '^FAIL' $(ENGINE_BUILD)/bank.log
 	timeout 90 $(ENGINE_BUILD)/sim/Vtb_insertion_engine > $(ENGINE_BUILD)/engine.log 2>&1; \
-	  status=$$?; tail -n 20 $(ENGINE_BUILD)/engine.log; \
+	  status=$$?; grep -m 5 '^FAIL' $(ENGINE_BUILD)/engine.log; tail -n 20 $(ENGINE_BUILD)/engine.log; \
 	  test $$status -eq 0 && grep -q '^PASS tb_insertion_engine' $(ENGINE_BUILD)/engine.log \
 	  && ! grep -q '^FAIL' $(ENGINE_BUILD)/engine.log
 	timeout 90 $(ENGINE_BUILD)/sim/Vtb_insertion_engine +corrupt_expected_at=500 \

@@ -209,6 +209,15 @@ module tb_insertion_engine;
   bit pending_entry [SLOTS];
   int read_count = 0;
 
+  // A bucket is locked from the walk start of a value until its retirement,
+  // and for an inserted value until both of its writes are done. A walk start
+  // of a locked bucket is an error, even when its reads would still come after
+  // the writes.
+  int walks_open  [BUCKETS];
+  int writes_open [BUCKETS];
+  int slot_bucket [SLOTS];
+  int walk_starts = 0;
+
   logic [BANKS-1:0]       bank_read_valid, bank_read_head;
   logic [BANKS-1:0][10:0] bank_read_row;
   logic [BANKS-1:0]       bank_entry_write, bank_head_write;
@@ -237,17 +246,48 @@ module tb_insertion_engine;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_entry_done[b]) begin
         if (entry_rows[b].size() == 0) fail($sformatf("bank %0d entry write-done alone", b));
-        else pending_entry[entry_rows[b].pop_front() * 8 + b] = 1'b0;
+        else begin
+          int slot;
+          slot = entry_rows[b].pop_front() * 8 + b;
+          pending_entry[slot] = 1'b0;
+          writes_open[slot_bucket[slot]]--;
+        end
       end
       if (bank_head_done[b]) begin
         if (head_rows[b].size() == 0) fail($sformatf("bank %0d head write-done alone", b));
-        else pending_head[head_rows[b].pop_front() * 8 + b] = 1'b0;
+        else begin
+          int bucket;
+          bucket = head_rows[b].pop_front() * 8 + b;
+          pending_head[bucket] = 1'b0;
+          writes_open[bucket]--;
+        end
       end
     end
 
-    if (retire_valid && retire.outcome == OUTCOME_INSERTED) begin
-      pending_head[bucket_of(retire.value)] = 1'b1;
-      pending_entry[retire.code]            = 1'b1;
+    if (retire_valid) begin
+      int bucket;
+      bucket = bucket_of(retire.value);
+      if (walks_open[bucket] == 0) fail($sformatf("bucket %0d retired with no walk", bucket));
+      else walks_open[bucket]--;
+      if (retire.outcome == OUTCOME_INSERTED) begin
+        pending_head[bucket]       = 1'b1;
+        pending_entry[retire.code] = 1'b1;
+        slot_bucket[retire.code]   = bucket;
+        writes_open[bucket]       += 2;
+      end
+    end
+
+    // walk starts, after this clock's releases
+    if (dut.dispatch_go) begin
+      int bucket;
+      bucket = bucket_of(dut.candidate.value);
+      walk_starts++;
+      if (walks_open[bucket] != 0)
+        fail($sformatf("walk of bucket %0d started while a walk of it is in flight", bucket));
+      else if (writes_open[bucket] != 0)
+        fail($sformatf("walk of bucket %0d started with %0d of its writes not done",
+                       bucket, writes_open[bucket]));
+      walks_open[bucket]++;
     end
 
     for (int b = 0; b < BANKS; b++) begin
@@ -594,9 +634,9 @@ module tb_insertion_engine;
     phase_done("long walk first");
     if (status.codes_used != 15'd80) fail("queue_reserve_long_walk: codes_used not 80");
 
-    $display("outcomes: found %0d inserted %0d table full %0d ecc %0d walk limit %0d, %0d bank reads",
+    $display("outcomes: found %0d inserted %0d table full %0d ecc %0d walk limit %0d, %0d bank reads, %0d walk starts",
              outcome_count[0], outcome_count[1], outcome_count[2], outcome_count[3],
-             outcome_count[4], read_count);
+             outcome_count[4], read_count, walk_starts);
     if (errors == 0 && retired == dispatched && dispatched > 0)
       $display("PASS tb_insertion_engine, %0d values", retired);
     else
