@@ -169,6 +169,15 @@ that leaves at the same edge. A lock released at that edge holds the value
 for one extra clock, which is safe. Values are dispatched in order, so a
 locked value also holds every value behind it.
 
+The rule that the testbench checks is taken from the specification (section
+6.2) and is stated at the walk start. No walk of a bucket may start while
+another value of that bucket is in flight, or while an entry or head write
+of an inserted value of that bucket has been issued and its write-done has
+not been seen. A lock released at retirement breaks this rule when the next
+walk of the bucket starts two clocks after the retirement edge, although the
+head read of that walk still reaches the RAM after the head write, so a check
+on the reads alone cannot see it.
+
 The queue entry of a value is its sequence number modulo 32. Dispatch waits
 while that entry is still reserved, so the queue can never be full when a
 walk ends.
@@ -363,7 +372,10 @@ dispatch order on its own chains, and checks the outcome and code of every
 retirement. A scoreboard on the ports of every ``hy_hash_bank`` marks the
 head and slot of each INSERTED retirement as pending until the write-done of
 that word, and fails any read of a pending word or of a slot at or above the
-codes in use. The cases are listed below.
+codes in use. A lock scoreboard counts for each bucket the walks started and
+not yet retired, and the writes of its INSERTED retirements not yet done. It
+fails a walk start (``dispatch_go``, with the bucket of the candidate value)
+while either count is above zero. The cases are listed below.
 
 ==========================  ==============================================================
 Case                        Content
@@ -384,12 +396,18 @@ ecc_walk_no_insert          the directed case of the protocol models, section 6.
 queue_reserve_long_walk     the directed case of the protocol models, section 6.1
 ==========================  ==============================================================
 
-The target takes about 55 s from a clean build, of which the engine run is
-about 4 s. The scoreboard was shown to fail on a copy of the RTL with two
-extra clocks in the bank write path and the lock released at retirement, and
-that copy passes with the lock held to write-done. With the write path of
-this RTL the early release is not visible, because a read of a released head
-reaches the RAM after the write. Every run uses the fixed seed of the
+The target takes 45 to 60 s from a clean build, of which the engine run is
+about 5 s. The read scoreboard was shown to fail on a copy of the RTL with
+two extra clocks in the bank write path and the lock released at
+retirement. With the write path of this RTL it cannot see the early release,
+because a read of a released head reaches the RAM after the write. The lock
+scoreboard sees it with the write path as it is. The directed fault D001 of
+``tests/directed_faults.tsv`` removes the write trackers from the lock
+compare, so that each lock ends at retirement. The engine testbench then
+fails at cycle 1,411 of the random overlap case with ``walk of bucket 801
+started with 2 of its writes not done`` and stops after 21 such errors, with
+no retired code that differs from the golden model. The unchanged RTL passes
+with 30,743 walk starts checked. Every run uses the fixed seed of the
 simulator. An uncorrectable head read was not exercised, because injection
 reaches entries only, and no Icarus run or coverage measurement was made for
 this unit.

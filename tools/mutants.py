@@ -6,9 +6,11 @@
 
   mutants.py draw --count N [--seed S] [--constraints]
       Draw N new rows into tests/mutants.tsv. Rows already there are kept.
-  mutants.py run [--only ID ...] [--jobs J]
-      Plant each live row in its own copy of the tracked tree, run the row's
-      check, and fail unless every live row is caught.
+  mutants.py run [--only ID ...] [--timeout S]
+      Plant each live row of both tables in its own copy of the tracked tree,
+      run the row's check, and fail unless every live row is caught.
+  mutants.py directed [--only ID ...] [--timeout S]
+      The same for the rows of tests/directed_faults.tsv alone.
   mutants.py status
       Show which rows are live, gone or equivalent.
 
@@ -16,6 +18,12 @@ A row is live while its file still holds its original line text. A row whose
 line is gone, or whose copy does not build, is reported and must be removed by
 hand with its reason in the commit message. A row found equivalent stays in
 the table with status 'equivalent' and its reason, and a new row is drawn.
+
+The directed table holds faults chosen by hand against one rule each. A row
+gives the exact original line and its replacement, and the text that the
+check's output must contain, so that a fault caught by another step (a lint
+warning, say) does not count. Its original line must occur exactly once in
+its file, and a directed row whose line is gone fails the run.
 """
 import argparse
 import random
@@ -28,8 +36,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutants.tsv"
+DIRECTED = ROOT / "tests" / "directed_faults.tsv"
 WORK = ROOT / "build" / "mutants"
 COLUMNS = ["id", "file", "line", "operator", "check", "status", "original", "note"]
+DIRECTED_COLUMNS = ["id", "file", "original", "replacement", "check", "message", "note"]
 
 # =============================================================================
 # Operators
@@ -91,6 +101,23 @@ def read_table():
         row = dict(zip(COLUMNS, fields))
         row["line"] = int(row["line"])
         rows.append(row)
+    return rows
+
+
+def read_directed():
+    if not DIRECTED.exists():
+        raise SystemExit(f"{DIRECTED.relative_to(ROOT)} is missing")
+    rows = []
+    for number, line in enumerate(DIRECTED.read_text().splitlines(), 1):
+        if not line or line.startswith("#") or line.startswith("id\t"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(DIRECTED_COLUMNS) or not all(fields[:6]):
+            raise SystemExit(f"{DIRECTED.name}:{number}: expected {len(DIRECTED_COLUMNS)} "
+                             "fields, the first six not empty")
+        rows.append(dict(zip(DIRECTED_COLUMNS, fields)))
+    if not rows:
+        raise SystemExit(f"{DIRECTED.name} holds no rows")
     return rows
 
 
@@ -179,14 +206,19 @@ def line_state(row):
     return "gone" if locate(row) is None else "present"
 
 
-def plant(row):
-    copy = WORK / row["id"]
+def copy_tree(name):
+    copy = WORK / name
     if copy.exists():
         shutil.rmtree(copy)
     for path in tracked_files():
         target = copy / path
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(ROOT / path, target)
+    return copy
+
+
+def plant(row):
+    copy = copy_tree(row["id"])
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
     number = locate(row)
@@ -199,24 +231,41 @@ def plant(row):
     return copy
 
 
+def locate_directed(row):
+    """Line numbers of the row's original text in its file."""
+    path = ROOT / row["file"]
+    if not path.exists():
+        return []
+    return [n for n, text in enumerate(path.read_text().splitlines(), 1)
+            if text.strip() == row["original"].strip()]
+
+
+def plant_directed(row, number):
+    copy = copy_tree(row["id"])
+    path = copy / row["file"]
+    lines = path.read_text().splitlines(keepends=True)
+    original = lines[number - 1]
+    indent = original[:len(original) - len(original.lstrip())]
+    lines[number - 1] = indent + row["replacement"].strip() + "\n"
+    path.write_text("".join(lines))
+    return copy
+
+
 def run_check(copy, check, timeout):
     start = time.time()
     try:
         result = subprocess.run(["make", "-C", str(copy), check], capture_output=True,
                                 text=True, timeout=timeout)
         code = result.returncode
-        tail = (result.stdout + result.stderr).splitlines()[-5:]
+        output = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
-        code, tail = None, ["timed out"]
-    return code, tail, time.time() - start
+        code, output = None, "timed out"
+    return code, output, time.time() - start
 
 
-def run(only, timeout):
+def run_drawn(only, timeout):
+    """Caught and missed counts of the drawn rows."""
     rows = [r for r in read_table() if not only or r["id"] in only]
-    if not rows:
-        print("no planted faults in the table")
-        print("0 passed, 1 failed")
-        return 1
     caught = missed = 0
     for row in rows:
         if row["status"] == "equivalent":
@@ -227,7 +276,7 @@ def run(only, timeout):
             missed += 1
             continue
         copy = plant(row)
-        code, tail, seconds = run_check(copy, row["check"], timeout)
+        code, _, seconds = run_check(copy, row["check"], timeout)
         if code is None:
             print(f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s")
             missed += 1
@@ -239,14 +288,70 @@ def run(only, timeout):
             print(f"{row['id']} FAILED: survived {row['check']} "
                   f"({row['file']}:{row['line']} {row['operator']})")
             missed += 1
+    return caught, missed
+
+
+def run_directed(only, timeout):
+    """Caught and missed counts of the directed rows."""
+    rows = [r for r in read_directed() if not only or r["id"] in only]
+    caught = missed = 0
+    for row in rows:
+        hits = locate_directed(row)
+        if len(hits) != 1:
+            print(f"{row['id']} FAILED: original line found {len(hits)} times in {row['file']}")
+            missed += 1
+            continue
+        copy = plant_directed(row, hits[0])
+        code, output, seconds = run_check(copy, row["check"], timeout)
+        if code is None:
+            print(f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s")
+            missed += 1
+        elif code == 0:
+            print(f"{row['id']} FAILED: survived {row['check']} ({row['file']}:{hits[0]})")
+            missed += 1
+        elif row["message"] not in output:
+            print(f"{row['id']} FAILED: {row['check']} failed without '{row['message']}', "
+                  f"see {copy.relative_to(ROOT)}")
+            missed += 1
+        else:
+            print(f"{row['id']} caught by {row['check']} in {seconds:.0f} s: {row['message']}")
+            caught += 1
+            shutil.rmtree(copy)
+    return caught, missed
+
+
+def run(only, timeout, drawn=True):
+    directed_ids = {r["id"] for r in read_directed()}
+    unknown = [name for name in only or [] if name not in directed_ids
+               and name not in {r["id"] for r in read_table()}]
+    if unknown:
+        raise SystemExit(f"unknown row: {' '.join(unknown)}")
+    caught = missed = 0
+    if drawn:
+        drawn_caught, drawn_missed = run_drawn(only, timeout)
+        if not only and drawn_caught < 3:
+            print(f"only {drawn_caught} drawn faults caught, at least 3 are needed")
+            drawn_missed += 1
+        caught, missed = drawn_caught, drawn_missed
+    directed_caught, directed_missed = run_directed(only, timeout)
+    caught += directed_caught
+    missed += directed_missed
+    if caught + missed == 0:
+        print("no planted faults run")
+        missed = 1
     print(f"{caught} passed, {missed} failed")
-    return 0 if missed == 0 and caught >= 3 else 1
+    return 0 if missed == 0 else 1
 
 
 def status():
     for row in read_table():
         print(f"{row['id']} {row['status']:<10} {line_state(row):<8} "
               f"{row['file']}:{row['line']} {row['operator']} -> {row['check']}")
+    for row in read_directed():
+        hits = locate_directed(row)
+        state = "present" if len(hits) == 1 else f"found {len(hits)} times"
+        print(f"{row['id']} directed   {state:<8} {row['file']}:{','.join(map(str, hits))} "
+              f"-> {row['check']}")
     return 0
 
 
@@ -260,6 +365,9 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=900)
+    directed_parser = sub.add_parser("directed")
+    directed_parser.add_argument("--only", nargs="*")
+    directed_parser.add_argument("--timeout", type=int, default=900)
     sub.add_parser("status")
     args = parser.parse_args()
     if args.command == "draw":
@@ -267,6 +375,8 @@ def main():
         return 0
     if args.command == "run":
         return run(args.only, args.timeout)
+    if args.command == "directed":
+        return run(args.only, args.timeout, drawn=False)
     return status()
 
 
