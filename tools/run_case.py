@@ -44,6 +44,9 @@ TOKEN_END = 0xF
 
 RATE_NEED = 0.59            # values a core clock, both ports sending dictionaries
 RATE_PHASE_VALUES = 2000    # least values in a phase that is held to RATE_NEED
+LANE_LOAD_LIMIT = 0.60      # busy share of a translation lane over a data phase
+LANE_PHASE_PAGES = 10       # least pages in a data phase that is held to LANE_LOAD_LIMIT
+TRANSLATE_LANES = 4
 
 
 class RunError(Exception):
@@ -425,7 +428,41 @@ def rate_checks(record, dump):
         if phase["values"] >= RATE_PHASE_VALUES and phase["values_per_flowing_clock"] < RATE_NEED:
             faults.append(f"phase {number} carried {phase['values_per_flowing_clock']:.3f} "
                           f"values a clock against {RATE_NEED}")
+    faults += lane_load_checks(rate)
     return faults
+
+
+def lane_load_checks(rate):
+    """Faults of the translation lanes: a data phase at or above the load limit."""
+    translation = rate.get("translation")
+    if not isinstance(translation, dict) or len(translation.get("load_run", [])) != TRANSLATE_LANES \
+            or "phases" not in translation:
+        raise RunError("rate.json has no translation lane load")
+    faults = []
+    for lane in range(TRANSLATE_LANES):
+        held = [phase for phase in translation["phases"]
+                if phase["lane"] == lane and phase["pages"] >= LANE_PHASE_PAGES]
+        if not held:
+            raise RunError(f"translation lane {lane} has no data phase of "
+                           f"{LANE_PHASE_PAGES} pages or more")
+        for phase in held:
+            if phase["load"] >= LANE_LOAD_LIMIT:
+                faults.append(f"translation lane {lane} loaded {phase['load']:.3f} over the "
+                              f"{phase['pages']} pages from clock {phase['first_clock']}, "
+                              f"limit {LANE_LOAD_LIMIT}")
+    return faults
+
+
+def lane_load_peaks(rate):
+    """Highest data-phase load of each lane, over phases held to the limit."""
+    try:
+        phases = rate["translation"]["phases"]
+        return [max([phase["load"] for phase in phases
+                     if phase["lane"] == lane and phase["pages"] >= LANE_PHASE_PAGES],
+                    default=0.0)
+                for lane in range(TRANSLATE_LANES)]
+    except (KeyError, TypeError):
+        return []
 
 
 def rate_summary(case, dump, started, result):
@@ -459,8 +496,11 @@ def rate_summary(case, dump, started, result):
     }
     (dump / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     if rate:
+        loads = " ".join(f"{load:.3f}" for load in lane_load_peaks(rate))
+        runs = " ".join(f"{load:.3f}" for load in rate.get("translation", {}).get("load_run", []))
         print(f"run_case: {case.name}: {rate['values_per_flowing_clock']:.3f} values a flowing clock, "
               f"{rate['busy_mean_flowing']:.1f} contexts busy (peak {rate['busy_peak']}), "
+              f"lane load over data phases {loads or 'missing'} (run {runs or 'missing'}), "
               f"receive peak {summary['fifo_peak_rx']} words, transmit peak {summary['fifo_peak_tx']} "
               f"words, PAUSE {summary['pause_sent']}, dropped {summary['frames_overflow']}, "
               f"{summary['wall_s']:.0f} s wall, {(summary['sim_time_ns'] or 0) / 1e6:.3f} ms simulated")

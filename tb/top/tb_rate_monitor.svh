@@ -1,10 +1,11 @@
 // -----------------------------------------------------------------------------
-// tb_rate_monitor.svh : dispatch rate, walk contexts and buffer levels
+// tb_rate_monitor.svh : dispatch rate, contexts, lane load and buffers
 // -----------------------------------------------------------------------------
 
   localparam int  RATE_CONTEXTS    = 20;
   localparam int  PHASE_GAP        = 4000;    // core clocks without a dispatch
   localparam int  RATE_PHASES      = 64;
+  localparam int  TRANSLATE_LANES  = 4;
 
   // ===========================================================================
   // Watched signals
@@ -19,6 +20,7 @@
   logic [1:0][10:0]         rx_fill, tx_fill;
   logic [1:0][6:0]          rx_frames_pending;
   logic [1:0]               rx_pause_request;
+  logic [TRANSLATE_LANES-1:0] lane_busy;
 
   // The sequencer's D_STREAM state is compared by its encoding, so a change
   // to the order of dispatch_state_e must be followed here.
@@ -53,6 +55,14 @@
     assign tx_fill[p]           = `TB_RGMII(p).tx_writer.fill;
   end
 
+  // Lane 2p + l is lane l of port p. A lane is busy in a clock in which a
+  // code enters its remap read.
+  for (genvar p = 0; p < 2; p++) begin : rate_translate_port
+    for (genvar l = 0; l < 2; l++) begin : rate_translate_lane
+      assign lane_busy[2 * p + l] = `TB_SEQUENCER.g_port[p].page.g_lane[l].translate.lookup_valid;
+    end
+  end
+
   // ===========================================================================
   // Whole-run counts
   // ===========================================================================
@@ -76,6 +86,22 @@
   longint last_start  = 0;
 
   // ===========================================================================
+  // Translation phases
+  // ===========================================================================
+  // A data phase of a lane is a run of pages with no gap longer than
+  // PHASE_GAP. Its load is taken over whole page periods, from its first page
+  // start to its last, so the last page, which has no period after it, is
+  // left out of both the busy and the total clocks.
+  longint lane_busy_clocks [TRANSLATE_LANES], lane_last_busy [TRANSLATE_LANES];
+  longint lane_phase_first [TRANSLATE_LANES][RATE_PHASES];
+  longint lane_phase_start [TRANSLATE_LANES][RATE_PHASES];
+  longint lane_phase_busy  [TRANSLATE_LANES][RATE_PHASES];
+  longint lane_phase_held  [TRANSLATE_LANES][RATE_PHASES];
+  int     lane_phase_pages [TRANSLATE_LANES][RATE_PHASES];
+  int     lane_phase_count [TRANSLATE_LANES];
+  logic   lane_busy_before [TRANSLATE_LANES];
+
+  // ===========================================================================
   // Fragment records
   // ===========================================================================
   integer fragment_file = 0;
@@ -95,6 +121,12 @@
       tx_fill_peak[p] = 0;
       pending_peak[p] = 0;
       pause_request_clocks[p] = 0;
+    end
+    for (int k = 0; k < TRANSLATE_LANES; k++) begin
+      lane_busy_clocks[k] = 0;
+      lane_last_busy[k]   = 0;
+      lane_phase_count[k] = 0;
+      lane_busy_before[k] = 1'b0;
     end
   end
 
@@ -169,6 +201,30 @@
         if (int'(rx_fill[p]) > phase_rx_peak[n][p]) phase_rx_peak[n][p] = rx_fill[p];
     end
 
+    // translation lanes
+    for (int k = 0; k < TRANSLATE_LANES; k++) begin
+      if (lane_busy[k]) begin
+        int n;
+        if (!lane_busy_before[k]) begin
+          if (lane_phase_count[k] == 0 || rate_clocks - lane_last_busy[k] > PHASE_GAP) begin
+            if (lane_phase_count[k] < RATE_PHASES) lane_phase_count[k]++;
+            lane_phase_first[k][lane_phase_count[k] - 1] = rate_clocks;
+            lane_phase_busy[k][lane_phase_count[k] - 1]  = 0;
+            lane_phase_pages[k][lane_phase_count[k] - 1] = 0;
+          end
+          n = lane_phase_count[k] - 1;
+          lane_phase_held[k][n]  = lane_phase_busy[k][n];
+          lane_phase_start[k][n] = rate_clocks;
+          lane_phase_pages[k][n]++;
+        end
+        n = lane_phase_count[k] - 1;
+        lane_phase_busy[k][n]++;
+        lane_busy_clocks[k]++;
+        lane_last_busy[k] = rate_clocks;
+      end
+      lane_busy_before[k] = lane_busy[k];
+    end
+
     // one line a fragment
     if (sequence_streaming && !streaming_before) begin
       fragment_first   = rate_clocks;
@@ -195,6 +251,32 @@
   function automatic real ratio(input longint numerator, input longint denominator);
     return denominator == 0 ? 0.0 : real'(numerator) / real'(denominator);
   endfunction
+
+  task automatic write_translation_record(input integer file);
+    int listed;
+    $fdisplay(file, "  \"translation\": {");
+    $fdisplay(file, "    \"busy_clocks\": [%0d, %0d, %0d, %0d],", lane_busy_clocks[0],
+              lane_busy_clocks[1], lane_busy_clocks[2], lane_busy_clocks[3]);
+    $fdisplay(file, "    \"load_run\": [%.4f, %.4f, %.4f, %.4f],",
+              ratio(lane_busy_clocks[0], rate_clocks), ratio(lane_busy_clocks[1], rate_clocks),
+              ratio(lane_busy_clocks[2], rate_clocks), ratio(lane_busy_clocks[3], rate_clocks));
+    $fdisplay(file, "    \"phases\": [");
+    listed = 0;
+    for (int k = 0; k < TRANSLATE_LANES; k++) listed += lane_phase_count[k];
+    for (int k = 0; k < TRANSLATE_LANES; k++)
+      for (int n = 0; n < lane_phase_count[k]; n++) begin
+        longint period;
+        period = lane_phase_start[k][n] - lane_phase_first[k][n];
+        listed--;
+        $fdisplay(file, "      {\"lane\": %0d, \"first_clock\": %0d, \"pages\": %0d, \"clocks\": %0d, \"busy\": %0d, \"busy_all\": %0d, \"load\": %.4f, \"clocks_per_page\": %.2f}%s",
+                  k, lane_phase_first[k][n], lane_phase_pages[k][n], period,
+                  lane_phase_held[k][n], lane_phase_busy[k][n],
+                  ratio(lane_phase_held[k][n], period),
+                  ratio(period, lane_phase_pages[k][n] - 1), listed > 0 ? "," : "");
+      end
+    $fdisplay(file, "    ]");
+    $fdisplay(file, "  },");
+  endtask
 
   task automatic write_rate_record();
     integer file;
@@ -228,6 +310,7 @@
     $fdisplay(file, "  \"tx_fill_peak\": [%0d, %0d],", tx_fill_peak[0], tx_fill_peak[1]);
     $fdisplay(file, "  \"pause_request_clocks\": [%0d, %0d],",
               pause_request_clocks[0], pause_request_clocks[1]);
+    write_translation_record(file);
     $fdisplay(file, "  \"phases\": [");
     for (int n = 0; n < phase_count; n++) begin
       longint clocks;
