@@ -37,14 +37,15 @@ tb-short: tb-build tb-directed
 # port 0 arrives together with the first of port 1 after its 1.6 ms of idle,
 # and 85 % found values, so its six dictionaries stay within the table. Every
 # receive clock is held at its offset without drift, which is the worst case.
-TB_RATE_DUMPS := $(TB_BUILD)/rate
-TB_RATE_WALL  := 7200
-TB_RATE_GEN   := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
+TB_RATE_DUMPS   := $(TB_BUILD)/rate
+TB_RATE_WALL    := 7200
+TB_RATE_GEN     := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
+TB_RATE_CORNERS := rate_long_p200_p200 rate_long_m200_p200 rate_long_m200_m200 rate_long_p200_m200
+TB_RATE_COUNT   := 7
 
 tb-rate:
 	rm -rf $(TB_RATE_CASES) $(TB_RATE_DUMPS)
-	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed
-	$(TB_RATE_GEN) --only rate_dict4k --set groups=4 overlap=0.6 seed=204 'name="rate_dict4k_long"'
+	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS)
 	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
 	$(TB_RUN) --build-only --rate
 	@failed=0; cases=0; for case_dir in $(TB_RATE_CASES)/*/; do \
@@ -52,7 +53,8 @@ tb-rate:
 	  $(TB_RUN) $$case_dir --dump $(TB_RATE_DUMPS)/$$(basename $$case_dir) \
 	    --wall $(TB_RATE_WALL) --rate --plusarg drift_ppm=0 || failed=$$((failed + 1)); \
 	done; \
-	echo "tb-rate: $$failed of $$cases cases failed"; test $$cases -eq 4 -a $$failed -eq 0
+	echo "tb-rate: $$failed of $$cases cases failed"; \
+	test $$cases -eq $(TB_RATE_COUNT) -a $$failed -eq 0
 
 # =============================================================================
 # Four-state run in Icarus

@@ -458,7 +458,33 @@ def case_rate_dict4k_mixed(seed=203, **options):
     return case_rate_dict4k(seed=seed, ppm=(-200, 200), name="rate_dict4k_mixed", **options)
 
 
-RATE_CASES = [case_rate_dict4k, case_rate_dict4k_mixed, case_rate_fill75]
+# Ordinary overlap at the four clock-offset corners
+# The same column (seed 204, four row groups, 60 % of each dictionary from
+# earlier ones) stays inside the table, so only the offsets differ.
+def case_rate_long(ppm, name, seed=204, groups=4, overlap=0.6, pages=100):
+    return case_rate_dict4k(seed=seed, groups=groups, overlap=overlap, pages=pages, ppm=ppm,
+                            name=name)
+
+
+def case_rate_long_p200_p200(**options):
+    return case_rate_long((200, 200), "rate_long_p200_p200", **options)
+
+
+def case_rate_long_m200_p200(**options):
+    return case_rate_long((-200, 200), "rate_long_m200_p200", **options)
+
+
+def case_rate_long_m200_m200(**options):
+    return case_rate_long((-200, -200), "rate_long_m200_m200", **options)
+
+
+def case_rate_long_p200_m200(**options):
+    return case_rate_long((200, -200), "rate_long_p200_m200", **options)
+
+
+RATE_CASES = [case_rate_dict4k, case_rate_dict4k_mixed, case_rate_fill75,
+              case_rate_long_p200_p200, case_rate_long_m200_p200, case_rate_long_m200_m200,
+              case_rate_long_p200_m200]
 
 
 # =============================================================================
