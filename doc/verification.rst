@@ -304,7 +304,8 @@ tb-build      builds the Verilator model of the current RTL
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases`` (CI)
 tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
-              rate checks (no PAUSE, no receive overflow), outside CI
+              rate checks (insertion rate, translation lane load, no PAUSE, no
+              receive overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
               with the four-state checks (section 4.1)
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
@@ -314,10 +315,77 @@ coverage      runs every case with line coverage and reports the RTL figure
               against a minimum of 90 %
 ============  ==================================================================
 
-8 Status
+8 Planted Faults
+================
+
+``make mutants``, the last step of ``make ci-test``, plants each fault of two
+tables in its own copy of the tracked files under ``build/mutants`` and runs
+the make target of its row there. The run passes only when every live fault
+makes its target fail. Both tables are run by ``tools/mutants.py``.
+
+8.1 Drawn faults
+----------------
+
+``tests/mutants.tsv`` is written by ``tools/mutants.py draw``, which picks
+lines of the unit RTL or of the pin plan at random and gives each one
+operator of a fixed list (an inverted compare, a swapped logic operator, a
+flipped constant bit, a changed I/O standard). The target is the unit test of
+the line's folder, or ``flow-pins`` for the pin plan. Rows are only appended.
+A row leaves the table only when its line is gone or its copy does not
+build, and a fault shown to be equivalent stays listed with its reason while
+another is drawn. At least three drawn faults must be caught.
+
+8.2 Directed faults
+-------------------
+
+``tests/directed_faults.tsv`` holds faults chosen by hand, each against one
+rule that no drawn operator is likely to break. A row gives the file, the
+exact original line, its replacement, the make target, a text that the
+target's output must contain, and a note. The text keeps a fault that fails
+its target for another reason, such as a lint error, from counting as caught.
+The original line must occur exactly once in its file, and a row whose line
+is gone or occurs twice fails the run until the row is mended.
+``tools/mutants.py directed`` runs this table alone.
+
+8.3 Results
+-----------
+
+The faults and the results of one ``make mutants`` run on commit 4594c91 are
+given below. The run took 147 s, of which the directed fault took 39 s. In
+a later ``make ci-test`` on commit 5512b6c every row gave the same result,
+and D001 took 45 s.
+
+====  ===================================  ========================================  ===========  ===============
+ID    Line                                 Fault                                     Target       Result
+====  ===================================  ========================================  ===========  ===============
+M001  ``hy_port_rx_mac.sv``, header check  ``==`` inverted                           test-port    caught, 32 s
+M002  ``hy_sequencer_port.sv``, reset of   ``1'b0`` to ``1'b1``                      test-core    equivalent, not
+      frame_done                                                                                  run
+M003  ``hy_host_trace_merge.sv``, loss     ``!=`` inverted                           test-host    caught, 48 s
+      word valid
+M004  ``constraints/pins.txt``,            LVCMOS33 to LVCMOS25                      flow-pins    caught, 1 s
+      sram_adv_ld
+M005  ``hy_host_csr.sv``, DOMAIN_RESET     ``&&`` to ``||``                          test-host    caught, 26 s
+      write
+D001  ``hy_retire_queue.sv``, lock         write trackers left out of the lock       test-engine  caught, 39 s
+      compare over the write trackers      compare, so a bucket lock ends at
+                                           retirement instead of at the head
+                                           write-done
+====  ===================================  ========================================  ===========  ===============
+
+D001 is the early lock release that, before the lock scoreboard of the
+engine testbench, only the pipeline protocol model caught. The engine
+testbench now fails on it with ``walk of bucket 801 started with 2 of its
+writes not done``, while every code retired before it stops matches the
+golden model. ``tools/mutants.py``
+was shown to fail a directed row whose replacement leaves the line unchanged
+(survived), a row whose replacement is a syntax error (the target failed
+without the expected text) and a missing directed table.
+
+9 Status
 ========
 
-8.1 Results
+9.1 Results
 -----------
 
 The runs below were made on the RTL as it stood at the time of each run,
@@ -335,8 +403,11 @@ make tb-icarus         short_frames passed in 83 s of wall time with 171 replies
                        trace words, 526 model checks and no unknown control output.
 make tb-gate           Run on the netlist of commit c526286 (synthesis hash
                        eea761d3151e). short_frames passed in 296 s with 526 model
-                       checks, after the ODDRX1F model was corrected (section 8.2).
-make tb-rate           All four rate cases passed on commit 566cc01 (runs/rate.md).
+                       checks, after the ODDRX1F model was corrected (section 9.2).
+make tb-rate           All seven rate cases passed on commit 5512b6c, the ordinary-
+                       overlap column at all four clock-offset corners among them.
+                       Every translation lane carried 58.83 to 58.86 % of the core
+                       clocks over each data phase (runs/rate.md).
 =====================  ================================================================
 
 Two faults of the testbench were found by these runs and fixed. The end of a
@@ -355,7 +426,7 @@ read of an unwritten slot, a reply with a wrong FCS), and each counted it.
 ``meta.json`` without ``ppm``, on a simulated time-out and on missing coverage
 data, and ``tb/gen_directed.py --check`` failed on an edited case file.
 
-8.2 Four-state and netlist runs
+9.2 Four-state and netlist runs
 -------------------------------
 
 Before the changes below, ``make tb-gate`` counted every page in PAGES_BAD and
@@ -439,7 +510,7 @@ every write one word late. In the device the pad changes only after each
 edge. The model now drives the pad from one register loaded at both edges,
 and the netlist run passes with replies and trace identical to the RTL run.
 
-8.3 Not yet run
+9.3 Not yet run
 ---------------
 
 * The netlist run with delays. The models have none, and no timing is
