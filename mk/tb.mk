@@ -5,6 +5,8 @@
 TB_BUILD       := $(BUILD)/tb
 TB_RUN         := $(PYTHON) tools/run_case.py
 TB_CASES       := $(sort $(wildcard tests/cases/*/meta.json))
+TB_CASE_DIRS   := $(patsubst %/meta.json,%,$(TB_CASES))
+TB_CASE_JOBS   ?= 6
 TB_SHORT_WALL  := 300
 TB_RATE_CASES  := $(TB_BUILD)/rate_cases
 TB_SMOKE       := tests/cases/short_frames
@@ -13,7 +15,7 @@ COVERAGE_MIN   := 90
 .PHONY: tb-build tb-short tb-rate tb-icarus tb-gate coverage tb-directed
 
 # =============================================================================
-# Model build and short runs
+# Model build
 # =============================================================================
 tb-build:
 	$(TB_RUN) --build-only
@@ -21,14 +23,34 @@ tb-build:
 tb-directed:
 	$(PYTHON) tb/gen_directed.py --check
 
-# Every case folder runs, and the target fails at the end if any run failed.
-tb-short: tb-build tb-directed
-	@failed=0; for meta in $(TB_CASES); do \
-	  case_dir=$$(dirname $$meta); \
-	  $(TB_RUN) $$case_dir --dump $(TB_BUILD)/short/$$(basename $$case_dir) \
-	    --wall $(TB_SHORT_WALL) || failed=$$((failed + 1)); \
+# =============================================================================
+# Short runs
+# =============================================================================
+# Run every case folder side by side into one output folder, with a log and
+# an exit status per case, then print the logs in case order and count the
+# failures into the file failed_count. A case without a status counts as failed.
+# Arguments: target name, output folder, run_case options.
+define tb_cases
+	@rm -rf $(2) && mkdir -p $(2)
+	@printf '%s\n' $(TB_CASE_DIRS) | xargs -P $(TB_CASE_JOBS) -n 1 sh -c \
+	  'name=$${1##*/}; $(TB_RUN) $$1 --dump $(2)/$$name $(3) > $(2)/$$name.log 2>&1; \
+	   echo $$? > $(2)/$$name.status' tb_case || true
+	@failed=0; for case_dir in $(TB_CASE_DIRS); do \
+	  name=$${case_dir##*/}; cat $(2)/$$name.log 2>/dev/null; \
+	  status=$$(cat $(2)/$$name.status 2>/dev/null || echo none); \
+	  if [ "$$status" != 0 ]; then \
+	    failed=$$((failed + 1)); echo "$(1): $$name failed (exit $$status), log $(2)/$$name.log"; \
+	  fi; \
 	done; \
-	echo "tb-short: $$failed of $(words $(TB_CASES)) cases failed"; test $$failed -eq 0
+	echo $$failed > $(2)/failed_count; \
+	echo "$(1): $$failed of $(words $(TB_CASE_DIRS)) cases failed"
+endef
+
+# The model is built before the cases start, so that no case waits on the
+# build lock with its wall-clock limit running.
+tb-short: tb-build tb-directed
+	$(call tb_cases,tb-short,$(TB_BUILD)/short,--wall $(TB_SHORT_WALL))
+	@test "$$(cat $(TB_BUILD)/short/failed_count)" = 0
 
 # =============================================================================
 # Full-length runs, outside CI
@@ -82,12 +104,10 @@ tb-gate: $(TB_GATE_NETLIST)
 # =============================================================================
 # Line coverage
 # =============================================================================
+# The merged figure is reported even when a case fails.
 coverage: tb-directed
-	rm -rf $(TB_BUILD)/coverage
-	@failed=0; for meta in $(TB_CASES); do \
-	  case_dir=$$(dirname $$meta); \
-	  $(TB_RUN) $$case_dir --coverage --dump $(TB_BUILD)/coverage/$$(basename $$case_dir) \
-	    --wall 900 || failed=$$((failed + 1)); \
-	done; \
-	$(TB_RUN) --coverage-report $(TB_BUILD)/coverage --minimum $(COVERAGE_MIN) || failed=$$((failed + 1)); \
-	test $$failed -eq 0
+	$(TB_RUN) --build-only --coverage
+	$(call tb_cases,coverage,$(TB_BUILD)/coverage,--coverage --wall 900)
+	@status=0; \
+	$(TB_RUN) --coverage-report $(TB_BUILD)/coverage --minimum $(COVERAGE_MIN) || status=1; \
+	test "$$(cat $(TB_BUILD)/coverage/failed_count)" = 0 -a $$status = 0
