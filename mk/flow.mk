@@ -152,8 +152,14 @@ ooc: $(OOC_DIR)/pnr.log
 # Flow tool checks
 # =============================================================================
 # Each tool must accept its good case and reject every bad case in
-# tests/cases/flow.
+# tests/cases/flow. Each release case is the good release folder with the
+# files of the case put over it, and the paths in its removed.txt deleted.
+# The summary must reject every bad_ case with exactly the one failure named
+# in its expected.txt, and accept the others, and a run on a changed tree
+# must not be called a release.
 FLOW_CASES     := tests/cases/flow
+RELEASE_CASES  := tests/cases/release
+RELEASE_CHECK  := $(BUILD)/release-check
 
 flow-tools-check:
 	$(PYTHON) tools/gen_pins.py --check
@@ -177,3 +183,24 @@ flow-tools-check:
 	@if $(PYTHON) tools/placement_picture.py $(FLOW_CASES)/placed_unplaced.json /dev/null > /dev/null 2>&1; then \
 	  echo "FAIL: placement_picture accepted an unplaced netlist"; exit 1; \
 	else echo "ok: placement_picture rejects an unplaced netlist"; fi
+	@rm -rf $(RELEASE_CHECK) && mkdir -p $(RELEASE_CHECK)
+	@for case_dir in $(RELEASE_CASES)/*/; do \
+	  name=$$(basename $$case_dir); copy=$(RELEASE_CHECK)/$$name; \
+	  cp -r $(RELEASE_CASES)/good $$copy && cp -r $$case_dir. $$copy/ || exit 1; \
+	  if [ -f $$copy/removed.txt ]; then (cd $$copy && grep -v '^#' removed.txt | xargs rm -f); fi; \
+	  if $(PYTHON) tools/release_summary.py summary --release $$copy > $$copy.log 2>&1; then \
+	    case $$name in \
+	      bad_*) echo "FAIL: release_summary accepted $$name, see $$copy.log"; exit 1;; \
+	      dirty_*) grep -q 'not a release' $$copy/summary.md \
+	        || { echo "FAIL: release_summary called $$name a release"; exit 1; };; \
+	    esac; echo "ok: release_summary accepts $$name"; \
+	  else \
+	    case $$name in \
+	      bad_*) grep -qF -- "- FAIL: $$(grep -v '^#' $$case_dir/expected.txt)" $$copy.log \
+	          && grep -q '^release_summary: fail, 1 failures' $$copy.log \
+	          || { echo "FAIL: release_summary rejected $$name for another reason, see $$copy.log"; exit 1; }; \
+	        echo "ok: release_summary rejects $$name";; \
+	      *) echo "FAIL: release_summary rejected $$name, see $$copy.log"; exit 1;; \
+	    esac; \
+	  fi; \
+	done
