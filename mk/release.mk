@@ -9,8 +9,9 @@ RELEASE_PARTS   := synth $(addprefix pnr-seed,$(FLOW_SEEDS)) bitstream picture \
                    tb-rate coverage tb-gate tb-icarus model
 RELEASE_SUMMARY := $(PYTHON) tools/release_summary.py
 
-# A dry run (make -n release) still enters every part, so that the make of
-# each part prints its commands, and echoes the other commands of the part.
+# A dry run (make -n release) still enters every part, one at a time, so that
+# the make of each part prints its commands, and echoes the other commands of
+# the part.
 RELEASE_DRY     := $(findstring n,$(firstword -$(MAKEFLAGS)))
 RELEASE_RUN     := $(if $(RELEASE_DRY),echo)
 
@@ -107,6 +108,6 @@ release:
 	$(RELEASE_SUMMARY) start --release $(RELEASE_DIR) --seeds $(FLOW_SEEDS) \
 	  $(addprefix --clock ,$(FLOW_CLOCKS)) --coverage-minimum $(COVERAGE_MIN) \
 	  --pnr-flags '$(FLOW_PNR_FLAGS)' $(if $(RELEASE_DIRTY),--dirty-override 'RELEASE_DIRTY=$(RELEASE_DIRTY)')
-	$(MAKE) --no-print-directory -j$(RELEASE_JOBS) --output-sync=target release-parts
+	$(MAKE) --no-print-directory -j$(if $(RELEASE_DRY),1,$(RELEASE_JOBS)) release-parts
 	$(RELEASE_SUMMARY) finish --release $(RELEASE_DIR)
 	$(RELEASE_SUMMARY) summary --release $(RELEASE_DIR)

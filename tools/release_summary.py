@@ -409,17 +409,18 @@ def judge(folder):
             failures.append(str(error))
             seed_rows.append({"seed": seed, "meets": False, "clocks": {},
                               "reasons": [str(error).removeprefix(f"seed {seed}: ")]})
+    # A seed without a readable report has its failure listed above already.
     committed = seed_rows[0] if seed_rows else None
     others = [row for row in seed_rows[1:] if row["meets"]]
-    if committed and not committed["meets"]:
+    if committed and committed["clocks"] and not committed["meets"]:
         failures.append(f"committed seed {committed['seed']} misses: {'; '.join(committed['reasons'])}")
     if not others:
         failures.append("none of the other seeds meets every clock")
 
     used = {}
-    if seeds:
+    if committed and committed["clocks"]:
         try:
-            used = utilization(folder, seeds[0])
+            used = utilization(folder, committed["seed"])
         except (SummaryError, OSError) as error:
             failures.append(str(error))
 
@@ -516,7 +517,7 @@ def markdown(report, release_clocks):
                    f"{100 * count['used'] // count['total']} |")
 
     out += ["", "## Rate runs", "",
-            "| Case | Values a flowing clock | Busy contexts | Peak | Receive peak | "
+            "| Case | Values a flowing clock | Busy contexts, mean | Peak | Receive peak | "
             "Transmit peak | PAUSE | Dropped | Simulated ms | Wall s | Result |",
             "|---|---:|---:|---:|---|---|---|---|---:|---:|---|"]
     formats = [("values_per_flowing_clock", "{:.3f}"), ("busy_mean", "{:.1f}"), ("busy_peak", "{}"),
