@@ -295,6 +295,9 @@ every case             bank scoreboard, Gray steps, pin rules of all models     
 7 Make Targets
 ==============
 
+7.1 Testbench targets
+---------------------
+
 The targets of the testbench are listed below.
 
 ============  ==================================================================
@@ -302,7 +305,7 @@ Target        Action
 ============  ==================================================================
 tb-build      builds the Verilator model of the current RTL
 tb-short      checks the directed cases against their generator, then runs every
-              case in ``tests/cases`` (CI)
+              case in ``tests/cases``, six at a time (CI)
 tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
               rate checks (no PAUSE, no receive overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
@@ -310,9 +313,124 @@ tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
               if the RTL has changed, and runs ``short_frames`` on it in
               Verilator (section 4.2)
-coverage      runs every case with line coverage and reports the RTL figure
-              against a minimum of 90 %
+coverage      runs every case with line coverage, six at a time, and reports the
+              RTL figure against a minimum of 90 %
+release       runs every full-size part of a release from one commit and writes
+              its summary (section 7.3)
 ============  ==================================================================
+
+7.2 Case runs in CI
+-------------------
+
+``make tb-short`` builds the Verilator model first and then runs the case
+folders side by side, ``TB_CASE_JOBS`` at a time (6 by default). Each case
+writes its output to ``build/tb/short/<case>.log`` and its exit status to a
+file beside it, and keeps its wall-clock limit of 300 s. When every case has
+ended, the logs are printed in case order and followed by the line
+``tb-short: N of M cases failed``. The target fails unless N is zero, and a
+case that left no exit status counts as failed. ``make coverage`` runs the
+cases in the same way into ``build/tb/coverage``, with the coverage model
+built first, and then merges the coverage of every case.
+
+``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
+the four unit testbenches and synthesis, six jobs at once, so up to six case
+simulations share the machine with five other jobs.
+
+7.3 Release runs
+----------------
+
+``make release`` makes every full-size figure of a release from one commit. It
+empties ``build/release``, records the commit, the state of the tree and the
+tool versions, and runs the parts below as jobs of one ``make -j``, with
+``RELEASE_JOBS`` parts at a time (10 by default). Each part writes its output
+to ``build/release/parts/<part>.log``, which ends with a status line holding
+the exit status and the wall time of the part. A part that fails does not stop
+the others. ``tools/release_summary.py`` then writes ``build/release/summary.md``
+and ``summary.json``.
+
+The parts are listed below.
+
+===========  ====================================================  ===================
+Part         Run                                                   Starts after
+===========  ====================================================  ===================
+synth        ``make synth``
+pnr-seedN    placement and routing with seed N (the committed      synth
+             seed of ``flow/seed``, then 11, 23 and 37), then
+             ``tools/timing_report.py`` on its log and net
+             report, with every clock of the flow expected
+bitstream    ``ecppack`` on the committed seed                     its pnr-seedN part
+picture      ``tools/placement_picture.py`` on the committed       its pnr-seedN part
+             seed
+tb-rate      ``make tb-rate``, with the summary of each case
+             copied into ``build/release/rate``
+coverage     ``make coverage``
+tb-gate      ``make tb-gate``                                      synth
+tb-icarus    ``make tb-icarus``
+model        ``make model``
+===========  ====================================================  ===================
+
+Each routing run takes one core, a few GB and about 20 minutes, and the four
+run at once. A part that needs the output of another runs only if that part
+passed. The synthesis, routing, bitstream and picture outputs stay in the
+folders named by the content of their inputs, so a second release of the same
+sources routes nothing again. The simulation parts and the model checks run
+again on every release. ``make -n release`` prints the commands of every part
+without running them.
+
+The summary gives the commit and whether the tree was clean, the tool
+versions, the result and wall time of each part, the achieved frequency of
+every clock on every seed against its target with the hold violations, the
+crossing check of each seed, the utilization of the committed seed, the rate
+table and the coverage figure. The timing bar is that of the requirements. The
+committed seed and at least one of the three others must meet every clock with
+no hold violation, no crossing bus over its bound and a zero nextpnr exit
+status, and all four must be reported. A seed other than the committed one
+that misses is listed with its reason and does not fail the release. Note that
+``make seeds`` passes on the committed seed alone, so the release routes the
+seeds through its own parts and leaves the judgement to the summary.
+
+The summary, and with it the target, fails in each of the cases below.
+
+* A part exits non-zero, or its log, its status line or the line that carries
+  its result is missing.
+* The committed seed misses, or none of the three others meets every clock.
+* The report of a seed cannot be read, lacks an expected clock, lists a clock
+  that is not expected or has no paths, or its net report holds no Gray bus.
+* A rate case fails, sends PAUSE or drops a frame, or the rate summaries do
+  not match the case count of ``tb-rate``.
+* Line coverage is below 90 %, or a coverage case fails.
+* The flags of the place-and-route runs contain an allow-fail option.
+* A tool version cannot be read.
+* The commit or the tree changes between the start and the end of the run.
+* The tree has uncommitted or untracked changes at the start.
+
+A changed tree stops the target before any part runs. With
+``RELEASE_DIRTY=<reason>`` the target runs anyway, and the summary names the
+variable and its value and states that the run is not a release. nextpnr
+prints hold results only for violations, so a seed without such a line counts
+as having none.
+
+The summary tool is checked in CI by ``make flow-tools-check`` on the release
+folders of ``tests/cases/release``. The good folder holds the seed figures of
+the run record of the full-size place and route, with seed 37 missing clk_tx,
+and must pass. A run on a changed tree with ``RELEASE_DIRTY`` must pass without
+being called a release. Each bad set replaces or removes a few files of the
+good folder and must fail with exactly the one failure named in its
+``expected.txt``. The bad sets are listed below.
+
+===================  ==========================================================
+Set                  Fault
+===================  ==========================================================
+bad_committed_hold   hold violation on clk_sram of the committed seed
+bad_dirty_tree       two changed files and no ``RELEASE_DIRTY``
+bad_missing_clock    the log of seed 11 has no line for clk_usb
+bad_missing_log      no log of the Icarus run
+bad_missing_section  the coverage log has no coverage figure
+bad_no_other_seed    seeds 11 and 23 miss a clock, and seed 37 misses clk_tx
+bad_part_failed      the netlist smoke test exited with status 2
+bad_rate_case        a rate case sent PAUSE
+bad_tree_changed     the commit differs at the end of the run
+===================  ==========================================================
 
 8 Status
 ========
