@@ -444,17 +444,28 @@ while the units were still changing. The results are given below.
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make tb-short          All 23 cases passed in 132 s of wall time, including the model
-                       build.
-make coverage          94.9 % of the Verilator line coverage points of the RTL (2,084
-                       of 2,196) on commit 6273b98, with every case passing.
-                       Verilator counts statement blocks, not every source line.
+make tb-short          All 23 cases passed in 21 s of wall time with six at a time,
+                       against 78 s with one at a time, once the model was built
+                       (99 s with the build).
+make coverage          94.9 % of the Verilator line coverage points of the RTL (2,088
+                       of 2,200) on commit 26d35b0, with every case passing, in 99 s
+                       including the build of the coverage model. Verilator counts
+                       statement blocks, not every source line.
 make tb-icarus         short_frames passed in 83 s of wall time with 171 replies, 334
                        trace words, 526 model checks and no unknown control output.
 make tb-gate           Run on the netlist of commit c526286 (synthesis hash
                        eea761d3151e). short_frames passed in 296 s with 526 model
                        checks, after the ODDRX1F model was corrected (section 8.2).
 make tb-rate           All four rate cases passed on commit 566cc01 (runs/rate.md).
+make release           Not yet run in full. ``make -n release`` printed the commands
+                       of every part. On commit ab39e1c a run limited to the parts
+                       tb-icarus, model, tb-rate and coverage
+                       (``RELEASE_PARTS``) took 4.8 min. Each of the four parts
+                       passed, and the summary failed, as it must, on the eight
+                       parts left out and on the four seeds without a report. An
+                       earlier run of the same parts failed also on the tree
+                       changing during the run, and a run with an untracked file
+                       stopped before any part.
 =====================  ================================================================
 
 Two faults of the testbench were found by these runs and fixed. The end of a
