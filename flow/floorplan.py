@@ -34,7 +34,8 @@ GROUPS = [
 
 # The bank 4 stage of the bridge is picked by exact flip-flop name, because a
 # prefix would also take the register before it, whose net names it inherits.
-BRIDGE_FAR = {"host.bridge.far_tristate_TRELLIS_FF_Q"} | {
+# The tristate register is an instantiated cell, so it keeps its own name.
+BRIDGE_FAR = {"host.bridge.far_tristate_reg.flop"} | {
     f"host.bridge.data_cells[{bit}].far.pad_cell.d_TRELLIS_FF_Q" for bit in range(26, 32)}
 
 

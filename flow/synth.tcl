@@ -12,18 +12,12 @@ set rtl    [split [string trim [read [open $::env(FLOW_FILELIST)]]] "\n"]
 # Read
 # =============================================================================
 # The ECP5 cell models are read first so that read_slang resolves the I/O
-# and PLL primitives inside the hy_io and hy_pll wrappers as black boxes.
-# Those black boxes carry no parameters, so the DP16KD declaration is taken
-# from the installed cell models into the output folder and read on its own.
-set library [file join [exec yosys-config --datdir] ecp5]
-set models  [read [open [file join $library cells_sim.v]]]
-if {![regexp {module DP16KD\(.*?endmodule} $models block_ram]} {
-  error "no DP16KD declaration in [file join $library cells_sim.v]"
-}
+# and PLL primitives inside the hy_io and hy_pll wrappers as black boxes. The
+# DP16KD, whose parameters the wrappers set, is declared on its own.
+source flow/dp16kd_declaration.tcl
+set library     [file join [exec yosys-config --datdir] ecp5]
 set declaration [file join $output dp16kd_declaration.v]
-set handle [open $declaration w]
-puts $handle $block_ram
-close $handle
+write_dp16kd_declaration $declaration
 
 read_verilog -lib -specify +/ecp5/cells_sim.v
 read_slang -D SYNTHESIS --libfile [file join $library cells_bb.v] --libfile $declaration \

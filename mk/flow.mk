@@ -43,7 +43,7 @@ flow-pins:
 # =============================================================================
 # Synthesis
 # =============================================================================
-SYNTH_KEY      := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl,$(FLOW_YOSYS) $(FLOW_TOP))
+SYNTH_KEY      := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl flow/dp16kd_declaration.tcl,$(FLOW_YOSYS) $(FLOW_TOP))
 SYNTH_DIR      := $(FLOW_BUILD)/synth/$(SYNTH_KEY)
 SYNTH_JSON     := $(SYNTH_DIR)/$(FLOW_TOP).json
 
@@ -123,7 +123,7 @@ seeds: $(foreach log,$(SEED_LOGS),$(lastword $(subst =, ,$(log))))
 # Out-of-context runs
 # =============================================================================
 # make ooc UNIT=hy_insertion_engine FREQ=50
-OOC_KEY        := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl,$(FLOW_YOSYS) $(UNIT) $(FREQ) $(FLOW_NEXTPNR))
+OOC_KEY        := $(call flow_hash,$(FLOW_RTL) flow/synth.tcl flow/dp16kd_declaration.tcl,$(FLOW_YOSYS) $(UNIT) $(FREQ) $(FLOW_NEXTPNR))
 OOC_DIR        := $(FLOW_BUILD)/ooc/$(UNIT)-$(FREQ)-$(OOC_KEY)
 
 ifneq ($(filter ooc,$(MAKECMDGOALS)),)

@@ -81,11 +81,11 @@ def content_key(paths, flags):
     return digest.hexdigest()[:16]
 
 
-def run_tool(command, log, timeout, cwd=None):
+def run_tool(command, log, timeout, cwd=None, env=None):
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout, cwd=cwd)
+                                    timeout=timeout, cwd=cwd, env=env)
         except subprocess.TimeoutExpired:
             raise RunError(f"{command[0]} timed out after {timeout} s, see {log}")
         except FileNotFoundError:
@@ -158,7 +158,8 @@ def build_icarus(extra_sources=(), defines=()):
           if name not in ("tb_bank_scoreboard.sv", "tb_gray_check.sv")]
     flags = ["-g2012", "-DTB_NO_INTERNALS", "-DTB_IO_CELLS", "-I" + str(TB_DIR), "-s", "tb_top"]
     flags += [f"-D{name}" for name in defines]
-    key = content_key(list(rtl) + tb + [TB_DIR / "tb_gate_cells.sv"]
+    key = content_key(list(rtl) + tb + [TB_DIR / "tb_gate_cells.sv",
+                                         ROOT / "flow" / "dp16kd_declaration.tcl"]
                       + [TB_DIR / name for name in TB_INCLUDES], flags)
     folder = BUILD / ("icarus_" + key)
     image = folder / "tb_top.vvp"
@@ -169,8 +170,13 @@ def build_icarus(extra_sources=(), defines=()):
     folder.mkdir(parents=True, exist_ok=True)
     elaborated = folder / "hythe_top_rtl.v"
     bb = yosys_cells().with_name("cells_bb.v")
+    declaration = folder / "dp16kd_declaration.v"
+    run_tool(["yosys", "-q", "-c", str(ROOT / "flow" / "dp16kd_declaration.tcl")],
+             folder / "declaration.log", timeout=300,
+             env=dict(os.environ, DP16KD_DECLARATION=str(declaration)))
     script = (f"read_verilog -lib -specify +/ecp5/cells_sim.v; "
-              f"read_slang -D SYNTHESIS --libfile {bb} --top hythe_top {' '.join(str(p) for p in rtl)}; "
+              f"read_slang -D SYNTHESIS --libfile {bb} --libfile {declaration} "
+              f"--blackboxed-module DP16KD --top hythe_top {' '.join(str(p) for p in rtl)}; "
               f"proc; bwmuxmap; opt_clean; write_verilog -noattr {elaborated}")
     print(f"run_case: elaborating the RTL for Icarus in {folder.relative_to(ROOT)}", flush=True)
     run_tool(["yosys", "-p", script], folder / "yosys.log", timeout=3600)

@@ -48,33 +48,36 @@ module hy_host_bridge (
   logic [31:0] data_arrived;
   logic [3:0]  be_sampled;
 
-  // The second stage of each bank is kept apart and named by its bank, so the
-  // floorplan can place the bank 4 group beside its pads. The tristate
-  // registers hold the released level, so nothing lies between them and the
-  // enable registers of the pads.
+  // The second stage of each bank is named by its bank, so the floorplan can
+  // place the bank 4 group beside its pads. The tristate registers hold the
+  // released level, so nothing lies between them and the enable registers of
+  // the pads.
   localparam int NEAR_BITS = 26;
 
-  (* keep *) logic                 near_tristate;
-  (* keep *) logic [NEAR_BITS-1:0] near_data;
-  (* keep *) logic                 far_tristate;
-  (* keep *) logic [31:NEAR_BITS]  far_data;
+  logic                 near_tristate;
+  logic [NEAR_BITS-1:0] near_data;
+  logic                 far_tristate;
+  logic [31:NEAR_BITS]  far_data;
 
-`ifndef SYNTHESIS
-  // Configuration leaves a preset register set, so the pads start released
-  // before the first edge of the reset.
-  initial begin
-    near_tristate = 1'b1;
-    far_tristate  = 1'b1;
-  end
-`endif
+  hy_keep_reg_preset near_tristate_reg (
+    .clk      (clk),
+    .preset_n (reset_n),
+    .d        (!drive_stage),
+    .q        (near_tristate)
+  );
+
+  hy_keep_reg_preset far_tristate_reg (
+    .clk      (clk),
+    .preset_n (reset_n),
+    .d        (!drive_stage),
+    .q        (far_tristate)
+  );
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       oe_late       <= 1'b0;
       rd_late       <= 1'b0;
       wr_late       <= 1'b0;
-      near_tristate <= 1'b1;
-      far_tristate  <= 1'b1;
       near_data     <= '0;
       far_data      <= '0;
       data_arrived  <= '0;
@@ -84,8 +87,6 @@ module hy_host_bridge (
       oe_late       <= oe_stage;
       rd_late       <= rd_stage;
       wr_late       <= wr_stage;
-      near_tristate <= !drive_stage;
-      far_tristate  <= !drive_stage;
       near_data     <= data_stage[NEAR_BITS-1:0];
       far_data      <= data_stage[31:NEAR_BITS];
       data_arrived  <= data_sampled;

@@ -392,6 +392,13 @@ module IFS1P3DX #(parameter GSR = "ENABLED") (input D, input SP, input SCLK, inp
     else if (SP) Q <= D;
 endmodule
 
+module FD1P3BX #(parameter GSR = "ENABLED") (input D, input SP, input CK, input PD, output reg Q);
+  initial Q = 1'b1;
+  always @(posedge CK or posedge PD)
+    if (PD) Q <= 1'b1;
+    else if (SP) Q <= D;
+endmodule
+
 module BB (input I, input T, output O, inout B);
   assign B = T ? 1'bz : I;
   assign O = B;
