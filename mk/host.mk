@@ -5,7 +5,7 @@
 HOST_BUILD := $(BUILD)/host
 HOST_RTL   := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv \
               rtl/lib/hy_sram_2clk.sv $(sort $(wildcard rtl/lib/hy_io_*.sv)) \
-              rtl/lib/hy_async_fifo.sv $(sort $(wildcard rtl/host/*.sv))
+              rtl/lib/hy_async_fifo.sv rtl/lib/hy_skid_buffer.sv $(sort $(wildcard rtl/host/*.sv))
 HOST_TB    := tb/unit/host/tb_host_bridge_model.sv tb/unit/host/tb_host_sram_model.sv \
               tb/unit/host/tb_host.sv
 HOST_SEED  := 1
@@ -37,7 +37,7 @@ test-host: lint-host $(HOST_BUILD)/sim/Vtb_host
 # by fabric models. Targets are a third above the real clocks.
 HOST_OOC_RTL  := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv \
                  rtl/lib/hy_sram_2clk.sv rtl/host/ooc/hy_io_cells_ooc.sv \
-                 rtl/lib/hy_async_fifo.sv $(sort $(wildcard rtl/host/*.sv))
+                 rtl/lib/hy_async_fifo.sv rtl/lib/hy_skid_buffer.sv $(sort $(wildcard rtl/host/*.sv))
 HOST_FAST_MHZ := 133
 HOST_CORE_MHZ := 67
 HOST_PNR_SEED := 1

@@ -55,6 +55,36 @@ module hy_host
   localparam int READOUT_BITS  = $clog2(READOUT_DEPTH) + 1;
 
   // ===========================================================================
+  // Trace position reset
+  // ===========================================================================
+  // The stream positions of the merge and the parser are cleared only while
+  // all three domains are in reset together, as at a board reset, so that a
+  // reset of any one domain leaves both ends able to count its loss. The
+  // merge and the parser also wait for their position to leave reset.
+  logic positions_down_n;
+  logic core_position_reset_n;
+  logic usb_position_reset_n;
+  logic merge_reset_n;
+  logic parser_reset_n;
+
+  assign positions_down_n = core_reset_n | sram_reset_n | usb_reset_n;
+
+  hy_reset_sync core_position_sync (
+    .clk         (clk_core),
+    .reset_in_n  (positions_down_n),
+    .reset_out_n (core_position_reset_n)
+  );
+
+  hy_reset_sync usb_position_sync (
+    .clk         (clk_usb),
+    .reset_in_n  (positions_down_n),
+    .reset_out_n (usb_position_reset_n)
+  );
+
+  assign merge_reset_n  = core_reset_n & core_position_reset_n;
+  assign parser_reset_n = usb_reset_n & usb_position_reset_n;
+
+  // ===========================================================================
   // Bridge and command parser, clk_usb
   // ===========================================================================
   logic        command_valid;
@@ -97,10 +127,12 @@ module hy_host
   logic [35:0]             readout_word;
   logic [READOUT_BITS-1:0] readout_level;
   logic                    readout_active;
+  logic [31:0]             trace_dropped;
 
   hy_host_parser #(.LEVEL_BITS(READOUT_BITS)) parser (
     .clk                (clk_usb),
-    .reset_n            (usb_reset_n),
+    .reset_n            (parser_reset_n),
+    .position_reset_n   (usb_position_reset_n),
     .command_valid      (command_valid),
     .command_ready      (command_ready),
     .command_data       (command_data),
@@ -120,7 +152,8 @@ module hy_host
     .trace_valid        (readout_valid),
     .trace_ready        (readout_ready),
     .trace_word         (readout_word),
-    .trace_level        (readout_level)
+    .trace_level        (readout_level),
+    .trace_dropped      (trace_dropped)
   );
 
   // ===========================================================================
@@ -148,8 +181,9 @@ module hy_host
   );
 
   logic [31:0]  cycle_count;
-  logic [127:0] sram_counts;
-  logic [127:0] sram_counts_core;
+  logic [63:0]  sram_counts;
+  logic [63:0]  sram_counts_core;
+  logic [31:0]  trace_dropped_core;
   logic         trace_enable;
   logic [4:0]   trace_period;
 
@@ -169,9 +203,9 @@ module hy_host
     .sequencer_status (sequencer_status),
     .inject_taken     (inject_taken),
     .cycle_count      (cycle_count),
-    .trace_written    (sram_counts_core[127:96]),
-    .trace_dropped    (sram_counts_core[95:64]),
-    .trace_level      (sram_counts_core[63:32]),
+    .trace_written    (sram_counts_core[63:32]),
+    .trace_dropped    (trace_dropped_core),
+    .trace_level      (sram_counts_core[31:0]),
     .port_config      (port_config),
     .mdio_control     (mdio_control),
     .domain_reset     (domain_reset),
@@ -189,8 +223,6 @@ module hy_host
   logic [35:0]           merge_word;
   logic [TRACE_BITS-1:0] trace_write_level;
   logic                  trace_write_active;
-  logic [31:0]           merge_held;
-  logic [31:0]           merge_held_sram;
 
   assign trace_events[0] = trace_dispatch;
   assign trace_events[1] = trace_insert;
@@ -199,9 +231,10 @@ module hy_host
   assign trace_events[4] = trace_drop[0];
   assign trace_events[5] = trace_drop[1];
 
-  hy_host_trace_merge #(.LEVEL_BITS(TRACE_BITS)) merge (
+  hy_host_trace_merge merge (
     .clk               (clk_core),
-    .reset_n           (core_reset_n),
+    .reset_n           (merge_reset_n),
+    .position_reset_n  (core_position_reset_n),
     .events            (trace_events),
     .upstream_lost     (trace_ecc_lost),
     .trace_enable      (trace_enable),
@@ -210,26 +243,14 @@ module hy_host
     .fifo_valid        (merge_valid),
     .fifo_ready        (merge_ready),
     .fifo_word         (merge_word),
-    .fifo_active       (trace_write_active),
-    .fifo_level        (trace_write_level),
-    .words_held_beyond (sram_counts_core[31:0]),
-    .words_held        (merge_held)
+    .fifo_active       (trace_write_active)
   );
 
-  hy_host_snapshot #(.WIDTH(32)) merge_cross (
-    .source_clk     (clk_core),
-    .source_reset_n (core_reset_n),
-    .source_value   (merge_held),
-    .dest_clk       (clk_sram),
-    .dest_reset_n   (sram_reset_n),
-    .dest_value     (merge_held_sram)
-  );
-
-  logic                  capture_valid;
-  logic                  capture_ready;
-  logic [35:0]           capture_word;
-  logic [TRACE_BITS-1:0] capture_level;
-  logic                  capture_active;
+  logic                  fifo_out_valid;
+  logic                  fifo_out_ready;
+  logic [35:0]           fifo_out_word;
+  logic [TRACE_BITS-1:0] fifo_out_level;
+  logic                  fifo_out_active;
 
   hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH)) trace_fifo (
     .write_clk     (clk_core),
@@ -241,11 +262,29 @@ module hy_host
     .write_active  (trace_write_active),
     .read_clk      (clk_sram),
     .read_reset_n  (sram_reset_n),
-    .read_valid    (capture_valid),
-    .read_ready    (capture_ready),
-    .read_data     (capture_word),
-    .read_level    (capture_level),
-    .read_active   (capture_active)
+    .read_valid    (fifo_out_valid),
+    .read_ready    (fifo_out_ready),
+    .read_data     (fifo_out_word),
+    .read_level    (fifo_out_level),
+    .read_active   (fifo_out_active)
+  );
+
+  // The block RAM read enable and read pointer of the trace FIFO take a
+  // registered ready from this stage, and not the cycle choice of the SRAM
+  // controller.
+  logic        capture_valid;
+  logic        capture_ready;
+  logic [35:0] capture_word;
+
+  hy_skid_buffer #(.WIDTH(36)) capture_stage (
+    .clk       (clk_sram),
+    .reset_n   (sram_reset_n),
+    .in_valid  (fifo_out_valid),
+    .in_ready  (fifo_out_ready),
+    .in_data   (fifo_out_word),
+    .out_valid (capture_valid),
+    .out_ready (capture_ready),
+    .out_data  (capture_word)
   );
 
   // ===========================================================================
@@ -259,7 +298,6 @@ module hy_host
 
   hy_host_sram_ctrl #(
     .RING_BITS (RING_BITS),
-    .IN_BITS   (TRACE_BITS),
     .OUT_BITS  (READOUT_BITS),
     .OUT_DEPTH (READOUT_DEPTH)
   ) sram_ctrl (
@@ -268,9 +306,6 @@ module hy_host
     .in_valid      (capture_valid),
     .in_ready      (capture_ready),
     .in_word       (capture_word),
-    .in_active     (capture_active),
-    .in_level      (capture_level),
-    .in_held_beyond (merge_held_sram),
     .out_valid     (ring_out_valid),
     .out_ready     (ring_out_ready),
     .out_word      (ring_out_word),
@@ -283,13 +318,11 @@ module hy_host
     .sram_we_n     (sram_we_n),
     .sram_adv_ld   (sram_adv_ld),
     .sram_oe_n     (sram_oe_n),
-    .words_written (sram_counts[127:96]),
-    .words_dropped (sram_counts[95:64]),
-    .ring_level    (sram_counts[63:32]),
-    .words_held    (sram_counts[31:0])
+    .words_written (sram_counts[63:32]),
+    .ring_level    (sram_counts[31:0])
   );
 
-  hy_host_snapshot #(.WIDTH(128)) count_cross (
+  hy_host_snapshot #(.WIDTH(64)) count_cross (
     .source_clk     (clk_sram),
     .source_reset_n (sram_reset_n),
     .source_value   (sram_counts),
@@ -316,6 +349,15 @@ module hy_host
     .read_data     (readout_word),
     .read_level    (readout_level),
     .read_active   (readout_active)
+  );
+
+  hy_host_snapshot #(.WIDTH(32)) dropped_cross (
+    .source_clk     (clk_usb),
+    .source_reset_n (usb_reset_n),
+    .source_value   (trace_dropped),
+    .dest_clk       (clk_core),
+    .dest_reset_n   (core_reset_n),
+    .dest_value     (trace_dropped_core)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module hy_host_parser #(
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  position_reset_n,
 
   input  logic                  command_valid,
   output logic                  command_ready,
@@ -30,7 +31,8 @@ module hy_host_parser #(
   input  logic                  trace_valid,
   output logic                  trace_ready,
   input  logic [35:0]           trace_word,
-  input  logic [LEVEL_BITS-1:0] trace_level
+  input  logic [LEVEL_BITS-1:0] trace_level,
+  output logic [31:0]           trace_dropped
 );
 
   localparam logic [3:0] OP_REG_READ   = 4'h1;
@@ -41,6 +43,9 @@ module hy_host_parser #(
   localparam logic [3:0] STATUS_IN_RESET = 4'd1;
   localparam logic [3:0] STATUS_NO_REG   = 4'd2;
   localparam logic [3:0] STATUS_BAD_OP   = 4'd3;
+
+  localparam logic [3:0] TRACE_OVERFLOW = 4'h7;
+  localparam logic [3:0] TRACE_SYNC     = 4'h8;
 
   typedef enum logic [3:0] {
     PARSE_IDLE,
@@ -53,6 +58,12 @@ module hy_host_parser #(
     PARSE_GROUP_WORD,
     PARSE_GROUP_TYPES
   } parse_state_e;
+
+  function automatic logic [31:0] add_saturated(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
 
   parse_state_e parse_state;
   logic [3:0]   opcode;
@@ -103,6 +114,59 @@ module hy_host_parser #(
       stage_valid <= 1'b0;
     end
 
+  // ===========================================================================
+  // Delivered position and SYNC words
+  // ===========================================================================
+  // The delivered position counts every word passed into a response at its
+  // weight, one for an event and the count for an OVERFLOW word. It is
+  // cleared only when every trace domain is in reset, so it survives a reset
+  // of this domain. A SYNC word carries the position of the word after it, so
+  // the difference is exactly what was lost in between. It is sent as an
+  // OVERFLOW word with that count, or taken without a slot when nothing was
+  // lost. Its difference is registered and used from the second clock in the
+  // stage, when the position no longer moves under it.
+  logic [31:0] delivered;
+  logic [31:0] sync_loss;
+  logic        sync_zero;
+  logic        stage_fresh;
+  logic        stage_sync;
+  logic        sync_wait;
+  logic        sync_silent;
+  logic        stage_out_valid;
+  logic [3:0]  stage_type;
+  logic [31:0] stage_payload;
+  logic        stage_sent;
+
+  assign stage_sync      = stage_valid && (stage_word[35:32] == TRACE_SYNC);
+  assign sync_wait       = stage_sync && stage_fresh;
+  assign sync_silent     = stage_sync && !stage_fresh && sync_zero;
+  assign stage_out_valid = stage_valid && !sync_wait && !sync_silent;
+  assign stage_type      = stage_sync ? TRACE_OVERFLOW : stage_word[35:32];
+  assign stage_payload   = stage_sync ? sync_loss : stage_word[31:0];
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      stage_fresh <= 1'b0;
+      sync_loss   <= '0;
+      sync_zero   <= 1'b0;
+    end else begin
+      stage_fresh <= stage_load && trace_active;
+      sync_loss   <= stage_word[31:0] - delivered;
+      sync_zero   <= (stage_word[31:0] == delivered);
+    end
+
+  always_ff @(posedge clk or negedge position_reset_n)
+    if (!position_reset_n) begin
+      delivered     <= '0;
+      trace_dropped <= '0;
+    end else if (stage_take) begin
+      if (stage_sync)                             delivered <= stage_word[31:0];
+      else if (stage_type == TRACE_OVERFLOW)      delivered <= delivered + stage_word[31:0];
+      else                                        delivered <= delivered + 1'b1;
+      if (stage_sent && stage_type == TRACE_OVERFLOW)
+        trace_dropped <= add_saturated(trace_dropped, stage_payload);
+    end
+
   // The plan takes two clocks, so the group count of the first is registered
   // before the second clamps it to the groups wanted.
   logic plan_wait;
@@ -134,8 +198,8 @@ module hy_host_parser #(
   // The group word state and the last group are also held in flags of their
   // own, so the take, the readout FIFO read and the command queue skip the
   // state decode and the group compare.
-  assign stage_take     = group_word && word_from_fifo && stage_valid &&
-                          response_ready;
+  assign stage_sent     = group_word && word_from_fifo && stage_out_valid && response_ready;
+  assign stage_take     = stage_sent || (group_word && word_from_fifo && sync_silent);
 
   // ===========================================================================
   // Outputs
@@ -159,8 +223,8 @@ module hy_host_parser #(
         response_data  = data_word;
       end
       PARSE_GROUP_WORD: begin
-        response_valid = !word_from_fifo || stage_valid;
-        response_data  = word_from_fifo ? stage_word[31:0] : 32'h0;
+        response_valid = !word_from_fifo || stage_out_valid;
+        response_data  = word_from_fifo ? stage_payload : 32'h0;
       end
       PARSE_GROUP_TYPES: begin
         response_valid = 1'b1;
@@ -274,13 +338,16 @@ module hy_host_parser #(
             end else if (word_from_fifo) begin
               words_left <= words_left - 1'b1;
               words_owed <= (words_left != LEVEL_BITS'(1));
-              types      <= types | (32'(stage_word[35:32]) << {slot, 2'b00});
+              types      <= types | (32'(stage_type) << {slot, 2'b00});
             end
             slot <= slot + 1'b1;
             if (slot == 3'd7) begin
               parse_state <= PARSE_GROUP_TYPES;
               group_word  <= 1'b0;
             end
+          end else if (word_from_fifo && sync_silent) begin
+            words_left <= words_left - 1'b1;
+            words_owed <= (words_left != LEVEL_BITS'(1));
           end
 
         PARSE_GROUP_TYPES:

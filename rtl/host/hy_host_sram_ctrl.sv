@@ -6,7 +6,6 @@ module hy_host_sram_ctrl
   import hythe_pkg::*;
 #(
   parameter int RING_BITS     = 19,
-  parameter int IN_BITS       = 11,
   parameter int OUT_BITS      = 10,
   parameter int OUT_DEPTH     = 512,
   parameter int READ_RUN      = 8
@@ -17,9 +16,6 @@ module hy_host_sram_ctrl
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [35:0]         in_word,
-  input  logic                in_active,
-  input  logic [IN_BITS-1:0]  in_level,
-  input  logic [31:0]         in_held_beyond,
 
   output logic                out_valid,
   input  logic                out_ready,
@@ -36,20 +32,16 @@ module hy_host_sram_ctrl
   output logic                sram_oe_n,
 
   output logic [31:0]         words_written,
-  output logic [31:0]         words_dropped,
-  output logic [31:0]         ring_level,
-  output logic [31:0]         words_held
+  output logic [31:0]         ring_level
 );
 
-  localparam int READ_LATENCY = 6;
-  localparam int TOP          = (1 << RING_BITS) - 1;
+  localparam int         READ_LATENCY = 6;
+  localparam int         TOP          = (1 << RING_BITS) - 1;
+  localparam logic [3:0] TRACE_SYNC   = 4'h8;
 
   // ===========================================================================
   // Input stage
   // ===========================================================================
-  // The trace FIFO output comes straight from block RAM, so it is registered
-  // before the choice and the loss arithmetic. A word in this stage has left
-  // the FIFO, so a reset of the core side does not discard it.
   logic        staged_valid;
   logic [35:0] staged_word;
   logic        staged_take;
@@ -102,16 +94,17 @@ module hy_host_sram_ctrl
   logic        cycle_read;
   logic [3:0]  read_run;
   logic [31:0] lost;
-  logic [31:0] readout_lost;
   logic        lost_any;
-  logic        readout_lost_any;
+  logic        sync_out_due;
   logic        head_is_overflow;
+  logic        head_is_sync;
   logic        send_overflow;
   logic        drop_word;
   logic        drop_next_held;
   logic [35:0] write_word;
 
   assign head_is_overflow = staged_valid && (staged_word[35:32] == TRACE_OVERFLOW);
+  assign head_is_sync     = staged_word[35:32] == TRACE_SYNC;
   assign send_overflow    = cycle_write && lost_any;
   assign drop_word        = drop_next_held;
   // The take ignores staged_valid, which in_ready and staged_next already test.
@@ -127,10 +120,9 @@ module hy_host_sram_ctrl
   // State one clock on
   logic full_next;
   logic staged_next;
+  logic sync_next;
   logic lost_next;
   logic loss_arriving;
-  logic pending_move;
-  logic pending_held;
   logic readable_next;
   logic room_next;
   logic run_open_next;
@@ -141,6 +133,7 @@ module hy_host_sram_ctrl
 
   assign full_next     = (ring_full && !cycle_read) || (ring_top && cycle_write);
   assign staged_next   = (staged_valid && !staged_take) || in_valid;
+  assign sync_next     = (staged_valid && !staged_take) ? head_is_sync : (in_word[35:32] == TRACE_SYNC);
   assign lost_next     = (lost_any && !cycle_write) || (drop_word && !head_is_overflow);
   assign readable_next = visible_many || (visible_any && !cycle_read) || recent_writes[2];
   assign room_next     = cycle_read ? room_two : room_one;
@@ -149,11 +142,10 @@ module hy_host_sram_ctrl
   // A loss counted in this clock reaches the count one clock later, so no
   // write is chosen for that clock and an OVERFLOW word always carries its
   // whole count.
-  assign pending_move  = !staged_valid;
-  assign loss_arriving = drop_word || (pending_move && pending_held);
+  assign loss_arriving = drop_word;
 
   assign want_write = !full_next && (staged_next || lost_next) && !loss_arriving;
-  assign want_read  = readable_next && room_next && out_active && !readout_lost_any;
+  assign want_read  = readable_next && room_next && out_active && !sync_out_due;
 
   // Reads run in bursts of up to READ_RUN, and a write never follows a read
   // at the next edge, because its data would meet the read data on DQ.
@@ -177,7 +169,7 @@ module hy_host_sram_ctrl
     end else begin
       cycle_write    <= next_write;
       cycle_read     <= next_read;
-      drop_next_held <= staged_next && full_next;
+      drop_next_held <= staged_next && full_next && !sync_next;
     end
 
 `ifndef SYNTHESIS
@@ -187,7 +179,7 @@ module hy_host_sram_ctrl
         else $error("%m: write cycle without a word or a free place");
       assert (!cycle_read || (visible != '0))
         else $error("%m: read cycle without a visible word");
-      assert (drop_word == (staged_valid && ring_full))
+      assert (drop_word == (staged_valid && ring_full && !head_is_sync))
         else $error("%m: registered drop differs from the staged word and full ring");
       assert (!out_valid || out_ready || !out_active)
         else $error("%m: readout word offered without room, the claimed-word sum is wrong");
@@ -197,58 +189,66 @@ module hy_host_sram_ctrl
   // ===========================================================================
   // Loss count
   // ===========================================================================
-  logic [IN_BITS-1:0]  in_level_before;
-  logic [OUT_BITS-1:0] out_level_before;
-  logic                in_active_before;
-  logic                out_active_before;
-  logic                read_returned;
-  logic [31:0]         lost_now;
-  logic [31:0]         readout_lost_now;
-  logic                send_readout_overflow;
-  logic                readout_room;
-  logic [31:0]         reset_pending;
-  logic [31:0]         reset_pending_now;
-  logic [31:0]         lost_increment;
-  logic [31:0]         lost_step;
-  logic [10:0]         readout_loss;
-  logic [10:0]         readout_increment;
-  logic [31:0]         dropped_increment;
-
-  // Words lost beyond the ring are older than anything still in it, so their
-  // OVERFLOW word goes straight into the readout FIFO, and reads wait for it.
-  // Reads are issued only with room, so a returning read finds the FIFO
-  // unable to take it only when the FIFO has been reset.
-  assign readout_room          = room_one && out_active;
-  assign send_readout_overflow = readout_lost_any && !read_returned && readout_room;
-
-  // A reset of the core side loses the trace FIFO and the words held in the
-  // merge, the latter as last reported. The loss waits in its own register
-  // until the input stage is empty, because the staged word is older than the
-  // lost ones and must be written first. Each reset's loss is summed in a
-  // register of its own and added to any loss still waiting a clock later.
-  logic        reset_event;
-  logic        reset_loss_due;
-  logic [31:0] reset_loss;
+  // A SYNC word is never dropped at a full ring, because the position it
+  // carries is what makes the count of a later reset exact. It waits in the
+  // input stage for room instead.
+  logic [31:0] lost_now;
+  logic [31:0] lost_increment;
+  logic [31:0] lost_step;
 
   always_comb begin
-    reset_event = in_active_before && !in_active;
-
-    reset_pending_now = add_saturated(pending_move ? '0 : reset_pending, reset_loss);
-
     lost_increment = '0;
-    if (drop_word)         lost_increment = head_is_overflow ? staged_word[31:0] : 32'd1;
-    else if (pending_move) lost_increment = reset_pending;
+    if (drop_word) lost_increment = head_is_overflow ? staged_word[31:0] : 32'd1;
 
     // The sum does not wait for the choice of cycle, which only selects it.
     lost_now = send_overflow ? lost_step : add_saturated(lost, lost_step);
-
-    // The readout loss passes a register before it is summed.
-    readout_loss = '0;
-    if (out_active_before && !out_active) readout_loss = 11'(out_level_before);
-    if (read_returned && !out_active)     readout_loss = readout_loss + 11'd1;
-    readout_lost_now = send_readout_overflow ? 32'(readout_increment) :
-                       add_saturated(readout_lost, 32'(readout_increment));
   end
+
+  // ===========================================================================
+  // Readout position
+  // ===========================================================================
+  // The position of the next word offered to the readout FIFO follows every
+  // word read back, at its weight, and is set by each SYNC word. A word read
+  // back while the readout FIFO is in reset is lost there and still counted.
+  // After a reset of the usb side a SYNC word with the position goes into
+  // the readout FIFO ahead of any read, so the parser counts what the reset
+  // lost. Until the first SYNC word after a reset of this domain has been
+  // read back the position is unknown, and that SYNC word is then the first
+  // word of the readout FIFO in any case.
+  logic        read_returned;
+  logic [35:0] read_sample;
+  logic        readout_room;
+  logic        send_sync_out;
+  logic [31:0] out_position;
+  logic        position_known;
+  logic        out_active_before;
+  logic [OUT_BITS-1:0] out_level_before;
+
+  assign readout_room  = room_one && out_active;
+  assign send_sync_out = sync_out_due && position_known && (reads_in_flight == '0) && readout_room;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      out_position      <= '0;
+      position_known    <= 1'b0;
+      sync_out_due      <= 1'b0;
+      out_active_before <= 1'b0;
+    end else begin
+      if (read_returned) begin
+        if (read_sample[35:32] == TRACE_SYNC) begin
+          out_position   <= read_sample[31:0];
+          position_known <= 1'b1;
+        end else if (read_sample[35:32] == TRACE_OVERFLOW) begin
+          out_position   <= out_position + read_sample[31:0];
+        end else begin
+          out_position   <= out_position + 1'b1;
+        end
+      end
+
+      out_active_before <= out_active;
+      if (out_active_before && !out_active) sync_out_due <= 1'b1;
+      else if (send_sync_out || !position_known) sync_out_due <= 1'b0;
+    end
 
   logic [RING_BITS:0] level_up;
   logic [RING_BITS:0] level_down;
@@ -264,7 +264,7 @@ module hy_host_sram_ctrl
   logic [1:0]  readout_adds;
   logic [3:0]  readout_fits;
 
-  assign readout_adds = 2'(cycle_read) + 2'(send_readout_overflow);
+  assign readout_adds = 2'(cycle_read) + 2'(send_sync_out);
 
   always_comb
     for (int i = 0; i < 4; i++) readout_fits[i] = readout_claimed < 11'(OUT_DEPTH - i);
@@ -285,14 +285,8 @@ module hy_host_sram_ctrl
       reads_pending     <= '0;
       read_run          <= '0;
       lost              <= '0;
-      readout_lost      <= '0;
-      reset_pending     <= '0;
       lost_any          <= 1'b0;
       lost_step         <= '0;
-      pending_held      <= 1'b0;
-      reset_loss_due    <= 1'b0;
-      reset_loss        <= '0;
-      readout_lost_any  <= 1'b0;
       level             <= '0;
       ring_top          <= 1'b0;
       visible           <= '0;
@@ -300,16 +294,10 @@ module hy_host_sram_ctrl
       visible_many      <= 1'b0;
       room_one          <= 1'b0;
       room_two          <= 1'b0;
-      readout_increment <= '0;
       reads_in_flight   <= '0;
       readout_claimed   <= '0;
-      dropped_increment <= '0;
       words_written     <= '0;
-      words_dropped     <= '0;
-      in_level_before   <= '0;
       out_level_before  <= '0;
-      in_active_before  <= 1'b0;
-      out_active_before <= 1'b0;
     end else begin
       if (cycle_write) write_pointer <= write_pointer + 1'b1;
       if (cycle_read)  read_pointer  <= read_pointer + 1'b1;
@@ -321,13 +309,6 @@ module hy_host_sram_ctrl
       lost             <= lost_now;
       lost_any         <= (send_overflow ? 1'b0 : lost_any) || (lost_increment != '0);
       lost_step        <= lost_increment;
-      reset_loss_due   <= reset_event;
-      reset_loss       <= reset_event ? add_saturated(32'(in_level_before), in_held_beyond) : '0;
-      reset_pending    <= reset_pending_now;
-      pending_held     <= reset_event || reset_loss_due || (pending_held && !pending_move);
-      readout_lost     <= readout_lost_now;
-      readout_lost_any <= (send_readout_overflow ? 1'b0 : readout_lost_any) ||
-                          (readout_increment != '0);
 
       if (cycle_write) begin
         level    <= level_up;
@@ -355,44 +336,18 @@ module hy_host_sram_ctrl
 
       // Readout FIFO room
       reads_in_flight   <= reads_in_flight + 4'(cycle_read) - 4'(read_returned);
-      readout_increment <= readout_loss;
       readout_claimed   <= 11'(out_level_before) + 11'(reads_in_flight) + 11'(readout_adds);
       room_one          <= readout_fits[readout_adds];
       room_two          <= readout_fits[readout_adds + 2'd1];
 
       if (cycle_write) words_written <= add_saturated(words_written, 32'd1);
-      if (cycle_write && write_word[35:32] == TRACE_OVERFLOW) dropped_increment <= write_word[31:0];
-      else if (send_readout_overflow)                      dropped_increment <= readout_lost;
-      else                                                 dropped_increment <= '0;
-      words_dropped <= add_saturated(words_dropped, dropped_increment);
 
-      in_level_before   <= in_level - IN_BITS'(in_valid && in_ready);
       // A write is refused only while the FIFO is in reset, because reads
       // are issued only with room.
       out_level_before  <= out_level + OUT_BITS'(out_valid && out_active);
-      in_active_before  <= in_active;
-      out_active_before <= out_active;
     end
 
   assign ring_level = 32'(level);
-  // The held count only feeds a slow snapshot, so it is summed over three
-  // registered steps.
-  logic [31:0] held_ring;
-  logic [31:0] held_lost;
-  logic [31:0] held_pending;
-
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) begin
-      held_ring    <= '0;
-      held_lost    <= '0;
-      held_pending <= '0;
-      words_held   <= '0;
-    end else begin
-      held_ring    <= 32'(level) + 32'(out_level_before) + 32'(reads_in_flight) + 32'(staged_valid);
-      held_lost    <= add_saturated(lost, readout_lost);
-      held_pending <= add_saturated(held_lost, reset_pending);
-      words_held   <= add_saturated(held_ring, held_pending);
-    end
 
   // ===========================================================================
   // Pin pipeline
@@ -438,8 +393,6 @@ module hy_host_sram_ctrl
 
   // Read data is taken by the falling-edge half of an input DDR cell, because
   // the plain input register samples on the rising edge only.
-  logic [35:0] read_sample;
-
   for (genvar i = 0; i < 36; i++) begin : data_cells
     hy_io_bidir_reg #(.CAPTURE_FALLING(1'b1)) drive_cell (
       .clk   (clk),
@@ -451,7 +404,7 @@ module hy_host_sram_ctrl
   end
 
   assign read_returned = reads_pending[READ_LATENCY];
-  assign out_valid     = read_returned || send_readout_overflow;
-  assign out_word      = read_returned ? read_sample : {TRACE_OVERFLOW, readout_lost};
+  assign out_valid     = read_returned || send_sync_out;
+  assign out_word      = read_returned ? read_sample : {TRACE_SYNC, out_position};
 
 endmodule

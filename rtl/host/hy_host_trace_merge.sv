@@ -5,11 +5,11 @@
 module hy_host_trace_merge
   import hythe_pkg::*;
 #(
-  parameter int ROWS       = 16,
-  parameter int LEVEL_BITS = 11
+  parameter int ROWS = 16
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  position_reset_n,
 
   input  trace_event_t          events [6],
   input  logic [3:0]            upstream_lost,
@@ -20,14 +20,12 @@ module hy_host_trace_merge
   output logic                  fifo_valid,
   input  logic                  fifo_ready,
   output logic [35:0]           fifo_word,
-  input  logic                  fifo_active,
-  input  logic [LEVEL_BITS-1:0] fifo_level,
-  input  logic [31:0]           words_held_beyond,
-  output logic [31:0]           words_held
+  input  logic                  fifo_active
 );
 
-  localparam int SOURCES   = 8;
-  localparam int ROW_BITS  = $clog2(ROWS);
+  localparam int         SOURCES    = 8;
+  localparam int         ROW_BITS   = $clog2(ROWS);
+  localparam logic [3:0] TRACE_SYNC = 4'h8;
 
   typedef struct packed {
     logic [SOURCES-1:0]       valid;
@@ -103,8 +101,9 @@ module hy_host_trace_merge
   logic [SOURCES-1:0] remaining;
   logic [SOURCES-1:0] pick;
   logic [35:0]        picked_word;
-  logic [31:0]        reset_lost;
-  logic               send_overflow;
+  logic               sync_due;
+  logic [31:0]        sync_position;
+  logic               send_sync;
   logic               send_event;
 
   assign remaining = queue_empty ? '0 : (head.valid & ~consumed);
@@ -116,27 +115,18 @@ module hy_host_trace_merge
       if (pick[i]) picked_word = head.word[i];
   end
 
-  assign send_overflow = (reset_lost != '0);
-  assign send_event    = !send_overflow && (remaining != '0);
-  assign fifo_valid    = send_overflow || send_event;
-  assign fifo_word     = send_overflow ? {TRACE_OVERFLOW, reset_lost} : picked_word;
-  assign row_pop       = send_event && fifo_ready && (remaining == pick);
+  assign send_sync  = sync_due;
+  assign send_event = !send_sync && (remaining != '0);
+  assign fifo_valid = send_sync || send_event;
+  assign fifo_word  = send_sync ? {TRACE_SYNC, sync_position} : picked_word;
+  assign row_pop    = send_event && fifo_ready && (remaining == pick);
 
   // ===========================================================================
   // Loss count
   // ===========================================================================
   // Rows dropped at a full queue are counted into slot 0 of the next row, so
-  // the OVERFLOW word sits where the words were lost. A reset of the SRAM side
-  // empties the trace FIFO and everything beyond it, older than any queued
-  // row, so that count is sent ahead of the queue from the last FIFO level
-  // seen here and the last count sent back from the SRAM side.
-  logic [LEVEL_BITS-1:0] level_before;
-  logic                  active_before;
-  logic [31:0]           lost_now;
-  logic [31:0]           reset_lost_now;
-  logic                  fifo_lost;
-
-  assign fifo_lost = active_before && !fifo_active;
+  // the OVERFLOW word sits where the words were lost.
+  logic [31:0] lost_now;
 
   always_comb begin
     lost_now = row_push ? '0 : lost;
@@ -144,37 +134,61 @@ module hy_host_trace_merge
       lost_now = add_saturated(lost_now, 32'(arriving_count));
     if (trace_enable)
       lost_now = add_saturated(lost_now, 32'(upstream_lost));
-
-    reset_lost_now = (send_overflow && fifo_ready) ? '0 : reset_lost;
-    if (fifo_lost)
-      reset_lost_now = add_saturated(reset_lost_now,
-                                     add_saturated(32'(level_before), words_held_beyond));
   end
 
-  // Words held here are reported to the SRAM side, which counts them as lost
-  // when this domain is reset.
-  logic [3:0]  entering_count;
-  logic [10:0] queued_words;
+  // ===========================================================================
+  // Stream position
+  // ===========================================================================
+  // Both counts run modulo 2^32 and are cleared only when every trace domain
+  // is in reset, so they survive a reset of this domain. The accepted count
+  // takes every word loaded into the input stage and every upstream loss.
+  // The sent count takes each word written to the trace FIFO at its weight,
+  // one for an event and the count for an OVERFLOW word.
+  //
+  // Whenever the trace FIFO has been emptied by a reset, a SYNC word carrying
+  // the sent count goes ahead of everything else. While this domain is in
+  // reset the sent count follows the accepted count, because every word
+  // accepted before the reset has then either been sent or been lost.
+  logic [4:0]  accepted_step;
+  logic [4:0]  accepted_step_held;
+  logic [31:0] accepted;
+  logic [31:0] sent;
+  logic [31:0] picked_weight;
 
+  // The input stage loads nothing while this domain is in reset, so neither
+  // does the accepted count.
   always_comb begin
-    entering_count = '0;
-    for (int i = 0; i < SOURCES; i++) entering_count += 4'(entering.valid[i]);
+    accepted_step = trace_enable ? 5'(upstream_lost) : 5'd0;
+    for (int i = 0; i < 6; i++) accepted_step += 5'(trace_enable && events[i].valid);
+    accepted_step += 5'(trace_enable && timestamp_due);
+    if (!reset_n) accepted_step = '0;
   end
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) queued_words <= '0;
-    else queued_words <= queued_words + (row_push ? 11'(entering_count) : 11'd0)
-                                      - 11'(send_event && fifo_ready);
+  assign picked_weight = (picked_word[35:32] == TRACE_OVERFLOW) ? picked_word[31:0] : 32'd1;
+  assign sync_position = sent;
 
-  logic [31:0] held_lost;
+  always_ff @(posedge clk or negedge position_reset_n)
+    if (!position_reset_n) begin
+      accepted_step_held <= '0;
+      accepted           <= '0;
+      sent               <= '0;
+    end else begin
+      accepted_step_held <= accepted_step;
+      accepted           <= accepted + 32'(accepted_step_held);
+      if (!reset_n)                      sent <= accepted + 32'(accepted_step_held);
+      else if (send_event && fifo_ready) sent <= sent + picked_weight;
+    end
+
+  logic active_before;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      held_lost  <= '0;
-      words_held <= '0;
+      sync_due      <= 1'b1;
+      active_before <= 1'b0;
     end else begin
-      held_lost  <= add_saturated(lost, reset_lost);
-      words_held <= add_saturated(32'(queued_words), held_lost);
+      active_before <= fifo_active;
+      if (send_sync && fifo_ready)              sync_due <= 1'b0;
+      else if (active_before && !fifo_active)   sync_due <= 1'b1;
     end
 
   always_ff @(posedge clk or negedge reset_n)
@@ -183,9 +197,6 @@ module hy_host_trace_merge
       row_read      <= '0;
       consumed      <= '0;
       lost          <= '0;
-      reset_lost    <= '0;
-      level_before  <= '0;
-      active_before <= 1'b0;
     end else begin
       if (row_push) row_write <= row_write + 1'b1;
       if (row_pop) begin
@@ -195,9 +206,6 @@ module hy_host_trace_merge
         consumed <= consumed | pick;
       end
       lost          <= lost_now;
-      reset_lost    <= reset_lost_now;
-      level_before  <= fifo_level + LEVEL_BITS'(fifo_valid && fifo_ready);
-      active_before <= fifo_active;
     end
 
 endmodule

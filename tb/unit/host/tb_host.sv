@@ -205,7 +205,6 @@ module tb_host;
   int          burst_every = 0;
   logic        paced = 1'b0;
   logic        sources_on = 1'b0;
-  logic        trace_on = 1'b1;
   int          clock_index = 0;
 
   function automatic trace_event_t make_event(input int source, input int serial);
@@ -218,7 +217,18 @@ module tb_host;
     return event_word;
   endfunction
 
-  // Events are driven just after the core edge and recorded in merge order.
+  // Events are driven just after the core edge. The words that the merge
+  // takes are read from its input register half a clock later, checked
+  // against the events driven, and recorded in merge order with the
+  // TIMESTAMP words that the merge adds.
+  trace_event_t driven_events [6];
+  trace_event_t loaded_events [6];
+
+  initial for (int i = 0; i < 6; i++) begin
+    driven_events[i] = '0;
+    loaded_events[i] = '0;
+  end
+
   always @(posedge clk_core) begin
     trace_event_t next_events [6];
     logic         burst;
@@ -234,9 +244,9 @@ module tb_host;
       next_events[i] = '0;
       if (sources_on && core_reset_n && fire)
         next_events[i] = make_event(i, clock_index);
-      if (next_events[i].valid && trace_on)
-        expected_trace.push_back({next_events[i].kind, next_events[i].payload});
     end
+    loaded_events = driven_events;
+    driven_events = next_events;
     trace_dispatch <= next_events[0];
     trace_insert   <= next_events[1];
     trace_page     <= next_events[2];
@@ -244,6 +254,27 @@ module tb_host;
     trace_drop[0]  <= next_events[4];
     trace_drop[1]  <= next_events[5];
   end
+
+  always @(negedge clk_core)
+    for (int i = 1; i < 8; i++)
+      if (dut.merge.arriving.valid[i]) begin
+        if (i < 7 && (!loaded_events[i-1].valid ||
+                      dut.merge.arriving.word[i] !== {loaded_events[i-1].kind,
+                                                      loaded_events[i-1].payload})) begin
+          $display("ERROR merge input slot %0d holds %h, not the event driven", i,
+                   dut.merge.arriving.word[i]);
+          errors++;
+        end
+        expected_trace.push_back(dut.merge.arriving.word[i]);
+      end
+
+  // Core resets are asserted half a clock after an edge, after the input row
+  // of that edge has been recorded.
+  task automatic core_reset_start();
+    @(negedge clk_core);
+    #1;
+    core_reset_raw_n = 1'b0;
+  endtask
 
   task automatic trace_read(input int groups_wanted, output int groups_sent);
     logic [31:0] header;
@@ -280,67 +311,63 @@ module tb_host;
     end
   endtask
 
-  // Compare the received words with the expected ones. An OVERFLOW word
-  // skips its count of expected words, and TIMESTAMP words are checked apart.
+  // Compare the received words with the expected ones. Every run of
+  // OVERFLOW words must count exactly the expected words missing before the
+  // next word received, or before the end of the phase.
   int overflow_words = 0;
   int overflow_total = 0;
   int timestamps [$];
 
-  int resync = 0;
-  int resync_skipped = 0;
-
   task automatic decode_trace(input string phase);
     int matched = 0;
+    int counted = 0;
+    int phase_counted = 0;
+    int phase_missing = 0;
     while (received_trace.size() > 0) begin
       logic [35:0] word;
+      int          found;
       word = received_trace.pop_front();
       if (word[35:32] == TRACE_OVERFLOW) begin
         overflow_words++;
         overflow_total += int'(word[31:0]);
-        if (resync) begin
-          // After a reset the count is checked against the words really
-          // missing, found by searching for the next word received.
-          int skipped = 0;
-          int next = -1;
-          for (int i = 0; i < received_trace.size(); i++)
-            if (received_trace[i][35:32] != TRACE_OVERFLOW &&
-                received_trace[i][35:32] != TRACE_TIMESTAMP) begin
-              next = i;
-              break;
-            end
-          while (expected_trace.size() > 0 &&
-                 (next < 0 || expected_trace[0] != received_trace[next])) begin
-            void'(expected_trace.pop_front());
-            skipped++;
-          end
-          resync_skipped += skipped;
-          $display("%s: OVERFLOW counts %0d, %0d words were missing before %h", phase,
-                   word[31:0], skipped, next >= 0 ? received_trace[next] : 36'h0);
-        end else begin
-          for (int i = 0; i < int'(word[31:0]) && expected_trace.size() > 0; i++)
-            void'(expected_trace.pop_front());
-        end
-      end else if (word[35:32] == TRACE_TIMESTAMP) begin
-        timestamps.push_back(int'(word[31:0]));
-      end else if (expected_trace.size() == 0) begin
-        $display("ERROR %s: unexpected trace word %h", phase, word);
-        errors++;
-      end else begin
-        logic [35:0] wanted;
-        wanted = expected_trace.pop_front();
-        if (word !== wanted) begin
-          $display("ERROR %s: trace word %h, expected %h", phase, word, wanted);
-          errors++;
-          if (errors > 20) $finish;
-        end else matched++;
+        counted        += int'(word[31:0]);
+        phase_counted  += int'(word[31:0]);
+        continue;
       end
+      if (word[35:32] == TRACE_TIMESTAMP) timestamps.push_back(int'(word[31:0]));
+
+      found = -1;
+      for (int i = 0; i < expected_trace.size(); i++)
+        if (expected_trace[i] == word) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        $display("ERROR %s: trace word %h was never produced", phase, word);
+        errors++;
+        if (errors > 20) $finish;
+        continue;
+      end
+      if (found != counted) begin
+        $display("ERROR %s: OVERFLOW words count %0d, %0d words missing before %h", phase,
+                 counted, found, word);
+        errors++;
+        if (errors > 20) $finish;
+      end
+      phase_missing += found;
+      repeat (found + 1) void'(expected_trace.pop_front());
+      matched++;
+      counted = 0;
     end
-    if (expected_trace.size() != 0) begin
-      $display("ERROR %s: %0d expected trace words never arrived", phase, expected_trace.size());
+    if (expected_trace.size() != counted) begin
+      $display("ERROR %s: OVERFLOW words count %0d, %0d words missing at the end", phase,
+               counted, expected_trace.size());
       errors++;
-      expected_trace.delete();
     end
-    $display("%s: %0d trace words matched", phase, matched);
+    phase_missing += expected_trace.size();
+    expected_trace.delete();
+    $display("%s: %0d trace words matched, %0d lost, OVERFLOW counts %0d", phase, matched,
+             phase_missing, phase_counted);
   endtask
 
   // ===========================================================================
