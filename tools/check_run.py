@@ -169,6 +169,21 @@ def check_overflow(events, label, allowed, results):
     results.check(lost == 0, f"trace{label}: OVERFLOW words report {lost} lost words")
 
 
+def check_dropped(run, events, results):
+    """The OVERFLOW counts of the whole trace add up to TRACE_DROPPED exactly.
+    A dump emulated by the model has no registers and is not checked."""
+    if run.get("source") == "model":
+        return
+    registers = run.get("registers")
+    dropped = registers.get("trace_dropped") if isinstance(registers, dict) else None
+    if not isinstance(dropped, int):
+        results.fail("run.json: registers.trace_dropped missing")
+        return
+    counted = sum(event.payload for event in events if event.kind == TRACE_OVERFLOW)
+    results.check(counted == dropped,
+                  f"trace: OVERFLOW words count {counted} lost words, TRACE_DROPPED {dropped}")
+
+
 def swap_positions(events):
     """Each ROW_GROUP word as (DISPATCH words before it, trace position), by port."""
     swaps = [[], []]
@@ -442,6 +457,7 @@ def check(case_folder, dump_folder):
     entries = read_requests(case, results, may_drop)
     replies = read_replies(dump, results)
     events = read_trace(dump.trace_words, results)
+    check_dropped(dump.run, events, results)
     if split is None:
         check_half(case, entries, replies, events, may_drop, False, "none", "", results)
         return results
