@@ -95,6 +95,7 @@ module hy_host_parser #(
   // registered before it reaches the outbound queue.
   logic        stage_valid;
   logic [35:0] stage_word;
+  logic        stage_is_sync;
   logic        stage_take;
   logic        stage_load;
 
@@ -103,13 +104,15 @@ module hy_host_parser #(
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      stage_valid <= 1'b0;
-      stage_word  <= '0;
+      stage_valid   <= 1'b0;
+      stage_word    <= '0;
+      stage_is_sync <= 1'b0;
     end else if (!trace_active) begin
       stage_valid <= 1'b0;
     end else if (stage_load) begin
-      stage_valid <= 1'b1;
-      stage_word  <= trace_word;
+      stage_valid   <= 1'b1;
+      stage_word    <= trace_word;
+      stage_is_sync <= (trace_word[35:32] == TRACE_SYNC);
     end else if (stage_take) begin
       stage_valid <= 1'b0;
     end
@@ -137,7 +140,7 @@ module hy_host_parser #(
   logic [31:0] stage_payload;
   logic        stage_sent;
 
-  assign stage_sync      = stage_valid && (stage_word[35:32] == TRACE_SYNC);
+  assign stage_sync      = stage_valid && stage_is_sync;
   assign sync_wait       = stage_sync && stage_fresh;
   assign sync_silent     = stage_sync && !stage_fresh && sync_zero;
   assign stage_out_valid = stage_valid && !sync_wait && !sync_silent;
