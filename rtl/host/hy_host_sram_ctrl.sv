@@ -208,13 +208,13 @@ module hy_host_sram_ctrl
   // Readout position
   // ===========================================================================
   // The position of the next word offered to the readout FIFO follows every
-  // word read back, at its weight, and is set by each SYNC word. A word read
-  // back while the readout FIFO is in reset is lost there and still counted.
-  // After a reset of the usb side a SYNC word with the position goes into
-  // the readout FIFO ahead of any read, so the parser counts what the reset
-  // lost. Until the first SYNC word after a reset of this domain has been
-  // read back the position is unknown, and that SYNC word is then the first
-  // word of the readout FIFO in any case.
+  // word read back, at its weight, and is set by each SYNC word. After a
+  // reset of the usb side, the reads still in flight are discarded and
+  // counted, and then a SYNC word with the position goes into the readout
+  // FIFO ahead of any new read, so the parser counts what the reset lost.
+  // Until the first SYNC word after a reset of this domain has been read
+  // back the position is unknown, and once no read is in flight that SYNC
+  // word is still in the ring and will be the first word of the readout FIFO.
   logic        read_returned;
   logic [35:0] read_sample;
   logic        readout_room;
@@ -246,8 +246,9 @@ module hy_host_sram_ctrl
       end
 
       out_active_before <= out_active;
-      if (out_active_before && !out_active) sync_out_due <= 1'b1;
-      else if (send_sync_out || !position_known) sync_out_due <= 1'b0;
+      if (out_active_before && !out_active)                           sync_out_due <= 1'b1;
+      else if (send_sync_out)                                         sync_out_due <= 1'b0;
+      else if (!position_known && reads_in_flight == '0)             sync_out_due <= 1'b0;
     end
 
   logic [RING_BITS:0] level_up;
@@ -404,7 +405,7 @@ module hy_host_sram_ctrl
   end
 
   assign read_returned = reads_pending[READ_LATENCY];
-  assign out_valid     = read_returned || send_sync_out;
+  assign out_valid     = (read_returned && !sync_out_due) || send_sync_out;
   assign out_word      = read_returned ? read_sample : {TRACE_SYNC, out_position};
 
 endmodule

@@ -17,33 +17,39 @@ module hy_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             main_free;
+  // Each entry loads straight from the input, with no select in front of it,
+  // because the input usually comes from a block RAM output with a long
+  // clock-to-output. The ready seen by the source is a flop.
+  logic [WIDTH-1:0] entry [2];
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       count;
+  logic             push;
+  logic             pop;
 
-  // A word offered while the output stalls goes to the spare entry, so the
-  // ready seen by the source is a flop and never the consumer's decision.
-  assign in_ready  = !spare_valid;
-  assign main_free = !out_valid || out_ready;
+  assign in_ready  = !count[1];
+  assign out_valid = (count != 2'd0);
+  assign out_data  = entry[read_pointer];
+  assign push      = in_valid && in_ready;
+  assign pop       = out_valid && out_ready;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      out_valid   <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (main_free) begin
-      out_valid   <= spare_valid || in_valid;
-      spare_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
-      spare_valid <= 1'b1;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= 2'd0;
+    end else begin
+      if (push) write_pointer <= !write_pointer;
+      if (pop)  read_pointer  <= !read_pointer;
+      count <= count + 2'(push) - 2'(pop);
     end
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      out_data   <= '0;
-      spare_data <= '0;
-    end else begin
-      if (main_free)              out_data   <= spare_valid ? spare_data : in_data;
-      if (!main_free && in_ready) spare_data <= in_data;
+      entry[0] <= '0;
+      entry[1] <= '0;
+    end else if (push) begin
+      entry[write_pointer] <= in_data;
     end
 
 endmodule

@@ -328,6 +328,10 @@ module tb_host;
       int          found;
       word = received_trace.pop_front();
       if (word[35:32] == TRACE_OVERFLOW) begin
+        if (word[31:0] == '0) begin
+          $display("ERROR %s: OVERFLOW word with a zero count", phase);
+          errors++;
+        end
         overflow_words++;
         overflow_total += int'(word[31:0]);
         counted        += int'(word[31:0]);

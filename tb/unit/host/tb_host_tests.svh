@@ -258,6 +258,31 @@
       expect_read(16'h083, 32'h0);
     end
 
+    // A core reset while the ring is full leaves the SYNC word of the merge
+    // waiting in the SRAM controller until the host reads.
+    begin
+      overflow_words = 0;
+      trace_percent  = '{0, 1000, 0, 0, 0, 0};
+      burst_every    = 0;
+      sources_on     = 1'b1;
+      repeat ((1 << RING_BITS) + 3000) @(posedge clk_core);
+      core_reset_start();
+      repeat (3) @(posedge clk_core);
+      core_reset_raw_n = 1'b1;
+      repeat (500) @(posedge clk_core);
+      sources_on = 1'b0;
+      repeat (100) @(posedge clk_core);
+      write_ok(16'h080, 32'h0000_001F);
+      drain_trace();
+      decode_trace("core reset with the ring full");
+      if (overflow_words == 0) begin
+        $display("ERROR core reset with the ring full: no OVERFLOW word");
+        errors++;
+      end
+      repeat (100) @(posedge clk_core);
+      expect_read(16'h082, overflow_total);
+    end
+
     // =========================================================================
     // Resets of the SRAM, core and usb domains in mid-traffic
     // =========================================================================
