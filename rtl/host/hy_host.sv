@@ -221,7 +221,13 @@ module hy_host
   logic                  merge_valid;
   logic                  merge_ready;
   logic [35:0]           merge_word;
+
+  // Trace FIFO status left unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [TRACE_BITS-1:0] trace_write_level;
+  logic [TRACE_BITS-1:0] trace_read_level;
+  logic                  trace_read_active;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                  trace_write_active;
 
   assign trace_events[0] = trace_dispatch;
@@ -249,8 +255,6 @@ module hy_host
   logic                  fifo_out_valid;
   logic                  fifo_out_ready;
   logic [35:0]           fifo_out_word;
-  logic [TRACE_BITS-1:0] fifo_out_level;
-  logic                  fifo_out_active;
 
   hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH)) trace_fifo (
     .write_clk     (clk_core),
@@ -265,8 +269,8 @@ module hy_host
     .read_valid    (fifo_out_valid),
     .read_ready    (fifo_out_ready),
     .read_data     (fifo_out_word),
-    .read_level    (fifo_out_level),
-    .read_active   (fifo_out_active)
+    .read_level    (trace_read_level),
+    .read_active   (trace_read_active)
   );
 
   // The block RAM read enable and read pointer of the trace FIFO take a
