@@ -85,11 +85,8 @@ module hy_async_fifo #(
   // Write side
   // ===========================================================================
   logic [PTR_BITS-1:0] write_binary;
-  logic [PTR_BITS-1:0] write_binary_next;
   logic [PTR_BITS-1:0] read_gray_synced;
   logic [PTR_BITS-1:0] read_binary_synced;
-  logic [PTR_BITS-1:0] read_binary_decoded;
-  logic                write_full;
   logic                write_fire;
 
   hy_sync2 #(.WIDTH(PTR_BITS)) read_pointer_sync (
@@ -100,24 +97,14 @@ module hy_async_fifo #(
   );
 
   // The decoded pointer is registered to keep the Gray decode out of the
-  // level arithmetic. The extra clock only makes full and empty later. The
-  // full flag is formed a clock ahead from the same two values, so the
-  // memory write enable does not wait for the level subtraction.
-  assign read_binary_decoded = from_gray(read_gray_synced);
-  assign write_binary_next   = write_binary + PTR_BITS'(write_fire);
-
+  // level arithmetic. The extra clock only makes full and empty later.
   always_ff @(posedge write_clk or negedge write_side_n)
-    if (!write_side_n) begin
-      read_binary_synced <= '0;
-      write_full         <= 1'b0;
-    end else begin
-      read_binary_synced <= read_binary_decoded;
-      write_full         <= (write_binary_next - read_binary_decoded) == PTR_BITS'(DEPTH);
-    end
+    if (!write_side_n) read_binary_synced <= '0;
+    else               read_binary_synced <= from_gray(read_gray_synced);
 
-  assign write_level = write_binary - read_binary_synced;
-  assign write_ready = write_active && !write_full;
-  assign write_fire  = write_valid && write_ready;
+  assign write_level        = write_binary - read_binary_synced;
+  assign write_ready        = write_active && (write_level != PTR_BITS'(DEPTH));
+  assign write_fire         = write_valid && write_ready;
 
   always_ff @(posedge write_clk or negedge write_side_n)
     if (!write_side_n) begin
@@ -132,11 +119,8 @@ module hy_async_fifo #(
   // Read side
   // ===========================================================================
   logic [PTR_BITS-1:0] read_binary;
-  logic [PTR_BITS-1:0] read_binary_next;
   logic [PTR_BITS-1:0] write_gray_synced;
   logic [PTR_BITS-1:0] write_binary_synced;
-  logic [PTR_BITS-1:0] write_binary_decoded;
-  logic                read_any;
   logic                memory_read;
   logic                output_valid;
 
@@ -148,33 +132,13 @@ module hy_async_fifo #(
   );
 
   // First-word fall-through. The memory output register is the output stage,
-  // and it is read again only when its word is taken. The not-empty flag is
-  // formed a clock ahead, as the full flag is on the write side.
-  assign write_binary_decoded = from_gray(write_gray_synced);
-  assign read_binary_next     = read_binary + PTR_BITS'(memory_read);
-
+  // and it is read again only when its word is taken.
   always_ff @(posedge read_clk or negedge read_side_n)
-    if (!read_side_n) begin
-      write_binary_synced <= '0;
-      read_any            <= 1'b0;
-    end else begin
-      write_binary_synced <= write_binary_decoded;
-      read_any            <= read_binary_next != write_binary_decoded;
-    end
+    if (!read_side_n) write_binary_synced <= '0;
+    else              write_binary_synced <= from_gray(write_gray_synced);
 
-`ifndef SYNTHESIS
-  always_ff @(posedge read_clk)
-    if (read_side_n)
-      assert (read_any == (read_binary != write_binary_synced))
-        else $error("%m: registered not-empty flag differs from the pointers");
-
-  always_ff @(posedge write_clk)
-    if (write_side_n)
-      assert (write_full == (write_level == PTR_BITS'(DEPTH)))
-        else $error("%m: registered full flag differs from the pointers");
-`endif
-
-  assign memory_read = read_active && read_any && (!output_valid || read_ready);
+  assign memory_read = read_active && (read_binary != write_binary_synced) &&
+                       (!output_valid || read_ready);
   assign read_valid  = output_valid;
   assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(output_valid);
 
