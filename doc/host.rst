@@ -23,9 +23,11 @@ Block                          Clock        Function
 ``hy_host_csr``                core         register map, port and board controls
 ``hy_host_trace_merge``        core         six inputs and TIMESTAMP into one stream
 ``hy_async_fifo`` (trace)      core, sram   1K x 36, 2 DP16KD
+``hy_skid_buffer`` (capture)   sram         two words, registered ready to the trace FIFO
 ``hy_host_sram_ctrl``          sram         512K x 36 ring, OVERFLOW words
 ``hy_async_fifo`` (readout)    sram, usb    512 x 36, 1 DP16KD
-``hy_host_snapshot``           sram, core   ring counters for the CSRs, held-word counts
+``hy_host_snapshot``           sram, core   TRACE_WRITTEN and TRACE_LEVEL for the CSRs
+``hy_host_snapshot``           usb, core    TRACE_DROPPED for the CSRs
 =============================  ===========  ==============================================
 
 The ports are those of the specification, section 9.5 (Host, trace and
@@ -116,7 +118,9 @@ REG_READ with an error      header with the status, then a data word of zero
 unknown opcode              one header, status 3, bits 15:0 copied from the command
 TRACE_READ group count      min(groups wanted, ceil(W / 8)), W the words visible to
                             the parser when the command is decoded
-TRACE_READ words            exactly min(W, 8 x groups) trace words, the rest PAD
+TRACE_READ words            min(W, 8 x groups) words taken from the readout FIFO,
+                            the rest PAD, and a SYNC word with nothing lost takes
+                            no slot
 SRAM reset during a group   remaining slots of the open groups are PAD words
 ==========================  ======================================================
 
@@ -155,9 +159,11 @@ unused bits of RW registers      read as zero, writes ignored
 DOMAIN_RESET bits 1:0            read as zero
 INJECT                           a write in the same clock as inject_taken wins
 STATUS, PLL lock and MDIO input  synchronized into clk_core
-TRACE_WRITTEN, TRACE_DROPPED,    copied from clk_sram by a held-data snapshot,
-TRACE_LEVEL                      a few clocks old when read, and cleared by a
+TRACE_WRITTEN, TRACE_LEVEL       copied from clk_sram by a held-data snapshot,
+                                 a few clocks old when read, and cleared by a
                                  reset of the sram domain
+TRACE_DROPPED                    copied from clk_usb by a held-data snapshot, and
+                                 cleared only by a reset of all three domains
 ===============================  ===============================================
 
 4 Trace Capture
@@ -213,58 +219,109 @@ run in bursts of up to eight, and a read burst starts only when no trace word
 is waiting, so capture at one word a core clock (half of the SRAM cycles)
 keeps up. A word is read back no sooner than four clocks after its write.
 Reads are issued only while the readout FIFO has room for them and every read
-in flight. The trace FIFO output is registered in the controller before it is
-used. A word in that register has left the FIFO, so it is written as usual
-after a reset of the core side, and only the words still in the FIFO are
-counted as lost. The count waits until that register is empty, so the
-OVERFLOW word follows the older word. A count still waiting at a second reset
-is added to the new one.
+in flight. The trace FIFO is read into the two-word capture stage, whose
+ready is a register, so the block RAM clock enable and the read pointer of
+the FIFO depend only on that flag and the empty compare. The controller
+registers the word once more before its choice logic uses it.
 
 The choice is made a clock ahead, so the pointers, the level, the CE_N and
 WE_N stages and the loss count all start from a register. The choice looks at
 the state as the cycle in the current clock will leave it. The ring-full test
 is exact, taken from the level's top bit and a registered flag for a level of
 2^RING_BITS - 1. Where the next state depends on something not yet known (a
-reset of the core or usb side, or a count carried in a dropped OVERFLOW
-word), the choice takes the case that allows less and waits a clock. A
+count carried in a dropped OVERFLOW word, or a SYNC word that may not be
+dropped), the choice takes the case that allows less and waits a clock. A
 chosen write therefore always finds a word and a free place, and a chosen
 read always finds a visible word. A lost word reaches the loss count one
 clock after it is counted, and no write is chosen for that clock, so every
 OVERFLOW word carries its whole count. The readout room is compared against
 a registered sum of the words claimed in the readout FIFO, two clocks old,
-which can only make a read late.
+which can only make a read late. SYNC words are written to the ring like
+other words, so TRACE_WRITTEN and TRACE_LEVEL include them.
 
 5 Overflow and Resets
 =====================
 
-Trace never drops a word silently. Each place that can lose words counts them,
-and the OVERFLOW word is placed in the stream where the lost words would have
-been. The sources are listed below.
+Which words count as lost, and where their OVERFLOW word is placed, is
+defined in Hythe Dictionary Unifier Prototype: External Interface,
+section 5.3. This section describes how the design meets that definition.
 
-=======================  ==============================  ================================
-Loss                     Counted in                      OVERFLOW word placed
-=======================  ==============================  ================================
-merge queue full         merge, exact                    slot 0 of the next row
-ring full                SRAM controller, exact          next word written to the ring
-reset of core            SRAM controller, from the last  next word written to the ring
-                         trace FIFO level and the last
-                         merge count seen
-reset of sram            merge, from the last trace      next word into the trace FIFO
-                         FIFO level and the last ring
-                         and readout counts seen
-reset of usb             SRAM controller, from the last  directly into the readout FIFO,
-                         readout FIFO level              ahead of the ring
-=======================  ==============================  ================================
+5.1 Stream positions
+--------------------
+
+Every word of the stream has a weight, one for an event or TIMESTAMP word
+and the count for an OVERFLOW word. Three counters follow the stream
+position in that measure, modulo 2^32, as given below.
+
+======================  =========  ==============================================
+Counter                 Clock      Counts
+======================  =========  ==============================================
+accepted (merge)        core       every word taken into the input stage, and
+                                   every count on trace_ecc_lost
+sent (merge)            core       every word written to the trace FIFO, at its
+                                   weight, and set to the accepted count while
+                                   the core domain is in reset
+delivered (parser)      usb        every word placed into a response, at its
+                                   weight
+======================  =========  ==============================================
+
+These counters are reset only while all three domains are in reset
+together, through a reset synchronizer in each clock whose input is the OR
+of the three active-low resets. A reset of one or two domains leaves them
+running, so the merge and the parser each keep their position across a reset
+of their own domain. The merge and the parser are also held in reset until
+their counters have left it, so that no word is taken before it is counted.
+
+A SYNC word (type 0x8) carries a position. The merge writes one, with its
+sent count, as the first word after the trace FIFO has been emptied by a
+reset of either side. The SRAM controller follows the position of every word
+that it reads back from the ring, and after a reset of the usb side it writes
+a SYNC word with that position into the readout FIFO before any read. Until
+the first SYNC word after a reset of the sram domain has been read back the
+controller does not know the position, and in that case the merge's SYNC
+word is the first word of the readout FIFO anyway. When the parser takes a
+SYNC word, the difference between its position and the delivered count is
+exactly the weight of the words lost in between. The parser sends it as an
+OVERFLOW word with that count, or takes the word without a slot when the
+difference is zero, and sets the delivered count to the position. The
+difference is registered and used from the second clock that the word spends
+in the parser stage, so a SYNC word costs one clock of readout.
+
+The SRAM controller never drops a SYNC word at a full ring. The word waits
+in its input register for room, and any words behind it back up into the
+trace FIFO and the merge, where they are counted if the merge queue fills.
+TRACE_DROPPED is summed in the parser from the OVERFLOW words that it places
+into responses, so it matches the stream by construction.
+
+5.2 Losses and their counts
+---------------------------
+
+Each cause of loss is counted at one place, as given below.
+
+=======================  ==================================  ==============================
+Loss                     Counted by                          OVERFLOW word placed
+=======================  ==================================  ==============================
+merge queue full         merge, into slot 0 of the next row  in the stream at the loss
+ring full                SRAM controller, dropped words at   next word written to the ring
+                         their weight
+reset of core            parser, from the merge's SYNC word  in place of that SYNC word
+reset of sram            parser, from the merge's SYNC word  in place of that SYNC word
+reset of usb             parser, from the SRAM controller's  in place of that SYNC word
+                         SYNC word
+=======================  ==================================  ==============================
 
 An OVERFLOW word that meets another OVERFLOW word in the SRAM controller is
-merged into one word with the sum. Counts saturate at 0xFFFFFFFF.
+merged into one word with the sum. Counts saturate at 0xFFFFFFFF, and the
+positions are then no longer exact. A full ring can hold a SYNC word for as
+long as the host does not read, which delays the count of that reset but
+does not change it.
 
-Counts taken across a reset are built from the last values seen across the
-crossing, so they can be short by the words moved in the last few clocks
-before the reset. The testbench measured shortfalls of up to 10 words for
-core and sram resets, and of two words for a usb reset (the words held in
-the output stages of the readout FIFO and of the parser), and it fails when a
-count is long, or short by more than 16 (2 for a usb reset).
+The position counters are updated by logic that the reset of their own
+domain clears asynchronously. A reset asserted within the setup window of a
+clock edge can therefore leave the count wrong by up to the words of that
+one edge, while those words themselves may or may not have been taken. A
+reset asserted away from the edge, and every simulation, gives the exact
+count.
 
 6 Asynchronous FIFO
 ===================
@@ -297,8 +354,19 @@ rules of section 8.4 on the forwarded clock pin and checks that write data is
 driven at its edge and that OE_N stays low through every read window. At
 every clk_usb edge the testbench also checks that the drive enables of banks
 4 and 7 agree, and assertions in the SRAM controller check that every write
-cycle finds a word and a free place and every read cycle a visible word. The
-tests are listed below.
+cycle finds a word and a free place and every read cycle a visible word.
+
+The testbench takes the words produced from the input stage of the merge,
+half a clock after each edge, and checks each against the event that it
+drove. It asserts a core reset half a clock after an edge, after that
+clock's row has been recorded. Every received word must be the next
+expected word, except that a run of OVERFLOW words must count exactly the
+expected words skipped before the next word received, or before the end of
+the phase. The previous design, which took reset counts from the last FIFO
+levels seen across each crossing, failed this check on seed 1 with 6 errors
+(303 words counted for 309 lost at an sram reset, 171 for 179 at a core
+reset, 341 for 343 at a usb reset, and TRACE_DROPPED cleared by the sram
+reset). The tests are listed below.
 
 ====================================  ====================================================
 Test                                  Checks
@@ -311,11 +379,12 @@ core domain in reset                  status 1 while in reset, status 1 for a re
                                       in flight, correct access in the first clock after
 random capture with bursts            every word read back through TRACE_READ in order
 one word a clock with bursts          no loss, every word in order
-merge overload (1.24 words a clock)   each OVERFLOW count equal to the words missing
+merge overload (1.24 words a clock)   every run of OVERFLOW words equal to the words
+                                      missing, TRACE_DROPPED equal to the total
 ring full                             ring level 4,096, one OVERFLOW word with the exact
                                       count, TRACE_DROPPED equal to the total
-sram, core and usb resets             OVERFLOW word present, count within the bound
-in mid-traffic                        of section 5, traffic resumes
+sram, core and usb resets             OVERFLOW counts equal to the words missing,
+in mid-traffic                        TRACE_DROPPED equal to the total, traffic resumes
 timestamps                            TIMESTAMP every 16 core clocks at period 4
 ====================================  ====================================================
 

@@ -249,7 +249,7 @@ Address  Name               Access  Reset         Contents
 0x060    PORT1 block        --      --            per-port registers of section 4.3
 0x080    TRACE_CONTROL      RW      0x00000010    [4:0] timestamp period, log2 core clocks
 0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
-0x082    TRACE_DROPPED      RO      0             words counted into overflow words
+0x082    TRACE_DROPPED      RO      0             sum of the OVERFLOW counts read (section 5.3)
 0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
 =======  =================  ======  ============  ==============================================
 
@@ -314,8 +314,10 @@ Type  Name         Payload
                    [15:0] page index
 0x5   ERROR        [31:28] source, [27:0] detail (section 5.2)
 0x6   TIMESTAMP    core clock count bits 31:0
-0x7   OVERFLOW     number of words lost since the previous word written
+0x7   OVERFLOW     number of words lost at this place in the stream
 ====  ===========  ============================================================
+
+Type 0x8 is used inside the design and never appears in a response.
 
 One INSERT word is written for every retired value, in retirement order, so
 the INSERT words of a trace give the insertion order directly. A trace
@@ -341,10 +343,58 @@ Source  Event                Detail
 5.3 Overflow
 ------------
 
-Trace never drops a word silently. When the trace FIFO or the SRAM ring has
-no room, the word is dropped and counted. The next word that is written is
-an OVERFLOW word carrying the count, and the count restarts. Words discarded
-by a reset of the core, SRAM or USB domain are counted in the same way.
+Trace never drops a word silently. Every word that the design produces is
+either read by the host or counted in an OVERFLOW word, and the terms are
+defined as follows.
+
+* A word is produced when the trace merge takes it into its input stage.
+  These are the words of the six trace inputs and the TIMESTAMP words, taken
+  only while CONTROL.trace_enable is set. An ECC event that found no free
+  ERROR word is a word produced and lost in the same clock.
+* A word is read when the design places it into a TRACE_READ response.
+* A word is lost when it is produced and never read. An OVERFLOW word with
+  count n stands for n lost words and is not itself a lost or produced word.
+
+Once every produced word has been read or lost, the sum of the counts of
+all OVERFLOW words read equals the number of lost words exactly, and
+TRACE_DROPPED equals that sum. Each OVERFLOW word is placed where its words
+were lost. Every word read before it was produced before those words, and
+every word read after it was produced after them. Adjacent OVERFLOW words
+may divide a loss between them in any way, so only the sum of a run of
+adjacent OVERFLOW words is defined. An OVERFLOW count is never zero.
+
+The causes of loss are listed below. A word that is in flight inside a
+crossing, FIFO or stage when a domain is reset is lost if that storage is
+cleared by the reset, and it is read as usual otherwise.
+
+=====================  =============================================  ==============================
+Cause                  Words lost                                     OVERFLOW word placed
+=====================  =============================================  ==============================
+merge queue full       every word of a clock whose row finds the      in the next row taken into the
+                       16-row queue full                              queue, ahead of its words
+ECC event unrecorded   each event counted on trace_ecc_lost           as for a full merge queue
+SRAM ring full         each word that finds the ring full, an         next word written to the ring
+                       OVERFLOW word by its count
+core reset             every word in the trace merge and in the       first word after the reset
+                       trace FIFO
+sram reset             every word in the trace FIFO, the SRAM         first word after the reset
+                       controller, the ring, the readout FIFO and
+                       the readout stage of the parser
+usb reset              every word in the readout FIFO and the         first word after the reset
+                       readout stage of the parser, and every word
+                       read back from the ring while the readout
+                       FIFO is in reset
+=====================  =============================================  ==============================
+
+A reset of several domains loses the union of their words, counted in one
+place. Words already placed in a response when the usb domain is reset
+count as read, although the host does not receive the rest of that response
+(section 8.2). A reset of all three domains together, as at a board reset,
+starts the trace afresh, and words produced before it are neither read nor
+counted. TRACE_DROPPED is kept with the readout and is cleared only by that
+reset. Its copy in the register map is a few clocks old and reads zero for a
+few clocks after a core reset. The counts saturate at 0xFFFFFFFF, and a loss
+that reaches that figure is no longer exact.
 
 6 Bus Cycles
 ============
@@ -765,8 +815,9 @@ The trace cases are given below.
 ==========================================  ===================================================
 Case                                        Outcome
 ==========================================  ===================================================
-trace FIFO or SRAM ring full                The word is dropped and counted. The next word
-                                            written is an OVERFLOW word with the count.
+merge queue or SRAM ring full               The word is dropped and counted. An OVERFLOW word
+                                            with the count is placed where it was lost
+                                            (section 5.3).
 several events in one core clock            Written in the order DISPATCH, INSERT, ROW_GROUP or
                                             DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
                                             TIMESTAMP, after any OVERFLOW word that is due.
@@ -776,8 +827,13 @@ capture and readout on the SRAM             A word is never read before its writ
                                             cycles is free.
 TRACE_READ with fewer words waiting than    The number of groups is fixed from the words
 groups wanted                               waiting when the header is sent, and the last group
-                                            is completed with PAD words.
+                                            is completed with PAD words. A position word that
+                                            reports no loss takes no slot, so a response may
+                                            end in more PAD words than the words waiting imply.
 an sram reset during a TRACE_READ           The rest of the open group is filled with PAD words,
-                                            and the lost words are counted into the next
-                                            OVERFLOW word.
+                                            and the lost words are counted exactly
+                                            (section 5.3).
+a reset of the core, sram or usb domain     The words lost are counted exactly and reported in
+in mid-traffic                              one or more adjacent OVERFLOW words at the place of
+                                            the loss (section 5.3).
 ==========================================  ===================================================

@@ -92,9 +92,9 @@ both of its sides are out of reset.
 Reset       Effect on the other domains
 ==========  ==========================================================================
 core        All table, remap and row-group state is lost. Both receive buffers and
-            both transmit buffers are emptied, the trace FIFO is emptied and its
-            words are counted into the next overflow marker. Register requests in
-            flight are answered with an error.
+            both transmit buffers are emptied, the trace merge and the trace FIFO
+            are emptied and their words are counted into an overflow marker.
+            Register requests in flight are answered with an error.
 rx0/rx1     The receive MAC of that port stops and its partial frame is discarded.
             Committed frames stay in the receive buffer and are drained and answered
             by the core (section 2.3). The other port and the core run on.
@@ -103,7 +103,8 @@ tx          Both transmit MACs stop at once, a frame on the wire is cut short an
             discarded and counted. Receive and insertion run on.
 sram        The SRAM ring is emptied. Trace words that are lost are counted into the
             next overflow marker. The core runs on.
-usb         Host commands in flight are lost. The core runs on and trace capture
+usb         Host commands in flight are lost. Trace words in the readout path are
+            counted into an overflow marker. The core runs on and trace capture
             continues into the SRAM.
 ==========  ==========================================================================
 
@@ -342,7 +343,10 @@ beyond what they state.
 =======
 
 The trace words, error sources and overflow rule are given in Hythe
-Dictionary Unifier Prototype: External Interface, section 5.
+Dictionary Unifier Prototype: External Interface, section 5. The overflow
+markers count the lost words exactly, whether they were lost to a full queue
+or ring or to a reset of the core, sram or usb domain, and each marker is
+placed where its words were lost.
 
 8 Host Bridge
 =============
