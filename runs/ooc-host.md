@@ -137,3 +137,54 @@ The new testbench check of the two drive enables was tried on a copy of the brid
 ### Not run or not checked
 
 The full design was not placed and routed again, so the figures of the routed design and the placement of the two drive-enable registers beside their banks are not confirmed. Out of context the pins are not pads, so the long route to bank 4 does not appear in these runs at all. Hold time is not reported by this flow. The readout write rate of four words in five clocks was not measured against the bridge model beyond the unit tests. Hythe Dictionary Unifier Prototype: External Interface, section 6.1, still says that the design's outputs act one clock after it decides them, and section 7.5 speaks of one fabric stage behind the bank 4 pins. Both describe the design before the fabric stages and are not changed here.
+
+## Registered trace FIFO ready and exact loss count
+
+The worst clk_sram path of the routed full design ran from the controller's registers through its cycle choice and `in_ready` into the read enable of the trace FIFO, and through the empty compare of the FIFO into the block RAM clock enable (7.97 ns of 10 ns on seed 1). The cause is that the FIFO's first-word fall-through output is the block RAM output register, so its read enable must know in the same clock whether the consumer takes the word. Out of context the unit reached 134.32 MHz on seed 1, and the figures moved by several MHz between nearly equal netlists.
+
+### Fix
+
+A two-entry stage (`hy_skid_buffer`) now sits between the trace FIFO and the SRAM controller. Its ready is a flop, so the read enable and read pointer of the FIFO depend only on that flag, the output flag and the empty compare, and the cycle choice drives only the stage. Both entries load straight from the block RAM output with no select in front. The same change moved the trace loss count to stream positions carried in SYNC words, as described in the host datasheet, section 5. This removed the reset loss sums, the readout loss path and the held-word snapshot from clk_sram, and added a 32-bit position adder to the readout side and a 32-bit position and difference to the parser in clk_usb.
+
+### Results
+
+Each row is one synthesis routed on the seeds shown, with the commands of `make ooc-host` (seeds 2 and 3 run by hand with the same nextpnr options and the same netlist). The "before" row is the RTL before the change, re-run on seed 1 only, and its seeds 2 and 3 are those recorded above for the same RTL.
+
+| RTL | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| before | 1 | 134.32 MHz | 147.17 MHz | 82.50 MHz |
+| before | 2 | 144.61 MHz | 148.10 MHz | 80.67 MHz |
+| before | 3 | 141.62 MHz | 142.61 MHz | 77.23 MHz |
+| capture stage with a select, first position logic | 1 | 146.41 MHz | 137.87 MHz | 75.07 MHz |
+| SYNC type decoded into the parser stage | 1 | 136.30 MHz | 138.48 MHz | 76.03 MHz |
+| SYNC type decoded into the parser stage | 2 | 142.69 MHz | 137.32 MHz | 74.32 MHz |
+| SYNC type decoded into the parser stage | 3 | 142.47 MHz | 140.90 MHz | 77.13 MHz |
+| FIFO flags formed a clock ahead (withdrawn) | 1 | 102.84 MHz | 98.27 MHz | 76.60 MHz |
+| FIFO flags formed a clock ahead (withdrawn) | 2 | 104.65 MHz | 94.75 MHz | 73.20 MHz |
+| FIFO flags formed a clock ahead (withdrawn) | 3 | 102.64 MHz | 96.45 MHz | 74.44 MHz |
+| after | 1 | 139.61 MHz | 142.92 MHz | 74.58 MHz |
+| after | 2 | 152.02 MHz | 139.26 MHz | 75.06 MHz |
+| after | 3 | 147.49 MHz | 138.06 MHz | 72.39 MHz |
+
+`make ooc-host` passes on seed 1 with the lines below.
+
+```
+Info: Max frequency for clock  'clk_usb': 142.92 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sram': 139.61 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 74.58 MHz (PASS at 67.00 MHz)
+```
+
+The trace FIFO read enable is no longer on any worst path. On seed 1 the clk_sram path is the one that limited the "before" run on the same seed, inside the readout FIFO from its synchronized read pointer through the level subtraction and full compare to the block RAM write enable (2.29 ns of logic in 7.16 ns). On seeds 2 and 3, and on the first netlist, it is the block RAM output of the trace FIFO into the capture stage, where 5.05 ns of clock-to-output leaves about 1.5 to 2 ns for routing.
+
+```
+Info:      setup  0.23  7.16 Source readout_fifo.storage.memory.0.0.ADA3
+Info:   clk-to-q  5.05  5.05 Source trace_fifo.storage.memory.0.1.DOB17
+```
+
+The clk_usb path now runs from the block RAM output of the readout FIFO into the SYNC flag of the parser stage (5.25 ns of logic, mostly clock-to-output, in 7.00 ns), and on seeds 2 and 3 from the readout FIFO output flag through the parser's take into the bridge's response register. The placed design uses 4,377 LUTs (4,782 before), 2,589 flip-flops (2,856 before), 89 LUT RAMs and 3 DP16KD.
+
+One attempt was withdrawn. Forming the full and not-empty flags of `hy_async_fifo` a clock ahead, from the next pointer and the freshly decoded synchronized pointer, put the Gray decode (eight LUT levels as Yosys builds it) back into the flag paths, and clk_sram and clk_usb fell to about 100 MHz on all three seeds. The FIFO was returned to its registered decode. The port, engine and core unit tests were run on that version and passed.
+
+### Not met or not checked
+
+The aim of 140 MHz on clk_sram is met on seeds 2 and 3 but missed by 0.39 MHz on seed 1, where the readout FIFO's own full compare limits it. The 133 MHz targets of the make target are met on all three seeds. The full design was not placed and routed, so the 7.97 ns path of the routed design is not re-measured. A routed run with `--detailed-timing-report` on seed 1 lists the new TRACE_DROPPED snapshot (`dropped_cross.held`, 32 bits, 1.88 ns) as a crossing checked against the smaller period. `tools/timing_report.py` fails on that run for `register_response` (9.02 ns) and `inject_taken`, because out of context the nets lack the `host.` prefix that `flow/held_crossings.txt` matches, and this was not compared with a run of the earlier RTL. Hold time is not reported by this flow.
