@@ -865,8 +865,10 @@ core    register command issued by the bridge side       Refused with status 1 a
                                                          after both the core and the usb domain. The next
                                                          command is performed.
 sram    trace words waiting in the merge                 The words are kept. The first word written to the
-                                                         SRAM is an OVERFLOW word that counts the words lost
-                                                         to the reset, and the waiting words follow it.
+                                                         SRAM is the stream position word that follows every
+                                                         reset, and the waiting words follow it. The readout
+                                                         turns that word into the OVERFLOW word of the loss
+                                                         (section 5.3).
 tx      requests waiting in both receive buffers         Kept. A request is not started while the transmit
                                                          side is in reset, so it waits in its receive buffer
                                                          and is answered after the release. Only a reply that
@@ -879,13 +881,12 @@ rx1     as rx0                                           As rx0.
 9.2 Trace loss count
 --------------------
 
-The count of an OVERFLOW word is a number of event words, so OVERFLOW words
-themselves are never counted. Where an OVERFLOW word is itself lost, its count
-is carried into the next one. Over a run that is read out to the end, the sum
-of the OVERFLOW counts read equals exactly the number of event words that were
-registered by the trace merge, or reported lost by the insertion engine, and
-never read. TRACE_DROPPED restarts at an SRAM reset and then holds the sum of
-the counts of the OVERFLOW words written since.
+The count of an OVERFLOW word is a number of produced words, so OVERFLOW
+words themselves are never counted. Over a run that is read out to the end,
+the sum of the OVERFLOW counts read equals exactly the number of produced
+words that were never read, and TRACE_DROPPED equals that sum (section 5.3).
+The testbench counts the words that the trace merge takes and those that the
+insertion engine reports lost, and compares them with both.
 
 9.3 Bridge reset pin
 --------------------

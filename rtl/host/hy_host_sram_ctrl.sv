@@ -37,7 +37,6 @@ module hy_host_sram_ctrl
 
   localparam int         READ_LATENCY = 6;
   localparam int         TOP          = (1 << RING_BITS) - 1;
-  localparam logic [3:0] TRACE_SYNC   = 4'h8;
 
   // ===========================================================================
   // Input stage

@@ -25,7 +25,6 @@ module hy_host_trace_merge
 
   localparam int         SOURCES    = 8;
   localparam int         ROW_BITS   = $clog2(ROWS);
-  localparam logic [3:0] TRACE_SYNC = 4'h8;
 
   typedef struct packed {
     logic [SOURCES-1:0]       valid;

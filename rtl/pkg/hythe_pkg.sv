@@ -202,7 +202,9 @@ package hythe_pkg;
     TRACE_DATA_PAGE  = 4'h4,
     TRACE_ERROR      = 4'h5,
     TRACE_TIMESTAMP  = 4'h6,
-    TRACE_OVERFLOW   = 4'h7
+    TRACE_OVERFLOW   = 4'h7,
+    // stream position after a reset, turned into OVERFLOW at the readout
+    TRACE_SYNC       = 4'h8
   } trace_type_e;
 
   typedef struct packed {

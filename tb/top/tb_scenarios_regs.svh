@@ -165,10 +165,12 @@
     if (!`TB_TRACE_MERGE.fifo_valid)
       fail("no trace word waiting in the first SRAM clock");
 
+    // The readout turns the position word into the OVERFLOW word of the loss,
+    // which the trace loss check then counts.
     @(posedge `TB_SRAM_CLOCK iff `TB_SRAM_CTRL.cycle_write);
     first_word = `TB_SRAM_CTRL.write_word;
-    if (first_word[35:32] != TRACE_OVERFLOW || first_word[31:0] == 0)
-      fail($sformatf("first SRAM write after its reset is %h, not an OVERFLOW word", first_word));
+    if (first_word[35:32] != TRACE_SYNC)
+      fail($sformatf("first SRAM write after its reset is %h, not the position word", first_word));
     release_host();
 
     #2000.0;
