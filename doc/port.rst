@@ -342,19 +342,20 @@ results of the committed seed (1) are given below, with the range over seeds
 ==========  ======  =========  ==============  =====================================
 Clock       Target  Fmax       Seeds 1 to 3    Limiting path
 ==========  ======  =========  ==============  =====================================
-clk_rx      167     176.99     167.7 to 177.0  write address and frame check carries
-clk_tx      167     156.74     147.2 to 156.7  DP16KD read output (5.05 ns) into
-                                               read_stage
-clk_core    67      133.90     123.2 to 133.9  transmit frames-sent crossing into
-                                               tx_space
+clk_rx      167     154.82     154.8 to 176.3  write address and drop flag carries
+clk_tx      167     172.32     160.3 to 185.3  frame sequencer, byte position to a
+                                               clock enable
+clk_core    67      127.60     124.6 to 130.1  decoded receive commit and peak
+                                               crossings into status enables
 ==========  ======  =========  ==============  =====================================
 
-clk_tx misses its target because the block RAM read output leaves under 1 ns
-for the route to the first flip-flop at 167 MHz. At the real 125 MHz the
-worst of these paths has 1.2 ns of slack. The output register of the DP16KD
-would remove the path and take the place of read_stage.
+The transmit buffer is read through the DP16KD output register (the
+OUTPUT_REG option of ``hy_sram_2clk``), which removed the 5.05 ns block RAM
+output from the clk_tx paths. clk_tx misses the target on seed 2 and clk_rx
+on seed 1. Both are logic depth in the MACs, and both clocks meet 125 MHz in
+the full design on every seed (runs/pnr.md).
 
-The unit uses 2,923 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
-1,843 flip-flops and 6 DP16KD, against the estimate of 4,200 LUTs and 6 block
+The unit uses 2,911 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
+1,811 flip-flops and 6 DP16KD, against the estimate of 4,200 LUTs and 6 block
 RAMs a port. The I/O cells, the pin paths and the bit-to-bit skew of the Gray
 buses are not covered by this run.

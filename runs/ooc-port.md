@@ -83,8 +83,42 @@ Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
 | 11  | same netlist, seed 3                                          | 172.50 | 155.52 | 123.17   |
 | 11  | seed 1, `--placer sa`                                         | 167.79 | 159.26 | 124.12   |
 | 11  | seed 1, `--placer-heap-timingweight 30`                       | 161.47 | 147.71 | 129.18   |
+| 12  | DP16KD output register on the transmit buffer read            | 154.82 | 172.32 | 127.60   |
+| 12  | same netlist, seed 2                                          | 176.27 | 160.26 | 130.11   |
+| 12  | same netlist, seed 3                                          | 169.03 | 185.32 | 124.55   |
 
-The resources of run 11 are given below.
+## Output register of the transmit buffer
+
+Run 12 adds the OUTPUT_REG option to `hy_sram_2clk`. With it set, the wrapper
+instantiates each 18-bit slice as a DP16KD with REGMODE_B OUTREG and OCEB
+tied high, because Yosys does not map a register behind the read port into
+the block. The transmit buffer uses it, and read_stage is gone, so the payload
+word is loaded from the block's own output register in the same clock as
+before. The synthesis of this run goes through `flow/synth.tcl`, which declares
+the DP16KD with its parameters to `read_slang`. `make test-port` passed on
+the changed RTL.
+
+The block RAM path left the clk_tx report on all three seeds. clk_tx reaches
+160.26 to 185.32 MHz, and its worst path is now the frame sequencer of the
+transmit MAC, from the byte position through about seven LUT levels to a
+clock enable (5.80 ns on seed 1, 6.24 ns on seed 2). clk_rx reaches 154.82 to
+176.27 MHz, against 167.73 to 176.99 for run 11, and its worst path on seed 1
+runs from the receive buffer write address through five LUT levels and a
+carry chain to the drop flags of the receive MAC (6.46 ns). The receive RTL
+did not change between runs 11 and 12, so the move of clk_rx is placement
+spread on a changed netlist. Seed 2 misses clk_tx and seed 1 misses clk_rx
+against 167 MHz, so the out-of-context target stays open (known issue K1).
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_mac.position_TRELLIS_FF_Q.Q      (seed 2)
+Info: 1.92 ns logic, 4.32 ns routing
+ERROR: Max frequency for clock   'clk_tx': 160.26 MHz (FAIL at 167.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source rx_buffer.write_address_..._TRELLIS_FF_Q.Q   (seed 1)
+ERROR: Max frequency for clock   'clk_rx': 154.82 MHz (FAIL at 167.00 MHz)
+```
+
+Run 12 uses 2,911 TRELLIS_COMB, 1,811 TRELLIS_FF, 18 TRELLIS_RAMW and 6
+DP16KD. The resources of run 11 are given below.
 
 | Resource     | Used  |
 |--------------|------:|
@@ -99,7 +133,7 @@ nextpnr does not constrain them.
 
 ## Not checked
 
-clk_tx does not meet 167 MHz, as above. The I/O cells, the DELAYG setting and the pin paths
+On run 12, clk_tx misses 167 MHz on seed 2 and clk_rx on seed 1, as above. The I/O cells, the DELAYG setting and the pin paths
 were not timed, and belong to the receive and transmit budgets of the
 interface document. The skew between the bits of each Gray bus was not
 extracted from the routed delays. The RTL changed between the numbered
