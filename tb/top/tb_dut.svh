@@ -45,3 +45,16 @@
     .sram_adv_ld    (sram_adv_ld),
     .sram_oe_n      (sram_oe_n)
   );
+
+  // ===========================================================================
+  // PHY management pins
+  // ===========================================================================
+  // The board pulls each MDIO line up. The PHY model instances carry only the
+  // RGMII pins, so their management pins are connected here.
+  for (genvar p = 0; p < 2; p++) begin : management
+    pullup (phy_mdio[p]);
+
+    assign phy[p].model.mdc      = phy_mdc[p];
+    assign phy[p].model.mdio_pin = phy_mdio[p];
+    assign phy_mdio[p]           = phy[p].model.mdio_drive ? phy[p].model.mdio_value : 1'bz;
+  end
