@@ -259,8 +259,8 @@ Address  Name               Access  Reset         Contents
 The per-port registers are given below as offsets from 0x040 for port 0 and
 0x060 for port 1. Configuration may be changed only while ENABLE is clear.
 The host drives the PHY management interface through MDIO_CONTROL, and sets
-the PHYs to RGMII-ID mode at bring-up (section 7.3 gives the transmit delay
-setting that the budget needs).
+the PHYs to RGMII-ID mode at bring-up, with the receive clock delay on and
+the transmit clock delay off (section 7.3).
 
 ======  =================  ======  ==============  ===========================================
 Offset  Name               Access  Reset           Contents
@@ -288,6 +288,15 @@ Offset  Name               Access  Reset           Contents
 0x17    PAGES_BAD          RO      0               BAD_PAGE replies and dropped short pages
 0x18    ROW_GROUPS_FAILED  RO      0
 ======  =================  ======  ==============  ===========================================
+
+The host runs IEEE 802.3 clause 22 management frames by writing
+MDIO_CONTROL once for every MDC edge. MDC and the MDIO output reach the pins
+one core clock after the write. MDIO input shows the pin four core clocks
+(80 ns) late, through the I/O register, one flop and a two-flop synchronizer.
+A PHY drives a read bit up to 300 ns after the rising edge of MDC, so the host
+samples it no earlier than 380 ns after that edge. In a read frame the host
+clears MDIO drive in the low half of the first turnaround bit, and the PHY
+drives zero in the second turnaround bit and then the 16 data bits.
 
 5 Trace
 =======
@@ -529,6 +538,13 @@ TXD and TX_CTL at the PHY  slow    0.229           0.229
 =========================  ======  ==============  =============
 
 .. end io_budget rgmii-tx-results
+
+Both delays are set by the host over MDIO at bring-up. The register that
+holds them depends on the PHY that is fitted and is a board assumption. The
+PHY model of the testbench keeps them in register 0x14, bit 1 the receive
+clock delay and bit 0 the transmit clock delay, with a reset value of 0x0002.
+With its receive delay off, RXC reaches the pins edge-aligned with the data
+and the receive capture fails.
 
 7.4 Trace SRAM
 --------------
