@@ -314,7 +314,6 @@ module tb_rgmii_phy #(
   real period_now;
   real ppm_now;
   int  pause_deferrals;
-  int  pause_violations;
 
   function automatic real drift_ppm(input real now);
     real phase;
@@ -333,7 +332,6 @@ module tb_rgmii_phy #(
     rxd              = 4'h0;
     rx_ctl           = 1'b0;
     pause_deferrals  = 0;
-    pause_violations = 0;
     forever begin
       if (!phy_reset_n || clock_stop) begin
         rxc = 1'b0;
@@ -356,7 +354,6 @@ module tb_rgmii_phy #(
         end
         if (symbol[10] && $realtime < pause_until) begin
           $display("ERROR port%0d: frame started inside a PAUSE at %t", PORT, $realtime);
-          pause_violations++;
           errors++;
         end
 
