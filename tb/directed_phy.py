@@ -20,7 +20,6 @@ def case_pause(g, seed=601):
         values = chain + b.values(3 * g.MAX_DICT_VALUES)
         b.dictionary(port, 30 + port, values)
         b.data(port, 30 + port, len(values), 4, 724)
-        b.wait(port)
         b.mark(port, "hold", 2)
     return b
 

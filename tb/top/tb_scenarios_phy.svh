@@ -94,6 +94,7 @@
   // ===========================================================================
   localparam logic [15:0] PAUSE_TEST_QUANTA = 16'h0080;
   localparam int          PAUSE_RECORDS     = 256;
+  localparam int          REPLY_LIMIT_US    = 3000;
   localparam real         CLK_TX_PERIOD     = 8.0;
   localparam real         LONGEST_FRAME     = 1538.0 * 8.0;   // ns on the wire, with gap
 
@@ -144,6 +145,7 @@
 
   task automatic scenario_pause();
     logic [31:0] value;
+    int          waited;
 
     // PAUSE_QUANTA is configuration, written with the port disabled
     for (int port = 0; port < 2; port++) begin
@@ -157,8 +159,16 @@
     pause_marks_watched = 2'b11;
     release_streams();
 
+    // Every frame is on the wire at hold 2. The replies are awaited with a
+    // limit, so the checks below still run when a frame has been dropped.
     wait (holding == 2'b00);
     wait (holding == 2'b11);
+    waited = 0;
+    while ((replies_received[0] < replies_expected[0] || replies_received[1] < replies_expected[1])
+           && waited < REPLY_LIMIT_US) begin
+      #1000.0;
+      waited++;
+    end
     pause_marks_watched = 2'b00;
     #2000.0;
     for (int port = 0; port < 2; port++) begin
