@@ -38,13 +38,17 @@ tb/top/tb_gray_check.sv         one-count step check, bound into every Gray cros
 tb/top/tb_binds.sv              bind directives of the design checkers
 tb/top/tb_status_pkg.sv         error count shared by the bound checkers
 tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
+tb/top/tb_scenarios_phy.svh     directed PAUSE and MDIO scenarios
 tb/top/tb_internals.svh         scoreboard wiring to the bank ports
 tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
-tb/top/tb_dut.svh               ``hythe_top`` instance and board nets
+tb/top/tb_dut.svh               ``hythe_top`` instance, board nets, MDIO pull-ups and the
+                                management pins of the PHY models
 tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks or leaves
                                 as black boxes
 tools/run_case.py               build, run, time-out and model comparison of one case
 tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
+tb/directed_phy.py              directed cases top_pause and top_mdio, called by
+                                ``tb/gen_directed.py``
 ==============================  ============================================================
 
 2 Board Models
@@ -53,12 +57,16 @@ tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid`
 2.1 RGMII PHY
 -------------
 
-Every receive byte takes one RXC period. The low nibble and DV are driven a
-quarter period before the rising edge of RXC, and the high nibble and DV xor
-ER a quarter period before the falling edge, which is the RGMII-ID timing
-with the data centred on both edges. A frame is sent as seven 0x55 bytes,
-0xD5, the frame from the case and 12 idle bytes, and an ``idle n`` item adds
-n byte times.
+Every receive byte takes one RXC period. With the receive clock delay of
+the PHY on, which is its reset state, the low nibble and DV are driven a
+quarter period (2 ns) before the rising edge of RXC, and the high nibble and
+DV xor ER a quarter period before the falling edge, which is the RGMII-ID
+timing with the data centred on both edges. With the delay off, each half
+changes 0.2 ns after its RXC edge, inside the skew that RGMII allows for
+edge-aligned data. The design's capture, which has no delays in simulation,
+then takes the previous half, so frames fail as they would on the board. A
+frame is sent as seven 0x55 bytes, 0xD5, the frame from the case and 12 idle
+bytes, and an ``idle n`` item adds n byte times.
 
 Each receive clock runs at 125 MHz with the offset of the case (``ppm`` in
 ``meta.json``) plus a triangular drift of 20 ppm peak, taking 200 us from one
@@ -69,9 +77,38 @@ scenario stops it.
 The transmit side samples TXD and TX_CTL on both edges of TXC. A frame must
 start with the preamble and delimiter, be 64 to 1,518 bytes long, carry a
 correct FCS and follow at least 12 idle bytes, and TX_ER must never be seen.
-An 802.3x PAUSE frame is not a reply. It is counted and holds the next frame
-of that port for its quanta. Every other frame is written to the reply file
+An 802.3x PAUSE frame is not a reply. It is recorded with its time and
+quanta, and for its quanta (512 ns each) no new frame starts on the wire of
+that port, while a frame already started runs to its end. A frame start
+inside a PAUSE is a failure. Every other frame is written to the reply file
 of its port.
+
+The PHY model answers clause 22 management frames on MDC and MDIO at PHY
+address 1 on port 0 and 2 on port 1, and the board pulls MDIO up. It samples
+MDIO at the rising edge of MDC and needs a preamble of 32 ones. In a read it
+leaves the first turnaround bit released and drives zero in the second and
+then the data, each 20 ns after the rising edge of MDC. A start other than
+01, an opcode other than 01 or 10, a write turnaround other than 10, an MDC
+half period under 160 ns and an MDIO change less than 10 ns before the
+rising edge of MDC are failures. The last frame is recorded as sampled, from
+the start bits to the last data bit, with the length of its preamble. The
+registers of the model are given below. A PHY reset restores them.
+
+========  ===============  ======  ======  =========================================
+Register  Name             Access  Reset   Contents
+========  ===============  ======  ======  =========================================
+0x00      control          RW      0x1140  bit 15 soft reset of this register,
+                                           self-clearing, bits 5:0 read zero
+0x01      status           RO      0x792D  link up, autonegotiation complete
+0x02      identifier 1     RO      0x4859  invented for the model
+0x03      identifier 2     RO      0x5C11  invented for the model
+0x14      RGMII delays     RW      0x0002  bit 1 receive clock delay, bit 0 transmit
+                                           clock delay, other bits read zero
+others                     RO      0x0000
+========  ===============  ======  ======  =========================================
+
+The transmit clock delay is stored but does not move the sampling of TXD,
+so the model does not show the failure that it would cause.
 
 2.2 Trace SRAM
 --------------
@@ -289,6 +326,23 @@ top_trace_overflow     one timestamp a clock with the SRAM side held 40 us; an  
                        non-zero and at least the sum of the counts read
 column_reset_mid       column reset from port 1 between the fragments of a port 0      R9, S4
                        dictionary, then a rerun column
+top_pause              one-bucket walks hold both ports' pages at +200 ppm with        (PAUSE)
+                       PAUSE_QUANTA 0x0080; the receive PAUSE request follows the
+                       marks of 512 and 256 words and 16 and 8 frames in every
+                       clock; every PAUSE carries 0x0080 or zero, a refresh follows
+                       after half the pause time (32,768 ns) plus at most one frame,
+                       and each episode ends with zero quanta; each PHY model held a
+                       frame; PAUSE_SENT equals the PAUSE frames seen;
+                       FRAMES_OVERFLOW is zero and the receive peak is 512 to 1,023
+                       words
+top_mdio               MDIO reads and writes of both PHYs through MDIO_CONTROL, with   R10
+                       MDIO_CONTROL read back at each step; the host sees turnaround
+                       10 on a read of its PHY and 11 at another address; the PHY
+                       model's record of every frame equals the bits sent and read,
+                       after 32 preamble ones; identifier, status and control values;
+                       two pages sent on port 0 with its receive delay off are not
+                       committed and are counted; the RGMII-ID setup by
+                       read-modify-write leaves both models at 0x0002 before traffic
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
 =====================  ==============================================================  =========
 
@@ -326,13 +380,17 @@ while the units were still changing. The results are given below.
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make tb-short          All 23 cases passed in 132 s of wall time, including the model
-                       build.
+make tb-short          All 25 cases passed, top_pause and top_mdio included. The runs
+                       took 90 s of wall time, and the model build about 10 minutes on
+                       a loaded host.
+make tb-icarus         short_frames passed in 129 s of wall time with 526 model checks
+                       after the MDIO wiring and pull-ups were added.
 make coverage          94.9 % of the Verilator line coverage points of the RTL (2,084
                        of 2,196) on commit 6273b98, with every case passing.
                        Verilator counts statement blocks, not every source line.
-make tb-icarus         short_frames passed in 83 s of wall time with 171 replies, 334
-                       trace words, 526 model checks and no unknown control output.
+make tb-icarus         Earlier, short_frames passed in 83 s of wall time with 171
+                       replies, 334 trace words, 526 model checks and no unknown
+                       control output.
 make tb-gate           Run on the netlist of commit c526286 (synthesis hash
                        eea761d3151e). short_frames passed in 296 s with 526 model
                        checks, after the ODDRX1F model was corrected (section 8.2).
@@ -354,6 +412,37 @@ read of an unwritten slot, a reply with a wrong FCS), and each counted it.
 ``tools/run_case.py`` failed on an unparsable ``.frames`` line, on a
 ``meta.json`` without ``ppm``, on a simulated time-out and on missing coverage
 data, and ``tb/gen_directed.py --check`` failed on an edited case file.
+
+The PAUSE and MDIO checks were shown to fail in scratch copies of the
+testbench, each with the faults below, and both cases then failed. The
+results are given below.
+
+========================================  =============================================================
+Fault                                     Checks that failed
+========================================  =============================================================
+PHY model drives the second turnaround    host turnaround 11 against 10, and the model's frame record,
+bit high                                  on every read of port 0
+host sends write turnaround 00 on port 0  the model's write turnaround check, and the control register
+                                          read back unchanged
+host sends a preamble of 31 ones on       the model took no frame, then counted a preamble of 49 and
+port 1                                    decoded frames out of step
+PHY model ignores its receive delay       port 0 committed both pages sent with the delay off, and
+                                          counted no bad frame
+receive mark of 520 words in the check    the PAUSE request rule, at the first rise on each port
+PHY model ignores PAUSE                   frame starts inside a PAUSE, no frame held, FRAMES_OVERFLOW
+                                          non-zero, replies missing at the time-out
+expected quanta 0x0081                    every PAUSE with 0x0080 failed
+PHY model counts one PAUSE too many       PAUSE_SENT against the model's count, and a release with no
+                                          open PAUSE
+expected refresh after 48 clk_tx clocks   every refresh, seen after 32,784 ns against 49,152 ns
+a quantum
+PHY model drops the PAUSE with zero       no release at the end of the episode, and PAUSE_SENT against
+quanta                                    the model's count
+========================================  =============================================================
+
+A run in which the scenario did not wait for the traffic failed the checks
+for no PAUSE request, fewer than three PAUSE frames and a receive peak below
+512 words.
 
 8.2 Four-state and netlist runs
 -------------------------------
@@ -448,7 +537,8 @@ and the netlist run passes with replies and trace identical to the RTL run.
   run TX_CTL of both ports was unknown at the first TXC edges, while the board
   reset was still held.
 * The four-state run of any case other than ``short_frames``.
-* The MDIO interface, because the PHY models do not answer management frames.
+* The transmit clock delay of the PHY, which the PHY model stores without
+  acting on it (section 2.1).
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
 * Reads of a locked head in the clocks between allocation and the retirement
