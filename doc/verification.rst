@@ -539,6 +539,10 @@ and the netlist run passes with replies and trace identical to the RTL run.
 * The four-state run of any case other than ``short_frames``.
 * The transmit clock delay of the PHY, which the PHY model stores without
   acting on it (section 2.1).
+* A failing input for these checks of the PAUSE and MDIO cases: the MDC half
+  period, MDIO setup, start and opcode checks of the PHY model, the read-back
+  of MDIO_CONTROL and PAUSE_QUANTA, the MDIO_CONTROL value at start, and the
+  release of MDIO after a frame.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
 * Reads of a locked head in the clocks between allocation and the retirement
