@@ -382,12 +382,11 @@ Dictionary Unifier Prototype: External Interface, section 9.
 
 The testbench counts every event word that the trace merge registers and
 every ECC word that the engine reports lost, and writes the count to
-``trace_count.json`` in the dump folder with the number of words read before
-the last SRAM reset. The checker requires the count less the event words read
-to equal the sum of the OVERFLOW counts read, and TRACE_DROPPED to equal the
-sum of those read since the last SRAM reset (External Interface, section
-9.2). The count needs the design internals, so the Icarus and netlist runs
-print a note instead, and a Verilator run without the file fails.
+``trace_count.json`` in the dump folder. The checker requires the count less
+the event words read to equal the sum of the OVERFLOW counts read, and
+TRACE_DROPPED to equal that sum (External Interface, sections 5.3 and 9.2).
+The count needs the design internals, so the Icarus and netlist runs print a
+note instead of the first check, and a Verilator run without the file fails.
 
 7 Make Targets
 ==============

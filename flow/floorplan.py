@@ -30,6 +30,7 @@ GROUPS = [
     ("lane_band",    LOGIC,      ("engine.lane[", "engine.crossbar.")),
     ("ports",        LOGIC,      ("port[0].", "port[1].")),
     ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
+    ("trace_ram",    {"DP16KD"}, ("host.trace_fifo.",)),
 ]
 
 # The bank 4 stage of the bridge is picked by exact flip-flop name, because a
@@ -39,12 +40,12 @@ BRIDGE_FAR = {"host.bridge.far_tristate_reg.flop"} | {
     f"host.bridge.data_cells[{bit}].far.pad_cell.d_TRELLIS_FF_Q" for bit in range(26, 32)}
 
 
-def ram_bels(rows, first_column):
+def ram_bels(rows, first_column, last_column=125):
     for bel in ctx.getBels():
         if ctx.getBelType(bel) != "DP16KD":
             continue
         location = ctx.getBelLocation(bel)
-        if location.y in rows and location.x >= first_column:
+        if location.y in rows and first_column <= location.x <= last_column:
             yield bel
 
 
@@ -66,6 +67,13 @@ ctx.createRectangularRegion("ports", PORT_COLUMN, 0, 125, EBR_ROWS[2])
 # The SRAM controller stays by banks 6 and 8 on the left edge, for the same
 # reason.
 ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
+
+# The trace FIFO feeds the input stage of the SRAM controller straight from
+# its block RAM output, which takes 5 ns of the 10 ns clock, so its blocks sit
+# in the two lower EBR rows at the left edge, beside the controller.
+ctx.createRectangularRegion("trace_ram", 0, EBR_ROWS[3], SRAM_COLUMN, EBR_ROWS[3])
+for bel in ram_bels((EBR_ROWS[2],), 0, SRAM_COLUMN):
+    ctx.addBelToRegion("trace_ram", bel)
 
 # The last stage of the bridge pins in bank 4 sits beside those pads, so the
 # long route from the bridge logic ends on these registers and not on the

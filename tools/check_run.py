@@ -170,12 +170,12 @@ def check_overflow(events, label, allowed, results):
     results.check(lost == 0, f"trace{label}: OVERFLOW words report {lost} lost words")
 
 
-def check_dropped(run, events, results):
+def check_dropped(dump, events, results):
     """The OVERFLOW counts of the whole trace add up to TRACE_DROPPED exactly.
-    A dump emulated by the model has no registers and is not checked."""
-    if run.get("source") == "model":
+    Only a dump written by the testbench has registers to check."""
+    if not testbench_record(dump):
         return
-    registers = run.get("registers")
+    registers = dump.run.get("registers")
     dropped = registers.get("trace_dropped") if isinstance(registers, dict) else None
     if not isinstance(dropped, int):
         results.fail("run.json: registers.trace_dropped missing")
@@ -497,14 +497,13 @@ def injections_of(case, results):
 # =============================================================================
 # Trace loss
 # =============================================================================
-def check_trace_loss(dump_folder, dump, registers, results):
-    """Words lost, counted by the testbench, against the OVERFLOW words and
-    TRACE_DROPPED.
+def check_trace_loss(dump_folder, dump, results):
+    """Words lost, counted by the testbench, against the OVERFLOW words.
 
     The testbench counts the event words that the merge registers and the ECC
     words that the engine reports lost. Every one of them that was not read
-    must be counted by exactly one OVERFLOW word, and TRACE_DROPPED must hold
-    the sum of the OVERFLOW words written since the last SRAM reset.
+    must be counted by exactly one OVERFLOW word. TRACE_DROPPED is compared
+    with the sum of all OVERFLOW words by check_dropped.
     """
     path = Path(dump_folder) / "trace_count.json"
     if not path.exists():
@@ -516,7 +515,6 @@ def check_trace_loss(dump_folder, dump, registers, results):
     try:
         count = json.loads(path.read_text())
         made = int(count["events_made"])
-        mark = int(count["words_read_at_sram_reset"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         results.fail(f"trace loss: trace_count.json cannot be read: {error}")
         return
@@ -529,18 +527,6 @@ def check_trace_loss(dump_folder, dump, registers, results):
     results.check(lost == reported,
                   f"trace loss: {made} event words made, {read} read, so {lost} lost, "
                   f"but OVERFLOW words report {reported}")
-    if registers is None:
-        return
-    if not 0 <= mark <= len(kinds):
-        results.fail(f"trace loss: {mark} words read at the SRAM reset, trace has {len(kinds)}")
-        return
-    since = sum(p for kind, p in zip(kinds[mark:], payloads[mark:]) if kind == TRACE_OVERFLOW)
-    if "trace_dropped" not in registers:
-        results.fail("run.json: no register trace_dropped")
-    else:
-        results.check(registers["trace_dropped"] == since,
-                      f"trace loss: TRACE_DROPPED reads {registers['trace_dropped']}, OVERFLOW "
-                      f"words since the last SRAM reset report {since}")
 
 
 def check(case_folder, dump_folder):
@@ -572,8 +558,8 @@ def check(case_folder, dump_folder):
     events = read_trace(dump.trace_words, results)
     registers = final_registers(dump, results)
     injections = injections_of(case, results)
-    check_trace_loss(dump_folder, dump, registers, results)
-    check_dropped(dump.run, events, results)
+    check_trace_loss(dump_folder, dump, results)
+    check_dropped(dump, events, results)
     if split is None:
         check_half(case, entries, replies, events, may_drop, False, "none", "", results,
                    registers, injections)

@@ -53,9 +53,7 @@
   // Every event word that the merge registers is counted at the edge that
   // registers it, and so is every ECC word that the engine reports as lost.
   // OVERFLOW words are not counted, because their payloads are the loss.
-  longint trace_events_made        = 0;
-  int     trace_read_at_sram_reset = 0;
-  int     trace_sram_resets        = 0;
+  longint trace_events_made = 0;
 
   always @(posedge `TB_ENGINE.clk_core) if (`TB_TRACE_MERGE.reset_n === 1'b1) begin
     if (`TB_TRACE_MERGE.trace_enable === 1'b1) begin
@@ -66,21 +64,12 @@
     end
   end
 
-  // TRACE_DROPPED restarts with the SRAM domain, so the words read before its
-  // last reset are not part of its sum.
-  always @(negedge `TB_SRAM_RESET_N) begin
-    trace_read_at_sram_reset = trace_words_read;
-    trace_sram_resets++;
-  end
-
   final begin
     integer file;
     file = $fopen({dump_name, "/trace_count.json"}, "w");
     if (file != 0) begin
       $fdisplay(file, "{");
-      $fdisplay(file, "  \"events_made\": %0d,", trace_events_made);
-      $fdisplay(file, "  \"sram_resets\": %0d,", trace_sram_resets);
-      $fdisplay(file, "  \"words_read_at_sram_reset\": %0d", trace_read_at_sram_reset);
+      $fdisplay(file, "  \"events_made\": %0d", trace_events_made);
       $fdisplay(file, "}");
       $fclose(file);
     end
