@@ -99,11 +99,15 @@ def run_tool(command, log, timeout, cwd=None, env=None):
 # Builds
 # =============================================================================
 def build_verilator(coverage=False, extra_sources=(), defines=()):
+    # The scenario tasks are inlined into one coroutine that g++ takes about
+    # ten minutes to compile with optimization, so only the full-length rate
+    # build, whose runs are long, is optimized.
+    optimization = "-O1" if "TB_RATE_MONITOR" in defines else "-O0"
     rtl = rtl_sources()
     tb = [TB_DIR / name for name in TB_COMMON] + [TB_DIR / "tb_binds.sv"]
     sources = list(rtl) + list(extra_sources) + tb
     flags = ["--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "--top-module", "tb_top", "-I" + str(TB_DIR), "-CFLAGS", "-O1",
+             "--top-module", "tb_top", "-I" + str(TB_DIR), "-CFLAGS", optimization,
              "--x-assign", "unique", "--x-initial", "unique"]
     flags += [f"-D{name}" for name in defines]
     if coverage:

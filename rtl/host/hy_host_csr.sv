@@ -267,4 +267,30 @@ module hy_host_csr
   assign response.error = unmapped;
   assign response.data  = read_data;
 
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  // The DOMAIN_RESET bits reach the tx and sram reset synchronizers without a
+  // clock of their own, and the crossing report bounds that route by the
+  // shortest time a bit keeps its level (flow/held_crossings.txt).
+`ifndef SYNTHESIS
+  localparam int DOMAIN_RESET_HOLD = 2;
+
+  domain_reset_t domain_reset_before;
+  int            domain_reset_age;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      domain_reset_before <= '0;
+      domain_reset_age    <= DOMAIN_RESET_HOLD;
+    end else begin
+      if (domain_reset != domain_reset_before)
+        assert (domain_reset_age >= DOMAIN_RESET_HOLD)
+          else $error("%m: DOMAIN_RESET changed %0d clocks after its last change",
+                      domain_reset_age);
+      domain_reset_before <= domain_reset;
+      domain_reset_age    <= (domain_reset != domain_reset_before) ? 1 : domain_reset_age + 1;
+    end
+`endif
+
 endmodule
