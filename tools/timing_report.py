@@ -141,6 +141,13 @@ def held_crossings():
     return held
 
 
+def held_match(pattern, name):
+    """A pattern is a name prefix, or a whole name when it ends in '$'."""
+    if pattern.endswith("$"):
+        return name == pattern[:-1]
+    return name.startswith(pattern)
+
+
 def render_nets(buses, periods):
     """Gray buses are checked for skew and other buses for delay, both against
     the smaller period, except held buses, which have their own bound."""
@@ -153,7 +160,7 @@ def render_nets(buses, periods):
                      if periods.get(clock_name(edge))), default=None)
         skew = bus["high"] - bus["low"]
         check, mark = "delay", "-"
-        limit = next((limit for prefix, limit in held if name.startswith(prefix)), None)
+        limit = next((limit for pattern, limit in held if held_match(pattern, name)), None)
         if bound is None:
             check = "async"
         elif gray:
