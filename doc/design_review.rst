@@ -9,8 +9,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding was shown with a concrete failing
 case, and the plan was changed before the RTL was written. A second reading
 of the plan against the requirements gave the findings of section 3. The last
-column names the test or run that covers each finding and its result at this
-commit.
+column names the test or run that covers each finding and its result at
+release 1.0 (commit 5e8ea67, runs/release-1.0.md).
 
 2 First Review
 ==============
@@ -18,54 +18,59 @@ commit.
 The findings of the first review are listed in the table below.
 
 ====  ==================================================  ========  ==================================================  ==========================================================
-ID    Failing case                                        Severity  Fix                                                 Covered by, and result at this commit
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.0
 ====  ==================================================  ========  ==================================================  ==========================================================
-R1    The receive buffer gave one 32-bit word a clock,    high      Receive buffer read side 72 bits wide, one value a  ``make tb-rate`` cases rate_dict4k and rate_dict4k_mixed:
-      so dispatch peaked at 0.49 values a clock against             clock, and a dispatch-feed row in the budget.       0.60 values a clock in every both-port phase, no PAUSE, no
-      0.59 for both ports at +200 ppm, and PAUSE fired                                                                  dropped frame (runs/rate.md).
+R1    The receive buffer gave one 32-bit word a clock,    high      Receive buffer read side 72 bits wide, one value a  ``make release``, part tb-rate: no PAUSE and no dropped
+      so dispatch peaked at 0.49 values a clock against             clock, and a dispatch-feed row in the budget.       frame at any of the four offset corners, 0.785 to 0.845
+      0.59 for both ports at +200 ppm, and PAUSE fired                                                                  values a flowing clock (runs/release-1.0.md).
       or fragments were dropped.
 R2    The clock-alive divider sat under the reset it had  high      Divider reset only by the board reset, and release  ``make test-port`` (clock stop and resume, CSR reset held
       to release, so a port with RXC absent at power-on,            also waits for the CSR port reset to clear.         200 clocks) and ``make tb-short`` cases top_power_on,
-      or stopped for over 64 clocks, stayed dead until a                                                                top_rxc_stop, top_port_reset_long: pass.
+      or stopped for over 64 clocks, stayed dead until a                                                                top_rxc_stop, top_port_reset_long: pass at release 1.0.
       core reset.
-R3    A bucket was released at retirement, three clocks   medium    Lock held until the write-done of both writes, and  Bank-port scoreboard in ``make test-engine`` and ``make
-      before its head write reached the RAM, so an equal            a value counts toward its row group only after its  tb-short``, case lane_split, and the pipeline model of
-      value from the other port read the old head and               remap write.                                        ``make model``: pass, no read before its write.
-      took a second code.
+R3    A bucket was released at retirement, three clocks   medium    Lock held until the write-done of both writes, and  Lock scoreboard of ``make test-engine`` with directed
+      before its head write reached the RAM, so an equal            a value counts toward its row group only after its  fault D001 (caught), bank-port scoreboard of ``make
+      value from the other port read the old head and               remap write.                                        tb-short``, and the pipeline model of ``make model``: pass
+      took a second code.                                                                                               at release 1.0.
 R4    A data page reply header was queued about 362       low       Reply committed only when complete, with the        ``make tb-short`` case out_of_range (last code of a full
-      clocks before a late out-of-range code was                    status word written last into the reserved header   page out of range) and ``make test-core``: pass.
-      translated, so its status could not be reported.              slot.
-R5    The band between the two middle EBR rows holds      medium    Lane and crossbar region from the upper DSP row to  ``make pnr`` and ``make seeds`` (runs/pnr.md): placed,
-      about 21,600 LUTs, so lanes and crossbar filled 92            the lowest EBR row, set by the pre-place            clk_core met on all four seeds.
+      clocks before a late out-of-range code was                    status word written last into the reserved header   page out of range) and ``make test-core``: pass at release
+      translated, so its status could not be reported.              slot.                                               1.0.
+R5    The band between the two middle EBR rows holds      medium    Lane and crossbar region from the upper DSP row to  ``make release``: clk_core met on all four seeds, 58.06 to
+      about 21,600 LUTs, so lanes and crossbar filled 92            the lowest EBR row, set by the pre-place            60.84 MHz (runs/release-1.0.md).
       % of it before the SECDED logic.                              floorplan.
 R6    A reset of one side of an asynchronous FIFO left    high      Every asynchronous FIFO reset from the union of     ``make tb-short`` cases top_reset_core, top_reset_sram,
-      the other side's pointer stale, so old frames were            both sides, reading empty and full until both are   top_reset_tx, top_reset_usb, top_reset_rx0, top_reset_rx1,
-      read again and stale trace words were sent.                   released. Flushed trace words counted into the      and ``make test-port``, ``make test-host``: pass.
-                                                                    OVERFLOW word.
-R7    The commit pointer jumped a whole frame in one      high      Commit crosses as a frame count stepping by one     Gray step assertions in ``make test-port``, ``make test-
-      clock, so a sampled Gray value decoded past the               with lengths in a side queue. Gray skew bounded     host`` and ``make tb-short``: pass. Gray skew from ``make
-      committed end.                                                from routed delays.                                 pnr``: within the smaller period on every bus
-                                                                                                                        (runs/pnr.md).
+      the other side's pointer stale, so old frames were            both sides, reading empty and full until both are   top_reset_tx, top_reset_usb, top_reset_rx0, top_reset_rx1
+      read again and stale trace words were sent.                   released. Flushed trace words counted into the      and the top_first cases, with the exact trace loss count,
+                                                                    OVERFLOW word.                                      and ``make test-port``, ``make test-host``: pass at
+                                                                                                                        release 1.0.
+R7    The commit pointer jumped a whole frame in one      high      Commit crosses as a frame count stepping by one     Gray step assertions in ``make test-port``, ``make
+      clock, so a sampled Gray value decoded past the               with lengths in a side queue. Gray skew bounded     test-host`` and ``make tb-short``: pass. Gray skew from
+      committed end.                                                from routed delays.                                 the routed delays of ``make release``: within the smaller
+                                                                                                                        period on every bus of all four seeds
+                                                                                                                        (runs/release-1.0.md).
 R8    Contexts were held until in-order retirement, so    medium    Context freed at the end of its walk into the       runs/chain-length.md, ``make test-engine`` (0.66 values a
-      16 contexts carried 0.52 to 0.56 values a clock at            retirement queue, and the budget taken from the     clock at a full table) and ``make tb-rate`` case
-      a full table against 0.59.                                    model's chain lengths.                              rate_fill75 (0.73 to 0.75 above 75 % full): pass.
+      16 contexts carried 0.52 to 0.56 values a clock at            retirement queue, and the budget taken from the     clock at a full table) and ``make release`` part tb-rate,
+      a full table against 0.59.                                    model's chain lengths.                              case rate_fill75 (0.785 values a flowing clock): pass.
 R9    A column reset with values in flight revived stale  medium    Sequenced column reset (stop, drain, reset          ``make tb-short`` cases column_reset and column_reset_mid,
-      chains and could close a loop that no walk leaves.            allocator and locks, clear heads, reopen) and a     and the clear and walk-limit tests of ``make test-
-                                                                    walk limit.                                         engine``: pass.
+      chains and could close a loop that no walk leaves.            allocator and locks, clear heads, reopen) and a     and the clear and walk-limit tests of ``make
+                                                                    walk limit.                                         test-engine``: pass at release 1.0.
 R10   RGMII receive capture on the primary clock with no  high      PHY in RGMII-ID receive mode and a DELAYG on every  Receive budget in doc/interface.rst, checked by
-      input delay failed hold by about 1.7 ns on grade              RXD and RX_CTL input, budget from the fixed         ``tools/io_budget.py --check`` in CI. ``make pnr`` places
-      7.                                                            I/O-cell paths.                                     IDDRX1F behind DELAYG on all ten receive pins.
+      input delay failed hold by about 1.7 ns on grade              RXD and RX_CTL input, budget from the fixed         ``tools/io_budget.py --check`` in CI, and case top_mdio
+      7.                                                            I/O-cell paths.                                     (RGMII-ID set over MDIO, frames lost with the receive
+                                                                                                                        delay off). ``make release`` places IDDRX1F behind DELAYG
+                                                                                                                        on all ten receive pins.
 R11   Bridge inputs failed hold on the primary clock,     high      Oscillator on the PLL0 input in bank 1, bridge      Bridge budget in doc/interface.rst, pins in
-      and the deskew PLL had no free input.                         clock on the PLL1 input in bank 7 with zero-delay   constraints/pins.txt, and clk_usb in ``make pnr``: met on
-                                                                    feedback.                                           all four seeds.
+      and the deskew PLL had no free input.                         clock on the PLL1 input in bank 7 with zero-delay   constraints/pins.txt, and clk_usb in ``make release``:
+                                                                    feedback.                                           117.05 to 122.77 MHz on all four seeds.
 R12   The SRAM clock forwarded in phase left about 0 ns   medium    SRAM clock inverted through an ODDRX1F and read     SRAM budget in doc/interface.rst, and the SRAM models of
-      of hold at the SRAM.                                          data captured on a falling edge.                    ``make test-host`` and ``make tb-short``: pass.
-R13   At a full table with found values deep in their     high      Five contexts a lane, freed at the end of the       ``make test-engine`` and ``make tb-rate``: 14.2 of 20
-      chains, 16 contexts ran at or above full load.                walk, and the count derived again from the chain    contexts busy on average above 75 % full, 0.73 values a
-                                                                    lengths.                                            clock or more (runs/rate.md).
-R14   A bridge handshake split across the die needed      low       Clock and handshake pins in bank 7, and bank 4      constraints/pins.txt and doc/pinout.rst, and clk_usb in
-      about 13 ns against a 10 ns cycle.                            carries only data, byte enables and reset,          ``make pnr``: met on all four seeds.
-                                                                    pipelined to one latency.
+      of hold at the SRAM.                                          data captured on a falling edge.                    ``make test-host`` and ``make tb-short``: pass at release
+                                                                                                                        1.0.
+R13   At a full table with found values deep in their     high      Five contexts a lane, freed at the end of the       ``make test-engine`` and ``make release`` part tb-rate:
+      chains, 16 contexts ran at or above full load.                walk, and the count derived again from the chain    every case passed with no PAUSE or drop (runs/rate.md,
+                                                                    lengths.                                            runs/release-1.0.md).
+R14   A bridge handshake split across the die needed      low       Clock and handshake pins in bank 7, and bank 4      constraints/pins.txt and doc/pinout.rst, the bridge_far
+      about 13 ns against a 10 ns cycle.                            carries only data, byte enables and reset,          region, and clk_usb in ``make release``: met on all four
+                                                                    pipelined to one latency.                           seeds.
 ====  ==================================================  ========  ==================================================  ==========================================================
 
 3 Second Review
@@ -76,20 +81,23 @@ held for the plan as written, and each was fixed in the specification before
 the RTL was written.
 
 ====  ==================================================  ========  ==================================================  ==========================================================
-ID    Failing case                                        Severity  Fix                                                 Covered by, and result at this commit
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.0
 ====  ==================================================  ========  ==================================================  ==========================================================
 S1    Loss of a receive clock reset the receive buffer    high      Only the receive MAC is reset. The buffer keeps     ``make test-port`` (clock stop with three committed
-      from both sides, so committed fragments vanished              its committed frames until the core drains them,    frames) and ``make tb-short`` case top_rxc_stop: pass.
-      and the dispatcher waited on the dead port.                   and both sides are reset before release.
+      from both sides, so committed fragments vanished              its committed frames until the core drains them,    frames) and ``make tb-short`` case top_rxc_stop: pass at
+      and the dispatcher waited on the dead port.                   and both sides are reset before release.            release 1.0.
 S2    The retirement queue filled with younger results    high      Queue entry reserved at dispatch by sequence        ``make model`` with the reservation off finds the deadlock
       while an older value walked a long chain, so the              number, and dispatch stalls when none is free.      and with it on passes. Directed test
-      engine deadlocked.                                                                                                queue_reserve_long_walk in ``make test-engine``: pass.
-S3    A lost last fragment could not be detected, so      medium    Dictionary size in every fragment header, and       ``make tb-short`` case dict_incomplete and ``make test-
-      valid codes came back as out of range.                        DICT_INCOMPLETE at the swap.                        core``: pass.
+      engine deadlocked.                                                                                                queue_reserve_long_walk in ``make test-engine``: pass at
+                                                                                                                        release 1.0.
+S3    A lost last fragment could not be detected, so      medium    Dictionary size in every fragment header, and       ``make tb-short`` case dict_incomplete and ``make
+      valid codes came back as out of range.                        DICT_INCOMPLETE at the swap.                        test-core``: pass at release 1.0.
 S4    A column reset in the middle of a row group let     high      Column reset applied between fragments only, with   ``make tb-short`` cases column_reset and column_reset_mid,
-      its later values take codes from 0 again, merging             its own dispatch number, failing incomplete build   and ``make test-core``: pass.
+      its later values take codes from 0 again, merging             its own dispatch number, failing incomplete build   and ``make test-core``: pass at release 1.0.
       two values.                                                   records with COLUMN_RESET.
 S5    A walk that ended in an uncorrectable error         high      ECC_ERROR and WALK_LIMIT outcomes retire with no    ``make model`` with the fix off finds two codes for one
       retired as a miss and gave a second code to a                 code and no write.                                  value and with it on passes. Directed test
-      value already present.                                                                                            ecc_walk_no_insert in ``make test-engine``: pass.
+      value already present.                                                                                            ecc_walk_no_insert in ``make test-engine`` and case
+                                                                                                                        top_ecc_inject (a double-bit error fails two row groups
+                                                                                                                        and the value gets no second code): pass at release 1.0.
 ====  ==================================================  ========  ==================================================  ==========================================================

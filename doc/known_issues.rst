@@ -13,26 +13,17 @@ run record that holds them.
 ====  ============================================  ==========  ============================================================================
 ID    Item                                          Kind        Reason and best figure
 ====  ============================================  ==========  ============================================================================
-K1    Out-of-context margin of the port transmit    target      The port alone reaches 147 to 157 MHz on clk_tx against the 167 MHz margin
-      clock                                                     target (runs/ooc-port.md). The DP16KD read of the transmit buffer has no
-                                                                output register, and Yosys does not map a register behind it into the block.
-                                                                In the full design clk_tx is met on every seed (runs/pnr.md). The fix is an
-                                                                output-register option of the memory wrapper that instantiates DP16KD with
-                                                                its output register.
-K2    Thin out-of-context margin of clk_sram        weakness    The host alone reaches 134.3 MHz on seed 1 against 133 MHz (runs/ooc-
-                                                                host.md), and results moved by several MHz between netlists with small
-                                                                changes.
-K3    Trace loss count across a reset can be short  weakness    A reset of the core, SRAM or USB domain always writes an OVERFLOW word, but
-                                                                its count is taken from the last levels seen across the crossing and was
-                                                                short by up to 9 words for core and SRAM resets and 2 for a USB reset in the
-                                                                unit testbench (doc/host.rst).
-K4    Bridge reset pin needs clk_usb                weakness    RESET_N is registered in its I/O cell on clk_usb, so it cannot go low while
-                                                                the bridge clock is stopped and PLL1 is unlocked.
-K5    MDIO not simulated                            unchecked   The PHY models do not answer MDIO, so setting RGMII-ID receive mode over
-                                                                MDIO_CONTROL is not exercised by any test.
+K1    Out-of-context margin of the port clocks      target      The port alone reaches 160.3 to 185.3 MHz on clk_tx and 154.8 to 176.3 MHz
+                                                                on clk_rx over seeds 1 to 3, against the 167 MHz margin target
+                                                                (runs/ooc-port.md, run 12). The block RAM output, the cause of the earlier
+                                                                miss, now passes the DP16KD output register. The remaining limits are logic
+                                                                depth in the transmit frame sequencer (seed 2) and in the receive
+                                                                write-address and drop-flag logic (seed 1). In the full design both clocks
+                                                                meet 125 MHz on all four seeds (runs/release-1.0.md).
 K6    PHY transmit delay assumed off                board       TXC leaves the device 90 degrees after the data, so the PHY must run with
                                                     assumption  its internal receive delay on and its transmit delay off (doc/interface.rst
-                                                                section 7.3).
+                                                                section 7.3). The PHY model stores its transmit delay bit without acting on
+                                                                it, so a PHY with that delay on would not fail in simulation.
 K7    SRAM speed grade                              board       The read capture closes only with an SRAM clock-to-output of 4.08 ns or
                                                     assumption  less, so the part must be a faster grade run at 100 MHz (doc/interface.rst
                                                                 section 7.4).
@@ -42,43 +33,99 @@ K9    Protocol models are small                     unchecked   The Murphi model
                                                                 buckets and a queue of two. They leave out five contexts a lane, the real
                                                                 read latency, the walk limit, and more than one uncorrectable read, and they
                                                                 do not check arbiter starvation (doc/protocol_models.rst).
-K10   Early lock release not seen by the            weakness    With the real write path, a bucket lock released at retirement instead of at
-      testbenches                                               write-done is not caught by the engine testbench or the top-level
-                                                                scoreboard. Only the pipeline protocol model catches it.
+K10   Lock rule checked in one testbench            weakness    The early release of a bucket lock is caught by the lock scoreboard of the
+                                                                engine testbench and by directed fault D001, but the top-level bank
+                                                                scoreboard does not check the lock rule, so the full design relies on the
+                                                                engine testbench for it.
 K11   Insertion rate margin                         weakness    The worst mix measured, found values from the oldest quarter of a 93 to 97 %
                                                                 full table, carried 0.666 values a clock against 0.59 needed (13 % margin),
-                                                                on one seed of one case (runs/rate.md).
-K12   Rate run at -200 ppm on both ports            unchecked   Both ports at -200 ppm were not run. The runs at +200/+200 and -200/+200
-                                                                passed.
-K13   Handshake bound of the held crossing          unchecked   The register response crossing from clk_usb into clk_core has 10.15 ns of
-                                                                routed delay on seed 1, over the 10 ns period. It is checked against a bound
-                                                                of 20 ns that is derived by hand from the two-flop handshake in
+                                                                on one seed of one case of an earlier commit with the same engine RTL
+                                                                (runs/rate.md section 6). That case was not run again at this release, so
+                                                                its translation lane load is not measured.
+K13   Bounds of the held crossings                  unchecked   The register response crossing from clk_usb into clk_core has 9.48 ns of
+                                                                routed delay on the committed seed and up to 9.80 ns on the other seeds,
+                                                                against the 10 ns period (runs/release-1.0.md). It is checked against a
+                                                                bound of 20 ns that is derived by hand from the two-flop handshake in
                                                                 flow/held_crossings.txt, and a simulation assertion checks that the request
-                                                                is held. No tool derives that bound.
+                                                                is held. The DOMAIN_RESET routes into the tx and sram reset synchronizers
+                                                                are bounded by 32 ns from the two core clocks for which each bit keeps its
+                                                                level, which an assertion in hy_host_csr checks. No tool derives these
+                                                                bounds.
 K14   Hold checks                                   unchecked   nextpnr prints hold results only for violations, so the figure of zero hold
                                                                 violations rests on the absence of such lines.
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per
                                                                 port, because the reason of some drops (a UDP length under 32, say) can be
                                                                 taken either as filtered or as short.
-K16   LUT use against the estimate                  note        Synthesis uses 23,702 LUT4, 2,087 carry cells and 259 LUT-RAM blocks against
-                                                                the 51,000 LUTs estimated, and 143 DP16KD against 148. The estimates were
-                                                                neither padded nor cut to. The hash banks alone take more than their line
-                                                                because every bank has its own SECDED logic.
-K17   I/O cell simulation models switch on the      weakness    The behavioural branch of ``hy_io_oddr`` drives its pad through a
-      edge                                                      multiplexer on the clock, so a sampler on the switching edge would see the
-                                                                other half's old bit. The testbench's ODDRX1F model had the same pattern and
-                                                                stored every trace word one word late in the netlist run, and it now drives
-                                                                the pad from one register. ``hy_io_oddr`` is left as it is because nothing
-                                                                samples on its switching edge in the current design.
+K16   LUT use against the estimate                  note        Synthesis of release 1.0 uses 23,499 LUT4, 2,000 carry cells and 259 LUT-RAM
+                                                                blocks against the 51,000 LUTs estimated, and 143 DP16KD against 148 (30,159
+                                                                logic cells placed, runs/release-1.0.md). The estimates were neither padded
+                                                                nor cut to. The hash banks alone take more than their line because every
+                                                                bank has its own SECDED logic.
 K18   Lane and bank counters not built              not built   The chain-length and conflict counters of every lane and bank, readable on
                                                                 the register bus and emitted as trace words, are later work and are not in
                                                                 this design.
-K19   Seed 37 misses clk_tx                         target      Seed 37 of the four release seeds reaches 117.16 MHz on clk_tx against 125
-                                                                MHz. The committed seed and seeds 11 and 23 meet every clock on the same
-                                                                netlist, with clk_tx at 144.78 to 154.23 MHz, so this is placement spread
-                                                                (runs/pnr.md).
-K20   clk_usb margin on the committed seed          weakness    Seed 1 meets clk_usb with 0.05 ns of slack (100.50 MHz). The path runs from
-                                                                the bank 4 drive-enable register through one LUT to a byte-enable pad across
-                                                                the die, and the floorplan does not place that register by its pads
-                                                                (runs/pnr.md).
+K21   Translation lane load margin                  weakness    Each translation lane carries 58.83 to 58.86 % of the core clocks over every
+                                                                data phase at line rate, against the 60 % of the requirements, at all four
+                                                                clock-offset corners (runs/release-1.0.md). Every page takes 362 busy clocks
+                                                                a lane, so the 1.1-point margin is set by the page format, and any added
+                                                                clock a page or a stall of the data feed would use it up.
+K22   Trace stream positions across resets          weakness    The exact loss count rests on stream positions that survive the reset of
+                                                                their own domain. A reset asserted inside the setup window of a clock can
+                                                                leave a count off by the words of that clock. The positions clear only when
+                                                                the core, SRAM and usb resets overlap while clk_core and clk_usb run, so
+                                                                with a clock stopped through a board reset the first count after it can be
+                                                                wrong. A position word that waits at a full ring holds capture until the
+                                                                host reads, and the words behind it are counted as lost if the merge queue
+                                                                overflows. Counts saturate at 0xFFFFFFFF, after which they are no longer
+                                                                exact (doc/interface.rst section 5.3).
+K23   No timestamp at cycle 0 after a board reset   note        With the position word that follows every reset, the TIMESTAMP of cycle 0
+                                                                after a board reset is no longer produced, and the one word of TRACE_WRITTEN
+                                                                at power-up is the position word.
+K24   Command in the first core clock               note        A register command that reaches the core in the first clock after a core
+                                                                reset is refused with status 1, because the request link leaves reset two
+                                                                clocks after both domains (doc/interface.rst section 9.1). A host must retry
+                                                                on status 1.
+K25   Checks not seen to fail                       unchecked   The MDC half-period, MDIO setup, start and opcode checks of the PHY model,
+                                                                the read-backs of MDIO_CONTROL and PAUSE_QUANTA, the MDIO_CONTROL value at
+                                                                start and the release of MDIO after a frame have not been shown to fail on a
+                                                                bad input (doc/verification.rst section 9.3).
+K26   Release summary inputs                        weakness    tools/release_summary.py reads the seed reports through functions of
+                                                                tools/timing_report.py and the rate results through the tb-rate summary line
+                                                                and each case's summary.json, so a change of either format breaks it (the CI
+                                                                fixtures would fail). Tool versions are read at the start of a release only.
+K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
+                                                                tb/top/tb_dut.svh rather than through ports of the model instances.
+                                                                Verilator and Icarus both accept them.
+====  ============================================  ==========  ============================================================================
+
+2 Closed at Release 1.0
+=======================
+
+The items below were open before release 1.0 and were settled by the run or
+test that is named beside each.
+
+====  ============================================  ==========  ============================================================================
+ID    Item                                          Kind        Settled by
+====  ============================================  ==========  ============================================================================
+K2    Thin out-of-context margin of clk_sram        weakness    The trace FIFO ready is registered in a two-entry stage, and the host alone
+                                                                reaches 139.6, 152.0 and 147.5 MHz on clk_sram on seeds 1 to 3 against 133
+                                                                MHz (runs/ooc-host.md).
+K3    Trace loss count across a reset can be short  weakness    Exact count from stream positions. make test-host compares its own count of
+                                                                lost words with the OVERFLOW sum, and every top-level case compares the
+                                                                testbench's count of lost words with the OVERFLOW sum and TRACE_DROPPED
+                                                                (top_reset_core, top_reset_sram, top_reset_usb, top_first_sram,
+                                                                top_trace_overflow among them).
+K4    Bridge reset pin needs clk_usb                weakness    RESET_N has an asynchronous clear, and the PLL1 model drops lock without its
+                                                                input. Case top_bridge_clock_stop passes.
+K5    MDIO not simulated                            unchecked   The PHY model answers clause 22 frames, and case top_mdio checks the frames
+                                                                bit by bit and runs the RGMII-ID setup.
+K12   Rate run at -200 ppm on both ports            unchecked   make tb-rate runs the ordinary-overlap column at all four clock-offset
+                                                                corners (runs/release-1.0.md).
+K17   I/O cell simulation models switch on the      weakness    The behavioural branch of hy_io_oddr drives its pad from one register on
+      edge                                                      each edge. make tb-short, tb-icarus and tb-gate pass (runs/release-1.0.md).
+K19   Seed 37 misses clk_tx                         target      The DP16KD output register on the transmit buffer read. All four seeds meet
+                                                                clk_tx at 145.73 to 155.06 MHz (runs/release-1.0.md).
+K20   clk_usb margin on the committed seed          weakness    Instantiated tristate registers for each bridge bank, and a floorplan region
+                                                                for the bank 4 stage. clk_usb reaches 117.05 MHz on the committed seed and
+                                                                119.50 to 122.77 MHz on the others (runs/release-1.0.md).
 ====  ============================================  ==========  ============================================================================

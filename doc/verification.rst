@@ -602,38 +602,37 @@ without the expected text) and a missing directed table.
 9.1 Results
 -----------
 
-The runs below were made on the RTL as it stood at the time of each run,
-while the units were still changing. The results are given below.
+The release runs of commit 5e8ea67 (release 1.0) were made by one ``make
+release`` on a fresh clone (runs/release-1.0.md). The results of that run and
+of the other runs of the test plan are given below.
 
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make tb-short          All 30 cases passed, six at a time (section 7.2); see the
-                       release record for the figures of the release commit.
-make coverage          94.9 % of the Verilator line coverage points of the RTL (2,088
-                       of 2,200) on commit 26d35b0, with every case passing, in 99 s
-                       including the build of the coverage model. Verilator counts
-                       statement blocks, not every source line.
-make tb-icarus         short_frames passed in 129 s of wall time with 526 model checks
-                       after the MDIO wiring and pull-ups were added, and no unknown
-                       control output.
-make tb-gate           Run on the netlist of commit c526286 (synthesis hash
-                       eea761d3151e). short_frames passed in 296 s with 526 model
-                       checks, after the ODDRX1F model was corrected (section 9.2).
-make tb-rate           All seven rate cases passed on commit 5512b6c, the ordinary-
+make release           Passed with no failure. Every part below ran in it, and all four
+                       seeds met every clock with no crossing over its bound. Two
+                       earlier full runs, on commits 4675130 and de94845, are
+                       described in the release record.
+make coverage          96.8 % of the Verilator line coverage points of the RTL (2,174
+                       of 2,246) in the release run, with every case passing.
+                       Verilator counts statement blocks, not every source line.
+make tb-rate           All seven rate cases passed in the release run, the ordinary-
                        overlap column at all four clock-offset corners among them.
                        Every translation lane carried 58.83 to 58.86 % of the core
-                       clocks over each data phase (runs/rate.md).
-make release           Not yet run in full. ``make -n release`` printed the commands
-                       of every part. On commit ab39e1c a run limited to the parts
-                       tb-icarus, model, tb-rate and coverage
-                       (``RELEASE_PARTS``) took 4.8 min. Each of the four parts
-                       passed, and the summary failed, as it must, on the eight
-                       parts left out and on the four seeds without a report. An
-                       earlier run of the same parts failed also on the tree
-                       changing during the run, and a run with an untracked file
-                       stopped before any part.
+                       clocks over each data phase.
+make tb-gate           short_frames passed on the synthesized netlist in the release
+                       run, after the ODDRX1F model was corrected (section 9.2).
+make tb-icarus         short_frames passed in the release run with no unknown control
+                       output.
+make tb-short          All 30 cases passed, six at a time (section 7.2), in CI on the
+                       release commit.
 =====================  ================================================================
+
+Before the release target was run in full, a run limited to the parts
+tb-icarus, model, tb-rate and coverage (``RELEASE_PARTS``) failed, as it
+must, on the eight parts left out and on the four seeds without a report. An
+earlier run of the same parts failed also on the tree changing during the
+run, and a run with an untracked file stopped before any part.
 
 Two faults of the testbench were found by these runs and fixed. The end of a
 run was tested on the reply counts in the same step in which a stream raised

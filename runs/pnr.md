@@ -1,6 +1,45 @@
 # Full-size place and route
 
-## Final run
+## Release 1.0
+
+The place and route of release 1.0 was run by `make release` on a fresh clone
+of commit 5e8ea67, with the static placer, the pre-place floorplan of
+`flow/floorplan.py` and no allow-fail or allow-unconstrained option. Every
+seed meets every clock with no hold violation reported and no crossing bus
+over its bound. The full record is runs/release-1.0.md, and the placement
+of the committed seed is in `pnr-placement.png`.
+
+The changes since the run of commit c526286 below were made at the cause of
+each thin or missed clock. The transmit buffer is read through the DP16KD
+output register, which took the 5.05 ns array output out of the clk_tx paths.
+The bridge tristate enables are held released-high in one instantiated
+register for each bank, which synthesis can no longer merge into one, and the
+bank 4 stage has a region beside its pads, so the die-wide route ends on a
+register and not on a pad. The trace FIFO RAMs have a region beside the SRAM
+controller, which loads its input stage from their output.
+
+| Clock      | Target MHz | c526286, seeds 1/11/23/37       | Release 1.0, seeds 1/11/23/37     |
+|------------|-----------:|---------------------------------|-----------------------------------|
+| clk_core   | 50         | 66.32 / 68.09 / 68.32 / 66.89   | 58.44 / 60.53 / 60.84 / 58.06     |
+| clk_sram   | 100        | 133.28 / 127.58 / 126.28 / 125.49 | 134.75 / 131.68 / 127.02 / 132.19 |
+| clk_tx     | 125        | 154.23 / 144.78 / 150.47 / 117.16 ✗ | 145.73 / 155.06 / 148.54 / 152.09 |
+| clk_usb    | 100        | 100.50 / 105.40 / 107.79 / 104.64 | 117.05 / 119.50 / 122.77 / 119.83 |
+| rgmii0_rxc | 125.025    | 143.04 / 150.94 / 150.65 / 137.85 | 138.22 / 139.26 / 143.25 / 151.08 |
+| rgmii1_rxc | 125.025    | 141.08 / 140.35 / 148.13 / 133.26 | 137.61 / 167.17 / 144.82 / 143.33 |
+
+clk_core fell by about 8 MHz while staying 16.9 % above its target on the
+committed seed. The host now counts trace loss by stream position and
+carries TRACE_DROPPED across into clk_core, and the worst clk_core paths
+moved into that logic and the engine; the cause of each was not traced.
+
+The trial runs between the two are summarized below.
+
+| Netlist      | Change                                        | Result |
+|--------------|-----------------------------------------------|--------|
+| d73c0b7adf5f | output register, bank 4 stage by exact name   | every clock met on all four seeds, clk_tx 134.88 to 145.77 MHz; synthesis had merged the two tristate registers into one, placed by bank 4, so clk_usb stayed at 106.68 MHz on every seed. A first try that picked the stage by name prefix also pulled the register before it to bank 4 and was stopped before routing |
+| fde125d9e4d7 | instantiated tristate registers, trace loss count | clk_usb 119.79 to 122.26 MHz; clk_sram 99.29 to 109.57 MHz, because the trace FIFO RAM output crossed half the die to the controller (runs/release-1.0.md section 4) |
+
+## Run of commit c526286
 
 The whole design was synthesized with `synth_ecp5 -nowidelut` and placed and
 routed with `make seeds` and `make pnr` on the LFE5U-85F-7BG554, with the

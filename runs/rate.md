@@ -14,8 +14,13 @@ are compared with the reference model.
 
 ## 1 Runs
 
-All seven runs come from one command, on commit 5512b6c with a clean working
-tree. The RTL at that commit is the RTL of commit c526286.
+All seven runs come from one command. The tables below were made on commit
+5512b6c with a clean working tree, whose RTL is that of commit c526286. The
+release target ran the same cases again on a fresh clone of commit 5e8ea67
+(runs/release-1.0.md), whose port, host and bridge RTL differ. The figures of
+its summary (values a flowing clock, receive and transmit peaks, PAUSE and
+dropped frames) and the lane loads of its rate folder agreed with the tables.
+The other columns were not compared.
 
     make tb-rate
 
