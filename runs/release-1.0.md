@@ -10,7 +10,7 @@ seeds 11, 23 and 37 side by side, the timing, hold and crossing report of
 every seed, the bitstream pack, the placement picture, the seven rate runs,
 line coverage, the netlist smoke test, the Icarus four-state run and both
 protocol models, and wrote `build/release/summary.md`. The summary passed with
-no failure, and the whole run took @WALL@ minutes of wall time. The figures
+no failure, and the whole run took 24.5 minutes of wall time. The figures
 below are copied from that summary and from the reports it read.
 
 ## 1 Timing
@@ -35,7 +35,7 @@ The held crossings of the committed seed, from `tools/timing_report.py`:
 ```
 From             To               Bits  Max ns  Skew ns  Bound ns  Check  Bus
 clk_core         clk_tx              1    7.65     5.35     32.00  held   clock_reset.tx_sync.stage_TRELLIS_FF_Q_LSR
-clk_usb          clk_core           19    9.48     7.57     20.00  held   host.register_response
+clk_usb          clk_core           22    9.48     7.57     20.00  held   host.register_response
 ```
 
 ## 2 Utilization
