@@ -228,7 +228,7 @@ answered with status 2.
 Address  Name               Access  Reset         Contents
 =======  =================  ======  ============  ==============================================
 0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010000
+0x001    VERSION            RO      0x00010100
 0x002    CONTROL            RW      0x00000001    [0] trace enable
 0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
 0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,
@@ -247,10 +247,15 @@ Address  Name               Access  Reset         Contents
 0x00D    CYCLE_COUNT        RO      0             core clocks, bits 31:0
 0x040    PORT0 block        --      --            per-port registers of section 4.3
 0x060    PORT1 block        --      --            per-port registers of section 4.3
-0x080    TRACE_CONTROL      RW      0x00000010    [4:0] timestamp period, log2 core clocks
+0x080    TRACE_CONTROL      RW      0x00001010    [4:0] timestamp period, log2 core clocks;
+                                                  [12:8] snapshot period, log2 core clocks,
+                                                  0 for no periodic snapshot (section 5.4)
 0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
 0x082    TRACE_DROPPED      RO      0             sum of the OVERFLOW counts read (section 5.3)
 0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
+0x084    COUNTER_CONTROL    RW      0             [0] clear, [1] snapshot; reads zero (section 4.4)
+0x200    counter block      RO      0             lane and bank counters of section 4.4,
+                                                  up to 0x37F
 =======  =================  ======  ============  ==============================================
 
 4.3 Port registers
@@ -298,6 +303,94 @@ samples it no earlier than 380 ns after that edge. In a read frame the host
 clears MDIO drive in the low half of the first turnaround bit, and the PHY
 drives zero in the second turnaround bit and then the 16 data bits.
 
+4.4 Lane and bank counters
+--------------------------
+
+Every insertion lane and every hash bank has its own set of counters, which
+show how long the chains are and how often the lanes meet on a bank. A walk
+ends once for every value dispatched, whatever its outcome (found, inserted,
+TABLE_FULL, ECC_ERROR or WALK_LIMIT). Its chain length is the number of
+entry reads it made, the head read excluded. An empty bucket therefore gives
+0, a new value the length of its chain, and a found value its position in
+the chain, counted from 1 at the head. A walk that ends at an uncorrectable
+word counts the read that found it, and a walk that reaches the walk limit
+has a chain length of 16,384. The bank of a walk is the bank that holds the
+head of its bucket, which is bucket bits 2:0.
+
+The counters of each unit are listed below. A lane has counters 0 to 10 and
+a bank has counters 0 to 12.
+
+=======  =============  ===============================  ===============================================
+Counter  Name           Lane l counts                    Bank b counts
+=======  =============  ===============================  ===============================================
+0 to 7   CHAIN_BIN0 to  walks of lane l, by chain        walks of bank b, by chain length, in the same
+         CHAIN_BIN7     length: 0, 1, 2, 3, 4, 5 to 7,   bins
+                        8 to 15, 16 and over
+8        CHAIN_READS    sum of the chain lengths of the  sum of the chain lengths of the walks of bank b
+                        walks of lane l
+9        CHAIN_LONGEST  longest chain length of a walk   longest chain length of a walk of bank b, 15
+                        of lane l, 15 bits               bits
+10       CONFLICTS      clocks in which lane l presents  read requests to bank b refused in a clock,
+                        a read request and is refused,   up to 3 a clock
+                        because another lane wins that
+                        bank
+11       READS_SERVED   --                               clocks in which bank b performs a head or entry
+                                                         read for a lane
+12       LOCK_WAITS     --                               clocks in which the value next to be dispatched
+                                                         waits because its bucket, whose head is in
+                                                         bank b, is locked
+=======  =============  ===============================  ===============================================
+
+A counter adds the number of its events in a clock, not one. Up to four
+walks can end in one clock with their heads in one bank, and their chain
+lengths are added together. A read request is refused only when another lane
+is granted the same bank in that clock, so the CONFLICTS of the four lanes
+add up to the CONFLICTS of the eight banks, and every chain bin and
+CHAIN_READS of the four lanes add up to the same counter of the eight banks.
+A lock wait counts the clock in which the lock is released, and the next,
+because the dispatch decision is registered (Hythe Dictionary Unifier
+Prototype: Specification, section 6.1).
+
+Counters are 48 bits wide, and CHAIN_LONGEST is 15 bits wide in a 48-bit
+field. A counter that would pass 0xFFFF_FFFF_FFFF stays at that value until
+it is cleared. Every counter is cleared by a core reset and by a
+COUNTER_CONTROL write with bit 0 set, and by nothing else. A column reset
+and a reset of any other domain leave them.
+
+Events reach the counters through a fixed pipeline. The counter values in
+core clock k hold the events of the clocks up to k - 5, counting from the
+last clear, where an event happens in the clock in which the lane presents
+its walk result, the request is refused or performed, or the value waits.
+A clear in clock c replaces the additions of clock c, so the events of clock
+c - 4 are never counted. The counters read zero in clock c + 1 and hold the
+events of clock c - 3 onward from clock c + 2.
+
+Each counter is read as two registers at the address below, with unit u
+from 0 to 3 for lanes 0 to 3 and from 4 to 11 for banks 0 to 7, and counter
+number n from the table above.
+
+===================================  ==================================================
+Address                              Contents
+===================================  ==================================================
+0x200 + 0x20 x u + 2 x n             bits 31:0 of the counter, and bits 47:32 are
+                                     latched
+0x200 + 0x20 x u + 2 x n + 1         bits 47:32 latched by the last low-word read, in
+                                     bits 15:0
+===================================  ==================================================
+
+There is one latch for all counters, so the host reads the low word and then
+the high word of the same counter, and the pair is the counter's value in
+one clock. A high-word read returns the latch whatever counter its address
+names. Addresses of counters that do not exist (lane counters 11 to 15, bank
+counters 13 to 15) are unmapped and answered with status 2. A counter read
+takes up to eight core clocks longer than another register read.
+
+A write to COUNTER_CONTROL with bit 0 or bit 1 set takes a snapshot of every
+counter in the clock in which it is performed (section 5.4). Bit 0 also
+clears every counter in that clock, after the copy, so the snapshot holds
+the counts up to the clear. A write with both bits clear does nothing.
+COUNTER_CONTROL always reads zero.
+
 5 Trace
 =======
 
@@ -324,9 +417,14 @@ Type  Name         Payload
 0x5   ERROR        [31:28] source, [27:0] detail (section 5.2)
 0x6   TIMESTAMP    core clock count bits 31:0
 0x7   OVERFLOW     number of words lost at this place in the stream
+0x9   SNAPSHOT     [31:20] snapshot number, [19:4] snapshots skipped,
+                   [3:2] zero, [1] requested, [0] cleared (section 5.4)
+0xA   COUNTER_LOW  [31:24] counter code, [23:0] counter bits 23:0
+0xB   COUNTER_HIGH [31:24] counter code, [23:0] counter bits 47:24
 ====  ===========  ============================================================
 
-Type 0x8 is used inside the design and never appears in a response.
+Type 0x8 is used inside the design and never appears in a response. Types
+0xC to 0xF are not used.
 
 One INSERT word is written for every retired value, in retirement order, so
 the INSERT words of a trace give the insertion order directly. A trace
@@ -356,9 +454,10 @@ Trace never drops a word silently. Every word that the design produces is
 either read by the host or counted in an OVERFLOW word, and the terms are
 defined as follows.
 
-* A word is produced when the trace merge takes it into its input stage.
-  These are the words of the six trace inputs and the TIMESTAMP words, taken
-  only while CONTROL.trace_enable is set. An ECC event that found no free
+* A word is produced when the trace merge takes it into its input stage,
+  or for a snapshot word into its queue. These are the words of the six trace
+  inputs, the TIMESTAMP words and the snapshot words, taken only while
+  CONTROL.trace_enable is set. An ECC event that found no free
   ERROR word is a word produced and lost in the same clock.
 * A word is read when the design places it into a TRACE_READ response.
 * A word is lost when it is produced and never read. An OVERFLOW word with
@@ -404,6 +503,76 @@ counted. TRACE_DROPPED is kept with the readout and is cleared only by that
 reset. Its copy in the register map is a few clocks old and reads zero for a
 few clocks after a core reset. The counts saturate at 0xFFFFFFFF, and a loss
 that reaches that figure is no longer exact.
+
+5.4 Counter snapshots
+---------------------
+
+The counters of section 4.4 are also sent in the trace as snapshots. A
+snapshot copies every counter in one core clock, the snapshot clock, and
+then sends the copy as one SNAPSHOT word followed by a COUNTER_LOW and a
+COUNTER_HIGH word for each counter. The counters are sent in the order of
+their codes, which is 16 x u + n for unit u and counter number n of section
+4.4, so a snapshot has 297 words. A counter that has saturated is sent as
+all ones in both words. Each word carries its counter code, so a word that
+is lost costs that counter in that snapshot only.
+
+A snapshot is taken in the clock in which CYCLE_COUNT bits p-1:0 are all
+zero, where p is TRACE_CONTROL[12:8] and is not 0, and in the clock in which
+a COUNTER_CONTROL write with bit 0 or bit 1 set is performed. At the default
+period of 2^16 core clocks a snapshot is taken every 1.31 ms. Snapshot words
+take only idle capacity of the trace. A snapshot word enters the merge queue
+only in a clock in which the queue is empty and no other word enters, so it
+never displaces or delays another trace word. At line rate a snapshot is sent
+in about 750 core clocks (Hythe Dictionary Unifier Prototype: Specification,
+section 11.4).
+
+The SNAPSHOT word describes the copy that follows it, as given below.
+
+==========  ============  ===============================================================
+Bits        Field         Meaning
+==========  ============  ===============================================================
+31:20       number        snapshots sent since the core reset, modulo 4,096, the first
+                          being 0. A snapshot is sent when its SNAPSHOT word is produced
+19:4        skipped       snapshots due or requested since the previous SNAPSHOT word
+                          that were not sent whole, saturating at 0xFFFF
+1           requested     taken by a COUNTER_CONTROL write, not by the period
+0           cleared       a clear was applied after the copy of the previous snapshot
+                          sent, or this is the first snapshot after a core reset, so
+                          the counts do not continue from that snapshot. A clear in a
+                          snapshot clock follows the copy
+==========  ============  ===============================================================
+
+The cases in which a snapshot meets another request are given below.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+period due while a snapshot is being sent   No copy is taken. The period counts as skipped.
+COUNTER_CONTROL write while a snapshot is   The send stops after the words already produced,
+being sent                                  and that snapshot counts as skipped. The write
+                                            takes its copy, and clears if bit 0 is set, in the
+                                            clock in which it is performed, and its snapshot is
+                                            sent next.
+period due in the clock of a                One snapshot, marked requested. The period is not
+COUNTER_CONTROL write                       counted as skipped.
+CONTROL.trace_enable clear                  No copy is taken and no snapshot word is produced.
+                                            A period due or a write counts as skipped, a send
+                                            in progress stops and counts as skipped, and a
+                                            write with bit 0 set still clears.
+core reset                                  The counters, the snapshot number and the skipped
+                                            count are cleared, and a send in progress stops.
+                                            Its words in the merge are lost and counted
+                                            (section 5.3). The next SNAPSHOT word has cleared
+                                            set.
+a snapshot word and an event word in one    The event word enters and the snapshot word waits.
+clock
+==========================================  ===================================================
+
+A snapshot word that is lost is counted in an OVERFLOW word like any other
+word (section 5.3). A decoder finds each snapshot from its SNAPSHOT word and
+takes each counter from a COUNTER_LOW and COUNTER_HIGH word with the same
+code before the next SNAPSHOT word. A counter of which either word is
+missing is unknown in that snapshot.
 
 6 Bus Cycles
 ============
@@ -859,6 +1028,33 @@ an sram reset during a TRACE_READ           The rest of the open group is filled
 a reset of the core, sram or usb domain     The words lost are counted exactly and reported in
 in mid-traffic                              one or more adjacent OVERFLOW words at the place of
                                             the loss (section 5.3).
+==========================================  ===================================================
+
+8.4 Counters
+------------
+
+The cases in which a counter meets another request are given below. The
+cases of a snapshot are given in section 5.4.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+a clear and an event whose addition falls   The event is not counted (section 4.4).
+in the same clock
+a counter read while events are counted     The value of one clock between the request reaching
+                                            clk_core and the response. Which clock is free.
+a clear between the low-word and the        The high word is the latched half from before the
+high-word read of a counter                 clear.
+several walks ending in one clock with      All are counted in that clock, and their chain
+their heads in one bank                     lengths are added together.
+a column reset                              Counters are kept.
+a reset of an rx, tx, sram or usb domain    Counters are kept. Snapshot words lost by the reset
+                                            are counted as in section 5.3.
+a counter read in the first core clock      Refused with status 1, as every register
+after a core reset                          (section 9.1). The next read returns the events
+                                            counted since the reset.
+a saturated counter and a clear in one      The counter is cleared.
+clock
 ==========================================  ===================================================
 
 9 Resets

@@ -38,6 +38,8 @@ Remap and translation lane             4      core                 double-buffer
 Sequencer and code allocator           1      core                 page order, dispatch, retirement
 Trace capture and SRAM controller      1      core, sram           event merge, SRAM ring, overflow
 USB bridge, register bus, CSRs         1      usb, core            host commands, registers, readout
+Lane and bank counters                 1      core                 chain-length and conflict counters,
+                                                                   snapshots into the trace
 =====================================  =====  ===================  =====================================
 
 2 Clocks and Resets
@@ -429,6 +431,8 @@ trace_ecc (trace_event_t)  out   ERROR words for ECC events
 trace_ecc_lost[3:0]        out   ECC events in this clock that found no free ERROR
                                  word, counted by the trace merge into the next
                                  OVERFLOW word
+counter_events             out   registered event taps for the counters
+                                 (counter_events_t, section 9.6)
 =========================  ====  ==================================================
 
 ``hy_hash_bank`` has a read port with a fixed latency and a write port, as
@@ -525,11 +529,75 @@ sequencer_status                in
 trace_dispatch, trace_insert,   in    trace_event_t, clk_core, one word a clock each
 trace_page, trace_ecc,
 trace_drop[2]
+counter_control                 out   COUNTER_CONTROL write pulse (counter_control_t)
+counter_read, counter_response  --    counter register read and its answer
+                                      (counter_read_t, counter_response_t)
+snapshot_period[4:0]            out   TRACE_CONTROL[12:8]
+trace_enable, cycle_count       out   CONTROL.trace_enable and CYCLE_COUNT
+snapshot_valid,                 in    snapshot word offered to the trace merge
+snapshot_word[35:0]
+snapshot_take                   out   the merge takes the word in this clock
 ==============================  ====  ==============================================
 
 The MDIO_CONTROL register behind mdio_control is given with the port
 registers in Hythe Dictionary Unifier Prototype: External Interface, section
 4.3.
+
+9.6 Lane and bank counters
+--------------------------
+
+``hy_counters`` holds the counters of External Interface, section 4.4, their
+register read multiplexer, the snapshot register and the snapshot
+serializer. It is instantiated as ``counters`` in ``hythe_top``, all in
+clk_core, and its ports are given below.
+
+==============================  ====  ==============================================
+Port                            Dir   Meaning
+==============================  ====  ==============================================
+clk, reset_n                    in    clk_core and the core reset
+events                          in    counter_events_t from the engine
+control                         in    counter_control_t, one clock a write
+read                            in    counter_read_t, one clock a read
+response                        out   counter_response_t, one clock, within eight
+                                      clocks of the read
+trace_enable                    in    CONTROL.trace_enable
+snapshot_period[4:0]            in    TRACE_CONTROL[12:8]
+cycle_count[31:0]               in    CYCLE_COUNT
+snapshot_valid,                 out   the next snapshot word, held until taken
+snapshot_word[35:0]
+snapshot_take                   in    the merge takes the word in this clock
+==============================  ====  ==============================================
+
+The engine copies its events into ``counter_events_t`` through one register,
+so every field below describes the clock before the one in which it is seen
+at the port.
+
+==============================  ===================================================
+Field                           Meaning
+==============================  ===================================================
+walk_done[4]                    lane l presented a walk result (done_valid)
+walk_length[4][14:0]            its chain length
+walk_bank[4][2:0]               the bank of its bucket head
+request_valid[4]                lane l presented a read request
+request_bank[4][2:0]            the bank it named
+request_grant[4]                the crossbar granted it
+lock_wait                       the dispatch candidate waited on its locked bucket
+lock_bank[2:0]                  the bank of that bucket's head
+==============================  ===================================================
+
+The register types are given below.
+
+==============================  ===================================================
+Type and field                  Meaning
+==============================  ===================================================
+counter_control_t.write         a COUNTER_CONTROL write with bit 0 or bit 1 set
+counter_control_t.clear         bit 0 of that write
+counter_read_t.valid            a read of an address from 0x200 to 0x3FF
+counter_read_t.address[8:0]     address bits 8:0
+counter_response_t.valid        the answer to the read
+counter_response_t.unmapped     no such counter
+counter_response_t.data[31:0]   the low word, or the latched high word
+==============================  ===================================================
 
 10 Budgets
 ==========
@@ -606,3 +674,99 @@ SRAM                60    CLK, A[18:0], DQ[35:0], CE_N, WE_N, ADV/LD, OE_N
 USB bridge          43    CLK, DATA[31:0], BE[3:0], RXF_N, TXE_N, RD_N, WR_N, OE_N, RESET_N
 board               6     oscillator, reset, 4 LEDs
 ==================  ====  ===================================================================
+
+11 Lane and Bank Counters
+=========================
+
+11.1 Event taps
+---------------
+
+The counters of External Interface, section 4.4 are kept in one block,
+``hy_counters``, placed outside the region of the lanes, crossbar and banks.
+The engine copies the events through one register (``counter_events_t``,
+section 9.6), so the counters add one flop of load to the lane results, the
+crossbar requests and grants and the dispatch hold, and no logic. Each lane
+also registers the chain length and the head bank of the returning walk with
+its other results. The taps pass through one more register on the way to the
+block, and the block decodes and sums them in two further stages. An event
+of clock t therefore reaches its counters at the end of clock t + 4, and a
+counter read or a snapshot in clock k sees the events of the clocks up to
+k - 5. The value 5 is ``COUNTER_LATENCY`` in ``hythe_pkg``.
+
+The chain-length bins, CHAIN_READS and CHAIN_LONGEST of a bank depend only on
+the page order while no clear falls inside the traffic, because the bucket
+locks serialize the walks of a bucket (section 6.1). The reference model
+predicts them. The per-lane chain counters, every CONFLICTS count,
+READS_SERVED and LOCK_WAITS depend on the timing, so the testbench counts
+them itself from the lane results, the crossbar requests and grants and the
+dispatch hold.
+
+11.2 Counters
+-------------
+
+A counter is a 48-bit register, its adder and a saturation flag. The flag is
+set when the adder carries out of bit 47, and the counter then reads as all
+ones through the read multiplexer and the snapshot serializer. The counter
+itself may wrap under the flag, so saturation costs one flop and no logic per
+bit. A clear or a core reset sets every counter to the value of the
+CLEAR_VALUE parameter and clears every flag. CLEAR_VALUE is zero in the
+design. The unit testbench sets it near the top of the range so that
+saturation is reached in a short run, and it is the only test hook of the
+block.
+
+CHAIN_LONGEST is a 15-bit register that takes the largest of its value and
+the chain lengths of the walks ending in that clock. CONFLICTS of a bank is
+the number of lanes naming that bank less one, whenever at least one does,
+and READS_SERVED is set in that case.
+
+11.3 Register reads and snapshots
+---------------------------------
+
+A counter read passes through a pipelined multiplexer of the live counters.
+The core side of the register crossing waits for the answer of the CSRs, so
+a counter read may take several core clocks while every other register is
+answered in the clock of the request. The high-word latch is in the block.
+
+The snapshot register is a copy of every counter and its flag, loaded in one
+clock. The serializer reads it through a second pipelined multiplexer and
+keeps the next words ready, so the trace merge can take a snapshot word in
+every clock that it has idle. The merge offers a slot only when its queue is
+empty and its input stage holds no word and no loss, and it then writes the
+snapshot word as a row of its own.
+
+11.4 Budgets
+------------
+
+The snapshot figures are given below, with the merge taking at most one word
+a core clock.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+counters                                       148                   4 lanes x 11 + 8 banks x 13
+snapshot                                       297 words             1 + 2 x 148
+default snapshot period                        1.31 ms               2^16 core clocks
+trace bandwidth at the default period          0.45 %                297 / 65,536 word slots
+rows written at line rate, dictionary phase    about 0.60 a clock    0.59 INSERT words and a DISPATCH word a
+                                                                     fragment
+idle merge slots at line rate                  about 0.40 a clock    1 - 0.60
+snapshot send time at line rate                about 750 clocks      297 / 0.40, 15 us
+snapshot send time with the trace idle         297 clocks            one word a clock
+=============================================  ====================  =========================================
+
+The fastest counters wrap as given below. A lane is granted at most one read
+a clock, so the chain reads of all walks together grow by at most four a
+clock on average, and one bank's CHAIN_READS at most as fast.
+
+=============================  ===================  =======================  ==========================
+Counter                        Events a clock, max  48-bit saturation        24-bit half wraps
+=============================  ===================  =======================  ==========================
+CHAIN_READS                    4 (mean)             16 days                  84 ms
+chain bins of a bank           4                    16 days                  84 ms
+CONFLICTS of a bank            3                    22 days                  112 ms
+READS_SERVED, LOCK_WAITS       1                    65 days                  336 ms
+=============================  ===================  =======================  ==========================
+
+A 32-bit CHAIN_READS would wrap in 21 s at four a clock, which is why the
+counters are 48 bits wide and each is sent whole in the trace rather than
+as a 24-bit value that a decoder would have to unwrap.

@@ -204,7 +204,10 @@ package hythe_pkg;
     TRACE_TIMESTAMP  = 4'h6,
     TRACE_OVERFLOW   = 4'h7,
     // stream position after a reset, turned into OVERFLOW at the readout
-    TRACE_SYNC       = 4'h8
+    TRACE_SYNC       = 4'h8,
+    TRACE_SNAPSHOT   = 4'h9,
+    TRACE_COUNT_LOW  = 4'hA,
+    TRACE_COUNT_HIGH = 4'hB
   } trace_type_e;
 
   typedef struct packed {
@@ -228,5 +231,50 @@ package hythe_pkg;
     logic        error;
     logic [31:0] data;
   } reg_response_t;
+
+  // ===========================================================================
+  // Lane and bank counters
+  // ===========================================================================
+  localparam int COUNTER_UNITS     = LANES + BANKS;
+  localparam int LANE_COUNTERS     = 11;
+  localparam int BANK_COUNTERS     = 13;
+  localparam int COUNTERS          = LANES * LANE_COUNTERS + BANKS * BANK_COUNTERS;
+  localparam int COUNTER_BITS      = 48;
+  localparam int CHAIN_LENGTH_BITS = 15;
+  localparam int SNAPSHOT_WORDS    = 1 + 2 * COUNTERS;
+  localparam int COUNTER_LATENCY   = 5;             // event clock to first clock that shows it
+
+  localparam int COUNTER_CHAIN_READS   = 8;
+  localparam int COUNTER_CHAIN_LONGEST = 9;
+  localparam int COUNTER_CONFLICTS     = 10;
+  localparam int COUNTER_READS_SERVED  = 11;
+  localparam int COUNTER_LOCK_WAITS    = 12;
+
+  typedef struct packed {
+    logic [LANES-1:0]                         walk_done;
+    logic [LANES-1:0][CHAIN_LENGTH_BITS-1:0]  walk_length;
+    logic [LANES-1:0][BANK_BITS-1:0]          walk_bank;
+    logic [LANES-1:0]                         request_valid;
+    logic [LANES-1:0][BANK_BITS-1:0]          request_bank;
+    logic [LANES-1:0]                         request_grant;
+    logic                                     lock_wait;
+    logic [BANK_BITS-1:0]                     lock_bank;
+  } counter_events_t;
+
+  typedef struct packed {
+    logic write;
+    logic clear;
+  } counter_control_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [8:0] address;
+  } counter_read_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        unmapped;
+    logic [31:0] data;
+  } counter_response_t;
 
 endpackage
