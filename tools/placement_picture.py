@@ -31,7 +31,8 @@ UNITS = [
     ("port 0",          (90, 200, 90),   lambda n: n.startswith("port[0].")),
     ("port 1",          (40, 140, 70),   lambda n: n.startswith("port[1].")),
     ("host",            (200, 110, 220), lambda n: n.startswith("host.")),
-    ("top",             (200, 200, 200), lambda n: True),
+    ("counters",        (240, 240, 240), lambda n: n.startswith("counters.")),
+    ("top",             (150, 150, 150), lambda n: True),
 ]
 
 BACKGROUND = (24, 24, 28)
