@@ -63,11 +63,11 @@ TB_RATE_DUMPS   := $(TB_BUILD)/rate
 TB_RATE_WALL    := 7200
 TB_RATE_GEN     := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
 TB_RATE_CORNERS := rate_long_p200_p200 rate_long_m200_p200 rate_long_m200_m200 rate_long_p200_m200
-TB_RATE_COUNT   := 7
+TB_RATE_COUNT   := 8
 
 tb-rate:
 	rm -rf $(TB_RATE_CASES) $(TB_RATE_DUMPS)
-	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS)
+	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS) rate_oldest
 	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
 	$(TB_RUN) --build-only --rate
 	@failed=0; cases=0; for case_dir in $(TB_RATE_CASES)/*/; do \

@@ -19,7 +19,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from hythe.casefile import Item, load_case, write_dump, write_frames_file   # noqa: E402
+from hythe.casefile import Case, Item, load_case, write_dump, write_frames_file  # noqa: E402
 from hythe.chains import contexts_needed, fill_statistics                  # noqa: E402
 from hythe.constants import (FLAG_LAST, MAX_DATA_CODES, MAX_DICT_VALUES,    # noqa: E402
                              PAGE_COLUMN_RESET, PAGE_DATA, PAGE_DICT, TABLE_SLOTS,
@@ -27,6 +27,7 @@ from hythe.constants import (FLAG_LAST, MAX_DATA_CODES, MAX_DICT_VALUES,    # no
 from hythe.emulate import emulate                                          # noqa: E402
 from hythe.hashing import bucket_values                                    # noqa: E402
 from hythe.pages import Request, append_fcs, encode_request, request_frame  # noqa: E402
+from hythe.unifier import Unifier                                          # noqa: E402
 
 GENERATOR = "tools/gen_cases.py"
 
@@ -482,9 +483,44 @@ def case_rate_long_p200_m200(**options):
     return case_rate_long((200, -200), "rate_long_p200_m200", **options)
 
 
+# Worst mix of the chain-length statistics
+# Found values are taken from the oldest quarter of the table, which lies
+# deepest in its chains, while the table is 93 to 97 % full. The oldest
+# values are found by a model run of the fill, so they follow the order in
+# which the two ports' fragments are dispatched.
+def case_rate_oldest(seed=205, fill=14500, groups=2, size=4096, new=346, pages=30):
+    b = CaseBuilder("rate_oldest", seed, "Both ports at line rate on a nearly full table, "
+                    "with every found value from the oldest quarter of the table.",
+                    ppm=(200, 200), parameters={"fill": fill, "groups": groups, "size": size,
+                                                "new": new, "pages": pages})
+    known = set()
+    per_group = fill // 4
+    for group in range(2):
+        for port in (0, 1):
+            values = b.fresh_values(per_group, known)
+            b.dictionary(port, 10 * port + group, values)
+            b.data(port, 10 * port + group, b.random_codes(per_group, MAX_DATA_CODES))
+
+    unifier = Unifier()
+    emulate(Case(b.name, {"ppm": {"0": 200, "1": 200}}, [list(b.items[0]), list(b.items[1])]),
+            unifier=unifier)
+    oldest = [item.value for item in unifier.insertions if item.code < TABLE_SLOTS // 4]
+
+    b.wait(0)
+    b.wait(1)
+    for group in range(groups):
+        for port in (0, 1):
+            values = b.rng.sample(oldest, size - new) + b.fresh_values(new, known)
+            b.rng.shuffle(values)
+            row_group = 100 + 10 * port + group
+            b.dictionary(port, row_group, values)
+            b.data(port, row_group, b.random_codes(size, pages * MAX_DATA_CODES))
+    return b
+
+
 RATE_CASES = [case_rate_dict4k, case_rate_dict4k_mixed, case_rate_fill75,
               case_rate_long_p200_p200, case_rate_long_m200_p200, case_rate_long_m200_m200,
-              case_rate_long_p200_m200]
+              case_rate_long_p200_m200, case_rate_oldest]
 
 
 # =============================================================================

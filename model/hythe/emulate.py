@@ -24,16 +24,17 @@ class Arrival:
     frame: bytes
 
 
-def emulate(case: Case, first_on_tie=0):
+def emulate(case: Case, first_on_tie=0, unifier=None):
     """Run a case through the model with an idealized arrival schedule.
 
     Frames are committed at the end of their last byte, and requests are
     applied in commit order with first_on_tie first on a tie. The engine is taken
     as one value per core clock, which only matters for wait lines. An
     injection listed in the case's inject key is armed before the dispatch
-    number that it names, as the testbench arms it at a hold.
+    number that it names, as the testbench arms it at a hold. A unifier can be
+    given to keep the model state of the run.
     """
-    unifier = Unifier()
+    unifier = Unifier() if unifier is None else unifier
     armed = {item["dispatch"]: item for item in case.meta.get("inject", [])}
     replies = [[], []]
     pending = [list(case.items[0]), list(case.items[1])]
