@@ -15,13 +15,16 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from hythe import trace                                              # noqa: E402
+from hythe import counters, trace                                    # noqa: E402
 from hythe.casefile import FormatError, load_case, load_dump          # noqa: E402
-from hythe.constants import (DROP_OVERFLOW, ERROR_ECC_CORRECTED,  # noqa: E402
-                             ERROR_ECC_UNCORRECTABLE, ERROR_FRAME_DROPPED, ERROR_PORT_RESET, OUTCOME_FOUND, OUTCOME_INSERTED, PAGE_DATA,
-                             PAGE_REPLY_FLAG, STATUS_NAMES, STATUS_PORT_RESET,
-                             TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
-                             TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+from hythe.constants import (CHAIN_LENGTH_BITS, COUNTER_CHAIN_LONGEST,  # noqa: E402
+                             COUNTER_LATENCY, COUNTER_MAX, DROP_OVERFLOW, ERROR_ECC_CORRECTED,
+                             ERROR_ECC_UNCORRECTABLE, ERROR_FRAME_DROPPED, ERROR_PORT_RESET,
+                             OUTCOME_FOUND, OUTCOME_INSERTED, PAGE_DATA, PAGE_REPLY_FLAG,
+                             SNAPSHOT_NUMBERS, STATUS_NAMES, STATUS_PORT_RESET,
+                             TRACE_COUNT_HIGH, TRACE_COUNT_LOW, TRACE_DATA_PAGE, TRACE_DISPATCH,
+                             TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW, TRACE_ROW_GROUP,
+                             TRACE_SNAPSHOT, TRACE_TIMESTAMP)
 from hythe.pages import (check_reply_frame, decode_reply, decode_request,  # noqa: E402
                          encode_reply, receive_frame, reply_frame)
 from hythe.unifier import Unifier                                     # noqa: E402
@@ -153,7 +156,7 @@ def pair(case, entries, replies, may_drop, results):
 def read_trace(words, results):
     events = [trace.decode_word(item) for item in words]
     known = {TRACE_DISPATCH, TRACE_INSERT, TRACE_ROW_GROUP, TRACE_DATA_PAGE, TRACE_ERROR,
-             TRACE_TIMESTAMP, TRACE_OVERFLOW}
+             TRACE_TIMESTAMP, TRACE_OVERFLOW, TRACE_SNAPSHOT, TRACE_COUNT_LOW, TRACE_COUNT_HIGH}
     bad = [e for e in events if e.kind not in known]
     results.check(not bad, f"trace: {len(bad)} words of an unknown type or PAD")
     return events
@@ -529,6 +532,232 @@ def check_trace_loss(dump_folder, dump, results):
                   f"but OVERFLOW words report {reported}")
 
 
+# =============================================================================
+# Lane and bank counters
+# =============================================================================
+SHOWN = 4          # differing counters named in one failure line
+
+
+def parse_counts(counts, what):
+    """Counter values by code from a JSON object keyed by decimal code."""
+    if not isinstance(counts, dict):
+        raise ValueError(f"{what} is not an object")
+    out = {}
+    for key, value in counts.items():
+        if not (isinstance(key, str) and key.isdigit() and int(key) in counters.CODE_INDEX):
+            raise ValueError(f"{what} has '{key}', which is no counter code")
+        if isinstance(value, bool) or not isinstance(value, int) or not 0 <= value <= COUNTER_MAX:
+            raise ValueError(f"{what} {key} is {value!r}, not a 48-bit count")
+        out[int(key)] = value
+    absent = [item for item in counters.CODES if item not in out]
+    if absent:
+        raise ValueError(f"{what} lacks {len(absent)} counters, first {counters.describe(absent[0])}")
+    return out
+
+
+def parse_counter_record(record):
+    """counters.json with its counts keyed by integer code. Raises ValueError."""
+    if not isinstance(record, dict):
+        raise ValueError("is not an object")
+    for key in ("latency", "model_chain", "register_reads", "final_counts", "snapshots"):
+        if key not in record:
+            raise ValueError(f"has no '{key}'")
+    if record["latency"] != COUNTER_LATENCY or isinstance(record["latency"], bool):
+        raise ValueError(f"latency is {record['latency']!r}, the design's is {COUNTER_LATENCY}")
+    if not isinstance(record["model_chain"], bool):
+        raise ValueError("model_chain is not true or false")
+    if not isinstance(record["snapshots"], list):
+        raise ValueError("snapshots is not a list")
+    parsed = {"model_chain": record["model_chain"],
+              "register_reads": parse_counts(record["register_reads"], "register_reads"),
+              "final_counts": parse_counts(record["final_counts"], "final_counts"),
+              "snapshots": []}
+    limits = {"clock": None, "number": SNAPSHOT_NUMBERS - 1, "skipped": 0xFFFF}
+    for index, item in enumerate(record["snapshots"]):
+        what = f"snapshots[{index}]"
+        if not isinstance(item, dict):
+            raise ValueError(f"{what} is not an object")
+        for key in ("clock", "number", "skipped", "requested", "cleared", "counts"):
+            if key not in item:
+                raise ValueError(f"{what} has no '{key}'")
+        for key, limit in limits.items():
+            value = item[key]
+            if isinstance(value, bool) or not isinstance(value, int) or value < 0 \
+                    or (limit is not None and value > limit):
+                raise ValueError(f"{what} {key} is {value!r}")
+        for key in ("requested", "cleared"):
+            if not isinstance(item[key], bool):
+                raise ValueError(f"{what} {key} is not true or false")
+        parsed["snapshots"].append(dict(item, counts=parse_counts(item["counts"],
+                                                                  f"{what} counts")))
+    return parsed
+
+
+def differences(got, want, codes):
+    wrong = [item for item in codes if got[item] != want[item]]
+    text = ", ".join(f"{counters.describe(item)} {got[item]} against {want[item]}"
+                     for item in wrong[:SHOWN])
+    return wrong, text
+
+
+def loss_rule(events, split_words):
+    """Trace positions at which words may be lost, as check_overflow allows
+    OVERFLOW words: before a core reset, and after it up to the first
+    DISPATCH word."""
+    if split_words is None:
+        return lambda position: False
+    first = next((index for index in range(split_words, len(events))
+                  if events[index].kind == TRACE_DISPATCH), len(events))
+    return lambda position: position < first
+
+
+def check_snapshot_records(stream, record, overflows, loss_allowed, length, results):
+    """Every decoded snapshot against the testbench record of the same number,
+    taken in order. A record whose SNAPSHOT word was not read, and a counter
+    lost to an OVERFLOW word, are allowed only where loss is."""
+    records = record["snapshots"]
+
+    def header_lost(item, after, before):
+        excused = any(after < position < before and loss_allowed(position)
+                      for position in overflows)
+        results.check(excused, f"counters: snapshot {item['number']} of clock {item['clock']} "
+                               f"has no SNAPSHOT word in the trace")
+
+    following = 0
+    previous = -1
+    for snapshot in stream.snapshots:
+        label = f"counters: snapshot {snapshot.number} (trace word {snapshot.position})"
+        found = next((index for index in range(following, len(records))
+                      if records[index]["number"] == snapshot.number), None)
+        if found is None:
+            results.fail(f"{label} has no testbench record after record {following}")
+            continue
+        for index in range(following, found):
+            header_lost(records[index], previous, snapshot.position)
+        following, previous = found + 1, snapshot.position
+        item = records[found]
+
+        header = [f"{key} {getattr(snapshot, key)} against {item[key]}"
+                  for key in ("skipped", "requested", "cleared")
+                  if getattr(snapshot, key) != item[key]]
+        results.check(not header, f"{label}: header differs from the record of clock "
+                                  f"{item['clock']}: {', '.join(header)}")
+        known = sorted(snapshot.counts)
+        wrong, text = differences(snapshot.counts, item["counts"], known)
+        results.check(not wrong, f"{label}: {len(wrong)} of {len(known)} counters differ from "
+                                 f"the record of clock {item['clock']}: {text}")
+        if snapshot.lost_at is not None and not snapshot.complete:
+            results.check(loss_allowed(snapshot.lost_at),
+                          f"{label}: {len(snapshot.missing())} counters lost to the OVERFLOW "
+                          f"word at trace word {snapshot.lost_at}")
+    for index in range(following, len(records)):
+        header_lost(records[index], previous, length)
+
+
+def check_unit_sums(counts, label, results):
+    """Lane sums against bank sums, and the longest chain of both."""
+    for number in counters.SUMMED:
+        lanes, banks = counters.unit_values(counts, number)
+        name = counters.NAMES[number]
+        if COUNTER_MAX in lanes or COUNTER_MAX in banks:
+            print(f"NOTE counters: {label}: {name} sums not compared, a value is saturated")
+            continue
+        results.check(sum(lanes) == sum(banks),
+                      f"counters: {label}: {name} of the lanes adds up to {sum(lanes)}, "
+                      f"of the banks to {sum(banks)}")
+    lanes, banks = counters.unit_values(counts, COUNTER_CHAIN_LONGEST)
+    wide = [value for value in lanes + banks if value >> CHAIN_LENGTH_BITS]
+    results.check(not wide, f"counters: {label}: CHAIN_LONGEST {wide[:SHOWN]} wider than "
+                            f"{CHAIN_LENGTH_BITS} bits")
+    results.check(max(lanes) == max(banks),
+                  f"counters: {label}: longest chain {max(lanes)} in the lanes, "
+                  f"{max(banks)} in the banks")
+
+
+def check_model_chains(reads, walks, results):
+    """Bank chain counters and chain totals against the model's walks."""
+    predicted, totals = counters.bank_chain_counters(walks)
+    wrong, text = differences(reads, predicted, sorted(predicted))
+    results.check(not wrong, f"counters: {len(wrong)} bank chain counters differ from the "
+                             f"model's {len(walks)} walks: {text}")
+    for number, want in totals.items():
+        lanes, _ = counters.unit_values(reads, number)
+        if COUNTER_MAX in lanes:
+            print(f"NOTE counters: lane {counters.NAMES[number]} total not compared with the "
+                  f"model, a value is saturated")
+            continue
+        got = max(lanes) if number == COUNTER_CHAIN_LONGEST else sum(lanes)
+        results.check(got == want, f"counters: lane {counters.NAMES[number]} total {got}, "
+                                   f"model {want}")
+
+
+def check_counters(record, words, events, halves, split_words, results):
+    """Snapshots in the trace, register reads and the testbench's own counts."""
+    stream = trace.decode_snapshots(words)
+    loss_allowed = loss_rule(events, split_words)
+    overflows = [index for index, event in enumerate(events) if event.kind == TRACE_OVERFLOW]
+
+    for problem in stream.problems[:SHOWN]:
+        results.fail(f"counters: trace {problem}")
+    if len(stream.problems) > SHOWN:
+        results.fail(f"counters: {len(stream.problems) - SHOWN} more snapshot word problems")
+    unexcused = [position for position, overflow in stream.stray
+                 if overflow is None or not loss_allowed(overflow)]
+    results.check(not unexcused, f"counters: {len(unexcused)} counter words belong to no "
+                                 f"snapshot, first at trace word {unexcused[:1]}")
+
+    check_snapshot_records(stream, record, overflows, loss_allowed, len(words), results)
+
+    # Last snapshot and testbench counts
+    reads = record["register_reads"]
+    if not stream.snapshots:
+        results.fail("counters: the trace holds no snapshot")
+    else:
+        last = stream.snapshots[-1]
+        results.check(last.complete, f"counters: last snapshot {last.number} lacks "
+                                     f"{len(last.missing())} counters")
+        known = sorted(last.counts)
+        wrong, text = differences(last.counts, reads, known)
+        results.check(not wrong, f"counters: last snapshot {last.number} differs from the "
+                                 f"register reads in {len(wrong)} counters: {text}")
+    wrong, text = differences(reads, record["final_counts"], counters.CODES)
+    results.check(not wrong, f"counters: {len(wrong)} register reads differ from the "
+                             f"testbench's counts: {text}")
+
+    # Lane and bank sums
+    check_unit_sums(reads, "register reads", results)
+    for snapshot in stream.snapshots:
+        if snapshot.complete:
+            check_unit_sums(snapshot.counts, f"snapshot {snapshot.number} "
+                                             f"(trace word {snapshot.position})", results)
+
+    # Model
+    if not record["model_chain"]:
+        print("NOTE counters: bank chain counters not compared with the model, "
+              "counters.json gives model_chain false")
+        return
+    walks_before = counters.walks_of(halves[0]) if len(halves) > 1 else []
+    results.check(not walks_before, f"counters: model_chain is true, but {len(walks_before)} "
+                                    f"walks came before the core reset")
+    check_model_chains(reads, counters.walks_of(halves[-1]), results)
+
+
+def check_counter_run(dump_folder, dump, events, halves, split_words, results):
+    path = Path(dump_folder) / "counters.json"
+    if not path.exists():
+        if testbench_record(dump):
+            results.fail("counters: counters.json is missing")
+        else:
+            print("NOTE counters not checked: the dump was not written by the testbench")
+        return
+    try:
+        record = parse_counter_record(json.loads(path.read_text()))
+    except (OSError, ValueError) as error:
+        results.fail(f"counters: counters.json cannot be used: {error}")
+        return
+    check_counters(record, dump.trace_words, events, halves, split_words, results)
+
+
 def check(case_folder, dump_folder):
     results = Results()
     try:
@@ -561,8 +790,9 @@ def check(case_folder, dump_folder):
     check_trace_loss(dump_folder, dump, results)
     check_dropped(dump, events, results)
     if split is None:
-        check_half(case, entries, replies, events, may_drop, False, "none", "", results,
-                   registers, injections)
+        unifier = check_half(case, entries, replies, events, may_drop, False, "none", "",
+                             results, registers, injections)
+        check_counter_run(dump_folder, dump, events, [unifier], None, results)
         return results
     if injections:
         results.fail("meta.json: inject is not supported in a run split by a core reset")
@@ -572,11 +802,12 @@ def check(case_folder, dump_folder):
     # a prefix, because the reset cuts both at a point that timing decides.
     first = [[e for e in entries[p] if e.frame_index < frames[p]] for p in (0, 1)]
     second = [[e for e in entries[p] if e.frame_index >= frames[p]] for p in (0, 1)]
-    check_half(case, first, [replies[p][:reply_counts[p]] for p in (0, 1)], events[:words],
-               may_drop, True, "any", " before the core reset", results)
-    check_half(case, second, [replies[p][reply_counts[p]:] for p in (0, 1)], events[words:],
-               [case.index_set("may_drop", p) for p in (0, 1)], False, "leading",
-               " after the core reset", results, registers)
+    before = check_half(case, first, [replies[p][:reply_counts[p]] for p in (0, 1)],
+                        events[:words], may_drop, True, "any", " before the core reset", results)
+    after = check_half(case, second, [replies[p][reply_counts[p]:] for p in (0, 1)],
+                       events[words:], [case.index_set("may_drop", p) for p in (0, 1)], False,
+                       "leading", " after the core reset", results, registers)
+    check_counter_run(dump_folder, dump, events, [before, after], words, results)
     return results
 
 

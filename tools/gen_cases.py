@@ -8,6 +8,7 @@ Usage:
   gen_cases.py cases [--out DIR] [--only NAME ...] [--set KEY=VALUE ...]
   gen_cases.py rate [--out DIR] [--only NAME ...] [--set KEY=VALUE ...]
   gen_cases.py emulate CASE DUMP                     model dump of one case
+  gen_cases.py counters [--out DIR]                  dump with counter snapshots
   gen_cases.py chains [--seed N]                     chain-length statistics
 """
 import argparse
@@ -19,14 +20,18 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+from hythe import counters                                                 # noqa: E402
 from hythe.casefile import Case, Item, load_case, write_dump, write_frames_file  # noqa: E402
 from hythe.chains import contexts_needed, fill_statistics                  # noqa: E402
-from hythe.constants import (FLAG_LAST, MAX_DATA_CODES, MAX_DICT_VALUES,    # noqa: E402
-                             PAGE_COLUMN_RESET, PAGE_DATA, PAGE_DICT, TABLE_SLOTS,
-                             default_port_config)
+from hythe.constants import (BANKS, COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS,  # noqa: E402
+                             COUNTER_CONFLICTS, COUNTER_LATENCY, COUNTER_LOCK_WAITS,
+                             COUNTER_READS_SERVED, FLAG_LAST, LANES, MAX_DATA_CODES,
+                             MAX_DICT_VALUES, PAGE_COLUMN_RESET, PAGE_DATA, PAGE_DICT,
+                             TABLE_SLOTS, TRACE_INSERT, TRACE_OVERFLOW, default_port_config)
 from hythe.emulate import emulate                                          # noqa: E402
 from hythe.hashing import bucket_values                                    # noqa: E402
 from hythe.pages import Request, append_fcs, encode_request, request_frame  # noqa: E402
+from hythe.trace import snapshot_words                                     # noqa: E402
 from hythe.unifier import Unifier                                          # noqa: E402
 
 GENERATOR = "tools/gen_cases.py"
@@ -524,6 +529,107 @@ RATE_CASES = [case_rate_dict4k, case_rate_dict4k_mixed, case_rate_fill75,
 
 
 # =============================================================================
+# Counter fixture
+# =============================================================================
+COUNTER_FIXTURE_CASE = "top_ecc_inject"
+SNAPSHOT_CHUNK       = 40          # snapshot words placed after each trace word
+
+
+def fixture_counts(insertions):
+    """Counter values after the given walks.
+
+    Walk k is taken as lane k mod 4, and the conflicts, served reads and lock
+    waits are made up, with every conflict counted in the lane and the bank.
+    """
+    counts = {item: 0 for item in counters.CODES}
+    previous = None
+    for index, walk in enumerate(insertions):
+        lane, bank = index % LANES, walk.bucket % BANKS
+        length, conflicts = walk.entry_reads, index % 3
+        for unit_code in (counters.lane_code, counters.bank_code):
+            unit = lane if unit_code is counters.lane_code else bank
+            counts[unit_code(unit, counters.chain_bin(length))] += 1
+            counts[unit_code(unit, COUNTER_CHAIN_READS)] += length
+            longest = unit_code(unit, COUNTER_CHAIN_LONGEST)
+            counts[longest] = max(counts[longest], length)
+            counts[unit_code(unit, COUNTER_CONFLICTS)] += conflicts
+        counts[counters.bank_code(bank, COUNTER_READS_SERVED)] += length + 1
+        if previous == walk.bucket:
+            counts[counters.bank_code(bank, COUNTER_LOCK_WAITS)] += 2
+        previous = walk.bucket
+    return counts
+
+
+def counter_fixture(case_folder, edit=None):
+    """Testbench dump of a committed case, with snapshots in its trace and
+    the counters.json that the testbench writes.
+
+    Replies and trace come from the model. Periodic snapshots are taken after
+    a third and two thirds of the walks, and their words are spread over the
+    trace words that follow. The requested snapshot after the traffic ends
+    the trace. edit(counts) may change the counts of every snapshot and of
+    the register reads before they are written.
+    """
+    case = load_case(case_folder)
+    unifier = Unifier()
+    replies, model_words, _ = emulate(case, unifier=unifier)
+    walks = unifier.insertions
+    points = {len(walks) // 3, 2 * len(walks) // 3}
+
+    def counts_after(done):
+        counts = fixture_counts(walks[:done])
+        if edit:
+            edit(counts)
+        return counts
+
+    records, words, queue = [], [], []
+
+    def take_snapshot(done, requested):
+        counts = counts_after(done)
+        number = len(records)
+        records.append({"clock": 1000 + 20 * len(words), "number": number, "skipped": 0,
+                        "requested": requested, "cleared": number == 0,
+                        "counts": {str(item): counts[item] for item in counters.CODES}})
+        queue.extend(snapshot_words(number, 0, requested, number == 0, counts))
+        return counts
+
+    done = 0
+    for item in model_words:
+        words.append(item)
+        if item >> 32 == TRACE_INSERT:
+            done += 1
+            if done in points and not queue:
+                take_snapshot(done, False)
+        words.extend(queue[:SNAPSHOT_CHUNK])
+        del queue[:SNAPSHOT_CHUNK]
+    words.extend(queue)
+    queue.clear()
+    final = take_snapshot(len(walks), True)
+    words.extend(queue)
+
+    reads = {str(item): final[item] for item in counters.CODES}
+    record = {"latency": COUNTER_LATENCY, "model_chain": True, "register_reads": reads,
+              "final_counts": dict(reads), "snapshots": records}
+    run = {"case": case.name, "completed": True, "core_cycles": 1000 + 20 * len(words),
+           "generator": f"{GENERATOR} counters", "errors": 0, "error_sources": {},
+           "scoreboard_reads": len(walks),
+           "registers": {"trace_dropped": 0, "ecc_corrected": unifier.table.ecc_corrected,
+                         "ecc_uncorrectable": unifier.table.ecc_uncorrectable}}
+    made = {"events_made": sum(1 for item in words if item >> 32 != TRACE_OVERFLOW)}
+    return replies, words, run, record, made
+
+
+def write_counter_fixture(out, edit=None, case_folder=None):
+    folder = Path(out)
+    replies, words, run, record, made = counter_fixture(
+        case_folder or ROOT / "tests" / "cases" / COUNTER_FIXTURE_CASE, edit)
+    write_dump(folder, replies, words, run)
+    (folder / "counters.json").write_text(json.dumps(record, indent=1) + "\n")
+    (folder / "trace_count.json").write_text(json.dumps(made, indent=1) + "\n")
+    return folder
+
+
+# =============================================================================
 # Commands
 # =============================================================================
 def select(makers, only):
@@ -596,6 +702,9 @@ def main(argv):
     command.add_argument("dump", type=Path)
     command = commands.add_parser("chains")
     command.add_argument("--seed", type=int, default=1)
+    command = commands.add_parser("counters")
+    command.add_argument("--out", type=Path,
+                         default=ROOT / "tests" / "cases" / "counters" / COUNTER_FIXTURE_CASE)
     args = parser.parse_args(argv[1:])
 
     if args.command == "cases":
@@ -604,6 +713,9 @@ def main(argv):
         return write_cases(RATE_CASES, args.out, args.only, args.settings)
     if args.command == "emulate":
         return emulate_case(args.case, args.dump)
+    if args.command == "counters":
+        print(f"wrote {write_counter_fixture(args.out)}")
+        return 0
     return chain_report(args.seed)
 
 

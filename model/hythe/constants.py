@@ -83,14 +83,17 @@ OUTCOME_STATUS = {
 # =============================================================================
 # Trace
 # =============================================================================
-TRACE_PAD       = 0x0
-TRACE_DISPATCH  = 0x1
-TRACE_INSERT    = 0x2
-TRACE_ROW_GROUP = 0x3
-TRACE_DATA_PAGE = 0x4
-TRACE_ERROR     = 0x5
-TRACE_TIMESTAMP = 0x6
-TRACE_OVERFLOW  = 0x7
+TRACE_PAD        = 0x0
+TRACE_DISPATCH   = 0x1
+TRACE_INSERT     = 0x2
+TRACE_ROW_GROUP  = 0x3
+TRACE_DATA_PAGE  = 0x4
+TRACE_ERROR      = 0x5
+TRACE_TIMESTAMP  = 0x6
+TRACE_OVERFLOW   = 0x7
+TRACE_SNAPSHOT   = 0x9
+TRACE_COUNT_LOW  = 0xA
+TRACE_COUNT_HIGH = 0xB
 
 ERROR_ECC_CORRECTED     = 0x1
 ERROR_ECC_UNCORRECTABLE = 0x2
@@ -104,6 +107,26 @@ DROP_SHORT    = 3
 
 DISPATCH_FRAGMENT     = 0
 DISPATCH_COLUMN_RESET = 1
+
+# =============================================================================
+# Lane and bank counters
+# =============================================================================
+LANES              = 4
+LANE_COUNTERS      = 11
+BANK_COUNTERS      = 13
+UNIT_CODES         = 16          # code = 16 x unit + counter number
+COUNTER_BITS       = 48
+COUNTER_MAX        = (1 << COUNTER_BITS) - 1
+CHAIN_LENGTH_BITS  = 15
+COUNTER_LATENCY    = 5
+CHAIN_BINS         = 8
+SNAPSHOT_NUMBERS   = 4096
+
+COUNTER_CHAIN_READS   = 8
+COUNTER_CHAIN_LONGEST = 9
+COUNTER_CONFLICTS     = 10
+COUNTER_READS_SERVED  = 11
+COUNTER_LOCK_WAITS    = 12
 
 # =============================================================================
 # Port register reset values

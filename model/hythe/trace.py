@@ -2,16 +2,24 @@
 # trace.py : trace word encode, decode and readout groups
 # -----------------------------------------------------------------------------
 
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
-from .constants import (TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
-                        TRACE_OVERFLOW, TRACE_PAD, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+from .constants import (COUNTER_MAX, SNAPSHOT_NUMBERS, TRACE_COUNT_HIGH, TRACE_COUNT_LOW,
+                        TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
+                        TRACE_OVERFLOW, TRACE_PAD, TRACE_ROW_GROUP, TRACE_SNAPSHOT,
+                        TRACE_TIMESTAMP)
+from .counters import CODE_INDEX, CODES
 
 TYPE_NAMES = {
     TRACE_PAD: "PAD", TRACE_DISPATCH: "DISPATCH", TRACE_INSERT: "INSERT",
     TRACE_ROW_GROUP: "ROW_GROUP", TRACE_DATA_PAGE: "DATA_PAGE", TRACE_ERROR: "ERROR",
-    TRACE_TIMESTAMP: "TIMESTAMP", TRACE_OVERFLOW: "OVERFLOW",
+    TRACE_TIMESTAMP: "TIMESTAMP", TRACE_OVERFLOW: "OVERFLOW", TRACE_SNAPSHOT: "SNAPSHOT",
+    TRACE_COUNT_LOW: "COUNTER_LOW", TRACE_COUNT_HIGH: "COUNTER_HIGH",
 }
+
+HALF_BITS = 24
+HALF_MASK = (1 << HALF_BITS) - 1
+SKIPPED_MAX = 0xFFFF
 
 GROUP_WORDS = 8
 
@@ -57,6 +65,26 @@ def overflow_word(lost):
     return word(TRACE_OVERFLOW, lost)
 
 
+def snapshot_word(number, skipped, requested, cleared):
+    return word(TRACE_SNAPSHOT, ((number % SNAPSHOT_NUMBERS) << 20)
+                | (min(skipped, SKIPPED_MAX) << 4) | (int(bool(requested)) << 1)
+                | int(bool(cleared)))
+
+
+def counter_words(counter_code, value):
+    value = min(value, COUNTER_MAX)
+    return [word(TRACE_COUNT_LOW, (counter_code << HALF_BITS) | (value & HALF_MASK)),
+            word(TRACE_COUNT_HIGH, (counter_code << HALF_BITS) | (value >> HALF_BITS))]
+
+
+def snapshot_words(number, skipped, requested, cleared, counts):
+    """A whole snapshot: its SNAPSHOT word, then every counter in code order."""
+    words = [snapshot_word(number, skipped, requested, cleared)]
+    for counter_code in CODES:
+        words += counter_words(counter_code, counts[counter_code])
+    return words
+
+
 # =============================================================================
 # Decode
 # =============================================================================
@@ -84,6 +112,11 @@ class TraceEvent:
                     "page_index": p & 0xFFFF}
         if self.kind == TRACE_ERROR:
             return {"source": p >> 28, "detail": p & 0xFFF_FFFF}
+        if self.kind == TRACE_SNAPSHOT:
+            return {"number": p >> 20, "skipped": (p >> 4) & SKIPPED_MAX, "zero": (p >> 2) & 3,
+                    "requested": (p >> 1) & 1, "cleared": p & 1}
+        if self.kind in (TRACE_COUNT_LOW, TRACE_COUNT_HIGH):
+            return {"code": p >> HALF_BITS, "bits": p & HALF_MASK}
         return {"value": p}
 
 
@@ -92,6 +125,109 @@ def decode_word(trace_word):
     return TraceEvent(kind, payload)
 
 
+# =============================================================================
+# Counter snapshots
+# =============================================================================
+@dataclass
+class Snapshot:
+    position: int                 # stream index of its SNAPSHOT word
+    number: int
+    skipped: int
+    requested: bool
+    cleared: bool
+    counts: dict = field(default_factory=dict)    # code: value, both words read
+    end: int = 0                  # stream index of the next SNAPSHOT word
+    lost_at: int = None           # first OVERFLOW word inside the snapshot
+
+    @property
+    def complete(self):
+        return len(self.counts) == len(CODES)
+
+    def missing(self):
+        return [item for item in CODES if item not in self.counts]
+
+
+@dataclass
+class SnapshotStream:
+    snapshots: list = field(default_factory=list)
+    stray: list = field(default_factory=list)     # (position, OVERFLOW before it or None)
+    problems: list = field(default_factory=list)
+
+
+def decode_snapshots(words):
+    """Find the snapshots in a trace and the counters known in each.
+
+    A counter is known when its COUNTER_LOW and COUNTER_HIGH words arrive
+    before the next SNAPSHOT word. An OVERFLOW word also ends the counters
+    of a snapshot, because the lost words may hold the SNAPSHOT word of the
+    next one, and counter words after it are stray. Without a loss the words
+    must follow the code order exactly, and any other word is a problem.
+    """
+    stream = SnapshotStream()
+    current = None
+    taking = False
+    pending = None
+    expected = 0
+    overflow = None
+
+    for position, item in enumerate(words):
+        kind, payload = split(item)
+        if kind == TRACE_SNAPSHOT:
+            if current is not None:
+                current.end = position
+            fields = TraceEvent(kind, payload).fields()
+            current = Snapshot(position, fields["number"], fields["skipped"],
+                               bool(fields["requested"]), bool(fields["cleared"]))
+            if fields["zero"]:
+                stream.problems.append(f"word {position}: SNAPSHOT bits 3:2 are {fields['zero']}")
+            stream.snapshots.append(current)
+            taking, pending, expected, overflow = True, None, 0, None
+            continue
+        if kind == TRACE_OVERFLOW:
+            overflow = position
+            if taking:
+                current.lost_at = position
+                taking = False
+            continue
+        if kind not in (TRACE_COUNT_LOW, TRACE_COUNT_HIGH):
+            continue
+        if not taking:
+            stream.stray.append((position, overflow))
+            continue
+
+        name = TYPE_NAMES[kind]
+        counter, bits = payload >> HALF_BITS, payload & HALF_MASK
+        if counter not in CODE_INDEX:
+            stream.problems.append(f"word {position}: {name} names no counter (code {counter})")
+            continue
+        if kind == TRACE_COUNT_LOW:
+            if pending is not None:
+                stream.problems.append(f"word {position}: COUNTER_LOW of code {counter} follows "
+                                       f"COUNTER_LOW of code {pending[0]} without its HIGH word")
+            if counter in current.counts or CODE_INDEX[counter] != expected:
+                wanted = CODES[expected] if expected < len(CODES) else "none"
+                stream.problems.append(f"word {position}: COUNTER_LOW of code {counter} where "
+                                       f"code {wanted} is next")
+            if counter in current.counts:
+                pending = None
+                continue
+            pending = (counter, bits)
+            expected = CODE_INDEX[counter] + 1
+        elif pending is None or pending[0] != counter:
+            stream.problems.append(f"word {position}: COUNTER_HIGH of code {counter} without "
+                                   f"its COUNTER_LOW word")
+        else:
+            current.counts[counter] = (bits << HALF_BITS) | pending[1]
+            pending = None
+
+    if current is not None:
+        current.end = len(words)
+    return stream
+
+
+# =============================================================================
+# Readout groups and files
+# =============================================================================
 def pack_groups(words):
     """Readout groups of nine words: eight payloads, then their types."""
     out = []

@@ -50,6 +50,7 @@ class Insertion:
     code: int
     value: int
     entry_reads: int
+    bucket: int
 
 
 class Unifier:
@@ -141,7 +142,8 @@ class Unifier:
             codes.append(code)
             self.sequence += 1
             self.insertions.append(Insertion(result.outcome, port, local_index,
-                                             code if good else 0, value, result.entry_reads))
+                                             code if good else 0, value, result.entry_reads,
+                                             result.bucket))
             self._emit(trace.insert_word(result.outcome, port, local_index, code if good else 0))
 
         return Reply(PAGE_DICT | PAGE_REPLY_FLAG, record.status, request.row_group,

@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# counters.py : lane and bank counter codes, chain prediction
+# -----------------------------------------------------------------------------
+
+from .constants import (BANKS, BANK_COUNTERS, CHAIN_BINS, COUNTER_CHAIN_LONGEST,
+                        COUNTER_CHAIN_READS, COUNTER_CONFLICTS, COUNTER_MAX, LANE_COUNTERS,
+                        LANES, UNIT_CODES)
+
+NAMES = [f"CHAIN_BIN{n}" for n in range(CHAIN_BINS)] + [
+    "CHAIN_READS", "CHAIN_LONGEST", "CONFLICTS", "READS_SERVED", "LOCK_WAITS"]
+
+BIN_FIRST = (0, 1, 2, 3, 4, 5, 8, 16)      # shortest chain length of each bin
+
+# counters that the lanes and the banks both keep, and that must add up
+SUMMED = tuple(range(CHAIN_BINS)) + (COUNTER_CHAIN_READS, COUNTER_CONFLICTS)
+CHAIN_COUNTERS = tuple(range(CHAIN_BINS)) + (COUNTER_CHAIN_READS, COUNTER_CHAIN_LONGEST)
+
+
+def code(unit, number):
+    return UNIT_CODES * unit + number
+
+
+def lane_code(lane, number):
+    return code(lane, number)
+
+
+def bank_code(bank, number):
+    return code(LANES + bank, number)
+
+
+def all_codes():
+    """Every counter code, in the order in which a snapshot sends them."""
+    codes = []
+    for unit in range(LANES + BANKS):
+        count = LANE_COUNTERS if unit < LANES else BANK_COUNTERS
+        codes += [code(unit, number) for number in range(count)]
+    return tuple(codes)
+
+
+CODES = all_codes()
+CODE_INDEX = {item: index for index, item in enumerate(CODES)}
+
+
+def describe(counter_code):
+    unit, number = divmod(counter_code, UNIT_CODES)
+    where = f"lane {unit}" if unit < LANES else f"bank {unit - LANES}"
+    name = NAMES[number] if number < len(NAMES) else f"counter {number}"
+    return f"{where} {name} (code {counter_code})"
+
+
+def chain_bin(length):
+    return max(index for index, first in enumerate(BIN_FIRST) if length >= first)
+
+
+# =============================================================================
+# Prediction
+# =============================================================================
+def walks_of(unifier):
+    """Every walk of a model run as (bucket, chain length), in retirement order."""
+    return [(item.bucket, item.entry_reads) for item in unifier.insertions]
+
+
+def bank_chain_counters(walks):
+    """Chain counters of every bank, by code, and their totals over the banks,
+    by counter number, for walks given as (bucket, chain length)."""
+    counts = {bank_code(bank, number): 0 for bank in range(BANKS) for number in CHAIN_COUNTERS}
+    for bucket, length in walks:
+        bank = bucket % BANKS
+        counts[bank_code(bank, chain_bin(length))] += 1
+        counts[bank_code(bank, COUNTER_CHAIN_READS)] += length
+        longest = bank_code(bank, COUNTER_CHAIN_LONGEST)
+        counts[longest] = max(counts[longest], length)
+    counts = {key: min(value, COUNTER_MAX) for key, value in counts.items()}
+
+    totals = {}
+    for number in CHAIN_COUNTERS:
+        values = [counts[bank_code(bank, number)] for bank in range(BANKS)]
+        totals[number] = max(values) if number == COUNTER_CHAIN_LONGEST else sum(values)
+    return counts, totals
+
+
+def unit_values(counts, number):
+    """Values of one counter number in the four lanes and the eight banks."""
+    return ([counts[lane_code(lane, number)] for lane in range(LANES)],
+            [counts[bank_code(bank, number)] for bank in range(BANKS)])
+
