@@ -13,6 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import timing_report  # noqa: E402
+from run_case import LANE_LOAD_LIMIT, LANE_PHASE_PAGES, TRANSLATE_LANES  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -304,6 +305,20 @@ def utilization(folder, seed):
 # =============================================================================
 # Rate runs
 # =============================================================================
+def lane_loads(rate):
+    """Highest load of each translation lane over its data phases of
+    LANE_PHASE_PAGES pages or more. Raises KeyError when a lane has none."""
+    phases = rate["translation"]["phases"]
+    loads = []
+    for lane in range(TRANSLATE_LANES):
+        held = [phase["load"] for phase in phases
+                if phase["lane"] == lane and phase["pages"] >= LANE_PHASE_PAGES]
+        if not held:
+            raise KeyError(f"a data phase of lane {lane}")
+        loads.append(max(held))
+    return loads
+
+
 def rate_table(folder, expected_cases):
     paths = sorted((folder / "rate").glob("*.json"))
     if not paths:
@@ -324,7 +339,13 @@ def rate_table(folder, expected_cases):
                 "frames_overflow": record["frames_overflow"],
                 "sim_ms": record["sim_time_ns"] / 1e6,
                 "wall_s": record["wall_s"],
+                "lane_load": lane_loads(rate),
+                "lane_load_run": rate["translation"]["load_run"],
             })
+            over = [lane for lane, load in enumerate(row["lane_load"]) if load >= LANE_LOAD_LIMIT]
+            if over:
+                row["result"] = (f"{row['result']} (translation lane {over[0]} loaded "
+                                 f"{row['lane_load'][over[0]]:.4f}, limit {LANE_LOAD_LIMIT})")
             row["pass"] = bool(PASS_LINE.match(str(row["result"]))) \
                 and not any(row["pause_sent"]) and not any(row["frames_overflow"])
         except (KeyError, TypeError) as error:
@@ -517,14 +538,20 @@ def markdown(report, release_clocks):
                    f"{100 * count['used'] // count['total']} |")
 
     out += ["", "## Rate runs", "",
-            "| Case | Values a flowing clock | Busy contexts, mean | Peak | Receive peak | "
-            "Transmit peak | PAUSE | Dropped | Simulated ms | Wall s | Result |",
-            "|---|---:|---:|---:|---|---|---|---|---:|---:|---|"]
+            "The lane loads are those of the most loaded translation lane, over its data "
+            f"phases of {LANE_PHASE_PAGES} pages or more (limit {100 * LANE_LOAD_LIMIT:.0f} %) "
+            "and over the run.", "",
+            "| Case | Values a flowing clock | Busy contexts, mean | Peak | Lane load, data phases % | "
+            "Lane load, run % | Receive peak | Transmit peak | PAUSE | Dropped | Simulated ms | "
+            "Wall s | Result |",
+            "|---|---:|---:|---:|---:|---:|---|---|---|---|---:|---:|---|"]
     formats = [("values_per_flowing_clock", "{:.3f}"), ("busy_mean", "{:.1f}"), ("busy_peak", "{}"),
+               ("lane_load", "{:.2f}"), ("lane_load_run", "{:.1f}"),
                ("fifo_peak_rx", "{}"), ("fifo_peak_tx", "{}"), ("pause_sent", "{}"),
                ("frames_overflow", "{}"), ("sim_ms", "{:.3f}"), ("wall_s", "{:.0f}")]
     for row in report["rate"]:
-        cells = [form.format(row[key]) if key in row else "-" for key, form in formats]
+        cells = [form.format(100 * max(row[key]) if key.startswith("lane_load") else row[key])
+                 if key in row else "-" for key, form in formats]
         result = "pass" if row["pass"] else f"FAIL {row['result']}"
         out.append(f"| {row['case']} | " + " | ".join(cells) + f" | {result} |")
 
