@@ -368,6 +368,8 @@ top_mdio               MDIO reads and writes of both PHYs through MDIO_CONTROL, 
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case             trace loss count of section 6.2, ECC counters and ECC words     (trace)
                        against the model
+every case             counter snapshots, register reads and the model's chain         (counters)
+                       counters (section 6.3)
 =====================  ==============================================================  =========
 
 The first access after a usb, rx0 or rx1 reset is covered by top_reset_usb,
@@ -387,6 +389,84 @@ the event words read to equal the sum of the OVERFLOW counts read, and
 TRACE_DROPPED to equal that sum (External Interface, sections 5.3 and 9.2).
 The count needs the design internals, so the Icarus and netlist runs print a
 note instead of the first check, and a Verilator run without the file fails.
+Snapshot words are produced words like any other, so the count must include
+every snapshot word that the merge takes, and the checker counts those read
+with the rest.
+
+6.3 Lane and bank counters
+--------------------------
+
+The testbench writes ``counters.json`` into the dump folder. Every set of
+counts in it holds all 148 counters, keyed by the counter code of External
+Interface, section 4.4, as a decimal string. The fields are given below.
+
+==============  ================================================================
+Field           Contents
+==============  ================================================================
+latency         counter latency taken by the testbench's own counts, which must
+                be 5 (``COUNTER_LATENCY``)
+model_chain     true when no clear and no core reset fell inside the traffic
+register_reads  every counter read over the register bus after the traffic
+                stopped, the last register access of the run
+final_counts    the testbench's own counts at the end of the run
+snapshots       every snapshot whose SNAPSHOT word the trace merge took, in
+                order, with its clock, its expected number, skipped, requested
+                and cleared fields, and the testbench's counts at that clock
+==============  ================================================================
+
+The checker finds the snapshots of the trace with ``decode_snapshots`` of the
+model. A counter is known when its COUNTER_LOW and COUNTER_HIGH words arrive
+before the next SNAPSHOT word. An OVERFLOW word also ends the counters of a
+snapshot, because the words it stands for may include the next SNAPSHOT
+word, so counter words after it belong to no snapshot. Without a loss the
+counter words must follow the code order exactly, each low word followed by
+its high word, and a send may only stop early. Snapshot words may stand
+anywhere between other words, and the INSERT order and every other trace
+check ignore them. The checks are given below.
+
+==================  ============================================================
+Check               Condition
+==================  ============================================================
+snapshots           every decoded snapshot equals the record of the same number,
+                    the records taken in order, in its skipped, requested and
+                    cleared fields and in every known counter
+last snapshot       the last decoded snapshot is complete and equals
+                    register_reads
+testbench counts    register_reads equal final_counts
+lane and bank sums  in register_reads and in every complete snapshot, the four
+                    lanes add up to the eight banks in each chain bin, in
+                    CHAIN_READS and in CONFLICTS, the largest CHAIN_LONGEST of
+                    the lanes equals that of the banks, and none is wider than
+                    15 bits
+model               with model_chain true, every chain bin, CHAIN_READS and
+                    CHAIN_LONGEST of every bank in register_reads equals the
+                    model's prediction, and so do the lane totals
+==================  ============================================================
+
+The model counts one walk for every value that it retires, whatever the
+outcome. Its chain length is the number of entries that the model's walk
+read, and its bank is bits 2:0 of its bucket. In top_ecc_inject, for
+example, the four walks that meet the double-bit error each count a chain of
+one in bank 3, which holds their bucket head, although the broken entry is in
+bank 0. A run split by a core reset is predicted from its second half, and
+model_chain true fails there when the first half had walks.
+
+A sum that takes in a saturated value (0xFFFF_FFFF_FFFF) is not compared, and
+a NOTE line names it. A record whose SNAPSHOT word was not read, counters lost
+to an OVERFLOW word and counter words outside any snapshot pass only where an
+OVERFLOW word may stand (section 6.1): before a core reset, and after it up to
+the first DISPATCH word. A run written by the testbench fails without
+``counters.json``, and so does a file that does not parse, lacks a field or a
+counter, names a code that is no counter, holds a value wider than 48 bits or
+gives another latency. A model dump has no counters, and the checker prints a
+note for it.
+
+``tests/cases/counters/top_ecc_inject`` is a testbench dump of top_ecc_inject
+written by ``tools/gen_cases.py counters``. Its replies and trace come from
+the model, with three snapshots spread over the trace, and its lane, conflict,
+served-read and lock-wait counts are made up so that every sum agrees. The
+tests in ``model/tests/test_counters.py`` pass it, and fail a copy with one
+fault for every check above.
 
 7 Make Targets
 ==============
@@ -402,9 +482,10 @@ Target        Action
 tb-build      builds the Verilator model of the current RTL
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
-tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
-              rate checks (insertion rate, translation lane load, no PAUSE, no
-              receive overflow), outside CI
+tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
+              the worst mix ``rate_oldest`` among them, with the rate checks
+              (insertion rate, translation lane load, no PAUSE, no receive
+              overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
               with the four-state checks (section 4.1)
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
@@ -478,7 +559,9 @@ The summary gives the commit and whether the tree was clean, the tool
 versions, the result and wall time of each part, the achieved frequency of
 every clock on every seed against its target with the hold violations, the
 crossing check of each seed, the utilization of the committed seed, the rate
-table and the coverage figure. The timing bar is that of the requirements. The
+table and the coverage figure. The rate table gives for each case the values a
+flowing clock and the load of the most loaded translation lane, over its data
+phases of 10 pages or more and over the run. The timing bar is that of the requirements. The
 committed seed and at least one of the three others must meet every clock with
 no hold violation, no crossing bus over its bound and a zero nextpnr exit
 status, and all four must be reported. A seed other than the committed one
@@ -493,8 +576,9 @@ The summary, and with it the target, fails in each of the cases below.
 * The committed seed misses, or none of the three others meets every clock.
 * The report of a seed cannot be read, lacks an expected clock, lists a clock
   that is not expected or has no paths, or its net report holds no Gray bus.
-* A rate case fails, sends PAUSE or drops a frame, or the rate summaries do
-  not match the case count of ``tb-rate``.
+* A rate case fails, sends PAUSE or drops a frame, has no lane load for a
+  translation lane or loads one to 60 % or more over a data phase, or the
+  rate summaries do not match the case count of ``tb-rate``.
 * Line coverage is below 90 %, or a coverage case fails.
 * The flags of the place-and-route runs contain an allow-fail option.
 * A tool version cannot be read.
@@ -520,6 +604,8 @@ Set                  Fault
 ===================  ==========================================================
 bad_committed_hold   hold violation on clk_sram of the committed seed
 bad_dirty_tree       two changed files and no ``RELEASE_DIRTY``
+bad_lane_load        a rate case whose lane 1 carried 60.00 % over a data phase
+bad_lane_missing     a rate summary without the translation lane figures
 bad_missing_clock    the log of seed 11 has no line for clk_usb
 bad_missing_log      no log of the Icarus run
 bad_missing_section  the coverage log has no coverage figure

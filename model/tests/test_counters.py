@@ -142,6 +142,15 @@ def test_walk_limit_counts_the_limit():
     assert totals[COUNTER_CHAIN_LONGEST] == 3 and totals[COUNTER_CHAIN_READS] == 9
 
 
+def test_uncorrectable_head_counts_no_entry():
+    table = HashTable()
+    value = bucket_values(300, 1, seed=4)[0]
+    table.lookup_or_insert(value)
+    table.heads[300] ^= 0b11
+    result = table.lookup_or_insert(value)
+    assert result.outcome == OUTCOME_ECC_ERROR and result.entry_reads == 0
+
+
 # =============================================================================
 # Snapshot decode
 # =============================================================================
@@ -484,3 +493,4 @@ def test_model_chain_with_walks_before_a_core_reset_fails(capsys):
     assert results.failed == 1
     assert "80 walks came before the core reset" in capsys.readouterr().out
     assert unit_check(record, words, split_words=0, halves=[Unifier(), after]).failed == 0
+
