@@ -16,10 +16,13 @@ import gen_cases
 from hythe import counters, trace
 from hythe.casefile import load_case, write_dump
 from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, COUNTER_CONFLICTS,
-                             COUNTER_MAX, COUNTER_READS_SERVED, OUTCOME_ECC_ERROR,
-                             TRACE_COUNT_LOW, TRACE_INSERT, TRACE_SNAPSHOT)
+                             COUNTER_MAX, COUNTER_READS_SERVED, FLAG_LAST, OUTCOME_ECC_ERROR,
+                             PAGE_DATA, PAGE_DICT, TRACE_COUNT_LOW, TRACE_INSERT,
+                             TRACE_SNAPSHOT)
 from hythe.emulate import emulate
 from hythe.hashing import bucket_values
+from hythe.pages import (Request, decode_request, encode_reply, encode_request, receive_frame,
+                         reply_frame, request_frame)
 from hythe.table import HashTable
 from hythe.unifier import Unifier
 
@@ -239,6 +242,41 @@ def test_insert_order_decodes_with_snapshots_anywhere(tmp_path):
     write_dump(tmp_path / "bad", replies, mixed, run)
     fails_with(tmp_path / "bad", "INSERT words differ", CASES / "overlap")
 
+
+def test_split_run_decodes_with_snapshots_anywhere(tmp_path):
+    """A core reset splits the run, and both halves carry snapshot words."""
+    values = list(range(9000, 9300))
+    dictionary = [Request(PAGE_DICT, rg, 0, 0, 100, 100, 0, FLAG_LAST,
+                          values[100 * k:100 * k + 100]) for k, rg in enumerate((1, 2, 3))]
+    page = Request(PAGE_DATA, 1, 0, 0, 3, 0, 0, 0, [0, 5, 19])
+    frames = [request_frame(encode_request(r), 0) for r in dictionary + [page]]
+    folder = tmp_path / "epoch"
+    folder.mkdir()
+    lines = [f"frame {f.hex()}" for f in frames[:2]] + ["marker 1", "hold 1"]
+    lines += [f"frame {f.hex()}" for f in (frames[2], frames[0], frames[3])]
+    (folder / "port0.frames").write_text("\n".join(lines) + "\n")
+    (folder / "port1.frames").write_text("")
+    (folder / "meta.json").write_text(json.dumps({
+        "seed": 0, "description": "core reset", "ppm": {"0": 0, "1": 0},
+        "expect_no_reply": {"0": [], "1": []}}))
+
+    replies = [[], []]
+    halves = []
+    for part in ((0, 1), (2, 0, 3)):
+        unifier = Unifier()
+        for index in part:
+            reply = unifier.handle(0, decode_request(receive_frame(frames[index], 0).payload))
+            replies[0].append(reply_frame(encode_reply(reply), 0))
+        halves.append(interleave(unifier.trace, random.Random(len(part)), snapshots=1))
+    words = halves[0] + [trace.overflow_word(3)] + halves[1]
+    run = {"case": "epoch", "completed": True, "core_cycles": 1,
+           "epoch": {"time_ns": 1, "replies": [2, 0], "trace_words": len(halves[0])}}
+    write_dump(tmp_path / "dump", replies, words, run)
+    passes(tmp_path / "dump", folder)
+
+    wrong = [w ^ 1 if w >> 32 == TRACE_INSERT else w for w in halves[1]]
+    write_dump(tmp_path / "bad", replies, halves[0] + [trace.overflow_word(3)] + wrong, run)
+    fails_with(tmp_path / "bad", "INSERT words differ", folder)
 
 def test_snapshot_words_count_as_produced_words(dump):
     passes(dump)
