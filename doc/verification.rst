@@ -560,8 +560,9 @@ versions, the result and wall time of each part, the achieved frequency of
 every clock on every seed against its target with the hold violations, the
 crossing check of each seed, the utilization of the committed seed, the rate
 table and the coverage figure. The rate table gives for each case the values a
-flowing clock and the load of the most loaded translation lane, over its data
-phases of 10 pages or more and over the run. The timing bar is that of the requirements. The
+flowing clock over the run and over its slowest dictionary phase of 2,000
+values or more, and the load of the most loaded translation lane over its
+data phases of 10 pages or more and over the run. The timing bar is that of the requirements. The
 committed seed and at least one of the three others must meet every clock with
 no hold violation, no crossing bus over its bound and a zero nextpnr exit
 status, and all four must be reported. A seed other than the committed one
@@ -576,9 +577,10 @@ The summary, and with it the target, fails in each of the cases below.
 * The committed seed misses, or none of the three others meets every clock.
 * The report of a seed cannot be read, lacks an expected clock, lists a clock
   that is not expected or has no paths, or its net report holds no Gray bus.
-* A rate case fails, sends PAUSE or drops a frame, has no lane load for a
-  translation lane or loads one to 60 % or more over a data phase, or the
-  rate summaries do not match the case count of ``tb-rate``.
+* A rate case fails, sends PAUSE or drops a frame, has no dictionary phase or
+  no lane load for a translation lane, or loads a lane to 60 % or more over a
+  data phase, or the rate summaries do not match the case count of
+  ``tb-rate``.
 * Line coverage is below 90 %, or a coverage case fails.
 * The flags of the place-and-route runs contain an allow-fail option.
 * A tool version cannot be read.
@@ -594,7 +596,8 @@ as having none.
 The summary tool is checked in CI by ``make flow-tools-check`` on the release
 folders of ``tests/cases/release``. The good folder holds the seed figures of
 the run record of the full-size place and route, with seed 37 missing clk_tx,
-and must pass. A run on a changed tree with ``RELEASE_DIRTY`` must pass without
+and three rate summaries, that of rate_oldest as its run wrote it, and must
+pass. A run on a changed tree with ``RELEASE_DIRTY`` must pass without
 being called a release. Each bad set replaces or removes a few files of the
 good folder and must fail with exactly the one failure named in its
 ``expected.txt``. The bad sets are listed below.
@@ -606,6 +609,7 @@ bad_committed_hold   hold violation on clk_sram of the committed seed
 bad_dirty_tree       two changed files and no ``RELEASE_DIRTY``
 bad_lane_load        a rate case whose lane 1 carried 60.00 % over a data phase
 bad_lane_missing     a rate summary without the translation lane figures
+bad_phase_missing    a rate summary without its dictionary phases
 bad_missing_clock    the log of seed 11 has no line for clk_usb
 bad_missing_log      no log of the Icarus run
 bad_missing_section  the coverage log has no coverage figure

@@ -13,7 +13,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import timing_report  # noqa: E402
-from run_case import LANE_LOAD_LIMIT, LANE_PHASE_PAGES, TRANSLATE_LANES  # noqa: E402
+from run_case import (LANE_LOAD_LIMIT, LANE_PHASE_PAGES, RATE_PHASE_VALUES,  # noqa: E402
+                      TRANSLATE_LANES)
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -331,6 +332,8 @@ def rate_table(folder, expected_cases):
             rate = record["rate"]
             row.update({
                 "values_per_flowing_clock": rate["values_per_flowing_clock"],
+                "slowest_phase": min(phase["values_per_flowing_clock"] for phase in rate["phases"]
+                                     if phase["values"] >= RATE_PHASE_VALUES),
                 "busy_mean": rate["busy_mean_flowing"],
                 "busy_peak": rate["busy_peak"],
                 "fifo_peak_rx": record["fifo_peak_rx"],
@@ -348,7 +351,7 @@ def rate_table(folder, expected_cases):
                                  f"{row['lane_load'][over[0]]:.4f}, limit {LANE_LOAD_LIMIT})")
             row["pass"] = bool(PASS_LINE.match(str(row["result"]))) \
                 and not any(row["pause_sent"]) and not any(row["frames_overflow"])
-        except (KeyError, TypeError) as error:
+        except (KeyError, TypeError, ValueError) as error:
             row["pass"] = False
             row["result"] = f"{row['result']} (summary lacks {error})"
         if not row["pass"]:
@@ -538,14 +541,18 @@ def markdown(report, release_clocks):
                    f"{100 * count['used'] // count['total']} |")
 
     out += ["", "## Rate runs", "",
-            "The lane loads are those of the most loaded translation lane, over its data "
-            f"phases of {LANE_PHASE_PAGES} pages or more (limit {100 * LANE_LOAD_LIMIT:.0f} %) "
-            "and over the run.", "",
-            "| Case | Values a flowing clock | Busy contexts, mean | Peak | Lane load, data phases % | "
+            "The slowest phase is that of the fewest values a flowing clock among the "
+            f"dictionary phases of {RATE_PHASE_VALUES:,} values or more. The lane loads are those "
+            "of the most loaded translation lane, over its data phases of "
+            f"{LANE_PHASE_PAGES} pages or more (limit {100 * LANE_LOAD_LIMIT:.0f} %) and over "
+            "the run.", "",
+            "| Case | Values a flowing clock | Slowest phase | Busy contexts, mean | Peak | "
+            "Lane load, data phases % | "
             "Lane load, run % | Receive peak | Transmit peak | PAUSE | Dropped | Simulated ms | "
             "Wall s | Result |",
-            "|---|---:|---:|---:|---:|---:|---|---|---|---|---:|---:|---|"]
-    formats = [("values_per_flowing_clock", "{:.3f}"), ("busy_mean", "{:.1f}"), ("busy_peak", "{}"),
+            "|---|---:|---:|---:|---:|---:|---:|---|---|---|---|---:|---:|---|"]
+    formats = [("values_per_flowing_clock", "{:.3f}"), ("slowest_phase", "{:.3f}"),
+               ("busy_mean", "{:.1f}"), ("busy_peak", "{}"),
                ("lane_load", "{:.2f}"), ("lane_load_run", "{:.1f}"),
                ("fifo_peak_rx", "{}"), ("fifo_peak_tx", "{}"), ("pause_sent", "{}"),
                ("frames_overflow", "{}"), ("sim_ms", "{:.3f}"), ("wall_s", "{:.0f}")]
