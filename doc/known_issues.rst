@@ -37,11 +37,12 @@ K10   Lock rule checked in one testbench            weakness    The early releas
                                                                 engine testbench and by directed fault D001, but the top-level bank
                                                                 scoreboard does not check the lock rule, so the full design relies on the
                                                                 engine testbench for it.
-K11   Insertion rate margin                         weakness    The worst mix measured, found values from the oldest quarter of a 93 to 97 %
-                                                                full table, carried 0.666 values a clock against 0.59 needed (13 % margin),
-                                                                on one seed of one case of an earlier commit with the same engine RTL
-                                                                (runs/rate.md section 6). That case was not run again at this release, so
-                                                                its translation lane load is not measured.
+K11   Insertion rate margin                         weakness    The worst mix, found values from the oldest quarter of a 93 to 97 % full
+                                                                table, is the case rate_oldest of make tb-rate. It carried 0.682 values a
+                                                                flowing clock in its last phase against 0.59 needed (16 % margin), with
+                                                                every translation lane at 58.86 % over its data phases (runs/rate.md
+                                                                section 6). It was run once on its own, on one seed at +200 ppm on both
+                                                                ports, and not yet inside a release.
 K13   Bounds of the held crossings                  unchecked   The register response crossing from clk_usb into clk_core has 9.48 ns of
                                                                 routed delay on the committed seed and up to 9.80 ns on the other seeds,
                                                                 against the 10 ns period (runs/release-1.0.md). It is checked against a
@@ -96,6 +97,11 @@ K26   Release summary inputs                        weakness    tools/release_su
 K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
                                                                 tb/top/tb_dut.svh rather than through ports of the model instances.
                                                                 Verilator and Icarus both accept them.
+K28   Counter checks without their record           failing     tools/check_run.py fails every top-level run without counters.json, and the
+                                                    test        top-level testbench does not write that file yet. Until it does, every case
+                                                                of make tb-short, tb-rate, coverage, tb-icarus and tb-gate fails on that
+                                                                one check (runs/rate.md section 6). The counter checks have been run only
+                                                                on the generated dump of tests/cases/counters.
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.0

@@ -14,13 +14,14 @@ are compared with the reference model.
 
 ## 1 Runs
 
-All seven runs come from one command. The tables below were made on commit
-5512b6c with a clean working tree, whose RTL is that of commit c526286. The
-release target ran the same cases again on a fresh clone of commit 5e8ea67
-(runs/release-1.0.md), whose port, host and bridge RTL differ. The figures of
-its summary (values a flowing clock, receive and transmit peaks, PAUSE and
-dropped frames) and the lane loads of its rate folder agreed with the tables.
-The other columns were not compared.
+All seven runs of this section come from one command. The tables below were
+made on commit 5512b6c with a clean working tree, whose RTL is that of commit
+c526286. The release target ran the same cases again on a fresh clone of
+commit 5e8ea67 (runs/release-1.0.md), whose port, host and bridge RTL differ.
+The figures of its summary (values a flowing clock, receive and transmit
+peaks, PAUSE and dropped frames) and the lane loads of its rate folder agreed
+with the tables. The other columns were not compared. The eighth case of the
+target, rate_oldest, was added later and is recorded in section 6.
 
     make tb-rate
 
@@ -197,33 +198,67 @@ given below with the figures of the RTL.
 
 ## 6 Oldest values at a nearly full table
 
-This case was run on commit 566cc01 and not again. The case generator has no
-setting for the worst mix of the chain-length record, in which every found
-value comes from the oldest quarter of the table. One such case (rate_oldest,
-seed 205) was written once with the generator's case builder and run with the
-same options as the target. It is not part of `make tb-rate`. Both ports
-first fill the table to 14,500 values in two row groups each and wait for
-their replies. Each port then sends two row groups, each a dictionary of
-3,750 values drawn from the 4,096 first inserted plus 346 new values, and 30
-data pages, at +200 ppm on both ports. The last phase, at 93 to 97 % full
-with both ports at line rate, gave the figures below.
+The worst mix of the chain-length record, in which every found value comes
+from the oldest quarter of the table, is the case rate_oldest of
+`tools/gen_cases.py rate` (seed 205), and `make tb-rate` runs it with the
+seven cases of section 1. Both ports first fill the table to 14,500 values in
+two row groups each, with one data page each, and wait for their replies.
+Each port then sends two row groups, each a dictionary of 3,750 values drawn
+from the oldest quarter plus 346 new values, and 30 data pages, at +200 ppm
+on both ports. The oldest quarter is the set of values that take codes 0 to
+4,095 in a model run of the fill, so it follows the dispatch order of the two
+ports.
 
-| Figure                                 | rate_oldest, last phase |
-|----------------------------------------|-------------------------|
-| values a phase clock                   | 0.593                   |
-| values a flowing clock                 | 0.666                   |
-| busy contexts while flowing, peak      | 15.7, 20                |
-| slowest fragment                       | 0.481                   |
-| receive FIFO peak, 72-bit words        | 184, 271                |
-| PAUSE, FRAMES_OVERFLOW                 | 0, 0                    |
-| model comparison                       | 907 passed, 0 failed    |
-| simulated time, wall time (whole run)  | 1.926 ms, 12 s          |
+The case was run once on its own, from an export of commit ae9f197, with the
+options of the target:
 
-The engine carried 0.666 values a clock, 13 % above the need and close to
-the 0.662 of the engine testbench for the same mix. Over the whole run,
-dispatch was held 4,174 clocks for a lane context, 3,096 by a lock and 2,620
-by a queue entry, out of 40,886 clocks with a value waiting. This is the
-smallest margin of all the runs.
+    tools/run_case.py build/tb/rate_cases/rate_oldest --dump build/tb/rate/rate_oldest \
+      --wall 7200 --rate --plusarg drift_ppm=0
+
+It passed in 15 s of wall time, after a build of the rate model of about 20
+minutes, with this summary line:
+
+    run_case: rate_oldest: 0.758 values a flowing clock, 13.8 contexts busy (peak 20),
+      lane load over data phases 0.589 0.589 0.589 0.589 (run 0.236 0.236 0.236 0.236),
+      receive peak [207, 275] words, transmit peak [370, 370] words, PAUSE [0, 0],
+      dropped [0, 0], 15 s wall, 1.928 ms simulated
+    run_case: rate_oldest: PASS in 15 s, 96377 core cycles, 918 passed, 0 failed
+
+The monitor found two dictionary phases. The replies of the fill come back
+less than 4,000 clocks before the first oldest-value fragments, so the fill
+and the first row group of each port form one phase (22,692 values, 0.793 a
+flowing clock). The last phase holds the second row group of each port, at
+92.7 to 96.9 % full (codes 15,192 to 15,884). The earlier one-off run of this
+mix, on commit 566cc01 with the same engine RTL, is set beside it below. Its
+case was not kept, and the rule by which it took the oldest quarter was not
+recorded.
+
+| Figure                                       | 566cc01, case written once | ae9f197, rate_oldest       |
+|----------------------------------------------|----------------------------|----------------------------|
+| values a phase clock, last phase             | 0.593                      | 0.594                      |
+| values a flowing clock, last phase           | 0.666                      | 0.682                      |
+| values a flowing clock, whole run            | not recorded               | 0.758                      |
+| busy contexts while flowing, peak            | 15.7, 20                   | 16.0, 20 (last phase)      |
+| slowest fragment, last phase                 | 0.481                      | 0.570 (114 values), 0.573 (181 values) |
+| translation lane load over data phases       | not measured               | 58.86 % in every lane      |
+| translation lane load over the run           | not measured               | 23.6 % in every lane       |
+| receive FIFO peak, 72-bit words              | 184, 271                   | 207, 275                   |
+| PAUSE, FRAMES_OVERFLOW                       | 0, 0                       | 0, 0                       |
+| model comparison                             | 907 passed, 0 failed       | 918 passed, 0 failed       |
+| simulated time, wall time (whole run)        | 1.926 ms, 12 s             | 1.928 ms, 15 s             |
+
+The engine carried 0.682 values a clock in the last phase, 16 % above the
+need. Over the whole run, dispatch was held 4,164 clocks for a lane context,
+2,203 by a lock and 2,989 by a queue entry, out of 40,348 clocks with a value
+waiting. Each translation lane took 362 busy clocks a page over both data
+phases of 30 pages. This is still the smallest insertion margin of all the
+cases, and it does not fail any rate check, so the rate monitor needed no
+change for it.
+
+The model comparison of this run was made by the checker of commit ae9f197,
+before the counter checks. The checker of the later commits fails this dump
+with `counters: counters.json is missing` and nothing else, because the
+testbench does not write that file yet.
 
 ## 7 Checks, failures and gaps
 
@@ -256,7 +291,7 @@ The lane load of 58.9 % is fixed by the page format and the two-codes-a-clock
 lanes, not by the traffic, so its margin to the 60 % limit stays 1.1 % of
 the core clocks in every case.
 
-The following were not run. The rate_oldest case of section 6 was not run
-again, so its lane load is not measured. Rate runs on the Icarus model and on
-the synthesized netlist were not made. Each case was run once, on the fixed
+The following were not run. rate_oldest was run on its own, not inside a
+whole `make tb-rate` or `make release`, and only at +200 ppm on both ports.
+Rate runs on the Icarus model and on the synthesized netlist were not made. Each case was run once, on the fixed
 seed of its generator, and the usual 20 ppm drift was not applied.
