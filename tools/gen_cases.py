@@ -619,10 +619,10 @@ def counter_fixture(case_folder, edit=None):
     return replies, words, run, record, made
 
 
-def write_counter_fixture(out, edit=None, case_folder=None):
+def write_counter_fixture(out, edit=None):
     folder = Path(out)
     replies, words, run, record, made = counter_fixture(
-        case_folder or ROOT / "tests" / "cases" / COUNTER_FIXTURE_CASE, edit)
+        ROOT / "tests" / "cases" / COUNTER_FIXTURE_CASE, edit)
     write_dump(folder, replies, words, run)
     (folder / "counters.json").write_text(json.dumps(record, indent=1) + "\n")
     (folder / "trace_count.json").write_text(json.dumps(made, indent=1) + "\n")

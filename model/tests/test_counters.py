@@ -446,6 +446,14 @@ def test_last_snapshot_must_be_complete(dump):
     fails_with(dump, "last snapshot 2 lacks 2 counters")
 
 
+def test_trace_without_snapshots_fails(dump):
+    words = [w for w in words_of(dump) if not 0x9 <= w >> 32 <= 0xB]
+    trace.write_words_file(dump / "trace.words", words)
+    (dump / "trace_count.json").write_text(json.dumps({"events_made": len(words)}))
+    lines = fails_with(dump, "the trace holds no snapshot")
+    assert sum("has no SNAPSHOT word" in line for line in lines) == 3, lines
+
+
 def test_register_reads_against_testbench_counts(dump):
     record = load_record(dump)
     record["final_counts"][str(READS_SERVED_BANK0)] += 1
@@ -511,6 +519,7 @@ def moved_walk(counts):
 def test_bank_chain_counter_differs_from_model(tmp_path):
     lines = fails_with(edited(tmp_path, moved_walk), "bank chain counters differ from the model")
     assert any("bank 3 CHAIN_BIN0 (code 112)" in line for line in lines)
+    assert any("lane CHAIN_BIN1 total" in line for line in lines)
     assert not any("adds up" in line for line in lines)
 
 
