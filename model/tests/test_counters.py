@@ -2,6 +2,8 @@
 # test_counters.py : counter prediction, snapshot decode and counter checks
 # -----------------------------------------------------------------------------
 
+import contextlib
+import io
 import json
 import random
 import shutil
@@ -42,9 +44,13 @@ def model_run(name):
 
 
 def check(dump, case=CASE):
-    result = subprocess.run([sys.executable, str(CHECKER), str(case), str(dump)],
-                            capture_output=True, text=True, timeout=120)
-    return result.returncode, result.stdout.strip().splitlines()
+    """The checker run in this process, as its command line would end."""
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        results = check_run.check(str(case), str(dump))
+    lines = output.getvalue().splitlines()
+    lines.append(f"{results.passed} passed, {results.failed} failed")
+    return (1 if results.failed or not results.passed else 0), lines
 
 
 def passes(dump, case=CASE):
@@ -300,6 +306,9 @@ def test_fixture_is_the_generator_output(tmp_path):
 def test_fixture_passes_every_counter_check(dump):
     lines = passes(dump)
     assert not any(line.startswith("NOTE counters") for line in lines), lines
+    result = subprocess.run([sys.executable, str(CHECKER), str(CASE), str(dump)],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0 and result.stdout.splitlines()[-1] == lines[-1]
     model_only = dump.parent / "model"
     replies, words, run = emulate(load_case(CASE))
     write_dump(model_only, replies, words, run)
