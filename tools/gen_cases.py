@@ -546,13 +546,12 @@ def fixture_counts(insertions):
     for index, walk in enumerate(insertions):
         lane, bank = index % LANES, walk.bucket % BANKS
         length, conflicts = walk.entry_reads, index % 3
-        for unit_code in (counters.lane_code, counters.bank_code):
-            unit = lane if unit_code is counters.lane_code else bank
-            counts[unit_code(unit, counters.chain_bin(length))] += 1
-            counts[unit_code(unit, COUNTER_CHAIN_READS)] += length
-            longest = unit_code(unit, COUNTER_CHAIN_LONGEST)
+        for unit in (lane, LANES + bank):
+            counts[counters.code(unit, counters.chain_bin(length))] += 1
+            counts[counters.code(unit, COUNTER_CHAIN_READS)] += length
+            longest = counters.code(unit, COUNTER_CHAIN_LONGEST)
             counts[longest] = max(counts[longest], length)
-            counts[unit_code(unit, COUNTER_CONFLICTS)] += conflicts
+            counts[counters.code(unit, COUNTER_CONFLICTS)] += conflicts
         counts[counters.bank_code(bank, COUNTER_READS_SERVED)] += length + 1
         if previous == walk.bucket:
             counts[counters.bank_code(bank, COUNTER_LOCK_WAITS)] += 2

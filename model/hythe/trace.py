@@ -136,7 +136,6 @@ class Snapshot:
     requested: bool
     cleared: bool
     counts: dict = field(default_factory=dict)    # code: value, both words read
-    end: int = 0                  # stream index of the next SNAPSHOT word
     lost_at: int = None           # first OVERFLOW word inside the snapshot
 
     @property
@@ -173,8 +172,6 @@ def decode_snapshots(words):
     for position, item in enumerate(words):
         kind, payload = split(item)
         if kind == TRACE_SNAPSHOT:
-            if current is not None:
-                current.end = position
             fields = TraceEvent(kind, payload).fields()
             current = Snapshot(position, fields["number"], fields["skipped"],
                                bool(fields["requested"]), bool(fields["cleared"]))
@@ -219,9 +216,6 @@ def decode_snapshots(words):
         else:
             current.counts[counter] = (bits << HALF_BITS) | pending[1]
             pending = None
-
-    if current is not None:
-        current.end = len(words)
     return stream
 
 
