@@ -407,7 +407,8 @@ latency         counter latency taken by the testbench's own counts, which must
                 be 5 (``COUNTER_LATENCY``)
 model_chain     true when no clear and no core reset fell inside the traffic
 register_reads  every counter read over the register bus after the traffic
-                stopped, the last register access of the run
+                stopped, just before the testbench requests the last snapshot
+                through COUNTER_CONTROL bit 1
 final_counts    the testbench's own counts at the end of the run
 snapshots       every snapshot whose SNAPSHOT word the trace merge took, in
                 order, with its clock, its expected number, skipped, requested
