@@ -314,7 +314,8 @@ entry reads it made, the head read excluded. An empty bucket therefore gives
 0, a new value the length of its chain, and a found value its position in
 the chain, counted from 1 at the head. A walk that ends at an uncorrectable
 word counts the read that found it, and a walk that reaches the walk limit
-has a chain length of 16,384. The bank of a walk is the bank that holds the
+has a chain length of 16,384. A walk whose head read is uncorrectable has a
+chain length of 0. The bank of a walk is the bank that holds the
 head of its bucket, which is bucket bits 2:0.
 
 The counters of each unit are listed below. A lane has counters 0 to 10 and
@@ -571,8 +572,9 @@ clock
 A snapshot word that is lost is counted in an OVERFLOW word like any other
 word (section 5.3). A decoder finds each snapshot from its SNAPSHOT word and
 takes each counter from a COUNTER_LOW and COUNTER_HIGH word with the same
-code before the next SNAPSHOT word. A counter of which either word is
-missing is unknown in that snapshot.
+code before the next SNAPSHOT or OVERFLOW word. An OVERFLOW word ends the
+snapshot, because the words lost may include the next SNAPSHOT word. A
+counter of which either word is missing is unknown in that snapshot.
 
 6 Bus Cycles
 ============
