@@ -534,8 +534,10 @@ Bits        Field         Meaning
 ==========  ============  ===============================================================
 31:20       number        snapshots sent since the core reset, modulo 4,096, the first
                           being 0. A snapshot is sent when its SNAPSHOT word is produced
-19:4        skipped       snapshots due or requested since the previous SNAPSHOT word
-                          that were not sent whole, saturating at 0xFFFF
+19:4        skipped       snapshots due or requested that were not sent whole, from
+                          the copy of the previous snapshot sent up to the copy of this
+                          one, saturating at 0xFFFF. The field is fixed at the copy, and
+                          a skip after it counts in the next SNAPSHOT word
 1           requested     taken by a COUNTER_CONTROL write, not by the period
 0           cleared       a clear was applied after the copy of the previous snapshot
                           sent, or this is the first snapshot after a core reset, so

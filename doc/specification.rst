@@ -730,7 +730,10 @@ answered in the clock of the request. The high-word latch is in the block.
 The snapshot register is a copy of every counter and its flag, loaded in one
 clock. The serializer reads it through a second pipelined multiplexer and
 keeps the next words ready, so the trace merge can take a snapshot word in
-every clock that it has idle. The merge offers a slot only when its queue is
+every clock that it has idle. The SNAPSHOT word is offered once the first
+counter word is ready, three clocks after the copy, so the 297 words of a
+snapshot can leave in 297 consecutive clocks. An offered word is held until
+it is taken. The merge offers a slot only when its queue is
 empty and its input stage holds no word and no loss, and it then writes the
 snapshot word as a row of its own.
 
@@ -751,7 +754,8 @@ rows written at line rate, dictionary phase    about 0.60 a clock    0.59 INSERT
                                                                      fragment
 idle merge slots at line rate                  about 0.40 a clock    1 - 0.60
 snapshot send time at line rate                about 750 clocks      297 / 0.40, 15 us
-snapshot send time with the trace idle         297 clocks            one word a clock
+snapshot send time with the trace idle         300 clocks            3 clocks to the first counter word,
+                                                                     then one word a clock
 =============================================  ====================  =========================================
 
 The fastest counters wrap as given below. A lane is granted at most one read
