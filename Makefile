@@ -12,7 +12,8 @@ export TMPDIR ?= /tmp
 # =============================================================================
 RTL_PKG    := rtl/pkg/hythe_tables_pkg.sv rtl/pkg/hythe_pkg.sv
 RTL_LIB    := $(sort $(wildcard rtl/lib/*.sv))
-RTL_UNITS  := $(sort $(wildcard rtl/port/*.sv rtl/engine/*.sv rtl/core/*.sv rtl/host/*.sv))
+RTL_UNITS  := $(sort $(wildcard rtl/port/*.sv rtl/engine/*.sv rtl/core/*.sv rtl/host/*.sv \
+                                 rtl/counters/*.sv))
 RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
 RTL_ALL    := $(RTL_PKG) $(RTL_LIB) $(RTL_UNITS) $(RTL_TOP)
 

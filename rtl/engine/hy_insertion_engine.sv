@@ -22,7 +22,9 @@ module hy_insertion_engine
 
   output engine_status_t   status,
   output trace_event_t     trace_ecc,
-  output logic [3:0]       trace_ecc_lost
+  output logic [3:0]       trace_ecc_lost,
+
+  output counter_events_t  counter_events
 );
 
   localparam int TAG_BITS      = 17;
@@ -189,6 +191,8 @@ module hy_insertion_engine
   logic [LANES-1:0][13:0]                    done_code;
   logic [LANES-1:0]                          done_head_valid;
   logic [LANES-1:0][13:0]                    done_head_pointer;
+  logic [LANES-1:0][14:0]                    done_length;
+  logic [LANES-1:0][2:0]                     done_bank;
 
   logic                                      write_entry_valid;
   logic [2:0]                                write_entry_bank;
@@ -303,6 +307,8 @@ module hy_insertion_engine
       .done_code            (done_code[l]),
       .done_head_valid      (done_head_valid[l]),
       .done_head_pointer    (done_head_pointer[l]),
+      .done_length          (done_length[l]),
+      .done_bank            (done_bank[l]),
       .entry_read_granted   (entry_read_granted[l])
     );
   end
@@ -484,5 +490,24 @@ module hy_insertion_engine
     walk_steps:        walk_steps,
     dispatch_stalls:   dispatch_stalls
   };
+
+  // ===========================================================================
+  // Counter taps
+  // ===========================================================================
+  // One register and no logic, so the counters load each lane result, request
+  // and grant with a single flop.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      counter_events <= '0;
+    end else begin
+      counter_events.walk_done     <= done_valid;
+      counter_events.walk_length   <= done_length;
+      counter_events.walk_bank     <= done_bank;
+      counter_events.request_valid <= request_valid;
+      counter_events.request_bank  <= request_bank;
+      counter_events.request_grant <= request_grant;
+      counter_events.lock_wait     <= candidate_valid && candidate_locked;
+      counter_events.lock_bank     <= candidate_bucket[2:0];
+    end
 
 endmodule

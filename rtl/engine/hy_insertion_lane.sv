@@ -39,6 +39,8 @@ module hy_insertion_lane #(
   output logic [13:0]              done_code,
   output logic                     done_head_valid,
   output logic [13:0]              done_head_pointer,
+  output logic [14:0]              done_length,
+  output logic [2:0]               done_bank,
 
   output logic                     entry_read_granted
 );
@@ -68,6 +70,7 @@ module hy_insertion_lane #(
   logic                     head_valid     [CONTEXTS];
   logic [13:0]              head_pointer   [CONTEXTS];
   logic [13:0]              steps          [CONTEXTS];
+  logic [2:0]               head_bank      [CONTEXTS];
 
   always_comb begin
     int free_count;
@@ -103,11 +106,15 @@ module hy_insertion_lane #(
   logic [63:0] return_value;
   logic        return_head;
   logic        return_last_step;
+  logic [13:0] return_steps;
+  logic [2:0]  return_bank;
 
   always_ff @(posedge clk) begin
     return_value     <= value[return_context_ahead];
     return_head      <= reading_head[return_context_ahead];
     return_last_step <= steps[return_context_ahead] == LAST_STEP;
+    return_steps     <= steps[return_context_ahead];
+    return_bank      <= head_bank[return_context_ahead];
   end
 
   assign returning   = return_context;
@@ -232,6 +239,7 @@ module hy_insertion_lane #(
       sequence_number[start_context] <= start_sequence;
       reading_head[start_context]    <= 1'b1;
       pointer[start_context]         <= {1'b0, start_bucket};
+      head_bank[start_context]       <= start_bucket[2:0];
       head_valid[start_context]      <= 1'b0;
       head_pointer[start_context]    <= '0;
       steps[start_context]           <= '0;
@@ -245,12 +253,17 @@ module hy_insertion_lane #(
     if (!reset_n) done_valid <= 1'b0;
     else          done_valid <= return_valid && walk_ends;
 
+  // The chain length counts the entry reads of the walk, the one that ends
+  // it included, and is taken from the fields read a clock early so that the
+  // counter taps add no load to the compare.
   always_ff @(posedge clk) begin
     done_sequence     <= sequence_number[returning];
     done_outcome      <= walk_outcome;
     done_code         <= pointer[returning];
     done_head_valid   <= head_valid[returning];
     done_head_pointer <= head_pointer[returning];
+    done_length       <= return_head ? 15'd0 : {1'b0, return_steps} + 15'd1;
+    done_bank         <= return_bank;
   end
 
 endmodule

@@ -46,7 +46,17 @@ module hy_host
   input  trace_event_t      trace_page,
   input  trace_event_t      trace_ecc,
   input  logic [3:0]        trace_ecc_lost,
-  input  trace_event_t      trace_drop [2]
+  input  trace_event_t      trace_drop [2],
+
+  output counter_control_t  counter_control,
+  output counter_read_t     counter_read,
+  input  counter_response_t counter_response,
+  output logic [4:0]        snapshot_period,
+  output logic              trace_enable,
+  output logic [31:0]       cycle_count,
+  input  logic              snapshot_valid,
+  input  logic [35:0]       snapshot_word,
+  output logic              snapshot_take
 );
 
   localparam int TRACE_DEPTH   = 1024;
@@ -180,11 +190,9 @@ module hy_host
     .response     (register_response)
   );
 
-  logic [31:0]  cycle_count;
   logic [63:0]  sram_counts;
   logic [63:0]  sram_counts_core;
   logic [31:0]  trace_dropped_core;
-  logic         trace_enable;
   logic [4:0]   trace_period;
 
   always_ff @(posedge clk_core or negedge core_reset_n)
@@ -211,7 +219,11 @@ module hy_host
     .domain_reset     (domain_reset),
     .inject           (inject),
     .trace_enable     (trace_enable),
-    .trace_period     (trace_period)
+    .trace_period     (trace_period),
+    .snapshot_period  (snapshot_period),
+    .counter_control  (counter_control),
+    .counter_read     (counter_read),
+    .counter_response (counter_response)
   );
 
   // ===========================================================================
@@ -246,6 +258,9 @@ module hy_host
     .trace_enable      (trace_enable),
     .trace_period      (trace_period),
     .cycle_count       (cycle_count),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_word     (snapshot_word),
+    .snapshot_take     (snapshot_take),
     .fifo_valid        (merge_valid),
     .fifo_ready        (merge_ready),
     .fifo_word         (merge_word),

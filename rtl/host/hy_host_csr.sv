@@ -27,7 +27,12 @@ module hy_host_csr
   output domain_reset_t     domain_reset,
   output inject_config_t    inject,
   output logic              trace_enable,
-  output logic [4:0]        trace_period
+  output logic [4:0]        trace_period,
+  output logic [4:0]        snapshot_period,
+
+  output counter_control_t  counter_control,
+  output counter_read_t     counter_read,
+  input  counter_response_t counter_response
 );
 
   // ===========================================================================
@@ -51,6 +56,7 @@ module hy_host_csr
   localparam logic [15:0] ADDR_TRACE_WRITTEN     = 16'h081;
   localparam logic [15:0] ADDR_TRACE_DROPPED     = 16'h082;
   localparam logic [15:0] ADDR_TRACE_LEVEL       = 16'h083;
+  localparam logic [15:0] ADDR_COUNTER_CONTROL   = 16'h084;
 
   localparam logic [4:0] PORT_CONTROL           = 5'h00;
   localparam logic [4:0] PORT_LOCAL_MAC_HIGH    = 5'h01;
@@ -74,7 +80,7 @@ module hy_host_csr
   localparam logic [4:0] PORT_ROW_GROUPS_FAILED = 5'h18;
 
   localparam logic [31:0] ID_VALUE      = 32'h48595448;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010100;
 
   // ===========================================================================
   // Decode
@@ -83,11 +89,15 @@ module hy_host_csr
   logic       port_access;
   logic       port_index;
   logic [4:0] port_offset;
+  logic       counter_access;
+  logic       counter_wait;
 
-  assign write_strobe = request.valid && request.write;
-  assign port_access  = (request.address[15:6] == 10'h001);
-  assign port_index   = request.address[5];
-  assign port_offset  = request.address[4:0];
+  assign write_strobe   = request.valid && request.write;
+  assign port_access    = (request.address[15:6] == 10'h001);
+  assign port_index     = request.address[5];
+  assign port_offset    = request.address[4:0];
+  assign counter_access = (request.address[15:9] == 7'h01);
+  assign counter_wait   = request.valid && !request.write && counter_access;
 
   // ===========================================================================
   // Global registers
@@ -98,6 +108,7 @@ module hy_host_csr
       domain_reset    <= '0;
       inject          <= '0;
       trace_period    <= 5'h10;
+      snapshot_period <= 5'h10;
     end else begin
       if (write_strobe && request.address == ADDR_CONTROL)
         trace_enable <= request.data[0];
@@ -105,8 +116,10 @@ module hy_host_csr
         domain_reset.tx   <= request.data[2];
         domain_reset.sram <= request.data[3];
       end
-      if (write_strobe && request.address == ADDR_TRACE_CONTROL)
-        trace_period <= request.data[4:0];
+      if (write_strobe && request.address == ADDR_TRACE_CONTROL) begin
+        trace_period    <= request.data[4:0];
+        snapshot_period <= request.data[12:8];
+      end
 
       // A write in the same clock as the pulse wins, so a fresh arm is kept.
       if (write_strobe && request.address == ADDR_INJECT) begin
@@ -181,6 +194,37 @@ module hy_host_csr
   end
 
   // ===========================================================================
+  // Counter block
+  // ===========================================================================
+  // The control pulse and the read leave through registers. A counter read is
+  // answered by the counter block a few clocks later, and the register
+  // crossing waits for that answer.
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      counter_control <= '0;
+      counter_read    <= '0;
+    end else begin
+      counter_control.write <= write_strobe && request.address == ADDR_COUNTER_CONTROL
+                               && request.data[1:0] != 2'b00;
+      counter_read.valid    <= counter_wait;
+      if (write_strobe) counter_control.clear <= request.data[0];
+      if (counter_wait) counter_read.address  <= request.address[8:0];
+    end
+
+  // Writes to the counter block are ignored, and answered at once.
+  logic counter_write_unmapped;
+
+  always_comb begin
+    logic [3:0] unit;
+    logic [3:0] number;
+    unit   = request.address[8:5];
+    number = request.address[4:1];
+    counter_write_unmapped = unit >= 4'(COUNTER_UNITS)
+                             || number >= ((unit < 4'(LANES)) ? 4'(LANE_COUNTERS)
+                                                              : 4'(BANK_COUNTERS));
+  end
+
+  // ===========================================================================
   // Read multiplexer
   // ===========================================================================
   logic [1:0] pll_lock_synced;
@@ -233,6 +277,8 @@ module hy_host_csr
         PORT_ROW_GROUPS_FAILED: read_data = sequencer_status.row_groups_failed[port_index];
         default:                unmapped  = 1'b1;
       endcase
+    end else if (counter_access) begin
+      unmapped = request.write && counter_write_unmapped;
     end else begin
       case (request.address)
         ADDR_ID:                read_data = ID_VALUE;
@@ -254,18 +300,21 @@ module hy_host_csr
         ADDR_INJECT:            read_data = {16'h0, inject.double_bit, inject.bit_b,
                                              inject.bit_a, inject.arm};
         ADDR_CYCLE_COUNT:       read_data = cycle_count;
-        ADDR_TRACE_CONTROL:     read_data = {27'h0, trace_period};
+        ADDR_TRACE_CONTROL:     read_data = {19'h0, snapshot_period, 3'h0, trace_period};
         ADDR_TRACE_WRITTEN:     read_data = trace_written;
         ADDR_TRACE_DROPPED:     read_data = trace_dropped;
         ADDR_TRACE_LEVEL:       read_data = trace_level;
+        ADDR_COUNTER_CONTROL:   read_data = '0;
         default:                unmapped  = 1'b1;
       endcase
     end
   end
 
-  assign response.valid = request.valid;
-  assign response.error = unmapped;
-  assign response.data  = read_data;
+  // A counter read is answered when the counter block responds, and every
+  // other access in the clock of its request.
+  assign response.valid = (request.valid && !counter_wait) || counter_response.valid;
+  assign response.error = counter_response.valid ? counter_response.unmapped : unmapped;
+  assign response.data  = counter_response.valid ? counter_response.data : read_data;
 
   // ===========================================================================
   // Checks

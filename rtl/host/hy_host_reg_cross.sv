@@ -111,7 +111,13 @@ module hy_host_reg_cross
   // ===========================================================================
   // Core side
   // ===========================================================================
+  // The CSRs see each request for one clock. A counter read is answered some
+  // clocks later, and no request is presented while an answer is awaited.
+  // The wait flag is cleared by a core reset only, so an answer still in the
+  // counter block when the link alone is reset is waited out and dropped.
   logic request_synced;
+  logic answer_waited;
+  logic answer_due;
 
   hy_sync2 request_sync (
     .clk     (clk_core),
@@ -120,20 +126,31 @@ module hy_host_reg_cross
     .out     (request_synced)
   );
 
-  assign request.valid   = (request_synced != acknowledge_toggle);
+  assign request.valid   = (request_synced != acknowledge_toggle) && !answer_waited;
   assign request.write   = held_write;
   assign request.address = held_address;
   assign request.data    = held_data;
 
+  always_ff @(posedge clk_core or negedge core_reset_n)
+    if (!core_reset_n)       answer_waited <= 1'b0;
+    else if (response.valid) answer_waited <= 1'b0;
+    else if (request.valid)  answer_waited <= 1'b1;
+
   always_ff @(posedge clk_core or negedge link_core_n)
     if (!link_core_n) begin
       acknowledge_toggle <= 1'b0;
+      answer_due         <= 1'b0;
       response_error     <= 1'b0;
       response_data      <= '0;
-    end else if (request.valid) begin
-      acknowledge_toggle <= request_synced;
-      response_error     <= response.error;
-      response_data      <= response.data;
+    end else begin
+      if (response.valid)     answer_due <= 1'b0;
+      else if (request.valid) answer_due <= 1'b1;
+
+      if (response.valid && (request.valid || answer_due)) begin
+        acknowledge_toggle <= request_synced;
+        response_error     <= response.error;
+        response_data      <= response.data;
+      end
     end
 
 endmodule

@@ -17,6 +17,10 @@ module hy_host_trace_merge
   input  logic [4:0]            trace_period,
   input  logic [31:0]           cycle_count,
 
+  input  logic                  snapshot_valid,
+  input  logic [35:0]           snapshot_word,
+  output logic                  snapshot_take,
+
   output logic                  fifo_valid,
   input  logic                  fifo_ready,
   output logic [35:0]           fifo_word,
@@ -61,10 +65,17 @@ module hy_host_trace_merge
       arriving.word[7]  <= {TRACE_TIMESTAMP, cycle_count};
     end
 
+  // A snapshot word is taken only into an empty queue in a clock in which no
+  // other word and no loss enters, and then fills slot 0 of a row of its own,
+  // so it never delays or displaces an event word.
   always_comb begin
     entering          = arriving;
     entering.valid[0] = (lost != '0);
     entering.word[0]  = {TRACE_OVERFLOW, lost};
+    if (snapshot_take) begin
+      entering.valid[0] = 1'b1;
+      entering.word[0]  = snapshot_word;
+    end
   end
 
   // ===========================================================================
@@ -84,6 +95,9 @@ module hy_host_trace_merge
   assign queue_empty = (row_write == row_read);
   assign row_push    = (entering.valid != '0) && !queue_full;
   assign head        = rows[row_read[ROW_BITS-1:0]];
+
+  assign snapshot_take = snapshot_valid && queue_empty && (arriving.valid == '0) && (lost == '0)
+                         && trace_enable && reset_n;
 
   always_comb begin
     arriving_count = '0;
@@ -155,11 +169,12 @@ module hy_host_trace_merge
   logic [31:0] picked_weight;
 
   // The input stage loads nothing while this domain is in reset, so neither
-  // does the accepted count.
+  // does the accepted count. A snapshot word is counted when it is taken.
   always_comb begin
     accepted_step = trace_enable ? 5'(upstream_lost) : 5'd0;
     for (int i = 0; i < 6; i++) accepted_step += 5'(trace_enable && events[i].valid);
     accepted_step += 5'(trace_enable && timestamp_due);
+    accepted_step += 5'(snapshot_take);
     if (!reset_n) accepted_step = '0;
   end
 

@@ -173,6 +173,7 @@ module hythe_top
   trace_event_t      trace_page;
   trace_event_t      trace_ecc;
   logic [3:0]        trace_ecc_lost;
+  counter_events_t   counter_events;
 
   hy_sequencer sequencer (
     .clk_core           (clk_core),
@@ -216,7 +217,8 @@ module hythe_top
     .inject_taken   (inject_taken),
     .status         (engine_status),
     .trace_ecc      (trace_ecc),
-    .trace_ecc_lost (trace_ecc_lost)
+    .trace_ecc_lost (trace_ecc_lost),
+    .counter_events (counter_events)
   );
 
   // ===========================================================================
@@ -224,6 +226,15 @@ module hythe_top
   // ===========================================================================
   mdio_control_t       mdio_control [2];
   logic [1:0]          mdio_in;
+  counter_control_t    counter_control;
+  counter_read_t       counter_read;
+  counter_response_t   counter_response;
+  logic [4:0]          snapshot_period;
+  logic                trace_enable;
+  logic [31:0]         cycle_count;
+  logic                snapshot_valid;
+  logic [35:0]         snapshot_word;
+  logic                snapshot_take;
 
   hy_host host (
     .clk_core         (clk_core),
@@ -262,7 +273,34 @@ module hythe_top
     .trace_page       (trace_page),
     .trace_ecc        (trace_ecc),
     .trace_ecc_lost   (trace_ecc_lost),
-    .trace_drop       (trace_drop)
+    .trace_drop       (trace_drop),
+    .counter_control  (counter_control),
+    .counter_read     (counter_read),
+    .counter_response (counter_response),
+    .snapshot_period  (snapshot_period),
+    .trace_enable     (trace_enable),
+    .cycle_count      (cycle_count),
+    .snapshot_valid   (snapshot_valid),
+    .snapshot_word    (snapshot_word),
+    .snapshot_take    (snapshot_take)
+  );
+
+  // ===========================================================================
+  // Lane and bank counters
+  // ===========================================================================
+  hy_counters counters (
+    .clk             (clk_core),
+    .reset_n         (core_reset_n),
+    .events          (counter_events),
+    .control         (counter_control),
+    .read            (counter_read),
+    .response        (counter_response),
+    .trace_enable    (trace_enable),
+    .snapshot_period (snapshot_period),
+    .cycle_count     (cycle_count),
+    .snapshot_valid  (snapshot_valid),
+    .snapshot_word   (snapshot_word),
+    .snapshot_take   (snapshot_take)
   );
 
   // ===========================================================================

@@ -104,7 +104,16 @@ module tb_host;
     .trace_page       (trace_page),
     .trace_ecc        (trace_ecc),
     .trace_ecc_lost   (4'd0),
-    .trace_drop       (trace_drop)
+    .trace_drop       (trace_drop),
+    .counter_control  (),
+    .counter_read     (),
+    .counter_response ('0),
+    .snapshot_period  (),
+    .trace_enable     (),
+    .cycle_count      (),
+    .snapshot_valid   (1'b0),
+    .snapshot_word    ('0),
+    .snapshot_take    ()
   );
 
   tb_host_bridge_model bridge (

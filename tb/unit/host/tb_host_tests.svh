@@ -24,7 +24,7 @@
     // Global registers
     // =========================================================================
     expect_read(16'h000, 32'h48595448);
-    expect_read(16'h001, 32'h00010000);
+    expect_read(16'h001, 32'h00010100);
     expect_read(16'h002, 32'h00000001);
     expect_read(16'h003, 32'h00000000);
     expect_read(16'h004, 32'h00000067);
@@ -36,7 +36,7 @@
     expect_read(16'h00A, 32'h4444_0004);
     expect_read(16'h00B, 32'h5555_0005);
     expect_read(16'h00C, 32'h00000000);
-    expect_read(16'h080, 32'h00000010);
+    expect_read(16'h080, 32'h00001010);
     expect_read(16'h081, 32'h00000001);
     expect_read(16'h082, 32'h00000000);
 
@@ -48,7 +48,7 @@
 
     // read-write registers
     write_ok(16'h080, 32'hFFFF_FFFF);
-    expect_read(16'h080, 32'h0000001F);
+    expect_read(16'h080, 32'h00001F1F);
     write_ok(16'h003, 32'h0000000F);
     expect_read(16'h003, 32'h0000000C);
     check("domain_reset output", 32'({domain_reset.tx, domain_reset.sram}), 32'b11);
@@ -78,8 +78,8 @@
     // unmapped addresses and unknown opcodes
     register_read(16'h00E, data, status);
     check("status of unmapped 00E", 32'(status), 32'd2);
-    register_read(16'h084, data, status);
-    check("status of unmapped 084", 32'(status), 32'd2);
+    register_read(16'h085, data, status);
+    check("status of unmapped 085", 32'(status), 32'd2);
     register_read(16'h04B, data, status);
     check("status of unmapped 04B", 32'(status), 32'd2);
     register_write(16'h1000, 32'h0, status);
@@ -153,7 +153,7 @@
     // An access in the first clock after the reset ends.
     @(posedge clk_core) core_reset_raw_n = 1'b1;
     expect_read(16'h000, 32'h48595448);
-    expect_read(16'h080, 32'h0000_0010);
+    expect_read(16'h080, 32'h0000_1010);
     write_ok(16'h080, 32'h0000_001F);
 
     // A request in flight when the core is reset.
@@ -165,7 +165,7 @@
     receive(data);
     repeat (4) @(posedge clk_core);
     core_reset_raw_n = 1'b1;
-    expect_read(16'h001, 32'h00010000);
+    expect_read(16'h001, 32'h00010100);
     write_ok(16'h080, 32'h0000_001F);
 
     drain_trace();
