@@ -28,5 +28,5 @@ test-counters: $(COUNTERS_BUILD)/sim/Vtb_counters
 	timeout 120 $< +seed=$(COUNTERS_SEED) +corrupt_expected=5000 \
 	  > $(COUNTERS_BUILD)/selfcheck.log 2>&1; \
 	  status=$$?; grep -m 2 '^FAIL' $(COUNTERS_BUILD)/selfcheck.log; \
-	  test $$status -eq 0 && grep -q '^FAIL clock .* snapshot word' $(COUNTERS_BUILD)/selfcheck.log \
+	  test $$status -eq 0 && grep -q '^FAIL clock .* snapshot word [0-9]* is ' $(COUNTERS_BUILD)/selfcheck.log \
 	  && ! grep -q '^PASS' $(COUNTERS_BUILD)/selfcheck.log

@@ -988,6 +988,19 @@ module tb_counters;
     clock_step(4000);
     take_mode       = TAKE_EVERY;
     clock_step(3000);
+
+    // Periods every 8 clocks while the merge leaves the SNAPSHOT word of a
+    // new send waiting
+    for (int round = 0; round < 8; round++) begin
+      period_setting = 0;
+      take_mode      = TAKE_EVERY;
+      finish_send(SNAPSHOT_WORDS + HEADER_LIMIT + 8);
+      period_setting = 3;
+      take_mode      = TAKE_RANDOM;
+      take_percent   = 3;
+      clock_step(120);
+    end
+    take_mode      = TAKE_EVERY;
     period_setting = 0;
     finish_send(SNAPSHOT_WORDS + HEADER_LIMIT + 8);
     if (period_skips == skips_before) fail("no period fell due during a send");
