@@ -188,7 +188,13 @@ module tb_rgmii_phy #(
     mdio_drive = drive;
   endtask
 
-  always @(mdio_pin) if (!mdio_drive) mdio_change_time = $realtime;
+  // A change in the same time step as the MDC rise may be seen after the
+  // rising-edge process has run, so it is caught here as well.
+  always @(mdio_pin) if (!mdio_drive) begin
+    mdio_change_time = $realtime;
+    if (phy_reset_n && mdio_state != MDIO_READ && $realtime == mdc_rise_time)
+      management_fault("setup to MDC short");
+  end
 
   always @(negedge mdc) if (phy_reset_n) begin
     if ($realtime - mdc_rise_time < MDC_HALF_MIN) management_fault("MDC high time short");

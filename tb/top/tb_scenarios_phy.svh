@@ -20,6 +20,30 @@
   endfunction
 
   // ===========================================================================
+  // Planted host faults
+  // ===========================================================================
+  // +phy_fault=NAME makes the host break one rule, so that the check of that
+  // rule can be seen to fail. In top_mdio the first management frame has an
+  // MDC low or high half under 160 ns (mdc_low, mdc_high), MDIO changed with
+  // the MDC rise (setup), start bits 00 (start), opcode 11 (opcode) or MDIO
+  // left driven low after it (hold). MDIO_CONTROL is written before the value
+  // at start is read (control_at_start), or written with the MDIO output bit
+  // inverted from the value that the host then expects (readback). In
+  // top_pause PAUSE_QUANTA is written with bit 0 inverted (pause_quanta).
+  string phy_fault = "";
+
+  initial void'($value$plusargs("phy_fault=%s", phy_fault));
+
+  // A failed check ends the scenario and the run, so that a run on a faulty
+  // design or a broken host frame stops early.
+  task automatic stop_after_failure();
+    if (tb_errors + phy_errors[0] + phy_errors[1] > 0) begin
+      $display("tb: scenario %s stopped after a failed check", scenario);
+      finish_run();
+    end
+  endtask
+
+  // ===========================================================================
   // PHY model records
   // ===========================================================================
   function automatic int model_pause_count(input int port);
@@ -150,12 +174,14 @@
     // PAUSE_QUANTA is configuration, written with the port disabled
     for (int port = 0; port < 2; port++) begin
       write_ok(port_register(port, PORT_CONTROL), 32'h0);
-      write_ok(port_register(port, PORT_PAUSE_QUANTA), {16'h0, PAUSE_TEST_QUANTA});
+      write_ok(port_register(port, PORT_PAUSE_QUANTA),
+               {16'h0, PAUSE_TEST_QUANTA ^ 16'(phy_fault == "pause_quanta")});
       write_ok(port_register(port, PORT_CONTROL), 32'h1);
       read_ok(port_register(port, PORT_PAUSE_QUANTA), value);
       if (value != {16'h0, PAUSE_TEST_QUANTA})
         fail($sformatf("port %0d PAUSE_QUANTA reads %h", port, value));
     end
+    stop_after_failure();
     pause_marks_watched = 2'b11;
     release_streams();
 
@@ -212,7 +238,26 @@
   // [3] PHY reset stays released
   task automatic mdio_set(input int port, input logic mdc, input logic drive, input logic value);
     mdio_written[port] = {1'b1, drive, value, mdc};
-    write_ok(port_register(port, PORT_MDIO_CONTROL), {28'h0, mdio_written[port]});
+    write_ok(port_register(port, PORT_MDIO_CONTROL),
+             {28'h0, mdio_written[port] ^ {2'b00, phy_fault == "readback", 1'b0}});
+  endtask
+
+  // Every write of a burst is sent before any answer is awaited, so their
+  // pin changes are as close as the register path allows.
+  task automatic mdio_set_burst(input int port, input logic [3:0] values [$]);
+    logic [31:0] header;
+    logic        ok;
+    acquire_host();
+    foreach (values[index]) begin
+      host_send({OP_REG_WRITE, 12'h000, port_register(port, PORT_MDIO_CONTROL)});
+      host_send({28'h0, values[index]});
+    end
+    foreach (values[index]) begin
+      host_receive(header, ok, RESPONSE_TIMEOUT);
+      if (!ok || header[27:24] != 0) fail($sformatf("port %0d MDIO_CONTROL burst write failed", port));
+    end
+    release_host();
+    mdio_written[port] = values[$];
   endtask
 
   task automatic mdio_sample(input int port, output logic value);
@@ -228,8 +273,18 @@
 
   task automatic mdio_send(input int port, input logic [31:0] bits, input int count);
     for (int index = count - 1; index >= 0; index--) begin
-      mdio_set(port, 1'b0, 1'b1, bits[index]);
-      mdio_set(port, 1'b1, 1'b1, bits[index]);
+      if (phy_fault == "mdc_low") begin
+        mdio_set_burst(port, '{{2'b11, bits[index], 1'b0}, {2'b11, bits[index], 1'b1}});
+      end else if (phy_fault == "mdc_high") begin
+        mdio_set(port, 1'b0, 1'b1, bits[index]);
+        mdio_set_burst(port, '{{2'b11, bits[index], 1'b1}, {2'b11, bits[index], 1'b0}});
+      end else if (phy_fault == "setup" && index < count - 1 && bits[index] != bits[index + 1]) begin
+        mdio_set(port, 1'b0, 1'b1, bits[index + 1]);
+        mdio_set(port, 1'b1, 1'b1, bits[index]);
+      end else begin
+        mdio_set(port, 1'b0, 1'b1, bits[index]);
+        mdio_set(port, 1'b1, 1'b1, bits[index]);
+      end
     end
   endtask
 
@@ -246,7 +301,8 @@
     read_data     = 16'h0000;
 
     mdio_send(port, 32'hFFFFFFFF, 32);
-    mdio_send(port, {18'h0, 2'b01, opcode, phy_address, register}, 14);
+    mdio_send(port, {18'h0, phy_fault == "start" ? 2'b00 : 2'b01,
+                     phy_fault == "opcode" ? 2'b11 : opcode, phy_address, register}, 14);
     if (opcode == MDIO_OP_WRITE) begin
       mdio_send(port, {14'h0, 2'b10, write_data}, 18);
       turnaround = 2'b10;
@@ -268,7 +324,8 @@
         fail($sformatf("port %0d MDIO read of %h.%h: turnaround %b at the host, expected %b",
                        port, phy_address, register, turnaround, expected_ta));
     end
-    mdio_set(port, 1'b0, 1'b0, 1'b1);
+    if (phy_fault == "hold") mdio_set(port, 1'b0, 1'b1, 1'b0);
+    else                      mdio_set(port, 1'b0, 1'b0, 1'b1);
     mdio_sample(port, sample);
     if (sample !== 1'b1) fail($sformatf("port %0d MDIO not released after a frame", port));
 
@@ -320,11 +377,15 @@
     logic [15:0] data;
     logic [31:0] committed, dropped;
 
+    if (phy_fault == "control_at_start") write_ok(port_register(0, PORT_MDIO_CONTROL), 32'h9);
     for (int port = 0; port < 2; port++) begin
       read_ok(port_register(port, PORT_MDIO_CONTROL), value);
       if (value != 32'h18) fail($sformatf("port %0d MDIO_CONTROL reads %h at start", port, value));
+      stop_after_failure();
 
       mdio_expect(port, MODEL_REG_ID_HIGH, 16'h4859);
+      stop_after_failure();
+      if (phy_fault != "") finish_run();
       mdio_expect(port, MODEL_REG_ID_LOW,  16'h5C11);
       mdio_expect(port, MODEL_REG_STATUS,  16'h792D);
       mdio_expect(port, MODEL_REG_CONTROL, 16'h1140);
