@@ -85,10 +85,12 @@ K24   Command in the first core clock               note        A register comma
                                                                 reset is refused with status 1, because the request link leaves reset two
                                                                 clocks after both domains (doc/interface.rst section 9.1). A host must retry
                                                                 on status 1.
-K25   Checks not seen to fail                       unchecked   The MDC half-period, MDIO setup, start and opcode checks of the PHY model,
-                                                                the read-backs of MDIO_CONTROL and PAUSE_QUANTA, the MDIO_CONTROL value at
-                                                                start and the release of MDIO after a frame have not been shown to fail on a
-                                                                bad input (doc/verification.rst section 9.3).
+K25   RTL faults of the PHY case checks by hand     weakness    Every check of the PHY model and the PAUSE and MDIO cases fails on a planted
+                                                                host fault in make tb-faults, which runs in CI. The read-backs of
+                                                                MDIO_CONTROL and PAUSE_QUANTA and the MDIO_CONTROL value at start fail there
+                                                                on host writes that the check does not expect. Against faults in hy_host_csr
+                                                                they were run once by hand, because a top-level model with a planted RTL
+                                                                fault takes 6.5 to 9 minutes to build (doc/verification.rst section 8.4).
 K26   Release summary inputs                        weakness    tools/release_summary.py reads the seed reports through functions of
                                                                 tools/timing_report.py and the rate results through the tb-rate summary line
                                                                 and each case's summary.json, so a change of either format breaks it (the CI
@@ -96,6 +98,11 @@ K26   Release summary inputs                        weakness    tools/release_su
 K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
                                                                 tb/top/tb_dut.svh rather than through ports of the model instances.
                                                                 Verilator and Icarus both accept them.
+K28   Counter snapshot words                        failing     make test-counters fails on two rules of the snapshot words. After a SNAPSHOT
+                                                    test        word is taken, no counter word is ready for two clocks, so a snapshot taken
+                                                                in every clock takes 299 clocks against 297. The skipped field of a waiting
+                                                                SNAPSHOT word counts up when a period falls due, so the word changes before
+                                                                it is taken. Every other check passes (doc/counters.rst section 2.6).
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.0

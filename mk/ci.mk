@@ -4,7 +4,8 @@
 
 CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-check \
              test-model cases-check
-CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short synth
+CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short tb-faults \
+             synth
 CI_IMAGE  := pack mutants
 CI_JOBS   ?= 6
 

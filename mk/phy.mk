@@ -30,14 +30,14 @@ PHY_TEXT_control_at_start  := MDIO_CONTROL reads 00000019 at start
 PHY_TEXT_readback          := MDIO_CONTROL reads 8 after a was written
 PHY_TEXT_pause_quanta      := PAUSE_QUANTA reads 00000081
 
-.PHONY: tb-phy-faults
+.PHONY: tb-faults
 
 # =============================================================================
 # Planted host faults
 # =============================================================================
 # Each fault runs its case on the shared model with +phy_fault, and the run
 # must fail with its check's text in the simulation log.
-tb-phy-faults: tb-build
+tb-faults: tb-build
 	@rm -rf $(PHY_BUILD) && mkdir -p $(PHY_BUILD)
 	@printf '%s\n' $(foreach fault,$(PHY_FAULTS),$(fault):$(PHY_CASE_$(fault))) | \
 	  xargs -P $(PHY_JOBS) -n 1 sh -c \
@@ -49,10 +49,10 @@ tb-phy-faults: tb-build
 	$(foreach fault,$(PHY_FAULTS), \
 	  if [ "$$(cat $(PHY_BUILD)/$(fault).status 2>/dev/null)" = 1 ] && \
 	     grep -qF '$(PHY_TEXT_$(fault))' $(PHY_BUILD)/$(fault)/sim.log 2>/dev/null; then \
-	    echo "tb-phy-faults: $(fault) caught: $(PHY_TEXT_$(fault))"; \
+	    echo "tb-faults: $(fault) caught: $(PHY_TEXT_$(fault))"; \
 	  else \
 	    missed=$$((missed + 1)); \
-	    echo "tb-phy-faults: $(fault) MISSED, no '$(PHY_TEXT_$(fault))', see $(PHY_BUILD)/$(fault).log"; \
+	    echo "tb-faults: $(fault) MISSED, no '$(PHY_TEXT_$(fault))', see $(PHY_BUILD)/$(fault).log"; \
 	  fi;) \
-	echo "tb-phy-faults: $$missed of $(words $(PHY_FAULTS)) faults missed"; \
+	echo "tb-faults: $$missed of $(words $(PHY_FAULTS)) faults missed"; \
 	test $$missed -eq 0
