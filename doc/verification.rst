@@ -404,9 +404,6 @@ Target        Action
 tb-build      builds the Verilator model of the current RTL
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
-tb-faults     runs top_mdio and top_pause with each planted host fault of
-              section 8.4, four at a time, and fails unless each run fails with
-              the text of its check (CI)
 tb-rate       runs the full-length cases of ``tools/gen_cases.py rate`` with the
               rate checks (insertion rate, translation lane load, no PAUSE, no
               receive overflow), outside CI
@@ -415,6 +412,9 @@ tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
               if the RTL has changed, and runs ``short_frames`` on it in
               Verilator (section 4.2)
+tb-faults     runs top_mdio and top_pause with each planted host fault of
+              section 8.4, four at a time, and fails unless each run fails with
+              the text of its check (CI)
 coverage      runs every case with line coverage, six at a time, and reports the
               RTL figure against a minimum of 90 %
 release       runs every full-size part of a release from one commit and writes
