@@ -203,11 +203,14 @@ a send not stopped by trace disabled         word offer (offered with no send)
 SNAPSHOT word 20 clocks after the copy       word offer (SNAPSHOT word within 16 clocks)
 snapshot_valid high in reset                 core reset
 snapshot_valid of one instance dropped       instances
+cleared flag of one instance inverted        instances (SNAPSHOT words differ)
 ===========================================  ================================================
 
-The comparison of the SNAPSHOT words of the two instances and the guards of
-the last paragraph of section 2.2, except the guard on one word a clock,
-have not been seen to fail.
+The guards of the last paragraph of section 2.2 were seen to fail on copies
+of the testbench with shortened or missing tests, and the guard on one word a
+clock on the RTL as it stands. The guard on saturated counters was found
+vacuous that way, because the high word of the second instance is all ones
+from the start, and it now requires a whole counter of all ones.
 
 2.6 Results
 -----------

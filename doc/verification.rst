@@ -639,7 +639,13 @@ build. They are given below.
 RTL fault                                  Case        First failure of the check
 =========================================  ==========  ====================================================
 MDIO_CONTROL bit 1 reads the drive bit     top_mdio    ``port 0 MDIO_CONTROL reads 8 after a was written``
+MDC set by the reset of MDIO_CONTROL       top_mdio    ``port 0 MDIO_CONTROL reads 00000019 at start``
+PAUSE_QUANTA read in bits 31:16            top_pause   ``port 0 PAUSE_QUANTA reads 00800000``
 =========================================  ==========  ====================================================
+
+Each of these three runs took 550 to 620 s, nearly all of it the model
+build. The unit testbench of the host checks the same reset values and
+read-backs of the CSRs (doc/host.rst, section 8).
 
 9 Status
 ========

@@ -521,7 +521,9 @@ module tb_counters;
                          i, send_index, offered_word[i], expected,
                          counter_name(unit_of[(send_index - 1) / 2], number_of[(send_index - 1) / 2]),
                          send_copy_clock));
-        if (expected[23:0] == 24'hFFFFFF && i == 1) saturated_words++;
+        if (i == 1 && shown(1, send_copy[unit_of[(send_index - 1) / 2]][number_of[(send_index - 1) / 2]],
+                            number_of[(send_index - 1) / 2]) == COUNTER_BITS'(TOP))
+          saturated_words++;
       end
       if (clock_index != header_clock + send_index) taken_every_clock = 1'b0;
     end
