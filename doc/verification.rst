@@ -644,8 +644,9 @@ PAUSE_QUANTA read in bits 31:16            top_pause   ``port 0 PAUSE_QUANTA rea
 =========================================  ==========  ====================================================
 
 Each of these three runs took 550 to 620 s, nearly all of it the model
-build. The unit testbench of the host checks the same reset values and
-read-backs of the CSRs (doc/host.rst, section 8).
+build. ``make test-host`` fails on the second and third faults but passes on
+the first, because its only MDIO_CONTROL write sets the output and drive bits
+together, so that fault is caught at the top level alone.
 
 9 Status
 ========
