@@ -437,7 +437,6 @@ module tb_counters;
   logic        previous_disturbed;
   logic        enable_last_edge = 1'b1;
   logic        header_late_reported;
-  longint      take_start_clock;
   logic        taken_every_clock;
 
   function automatic logic [35:0] counter_word(input int instance_index, input int index);
