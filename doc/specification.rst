@@ -731,9 +731,9 @@ The snapshot register is a copy of every counter and its flag, loaded in one
 clock. The serializer reads it through a second pipelined multiplexer and
 keeps the next words ready, so the trace merge can take a snapshot word in
 every clock that it has idle. The SNAPSHOT word is offered once the first
-counter word is ready, three clocks after the copy, so the 297 words of a
-snapshot can leave in 297 consecutive clocks. An offered word is held until
-it is taken. The merge offers a slot only when its queue is
+counter word is ready, in the fourth clock after the snapshot clock, so the
+297 words of a snapshot can leave in 297 consecutive clocks. An offered word
+is held until it is taken or the send stops. The merge offers a slot only when its queue is
 empty and its input stage holds no word and no loss, and it then writes the
 snapshot word as a row of its own.
 

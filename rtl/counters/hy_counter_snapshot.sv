@@ -85,6 +85,7 @@ module hy_counter_snapshot
   // ===========================================================================
   logic [11:0] number;
   logic [15:0] skipped;
+  logic [15:0] held_skipped;
   logic        held_requested;
   logic        held_cleared;
   logic        last_sent;
@@ -93,7 +94,11 @@ module hy_counter_snapshot
   logic [17:0] skipped_sum;
 
   assign clear_now   = control.write && control.clear;
-  assign skipped_sum = 18'(header_taken ? 16'd0 : skipped) + 18'(send_stopped) + 18'(request_skipped);
+  // The skipped count gathers from the copy of the last snapshot sent. A copy
+  // takes it into its SNAPSHOT word and starts again, but a copy whose
+  // SNAPSHOT word was never produced hands its count on to the next copy.
+  assign skipped_sum = 18'(skipped) + 18'(send_stopped) + 18'(request_skipped)
+                       + 18'((snapshot_copy && !(last_sent || header_taken)) ? held_skipped : 16'd0);
 
   // The cleared flag compares with the last snapshot whose SNAPSHOT word was
   // produced, so clears are gathered over copies that were never sent.
@@ -101,6 +106,7 @@ module hy_counter_snapshot
     if (!reset_n) begin
       number         <= '0;
       skipped        <= '0;
+      held_skipped   <= '0;
       held_requested <= 1'b0;
       held_cleared   <= 1'b1;
       last_sent      <= 1'b0;
@@ -109,6 +115,8 @@ module hy_counter_snapshot
       if (header_taken) number <= number + 12'd1;
       skipped <= (skipped_sum > 18'hFFFF) ? 16'hFFFF : skipped_sum[15:0];
       if (snapshot_copy) begin
+        skipped        <= '0;
+        held_skipped   <= (skipped_sum > 18'hFFFF) ? 16'hFFFF : skipped_sum[15:0];
         held_requested <= control.write;
         held_cleared   <= (last_sent || header_taken) ? cleared_since
                                                       : (held_cleared || cleared_since);
@@ -273,11 +281,12 @@ module hy_counter_snapshot
   // ===========================================================================
   // Output
   // ===========================================================================
-  // The header is built at the output, so its skipped count includes every
-  // request up to the clock in which the merge takes it.
-  assign snapshot_valid = header_pending || (queue_count != 3'd0);
+  // The SNAPSHOT word waits for the first counter word, so the words of a
+  // snapshot can leave in consecutive clocks.
+  assign snapshot_valid = queue_count != 3'd0;
   assign snapshot_word  = header_pending
-                          ? {TRACE_SNAPSHOT, number, skipped, 2'b00, held_requested, held_cleared}
+                          ? {TRACE_SNAPSHOT, number, held_skipped, 2'b00, held_requested,
+                             held_cleared}
                           : queue[queue_read];
 
 endmodule
