@@ -88,9 +88,9 @@ module hy_host_reg_cross
     else if (done || failed)             pending <= 1'b0;
 
 `ifndef SYNTHESIS
-  // The core reads the held request through its register decode over more
-  // than one core clock, which the crossing report bounds by the handshake,
-  // so the held request must not move while a request is pending.
+  // The core captures the held request two core clocks after the toggle,
+  // which the crossing report bounds by the handshake, so the held request
+  // must not move while a request is pending.
   logic        pending_before;
   logic [48:0] held_before;
 
@@ -111,13 +111,20 @@ module hy_host_reg_cross
   // ===========================================================================
   // Core side
   // ===========================================================================
-  // The CSRs see each request for one clock. A counter read is answered some
-  // clocks later, and no request is presented while an answer is awaited.
+  // A request that reaches clk_core is first captured into core flops, so the
+  // held request crosses into registers alone and every decode starts in
+  // clk_core. The CSRs then see it for one clock. A counter read is answered
+  // some clocks later, and no request is taken while an answer is awaited.
   // The wait flag is cleared by a core reset only, so an answer still in the
   // counter block when the link alone is reset is waited out and dropped.
-  logic request_synced;
-  logic answer_waited;
-  logic answer_due;
+  logic        request_synced;
+  logic        request_fresh;
+  logic        request_issued;
+  logic        answer_waited;
+  logic        answer_due;
+  logic        captured_write;
+  logic [15:0] captured_address;
+  logic [31:0] captured_data;
 
   hy_sync2 request_sync (
     .clk     (clk_core),
@@ -126,10 +133,20 @@ module hy_host_reg_cross
     .out     (request_synced)
   );
 
-  assign request.valid   = (request_synced != acknowledge_toggle) && !answer_waited;
-  assign request.write   = held_write;
-  assign request.address = held_address;
-  assign request.data    = held_data;
+  assign request_fresh = (request_synced != acknowledge_toggle) && !request_issued
+                         && !answer_due && !answer_waited;
+
+  always_ff @(posedge clk_core)
+    if (request_fresh) begin
+      captured_write   <= held_write;
+      captured_address <= held_address;
+      captured_data    <= held_data;
+    end
+
+  assign request.valid   = request_issued;
+  assign request.write   = captured_write;
+  assign request.address = captured_address;
+  assign request.data    = captured_data;
 
   always_ff @(posedge clk_core or negedge core_reset_n)
     if (!core_reset_n)       answer_waited <= 1'b0;
@@ -138,11 +155,14 @@ module hy_host_reg_cross
 
   always_ff @(posedge clk_core or negedge link_core_n)
     if (!link_core_n) begin
+      request_issued     <= 1'b0;
       acknowledge_toggle <= 1'b0;
       answer_due         <= 1'b0;
       response_error     <= 1'b0;
       response_data      <= '0;
     end else begin
+      request_issued <= request_fresh;
+
       if (response.valid)     answer_due <= 1'b0;
       else if (request.valid) answer_due <= 1'b1;
 
