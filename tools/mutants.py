@@ -4,8 +4,9 @@
 # -----------------------------------------------------------------------------
 """Planted-fault checks.
 
-  mutants.py draw --count N [--seed S] [--constraints]
+  mutants.py draw --count N [--seed S] [--constraints] [--area FOLDER]
       Draw N new rows into tests/mutants.tsv. Rows already there are kept.
+      With --area, lines are drawn from that one unit folder only.
   mutants.py run [--only ID ...] [--timeout S]
       Plant each live row of both tables in its own copy of the tracked tree,
       run the row's check, and fail unless every live row is caught.
@@ -70,6 +71,7 @@ AREA_CHECKS = {
     "rtl/engine": "test-engine",
     "rtl/core": "test-core",
     "rtl/host": "test-host",
+    "rtl/counters": "test-counters",
     "constraints": "flow-pins",
 }
 
@@ -150,7 +152,7 @@ def is_code_line(text):
 # =============================================================================
 # Draw
 # =============================================================================
-def draw(count, seed, constraints):
+def draw(count, seed, constraints, area=None):
     rows = read_table()
     taken = {(r["file"], r["line"]) for r in rows}
     rng = random.Random(seed if seed is not None else len(rows) + 1)
@@ -161,6 +163,10 @@ def draw(count, seed, constraints):
     else:
         pool_files = [f for f in files if f.startswith("rtl/") and f.endswith(".sv")
                       and "/pkg/" not in f and area_check(f)]
+        if area is not None:
+            if area.rstrip("/") not in AREA_CHECKS:
+                raise SystemExit(f"unknown area {area}, known: {', '.join(AREA_CHECKS)}")
+            pool_files = [f for f in pool_files if f.startswith(area.rstrip("/") + "/")]
         operators = RTL_OPERATORS
 
     candidates = []
@@ -362,6 +368,7 @@ def main():
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int)
     draw_parser.add_argument("--constraints", action="store_true")
+    draw_parser.add_argument("--area")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=900)
@@ -371,7 +378,7 @@ def main():
     sub.add_parser("status")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.constraints)
+        draw(args.count, args.seed, args.constraints, args.area)
         return 0
     if args.command == "run":
         return run(args.only, args.timeout)
