@@ -26,6 +26,7 @@ from hythe.constants import (FLAG_LAST, MAX_DICT_VALUES, PAGE_COLUMN_RESET,  # n
 from hythe.hashing import bucket_values                                    # noqa: E402
 from hythe.pages import Request, encode_request, request_frame             # noqa: E402
 
+import directed_counters                                                   # noqa: E402
 import directed_phy                                                        # noqa: E402
 import directed_regs                                                       # noqa: E402
 
@@ -265,6 +266,7 @@ def all_cases():
     ]
     cases += directed_regs.cases(sys.modules[__name__])
     cases += directed_phy.cases(sys.modules[__name__])
+    cases += directed_counters.cases(sys.modules[__name__])
     return cases
 
 

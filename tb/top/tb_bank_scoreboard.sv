@@ -13,6 +13,8 @@ module tb_bank_scoreboard
   input  logic [63:0]                 dispatch_value,
   input  logic                        retire_valid,
   input  retire_t                     retire,
+  input  logic                        walk_start,
+  input  logic [BUCKET_BITS-1:0]      walk_bucket,
 
   input  logic [BANKS-1:0]            read_valid,
   input  logic [BANKS-1:0]            read_head,
@@ -34,6 +36,7 @@ module tb_bank_scoreboard
   logic       entry_written [TABLE_SLOTS];
   logic       head_pending  [BUCKETS];
   int         in_flight     [BUCKETS];
+  int         walking       [BUCKETS];
   int         early_writes  [BUCKETS];
   // rows of writes issued and not yet done, oldest first, because the bank may
   // register a write before it performs it
@@ -57,7 +60,10 @@ module tb_bank_scoreboard
   initial begin
     void'($value$plusargs("watch_bucket=%d", watch_bucket));
     forget_table();
-    for (int bucket = 0; bucket < BUCKETS; bucket++) in_flight[bucket] = 0;
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      in_flight[bucket] = 0;
+      walking[bucket]   = 0;
+    end
     reads_checked = 0;
     errors        = 0;
   end
@@ -65,11 +71,16 @@ module tb_bank_scoreboard
   always @(posedge clk) begin
     int bucket;
     int slot;
+    int released [$];
 
     if (!reset_n) begin
       forget_table();
-      for (int index = 0; index < BUCKETS; index++) in_flight[index] = 0;
+      for (int index = 0; index < BUCKETS; index++) begin
+        in_flight[index] = 0;
+        walking[index]   = 0;
+      end
     end else begin
+      released.delete();
 
       // writes performed one clock ago
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -87,6 +98,7 @@ module tb_bank_scoreboard
         end else if (head_write_done[bank]) begin
           bucket = head_rows[bank].pop_front() * BANKS + bank;
           if (!head_pending[bucket]) early_writes[bucket]++;
+          if (head_pending[bucket]) released.push_back(bucket);
           head_pending[bucket] = 1'b0;
         end
       end
@@ -94,6 +106,7 @@ module tb_bank_scoreboard
       // retirement
       if (retire_valid) begin
         bucket = h3_hash(retire.value);
+        if (walking[bucket] > 0) walking[bucket]--;
         if (in_flight[bucket] > 0) in_flight[bucket]--;
         else begin
           $display("ERROR scoreboard: retirement of %h with no dispatch at %t", retire.value, $realtime);
@@ -108,6 +121,20 @@ module tb_bank_scoreboard
 
       // accepted values count as in flight until they retire
       if (dispatch_fire) in_flight[h3_hash(dispatch_value)]++;
+
+      // A walk takes the lock of its bucket when it starts. The lock is held
+      // until its retirement, and for a new value until the clock after its
+      // head write-done, so a release seen in this clock still counts.
+      if (walk_start) begin
+        bucket = int'(walk_bucket);
+        if (walking[bucket] > 0 || head_pending[bucket] || bucket inside {released}) begin
+          $display("ERROR scoreboard: walk of bucket %0d started while its bucket was locked (%0d walking, head write %s) at %t",
+                   bucket, walking[bucket],
+                   head_pending[bucket] || bucket inside {released} ? "pending" : "done", $realtime);
+          errors++;
+        end
+        walking[bucket]++;
+      end
 
       if (watch_bucket >= 0) begin
         if (retire_valid && h3_hash(retire.value) == watch_bucket)
@@ -130,8 +157,8 @@ module tb_bank_scoreboard
           if (bucket >= BUCKETS || head_pending[bucket]) begin
             $display("ERROR scoreboard: read of head %0d before its write at %t", bucket, $realtime);
             errors++;
-          end else if (in_flight[bucket] == 0) begin
-            $display("ERROR scoreboard: read of head %0d with no walk of that bucket at %t",
+          end else if (in_flight[bucket] == 0 || walking[bucket] == 0) begin
+            $display("ERROR scoreboard: read of head %0d with no walk holding its lock at %t",
                      bucket, $realtime);
             errors++;
           end

@@ -32,6 +32,8 @@
     .dispatch_value   (`TB_ENGINE.dispatch.value),
     .retire_valid     (`TB_ENGINE.retire_valid),
     .retire           (`TB_ENGINE.retire),
+    .walk_start       (`TB_ENGINE.dispatch_go),
+    .walk_bucket      (`TB_ENGINE.candidate_bucket),
     .read_valid       (bank_read_valid),
     .read_head        (bank_read_head),
     .read_row         (bank_read_row),
@@ -51,7 +53,8 @@
   // Trace accounting
   // ===========================================================================
   // Every event word that the merge registers is counted at the edge that
-  // registers it, and so is every ECC word that the engine reports as lost.
+  // registers it, and so is every snapshot word it takes and every ECC word
+  // that the engine reports as lost.
   // OVERFLOW words are not counted, because their payloads are the loss.
   longint trace_events_made = 0;
 
@@ -61,6 +64,7 @@
         trace_events_made += longint'(`TB_TRACE_MERGE.events[source].valid === 1'b1);
       trace_events_made += longint'(`TB_TRACE_MERGE.timestamp_due === 1'b1);
       trace_events_made += longint'(`TB_TRACE_MERGE.upstream_lost);
+      trace_events_made += longint'(`TB_TRACE_MERGE.snapshot_take === 1'b1);
     end
   end
 

@@ -18,7 +18,9 @@
 // ============================================================================
 `define TB_ENGINE         tb_top.dut.engine
 `define TB_BANK(b)        tb_top.dut.engine.bank[b].store
+`define TB_LANE(l)        tb_top.dut.engine.lane[l].walk
 `define TB_SEQUENCER      tb_top.dut.sequencer
+`define TB_COUNTERS       tb_top.dut.counters
 
 // ============================================================================
 // Receive MAC reset of port p, active low

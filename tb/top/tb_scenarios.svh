@@ -259,6 +259,7 @@
 
 `include "tb_scenarios_regs.svh"
 `include "tb_scenarios_phy.svh"
+`include "tb_scenarios_counters.svh"
 
   // ===========================================================================
   // Dispatch
@@ -277,6 +278,7 @@
     else if (scenario != "none" && scenario != "power_on_no_rxc") begin
       run_scenario_regs(handled);
       if (!handled) run_scenario_phy(handled);
+      if (!handled) run_scenario_counters(handled);
       if (!handled) fail($sformatf("unknown scenario %s", scenario));
     end
   endtask

@@ -25,6 +25,8 @@ module tb_top;
   localparam logic [15:0] REG_TRACE_CONTROL  = 16'h080;
   localparam logic [15:0] REG_TRACE_DROPPED  = 16'h082;
   localparam logic [15:0] REG_TRACE_LEVEL    = 16'h083;
+  localparam logic [15:0] REG_COUNTER_CONTROL = 16'h084;
+  localparam logic [15:0] REG_COUNTER_BASE   = 16'h200;
 
   localparam logic [31:0] ID_VALUE           = 32'h48595448;
 
@@ -360,7 +362,8 @@ module tb_top;
           pad_seen = 1'b1;
         end else begin
           if (pad_seen) fail($sformatf("trace word %h%h after a PAD word", kind, payload[index]));
-          if (kind > TRACE_OVERFLOW) fail($sformatf("trace word of unknown type %h", kind));
+          if (kind == TRACE_SYNC || kind > TRACE_COUNT_HIGH)
+            fail($sformatf("trace word of unknown type %h", kind));
           if (kind == TRACE_OVERFLOW) begin
             trace_overflow_words++;
             trace_overflow_total += payload[index];
@@ -410,6 +413,89 @@ module tb_top;
   endtask
 
   // ===========================================================================
+  // Counter readout
+  // ===========================================================================
+  localparam int COUNTER_CODES = 16 * COUNTER_UNITS;
+
+  int     counter_list  [COUNTERS];
+  longint counter_reads [COUNTERS];
+
+  function automatic bit counter_exists(input int code);
+    int unit, number;
+    unit   = code / 16;
+    number = code % 16;
+    if (unit < LANES)         return number < LANE_COUNTERS;
+    if (unit < COUNTER_UNITS) return number < BANK_COUNTERS;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    int index;
+    index = 0;
+    for (int code = 0; code < COUNTER_CODES; code++)
+      if (counter_exists(code)) begin
+        counter_list[index] = code;
+        index++;
+      end
+  end
+
+  function automatic logic [15:0] counter_address(input int code, input bit high);
+    return REG_COUNTER_BASE + 16'(2 * code) + 16'(high);
+  endfunction
+
+  // The reads are queued back to back and answered alongside, because one
+  // command at a time costs a bridge round trip each.
+  task automatic read_counter_block();
+    logic [31:0] header, value;
+    logic        ok;
+    logic        broken;
+    acquire_host();
+    broken = 1'b0;
+    fork
+      for (int index = 0; index < COUNTERS; index++) begin
+        host_send({OP_REG_READ, 12'h000, counter_address(counter_list[index], 1'b0)});
+        host_send({OP_REG_READ, 12'h000, counter_address(counter_list[index], 1'b1)});
+      end
+      for (int index = 0; index < 2 * COUNTERS && !broken; index++) begin
+        logic [15:0] address;
+        address = counter_address(counter_list[index / 2], index % 2 == 1);
+        host_receive(header, ok, RESPONSE_TIMEOUT);
+        if (ok) begin
+          check_header(header, OP_REG_READ, address, 1'b1);
+          if (header[27:24] != 0) begin
+            fail($sformatf("REG_READ %h status %0d", address, header[27:24]));
+            broken = 1'b1;
+          end
+        end
+        if (ok && !broken) host_receive(value, ok, RESPONSE_TIMEOUT);
+        if (!ok && !broken) begin
+          fail($sformatf("no response to REG_READ %h", address));
+          broken = 1'b1;
+        end
+        if (!broken) begin
+          if (index % 2 == 0) counter_reads[index / 2] = longint'(value);
+          else                counter_reads[index / 2] |= longint'(value[15:0]) << 32;
+        end
+      end
+    join
+    if (broken) host_flush();
+    release_host();
+  endtask
+
+  task automatic wait_engine_idle(input int limit_us);
+    logic [31:0] status;
+    int          tries;
+    tries = 0;
+    read_ok(REG_STATUS, status);
+    while (!status[6] && tries < limit_us) begin
+      #1000.0;
+      read_ok(REG_STATUS, status);
+      tries++;
+    end
+    if (!status[6]) fail($sformatf("engine not idle before the counter readout, STATUS %h", status));
+  endtask
+
+  // ===========================================================================
   // Unknown values on control outputs
   // ===========================================================================
   int unknown_outputs = 0;
@@ -433,9 +519,22 @@ module tb_top;
   // ===========================================================================
 `ifndef TB_NO_INTERNALS
 `include "tb_internals.svh"
+`include "tb_counter_model.svh"
 `else
   int scoreboard_reads  = 0;
   int scoreboard_errors = 0;
+
+  // Without the internals no own counts are kept, so counters.json is not
+  // written and the last snapshot is given a fixed time.
+  task automatic wait_snapshot_sent();
+    #20000.0;
+  endtask
+
+  function automatic void check_final_counts();
+  endfunction
+
+  task automatic write_counter_record();
+  endtask
 `endif
 
   // ===========================================================================
@@ -568,6 +667,13 @@ module tb_top;
     if (finished) return;
     finished = 1'b1;
 
+    // counters, then one last snapshot of them into the trace
+    wait_engine_idle(200);
+    read_counter_block();
+    check_final_counts();
+    write_ok(REG_COUNTER_CONTROL, 32'h2);
+    wait_snapshot_sent();
+
     for (int p = 0; p < 2; p++) begin
       logic [15:0] base;
       base = REG_PORT_BASE + REG_PORT_STRIDE * p;
@@ -598,6 +704,7 @@ module tb_top;
     record_register("trace_dropped",     REG_TRACE_DROPPED);
 
     write_run_record();
+    write_counter_record();
 `ifdef TB_RATE_MONITOR
     write_rate_record();
 `endif

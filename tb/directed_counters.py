@@ -1,0 +1,181 @@
+# -----------------------------------------------------------------------------
+# directed_counters.py : directed top-level lane and bank counter cases
+# -----------------------------------------------------------------------------
+"""Cases for tb/gen_directed.py. cases() receives that module, so the cases
+use its Builder and traffic helpers."""
+
+import json
+
+WALK_LIMIT_BUCKET = 0x05C3      # also in tb_scenarios_counters.svh
+
+
+def builder(g, name, seed, description, scenario, ppm, extra=None):
+    """A Builder whose meta.json also holds the keys of extra."""
+
+    class CaseBuilder(g.Builder):
+        def write(self, folder):
+            super().write(folder)
+            if extra:
+                path = folder / "meta.json"
+                meta = json.loads(path.read_text())
+                meta.update(extra)
+                path.write_text(json.dumps(meta, indent=1) + "\n")
+
+    return CaseBuilder(name, seed, description, scenario, ppm)
+
+
+def hold(b, number, ports=(0, 1)):
+    for port in ports:
+        b.mark(port, "hold", number)
+
+
+def contended(g, b, buckets, per_bucket, random_count, seed):
+    """Values of a few shared buckets among random ones, in a fixed shuffle,
+    so that the lanes meet on banks and dispatch waits on locked buckets."""
+    values = []
+    for number, bucket in enumerate(buckets):
+        values += [v for v in g.bucket_values(bucket, per_bucket, seed=seed + number)
+                   if v not in b.used]
+    b.used |= set(values)
+    values += b.values(random_count)
+    b.rng.shuffle(values)
+    return values
+
+
+def busy_traffic(g, b, seed, rounds=2):
+    """Dictionaries on both ports with shared buckets, duplicates across the
+    ports and data pages, sent without waiting for replies."""
+    for number in range(rounds):
+        base = contended(g, b, (0x0123 + 0x111 * number, 0x1444 + 0x111 * number), 12, 150,
+                         seed + 10 * number)
+        shared = base[:60]
+        b.dictionary(0, 10 + 2 * number, base)
+        b.dictionary(1, 11 + 2 * number, shared + b.values(100))
+        b.data(0, 10 + 2 * number, len(base), 2, 400)
+        b.data(1, 11 + 2 * number, 160, 2, 400)
+
+
+# =============================================================================
+# Clear and reads during traffic
+# =============================================================================
+def case_counter_clear(g, seed=701):
+    b = builder(g, "top_counter_clear", seed,
+                "Counters are read, then cleared, during traffic on shared buckets: a "
+                "clear between the low and the high word of one counter, a clear with a "
+                "snapshot, a write with both bits clear, and reads of unmapped counter "
+                "addresses.", "counter_clear", (150, -150))
+    b.mark(0, "marker")
+    busy_traffic(g, b, seed, rounds=3)
+    return b
+
+
+# =============================================================================
+# Snapshots meeting sends, writes and a disabled trace
+# =============================================================================
+def case_counter_snapshot(g, seed=702):
+    b = builder(g, "top_counter_snapshot", seed,
+                "A snapshot period of 256 clocks during traffic, so periods fall due "
+                "while snapshots are sent, COUNTER_CONTROL writes during a send, then the "
+                "trace disabled while periods fall due and the counters are written, "
+                "and enabled again.", "counter_snapshot", (-100, 100))
+    b.mark(0, "marker")
+    busy_traffic(g, b, seed, rounds=2)
+    for port in (0, 1):
+        b.wait(port)
+    hold(b, 1)
+    for port in (0, 1):
+        values = b.values(120)
+        b.dictionary(port, 30 + port, values)
+        b.data(port, 30 + port, len(values), 2, 200)
+    return b
+
+
+# =============================================================================
+# Core reset and a counter read in its first clock
+# =============================================================================
+def case_counter_first_core(g, seed=703):
+    return g.case_domain_reset(
+        "top_counter_first_core", seed, "counter_first_core",
+        "Core reset alone in mid-traffic; a counter read issued in the first core clock "
+        "after it must be refused with status 1, and the next read must return the "
+        "counts since the reset.", (0, 1), True, (200, -200))
+
+
+# =============================================================================
+# Uncorrectable entry inside a chain
+# =============================================================================
+def case_counter_ecc(g, seed=704):
+    # The double-bit error is armed at hold 1 and taken by the entry write of
+    # the first new value of dispatch 2, the third entry of a four-entry chain.
+    injections = [{"dispatch": 2, "bit_a": 10, "bit_b": 75, "double": True}]
+    b = builder(g, "top_counter_ecc", seed,
+                "A double-bit error is placed by INJECT in the second entry of a "
+                "four-entry chain, so two later walks of that bucket end at it after "
+                "three entry reads each, with ECC_ERROR, and are counted once with that "
+                "length.", "counter_ecc", (100, -100), {"inject": injections})
+    oldest, damaged, newer, newest, lookup_new = g.bucket_values(0x0A5A, 5, seed=seed)
+    b.used |= {oldest, damaged, newer, newest, lookup_new}
+
+    first = [oldest] + b.values(30)
+    b.dictionary(0, 10, first)
+    b.data(0, 10, len(first), 2, 200)
+    b.wait(0)
+    other = b.values(40)
+    b.dictionary(1, 11, other)
+    b.data(1, 11, len(other), 2, 200)
+    b.wait(1)
+    hold(b, 1)
+
+    values = [damaged] + b.values(10) + [newer, newest]
+    b.dictionary(0, 12, values)
+    b.data(0, 12, len(values), 2, 100)
+    b.wait(0)
+    hold(b, 2)
+
+    values = [oldest, lookup_new] + b.values(10)
+    b.dictionary(0, 13, values)
+    b.data(0, 13, len(values), 2, 100)
+    b.wait(0)
+    b.data(1, 11, len(other), 2, 200, first_index=10)
+    return b
+
+
+# =============================================================================
+# Walk limit on a chain closed into a loop
+# =============================================================================
+def case_walk_limit(g, seed=705):
+    # The six chain values are the first new values of the run, so they take
+    # codes 0 to 5 and slot 0 ends the chain. The scenario closes the loop at
+    # the marker, in the idle time before the looping value is sent.
+    b = builder(g, "top_walk_limit", seed,
+                "The last entry of a six-entry chain is rewritten to point back at the "
+                "head, so the next new value of that bucket walks 16,384 entries and "
+                "ends with WALK_LIMIT while the transmit side is held in reset. A core "
+                "reset follows, and the trace is compared in two halves.",
+                "walk_limit", (100, -100))
+    chain = g.bucket_values(WALK_LIMIT_BUCKET, 7, seed=seed)
+    b.used |= set(chain)
+    values = chain[:6] + b.values(40)
+    b.dictionary(0, 10, values)
+    b.data(0, 10, len(values), 2, 200)
+    b.wait(0)
+    b.mark(0, "marker")
+    b.idle(0, 5000)
+    b.dictionary(0, 12, [chain[6]], may_drop=True)
+    other = b.values(40)
+    b.dictionary(1, 11, other)
+    b.data(1, 11, len(other), 2, 200)
+    b.wait(1)
+    hold(b, 1)
+    g.second_half(b, fresh=True)
+    return b
+
+
+def cases(g):
+    return [
+        case_counter_clear(g),
+        case_counter_snapshot(g),
+        case_counter_first_core(g),
+        case_counter_ecc(g),
+        case_walk_limit(g),
+    ]
