@@ -137,13 +137,13 @@
     logic        ok;
     logic [15:0] address;
     realtime     decided, core_edge;
-    longint      before;
+    longint      served_before;
 
     address = counter_register(LANES + 2, COUNTER_READS_SERVED, 1'b0);
     wait (marker[0] >= 1);
     #3000.0;
-    read_counter(LANES + 2, COUNTER_READS_SERVED, before);
-    if (before == 0) fail("READS_SERVED of bank 2 is zero before the core reset");
+    read_counter(LANES + 2, COUNTER_READS_SERVED, served_before);
+    if (served_before == 0) fail("READS_SERVED of bank 2 is zero before the core reset");
 
     acquire_host();
     force `TB_CORE_RESET_N = 1'b0;
