@@ -12,7 +12,7 @@ TB_RATE_CASES  := $(TB_BUILD)/rate_cases
 TB_SMOKE       := tests/cases/short_frames
 COVERAGE_MIN   := 90
 
-.PHONY: tb-build tb-short tb-rate tb-icarus tb-gate coverage tb-directed
+.PHONY: tb-build tb-short tb-rate tb-icarus tb-gate coverage tb-directed tb-lock
 
 # =============================================================================
 # Model build
@@ -51,6 +51,13 @@ endef
 tb-short: tb-build tb-directed
 	$(call tb_cases,tb-short,$(TB_BUILD)/short,--wall $(TB_SHORT_WALL))
 	@test "$$(cat $(TB_BUILD)/short/failed_count)" = 0
+
+# One case of duplicates split across the lanes, whose equal values wait on
+# each other's bucket locks. The planted fault D002 is run against it.
+TB_LOCK_CASE := tests/cases/lane_split
+
+tb-lock: tb-build
+	$(TB_RUN) $(TB_LOCK_CASE) --dump $(TB_BUILD)/lock --wall $(TB_SHORT_WALL)
 
 # =============================================================================
 # Full-length runs, outside CI

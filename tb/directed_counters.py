@@ -6,7 +6,9 @@ use its Builder and traffic helpers."""
 
 import json
 
-WALK_LIMIT_BUCKET = 0x05C3      # also in tb_scenarios_counters.svh
+# also in tb_scenarios_counters.svh
+LOOP_BUCKET    = 0x05C3
+DAMAGED_BUCKET = 0x0B17
 
 
 def builder(g, name, seed, description, scenario, ppm, extra=None):
@@ -102,66 +104,31 @@ def case_counter_first_core(g, seed=703):
 
 
 # =============================================================================
-# Uncorrectable entry inside a chain
+# Walk limit and an uncorrectable entry inside chains
 # =============================================================================
-def case_counter_ecc(g, seed=704):
-    # The double-bit error is armed at hold 1 and taken by the entry write of
-    # the first new value of dispatch 2, the third entry of a four-entry chain.
-    injections = [{"dispatch": 2, "bit_a": 10, "bit_b": 75, "double": True}]
-    b = builder(g, "top_counter_ecc", seed,
-                "A double-bit error is placed by INJECT in the second entry of a "
-                "four-entry chain, so two later walks of that bucket end at it after "
-                "three entry reads each, with ECC_ERROR, and are counted once with that "
-                "length.", "counter_ecc", (100, -100), {"inject": injections})
-    oldest, damaged, newer, newest, lookup_new = g.bucket_values(0x0A5A, 5, seed=seed)
-    b.used |= {oldest, damaged, newer, newest, lookup_new}
-
-    first = [oldest] + b.values(30)
-    b.dictionary(0, 10, first)
-    b.data(0, 10, len(first), 2, 200)
-    b.wait(0)
-    other = b.values(40)
-    b.dictionary(1, 11, other)
-    b.data(1, 11, len(other), 2, 200)
-    b.wait(1)
-    hold(b, 1)
-
-    values = [damaged] + b.values(10) + [newer, newest]
-    b.dictionary(0, 12, values)
-    b.data(0, 12, len(values), 2, 100)
-    b.wait(0)
-    hold(b, 2)
-
-    values = [oldest, lookup_new] + b.values(10)
-    b.dictionary(0, 13, values)
-    b.data(0, 13, len(values), 2, 100)
-    b.wait(0)
-    b.data(1, 11, len(other), 2, 200, first_index=10)
-    return b
-
-
-# =============================================================================
-# Walk limit on a chain closed into a loop
-# =============================================================================
-def case_walk_limit(g, seed=705):
-    # The six chain values are the first new values of the run, so they take
-    # codes 0 to 5 and slot 0 ends the chain. The scenario closes the loop at
-    # the marker, in the idle time before the looping value is sent.
-    b = builder(g, "top_walk_limit", seed,
+def case_chain_damage(g, seed=705):
+    # The ten chain values are the first new values of the run, so the loop
+    # chain takes codes 0 to 5 and the damaged chain codes 6 to 9. The
+    # scenario closes the loop and damages slot 7 at the marker, in the idle
+    # time before the two walking values are sent in one fragment.
+    b = builder(g, "top_chain_damage", seed,
                 "The last entry of a six-entry chain is rewritten to point back at the "
-                "head, so the next new value of that bucket walks 16,384 entries and "
-                "ends with WALK_LIMIT while the transmit side is held in reset. A core "
-                "reset follows, and the trace is compared in two halves.",
-                "walk_limit", (100, -100))
-    chain = g.bucket_values(WALK_LIMIT_BUCKET, 7, seed=seed)
-    b.used |= set(chain)
-    values = chain[:6] + b.values(40)
+                "head, and two bits of the second entry of a four-entry chain are "
+                "flipped. One new value of each bucket is then sent in one fragment, so "
+                "one walk ends with WALK_LIMIT after 16,384 entry reads and the other "
+                "with ECC_ERROR after three, while the transmit side is held in reset. "
+                "A core reset follows, and the trace is compared in two halves.",
+                "chain_damage", (100, -100))
+    loop = g.bucket_values(LOOP_BUCKET, 7, seed=seed)
+    damaged = g.bucket_values(DAMAGED_BUCKET, 5, seed=seed + 1)
+    b.used |= set(loop) | set(damaged)
+    values = loop[:6] + damaged[:4] + b.values(40)
     b.dictionary(0, 10, values)
     b.data(0, 10, len(values), 2, 200)
     b.wait(0)
     b.mark(0, "marker")
     b.idle(0, 5000)
-    b.dictionary(0, 12, [chain[6]], may_drop=True)
+    b.dictionary(0, 12, [loop[6], damaged[4]], may_drop=True)
     other = b.values(40)
     b.dictionary(1, 11, other)
     b.data(1, 11, len(other), 2, 200)
@@ -176,6 +143,5 @@ def cases(g):
         case_counter_clear(g),
         case_counter_snapshot(g),
         case_counter_first_core(g),
-        case_counter_ecc(g),
-        case_walk_limit(g),
+        case_chain_damage(g),
     ]

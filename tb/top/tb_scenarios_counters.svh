@@ -2,9 +2,12 @@
 // tb_scenarios_counters.svh : lane and bank counter scenarios
 // -----------------------------------------------------------------------------
 
-  localparam logic [12:0] WALK_LIMIT_BUCKET = 13'h05C3;   // as in tb/directed_counters.py
-  localparam int          LOOP_SLOT         = 0;
-  localparam int          LOOP_NEXT         = 5;
+  // buckets as in tb/directed_counters.py
+  localparam logic [12:0] LOOP_BUCKET       = 13'h05C3;
+  localparam int          LOOP_ENTRIES      = 6;
+  localparam logic [12:0] DAMAGED_BUCKET    = 13'h0B17;
+  localparam int          DAMAGED_ENTRIES   = 4;
+  localparam int          DAMAGED_DEPTH     = 3;
   localparam int          ENTRY_WORD_BITS   = hythe_tables_pkg::ENTRY_DATA_BITS
                                               + hythe_tables_pkg::ENTRY_CHECK_BITS;
   localparam int          ENTRY_SLICES      = (ENTRY_WORD_BITS + 8) / 9;
@@ -28,13 +31,6 @@
     reg_read(address, value, status);
     release_host();
     expect_status($sformatf("REG_READ of counter address %h", address), status, 4'h2);
-  endtask
-
-  task automatic wait_replies_in();
-    wait (stream_done == 2'b11);
-    #1000.0;
-    wait (replies_received[0] >= replies_expected[0] &&
-          replies_received[1] >= replies_expected[1]);
   endtask
 
   // ===========================================================================
@@ -186,40 +182,22 @@
   endtask
 
   // ===========================================================================
-  // Uncorrectable entry inside a chain
-  // ===========================================================================
-  task automatic scenario_counter_ecc();
-    logic [31:0] value;
-
-    wait (holding == 2'b11);
-    write_ok(REG_INJECT, inject_word(10, 75, 1'b1));
-    release_streams();
-
-    wait_both_holding();
-    read_ok(REG_INJECT, value);
-    if (value[0]) fail("double-bit injection was not taken by an entry write");
-    release_streams();
-
-    wait_replies_in();
-    if (ecc_walk_reads.size() != 2)
-      fail($sformatf("%0d walks ended at the uncorrectable entry, expected 2", ecc_walk_reads.size()));
-    foreach (ecc_walk_reads[index])
-      if (ecc_walk_reads[index] != 3)
-        fail($sformatf("walk ended at the uncorrectable entry after %0d entry reads, expected 3",
-                       ecc_walk_reads[index]));
-  endtask
-
-  // ===========================================================================
-  // Walk limit on a chain closed into a loop
+  // Walk limit and an uncorrectable entry inside chains
   // ===========================================================================
   // A bank entry is read and written through the RAM wrappers of its slices,
   // with the check bits of hythe_tables_pkg, so the walks read a good word.
-  logic [8:0] entry_slice_seen [BANKS][ENTRY_SLICES];
+  logic [8:0]  entry_slice_seen [BANKS][ENTRY_SLICES];
+  logic [20:0] head_seen [BANKS];
   logic [ENTRY_WORD_BITS-1:0] entry_new_word;
-  int         entry_bank, entry_row;
-  event       entry_peek, entry_poke;
+  int          entry_bank, entry_row;
+  event        entry_peek, entry_poke, head_peek;
 
   for (genvar b = 0; b < BANKS; b++) begin : entry_access
+    always @(head_peek)
+      if (entry_bank == b)
+        head_seen[b] = {`TB_BANK(b).head_ram_high.memory[entry_row],
+                        `TB_BANK(b).head_ram_low.memory[entry_row]};
+
     for (genvar s = 0; s < ENTRY_SLICES; s++) begin : slice
       localparam int LOW   = 9 * s;
       localparam int WIDTH = ENTRY_WORD_BITS - LOW < 9 ? ENTRY_WORD_BITS - LOW : 9;
@@ -252,44 +230,92 @@
         word[9 * s + bit_index] = entry_slice_seen[entry_bank][s][bit_index];
   endtask
 
-  task automatic write_entry(input int slot, input logic [78:0] data);
+  task automatic write_word(input int slot, input logic [ENTRY_WORD_BITS-1:0] word);
     entry_bank     = slot % BANKS;
     entry_row      = slot / BANKS;
-    entry_new_word = {entry_check_bits(data), data};
+    entry_new_word = word;
     -> entry_poke;
     #1.0;
   endtask
 
-  task automatic close_chain_loop();
-    logic [ENTRY_WORD_BITS-1:0] tail, head;
-    read_entry(LOOP_SLOT, tail);
-    read_entry(LOOP_NEXT, head);
-    if (tail[86:79] != entry_check_bits(tail[78:0]) || !tail[78]
-        || hythe_tables_pkg::h3_hash(tail[63:0]) != WALK_LIMIT_BUCKET)
-      fail($sformatf("slot %0d holds %h, not the good last entry of bucket %h", LOOP_SLOT, tail,
-                     WALK_LIMIT_BUCKET));
-    if (hythe_tables_pkg::h3_hash(head[63:0]) != WALK_LIMIT_BUCKET)
-      fail($sformatf("slot %0d holds %h, not an entry of bucket %h", LOOP_NEXT, head,
-                     WALK_LIMIT_BUCKET));
-    write_entry(LOOP_SLOT, {1'b0, 14'(LOOP_NEXT), tail[63:0]});
-    read_entry(LOOP_SLOT, head);
-    if (head[78:0] != {1'b0, 14'(LOOP_NEXT), tail[63:0]})
-      fail($sformatf("slot %0d reads %h after the loop was written", LOOP_SLOT, head));
+  task automatic write_entry(input int slot, input logic [78:0] data);
+    write_word(slot, {entry_check_bits(data), data});
   endtask
 
-  task automatic scenario_walk_limit();
+  function automatic bit good_entry(input logic [ENTRY_WORD_BITS-1:0] word,
+                                    input logic [12:0] bucket);
+    return word[86:79] == entry_check_bits(word[78:0])
+           && hythe_tables_pkg::h3_hash(word[63:0]) == bucket;
+  endfunction
+
+  // Slots of the chain of a bucket, head first, followed from its head word.
+  task automatic chain_slots(input logic [12:0] bucket, output int slots [$]);
+    logic [20:0]                head;
+    logic [ENTRY_WORD_BITS-1:0] word;
+    int                         slot;
+    slots.delete();
+    entry_bank = bucket % BANKS;
+    entry_row  = bucket / BANKS;
+    -> head_peek;
+    #1.0;
+    head = head_seen[entry_bank];
+    if (!head[14]) return;
+    slot = int'(head[13:0]);
+    while (slots.size() < 64) begin
+      slots.push_back(slot);
+      read_entry(slot, word);
+      if (!good_entry(word, bucket)) begin
+        fail($sformatf("slot %0d of the chain of bucket %h holds %h", slot, bucket, word));
+        return;
+      end
+      if (word[78]) return;
+      slot = int'(word[77:64]);
+    end
+  endtask
+
+  task automatic damage_chains();
+    int                         slots [$];
+    logic [ENTRY_WORD_BITS-1:0] word, check;
+
+    // loop: the last entry points back at the head of its chain
+    chain_slots(LOOP_BUCKET, slots);
+    if (slots.size() != LOOP_ENTRIES) begin
+      fail($sformatf("bucket %h holds %0d entries, not %0d", LOOP_BUCKET, slots.size(), LOOP_ENTRIES));
+      return;
+    end
+    read_entry(slots[LOOP_ENTRIES - 1], word);
+    write_entry(slots[LOOP_ENTRIES - 1], {1'b0, 14'(slots[0]), word[63:0]});
+    read_entry(slots[LOOP_ENTRIES - 1], check);
+    if (check[78:0] != {1'b0, 14'(slots[0]), word[63:0]} || !good_entry(check, LOOP_BUCKET))
+      fail($sformatf("slot %0d reads %h after the loop was written", slots[LOOP_ENTRIES - 1], check));
+
+    // The bits flipped are those of the double-bit INJECT cases, so the walk
+    // reads the entries ahead of this one and then an uncorrectable word.
+    chain_slots(DAMAGED_BUCKET, slots);
+    if (slots.size() != DAMAGED_ENTRIES) begin
+      fail($sformatf("bucket %h holds %0d entries, not %0d", DAMAGED_BUCKET, slots.size(),
+                     DAMAGED_ENTRIES));
+      return;
+    end
+    read_entry(slots[DAMAGED_DEPTH - 1], word);
+    word[10] = !word[10];
+    word[75] = !word[75];
+    write_word(slots[DAMAGED_DEPTH - 1], word);
+  endtask
+
+  task automatic scenario_chain_damage();
     longint value;
     int     bank;
     bit     retired;
-    bank = int'(WALK_LIMIT_BUCKET[2:0]);
+    bank = int'(LOOP_BUCKET[2:0]);
 
     wait (marker[0] >= 1);
-    close_chain_loop();
+    damage_chains();
 
-    // The reply of the looping value is being built when tx enters reset, so
-    // it is discarded and the model never has to follow the loop.
+    // The reply of the two walking values is being built when tx enters
+    // reset, so it is discarded and the model never has to follow the damage.
     @(posedge `TB_ENGINE.clk_core iff `TB_ENGINE.dispatch_go
-                                   && `TB_ENGINE.candidate_bucket == WALK_LIMIT_BUCKET);
+                                   && `TB_ENGINE.candidate_bucket == LOOP_BUCKET);
     tx_cut_window = 1'b1;
     write_ok(REG_DOMAIN_RESET, 32'h4);
 
@@ -305,6 +331,9 @@
     disable fork;
     if (!retired) fail("no value retired with WALK_LIMIT within 3 ms");
     if (limit_walks != 1) fail($sformatf("%0d walks of %0d entry reads counted", limit_walks, WALK_LIMIT));
+    if (ecc_walk_reads.size() != 1 || ecc_walk_reads[0] != DAMAGED_DEPTH)
+      fail($sformatf("walks ended at the damaged entry after %p entry reads, expected one of %0d",
+                     ecc_walk_reads, DAMAGED_DEPTH));
 
     #2000.0;
     read_counter(LANES + bank, COUNTER_CHAIN_LONGEST, value);
@@ -332,7 +361,6 @@
     if      (scenario == "counter_clear")      scenario_counter_clear();
     else if (scenario == "counter_snapshot")   scenario_counter_snapshot();
     else if (scenario == "counter_first_core") scenario_counter_first_core();
-    else if (scenario == "counter_ecc")        scenario_counter_ecc();
-    else if (scenario == "walk_limit")         scenario_walk_limit();
+    else if (scenario == "chain_damage")       scenario_chain_damage();
     else                                       handled = 1'b0;
   endtask
