@@ -20,9 +20,12 @@ A run takes one case folder of ``tests/cases`` (``port0.frames``,
 STATUS until both receive clocks are alive and both ports are out of reset.
 Each port then sends its items with the stated gaps while the host reads the
 trace in the background and the bridge stalls at random. When every expected
-reply has arrived, the host reads the counters, disables the trace, reads the
-trace out until the ring is empty and writes the dump folder. The model
-comparison is then made by ``tools/check_run.py``.
+reply has arrived, the host waits for STATUS to show the engine idle, reads
+the 148 lane and bank counters, requests one last snapshot with
+COUNTER_CONTROL bit 1 and waits until it is sent. It then reads the other
+counters, disables the trace, reads the trace out until the ring is empty
+and writes the dump folder. The model comparison is then made by
+``tools/check_run.py``.
 
 The files of the testbench are listed below.
 
@@ -33,12 +36,16 @@ tb/top/tb_top.sv                board, host commands, trace readout, run record
 tb/top/tb_rgmii_phy.sv          PHY model and host port of one RGMII link
 tb/top/tb_sram.sv               512K x 36 pipelined no-bus-latency SRAM
 tb/top/tb_usb_bridge.sv         32-bit synchronous FIFO bridge in 245 mode
-tb/top/tb_bank_scoreboard.sv    read-before-write checks on the eight hash banks
+tb/top/tb_bank_scoreboard.sv    read-before-write and bucket lock checks on the eight hash banks
+tb/top/tb_counter_model.svh     own counts of the lane and bank counters, snapshot prediction,
+                                counter read checks and ``counters.json``
 tb/top/tb_gray_check.sv         one-count step check, bound into every Gray crossing
 tb/top/tb_binds.sv              bind directives of the design checkers
 tb/top/tb_status_pkg.sv         error count shared by the bound checkers
 tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
 tb/top/tb_scenarios_phy.svh     directed PAUSE and MDIO scenarios
+tb/top/tb_scenarios_counters.svh  directed counter scenarios, and the bank entry access that
+                                closes a chain into a loop
 tb/top/tb_internals.svh         scoreboard wiring to the bank ports
 tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
 tb/top/tb_dut.svh               ``hythe_top`` instance, board nets, MDIO pull-ups and the
@@ -49,6 +56,7 @@ tools/run_case.py               build, run, time-out and model comparison of one
 tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
 tb/directed_phy.py              directed cases top_pause and top_mdio, called by
                                 ``tb/gen_directed.py``
+tb/directed_counters.py         directed counter cases, called by ``tb/gen_directed.py``
 ==============================  ============================================================
 
 2 Board Models
@@ -270,6 +278,14 @@ scoreboard fails a read of an unwritten slot, a read of a locked head, a read
 of a head whose bucket has no value in flight, a retirement without a
 dispatch, and a write-done without a write.
 
+The bucket lock is checked where it is taken. A walk holds the lock of its
+bucket from its start (``dispatch_go`` with ``candidate_bucket``) to the
+retirement of its value, and a new value holds it until its head write-done
+(Specification, sections 6.1 and 6.3). The scoreboard fails a walk that
+starts while another walk of its bucket is unretired or while the head write
+of the bucket is pending, a release seen in the same clock included, and a
+head read of a bucket that no started walk holds.
+
 5.2 Gray crossings
 ------------------
 
@@ -287,6 +303,73 @@ RD_N, WR_N, OE_N, the bridge reset, and every SRAM control pin and the SRAM
 clock are sampled on each oscillator edge, and an unknown value is a failure.
 This check only has force in the Icarus run, because Verilator has two
 states.
+
+5.4 Lane and bank counters
+--------------------------
+
+The testbench keeps its own count of every counter of External Interface,
+section 4.4, from the engine's signals and not from the ``counter_events``
+taps. The sources are given below.
+
+=======================  ==================================================================
+Counter                  Source
+=======================  ==================================================================
+chain bins, CHAIN_READS  ``done_valid`` of lane l. The chain length is the number of granted
+and CHAIN_LONGEST        entry reads (``request_valid``, ``request_grant``, not
+                         ``request_head``) of the walk's context from its start
+                         (``start_valid``, ``start_context``) to its end (``return_valid``
+                         and ``walk_ends`` for ``returning``). The bank is bits 2:0 of
+                         ``start_bucket``.
+CONFLICTS of a lane      ``request_valid`` without ``request_grant``
+CONFLICTS of a bank      lanes whose request names the bank, less one
+READS_SERVED             at least one lane names the bank
+LOCK_WAITS               ``candidate_valid`` and ``candidate_locked``, in the bank of
+                         ``candidate_bucket[2:0]``
+=======================  ==================================================================
+
+The events of a clock enter the own counts at the end of the clock four
+later, so the counts of clock k hold the events up to k - 5. A clear is the
+clock in which ``tb_top.dut.counters`` sees ``control.write`` with
+``control.clear``. It zeroes the counts and drops the events of clock c - 4,
+and a core reset zeroes the counts and every event in flight. Counts stop at
+0xFFFF_FFFF_FFFF, and CHAIN_LONGEST keeps the largest length. A walk result
+that does not follow a walk end by exactly one clock is a failure.
+
+Every counter read at the counter block's ports is checked. The response must
+come within eight clocks, carry the unmapped flag exactly for the addresses
+of no counter, and hold bits 31:0 of the own count of one clock from the read
+to the response. The high word must match bits 47:32 of one of the values
+that the last low word matched. At the end of the run the host reads every
+counter with the engine idle, and each read must equal the own count. The
+lane sums must equal the bank sums of the own counts at every snapshot copy
+and at the end.
+
+The snapshots are predicted from the rules of External Interface, section 5.4,
+with CYCLE_COUNT and the snapshot period taken from the block's inputs,
+CYCLE_COUNT required to step by one a clock. A send is in progress from the
+clock after its copy up to and including the clock in which the merge takes
+its last word. The section leaves three cases open, which are taken as
+follows.
+
+* A period due in the clock of the last take is skipped, because the send is
+  still in progress.
+* A COUNTER_CONTROL write, or the trace disabled, in the clock of the last
+  take loses no word, so the snapshot sent is whole and not skipped.
+* A snapshot skipped in the clock in which a SNAPSHOT word is taken counts in
+  the next SNAPSHOT word.
+
+``snapshot_copy`` must be high exactly in the clocks where a copy is due.
+Every word that the merge takes (``snapshot_valid`` and ``snapshot_take``)
+must equal the next word of the predicted send, the SNAPSHOT word with its
+number, skipped count and flags, then each counter in code order, and a word
+taken with no send in progress is a failure. Each SNAPSHOT word taken adds a
+record to ``counters.json`` (section 6.3), whose clock counts the core clock
+edges from the start of the run. ``model_chain`` is false once a clear or a
+core reset has followed the first walk of the run, so that the model is
+compared only where the final counts hold every walk.
+
+The checks were shown to fail with the plusarg ``+counter_fault``, which
+corrupts the own counts in one of four ways, each run once on a short case.
 
 6 Cases and Scenarios
 =====================
@@ -365,12 +448,40 @@ top_mdio               MDIO reads and writes of both PHYs through MDIO_CONTROL, 
                        two pages sent on port 0 with its receive delay off are not
                        committed and are counted; the RGMII-ID setup by
                        read-modify-write leaves both models at 0x0002 before traffic
+top_counter_clear      counter reads during traffic on shared buckets, checked at the   (counters)
+                       counter block; a clear between the low and high word of one
+                       counter, while values are in flight; a clear with a snapshot;
+                       a write with both bits clear takes no copy; COUNTER_CONTROL
+                       reads zero; five unmapped counter addresses answer status 2
+top_counter_snapshot   snapshot period of 256 clocks during traffic, so periods fall   (counters)
+                       due during a send; two COUNTER_CONTROL writes during a send;
+                       then, with every reply in, the trace disabled while periods
+                       fall due, a snapshot write and a clear, and enabled again
+top_first_counter      core reset in mid-traffic; a counter read issued in the first   (counters)
+                       core clock answers status 1, and the next read returns zero,
+                       the count since the reset; the second half is compared alone
+top_chain_damage       a six-entry chain closed into a loop and two bits flipped in    (counters)
+                       the third entry of a four-entry chain, through the RAM
+                       wrappers; one fragment walks both, one walk ends after 16,384
+                       entry reads and one after 3 with ECC_ERROR; CHAIN_LONGEST
+                       16,384 and CHAIN_BIN7 1 in bank 3; the transmit side is held
+                       in reset so that the model never sees the fragment, and a
+                       core reset splits the run
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case             trace loss count of section 6.2, ECC counters and ECC words     (trace)
                        against the model
 every case             counter snapshots, register reads and the model's chain         (counters)
                        counters (section 6.3)
 =====================  ==============================================================  =========
+
+The counters are checked in every case (section 5.4). Long chains, the top
+bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
+lane_split, a full table from full_table, and an uncorrectable entry met by
+four walks after one entry read each from top_ecc_inject. In these the bank
+chain counters are also compared with the model. An INJECT error is always
+written at the head of its chain, so the walks that meet it read one entry,
+and the deeper uncorrectable entry of top_chain_damage is made by flipping
+two bits of a stored word.
 
 The first access after a usb, rx0 or rx1 reset is covered by top_reset_usb,
 top_reset_rx0 and top_reset_rx1. Each injection of top_ecc_inject is listed
@@ -480,6 +591,8 @@ The targets of the testbench are listed below.
 Target        Action
 ============  ==================================================================
 tb-build      builds the Verilator model of the current RTL
+tb-lock       runs lane_split alone, the top-level target of the directed fault
+              D002
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,

@@ -95,9 +95,9 @@ def case_counter_snapshot(g, seed=702):
 # =============================================================================
 # Core reset and a counter read in its first clock
 # =============================================================================
-def case_counter_first_core(g, seed=703):
+def case_first_counter(g, seed=703):
     return g.case_domain_reset(
-        "top_counter_first_core", seed, "counter_first_core",
+        "top_first_counter", seed, "first_counter",
         "Core reset alone in mid-traffic; a counter read issued in the first core clock "
         "after it must be refused with status 1, and the next read must return the "
         "counts since the reset.", (0, 1), True, (200, -200))
@@ -142,6 +142,6 @@ def cases(g):
     return [
         case_counter_clear(g),
         case_counter_snapshot(g),
-        case_counter_first_core(g),
+        case_first_counter(g),
         case_chain_damage(g),
     ]

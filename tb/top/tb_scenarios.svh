@@ -47,8 +47,10 @@
     wait (holding == 2'b11);
     #2000.0;
 
-    // first request in the first core clocks after the release
-    @(posedge `TB_ENGINE.clk_core);
+    // First request in the first core clocks after the release. The release
+    // falls between two edges, so that no checker samples it in a race with
+    // the design's flops.
+    @(negedge `TB_ENGINE.clk_core);
     release `TB_CORE_RESET_N;
     reg_read(REG_ID, value, status);
     expect_status("REG_READ after a core reset", status, 4'h0);
@@ -164,7 +166,7 @@
     #4000.0;
     write_ok(REG_DOMAIN_RESET, 32'h0);
     wait (`TB_SRAM_RESET_N === 1'b1);
-    write_ok(REG_TRACE_CONTROL, 32'h10);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
 
     #20000.0;
     core_reset_pulse();
@@ -244,7 +246,7 @@
     write_ok(REG_DOMAIN_RESET, 32'h8);
     #40000.0;
     write_ok(REG_DOMAIN_RESET, 32'h0);
-    write_ok(REG_TRACE_CONTROL, 32'h10);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     drain_trace();
 
     read_ok(REG_TRACE_DROPPED, dropped);

@@ -101,7 +101,7 @@
     write_during_send(32'h3);
     if (write_aborts < aborts + 2)
       fail($sformatf("%0d of 2 COUNTER_CONTROL writes met a send", write_aborts - aborts));
-    write_ok(REG_TRACE_CONTROL, 32'h1010);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
 
     // With the trace disabled, periods and writes are skipped and a clear
     // still applies. The next snapshot sent after the enable shows both.
@@ -114,7 +114,7 @@
     #3000.0;
     write_ok(REG_CONTROL, 32'h1);
     #10000.0;
-    write_ok(REG_TRACE_CONTROL, 32'h1010);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     if (disabled_skips < 3 || disabled_clears != 1)
       fail($sformatf("trace disabled: %0d snapshots skipped and %0d clears seen",
                      disabled_skips, disabled_clears));
@@ -126,7 +126,7 @@
   // ===========================================================================
   // The read is issued by the parser after the release and before the first
   // clk_core edge, as in scenario_first_core, so it is refused with status 1.
-  task automatic scenario_counter_first_core();
+  task automatic scenario_first_counter();
     logic [31:0] header;
     logic [31:0] value;
     logic [3:0]  status;
@@ -360,7 +360,7 @@
     handled = 1'b1;
     if      (scenario == "counter_clear")      scenario_counter_clear();
     else if (scenario == "counter_snapshot")   scenario_counter_snapshot();
-    else if (scenario == "counter_first_core") scenario_counter_first_core();
+    else if (scenario == "first_counter")      scenario_first_counter();
     else if (scenario == "chain_damage")       scenario_chain_damage();
     else                                       handled = 1'b0;
   endtask

@@ -104,7 +104,8 @@
 
     reg_read(REG_TRACE_CONTROL, value, status);
     expect_status("REG_READ after a refused write", status, 4'h0);
-    if (value != 32'h10) fail($sformatf("refused write was performed, TRACE_CONTROL %h", value));
+    if (value != TRACE_CONTROL_RESET)
+      fail($sformatf("refused write was performed, TRACE_CONTROL %h", value));
     reg_read(REG_ID, value, status);
     expect_status("REG_READ after a core reset", status, 4'h0);
     if (value != ID_VALUE) fail($sformatf("ID after a core reset reads %h", value));
@@ -174,7 +175,7 @@
     release_host();
 
     #2000.0;
-    write_ok(REG_TRACE_CONTROL, 32'h10);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     drain_trace();
     core_reset_pulse();
     start_second_half();
