@@ -46,9 +46,11 @@ def contended(g, b, buckets, per_bucket, random_count, seed):
 
 def busy_traffic(g, b, seed, rounds=2):
     """Dictionaries on both ports with shared buckets, duplicates across the
-    ports and data pages, sent without waiting for replies."""
+    ports and data pages, sent without waiting for replies. The chains of the
+    shared buckets grow to 80 entries, so the walks keep the engine busy for
+    longer than the frames take on the wire."""
     for number in range(rounds):
-        base = contended(g, b, (0x0123 + 0x111 * number, 0x1444 + 0x111 * number), 12, 150,
+        base = contended(g, b, (0x0123 + 0x111 * number, 0x1444 + 0x111 * number), 40, 100,
                          seed + 10 * number)
         shared = base[:60]
         b.dictionary(0, 10 + 2 * number, base)

@@ -7,6 +7,7 @@
   localparam int      READ_LIMIT      = 8;        // core clocks from read to response
   localparam int      SKIPPED_MAX     = 16'hFFFF;
   localparam int      WALK_CONTEXTS   = 8;
+  localparam int      EVENT_SLOTS     = 8;
 
   function automatic int lane_code(input int lane, input int number);
     return 16 * lane + number;
@@ -31,12 +32,20 @@
   // ===========================================================================
   // Fault hooks for showing that the checks fail
   // ===========================================================================
-  // +counter_fault=count adds one walk to bank 0 only, latency applies every
-  // event a clock early, header predicts one snapshot too many as skipped,
-  // copy expects no copy at the first snapshot clock.
+  // +counter_fault=count adds one walk to bank 0 only, header predicts one
+  // snapshot too many as skipped, copy expects no copy at the first snapshot
+  // clock. +counter_latency takes another latency for the own counts.
   string counter_fault;
+  int    counter_latency;
 
-  initial if (!$value$plusargs("counter_fault=%s", counter_fault)) counter_fault = "none";
+  initial begin
+    if (!$value$plusargs("counter_fault=%s", counter_fault))   counter_fault = "none";
+    if (!$value$plusargs("counter_latency=%d", counter_latency)) counter_latency = COUNTER_LATENCY;
+    if (counter_latency < 1 || counter_latency > EVENT_SLOTS - 1) begin
+      fail($sformatf("counter latency %0d is outside 1 to %0d", counter_latency, EVENT_SLOTS - 1));
+      counter_latency = COUNTER_LATENCY;
+    end
+  end
 
   // ===========================================================================
   // Engine taps
@@ -60,14 +69,13 @@
   // ===========================================================================
   // Own counts
   // ===========================================================================
-  // live holds the counter values of the current clock. added[t mod latency]
+  // live holds the counter values of the current clock. added[t mod slots]
   // collects the events of clock t, which enter live at the end of clock
   // t + latency - 1. CHAIN_LONGEST slots hold the longest walk of the clock.
   longint live     [COUNTER_CODES];
-  longint added    [COUNTER_LATENCY][COUNTER_CODES];
+  longint added    [EVENT_SLOTS][COUNTER_CODES];
   longint history  [READ_HISTORY][COUNTER_CODES];
   longint counter_clock = 0;
-  int     counter_latency = COUNTER_LATENCY;
 
   int     walk_reads  [LANES][WALK_CONTEXTS];
   int     walk_bank   [LANES][WALK_CONTEXTS];
@@ -83,7 +91,7 @@
   int     due_skips       = 0;
   int     disabled_skips  = 0;
   int     disabled_clears = 0;
-  int     busy_clears     = 0;
+  int     dropping_clears = 0;
 
   longint walks_counted   = 0;
   int     longest_walk    = 0;
@@ -103,7 +111,7 @@
   endfunction
 
   function automatic void clear_pipeline();
-    for (int slot = 0; slot < COUNTER_LATENCY; slot++)
+    for (int slot = 0; slot < EVENT_SLOTS; slot++)
       for (int code = 0; code < COUNTER_CODES; code++) added[slot][code] = 0;
   endfunction
 
@@ -276,13 +284,14 @@
   // Every value below is sampled at the edge that ends the clock, so it is the
   // value of that clock.
   always @(posedge `TB_ENGINE.clk_core) begin
-    int          slot;
+    int          slot, entering;
     int          wanting [BANKS];
     logic [31:0] cycle_count;
     int          period;
-    bit          due, write, clear, enabled, in_progress, finished, copy_expected;
+    bit          due, write, clear, enabled, in_progress, finished, copy_expected, dropped;
 
-    slot = int'(counter_clock % COUNTER_LATENCY);
+    slot     = int'(counter_clock % EVENT_SLOTS);
+    entering = int'((counter_clock + EVENT_SLOTS + 1 - counter_latency) % EVENT_SLOTS);
 
     if (`TB_COUNTERS.reset_n !== 1'b1) begin
       if (walk_seen) model_chain = 1'b0;
@@ -459,15 +468,15 @@
       // The clear replaces the addition of this clock, after the copy.
       if (clear) begin
         last_clear = counter_clock;
-        if (!`TB_ENGINE.status.idle) busy_clears++;
+        dropped = 1'b0;
+        for (int code = 0; code < COUNTER_CODES; code++)
+          if (added[entering][code] != 0) dropped = 1'b1;
+        if (dropped) dropping_clears++;
         if (walk_seen) model_chain = 1'b0;
         clear_counts();
-        for (int code = 0; code < COUNTER_CODES; code++) added[(slot + 1) % COUNTER_LATENCY][code] = 0;
-      end else if (counter_fault == "latency") begin
-        apply_slot((slot + 2) % COUNTER_LATENCY);
-        apply_slot((slot + 1) % COUNTER_LATENCY);
+        for (int code = 0; code < COUNTER_CODES; code++) added[entering][code] = 0;
       end else begin
-        apply_slot((slot + 1) % COUNTER_LATENCY);
+        apply_slot(entering);
       end
     end
 
@@ -526,7 +535,7 @@
       return;
     end
     $fdisplay(file, "{");
-    $fdisplay(file, "  \"latency\": %0d,", COUNTER_LATENCY);
+    $fdisplay(file, "  \"latency\": %0d,", counter_latency);
     $fdisplay(file, "  \"model_chain\": %s,", model_chain ? "true" : "false");
     $fdisplay(file, "  \"register_reads\": %s,", counts_json(reads, "    "));
     $fdisplay(file, "  \"final_counts\": %s,", counts_json(live, "    "));

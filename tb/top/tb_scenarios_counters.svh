@@ -43,8 +43,9 @@
     logic [31:0] word;
     longint      walks_before;
 
+    // Both clears must drop events, so each waits for walks to be counted.
     wait (marker[0] >= 1);
-    #4000.0;
+    wait (walks_counted >= 100);
 
     read_counter(0, COUNTER_CHAIN_READS, value);
     read_counter(1, COUNTER_CONFLICTS, value);
@@ -56,14 +57,12 @@
     read_ok(counter_register(LANES + 3, COUNTER_CHAIN_READS, 1'b0), word);
     write_ok(REG_COUNTER_CONTROL, 32'h1);
     read_ok(counter_register(LANES + 3, COUNTER_CHAIN_READS, 1'b1), word);
-    if (busy_clears == 0) fail("the clear did not fall while values were in flight");
 
-    #4000.0;
+    walks_before = walks_counted;
+    wait (walks_counted >= walks_before + 100);
     read_counter(LANES + 1, COUNTER_CONFLICTS, value);
     write_ok(REG_COUNTER_CONTROL, 32'h3);
-    walks_before = walks_counted;
-    #4000.0;
-    if (walks_counted == walks_before) fail("no walk counted after the clear with a snapshot");
+    if (dropping_clears != 2) fail($sformatf("%0d of 2 clears dropped events", dropping_clears));
 
     // a write with both bits clear does nothing, and the register reads zero
     write_ok(REG_COUNTER_CONTROL, 32'h0);
@@ -81,9 +80,15 @@
   // ===========================================================================
   // Snapshots meeting sends, writes and a disabled trace
   // ===========================================================================
+  // The host is taken first, so that no trace read delays the write past
+  // the end of the send.
   task automatic write_during_send(input logic [31:0] value);
-    wait (send_active && send_index > 30 && send_index < SNAPSHOT_WORDS - 100);
-    write_ok(REG_COUNTER_CONTROL, value);
+    logic [3:0] status;
+    acquire_host();
+    wait (send_active && send_index > 30 && send_index < 100);
+    reg_write(REG_COUNTER_CONTROL, value, status);
+    release_host();
+    expect_status("COUNTER_CONTROL write during a send", status, 4'h0);
   endtask
 
   task automatic scenario_counter_snapshot();
