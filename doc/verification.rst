@@ -29,35 +29,35 @@ and writes the dump folder. The model comparison is then made by
 
 The files of the testbench are listed below.
 
-==============================  ============================================================
-File                            Contents
-==============================  ============================================================
-tb/top/tb_top.sv                board, host commands, trace readout, run record
-tb/top/tb_rgmii_phy.sv          PHY model and host port of one RGMII link
-tb/top/tb_sram.sv               512K x 36 pipelined no-bus-latency SRAM
-tb/top/tb_usb_bridge.sv         32-bit synchronous FIFO bridge in 245 mode
-tb/top/tb_bank_scoreboard.sv    read-before-write and bucket lock checks on the eight hash banks
-tb/top/tb_counter_model.svh     own counts of the lane and bank counters, snapshot prediction,
-                                counter read checks and ``counters.json``
-tb/top/tb_gray_check.sv         one-count step check, bound into every Gray crossing
-tb/top/tb_binds.sv              bind directives of the design checkers
-tb/top/tb_status_pkg.sv         error count shared by the bound checkers
-tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
-tb/top/tb_scenarios_phy.svh     directed PAUSE and MDIO scenarios
+================================  ============================================================
+File                              Contents
+================================  ============================================================
+tb/top/tb_top.sv                  board, host commands, trace readout, run record
+tb/top/tb_rgmii_phy.sv            PHY model and host port of one RGMII link
+tb/top/tb_sram.sv                 512K x 36 pipelined no-bus-latency SRAM
+tb/top/tb_usb_bridge.sv           32-bit synchronous FIFO bridge in 245 mode
+tb/top/tb_bank_scoreboard.sv      read-before-write and bucket lock checks on the eight hash banks
+tb/top/tb_counter_model.svh       own counts of the lane and bank counters, snapshot prediction,
+                                  counter read checks and ``counters.json``
+tb/top/tb_gray_check.sv           one-count step check, bound into every Gray crossing
+tb/top/tb_binds.sv                bind directives of the design checkers
+tb/top/tb_status_pkg.sv           error count shared by the bound checkers
+tb/top/tb_scenarios.svh           directed reset, clock and trace scenarios
+tb/top/tb_scenarios_phy.svh       directed PAUSE and MDIO scenarios
 tb/top/tb_scenarios_counters.svh  directed counter scenarios, and the bank entry access that
-                                closes a chain into a loop
-tb/top/tb_internals.svh         scoreboard wiring to the bank ports
-tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
-tb/top/tb_dut.svh               ``hythe_top`` instance, board nets, MDIO pull-ups and the
-                                management pins of the PHY models
-tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks or leaves
-                                as black boxes
-tools/run_case.py               build, run, time-out and model comparison of one case
-tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
-tb/directed_phy.py              directed cases top_pause and top_mdio, called by
-                                ``tb/gen_directed.py``
-tb/directed_counters.py         directed counter cases, called by ``tb/gen_directed.py``
-==============================  ============================================================
+                                  closes a chain into a loop
+tb/top/tb_internals.svh           scoreboard wiring to the bank ports
+tb/top/tb_paths.svh               design instance paths that the testbench watches or forces
+tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-ups and the
+                                  management pins of the PHY models
+tb/top/tb_gate_cells.sv           models of the ECP5 cells that the Yosys library lacks or leaves
+                                  as black boxes
+tools/run_case.py                 build, run, time-out and model comparison of one case
+tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mid``
+tb/directed_phy.py                directed cases top_pause and top_mdio, called by
+                                  ``tb/gen_directed.py``
+tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
+================================  ============================================================
 
 2 Board Models
 ==============
@@ -284,7 +284,9 @@ retirement of its value, and a new value holds it until its head write-done
 (Specification, sections 6.1 and 6.3). The scoreboard fails a walk that
 starts while another walk of its bucket is unretired or while the head write
 of the bucket is pending, a release seen in the same clock included, and a
-head read of a bucket that no started walk holds.
+head read of a bucket that no started walk holds. A head read between the
+allocation of a new value and its retirement report is therefore caught
+even when the engine reports the retirement after its writes.
 
 5.2 Gray crossings
 ------------------
@@ -327,11 +329,12 @@ LOCK_WAITS               ``candidate_valid`` and ``candidate_locked``, in the ba
                          ``candidate_bucket[2:0]``
 =======================  ==================================================================
 
-The events of a clock enter the own counts at the end of the clock four
-later, so the counts of clock k hold the events up to k - 5. A clear is the
-clock in which ``tb_top.dut.counters`` sees ``control.write`` with
-``control.clear``. It zeroes the counts and drops the events of clock c - 4,
-and a core reset zeroes the counts and every event in flight. Counts stop at
+The events of clock t enter the own counts at the end of clock t + 4, so the
+counts of clock k hold the events up to k - 5 (``COUNTER_LATENCY``). A clear
+falls in the clock c in which ``tb_top.dut.counters`` sees ``control.write``
+with ``control.clear``. It zeroes the counts at the end of that clock, so
+the events of clock c - 4 are dropped. A core reset zeroes the counts and
+every event in flight. Counts stop at
 0xFFFF_FFFF_FFFF, and CHAIN_LONGEST keeps the largest length. A walk result
 that does not follow a walk end by exactly one clock is a failure.
 
@@ -368,8 +371,30 @@ edges from the start of the run. ``model_chain`` is false once a clear or a
 core reset has followed the first walk of the run, so that the model is
 compared only where the final counts hold every walk.
 
-The checks were shown to fail with the plusarg ``+counter_fault``, which
-corrupts the own counts in one of four ways, each run once on a short case.
+Each check was shown to fail once on a bad input, as given below. The
+plusargs ``+counter_fault`` and ``+counter_latency`` corrupt the own counts,
+the prediction or the pipeline rule, and each was run once.
+
+==========================================  ====================  ==============================================
+Bad input                                   Case                  Checks that failed
+==========================================  ====================  ==============================================
+``+counter_fault=count``, one walk added    lane_split            a low word read at the read port, the lane and
+to bank 0 only                                                    bank sums at the last snapshot and at the end,
+                                                                  the register read of that counter at the end
+``+counter_fault=header``, one skipped      top_counter_snapshot  the SNAPSHOT word of every snapshot after the
+snapshot too many                                                 first (8 words)
+``+counter_fault=copy``, no copy expected   lane_split            ``snapshot_copy`` in the clock of the first
+at the first snapshot clock                                       copy
+``+counter_latency=4``                      top_counter_clear     counter words of the snapshot taken with each
+                                                                  clear (9 errors)
+``+counter_latency=6``                      top_counter_clear     counter words of both snapshots, a low word
+                                                                  read, the events dropped by the first clear
+``+counter_latency=6``                      top_counter_snapshot  one counter word of the snapshot of a
+                                                                  COUNTER_CONTROL write
+D002, bucket lock released at retirement    lane_split            walk start while its bucket was locked
+                                            (``tb-lock``)
+==========================================  ====================  ==============================================
+
 
 6 Cases and Scenarios
 =====================
@@ -516,9 +541,10 @@ Field           Contents
 ==============  ================================================================
 latency         counter latency taken by the testbench's own counts, which must
                 be 5 (``COUNTER_LATENCY``)
-model_chain     true when no clear and no core reset fell inside the traffic
-register_reads  every counter read over the register bus after the traffic
-                stopped, the last register access of the run
+model_chain     true when no clear and no core reset followed the first walk of
+                the run, so that the final counts hold every walk
+register_reads  every counter read over the register bus once the traffic has
+                stopped and the engine is idle
 final_counts    the testbench's own counts at the end of the run
 snapshots       every snapshot whose SNAPSHOT word the trace merge took, in
                 order, with its clock, its expected number, skipped, requested
@@ -790,9 +816,13 @@ D001 is the early lock release that, before the lock scoreboard of the
 engine testbench, only the pipeline protocol model caught. The engine
 testbench now fails on it with ``walk of bucket 801 started with 2 of its
 writes not done``, while every code retired before it stops matches the
-golden model. ``tools/mutants.py``
-was shown to fail a directed row whose replacement leaves the line unchanged
-(survived), a row whose replacement is a syntax error (the target failed
+golden model. D002 plants the same line and runs ``tb-lock``, so the early
+release is also caught at the top level. Its run by ``tools/mutants.py
+directed --only D002`` on commit eca50dc was caught in 176 s, most of it the
+Verilator build of the copy, with ``walk of bucket ... started while its
+bucket was locked``. ``tools/mutants.py`` was shown to fail a directed row
+whose replacement leaves the line unchanged (survived), a row whose
+replacement is a syntax error (the target failed
 without the expected text) and a missing directed table.
 
 9 Status
@@ -981,5 +1011,6 @@ and the netlist run passes with replies and trace identical to the RTL run.
   release of MDIO after a frame.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
-* Reads of a locked head in the clocks between allocation and the retirement
-  report, when the engine reports a retirement after its writes.
+* A failing input for these counter checks: the walk result one clock after
+  its walk end, the step of CYCLE_COUNT, the eight-clock limit of a counter
+  read, and a snapshot word taken while none is offered.
