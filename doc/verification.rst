@@ -373,28 +373,33 @@ compared only where the final counts hold every walk.
 
 Each check was shown to fail once on a bad input, as given below. The
 plusargs ``+counter_fault`` and ``+counter_latency`` corrupt the own counts,
-the prediction or the pipeline rule, and each was run once.
+the prediction or the pipeline rule. The two RTL faults were planted in
+scratch copies of the tree. Each was run once.
 
 ==========================================  ====================  ==============================================
 Bad input                                   Case                  Checks that failed
 ==========================================  ====================  ==============================================
-``+counter_fault=count``, one walk added    lane_split            a low word read at the read port, the lane and
-to bank 0 only                                                    bank sums at the last snapshot and at the end,
-                                                                  the register read of that counter at the end
+``+counter_fault=count``, one walk added    lane_split            a low word read, a counter word of the last
+to bank 0 only                                                    snapshot, the lane and bank sums at that
+                                                                  snapshot and at the end, the register read at
+                                                                  the end (5 errors)
 ``+counter_fault=header``, one skipped      top_counter_snapshot  the SNAPSHOT word of every snapshot after the
-snapshot too many                                                 first (8 words)
+snapshot too many                                                 first (9 errors)
 ``+counter_fault=copy``, no copy expected   lane_split            ``snapshot_copy`` in the clock of the first
 at the first snapshot clock                                       copy
-``+counter_latency=4``                      top_counter_clear     counter words of the snapshot taken with each
-                                                                  clear (9 errors)
-``+counter_latency=6``                      top_counter_clear     counter words of both snapshots, a low word
-                                                                  read, the events dropped by the first clear
-``+counter_latency=6``                      top_counter_snapshot  one counter word of the snapshot of a
-                                                                  COUNTER_CONTROL write
+``+counter_latency=4``                      top_counter_clear     counter words of three snapshots, a low word
+                                                                  read and the register read at the end of
+                                                                  LOCK_WAITS of bank 3 (5 errors)
+``+counter_latency=6``                      top_counter_clear     counter words of two snapshots, a low word
+                                                                  read and a register read at the end (8 errors)
+``+counter_latency=6``                      top_counter_snapshot  counter words of four snapshots (7 errors)
+unmapped flag of the counter response       top_counter_clear     the unmapped flag of all five reads of no
+never set                                                         counter, and their status 2 (10 errors)
+high word of the counter response with bit  lane_split            every high word read (156 errors)
+0 flipped
 D002, bucket lock released at retirement    lane_split            walk start while its bucket was locked
                                             (``tb-lock``)
 ==========================================  ====================  ==============================================
-
 
 6 Cases and Scenarios
 =====================

@@ -245,11 +245,11 @@
     exists = counter_exists(code);
     reads_checked++;
     if (counter_clock - requested > READ_LIMIT)
-      counter_fail($sformatf("counter read of %h answered after %0d clocks", 12'h200 + address,
+      counter_fail($sformatf("counter read of %h answered after %0d clocks", 16'h200 + 16'(address),
                              counter_clock - requested));
     if (counter_clock - requested >= READ_HISTORY) return;
     if (unmapped !== !exists) begin
-      counter_fail($sformatf("counter read of %h answered unmapped %b", 12'h200 + address, unmapped));
+      counter_fail($sformatf("counter read of %h answered unmapped %b", 16'h200 + 16'(address), unmapped));
       return;
     end
     if (!exists) return;
@@ -545,6 +545,6 @@
     $fdisplay(file, "  ]");
     $fdisplay(file, "}");
     $fclose(file);
-    $display("tb: %0d walks counted, longest %0d, %0d snapshot copies, %0d sent whole, %0d counter reads checked",
-             walks_counted, longest_walk, copies_seen, snapshots_whole, reads_checked);
+    $display("tb: %0d walks counted, longest %0d, %0d snapshot copies, %0d sent whole, %0d snapshot words, %0d counter reads checked",
+             walks_counted, longest_walk, copies_seen, snapshots_whole, snapshot_words, reads_checked);
   endtask
