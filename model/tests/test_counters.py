@@ -2,6 +2,8 @@
 # test_counters.py : counter prediction, snapshot decode and counter checks
 # -----------------------------------------------------------------------------
 
+import contextlib
+import io
 import json
 import random
 import shutil
@@ -42,9 +44,13 @@ def model_run(name):
 
 
 def check(dump, case=CASE):
-    result = subprocess.run([sys.executable, str(CHECKER), str(case), str(dump)],
-                            capture_output=True, text=True, timeout=120)
-    return result.returncode, result.stdout.strip().splitlines()
+    """The checker run in this process, as its command line would end."""
+    output = io.StringIO()
+    with contextlib.redirect_stdout(output):
+        results = check_run.check(str(case), str(dump))
+    lines = output.getvalue().splitlines()
+    lines.append(f"{results.passed} passed, {results.failed} failed")
+    return (1 if results.failed or not results.passed else 0), lines
 
 
 def passes(dump, case=CASE):
@@ -300,6 +306,9 @@ def test_fixture_is_the_generator_output(tmp_path):
 def test_fixture_passes_every_counter_check(dump):
     lines = passes(dump)
     assert not any(line.startswith("NOTE counters") for line in lines), lines
+    result = subprocess.run([sys.executable, str(CHECKER), str(CASE), str(dump)],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0 and result.stdout.splitlines()[-1] == lines[-1]
     model_only = dump.parent / "model"
     replies, words, run = emulate(load_case(CASE))
     write_dump(model_only, replies, words, run)
@@ -446,6 +455,14 @@ def test_last_snapshot_must_be_complete(dump):
     fails_with(dump, "last snapshot 2 lacks 2 counters")
 
 
+def test_trace_without_snapshots_fails(dump):
+    words = [w for w in words_of(dump) if not 0x9 <= w >> 32 <= 0xB]
+    trace.write_words_file(dump / "trace.words", words)
+    (dump / "trace_count.json").write_text(json.dumps({"events_made": len(words)}))
+    lines = fails_with(dump, "the trace holds no snapshot")
+    assert sum("has no SNAPSHOT word" in line for line in lines) == 3, lines
+
+
 def test_register_reads_against_testbench_counts(dump):
     record = load_record(dump)
     record["final_counts"][str(READS_SERVED_BANK0)] += 1
@@ -511,6 +528,7 @@ def moved_walk(counts):
 def test_bank_chain_counter_differs_from_model(tmp_path):
     lines = fails_with(edited(tmp_path, moved_walk), "bank chain counters differ from the model")
     assert any("bank 3 CHAIN_BIN0 (code 112)" in line for line in lines)
+    assert any("lane CHAIN_BIN1 total" in line for line in lines)
     assert not any("adds up" in line for line in lines)
 
 
