@@ -97,11 +97,16 @@ K26   Release summary inputs                        weakness    tools/release_su
 K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
                                                                 tb/top/tb_dut.svh rather than through ports of the model instances.
                                                                 Verilator and Icarus both accept them.
-K28   Counter checks without their record           failing     tools/check_run.py fails every top-level run without counters.json, and the
-                                                    test        top-level testbench does not write that file yet. Until it does, every case
-                                                                of make tb-short, tb-rate, coverage, tb-icarus and tb-gate fails on that
-                                                                one check (runs/rate.md section 6). The counter checks have been run only
-                                                                on the generated dump of tests/cases/counters.
+K28   Counter checks without their record           failing     The top-level testbench writes counters.json in every Verilator run, and
+                                                    test        every case of make tb-short passes the counter checks. The Icarus and
+                                                                netlist builds keep no own counts, because they have no design internals,
+                                                                so they write no counters.json and tools/check_run.py fails them on that
+                                                                one check. make tb-rate and make coverage have not been run with the
+                                                                counters yet.
+K30   Counter checks not seen to fail               unchecked   The check that a walk result follows its walk end by one clock, the step of
+                                                                CYCLE_COUNT, the eight-clock limit of a counter read and the check of a
+                                                                snapshot word taken while none is offered have not been shown to fail on a
+                                                                bad input (doc/verification.rst section 9.3).
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.0
