@@ -103,6 +103,15 @@ K28   Counter checks without their record           failing     The top-level te
                                                                 so they write no counters.json and tools/check_run.py fails them on that
                                                                 one check. make tb-rate and make coverage have not been run with the
                                                                 counters yet.
+K29   Unknown trace state in the four-state run     failing     make tb-icarus fails on short_frames since the counter RTL was added. The
+                                                    test        SRAM CE_N, WE_N and OE_N pins are unknown from the first check at 5 us, and
+                                                                the first TRACE_READ header carries an unknown group count. A probe on
+                                                                the Icarus image shows the first snapshot copy at CYCLE_COUNT 0, then
+                                                                header_pending of hy_counter_snapshot unknown one clock later, because
+                                                                snapshot_take reads an arriving valid bit of the trace merge that is
+                                                                unknown (trace_drop of port 0). snapshot_take, header_pending and
+                                                                snapshot_valid form a loop, so the unknown stays. The same run on the
+                                                                RTL before the counters passes (530 checks, 93 s).
 K30   Counter checks not seen to fail               unchecked   The check that a walk result follows its walk end by one clock, the step of
                                                                 CYCLE_COUNT, the eight-clock limit of a counter read and the check of a
                                                                 snapshot word taken while none is offered have not been shown to fail on a
