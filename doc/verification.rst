@@ -827,8 +827,8 @@ engine testbench, only the pipeline protocol model caught. The engine
 testbench now fails on it with ``walk of bucket 801 started with 2 of its
 writes not done``, while every code retired before it stops matches the
 golden model. D002 plants the same line and runs ``tb-lock``, so the early
-release is also caught at the top level. Its run by ``tools/mutants.py
-directed --only D002`` on commit eca50dc was caught in 176 s, most of it the
+release is also caught at the top level. ``tools/mutants.py directed`` on
+commit 5f8da74 caught D001 in 42 s and D002 in 187 s, most of it the
 Verilator build of the copy, with ``walk of bucket ... started while its
 bucket was locked``. ``tools/mutants.py`` was shown to fail a directed row
 whose replacement leaves the line unchanged (survived), a row whose
