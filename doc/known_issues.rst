@@ -99,16 +99,25 @@ K26   Release summary inputs                        weakness    tools/release_su
 K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
                                                                 tb/top/tb_dut.svh rather than through ports of the model instances.
                                                                 Verilator and Icarus both accept them.
-K28   Counter checks without their record           failing     tools/check_run.py fails every top-level run without counters.json, and the
-                                                    test        top-level testbench does not write that file yet. Until it does, every case
-                                                                of make tb-short, tb-rate, coverage, tb-icarus and tb-gate fails on that
-                                                                one check (runs/rate.md section 6). The counter checks have been run only
-                                                                on the generated dump of tests/cases/counters.
-K29   Counter snapshot words                        failing     make test-counters fails on two rules of the snapshot words. After a SNAPSHOT
-                                                    test        word is taken, no counter word is ready for two clocks, so a snapshot taken
-                                                                in every clock takes 299 clocks against 297. The skipped field of a waiting
-                                                                SNAPSHOT word counts up when a period falls due, so the word changes before
-                                                                it is taken. Every other check passes (doc/counters.rst section 2.6).
+K28   Counter checks without their record           failing     The top-level testbench writes counters.json in every Verilator run, and
+                                                    test        every case of make tb-short passes the counter checks. The Icarus and
+                                                                netlist builds keep no own counts, because they have no design internals,
+                                                                so they write no counters.json and tools/check_run.py fails them on that
+                                                                one check. make tb-rate and make coverage have not been run with the
+                                                                counters yet.
+K29   Unknown trace state in the four-state run     failing     make tb-icarus fails on short_frames since the counter RTL was added. The
+                                                    test        SRAM CE_N, WE_N and OE_N pins are unknown from the first check at 5 us, and
+                                                                the first TRACE_READ header carries an unknown group count. A probe on
+                                                                the Icarus image shows the first snapshot copy at CYCLE_COUNT 0, then
+                                                                header_pending of hy_counter_snapshot unknown one clock later, because
+                                                                snapshot_take reads an arriving valid bit of the trace merge that is
+                                                                unknown (trace_drop of port 0). snapshot_take, header_pending and
+                                                                snapshot_valid form a loop, so the unknown stays. The same run on the
+                                                                RTL before the counters passes (530 checks, 93 s).
+K30   Counter checks not seen to fail               unchecked   The check that a walk result follows its walk end by one clock, the step of
+                                                                CYCLE_COUNT, the eight-clock limit of a counter read and the check of a
+                                                                snapshot word taken while none is offered have not been shown to fail on a
+                                                                bad input (doc/verification.rst section 9.3).
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.0

@@ -20,36 +20,44 @@ A run takes one case folder of ``tests/cases`` (``port0.frames``,
 STATUS until both receive clocks are alive and both ports are out of reset.
 Each port then sends its items with the stated gaps while the host reads the
 trace in the background and the bridge stalls at random. When every expected
-reply has arrived, the host reads the counters, disables the trace, reads the
-trace out until the ring is empty and writes the dump folder. The model
-comparison is then made by ``tools/check_run.py``.
+reply has arrived, the host waits for STATUS to show the engine idle, reads
+the 148 lane and bank counters, requests one last snapshot with
+COUNTER_CONTROL bit 1 and waits until it is sent. It then reads the other
+counters, disables the trace, reads the trace out until the ring is empty
+and writes the dump folder. The model comparison is then made by
+``tools/check_run.py``.
 
 The files of the testbench are listed below.
 
-==============================  ============================================================
-File                            Contents
-==============================  ============================================================
-tb/top/tb_top.sv                board, host commands, trace readout, run record
-tb/top/tb_rgmii_phy.sv          PHY model and host port of one RGMII link
-tb/top/tb_sram.sv               512K x 36 pipelined no-bus-latency SRAM
-tb/top/tb_usb_bridge.sv         32-bit synchronous FIFO bridge in 245 mode
-tb/top/tb_bank_scoreboard.sv    read-before-write checks on the eight hash banks
-tb/top/tb_gray_check.sv         one-count step check, bound into every Gray crossing
-tb/top/tb_binds.sv              bind directives of the design checkers
-tb/top/tb_status_pkg.sv         error count shared by the bound checkers
-tb/top/tb_scenarios.svh         directed reset, clock and trace scenarios
-tb/top/tb_scenarios_phy.svh     directed PAUSE and MDIO scenarios
-tb/top/tb_internals.svh         scoreboard wiring to the bank ports
-tb/top/tb_paths.svh             design instance paths that the testbench watches or forces
-tb/top/tb_dut.svh               ``hythe_top`` instance, board nets, MDIO pull-ups and the
-                                management pins of the PHY models
-tb/top/tb_gate_cells.sv         models of the ECP5 cells that the Yosys library lacks or leaves
-                                as black boxes
-tools/run_case.py               build, run, time-out and model comparison of one case
-tb/gen_directed.py              directed cases ``top_*`` and ``column_reset_mid``
-tb/directed_phy.py              directed cases top_pause and top_mdio, called by
-                                ``tb/gen_directed.py``
-==============================  ============================================================
+================================  ============================================================
+File                              Contents
+================================  ============================================================
+tb/top/tb_top.sv                  board, host commands, trace readout, run record
+tb/top/tb_rgmii_phy.sv            PHY model and host port of one RGMII link
+tb/top/tb_sram.sv                 512K x 36 pipelined no-bus-latency SRAM
+tb/top/tb_usb_bridge.sv           32-bit synchronous FIFO bridge in 245 mode
+tb/top/tb_bank_scoreboard.sv      read-before-write and bucket lock checks on the eight hash banks
+tb/top/tb_counter_model.svh       own counts of the lane and bank counters, snapshot prediction,
+                                  counter read checks and ``counters.json``
+tb/top/tb_gray_check.sv           one-count step check, bound into every Gray crossing
+tb/top/tb_binds.sv                bind directives of the design checkers
+tb/top/tb_status_pkg.sv           error count shared by the bound checkers
+tb/top/tb_scenarios.svh           directed reset, clock and trace scenarios
+tb/top/tb_scenarios_phy.svh       directed PAUSE and MDIO scenarios
+tb/top/tb_scenarios_counters.svh  directed counter scenarios, and the bank entry access that
+                                  closes a chain into a loop
+tb/top/tb_internals.svh           scoreboard wiring to the bank ports
+tb/top/tb_paths.svh               design instance paths that the testbench watches or forces
+tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-ups and the
+                                  management pins of the PHY models
+tb/top/tb_gate_cells.sv           models of the ECP5 cells that the Yosys library lacks or leaves
+                                  as black boxes
+tools/run_case.py                 build, run, time-out and model comparison of one case
+tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mid``
+tb/directed_phy.py                directed cases top_pause and top_mdio, called by
+                                  ``tb/gen_directed.py``
+tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
+================================  ============================================================
 
 2 Board Models
 ==============
@@ -272,6 +280,16 @@ scoreboard fails a read of an unwritten slot, a read of a locked head, a read
 of a head whose bucket has no value in flight, a retirement without a
 dispatch, and a write-done without a write.
 
+The bucket lock is checked where it is taken. A walk holds the lock of its
+bucket from its start (``dispatch_go`` with ``candidate_bucket``) to the
+retirement of its value, and a new value holds it until its head write-done
+(Specification, sections 6.1 and 6.3). The scoreboard fails a walk that
+starts while another walk of its bucket is unretired or while the head write
+of the bucket is pending, a release seen in the same clock included, and a
+head read of a bucket that no started walk holds. A head read between the
+allocation of a new value and its retirement report is therefore caught
+even when the engine reports the retirement after its writes.
+
 5.2 Gray crossings
 ------------------
 
@@ -289,6 +307,101 @@ RD_N, WR_N, OE_N, the bridge reset, and every SRAM control pin and the SRAM
 clock are sampled on each oscillator edge, and an unknown value is a failure.
 This check only has force in the Icarus run, because Verilator has two
 states.
+
+5.4 Lane and bank counters
+--------------------------
+
+The testbench keeps its own count of every counter of External Interface,
+section 4.4, from the engine's signals and not from the ``counter_events``
+taps. The sources are given below.
+
+=======================  ==================================================================
+Counter                  Source
+=======================  ==================================================================
+chain bins, CHAIN_READS  ``done_valid`` of lane l. The chain length is the number of granted
+and CHAIN_LONGEST        entry reads (``request_valid``, ``request_grant``, not
+                         ``request_head``) of the walk's context from its start
+                         (``start_valid``, ``start_context``) to its end (``return_valid``
+                         and ``walk_ends`` for ``returning``). The bank is bits 2:0 of
+                         ``start_bucket``.
+CONFLICTS of a lane      ``request_valid`` without ``request_grant``
+CONFLICTS of a bank      lanes whose request names the bank, less one
+READS_SERVED             at least one lane names the bank
+LOCK_WAITS               ``candidate_valid`` and ``candidate_locked``, in the bank of
+                         ``candidate_bucket[2:0]``
+=======================  ==================================================================
+
+The events of clock t enter the own counts at the end of clock t + 4, so the
+counts of clock k hold the events up to k - 5 (``COUNTER_LATENCY``). A clear
+falls in the clock c in which ``tb_top.dut.counters`` sees ``control.write``
+with ``control.clear``. It zeroes the counts at the end of that clock, so
+the events of clock c - 4 are dropped. A core reset zeroes the counts and
+every event in flight. Counts stop at
+0xFFFF_FFFF_FFFF, and CHAIN_LONGEST keeps the largest length. A walk result
+that does not follow a walk end by exactly one clock is a failure.
+
+Every counter read at the counter block's ports is checked. The response must
+come within eight clocks, carry the unmapped flag exactly for the addresses
+of no counter, and hold bits 31:0 of the own count of one clock from the read
+to the response. The high word must match bits 47:32 of one of the values
+that the last low word matched. At the end of the run the host reads every
+counter with the engine idle, and each read must equal the own count. The
+lane sums must equal the bank sums of the own counts at every snapshot copy
+and at the end.
+
+The snapshots are predicted from the rules of External Interface, section 5.4,
+with CYCLE_COUNT and the snapshot period taken from the block's inputs,
+CYCLE_COUNT required to step by one a clock. A send is in progress from the
+clock after its copy up to and including the clock in which the merge takes
+its last word. The section leaves three cases open, which are taken as
+follows.
+
+* A period due in the clock of the last take is skipped, because the send is
+  still in progress.
+* A COUNTER_CONTROL write, or the trace disabled, in the clock of the last
+  take loses no word, so the snapshot sent is whole and not skipped.
+* A snapshot skipped in the clock in which a SNAPSHOT word is taken counts in
+  the next SNAPSHOT word.
+
+``snapshot_copy`` must be high exactly in the clocks where a copy is due.
+Every word that the merge takes (``snapshot_valid`` and ``snapshot_take``)
+must equal the next word of the predicted send, the SNAPSHOT word with its
+number, skipped count and flags, then each counter in code order, and a word
+taken with no send in progress is a failure. Each SNAPSHOT word taken adds a
+record to ``counters.json`` (section 6.3), whose clock counts the core clock
+edges from the start of the run. ``model_chain`` is false once a clear or a
+core reset has followed the first walk of the run, so that the model is
+compared only where the final counts hold every walk.
+
+Each check was shown to fail once on a bad input, as given below. The
+plusargs ``+counter_fault`` and ``+counter_latency`` corrupt the own counts,
+the prediction or the pipeline rule. The two RTL faults were planted in
+scratch copies of the tree. Each was run once.
+
+==========================================  ====================  ==============================================
+Bad input                                   Case                  Checks that failed
+==========================================  ====================  ==============================================
+``+counter_fault=count``, one walk added    lane_split            a low word read, a counter word of the last
+to bank 0 only                                                    snapshot, the lane and bank sums at that
+                                                                  snapshot and at the end, the register read at
+                                                                  the end (5 errors)
+``+counter_fault=header``, one skipped      top_counter_snapshot  the SNAPSHOT word of every snapshot after the
+snapshot too many                                                 first (9 errors)
+``+counter_fault=copy``, no copy expected   lane_split            ``snapshot_copy`` in the clock of the first
+at the first snapshot clock                                       copy
+``+counter_latency=4``                      top_counter_clear     counter words of three snapshots, a low word
+                                                                  read and the register read at the end of
+                                                                  LOCK_WAITS of bank 3 (5 errors)
+``+counter_latency=6``                      top_counter_clear     counter words of two snapshots, a low word
+                                                                  read and a register read at the end (8 errors)
+``+counter_latency=6``                      top_counter_snapshot  counter words of four snapshots (7 errors)
+unmapped flag of the counter response       top_counter_clear     the unmapped flag of all five reads of no
+never set                                                         counter, and their status 2 (10 errors)
+high word of the counter response with bit  lane_split            every high word read (156 errors)
+0 flipped
+D002, bucket lock released at retirement    lane_split            walk start while its bucket was locked
+                                            (``tb-lock``)
+==========================================  ====================  ==============================================
 
 6 Cases and Scenarios
 =====================
@@ -367,12 +480,40 @@ top_mdio               MDIO reads and writes of both PHYs through MDIO_CONTROL, 
                        two pages sent on port 0 with its receive delay off are not
                        committed and are counted; the RGMII-ID setup by
                        read-modify-write leaves both models at 0x0002 before traffic
+top_counter_clear      counter reads during traffic on shared buckets, checked at the   (counters)
+                       counter block; a clear between the low and high word of one
+                       counter, while values are in flight; a clear with a snapshot;
+                       a write with both bits clear takes no copy; COUNTER_CONTROL
+                       reads zero; five unmapped counter addresses answer status 2
+top_counter_snapshot   snapshot period of 256 clocks during traffic, so periods fall   (counters)
+                       due during a send; two COUNTER_CONTROL writes during a send;
+                       then, with every reply in, the trace disabled while periods
+                       fall due, a snapshot write and a clear, and enabled again
+top_first_counter      core reset in mid-traffic; a counter read issued in the first   (counters)
+                       core clock answers status 1, and the next read returns zero,
+                       the count since the reset; the second half is compared alone
+top_chain_damage       a six-entry chain closed into a loop and two bits flipped in    (counters)
+                       the third entry of a four-entry chain, through the RAM
+                       wrappers; one fragment walks both, one walk ends after 16,384
+                       entry reads and one after 3 with ECC_ERROR; CHAIN_LONGEST
+                       16,384 and CHAIN_BIN7 1 in bank 3; the transmit side is held
+                       in reset so that the model never sees the fragment, and a
+                       core reset splits the run
 every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case             trace loss count of section 6.2, ECC counters and ECC words     (trace)
                        against the model
 every case             counter snapshots, register reads and the model's chain         (counters)
                        counters (section 6.3)
 =====================  ==============================================================  =========
+
+The counters are checked in every case (section 5.4). Long chains, the top
+bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
+lane_split, a full table from full_table, and an uncorrectable entry met by
+four walks after one entry read each from top_ecc_inject. In these the bank
+chain counters are also compared with the model. An INJECT error is always
+written at the head of its chain, so the walks that meet it read one entry,
+and the deeper uncorrectable entry of top_chain_damage is made by flipping
+two bits of a stored word.
 
 The first access after a usb, rx0 or rx1 reset is covered by top_reset_usb,
 top_reset_rx0 and top_reset_rx1. Each injection of top_ecc_inject is listed
@@ -407,10 +548,11 @@ Field           Contents
 ==============  ================================================================
 latency         counter latency taken by the testbench's own counts, which must
                 be 5 (``COUNTER_LATENCY``)
-model_chain     true when no clear and no core reset fell inside the traffic
-register_reads  every counter read over the register bus after the traffic
-                stopped, just before the testbench requests the last snapshot
-                through COUNTER_CONTROL bit 1
+model_chain     true when no clear and no core reset followed the first walk of
+                the run, so that the final counts hold every walk
+register_reads  every counter read over the register bus once the traffic has
+                stopped and the engine is idle, just before the testbench
+                requests the last snapshot through COUNTER_CONTROL bit 1
 final_counts    the testbench's own counts at the end of the run
 snapshots       every snapshot whose SNAPSHOT word the trace merge took, in
                 order, with its clock, its expected number, skipped, requested
@@ -483,6 +625,8 @@ The targets of the testbench are listed below.
 Target        Action
 ============  ==================================================================
 tb-build      builds the Verilator model of the current RTL
+tb-lock       runs lane_split alone, the top-level target of the directed fault
+              D002
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
@@ -687,9 +831,13 @@ D001 is the early lock release that, before the lock scoreboard of the
 engine testbench, only the pipeline protocol model caught. The engine
 testbench now fails on it with ``walk of bucket 801 started with 2 of its
 writes not done``, while every code retired before it stops matches the
-golden model. ``tools/mutants.py``
-was shown to fail a directed row whose replacement leaves the line unchanged
-(survived), a row whose replacement is a syntax error (the target failed
+golden model. D002 plants the same line and runs ``tb-lock``, so the early
+release is also caught at the top level. ``tools/mutants.py directed`` on
+commit 5f8da74 caught D001 in 42 s and D002 in 187 s, most of it the
+Verilator build of the copy, with ``walk of bucket ... started while its
+bucket was locked``. ``tools/mutants.py`` was shown to fail a directed row
+whose replacement leaves the line unchanged (survived), a row whose
+replacement is a syntax error (the target failed
 without the expected text) and a missing directed table.
 
 8.4 Planted host faults
@@ -923,5 +1071,6 @@ and the netlist run passes with replies and trace identical to the RTL run.
   each needs a model of its own.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
-* Reads of a locked head in the clocks between allocation and the retirement
-  report, when the engine reports a retirement after its writes.
+* A failing input for these counter checks: the walk result one clock after
+  its walk end, the step of CYCLE_COUNT, the eight-clock limit of a counter
+  read, and a snapshot word taken while none is offered.
