@@ -745,10 +745,12 @@ def check_counters(record, words, events, halves, split_words, results):
 def check_counter_run(dump_folder, dump, events, halves, split_words, results):
     path = Path(dump_folder) / "counters.json"
     if not path.exists():
-        if testbench_record(dump):
-            results.fail("counters: counters.json is missing")
-        else:
+        if not testbench_record(dump):
             print("NOTE counters not checked: the dump was not written by the testbench")
+        elif dump.run.get("scoreboard_reads", 0) == 0:
+            print("NOTE counters not checked: the build has no design internals")
+        else:
+            results.fail("counters: counters.json is missing")
         return
     try:
         record = parse_counter_record(json.loads(path.read_text()))

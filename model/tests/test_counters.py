@@ -320,6 +320,16 @@ def test_missing_counters_file_fails(dump):
     fails_with(dump, "counters.json is missing")
 
 
+def test_build_without_internals_is_noted(dump):
+    (dump / "counters.json").unlink()
+    run = json.loads((dump / "run.json").read_text())
+    run["scoreboard_reads"] = 0
+    (dump / "run.json").write_text(json.dumps(run))
+    lines = passes(dump)
+    assert any("counters not checked: the build has no design internals" in line
+               for line in lines), lines
+
+
 def test_unparsed_counters_file_fails(dump):
     (dump / "counters.json").write_text('{"latency": 5,')
     fails_with(dump, "counters.json cannot be used")
