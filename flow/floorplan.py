@@ -13,6 +13,7 @@ DSP_ROWS = (10, 34, 58)
 RIGHT_HALF = 64
 PORT_COLUMN = 72
 SRAM_COLUMN = 32
+COUNTER_COLUMN = 100
 BANK4_COLUMNS = (100, 125)
 BANK4_ROWS = (86, 95)
 
@@ -31,6 +32,7 @@ GROUPS = [
     ("ports",        LOGIC,      ("port[0].", "port[1].")),
     ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
     ("trace_ram",    {"DP16KD"}, ("host.trace_fifo.",)),
+    ("counters",     LOGIC,      ("counters.unit[", "counters.snapshot.", "counters.read_mux.")),
 ]
 
 # The bank 4 stage of the bridge is picked by exact flip-flop name, because a
@@ -74,6 +76,11 @@ ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
 ctx.createRectangularRegion("trace_ram", 0, EBR_ROWS[3], SRAM_COLUMN, EBR_ROWS[3])
 for bel in ram_bels((EBR_ROWS[2],), 0, SRAM_COLUMN):
     ctx.addBelToRegion("trace_ram", bel)
+
+# The counter block holds a third of the logic. Left to itself the placer
+# spreads it between the host, the ports and the sequencer and stretches their
+# paths, so it is kept above the hash banks and left of the port column.
+ctx.createRectangularRegion("counters", 0, 0, COUNTER_COLUMN, EBR_ROWS[1] - 1)
 
 # The last stage of the bridge pins in bank 4 sits beside those pads, so the
 # long route from the bridge logic ends on these registers and not on the

@@ -170,13 +170,24 @@ module hy_host_parser #(
         trace_dropped <= add_saturated(trace_dropped, stage_payload);
     end
 
-  // The plan takes two clocks, so the group count of the first is registered
-  // before the second clamps it to the groups wanted.
-  logic plan_wait;
+  // The plan takes three clocks. The group count of the first is registered,
+  // the second clamps it to the groups wanted and registers the result, and
+  // the third loads it, so no compare reaches the group registers directly.
+  logic [1:0]  plan_wait;
+  logic [15:0] planned_groups;
+  logic        planned_last;
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) groups_ready <= '0;
-    else          groups_ready <= ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+    if (!reset_n) begin
+      groups_ready   <= '0;
+      planned_groups <= '0;
+      planned_last   <= 1'b0;
+    end else begin
+      groups_ready   <= ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+      planned_groups <= header_groups;
+      planned_last   <= (16'(groups_ready) == 16'd1 && field != '0) ||
+                        (field == 16'd1 && groups_ready != '0);
+    end
 
   assign header_groups   = (16'(groups_ready) < field) ? 16'(groups_ready) : field;
   assign words_in_groups = {groups_total, 3'b000};
@@ -254,7 +265,7 @@ module hy_host_parser #(
       groups_sent  <= '0;
       groups_total <= '0;
       last_group   <= 1'b0;
-      plan_wait    <= 1'b0;
+      plan_wait    <= '0;
       words_left   <= '0;
       words_owed   <= 1'b0;
       group_word   <= 1'b0;
@@ -305,13 +316,12 @@ module hy_host_parser #(
           end
 
         PARSE_PLAN:
-          if (!plan_wait) plan_wait <= 1'b1;
+          if (plan_wait != 2'd2) plan_wait <= plan_wait + 2'd1;
           else begin
-            plan_wait    <= 1'b0;
-            groups_total <= header_groups;
+            plan_wait    <= '0;
+            groups_total <= planned_groups;
             groups_sent  <= '0;
-            last_group   <= (16'(groups_ready) == 16'd1 && field != '0) ||
-                            (field == 16'd1 && groups_ready != '0);
+            last_group   <= planned_last;
             slot         <= '0;
             types        <= '0;
             parse_state  <= PARSE_HEADER;
