@@ -774,3 +774,27 @@ READS_SERVED, LOCK_WAITS       1                    65 days                  336
 A 32-bit CHAIN_READS would wrap in 21 s at four a clock, which is why the
 counters are 48 bits wide and each is sent whole in the trace rather than
 as a 24-bit value that a decoder would have to unwrap.
+
+11.5 Resources
+--------------
+
+The counter block was synthesized alone from the RTL as written, with the
+flow's settings (``synth_ecp5 -nowidelut``), and gave the cells below. A
+CCU2C holds two LUT4 of carry logic.
+
+==========================  ========  =========================================================
+Cell                        Count     Mostly
+==========================  ========  =========================================================
+LUT4                        13,008    read multiplexer, snapshot multiplexer, tap decode and sums
+CCU2C                       3,816     136 adders of 48 bits (3,264), the bank sums and CHAIN_LONGEST
+TRELLIS_FF                  16,059    148 counters and flags (7,252), their snapshot copy
+                                      (7,252), taps, pipelines and the read latch
+TRELLIS_DPR16X4             9         word queue of the serializer
+==========================  ========  =========================================================
+
+The block therefore takes about 20,600 LUTs and 16,100 flip-flops, against
+the 14,000 and 14,000 first estimated. The estimate left out that each adder
+bit of a CCU2C counts as a LUT, and that both multiplexers read every counter
+with its flag. The engine adds about 470 flip-flops of taps. The device holds
+it, with the whole design at about 48,500 of the 83,640 LUTs and 31,500
+flip-flops after synthesis (runs/release-1.1.md).

@@ -204,8 +204,12 @@ module tb_top;
   // ===========================================================================
   logic host_busy = 1'b0;
 
+  int host_waiting = 0;
+
   task automatic acquire_host();
+    host_waiting++;
     while (host_busy) @(negedge usb_clk);
+    host_waiting--;
     host_busy = 1'b1;
   endtask
 
@@ -384,6 +388,9 @@ module tb_top;
     logic [3:0] status;
     received = 0;
     if (trace_reader_on) begin
+      // The reader gives way to any other user of the host, because trace
+      // that arrives as fast as it is read would otherwise keep it busy.
+      while (host_waiting != 0) @(negedge usb_clk);
       acquire_host();
       trace_read(16, received, status);
       release_host();
