@@ -59,6 +59,8 @@ inject, inject_taken   --    inject_config_t       inject_taken pulses one clock
                                                    entry write that takes the injection
 status                 out   engine_status_t
 trace_ecc              out   trace_event_t         ERROR words, at most one a clock
+counter_events         out   counter_events_t      lane results, requests, grants and the
+                                                   dispatch hold, one register late
 =====================  ====  ====================  ========================================
 
 ``hy_hash_bank`` has the ports of the same section and the three below. Head rows
@@ -145,6 +147,15 @@ the 16,384th entry read without either (WALK_LIMIT). The result is held one
 clock in the lane and written into the queue entry of its sequence number.
 The context is free at the edge that loads that register, because the
 queue takes the register in the next clock whatever its state.
+
+Each context also keeps the bank of its bucket head (bucket bits 2:0) from the
+start. The result register carries the chain length and that bank for the
+counters. The chain length is the number of entry reads of the walk with the
+head read excluded: zero for a walk that ends at its head read, the step count
+plus one for a walk that ends at an entry read, and 16,384 at WALK_LIMIT. The
+step count and the bank are read from the context named by the crossbar a
+clock before the result returns, with the value, so the counters add no load
+to the compare and the walk-end decision of the chain-walk loop.
 
 5 Crossbar Arbitration
 ======================

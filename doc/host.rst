@@ -21,7 +21,8 @@ Block                          Clock        Function
 ``hy_host_parser``             usb          REG_READ, REG_WRITE, TRACE_READ
 ``hy_host_reg_cross``          usb, core    request and acknowledge toggles, held data
 ``hy_host_csr``                core         register map, port and board controls
-``hy_host_trace_merge``        core         six inputs and TIMESTAMP into one stream
+``hy_host_trace_merge``        core         six inputs, TIMESTAMP and snapshot words into
+                                            one stream
 ``hy_async_fifo`` (trace)      core, sram   1K x 36, 2 DP16KD
 ``hy_skid_buffer`` (capture)   sram         two words, registered ready to the trace FIFO
 ``hy_host_sram_ctrl``          sram         512K x 36 ring, OVERFLOW words
@@ -149,6 +150,17 @@ with status 1, and a request in flight when the core is reset is answered
 with status 1 when the union reset reaches the usb side. A request is never
 replayed to a core that has just left reset.
 
+A counter read (addresses 0x200 to 0x3FF) is not answered in the clock of
+the request. The CSRs pass it to the counter block through a register, the
+answer returns five clocks after the request, and the core side registers it
+and only then toggles its acknowledge. The CSRs see every request for
+exactly one clock, so a write is performed once, and no request is presented
+while an answer is awaited. The wait flag is cleared only by a core reset.
+After a usb reset alone the answer of a read already in the counter block is
+therefore waited out and dropped, and it can never answer a later request.
+The held request is sampled in the clock in which it is presented, as
+before, so the bound of the held crossing is unchanged.
+
 3.3 CSRs
 --------
 
@@ -170,7 +182,17 @@ TRACE_WRITTEN, TRACE_LEVEL       copied from clk_sram by a held-data snapshot,
                                  reset of the sram domain
 TRACE_DROPPED                    copied from clk_usb by a held-data snapshot, and
                                  cleared only by a reset of all three domains
+COUNTER_CONTROL                  a write with bit 0 or 1 set gives one
+                                 ``counter_control`` pulse in the next clock
+counter block, writes            ignored, status 2 where no counter exists
+counter block, reads             one ``counter_read`` in the next clock, and the
+                                 answer of the counter block is returned with
+                                 status 2 for an unmapped counter
 ===============================  ===============================================
+
+Because ``counter_control`` leaves the CSRs through a register, the counter
+block clears and copies in the clock after the CSRs perform the write. The
+clock of the copy is the snapshot clock of External Interface, section 5.4.
 
 4 Trace Capture
 ===============
@@ -187,6 +209,13 @@ Words of one clock therefore keep the source order above, and words of
 different clocks keep their arrival order. TIMESTAMP is due when the low
 TRACE_CONTROL[4:0] bits of the core clock count are zero. CONTROL.trace_enable
 gates every slot at the input.
+
+A snapshot word from the counter block is taken only in a clock in which the
+queue is empty, the input stage holds no word, no loss count is waiting, trace
+is enabled and the domain is out of reset. It then enters the queue at once as
+a row of its own in slot 0, so the row does not grow and no event word is
+delayed or displaced. An event word in the same clock enters the input stage
+and is written after the snapshot word.
 
 The queue is sized from the drain rate of one word a clock. A burst of B words
 over T clocks needs B - T words of storage, held in at most T rows. With 16
@@ -255,15 +284,16 @@ section 5.3. This section describes how the design meets that definition.
 5.1 Stream positions
 --------------------
 
-Every word of the stream has a weight, one for an event or TIMESTAMP word
-and the count for an OVERFLOW word. Three counters follow the stream
+Every word of the stream has a weight, one for an event, TIMESTAMP or
+snapshot word and the count for an OVERFLOW word. Three counters follow the stream
 position in that measure, modulo 2^32, as given below.
 
 ======================  =========  ==============================================
 Counter                 Clock      Counts
 ======================  =========  ==============================================
-accepted (merge)        core       every word taken into the input stage, and
-                                   every count on trace_ecc_lost
+accepted (merge)        core       every word taken into the input stage, every
+                                   snapshot word taken, and every count on
+                                   trace_ecc_lost
 sent (merge)            core       every word written to the trace FIFO, at its
                                    weight, and set to the accepted count while
                                    the core domain is in reset

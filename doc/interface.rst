@@ -400,28 +400,28 @@ COUNTER_CONTROL always reads zero.
 Every trace word is 36 bits, a 4-bit type above a 32-bit payload. The types
 are listed below. Reserved payload bits are zero.
 
-====  ===========  ============================================================
-Type  Name         Payload
-====  ===========  ============================================================
-0x0   PAD          none, fills the last readout group
-0x1   DISPATCH     [31] port, [30:28] kind (0 fragment, 1 column reset),
-                   [27:16] fragment index bits 11:0, [15:0] dispatch number
-                   bits 15:0
-0x2   INSERT       [31:29] outcome (0 found, 1 inserted, 2 table full,
-                   3 ECC error, 4 walk limit), [28] port, [27:26] zero,
-                   [25:14] local index, [13:0] code
-0x3   ROW_GROUP    [31] port, [30:24] status, [23:0] row group bits 23:0,
-                   written when a record is swapped in
-0x4   DATA_PAGE    [31] port, [30:24] status, [23:16] zero,
-                   [15:0] page index
-0x5   ERROR        [31:28] source, [27:0] detail (section 5.2)
-0x6   TIMESTAMP    core clock count bits 31:0
-0x7   OVERFLOW     number of words lost at this place in the stream
-0x9   SNAPSHOT     [31:20] snapshot number, [19:4] snapshots skipped,
-                   [3:2] zero, [1] requested, [0] cleared (section 5.4)
-0xA   COUNTER_LOW  [31:24] counter code, [23:0] counter bits 23:0
-0xB   COUNTER_HIGH [31:24] counter code, [23:0] counter bits 47:24
-====  ===========  ============================================================
+====  ============  ============================================================
+Type  Name          Payload
+====  ============  ============================================================
+0x0   PAD           none, fills the last readout group
+0x1   DISPATCH      [31] port, [30:28] kind (0 fragment, 1 column reset),
+                    [27:16] fragment index bits 11:0, [15:0] dispatch number
+                    bits 15:0
+0x2   INSERT        [31:29] outcome (0 found, 1 inserted, 2 table full,
+                    3 ECC error, 4 walk limit), [28] port, [27:26] zero,
+                    [25:14] local index, [13:0] code
+0x3   ROW_GROUP     [31] port, [30:24] status, [23:0] row group bits 23:0,
+                    written when a record is swapped in
+0x4   DATA_PAGE     [31] port, [30:24] status, [23:16] zero,
+                    [15:0] page index
+0x5   ERROR         [31:28] source, [27:0] detail (section 5.2)
+0x6   TIMESTAMP     core clock count bits 31:0
+0x7   OVERFLOW      number of words lost at this place in the stream
+0x9   SNAPSHOT      [31:20] snapshot number, [19:4] snapshots skipped,
+                    [3:2] zero, [1] requested, [0] cleared (section 5.4)
+0xA   COUNTER_LOW   [31:24] counter code, [23:0] counter bits 23:0
+0xB   COUNTER_HIGH  [31:24] counter code, [23:0] counter bits 47:24
+====  ============  ============================================================
 
 Type 0x8 is used inside the design and never appears in a response. Types
 0xC to 0xF are not used.

@@ -31,6 +31,7 @@ UNITS = [
     ("port 0",          (90, 200, 90),   lambda n: n.startswith("port[0].")),
     ("port 1",          (40, 140, 70),   lambda n: n.startswith("port[1].")),
     ("host",            (200, 110, 220), lambda n: n.startswith("host.")),
+    ("counters",        (230, 120, 160), lambda n: n.startswith("counters.")),
     ("top",             (200, 200, 200), lambda n: True),
 ]
 

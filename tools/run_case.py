@@ -65,7 +65,7 @@ def rtl_sources():
     files = ["rtl/pkg/hythe_tables_pkg.sv", "rtl/pkg/hythe_pkg.sv"]
     files += sorted(glob.glob("rtl/lib/*.sv", root_dir=ROOT))
     units = []
-    for folder in ("port", "engine", "core", "host"):
+    for folder in ("port", "engine", "core", "host", "counters"):
         units += glob.glob(f"rtl/{folder}/*.sv", root_dir=ROOT)
     files += sorted(units)
     files += sorted(glob.glob("rtl/top/*.sv", root_dir=ROOT))

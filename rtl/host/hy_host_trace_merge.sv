@@ -54,9 +54,14 @@ module hy_host_trace_merge
 
   assign timestamp_due = ((cycle_count & ((32'd1 << trace_period) - 32'd1)) == '0);
 
+  // Slot 0 is filled only at the queue input, so it is loaded with zero here.
+  // Left unloaded, synthesis takes it as undefined, and the compares of the
+  // whole valid vector below then fold to a constant.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) arriving <= '0;
     else begin
+      arriving.valid[0] <= 1'b0;
+      arriving.word[0]  <= '0;
       for (int i = 0; i < 6; i++) begin
         arriving.valid[i+1] <= trace_enable && events[i].valid;
         arriving.word[i+1]  <= {events[i].kind, events[i].payload};
