@@ -158,8 +158,10 @@ exactly one clock, so a write is performed once, and no request is presented
 while an answer is awaited. The wait flag is cleared only by a core reset.
 After a usb reset alone the answer of a read already in the counter block is
 therefore waited out and dropped, and it can never answer a later request.
-The held request is sampled in the clock in which it is presented, as
-before, so the bound of the held crossing is unchanged.
+The held request is first captured into core registers two clocks after
+its toggle reaches clk_core, and the CSRs decode the captured copy in the
+next clock. The crossing therefore ends on named registers, whose route the
+held-crossing entry bounds by the handshake.
 
 3.3 CSRs
 --------
