@@ -394,6 +394,12 @@
       in_progress = send_active;
       finished    = 1'b0;
 
+      // snapshot words only into idle merge clocks
+      if (`TB_TRACE_MERGE.snapshot_take
+          && (`TB_TRACE_MERGE.row_write != `TB_TRACE_MERGE.row_read
+              || `TB_TRACE_MERGE.arriving.valid != '0 || `TB_TRACE_MERGE.lost != '0))
+        counter_fail("snapshot word taken in a clock with a row queued or another word entering");
+
       // words taken in this clock belong to the send in progress
       if (`TB_TRACE_MERGE.snapshot_take) begin
         if (!send_active) begin
