@@ -353,15 +353,20 @@ The snapshots are predicted from the rules of External Interface, section 5.4,
 with CYCLE_COUNT and the snapshot period taken from the block's inputs,
 CYCLE_COUNT required to step by one a clock. A send is in progress from the
 clock after its copy up to and including the clock in which the merge takes
-its last word. The section leaves three cases open, which are taken as
-follows.
+its last word. The skipped count of a SNAPSHOT word is fixed at its copy,
+and a copy whose SNAPSHOT word was never produced hands its count on to the
+next copy. The section leaves two cases open, which are taken as follows.
 
 * A period due in the clock of the last take is skipped, because the send is
   still in progress.
 * A COUNTER_CONTROL write, or the trace disabled, in the clock of the last
   take loses no word, so the snapshot sent is whole and not skipped.
-* A snapshot skipped in the clock in which a SNAPSHOT word is taken counts in
-  the next SNAPSHOT word.
+
+A snapshot word taken in a clock in which the merge holds a queued row, or
+in which an event word or a loss count enters, is a failure. With the queue
+check removed from ``snapshot_take`` in a scratch copy of the RTL, case
+top_counter_snapshot failed on this check 2,447 times, so it was seen to
+fail once.
 
 ``snapshot_copy`` must be high exactly in the clocks where a copy is due.
 Every word that the merge takes (``snapshot_valid`` and ``snapshot_take``)

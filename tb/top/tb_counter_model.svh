@@ -160,6 +160,8 @@
   int     send_skipped      = 0;
   int     sent_count        = 0;
   int     skip_pending      = 0;
+  int     copy_skipped      = 0;
+  bit     header_produced   = 1'b1;
   longint last_sent_copy    = -1;
   longint last_clear        = -1;
   int     copies_seen       = 0;
@@ -302,9 +304,11 @@
         for (int context_index = 0; context_index < WALK_CONTEXTS; context_index++)
           walk_open[lane][context_index] = 1'b0;
       end
-      send_active    = 1'b0;
-      sent_count     = 0;
-      skip_pending   = 0;
+      send_active     = 1'b0;
+      sent_count      = 0;
+      skip_pending    = 0;
+      copy_skipped    = 0;
+      header_produced = 1'b1;
       last_sent_copy = -1;
       latch_known    = 1'b0;
       read_address.delete();
@@ -410,11 +414,11 @@
             counter_fail("snapshot word taken while not offered");
           if (send_index == 0) begin
             send_number  = sent_count % 4096;
-            send_skipped = skip_pending;
+            send_skipped = copy_skipped;
             if (counter_fault == "header" && copies_seen > 1) send_skipped++;
             sent_count++;
-            skip_pending   = 0;
-            last_sent_copy = send_copy_clock;
+            header_produced = 1'b1;
+            last_sent_copy  = send_copy_clock;
             record_snapshot();
           end
           if (`TB_TRACE_MERGE.snapshot_word !== expected_snapshot_word(send_index))
@@ -467,6 +471,13 @@
         send_copy_clock = counter_clock;
         send_requested  = write;
         send_cleared    = last_sent_copy < 0 || last_clear >= last_sent_copy;
+
+        // The skipped count is fixed at the copy. A copy whose SNAPSHOT word
+        // was never produced hands its count on to this one.
+        copy_skipped    = skip_pending + (header_produced ? 0 : copy_skipped);
+        if (copy_skipped > SKIPPED_MAX) copy_skipped = SKIPPED_MAX;
+        skip_pending    = 0;
+        header_produced = 1'b0;
         copies_seen++;
         check_unit_sums(live, $sformatf("at the snapshot of clock %0d", counter_clock));
       end
