@@ -792,9 +792,10 @@ TRELLIS_FF                  16,059    148 counters and flags (7,252), their snap
 TRELLIS_DPR16X4             9         word queue of the serializer
 ==========================  ========  =========================================================
 
-The block therefore takes about 20,600 LUTs and 16,100 flip-flops, against
-the 14,000 and 14,000 first estimated. The estimate left out that each adder
-bit of a CCU2C counts as a LUT, and that both multiplexers read every counter
-with its flag. The engine adds about 470 flip-flops of taps. The device holds
-it, with the whole design at about 48,500 of the 83,640 LUTs and 31,500
-flip-flops after synthesis (runs/release-1.1.md).
+The block therefore takes about 20,600 LUTs and 16,100 flip-flops, against the
+14,000 and 14,000 first estimated. The estimate left out that each adder bit
+of a CCU2C counts as a LUT, and that both multiplexers read every counter with
+its flag. The engine adds about 230 flip-flops for the event taps and for the
+walk length and head bank that each lane keeps. The device holds it, with the
+whole design at about 48,600 of the 83,640 LUTs and 31,600 flip-flops after
+synthesis (runs/release-1.1.md).

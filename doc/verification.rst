@@ -777,8 +777,9 @@ bad_tree_changed     the commit differs at the end of the run
 8 Planted Faults
 ================
 
-``make mutants``, the last step of ``make ci-test``, plants each fault of two
-tables in its own copy of the tracked files under ``build/mutants`` and runs
+``make mutants``, which ``make ci-test`` runs beside the unit testbenches,
+plants each fault of two tables in its own copy of the tracked files under
+``build/mutants`` and runs
 the make target of its row there. The run passes only when every live fault
 makes its target fail. Both tables are run by ``tools/mutants.py``.
 
@@ -831,6 +832,23 @@ D001  ``hy_retire_queue.sv``, lock         write trackers left out of the lock  
                                            retirement instead of at the head
                                            write-done
 ====  ===================================  ========================================  ===========  ===============
+
+The rows added with the counters gave the results below, in ``make
+ci-test`` on commit 8edbbb0 while four routing runs shared the machine, and
+for M006 in ``tools/mutants.py run --only M006`` on commit de2e63c.
+
+====  ===================================  ========================================  =============  ===============
+ID    Line                                 Fault                                     Target         Result
+====  ===================================  ========================================  =============  ===============
+M006  ``hy_counter_taps.sv``, bank bin     ``+`` to ``-`` in the unit index, so the  test-counters  caught, 36 s
+      step                                 bank bins land on other units
+D002  ``hy_retire_queue.sv``, as D001      lock released at retirement               tb-lock        caught, 773 s
+D010  ``hy_counter_snapshot.sv``, send     a write no longer stops a send            test-counters  caught, 41 s
+      stop
+D011  ``hy_counter_cell.sv``, clear        a clear keeps the events of its clock     test-counters  caught, 41 s
+D012  ``hy_counter_read.sv``, read value   a saturated counter reads its wrapped     test-counters  caught, 41 s
+                                           value
+====  ===================================  ========================================  =============  ===============
 
 D001 is the early lock release that, before the lock scoreboard of the
 engine testbench, only the pipeline protocol model caught. The engine

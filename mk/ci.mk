@@ -5,8 +5,8 @@
 CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-check \
              test-model cases-check
 CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short tb-faults \
-             synth
-CI_IMAGE  := pack mutants
+             synth mutants
+CI_IMAGE  := pack
 CI_JOBS   ?= 6
 
 .PHONY: ci-test ci-checks ci-units ci-image doc-check io-budget-check mutants
@@ -14,8 +14,9 @@ CI_JOBS   ?= 6
 # =============================================================================
 # Stages
 # =============================================================================
-# The unit testbenches, the top-level testbench and synthesis are independent,
-# so they run side by side. Each writes under its own build folder.
+# The unit testbenches, the top-level testbench, synthesis and the planted
+# faults are independent, so they run side by side. Each writes under its own
+# build folder, and every planted fault runs in a copy of the tree.
 ci-checks:
 	@set -e; for step in $(CI_CHECKS); do \
 	  echo "=== $$step"; $(MAKE) --no-print-directory $$step; done

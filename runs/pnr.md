@@ -1,5 +1,47 @@
 # Full-size place and route
 
+## Release 1.1
+
+The counters added about 21,000 LUTs and 16,500 flip-flops, and the first
+full runs showed two faults that were fixed before the release.
+
+The first netlist (85c7a847b228) met every clock on seed 1, but it held no
+snapshot path at all. Slot 0 of the merge's input stage was never loaded,
+synthesis took it as undefined, and the compare of the whole valid vector in
+`snapshot_take` folded to zero, so the serializer and the 7,252 flip-flops of
+the snapshot copy were removed. The slot is now loaded with zero
+(netlist 2d58bf1e3310, 36,695 LUT4 and 31,480 flip-flops).
+
+That netlist was then placed with and without a region for the counter block.
+Without one, the counters spread between the host, the ports and the
+sequencer, and a different clock failed on each seed.
+
+| Run | Counters region | Seed | clk_core | clk_sram | clk_tx | clk_usb | rgmii0_rxc | rgmii1_rxc |
+|-----|-----------------|-----:|---------:|---------:|-------:|--------:|-----------:|-----------:|
+| a | none | 1 | 56.70 | 111.66 | 146.24 | 98.82 fail | 131.79 | 123.52 fail |
+| c | none | 11 | 59.05 | 94.47 fail | 148.35 | 105.23 | 110.84 fail | 143.10 |
+| d | none | 23 | 59.40 | 93.85 fail | 138.52 | 82.93 fail | 137.17 | 139.06 |
+| f | X 0 to 100, Y 0 to 45 | 1 | 61.89 | 132.03 | 144.80 | 96.21 fail | 135.81 | 140.04 |
+
+A region made of the top band and the bottom band together could not be
+legalized ("Unable to find legal placement"), a region of the top 34 rows
+placed at an estimate of 42.69 MHz on clk_core and was stopped, and two runs
+with `--router router2` still had 2,759 and 3,894 overused wires after about
+20 minutes and were stopped. With region f only clk_usb missed. Its path ran
+from the parser's group plan through a ten-level compare into the group
+count, with 3.91 ns of logic:
+
+```
+Info: 3.91 ns logic, 6.48 ns routing
+Info: Max frequency for clock '$glbnet$clk_usb': 96.21 MHz (FAIL at 100.00 MHz)
+```
+
+The plan now registers the clamped group count a clock before it loads it,
+and region f became the counters region of `flow/floorplan.py`. On that
+netlist (cf9953cfc75c) the committed seed and seeds 11 and 37 met every clock,
+and seed 23 missed rgmii0_rxc at 115.15 MHz (known issue K31). The release
+run of the same netlist gave the same figures (runs/release-1.1.md).
+
 ## Release 1.0
 
 The place and route of release 1.0 was run by `make release` on a fresh clone
