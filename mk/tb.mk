@@ -68,6 +68,7 @@ tb-lock: tb-build
 # receive clock is held at its offset without drift, which is the worst case.
 TB_RATE_DUMPS   := $(TB_BUILD)/rate
 TB_RATE_WALL    := 7200
+TB_RATE_JOBS    ?= 4
 TB_RATE_GEN     := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
 TB_RATE_CORNERS := rate_long_p200_p200 rate_long_m200_p200 rate_long_m200_m200 rate_long_p200_m200
 TB_RATE_COUNT   := 8
@@ -77,10 +78,16 @@ tb-rate:
 	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS) rate_oldest
 	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
 	$(TB_RUN) --build-only --rate
+	@mkdir -p $(TB_RATE_DUMPS)
+	@ls -d $(TB_RATE_CASES)/*/ | xargs -P $(TB_RATE_JOBS) -n 1 sh -c \
+	  'name=$$(basename $$1); $(TB_RUN) $$1 --dump $(TB_RATE_DUMPS)/$$name \
+	     --wall $(TB_RATE_WALL) --rate --plusarg drift_ppm=0 > $(TB_RATE_DUMPS)/$$name.log 2>&1; \
+	   echo $$? > $(TB_RATE_DUMPS)/$$name.status' tb_rate_case || true
 	@failed=0; cases=0; for case_dir in $(TB_RATE_CASES)/*/; do \
-	  cases=$$((cases + 1)); \
-	  $(TB_RUN) $$case_dir --dump $(TB_RATE_DUMPS)/$$(basename $$case_dir) \
-	    --wall $(TB_RATE_WALL) --rate --plusarg drift_ppm=0 || failed=$$((failed + 1)); \
+	  cases=$$((cases + 1)); name=$$(basename $$case_dir); \
+	  cat $(TB_RATE_DUMPS)/$$name.log 2>/dev/null; \
+	  if [ "$$(cat $(TB_RATE_DUMPS)/$$name.status 2>/dev/null || echo none)" != 0 ]; then \
+	    failed=$$((failed + 1)); fi; \
 	done; \
 	echo "tb-rate: $$failed of $$cases cases failed"; \
 	test $$cases -eq $(TB_RATE_COUNT) -a $$failed -eq 0

@@ -100,10 +100,10 @@ def run_tool(command, log, timeout, cwd=None, env=None):
 # Builds
 # =============================================================================
 def build_verilator(coverage=False, extra_sources=(), defines=()):
-    # The scenario tasks are inlined into one coroutine that g++ takes about
-    # ten minutes to compile with optimization, so only the full-length rate
-    # build, whose runs are long, is optimized.
-    optimization = "-O1" if "TB_RATE_MONITOR" in defines else "-O0"
+    # The scenario tasks are inlined into one coroutine that g++ took more
+    # than an hour to compile with optimization once the counter checks were
+    # added, so every build, the full-length rate build too, is unoptimized.
+    optimization = "-O0"
     rtl = rtl_sources()
     tb = [TB_DIR / name for name in TB_COMMON] + [TB_DIR / "tb_binds.sv"]
     sources = list(rtl) + list(extra_sources) + tb
