@@ -133,12 +133,14 @@ or accepts them as given below.
   clock with a due period or a write.
 * A write in a clock with a due period while trace is disabled could count
   one skip or two, so the testbench never drives it.
-* A skip that falls between a copy and the taking of its SNAPSHOT word may be
-  counted in that word or in the next. The testbench keeps the running sum of
-  the reported counts as a range and requires every SNAPSHOT word to fit it.
-  A run that stops its traffic and sends one more snapshot closes the range.
-* No latency is given from a copy to its SNAPSHOT word. The testbench allows
-  16 clocks.
+* A skip that falls between a copy and the taking of its SNAPSHOT word
+  counts in the next word, because the External Interface now fixes the
+  skipped count at the copy. The testbench was written while this was open,
+  so it still keeps the running sum of the reported counts as a range and
+  requires every SNAPSHOT word to fit it, which accepts the fixed rule but
+  does not require it. The top-level testbench checks the exact rule.
+* The specification offers the SNAPSHOT word in the fourth clock after the
+  copy. The testbench allows 16 clocks.
 
 2.5 Faults
 ----------
@@ -215,20 +217,14 @@ from the start, and it now requires a whole counter of all ones.
 2.6 Results
 -----------
 
-On the RTL as merged for this testbench, ``make test-counters`` fails on two
-rules of the snapshot words, and passes every other check. The testbench
-passes on seeds 1 to 9 with both rules mended in a local copy of the RTL.
-
-* After the SNAPSHOT word is taken, no counter word is ready for two clocks,
-  because the SNAPSHOT word is offered in the clock after the copy while the
-  first counter word needs three more clocks to reach the word queue. A
-  snapshot taken in every clock therefore takes 299 clocks, against the 297
-  of Hythe Dictionary Unifier Prototype: Specification, section 11.4.
-* The skipped field of a SNAPSHOT word that waits for the merge counts up
-  when a period falls due, so the word changes before it is taken, against
-  the port rule of the same document, section 9.6 (held until taken). The
-  count stays exact, because a skip after the word is taken goes into the
-  next SNAPSHOT word.
+On the RTL first written for this testbench, ``make test-counters`` failed on
+two rules of the snapshot words, and passed every other check. After the
+SNAPSHOT word was taken, no counter word was ready for two clocks, so a
+snapshot taken in every clock took 299 clocks. The skipped field of a waiting
+SNAPSHOT word counted up when a period fell due, so the word changed before it
+was taken. The SNAPSHOT word now waits for the first counter word, and its
+skipped count is fixed at the copy (External Interface, section 5.4), and the
+testbench passes on seeds 1 to 6.
 
 2.7 Make target
 ---------------

@@ -8,9 +8,11 @@ Hythe Prototype: Design Review Record
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding was shown with a concrete failing
 case, and the plan was changed before the RTL was written. A second reading
-of the plan against the requirements gave the findings of section 3. The last
-column names the test or run that covers each finding and its result at
-release 1.0 (commit 5e8ea67, runs/release-1.0.md).
+of the plan against the requirements gave the findings of section 3, and the
+review of the lane and bank counters gave those of section 4. The last column
+names the test or run that covers each finding and its result at release 1.0
+(commit 5e8ea67, runs/release-1.0.md) or, for the counters, at release 1.1
+(commit 5f6200b, runs/release-1.1.md).
 
 2 First Review
 ==============
@@ -100,4 +102,40 @@ S5    A walk that ended in an uncorrectable error         high      ECC_ERROR an
       value already present.                                                                                            ecc_walk_no_insert in ``make test-engine`` and case
                                                                                                                         top_ecc_inject (a double-bit error fails two row groups
                                                                                                                         and the value gets no second code): pass at release 1.0.
+====  ==================================================  ========  ==================================================  ==========================================================
+
+4 Counter Review
+================
+
+The lane and bank counters were reviewed in the same way before their
+interface was fixed, by a reviewer who had only the requirements and the
+plan with its counter section. The findings are listed in the table below,
+and each was fixed in the plan before the RTL was written.
+
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.1
+====  ==================================================  ========  ==================================================  ==========================================================
+C1    Snapshot words offered whenever the merge queue     high      A snapshot word enters the queue only in a clock    The top-level testbench fails any snapshot word taken in a
+      had room raised its load from about 0.6 to 1.0                in which the queue is empty and no other word       clock with a row queued or another word entering.
+      words a clock during a 300-word snapshot, so                  enters.                                             ``make release``, part tb-rate: snapshots at the default
+      INSERT words were lost to OVERFLOW and an                                                                         period, no lost trace word and the decode equal to the
+      ordinary run no longer decoded.                                                                                   model at the four offset corners: pass at release 1.1.
+C2    Counters sent as 24-bit values could not be         high      Every counter is sent whole as two 24-bit words     ``make test-counters`` (every snapshot word against its
+      unwrapped after a clear, a core reset or a gap                behind a SNAPSHOT word with a number, a skipped     copy, header fields included) and ``make tb-short`` cases
+      longer than one wrap, and a lane's CHAIN_READS                count and a cleared flag.                           top_counter_clear, top_counter_snapshot and
+      passes 2^24 in about 1.1 s.                                                                                       top_first_counter, with every snapshot decoded and
+                                                                                                                        compared with the testbench's own counts: pass at release 1.1.
+C3    The logic estimate of 3,000 to 6,000 LUTs was too   medium    Estimate derived again from the RTL, and one        Resource figures in the specification, section 11.5, the
+      low, because 148 counters of 48 bits need about               counter block placed in its own region behind       counters region of flow/floorplan.py, and ``make
+      7,100 LUTs of adders alone, and counters beside               registered event taps. CHAIN_LONGEST is 15 bits.    release`` with every clock at least 5 % above its target
+      the lanes and banks would fill the walk-loop                                                                      on the committed seed: 6.4 % or more above each clock
+      region.                                                                                                           at release 1.1.
+C4    A COUNTER_CONTROL write during a send copied the    low       The write stops the send, counts it as skipped,     ``make test-counters`` (writes and periods during a send)
+      counters again, so one snapshot mixed two copies              and takes its own copy and clear in one clock.      and case top_counter_snapshot (two writes during a send),
+      and its lane and bank sums differed by up to 59                                                                   with the lane and bank sums checked in every snapshot:
+      walks.                                                                                                            pass at release 1.1.
+C5    The model could not predict LOCK_WAITS, which       low       The testbench counts CONFLICTS, READS_SERVED and    The testbench's own counts of every counter in every case
+      grows with every crossbar refusal met by the first            LOCK_WAITS itself, and the model predicts the       of ``make tb-short``, and the bank chain counters against
+      walk, nor the chain counters when a clear falls               chain counters of the banks only where no clear     the model in one_bucket, lane_split, full_table and
+      inside the traffic.                                           falls inside the traffic.                           top_ecc_inject: pass at release 1.1.
 ====  ==================================================  ========  ==================================================  ==========================================================

@@ -18,8 +18,9 @@ K1    Out-of-context margin of the port clocks      target      The port alone r
                                                                 (runs/ooc-port.md, run 12). The block RAM output, the cause of the earlier
                                                                 miss, now passes the DP16KD output register. The remaining limits are logic
                                                                 depth in the transmit frame sequencer (seed 2) and in the receive
-                                                                write-address and drop-flag logic (seed 1). In the full design both clocks
-                                                                meet 125 MHz on all four seeds (runs/release-1.0.md).
+                                                                write-address and drop-flag logic (seed 1). In the full design of release 1.1
+                                                                clk_tx meets 125 MHz on all four seeds, and the receive clocks meet it on
+                                                                three (K31, runs/release-1.1.md).
 K6    PHY transmit delay assumed off                board       TXC leaves the device 90 degrees after the data, so the PHY must run with
                                                     assumption  its internal receive delay on and its transmit delay off (doc/interface.rst
                                                                 section 7.3). The PHY model stores its transmit delay bit without acting on
@@ -33,22 +34,12 @@ K9    Protocol models are small                     unchecked   The Murphi model
                                                                 buckets and a queue of two. They leave out five contexts a lane, the real
                                                                 read latency, the walk limit, and more than one uncorrectable read, and they
                                                                 do not check arbiter starvation (doc/protocol_models.rst).
-K10   Lock rule checked in one testbench            weakness    The early release of a bucket lock is caught by the lock scoreboard of the
-                                                                engine testbench and by directed fault D001, but the top-level bank
-                                                                scoreboard does not check the lock rule, so the full design relies on the
-                                                                engine testbench for it.
-K11   Insertion rate margin                         weakness    The worst mix, found values from the oldest quarter of a 93 to 97 % full
-                                                                table, is the case rate_oldest of make tb-rate. It carried 0.682 values a
-                                                                flowing clock in its last phase against 0.59 needed (16 % margin), with
-                                                                every translation lane at 58.86 % over its data phases (runs/rate.md
-                                                                section 6). It was run once on its own, on one seed at +200 ppm on both
-                                                                ports, and not yet inside a release.
-K13   Bounds of the held crossings                  unchecked   The register response crossing from clk_usb into clk_core has 9.48 ns of
-                                                                routed delay on the committed seed and up to 9.80 ns on the other seeds,
-                                                                against the 10 ns period (runs/release-1.0.md). It is checked against a
-                                                                bound of 20 ns that is derived by hand from the two-flop handshake in
-                                                                flow/held_crossings.txt, and a simulation assertion checks that the request
-                                                                is held. The DOMAIN_RESET routes into the tx and sram reset synchronizers
+K13   Bounds of the held crossings                  unchecked   The register request crossing from clk_usb into clk_core now ends on the
+                                                                capture registers of hy_host_reg_cross and has 1.95 ns of routed delay on
+                                                                the committed seed and up to 2.92 ns on the others (runs/release-1.1.md).
+                                                                It is checked against a bound of 20 ns that is derived by hand from the
+                                                                two-flop handshake in flow/held_crossings.txt, and a simulation assertion
+                                                                checks that the request is held. The DOMAIN_RESET routes into the tx and sram reset synchronizers
                                                                 are bounded by 32 ns from the two core clocks for which each bit keeps its
                                                                 level, which an assertion in hy_host_csr checks. No tool derives these
                                                                 bounds.
@@ -57,17 +48,18 @@ K14   Hold checks                                   unchecked   nextpnr prints h
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per
                                                                 port, because the reason of some drops (a UDP length under 32, say) can be
                                                                 taken either as filtered or as short.
-K16   LUT use against the estimate                  note        Synthesis of release 1.0 uses 23,499 LUT4, 2,000 carry cells and 259 LUT-RAM
-                                                                blocks against the 51,000 LUTs estimated, and 143 DP16KD against 148 (30,159
-                                                                logic cells placed, runs/release-1.0.md). The estimates were neither padded
-                                                                nor cut to. The hash banks alone take more than their line because every
-                                                                bank has its own SECDED logic.
-K18   Lane and bank counters not built              not built   The chain-length and conflict counters of every lane and bank, readable on
-                                                                the register bus and emitted as trace words, are later work and are not in
-                                                                this design.
+K16   LUT use against the estimate                  note        Synthesis of release 1.1 uses 36,821 LUT4, 5,865 carry cells and 273 LUT-RAM
+                                                                blocks, and 143 DP16KD against the 148 estimated (runs/release-1.1.md). The
+                                                                units of the first plan take 23,499 LUT4 and 2,000 carry cells against the
+                                                                51,000 LUTs estimated. The counter block takes about 20,600 LUTs and 16,100
+                                                                flip-flops against the 14,000 and 14,000 of its plan, because every carry
+                                                                bit counts as a LUT and both multiplexers read every counter with its flag
+                                                                (doc/specification.rst section 11.5). The estimates were neither padded nor
+                                                                cut to. The hash banks alone take more than their line because every bank
+                                                                has its own SECDED logic.
 K21   Translation lane load margin                  weakness    Each translation lane carries 58.83 to 58.86 % of the core clocks over every
                                                                 data phase at line rate, against the 60 % of the requirements, at all four
-                                                                clock-offset corners (runs/release-1.0.md). Every page takes 362 busy clocks
+                                                                clock-offset corners and with snapshots on (runs/release-1.1.md). Every page takes 362 busy clocks
                                                                 a lane, so the 1.1-point margin is set by the page format, and any added
                                                                 clock a page or a stall of the data feed would use it up.
 K22   Trace stream positions across resets          weakness    The exact loss count rests on stream positions that survive the reset of
@@ -99,28 +91,63 @@ K26   Release summary inputs                        weakness    tools/release_su
 K27   PHY model wiring                              note        MDC and MDIO reach the PHY models through hierarchical assignments in
                                                                 tb/top/tb_dut.svh rather than through ports of the model instances.
                                                                 Verilator and Icarus both accept them.
-K28   Counter checks without their record           failing     The top-level testbench writes counters.json in every Verilator run, and
-                                                    test        every case of make tb-short passes the counter checks. The Icarus and
-                                                                netlist builds keep no own counts, because they have no design internals,
-                                                                so they write no counters.json and tools/check_run.py fails them on that
-                                                                one check. make tb-rate and make coverage have not been run with the
-                                                                counters yet.
-K29   Unknown trace state in the four-state run     failing     make tb-icarus fails on short_frames since the counter RTL was added. The
-                                                    test        SRAM CE_N, WE_N and OE_N pins are unknown from the first check at 5 us, and
-                                                                the first TRACE_READ header carries an unknown group count. A probe on
-                                                                the Icarus image shows the first snapshot copy at CYCLE_COUNT 0, then
-                                                                header_pending of hy_counter_snapshot unknown one clock later, because
-                                                                snapshot_take reads an arriving valid bit of the trace merge that is
-                                                                unknown (trace_drop of port 0). snapshot_take, header_pending and
-                                                                snapshot_valid form a loop, so the unknown stays. The same run on the
-                                                                RTL before the counters passes (530 checks, 93 s).
+K28   Counter checks in the four-state and netlist  unchecked   The Icarus and netlist builds have no design internals, so they keep no own
+      runs                                                      counts and write no counters.json. tools/check_run.py notes this and skips
+                                                                the counter checks there, as it does for the trace loss count. The snapshot
+                                                                words of those runs are still decoded with the rest of the trace.
 K30   Counter checks not seen to fail               unchecked   The check that a walk result follows its walk end by one clock, the step of
                                                                 CYCLE_COUNT, the eight-clock limit of a counter read and the check of a
                                                                 snapshot word taken while none is offered have not been shown to fail on a
-                                                                bad input (doc/verification.rst section 9.3).
+                                                                bad input (doc/verification.rst section 9.3). The counter unit testbench
+                                                                accepts a skip counted in either of two SNAPSHOT words, so only the
+                                                                top-level testbench checks that the count is fixed at the copy
+                                                                (doc/counters.rst section 2.4).
+K31   Seed 23 misses rgmii0_rxc                     target      On release 1.1 seed 23 reaches 115.15 MHz on rgmii0_rxc against 125.025. The
+                                                                path runs from the receive MAC to the write enable of the length queue of
+                                                                port 0 with 7.18 ns of its 8.68 ns in routing. The committed seed and seeds
+                                                                11 and 37 meet every clock (runs/release-1.1.md).
+K32   Thin clk_usb margin on seed 11                weakness    Seed 11 meets clk_usb at 101.94 MHz, 1.9 % above its target, while the
+                                                                committed seed keeps 9.3 % (runs/release-1.1.md).
+K33   Snapshot send without idle slots              weakness    A snapshot word enters the merge only in an idle clock (design review C1), so
+                                                                with a trace word every clock, as with a timestamp every core clock, a send
+                                                                waits without bound and every period that falls due meanwhile counts as
+                                                                skipped. The testbench's trace reader gives way to other host commands for
+                                                                the same reason, because trace that arrives as fast as it is read keeps the
+                                                                bridge busy.
+K34   Tap sum stage warnings                        note        Yosys warns that four local variables of the sum stage of hy_counter_taps
+                                                                have no asynchronous load value, because they are declared inside a block
+                                                                with an asynchronous reset. They hold only values of the same clock, and the
+                                                                unit and top-level testbenches pass on the RTL. A form without the warnings
+                                                                was written but not placed and routed before the release, so it is not in.
 ====  ============================================  ==========  ============================================================================
 
-2 Closed at Release 1.0
+2 Closed at Release 1.1
+=======================
+
+The items below were open at release 1.0 and were settled by the run or test
+that is named beside each.
+
+====  ============================================  ==========  ============================================================================
+ID    Item                                          Kind        Settled by
+====  ============================================  ==========  ============================================================================
+K10   Lock rule checked in one testbench            weakness    The top-level bank scoreboard fails a walk that starts while its bucket is
+                                                                locked and a head read without the bucket's lock, and directed fault D002,
+                                                                the fault of D001 run against it by make tb-lock, is caught in CI.
+K11   Insertion rate margin                         weakness    The worst mix is case rate_oldest of make tb-rate and ran in make release.
+                                                                It carried 0.682 values a flowing clock in its last phase against 0.59
+                                                                (16 % margin), with every translation lane at 58.86 % over its data phases
+                                                                (runs/release-1.1.md).
+K18   Lane and bank counters not built              not built   The counters are built, readable on the register bus and sent as trace
+                                                                snapshots (doc/interface.rst sections 4.4 and 5.4). make test-counters, the
+                                                                counter cases of make tb-short and the rate runs check them, and the image
+                                                                meets every clock on the committed seed (runs/release-1.1.md).
+K29   Unknown trace state in the four-state run     failing     Since the SNAPSHOT word waits for the first counter word, snapshot_valid no
+                                                    test        longer feeds back through header_pending, and make tb-icarus passes on
+                                                                short_frames with no unknown control output (runs/release-1.1.md). The
+                                                                unknown arriving bit that the probe found was not traced further.
+====  ============================================  ==========  ============================================================================
+
+3 Closed at Release 1.0
 =======================
 
 The items below were open before release 1.0 and were settled by the run or

@@ -635,9 +635,9 @@ tb-lock       runs lane_split alone, the top-level target of the directed fault
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
-              the worst mix ``rate_oldest`` among them, with the rate checks
-              (insertion rate, translation lane load, no PAUSE, no receive
-              overflow), outside CI
+              the worst mix ``rate_oldest`` among them, four at a time, with
+              the rate checks (insertion rate, translation lane load, no
+              PAUSE, no receive overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
               with the four-state checks (section 4.1)
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
@@ -702,7 +702,7 @@ tb-icarus    ``make tb-icarus``
 model        ``make model``
 ===========  ====================================================  ===================
 
-Each routing run takes one core, a few GB and about 20 minutes, and the four
+Each routing run takes one core, a few GB and 40 to 48 minutes, and the four
 run at once. A part that needs the output of another runs only if that part
 passed. The synthesis, routing, bitstream and picture outputs stay in the
 folders named by the content of their inputs, so a second release of the same
@@ -916,30 +916,35 @@ together, so that fault is caught at the top level alone.
 9.1 Results
 -----------
 
-The release runs of commit 5e8ea67 (release 1.0) were made by one ``make
-release`` on a fresh clone (runs/release-1.0.md). The results of that run and
-of the other runs of the test plan are given below.
+The release runs of commit 5f6200b (release 1.1) were made by one ``make
+release`` on a fresh clone (runs/release-1.1.md), as were those of release 1.0
+(runs/release-1.0.md). The results of the release 1.1 run and of the other
+runs of the test plan are given below.
 
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make release           Passed with no failure. Every part below ran in it, and all four
-                       seeds met every clock with no crossing over its bound. Two
-                       earlier full runs, on commits 4675130 and de94845, are
-                       described in the release record.
-make coverage          96.8 % of the Verilator line coverage points of the RTL (2,174
-                       of 2,246) in the release run, with every case passing.
+make release           Passed with no failure. Every part below ran in it. The
+                       committed seed and seeds 11 and 37 met every clock, seed 23
+                       missed rgmii0_rxc, and no crossing was over its bound. An
+                       earlier full run on commit de2e63c, whose rate model did not
+                       compile within its hour, is described in the release record.
+make coverage          97.2 % of the Verilator line coverage points of the RTL (2,498
+                       of 2,569) in the release run, with every case passing.
                        Verilator counts statement blocks, not every source line.
-make tb-rate           All seven rate cases passed in the release run, the ordinary-
-                       overlap column at all four clock-offset corners among them.
-                       Every translation lane carried 58.83 to 58.86 % of the core
-                       clocks over each data phase.
+make tb-rate           All eight rate cases passed in the release run, the ordinary-
+                       overlap column at all four clock-offset corners and the worst
+                       mix among them, with snapshots at the default period and no
+                       OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
+                       of the core clocks over each data phase.
 make tb-gate           short_frames passed on the synthesized netlist in the release
-                       run, after the ODDRX1F model was corrected (section 9.2).
+                       run.
 make tb-icarus         short_frames passed in the release run with no unknown control
                        output.
-make tb-short          All 30 cases passed, six at a time (section 7.2), in CI on the
-                       release commit.
+make tb-short          All 34 cases passed, six at a time (section 7.2), in
+                       ``.ci/run`` on commit 8672f11, whose RTL and testbench are
+                       those of the release.
+make test-counters     Passed on seeds 1 to 6, and in CI on seed 1.
 =====================  ================================================================
 
 Before the release target was run in full, a run limited to the parts

@@ -40,7 +40,8 @@ The plan now registers the clamped group count a clock before it loads it,
 and region f became the counters region of `flow/floorplan.py`. On that
 netlist (cf9953cfc75c) the committed seed and seeds 11 and 37 met every clock,
 and seed 23 missed rgmii0_rxc at 115.15 MHz (known issue K31). The release
-run of the same netlist gave the same figures (runs/release-1.1.md).
+run of the same netlist gave the same figures (runs/release-1.1.md), and the
+placement of its committed seed is in `pnr-placement.png`.
 
 ## Release 1.0
 
@@ -48,8 +49,8 @@ The place and route of release 1.0 was run by `make release` on a fresh clone
 of commit 5e8ea67, with the static placer, the pre-place floorplan of
 `flow/floorplan.py` and no allow-fail or allow-unconstrained option. Every
 seed meets every clock with no hold violation reported and no crossing bus
-over its bound. The full record is runs/release-1.0.md, and the placement
-of the committed seed is in `pnr-placement.png`.
+over its bound. The full record is runs/release-1.0.md. The picture in
+`pnr-placement.png` is now that of release 1.1.
 
 The changes since the run of commit c526286 below were made at the cause of
 each thin or missed clock. The transmit buffer is read through the DP16KD
@@ -123,7 +124,7 @@ The 148 block RAMs of the estimate came out as 143 DP16KD, and the 51,000
 LUTs of the estimate as 23,702 LUT4, 2,087 carry cells and 259 LUT-RAM
 blocks after synthesis. The counts were neither padded nor cut.
 
-The placement of seed 1 is in `pnr-placement.png`. The hash banks sit in the
+The placement of seed 1 was then in `pnr-placement.png`. The hash banks sat in the
 EBR rows that the floorplan gives them, with the lanes and crossbar around
 them, the ports at the right edge and the host at the left.
 
