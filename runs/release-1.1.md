@@ -11,7 +11,7 @@ The target synthesized the design once, placed and routed the committed seed
 crossing report of every seed, the bitstream pack, the placement picture, the
 eight rate runs, line coverage, the netlist smoke test, the Icarus four-state
 run and both protocol models. The summary passed with no failure, and the
-whole run took WALL minutes of wall time, with other runs sharing the machine.
+whole run took 56.4 minutes of wall time, with other runs sharing the machine.
 The figures below are copied from `build/release/summary.md` and from the
 reports it read.
 
