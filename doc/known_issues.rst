@@ -119,6 +119,12 @@ K34   Tap sum stage warnings                        note        Yosys warns that
                                                                 with an asynchronous reset. They hold only values of the same clock, and the
                                                                 unit and top-level testbenches pass on the RTL. A form without the warnings
                                                                 was written but not placed and routed before the release, so it is not in.
+K35   WALK_STEPS on the clk_core critical path      note        The worst clk_core path of the committed seed runs from a lane's read
+                                                                request through the bank arbitration and the grant into the adder of the
+                                                                engine's WALK_STEPS status counter, 16.82 ns of the 20 ns period with 12.32
+                                                                ns of routing (runs/release-1.1.md). Counting the walk steps from a
+                                                                registered copy of the grant would take the adder off that path. It was not
+                                                                done, so that the release keeps the netlist whose timing was seen.
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.1
