@@ -567,8 +567,10 @@ core reset                                  The counters, the snapshot number an
                                             Its words in the merge are lost and counted
                                             (section 5.3). The next SNAPSHOT word has cleared
                                             set.
-a snapshot word and an event word in one    The event word enters and the snapshot word waits.
-clock
+an event word entering the merge queue in   The event word enters and the snapshot word waits.
+the clock of an offered snapshot word       An event word that reaches the merge inputs in the
+                                            clock in which a snapshot word is taken enters the
+                                            queue a clock later, behind it, and is not delayed.
 ==========================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other

@@ -682,7 +682,8 @@ board               6     oscillator, reset, 4 LEDs
 ---------------
 
 The counters of External Interface, section 4.4 are kept in one block,
-``hy_counters``, placed outside the region of the lanes, crossbar and banks.
+``hy_counters``, placed in a region of its own above the hash banks, clear
+of the cells of the lanes, crossbar and banks.
 The engine copies the events through one register (``counter_events_t``,
 section 9.6), so the counters add one flop of load to the lane results, the
 crossbar requests and grants and the dispatch hold, and no logic. Each lane
