@@ -123,8 +123,10 @@ K35   WALK_STEPS on the clk_core critical path      note        The worst clk_co
                                                                 request through the bank arbitration and the grant into the adder of the
                                                                 engine's WALK_STEPS status counter, 16.82 ns of the 20 ns period with 12.32
                                                                 ns of routing (runs/release-1.1.md). Counting the walk steps from a
-                                                                registered copy of the grant would take the adder off that path. It was not
-                                                                done, so that the release keeps the netlist whose timing was seen.
+                                                                registered copy of the grant takes the adder off that path. A trial
+                                                                netlist with that change and without the counters region moved the worst
+                                                                clk_core path into the sequencer, but clk_tx fell to 130.36 MHz on seed 1,
+                                                                4.3 % above its target, so the change was left out of the release.
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.1
