@@ -228,7 +228,7 @@ answered with status 2.
 Address  Name               Access  Reset         Contents
 =======  =================  ======  ============  ==============================================
 0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010100
+0x001    VERSION            RO      0x00010200
 0x002    CONTROL            RW      0x00000001    [0] trace enable
 0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
 0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,
@@ -247,9 +247,10 @@ Address  Name               Access  Reset         Contents
 0x00D    CYCLE_COUNT        RO      0             core clocks, bits 31:0
 0x040    PORT0 block        --      --            per-port registers of section 4.3
 0x060    PORT1 block        --      --            per-port registers of section 4.3
-0x080    TRACE_CONTROL      RW      0x00001010    [4:0] timestamp period, log2 core clocks;
+0x080    TRACE_CONTROL      RW      0x003F1010    [4:0] timestamp period, log2 core clocks;
                                                   [12:8] snapshot period, log2 core clocks,
-                                                  0 for no periodic snapshot (section 5.4)
+                                                  0 for no periodic snapshot (section 5.4);
+                                                  [21:16] source mask (section 5.5)
 0x081    TRACE_WRITTEN      RO      0             words written to the SRAM
 0x082    TRACE_DROPPED      RO      0             sum of the OVERFLOW counts read (section 5.3)
 0x083    TRACE_LEVEL        RO      0             words waiting in the SRAM ring
@@ -458,8 +459,10 @@ defined as follows.
 * A word is produced when the trace merge takes it into its input stage,
   or for a snapshot word into its queue. These are the words of the six trace
   inputs, the TIMESTAMP words and the snapshot words, taken only while
-  CONTROL.trace_enable is set. An ECC event that found no free
-  ERROR word is a word produced and lost in the same clock.
+  CONTROL.trace_enable is set and, except for snapshot words, while their
+  source is enabled (section 5.5). A TIMESTAMP word whose place is taken by
+  a snapshot word is not produced (section 5.4). An ECC event that found no
+  free ERROR word is a word produced and lost in the same clock.
 * A word is read when the design places it into a TRACE_READ response.
 * A word is lost when it is produced and never read. An OVERFLOW word with
   count n stands for n lost words and is not itself a lost or produced word.
@@ -520,12 +523,26 @@ is lost costs that counter in that snapshot only.
 A snapshot is taken in the clock in which CYCLE_COUNT bits p-1:0 are all
 zero, where p is TRACE_CONTROL[12:8] and is not 0, and in the clock in which
 a COUNTER_CONTROL write with bit 0 or bit 1 set is performed. At the default
-period of 2^16 core clocks a snapshot is taken every 1.31 ms. Snapshot words
-take only idle capacity of the trace. A snapshot word enters the merge queue
-only in a clock in which the queue is empty and no other word enters, so it
-never displaces or delays another trace word. At line rate a snapshot is sent
-in about 750 core clocks (Hythe Dictionary Unifier Prototype: Specification,
-section 11.4).
+period of 2^16 core clocks a snapshot is taken every 1.31 ms.
+
+Snapshot words take only capacity that no other word needs, and a snapshot
+word that is offered is taken into the merge queue in either of two clocks:
+
+* an idle clock, in which no other word and no loss enters the queue, and
+  the queue is empty or sends its last word in that clock,
+* a TIMESTAMP clock, in which the input stage holds a TIMESTAMP word and no
+  other word, no loss is due and the queue has room, whatever the queue
+  holds. The snapshot word then takes the place of the TIMESTAMP word, which
+  is not produced.
+
+In both cases the queue takes the same rows as without the snapshot, so a
+snapshot word never displaces or delays an event word. The second case keeps
+a short timestamp period from holding a snapshot back for ever, because with
+a TIMESTAMP every clock or every second clock the queue is never empty in a
+clock without an arriving word. With the trace otherwise idle a snapshot
+leaves in 297 consecutive core clocks at any timestamp period. The send
+times at line rate are derived in Hythe Dictionary Unifier Prototype:
+Specification, section 11.4.
 
 The SNAPSHOT word describes the copy that follows it, as given below.
 
@@ -571,6 +588,22 @@ an event word entering the merge queue in   The event word enters and the snapsh
 the clock of an offered snapshot word       An event word that reaches the merge inputs in the
                                             clock in which a snapshot word is taken enters the
                                             queue a clock later, behind it, and is not delayed.
+a TIMESTAMP alone in the input stage with   The snapshot word is taken in place of the
+a snapshot word offered                     TIMESTAMP word if no loss is due and the queue has
+                                            room, and that TIMESTAMP word is not produced.
+                                            With the queue full the TIMESTAMP word is lost and
+                                            counted, and the snapshot word waits.
+a TIMESTAMP every core clock (period 0)     A snapshot word is taken in every clock in which
+                                            the TIMESTAMP is alone. With the trace otherwise
+                                            idle a snapshot leaves in 297 consecutive clocks,
+                                            and no TIMESTAMP word is produced meanwhile.
+a TIMESTAMP every second clock (period 1)   A snapshot word is taken in every clock in which
+                                            the TIMESTAMP is alone and in every idle clock.
+                                            With the trace otherwise idle a snapshot leaves
+                                            in 297 consecutive clocks, and every second of
+                                            them takes the place of a TIMESTAMP word.
+TIMESTAMP source masked (section 5.5)       No TIMESTAMP word is produced, so snapshot words
+                                            are taken only in idle clocks.
 ==========================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other
@@ -579,6 +612,56 @@ takes each counter from a COUNTER_LOW and COUNTER_HIGH word with the same
 code before the next SNAPSHOT or OVERFLOW word. An OVERFLOW word ends the
 snapshot, because the words lost may include the next SNAPSHOT word. A
 counter of which either word is missing is unknown in that snapshot.
+
+5.5 Source mask
+---------------
+
+TRACE_CONTROL[21:16] enables each source of trace words, as given below. All
+six bits are set at reset, so a host that never writes them receives every
+word as before. The bits apply while CONTROL.trace_enable is set, and
+CONTROL.trace_enable clear still stops every word.
+
+===  ==========  =================================================================
+Bit  Source      Words
+===  ==========  =================================================================
+16   DISPATCH    DISPATCH
+17   INSERT      INSERT
+18   ROW_GROUP   ROW_GROUP
+19   DATA_PAGE   DATA_PAGE
+20   ERROR       ERROR of every source of section 5.2, and the ECC events that
+                 found no free ERROR word
+21   TIMESTAMP   TIMESTAMP
+===  ==========  =================================================================
+
+A word of a masked source is not produced (section 5.3). It is neither read
+nor lost, is not counted in an OVERFLOW word or in TRACE_DROPPED, and takes
+no place in the merge. OVERFLOW words, the snapshot words of section 5.4 and
+PAD words have no mask bit. A snapshot is still taken at its period with the
+TIMESTAMP source masked, because the period is counted from CYCLE_COUNT.
+
+With every source masked except ERROR, the trace carries the snapshots and
+the errors only, about 0.45 % of its capacity at the default snapshot
+period, so a run of any length is read out without loss. A trace with the
+DISPATCH or INSERT source masked cannot be decoded to the insertion order,
+and a decoder that is asked for that order must report that it cannot.
+
+The mask is applied where a word enters the input stage of the merge. A
+TRACE_CONTROL write takes effect in the core clock in which it is performed,
+as given below.
+
+==========================================  ===================================================
+Case                                        Outcome
+==========================================  ===================================================
+an event word reaching the merge inputs in  Masked by the value before the write. The new
+the clock of the write                      value applies from the next clock.
+words already in the input stage, the       Sent whatever the new mask, so words of a source
+merge queue, the trace FIFO, the SRAM ring  just masked can still be read for as long as those
+or the readout                              stages take to empty.
+a source enabled again                      Its words are produced from the clock after the
+                                            write. Nothing marks the gap in the stream.
+a write that changes only the mask          The timestamp and snapshot periods, and a snapshot
+                                            being sent, are not disturbed.
+==========================================  ===================================================
 
 6 Bus Cycles
 ============
@@ -1115,3 +1198,85 @@ released synchronously, no earlier than the second clk_usb edge after the
 usb domain reset is released. The testbench takes PLL1 to lose lock within
 5 us of the last CLK edge (assumed) and requires RESET_N low within 100 ns
 of the usb domain reset.
+
+10 Host Transports and Runs
+===========================
+
+10.1 Transports
+---------------
+
+The host reaches the board through the two transports given below, and the
+virtual board of Hythe Dictionary Unifier Prototype: User Guide presents the
+same two on the loopback interface.
+
+==========  ==========================================================================
+Transport   Use
+==========  ==========================================================================
+port n      UDP datagrams from the host to LOCAL_IP and LOCAL_UDP of port n, each
+            holding one request of section 3, and replies from the port to HOST_IP
+            and HOST_UDP of port n. The datagram payload is the request or reply
+            without any framing of its own.
+bridge      a byte stream of 32-bit words, least significant byte first, read and
+            written through the device path of the bridge driver. The host writes
+            the command words of section 4.1 and reads the response words.
+==========  ==========================================================================
+
+The design answers no ARP request and sends none, so the host must hold a
+static neighbour entry for each port's LOCAL_IP with its LOCAL_MAC, and the
+host's MAC for HOST_IP must equal HOST_MAC of the port. A port sends PAUSE
+frames when its receive buffer fills, so the host's NIC must honour PAUSE,
+or line-rate runs lose frames.
+
+10.2 Bring-up
+-------------
+
+A port ignores writes to its address registers while ENABLE is set, and
+CONTROL resets with ENABLE set. A host that writes its own addresses must
+therefore follow the order below for each port.
+
+=====  ==============================================================================
+Step   Action
+=====  ==============================================================================
+1      set MDIO_CONTROL[3] to release the PHY reset, and wait at least the PHY's
+       reset-to-MDIO time
+2      set the PHY to RGMII-ID by clause 22 frames through MDIO_CONTROL, receive
+       clock delay on and transmit clock delay off (section 4.3), and read the
+       PHY registers back
+3      write CONTROL with ENABLE clear
+4      write LOCAL_MAC_HIGH to HOST_UDP and PAUSE_QUANTA
+5      write CONTROL with ENABLE set
+6      read back every register written and compare it with the value written
+=====  ==============================================================================
+
+10.3 Start of a run
+-------------------
+
+The hash table, the remap records and the counters keep the contents of the
+previous run. A run that is to be compared with a model that starts empty
+must therefore begin as given below, and no page may be sent on either port
+before step 4.
+
+=====  ==============================================================================
+Step   Action
+=====  ==============================================================================
+1      read the trace out with TRACE_READ until a response returns no group, and
+       keep or discard what was read
+2      send one column reset request on port 0 and wait for its reply
+3      write COUNTER_CONTROL with bit 0 set, which clears every counter and takes
+       a snapshot marked cleared
+4      open both port streams
+=====  ==============================================================================
+
+The column reset is sent alone because a column reset that meets a fragment
+of the other port may be dispatched after it and fail that row group with
+COLUMN_RESET (section 8.1). Because the column reset empties the table, the
+first new value of the run is given code 0, as in the model.
+
+10.4 Trace readout
+------------------
+
+One TRACE_READ returns at most 64 groups, the 512 words of the readout FIFO,
+so the host must keep several commands in flight to read the trace as fast
+as it is produced. The figures are derived in Hythe Dictionary Unifier
+Prototype: Specification, section 11.6, with the bridge round trip marked as
+assumed.

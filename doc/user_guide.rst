@@ -1,0 +1,415 @@
+==================================================
+Hythe Dictionary Unifier Prototype: User Guide
+==================================================
+
+1 Design
+========
+
+The host software turns a column of real data into the page stream of the
+prototype, sends it through both RGMII ports, checks every reply against the
+reference model, drains the trace, and reports the chain lengths and bank
+conflicts that the lane and bank counters show. It is one Python package,
+``hythe_host``, with one command, ``hythe``. It uses the reference model
+package ``hythe`` for the page format, the trace decoder and the model, and
+imports nothing beyond the standard library except pyarrow, which reads
+Parquet files.
+
+The same command runs against the board and against the virtual board of
+section 8, which is the top-level testbench running the RTL in Verilator.
+Only the board file of section 3.1 differs between the two.
+
+2 Installation
+==============
+
+The package is installed from a checkout of the repository with pip, which
+also installs the model package and pyarrow.
+
+.. code-block:: sh
+
+   python3 -m pip install .
+
+The command is then ``hythe``, and ``python3 -m hythe_host`` is the same
+command.
+
+3 Board Set-up
+==============
+
+3.1 Board file
+--------------
+
+Every command that reaches a board takes the board file with ``--board``, or
+from the environment variable ``HYTHE_BOARD``. The board file is JSON, with
+the keys given below.
+
+=====================  ======================================================================
+Key                    Meaning
+=====================  ======================================================================
+bridge                 device path of the bridge driver, or ``unix:PATH`` for a Unix-domain
+                       stream socket such as the virtual board's
+ports                  a list of two port objects, port 0 first
+ports[n].local_mac     MAC of the port, as six colon-separated hex bytes
+ports[n].local_ip      IPv4 address of the port
+ports[n].local_udp     UDP port of the port
+ports[n].host_mac      MAC of the host interface that faces the port
+ports[n].host_ip       IPv4 address of that host interface
+ports[n].host_udp      UDP port on which the host receives the port's replies
+ports[n].send_to       optional ``ADDRESS:PORT`` to which requests are sent, by default
+                       local_ip and local_udp
+ports[n].listen_on     optional ``ADDRESS:PORT`` on which replies are received, by default
+                       host_ip and host_udp
+ports[n].phy_address   MDIO address of the port's PHY
+phy_delay_register     PHY register that holds the RGMII delays, with ``rx_bit`` and
+                       ``tx_bit``, a board assumption (External Interface, section 7.3)
+=====================  ======================================================================
+
+The addresses are written into the port registers at bring-up. ``send_to``
+and ``listen_on`` only say where the host's sockets point, which on a board
+is where the addresses already lead.
+
+3.2 Host network
+----------------
+
+The design answers no ARP, so the host needs a static neighbour entry for
+each port, and its NIC must honour PAUSE frames (External Interface, section
+10.1). On Linux, for port 0 with the reset addresses:
+
+.. code-block:: sh
+
+   ip neigh replace 10.0.0.2 lladdr 02:48:59:54:48:00 dev eth1 nud permanent
+   ethtool -A eth1 rx on tx on
+
+Each port needs its own host interface, or one interface with both port
+subnets on it. The host interface's MAC must equal host_mac of its port.
+
+3.3 Bridge
+----------
+
+The bridge is read and written as a stream of 32-bit little-endian words
+through its driver's device path. No vendor library is used. The host
+opens the path for reading and writing and keeps it open for the whole
+command.
+
+4 Commands
+==========
+
+4.1 Summary
+-----------
+
+The subcommands are listed below.
+
+===========  ===========================================================================
+Command      Function
+===========  ===========================================================================
+bringup      PHY resets, RGMII-ID over MDIO, port addresses, every value read back
+pages        a column into the page stream, with no board
+run          the start sequence, both port streams, every reply checked, trace drained
+regs         register reads and writes by name or address
+counters     all 148 lane and bank counters, with the 48-bit latch rule
+trace        trace capture from the board, and decoding of a captured trace
+report       the chain-length and conflict report of a run folder
+===========  ===========================================================================
+
+The exit status of every command is given below.
+
+======  ==============================================================================
+Status  Meaning
+======  ==============================================================================
+0       done, and every check passed
+1       a check failed: a reply unequal to the model, a read-back unequal to the value
+        written, a trace that does not decode to the insertion order
+2       bad usage, an unreadable input file, or a transport that could not be opened
+        or timed out
+3       done and checked, but at least one row group was refused by the column reader
+        or returned with an error status
+======  ==============================================================================
+
+Errors are written to standard error, one line each, beginning with
+``hythe:``. A refused row group is reported as
+``hythe: row group N: REASON``.
+
+4.2 bringup
+-----------
+
+``hythe bringup --board FILE`` runs the bring-up of External Interface,
+section 10.2, on both ports. It releases both PHY resets and waits 10 ms,
+reads the PHY delay register by clause 22 frames, sets the receive delay bit
+and clears the transmit delay bit, writes it and reads it back. For each
+port it then writes CONTROL with ENABLE clear, writes the addresses of the
+board file and PAUSE_QUANTA, writes CONTROL with ENABLE set, and reads back
+every register written. It prints one line for each value read back, with
+the value expected, and exits with status 1 if any differs.
+
+4.3 pages
+---------
+
+``hythe pages INPUT --out FILE [--column NAME]`` reads a column (section 5)
+and writes its page stream (section 6.2). It needs no board. Refused row
+groups are listed in the stream's header and on standard error, and the
+status is then 3.
+
+4.4 run
+-------
+
+``hythe run INPUT --out FOLDER --board FILE`` sends a column or a page
+stream file and leaves a run folder (section 6). Its options are given
+below.
+
+=======================  ==================================================================
+Option                   Meaning
+=======================  ==================================================================
+``--column NAME``        column of a Parquet file with more than one column
+``--assign RULE``        ports of the row groups, as a comma-separated list of ports used
+                         in turn, by default ``0,1``. ``0`` or ``1`` alone sends every row
+                         group on one port
+``--window N``           pages outstanding on each port, by default 8
+``--rate MBIT``          sending rate of each port in Mbit/s of UDP payload, by default 50
+``--trace-queue N``      TRACE_READ commands kept in the bridge, by default 16
+``--trace-mask LIST``    sources left enabled, a comma-separated list of DISPATCH, INSERT,
+                         ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP, by default all
+``--snapshot-period P``  snapshot period, log2 core clocks, by default 16
+``--timeout S``          seconds to wait for a reply, by default 10
+=======================  ==================================================================
+
+A run follows the steps below.
+
+1. It writes TRACE_CONTROL with the mask and periods of the options, and
+   reads the trace out until a response returns no group.
+2. It sends one column reset on port 0 and waits for its reply.
+3. It writes COUNTER_CONTROL with bit 0 set.
+4. It opens both port streams. Each port sends its row groups in order,
+   every page of a row group after the pages before it, with at most the
+   window of pages without a reply and paced to the rate. Meanwhile the
+   trace is read into the run folder with the trace queue of TRACE_READ
+   commands kept in flight.
+5. When every page has its reply, it waits for STATUS to show the engine
+   idle, reads all 148 counters, writes COUNTER_CONTROL with bit 1 set,
+   reads the trace out until a response returns no group, and writes the
+   summary.
+
+A register command answered with status 1 (domain in reset) is sent again,
+up to 16 times. Every dictionary reply is checked against the model replayed
+in dispatch order, which the reply's info field gives, and every data reply
+against the remap that the model built for its row group. A row group that
+returns TABLE_FULL or any other error status is reported by row group and
+status name, and the run goes on with the other row groups.
+
+4.5 regs and counters
+---------------------
+
+``hythe regs read NAME...`` and ``hythe regs write NAME VALUE`` read and
+write registers by the names of External Interface, section 4.2, by a port
+register name such as ``PORT1.LOCAL_IP``, or by a hex address such as
+``0x080``. A value read is printed as ``NAME 0xVALUE``.
+
+``hythe counters [--json]`` reads every counter as a low word and then the
+high word of the same counter, so each value is one clock's value. It prints
+a table of the 12 units by the 13 counter numbers, or with ``--json`` a JSON
+object whose ``counters`` list holds for every counter its ``code``,
+``unit`` (``lane 0`` to ``lane 3``, ``bank 0`` to ``bank 7``), ``name`` and
+``value``.
+
+4.6 trace
+---------
+
+``hythe trace capture --out FILE [--seconds S]`` reads the trace out for the
+given time, or until a response returns no group, into a raw trace file
+(section 6.3).
+
+``hythe trace decode FILE [--run FOLDER] [--expect-order]`` decodes a raw
+trace file. It prints the words of each type, the OVERFLOW words and the sum
+of their counts, and every snapshot with its number, skipped count, flags
+and the counters it holds. With ``--run`` it checks the insertion order
+against the model of that run. A trace whose DISPATCH or INSERT source was
+masked cannot give that order, and the check then fails with that reason
+where ``--expect-order`` is given, and is listed as not run otherwise.
+
+4.7 report
+----------
+
+``hythe report FOLDER [--out DIR]`` reads a run folder and writes the report
+of section 7 as ``report.txt``, ``report.csv`` and ``report.json`` into the
+folder, or into ``--out``. The text report is also printed.
+
+5 Columns
+=========
+
+5.1 Inputs
+----------
+
+A column is read from a Parquet file with pyarrow, or from the project's own
+column file, a JSON file of the form below. The ``type`` is one of int8,
+int16, int32, int64, uint8, uint16, uint32, uint64, float32, float64, date32
+and timestamp, and ``null`` marks a null.
+
+.. code-block:: json
+
+   {"format": "hythe-column", "name": "price", "type": "int64",
+    "row_groups": [[5, 7, null, 5], [9, 7]]}
+
+One row group of the file is one row group of the prototype, numbered from 0
+in file order.
+
+5.2 Values and local codes
+--------------------------
+
+Values of a fixed-width type of at most 8 bytes (integers, floating point,
+dates, timestamps, booleans as one byte, fixed-length byte arrays of up to 8
+bytes) are taken as their little-endian PLAIN bytes padded with zeros to 8
+bytes, and the 64-bit value of the page is those 8 bytes read as a
+little-endian integer. Nulls carry no code, so they are left out of the data
+pages, and they are counted in the summary and the report.
+
+Where the column chunk of a row group is dictionary encoded, its dictionary
+page gives the local codes in the file's order, and values of the chunk that
+are not in that page follow it in order of first occurrence. Otherwise a
+dictionary is built in order of first occurrence.
+
+5.3 Refusals
+------------
+
+A row group is refused in the cases below. Nothing is sent for it, and the
+other row groups go on.
+
+=======================================  ============================================
+Case                                     Reason printed
+=======================================  ============================================
+dictionary of more than 4,096 values     ``dictionary of N values exceeds 4096``
+fixed-width value wider than 8 bytes     ``value of N bytes is wider than 8``
+variable-length type                     ``variable-length type TYPE``
+=======================================  ============================================
+
+The width and type cases refuse every row group of the column.
+
+6 Run Folder
+============
+
+6.1 Files
+---------
+
+A run folder holds the files below.
+
+=================  ===========================================================================
+File               Contents
+=================  ===========================================================================
+pages.jsonl        the page stream as sent, each page with its port
+replies.jsonl      every reply, in arrival order on each port
+trace.raw          the trace as read (section 6.3)
+counters.json      the final counter reads, in the form of ``hythe counters --json``
+summary.json       the run's settings, row groups, checks and trace accounting (section 6.4)
+=================  ===========================================================================
+
+6.2 Page stream
+---------------
+
+The page stream file is JSON lines. The first line is the header, and every
+further line is one page, in sending order within its row group.
+
+=====================  ======================================================================
+Key                    Meaning
+=====================  ======================================================================
+format                 ``hythe-pages`` in the header
+column                 column name, in the header
+row_groups             in the header, one object for each row group with ``row_group``,
+                       ``rows``, ``nulls``, ``values`` (dictionary size), ``encoding``
+                       (``dictionary`` or ``first-occurrence``) and ``refused`` (the reason,
+                       or null)
+row_group              row group of the page
+kind                   ``dictionary``, ``data`` or ``column_reset``
+index                  fragment or page index
+payload                the request of External Interface, section 3.2, in hex
+port                   port on which the page was sent, in a run folder only
+=====================  ======================================================================
+
+Dictionary pages carry up to 181 values and data pages up to 724 codes. The
+dictionary of a row group is sent first and its data pages follow.
+
+6.3 Raw trace
+-------------
+
+A raw trace file holds the readout groups of the TRACE_READ responses as
+read, without their headers, nine 32-bit little-endian words a group
+(External Interface, section 4.1).
+
+6.4 Summary
+-----------
+
+``summary.json`` holds the keys below.
+
+=================  ===========================================================================
+Key                Meaning
+=================  ===========================================================================
+settings           the options of the run, with the trace mask and periods
+row_groups         for every row group its ``row_group``, ``port``, ``rows``, ``nulls``,
+                   ``values``, ``status`` (a status name of External Interface, section 3.4,
+                   or ``REFUSED``) and ``reason``
+checks             ``replies``, ``order`` and ``counters``, each ``pass``, ``fail`` or
+                   ``not run``, with a ``detail`` line
+trace              ``words`` read, ``overflow_words``, ``lost`` (sum of OVERFLOW counts),
+                   ``snapshots``
+=================  ===========================================================================
+
+The ``counters`` check compares the final counter reads with the last
+snapshot of the trace, and the bank chain counters with the model.
+
+7 Report
+========
+
+The report gives, for every lane and every bank, the quantities below, in
+total from ``counters.json`` and for every snapshot interval from the
+snapshots of the trace. Interval k runs from snapshot k - 1 to snapshot k,
+and its counts are the differences of the two, except CHAIN_LONGEST, which
+is the value at snapshot k.
+
+=====================  ========================================================================
+Quantity               Definition
+=====================  ========================================================================
+chain bins             CHAIN_BIN0 to CHAIN_BIN7
+walks                  sum of the eight chain bins
+mean chain length      CHAIN_READS divided by walks, empty where there are no walks
+longest chain          CHAIN_LONGEST
+CONFLICTS              as counted
+READS_SERVED           banks only
+LOCK_WAITS             banks only
+=====================  ========================================================================
+
+Beside the measured bank chain counters the report places the model's
+prediction and whether the two are equal. The prediction is compared only
+where no clear fell inside the run, which holds for a run that ``hythe run``
+started, and is marked ``not comparable`` otherwise. The nulls of every row
+group are listed. ``report.csv`` has one row for every interval, unit and
+quantity, with the interval ``total`` for the totals, and ``report.json``
+holds the same figures.
+
+8 Virtual Board
+===============
+
+The virtual board is the top-level testbench's Verilator model in a
+run-time mode. Its PHY models exchange frames with UDP sockets on the
+loopback interface, and its bridge model exchanges host words with a
+Unix-domain socket, so ``hythe`` runs against it with only a board file
+whose ``send_to`` and ``listen_on`` are loopback addresses and whose
+``bridge`` is ``unix:PATH``.
+
+.. code-block:: sh
+
+   make virtual-board BOARD=board.json
+
+The target builds the model of the short cases if it is not built, starts
+it, and prints ``virtual board ready`` once its sockets are open. It runs
+until it is stopped. ``PPM0`` and ``PPM1`` select the receive clock offsets
+of the two PHY models, between -200 and 200. Each datagram sent to a port's
+``send_to`` is wrapped in the Ethernet, IPv4 and UDP headers and the FCS
+that the port checks, from host_mac, host_ip and host_udp to local_mac,
+local_ip and local_udp of the board file. Each frame that the port sends is
+checked as a NIC would check it, and its UDP payload is sent to
+``listen_on``. A frame that fails the check is dropped and counted.
+
+The virtual board runs at simulation speed, about 6,000 to 9,000 core clocks
+a second, so it shows function and never rate.
+
+9 Not Run in This Release
+=========================
+
+The host software has run only against the virtual board. Line-rate sending
+and trace draining on a real board, a real NIC with its PAUSE handling, and
+a real bridge driver have not been run.
