@@ -46,5 +46,9 @@ doc-check:
 io-budget-check:
 	$(PYTHON) tools/io_budget.py --check
 
+# The planted faults run four at a time. The top-level fault builds a model
+# of its own, which is the longest step of CI, so its C++ build gets four jobs.
+MUTANT_JOBS ?= 4
+
 mutants:
-	$(PYTHON) tools/mutants.py run
+	TB_JOBS=4 $(PYTHON) tools/mutants.py run --jobs $(MUTANT_JOBS)

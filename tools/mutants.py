@@ -6,11 +6,12 @@
 
   mutants.py draw --count N [--seed S] [--constraints] [--area FOLDER]
       Draw N new rows into tests/mutants.tsv. Rows already there are kept.
-      With --area, lines are drawn from that one unit folder only.
-  mutants.py run [--only ID ...] [--timeout S]
+      With --area, lines are drawn from that one unit folder or file only.
+  mutants.py run [--only ID ...] [--timeout S] [--jobs N]
       Plant each live row of both tables in its own copy of the tracked tree,
-      run the row's check, and fail unless every live row is caught.
-  mutants.py directed [--only ID ...] [--timeout S]
+      run the row's check, N rows side by side, and fail unless every live
+      row is caught.
+  mutants.py directed [--only ID ...] [--timeout S] [--jobs N]
       The same for the rows of tests/directed_faults.tsv alone.
   mutants.py status
       Show which rows are live, gone or equivalent.
@@ -27,12 +28,14 @@ warning, say) does not count. Its original line must occur exactly once in
 its file, and a directed row whose line is gone fails the run.
 """
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
 import subprocess
 import sys
 import time
+import tokenize
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -64,6 +67,19 @@ CONSTRAINT_OPERATORS = [
     ("iotype-swap-back", re.compile(r"\bLVCMOS33\b"), "LVCMOS25"),
 ]
 
+# Lines of the host software are drawn only where they hold no string
+# literal, so that an operator never lands inside a message.
+PYTHON_OPERATORS = [
+    ("py-equality-invert", re.compile(r"(?<![=!<>])==(?!=)"), "!="),
+    ("py-inequality-invert", re.compile(r"!=(?!=)"), "=="),
+    ("py-and-to-or", re.compile(r"\band\b"), "or"),
+    ("py-or-to-and", re.compile(r"\bor\b"), "and"),
+    ("py-less-to-less-equal", re.compile(r"(?<![<=])<(?![<=])"), "<="),
+    ("py-greater-equal-to-greater", re.compile(r">="), ">"),
+    ("py-plus-to-minus", re.compile(r"(?<=\w) \+ (?=\w)"), " - "),
+    ("py-true-to-false", re.compile(r"\bTrue\b"), "False"),
+]
+
 # Lines are drawn from the unit folders, whose own testbenches run in a
 # minute or two, so that every planted fault fits the CI time.
 AREA_CHECKS = {
@@ -73,11 +89,12 @@ AREA_CHECKS = {
     "rtl/host": "test-host",
     "rtl/counters": "test-counters",
     "constraints": "flow-pins",
+    "software/hythe_host": "test-software",
 }
 
 
 def apply_operator(operator, text):
-    for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS:
+    for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS + PYTHON_OPERATORS:
         if name != operator:
             continue
         new_text, count = pattern.subn(replacement, text, count=1)
@@ -144,6 +161,18 @@ def tracked_files():
     return [f for f in out.splitlines() if f]
 
 
+def string_lines(path):
+    """Lines of a Python file that hold any part of a string literal."""
+    kinds = {getattr(tokenize, name) for name in
+             ("STRING", "FSTRING_START", "FSTRING_MIDDLE", "FSTRING_END") if hasattr(tokenize, name)}
+    lines = set()
+    with open(path, "rb") as handle:
+        for token in tokenize.tokenize(handle.readline):
+            if token.type in kinds:
+                lines.update(range(token.start[0], token.end[0] + 1))
+    return lines
+
+
 def is_code_line(text):
     stripped = text.strip()
     return stripped and not stripped.startswith("//") and not stripped.startswith("#")
@@ -160,19 +189,25 @@ def draw(count, seed, constraints, area=None):
     if constraints:
         pool_files = [f for f in files if f == "constraints/pins.txt"]
         operators = CONSTRAINT_OPERATORS
+    elif area is not None and area.startswith("software/"):
+        pool_files = [f for f in files if f.endswith(".py") and area_check(f)
+                      and (f == area or f.startswith(area.rstrip("/") + "/"))]
+        operators = PYTHON_OPERATORS
     else:
         pool_files = [f for f in files if f.startswith("rtl/") and f.endswith(".sv")
                       and "/pkg/" not in f and area_check(f)]
         if area is not None:
-            if area.rstrip("/") not in AREA_CHECKS:
-                raise SystemExit(f"unknown area {area}, known: {', '.join(AREA_CHECKS)}")
-            pool_files = [f for f in pool_files if f.startswith(area.rstrip("/") + "/")]
+            pool_files = [f for f in pool_files
+                          if f == area or f.startswith(area.rstrip("/") + "/")]
         operators = RTL_OPERATORS
+    if area is not None and not pool_files:
+        raise SystemExit(f"no files to draw from in {area}, known areas: {', '.join(AREA_CHECKS)}")
 
     candidates = []
     for path in pool_files:
+        in_strings = string_lines(ROOT / path) if operators is PYTHON_OPERATORS else set()
         for number, text in enumerate((ROOT / path).read_text().splitlines(), 1):
-            if (path, number) in taken or not is_code_line(text):
+            if (path, number) in taken or not is_code_line(text) or number in in_strings:
                 continue
             names = [name for name, pattern, _ in operators if pattern.search(text)]
             if names:
@@ -269,79 +304,79 @@ def run_check(copy, check, timeout):
     return code, output, time.time() - start
 
 
-def run_drawn(only, timeout):
-    """Caught and missed counts of the drawn rows."""
-    rows = [r for r in read_table() if not only or r["id"] in only]
-    caught = missed = 0
-    for row in rows:
-        if row["status"] == "equivalent":
-            print(f"{row['id']} listed as equivalent, not run")
-            continue
-        if line_state(row) == "gone":
-            print(f"{row['id']} FAILED: line {row['file']}:{row['line']} is gone, redraw")
-            missed += 1
-            continue
-        copy = plant(row)
-        code, _, seconds = run_check(copy, row["check"], timeout)
-        if code is None:
-            print(f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s")
-            missed += 1
-        elif code != 0:
-            print(f"{row['id']} caught by {row['check']} in {seconds:.0f} s")
-            caught += 1
-            shutil.rmtree(copy)
-        else:
-            print(f"{row['id']} FAILED: survived {row['check']} "
-                  f"({row['file']}:{row['line']} {row['operator']})")
-            missed += 1
-    return caught, missed
+def try_drawn(row, timeout):
+    """Outcome of one drawn row: True caught, False missed, None not run."""
+    if row["status"] == "equivalent":
+        return None, f"{row['id']} listed as equivalent, not run"
+    if line_state(row) == "gone":
+        return False, f"{row['id']} FAILED: line {row['file']}:{row['line']} is gone, redraw"
+    copy = plant(row)
+    code, _, seconds = run_check(copy, row["check"], timeout)
+    if code is None:
+        return False, f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s"
+    if code != 0:
+        shutil.rmtree(copy)
+        return True, f"{row['id']} caught by {row['check']} in {seconds:.0f} s"
+    return False, (f"{row['id']} FAILED: survived {row['check']} "
+                   f"({row['file']}:{row['line']} {row['operator']})")
 
 
-def run_directed(only, timeout):
-    """Caught and missed counts of the directed rows."""
-    rows = [r for r in read_directed() if not only or r["id"] in only]
-    caught = missed = 0
-    for row in rows:
-        hits = locate_directed(row)
-        if len(hits) != 1:
-            print(f"{row['id']} FAILED: original line found {len(hits)} times in {row['file']}")
-            missed += 1
-            continue
-        copy = plant_directed(row, hits[0])
-        code, output, seconds = run_check(copy, row["check"], timeout)
-        if code is None:
-            print(f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s")
-            missed += 1
-        elif code == 0:
-            print(f"{row['id']} FAILED: survived {row['check']} ({row['file']}:{hits[0]})")
-            missed += 1
-        elif row["message"] not in output:
-            print(f"{row['id']} FAILED: {row['check']} failed without '{row['message']}', "
-                  f"see {copy.relative_to(ROOT)}")
-            missed += 1
-        else:
-            print(f"{row['id']} caught by {row['check']} in {seconds:.0f} s: {row['message']}")
-            caught += 1
-            shutil.rmtree(copy)
-    return caught, missed
+def try_directed(row, timeout):
+    hits = locate_directed(row)
+    if len(hits) != 1:
+        return False, f"{row['id']} FAILED: original line found {len(hits)} times in {row['file']}"
+    copy = plant_directed(row, hits[0])
+    code, output, seconds = run_check(copy, row["check"], timeout)
+    if code is None:
+        return False, f"{row['id']} FAILED: check {row['check']} timed out after {seconds:.0f} s"
+    if code == 0:
+        return False, f"{row['id']} FAILED: survived {row['check']} ({row['file']}:{hits[0]})"
+    if row["message"] not in output:
+        return False, (f"{row['id']} FAILED: {row['check']} failed without '{row['message']}', "
+                       f"see {copy.relative_to(ROOT)}")
+    shutil.rmtree(copy)
+    return True, f"{row['id']} caught by {row['check']} in {seconds:.0f} s: {row['message']}"
 
 
-def run(only, timeout, drawn=True):
+def run_rows(jobs, timeout, workers):
+    """Run (kind, row) jobs side by side and print each outcome in table order.
+
+    Rows whose check is a top-level testbench build a model of their own and
+    take ten times longer than the rest, so they are started first."""
+    order = sorted(range(len(jobs)), key=lambda i: not jobs[i][1]["check"].startswith("tb-"))
+    outcomes = [None] * len(jobs)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {}
+        for index in order:
+            kind, row = jobs[index]
+            attempt = try_drawn if kind == "drawn" else try_directed
+            futures[pool.submit(attempt, row, timeout)] = index
+        for future in concurrent.futures.as_completed(futures):
+            outcomes[futures[future]] = future.result()
+    for _, message in outcomes:
+        print(message)
+    return outcomes
+
+
+def run(only, timeout, drawn=True, workers=1):
     directed_ids = {r["id"] for r in read_directed()}
     unknown = [name for name in only or [] if name not in directed_ids
                and name not in {r["id"] for r in read_table()}]
     if unknown:
         raise SystemExit(f"unknown row: {' '.join(unknown)}")
-    caught = missed = 0
+    jobs = []
     if drawn:
-        drawn_caught, drawn_missed = run_drawn(only, timeout)
-        if not only and drawn_caught < 3:
-            print(f"only {drawn_caught} drawn faults caught, at least 3 are needed")
-            drawn_missed += 1
-        caught, missed = drawn_caught, drawn_missed
-    directed_caught, directed_missed = run_directed(only, timeout)
-    caught += directed_caught
-    missed += directed_missed
+        jobs += [("drawn", r) for r in read_table() if not only or r["id"] in only]
+    jobs += [("directed", r) for r in read_directed() if not only or r["id"] in only]
+    outcomes = run_rows(jobs, timeout, workers)
+
+    caught = sum(1 for ok, _ in outcomes if ok is True)
+    missed = sum(1 for ok, _ in outcomes if ok is False)
+    drawn_caught = sum(1 for (kind, _), (ok, _) in zip(jobs, outcomes)
+                       if kind == "drawn" and ok is True)
+    if drawn and not only and drawn_caught < 3:
+        print(f"only {drawn_caught} drawn faults caught, at least 3 are needed")
+        missed += 1
     if caught + missed == 0:
         print("no planted faults run")
         missed = 1
@@ -372,18 +407,20 @@ def main():
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--timeout", type=int, default=900)
+    run_parser.add_argument("--jobs", type=int, default=1)
     directed_parser = sub.add_parser("directed")
     directed_parser.add_argument("--only", nargs="*")
     directed_parser.add_argument("--timeout", type=int, default=900)
+    directed_parser.add_argument("--jobs", type=int, default=1)
     sub.add_parser("status")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.constraints, args.area)
         return 0
     if args.command == "run":
-        return run(args.only, args.timeout)
+        return run(args.only, args.timeout, workers=args.jobs)
     if args.command == "directed":
-        return run(args.only, args.timeout, drawn=False)
+        return run(args.only, args.timeout, drawn=False, workers=args.jobs)
     return status()
 
 
