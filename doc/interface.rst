@@ -1262,8 +1262,9 @@ Step   Action
 1      read the trace out with TRACE_READ until a response returns no group, and
        keep or discard what was read
 2      send one column reset request on port 0 and wait for its reply
-3      write COUNTER_CONTROL with bit 0 set, which clears every counter and takes
-       a snapshot marked cleared
+3      write COUNTER_CONTROL with bit 0 set, which takes a snapshot of the counts
+       up to the clear and then clears every counter, so the next snapshot has
+       cleared set (section 5.4)
 4      open both port streams
 =====  ==============================================================================
 
