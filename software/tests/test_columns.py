@@ -1,0 +1,267 @@
+# -----------------------------------------------------------------------------
+# test_columns.py : column reading, value mapping, refusals and pages
+# -----------------------------------------------------------------------------
+
+import json
+import re
+
+import pytest
+
+import expect
+import gen_columns
+from conftest import error_lines, hythe
+from hythe.hashing import h3_hash
+from hythe.pages import decode_request
+from hythe.unifier import Unifier
+
+PARQUET_CASES = ["short", "plain", "mixed", "paging"] + [f"type-{kind}" for kind in
+                                                          gen_columns.TYPE_VALUES]
+COLUMN_FILE_CASES = ["short", "plain"] + [f"type-{kind}" for kind in gen_columns.TYPE_VALUES
+                                          if kind in gen_columns.COLUMN_TYPES]
+
+
+def pages(column, out):
+    result = hythe("pages", column, "--out", out)
+    return result, (out.exists() and expect.read_stream(out))
+
+
+# =============================================================================
+# Generator
+# =============================================================================
+def test_generator_is_seeded(columns):
+    assert columns("short").read_bytes() == columns("short").read_bytes()
+    assert columns("short", seed=1).read_bytes() != columns("short", seed=2).read_bytes()
+
+
+def test_short_case_shape(columns):
+    import pyarrow.parquet as pq
+    path = columns("short")
+    metadata = pq.ParquetFile(path).metadata
+    assert 3 <= metadata.num_row_groups <= 4
+    column = expect.from_parquet(path)
+    for group in column.row_groups:
+        assert 100 <= group.rows <= 300
+        assert group.nulls > 0
+        assert group.encoding == "dictionary"
+        assert len(gen_columns.chunk_pages(path.read_bytes(),
+                                           metadata.row_group(group.number).column(0))) >= 3
+    shared = [set(a.dictionary) & set(b.dictionary)
+              for a, b in zip(column.row_groups, column.row_groups[1:])]
+    assert all(shared)
+    assert any(len(group.dictionary) > 181 for group in column.row_groups)
+
+    # dictionary pages out of first-occurrence order
+    for group in column.row_groups:
+        rows = [value for value in expect.from_column_file(columns("short", "column"))
+                .row_groups[group.number].dictionary]
+        assert rows != group.dictionary and sorted(rows) == sorted(group.dictionary)
+
+
+def test_virtual_run_case_shape(columns):
+    column = expect.from_parquet(columns("virtual-run"))
+    sizes = [len(group.dictionary) for group in column.row_groups]
+    assert max(sizes) <= 4096
+    assert len(set().union(*(group.dictionary for group in column.row_groups))) > 16384
+    buckets = [{h3_hash(value) for value in group.dictionary} for group in column.row_groups]
+    assert sum(len(found) == 1 for found in buckets) == 1
+
+    unifier = Unifier()
+    unifier.handle(0, decode_request(expect.column_reset()))
+    statuses = {}
+    for group in column.row_groups:
+        for payload in expect.build_pages(group):
+            reply = unifier.handle(group.number % 2, decode_request(payload))
+            statuses[group.number] = max(statuses.get(group.number, 0), reply.status)
+    assert [statuses[number] for number in sorted(statuses)] == [0, 0, 0, 0, 0, 1]
+
+
+# =============================================================================
+# Mapping
+# =============================================================================
+@pytest.mark.parametrize("name", PARQUET_CASES)
+def test_parquet_mapping(columns, tmp_path, name):
+    path = columns(name)
+    result, _ = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_parquet(path)) == []
+
+
+@pytest.mark.parametrize("name", COLUMN_FILE_CASES)
+def test_column_file_mapping(columns, tmp_path, name):
+    path = columns(name, "column")
+    result, _ = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_column_file(path)) == []
+
+
+# Values written out by hand from the PLAIN bytes of each type.
+KNOWN_VALUES = {
+    "type-int8":      [0xFFFF_FFFF, 0xFFFF_FF80, 0x7F],
+    "type-int16":     [0xFFFF_FFFE, 0xFFFF_8000],
+    "type-uint8":     [0xC8, 0xFF],
+    "type-int32":     [0xFFFF_FFFD, 0x8000_0000],
+    "type-int64":     [0xFFFF_FFFF_FFFF_FFFC, 0x8000_0000_0000_0000],
+    "type-uint64":    [0xFFFF_FFFF_FFFF_FFFF],
+    "type-float32":   [0xBFC0_0000, 0x8000_0000, 0x4050_0000],
+    "type-float64":   [0xBFF8_0000_0000_0000, 0x8000_0000_0000_0000],
+    "type-date32":    [0xFFFF_FFFF, 0x4A38],
+    "type-timestamp": [0xFFFF_FFFF_FFFF_FFFF, 0x0006_0A24_1820_2240],
+    "type-bool":      [0x01, 0x00],
+    "type-fixed3":    [0x636261, 0x020100, 0xFFFFFF],
+}
+
+
+@pytest.mark.parametrize("name", sorted(KNOWN_VALUES))
+def test_known_values(columns, tmp_path, name):
+    forms = ["parquet"] + (["column"] if name[5:] in gen_columns.COLUMN_TYPES else [])
+    for form in forms:
+        result, (header, stream) = pages(columns(name, form), tmp_path / f"{form}.jsonl")
+        assert result.returncode == 0, result.stderr
+        values = set()
+        for page in stream:
+            fields = expect.header_fields(page.payload)
+            if page.row_group == 0 and page.kind == "dictionary":
+                body = fields["body"]
+                values |= {int.from_bytes(body[8 * k:8 * k + 8], "big")
+                           for k in range(fields["count"])}
+        missing = [f"{value:#x}" for value in KNOWN_VALUES[name] if value not in values]
+        assert missing == [], f"{form}: {missing} not in row group 0"
+
+
+def test_dictionary_order_from_file(columns, tmp_path):
+    """Local codes follow the dictionary page, not the first occurrence."""
+    path = columns("short")
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    column = expect.from_parquet(path)
+    page_order = [int.from_bytes(item, "little") for item in gen_columns.dictionary_page(path, 0)]
+    fragments = [page for page in stream if page.row_group == 0 and page.kind == "dictionary"]
+    sent = []
+    for page in fragments:
+        body = expect.header_fields(page.payload)["body"]
+        sent += [int.from_bytes(body[8 * k:8 * k + 8], "big") for k in range(len(body) // 8)]
+    assert sent == page_order == column.row_groups[0].dictionary
+
+
+def test_values_outside_dictionary_page(columns, tmp_path):
+    """A chunk that fell back to PLAIN keeps its page order, then first occurrence."""
+    path = columns("mixed")
+    column = expect.from_parquet(path)
+    page = gen_columns.dictionary_page(path, 1)
+    assert 0 < len(page) < len(column.row_groups[1].dictionary)
+    result, _ = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    assert expect.check_stream(tmp_path / "pages.jsonl", column) == []
+
+
+def test_nulls_carry_no_code(columns, tmp_path):
+    path = columns("short")
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    column = expect.from_parquet(path)
+    for group, item in zip(column.row_groups, header["row_groups"]):
+        codes = sum(expect.header_fields(page.payload)["count"] for page in stream
+                    if page.row_group == group.number and page.kind == "data")
+        assert item["nulls"] == group.nulls
+        assert codes == group.rows - group.nulls
+
+
+def test_page_limits(columns, tmp_path):
+    path = columns("paging")
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    for page in stream:
+        count = expect.header_fields(page.payload)["count"]
+        assert count <= (181 if page.kind == "dictionary" else 724)
+    fragments = [page for page in stream if page.row_group == 0 and page.kind == "dictionary"]
+    data = [page for page in stream if page.row_group == 0 and page.kind == "data"]
+    assert len(fragments) >= 3 and len(data) >= 3
+    flags = [expect.header_fields(page.payload)["flags"] for page in fragments]
+    assert flags == [0] * (len(fragments) - 1) + [1]
+
+
+# =============================================================================
+# Refusals
+# =============================================================================
+def test_dictionary_over_limit(columns, tmp_path):
+    path = columns("dictionary-limit")
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 3, result.stderr
+    reason = "dictionary of 4097 values exceeds 4096"
+    assert f"hythe: row group 1: {reason}" in error_lines(result)
+    assert header["row_groups"][1]["refused"] == reason
+    assert not any("row group 0" in line or "row group 2" in line for line in error_lines(result))
+    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_parquet(path),
+                               refused={1}) == []
+
+
+@pytest.mark.parametrize("name", ["fixed16", "decimal"])
+def test_value_too_wide(columns, tmp_path, name):
+    result, (header, stream) = pages(columns(name), tmp_path / "pages.jsonl")
+    assert result.returncode == 3, result.stderr
+    reason = "value of 16 bytes is wider than 8"
+    for number in (0, 1):
+        assert f"hythe: row group {number}: {reason}" in error_lines(result)
+        assert header["row_groups"][number]["refused"] == reason
+    assert [page for page in stream if page.kind != "column_reset"] == []
+
+
+def test_variable_length_type(columns, tmp_path):
+    result, (header, stream) = pages(columns("string"), tmp_path / "pages.jsonl")
+    assert result.returncode == 3, result.stderr
+    pattern = re.compile(r"hythe: row group (\d+): variable-length type \S+")
+    assert sorted(int(pattern.fullmatch(line).group(1)) for line in error_lines(result)
+                  if pattern.fullmatch(line)) == [0, 1]
+    for item in header["row_groups"]:
+        assert re.fullmatch(r"variable-length type \S+", item["refused"] or "")
+    assert [page for page in stream if page.kind != "column_reset"] == []
+
+
+# =============================================================================
+# Usage and inputs
+# =============================================================================
+def test_missing_input(tmp_path):
+    result = hythe("pages", tmp_path / "absent.parquet", "--out", tmp_path / "pages.jsonl")
+    assert result.returncode == 2
+    assert error_lines(result) and all(line.startswith("hythe:") for line in error_lines(result))
+
+
+@pytest.mark.parametrize("content", [b"PAR1 not really parquet", b'{"format": "other"}',
+                                     b'{"format": "hythe-column", "name": "x", "type": "int128",'
+                                     b' "row_groups": [[1]]}'])
+def test_unreadable_input(tmp_path, content):
+    path = tmp_path / ("column.json" if content.startswith(b"{") else "column.parquet")
+    path.write_bytes(content)
+    result = hythe("pages", path, "--out", tmp_path / "pages.jsonl")
+    assert result.returncode == 2
+    assert error_lines(result) and all(line.startswith("hythe:") for line in error_lines(result))
+
+
+def test_bad_usage():
+    result = hythe("no-such-command")
+    assert result.returncode == 2
+    assert error_lines(result)[-1].startswith("hythe:")
+
+
+def test_column_file_example(tmp_path):
+    """The example of the user guide, with its null and its repeated values."""
+    path = tmp_path / "price.json"
+    path.write_text(json.dumps({"format": "hythe-column", "name": "price", "type": "int64",
+                                "row_groups": [[5, 7, None, 5], [9, 7]]}))
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    assert [(item["rows"], item["nulls"], item["values"]) for item in header["row_groups"]] == \
+        [(4, 1, 2), (2, 0, 2)]
+    codes = [expect.header_fields(page.payload)["body"] for page in stream if page.kind == "data"]
+    assert codes == [bytes.fromhex("000000010000"), bytes.fromhex("00000001")]
+
+
+def test_all_null_row_group(tmp_path):
+    path = tmp_path / "sparse.json"
+    path.write_text(json.dumps({"format": "hythe-column", "name": "sparse", "type": "int32",
+                                "row_groups": [[1, 2], [None, None], [3]]}))
+    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    assert result.returncode == 0, result.stderr
+    item = header["row_groups"][1]
+    assert (item["rows"], item["nulls"], item["values"], item["refused"]) == (2, 2, 0, None)
+    assert [page for page in stream if page.row_group == 1] == []
