@@ -58,9 +58,25 @@ ports[n].send_to       optional ``ADDRESS:PORT`` to which requests are sent, by 
 ports[n].listen_on     optional ``ADDRESS:PORT`` on which replies are received, by default
                        host_ip and host_udp
 ports[n].phy_address   MDIO address of the port's PHY
-phy_delay_register     PHY register that holds the RGMII delays, with ``rx_bit`` and
-                       ``tx_bit``, a board assumption (External Interface, section 7.3)
+phy_delay_register     object with ``register``, the PHY register that holds the RGMII delays,
+                       and ``rx_bit`` and ``tx_bit``, its receive and transmit clock delay
+                       bits, a board assumption (External Interface, section 7.3)
 =====================  ======================================================================
+
+Numbers may be given as JSON integers or as strings such as ``"0x14"``. A
+board file for the PHY of the testbench and the reset addresses is shown
+below.
+
+.. code-block:: json
+
+   {"bridge": "unix:/run/hythe/bridge.sock",
+    "phy_delay_register": {"register": 20, "rx_bit": 1, "tx_bit": 0},
+    "ports": [{"local_mac": "02:48:59:54:48:00", "local_ip": "10.0.0.2",
+               "local_udp": 18516, "host_mac": "02:48:59:54:48:80",
+               "host_ip": "10.0.0.1", "host_udp": 18516, "phy_address": 1},
+              {"local_mac": "02:48:59:54:48:01", "local_ip": "10.0.1.2",
+               "local_udp": 18516, "host_mac": "02:48:59:54:48:81",
+               "host_ip": "10.0.1.1", "host_udp": 18516, "phy_address": 2}]}
 
 The addresses are written into the port registers at bring-up. ``send_to``
 and ``listen_on`` only say where the host's sockets point, which on a board
@@ -256,7 +272,23 @@ Values of a fixed-width type of at most 8 bytes (integers, floating point,
 dates, timestamps, booleans as one byte, fixed-length byte arrays of up to 8
 bytes) are taken as their little-endian PLAIN bytes padded with zeros to 8
 bytes, and the 64-bit value of the page is those 8 bytes read as a
-little-endian integer. Nulls carry no code, so they are left out of the data
+little-endian integer. The PLAIN bytes are those of the Parquet physical
+type, as given below, and a column file is packed in the same way, so both
+inputs give the same values.
+
+================================  ====================  ===============================
+Type                              Physical type         PLAIN bytes
+================================  ====================  ===============================
+int8, int16, int32, date32        INT32                 4, sign extended
+uint8, uint16, uint32             INT32                 4, zero extended
+int64, uint64, timestamp          INT64                 8
+float32, float64                  FLOAT, DOUBLE         4 or 8, the IEEE 754 bits
+decimal stored as an integer      INT32, INT64          4 or 8, the unscaled value
+decimal, fixed-length byte array  FIXED_LEN_BYTE_ARRAY  as stored, big-endian for a
+                                                        decimal
+================================  ====================  ===============================
+
+For example, an int8 value of -1 becomes 0x00000000FFFFFFFF. Nulls carry no code, so they are left out of the data
 pages, and they are counted in the summary and the report.
 
 Where the column chunk of a row group is dictionary encoded, its dictionary
@@ -278,7 +310,8 @@ fixed-width value wider than 8 bytes     ``value of N bytes is wider than 8``
 variable-length type                     ``variable-length type TYPE``
 =======================================  ============================================
 
-The width and type cases refuse every row group of the column.
+The width and type cases refuse every row group of the column. A row group
+whose rows are all null is not refused. It has no pages and its status is OK.
 
 6 Run Folder
 ============
@@ -330,6 +363,10 @@ A raw trace file holds the readout groups of the TRACE_READ responses as
 read, without their headers, nine 32-bit little-endian words a group
 (External Interface, section 4.1).
 
+The trace.raw file of a run folder starts after the drain of step 1 of
+section 4.4, so it holds the DISPATCH word of the column reset and
+everything after it.
+
 6.4 Summary
 -----------
 
@@ -342,8 +379,9 @@ settings           the options of the run, with the trace mask and periods
 row_groups         for every row group its ``row_group``, ``port``, ``rows``, ``nulls``,
                    ``values``, ``status`` (a status name of External Interface, section 3.4,
                    or ``REFUSED``) and ``reason``
-checks             ``replies``, ``order`` and ``counters``, each ``pass``, ``fail`` or
-                   ``not run``, with a ``detail`` line
+checks             ``replies``, ``order`` and ``counters``, each an object whose
+                   ``result`` is ``pass``, ``fail`` or ``not run`` and whose ``detail``
+                   is one line
 trace              ``words`` read, ``overflow_words``, ``lost`` (sum of OVERFLOW counts),
                    ``snapshots``
 =================  ===========================================================================
@@ -358,7 +396,9 @@ The report gives, for every lane and every bank, the quantities below, in
 total from ``counters.json`` and for every snapshot interval from the
 snapshots of the trace. Interval k runs from snapshot k - 1 to snapshot k,
 and its counts are the differences of the two, except CHAIN_LONGEST, which
-is the value at snapshot k.
+is the value at snapshot k. Where snapshot k is marked cleared, its counts
+started again after a clear, so the values at snapshot k are taken. A
+counter lost from either snapshot is left empty.
 
 =====================  ========================================================================
 Quantity               Definition
@@ -378,7 +418,11 @@ where no clear fell inside the run, which holds for a run that ``hythe run``
 started, and is marked ``not comparable`` otherwise. The nulls of every row
 group are listed. ``report.csv`` has one row for every interval, unit and
 quantity, with the interval ``total`` for the totals, and ``report.json``
-holds the same figures.
+holds the same figures. Its columns are ``interval``, ``unit``,
+``quantity``, ``value``, ``model`` and ``equal``, and the last two are filled
+in for the bank chain totals only. The quantities are named CHAIN_BIN0 to
+CHAIN_BIN7, WALKS, MEAN_CHAIN_LENGTH, CHAIN_LONGEST, CONFLICTS,
+READS_SERVED and LOCK_WAITS.
 
 8 Virtual Board
 ===============
