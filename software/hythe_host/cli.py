@@ -4,7 +4,6 @@
 
 import argparse
 import json
-import sys
 
 from hythe import counters
 from hythe.constants import BANK_COUNTERS, BANKS, LANE_COUNTERS, LANES, UNIT_CODES

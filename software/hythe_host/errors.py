@@ -2,6 +2,8 @@
 # errors.py : command errors and exit statuses
 # -----------------------------------------------------------------------------
 
+import sys
+
 EXIT_OK      = 0
 EXIT_CHECK   = 1
 EXIT_USAGE   = 2
@@ -17,5 +19,4 @@ class TransportError(HytheError):
 
 
 def report(message):
-    import sys
     print(f"hythe: {message}", file=sys.stderr)

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 from hythe import counters
-from hythe.constants import BANKS, LANES
+from hythe.constants import LANES
 
 from .errors import HytheError
 
@@ -129,4 +129,3 @@ def resolve(text):
     raise HytheError(f"no register named '{text}'")
 
 
-UNITS = LANES + BANKS

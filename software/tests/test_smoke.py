@@ -41,6 +41,7 @@ class ModelBoard:
         self.mdio = [{"last": 0, "bits": [], "out": 1} for _ in (0, 1)]
         self.stop = False
         self.corrupt = False
+        self.silent = False
 
         self.bridge_path = str(folder / "bridge.sock")
         self.listener = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
@@ -77,6 +78,8 @@ class ModelBoard:
             try:
                 payload, _ = self.ports[port].recvfrom(1 << 16)
             except socket.timeout:
+                continue
+            if self.silent:
                 continue
             with self.lock:
                 reply = self.unifier.handle(port, decode_request(payload))
@@ -154,7 +157,10 @@ class ModelBoard:
         connection, _ = self.listener.accept()
         buffer = b""
         while not self.stop:
-            chunk = connection.recv(1 << 16)
+            try:
+                chunk = connection.recv(1 << 16)
+            except OSError:
+                return
             if not chunk:
                 return
             buffer += chunk
@@ -265,3 +271,12 @@ def test_wrong_code_fails(model_board, board, tmp_path):
     result = hythe("run", str(column), "--out", str(tmp_path / "run"), "--board", str(board))
     assert result.returncode == 1
     assert "hythe: replies: port 0 row group 0 data 0: 1 codes differ" in result.stderr
+
+
+def test_silent_port_times_out(model_board, board, tmp_path):
+    model_board.silent = True
+    column = column_file(tmp_path / "price.json", [[1, 2, 3]])
+    result = hythe("run", str(column), "--out", str(tmp_path / "run"), "--board", str(board),
+                   "--timeout", "1")
+    assert result.returncode == 2
+    assert "hythe: port 0: no reply in 1 s to row group 0 column_reset page 0" in result.stderr
