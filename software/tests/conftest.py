@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "tools"))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import gen_columns                                                         # noqa: E402
 from fake_board import FakeBoard                                           # noqa: E402
 from hythe import trace                                                    # noqa: E402
 
@@ -32,23 +33,47 @@ def error_lines(result):
     return [line for line in result.stderr.splitlines() if line.strip()]
 
 
+def generate(name, path, form="parquet", seed=1):
+    return subprocess.run([sys.executable, str(GENERATOR), name, "--out", str(path),
+                           "--format", form, "--seed", str(seed)],
+                          capture_output=True, text=True, timeout=60)
+
+
 @pytest.fixture(scope="session")
 def columns(tmp_path_factory):
-    """Generated columns by case name and format, written once a session."""
+    """Generated columns by case name and format, written once a session. They
+    are made in this process to save a start-up for each."""
     folder = tmp_path_factory.mktemp("columns")
     made = {}
 
     def column(name, form="parquet", seed=1):
         key = (name, form, seed)
         if key not in made:
-            suffix = "parquet" if form == "parquet" else "json"
-            path = folder / f"{name}-{seed}.{suffix}"
-            subprocess.run([sys.executable, str(GENERATOR), name, "--out", str(path),
-                            "--format", form, "--seed", str(seed)],
-                           check=True, capture_output=True, timeout=60)
+            path = folder / f"{name}-{seed}.{'parquet' if form == 'parquet' else 'json'}"
+            described = gen_columns.CASES[name](seed)
+            data = gen_columns.parquet_bytes(described)
+            if form == "parquet":
+                path.write_bytes(data)
+            else:
+                path.write_text(gen_columns.column_json(described, data))
             made[key] = path
         return made[key]
     return column
+
+
+@pytest.fixture(scope="session")
+def streams(columns, tmp_path_factory):
+    """Page streams of hythe pages by case name and format, made once a session."""
+    folder = tmp_path_factory.mktemp("streams")
+    made = {}
+
+    def stream(name, form="parquet"):
+        if (name, form) not in made:
+            out = folder / f"{name}-{form}.jsonl"
+            result = hythe("pages", columns(name, form), "--out", out)
+            made[(name, form)] = (result, out)
+        return made[(name, form)]
+    return stream
 
 
 @pytest.fixture

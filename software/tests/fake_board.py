@@ -180,6 +180,7 @@ class FakeBoard:
         self.clear_mark = 0
         self.cycle = 0
         self.latch = 0
+        self.counts_key = None
         self.pages_seen = [0, 0]
 
         self.delay_register, self.rx_bit, self.tx_bit = delay_register, rx_bit, tx_bit
@@ -266,6 +267,12 @@ class FakeBoard:
     # Counters
     # =========================================================================
     def model_counts(self):
+        key = (len(self.unifier.insertions), self.clear_mark)
+        if self.counts_key != key:
+            self.counts_cache, self.counts_key = self.counted(), key
+        return dict(self.counts_cache)
+
+    def counted(self):
         walks = counters.walks_of(self.unifier)[self.clear_mark:]
         counts, _ = counters.bank_chain_counters(walks)
         for code in counters.CODES:
@@ -421,7 +428,10 @@ class FakeBoard:
                 return
             connection.settimeout(0.1)
             with connection:
-                self.serve_connection(connection)
+                try:
+                    self.serve_connection(connection)
+                except OSError:
+                    pass
 
     def serve_connection(self, connection):
         pending = b""

@@ -9,7 +9,7 @@ import pytest
 
 import expect
 import gen_columns
-from conftest import error_lines, hythe
+from conftest import error_lines, generate, hythe
 from hythe.hashing import h3_hash
 from hythe.pages import decode_request
 from hythe.unifier import Unifier
@@ -25,12 +25,21 @@ def pages(column, out):
     return result, (out.exists() and expect.read_stream(out))
 
 
+def cached(streams, name, form="parquet"):
+    result, out = streams(name, form)
+    return result, out, (out.exists() and expect.read_stream(out))
+
+
 # =============================================================================
 # Generator
 # =============================================================================
-def test_generator_is_seeded(columns):
-    assert columns("short").read_bytes() == columns("short").read_bytes()
-    assert columns("short", seed=1).read_bytes() != columns("short", seed=2).read_bytes()
+def test_generator_is_seeded(columns, tmp_path):
+    for name, seed in (("first", 1), ("again", 1), ("other", 2)):
+        assert generate("short", tmp_path / f"{name}.parquet", seed=seed).returncode == 0
+    assert (tmp_path / "first.parquet").read_bytes() == (tmp_path / "again.parquet").read_bytes()
+    assert (tmp_path / "first.parquet").read_bytes() == columns("short").read_bytes()
+    assert (tmp_path / "first.parquet").read_bytes() != (tmp_path / "other.parquet").read_bytes()
+    assert generate("string", tmp_path / "string.json", form="column").returncode == 2
 
 
 def test_short_case_shape(columns):
@@ -79,19 +88,17 @@ def test_virtual_run_case_shape(columns):
 # Mapping
 # =============================================================================
 @pytest.mark.parametrize("name", PARQUET_CASES)
-def test_parquet_mapping(columns, tmp_path, name):
-    path = columns(name)
-    result, _ = pages(path, tmp_path / "pages.jsonl")
+def test_parquet_mapping(columns, streams, name):
+    result, out, _ = cached(streams, name)
     assert result.returncode == 0, result.stderr
-    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_parquet(path)) == []
+    assert expect.check_stream(out, expect.from_parquet(columns(name))) == []
 
 
 @pytest.mark.parametrize("name", COLUMN_FILE_CASES)
-def test_column_file_mapping(columns, tmp_path, name):
-    path = columns(name, "column")
-    result, _ = pages(path, tmp_path / "pages.jsonl")
+def test_column_file_mapping(columns, streams, name):
+    result, out, _ = cached(streams, name, "column")
     assert result.returncode == 0, result.stderr
-    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_column_file(path)) == []
+    assert expect.check_stream(out, expect.from_column_file(columns(name, "column"))) == []
 
 
 # Values written out by hand from the PLAIN bytes of each type.
@@ -112,10 +119,10 @@ KNOWN_VALUES = {
 
 
 @pytest.mark.parametrize("name", sorted(KNOWN_VALUES))
-def test_known_values(columns, tmp_path, name):
+def test_known_values(streams, name):
     forms = ["parquet"] + (["column"] if name[5:] in gen_columns.COLUMN_TYPES else [])
     for form in forms:
-        result, (header, stream) = pages(columns(name, form), tmp_path / f"{form}.jsonl")
+        result, _, (header, stream) = cached(streams, name, form)
         assert result.returncode == 0, result.stderr
         values = set()
         for page in stream:
@@ -128,10 +135,10 @@ def test_known_values(columns, tmp_path, name):
         assert missing == [], f"{form}: {missing} not in row group 0"
 
 
-def test_dictionary_order_from_file(columns, tmp_path):
+def test_dictionary_order_from_file(columns, streams):
     """Local codes follow the dictionary page, not the first occurrence."""
     path = columns("short")
-    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    result, _, (header, stream) = cached(streams, "short")
     assert result.returncode == 0, result.stderr
     column = expect.from_parquet(path)
     page_order = [int.from_bytes(item, "little") for item in gen_columns.dictionary_page(path, 0)]
@@ -143,20 +150,20 @@ def test_dictionary_order_from_file(columns, tmp_path):
     assert sent == page_order == column.row_groups[0].dictionary
 
 
-def test_values_outside_dictionary_page(columns, tmp_path):
+def test_values_outside_dictionary_page(columns, streams):
     """A chunk that fell back to PLAIN keeps its page order, then first occurrence."""
     path = columns("mixed")
     column = expect.from_parquet(path)
     page = gen_columns.dictionary_page(path, 1)
     assert 0 < len(page) < len(column.row_groups[1].dictionary)
-    result, _ = pages(path, tmp_path / "pages.jsonl")
+    result, out, _ = cached(streams, "mixed")
     assert result.returncode == 0, result.stderr
-    assert expect.check_stream(tmp_path / "pages.jsonl", column) == []
+    assert expect.check_stream(out, column) == []
 
 
-def test_nulls_carry_no_code(columns, tmp_path):
+def test_nulls_carry_no_code(columns, streams):
     path = columns("short")
-    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    result, _, (header, stream) = cached(streams, "short")
     assert result.returncode == 0, result.stderr
     column = expect.from_parquet(path)
     for group, item in zip(column.row_groups, header["row_groups"]):
@@ -166,9 +173,8 @@ def test_nulls_carry_no_code(columns, tmp_path):
         assert codes == group.rows - group.nulls
 
 
-def test_page_limits(columns, tmp_path):
-    path = columns("paging")
-    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+def test_page_limits(streams):
+    result, _, (header, stream) = cached(streams, "paging")
     assert result.returncode == 0, result.stderr
     for page in stream:
         count = expect.header_fields(page.payload)["count"]
@@ -183,21 +189,20 @@ def test_page_limits(columns, tmp_path):
 # =============================================================================
 # Refusals
 # =============================================================================
-def test_dictionary_over_limit(columns, tmp_path):
+def test_dictionary_over_limit(columns, streams):
     path = columns("dictionary-limit")
-    result, (header, stream) = pages(path, tmp_path / "pages.jsonl")
+    result, out, (header, stream) = cached(streams, "dictionary-limit")
     assert result.returncode == 3, result.stderr
     reason = "dictionary of 4097 values exceeds 4096"
     assert f"hythe: row group 1: {reason}" in error_lines(result)
     assert header["row_groups"][1]["refused"] == reason
     assert not any("row group 0" in line or "row group 2" in line for line in error_lines(result))
-    assert expect.check_stream(tmp_path / "pages.jsonl", expect.from_parquet(path),
-                               refused={1}) == []
+    assert expect.check_stream(out, expect.from_parquet(path), refused={1}) == []
 
 
 @pytest.mark.parametrize("name", ["fixed16", "decimal"])
-def test_value_too_wide(columns, tmp_path, name):
-    result, (header, stream) = pages(columns(name), tmp_path / "pages.jsonl")
+def test_value_too_wide(streams, name):
+    result, _, (header, stream) = cached(streams, name)
     assert result.returncode == 3, result.stderr
     reason = "value of 16 bytes is wider than 8"
     for number in (0, 1):
@@ -206,8 +211,8 @@ def test_value_too_wide(columns, tmp_path, name):
     assert [page for page in stream if page.kind != "column_reset"] == []
 
 
-def test_variable_length_type(columns, tmp_path):
-    result, (header, stream) = pages(columns("string"), tmp_path / "pages.jsonl")
+def test_variable_length_type(streams):
+    result, _, (header, stream) = cached(streams, "string")
     assert result.returncode == 3, result.stderr
     pattern = re.compile(r"hythe: row group (\d+): variable-length type \S+")
     assert sorted(int(pattern.fullmatch(line).group(1)) for line in error_lines(result)

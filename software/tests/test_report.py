@@ -100,13 +100,15 @@ def prepared(short_run, tmp_path, mid_clear=False, bias=None, lost_from=None):
     return Prepared(copy, snapshots, cleared, lost, totals, model)
 
 
-def quantities(counts, unit, previous=None, lost=frozenset()):
+def quantities(counts, unit, previous=None, lost=frozenset(), lost_before=frozenset()):
     """Expected report figures of one unit, from totals, from one snapshot, or
     from two snapshots."""
     base = UNITS.index(unit) * 16
 
     def value(*numbers):
-        if any(base + number in lost for number in numbers):
+        gone = lost if previous is None or numbers == (COUNTER_CHAIN_LONGEST,) \
+            else lost | lost_before
+        if any(base + number in gone for number in numbers):
             return None
         later = [counts[base + number] for number in numbers]
         if previous is None or numbers == (COUNTER_CHAIN_LONGEST,):
@@ -131,11 +133,9 @@ def expected_figures(run):
     for unit in UNITS:
         figures[("total", unit)] = quantities(run.totals, unit)
         for index in range(1, len(run.snapshots)):
-            if run.cleared[index]:
-                previous, lost = None, run.lost[index]
-            else:
-                previous, lost = run.snapshots[index - 1], run.lost[index] | run.lost[index - 1]
-            figures[(str(index), unit)] = quantities(run.snapshots[index], unit, previous, lost)
+            previous = None if run.cleared[index] else run.snapshots[index - 1]
+            figures[(str(index), unit)] = quantities(run.snapshots[index], unit, previous,
+                                                     run.lost[index], run.lost[index - 1])
     return figures
 
 
