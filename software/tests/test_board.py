@@ -194,6 +194,13 @@ def test_bringup(board):
         assert any(item["address"] == base and item["sequence"] > enabled
                    for item in board.entries("read"))
 
+    # one printed line for each value read back, with the value expected
+    text = result.stdout.lower()
+    for port in (0, 1):
+        for value in expected_port_values(document, port).values():
+            assert re.search(rf"0x0*{value:x}\b", text), f"{value:#x} not printed"
+    assert len(result.stdout.splitlines()) >= 2 * (len(ADDRESS_REGISTERS) + 2)
+
 
 def test_bringup_phy_delays(board):
     result = hythe("bringup", "--board", board.path)

@@ -270,3 +270,17 @@ def test_all_null_row_group(tmp_path):
     item = header["row_groups"][1]
     assert (item["rows"], item["nulls"], item["values"], item["refused"]) == (2, 2, 0, None)
     assert [page for page in stream if page.row_group == 1] == []
+
+
+def test_column_by_name(tmp_path):
+    import pyarrow as pa
+    import pyarrow.parquet as pq
+    path = tmp_path / "two.parquet"
+    pq.write_table(pa.table({"first": pa.array([1, 2, 3], pa.int64()),
+                             "second": pa.array([7, None, 7], pa.int64())}), path)
+    result = hythe("pages", path, "--out", tmp_path / "pages.jsonl", "--column", "second")
+    assert result.returncode == 0, result.stderr
+    header, stream = expect.read_stream(tmp_path / "pages.jsonl")
+    assert header["column"] == "second"
+    assert [(item["rows"], item["nulls"], item["values"]) for item in header["row_groups"]] == \
+        [(3, 1, 1)]

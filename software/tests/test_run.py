@@ -268,3 +268,14 @@ def test_masked_source_order(board, columns, tmp_path, source):
     listed = hythe("trace", "decode", folder / "trace.raw", "--run", folder)
     assert listed.returncode == 0, listed.stdout + listed.stderr
     assert "not run" in listed.stdout
+
+
+def test_run_from_page_stream(board, columns, tmp_path):
+    stream = tmp_path / "short.jsonl"
+    assert hythe("pages", columns("short"), "--out", stream).returncode == 0
+    result = run_column(board, stream, tmp_path / "run")
+    assert result.returncode == 0, result.stdout + result.stderr
+    written = [page.payload.hex() for page in expect.read_stream(stream)[1]
+               if page.kind != "column_reset"]
+    received = [item["payload"] for item in pages_of(board)]
+    assert sorted(received) == sorted(written)

@@ -2,6 +2,8 @@
 # test_trace.py : decoding of raw trace files
 # -----------------------------------------------------------------------------
 
+import os
+
 import pytest
 
 import expect
@@ -92,3 +94,15 @@ def test_partial_group_file(tmp_path):
     path.write_bytes(bytes(4 * 9 + 8))
     result = hythe("trace", "decode", path)
     assert result.returncode == 2
+
+
+def test_capture(board, tmp_path):
+    words = [trace.timestamp_word(k) for k in range(700)] + [trace.overflow_word(3)]
+    board.trace_queue.extend(words)
+    path = tmp_path / "capture.raw"
+    result = hythe("trace", "capture", "--out", path, "--seconds", 5,
+                   env=dict(os.environ, HYTHE_BOARD=str(board.path)))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert path.stat().st_size % 36 == 0
+    assert runfolder.read_raw(path) == words
+    assert board.entries("trace_read")[-1]["groups"] == 0
