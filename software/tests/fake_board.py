@@ -11,10 +11,9 @@ import time
 from collections import deque
 
 from hythe import counters, trace
-from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS,
-                             COUNTER_MAX, LANES, PAGE_MAGIC, REQUEST_HEADER_BYTES,
-                             TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
-                             TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, COUNTER_MAX, LANES,
+                             PAGE_COLUMN_RESET, PAGE_MAGIC, REQUEST_HEADER_BYTES, TRACE_DATA_PAGE,
+                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
 from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
 
@@ -195,10 +194,14 @@ class FakeBoard:
         self.silent_ports = set()
         self.corrupt_reply = None        # (port, reply number)
         self.reply_delay = 0.0
+        # The table clear of a column reset takes a while on the board, so its
+        # reply is held back to show a host that does not wait for it.
+        self.reset_delay = 0.1
         self.overflow_after = {}         # pages handled: words lost
         self.outstanding = [0, 0]
         self.outstanding_peak = [0, 0]
         self.replies_sent = [0, 0]
+        self.trace_reads_peak = 0
         self.running = False
         self.threads = []
 
@@ -449,6 +452,8 @@ class FakeBoard:
             while len(pending) >= 4:
                 words.append(struct.unpack("<I", pending[:4])[0])
                 pending = pending[4:]
+            waiting = sum(1 for item in words if item >> 28 == OPCODE_TRACE)
+            self.trace_reads_peak = max(self.trace_reads_peak, waiting)
             while words:
                 command = words[0]
                 if command >> 28 == OPCODE_WRITE and len(words) < 2:
@@ -518,8 +523,9 @@ class FakeBoard:
             self.pages_seen[port] += 1
             if self.corrupt_reply == (port, number) and reply.codes:
                 answer[16] ^= 0x01
-        if self.reply_delay:
-            threading.Timer(self.reply_delay, self.send_reply, (port, bytes(answer))).start()
+        delay = self.reset_delay if request.page_type == PAGE_COLUMN_RESET else self.reply_delay
+        if delay:
+            threading.Timer(delay, self.send_reply, (port, bytes(answer))).start()
         else:
             self.send_reply(port, bytes(answer))
 

@@ -129,6 +129,10 @@ def test_trace_file(short_run):
     words = runfolder.read_raw(folder / "trace.raw")
     model = [item for item in board.unifier.trace if trace.split(item)[0] == TRACE_INSERT]
     assert runfolder.kinds(words, TRACE_INSERT) == model
+
+    # the file starts after the drain, at the DISPATCH word of the column reset
+    assert words[0] == board.unifier.trace[0]
+    assert trace.split(words[0])[0] == TRACE_DISPATCH
     summary = runfolder.load(folder, "summary.json")["trace"]
     assert summary["words"] == len(words)
     assert summary["snapshots"] == len(runfolder.kinds(words, TRACE_SNAPSHOT))
@@ -162,6 +166,22 @@ def test_window(board, columns, tmp_path):
     result = run_column(board, columns("short"), tmp_path / "run", "--window", 3)
     assert result.returncode == 0, result.stdout + result.stderr
     assert max(board.outstanding_peak) <= 3
+
+
+def test_rate(board, columns, tmp_path):
+    rate = 0.2
+    result = run_column(board, columns("short"), tmp_path / "run", "--rate", rate)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for port in (0, 1):
+        sent = [item for item in pages_of(board) if item["port"] == port]
+        payload = sum(len(item["payload"]) // 2 for item in sent[1:])
+        assert sent[-1]["time"] - sent[0]["time"] >= 0.9 * 8 * payload / (rate * 1e6)
+
+
+def test_trace_queue(board, columns, tmp_path):
+    result = run_column(board, columns("short"), tmp_path / "run", "--trace-queue", 4)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert 2 <= board.trace_reads_peak <= 4
 
 
 def test_assign_one_port(board, columns, tmp_path):
