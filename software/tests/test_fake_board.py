@@ -19,7 +19,10 @@ class Bridge:
     def words(self, count):
         data = b""
         while len(data) < 4 * count:
-            data += self.handle.recv(4 * count - len(data))
+            chunk = self.handle.recv(4 * count - len(data))
+            if not chunk:
+                raise ConnectionError("bridge closed")
+            data += chunk
         return list(struct.unpack(f"<{count}I", data))
 
     def send(self, *words):
