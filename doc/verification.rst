@@ -1101,3 +1101,213 @@ and the netlist run passes with replies and trace identical to the RTL run.
 * A failing input for these counter checks: the walk result one clock after
   its walk end, the step of CYCLE_COUNT, the eight-clock limit of a counter
   read, and a snapshot word taken while none is offered.
+
+10 Host Software Tests
+======================
+
+10.1 Test set-up
+----------------
+
+The unit tests of the host command in ``software/tests`` run ``hythe`` as a
+user runs it, through ``python3 -m hythe_host``, and judge it by its exit
+status, its standard error and the files it writes. Their expected values are
+derived from Hythe Dictionary Unifier Prototype: User Guide and External
+Interface, sections 3, 4, 5 and 10, with the reference model for pages,
+replies, trace words and counter predictions. The columns come from
+``tools/gen_columns.py`` and are written into a temporary folder, so no
+generated file is committed.
+
+Commands that reach a board run against a fake board in the test process.
+It is a Unix-domain stream socket for the bridge and two UDP sockets on the
+loopback interface for the ports, with the behaviour given below.
+
+=====================  ======================================================================
+Part                   Behaviour
+=====================  ======================================================================
+bridge                 REG_READ, REG_WRITE and TRACE_READ words of External Interface,
+                       section 4.1, answered in order, every command logged with its order
+register file          reset values of sections 4.2 and 4.3, port offsets 0x01 to 0x09
+                       ignored while ENABLE is set, status 2 for unmapped addresses, status
+                       1 for a chosen number of accesses to a chosen address
+counters               148 counters from the model's walks since the last clear, or fixed
+                       values, read through one high-word latch set by the low-word read
+trace                  a queue of words, filtered by the source mask and trace enable,
+                       read out in groups of nine words with PAD completion
+snapshots              a COUNTER_CONTROL write queues a SNAPSHOT word and 296 counter
+                       words, with the cleared flag of section 5.4
+PHY                    a clause 22 PHY on MDIO_CONTROL, driving each read bit after the
+                       MDC rising edge, with the delay register at 0x0C02
+ports                  each request answered by the reference model in arrival order,
+                       with the column reset reply held back 0.1 s as the table clear
+                       would hold it
+=====================  ======================================================================
+
+The fake board can also corrupt one reply, keep one port silent, delay
+replies, flip bits of a register read, add OVERFLOW words and offset a
+counter from the model. ``test_fake_board.py`` checks the fake board itself
+with its own bridge client and a clause 22 read.
+
+10.2 Generated columns
+----------------------
+
+``tools/gen_columns.py NAME --out PATH [--format parquet|column] [--seed N]``
+writes one column as Parquet through pyarrow, uncompressed, or as a column
+file. A column file holds the values that the Parquet file decodes to. In
+the Parquet files marked below, dictionary indices 2k and 2k + 1 are swapped
+in every dictionary-encoded data page after writing, so the dictionary page
+no longer lists the values in the order of first occurrence. The swap keeps
+each page's bit width, so no size or offset in the file changes. The names
+are given below.
+
+====================  ==========================================================================
+Name                  Column
+====================  ==========================================================================
+short                 int64, 4 row groups of 100 to 300 rows with 40 % overlap, 2 to 5 nulls
+                      each, one dictionary above 181 values, 64-row write batches, swapped
+virtual-run           int64, 6 row groups of 4,000, 4,000, 256, 4,000, 4,000 and 4,096
+                      values, 1,000 shared with the row group before, the third row group
+                      in one bucket (``bucket_values``), 17,352 distinct values, so the
+                      last row group finds the table full
+paging                int64, 400 values over 1,800 rows, then 181 values over 724 rows and
+                      182 values over 725 rows
+dictionary-limit      int64 row groups of 100, 4,097 and 4,096 values
+plain                 short without dictionary encoding
+mixed                 a chunk dictionary encoded throughout and one whose writer falls
+                      back to PLAIN after its first pages, swapped
+fixed16, decimal      16-byte fixed-size binary and decimal128(38, 2)
+string                a string column
+type-T                each type of the column file, bool and 3-byte fixed-size binary,
+                      with extreme values, signed zero and a null, swapped
+====================  ==========================================================================
+
+10.3 Test groups
+----------------
+
+The tests are listed below by file.
+
+=====================  ======================================================================
+File                   Checks
+=====================  ======================================================================
+test_columns.py        generator shape and seeding, value bytes of every type for Parquet
+                       and column files, local codes from the dictionary page and then by
+                       first occurrence, fragments, data pages and header fields, nulls,
+                       the three refusals with their text and status 3, unreadable inputs,
+                       bad usage, a column chosen by name, a row group of nulls only
+test_board.py          register names and addresses, writes, retries on status 1, the
+                       counter latch rule and ``--json`` fields, bring-up order, PHY delay
+                       bits, the 10 ms wait and the read-back lines, a missing bridge
+test_run.py            start and end sequence, port assignment, window, rate, TRACE_READ
+                       commands in flight, run folder files, summary, reply and counter
+                       checks, TABLE_FULL, a refused row group, OVERFLOW accounting,
+                       insertion order with masked sources and a corrupted INSERT word
+test_trace.py          decoding of raw files built with ``pack_groups``: word counts,
+                       OVERFLOW sum, snapshots, masked sources, capture from the board
+test_report.py         figures of every interval, unit and quantity in ``report.csv`` and
+                       ``report.json``, cleared snapshots, counters lost to an OVERFLOW
+                       word, the model column, ``not comparable``, nulls, missing files
+=====================  ======================================================================
+
+``make test-software`` installs the checkout into ``build/venv`` with ``make
+software-install`` and runs the files in three groups side by side, because
+every command start pays for the pyarrow import. The groups took 23 to 36 s
+each under a machine load of 15.
+
+Where the guide leaves a detail open, the tests take the reading below.
+
+* Data pages of a row group are numbered from 0.
+* A register command is sent at most 17 times, the first time and 16 retries.
+* ``hythe run`` with DISPATCH or INSERT masked exits with status 0 and the
+  order check ``not run``.
+* The text outputs of ``trace decode``, ``counters`` and ``report`` are checked
+  only for the figures they must show, each type name with its count on one
+  line, and each null count on a line with its row group.
+* The snapshot taken by the clear of a run start is not marked cleared, and
+  the snapshot after it is (External Interface, section 5.4). Section 10.3 of
+  that document says that the clear takes a snapshot marked cleared, which
+  disagrees.
+
+10.4 Checks seen to fail
+------------------------
+
+Every group was run once with a fault in a scratch copy of the tests, of the
+fake board or of the host package, and failed as given below. The mapping,
+refusal and report faults are wrong expected values or a corrupted page
+stream.
+
+====================================================  ============================================
+Fault                                                 Tests that failed
+====================================================  ============================================
+TABLE_FULL expected in row group 4 of virtual-run     test_virtual_run_case_shape
+int8 expected as 1 byte instead of 4 sign-extended    test_parquet_mapping and
+                                                      test_column_file_mapping of type-int8
+local codes expected by first occurrence              test_parquet_mapping of short
+float64 expected big-endian                           both mappings of type-float64
+last byte of the third page of a stream corrupted     test_parquet_mapping of short,
+                                                      test_column_file_mapping of int8 and uint8
+0xFF expected for an int8 of -1                       test_known_values of type-int8
+``exceeds 4095`` and ``value of 15 bytes`` expected   test_dictionary_over_limit,
+                                                      test_value_too_wide of fixed16 and decimal
+``variable length type`` expected                     test_variable_length_type
+one null too many expected                            test_parquet_mapping of short
+fragments expected at most 180 values                 test_parquet_mapping of paging
+LAST expected on the first fragment                   test_parquet_mapping of paging
+dictionary size one higher expected in data pages     test_parquet_mapping of short
+CODES_USED placed at 0x006 in the fake board          test_global_register_names
+16 sends expected on status 1                         test_domain_in_reset_gives_up
+counter values expected one higher                    test_counters_json
+fake latch returns one more                           test_counters_json, test_counter_latch
+host reads the high word before the low word          test_counters_json, test_counters_latch_order,
+                                                      test_counters_table, test_counters_file
+host sets ENABLE before the address writes            test_bringup and three other bring-up tests
+fake PHY flips data bit 11 of a read                  test_bringup_phy_delays, test_mdio_frames
+PHY delay register expected unchanged                 test_bringup_phy_delays
+each read-back value plus one expected in the output  test_bringup
+host does not wait for the column reset reply         test_start_sequence
+host skips the counter clear                          test_start_sequence
+host skips the drain                                  test_trace_file (stale TIMESTAMP first)
+window 2 expected with ``--window 3``                 test_window
+pacing ten times slower expected                      test_rate
+one TRACE_READ in flight expected                     test_trace_queue
+status 0 expected for a refused row group             test_refused_row_group_not_sent
+row group 4 expected TABLE_FULL                       test_table_full
+lost count 13 expected for OVERFLOW counts 5 and 7    test_overflow_accounting
+no corrupted reply, no counter offset, no silent      test_reply_unequal_to_model,
+port, no read-back fault                              test_counters_unequal_to_model,
+                                                      test_port_without_replies,
+                                                      test_bringup_read_back_differs
+word counts one higher, OVERFLOW sum 52 expected      test_word_counts, test_overflow_sum
+status 0 expected with ``--expect-order`` masked      test_masked_source_order of both sources
+INSERT word left intact                               test_decode_order_with_a_wrong_code
+first capture word expected missing                   test_capture
+first page of a stream expected missing               test_run_from_page_stream
+status 1 for bad usage, 3 for unreadable inputs       test_bad_usage, test_unreadable_input
+one dictionary value expected for all nulls           test_all_null_row_group
+no null expected in a named column                    test_column_by_name
+differences expected at a cleared snapshot            test_report_csv_figures
+CHAIN_LONGEST expected as a difference                test_report_csv_figures
+mean expected over one walk more                      test_report_csv_figures
+mean expected 0 where there are no walks              test_report_csv_figures
+totals expected from the last snapshot                test_report_csv_figures
+no counter expected lost                              test_report_lost_counters
+model column expected one higher                      test_prediction_equal
+no clear inside the run expected                      test_report_clear_inside_run
+host differences a cleared snapshot                   test_report_csv_figures
+====================================================  ============================================
+
+10.5 Results
+------------
+
+All 134 tests passed against the host package of commit 7cb82aa, with the
+package's own smoke tests among them. No place was found where the host
+command and the user guide disagree.
+
+The tests do not cover the following.
+
+* A real board, the virtual board of the top-level testbench, or line rate.
+* PAUSE handling, the NIC and the static neighbour entries.
+* ``--timeout`` beyond one silent port, and a bridge that stops in the middle
+  of a response.
+* The layout of the ``counters`` table and of the text report, beyond the
+  figures they must show.
+* The pass and fail lines of ``hythe bringup`` for the PHY register, beyond
+  the exit status.

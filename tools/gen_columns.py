@@ -108,7 +108,7 @@ def case_short(seed):
     sizes = [rng.randint(190, 220), rng.randint(60, 120), rng.randint(80, 150),
              rng.randint(40, 90)]
     groups = overlapping_groups(rng, sizes, 0.4)
-    row_groups = [rows_of(rng, group, min(300, len(group) + rng.randint(30, 80)),
+    row_groups = [rows_of(rng, group, rng.randint(max(100, len(group) + 20), 300),
                           rng.randint(2, 5)) for group in groups]
     return Column("short", "int64", row_groups, swap=True, page_bytes=256, batch_rows=64)
 
@@ -135,8 +135,9 @@ def case_virtual_run(seed):
 def case_paging(seed):
     rng = random.Random(seed)
     group = fresh_values(rng, 400, set())
-    return Column("paging", "int64", [rows_of(rng, group, 1800, 40), rows_of(rng, group[:181], 724, 0),
-                                      rows_of(rng, group[:182], 725, 0)])
+    row_groups = [rows_of(rng, group, 1800, 40), rows_of(rng, group[:181], 724, 0),
+                  rows_of(rng, group[:182], 725, 0)]
+    return Column("paging", "int64", row_groups)
 
 
 def case_dictionary_limit(seed):
@@ -168,7 +169,8 @@ def case_mixed(seed):
 def case_refused_width(seed, kind):
     rng = random.Random(seed)
     if kind == "fixed16":
-        groups = [[rng.getrandbits(128).to_bytes(16, "little") for _ in range(20)] for _ in range(2)]
+        groups = [[rng.getrandbits(128).to_bytes(16, "little") for _ in range(20)]
+                  for _ in range(2)]
     else:
         groups = [[f"{rng.randrange(10 ** 8)}.{rng.randrange(100):02d}" for _ in range(20)]
                   for _ in range(2)]

@@ -153,7 +153,8 @@ def check_row_group_pages(pages, group):
     kinds = [page.kind for page in pages]
     if "dictionary" in kinds and "data" in kinds:
         if max(k for k, kind in enumerate(kinds) if kind == "dictionary") > kinds.index("data"):
-            problems.append(f"row group {group.number}: a data page is sent before the dictionary ends")
+            problems.append(f"row group {group.number}: a data page is sent before the "
+                            f"dictionary ends")
     fragments = [page for page in pages if page.kind == "dictionary"]
     data_pages = [page for page in pages if page.kind == "data"]
 
@@ -173,7 +174,8 @@ def check_row_group_pages(pages, group):
         if not 1 <= fields["count"] <= MAX_DICT_VALUES:
             problems.append(f"{where}: count {fields['count']}")
         if len(fields["body"]) != 8 * fields["count"]:
-            problems.append(f"{where}: {len(fields['body'])} bytes of values for count {fields['count']}")
+            problems.append(f"{where}: {len(fields['body'])} bytes of values for count "
+                            f"{fields['count']}")
         values += [struct.unpack(">Q", fields["body"][8 * k:8 * k + 8])[0]
                    for k in range(len(fields["body"]) // 8)]
         first += fields["count"]
@@ -196,7 +198,8 @@ def check_row_group_pages(pages, group):
         if not 1 <= fields["count"] <= MAX_DATA_CODES:
             problems.append(f"{where}: count {fields['count']}")
         if len(fields["body"]) != 2 * fields["count"]:
-            problems.append(f"{where}: {len(fields['body'])} bytes of codes for count {fields['count']}")
+            problems.append(f"{where}: {len(fields['body'])} bytes of codes for count "
+                            f"{fields['count']}")
         codes += [struct.unpack(">H", fields["body"][2 * k:2 * k + 2])[0]
                   for k in range(len(fields["body"]) // 2)]
     if codes != group.codes:

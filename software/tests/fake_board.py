@@ -13,7 +13,8 @@ from collections import deque
 from hythe import counters, trace
 from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, COUNTER_MAX, LANES,
                              PAGE_COLUMN_RESET, PAGE_MAGIC, REQUEST_HEADER_BYTES, TRACE_DATA_PAGE,
-                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW,
+                             TRACE_ROW_GROUP, TRACE_TIMESTAMP)
 from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
 
@@ -502,7 +503,8 @@ class FakeBoard:
 
     def page(self, port, payload):
         with self.lock:
-            if len(payload) < REQUEST_HEADER_BYTES or struct.unpack(">H", payload[:2])[0] != PAGE_MAGIC:
+            magic = struct.unpack(">H", payload[:2])[0] if len(payload) >= 2 else 0
+            if len(payload) < REQUEST_HEADER_BYTES or magic != PAGE_MAGIC:
                 self.note("dropped", port=port, bytes=len(payload))
                 return
             request = decode_request(payload)

@@ -276,7 +276,8 @@ def test_prediction_equal(short_run, tmp_path):
     assert units == {f"bank {bank}" for bank in range(BANKS)}
     assert {normal(row["interval"]) for row in rows} == {"total"}
     for row in rows:
-        expected = quantities(run.model, row["unit"].strip().lower())[ALIASES[normal(row["quantity"])]]
+        figures = quantities(run.model, row["unit"].strip().lower())
+        expected = figures[ALIASES[normal(row["quantity"])]]
         assert abs(float(row["model"]) - expected) <= 1e-3 * max(1, expected), row
         assert truth(row["equal"]) is True, row
     assert "not comparable" not in result.stdout.lower()

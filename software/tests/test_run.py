@@ -120,7 +120,8 @@ def test_replies_file(short_run):
 
 def test_counters_file(short_run):
     board, folder, result = short_run
-    listed = {item["code"]: item["value"] for item in runfolder.load(folder, "counters.json")["counters"]}
+    listed = {item["code"]: item["value"]
+              for item in runfolder.load(folder, "counters.json")["counters"]}
     assert listed == {code: board.counter_value(code) for code in counters.CODES}
 
 
@@ -188,7 +189,8 @@ def test_assign_one_port(board, columns, tmp_path):
     result = run_column(board, columns("short"), tmp_path / "run", "--assign", "1")
     assert result.returncode == 0, result.stdout + result.stderr
     assert {item["port"] for item in pages_of(board)} == {1}
-    assert {item["port"] for item in runfolder.load(tmp_path / "run", "summary.json")["row_groups"]} == {1}
+    listed = runfolder.load(tmp_path / "run", "summary.json")["row_groups"]
+    assert {item["port"] for item in listed} == {1}
 
 
 # =============================================================================
