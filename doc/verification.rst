@@ -1297,7 +1297,7 @@ host differences a cleared snapshot                   test_report_csv_figures
 10.5 Results
 ------------
 
-All 134 tests passed against the host package of commit 7cb82aa, with the
+All 134 tests passed against the host package of commit 7a86df6, with the
 package's own smoke tests among them. No place was found where the host
 command and the user guide disagree.
 
