@@ -5,20 +5,23 @@
 VENV  := $(BUILD)/venv
 HYTHE := $(VENV)/bin/hythe
 
-.PHONY: software-install test-software
+.PHONY: software-install
 
 # =============================================================================
 # Install
 # =============================================================================
 # The environment sees the system packages, so pytest and an installed
-# pyarrow are used where they exist.
-software-install:
+# pyarrow are used where they exist. The stamp is named by a hash of the
+# sources, and it is a file target, so targets that run side by side install
+# once.
+SOFTWARE_SOURCES := pyproject.toml $(sort $(shell find model/hythe software/hythe_host -name '*.py'))
+SOFTWARE_STAMP   := $(VENV)/installed-$(call flow_hash,$(SOFTWARE_SOURCES),$(PYTHON))
+
+$(SOFTWARE_STAMP):
+	rm -rf $(VENV)
 	$(PYTHON) -m venv --system-site-packages $(VENV)
 	$(VENV)/bin/python -m pip install --quiet .
 	rm -rf hythe_proto.egg-info
+	touch $@
 
-# =============================================================================
-# Tests
-# =============================================================================
-test-software: software-install
-	timeout 300 $(VENV)/bin/python -m pytest -q -p no:cacheprovider software/tests
+software-install: $(SOFTWARE_STAMP)
