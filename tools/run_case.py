@@ -30,11 +30,13 @@ BUILD = ROOT / "build" / "tb"
 TB_DIR = ROOT / "tb" / "top"
 CHECKER = ROOT / "tools" / "check_run.py"
 
-TB_COMMON = ["tb_status_pkg.sv", "tb_gray_check.sv", "tb_bank_scoreboard.sv",
-             "tb_rgmii_phy.sv", "tb_sram.sv", "tb_usb_bridge.sv", "tb_top.sv"]
+TB_COMMON = ["tb_status_pkg.sv", "tb_virtual_board_pkg.sv", "tb_gray_check.sv",
+             "tb_bank_scoreboard.sv", "tb_rgmii_phy.sv", "tb_sram.sv", "tb_usb_bridge.sv", "tb_top.sv"]
 TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_counter_model.svh",
                "tb_scenarios.svh", "tb_scenarios_regs.svh", "tb_scenarios_counters.svh",
-               "tb_scenarios_phy.svh", "tb_rate_monitor.svh"]
+               "tb_scenarios_phy.svh", "tb_rate_monitor.svh", "tb_virtual_board.svh",
+               "tb_virtual_phy.svh", "tb_virtual_bridge.svh"]
+TB_DPI = TB_DIR / "virtual_board_dpi.c"
 
 TOKEN_FRAME = 0x1
 TOKEN_IDLE = 0x2
@@ -106,7 +108,7 @@ def build_verilator(coverage=False, extra_sources=(), defines=()):
     optimization = "-O0"
     rtl = rtl_sources()
     tb = [TB_DIR / name for name in TB_COMMON] + [TB_DIR / "tb_binds.sv"]
-    sources = list(rtl) + list(extra_sources) + tb
+    sources = list(rtl) + list(extra_sources) + tb + [TB_DPI]
     flags = ["--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "tb_top", "-I" + str(TB_DIR), "-CFLAGS", optimization,
              "--x-assign", "unique", "--x-initial", "unique"]
@@ -592,7 +594,7 @@ def build_gate(netlist):
     used = check_cell_models(netlist, models)
     print(f"run_case: netlist cell types {' '.join(used)}", flush=True)
     sources = models + [netlist] + \
-        [TB_DIR / name for name in TB_COMMON if name != "tb_bank_scoreboard.sv"]
+        [TB_DIR / name for name in TB_COMMON if name != "tb_bank_scoreboard.sv"] + [TB_DPI]
     sources = [ROOT / "rtl/pkg/hythe_tables_pkg.sv", ROOT / "rtl/pkg/hythe_pkg.sv"] + sources
     flags = ["--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_top",
              "-I" + str(TB_DIR), "-I" + str(cells.parent), "-DTB_NO_INTERNALS", "--timescale", "1ns/1fs",

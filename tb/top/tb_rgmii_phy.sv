@@ -514,6 +514,10 @@ module tb_rgmii_phy #(
     gap_bytes        = 12;
   end
 
+`ifdef VERILATOR
+`include "tb_virtual_phy.svh"
+`endif
+
   always @(posedge txc) begin
     low_nibble     <= txd;
     enable_at_rise <= tx_ctl;
@@ -578,6 +582,14 @@ module tb_rgmii_phy #(
       pause_until = $realtime + QUANTUM_TIME * real'({reply[24], reply[25]});
       return;
     end
+
+`ifdef VERILATOR
+    if (virtual_port) begin
+      virtual_transmit();
+      replies_received++;
+      return;
+    end
+`endif
 
     text = "";
     for (int index = 8; index < reply_length; index++)

@@ -594,6 +594,11 @@ module tb_top;
 `endif
 
   // ===========================================================================
+  // Virtual board
+  // ===========================================================================
+`include "tb_virtual_board.svh"
+
+  // ===========================================================================
   // Main sequence
   // ===========================================================================
   logic        completed = 1'b0;
@@ -624,6 +629,7 @@ module tb_top;
     #3000.0;
     pins_checked = 1'b1;
     bridge_stall = stall_percent;
+    if (virtual_board) virtual_board_serve();
 
     read_ok(REG_ID, value);
     if (value != ID_VALUE) fail($sformatf("ID reads %h", value));
@@ -663,7 +669,7 @@ module tb_top;
 
   initial begin
     #(real'(timeout_us) * 1000.0);
-    if (!finished) begin
+    if (!finished && !virtual_board) begin
       fail($sformatf("time-out after %0d us, replies %0d/%0d and %0d/%0d", timeout_us,
                      replies_received[0], replies_expected[0],
                      replies_received[1], replies_expected[1]));

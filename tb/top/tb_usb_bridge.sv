@@ -95,6 +95,10 @@ module tb_usb_bridge (
     errors         = 0;
   end
 
+`ifdef VERILATOR
+`include "tb_virtual_bridge.svh"
+`endif
+
   // Every pin is sampled just before the edge, because the design's own
   // outputs change on the same edge through non-blocking assignments.
   logic take_read, take_write, was_driving;
@@ -166,6 +170,9 @@ module tb_usb_bridge (
       bridge_head    = (bridge_head + 1) % BRIDGE_WORDS;
       bridge_level   = bridge_level - 1;
     end
+`ifdef VERILATOR
+    if (virtual_host) virtual_exchange();
+`endif
 
     // bridge outputs for the next edge
     stall_read  = $urandom_range(99) < stall_percent;
