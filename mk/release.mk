@@ -6,7 +6,7 @@ RELEASE_DIR     := $(BUILD)/release
 RELEASE_JOBS    ?= 10
 RELEASE_DIRTY   ?=
 RELEASE_PARTS   := synth $(addprefix pnr-seed,$(FLOW_SEEDS)) bitstream picture \
-                   tb-rate coverage tb-gate tb-icarus model
+                   tb-rate coverage tb-gate tb-icarus model virtual-run
 RELEASE_SUMMARY := $(PYTHON) tools/release_summary.py
 
 # A dry run (make -n release) still enters every part, one at a time, so that
@@ -88,6 +88,13 @@ release_coverage  = $(MAKE) --no-print-directory coverage
 release_tb-gate   = $(call release_needs,synth) && $(MAKE) --no-print-directory tb-gate
 release_tb-icarus = $(MAKE) --no-print-directory tb-icarus
 release_model     = $(MAKE) --no-print-directory model
+
+# The report is copied even when a check fails, as the rate summaries are.
+release_virtual-run = status=0; $(MAKE) --no-print-directory virtual-run || status=$$?; \
+                      $(RELEASE_RUN) mkdir -p $(RELEASE_DIR)/virtual-run; \
+                      for file in $(VIRTUAL_RUN)/report/report.*; do \
+                        test ! -f $$file || $(RELEASE_RUN) cp $$file $(RELEASE_DIR)/virtual-run/; \
+                      done; exit $$status
 
 $(addprefix release-,$(RELEASE_PARTS)): release-%:
 	$(call release_part,$*,$(release_$*))

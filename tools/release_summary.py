@@ -41,6 +41,10 @@ CASE_COUNT = re.compile(r"^(?P<target>[\w-]+): (?P<failed>\d+) of (?P<cases>\d+)
 FILE_LINE = re.compile(r"^(?P<kind>bitstream|picture) (?P<path>\S+), (?P<size>\d+) bytes$")
 NETLIST = re.compile(r"^netlist (?P<path>\S+)$")
 CASE_PASS = re.compile(r"^run_case: (?P<case>\S+): PASS in \d+ s")
+RUN_CHECK = re.compile(r"^check-runs: (?P<folder>\S+): (?P<result>PASS|FAIL)"
+                       r"(?:, (?P<groups>\d+) row groups, (?P<statuses>.*))?")
+REPORT_LINE = re.compile(r"^virtual-run: report in (?P<path>\S+)$")
+VIRTUAL_RUNS = 2
 STATUS_LINE = re.compile(r"^release part (?P<part>[\w-]+): exit (?P<status>\d+) "
                          r"after (?P<seconds>\d+) s$")
 
@@ -134,7 +138,7 @@ def finish(args):
 # =============================================================================
 def required_parts(seeds):
     return ["synth", *[f"pnr-seed{seed}" for seed in seeds], "bitstream", "picture",
-            "tb-rate", "coverage", "tb-gate", "tb-icarus", "model"]
+            "tb-rate", "coverage", "tb-gate", "tb-icarus", "model", "virtual-run"]
 
 
 def load_part(folder, name):
@@ -200,6 +204,19 @@ def check_part(name, lines, release):
             figures["cases_failed"] = int(counts[-1]["failed"])
             if figures["cases_failed"]:
                 faults.append(f"{figures['cases_failed']} of {figures['cases']} cases failed")
+    elif name == "virtual-run":
+        runs = [match for match in map(RUN_CHECK.match, lines) if match]
+        report = next((match for match in map(REPORT_LINE.match, lines) if match), None)
+        failed = [match["folder"] for match in runs if match["result"] != "PASS"]
+        if failed:
+            faults.append("check-runs failed on " + " ".join(failed))
+        elif len(runs) != VIRTUAL_RUNS:
+            faults.append(f"{len(runs)} 'check-runs: FOLDER: PASS' lines, not {VIRTUAL_RUNS}")
+        if not report:
+            faults.append("no 'virtual-run: report in PATH' line")
+        figures = {"runs": [{"folder": match["folder"], "row_groups": int(match["groups"] or 0),
+                             "statuses": match["statuses"] or ""} for match in runs],
+                   "report": report["path"] if report else None}
     elif name == "tb-rate":
         counts = [CASE_COUNT.match(line) for line in lines]
         counts = [count for count in counts if count and count["target"] == "tb-rate"]
@@ -475,6 +492,7 @@ def judge(folder):
         "rate": rates,
         "coverage": figures.get("coverage", {}),
         "netlist": figures.get("synth", {}).get("netlist"),
+        "virtual_run": figures.get("virtual-run", {}),
     }
 
 
@@ -569,6 +587,17 @@ def markdown(report, release_clocks):
                    f"({coverage['hit']} of {coverage['total']}).")
     else:
         out.append("No coverage figure.")
+
+    virtual = report["virtual_run"]
+    out += ["", "## Virtual board run", ""]
+    if virtual.get("runs"):
+        out += ["The release column was run twice on one virtual board.", "",
+                "| Run folder | Row groups | Statuses |", "|---|---:|---|"]
+        for run in virtual["runs"]:
+            out.append(f"| {run['folder']} | {run['row_groups']} | {run['statuses']} |")
+        out += ["", f"Report {virtual['report'] or 'missing'}."]
+    else:
+        out.append("No virtual board run.")
 
     out += ["", "## Tools", "", "| Tool | Version |", "|---|---|"]
     for name, version in report["tools"].items():
