@@ -127,6 +127,22 @@ K35   WALK_STEPS on the clk_core critical path      note        The worst clk_co
                                                                 netlist with that change and without the counters region moved the worst
                                                                 clk_core path into the sequencer, but clk_tx fell to 130.36 MHz on seed 1,
                                                                 4.3 % above its target, so the change was left out of the release.
+K36   Virtual board speed                           weakness    The virtual board runs the unoptimized model of the short cases at about 900
+                                                                core clocks a second, so a register command takes about 20 ms, a bring-up
+                                                                about 30 s, and a row group of values in one bucket minutes. It shows
+                                                                function only. Line rate, PAUSE on a real NIC and the trace drain at speed
+                                                                are not seen on it.
+K37   Insertion order check of hythe                failing     ``make virtual-ci`` fails its first run on the order check of ``hythe run``,
+                                                    test        which compares DISPATCH and INSERT words as one sequence with the model's.
+                                                                The design wrote the DISPATCH word of the next dispatch of port 1 between
+                                                                two INSERT words of the one before (word 260 of the short column), an order
+                                                                that is free. Compared as two lists, as ``tools/check_run.py`` does, the 6
+                                                                DISPATCH and 434 INSERT words equal the model's, and with that comparison
+                                                                the whole target passed.
+K38   Virtual board NIC checks not seen to fail     unchecked   The destination MAC, destination IP, UDP port and datagram size checks of the
+                                                                virtual board were seen to drop frames by hand, but its length, FCS, type
+                                                                and IPv4 header checks have not, because the design sent no such frame and
+                                                                no test plants one.
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.1

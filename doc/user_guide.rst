@@ -448,8 +448,26 @@ local_ip and local_udp of the board file. Each frame that the port sends is
 checked as a NIC would check it, and its UDP payload is sent to
 ``listen_on``. A frame that fails the check is dropped and counted.
 
-The virtual board runs at simulation speed, about 6,000 to 9,000 core clocks
-a second, so it shows function and never rate.
+The PHY models answer MDIO at addresses 1 and 2 and keep the RGMII delays in
+register 0x14 (receive delay bit 1, transmit delay bit 0), so the board file
+must give those values, and the launcher refuses other PHY addresses. A board
+file of that kind, with free loopback ports and port addresses other than
+the reset values, is written by the command below.
+
+.. code-block:: sh
+
+   python3 tools/virtual_board.py board-file --out board.json
+
+The virtual board serves one bridge client at a time, so ``hythe`` commands
+run one after another on it. It stops on SIGINT or SIGTERM, writes its counts
+into ``build/virtual/board/virtual_board.json`` and exits with status 1 if a
+frame was dropped or the testbench counted an error.
+
+The virtual board runs at simulation speed, about 900 core clocks a second,
+so it shows function and never rate. A register command takes about 20 ms
+and a bring-up about 30 s. A row group whose values share one bucket can
+keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` of
+that order for such a column.
 
 9 Not Run in This Release
 =========================

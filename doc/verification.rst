@@ -52,7 +52,13 @@ tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-
                                   management pins of the PHY models
 tb/top/tb_gate_cells.sv           models of the ECP5 cells that the Yosys library lacks or leaves
                                   as black boxes
+tb/top/tb_virtual_board_pkg.sv    socket calls of the virtual board (section 2.4)
+tb/top/tb_virtual_board.svh       virtual board mode of ``tb_top``
+tb/top/tb_virtual_phy.svh         UDP socket of a PHY model in that mode
+tb/top/tb_virtual_bridge.svh      bridge socket of the bridge model in that mode
+tb/top/virtual_board_dpi.c        sockets, framing and the NIC checks of the virtual board
 tools/run_case.py                 build, run, time-out and model comparison of one case
+tools/virtual_board.py            virtual board launcher, its board file and run folder checks
 tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mid``
 tb/directed_phy.py                directed cases top_pause and top_mdio, called by
                                   ``tb/gen_directed.py``
@@ -157,6 +163,105 @@ is accepted but not required, because the specification does not say whether
 it is sent. Trace words are written to ``trace.words`` without PAD words. A
 PAD word with a payload, an unknown type, an OVERFLOW word with a zero count
 and a response that does not arrive within 20,000 bridge clocks are failures.
+
+2.4 Virtual board
+-----------------
+
+The virtual board is the testbench's own Verilator model started with
+``+virtual_board``, which the host software then uses in place of the board.
+The socket code, ``tb/top/virtual_board_dpi.c``, is compiled into every
+Verilator build of the testbench and is called only in this mode, so the
+short cases and the virtual board share one model. After the board reset and
+the usual 3 us, the testbench opens the sockets instead of starting its host
+driver and case streams. The PHY models and the bridge model then exchange
+frames and words with the sockets, and MDIO, PAUSE, the receive clock offsets
+and drift, and every pin and design check work as in a case. The case flow,
+its time-out and the model comparison of ``tools/check_run.py`` do not run.
+The bridge stalls are off.
+
+``tools/virtual_board.py serve`` reads a board file (Hythe Dictionary Unifier
+Prototype: User Guide, section 3.1), builds the model through
+``tools/run_case.py`` if it is not built, and starts it with the plusargs
+below. It prints ``virtual board ready`` once the model reports its sockets
+open.
+
+==============================  ================================================================
+Plusarg                         Meaning
+==============================  ================================================================
+``+virtual_board``              selects the mode
+``+vb_bridge=PATH``             Unix-domain stream socket of the bridge, from ``bridge``
+``+vb_sendN=ADDRESS:PORT``      UDP socket on which port N receives requests, ``send_to``
+``+vb_listenN=ADDRESS:PORT``    destination of the payloads of port N replies, ``listen_on``
+``+vb_localN=MAC,IP,UDP``       local_mac, local_ip and local_udp of port N
+``+vb_hostN=MAC,IP,UDP``        host_mac, host_ip and host_udp of port N
+``+vb_poll=CLOCKS``             socket poll interval in bridge clocks, 10 by default
+``+ppm0``, ``+ppm1``            receive clock offsets of the PHY models, as in a case
+==============================  ================================================================
+
+The launcher refuses a board file whose ``send_to`` or ``listen_on`` is not
+an IPv4 loopback address, or whose PHY addresses are not 1 and 2, which are
+those of the PHY models.
+
+Every datagram that arrives on the ``send_to`` socket of a port becomes one
+frame from host_mac, host_ip and host_udp to local_mac, local_ip and
+local_udp. The IPv4 header has no options, DF set, TTL 64 and an
+identification that counts up. The UDP checksum is filled in, the frame is
+padded to 64 bytes and the FCS is appended. The PHY model sends the frame
+with its preamble and 12 idle bytes, and a received PAUSE holds its start as
+in a case. A datagram is taken from the socket only when the symbol queue of
+the PHY model has room for a whole frame, so the socket's receive buffer
+holds the rest. A datagram of more than 1,472 bytes does not fit a frame of
+1,518 bytes and is dropped.
+
+Every frame that the port transmits, other than PAUSE, first passes the
+checks of the PHY model (section 2.1). It is then checked as the host's NIC
+and stack would check it, in the order below, and its UDP payload, cut at the
+UDP length, is sent to ``listen_on`` from the ``send_to`` socket. A frame
+that fails is dropped, counted by reason and reported in one line
+beginning ``virtual board:``.
+
+==================  ==============================================================
+Check               Condition
+==================  ==============================================================
+length              64 to 1,518 bytes with the FCS
+fcs                 FCS correct
+destination_mac     equal to host_mac
+type                0x0800
+ipv4_header         version 4, header checksum correct, not fragmented, protocol
+                    17, IPv4 length within the frame
+destination_ip      equal to host_ip
+udp                 destination port equal to host_udp, UDP length within the
+                    IPv4 length
+==================  ==============================================================
+
+The bridge socket carries 32-bit words, least significant byte first, in
+both directions. Words from the client enter the host queue of the bridge
+model (4,096 words) while it has room. Response words are sent in the order
+in which the design writes them, at the end of each burst (one bridge clock
+without a word) or at the next poll. One client is served at a time. After a
+client closes, the next is accepted only once 2,000 bridge clocks have
+passed without a response word and with no command waiting, so the answers
+to commands that a closed client left behind never reach the next client.
+Response words that arrive while no client is connected are discarded and
+counted.
+
+The sockets are polled without blocking every ``+vb_poll`` bridge clocks, so
+the simulation runs on while the host is idle. SIGTERM or SIGINT stops the
+model at its next check, every 10 us of simulated time. It then writes
+``virtual_board.json`` into its dump folder, with the counts of the table
+below, and removes the bridge socket. The launcher fails a session in which
+any frame or datagram was dropped or the testbench counted an error.
+
+==================  ==============================================================
+Key                 Contents
+==================  ==============================================================
+sim_time_ns         simulated time at the stop
+testbench_errors    failures counted by the testbench and its checkers
+bridge              connections, words in, words out and words discarded
+ports               for each port the datagrams in, the frames out and the drops
+                    by check
+dropped             drops of both ports
+==================  ==============================================================
 
 3 Case Flow
 ===========
@@ -650,6 +755,13 @@ coverage      runs every case with line coverage, six at a time, and reports the
               RTL figure against a minimum of 90 %
 release       runs every full-size part of a release from one commit and writes
               its summary (section 7.3)
+virtual-      serves the board file ``BOARD`` from the virtual board until it is
+board         stopped, with ``PPM0`` and ``PPM1`` as the receive clock offsets
+              (section 2.4)
+virtual-ci    runs the short column of ``tools/gen_columns.py`` end to end on
+              the virtual board with ``hythe`` (section 7.4, CI)
+virtual-run   runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
+              on the virtual board and writes its report (section 7.4)
 ============  ==================================================================
 
 7.2 Case runs in CI
@@ -667,7 +779,8 @@ built first, and then merges the coverage of every case.
 
 ``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
 the four unit testbenches and synthesis, six jobs at once, so up to six case
-simulations share the machine with five other jobs.
+simulations share the machine with five other jobs. ``virtual-ci`` (section 7.4) runs in the same stage, on the model that
+``tb-short`` builds.
 
 7.3 Release runs
 ----------------
@@ -700,6 +813,8 @@ coverage     ``make coverage``
 tb-gate      ``make tb-gate``                                      synth
 tb-icarus    ``make tb-icarus``
 model        ``make model``
+virtual-run  ``make virtual-run``, with the report copied into
+             ``build/release/virtual-run``
 ===========  ====================================================  ===================
 
 Each routing run takes one core, a few GB and 40 to 48 minutes, and the four
@@ -737,6 +852,8 @@ The summary, and with it the target, fails in each of the cases below.
   data phase, or the rate summaries do not match the case count of
   ``tb-rate``.
 * Line coverage is below 90 %, or a coverage case fails.
+* The virtual board run has a run folder that fails its checks, fewer than
+  two that pass, or no report.
 * The flags of the place-and-route runs contain an allow-fail option.
 * A tool version cannot be read.
 * The commit or the tree changes between the start and the end of the run.
@@ -772,7 +889,59 @@ bad_no_other_seed    seeds 11 and 23 miss a clock, and seed 37 misses clk_tx
 bad_part_failed      the netlist smoke test exited with status 2
 bad_rate_case        a rate case sent PAUSE
 bad_tree_changed     the commit differs at the end of the run
+bad_virtual_run      the second virtual board run failed its order check
 ===================  ==========================================================
+
+7.4 Virtual board runs
+----------------------
+
+``make virtual-ci`` and ``make virtual-run`` run the host command ``hythe``
+(Hythe Dictionary Unifier Prototype: User Guide) against the virtual board of
+section 2.4, with the environment of ``make software-install`` and a column
+from ``tools/gen_columns.py``. Each target writes a board file into its
+folder under ``build/virtual`` with ``tools/virtual_board.py board-file``,
+starts one virtual board and runs the steps below on it in order. The board
+stops after the last step or the first that fails. Each run step waits up to
+1,200 s for a reply, because the model runs at about 900 core clocks a
+second.
+
+=====  ======================================================================
+Step   Command
+=====  ======================================================================
+1      ``hythe bringup``
+2      ``hythe run`` of the column into ``run1``
+3      ``hythe run`` of the same column into ``run2``
+4      ``hythe report`` of ``run2``
+=====  ======================================================================
+
+The board file sets every address register of both ports to a value other
+than its reset value, as given below for port n, so a bring-up that leaves a
+register unwritten loses that port's replies. The UDP ports of ``send_to``
+and ``listen_on`` are free loopback ports taken when the file is written.
+
+===========  ====================  ===========  =====================
+Field        Value                 Field        Value
+===========  ====================  ===========  =====================
+local_mac    06:56:42:4c:00:1n     host_mac     0a:56:42:48:00:2n
+local_ip     172.16.n.20           host_ip      172.16.n.10
+local_udp    23000 + n             host_udp     24000 + n
+===========  ====================  ===========  =====================
+
+The second run finds the table, the remap records and the counters of the
+first, so it passes only if its start sequence clears them (External
+Interface, section 10.3). ``tools/virtual_board.py check-runs`` then reads
+the ``summary.json`` of both run folders and fails unless the replies, order
+and counters checks of each are ``pass`` and every row group has the status
+allowed. The target fails on a step that fails, on a dropped frame or
+datagram, and on any error that the testbench counts.
+
+``virtual-ci`` runs the column ``short`` (four row groups) and allows only
+OK. It runs in CI. ``virtual-run`` runs the column ``virtual-run``, with
+ordinary overlap, one row group of values in one bucket, and a last row group
+that finds the table full. Its run steps must end with status 3, every row
+group must be OK or TABLE_FULL, and at least one must be TABLE_FULL. Its
+report is written into ``build/virtual/run/report``, and the target prints
+the path. It is a part of ``make release``.
 
 8 Planted Faults
 ================
@@ -944,7 +1113,21 @@ make tb-icarus         short_frames passed in the release run with no unknown co
 make tb-short          All 34 cases passed, six at a time (section 7.2), in
                        ``.ci/run`` on the release commit, which took 19.6 minutes.
 make test-counters     Passed on seeds 1 to 6, and in CI on seed 1.
+make virtual-ci        Fails on the insertion order check of ``hythe run`` (K37), with
+                       the replies and counters checks passing. With that check
+                       comparing the DISPATCH and INSERT words as two lists, changed by
+                       hand in the installed package, the target passed in 41 s with
+                       the model built (runs/virtual-board.md).
+make virtual-run       Passed in 713 s with the same change by hand. The last row group
+                       of each run returned TABLE_FULL and the other five OK.
 =====================  ================================================================
+
+The short cases passed again with the virtual board code compiled into the
+model, four at a time in 6.1 minutes. The virtual board checks were shown to
+fail by hand (runs/virtual-board.md, section 4). A reply sent to a wrong host
+MAC, IP or UDP port and a datagram of 1,473 bytes were each dropped and
+reported, and the launcher failed those sessions. ``check-runs`` failed on
+the run folder whose order check failed.
 
 Before the release target was run in full, a run limited to the parts
 tb-icarus, model, tb-rate and coverage (``RELEASE_PARTS``) failed, as it
@@ -1098,6 +1281,8 @@ and the netlist run passes with replies and trace identical to the RTL run.
   each needs a model of its own.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
+* The length, FCS, type and IPv4 header checks of the virtual board, which
+  no frame of the design has failed (K38).
 * A failing input for these counter checks: the walk result one clock after
   its walk end, the step of CYCLE_COUNT, the eight-clock limit of a counter
   read, and a snapshot word taken while none is offered.

@@ -2,13 +2,7 @@
 # -----------------------------------------------------------------------------
 # virtual_board.py : run the top-level testbench as a board
 # -----------------------------------------------------------------------------
-"""Serve the host software from the top-level testbench's Verilator model.
-
-Usage: virtual_board.py serve --board FILE [--ppm0 N] [--ppm1 N] [--seconds S]
-                              [--dump DIR] [--poll CLOCKS] [--then COMMAND]...
-       virtual_board.py board-file --out FILE [--bridge PATH]
-       virtual_board.py check-runs FOLDER... [--allow-status NAME] [--expect-status NAME]
-"""
+"""Serve the host software from the top-level testbench's Verilator model."""
 import argparse
 import ipaddress
 import json
