@@ -11,10 +11,10 @@ import time
 from collections import deque
 
 from hythe import counters, trace
-from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS,
-                             COUNTER_MAX, LANES, PAGE_MAGIC, REQUEST_HEADER_BYTES,
-                             TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
-                             TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, COUNTER_MAX, LANES,
+                             PAGE_COLUMN_RESET, PAGE_MAGIC, REQUEST_HEADER_BYTES, TRACE_DATA_PAGE,
+                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW,
+                             TRACE_ROW_GROUP, TRACE_TIMESTAMP)
 from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
 
@@ -180,6 +180,7 @@ class FakeBoard:
         self.clear_mark = 0
         self.cycle = 0
         self.latch = 0
+        self.counts_key = None
         self.pages_seen = [0, 0]
 
         self.delay_register, self.rx_bit, self.tx_bit = delay_register, rx_bit, tx_bit
@@ -194,10 +195,14 @@ class FakeBoard:
         self.silent_ports = set()
         self.corrupt_reply = None        # (port, reply number)
         self.reply_delay = 0.0
+        # The table clear of a column reset takes a while on the board, so its
+        # reply is held back to show a host that does not wait for it.
+        self.reset_delay = 0.1
         self.overflow_after = {}         # pages handled: words lost
         self.outstanding = [0, 0]
         self.outstanding_peak = [0, 0]
         self.replies_sent = [0, 0]
+        self.trace_reads_peak = 0
         self.running = False
         self.threads = []
 
@@ -266,6 +271,12 @@ class FakeBoard:
     # Counters
     # =========================================================================
     def model_counts(self):
+        key = (len(self.unifier.insertions), self.clear_mark)
+        if self.counts_key != key:
+            self.counts_cache, self.counts_key = self.counted(), key
+        return dict(self.counts_cache)
+
+    def counted(self):
         walks = counters.walks_of(self.unifier)[self.clear_mark:]
         counts, _ = counters.bank_chain_counters(walks)
         for code in counters.CODES:
@@ -421,7 +432,10 @@ class FakeBoard:
                 return
             connection.settimeout(0.1)
             with connection:
-                self.serve_connection(connection)
+                try:
+                    self.serve_connection(connection)
+                except OSError:
+                    pass
 
     def serve_connection(self, connection):
         pending = b""
@@ -439,6 +453,8 @@ class FakeBoard:
             while len(pending) >= 4:
                 words.append(struct.unpack("<I", pending[:4])[0])
                 pending = pending[4:]
+            waiting = sum(1 for item in words if item >> 28 == OPCODE_TRACE)
+            self.trace_reads_peak = max(self.trace_reads_peak, waiting)
             while words:
                 command = words[0]
                 if command >> 28 == OPCODE_WRITE and len(words) < 2:
@@ -487,7 +503,8 @@ class FakeBoard:
 
     def page(self, port, payload):
         with self.lock:
-            if len(payload) < REQUEST_HEADER_BYTES or struct.unpack(">H", payload[:2])[0] != PAGE_MAGIC:
+            magic = struct.unpack(">H", payload[:2])[0] if len(payload) >= 2 else 0
+            if len(payload) < REQUEST_HEADER_BYTES or magic != PAGE_MAGIC:
                 self.note("dropped", port=port, bytes=len(payload))
                 return
             request = decode_request(payload)
@@ -508,8 +525,9 @@ class FakeBoard:
             self.pages_seen[port] += 1
             if self.corrupt_reply == (port, number) and reply.codes:
                 answer[16] ^= 0x01
-        if self.reply_delay:
-            threading.Timer(self.reply_delay, self.send_reply, (port, bytes(answer))).start()
+        delay = self.reset_delay if request.page_type == PAGE_COLUMN_RESET else self.reply_delay
+        if delay:
+            threading.Timer(delay, self.send_reply, (port, bytes(answer))).start()
         else:
             self.send_reply(port, bytes(answer))
 

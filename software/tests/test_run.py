@@ -120,7 +120,8 @@ def test_replies_file(short_run):
 
 def test_counters_file(short_run):
     board, folder, result = short_run
-    listed = {item["code"]: item["value"] for item in runfolder.load(folder, "counters.json")["counters"]}
+    listed = {item["code"]: item["value"]
+              for item in runfolder.load(folder, "counters.json")["counters"]}
     assert listed == {code: board.counter_value(code) for code in counters.CODES}
 
 
@@ -129,6 +130,10 @@ def test_trace_file(short_run):
     words = runfolder.read_raw(folder / "trace.raw")
     model = [item for item in board.unifier.trace if trace.split(item)[0] == TRACE_INSERT]
     assert runfolder.kinds(words, TRACE_INSERT) == model
+
+    # the file starts after the drain, at the DISPATCH word of the column reset
+    assert words[0] == board.unifier.trace[0]
+    assert trace.split(words[0])[0] == TRACE_DISPATCH
     summary = runfolder.load(folder, "summary.json")["trace"]
     assert summary["words"] == len(words)
     assert summary["snapshots"] == len(runfolder.kinds(words, TRACE_SNAPSHOT))
@@ -164,11 +169,28 @@ def test_window(board, columns, tmp_path):
     assert max(board.outstanding_peak) <= 3
 
 
+def test_rate(board, columns, tmp_path):
+    rate = 0.2
+    result = run_column(board, columns("short"), tmp_path / "run", "--rate", rate)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for port in (0, 1):
+        sent = [item for item in pages_of(board) if item["port"] == port]
+        payload = sum(len(item["payload"]) // 2 for item in sent[1:])
+        assert sent[-1]["time"] - sent[0]["time"] >= 0.9 * 8 * payload / (rate * 1e6)
+
+
+def test_trace_queue(board, columns, tmp_path):
+    result = run_column(board, columns("short"), tmp_path / "run", "--trace-queue", 4)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert 2 <= board.trace_reads_peak <= 4
+
+
 def test_assign_one_port(board, columns, tmp_path):
     result = run_column(board, columns("short"), tmp_path / "run", "--assign", "1")
     assert result.returncode == 0, result.stdout + result.stderr
     assert {item["port"] for item in pages_of(board)} == {1}
-    assert {item["port"] for item in runfolder.load(tmp_path / "run", "summary.json")["row_groups"]} == {1}
+    listed = runfolder.load(tmp_path / "run", "summary.json")["row_groups"]
+    assert {item["port"] for item in listed} == {1}
 
 
 # =============================================================================
@@ -268,3 +290,14 @@ def test_masked_source_order(board, columns, tmp_path, source):
     listed = hythe("trace", "decode", folder / "trace.raw", "--run", folder)
     assert listed.returncode == 0, listed.stdout + listed.stderr
     assert "not run" in listed.stdout
+
+
+def test_run_from_page_stream(board, columns, tmp_path):
+    stream = tmp_path / "short.jsonl"
+    assert hythe("pages", columns("short"), "--out", stream).returncode == 0
+    result = run_column(board, stream, tmp_path / "run")
+    assert result.returncode == 0, result.stdout + result.stderr
+    written = [page.payload.hex() for page in expect.read_stream(stream)[1]
+               if page.kind != "column_reset"]
+    received = [item["payload"] for item in pages_of(board)]
+    assert sorted(received) == sorted(written)
