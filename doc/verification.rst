@@ -1116,8 +1116,8 @@ make test-counters     Passed on seeds 1 to 6, and in CI on seed 1.
 make virtual-ci        Fails on the insertion order check of ``hythe run`` (K37), with
                        the replies and counters checks passing. With that check
                        comparing the DISPATCH and INSERT words as two lists, changed by
-                       hand in the installed package, the target passed in 41 s with
-                       the model built (runs/virtual-board.md).
+                       hand in the installed package, the target passed in 41 and 47 s
+                       with the model built (runs/virtual-board.md).
 make virtual-run       Passed in 713 s with the same change by hand. The last row group
                        of each run returned TABLE_FULL and the other five OK.
 =====================  ================================================================

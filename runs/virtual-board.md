@@ -47,15 +47,17 @@ host package and is listed as K37 in doc/known_issues.rst. To see the rest of
 the flow, the installed copy of the check in `build/venv` was changed by hand
 to compare the two lists, and both targets were run again.
 
-| Target       | Order check                  | Result | Wall time |
-|--------------|------------------------------|--------|-----------|
-| virtual-ci   | one sequence (as committed)  | fail   | 43 s      |
-| virtual-ci   | two lists (by hand)          | pass   | 41 s      |
-| virtual-run  | two lists (by hand)          | pass   | 713 s     |
+| Target       | Order check                  | Result | Wall time  |
+|--------------|------------------------------|--------|------------|
+| virtual-ci   | one sequence (as committed)  | fail   | 43 s, 50 s |
+| virtual-ci   | two lists (by hand)          | pass   | 41 s, 47 s |
+| virtual-run  | two lists (by hand)          | pass   | 713 s      |
 
-The times are those of the make target with the model built. The passing
-`virtual-ci` spent 21 s in the bring-up, 8 s in each run and 0.1 s in the
-report, and simulated 775 us. The failing one includes the reinstall of the
+The times are those of the make target with the model built, before and
+after the short column of the generator was changed to row groups of 100 to
+300 rows. The passing `virtual-ci` spent 21 to 25 s in the bring-up, 8 to
+10 s in each run and under 1 s in the report, and simulated 775 to 785 us.
+The failing runs stopped on word 260 and then, with the new column, word 259. The failing one includes the reinstall of the
 host package, and the passing one does not, because a reinstall would have
 undone the change.
 
