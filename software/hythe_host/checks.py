@@ -144,13 +144,19 @@ def check_order(words, unifier, sources):
         return Check("order", FAIL, f"the DISPATCH word of the column reset is not in the "
                                     f"trace{loss}")
     got = got[start:]
-    for number, (a, b) in enumerate(zip(got, model)):
-        if a != b:
-            return Check("order", FAIL, f"word {number} of the order is {a}, the model has "
-                                        f"{b}{loss}")
-    if len(got) != len(model):
-        return Check("order", FAIL, f"{len(got)} DISPATCH and INSERT words, the model has "
-                                    f"{len(model)}{loss}")
+
+    # The DISPATCH word of the next dispatch may fall between the INSERT words
+    # of the one before, so the two kinds are compared as separate lists.
+    for kind in ("DISPATCH", "INSERT"):
+        got_kind = [item for item in got if item[0] == kind]
+        model_kind = [item for item in model if item[0] == kind]
+        for number, (a, b) in enumerate(zip(got_kind, model_kind)):
+            if a != b:
+                return Check("order", FAIL, f"{kind} word {number} is {a}, the model has "
+                                            f"{b}{loss}")
+        if len(got_kind) != len(model_kind):
+            return Check("order", FAIL, f"{len(got_kind)} {kind} words, the model has "
+                                        f"{len(model_kind)}{loss}")
     dispatches = sum(1 for item in model if item[0] == "DISPATCH")
     return Check("order", PASS, f"{dispatches} DISPATCH and {len(model) - dispatches} INSERT "
                                 f"words equal to the model")
