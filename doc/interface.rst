@@ -536,7 +536,10 @@ word that is offered is taken into the merge queue in either of two clocks:
   is not produced.
 
 In both cases the queue takes the same rows as without the snapshot, so a
-snapshot word never displaces or delays an event word. The second case keeps
+snapshot word never displaces an event word and never delays one while the
+trace FIFO has room. While the trace FIFO is full, or a position word is due
+after a reset, a snapshot word taken into an empty queue is sent first, and
+an event word of the next clock leaves one clock later. The second case keeps
 a short timestamp period from holding a snapshot back for ever, because with
 a TIMESTAMP every clock or every second clock the queue is never empty in a
 clock without an arriving word. With the trace otherwise idle a snapshot
