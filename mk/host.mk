@@ -47,7 +47,8 @@ HOST_PNR_SEED := 1
 ooc-host:
 	mkdir -p $(HOST_BUILD)/ooc
 	yosys -q -l $(HOST_BUILD)/ooc/synth.log -p \
-	  "read_slang -D SYNTHESIS $(HOST_OOC_RTL) --top hy_host; \
+	  "read_verilog -lib -specify +/ecp5/cells_sim.v; \
+	   read_slang -D SYNTHESIS $(HOST_OOC_RTL) --top hy_host; \
 	   synth_ecp5 -nowidelut -top hy_host -json $(HOST_BUILD)/ooc/hy_host.json; \
 	   tee -o $(HOST_BUILD)/ooc/stat.txt stat"
 	printf 'ctx.addClock("%s", %s)\n' clk_usb $(HOST_FAST_MHZ) clk_sram $(HOST_FAST_MHZ) \
