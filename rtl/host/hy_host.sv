@@ -194,6 +194,7 @@ module hy_host
   logic [63:0]  sram_counts_core;
   logic [31:0]  trace_dropped_core;
   logic [4:0]   trace_period;
+  logic [5:0]   source_mask;
 
   always_ff @(posedge clk_core or negedge core_reset_n)
     if (!core_reset_n) cycle_count <= '0;
@@ -221,6 +222,7 @@ module hy_host
     .trace_enable     (trace_enable),
     .trace_period     (trace_period),
     .snapshot_period  (snapshot_period),
+    .source_mask      (source_mask),
     .counter_control  (counter_control),
     .counter_read     (counter_read),
     .counter_response (counter_response)
@@ -234,9 +236,10 @@ module hy_host
   logic                  merge_ready;
   logic [35:0]           merge_word;
 
+  logic [TRACE_BITS-1:0] trace_write_level;
+
   // Trace FIFO status left unused
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [TRACE_BITS-1:0] trace_write_level;
   logic [TRACE_BITS-1:0] trace_read_level;
   logic                  trace_read_active;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -249,13 +252,14 @@ module hy_host
   assign trace_events[4] = trace_drop[0];
   assign trace_events[5] = trace_drop[1];
 
-  hy_host_trace_merge merge (
+  hy_host_trace_merge #(.FIFO_DEPTH(TRACE_DEPTH)) merge (
     .clk               (clk_core),
     .reset_n           (merge_reset_n),
     .position_reset_n  (core_position_reset_n),
     .events            (trace_events),
     .upstream_lost     (trace_ecc_lost),
     .trace_enable      (trace_enable),
+    .source_mask       (source_mask),
     .trace_period      (trace_period),
     .cycle_count       (cycle_count),
     .snapshot_valid    (snapshot_valid),
@@ -264,6 +268,7 @@ module hy_host
     .fifo_valid        (merge_valid),
     .fifo_ready        (merge_ready),
     .fifo_word         (merge_word),
+    .fifo_level        (trace_write_level),
     .fifo_active       (trace_write_active)
   );
 

@@ -29,6 +29,7 @@ module hy_host_csr
   output logic              trace_enable,
   output logic [4:0]        trace_period,
   output logic [4:0]        snapshot_period,
+  output logic [5:0]        source_mask,
 
   output counter_control_t  counter_control,
   output counter_read_t     counter_read,
@@ -80,7 +81,7 @@ module hy_host_csr
   localparam logic [4:0] PORT_ROW_GROUPS_FAILED = 5'h18;
 
   localparam logic [31:0] ID_VALUE      = 32'h48595448;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010100;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010200;
 
   // ===========================================================================
   // Decode
@@ -109,6 +110,7 @@ module hy_host_csr
       inject          <= '0;
       trace_period    <= 5'h10;
       snapshot_period <= 5'h10;
+      source_mask     <= 6'h3F;
     end else begin
       if (write_strobe && request.address == ADDR_CONTROL)
         trace_enable <= request.data[0];
@@ -119,6 +121,7 @@ module hy_host_csr
       if (write_strobe && request.address == ADDR_TRACE_CONTROL) begin
         trace_period    <= request.data[4:0];
         snapshot_period <= request.data[12:8];
+        source_mask     <= request.data[21:16];
       end
 
       // A write in the same clock as the pulse wins, so a fresh arm is kept.
@@ -300,7 +303,8 @@ module hy_host_csr
         ADDR_INJECT:            read_data = {16'h0, inject.double_bit, inject.bit_b,
                                              inject.bit_a, inject.arm};
         ADDR_CYCLE_COUNT:       read_data = cycle_count;
-        ADDR_TRACE_CONTROL:     read_data = {19'h0, snapshot_period, 3'h0, trace_period};
+        ADDR_TRACE_CONTROL:     read_data = {10'h0, source_mask, 3'h0, snapshot_period, 3'h0,
+                                             trace_period};
         ADDR_TRACE_WRITTEN:     read_data = trace_written;
         ADDR_TRACE_DROPPED:     read_data = trace_dropped;
         ADDR_TRACE_LEVEL:       read_data = trace_level;

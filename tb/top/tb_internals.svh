@@ -54,17 +54,30 @@
   // ===========================================================================
   // Every event word that the merge registers is counted at the edge that
   // registers it, and so is every snapshot word it takes and every ECC word
-  // that the engine reports as lost.
+  // that the engine reports as lost. Words of a masked source are not
+  // produced. A snapshot word that takes the place of a lone TIMESTAMP is not
+  // counted again, because that TIMESTAMP was counted at its edge and is then
+  // not produced.
   // OVERFLOW words are not counted, because their payloads are the loss.
   longint trace_events_made = 0;
+
+  function automatic bit trace_source_on(input logic [3:0] kind, input logic [5:0] mask);
+    if (kind >= 4'h1 && kind <= 4'h6) return mask[kind - 4'h1] === 1'b1;
+    return 1'b1;
+  endfunction
 
   always @(posedge `TB_ENGINE.clk_core) if (`TB_TRACE_MERGE.reset_n === 1'b1) begin
     if (`TB_TRACE_MERGE.trace_enable === 1'b1) begin
       for (int source = 0; source < 6; source++)
-        trace_events_made += longint'(`TB_TRACE_MERGE.events[source].valid === 1'b1);
-      trace_events_made += longint'(`TB_TRACE_MERGE.timestamp_due === 1'b1);
-      trace_events_made += longint'(`TB_TRACE_MERGE.upstream_lost);
-      trace_events_made += longint'(`TB_TRACE_MERGE.snapshot_take === 1'b1);
+        trace_events_made += longint'(`TB_TRACE_MERGE.events[source].valid === 1'b1
+                                      && trace_source_on(`TB_TRACE_MERGE.events[source].kind,
+                                                         `TB_TRACE_MERGE.source_mask));
+      trace_events_made += longint'(`TB_TRACE_MERGE.timestamp_due === 1'b1
+                                    && `TB_TRACE_MERGE.source_mask[5] === 1'b1);
+      if (`TB_TRACE_MERGE.source_mask[4] === 1'b1)
+        trace_events_made += longint'(`TB_TRACE_MERGE.upstream_lost);
+      trace_events_made += longint'(`TB_TRACE_MERGE.snapshot_take === 1'b1
+                                    && `TB_TRACE_MERGE.arriving.valid !== 8'h80);
     end
   end
 

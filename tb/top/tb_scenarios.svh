@@ -150,7 +150,7 @@
     logic [3:0] status;
     int         received;
     wait (marker[0] >= 1);
-    write_ok(REG_TRACE_CONTROL, 32'h4);
+    write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL | 32'h4);
     #3000.0;
 
     write_ok(REG_DOMAIN_RESET, 32'h8);
@@ -242,7 +242,7 @@
 
     // one timestamp a core clock while the SRAM side is held, so the trace
     // FIFO fills and words are dropped
-    write_ok(REG_TRACE_CONTROL, 32'h0);
+    write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL);
     write_ok(REG_DOMAIN_RESET, 32'h8);
     #40000.0;
     write_ok(REG_DOMAIN_RESET, 32'h0);
