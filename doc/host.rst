@@ -184,6 +184,8 @@ TRACE_WRITTEN, TRACE_LEVEL       copied from clk_sram by a held-data snapshot,
                                  reset of the sram domain
 TRACE_DROPPED                    copied from clk_usb by a held-data snapshot, and
                                  cleared only by a reset of all three domains
+TRACE_CONTROL[21:16]             the source mask, sent to the merge without a
+                                 further register
 COUNTER_CONTROL                  a write with bit 0 or 1 set gives one
                                  ``counter_control`` pulse in the next clock
 counter block, writes            ignored, status 2 where no counter exists
@@ -209,15 +211,7 @@ in that order. A row with any valid slot enters a queue of 16 rows, and a
 serializer writes one word a clock into the trace FIFO, lowest slot first.
 Words of one clock therefore keep the source order above, and words of
 different clocks keep their arrival order. TIMESTAMP is due when the low
-TRACE_CONTROL[4:0] bits of the core clock count are zero. CONTROL.trace_enable
-gates every slot at the input.
-
-A snapshot word from the counter block is taken only in a clock in which the
-queue is empty, the input stage holds no word, no loss count is waiting, trace
-is enabled and the domain is out of reset. It then enters the queue at once as
-a row of its own in slot 0, so the row does not grow and no event word is
-delayed or displaced. An event word in the same clock enters the input stage
-and is written after the snapshot word.
+TRACE_CONTROL[4:0] bits of the core clock count are zero.
 
 The queue is sized from the drain rate of one word a clock. A burst of B words
 over T clocks needs B - T words of storage, held in at most T rows. With 16
@@ -225,6 +219,54 @@ rows the merge absorbs every input firing together for two clocks (12 words)
 followed by any load at or below one word a clock, and any burst of up to 16
 clocks whose excess fits in the rows. A sustained load above one word a clock
 fills the queue, and rows are then dropped and counted.
+
+CONTROL.trace_enable and the source mask (``source_mask``, TRACE_CONTROL[21:16])
+gate every slot at the input. An event slot is gated by the bit of its word's
+kind (DISPATCH, INSERT, ROW_GROUP, DATA_PAGE or ERROR) and the TIMESTAMP slot
+by bit 21. The counts on trace_ecc_lost are gated by the ERROR bit. A masked
+word is never registered, so it reaches neither the queue, the loss count nor
+the accepted count of section 5.1. The mask comes straight from the CSR
+register, and a write therefore applies to the words that reach the inputs in
+the next clock.
+
+A snapshot word from the counter block fills slot 0 of a row that holds
+nothing else. It is taken in either of the two clocks given below, while trace
+is enabled and the domain is out of reset.
+
+==============  ==============================================  =====================================
+Clock           Condition                                       Row written
+==============  ==============================================  =====================================
+idle            input stage empty, no loss count waiting, and   a new row holding the snapshot word
+                the queue empty or sending the last word of
+                its only row
+lone TIMESTAMP  input stage holding the TIMESTAMP alone, no     the TIMESTAMP row, with the snapshot
+                loss count waiting, and the queue not full      word in place of the TIMESTAMP
+==============  ==============================================  =====================================
+
+In both cases the queue takes the same rows, each as long, as without the
+snapshot. A snapshot word taken in an idle clock is sent in the next clock,
+in which the serializer would otherwise stand idle, and an event word that
+reaches the inputs in the clock of the take enters the queue behind it. A
+replaced TIMESTAMP is not produced. Its count in the accepted position stands
+for the snapshot word, which is therefore not counted again.
+
+The take leaves the merge for the serializer in the counter region, which
+lies across part of the die, so it is formed from ``snapshot_valid`` and
+registered flags only. The input stage keeps flags for an empty row, a row of
+one word and a lone TIMESTAMP. A loss flag follows a nonzero loss count from
+the terms of its sum. The queue keeps flags for empty, one row and full, and
+a flag for a head row with one unsent word, on which the serializer also pops
+the row. A per-row bit records a row of one word, so the head flag is known
+when the next row becomes the head. The ready of the trace FIFO comes from a
+pointer subtraction, so the merge writes only while the FIFO level of the
+clock before left room for two words, which gives up one of its 1,024 words.
+Simulation assertions compare every flag with the signal that it stands for.
+
+Note that an empty queue takes the word in an idle clock even while the trace
+FIFO is full or a SYNC word is due. In that case an event word that arrives
+in the next clock is sent one clock later than it would be without the
+snapshot. Both conditions arise only while the sram side is slow to drain or
+has just been reset.
 
 4.2 SRAM ring
 -------------
@@ -294,8 +336,9 @@ position in that measure, modulo 2^32, as given below.
 Counter                 Clock      Counts
 ======================  =========  ==============================================
 accepted (merge)        core       every word taken into the input stage, every
-                                   snapshot word taken, and every count on
-                                   trace_ecc_lost
+                                   snapshot word taken outside the place of a
+                                   TIMESTAMP, and every count on trace_ecc_lost
+                                   while the ERROR source is enabled
 sent (merge)            core       every word written to the trace FIFO, at its
                                    weight, and set to the accepted count while
                                    the core domain is in reset

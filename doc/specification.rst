@@ -541,7 +541,8 @@ snapshot_take                   out   the merge takes the word in this clock
 
 The MDIO_CONTROL register behind mdio_control is given with the port
 registers in Hythe Dictionary Unifier Prototype: External Interface, section
-4.3.
+4.3. The source mask of TRACE_CONTROL[21:16] passes from the CSRs to the trace
+merge inside ``hy_host`` (``source_mask``), so it adds no port.
 
 9.6 Lane and bank counters
 --------------------------
@@ -734,9 +735,18 @@ keeps the next words ready, so the trace merge can take a snapshot word in
 every clock that it has idle. The SNAPSHOT word is offered once the first
 counter word is ready, in the fourth clock after the snapshot clock, so the
 297 words of a snapshot can leave in 297 consecutive clocks. An offered word
-is held until it is taken or the send stops. The merge offers a slot only when its queue is
-empty and its input stage holds no word and no loss, and it then writes the
-snapshot word as a row of its own.
+is held until it is taken or the send stops.
+
+The merge takes an offered word in an idle clock or in place of a lone
+TIMESTAMP (External Interface, section 5.4). In an idle clock no word and no
+loss enters the queue, and the queue is empty or sends the last word of its
+only row, so the serializer would stand idle in the next clock. A TIMESTAMP
+is replaced when it is alone in the input stage, no loss is due and the queue
+has room, whatever the queue holds. Either way the snapshot word fills slot 0
+of a row that holds nothing else, and the queue takes the same rows as
+without the snapshot. The take travels from the merge to the serializer
+across part of the die, so the merge forms it from ``snapshot_valid`` and
+its own registered flags only.
 
 11.4 Budgets
 ------------
@@ -752,12 +762,42 @@ snapshot                                       297 words             1 + 2 x 148
 default snapshot period                        1.31 ms               2^16 core clocks
 trace bandwidth at the default period          0.45 %                297 / 65,536 word slots
 rows written at line rate, dictionary phase    about 0.60 a clock    0.59 INSERT words and a DISPATCH word a
-                                                                     fragment
-idle merge slots at line rate                  about 0.40 a clock    1 - 0.60
-snapshot send time at line rate                about 750 clocks      297 / 0.40, 15 us
-snapshot send time with the trace idle         300 clocks            3 clocks to the first counter word,
-                                                                     then one word a clock
+                                                                     fragment, one word a row
+first counter word after the snapshot clock    3 clocks              section 11.3
 =============================================  ====================  =========================================
+
+The send time of a snapshot follows from the rate s at which the merge takes
+its words. With event rows arriving in a share e of the clocks and a
+TIMESTAMP every 2^p clocks, the serializer stands idle in 1 - e - 2^-p of the
+clocks, and a TIMESTAMP arrives alone in (1 - e) x 2^-p of them. Both kinds
+of clock take a word, so s = 1 - e - e x 2^-p, which is 0.40 - 0.60 x 2^-p at
+line rate. Where e + 2^-p exceeds 1 the merge is overloaded and the queue
+stays full. It then admits 1 / (e + 2^-p) of the rows whatever they hold,
+and the snapshot takes only the lone TIMESTAMP rows among them, so s =
+(1 - e) x 2^-p / (e + 2^-p). A send takes 3 + 297 / s clocks. With the trace
+otherwise idle every clock is either idle or of a lone TIMESTAMP, so s is 1
+at every period. With every source masked except ERROR no TIMESTAMP is
+produced and errors are rare, so s is 1 again. The send times for each
+timestamp period p are given below.
+
+======  ===================  =======================  ==================  ==================
+p       s at line rate       Line rate                Trace otherwise     Snapshots and
+                                                      idle                errors only
+======  ===================  =======================  ==================  ==================
+0       0.25, overloaded     1,190 clocks, 23.8 us    300 clocks, 6 us    300 clocks, 6 us
+1       0.18, overloaded     1,640 clocks, 32.8 us    300 clocks, 6 us    300 clocks, 6 us
+2       0.25                 1,190 clocks, 23.8 us    300 clocks, 6 us    300 clocks, 6 us
+3       0.325                920 clocks, 18.4 us      300 clocks, 6 us    300 clocks, 6 us
+4       0.36                 820 clocks, 16.4 us      300 clocks, 6 us    300 clocks, 6 us
+5 and   0.38 to 0.40         750 to 780 clocks,       300 clocks, 6 us    300 clocks, 6 us
+more                         15.0 to 15.6 us
+======  ===================  =======================  ==================  ==================
+
+At p = 0 the merge receives 1.6 words a clock and loses 0.6, and at p = 1 it
+receives 1.1 and loses 0.1, whether or not a snapshot is being sent. A
+timestamp period of 2 or more is therefore needed at line rate for a trace
+without loss. At the default periods (p = 16, snapshot every 2^16 clocks) a
+snapshot is sent in about 750 clocks, 1.1 % of its period.
 
 The fastest counters wrap as given below. A lane is granted at most one read
 a clock, so the chain reads of all walks together grow by at most four a
@@ -800,3 +840,39 @@ its flag. The engine adds about 230 flip-flops for the event taps and for the
 walk length and head bank that each lane keeps. The device holds it, with the
 whole design at about 48,600 of the 83,640 LUTs and 31,600 flip-flops after
 synthesis (runs/release-1.1.md).
+
+11.6 Trace drain
+----------------
+
+The host reads the trace with TRACE_READ (External Interface, section 4.1).
+One command returns at most 64 groups, the 512 words of the readout FIFO,
+because the parser counts only the words visible to it when it decodes the
+command. The host must therefore keep enough commands in flight to cover the
+round trip of the bridge. The rates at line rate are derived below.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+trace words a TRACE_READ, at most              512                   64 groups x 8
+response words a TRACE_READ, at most           577                   1 + 9 x 64
+trace rate at line rate                        30 million words/s    about 0.6 words a core clock x 50 MHz
+TRACE_READ commands needed                     about 59,000 a        30 million / 512
+                                               second
+time between commands                          17.1 us               512 / 30 million
+bridge round trip (assumed)                    125 us                command written to response received
+commands in flight, least                      8                     125 / 17.1 = 7.3, rounded up
+commands in flight, kept                       16                    twice the least, for margin
+response words at line rate                    33.8 million/s        30 million x 577 / 512
+response bytes at line rate                    135 Mbyte/s           4 bytes a word
+bridge write rate                              80 million words/s    four words in five 100 MHz clocks
+bridge load                                    42 %                  33.8 / 80
+=============================================  ====================  =========================================
+
+The 16 commands kept in flight are one word each and fit the 16-word inbound
+queue of the bridge interface. The command words take well under 0.1 % of the
+bridge cycles, and the two turns of the bus around each response a few clocks
+more, under 1 % at 59,000 responses a second. Capture at 0.6 words a core
+clock leaves readout 70 million of the 100 million SRAM cycles a second, more
+than twice the 30 million that it needs. A host that keeps fewer than 8
+commands in flight falls behind at line rate, and the 512K-word ring then
+fills at the difference between the two rates, in no less than 17 ms.
