@@ -188,3 +188,56 @@ One attempt was withdrawn. Forming the full and not-empty flags of `hy_async_fif
 ### Not met or not checked
 
 The aim of 140 MHz on clk_sram is met on seeds 2 and 3 but missed by 0.39 MHz on seed 1, where the readout FIFO's own full compare limits it. The 133 MHz targets of the make target are met on all three seeds. The full design was not placed and routed, so the 7.97 ns path of the routed design is not re-measured. A routed run with `--detailed-timing-report` on seed 1 lists the new TRACE_DROPPED snapshot (`dropped_cross.held`, 32 bits, 1.88 ns) as a crossing checked against the smaller period. `tools/timing_report.py` fails on that run for `register_response` (9.02 ns) and `inject_taken`, because out of context the nets lack the `host.` prefix that `flow/held_crossings.txt` matches, and this was not compared with a run of the earlier RTL. Hold time is not reported by this flow.
+
+## Source mask and snapshot take in place of a TIMESTAMP
+
+The merge now applies the six-bit source mask of TRACE_CONTROL[21:16] at its input stage, and takes a snapshot word either in an idle clock, where the queue is empty or sends the last word of its only row, or in place of a lone TIMESTAMP. The take crosses to the serializer in the counter region, so it was formed from registered flags of the input stage, the loss count, the queue occupancy and the head row.
+
+The target could not be run on the committed RTL at first. Since the bridge tristate registers became instantiated FD1P3BX cells, `read_slang` stopped on the cell, which the target never read from the library.
+
+```
+rtl/lib/hy_keep_reg_preset.sv:17:3: error: unknown module 'FD1P3BX'
+```
+
+The target now reads the ECP5 cell models before the RTL, as the full flow does. The "before" rows below are the committed RTL with that change.
+
+The first version of the take still used the trace FIFO ready for the case of a row leaving, and the loss count chose its start from the row push, which the take drives. On seed 1 the clk_core path ran from the FIFO write pointer through the level compare, the take and the row push into the saturating loss adders.
+
+```
+Info:                          Sink snapshot_valid_LUT4_B_Z_LUT4_Z_2.D
+Info:                          Sink merge.row_push_LUT4_Z.D
+ERROR: Max frequency for clock 'clk_core': 66.08 MHz (FAIL at 67.00 MHz)
+```
+
+A waiting loss count always leaves with the next row that finds room, and no snapshot is taken while one waits, so the adders now start from the count only while the queue is full. That removed the adders from the path, but on seed 2 the FIFO level compare still reached the take and the row write enables (3.50 ns of logic in 13.82 ns). The merge now writes only while the FIFO level of the previous clock left room for two words, which implies room in the current clock, so the take, the pop and the FIFO valid start from flops. This gives up one of the 1,024 words of the trace FIFO. An assertion checks that the FIFO ready is high whenever the flag allows a write.
+
+### Results
+
+Each row is one synthesis. Seed 1 is the run of `make ooc-host`, and seeds 2 and 3 were routed by hand from the same netlist with the same nextpnr options.
+
+| RTL | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| before | 1 | 146.16 MHz | 113.10 MHz | 74.00 MHz |
+| before | 2 | 145.75 MHz | 110.29 MHz | 73.30 MHz |
+| before | 3 | 144.82 MHz | 107.53 MHz | 73.45 MHz |
+| take through the FIFO ready and loss adders | 1 | 141.36 MHz | 102.52 MHz | 66.08 MHz |
+| loss count off the take | 1 | 141.52 MHz | 148.30 MHz | 80.79 MHz |
+| loss count off the take | 2 | 137.17 MHz | 132.43 MHz | 72.39 MHz |
+| loss count off the take | 3 | 139.96 MHz | 138.56 MHz | 79.23 MHz |
+| after, registered FIFO room | 1 | 138.91 MHz | 138.81 MHz | 76.10 MHz |
+| after, registered FIFO room | 2 | 132.47 MHz | 131.16 MHz | 76.88 MHz |
+| after, registered FIFO room | 3 | 148.06 MHz | 133.82 MHz | 76.29 MHz |
+
+`make ooc-host` passes on seed 1 with the lines below.
+
+```
+Info: Max frequency for clock 'clk_sram': 138.91 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 76.10 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock  'clk_usb': 138.81 MHz (PASS at 133.01 MHz)
+```
+
+The worst clk_core path of seed 1 is the one of the committed RTL, from the read address of the row queue through the head word and the OVERFLOW weight into the sent count (4.19 ns of logic in 13.14 ns). On seed 2 it runs from TRACE_CONTROL through the TIMESTAMP period compare and the input gating into the accepted count (4.06 ns of logic in 13.01 ns). The take is on no worst path. The placed design uses 4,715 LUTs (4,570 before), 2,710 flip-flops (2,679 before), 90 LUT RAMs and 3 DP16KD.
+
+### Not met or not checked
+
+On seed 2 clk_sram misses its target by 0.54 MHz, in the full compare of the readout FIFO, and clk_usb by 1.85 MHz, from the block RAM output of the readout FIFO into the parser. Neither clock's logic was changed, and the committed RTL missed clk_usb on all three seeds, from the parser's group plan and the bridge response path. The full design was not placed and routed, so the route of the take to the counter region is not measured. Hold time and the cross-clock paths are not reported by this flow.
