@@ -20,7 +20,7 @@ HOST_WAIVE := -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SYNCASYN
 lint-host:
 	verilator --lint-only -Wall $(HOST_WAIVE) --top-module hy_host $(HOST_RTL)
 
-$(HOST_BUILD)/sim/Vtb_host: $(HOST_RTL) $(HOST_TB) tb/unit/host/tb_host_tests.svh mk/host.mk
+$(HOST_BUILD)/sim/Vtb_host: $(HOST_RTL) $(HOST_TB) $(wildcard tb/unit/host/*.svh) mk/host.mk
 	mkdir -p $(HOST_BUILD)/sim
 	verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --assert --timescale 1ns/1ps --top-module tb_host --Mdir $(HOST_BUILD)/sim -Itb/unit/host \

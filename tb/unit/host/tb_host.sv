@@ -65,6 +65,11 @@ module tb_host;
   trace_event_t      trace_page;
   trace_event_t      trace_ecc;
   trace_event_t      trace_drop [2];
+  logic [3:0]        ecc_lost_in       = '0;
+  logic              snapshot_valid_in = 1'b0;
+  logic [35:0]       snapshot_word_in  = '0;
+  logic              snapshot_take_out;
+  logic [31:0]       cycle_count_out;
   int                drain_percent = 70;
 
   hy_host #(.RING_BITS(RING_BITS)) dut (
@@ -103,17 +108,17 @@ module tb_host;
     .trace_insert     (trace_insert),
     .trace_page       (trace_page),
     .trace_ecc        (trace_ecc),
-    .trace_ecc_lost   (4'd0),
+    .trace_ecc_lost   (ecc_lost_in),
     .trace_drop       (trace_drop),
     .counter_control  (),
     .counter_read     (),
     .counter_response ('0),
     .snapshot_period  (),
     .trace_enable     (),
-    .cycle_count      (),
-    .snapshot_valid   (1'b0),
-    .snapshot_word    ('0),
-    .snapshot_take    ()
+    .cycle_count      (cycle_count_out),
+    .snapshot_valid   (snapshot_valid_in),
+    .snapshot_word    (snapshot_word_in),
+    .snapshot_take    (snapshot_take_out)
   );
 
   tb_host_bridge_model bridge (
@@ -216,69 +221,103 @@ module tb_host;
   logic        sources_on = 1'b0;
   int          clock_index = 0;
 
+  // The page input carries ROW_GROUP, DATA_PAGE and frame-drop ERROR words,
+  // so the mask is tested by word kind and not by input.
   function automatic trace_event_t make_event(input int source, input int serial);
     trace_event_t event_word;
     trace_type_e  kinds [6] = '{TRACE_DISPATCH, TRACE_INSERT, TRACE_DATA_PAGE, TRACE_ERROR,
                                 TRACE_ERROR, TRACE_ERROR};
+    trace_type_e  page_kinds [3] = '{TRACE_ROW_GROUP, TRACE_DATA_PAGE, TRACE_ERROR};
     event_word.valid   = 1'b1;
-    event_word.kind    = kinds[source];
+    event_word.kind    = source == 2 ? page_kinds[serial % 3] : kinds[source];
     event_word.payload = {4'(source), 28'(serial)};
     return event_word;
   endfunction
 
-  // Events are driven just after the core edge. The words that the merge
-  // takes are read from its input register half a clock later, checked
-  // against the events driven, and recorded in merge order with the
-  // TIMESTAMP words that the merge adds.
-  trace_event_t driven_events [6];
-  trace_event_t loaded_events [6];
+  // ===========================================================================
+  // Stimulus plan
+  // ===========================================================================
+  // A planned clock overrides the random sources, so that one stimulus can be
+  // repeated with and without a snapshot.
+  typedef struct {
+    logic [5:0] fire;
+    logic [3:0] ecc_lost;
+    logic       snapshot;
+  } plan_step_t;
 
-  initial for (int i = 0; i < 6; i++) begin
-    driven_events[i] = '0;
-    loaded_events[i] = '0;
-  end
+  plan_step_t  plan [$];
+  int          random_ecc_percent = 0;
+  longint      ecc_lost_driven    = 0;
+  int          snapshot_serial    = 0;
+  logic [35:0] offer_words [$];
+  logic        take_seen = 1'b0;
+
+  function automatic void queue_snapshot();
+    offer_words.push_back({TRACE_SNAPSHOT, 12'(snapshot_serial), 16'h0, 4'h0});
+    for (int code = 1; code < SNAPSHOT_WORDS; code++)
+      offer_words.push_back({code % 2 == 1 ? TRACE_COUNT_LOW : TRACE_COUNT_HIGH, 8'(code / 2),
+                             12'(snapshot_serial), 12'(code)});
+    snapshot_serial++;
+  endfunction
+
+  // Events are driven just after the core edge and stay for the whole clock.
+  // The merge model reads them from driven_events half a clock later.
+  trace_event_t driven_events [6];
+
+  initial for (int i = 0; i < 6; i++) driven_events[i] = '0;
+
+  always @(negedge clk_core) take_seen = snapshot_take_out;
 
   always @(posedge clk_core) begin
     trace_event_t next_events [6];
+    logic [3:0]   next_lost;
     logic         burst;
+    logic         planned;
+    plan_step_t   step;
 
     clock_index++;
-    burst = (burst_every != 0) && ((clock_index % burst_every) < 2);
+    burst   = (burst_every != 0) && ((clock_index % burst_every) < 2);
+    planned = plan.size() > 0;
+    if (planned) step = plan.pop_front();
     for (int i = 0; i < 6; i++) begin
       logic fire;
       // Paced load: a burst of six inputs for two clocks, ten quiet clocks,
       // then one insert a clock, exactly one word a clock on average.
-      if (paced) fire = burst || (i == 1 && (clock_index % burst_every) >= 12);
-      else       fire = burst || ($urandom_range(999) < trace_percent[i]);
+      if (planned)    fire = step.fire[i];
+      else if (paced) fire = burst || (i == 1 && (clock_index % burst_every) >= 12);
+      else            fire = burst || ($urandom_range(999) < trace_percent[i]);
       next_events[i] = '0;
-      if (sources_on && core_reset_n && fire)
+      if ((sources_on || planned) && core_reset_n && fire)
         next_events[i] = make_event(i, clock_index);
     end
-    loaded_events = driven_events;
+    next_lost = '0;
+    if (planned) next_lost = step.ecc_lost;
+    else if (sources_on && $urandom_range(999) < random_ecc_percent) next_lost = 4'($urandom_range(1, 15));
+    if (!core_reset_n) next_lost = '0;
+    ecc_lost_driven += longint'(next_lost);
+
+    // snapshot words as the counter block offers them
+    if (take_seen && offer_words.size() > 0) void'(offer_words.pop_front());
+    take_seen = 1'b0;
+    if (!core_reset_n) offer_words.delete();
+    else if (planned && step.snapshot) queue_snapshot();
+
     driven_events = next_events;
-    trace_dispatch <= next_events[0];
-    trace_insert   <= next_events[1];
-    trace_page     <= next_events[2];
-    trace_ecc      <= next_events[3];
-    trace_drop[0]  <= next_events[4];
-    trace_drop[1]  <= next_events[5];
+    trace_dispatch    <= next_events[0];
+    trace_insert      <= next_events[1];
+    trace_page        <= next_events[2];
+    trace_ecc         <= next_events[3];
+    trace_drop[0]     <= next_events[4];
+    trace_drop[1]     <= next_events[5];
+    ecc_lost_in       <= next_lost;
+    snapshot_valid_in <= offer_words.size() > 0;
+    snapshot_word_in  <= offer_words.size() > 0 ? offer_words[0] : '0;
   end
 
-  always @(negedge clk_core)
-    for (int i = 1; i < 8; i++)
-      if (dut.merge.arriving.valid[i]) begin
-        if (i < 7 && (!loaded_events[i-1].valid ||
-                      dut.merge.arriving.word[i] !== {loaded_events[i-1].kind,
-                                                      loaded_events[i-1].payload})) begin
-          $display("ERROR merge input slot %0d holds %h, not the event driven", i,
-                   dut.merge.arriving.word[i]);
-          errors++;
-        end
-        expected_trace.push_back(dut.merge.arriving.word[i]);
-      end
+  `include "tb_host_merge_model.svh"
 
-  // Core resets are asserted half a clock after an edge, after the input row
-  // of that edge has been recorded.
+  // Core resets are asserted half a clock after an edge, after the merge
+  // model has sampled that clock.
   task automatic core_reset_start();
     @(negedge clk_core);
     #1;
@@ -428,6 +467,7 @@ module tb_host;
   // ===========================================================================
   // Test sequence
   // ===========================================================================
+  `include "tb_host_trace_tests.svh"
   `include "tb_host_tests.svh"
 
 endmodule

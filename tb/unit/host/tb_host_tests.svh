@@ -24,7 +24,7 @@
     // Global registers
     // =========================================================================
     expect_read(16'h000, 32'h48595448);
-    expect_read(16'h001, 32'h00010100);
+    expect_read(16'h001, 32'h00010200);
     expect_read(16'h002, 32'h00000001);
     expect_read(16'h003, 32'h00000000);
     expect_read(16'h004, 32'h00000067);
@@ -36,7 +36,7 @@
     expect_read(16'h00A, 32'h4444_0004);
     expect_read(16'h00B, 32'h5555_0005);
     expect_read(16'h00C, 32'h00000000);
-    expect_read(16'h080, 32'h00001010);
+    expect_read(16'h080, 32'h003F1010);
     expect_read(16'h081, 32'h00000001);
     expect_read(16'h082, 32'h00000000);
 
@@ -48,7 +48,12 @@
 
     // read-write registers
     write_ok(16'h080, 32'hFFFF_FFFF);
-    expect_read(16'h080, 32'h00001F1F);
+    expect_read(16'h080, 32'h003F1F1F);
+    write_ok(16'h080, 32'hFFC0_E0E0);
+    expect_read(16'h080, 32'h0000_0000);
+    write_ok(16'h080, 32'h0015_0A03);
+    expect_read(16'h080, 32'h0015_0A03);
+    write_ok(16'h080, 32'h003F_1F1F);
     write_ok(16'h003, 32'h0000000F);
     expect_read(16'h003, 32'h0000000C);
     check("domain_reset output", 32'({domain_reset.tx, domain_reset.sram}), 32'b11);
@@ -142,7 +147,7 @@
     // =========================================================================
     // Core domain in reset
     // =========================================================================
-    write_ok(16'h080, 32'h0000_001F);
+    write_ok(16'h080, 32'h003F_001F);
     core_reset_start();
     repeat (10) @(posedge clk_usb);
     register_read(16'h000, data, status);
@@ -153,8 +158,8 @@
     // An access in the first clock after the reset ends.
     @(posedge clk_core) core_reset_raw_n = 1'b1;
     expect_read(16'h000, 32'h48595448);
-    expect_read(16'h080, 32'h0000_1010);
-    write_ok(16'h080, 32'h0000_001F);
+    expect_read(16'h080, 32'h003F_1010);
+    write_ok(16'h080, 32'h003F_001F);
 
     // A request in flight when the core is reset.
     bridge.send({4'h1, 12'h0, 16'h0001});
@@ -165,8 +170,8 @@
     receive(data);
     repeat (4) @(posedge clk_core);
     core_reset_raw_n = 1'b1;
-    expect_read(16'h001, 32'h00010100);
-    write_ok(16'h080, 32'h0000_001F);
+    expect_read(16'h001, 32'h00010200);
+    write_ok(16'h080, 32'h003F_001F);
 
     drain_trace();
     decode_trace("power-up and register phase");
@@ -272,7 +277,7 @@
       repeat (500) @(posedge clk_core);
       sources_on = 1'b0;
       repeat (100) @(posedge clk_core);
-      write_ok(16'h080, 32'h0000_001F);
+      write_ok(16'h080, 32'h003F_001F);
       drain_trace();
       decode_trace("core reset with the ring full");
       if (overflow_words == 0) begin
@@ -324,7 +329,7 @@
       repeat (3) @(posedge clk_core);
       core_reset_raw_n = 1'b1;
       repeat (3) @(posedge clk_core);
-      write_ok(16'h080, 32'h0000_001F);
+      write_ok(16'h080, 32'h003F_001F);
       repeat (300) @(posedge clk_core);
       sources_on = 1'b0;
       repeat (50) @(posedge clk_core);
@@ -368,9 +373,9 @@
     // Timestamps
     // =========================================================================
     timestamps.delete();
-    write_ok(16'h080, 32'h0000_0004);
+    write_ok(16'h080, 32'h003F_0004);
     repeat (400) @(posedge clk_core);
-    write_ok(16'h080, 32'h0000_001F);
+    write_ok(16'h080, 32'h003F_001F);
     drain_trace();
     decode_trace("timestamps");
     if (timestamps.size() < 20) begin
@@ -384,11 +389,35 @@
       end
 
     // =========================================================================
+    // Source mask
+    // =========================================================================
+    for (int source = 0; source < 6; source++) test_source_mask(source);
+    test_unmasked_words();
+    test_mask_write();
+
+    // =========================================================================
+    // Snapshot give-way
+    // =========================================================================
+    test_snapshot_idle(0, 1'b0, 1'b0);
+    test_snapshot_idle(1, 1'b0, 1'b1);
+    test_snapshot_idle(2, 1'b0, 1'b0);
+    test_snapshot_idle(5, 1'b0, 1'b0);
+    test_snapshot_idle(0, 1'b1, 1'b0);
+    test_snapshot_events(0);
+    test_snapshot_events(1);
+    test_snapshot_queue_full();
+    test_snapshot_last_word();
+    test_snapshot_reset();
+    write_ok(16'h080, 32'h003F_001F);
+
+    // =========================================================================
     // Result
     // =========================================================================
-    errors += bridge.errors + sram.errors;
+    errors += bridge.errors + sram.errors + model_errors;
     $display("bridge model errors %0d, SRAM model errors %0d, SRAM writes %0d, reads %0d",
              bridge.errors, sram.errors, sram.writes, sram.reads);
+    $display("merge model errors %0d, trace FIFO not ready in %0d core clocks", model_errors,
+             ready_low_clocks);
     if (errors == 0) $display("TEST PASSED");
     else             $display("TEST FAILED with %0d errors", errors);
     $finish;

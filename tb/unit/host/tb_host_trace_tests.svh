@@ -1,0 +1,566 @@
+// -----------------------------------------------------------------------------
+// tb_host_trace_tests.svh : source mask and snapshot give-way tests
+// -----------------------------------------------------------------------------
+
+  string  source_names [6] = '{"DISPATCH", "INSERT", "ROW_GROUP", "DATA_PAGE", "ERROR", "TIMESTAMP"};
+
+  // +check_fault=compare moves one word of the run without a snapshot by a
+  // clock, so the comparison of the two runs must fail.
+  string  check_fault;
+
+  initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";
+
+  function automatic logic [31:0] trace_control(input logic [5:0] mask, input int snapshot_period,
+                                                input int timestamp_period);
+    return {10'h0, mask, 3'h0, 5'(snapshot_period), 3'h0, 5'(timestamp_period)};
+  endfunction
+
+  function automatic bit snapshot_kind(input logic [3:0] kind);
+    return kind == TRACE_SNAPSHOT || kind == TRACE_COUNT_LOW || kind == TRACE_COUNT_HIGH;
+  endfunction
+
+  function automatic int received_of_kind(input logic [3:0] kind);
+    int total = 0;
+    foreach (received_trace[i]) if (received_trace[i][35:32] == kind) total++;
+    return total;
+  endfunction
+
+  function automatic int received_overflow_count();
+    int total = 0;
+    foreach (received_trace[i])
+      if (received_trace[i][35:32] == TRACE_OVERFLOW) total += int'(received_trace[i][31:0]);
+    return total;
+  endfunction
+
+  function automatic void test_fail(input string text);
+    $display("ERROR %s", text);
+    errors++;
+  endfunction
+
+  function automatic void clear_logs();
+    sent_clock.delete();
+    sent_word.delete();
+    take_clock.delete();
+  endfunction
+
+  task automatic wait_offers_taken(input int limit);
+    int waited = 0;
+    while (offer_words.size() > 0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (offer_words.size() > 0)
+      test_fail($sformatf("snapshot still offered %0d core clocks after it was queued", limit));
+  endtask
+
+  // The trace only runs dry with the timestamp period raised to 2^31.
+  task automatic drain_quiet();
+    write_ok(16'h080, {model_control[31:5], 5'd31});
+    drain_trace();
+  endtask
+
+  task automatic run_traffic(input int rounds);
+    int sent;
+    sources_on = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      repeat (100) @(posedge clk_core);
+      trace_read(64, sent);
+    end
+    sources_on         = 1'b0;
+    random_ecc_percent = 0;
+    repeat (50) @(posedge clk_core);
+    drain_quiet();
+  endtask
+
+  // ===========================================================================
+  // Source mask
+  // ===========================================================================
+  task automatic test_source_mask(input int source);
+    logic [31:0] control;
+    logic [3:0]  kind;
+    longint      lost_before;
+    int          masked_read, counted, expected_count;
+
+    control = trace_control(6'h3F & ~(6'd1 << source), 0, 2);
+    kind    = 4'(source + 1);
+
+    // light load, so that ECC events are the only loss
+    write_ok(16'h080, control);
+    overflow_words     = 0;
+    trace_percent      = '{80, 150, 100, 40, 20, 20};
+    random_ecc_percent = 20;
+    lost_before        = ecc_lost_driven;
+    run_traffic(8);
+    masked_read    = received_of_kind(kind);
+    counted        = received_overflow_count();
+    expected_count = source == 4 ? 0 : int'(ecc_lost_driven - lost_before);
+    if (received_trace.size() - masked_read < 400)
+      test_fail($sformatf("%s masked: only %0d words read", source_names[source], received_trace.size()));
+    decode_trace($sformatf("%s masked, ECC events lost", source_names[source]));
+    if (masked_read != 0)
+      test_fail($sformatf("%s masked: %0d %s words read", source_names[source], masked_read,
+                          source_names[source]));
+    if (ecc_lost_driven == lost_before) test_fail("no ECC event lost");
+    if (counted != expected_count)
+      test_fail($sformatf("%s masked: OVERFLOW counts %0d for %0d ECC events lost", source_names[source],
+                          counted, ecc_lost_driven - lost_before));
+
+    // overload, so that rows are dropped
+    overflow_words = 0;
+    trace_percent  = '{600, 600, 400, 200, 100, 100};
+    run_traffic(5);
+    masked_read = received_of_kind(kind);
+    decode_trace($sformatf("%s masked, merge overload", source_names[source]));
+    if (masked_read != 0)
+      test_fail($sformatf("%s masked in overload: %0d %s words read", source_names[source], masked_read,
+                          source_names[source]));
+    if (overflow_words == 0) test_fail($sformatf("%s masked in overload: no OVERFLOW word", source_names[source]));
+
+    // A core reset in mid-traffic must count only the words produced.
+    overflow_words     = 0;
+    random_ecc_percent = 20;
+    sources_on         = 1'b1;
+    repeat (150) @(posedge clk_core);
+    core_reset_start();
+    repeat (3) @(posedge clk_core);
+    core_reset_raw_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    write_ok(16'h080, control);
+    run_traffic(2);
+    decode_trace($sformatf("%s masked, core reset in mid-traffic", source_names[source]));
+    if (overflow_words == 0) test_fail($sformatf("%s masked, core reset: no OVERFLOW word", source_names[source]));
+    repeat (100) @(posedge clk_core);
+    expect_read(16'h082, overflow_total);
+    trace_percent = '{0, 0, 0, 0, 0, 0};
+  endtask
+
+  // With every source masked only snapshot and OVERFLOW words remain, here
+  // from a full ring. With ERROR alone left on, ERROR words and the ECC
+  // losses remain.
+  task automatic test_unmasked_words();
+    int others;
+
+    write_ok(16'h080, trace_control(6'h00, 0, 0));
+    overflow_words     = 0;
+    trace_percent      = '{500, 500, 500, 500, 500, 500};
+    random_ecc_percent = 100;
+    sources_on         = 1'b1;
+    @(negedge clk_core);
+    for (int count = 0; count < 24; count++) queue_snapshot();
+    wait_offers_taken(24 * SNAPSHOT_WORDS + 2000);
+    sources_on         = 1'b0;
+    random_ecc_percent = 0;
+    repeat (100) @(posedge clk_core);
+    drain_quiet();
+    others = received_trace.size() - received_of_kind(TRACE_SNAPSHOT) - received_of_kind(TRACE_COUNT_LOW)
+             - received_of_kind(TRACE_COUNT_HIGH) - received_of_kind(TRACE_OVERFLOW);
+    if (received_of_kind(TRACE_SNAPSHOT) == 0) test_fail("every source masked: no SNAPSHOT word read");
+    decode_trace("every source masked, snapshots into a full ring");
+    if (others != 0) test_fail($sformatf("every source masked: %0d other words read", others));
+    if (overflow_words == 0) test_fail("every source masked: no OVERFLOW word from the full ring");
+    repeat (100) @(posedge clk_core);
+    expect_read(16'h082, overflow_total);
+
+    write_ok(16'h080, trace_control(6'h10, 0, 0));
+    overflow_words     = 0;
+    trace_percent      = '{500, 500, 500, 500, 500, 500};
+    random_ecc_percent = 50;
+    @(negedge clk_core);
+    queue_snapshot();
+    run_traffic(10);
+    others = received_trace.size() - received_of_kind(TRACE_ERROR) - received_of_kind(TRACE_OVERFLOW)
+             - received_of_kind(TRACE_SNAPSHOT) - received_of_kind(TRACE_COUNT_LOW)
+             - received_of_kind(TRACE_COUNT_HIGH);
+    if (received_of_kind(TRACE_ERROR) == 0) test_fail("ERROR alone enabled: no ERROR word read");
+    decode_trace("ERROR alone enabled");
+    if (others != 0) test_fail($sformatf("ERROR alone enabled: %0d other words read", others));
+    if (overflow_words == 0) test_fail("ERROR alone enabled: no OVERFLOW word");
+    offer_words.delete();
+    trace_percent = '{0, 0, 0, 0, 0, 0};
+  endtask
+
+  // DISPATCH fires in every clock. The DISPATCH word of the clock of each
+  // write follows the value before that write.
+  task automatic test_mask_write();
+    longint masked_at, enabled_at;
+    int     left_in_merge;
+    bit     write_clock_sent, enable_clock_sent, after_enable_sent;
+
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
+    repeat (20) @(posedge clk_core);
+    overflow_words = 0;
+    clear_logs();
+    sent_log_on    = 1'b1;
+    trace_percent  = '{1000, 100, 0, 0, 0, 0};
+    sources_on     = 1'b1;
+    repeat (30) @(posedge clk_core);
+    write_ok(16'h080, trace_control(6'h3E, 0, 31));
+    masked_at = control_write_clock;
+    repeat (40) @(posedge clk_core);
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
+    enabled_at = control_write_clock;
+    repeat (40) @(posedge clk_core);
+    sources_on = 1'b0;
+    repeat (60) @(posedge clk_core);
+    sent_log_on = 1'b0;
+
+    left_in_merge     = 0;
+    write_clock_sent  = 1'b0;
+    enable_clock_sent = 1'b0;
+    after_enable_sent = 1'b0;
+    foreach (sent_word[i])
+      if (sent_word[i][35:32] == TRACE_DISPATCH) begin
+        longint serial;
+        serial = longint'(sent_word[i][27:0]);
+        if (serial > masked_at && serial <= enabled_at)
+          test_fail($sformatf("mask write: DISPATCH word of clock %0d sent while masked", serial));
+        if (serial <= masked_at && sent_clock[i] > masked_at) left_in_merge++;
+        if (serial == masked_at)      write_clock_sent  = 1'b1;
+        if (serial == enabled_at)     enable_clock_sent = 1'b1;
+        if (serial == enabled_at + 1) after_enable_sent = 1'b1;
+      end
+    if (!write_clock_sent)
+      test_fail($sformatf("mask write: DISPATCH word of the masking clock %0d not sent", masked_at));
+    if (enable_clock_sent)
+      test_fail($sformatf("mask write: DISPATCH word of the enabling clock %0d sent", enabled_at));
+    if (!after_enable_sent)
+      test_fail($sformatf("mask write: DISPATCH word of clock %0d after the enabling write not sent",
+                          enabled_at + 1));
+    if (left_in_merge == 0) test_fail("mask write: no DISPATCH word was left in the merge at the write");
+    $display("mask write: masked in clock %0d, enabled in clock %0d, %0d DISPATCH words sent after the masking write",
+             masked_at, enabled_at, left_in_merge);
+
+    drain_trace();
+    decode_trace("mask write");
+    if (overflow_words != 0) test_fail("mask write: words lost");
+    trace_percent = '{0, 0, 0, 0, 0, 0};
+  endtask
+
+  // ===========================================================================
+  // Snapshot give-way
+  // ===========================================================================
+  // The TIMESTAMP in the input stage in clock k was loaded with the count of
+  // clock k - 1, so a take in clock k replaces it when that count was due.
+  function automatic int due_takes(input longint cycle_offset, input int period);
+    int total = 0;
+    foreach (take_clock[i])
+      if (((take_clock[i] - 1 + cycle_offset) & ((longint'(1) << period) - 1)) == 0) total++;
+    return total;
+  endfunction
+
+  // A snapshot with the trace otherwise idle leaves in 297 consecutive clocks.
+  task automatic test_snapshot_idle(input int period, input bit timestamp_masked, input bit mask_write);
+    logic [5:0]  mask;
+    string       name;
+    longint      cycle_offset;
+    longint      first_take, last_take;
+    longint      last_before, first_after;
+    int          replaced_before, replaced, expected_replaced, window_words, window_others;
+    bit          before_seen, after_seen;
+
+    mask = timestamp_masked ? 6'h1F : 6'h3F;
+    name = timestamp_masked ? "snapshot, TIMESTAMP masked" : $sformatf("snapshot, timestamp period %0d", period);
+    if (mask_write) name = {name, ", mask written"};
+    write_ok(16'h080, trace_control(mask, 0, period));
+    clear_logs();
+    sent_log_on = 1'b1;
+    repeat (40) @(posedge clk_core);
+    overflow_words  = 0;
+    replaced_before = timestamp_replaced;
+    @(negedge clk_core);
+    cycle_offset = longint'(cycle_count_out) - clock_index;
+    queue_snapshot();
+    if (mask_write) write_ok(16'h080, trace_control(mask & 6'h3E, 0, period));
+    wait_offers_taken(3 * SNAPSHOT_WORDS);
+    repeat (40) @(posedge clk_core);
+    sent_log_on = 1'b0;
+    replaced    = timestamp_replaced - replaced_before;
+
+    if (take_clock.size() != SNAPSHOT_WORDS) begin
+      test_fail($sformatf("%s: %0d words taken", name, take_clock.size()));
+    end else begin
+      first_take = take_clock[0];
+      last_take  = take_clock[$];
+      if (last_take - first_take != SNAPSHOT_WORDS - 1)
+        test_fail($sformatf("%s: taken in %0d clocks", name, last_take - first_take + 1));
+
+      // The words sent from the clock after the first take to the clock
+      // after the last are the snapshot and nothing else.
+      window_words  = 0;
+      window_others = 0;
+      before_seen   = 1'b0;
+      after_seen    = 1'b0;
+      foreach (sent_word[i]) begin
+        if (sent_clock[i] > first_take && sent_clock[i] <= last_take + 1) begin
+          window_words++;
+          if (!snapshot_kind(sent_word[i][35:32])) window_others++;
+        end
+        if (sent_word[i][35:32] == TRACE_TIMESTAMP && sent_clock[i] <= first_take) begin
+          last_before = longint'(sent_word[i][31:0]);
+          before_seen = 1'b1;
+        end
+        if (sent_word[i][35:32] == TRACE_TIMESTAMP && sent_clock[i] > last_take + 1 && !after_seen) begin
+          first_after = longint'(sent_word[i][31:0]);
+          after_seen  = 1'b1;
+        end
+      end
+      if (window_words != SNAPSHOT_WORDS || window_others != 0)
+        test_fail($sformatf("%s: %0d words sent during the send, %0d of them not snapshot words", name,
+                            window_words, window_others));
+
+      // Every TIMESTAMP due in a take clock is replaced and never sent.
+      expected_replaced = timestamp_masked ? 0 : due_takes(cycle_offset, period);
+      if (replaced != expected_replaced)
+        test_fail($sformatf("%s: %0d TIMESTAMP words replaced, %0d due in the take clocks", name,
+                            replaced, expected_replaced));
+      if (timestamp_masked && (before_seen || after_seen))
+        test_fail($sformatf("%s: TIMESTAMP word sent", name));
+      if (!timestamp_masked && !(before_seen && after_seen))
+        test_fail($sformatf("%s: no TIMESTAMP word on either side of the send", name));
+      else if (!timestamp_masked && (first_after - last_before) / (longint'(1) << period) - 1 != replaced)
+        test_fail($sformatf("%s: TIMESTAMP %h then %h across %0d replaced", name, last_before,
+                            first_after, replaced));
+      if (period == 0 && !timestamp_masked && replaced != SNAPSHOT_WORDS)
+        test_fail($sformatf("%s: %0d TIMESTAMP words replaced, not every one", name, replaced));
+    end
+
+    $display("%s: taken in %0d clocks, %0d TIMESTAMP words replaced", name,
+             take_clock.size() > 0 ? take_clock[$] - take_clock[0] + 1 : 0, replaced);
+    drain_quiet();
+    decode_trace(name);
+    if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
+  endtask
+
+  // One stimulus run with the snapshot and once without. Every word of the
+  // run without must leave the merge in the same clock with it, except the
+  // TIMESTAMP words that snapshot words replaced.
+  typedef struct {
+    longint      clock;
+    logic [35:0] word;
+  } sent_entry_t;
+
+  function automatic logic [35:0] relative_word(input logic [35:0] word, input longint start,
+                                                input longint cycle_offset);
+    logic [3:0] kind;
+    kind = word[35:32];
+    if (kind == TRACE_TIMESTAMP) return {kind, 32'(longint'(word[31:0]) - cycle_offset - start)};
+    if (kind >= TRACE_DISPATCH && kind <= TRACE_ERROR)
+      return {kind, word[31:28], 28'(longint'(word[27:0]) - start)};
+    return word;
+  endfunction
+
+  task automatic run_stimulus(input plan_step_t stimulus [$], input bit with_snapshot,
+                              input int window, output sent_entry_t entries [$]);
+    longint     start, cycle_offset;
+    plan_step_t step;
+
+    // Both runs start at the same TIMESTAMP phase and page word kind.
+    while (1) begin
+      @(negedge clk_core);
+      if ((cycle_count_out & 32'd63) == 32'd63 && (clock_index + 1) % 3 == 0) break;
+    end
+    start        = clock_index + 1;
+    cycle_offset = longint'(cycle_count_out) + 1 - start;
+    clear_logs();
+    sent_log_on = 1'b1;
+    foreach (stimulus[i]) begin
+      step          = stimulus[i];
+      step.snapshot = with_snapshot && step.snapshot;
+      plan.push_back(step);
+    end
+    while (clock_index < start + window) @(negedge clk_core);
+    sent_log_on = 1'b0;
+
+    entries.delete();
+    foreach (sent_word[i])
+      entries.push_back('{clock: sent_clock[i] - start,
+                          word:  relative_word(sent_word[i], start, cycle_offset)});
+  endtask
+
+  task automatic test_snapshot_events(input int period);
+    plan_step_t  stimulus [$];
+    plan_step_t  step;
+    sent_entry_t with_entries [$];
+    sent_entry_t without_entries [$];
+    int          with_index [string];
+    string       key;
+    string       name;
+    int          length, window, replaced_before, replaced, missing, snapshot_words, moved;
+    longint      ready_before;
+
+    name   = $sformatf("snapshot among events, timestamp period %0d", period);
+    length = period == 0 ? 500 : 900;
+    window = length + 100;
+    for (int i = 0; i < length; i++) begin
+      step.fire     = '0;
+      step.ecc_lost = '0;
+      step.snapshot = i == 10;
+      // At period 0 the TIMESTAMP words fill the drain, so every event word
+      // stays queued for good. The bursts add up to nine words.
+      if (period == 0) begin
+        if (i == 5 || i == 6) step.fire = 6'b000111;
+        if (i == 120)         step.fire = 6'b000001;
+        if (i == 240)         step.fire = 6'b000011;
+      end else begin
+        for (int source = 0; source < 6; source++)
+          step.fire[source] = $urandom_range(99) < (source < 2 ? 8 : 3);
+      end
+      stimulus.push_back(step);
+    end
+
+    write_ok(16'h080, trace_control(6'h3F, 0, period));
+    repeat (40) @(posedge clk_core);
+    overflow_words  = 0;
+    ready_before    = ready_low_clocks;
+    replaced_before = timestamp_replaced;
+    run_stimulus(stimulus, 1'b1, window, with_entries);
+    replaced = timestamp_replaced - replaced_before;
+    if (take_clock.size() != SNAPSHOT_WORDS)
+      test_fail($sformatf("%s: %0d snapshot words taken within %0d clocks", name, take_clock.size(), window));
+    drain_quiet();
+    decode_trace({name, ", with the snapshot"});
+    write_ok(16'h080, trace_control(6'h3F, 0, period));
+    run_stimulus(stimulus, 1'b0, window, without_entries);
+    drain_quiet();
+    decode_trace({name, ", without the snapshot"});
+    if (ready_low_clocks != ready_before) test_fail($sformatf("%s: trace FIFO not ready during the runs", name));
+    if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
+
+    if (check_fault == "compare" && without_entries.size() > 20) without_entries[20].clock++;
+
+    // Words sent near the end of the window may fall outside it in one run.
+    snapshot_words = 0;
+    foreach (with_entries[i]) begin
+      if (snapshot_kind(with_entries[i].word[35:32])) begin
+        snapshot_words++;
+      end else if (with_entries[i].clock < length + 80) begin
+        key = $sformatf("%0d %h", with_entries[i].clock, with_entries[i].word);
+        with_index[key] = i;
+      end
+    end
+    missing = 0;
+    moved   = 0;
+    foreach (without_entries[i]) begin
+      if (without_entries[i].clock >= length + 80) continue;
+      key = $sformatf("%0d %h", without_entries[i].clock, without_entries[i].word);
+      if (with_index.exists(key)) begin
+        with_index.delete(key);
+      end else if (without_entries[i].word[35:32] == TRACE_TIMESTAMP) begin
+        missing++;
+      end else begin
+        if (moved < 5)
+          test_fail($sformatf("%s: word %h sent in clock %0d without the snapshot, not with it", name,
+                              without_entries[i].word, without_entries[i].clock));
+        moved++;
+      end
+    end
+    foreach (with_index[extra]) begin
+      if (moved < 5) test_fail($sformatf("%s: word and clock %s sent only with the snapshot", name, extra));
+      moved++;
+    end
+    if (moved != 0) test_fail($sformatf("%s: %0d words moved by the snapshot", name, moved));
+    if (snapshot_words != SNAPSHOT_WORDS)
+      test_fail($sformatf("%s: %0d snapshot words sent", name, snapshot_words));
+    if (missing != replaced || replaced == 0)
+      test_fail($sformatf("%s: %0d TIMESTAMP words missing, %0d replaced", name, missing, replaced));
+    $display("%s: %0d words compared, %0d TIMESTAMP words replaced", name, without_entries.size(), replaced);
+  endtask
+
+  // At period 0 after a burst the queue stays full, so the lone TIMESTAMP
+  // words are lost and counted and the snapshot waits until the period is
+  // raised.
+  task automatic test_snapshot_queue_full();
+    plan_step_t step;
+    int         lost_before;
+
+    write_ok(16'h080, trace_control(6'h3F, 0, 0));
+    repeat (20) @(posedge clk_core);
+    overflow_words = 0;
+    lost_before    = timestamp_lost_offered;
+    clear_logs();
+    sent_log_on = 1'b1;
+    @(negedge clk_core);
+    for (int i = 0; i < 320; i++) begin
+      step.fire     = i < 20 ? 6'h3F : 6'h00;
+      step.ecc_lost = '0;
+      step.snapshot = i == 0;
+      plan.push_back(step);
+    end
+    while (plan.size() > 0) @(posedge clk_core);
+    if (timestamp_lost_offered == lost_before)
+      test_fail("queue full: no lone TIMESTAMP met a full queue with a snapshot word offered");
+    if (take_clock.size() >= SNAPSHOT_WORDS) test_fail("queue full: snapshot sent while the queue stayed full");
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
+    wait_offers_taken(2000);
+    sent_log_on = 1'b0;
+    if (take_clock.size() != SNAPSHOT_WORDS)
+      test_fail($sformatf("queue full: %0d snapshot words taken after the queue drained", take_clock.size()));
+    $display("queue full: %0d clocks with a lone TIMESTAMP lost while a snapshot word was offered",
+             timestamp_lost_offered - lost_before);
+    drain_trace();
+    decode_trace("snapshot at a full queue");
+    if (overflow_words == 0) test_fail("queue full: no OVERFLOW word");
+  endtask
+
+  // TIMESTAMP masked. A burst of three clocks fills three rows, and the first
+  // snapshot word must be taken in the clock in which the last of them leaves.
+  task automatic test_snapshot_last_word();
+    plan_step_t step;
+    longint     last_event;
+    int         last_word_before;
+
+    write_ok(16'h080, trace_control(6'h1F, 0, 0));
+    repeat (20) @(posedge clk_core);
+    overflow_words   = 0;
+    last_word_before = last_word_takes;
+    clear_logs();
+    sent_log_on = 1'b1;
+    @(negedge clk_core);
+    for (int i = 0; i < 360; i++) begin
+      step.fire     = i < 3 ? 6'h3F : 6'h00;
+      step.ecc_lost = '0;
+      step.snapshot = i == 1;
+      plan.push_back(step);
+    end
+    while (plan.size() > 0) @(posedge clk_core);
+    repeat (10) @(posedge clk_core);
+    sent_log_on = 1'b0;
+
+    last_event = -1;
+    foreach (sent_word[i])
+      if (!snapshot_kind(sent_word[i][35:32])) last_event = sent_clock[i];
+    if (take_clock.size() != SNAPSHOT_WORDS)
+      test_fail($sformatf("last word: %0d snapshot words taken", take_clock.size()));
+    else if (take_clock[0] != last_event)
+      test_fail($sformatf("last word: first snapshot word taken in clock %0d, last event word sent in clock %0d",
+                          take_clock[0], last_event));
+    if (last_word_takes == last_word_before)
+      test_fail("last word: no snapshot word taken while the queue sent its last word");
+    drain_trace();
+    decode_trace("snapshot behind a burst");
+    if (overflow_words != 0) test_fail("last word: words lost");
+  endtask
+
+  // Replaced TIMESTAMP words are never produced, so the positions stay exact
+  // across a core reset in mid-send.
+  task automatic test_snapshot_reset();
+    write_ok(16'h080, trace_control(6'h3F, 0, 1));
+    overflow_words = 0;
+    trace_percent  = '{100, 100, 50, 20, 10, 10};
+    sources_on     = 1'b1;
+    @(negedge clk_core);
+    queue_snapshot();
+    repeat (150) @(posedge clk_core);
+    if (offer_words.size() == 0) test_fail("snapshot reset: the send ended before the core reset");
+    core_reset_start();
+    repeat (3) @(posedge clk_core);
+    core_reset_raw_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    write_ok(16'h080, trace_control(6'h3F, 0, 1));
+    run_traffic(2);
+    decode_trace("core reset during a snapshot send");
+    if (overflow_words == 0) test_fail("snapshot reset: no OVERFLOW word");
+    repeat (100) @(posedge clk_core);
+    expect_read(16'h082, overflow_total);
+    trace_percent = '{0, 0, 0, 0, 0, 0};
+  endtask
