@@ -66,6 +66,9 @@ module tb_counters;
     );
   end
 
+  // The checks of the top-level testbench, run alone with +counter_checks
+  tb_counter_checks checks ();
+
   // ===========================================================================
   // Failures
   // ===========================================================================
@@ -196,7 +199,7 @@ module tb_counters;
   longint sent_count;
   longint previous_copy_clock;
   longint skip_total;
-  longint reported_low, reported_high;
+  longint sent_copy_skips;
 
   task automatic reset_model();
     clear_counts();
@@ -208,8 +211,7 @@ module tb_counters;
     sent_count          = 0;
     previous_copy_clock = -1;
     skip_total          = 0;
-    reported_low        = 0;
-    reported_high       = 0;
+    sent_copy_skips     = 0;
   endtask
 
   // ===========================================================================
@@ -456,7 +458,7 @@ module tb_counters;
     logic [11:0] number;
     logic [15:0] skipped;
     logic        cleared;
-    longint      lower, upper, new_low, new_high;
+    longint      expected_skipped;
     number  = word[31:20];
     skipped = word[19:4];
     cleared = sent_count == 0 || send_last_clear >= previous_copy_clock;
@@ -470,26 +472,15 @@ module tb_counters;
     if (word[0] != cleared)
       fail($sformatf("SNAPSHOT cleared %b, expected %b", word[0], cleared));
 
-    // A skip that falls between the copy and the SNAPSHOT word may be counted
-    // in this word or in the next, so the running sum of the reported counts
-    // is kept as a range and must stay consistent with every word.
-    lower = send_skips_at_copy;
-    upper = skip_total;
-    if (skipped != SKIPPED_TOP) begin
-      new_low  = reported_low + skipped > lower ? reported_low + skipped : lower;
-      new_high = reported_high + skipped < upper ? reported_high + skipped : upper;
-    end else begin
-      new_low  = reported_low + SKIPPED_TOP > lower ? reported_low + SKIPPED_TOP : lower;
-      new_high = upper;
-      skipped_saturated++;
-    end
-    if (new_low > new_high)
-      fail($sformatf("SNAPSHOT skipped %0d, expected %0d to %0d", skipped,
-                     lower - reported_high < 0 ? 0 : lower - reported_high, upper - reported_low));
-    else begin
-      reported_low  = new_low;
-      reported_high = new_high;
-    end
+    // The skipped count is fixed at the copy. It holds every skip since the
+    // copy of the last snapshot sent, so a copy whose SNAPSHOT word was never
+    // taken hands its skips on to the next.
+    expected_skipped = send_skips_at_copy - sent_copy_skips;
+    if (expected_skipped > SKIPPED_TOP) expected_skipped = SKIPPED_TOP;
+    if (skipped != 16'(expected_skipped))
+      fail($sformatf("SNAPSHOT skipped %0d, expected %0d", skipped, expected_skipped));
+    if (skipped == SKIPPED_TOP) skipped_saturated++;
+    sent_copy_skips = send_skips_at_copy;
 
     sent_count++;
     if (sent_count == 4096) number_wraps++;
@@ -1094,7 +1085,7 @@ module tb_counters;
       clock_step(40 + 90 * round);
       period_setting  = 0;
       if (!send_active) fail("no send in progress at the reset");
-      if (skip_total == reported_high) fail("no skip waiting to be reported at the reset");
+      if (skip_total == sent_copy_skips) fail("no skip waiting to be reported at the reset");
       resets_in_send++;
       core_reset(2 + round);
       period_setting = 6;
@@ -1201,6 +1192,10 @@ module tb_counters;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("corrupt_expected=%d", corrupt_expected));
     void'($urandom(seed));
+    if ($test$plusargs("counter_checks")) begin
+      wait (checks.finished);
+      $finish;
+    end
     for (int i = 0; i < INSTANCES; i++) begin
       read_pending[i] = 1'b0;
       latch_known[i]  = 1'b0;
