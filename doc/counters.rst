@@ -62,8 +62,9 @@ snapshot values                      every word equal to its counter in the copy
                                      in both words when saturated, also for the words of a
                                      send that is cut short
 SNAPSHOT fields                      number of snapshots sent since the core reset modulo
-                                     4,096, requested, cleared, and the skipped count
-                                     (section 2.4)
+                                     4,096, requested, cleared, and the skipped count, which
+                                     must equal the skips from the copy of the last snapshot
+                                     sent up to its own copy
 word offer                           held until taken, no word offered without a send, the
                                      next word ready in every clock after the SNAPSHOT word,
                                      the SNAPSHOT word offered within 16 clocks of the copy
@@ -133,12 +134,6 @@ or accepts them as given below.
   clock with a due period or a write.
 * A write in a clock with a due period while trace is disabled could count
   one skip or two, so the testbench never drives it.
-* A skip that falls between a copy and the taking of its SNAPSHOT word
-  counts in the next word, because the External Interface now fixes the
-  skipped count at the copy. The testbench was written while this was open,
-  so it still keeps the running sum of the reported counts as a range and
-  requires every SNAPSHOT word to fit it, which accepts the fixed rule but
-  does not require it. The top-level testbench checks the exact rule.
 * The specification offers the SNAPSHOT word in the fourth clock after the
   copy. The testbench allows 16 clocks.
 
@@ -208,6 +203,12 @@ snapshot_valid of one instance dropped       instances
 cleared flag of one instance inverted        instances (SNAPSHOT words differ)
 ===========================================  ================================================
 
+The skipped count is now checked exactly, where the testbench first accepted
+a skip counted in either of two SNAPSHOT words. The exact check was seen to
+fail on a scratch copy of ``hy_counter_snapshot`` that fixes the skipped
+count one clock after the copy, with three failures on seed 1, the first
+``SNAPSHOT skipped 0, expected 2``.
+
 The guards of the last paragraph of section 2.2 were seen to fail on copies
 of the testbench with shortened or missing tests, and the guard on one word a
 clock on the RTL as it stands. The guard on saturated counters was found
@@ -232,4 +233,33 @@ testbench passes on seeds 1 to 6.
 ``make test-counters`` builds the testbench in Verilator and runs it with
 seed 1 and a two-minute limit. It then runs it again with the expected value
 of one snapshot word made wrong, which must fail, so a checker that stops
-comparing is caught. The build takes about 40 s and each run about 3 s.
+comparing is caught. A third run with ``+counter_checks`` runs the checks of
+section 2.8 alone. The build takes about 40 s, the first two runs about 3 s
+together and the third less than 0.1 s.
+
+2.8 Top-level counter checks
+----------------------------
+
+Four checks of the top-level testbench (``tb/top/tb_counter_model.svh``)
+cannot be reached by a fault in the counter RTL, because they watch the
+engine, CYCLE_COUNT, the register path and the trace merge. The unit build
+therefore contains ``tb_counter_checks``, which includes that file unchanged
+with its design paths pointed at stub interfaces. Under ``+counter_checks``
+it drives a clean sequence (a walk, reads answered after five and eight
+clocks, a requested snapshot sent whole), which must raise no failure, and
+then one bad input for each check, which must raise the failure given below.
+Any other outcome fails ``make test-counters``.
+
+=========================================  ===================================================
+Bad input                                  Failure raised
+=========================================  ===================================================
+walk result two clocks after its walk end  ``lane 1 done_valid 0 a clock after walk end 1``
+CYCLE_COUNT stepping by two in one clock   ``CYCLE_COUNT steps from 00000165 to 00000167``
+counter read answered after nine clocks    ``counter read of 0200 answered after 9 clocks``
+first snapshot word taken while none is    ``snapshot word taken while not offered``
+offered
+=========================================  ===================================================
+
+The stubs carry the signal names that the file reads, so a change to the
+names it watches must be made in ``tb_counter_checks`` as well, or the unit
+build fails.

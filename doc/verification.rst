@@ -408,6 +408,14 @@ D002, bucket lock released at retirement    lane_split            walk start whi
                                             (``tb-lock``)
 ==========================================  ====================  ==============================================
 
+Four checks of this section are fed their bad inputs in every ``make
+test-counters`` instead, because no fault of the counter RTL reaches them.
+These are the walk result one clock after its walk end, the step of
+CYCLE_COUNT, the eight-clock limit of a counter read and a snapshot word
+taken while none is offered. The unit build includes this file unchanged
+with its design paths pointed at stubs, and each bad input must raise its
+own failure (Lane and Bank Counters, section 2.8).
+
 6 Cases and Scenarios
 =====================
 
@@ -1098,6 +1106,3 @@ and the netlist run passes with replies and trace identical to the RTL run.
   each needs a model of its own.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
-* A failing input for these counter checks: the walk result one clock after
-  its walk end, the step of CYCLE_COUNT, the eight-clock limit of a counter
-  read, and a snapshot word taken while none is offered.
