@@ -4,8 +4,8 @@
 
   string  source_names [6] = '{"DISPATCH", "INSERT", "ROW_GROUP", "DATA_PAGE", "ERROR", "TIMESTAMP"};
 
-  // +check_fault=compare moves one word of the run without a snapshot by a
-  // clock, so the comparison of the two runs must fail.
+  // +check_fault=compare moves the first DISPATCH word of the run without a
+  // snapshot by a clock, so the comparison of the two runs must fail.
   string  check_fault;
 
   initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";
@@ -382,6 +382,7 @@
     plan_step_t  step;
     sent_entry_t with_entries [$];
     sent_entry_t without_entries [$];
+    sent_entry_t moved_entry;
     int          with_index [string];
     string       key;
     string       name;
@@ -426,7 +427,14 @@
     if (ready_low_clocks != ready_before) test_fail($sformatf("%s: trace FIFO not ready during the runs", name));
     if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
 
-    if (check_fault == "compare" && without_entries.size() > 20) without_entries[20].clock++;
+    if (check_fault == "compare")
+      foreach (without_entries[i])
+        if (without_entries[i].word[35:32] == TRACE_DISPATCH) begin
+          moved_entry        = without_entries[i];
+          moved_entry.clock  = moved_entry.clock + 1;
+          without_entries[i] = moved_entry;
+          break;
+        end
 
     // Words sent near the end of the window may fall outside it in one run.
     snapshot_words = 0;
