@@ -148,7 +148,11 @@ module tb_host;
   // ===========================================================================
   // Check tasks
   // ===========================================================================
-  int errors = 0;
+  int errors      = 0;
+  int error_limit = 20;
+
+  // +error_limit=N lets a run with a planted fault reach every later check.
+  initial void'($value$plusargs("error_limit=%d", error_limit));
 
   task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
     if (seen !== expected) begin
@@ -397,14 +401,14 @@ module tb_host;
       if (found < 0) begin
         $display("ERROR %s: trace word %h was never produced", phase, word);
         errors++;
-        if (errors > 20) $finish;
+        if (errors > error_limit) $finish;
         continue;
       end
       if (found != counted) begin
         $display("ERROR %s: OVERFLOW words count %0d, %0d words missing before %h", phase,
                  counted, found, word);
         errors++;
-        if (errors > 20) $finish;
+        if (errors > error_limit) $finish;
       end
       phase_missing += found;
       repeat (found + 1) void'(expected_trace.pop_front());

@@ -55,8 +55,8 @@
   longint      ready_low_clocks       = 0;
   longint      control_write_clock    = -1;
 
-  // Words that leave the merge and snapshot takes, with their clocks, for
-  // the comparison of one stimulus with and without a snapshot
+  // Words that the merge sends and takes, with their clocks, as the design
+  // gives them, for the checks that do not rest on this model
   bit          sent_log_on = 1'b0;
   longint      sent_clock [$];
   logic [35:0] sent_word  [$];
@@ -241,8 +241,8 @@
 
       step_open      = 1'b1;
       step_sync      = send_sync;
-      step_valid     = expect_valid;
-      step_word      = send_sync ? dut.merge.fifo_word : expect_word;
+      step_valid     = dut.merge.fifo_valid;
+      step_word      = dut.merge.fifo_word;
       step_remaining = remaining;
       step_pick      = pick;
       step_entering  = entering;
