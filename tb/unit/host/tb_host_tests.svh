@@ -398,13 +398,11 @@
     // =========================================================================
     // Snapshot give-way
     // =========================================================================
-    test_snapshot_idle(0, 1'b0, 1'b0);
-    test_snapshot_idle(1, 1'b0, 1'b1);
-    test_snapshot_idle(2, 1'b0, 1'b0);
-    test_snapshot_idle(5, 1'b0, 1'b0);
-    test_snapshot_idle(0, 1'b1, 1'b0);
-    test_snapshot_events(0);
-    test_snapshot_events(1);
+    // Each test is called from one place, because a task with timing is
+    // copied into every call.
+    for (int index = 0; index < 5; index++)
+      test_snapshot_idle(idle_periods[index], index == 4, index == 1);
+    for (int period = 0; period < 2; period++) test_snapshot_events(period);
     test_snapshot_queue_full();
     test_snapshot_last_word();
     test_snapshot_reset();

@@ -249,6 +249,9 @@
   endfunction
 
   // A snapshot with the trace otherwise idle leaves in 297 consecutive clocks.
+  // The last run masks TIMESTAMP, and the second writes the mask mid-send.
+  int idle_periods [5] = '{0, 1, 2, 5, 0};
+
   task automatic test_snapshot_idle(input int period, input bit timestamp_masked, input bit mask_write);
     logic [5:0]  mask;
     string       name;
@@ -382,6 +385,7 @@
     plan_step_t  step;
     sent_entry_t with_entries [$];
     sent_entry_t without_entries [$];
+    sent_entry_t entries [$];
     sent_entry_t moved_entry;
     int          with_index [string];
     string       key;
@@ -414,16 +418,20 @@
     overflow_words  = 0;
     ready_before    = ready_low_clocks;
     replaced_before = timestamp_replaced;
-    run_stimulus(stimulus, 1'b1, window, with_entries);
-    replaced = timestamp_replaced - replaced_before;
-    if (take_clock.size() != SNAPSHOT_WORDS)
-      test_fail($sformatf("%s: %0d snapshot words taken within %0d clocks", name, take_clock.size(), window));
-    drain_quiet();
-    decode_trace({name, ", with the snapshot"});
-    write_ok(16'h080, trace_control(6'h3F, 0, period));
-    run_stimulus(stimulus, 1'b0, window, without_entries);
-    drain_quiet();
-    decode_trace({name, ", without the snapshot"});
+    for (int run = 0; run < 2; run++) begin
+      run_stimulus(stimulus, run == 0, window, entries);
+      if (run == 1) without_entries = entries;
+      if (run == 0) begin
+        with_entries = entries;
+        replaced = timestamp_replaced - replaced_before;
+        if (take_clock.size() != SNAPSHOT_WORDS)
+          test_fail($sformatf("%s: %0d snapshot words taken within %0d clocks", name, take_clock.size(),
+                              window));
+      end
+      drain_quiet();
+      decode_trace({name, run == 0 ? ", with the snapshot" : ", without the snapshot"});
+      write_ok(16'h080, trace_control(6'h3F, 0, period));
+    end
     if (ready_low_clocks != ready_before) test_fail($sformatf("%s: trace FIFO not ready during the runs", name));
     if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
 
