@@ -249,6 +249,14 @@ module tb_host;
     logic       snapshot;
   } plan_step_t;
 
+  // +check_fault=compare moves the first DISPATCH word of the run without a
+  // snapshot by a clock, so the comparison of the two runs must fail.
+  // +check_fault=quiet silences every trace input and snapshot, so every
+  // test that checks that it reached its case must fail.
+  string       check_fault;
+
+  initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";
+
   plan_step_t  plan [$];
   int          random_ecc_percent = 0;
   longint      ecc_lost_driven    = 0;
@@ -257,6 +265,7 @@ module tb_host;
   logic        take_seen = 1'b0;
 
   function automatic void queue_snapshot();
+    if (check_fault == "quiet") return;
     offer_words.push_back({TRACE_SNAPSHOT, 12'(snapshot_serial), 16'h0, 4'h0});
     for (int code = 1; code < SNAPSHOT_WORDS; code++)
       offer_words.push_back({code % 2 == 1 ? TRACE_COUNT_LOW : TRACE_COUNT_HIGH, 8'(code / 2),
@@ -291,13 +300,13 @@ module tb_host;
       else if (paced) fire = burst || (i == 1 && (clock_index % burst_every) >= 12);
       else            fire = burst || ($urandom_range(999) < trace_percent[i]);
       next_events[i] = '0;
-      if ((sources_on || planned) && core_reset_n && fire)
+      if ((sources_on || planned) && core_reset_n && fire && check_fault != "quiet")
         next_events[i] = make_event(i, clock_index);
     end
     next_lost = '0;
     if (planned) next_lost = step.ecc_lost;
     else if (sources_on && $urandom_range(999) < random_ecc_percent) next_lost = 4'($urandom_range(1, 15));
-    if (!core_reset_n) next_lost = '0;
+    if (!core_reset_n || check_fault == "quiet") next_lost = '0;
     ecc_lost_driven += longint'(next_lost);
 
     // snapshot words as the counter block offers them

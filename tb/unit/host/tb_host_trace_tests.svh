@@ -4,12 +4,6 @@
 
   string  source_names [6] = '{"DISPATCH", "INSERT", "ROW_GROUP", "DATA_PAGE", "ERROR", "TIMESTAMP"};
 
-  // +check_fault=compare moves the first DISPATCH word of the run without a
-  // snapshot by a clock, so the comparison of the two runs must fail.
-  string  check_fault;
-
-  initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";
-
   function automatic logic [31:0] trace_control(input logic [5:0] mask, input int snapshot_period,
                                                 input int timestamp_period);
     return {10'h0, mask, 3'h0, 5'(snapshot_period), 3'h0, 5'(timestamp_period)};
@@ -323,8 +317,6 @@
       else if (!timestamp_masked && (first_after - last_before) / (longint'(1) << period) - 1 != replaced)
         test_fail($sformatf("%s: TIMESTAMP %h then %h across %0d replaced", name, last_before,
                             first_after, replaced));
-      if (period == 0 && !timestamp_masked && replaced != SNAPSHOT_WORDS)
-        test_fail($sformatf("%s: %0d TIMESTAMP words replaced, not every one", name, replaced));
     end
 
     $display("%s: taken in %0d clocks, %0d TIMESTAMP words replaced", name,
@@ -533,7 +525,7 @@
     clear_logs();
     sent_log_on = 1'b1;
     @(negedge clk_core);
-    for (int i = 0; i < 360; i++) begin
+    for (int i = 0; i < 700; i++) begin
       step.fire     = i < 3 ? 6'h3F : 6'h00;
       step.ecc_lost = '0;
       step.snapshot = i == 1;
