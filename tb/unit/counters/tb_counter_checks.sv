@@ -41,8 +41,13 @@ interface tb_check_counters;
 endinterface
 
 interface tb_check_merge;
+  logic        reset_n        = 1'b1;
   logic [4:0]  row_write      = '0;
   logic [4:0]  row_read       = '0;
+  logic [7:0]  remaining      = '0;
+  logic        fifo_valid     = 1'b0;
+  logic        fifo_ready     = 1'b1;
+  logic [35:0] fifo_word      = '0;
   struct packed {
     logic [7:0] valid;
   }            arriving       = '0;

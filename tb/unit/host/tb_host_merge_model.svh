@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 
   localparam int          MERGE_ROWS          = 16;
+  localparam int          TRACE_FIFO_DEPTH    = 1024;
   localparam logic [31:0] TRACE_CONTROL_RESET = 32'h003F_1010;
   localparam int          MASK_BASE           = 16;
   localparam int          ERROR_BIT           = 20;
@@ -35,7 +36,6 @@
   // Decisions of the last clock that wait for its closing edge
   bit          step_open = 1'b0;
   logic        step_sync;
-  logic        step_valid;
   logic [7:0]  step_remaining;
   logic [7:0]  step_pick;
   logic [35:0] step_word;
@@ -43,8 +43,9 @@
   model_row_t  step_entering;
   model_row_t  step_stage;
   logic [31:0] step_lost;
-  logic        edge_ready;
+  logic        edge_sent;
   logic        edge_active;
+  int          edge_level;
 
   // figures that the tests read back
   int          model_errors           = 0;
@@ -52,7 +53,7 @@
   int          timestamp_lost_offered = 0;
   int          idle_takes             = 0;
   int          last_word_takes        = 0;
-  longint      ready_low_clocks       = 0;
+  longint      stall_clocks           = 0;
   longint      control_write_clock    = -1;
 
   // Words that the merge sends and takes, with their clocks, as the design
@@ -97,10 +98,11 @@
   initial model_reset(1'b1);
 
   // The trace FIFO side can leave or enter reset between the sample and the
-  // edge, so its ready and active flags are taken at the edge itself.
+  // edge, so the handshake and the active flag are taken at the edge itself.
   always @(posedge clk_core) begin
-    edge_ready  <= dut.merge.fifo_ready;
+    edge_sent   <= dut.merge.fifo_valid && dut.merge.fifo_ready;
     edge_active <= dut.merge.fifo_active;
+    edge_level  <= int'(dut.merge.fifo_level);
   end
 
   // ===========================================================================
@@ -112,7 +114,7 @@
   always @(negedge clk_core) begin
     logic [7:0]  remaining;
     logic [7:0]  pick;
-    logic        queue_empty, queue_full, send_sync, pops;
+    logic        queue_empty, queue_full, send_sync, sending, pops;
     logic        expect_valid, expect_take, stage_any, lone_timestamp, idle, timestamp_clock;
     logic [35:0] expect_word;
     int          stage_count;
@@ -125,14 +127,14 @@
 
       // close the last clock
       if (step_open) begin
-        if (step_sync && edge_ready) model_sync_due = 1'b0;
+        if (step_sync && edge_sent) model_sync_due = 1'b0;
         else if (model_active_before && !edge_active) model_sync_due = 1'b1;
         model_active_before = edge_active;
-        if (sent_log_on && step_valid && edge_ready) begin
+        if (sent_log_on && edge_sent) begin
           sent_clock.push_back(clock_index - 1);
           sent_word.push_back(step_word);
         end
-        if (!step_sync && step_remaining != '0 && edge_ready) begin
+        if (!step_sync && step_remaining != '0 && edge_sent) begin
           if (step_remaining == step_pick) begin
             void'(model_rows.pop_front());
             model_consumed = '0;
@@ -166,14 +168,21 @@
       expect_word  = '0;
       for (int slot = 0; slot < 8; slot++)
         if (pick[slot]) expect_word = model_rows[0].word[slot];
-      pops = !send_sync && remaining != '0 && dut.merge.fifo_ready && remaining == pick;
-      if (!dut.merge.fifo_ready) ready_low_clocks++;
+      sending = dut.merge.fifo_valid && dut.merge.fifo_ready;
+      pops    = !send_sync && remaining != '0 && sending && remaining == pick;
 
-      if (dut.merge.fifo_valid !== expect_valid)
-        model_fail($sformatf("fifo_valid %b, expected %b", dut.merge.fifo_valid, expect_valid));
-      else if (expect_valid && send_sync && dut.merge.fifo_word[35:32] !== TRACE_SYNC)
+      // The merge may hold back its word only while the trace FIFO was
+      // within two words of full at the last edge, or is inactive.
+      if (expect_valid && !sending) begin
+        stall_clocks++;
+        if (edge_level < TRACE_FIFO_DEPTH - 1 && dut.merge.fifo_active)
+          model_fail($sformatf("no word sent with %0d words in the trace FIFO", edge_level));
+      end
+      if (dut.merge.fifo_valid && !expect_valid)
+        model_fail($sformatf("sends %h with no word to send", dut.merge.fifo_word));
+      else if (dut.merge.fifo_valid && send_sync && dut.merge.fifo_word[35:32] !== TRACE_SYNC)
         model_fail($sformatf("sends %h, expected a SYNC word", dut.merge.fifo_word));
-      else if (expect_valid && !send_sync && dut.merge.fifo_word !== expect_word)
+      else if (dut.merge.fifo_valid && !send_sync && dut.merge.fifo_word !== expect_word)
         model_fail($sformatf("sends %h, expected %h", dut.merge.fifo_word, expect_word));
 
       // snapshot take
@@ -241,7 +250,6 @@
 
       step_open      = 1'b1;
       step_sync      = send_sync;
-      step_valid     = dut.merge.fifo_valid;
       step_word      = dut.merge.fifo_word;
       step_remaining = remaining;
       step_pick      = pick;

@@ -414,8 +414,8 @@
     errors += bridge.errors + sram.errors + model_errors;
     $display("bridge model errors %0d, SRAM model errors %0d, SRAM writes %0d, reads %0d",
              bridge.errors, sram.errors, sram.writes, sram.reads);
-    $display("merge model errors %0d, trace FIFO not ready in %0d core clocks", model_errors,
-             ready_low_clocks);
+    $display("merge model errors %0d, merge held a word back in %0d core clocks", model_errors,
+             stall_clocks);
     if (errors == 0) $display("TEST PASSED");
     else             $display("TEST FAILED with %0d errors", errors);
     $finish;

@@ -89,14 +89,14 @@
     counted        = received_overflow_count();
     expected_count = source == 4 ? 0 : int'(ecc_lost_driven - lost_before);
     if (received_trace.size() - masked_read < 400)
-      test_fail($sformatf("%s masked: only %0d words read", source_names[source], received_trace.size()));
-    decode_trace($sformatf("%s masked, ECC events lost", source_names[source]));
+      test_fail($sformatf("source %s masked: only %0d words read", source_names[source], received_trace.size()));
+    decode_trace($sformatf("source %s masked, ECC events lost", source_names[source]));
     if (masked_read != 0)
-      test_fail($sformatf("%s masked: %0d %s words read", source_names[source], masked_read,
+      test_fail($sformatf("source %s masked: %0d %s words read", source_names[source], masked_read,
                           source_names[source]));
     if (ecc_lost_driven == lost_before) test_fail("no ECC event lost");
     if (counted != expected_count)
-      test_fail($sformatf("%s masked: OVERFLOW counts %0d for %0d ECC events lost", source_names[source],
+      test_fail($sformatf("source %s masked: OVERFLOW counts %0d for %0d ECC events lost", source_names[source],
                           counted, ecc_lost_driven - lost_before));
 
     // overload, so that rows are dropped
@@ -104,11 +104,11 @@
     trace_percent  = '{600, 600, 400, 200, 100, 100};
     run_traffic(5);
     masked_read = received_of_kind(kind);
-    decode_trace($sformatf("%s masked, merge overload", source_names[source]));
+    decode_trace($sformatf("source %s masked, merge overload", source_names[source]));
     if (masked_read != 0)
-      test_fail($sformatf("%s masked in overload: %0d %s words read", source_names[source], masked_read,
+      test_fail($sformatf("source %s masked in overload: %0d %s words read", source_names[source], masked_read,
                           source_names[source]));
-    if (overflow_words == 0) test_fail($sformatf("%s masked in overload: no OVERFLOW word", source_names[source]));
+    if (overflow_words == 0) test_fail($sformatf("source %s masked in overload: no OVERFLOW word", source_names[source]));
 
     // A core reset in mid-traffic must count only the words produced.
     overflow_words     = 0;
@@ -121,8 +121,8 @@
     repeat (3) @(posedge clk_core);
     write_ok(16'h080, control);
     run_traffic(2);
-    decode_trace($sformatf("%s masked, core reset in mid-traffic", source_names[source]));
-    if (overflow_words == 0) test_fail($sformatf("%s masked, core reset: no OVERFLOW word", source_names[source]));
+    decode_trace($sformatf("source %s masked, core reset in mid-traffic", source_names[source]));
+    if (overflow_words == 0) test_fail($sformatf("source %s masked, core reset: no OVERFLOW word", source_names[source]));
     repeat (100) @(posedge clk_core);
     expect_read(16'h082, overflow_total);
     trace_percent = '{0, 0, 0, 0, 0, 0};
@@ -165,10 +165,10 @@
     others = received_trace.size() - received_of_kind(TRACE_ERROR) - received_of_kind(TRACE_OVERFLOW)
              - received_of_kind(TRACE_SNAPSHOT) - received_of_kind(TRACE_COUNT_LOW)
              - received_of_kind(TRACE_COUNT_HIGH);
-    if (received_of_kind(TRACE_ERROR) == 0) test_fail("ERROR alone enabled: no ERROR word read");
-    decode_trace("ERROR alone enabled");
-    if (others != 0) test_fail($sformatf("ERROR alone enabled: %0d other words read", others));
-    if (overflow_words == 0) test_fail("ERROR alone enabled: no OVERFLOW word");
+    if (received_of_kind(TRACE_ERROR) == 0) test_fail("source ERROR alone enabled: no ERROR word read");
+    decode_trace("source ERROR alone enabled");
+    if (others != 0) test_fail($sformatf("source ERROR alone enabled: %0d other words read", others));
+    if (overflow_words == 0) test_fail("source ERROR alone enabled: no OVERFLOW word");
     offer_words.delete();
     trace_percent = '{0, 0, 0, 0, 0, 0};
   endtask
@@ -383,7 +383,7 @@
     string       key;
     string       name;
     int          length, window, replaced_before, replaced, missing, snapshot_words, moved;
-    longint      ready_before;
+    longint      stalls_before;
 
     name   = $sformatf("snapshot among events, timestamp period %0d", period);
     length = period == 0 ? 500 : 900;
@@ -408,7 +408,7 @@
     write_ok(16'h080, trace_control(6'h3F, 0, period));
     repeat (40) @(posedge clk_core);
     overflow_words  = 0;
-    ready_before    = ready_low_clocks;
+    stalls_before   = stall_clocks;
     replaced_before = timestamp_replaced;
     for (int run = 0; run < 2; run++) begin
       run_stimulus(stimulus, run == 0, window, entries);
@@ -424,7 +424,7 @@
       decode_trace({name, run == 0 ? ", with the snapshot" : ", without the snapshot"});
       write_ok(16'h080, trace_control(6'h3F, 0, period));
     end
-    if (ready_low_clocks != ready_before) test_fail($sformatf("%s: trace FIFO not ready during the runs", name));
+    if (stall_clocks != stalls_before) test_fail($sformatf("%s: merge held a word back during the runs", name));
     if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
 
     if (check_fault == "compare")
