@@ -416,6 +416,126 @@ taken while none is offered. The unit build includes this file unchanged
 with its design paths pointed at stubs, and each bad input must raise its
 own failure (Lane and Bank Counters, section 2.8).
 
+5.5 Trace merge in the host unit testbench
+------------------------------------------
+
+``make test-host`` checks the source mask and the snapshot give-way rule of
+External Interface, sections 5.4 and 5.5, where they are decided, in the
+trace merge. A model of the merge (``tb/unit/host/tb_host_merge_model.svh``)
+steps one core clock at a time from what the testbench itself drives: the
+events and ECC losses at the six inputs, the snapshot words offered, the
+TRACE_CONTROL and CONTROL writes as the CSRs receive them, and CYCLE_COUNT.
+It takes only the handshake, the level and the active flag of the trace
+FIFO from the design, and the merge may hold a word back only while the
+FIFO was within two words of full at the last edge, or is inactive.
+The model holds the input stage, the 16-row queue, the loss count and the
+SYNC flag of Host Unit, section 4.1. In every clock the design must send the
+word that the model sends and raise ``snapshot_take`` exactly when the model
+takes a word, so every take, loss and OVERFLOW count is checked as it
+happens.
+
+The model also writes the expected trace. A word of a masked source is never
+entered, a TIMESTAMP replaced by a snapshot word is removed again, and an ECC
+event with no free ERROR word enters as a word of the unused type 0xF that
+is never read. Each word read through TRACE_READ must be the next expected
+word, and each run of OVERFLOW words must count exactly the expected words
+skipped, so a masked word counted as lost, or a replaced TIMESTAMP still
+counted, shows at the next core reset. The page input carries ROW_GROUP,
+DATA_PAGE and ERROR words in turn, so the mask is tested by word type.
+
+The tests are given below. The checks that do not rest on the model compare
+the words that the design sends, each with its clock.
+
+===========================  ========================================================  ====================================================
+Test                         Stimulus                                                  Checks besides the model
+===========================  ========================================================  ====================================================
+TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
+                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010200
+source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
+                             clocks: light load with ECC losses, an overload, then a   equal to the ECC events lost, or zero with ERROR
+                             core reset in mid-traffic                                 masked. OVERFLOW words at the overload and reset
+every source masked          24 snapshots sent into an unread ring, every input and    only snapshot and OVERFLOW words read, an OVERFLOW
+                             ECC losses active                                         word from the full ring
+ERROR alone enabled          every input and ECC losses above one word a clock         only ERROR, OVERFLOW and snapshot words read
+mask write                   DISPATCH in every clock, masked and enabled again by two  the DISPATCH word of each write clock follows the
+                             writes                                                    value before the write, none between the writes,
+                                                                                       words queued before the masking write still sent
+snapshot in an idle trace    TIMESTAMP period 0, 1 (with a mask write during the       297 takes in consecutive clocks, only snapshot words
+                             send), 2, 5, and TIMESTAMP masked                         sent meanwhile, every TIMESTAMP due in a take clock
+                                                                                       replaced and none sent, all 297 at period 0
+snapshot among events        one stimulus at period 0 and one at period 1, each run    every word of the run without the snapshot sent in
+                             with and without a snapshot                               the same clock with it, except the TIMESTAMP words
+                                                                                       replaced, and 297 snapshot words sent
+snapshot at a full queue     every input for 20 clocks at period 0, then the period    lone TIMESTAMP words met a full queue while the
+                             raised                                                    snapshot waited, snapshot sent whole afterwards
+snapshot behind a burst      TIMESTAMP masked, every input for three clocks            first snapshot word taken in the clock in which the
+                                                                                       last event word is sent
+core reset in a send         period 1, random events, core reset 150 clocks into a     OVERFLOW counts exact after the reset
+                             send
+===========================  ========================================================  ====================================================
+
+The checks were seen to fail on the bad inputs below. The RTL faults
+were planted one at a time in scratch copies of the tree, each run on seed 1
+with ``+error_limit=100000`` so that the run goes on past its first failures.
+The two ``+check_fault`` runs use the committed testbench on the committed
+RTL. Each line names the first failure of each check that failed.
+
+==================================================  ================================================================
+Bad input                                           Checks that failed
+==================================================  ================================================================
+RTL before the source mask (commit 48e7ef4)         ``register 0001: read 00010100, expected 00010200``, ``register
+                                                    0080: read 00001010, expected 003f1010``, then the model and
+                                                    the readout at the first masked TIMESTAMP
+mask reset value 0x1F (TIMESTAMP masked)            ``register 0080: read 001f1010, expected 003f1010``, the model
+DISPATCH mask bit ignored                           ``source DISPATCH masked: 293 DISPATCH words read``, ``every
+                                                    source masked: 2339 other words read``, ``mask write: DISPATCH
+                                                    word of clock 130912 sent while masked``, the model, the readout
+TIMESTAMP mask bit ignored                          ``source TIMESTAMP masked: 667 TIMESTAMP words read``, ``snapshot,
+                                                    TIMESTAMP masked: TIMESTAMP word sent``, ``every source masked: 7
+                                                    other words read``, the model, the readout
+ECC losses counted with ERROR masked                ``source ERROR masked: OVERFLOW counts 444, expected 0``, the
+                                                    model, the readout
+position count taking masked words                  the readout after each of the seven core resets, such as
+                                                    ``OVERFLOW words count 1237, 48 words missing``, and nothing else
+mask applied one clock late                         ``mask write: DISPATCH word of clock 126613 sent while masked``,
+                                                    ``DISPATCH word of clock 126666 after the enabling write not
+                                                    sent``, the model, the readout
+mask applied in the clock of the write              ``mask write: DISPATCH word of the masking clock 126366 not
+                                                    sent``, ``DISPATCH word of the enabling clock 126419 sent``, the
+                                                    model, the readout
+idle take only into an empty queue                  ``snapshot, timestamp period 1, mask written: taken in 593
+                                                    clocks``, ``last word: first snapshot word taken in clock 148879,
+                                                    last event word sent in clock 148878``, ``merge held a word back
+                                                    during the runs``, the model, the readout
+no take in place of a TIMESTAMP                     ``snapshot, timestamp period 0: 0 words taken``, ``593 words sent
+                                                    during the send, 296 of them not snapshot words``, ``0 snapshot
+                                                    words taken within 600 clocks``, the model, the readout
+take in place of a TIMESTAMP at a full queue        the model alone, ``snapshot_take 1, expected 0 (input stage
+                                                    10000000, 16 rows, loss 0)``, 115 times
+replaced TIMESTAMP still sent                       ``snapshot, timestamp period 0: 30 words taken``, ``24 snapshot
+                                                    words taken within 600 clocks``, the model, the readout
+replaced TIMESTAMP still in the position count      the readout after the reset in a send, ``OVERFLOW words count
+                                                    1076, 16 words missing``, and nothing else
+TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48ee then 4a19 across 297 replaced``, the run
+                                                    comparison (words moved, TIMESTAMP words missing against those
+                                                    replaced), the model, the readout
+``+check_fault=compare``, a DISPATCH word of the    ``word 100000005 sent in clock 8 without the snapshot, not with
+run without the snapshot moved by a clock           it`` and the same word only with it, at both periods
+``+check_fault=quiet``, no trace input and no       every check that a test reached its case: no ECC event lost, too
+snapshot                                            few words read, no OVERFLOW word, no SNAPSHOT or ERROR word read,
+                                                    no DISPATCH word left in the merge at the write, no lone
+                                                    TIMESTAMP at a full queue, no send in progress at the reset, and
+                                                    the take counts of every give-way test
+==================================================  ================================================================
+
+The check that a TIMESTAMP word is seen on both sides of an idle send failed
+only on a fault of the testbench while it was written, which logged too few
+clocks before the send. The check for an OVERFLOW word after the reset in a
+send was not seen to fail. A planted fault that leaves the TIMESTAMP in a
+replaced row is first stopped by the assertion on the head flag in
+``hy_host_trace_merge``, so the row above was run with that flag corrected
+as well.
+
 6 Cases and Scenarios
 =====================
 

@@ -96,8 +96,8 @@
                           source_names[source]));
     if (ecc_lost_driven == lost_before) test_fail("no ECC event lost");
     if (counted != expected_count)
-      test_fail($sformatf("source %s masked: OVERFLOW counts %0d for %0d ECC events lost", source_names[source],
-                          counted, ecc_lost_driven - lost_before));
+      test_fail($sformatf("source %s masked: OVERFLOW counts %0d, expected %0d, with %0d ECC events lost",
+                          source_names[source], counted, expected_count, ecc_lost_driven - lost_before));
 
     // overload, so that rows are dropped
     overflow_words = 0;
