@@ -391,6 +391,7 @@
     // =========================================================================
     // Source mask
     // =========================================================================
+    burst_every = 0;
     for (int source = 0; source < 6; source++) test_source_mask(source);
     test_unmasked_words();
     test_mask_write();
