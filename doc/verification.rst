@@ -487,38 +487,39 @@ RTL before the source mask (commit 48e7ef4)         ``register 0001: read 000101
                                                     0080: read 00001010, expected 003f1010``, then the model and
                                                     the readout at the first masked TIMESTAMP
 mask reset value 0x1F (TIMESTAMP masked)            ``register 0080: read 001f1010, expected 003f1010``, the model
-DISPATCH mask bit ignored                           ``source DISPATCH masked: 293 DISPATCH words read``, ``every
-                                                    source masked: 2339 other words read``, ``mask write: DISPATCH
-                                                    word of clock 130912 sent while masked``, the model, the readout
-TIMESTAMP mask bit ignored                          ``source TIMESTAMP masked: 667 TIMESTAMP words read``, ``snapshot,
-                                                    TIMESTAMP masked: TIMESTAMP word sent``, ``every source masked: 7
-                                                    other words read``, the model, the readout
-ECC losses counted with ERROR masked                ``source ERROR masked: OVERFLOW counts 444, expected 0``, the
-                                                    model, the readout
+DISPATCH mask bit ignored                           ``source DISPATCH masked: 153 DISPATCH words read``, ``every
+                                                    source masked: 2275 other words read``, ``mask write: DISPATCH
+                                                    word of clock 127572 sent while masked``, the model, the readout
+TIMESTAMP mask bit ignored                          ``source TIMESTAMP masked: 450 TIMESTAMP words read``,
+                                                    ``snapshot, TIMESTAMP masked: TIMESTAMP word sent``, ``every
+                                                    source masked: 6 other words read``, the model, the readout
+ECC losses counted with ERROR masked                ``source ERROR masked: OVERFLOW counts 288, expected 0, with 288
+                                                    ECC events lost``, the model, the readout
 position count taking masked words                  the readout after each of the seven core resets, such as
-                                                    ``OVERFLOW words count 1237, 48 words missing``, and nothing else
-mask applied one clock late                         ``mask write: DISPATCH word of clock 126613 sent while masked``,
-                                                    ``DISPATCH word of clock 126666 after the enabling write not
+                                                    ``OVERFLOW words count 1096, 54 words missing``, and nothing else
+mask applied one clock late                         ``mask write: DISPATCH word of clock 123209 sent while masked``,
+                                                    ``DISPATCH word of clock 123262 after the enabling write not
                                                     sent``, the model, the readout
-mask applied in the clock of the write              ``mask write: DISPATCH word of the masking clock 126366 not
-                                                    sent``, ``DISPATCH word of the enabling clock 126419 sent``, the
+mask applied in the clock of the write              ``mask write: DISPATCH word of the masking clock 123224 not
+                                                    sent``, ``DISPATCH word of the enabling clock 123277 sent``, the
                                                     model, the readout
 idle take only into an empty queue                  ``snapshot, timestamp period 1, mask written: taken in 593
-                                                    clocks``, ``last word: first snapshot word taken in clock 148879,
-                                                    last event word sent in clock 148878``, ``merge held a word back
+                                                    clocks``, ``last word: first snapshot word taken in clock 144822,
+                                                    last event word sent in clock 144821``, ``merge held a word back
                                                     during the runs``, the model, the readout
 no take in place of a TIMESTAMP                     ``snapshot, timestamp period 0: 0 words taken``, ``593 words sent
                                                     during the send, 296 of them not snapshot words``, ``0 snapshot
                                                     words taken within 600 clocks``, the model, the readout
 take in place of a TIMESTAMP at a full queue        the model alone, ``snapshot_take 1, expected 0 (input stage
                                                     10000000, 16 rows, loss 0)``, 115 times
-replaced TIMESTAMP still sent                       ``snapshot, timestamp period 0: 30 words taken``, ``24 snapshot
-                                                    words taken within 600 clocks``, the model, the readout
+replaced TIMESTAMP still sent                       ``snapshot, timestamp period 0: 30 words taken``, ``words lost``,
+                                                    ``395 words sent during the send, 98 of them not snapshot
+                                                    words``, the model, the readout
 replaced TIMESTAMP still in the position count      the readout after the reset in a send, ``OVERFLOW words count
-                                                    1076, 16 words missing``, and nothing else
-TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48ee then 4a19 across 297 replaced``, the run
-                                                    comparison (words moved, TIMESTAMP words missing against those
-                                                    replaced), the model, the readout
+                                                    1085, 5 words missing``, and nothing else
+TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48e2 then 4a0d across 297 replaced``, the run
+                                                    comparison (268 words moved at period 0), ``merge held a word
+                                                    back during the runs``, the model, the readout
 ``+check_fault=compare``, a DISPATCH word of the    ``word 100000005 sent in clock 8 without the snapshot, not with
 run without the snapshot moved by a clock           it`` and the same word only with it, at both periods
 ``+check_fault=quiet``, no trace input and no       every check that a test reached its case: no ECC event lost, too

@@ -326,7 +326,7 @@
     if (overflow_words != 0) test_fail($sformatf("%s: words lost", name));
   endtask
 
-  // One stimulus run with the snapshot and once without. Every word of the
+  // One stimulus is run with the snapshot and once without. Every word of the
   // run without must leave the merge in the same clock with it, except the
   // TIMESTAMP words that snapshot words replaced.
   typedef struct {
