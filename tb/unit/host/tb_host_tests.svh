@@ -49,6 +49,11 @@
     // read-write registers
     write_ok(16'h080, 32'hFFFF_FFFF);
     expect_read(16'h080, 32'h003F1F1F);
+    write_ok(16'h080, 32'hFFC0_E0E0);
+    expect_read(16'h080, 32'h0000_0000);
+    write_ok(16'h080, 32'h0015_0A03);
+    expect_read(16'h080, 32'h0015_0A03);
+    write_ok(16'h080, 32'h003F_1F1F);
     write_ok(16'h003, 32'h0000000F);
     expect_read(16'h003, 32'h0000000C);
     check("domain_reset output", 32'({domain_reset.tx, domain_reset.sram}), 32'b11);
@@ -384,11 +389,34 @@
       end
 
     // =========================================================================
+    // Source mask
+    // =========================================================================
+    burst_every = 0;
+    for (int source = 0; source < 6; source++) test_source_mask(source);
+    test_unmasked_words();
+    test_mask_write();
+
+    // =========================================================================
+    // Snapshot give-way
+    // =========================================================================
+    // Each test is called from one place, because a task with timing is
+    // copied into every call.
+    for (int index = 0; index < 5; index++)
+      test_snapshot_idle(idle_periods[index], index == 4, index == 1);
+    for (int period = 0; period < 2; period++) test_snapshot_events(period);
+    test_snapshot_queue_full();
+    test_snapshot_last_word();
+    test_snapshot_reset();
+    write_ok(16'h080, 32'h003F_001F);
+
+    // =========================================================================
     // Result
     // =========================================================================
-    errors += bridge.errors + sram.errors;
+    errors += bridge.errors + sram.errors + model_errors;
     $display("bridge model errors %0d, SRAM model errors %0d, SRAM writes %0d, reads %0d",
              bridge.errors, sram.errors, sram.writes, sram.reads);
+    $display("merge model errors %0d, merge held a word back in %0d core clocks", model_errors,
+             stall_clocks);
     if (errors == 0) $display("TEST PASSED");
     else             $display("TEST FAILED with %0d errors", errors);
     $finish;
