@@ -625,7 +625,7 @@ replaced TIMESTAMP still in the position count      the readout after the reset 
 TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48e2 then 4a0d across 297 replaced``, the run
                                                     comparison (268 words moved at period 0), ``merge held a word
                                                     back during the runs``, the model, the readout
-``+check_fault=compare``, DISPATCH moved a clock   ``word 100000005 sent in clock 8 without the snapshot, not with
+``+check_fault=compare``, DISPATCH a clock late     ``word 100000005 sent in clock 8 without the snapshot, not with
                                                     it`` and the same word only with it, at both periods
 ``+check_fault=quiet``, no input and no snapshot    every check that a test reached its case: no ECC event lost, too
                                                     few words read, no OVERFLOW word, no SNAPSHOT or ERROR word read,
