@@ -12,7 +12,9 @@ EBR_ROWS = (22, 46, 70, 82)
 DSP_ROWS = (10, 34, 58)
 RIGHT_HALF = 64
 PORT_COLUMN = 72
+PORT_RAM_COLUMN = 91
 SRAM_COLUMN = 32
+HOST_ROW = 50
 COUNTER_COLUMN = 100
 BANK4_COLUMNS = (100, 125)
 BANK4_ROWS = (86, 95)
@@ -29,9 +31,13 @@ GROUPS = [
     ("hash_banks",   {"DP16KD"}, ("engine.bank[",)),
     ("remap",        {"DP16KD"}, ("sequencer.g_port[",)),
     ("lane_band",    LOGIC,      ("engine.lane[", "engine.crossbar.")),
+    ("port_ram_0",   {"DP16KD"}, ("port[0].",)),
+    ("port_ram_1",   {"DP16KD"}, ("port[1].",)),
     ("ports",        LOGIC,      ("port[0].", "port[1].")),
     ("sram_control", LOGIC,      ("host.sram_ctrl.",)),
     ("trace_ram",    {"DP16KD"}, ("host.trace_fifo.",)),
+    ("readout_ram",  {"DP16KD"}, ("host.readout_fifo.",)),
+    ("host_parser",  LOGIC,      ("host.parser.", "host.readout_fifo.")),
     ("counters",     LOGIC,      ("counters.unit[", "counters.snapshot.", "counters.read_mux.")),
 ]
 
@@ -62,6 +68,14 @@ for bel in ram_bels((EBR_ROWS[3],), RIGHT_HALF):
 # DSP row 34 down to the lowest EBR row, 43,296 LUTs
 ctx.createRectangularRegion("lane_band", 0, DSP_ROWS[1], 125, EBR_ROWS[3])
 
+# Each port's receive and transmit buffers sit at the right end of the EBR
+# row nearest its pins. Left free, the port 0 receive buffer was placed in the
+# bottom row on one seed, and its write stage in the receive MAC was pulled
+# across half the die. With port 0 in row 46 the hash banks fill the other 96
+# blocks of rows 46 and 70, so no other block RAM may go there.
+ctx.createRectangularRegion("port_ram_0", PORT_RAM_COLUMN, EBR_ROWS[1], 125, EBR_ROWS[1])
+ctx.createRectangularRegion("port_ram_1", PORT_RAM_COLUMN, EBR_ROWS[3], 125, EBR_ROWS[3])
+
 # Port logic stays by the right-hand banks, above EBR row 70, because the
 # placer otherwise pulls it across the die towards the sequencer.
 ctx.createRectangularRegion("ports", PORT_COLUMN, 0, 125, EBR_ROWS[2])
@@ -76,6 +90,15 @@ ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
 ctx.createRectangularRegion("trace_ram", 0, EBR_ROWS[3], SRAM_COLUMN, EBR_ROWS[3])
 for bel in ram_bels((EBR_ROWS[2],), 0, SRAM_COLUMN):
     ctx.addBelToRegion("trace_ram", bel)
+
+# The command parser and the readout FIFO stay between the bridge pins of
+# bank 7 and the SRAM controller, with the FIFO block RAM in the upper EBR
+# row beside them. Left free, the parser sat in the middle of the die, and
+# the response handshake from the bridge through the parser to the FIFO read
+# enable crossed about 45 columns twice in one clk_usb period. The bridge is
+# left free, so its bank 4 cells can stay by those pads.
+ctx.createRectangularRegion("host_parser", 0, 0, SRAM_COLUMN, HOST_ROW)
+ctx.createRectangularRegion("readout_ram", 0, EBR_ROWS[0], SRAM_COLUMN, EBR_ROWS[0])
 
 # The counter block holds a third of the logic. Left to itself the placer
 # spreads it between the host, the ports and the sequencer and stretches their
