@@ -449,6 +449,15 @@ module hy_insertion_engine
   // ===========================================================================
   // Status counters
   // ===========================================================================
+  // The walk steps are counted from a registered copy of the grants, because
+  // the adder behind the arbitration and grant otherwise ends the worst
+  // clk_core path. WALK_STEPS therefore shows a step one clock after its grant.
+  logic [LANES-1:0] entry_read_taken;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) entry_read_taken <= '0;
+    else          entry_read_taken <= entry_read_granted;
+
   logic [3:0] corrected_count, uncorrectable_count;
   logic [2:0] step_count;
 
@@ -461,7 +470,7 @@ module hy_insertion_engine
       uncorrectable_count = uncorrectable_count + 4'(result_valid[b] && result_uncorrectable[b]);
     end
     for (int l = 0; l < LANES; l++)
-      step_count = step_count + 3'(entry_read_granted[l]);
+      step_count = step_count + 3'(entry_read_taken[l]);
   end
 
   logic [31:0] ecc_corrected, ecc_uncorrectable, walk_steps, dispatch_stalls;
