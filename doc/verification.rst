@@ -834,14 +834,20 @@ D001  ``hy_retire_queue.sv``, lock         write trackers left out of the lock  
 ====  ===================================  ========================================  ===========  ===============
 
 The rows added with the counters gave the results below, in ``make
-ci-test`` on commit 8edbbb0 while four routing runs shared the machine, and
-for M006 in ``tools/mutants.py run --only M006`` on commit de2e63c.
+ci-test`` on commit 8edbbb0 while four routing runs shared the machine, for
+M006 in ``tools/mutants.py run --only M006`` on commit de2e63c, and for M007
+in ``tools/mutants.py run --only M007`` with the tap sums of release 1.2.
+M006 left the table when the tap sums moved into a combinational block and
+its line was gone, and M007 was drawn from the counter RTL in its place.
 
 ====  ===================================  ========================================  =============  ===============
 ID    Line                                 Fault                                     Target         Result
 ====  ===================================  ========================================  =============  ===============
 M006  ``hy_counter_taps.sv``, bank bin     ``+`` to ``-`` in the unit index, so the  test-counters  caught, 36 s
       step                                 bank bins land on other units
+M007  ``hy_counter_snapshot.sv``, reset    ``1'b1`` to ``1'b0``, so the first        test-counters  caught, 46 s
+      value of the cleared flag            snapshot after a reset is not marked
+                                           cleared
 D002  ``hy_retire_queue.sv``, as D001      lock released at retirement               tb-lock        caught, 773 s
 D010  ``hy_counter_snapshot.sv``, send     a write no longer stops a send            test-counters  caught, 41 s
       stop

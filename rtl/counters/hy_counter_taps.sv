@@ -76,51 +76,58 @@ module hy_counter_taps
   // ===========================================================================
   // Up to four walks can end in one clock with their heads in one bank, so a
   // bank adds up to four bin hits and four chain lengths in a clock.
+  logic [COUNTER_UNITS-1:0][15:0][16:0]            step_next;
+  logic [COUNTER_UNITS-1:0][CHAIN_LENGTH_BITS-1:0] longest_next;
+
+  always_comb begin
+    step_next    = '0;
+    longest_next = '0;
+
+    // lanes
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < BINS; k++)
+        step_next[l][k] = 17'(walk_bin[l][k]);
+      step_next[l][COUNTER_CHAIN_READS] = 17'(walk_length[l]);
+      step_next[l][COUNTER_CONFLICTS]   = 17'(lane_refused[l]);
+      longest_next[l]                   = walk_length[l];
+    end
+
+    // banks
+    for (int b = 0; b < BANKS; b++) begin
+      logic [LANES-1:0][CHAIN_LENGTH_BITS-1:0] masked;
+      logic [2:0]                              hits;
+      logic [2:0]                              requests;
+
+      for (int k = 0; k < BINS; k++) begin
+        hits = '0;
+        for (int l = 0; l < LANES; l++)
+          hits += 3'(walk_bank[l][b] && walk_bin[l][k]);
+        step_next[LANES + b][k] = 17'(hits);
+      end
+
+      requests = '0;
+      for (int l = 0; l < LANES; l++) begin
+        masked[l] = walk_bank[l][b] ? walk_length[l] : '0;
+        requests += 3'(request_bank[l][b]);
+      end
+
+      step_next[LANES + b][COUNTER_CHAIN_READS]  = (17'(masked[0]) + 17'(masked[1]))
+                                                   + (17'(masked[2]) + 17'(masked[3]));
+      step_next[LANES + b][COUNTER_CONFLICTS]    = (requests == 3'd0) ? 17'd0 : 17'(requests - 3'd1);
+      step_next[LANES + b][COUNTER_READS_SERVED] = 17'(requests != 3'd0);
+      step_next[LANES + b][COUNTER_LOCK_WAITS]   = 17'(lock_bank[b]);
+      longest_next[LANES + b] = max_length(max_length(masked[0], masked[1]),
+                                           max_length(masked[2], masked[3]));
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       step         <= '0;
       longest_step <= '0;
     end else begin
-      step <= '0;
-
-      // lanes
-      for (int l = 0; l < LANES; l++) begin
-        for (int k = 0; k < BINS; k++)
-          step[l][k] <= 17'(walk_bin[l][k]);
-        step[l][COUNTER_CHAIN_READS] <= 17'(walk_length[l]);
-        step[l][COUNTER_CONFLICTS]   <= 17'(lane_refused[l]);
-        longest_step[l]              <= walk_length[l];
-      end
-
-      // banks
-      for (int b = 0; b < BANKS; b++) begin
-        logic [LANES-1:0][CHAIN_LENGTH_BITS-1:0] masked;
-        logic [16:0]                             reads;
-        logic [CHAIN_LENGTH_BITS-1:0]            longest;
-        logic [2:0]                              requests;
-
-        for (int k = 0; k < BINS; k++) begin
-          logic [2:0] hits;
-          hits = '0;
-          for (int l = 0; l < LANES; l++)
-            hits += 3'(walk_bank[l][b] && walk_bin[l][k]);
-          step[LANES + b][k] <= 17'(hits);
-        end
-
-        for (int l = 0; l < LANES; l++)
-          masked[l] = walk_bank[l][b] ? walk_length[l] : '0;
-        reads    = (17'(masked[0]) + 17'(masked[1])) + (17'(masked[2]) + 17'(masked[3]));
-        longest  = max_length(max_length(masked[0], masked[1]), max_length(masked[2], masked[3]));
-        requests = '0;
-        for (int l = 0; l < LANES; l++)
-          requests += 3'(request_bank[l][b]);
-
-        step[LANES + b][COUNTER_CHAIN_READS]  <= reads;
-        step[LANES + b][COUNTER_CONFLICTS]    <= (requests == 3'd0) ? 17'd0 : 17'(requests - 3'd1);
-        step[LANES + b][COUNTER_READS_SERVED] <= 17'(requests != 3'd0);
-        step[LANES + b][COUNTER_LOCK_WAITS]   <= 17'(lock_bank[b]);
-        longest_step[LANES + b]               <= longest;
-      end
+      step         <= step_next;
+      longest_step <= longest_next;
     end
 
 endmodule
