@@ -157,6 +157,12 @@ step count and the bank are read from the context named by the crossbar a
 clock before the result returns, with the value, so the counters add no load
 to the compare and the walk-end decision of the chain-walk loop.
 
+WALK_STEPS adds the entry reads granted in a clock at the end of the next
+clock, from a register of the lanes' grants, because the adder behind the
+arbitration and the grant ended the worst clk_core path. An entry read
+granted in clock t is therefore seen in WALK_STEPS from clock t + 2, and the
+count is complete whenever status.idle is high.
+
 5 Crossbar Arbitration
 ======================
 
@@ -275,12 +281,6 @@ ECC_UNCORRECTABLE and produces an ERROR word of source 0x1 or 0x2 with the
 bank, the head flag and the row. Each bank holds one waiting word, and the
 words leave one a clock, lowest bank first. An event that finds the word of
 its bank still waiting is counted but gets no word of its own.
-
-WALK_STEPS adds the entry reads granted in a clock at the end of the next
-clock, from a register of the lanes' grants, because the adder behind the
-arbitration and the grant ended the worst clk_core path. An entry read
-granted in clock t is therefore seen in WALK_STEPS from clock t + 2, and the
-count is complete whenever status.idle is high.
 
 9 Clear
 =======
