@@ -5,10 +5,11 @@
 """Write the directed cases that drive the testbench's reset, clock and trace
 scenarios into tests/cases/top_*.
 
-Usage: gen_directed.py [--out DIR] [--check]
+Usage: gen_directed.py [--out DIR] [--check] [--rate-out DIR]
 
 With --check the cases are generated in memory and compared with the
-committed folders; any difference is an error.
+committed folders; any difference is an error. --rate-out writes the
+full-length directed cases of make tb-rate into DIR instead.
 """
 import argparse
 import json
@@ -27,6 +28,7 @@ from hythe.hashing import bucket_values                                    # noq
 from hythe.pages import Request, encode_request, request_frame             # noqa: E402
 
 import directed_counters                                                   # noqa: E402
+import directed_mask                                                       # noqa: E402
 import directed_phy                                                        # noqa: E402
 import directed_regs                                                       # noqa: E402
 
@@ -267,6 +269,7 @@ def all_cases():
     cases += directed_regs.cases(sys.modules[__name__])
     cases += directed_phy.cases(sys.modules[__name__])
     cases += directed_counters.cases(sys.modules[__name__])
+    cases += directed_mask.cases(sys.modules[__name__])
     return cases
 
 
@@ -274,7 +277,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--rate-out")
     args = parser.parse_args()
+
+    if args.rate_out:
+        for folder in directed_mask.rate_cases(ROOT, args.rate_out):
+            print(f"wrote {folder}")
+        return 0
 
     if not args.check:
         for case in all_cases():

@@ -11,6 +11,7 @@ status is non-zero on any failure and on any input that cannot be parsed.
 """
 import json
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
@@ -342,7 +343,7 @@ def compare_replies(entries, expected, results):
             results.check(not differences, f"{entry.name}: " + "; ".join(differences))
 
 
-def compare_trace(events, unifier, entries, case, resets, prefix, label, results):
+def compare_trace(events, unifier, entries, case, resets, prefix, label, results, plan):
     def select(kind, port=None):
         out = []
         for event in events:
@@ -363,7 +364,12 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
                     out.append(fields)
         return out
 
-    def same_list(kind, got, want, key=lambda item: item):
+    def same_list(kind, got, want, key=lambda item: item, source=None):
+        if source in plan.partial:
+            return results.check(trace.is_subsequence([key(a) for a in got], [key(b) for b in want]),
+                                 f"trace{label}: the {len(got)} {kind} words of a source masked "
+                                 f"in part of the run are not the model's {len(want)} with some "
+                                 f"left out")
         if prefix and len(got) > len(want):
             got = got[:len(want)]
         if len(got) != len(want):
@@ -373,7 +379,8 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
                 return results.fail(f"trace{label}: {kind} word {number} is {a}, model has {b}")
         return results.check(True, "")
 
-    same_list("DISPATCH", select(TRACE_DISPATCH), select_model(TRACE_DISPATCH))
+    same_list("DISPATCH", select(TRACE_DISPATCH), select_model(TRACE_DISPATCH),
+              source=TRACE_DISPATCH)
 
     def insert_key(fields):
         good = fields["outcome"] in (OUTCOME_FOUND, OUTCOME_INSERTED)
@@ -385,6 +392,9 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
     owners = [(number, offset) for number, _, _, _, count in unifier.dispatches
               for offset in range(count)]
     got, want = select(TRACE_INSERT), select_model(TRACE_INSERT)
+    if TRACE_INSERT in plan.partial:
+        same_list("INSERT", got, want, insert_key, TRACE_INSERT)
+        got = want = []
     if prefix:
         got = got[:len(want)]
     wrong = [i for i, (a, b) in enumerate(zip(got, want)) if insert_key(a) != insert_key(b)]
@@ -398,9 +408,9 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
 
     for port in (0, 1):
         same_list(f"port {port} ROW_GROUP", select(TRACE_ROW_GROUP, port),
-                  select_model(TRACE_ROW_GROUP, port))
+                  select_model(TRACE_ROW_GROUP, port), source=TRACE_ROW_GROUP)
         same_list(f"port {port} DATA_PAGE", select(TRACE_DATA_PAGE, port),
-                  select_model(TRACE_DATA_PAGE, port))
+                  select_model(TRACE_DATA_PAGE, port), source=TRACE_DATA_PAGE)
 
     if prefix:
         return
@@ -412,6 +422,12 @@ def compare_trace(events, unifier, entries, case, resets, prefix, label, results
                       if f["source"] in (ERROR_ECC_CORRECTED, ERROR_ECC_UNCORRECTABLE))
 
     got_ecc, want_ecc = ecc_words(select(TRACE_ERROR)), ecc_words(select_model(TRACE_ERROR))
+    if TRACE_ERROR in plan.partial:
+        results.check(not Counter(got_ecc) - Counter(want_ecc),
+                      f"trace{label}: ECC words {[f'{s:x}:{d:07x}' for s, d in got_ecc][:6]} "
+                      f"of a source masked in part of the run are not among the model's "
+                      f"{len(want_ecc)}")
+        return
     results.check(got_ecc == want_ecc,
                   f"trace{label}: ECC words {[f'{s:x}:{d:07x}' for s, d in got_ecc][:6]} "
                   f"({len(got_ecc)}), model has {[f'{s:x}:{d:07x}' for s, d in want_ecc][:6]} "
@@ -447,13 +463,13 @@ def epoch_split(case, dump, results):
 
 
 def check_half(case, entries, replies, events, may_drop, lenient, overflow, label, results,
-               registers=None, injections=()):
+               plan, registers=None, injections=()):
     pair(case, entries, replies, may_drop, results)
     check_overflow(events, label, overflow, results)
     resets = port_resets(events)
     unifier, expected = replay(entries, resets, swap_positions(events), results, injections)
     compare_replies(entries, expected, results)
-    compare_trace(events, unifier, entries, case, resets, lenient, label, results)
+    compare_trace(events, unifier, entries, case, resets, lenient, label, results, plan)
     if registers is not None:
         check_ecc_counts(unifier, registers, label, results)
     return unifier
@@ -530,6 +546,136 @@ def check_trace_loss(dump_folder, dump, results):
     results.check(lost == reported,
                   f"trace loss: {made} event words made, {read} read, so {lost} lost, "
                   f"but OVERFLOW words report {reported}")
+
+
+# =============================================================================
+# Source mask
+# =============================================================================
+def collapse(values):
+    out = []
+    for value in values:
+        if not out or out[-1] != value:
+            out.append(value)
+    return out
+
+
+def mask_list(values):
+    return "[" + ", ".join(f"{value:#04x}" for value in values) + "]"
+
+
+class MaskPlan:
+    """Masks of a run as meta.json declares them and, for a testbench run, as
+    the testbench saw them applied. changes holds (produced, mask) pairs: the
+    mask applies from the produced word of that index on."""
+
+    def __init__(self, declared, order_check, changes):
+        self.declared = declared
+        self.order_check = order_check
+        self.changes = changes
+
+    @property
+    def values(self):
+        if self.changes is None:
+            return self.declared
+        return collapse([trace.MASK_ALL] + [mask for _, mask in self.changes])
+
+    @property
+    def partial(self):
+        return {kind for mask in self.values for kind in trace.masked_sources(mask)}
+
+
+def mask_record(dump_folder, declared, results):
+    """Mask changes of trace_count.json, or None where it holds none."""
+    path = Path(dump_folder) / "trace_count.json"
+    try:
+        record = json.loads(path.read_text())
+    except (OSError, ValueError):
+        return None
+    if "mask_changes" not in record:
+        if declared:
+            results.fail("trace mask: meta.json declares a mask, but trace_count.json has no "
+                         "mask_changes")
+        return None
+    changes = record["mask_changes"]
+    good = isinstance(changes, list) and all(
+        isinstance(item, dict) and isinstance(item.get("produced"), int)
+        and isinstance(item.get("mask"), int) and 0 <= item["mask"] <= trace.MASK_ALL
+        for item in changes)
+    if not good:
+        results.fail("trace mask: mask_changes of trace_count.json cannot be used")
+        return None
+    return [(item["produced"], item["mask"]) for item in changes]
+
+
+def mask_plan(case, dump_folder, results):
+    declared = case.meta.get("trace_mask", [trace.MASK_ALL])
+    order_check = case.meta.get("order_check", True)
+    if not (isinstance(declared, list) and declared
+            and all(isinstance(value, int) and not isinstance(value, bool)
+                    and 0 <= value <= trace.MASK_ALL for value in declared)):
+        results.fail("meta.json: trace_mask must list masks of 0 to 0x3f")
+        declared = [trace.MASK_ALL]
+    declared = collapse(declared)
+    if declared[0] != trace.MASK_ALL:
+        results.fail("meta.json: trace_mask must begin with 0x3f, the mask at reset")
+    if not isinstance(order_check, bool):
+        results.fail("meta.json: order_check must be true or false")
+        order_check = True
+    changes = mask_record(dump_folder, "trace_mask" in case.meta, results)
+    return MaskPlan(declared, order_check, changes)
+
+
+def check_mask(plan, dump_folder, dump, results):
+    """The masks applied, the words of masked sources and the insertion
+    order check that the masks allow."""
+    if plan.changes is not None:
+        results.check(plan.values == plan.declared,
+                      f"trace mask: the testbench saw the masks {mask_list(plan.values)} applied, "
+                      f"meta.json declares {mask_list(plan.declared)}")
+        found = trace.mask_violations(dump.trace_words, plan.changes)
+        if found:
+            position, produced, item, mask = found[0]
+            results.fail(f"trace mask: {len(found)} words of masked sources, first "
+                         f"{trace.decode_word(item).name} {item & 0xFFFF_FFFF:08x} at trace word "
+                         f"{position}, produced word {produced}, under mask {mask:#04x}")
+        else:
+            results.check(True, "")
+        check_source_counts(dump_folder, dump, results)
+    else:
+        print("NOTE trace mask: no mask record, so words of masked sources are not placed")
+
+    masks = [mask for mask in plan.values if not trace.order_decodable(mask)]
+    if masks and plan.order_check:
+        results.fail(f"insertion order: cannot be checked, because the mask {masks[0]:#04x} "
+                     f"leaves out DISPATCH or INSERT words, and meta.json does not set "
+                     f"order_check false")
+    elif masks:
+        print(f"NOTE insertion order check not run: the mask {masks[0]:#04x} leaves out "
+              f"DISPATCH or INSERT words, as meta.json declares")
+    elif not plan.order_check:
+        results.fail("meta.json: order_check is false, but no mask leaves out DISPATCH or "
+                     "INSERT words")
+
+
+def check_source_counts(dump_folder, dump, results):
+    """Words read of each source against the testbench's produced counts,
+    where no word was lost."""
+    record = json.loads((Path(dump_folder) / "trace_count.json").read_text())
+    produced = record.get("produced")
+    names = [trace.TYPE_NAMES[kind] for kind in trace.MASK_SOURCES] + ["SNAPSHOT"]
+    if not isinstance(produced, dict) or not all(isinstance(produced.get(name), int)
+                                                 for name in names):
+        results.fail("trace sources: trace_count.json has no produced count of every source")
+        return
+    kinds = Counter(trace.split(item)[0] for item in dump.trace_words)
+    if kinds[TRACE_OVERFLOW]:
+        print("NOTE trace sources: words were lost, so only the total is compared")
+        return
+    read = {trace.TYPE_NAMES[kind]: kinds[kind] for kind in trace.MASK_SOURCES}
+    read["SNAPSHOT"] = kinds[TRACE_SNAPSHOT] + kinds[TRACE_COUNT_LOW] + kinds[TRACE_COUNT_HIGH]
+    wrong = [f"{name} {produced[name]} produced, {read[name]} read" for name in names
+             if produced[name] != read[name]]
+    results.check(not wrong, f"trace sources: {'; '.join(wrong)}")
 
 
 # =============================================================================
@@ -791,9 +937,11 @@ def check(case_folder, dump_folder):
     injections = injections_of(case, results)
     check_trace_loss(dump_folder, dump, results)
     check_dropped(dump, events, results)
+    plan = mask_plan(case, dump_folder, results)
+    check_mask(plan, dump_folder, dump, results)
     if split is None:
         unifier = check_half(case, entries, replies, events, may_drop, False, "none", "",
-                             results, registers, injections)
+                             results, plan, registers, injections)
         check_counter_run(dump_folder, dump, events, [unifier], None, results)
         return results
     if injections:
@@ -805,10 +953,11 @@ def check(case_folder, dump_folder):
     first = [[e for e in entries[p] if e.frame_index < frames[p]] for p in (0, 1)]
     second = [[e for e in entries[p] if e.frame_index >= frames[p]] for p in (0, 1)]
     before = check_half(case, first, [replies[p][:reply_counts[p]] for p in (0, 1)],
-                        events[:words], may_drop, True, "any", " before the core reset", results)
+                        events[:words], may_drop, True, "any", " before the core reset", results,
+                        plan)
     after = check_half(case, second, [replies[p][reply_counts[p]:] for p in (0, 1)],
                        events[words:], [case.index_set("may_drop", p) for p in (0, 1)], False,
-                       "leading", " after the core reset", results, registers)
+                       "leading", " after the core reset", results, plan, registers)
     check_counter_run(dump_folder, dump, events, [before, after], words, results)
     return results
 

@@ -34,7 +34,8 @@ TB_COMMON = ["tb_status_pkg.sv", "tb_gray_check.sv", "tb_bank_scoreboard.sv",
              "tb_rgmii_phy.sv", "tb_sram.sv", "tb_usb_bridge.sv", "tb_top.sv"]
 TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_counter_model.svh",
                "tb_scenarios.svh", "tb_scenarios_regs.svh", "tb_scenarios_counters.svh",
-               "tb_scenarios_phy.svh", "tb_rate_monitor.svh"]
+               "tb_scenarios_phy.svh", "tb_scenarios_mask.svh", "tb_trace_sources.svh",
+               "tb_rate_monitor.svh"]
 
 TOKEN_FRAME = 0x1
 TOKEN_IDLE = 0x2

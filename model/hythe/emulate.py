@@ -32,7 +32,9 @@ def emulate(case: Case, first_on_tie=0, unifier=None):
     as one value per core clock, which only matters for wait lines. An
     injection listed in the case's inject key is armed before the dispatch
     number that it names, as the testbench arms it at a hold. A unifier can be
-    given to keep the model state of the run.
+    given to keep the model state of the run. The words of a source that
+    every trace_mask value after the first leaves out are left out of the
+    trace.
     """
     unifier = Unifier() if unifier is None else unifier
     armed = {item["dispatch"]: item for item in case.meta.get("inject", [])}
@@ -93,6 +95,12 @@ def emulate(case: Case, first_on_tie=0, unifier=None):
         last_answer[port] = done + PREAMBLE_BYTES + len(frame)
         replies[port].append(frame)
 
+    # Only a source that stays masked after the reset value leaves no word.
+    enabled = 0
+    for mask in case.meta.get("trace_mask", [trace.MASK_ALL])[1:] or [trace.MASK_ALL]:
+        enabled |= mask
+    words = trace.apply_mask(unifier.trace, enabled)
+
     cycles = int(max(clock + last_answer + [engine_free]) / CORE_BYTES) + 1
     run = {"case": case.name, "completed": True, "core_cycles": cycles, "source": "model"}
-    return replies, unifier.trace, run
+    return replies, words, run

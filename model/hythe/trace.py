@@ -126,6 +126,79 @@ def decode_word(trace_word):
 
 
 # =============================================================================
+# Source mask
+# =============================================================================
+# Bit n of the mask is TRACE_CONTROL bit 16 + n.
+MASK_SOURCES = (TRACE_DISPATCH, TRACE_INSERT, TRACE_ROW_GROUP, TRACE_DATA_PAGE, TRACE_ERROR,
+                TRACE_TIMESTAMP)
+MASK_ALL = (1 << len(MASK_SOURCES)) - 1
+ORDER_SOURCES = (TRACE_DISPATCH, TRACE_INSERT)
+
+
+def mask_bit(kind):
+    """Mask bit of a word type, or None for a type that no bit masks."""
+    return MASK_SOURCES.index(kind) if kind in MASK_SOURCES else None
+
+
+def source_enabled(kind, mask):
+    bit = mask_bit(kind)
+    return bit is None or bool((mask >> bit) & 1)
+
+
+def masked_sources(mask):
+    return [kind for kind in MASK_SOURCES if not source_enabled(kind, mask)]
+
+
+def order_decodable(mask):
+    """The insertion order needs both the DISPATCH and the INSERT words."""
+    return all(source_enabled(kind, mask) for kind in ORDER_SOURCES)
+
+
+def apply_mask(words, mask):
+    """The words of a stream that a constant mask lets through."""
+    return [item for item in words if source_enabled(split(item)[0], mask)]
+
+
+def produced_positions(words):
+    """Index of each word among the produced words of the stream. An OVERFLOW
+    word stands for as many produced words as its count, and is given the
+    index of the first of them."""
+    positions = []
+    produced = 0
+    for item in words:
+        kind, payload = split(item)
+        positions.append(produced)
+        produced += payload if kind == TRACE_OVERFLOW else 1
+    return positions
+
+
+def mask_violations(words, changes, initial=MASK_ALL):
+    """Words produced while their source was masked.
+
+    changes lists (produced, mask) pairs in order: the mask applies from the
+    produced word of that index on. Returns (trace position, produced index,
+    word, mask) for each word of a masked source."""
+    found = []
+    steps = sorted(changes)
+    step = 0
+    mask = initial
+    for position, (item, produced) in enumerate(zip(words, produced_positions(words))):
+        while step < len(steps) and steps[step][0] <= produced:
+            mask = steps[step][1]
+            step += 1
+        kind = split(item)[0]
+        if kind != TRACE_OVERFLOW and not source_enabled(kind, mask):
+            found.append((position, produced, item, mask))
+    return found
+
+
+def is_subsequence(got, want):
+    """True when got is want with some items left out, in the same order."""
+    remaining = iter(want)
+    return all(any(item == other for other in remaining) for item in got)
+
+
+# =============================================================================
 # Counter snapshots
 # =============================================================================
 @dataclass

@@ -49,32 +49,4 @@
     .errors           (scoreboard_errors)
   );
 
-  // ===========================================================================
-  // Trace accounting
-  // ===========================================================================
-  // Every event word that the merge registers is counted at the edge that
-  // registers it, and so is every snapshot word it takes and every ECC word
-  // that the engine reports as lost.
-  // OVERFLOW words are not counted, because their payloads are the loss.
-  longint trace_events_made = 0;
-
-  always @(posedge `TB_ENGINE.clk_core) if (`TB_TRACE_MERGE.reset_n === 1'b1) begin
-    if (`TB_TRACE_MERGE.trace_enable === 1'b1) begin
-      for (int source = 0; source < 6; source++)
-        trace_events_made += longint'(`TB_TRACE_MERGE.events[source].valid === 1'b1);
-      trace_events_made += longint'(`TB_TRACE_MERGE.timestamp_due === 1'b1);
-      trace_events_made += longint'(`TB_TRACE_MERGE.upstream_lost);
-      trace_events_made += longint'(`TB_TRACE_MERGE.snapshot_take === 1'b1);
-    end
-  end
-
-  final begin
-    integer file;
-    file = $fopen({dump_name, "/trace_count.json"}, "w");
-    if (file != 0) begin
-      $fdisplay(file, "{");
-      $fdisplay(file, "  \"events_made\": %0d", trace_events_made);
-      $fdisplay(file, "}");
-      $fclose(file);
-    end
-  end
+`include "tb_trace_sources.svh"

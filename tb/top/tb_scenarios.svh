@@ -150,7 +150,7 @@
     logic [3:0] status;
     int         received;
     wait (marker[0] >= 1);
-    write_ok(REG_TRACE_CONTROL, 32'h4);
+    write_ok(REG_TRACE_CONTROL, 32'h003F0004);
     #3000.0;
 
     write_ok(REG_DOMAIN_RESET, 32'h8);
@@ -242,7 +242,7 @@
 
     // one timestamp a core clock while the SRAM side is held, so the trace
     // FIFO fills and words are dropped
-    write_ok(REG_TRACE_CONTROL, 32'h0);
+    write_ok(REG_TRACE_CONTROL, 32'h003F0000);
     write_ok(REG_DOMAIN_RESET, 32'h8);
     #40000.0;
     write_ok(REG_DOMAIN_RESET, 32'h0);
@@ -262,6 +262,7 @@
 `include "tb_scenarios_regs.svh"
 `include "tb_scenarios_phy.svh"
 `include "tb_scenarios_counters.svh"
+`include "tb_scenarios_mask.svh"
 
   // ===========================================================================
   // Dispatch
@@ -281,6 +282,7 @@
       run_scenario_regs(handled);
       if (!handled) run_scenario_phy(handled);
       if (!handled) run_scenario_counters(handled);
+      if (!handled) run_scenario_mask(handled);
       if (!handled) fail($sformatf("unknown scenario %s", scenario));
     end
   endtask

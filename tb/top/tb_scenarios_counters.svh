@@ -97,7 +97,7 @@
     // A 256-clock period is shorter than one send, so periods fall due
     // while a snapshot is being sent.
     wait (marker[0] >= 1);
-    write_ok(REG_TRACE_CONTROL, 32'h0810);
+    write_ok(REG_TRACE_CONTROL, 32'h003F0810);
     #30000.0;
     if (due_skips == 0) fail("no snapshot period fell due during a send");
 
@@ -111,7 +111,7 @@
     // With the trace disabled, periods and writes are skipped and a clear
     // still applies. The next snapshot sent after the enable shows both.
     wait (holding == 2'b11);
-    write_ok(REG_TRACE_CONTROL, 32'h0610);
+    write_ok(REG_TRACE_CONTROL, 32'h003F0610);
     write_ok(REG_CONTROL, 32'h0);
     #3000.0;
     write_ok(REG_COUNTER_CONTROL, 32'h2);

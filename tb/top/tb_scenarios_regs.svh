@@ -154,7 +154,7 @@
     logic [35:0] first_word;
 
     wait (holding == 2'b11);
-    write_ok(REG_TRACE_CONTROL, 32'h0);
+    write_ok(REG_TRACE_CONTROL, 32'h003F0000);
     #2000.0;
 
     acquire_host();

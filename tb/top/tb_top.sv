@@ -29,7 +29,7 @@ module tb_top;
   localparam logic [15:0] REG_COUNTER_BASE   = 16'h200;
 
   localparam logic [31:0] ID_VALUE           = 32'h48595448;
-  localparam logic [31:0] TRACE_CONTROL_RESET = 32'h00001010;
+  localparam logic [31:0] TRACE_CONTROL_RESET = 32'h003F1010;
 
   localparam logic [3:0]  OP_REG_READ        = 4'h1;
   localparam logic [3:0]  OP_REG_WRITE       = 4'h2;

@@ -1,0 +1,175 @@
+// -----------------------------------------------------------------------------
+// tb_scenarios_mask.svh : trace source mask and snapshot send scenarios
+// -----------------------------------------------------------------------------
+
+  // periods as in tb/directed_mask.py
+  localparam logic [31:0] MASK_PERIODS       = 32'h0000_0A08;
+  localparam int          SNAPSHOT_IDLE_SPAN = 1 + 2 * COUNTERS;
+  localparam int          SNAPSHOT_LINE_SPAN = 750;       // line rate, specification 11.4
+
+  function automatic logic [31:0] trace_control(input logic [5:0] mask, input logic [31:0] periods);
+    return {10'h0, mask, 16'h0} | periods;
+  endfunction
+
+  // ===========================================================================
+  // One source after another
+  // ===========================================================================
+  // Hold n + 1 of both streams ends segment n, which runs under masks[n]. Every
+  // source that a segment masks must have met the mask at least once.
+  task automatic mask_segments(input logic [5:0] masks [$], input logic [31:0] periods);
+    longint met_before [MASK_SOURCES];
+    foreach (masks[segment]) begin
+      wait (holding == 2'b11);
+      if (segment > 0) check_segment(segment - 1, masks[segment - 1], met_before);
+      met_before = masked_words;
+      write_ok(REG_TRACE_CONTROL, trace_control(masks[segment], periods));
+      release_streams();
+      wait (holding != 2'b11);
+    end
+    wait (holding == 2'b11);
+    check_segment(masks.size() - 1, masks[masks.size() - 1], met_before);
+    write_ok(REG_TRACE_CONTROL, trace_control(masks[masks.size() - 1], TRACE_CONTROL_RESET[15:0]));
+    release_streams();
+  endtask
+
+  function automatic void check_segment(input int segment, input logic [5:0] mask,
+                                        input longint met_before [MASK_SOURCES]);
+    for (int source = 0; source < MASK_SOURCES; source++)
+      if (!mask[source] && masked_words[source] == met_before[source])
+        fail($sformatf("segment %0d under mask %h: no %s word met the mask", segment, mask,
+                       source_name(source)));
+  endfunction
+
+  task automatic scenario_mask_each();
+    logic [5:0] masks [$];
+    masks = {6'h3B, 6'h37, 6'h2F, 6'h1F, 6'h3F};
+    mask_segments(masks, MASK_PERIODS);
+  endtask
+
+  task automatic scenario_mask_order();
+    logic [5:0] masks [$];
+    masks = {6'h3E, 6'h3D, 6'h3F};
+    mask_segments(masks, MASK_PERIODS);
+  endtask
+
+  // ===========================================================================
+  // Mask writes in mid-traffic
+  // ===========================================================================
+  // INSERT words reach the merge in most clocks of a dictionary at line rate,
+  // so some of the writes that toggle the INSERT bit fall in the clock of one.
+  task automatic scenario_mask_change();
+    longint inserts, pages;
+    wait (marker[0] >= 1);
+    inserts = produced_words[1];
+    wait (produced_words[1] >= inserts + 200);
+    for (int round = 0; round < 4; round++) begin
+      write_ok(REG_TRACE_CONTROL, trace_control(6'h3D, MASK_PERIODS));
+      write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, MASK_PERIODS));
+    end
+    if (write_clock_kept == 0) fail("no INSERT word reached the merge in the clock of a mask write");
+    if (write_clock_dropped == 0) fail("no INSERT word reached the merge in the clock of an enable");
+
+    wait (marker[0] >= 2);
+    pages = masked_words[3];
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h37, MASK_PERIODS));
+    wait (masked_words[3] >= pages + 2);
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, MASK_PERIODS));
+  endtask
+
+  // ===========================================================================
+  // Snapshots at a TIMESTAMP every clock and every second clock
+  // ===========================================================================
+  task automatic check_sends(input string what, input int first, input int count,
+                             input longint limit);
+    for (int index = first; index < first + count; index++) begin
+      if (send_span[index] > limit)
+        fail($sformatf("%s: snapshot from clock %0d sent in %0d clocks, limit %0d", what,
+                       send_start[index], send_span[index], limit));
+      if (limit == SNAPSHOT_IDLE_SPAN && send_others[index] != 0)
+        fail($sformatf("%s: %0d other words inside the snapshot from clock %0d", what,
+                       send_others[index], send_start[index]));
+    end
+  endtask
+
+  task automatic wait_sends(input string what, input int count, output int first);
+    realtime started;
+    first   = send_span.size();
+    started = $realtime;
+    while (send_span.size() < first + count && $realtime - started < 200000.0) #1000.0;
+    if (send_span.size() < first + count)
+      fail($sformatf("%s: %0d of %0d snapshots sent whole", what, send_span.size() - first, count));
+  endtask
+
+  // The first send after a period write may straddle it, so it is left out.
+  task automatic idle_sends(input string what, input logic [4:0] period, input int low,
+                            input int high);
+    int     first;
+    longint replaced;
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00 | 32'(period)));
+    wait_sends(what, 1, first);
+    replaced = timestamps_replaced;
+    wait_sends(what, 3, first);
+    if (send_span.size() >= first + 3) begin
+      check_sends(what, first, 3, SNAPSHOT_IDLE_SPAN);
+      replaced = timestamps_replaced - replaced;
+      if (replaced < 3 * low || replaced > 3 * high)
+        fail($sformatf("%s: %0d TIMESTAMP words replaced over three snapshots, expected %0d to %0d",
+                       what, replaced, 3 * low, 3 * high));
+    end
+  endtask
+
+  task automatic scenario_snapshot_timestamp();
+    int first;
+    wait (holding == 2'b11);
+    idle_sends("TIMESTAMP every clock", 5'd0, SNAPSHOT_IDLE_SPAN, SNAPSHOT_IDLE_SPAN);
+    idle_sends("TIMESTAMP every second clock", 5'd1, SNAPSHOT_IDLE_SPAN / 2,
+               SNAPSHOT_IDLE_SPAN / 2 + 1);
+
+    first = send_span.size();
+    release_streams();
+    wait (holding != 2'b11);
+    wait (holding == 2'b11);
+    if (send_span.size() < first + 2)
+      fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
+    else
+      check_sends("TIMESTAMP every second clock, with traffic", first, send_span.size() - first,
+                  SNAPSHOT_LINE_SPAN);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
+    release_streams();
+  endtask
+
+  // ===========================================================================
+  // Errors and snapshots only
+  // ===========================================================================
+  // Each send runs in consecutive clocks apart from the ERROR words that
+  // enter during it.
+  task automatic scenario_mask_error_only(input logic [31:0] periods, input int least);
+    wait (holding == 2'b11);
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h10, periods));
+    release_streams();
+    wait (holding != 2'b11);
+    wait (holding == 2'b11);
+    if (sends_broken != 0) fail($sformatf("%0d snapshots not sent whole", sends_broken));
+    if (send_span.size() < least)
+      fail($sformatf("%0d snapshots sent whole, expected at least %0d", send_span.size(), least));
+    foreach (send_span[index])
+      if (send_span[index] != SNAPSHOT_IDLE_SPAN + send_others[index])
+        fail($sformatf("snapshot from clock %0d took %0d clocks with %0d other words",
+                       send_start[index], send_span[index], send_others[index]));
+    release_streams();
+  endtask
+
+  // ===========================================================================
+  // Dispatch
+  // ===========================================================================
+  task automatic run_scenario_mask(output bit handled);
+    handled = 1'b1;
+    if      (scenario == "mask_each")          scenario_mask_each();
+    else if (scenario == "mask_order")         scenario_mask_order();
+    else if (scenario == "mask_change")        scenario_mask_change();
+    else if (scenario == "snapshot_timestamp") scenario_snapshot_timestamp();
+    else if (scenario == "mask_error_only")    scenario_mask_error_only(MASK_PERIODS, 3);
+    else if (scenario == "mask_error_only_long")
+      scenario_mask_error_only(TRACE_CONTROL_RESET[15:0], 10);
+    else handled = 1'b0;
+  endtask

@@ -1,0 +1,256 @@
+// -----------------------------------------------------------------------------
+// tb_trace_sources.svh : trace source mask, produced words, snapshot sends
+// -----------------------------------------------------------------------------
+
+  localparam int         MASK_SOURCES   = 6;
+  localparam int         SNAPSHOT_COUNT = MASK_SOURCES;     // index of the snapshot words
+  localparam logic [5:0] MASK_ALL       = 6'h3F;
+
+  function automatic int mask_source(input logic [3:0] kind);
+    case (kind)
+      TRACE_DISPATCH:  return 0;
+      TRACE_INSERT:    return 1;
+      TRACE_ROW_GROUP: return 2;
+      TRACE_DATA_PAGE: return 3;
+      TRACE_ERROR:     return 4;
+      TRACE_TIMESTAMP: return 5;
+      default:         return -1;
+    endcase
+  endfunction
+
+  function automatic string source_name(input int source);
+    case (source)
+      0:       return "DISPATCH";
+      1:       return "INSERT";
+      2:       return "ROW_GROUP";
+      3:       return "DATA_PAGE";
+      4:       return "ERROR";
+      5:       return "TIMESTAMP";
+      default: return "SNAPSHOT";
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Mask and produced words
+  // ===========================================================================
+  // The mask is followed from the register requests that the CSRs perform, so
+  // a write applies from the clock after the one in which it is performed.
+  // Every word that the merge takes is counted at the edge that takes it, the
+  // snapshot word of a clock before the loss and the event words of that
+  // clock, which is the order in which they leave the merge.
+  logic [5:0]  trace_mask          = MASK_ALL;
+  longint      trace_events_made   = 0;
+  longint      produced_words      [MASK_SOURCES + 1];
+  longint      masked_words        [MASK_SOURCES];
+  longint      timestamps_replaced = 0;
+  longint      trace_clock         = 0;
+  int          write_clock_kept    = 0;      // word of a source just masked, produced
+  int          write_clock_dropped = 0;      // word of a source just enabled, not produced
+  int          mask_errors         = 0;
+  logic [7:1]  input_expected;
+  bit          input_known         = 1'b0;
+  string       mask_records        [$];
+
+  initial begin
+    foreach (produced_words[source]) produced_words[source] = 0;
+    foreach (masked_words[source])   masked_words[source]   = 0;
+  end
+
+  function automatic void mask_fail(input string text);
+    if (mask_errors < 20) fail(text);
+    else                  tb_errors++;
+    mask_errors++;
+  endfunction
+
+  function automatic void record_mask(input logic [5:0] mask);
+    mask_records.push_back($sformatf("    {\"clock\": %0d, \"produced\": %0d, \"mask\": %0d}",
+                                     trace_clock, trace_events_made, mask));
+  endfunction
+
+  always @(posedge `TB_ENGINE.clk_core) begin
+    logic [5:0]  next_mask;
+    logic [31:0] stamp_mask;
+    bit          enabled, writing;
+    int          source;
+
+    next_mask = trace_mask;
+    writing   = 1'b0;
+    if (`TB_CSR.reset_n !== 1'b1) begin
+      next_mask = MASK_ALL;
+    end else if (`TB_CSR.request.valid && `TB_CSR.request.write
+                 && `TB_CSR.request.address == REG_TRACE_CONTROL) begin
+      next_mask = `TB_CSR.request.data[21:16];
+      writing   = 1'b1;
+    end
+
+    if (`TB_TRACE_MERGE.reset_n !== 1'b1) begin
+      input_known = 1'b0;
+    end else begin
+      enabled = `TB_TRACE_MERGE.trace_enable === 1'b1;
+
+      // input stage loaded at the last edge
+      if (input_known && `TB_TRACE_MERGE.arriving.valid[7:1] !== input_expected)
+        mask_fail($sformatf("trace input stage holds %b, expected %b under mask %h",
+                            `TB_TRACE_MERGE.arriving.valid[7:1], input_expected, trace_mask));
+
+      // snapshot word, which may take the place of a lone TIMESTAMP
+      if (`TB_TRACE_MERGE.snapshot_take === 1'b1) begin
+        produced_words[SNAPSHOT_COUNT]++;
+        trace_events_made++;
+        if (`TB_TRACE_MERGE.arriving.valid[7] === 1'b1) begin
+          produced_words[5]--;
+          trace_events_made--;
+          timestamps_replaced++;
+        end
+      end
+
+      // ECC events without an ERROR word, produced and lost at once
+      if (enabled && trace_mask[4]) begin
+        produced_words[4] += longint'(`TB_TRACE_MERGE.upstream_lost);
+        trace_events_made += longint'(`TB_TRACE_MERGE.upstream_lost);
+      end
+
+      // event words at the merge inputs, under the mask before any write
+      for (int index = 0; index < 6; index++) begin
+        input_expected[index + 1] = 1'b0;
+        if (enabled && `TB_TRACE_MERGE.events[index].valid === 1'b1) begin
+          source = mask_source(`TB_TRACE_MERGE.events[index].kind);
+          if (source < 0) begin
+            mask_fail($sformatf("trace input %0d offers a word of type %h", index,
+                                `TB_TRACE_MERGE.events[index].kind));
+          end else if (trace_mask[source]) begin
+            produced_words[source]++;
+            trace_events_made++;
+            input_expected[index + 1] = 1'b1;
+            if (writing && !next_mask[source]) write_clock_kept++;
+          end else begin
+            masked_words[source]++;
+            if (writing && next_mask[source]) write_clock_dropped++;
+          end
+        end
+      end
+
+      // TIMESTAMP of this clock
+      stamp_mask        = (32'd1 << `TB_TRACE_MERGE.trace_period) - 32'd1;
+      input_expected[7] = 1'b0;
+      if (enabled && (`TB_TRACE_MERGE.cycle_count & stamp_mask) == 0) begin
+        if (trace_mask[5]) begin
+          produced_words[5]++;
+          trace_events_made++;
+          input_expected[7] = 1'b1;
+          if (writing && !next_mask[5]) write_clock_kept++;
+        end else begin
+          masked_words[5]++;
+          if (writing && next_mask[5]) write_clock_dropped++;
+        end
+      end
+      input_known = 1'b1;
+    end
+
+    if (next_mask != trace_mask) record_mask(next_mask);
+    trace_mask = next_mask;
+    trace_clock++;
+  end
+
+  // ===========================================================================
+  // Snapshot sends at the merge output
+  // ===========================================================================
+  // A send runs from its SNAPSHOT word to the COUNTER_HIGH word of the last
+  // counter code, both leaving the merge, and is whole with all 297 words.
+  localparam int SEND_WORDS = 1 + 2 * COUNTERS;
+
+  bit     send_open         = 1'b0;
+  longint send_first        = 0;
+  longint send_copy         = 0;
+  longint copy_seen         = 0;
+  int     send_words        = 0;
+  int     send_between      = 0;
+  longint send_span         [$];
+  longint send_from_copy    [$];
+  longint send_start        [$];
+  int     send_others       [$];
+  int     sends_broken      = 0;
+
+  always @(posedge `TB_ENGINE.clk_core) begin
+    logic [3:0] kind;
+    if (`TB_TRACE_MERGE.reset_n !== 1'b1) begin
+      if (send_open) sends_broken++;
+      send_open = 1'b0;
+    end else begin
+      if (`TB_COUNTERS.snapshot_copy === 1'b1) copy_seen = trace_clock;
+      if (`TB_TRACE_MERGE.fifo_valid === 1'b1 && `TB_TRACE_MERGE.fifo_ready === 1'b1) begin
+        kind = `TB_TRACE_MERGE.fifo_word[35:32];
+        if (kind == TRACE_SNAPSHOT) begin
+          if (send_open) sends_broken++;
+          send_open    = 1'b1;
+          send_first   = trace_clock;
+          send_copy    = copy_seen;
+          send_words   = 1;
+          send_between = 0;
+        end else if (send_open && (kind == TRACE_COUNT_LOW || kind == TRACE_COUNT_HIGH)) begin
+          send_words++;
+          if (kind == TRACE_COUNT_HIGH
+              && `TB_TRACE_MERGE.fifo_word[31:24] == 8'(counter_list[COUNTERS - 1])) begin
+            if (send_words == SEND_WORDS) begin
+              send_span.push_back(trace_clock - send_first + 1);
+              send_from_copy.push_back(trace_clock - send_copy + 1);
+              send_start.push_back(send_first);
+              send_others.push_back(send_between);
+            end else begin
+              sends_broken++;
+            end
+            send_open = 1'b0;
+          end
+        end else if (send_open) begin
+          send_between++;
+        end
+      end
+    end
+  end
+
+  function automatic string send_summary(input longint values [$]);
+    longint least, most, total;
+    if (values.size() == 0) return "{\"count\": 0}";
+    least = values[0];
+    most  = values[0];
+    total = 0;
+    foreach (values[index]) begin
+      if (values[index] < least) least = values[index];
+      if (values[index] > most)  most  = values[index];
+      total += values[index];
+    end
+    return $sformatf("{\"count\": %0d, \"least\": %0d, \"mean\": %.1f, \"most\": %0d}",
+                     values.size(), least, real'(total) / real'(values.size()), most);
+  endfunction
+
+  // ===========================================================================
+  // Record
+  // ===========================================================================
+  final begin
+    integer file;
+    file = $fopen({dump_name, "/trace_count.json"}, "w");
+    if (file != 0) begin
+      $fdisplay(file, "{");
+      $fdisplay(file, "  \"events_made\": %0d,", trace_events_made);
+      $fwrite(file, "  \"produced\": {");
+      for (int source = 0; source <= MASK_SOURCES; source++)
+        $fwrite(file, "\"%s\": %0d%s", source_name(source), produced_words[source],
+                source < MASK_SOURCES ? ", " : "},\n");
+      $fwrite(file, "  \"masked\": {");
+      for (int source = 0; source < MASK_SOURCES; source++)
+        $fwrite(file, "\"%s\": %0d%s", source_name(source), masked_words[source],
+                source + 1 < MASK_SOURCES ? ", " : "},\n");
+      $fdisplay(file, "  \"timestamps_replaced\": %0d,", timestamps_replaced);
+      $fdisplay(file, "  \"write_clock_words\": {\"kept\": %0d, \"dropped\": %0d},",
+                write_clock_kept, write_clock_dropped);
+      $fdisplay(file, "  \"mask_changes\": [");
+      foreach (mask_records[index])
+        $fdisplay(file, "%s%s", mask_records[index], index + 1 < mask_records.size() ? "," : "");
+      $fdisplay(file, "  ],");
+      $fdisplay(file, "  \"snapshot_sends\": {\"span\": %s,", send_summary(send_span));
+      $fdisplay(file, "                     \"from_copy\": %s,", send_summary(send_from_copy));
+      $fdisplay(file, "                     \"broken\": %0d}", sends_broken);
+      $fdisplay(file, "}");
+      $fclose(file);
+    end
+  end
