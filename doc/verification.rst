@@ -47,6 +47,9 @@ tb/top/tb_scenarios_phy.svh       directed PAUSE and MDIO scenarios
 tb/top/tb_scenarios_counters.svh  directed counter scenarios, and the bank entry access that
                                   closes a chain into a loop
 tb/top/tb_internals.svh           scoreboard wiring to the bank ports
+tb/top/tb_trace_sources.svh       trace source mask, words produced by source, snapshot send
+                                  times and ``trace_count.json``
+tb/top/tb_scenarios_mask.svh      directed source mask and snapshot send scenarios
 tb/top/tb_paths.svh               design instance paths that the testbench watches or forces
 tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-ups and the
                                   management pins of the PHY models
@@ -57,6 +60,8 @@ tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mi
 tb/directed_phy.py                directed cases top_pause and top_mdio, called by
                                   ``tb/gen_directed.py``
 tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
+tb/directed_mask.py               directed mask cases and the full-length case rate_error_only,
+                                  called by ``tb/gen_directed.py``
 ================================  ============================================================
 
 2 Board Models
@@ -408,6 +413,37 @@ D002, bucket lock released at retirement    lane_split            walk start whi
                                             (``tb-lock``)
 ==========================================  ====================  ==============================================
 
+5.5 Trace source mask and snapshot sends
+----------------------------------------
+
+The testbench follows TRACE_CONTROL[21:16] through the register requests that
+``tb_top.dut.host.csr`` performs, and takes 0x3F while the CSRs are in reset.
+A write applies from the clock after the one in which it is performed, so a
+word at the merge inputs in the clock of the write is taken under the old
+value (External Interface, section 5.5). In every clock the testbench
+predicts the slots of the merge input stage that the next edge loads. An
+event slot is loaded when its input is valid, the trace is enabled and the
+mask enables the source of its word type. The TIMESTAMP slot is loaded when
+the timestamp period falls due and TIMESTAMP is enabled. The input stage
+(``arriving.valid``) must equal the prediction one clock later.
+
+Produced words are counted by source at the edge that takes them. These are
+the predicted words, the ECC events reported lost while ERROR is enabled and
+the snapshot words that the merge takes. A TIMESTAMP word that is in the input
+stage in the clock in which a snapshot word is taken is not produced, and it
+is counted as replaced. Every mask change is recorded with the number of
+words produced before it applies. Mask writes that fall in the clock of a
+word whose source they disable or enable are counted, so that a scenario can
+show that it met the write-clock case.
+
+Snapshot sends are timed at the merge output, from the clock in which the
+SNAPSHOT word leaves to the clock in which the COUNTER_HIGH word of the last
+counter code leaves, both counted. A send is whole when it carries all 297
+words. Each whole send keeps its span, its time from the snapshot copy and
+the number of words of other types inside it, and a send that is cut short
+is counted as broken. The least, mean and most spans are written to
+``trace_count.json``, and a rate run also writes them to ``rate.json``.
+
 6 Cases and Scenarios
 =====================
 
@@ -424,92 +460,113 @@ every record, the run is split at the ``hold`` item and checked in two
 halves. The table gives each directed case, its checks and the review finding
 that it covers (section 2 and 3 of the design review record).
 
-=====================  ==============================================================  =========
-Case                   Checks beyond the model comparison                              Finding
-=====================  ==============================================================  =========
-top_reset_core         core reset forced in mid-traffic and held until both streams    R6
-                       stop; REG_READ during it answers status 1; REG_READ in the
-                       first clocks after it answers ID; DISPATCH_COUNT and
-                       CODES_USED read zero; the second half is compared alone
-top_reset_usb          bridge domain reset forced with a command in flight; a          R6
-                       command waiting when it ends is answered correctly
-top_reset_tx           DOMAIN_RESET.tx in mid-traffic; frames may be cut only inside   R6
-                       the window; replies resume
-top_reset_sram         DOMAIN_RESET.sram while timestamps stream at one per 16         R6
-                       clocks; TRACE_READ during it answers status 1 with no groups
-top_reset_rx0, _rx1    CSR port reset between frames; the held frame starts in the     R2, S1
-                       first receive clock after the MAC reset ends and is answered;
-                       the other port runs on
-top_port_reset_long    CSR port reset from mid-frame, held over 64 core clocks         R2
-top_rxc_stop           RXC stopped 10 us in mid-frame while pages wait behind a        R2, S1
-                       one-bucket dictionary; the committed pages are answered,
-                       port 1 runs on, and port 0 answers traffic after it resumes
-top_power_on           RXC absent at power-on; STATUS must show both ports dead and    R2
-                       in reset after 50 us; traffic after RXC starts is answered
-top_trace_overflow     one timestamp a clock with the SRAM side held 40 us; an         (trace)
-                       OVERFLOW word with a count must appear, TRACE_DROPPED must be
-                       non-zero and at least the sum of the counts read
-column_reset_mid       column reset from port 1 between the fragments of a port 0      R9, S4
-                       dictionary, then a rerun column
-top_ecc_inject         INJECT arms a single-bit error in a new value, then a           (ECC)
-                       double-bit error at the head of a two-entry chain; the arm
-                       must be taken, ECC_CORRECTED and ECC_UNCORRECTABLE must count,
-                       and the replies, ECC words and counters must match the model
-top_first_core         as top_reset_core, with a REG_WRITE issued after the release    R6
-                       and before the first core edge; it must answer status 1 and
-                       not be performed, and the next command must succeed
-top_first_tx           transmit reset forced with every reply in; pages arriving       R6
-                       during it wait in both receive buffers at the first clk_tx
-                       edge and are all answered afterwards
-top_first_sram         SRAM reset forced with a timestamp a clock; words wait in the   R6
-                       merge at the first clk_sram edge, and the first SRAM write
-                       after it must be the stream position word
-top_bridge_clock_stop  bridge CLK stopped 20 us; PLL1 lock must drop within 5 us and   R6
-                       RESET_N must go low within 100 ns of the usb domain reset;
-                       pages are answered meanwhile; RESET_N rises only after two
-                       clk_usb edges and commands are answered again
-top_pause              one-bucket walks hold both ports' pages at +200 ppm with        (PAUSE)
-                       PAUSE_QUANTA 0x0080; the receive PAUSE request follows the
-                       marks of 512 and 256 words and 16 and 8 frames in every
-                       clock; every PAUSE carries 0x0080 or zero, a refresh follows
-                       after half the pause time (32,768 ns) plus at most one frame,
-                       and each episode ends with zero quanta; each PHY model held a
-                       frame; PAUSE_SENT equals the PAUSE frames seen;
-                       FRAMES_OVERFLOW is zero and the receive peak is 512 to 1,023
-                       words
-top_mdio               MDIO reads and writes of both PHYs through MDIO_CONTROL, with   R10
-                       MDIO_CONTROL read back at each step; the host sees turnaround
-                       10 on a read of its PHY and 11 at another address; the PHY
-                       model's record of every frame equals the bits sent and read,
-                       after 32 preamble ones; identifier, status and control values;
-                       two pages sent on port 0 with its receive delay off are not
-                       committed and are counted; the RGMII-ID setup by
-                       read-modify-write leaves both models at 0x0002 before traffic
-top_counter_clear      counter reads during traffic on shared buckets, checked at the   (counters)
-                       counter block; a clear between the low and high word of one
-                       counter, while values are in flight; a clear with a snapshot;
-                       a write with both bits clear takes no copy; COUNTER_CONTROL
-                       reads zero; five unmapped counter addresses answer status 2
-top_counter_snapshot   snapshot period of 256 clocks during traffic, so periods fall   (counters)
-                       due during a send; two COUNTER_CONTROL writes during a send;
-                       then, with every reply in, the trace disabled while periods
-                       fall due, a snapshot write and a clear, and enabled again
-top_first_counter      core reset in mid-traffic; a counter read issued in the first   (counters)
-                       core clock answers status 1, and the next read returns zero,
-                       the count since the reset; the second half is compared alone
-top_chain_damage       a six-entry chain closed into a loop and two bits flipped in    (counters)
-                       the third entry of a four-entry chain, through the RAM
-                       wrappers; one fragment walks both, one walk ends after 16,384
-                       entry reads and one after 3 with ECC_ERROR; CHAIN_LONGEST
-                       16,384 and CHAIN_BIN7 1 in bank 3; the transmit side is held
-                       in reset so that the model never sees the fragment, and a
-                       core reset splits the run
-every case             bank scoreboard, Gray steps, pin rules of all models            R3, R7
-every case             trace loss count of section 6.2, ECC counters and ECC words     (trace)
-                       against the model
-every case             counter snapshots, register reads and the model's chain         (counters)
-                       counters (section 6.3)
-=====================  ==============================================================  =========
+======================  ==============================================================  =========
+Case                    Checks beyond the model comparison                              Finding
+======================  ==============================================================  =========
+top_reset_core          core reset forced in mid-traffic and held until both streams    R6
+                        stop; REG_READ during it answers status 1; REG_READ in the
+                        first clocks after it answers ID; DISPATCH_COUNT and
+                        CODES_USED read zero; the second half is compared alone
+top_reset_usb           bridge domain reset forced with a command in flight; a          R6
+                        command waiting when it ends is answered correctly
+top_reset_tx            DOMAIN_RESET.tx in mid-traffic; frames may be cut only inside   R6
+                        the window; replies resume
+top_reset_sram          DOMAIN_RESET.sram while timestamps stream at one per 16         R6
+                        clocks; TRACE_READ during it answers status 1 with no groups
+top_reset_rx0, _rx1     CSR port reset between frames; the held frame starts in the     R2, S1
+                        first receive clock after the MAC reset ends and is answered;
+                        the other port runs on
+top_port_reset_long     CSR port reset from mid-frame, held over 64 core clocks         R2
+top_rxc_stop            RXC stopped 10 us in mid-frame while pages wait behind a        R2, S1
+                        one-bucket dictionary; the committed pages are answered,
+                        port 1 runs on, and port 0 answers traffic after it resumes
+top_power_on            RXC absent at power-on; STATUS must show both ports dead and    R2
+                        in reset after 50 us; traffic after RXC starts is answered
+top_trace_overflow      one timestamp a clock with the SRAM side held 40 us; an         (trace)
+                        OVERFLOW word with a count must appear, TRACE_DROPPED must be
+                        non-zero and at least the sum of the counts read
+column_reset_mid        column reset from port 1 between the fragments of a port 0      R9, S4
+                        dictionary, then a rerun column
+top_ecc_inject          INJECT arms a single-bit error in a new value, then a           (ECC)
+                        double-bit error at the head of a two-entry chain; the arm
+                        must be taken, ECC_CORRECTED and ECC_UNCORRECTABLE must count,
+                        and the replies, ECC words and counters must match the model
+top_first_core          as top_reset_core, with a REG_WRITE issued after the release    R6
+                        and before the first core edge; it must answer status 1 and
+                        not be performed, and the next command must succeed
+top_first_tx            transmit reset forced with every reply in; pages arriving       R6
+                        during it wait in both receive buffers at the first clk_tx
+                        edge and are all answered afterwards
+top_first_sram          SRAM reset forced with a timestamp a clock; words wait in the   R6
+                        merge at the first clk_sram edge, and the first SRAM write
+                        after it must be the stream position word
+top_bridge_clock_stop   bridge CLK stopped 20 us; PLL1 lock must drop within 5 us and   R6
+                        RESET_N must go low within 100 ns of the usb domain reset;
+                        pages are answered meanwhile; RESET_N rises only after two
+                        clk_usb edges and commands are answered again
+top_pause               one-bucket walks hold both ports' pages at +200 ppm with        (PAUSE)
+                        PAUSE_QUANTA 0x0080; the receive PAUSE request follows the
+                        marks of 512 and 256 words and 16 and 8 frames in every
+                        clock; every PAUSE carries 0x0080 or zero, a refresh follows
+                        after half the pause time (32,768 ns) plus at most one frame,
+                        and each episode ends with zero quanta; each PHY model held a
+                        frame; PAUSE_SENT equals the PAUSE frames seen;
+                        FRAMES_OVERFLOW is zero and the receive peak is 512 to 1,023
+                        words
+top_mdio                MDIO reads and writes of both PHYs through MDIO_CONTROL, with   R10
+                        MDIO_CONTROL read back at each step; the host sees turnaround
+                        10 on a read of its PHY and 11 at another address; the PHY
+                        model's record of every frame equals the bits sent and read,
+                        after 32 preamble ones; identifier, status and control values;
+                        two pages sent on port 0 with its receive delay off are not
+                        committed and are counted; the RGMII-ID setup by
+                        read-modify-write leaves both models at 0x0002 before traffic
+top_counter_clear       counter reads during traffic on shared buckets, checked at the   (counters)
+                        counter block; a clear between the low and high word of one
+                        counter, while values are in flight; a clear with a snapshot;
+                        a write with both bits clear takes no copy; COUNTER_CONTROL
+                        reads zero; five unmapped counter addresses answer status 2
+top_counter_snapshot    snapshot period of 256 clocks during traffic, so periods fall   (counters)
+                        due during a send; two COUNTER_CONTROL writes during a send;
+                        then, with every reply in, the trace disabled while periods
+                        fall due, a snapshot write and a clear, and enabled again
+top_first_counter       core reset in mid-traffic; a counter read issued in the first   (counters)
+                        core clock answers status 1, and the next read returns zero,
+                        the count since the reset; the second half is compared alone
+top_chain_damage        a six-entry chain closed into a loop and two bits flipped in    (counters)
+                        the third entry of a four-entry chain, through the RAM
+                        wrappers; one fragment walks both, one walk ends after 16,384
+                        entry reads and one after 3 with ECC_ERROR; CHAIN_LONGEST
+                        16,384 and CHAIN_BIN7 1 in bank 3; the transmit side is held
+                        in reset so that the model never sees the fragment, and a
+                        core reset splits the run
+top_mask_each           ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP masked alone in       (trace)
+                        turn, each over a dictionary with values of both ports, data
+                        pages and a frame with a broken FCS on both ports; every
+                        masked source must meet its mask in its segment
+top_mask_order          DISPATCH, then INSERT masked alone in the same traffic; the     (trace)
+                        case sets ``order_check`` false
+top_mask_change         INSERT masked and enabled four times during dictionaries at     (trace)
+                        line rate, with at least one write in the clock of an INSERT
+                        word each way, then DATA_PAGE masked over two data pages
+top_snapshot_timestamp  snapshot period of 1,024 clocks; with the trace otherwise       (counters)
+                        idle, a TIMESTAMP every clock and then every second clock,
+                        where each of three sends must take 297 clocks with no other
+                        word inside and replace 297, or 148 to 149, TIMESTAMP words;
+                        then data pages at a TIMESTAMP every second clock, where every
+                        send must take at most 750 clocks (Specification, section
+                        11.4)
+top_mask_error_only     every source but ERROR masked, snapshot period of 1,024         (counters)
+                        clocks, traffic with dropped frames; no send broken, at least
+                        three sends, each taking 297 clocks plus one for every ERROR
+                        word inside it, and the last snapshot equal to the register
+                        reads
+every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
+every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
+                        against the model
+every case              counter snapshots, register reads and the model's chain         (counters)
+                        counters (section 6.3)
+======================  ==============================================================  =========
 
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
@@ -539,7 +596,42 @@ The count needs the design internals, so the Icarus and netlist runs print a
 note instead of the first check, and a Verilator run without the file fails.
 Snapshot words are produced words like any other, so the count must include
 every snapshot word that the merge takes, and the checker counts those read
-with the rest.
+with the rest. A word of a masked source is not produced, so the count stays
+exact with any mask (section 5.5).
+
+A case that writes the mask declares it in ``meta.json``. ``trace_mask``
+lists every mask value in effect in order, beginning with 0x3F, the value
+at reset. ``order_check`` is true unless given. ``trace_count.json`` adds the
+words produced by source, the TIMESTAMP words replaced, the write-clock
+counts, the snapshot send figures and ``mask_changes``, where each change
+gives its clock, the number of words produced before it and the new mask.
+The checks are given below.
+
+===============  ================================================================
+Check            Condition
+===============  ================================================================
+masks applied    the masks of ``mask_changes``, with repeats in a row merged,
+                 equal ``trace_mask``
+masked words     no word read belongs to a source that the mask in effect at its
+                 produced index leaves out. The produced index of a word counts
+                 the words read before it and the OVERFLOW counts before it
+words by source  with no OVERFLOW word in the trace, the words read of each
+                 source, and the snapshot words read, equal the produced counts
+model            a source masked by any value is compared with the model as the
+                 model's words in order with some left out. ECC words must then
+                 be among the model's, and the frame-dropped count is not
+                 compared
+insertion order  a mask that leaves out DISPATCH or INSERT words fails a case
+                 whose ``order_check`` is true, and prints a note that the check
+                 did not run where it is false. ``order_check`` false without
+                 such a mask fails
+===============  ================================================================
+
+A model dump has no mask record. The model leaves out the words of a source
+that every value after the first masks, and the checker prints a note in
+place of the masked-word check. ``trace_mask`` that is not a list of values
+from 0 to 0x3F beginning with 0x3F, and a declared mask with no
+``mask_changes`` in a testbench dump, fail.
 
 6.3 Lane and bank counters
 --------------------------
@@ -635,9 +727,10 @@ tb-lock       runs lane_split alone, the top-level target of the directed fault
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, six at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
-              the worst mix ``rate_oldest`` among them, four at a time, with
-              the rate checks (insertion rate, translation lane load, no
-              PAUSE, no receive overflow), outside CI
+              the worst mix ``rate_oldest`` among them, and rate_error_only of
+              ``tb/gen_directed.py``, four at a time, with the rate checks
+              (insertion rate, translation lane load, no PAUSE, no receive
+              overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
               with the four-state checks (section 4.1)
 tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first

@@ -66,17 +66,20 @@ tb-lock: tb-build
 # port 0 arrives together with the first of port 1 after its 1.6 ms of idle,
 # and 85 % found values, so its six dictionaries stay within the table. Every
 # receive clock is held at its offset without drift, which is the worst case.
+# rate_error_only comes from tb/gen_directed.py, with every trace source but
+# ERROR masked for ten snapshot periods of traffic.
 TB_RATE_DUMPS   := $(TB_BUILD)/rate
 TB_RATE_WALL    := 7200
 TB_RATE_JOBS    ?= 4
 TB_RATE_GEN     := $(PYTHON) tools/gen_cases.py rate --out $(TB_RATE_CASES)
 TB_RATE_CORNERS := rate_long_p200_p200 rate_long_m200_p200 rate_long_m200_m200 rate_long_p200_m200
-TB_RATE_COUNT   := 8
+TB_RATE_COUNT   := 9
 
 tb-rate:
 	rm -rf $(TB_RATE_CASES) $(TB_RATE_DUMPS)
 	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS) rate_oldest
 	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
+	$(PYTHON) tb/gen_directed.py --rate-out $(TB_RATE_CASES)
 	$(TB_RUN) --build-only --rate
 	@mkdir -p $(TB_RATE_DUMPS)
 	@ls -d $(TB_RATE_CASES)/*/ | xargs -P $(TB_RATE_JOBS) -n 1 sh -c \

@@ -345,6 +345,9 @@ def rate_table(folder, expected_cases):
                 "lane_load": lane_loads(rate),
                 "lane_load_run": rate["translation"]["load_run"],
             })
+            span = rate.get("snapshot_send", {}).get("span", {})
+            if span.get("count"):
+                row["snapshot_send"] = f"{span['least']}/{span['mean']:.0f}/{span['most']}"
             over = [lane for lane, load in enumerate(row["lane_load"]) if load >= LANE_LOAD_LIMIT]
             if over:
                 row["result"] = (f"{row['result']} (translation lane {over[0]} loaded "
@@ -545,17 +548,19 @@ def markdown(report, release_clocks):
             f"dictionary phases of {RATE_PHASE_VALUES:,} values or more. The lane loads are those "
             "of the most loaded translation lane, over its data phases of "
             f"{LANE_PHASE_PAGES} pages or more (limit {100 * LANE_LOAD_LIMIT:.0f} %) and over "
-            "the run.", "",
+            "the run. The snapshot send is the least, mean and most core clocks from the "
+            "SNAPSHOT word to the last counter word of a snapshot at the merge output.", "",
             "| Case | Values a flowing clock | Slowest phase | Busy contexts, mean | Peak | "
             "Lane load, data phases % | "
-            "Lane load, run % | Receive peak | Transmit peak | PAUSE | Dropped | Simulated ms | "
-            "Wall s | Result |",
-            "|---|---:|---:|---:|---:|---:|---:|---|---|---|---|---:|---:|---|"]
+            "Lane load, run % | Receive peak | Transmit peak | PAUSE | Dropped | Snapshot send | "
+            "Simulated ms | Wall s | Result |",
+            "|---|---:|---:|---:|---:|---:|---:|---|---|---|---|---|---:|---:|---|"]
     formats = [("values_per_flowing_clock", "{:.3f}"), ("slowest_phase", "{:.3f}"),
                ("busy_mean", "{:.1f}"), ("busy_peak", "{}"),
                ("lane_load", "{:.2f}"), ("lane_load_run", "{:.1f}"),
                ("fifo_peak_rx", "{}"), ("fifo_peak_tx", "{}"), ("pause_sent", "{}"),
-               ("frames_overflow", "{}"), ("sim_ms", "{:.3f}"), ("wall_s", "{:.0f}")]
+               ("frames_overflow", "{}"), ("snapshot_send", "{}"), ("sim_ms", "{:.3f}"),
+               ("wall_s", "{:.0f}")]
     for row in report["rate"]:
         cells = [form.format(100 * max(row[key]) if key.startswith("lane_load") else row[key])
                  if key in row else "-" for key, form in formats]

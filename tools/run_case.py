@@ -515,7 +515,18 @@ def rate_summary(case, dump, started, result):
               f"lane load over data phases {loads or 'missing'} (run {runs or 'missing'}), "
               f"receive peak {summary['fifo_peak_rx']} words, transmit peak {summary['fifo_peak_tx']} "
               f"words, PAUSE {summary['pause_sent']}, dropped {summary['frames_overflow']}, "
+              f"snapshot send {send_figures(rate)}, "
               f"{summary['wall_s']:.0f} s wall, {(summary['sim_time_ns'] or 0) / 1e6:.3f} ms simulated")
+
+
+def send_figures(rate):
+    """Least, mean and most clocks from the first to the last word of a
+    snapshot at the merge output."""
+    span = rate.get("snapshot_send", {}).get("span", {})
+    if not span.get("count"):
+        return "not seen"
+    return (f"{span['least']}/{span['mean']:.1f}/{span['most']} clocks over {span['count']} "
+            f"snapshots")
 
 
 def coverage_report(folder, minimum):

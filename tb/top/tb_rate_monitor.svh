@@ -311,6 +311,8 @@
     $fdisplay(file, "  \"pause_request_clocks\": [%0d, %0d],",
               pause_request_clocks[0], pause_request_clocks[1]);
     write_translation_record(file);
+    $fdisplay(file, "  \"snapshot_send\": {\"span\": %s, \"from_copy\": %s, \"broken\": %0d},",
+              send_summary(send_span), send_summary(send_from_copy), sends_broken);
     $fdisplay(file, "  \"phases\": [");
     for (int n = 0; n < phase_count; n++) begin
       longint clocks;
