@@ -5,7 +5,10 @@
   // periods as in tb/directed_mask.py
   localparam logic [31:0] MASK_PERIODS       = 32'h0000_0A08;
   localparam int          SNAPSHOT_IDLE_SPAN = 1 + 2 * COUNTERS;
-  localparam int          SNAPSHOT_LINE_SPAN = 750;       // line rate, specification 11.4
+
+  // send times from the snapshot clock at line rate, specification 11.4
+  localparam int          SEND_LIMIT_STAMP_0 = 1190;
+  localparam int          SEND_LIMIT_STAMP_1 = 1640;
 
   function automatic logic [31:0] trace_control(input logic [5:0] mask, input logic [31:0] periods);
     return {10'h0, mask, 16'h0} | periods;
@@ -79,15 +82,20 @@
   // ===========================================================================
   // Snapshots at a TIMESTAMP every clock and every second clock
   // ===========================================================================
+  // With the trace otherwise idle a send leaves in consecutive clocks. With
+  // traffic it is held to the time from its snapshot clock.
   task automatic check_sends(input string what, input int first, input int count,
                              input longint limit);
     for (int index = first; index < first + count; index++) begin
-      if (send_span[index] > limit)
-        fail($sformatf("%s: snapshot from clock %0d sent in %0d clocks, limit %0d", what,
-                       send_start[index], send_span[index], limit));
-      if (limit == SNAPSHOT_IDLE_SPAN && send_others[index] != 0)
-        fail($sformatf("%s: %0d other words inside the snapshot from clock %0d", what,
-                       send_others[index], send_start[index]));
+      $display("tb: %s: snapshot from clock %0d in %0d clocks, %0d from its copy, %0d other words",
+               what, send_start[index], send_span[index], send_from_copy[index],
+               send_others[index]);
+      if (limit == 0 && (send_span[index] != SNAPSHOT_IDLE_SPAN || send_others[index] != 0))
+        fail($sformatf("%s: snapshot from clock %0d took %0d clocks with %0d other words", what,
+                       send_start[index], send_span[index], send_others[index]));
+      if (limit != 0 && send_from_copy[index] > limit)
+        fail($sformatf("%s: snapshot from clock %0d sent %0d clocks after its copy, limit %0d",
+                       what, send_start[index], send_from_copy[index], limit));
     end
   endtask
 
@@ -110,7 +118,7 @@
     replaced = timestamps_replaced;
     wait_sends(what, 3, first);
     if (send_span.size() >= first + 3) begin
-      check_sends(what, first, 3, SNAPSHOT_IDLE_SPAN);
+      check_sends(what, first, 3, 0);
       replaced = timestamps_replaced - replaced;
       if (replaced < 3 * low || replaced > 3 * high)
         fail($sformatf("%s: %0d TIMESTAMP words replaced over three snapshots, expected %0d to %0d",
@@ -133,7 +141,26 @@
       fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
     else
       check_sends("TIMESTAMP every second clock, with traffic", first, send_span.size() - first,
-                  SNAPSHOT_LINE_SPAN);
+                  SEND_LIMIT_STAMP_1);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
+    release_streams();
+  endtask
+
+  // A TIMESTAMP every clock during traffic, then with the trace idle again
+  task automatic scenario_snapshot_stamp_burst();
+    int first;
+    wait (holding == 2'b11);
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
+    first = send_span.size();
+    release_streams();
+    wait (holding != 2'b11);
+    wait (holding == 2'b11);
+    check_sends("TIMESTAMP every clock, with traffic", first, send_span.size() - first,
+                SEND_LIMIT_STAMP_0);
+    wait_sends("TIMESTAMP every clock, after the traffic", 1, first);
+    wait_sends("TIMESTAMP every clock, after the traffic", 3, first);
+    if (send_span.size() >= first + 3)
+      check_sends("TIMESTAMP every clock, after the traffic", first, 3, 0);
     write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     release_streams();
   endtask
@@ -168,6 +195,7 @@
     else if (scenario == "mask_order")         scenario_mask_order();
     else if (scenario == "mask_change")        scenario_mask_change();
     else if (scenario == "snapshot_timestamp") scenario_snapshot_timestamp();
+    else if (scenario == "snapshot_stamp_burst") scenario_snapshot_stamp_burst();
     else if (scenario == "mask_error_only")    scenario_mask_error_only(MASK_PERIODS, 3);
     else if (scenario == "mask_error_only_long")
       scenario_mask_error_only(TRACE_CONTROL_RESET[15:0], 10);
