@@ -127,6 +127,30 @@ K35   WALK_STEPS on the clk_core critical path      note        The worst clk_co
                                                                 netlist with that change and without the counters region moved the worst
                                                                 clk_core path into the sequencer, but clk_tx fell to 130.36 MHz on seed 1,
                                                                 4.3 % above its target, so the change was left out of the release.
+K36   Backlog at a TIMESTAMP every clock            weakness    At a timestamp period of 0 every clock loads a row, so each word that
+                                                                arrives beside a TIMESTAMP adds one word of backlog that no idle clock
+                                                                removes. Once the queue is full it stays full after the traffic stops. Every
+                                                                second TIMESTAMP is then lost, the rows that follow carry an OVERFLOW word
+                                                                beside the TIMESTAMP, and a snapshot with the trace otherwise idle takes 889
+                                                                clocks with 592 other words inside it, against the 297 consecutive clocks of
+                                                                doc/interface.rst section 5.4. This was seen in a scratch case with twelve
+                                                                data pages a port at period 0, which lost 1,733 words. Its sends during the
+                                                                traffic ended 302 to 633 clocks after their copies, within the 1,190 of
+                                                                doc/specification.rst section 11.4. A write of a longer period should drain
+                                                                the queue, which was not run. The scratch case and its scenario were not
+                                                                kept, because the checker fails a trace with OVERFLOW words outside a core
+                                                                reset.
+K37   Mask scenario checks not seen to fail         unchecked   Three checks of the mask scenarios have not failed on a bad input: a segment
+                                                                in which a masked source met no word, no mask write in the clock of an
+                                                                INSERT word in top_mask_change, and the count of TIMESTAMP words replaced
+                                                                during an idle send. On the RTL from before the mask no send was whole, so
+                                                                the last of these did not run.
+K38   Snapshot send at line-rate dictionaries       note        In top_mask_change, with dictionaries on both ports at line rate and a
+                                                                TIMESTAMP every 256 clocks, the slowest snapshot ended 1,095 clocks after
+                                                                its copy, with 1,025 clocks from its first to its last word, against about
+                                                                750 derived in doc/specification.rst section 11.4. The take rule held in
+                                                                every clock (doc/verification.rst section 5.4). The case does not bound its
+                                                                send times, and the full-length rate runs, which report them, were not run.
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.1

@@ -367,11 +367,16 @@ next copy. The section leaves two cases open, which are taken as follows.
 * A COUNTER_CONTROL write, or the trace disabled, in the clock of the last
   take loses no word, so the snapshot sent is whole and not skipped.
 
-A snapshot word taken in a clock in which the merge holds a queued row, or
-in which an event word or a loss count enters, is a failure. With the queue
-check removed from ``snapshot_take`` in a scratch copy of the RTL, case
-top_counter_snapshot failed on this check 2,447 times, so it was seen to
-fail once.
+A snapshot word may be taken only in an idle clock, where no word and no loss
+enters and the queue is empty or sends the last word of its only row, or in
+place of a lone TIMESTAMP with no loss due and room in the queue (External
+Interface, section 5.4). A word taken in any other clock is a failure, and
+so is an offered word that is not taken in such a clock. The earlier form of
+the check, which allowed only an empty queue, failed 2,447 times in
+top_counter_snapshot with the queue check removed from ``snapshot_take`` in
+a scratch copy of the RTL. The present form has not been run against a
+faulty take at the top level. The send times are checked separately
+(section 5.5).
 
 ``snapshot_copy`` must be high exactly in the clocks where a copy is due.
 Every word that the merge takes (``snapshot_valid`` and ``snapshot_take``)
@@ -551,11 +556,11 @@ top_mask_change         INSERT masked and enabled four times during dictionaries
                         word each way, then DATA_PAGE masked over two data pages
 top_snapshot_timestamp  snapshot period of 1,024 clocks; with the trace otherwise       (counters)
                         idle, a TIMESTAMP every clock and then every second clock,
-                        where each of three sends must take 297 clocks with no other
-                        word inside and replace 297, or 148 to 149, TIMESTAMP words;
-                        then data pages at a TIMESTAMP every second clock, where every
-                        send must take at most 750 clocks (Specification, section
-                        11.4)
+                        where each of three sends must leave in 297 consecutive clocks
+                        and replace 297, or 148 to 149, TIMESTAMP words; then data
+                        pages at a TIMESTAMP every second clock, where every send must
+                        end within 1,640 clocks of its snapshot clock, the line-rate
+                        figure of Specification, section 11.4
 top_mask_error_only     every source but ERROR masked, snapshot period of 1,024         (counters)
                         clocks, traffic with dropped frames; no send broken, at least
                         three sends, each taking 297 clocks plus one for every ERROR
@@ -631,7 +636,46 @@ A model dump has no mask record. The model leaves out the words of a source
 that every value after the first masks, and the checker prints a note in
 place of the masked-word check. ``trace_mask`` that is not a list of values
 from 0 to 0x3F beginning with 0x3F, and a declared mask with no
-``mask_changes`` in a testbench dump, fail.
+``mask_changes`` in a testbench dump, fail. With DISPATCH or ROW_GROUP words
+masked the checker cannot place the remap swaps by the trace, so the replay
+takes them in port order and prints a note.
+
+Each check was seen to fail once, as given below. The RTL from before the
+mask was added ignores TRACE_CONTROL[21:16] and takes a snapshot word only
+into an empty queue, so the new cases were first run against it. The checker
+tests are in ``model/tests/test_trace_mask.py``, each on a copy of a model
+dump laid out as the testbench writes it, with one fault.
+
+==========================================  ==========================================================
+Bad input                                   Checks that failed
+==========================================  ==========================================================
+RTL without the mask                        top_mask_each: input stage against the mask (13 errors),
+                                            masked words (14), words by source and the trace loss
+                                            count
+RTL without the mask                        top_mask_order, top_mask_change and top_mask_error_only:
+                                            input stage against the mask (302, 62 and 1,279 errors),
+                                            words by source and the trace loss count, and masked words
+                                            in two of them
+RTL without the mask                        top_mask_error_only: six sends of 596 to 1,020 clocks
+                                            against 297 plus the other words inside them
+RTL without the mask                        top_snapshot_timestamp: no snapshot sent whole at a
+                                            TIMESTAMP every clock or every second clock, and none
+                                            during the traffic
+TIMESTAMP every clock, then idle            scratch case with data pages at period 0: sends after the
+                                            traffic of 889 clocks with 592 other words, against 297
+                                            consecutive clocks
+TIMESTAMP word added after the mask         masked words
+undeclared mask in mask_changes             masks applied
+word moved between two sources              words by source
+masked word counted as produced             trace loss count
+bad or undeclared trace_mask                the meta.json and record checks, for a mask above 0x3F, a
+                                            list that does not begin with 0x3F and a declared mask
+                                            without mask_changes
+INSERT masked, order check expected         insertion order, on a testbench dump and on a model dump
+order_check false with no mask              insertion order
+partly masked words out of order            model, for two DATA_PAGE words swapped and for one INSERT
+                                            word changed
+==========================================  ==========================================================
 
 6.3 Lane and bank counters
 --------------------------

@@ -467,7 +467,14 @@ def check_half(case, entries, replies, events, may_drop, lenient, overflow, labe
     pair(case, entries, replies, may_drop, results)
     check_overflow(events, label, overflow, results)
     resets = port_resets(events)
-    unifier, expected = replay(entries, resets, swap_positions(events), results, injections)
+    swaps = swap_positions(events)
+    if plan.partial & {TRACE_DISPATCH, TRACE_ROW_GROUP}:
+        # Swaps are placed by the ROW_GROUP words and the DISPATCH words before
+        # them, so with either source masked they follow the port order only.
+        print(f"NOTE replay{label}: remap swaps not placed by the trace, because DISPATCH or "
+              f"ROW_GROUP words are masked")
+        swaps = [[], []]
+    unifier, expected = replay(entries, resets, swaps, results, injections)
     compare_replies(entries, expected, results)
     compare_trace(events, unifier, entries, case, resets, lenient, label, results, plan)
     if registers is not None:

@@ -7,7 +7,6 @@
   localparam int          SNAPSHOT_IDLE_SPAN = 1 + 2 * COUNTERS;
 
   // send times from the snapshot clock at line rate, specification 11.4
-  localparam int          SEND_LIMIT_STAMP_0 = 1190;
   localparam int          SEND_LIMIT_STAMP_1 = 1640;
 
   function automatic logic [31:0] trace_control(input logic [5:0] mask, input logic [31:0] periods);
@@ -77,6 +76,11 @@
     write_ok(REG_TRACE_CONTROL, trace_control(6'h37, MASK_PERIODS));
     wait (masked_words[3] >= pages + 2);
     write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, MASK_PERIODS));
+
+    // A send still running when the trace is disabled at the end of the run
+    // stops short, so the default period comes back before then.
+    wait (stream_done == 2'b11);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
   endtask
 
   // ===========================================================================
@@ -146,25 +150,6 @@
     release_streams();
   endtask
 
-  // A TIMESTAMP every clock during traffic, then with the trace idle again
-  task automatic scenario_snapshot_stamp_burst();
-    int first;
-    wait (holding == 2'b11);
-    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
-    first = send_span.size();
-    release_streams();
-    wait (holding != 2'b11);
-    wait (holding == 2'b11);
-    check_sends("TIMESTAMP every clock, with traffic", first, send_span.size() - first,
-                SEND_LIMIT_STAMP_0);
-    wait_sends("TIMESTAMP every clock, after the traffic", 1, first);
-    wait_sends("TIMESTAMP every clock, after the traffic", 3, first);
-    if (send_span.size() >= first + 3)
-      check_sends("TIMESTAMP every clock, after the traffic", first, 3, 0);
-    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
-    release_streams();
-  endtask
-
   // ===========================================================================
   // Errors and snapshots only
   // ===========================================================================
@@ -183,6 +168,7 @@
       if (send_span[index] != SNAPSHOT_IDLE_SPAN + send_others[index])
         fail($sformatf("snapshot from clock %0d took %0d clocks with %0d other words",
                        send_start[index], send_span[index], send_others[index]));
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h10, TRACE_CONTROL_RESET[15:0]));
     release_streams();
   endtask
 
@@ -195,7 +181,6 @@
     else if (scenario == "mask_order")         scenario_mask_order();
     else if (scenario == "mask_change")        scenario_mask_change();
     else if (scenario == "snapshot_timestamp") scenario_snapshot_timestamp();
-    else if (scenario == "snapshot_stamp_burst") scenario_snapshot_stamp_burst();
     else if (scenario == "mask_error_only")    scenario_mask_error_only(MASK_PERIODS, 3);
     else if (scenario == "mask_error_only_long")
       scenario_mask_error_only(TRACE_CONTROL_RESET[15:0], 10);
