@@ -150,7 +150,9 @@ K38   Snapshot send at line-rate dictionaries       note        In top_mask_chan
                                                                 its copy, with 1,025 clocks from its first to its last word, against about
                                                                 750 derived in doc/specification.rst section 11.4. The take rule held in
                                                                 every clock (doc/verification.rst section 5.4). The case does not bound its
-                                                                send times, and the full-length rate runs, which report them, were not run.
+                                                                send times. Of the full-length rate runs, which report them, only
+                                                                rate_error_only was run at this commit, and it carries no event words but
+                                                                ERROR (14 snapshots of 297 to 299 clocks over 802,833 core clocks).
 ====  ============================================  ==========  ============================================================================
 
 2 Closed at Release 1.1
