@@ -34,8 +34,9 @@ TB_COMMON = ["tb_status_pkg.sv", "tb_virtual_board_pkg.sv", "tb_gray_check.sv",
              "tb_bank_scoreboard.sv", "tb_rgmii_phy.sv", "tb_sram.sv", "tb_usb_bridge.sv", "tb_top.sv"]
 TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_counter_model.svh",
                "tb_scenarios.svh", "tb_scenarios_regs.svh", "tb_scenarios_counters.svh",
-               "tb_scenarios_phy.svh", "tb_rate_monitor.svh", "tb_virtual_board.svh",
-               "tb_virtual_phy.svh", "tb_virtual_bridge.svh"]
+               "tb_scenarios_phy.svh", "tb_scenarios_mask.svh", "tb_trace_sources.svh",
+               "tb_rate_monitor.svh", "tb_virtual_board.svh", "tb_virtual_phy.svh",
+               "tb_virtual_bridge.svh"]
 TB_DPI = TB_DIR / "virtual_board_dpi.c"
 
 TOKEN_FRAME = 0x1
@@ -516,7 +517,18 @@ def rate_summary(case, dump, started, result):
               f"lane load over data phases {loads or 'missing'} (run {runs or 'missing'}), "
               f"receive peak {summary['fifo_peak_rx']} words, transmit peak {summary['fifo_peak_tx']} "
               f"words, PAUSE {summary['pause_sent']}, dropped {summary['frames_overflow']}, "
+              f"snapshot send {send_figures(rate)}, "
               f"{summary['wall_s']:.0f} s wall, {(summary['sim_time_ns'] or 0) / 1e6:.3f} ms simulated")
+
+
+def send_figures(rate):
+    """Least, mean and most clocks from the first to the last word of a
+    snapshot at the merge output."""
+    span = rate.get("snapshot_send", {}).get("span", {})
+    if not span.get("count"):
+        return "not seen"
+    return (f"{span['least']}/{span['mean']:.1f}/{span['most']} clocks over {span['count']} "
+            f"snapshots")
 
 
 def coverage_report(folder, minimum):

@@ -262,6 +262,7 @@
 `include "tb_scenarios_regs.svh"
 `include "tb_scenarios_phy.svh"
 `include "tb_scenarios_counters.svh"
+`include "tb_scenarios_mask.svh"
 
   // ===========================================================================
   // Dispatch
@@ -281,6 +282,7 @@
       run_scenario_regs(handled);
       if (!handled) run_scenario_phy(handled);
       if (!handled) run_scenario_counters(handled);
+      if (!handled) run_scenario_mask(handled);
       if (!handled) fail($sformatf("unknown scenario %s", scenario));
     end
   endtask
