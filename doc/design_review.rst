@@ -117,8 +117,8 @@ ID    Failing case                                        Severity  Fix         
 ====  ==================================================  ========  ==================================================  ==========================================================
 C1    Snapshot words offered whenever the merge queue     high      A snapshot word enters the queue only in a clock    The top-level testbench fails any snapshot word taken in a
       had room raised its load from about 0.6 to 1.0                in which the queue is empty and no other word       clock with a row queued or another word entering.
-      words a clock during a 300-word snapshot, so                  enters.                                             ``make release``, part tb-rate: snapshots at the default
-      INSERT words were lost to OVERFLOW and an                                                                         period, no lost trace word and the decode equal to the
+      words a clock during a 300-word snapshot, so                  enters. Release 1.2 widens this with finding H4     ``make release``, part tb-rate: snapshots at the default
+      INSERT words were lost to OVERFLOW and an                     (section 5), and the check follows the wider rule.  period, no lost trace word and the decode equal to the
       ordinary run no longer decoded.                                                                                   model at the four offset corners: pass at release 1.1.
 C2    Counters sent as 24-bit values could not be         high      Every counter is sent whole as two 24-bit words     ``make test-counters`` (every snapshot word against its
       unwrapped after a clear, a core reset or a gap                behind a SNAPSHOT word with a number, a skipped     copy, header fields included) and ``make tb-short`` cases
@@ -138,4 +138,42 @@ C5    The model could not predict LOCK_WAITS, which       low       The testbenc
       grows with every crossbar refusal met by the first            LOCK_WAITS itself, and the model predicts the       of ``make tb-short``, and the bank chain counters against
       walk, nor the chain counters when a clear falls               chain counters of the banks only where no clear     the model in one_bucket, lane_split, full_table and
       inside the traffic.                                           falls inside the traffic.                           top_ecc_inject: pass at release 1.1.
+====  ==================================================  ========  ==================================================  ==========================================================
+
+5 Host Software Review
+======================
+
+The host software, the virtual board and the trace source mask were reviewed
+in the same way before their interfaces were fixed, against the requirements,
+the plan with its host section and the interface and specification documents
+alone. The findings are listed in the table below, and each was fixed in the
+plan before any code was written.
+
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.2
+====  ==================================================  ========  ==================================================  ==========================================================
+H1    A second run met the first run's table and          high      A run drains the trace, sends one column reset      RESULT_H1
+      counters, so its first new value got code 9,000               alone and waits for its reply, clears the
+      on the board and 0 in the model. A column reset               counters, and only then opens both port streams
+      sent beside the other port's first fragment                   (External Interface, section 10.3).
+      could be dispatched after it and fail that row
+      group with COLUMN_RESET.
+H2    Bring-up wrote the port addresses while ENABLE      medium    Bring-up clears ENABLE before the address writes    RESULT_H2
+      was set, so the writes were ignored, the                      and sets it after them, and the virtual-board run
+      read-back failed and replies went to the reset                in CI uses addresses that differ from the reset
+      MAC. A virtual-board run with the reset                       values.
+      addresses would hide it.
+H3    The trace drain ignored the 512-word limit of one   medium    The specification derives the drain from the        RESULT_H3
+      TRACE_READ, so with one command in flight the                 512-word cap, and a run keeps 16 TRACE_READ
+      host drained 4.1 M words a second against 30 M                commands in flight, twice the 8 needed at an
+      produced, and the ring filled in about 20 ms.                 assumed round trip of 125 us.
+H4    With a TIMESTAMP every clock or every second        medium    A waiting snapshot word takes the place of a lone   RESULT_H4
+      clock the merge queue was never empty in a clock              TIMESTAMP in the input stage whenever the queue
+      without an arriving word, so a snapshot waited                has room, and an idle clock includes one in which
+      for ever.                                                     the queue sends its last word.
+H5    CI could not take the new cases within twenty       medium    The long snapshot-only case and the virtual-board   RESULT_H5
+      minutes, because release 1.1 already took 19.6                run of the generated Parquet column go into the
+      minutes and a snapshot-only run of ten default                release target, the CI cases use a snapshot
+      periods takes 70 to 100 s of simulation.                      period of 2^10 clocks, and every landing records
+                                                                    its CI time.
 ====  ==================================================  ========  ==================================================  ==========================================================

@@ -542,8 +542,11 @@ after a reset, a snapshot word taken into an empty queue is sent first, and
 an event word of the next clock leaves one clock later. The second case keeps
 a short timestamp period from holding a snapshot back for ever, because with
 a TIMESTAMP every clock or every second clock the queue is never empty in a
-clock without an arriving word. With the trace otherwise idle a snapshot
-leaves in 297 consecutive core clocks at any timestamp period. The send
+clock without an arriving word. With the trace otherwise idle and the merge
+queue empty a snapshot leaves in 297 consecutive core clocks at any
+timestamp period. Note that at a period of one clock the TIMESTAMP words
+alone fill every slot of the trace, so words that arrive beside them leave a
+backlog in the queue that does not drain while that period is set. The send
 times at line rate are derived in Hythe Dictionary Unifier Prototype:
 Specification, section 11.4.
 

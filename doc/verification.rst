@@ -479,9 +479,11 @@ Interface, section 5.4). A word taken in any other clock is a failure, and
 so is an offered word that is not taken in such a clock. The earlier form of
 the check, which allowed only an empty queue, failed 2,447 times in
 top_counter_snapshot with the queue check removed from ``snapshot_take`` in
-a scratch copy of the RTL. The present form has not been run against a
-faulty take at the top level. The send times are checked separately
-(section 5.6).
+a scratch copy of the RTL. The present form failed top_counter_snapshot
+with 6,822 errors on a scratch copy of the merge that took no word into an
+empty queue, and with 1 error on one whose take ignored the flag of a head
+row with one unsent word. The send times are checked separately (section
+5.6).
 
 ``snapshot_copy`` must be high exactly in the clocks where a copy is due.
 Every word that the merge takes (``snapshot_valid`` and ``snapshot_take``)
