@@ -18,9 +18,9 @@ K1    Out-of-context margin of the port clocks      target      The port alone r
                                                                 (runs/ooc-port.md, run 12). The block RAM output, the cause of the earlier
                                                                 miss, now passes the DP16KD output register. The remaining limits are logic
                                                                 depth in the transmit frame sequencer (seed 2) and in the receive
-                                                                write-address and drop-flag logic (seed 1). In the full design of release 1.1
-                                                                clk_tx meets 125 MHz on all four seeds, and the receive clocks meet it on
-                                                                three (K31, runs/release-1.1.md).
+                                                                write-address and drop-flag logic (seed 1). In the full design of release 1.2
+                                                                every port clock meets 125 MHz on all four seeds, the receive clocks with
+                                                                7.2 % or more and clk_tx with 1.4 % on seed 11 (K42, runs/release-1.2.md).
 K6    PHY transmit delay assumed off                board       TXC leaves the device 90 degrees after the data, so the PHY must run with
                                                     assumption  its internal receive delay on and its transmit delay off (doc/interface.rst
                                                                 section 7.3). The PHY model stores its transmit delay bit without acting on
@@ -95,50 +95,11 @@ K28   Counter checks in the four-state and netlist  unchecked   The Icarus and n
       runs                                                      counts and write no counters.json. tools/check_run.py notes this and skips
                                                                 the counter checks there, as it does for the trace loss count. The snapshot
                                                                 words of those runs are still decoded with the rest of the trace.
-K30   Counter checks not seen to fail               unchecked   The check that a walk result follows its walk end by one clock, the step of
-                                                                CYCLE_COUNT, the eight-clock limit of a counter read and the check of a
-                                                                snapshot word taken while none is offered have not been shown to fail on a
-                                                                bad input (doc/verification.rst section 9.3). The counter unit testbench
-                                                                accepts a skip counted in either of two SNAPSHOT words, so only the
-                                                                top-level testbench checks that the count is fixed at the copy
-                                                                (doc/counters.rst section 2.4).
-K31   Seed 23 misses rgmii0_rxc                     target      On release 1.1 seed 23 reaches 115.15 MHz on rgmii0_rxc against 125.025. The
-                                                                path runs from the receive MAC to the write enable of the length queue of
-                                                                port 0 with 7.18 ns of its 8.68 ns in routing. The committed seed and seeds
-                                                                11 and 37 meet every clock (runs/release-1.1.md).
-K32   Thin clk_usb margin on seed 11                weakness    Seed 11 meets clk_usb at 101.94 MHz, 1.9 % above its target, while the
-                                                                committed seed keeps 9.3 % (runs/release-1.1.md).
-K33   Snapshot send without idle slots              weakness    A snapshot word enters the merge only in an idle clock (design review C1), so
-                                                                with a trace word every clock, as with a timestamp every core clock, a send
-                                                                waits without bound and every period that falls due meanwhile counts as
-                                                                skipped. The testbench's trace reader gives way to other host commands for
-                                                                the same reason, because trace that arrives as fast as it is read keeps the
-                                                                bridge busy.
-K34   Tap sum stage warnings                        note        Yosys warns that four local variables of the sum stage of hy_counter_taps
-                                                                have no asynchronous load value, because they are declared inside a block
-                                                                with an asynchronous reset. They hold only values of the same clock, and the
-                                                                unit and top-level testbenches pass on the RTL. A form without the warnings
-                                                                was written but not placed and routed before the release, so it is not in.
-K35   WALK_STEPS on the clk_core critical path      note        The worst clk_core path of the committed seed runs from a lane's read
-                                                                request through the bank arbitration and the grant into the adder of the
-                                                                engine's WALK_STEPS status counter, 16.82 ns of the 20 ns period with 12.32
-                                                                ns of routing (runs/release-1.1.md). Counting the walk steps from a
-                                                                registered copy of the grant takes the adder off that path. A trial
-                                                                netlist with that change and without the counters region moved the worst
-                                                                clk_core path into the sequencer, but clk_tx fell to 130.36 MHz on seed 1,
-                                                                4.3 % above its target, so the change was left out of the release.
 K36   Virtual board speed                           weakness    The virtual board runs the unoptimized model of the short cases at about 900
                                                                 core clocks a second, so a register command takes about 20 ms, a bring-up
                                                                 about 30 s, and a row group of values in one bucket minutes. It shows
                                                                 function only. Line rate, PAUSE on a real NIC and the trace drain at speed
                                                                 are not seen on it.
-K37   Insertion order check of hythe                failing     ``make virtual-ci`` fails its first run on the order check of ``hythe run``,
-                                                    test        which compares DISPATCH and INSERT words as one sequence with the model's.
-                                                                The design wrote the DISPATCH word of the next dispatch of port 1 between
-                                                                two INSERT words of the one before (word 260 of the short column), an order
-                                                                that is free. Compared as two lists, as ``tools/check_run.py`` does, the 6
-                                                                DISPATCH and 434 INSERT words equal the model's, and with that comparison
-                                                                the whole target passed.
 K38   Virtual board NIC checks not seen to fail     unchecked   The destination MAC, destination IP, UDP port and datagram size checks of the
                                                                 virtual board were seen to drop frames by hand, but its length, FCS, type
                                                                 and IPv4 header checks have not, because the design sent no such frame and
@@ -166,12 +127,86 @@ K41   Snapshot send at line-rate dictionaries       note        In top_mask_chan
                                                                 its copy, with 1,025 clocks from its first to its last word, against about
                                                                 750 derived in doc/specification.rst section 11.4. The take rule held in
                                                                 every clock (doc/verification.rst section 5.4). The case does not bound its
-                                                                send times. Of the full-length rate runs, which report them, only
-                                                                rate_error_only was run at this commit, and it carries no event words but
-                                                                ERROR (14 snapshots of 297 to 299 clocks over 802,833 core clocks).
+                                                                send times. In the nine rate runs of release 1.2 the slowest send took 735
+                                                                clocks, in rate_oldest (runs/release-1.2.md).
+K42   Thin clk_tx margin on seed 11                 weakness    Seed 11 meets clk_tx at 126.79 MHz, 1.4 % above its target, while the
+                                                                committed seed keeps 9.2 % and seeds 23 and 37 keep 9.0 % and 11.8 %
+                                                                (runs/release-1.2.md). The port RTL is unchanged since release 1.1, in which
+                                                                seed 11 reached 152.39 MHz, so the spread is that of placement. The limit is
+                                                                the transmit frame sequencer named in K1.
+K43   Host trace tests not seen to fail             unchecked   Two checks of the trace merge tests of make test-host have not failed on a
+                                                                bad input: the TIMESTAMP seen on both sides of a snapshot sent in an idle
+                                                                trace, and the OVERFLOW word after a core reset in the middle of a send
+                                                                (doc/verification.rst section 5.5).
+K44   Snapshot word ahead of an event word          note        While the trace FIFO is full, or a position word is due after a reset, a
+                                                                snapshot word taken into an empty merge queue is sent first, and an event
+                                                                word of the next clock leaves one clock later than without the snapshot
+                                                                (doc/interface.rst section 5.4). The merge also writes the trace FIFO only
+                                                                while its level of the clock before left room for two words, so one of the
+                                                                1,024 words of the FIFO is never used (doc/host.rst).
+K45   Counter checks built into test-counters       note        make test-counters builds the four top-level counter checks from
+                                                                tb/top/tb_counter_model.svh with stubs for the design signals that they
+                                                                read. A design signal renamed in that file must be renamed in the stubs too,
+                                                                or the test-counters build fails.
+K46   Host software on a real board                 unchecked   The hythe command has run against the fake board of its unit tests and
+                                                                against the virtual board only. Line-rate sending, the trace drain at line
+                                                                rate, the NIC's PAUSE handling, the static neighbour entries and a real
+                                                                bridge driver have not been run (doc/user_guide.rst section 9). Parquet
+                                                                files compressed with the older LZ4 framing were not tried. The MDIO bit
+                                                                timing of bringup rests on three MDIO_CONTROL reads after each write, which
+                                                                the PHY models' timing checks accept.
+K47   CI time                                       weakness    The CI time of each landing is recorded in the README. The longest chain of
+                                                                CI is the build of the top-level Verilator model, about 12 minutes, because
+                                                                the testbench's scenarios form one coroutine that g++ compiles as a single
+                                                                21 MB source file, so the build gains nothing from parallel jobs. A build
+                                                                with clang 14 of that file was stopped after 30 minutes.
+K48   Out-of-context margin of the host             target      The host alone meets the one-third margin on seeds 1 and 3, and on seed 2
+                                                                reaches 132.47 MHz on clk_sram and 131.16 MHz on clk_usb against 133
+                                                                (runs/ooc-host.md). Before the source mask and the registered FIFO room
+                                                                flag, clk_usb missed on all three seeds (107.53 to 113.10 MHz). The seed 2
+                                                                limits are the full compare of the readout FIFO and its block RAM output
+                                                                into the parser. In the full design of release 1.2 clk_sram and clk_usb keep
+                                                                27 % and 14 % or more on every seed (runs/release-1.2.md).
 ====  ============================================  ==========  ============================================================================
 
-2 Closed at Release 1.1
+2 Closed at Release 1.2
+=======================
+
+The items below were open at release 1.1 or were found during the work on
+release 1.2, and were settled by the run or test that is named beside each.
+
+====  ============================================  ==========  ============================================================================
+ID    Item                                          Kind        Settled by
+====  ============================================  ==========  ============================================================================
+K30   Counter checks not seen to fail               unchecked   make test-counters feeds each of the four top-level counter checks one bad
+                                                                input and requires its failure: a walk result two clocks after its walk end,
+                                                                CYCLE_COUNT stepping by two, a counter read answered after nine clocks and a
+                                                                snapshot word taken while none is offered. The unit testbench now checks the
+                                                                skipped count exactly, fixed at the copy (doc/verification.rst section 9.3).
+                                                                Both run in CI.
+K31   Seed 23 misses rgmii0_rxc                     target      Regions for each port's buffer RAMs by its pins. Seed 23 reaches 142.39 MHz
+                                                                on rgmii0_rxc in release 1.2 (runs/release-1.2.md, runs/closure-1.2.md).
+K32   Thin clk_usb margin on seed 11                weakness    Regions for the command parser and the readout FIFO by the bridge pins. Seed
+                                                                11 reaches 119.01 MHz on clk_usb in release 1.2, 19 % above its target
+                                                                (runs/release-1.2.md).
+K33   Snapshot send without idle slots              weakness    A waiting snapshot word takes the place of a lone TIMESTAMP (design review
+                                                                H4). make test-host sends every snapshot in 297 consecutive clocks at
+                                                                timestamp periods 0, 1, 2 and 5, and case top_snapshot_timestamp of make tb-
+                                                                short does so at periods 0 and 1 (doc/verification.rst sections 5.5 and
+                                                                5.6). K39 lists the backlog that a period of one clock keeps after traffic.
+K34   Tap sum stage warnings                        note        The tap sums are computed in a combinational block ahead of the reset
+                                                                register. The synthesis of release 1.2 reports no warning from read_slang,
+                                                                and make test-counters and make tb-short pass.
+K35   WALK_STEPS on the clk_core critical path      note        WALK_STEPS is counted from a registered copy of the lane grants. In release
+                                                                1.2 the adder is on no seed's worst clk_core path, and every clock keeps its
+                                                                margin on the committed seed (runs/release-1.2.md, runs/closure-1.2.md).
+K37   Insertion order check of hythe                failing     hythe compares the DISPATCH and INSERT words as two lists, as
+                                                    test        tools/check_run.py does, because the next DISPATCH word may fall between the
+                                                                INSERT words of the one before. make virtual-ci passes in CI, and make
+                                                                virtual-run passed both runs of the release column (runs/release-1.2.md).
+====  ============================================  ==========  ============================================================================
+
+3 Closed at Release 1.1
 =======================
 
 The items below were open at release 1.0 and were settled by the run or test
@@ -197,7 +232,7 @@ K29   Unknown trace state in the four-state run     failing     Since the SNAPSH
                                                                 unknown arriving bit that the probe found was not traced further.
 ====  ============================================  ==========  ============================================================================
 
-3 Closed at Release 1.0
+4 Closed at Release 1.0
 =======================
 
 The items below were open before release 1.0 and were settled by the run or

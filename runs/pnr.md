@@ -1,5 +1,15 @@
 # Full-size place and route
 
+## Release 1.2
+
+The closure runs of release 1.2 are recorded in `closure-1.2.md`. Regions
+for each port's buffer RAMs and for the command parser and readout FIFO
+settled the miss of seed 23 on rgmii0_rxc and the thin clk_usb of seed 11,
+and WALK_STEPS now counts from a registered copy of the grants. The release
+run of commit 16bb86d met every clock on all four seeds, the committed seed
+with 7.2 % or more (`release-1.2.md`). The placement picture
+`pnr-placement.png` is that of the committed seed of the release.
+
 ## Release 1.1
 
 The counters added about 21,000 LUTs and 16,500 flip-flops, and the first

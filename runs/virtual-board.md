@@ -101,3 +101,11 @@ The short cases were run again with the socket code compiled in, with
 `make tb-short TB_CASE_JOBS=4`, and all 34 passed in 6.1 minutes.
 
 The length, FCS, type and IPv4 header checks were not seen to fail (K38).
+
+## 5 After the order check was fixed
+
+`hythe run` now compares the DISPATCH and INSERT words as two lists. On the
+merged tree, `make virtual-ci` passed in CI in 72 s with both runs of the
+short column passing every check, and the release run of commit 16bb86d
+passed `make virtual-run` in 720 s, both runs of the release column returning
+OK for five row groups and TABLE_FULL for the last (`release-1.2.md`).
