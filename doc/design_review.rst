@@ -152,28 +152,32 @@ plan before any code was written.
 ====  ==================================================  ========  ==================================================  ==========================================================
 ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.2
 ====  ==================================================  ========  ==================================================  ==========================================================
-H1    A second run met the first run's table and          high      A run drains the trace, sends one column reset      RESULT_H1
-      counters, so its first new value got code 9,000               alone and waits for its reply, clears the
-      on the board and 0 in the model. A column reset               counters, and only then opens both port streams
-      sent beside the other port's first fragment                   (External Interface, section 10.3).
-      could be dispatched after it and fail that row
-      group with COLUMN_RESET.
-H2    Bring-up wrote the port addresses while ENABLE      medium    Bring-up clears ENABLE before the address writes    RESULT_H2
-      was set, so the writes were ignored, the                      and sets it after them, and the virtual-board run
-      read-back failed and replies went to the reset                in CI uses addresses that differ from the reset
-      MAC. A virtual-board run with the reset                       values.
-      addresses would hide it.
-H3    The trace drain ignored the 512-word limit of one   medium    The specification derives the drain from the        RESULT_H3
-      TRACE_READ, so with one command in flight the                 512-word cap, and a run keeps 16 TRACE_READ
-      host drained 4.1 M words a second against 30 M                commands in flight, twice the 8 needed at an
-      produced, and the ring filled in about 20 ms.                 assumed round trip of 125 us.
-H4    With a TIMESTAMP every clock or every second        medium    A waiting snapshot word takes the place of a lone   RESULT_H4
-      clock the merge queue was never empty in a clock              TIMESTAMP in the input stage whenever the queue
-      without an arriving word, so a snapshot waited                has room, and an idle clock includes one in which
-      for ever.                                                     the queue sends its last word.
-H5    CI could not take the new cases within twenty       medium    The long snapshot-only case and the virtual-board   RESULT_H5
-      minutes, because release 1.1 already took 19.6                run of the generated Parquet column go into the
-      minutes and a snapshot-only run of ten default                release target, the CI cases use a snapshot
-      periods takes 70 to 100 s of simulation.                      period of 2^10 clocks, and every landing records
-                                                                    its CI time.
+H1    A second run met the first run's table and          high      A run drains the trace, sends one column reset      ``make virtual-ci`` runs bring-up and two runs of one
+      counters, so its first new value got code 9,000               alone and waits for its reply, clears the           column in a row on one virtual board, the second from an
+      on the board and 0 in the model. A column reset               counters, and only then opens both port streams     empty table, and ``make test-software`` checks the start
+      sent beside the other port's first fragment                   (External Interface, section 10.3).                 sequence on a fake board (drain, one column reset on port
+      could be dispatched after it and fail that row                                                                    0 and its reply before any page, then the clear): pass at
+      group with COLUMN_RESET.                                                                                          release 1.2. ``make virtual-run`` ran the release column
+                                                                                                                        twice: pass.
+H2    Bring-up wrote the port addresses while ENABLE      medium    Bring-up clears ENABLE before the address writes    The board file of ``make virtual-ci`` gives every port
+      was set, so the writes were ignored, the                      and sets it after them, and the virtual-board run   address, MAC, IP and UDP port of host and port, values
+      read-back failed and replies went to the reset                in CI uses addresses that differ from the reset     other than the reset ones, and ``make test-software``
+      MAC. A virtual-board run with the reset                       values.                                             fails a bring-up that writes an address while ENABLE is
+      addresses would hide it.                                                                                          set: pass at release 1.2.
+H3    The trace drain ignored the 512-word limit of one   medium    The specification derives the drain from the        Drain derived in the specification, section 11.6. ``make
+      TRACE_READ, so with one command in flight the                 512-word cap, and a run keeps 16 TRACE_READ         test-software`` checks the 16 TRACE_READ commands kept in
+      host drained 4.1 M words a second against 30 M                commands in flight, twice the 8 needed at an        flight. No trace word was lost in any virtual-board run:
+      produced, and the ring filled in about 20 ms.                 assumed round trip of 125 us.                       pass at release 1.2. The line-rate drain on a real board
+                                                                                                                        was not run (K46).
+H4    With a TIMESTAMP every clock or every second        medium    A waiting snapshot word takes the place of a lone   ``make test-host`` (snapshots whole in 297 consecutive
+      clock the merge queue was never empty in a clock              TIMESTAMP in the input stage whenever the queue     clocks at timestamp periods 0, 1, 2 and 5, every other
+      without an arriving word, so a snapshot waited                has room, and an idle clock includes one in which   word in the same clock as without the snapshot) and case
+      for ever.                                                     the queue sends its last word.                      top_snapshot_timestamp of ``make tb-short`` at periods 0
+                                                                                                                        and 1: pass at release 1.2. K33 is closed.
+H5    CI could not take the new cases within twenty       medium    The long snapshot-only case and the virtual-board   The CI cases use a snapshot period of 2^10,
+      minutes, because release 1.1 already took 19.6                run of the generated Parquet column go into the     rate_error_only and ``make virtual-run`` run in ``make
+      minutes and a snapshot-only run of ten default                release target, the CI cases use a snapshot         release``, and the README records the CI time of the
+      periods takes 70 to 100 s of simulation.                      period of 2^10 clocks, and every landing records    landing: 16.8 minutes on an otherwise idle machine at
+                                                                    its CI time.                                        release 1.2, and 20.9 with the release run beside it
+                                                                                                                        (K47).
 ====  ==================================================  ========  ==================================================  ==========================================================

@@ -155,11 +155,14 @@ K46   Host software on a real board                 unchecked   The hythe comman
                                                                 files compressed with the older LZ4 framing were not tried. The MDIO bit
                                                                 timing of bringup rests on three MDIO_CONTROL reads after each write, which
                                                                 the PHY models' timing checks accept.
-K47   CI time                                       weakness    The CI time of each landing is recorded in the README. The longest chain of
-                                                                CI is the build of the top-level Verilator model, about 12 minutes, because
-                                                                the testbench's scenarios form one coroutine that g++ compiles as a single
-                                                                21 MB source file, so the build gains nothing from parallel jobs. A build
-                                                                with clang 14 of that file was stopped after 30 minutes.
+K47   CI time                                       weakness    At release 1.2 ``.ci/run`` took 16.8 minutes on an otherwise idle machine
+                                                                and 20.9 minutes with the release run beside it (README). The longest chain
+                                                                of CI is the build of the top-level Verilator model, about 12 minutes,
+                                                                followed by the 39 short cases, because the testbench's scenarios form one
+                                                                coroutine that g++ compiles as a single 21 MB source file, so the build
+                                                                gains nothing from parallel jobs. A build with clang 14 of that file was
+                                                                stopped after 30 minutes. The next case added to CI shortens the margin
+                                                                further unless that coroutine is split.
 K48   Out-of-context margin of the host             target      The host alone meets the one-third margin on seeds 1 and 3, and on seed 2
                                                                 reaches 132.47 MHz on clk_sram and 131.16 MHz on clk_usb against 133
                                                                 (runs/ooc-host.md). Before the source mask and the registered FIFO room

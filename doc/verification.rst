@@ -1005,7 +1005,7 @@ tb-build      builds the Verilator model of the current RTL
 tb-lock       runs lane_split alone, the top-level target of the directed fault
               D002
 tb-short      checks the directed cases against their generator, then runs every
-              case in ``tests/cases``, six at a time (CI)
+              case in ``tests/cases``, eight at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
               the worst mix ``rate_oldest`` among them, and rate_error_only of
               ``tb/gen_directed.py``, four at a time, with the rate checks
@@ -1019,7 +1019,7 @@ tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing firs
 tb-faults     runs top_mdio and top_pause with each planted host fault of
               section 8.4, four at a time, and fails unless each run fails with
               the text of its check (CI)
-coverage      runs every case with line coverage, six at a time, and reports the
+coverage      runs every case with line coverage, eight at a time, and reports the
               RTL figure against a minimum of 90 %
 release       runs every full-size part of a release from one commit and writes
               its summary (section 7.3)
@@ -1036,7 +1036,7 @@ virtual-run   runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
 -------------------
 
 ``make tb-short`` builds the Verilator model first and then runs the case
-folders side by side, ``TB_CASE_JOBS`` at a time (6 by default). Each case
+folders side by side, ``TB_CASE_JOBS`` at a time (8 by default). Each case
 writes its output to ``build/tb/short/<case>.log`` and its exit status to a
 file beside it, and keeps its wall-clock limit of 300 s. When every case has
 ended, the logs are printed in case order and followed by the line
@@ -1359,41 +1359,40 @@ together, so that fault is caught at the top level alone.
 9.1 Results
 -----------
 
-The release runs of commit 5f6200b (release 1.1) were made by one ``make
-release`` on a fresh clone (runs/release-1.1.md), as were those of release 1.0
-(runs/release-1.0.md). The results of the release 1.1 run and of the other
-runs of the test plan are given below.
+The release runs of commit 16bb86d (release 1.2) were made by one ``make
+release`` on a fresh clone (runs/release-1.2.md), as were those of releases
+1.1 and 1.0 (runs/release-1.1.md, runs/release-1.0.md). The results of the
+release 1.2 run and of the other runs of the test plan are given below.
 
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make release           Passed with no failure. Every part below ran in it. The
-                       committed seed and seeds 11 and 37 met every clock, seed 23
-                       missed rgmii0_rxc, and no crossing was over its bound. An
-                       earlier full run on commit de2e63c, whose rate model did not
-                       compile within its hour, is described in the release record.
-make coverage          97.2 % of the Verilator line coverage points of the RTL (2,498
-                       of 2,569) in the release run, with every case passing.
+make release           Passed with no failure in 52.3 minutes. Every part below ran
+                       in it. All four seeds met every clock, hold too, and no
+                       crossing was over its bound.
+make coverage          97.0 % of the Verilator line coverage points of the RTL (2,554
+                       of 2,632) in the release run, with every case passing.
                        Verilator counts statement blocks, not every source line.
-make tb-rate           All eight rate cases passed in the release run, the ordinary-
-                       overlap column at all four clock-offset corners and the worst
-                       mix among them, with snapshots at the default period and no
+make tb-rate           All nine rate cases passed in the release run, the ordinary-
+                       overlap column at all four clock-offset corners, the worst
+                       mix and rate_error_only, with every snapshot whole and no
                        OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
                        of the core clocks over each data phase.
 make tb-gate           short_frames passed on the synthesized netlist in the release
                        run.
 make tb-icarus         short_frames passed in the release run with no unknown control
                        output.
-make tb-short          All 34 cases passed, six at a time (section 7.2), in
-                       ``.ci/run`` on the release commit, which took 19.6 minutes.
-make test-counters     Passed on seeds 1 to 6, and in CI on seed 1.
-make virtual-ci        Fails on the insertion order check of ``hythe run`` (K37), with
-                       the replies and counters checks passing. With that check
-                       comparing the DISPATCH and INSERT words as two lists, changed by
-                       hand in the installed package, the target passed in 41 and 47 s
-                       with the model built (runs/virtual-board.md).
-make virtual-run       Passed in 713 s with the same change by hand. The last row group
-                       of each run returned TABLE_FULL and the other five OK.
+make virtual-run       Passed in the release run in 720 s. The last row group of each
+                       run returned TABLE_FULL and the other five OK, and both runs
+                       passed every check.
+make tb-short          All 39 cases passed, eight at a time (section 7.2), in
+                       ``.ci/run`` on commit 2e47518, which took 16.8 minutes. The new
+                       mask and snapshot cases took 20 to 33 s each.
+make test-software     128 tests passed in three groups of 12 to 28 s.
+make virtual-ci        Passed in 53 s with the model built, both runs of the short
+                       column passing every check.
+make test-counters     Passed on seeds 1 to 6, and in CI on seed 1, with the four
+                       counter checks failing on their bad inputs.
 =====================  ================================================================
 
 The short cases passed again with the virtual board code compiled into the
