@@ -147,14 +147,34 @@ and more, its longest chain of 256 and its 197,303 lock waits stand out
 against the other banks, whose mean chain length is about 1.1. Every bank
 chain counter equals the model's.
 
-## 4 Runs before the release
+## 4 New cases
+
+Release 1.2 adds the top-level cases below to CI, each with a snapshot period
+of 2^10 core clocks, and rate_error_only to the release (section 3). The wall
+times are those of `.ci/run` on commit 2e47518, eight cases at a time.
+
+| Case | Covers | Core clocks | Wall s |
+|---|---|---:|---:|
+| top_mask_each | ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP masked alone in turn | 15,496 | 23 |
+| top_mask_order | DISPATCH, then INSERT masked, with the order check declared off | 12,533 | 20 |
+| top_mask_change | INSERT masked and enabled four times in mid-dictionary, each write in the clock of an INSERT word, then DATA_PAGE masked | 23,023 | 33 |
+| top_snapshot_timestamp | snapshots with a TIMESTAMP every clock and every second clock, idle and over data pages | 24,364 | 27 |
+| top_mask_error_only | every source but ERROR masked, with snapshots and the last one against the register reads | 14,275 | 22 |
+
+Every idle send at timestamp periods 0 and 1 took 297 consecutive clocks,
+and the sends among data pages at period 1 took 300 clocks. The host unit
+testbench adds the mask and take tests of `doc/verification.rst` section 5.5,
+and the host command its 128 unit tests and `make virtual-ci`, which ran
+bring-up, two runs and a report of a short column in 53 s.
+
+## 5 Runs before the release
 
 The four-seed run of `closure-1.2.md` on the closure fixes alone met every
 clock on every seed. The release netlist adds the source mask and the new
 snapshot take, which `ooc-host.md` timed alone. No run failed between the
 closure run and the release.
 
-## 5 Not checked
+## 6 Not checked
 
 nextpnr prints hold results only for violations, so zero means none was
 reported. The external interfaces are timed by hand in `doc/interface.rst`,
