@@ -653,7 +653,7 @@ send was not seen to fail. A planted fault that leaves the TIMESTAMP in a
 replaced row is first stopped by the assertion on the head flag in
 ``hy_host_trace_merge``, so the row above was run with that flag corrected
 as well.
-=======
+
 5.6 Trace source mask and snapshot sends
 ----------------------------------------
 
@@ -1046,9 +1046,10 @@ cases in the same way into ``build/tb/coverage``, with the coverage model
 built first, and then merges the coverage of every case.
 
 ``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
-the four unit testbenches and synthesis, six jobs at once, so up to six case
-simulations share the machine with five other jobs. ``virtual-ci`` (section 7.4) runs in the same stage, on the model that
-``tb-short`` builds.
+the five unit testbenches, synthesis, the planted faults and the host
+command's tests, six targets at once, and runs its own cases eight at a time
+among them. ``virtual-ci`` (section 7.4) runs in the same stage, on the model
+that ``tb-short`` builds.
 
 7.3 Release runs
 ----------------

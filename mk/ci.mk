@@ -41,7 +41,7 @@ ci-test:
 # Checks
 # =============================================================================
 doc-check:
-	$(PYTHON) tools/doc_check.py
+	$(PYTHON) tools/doc_check.py --self-test
 
 io-budget-check:
 	$(PYTHON) tools/io_budget.py --check

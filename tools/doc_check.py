@@ -2,34 +2,116 @@
 # -----------------------------------------------------------------------------
 # doc_check.py : parses every reStructuredText document
 # -----------------------------------------------------------------------------
-"""Fail on any docutils warning or error in the project's documents."""
+"""Fail on any docutils warning or error in the project's documents, on a
+merge conflict marker, and on a numbered heading that docutils did not take
+as a section title."""
+import argparse
 import io
+import re
 import sys
 from pathlib import Path
 
 import docutils.core
+from docutils import nodes
 
 ROOT = Path(__file__).resolve().parent.parent
 
+CONFLICT = re.compile(r"^(<{7}|>{7}|\|{7})( |$)|^={7}$")
+NUMBERED = re.compile(r"^\d+(\.\d+)* \S")
+RULE = re.compile(r"^([=\-~^\"'`#*+])\1{2,}$")
+
+# Self-test inputs
+GOOD = """\
+=====
+Title
+=====
+
+1 Scope
+=======
+
+A paragraph.
+
+1.1 Part
+--------
+
+Another paragraph.
+"""
+
+# Each bad input, with the words of the finding that must refuse it
+BAD = {
+    "conflict marker": (GOOD.replace("Another paragraph.\n",
+                                     "<<<<<<< ours\nOne.\n=======\nTwo.\n>>>>>>> theirs\n"),
+                        "merge conflict marker"),
+    "swallowed heading": (GOOD.replace("A paragraph.\n\n1.1 Part",
+                                       "A paragraph\nthat ends here.\n1.1 Part"),
+                          "is no section title"),
+}
+
+
+def problems(text, source):
+    stream = io.StringIO()
+    tree = docutils.core.publish_doctree(
+        text, source_path=source,
+        settings_overrides={"warning_stream": stream, "report_level": 2,
+                            "halt_level": 5})
+    found = [stream.getvalue().rstrip()] if stream.getvalue() else []
+    titles = {title.astext().strip()
+              for title in tree.findall(lambda node: isinstance(node, (nodes.title, nodes.subtitle)))}
+    lines = text.splitlines()
+
+    # Conflict markers
+    for number, line in enumerate(lines, 1):
+        previous = lines[number - 2] if number > 1 else ""
+        if CONFLICT.match(line) and not (line == "=" * 7 and 0 < len(previous.strip()) <= 7):
+            found.append(f"{source}:{number}: merge conflict marker {line.split()[0]!r}")
+
+    # Numbered headings that docutils took as text
+    for number, line in enumerate(lines[:-1], 1):
+        underline = lines[number]
+        if NUMBERED.match(line) and RULE.match(underline) and len(underline) >= len(line.rstrip()):
+            if line.strip() not in titles:
+                found.append(f"{source}:{number}: heading {line.strip()!r} is no section title")
+    return found
+
+
+def self_test():
+    passed = failed = 0
+    if problems(GOOD, "good.rst"):
+        print("self-test: the good document was refused")
+        failed += 1
+    else:
+        passed += 1
+    for name, (text, finding) in BAD.items():
+        found = [line for line in problems(text, f"{name}.rst") if finding in line]
+        if found:
+            print(f"self-test: {name} refused: {found[0].splitlines()[0]}")
+            passed += 1
+        else:
+            print(f"self-test: {name} was accepted")
+            failed += 1
+    return passed, failed
+
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--self-test", action="store_true",
+                        help="run the checks on built-in good and bad inputs first")
+    args = parser.parse_args()
+
+    passed, failed = self_test() if args.self_test else (0, 0)
     paths = sorted(ROOT.glob("doc/*.rst")) + sorted(ROOT.glob("*.rst")) + \
         sorted(ROOT.glob("model/*.rst"))
     if not paths:
         print("no documents found")
-        print("0 passed, 1 failed")
-        return 1
-    failed = 0
+        failed += 1
     for path in paths:
-        stream = io.StringIO()
-        docutils.core.publish_doctree(
-            path.read_text(), source_path=str(path.relative_to(ROOT)),
-            settings_overrides={"warning_stream": stream, "report_level": 2,
-                                "halt_level": 5})
-        if stream.getvalue():
+        found = problems(path.read_text(), str(path.relative_to(ROOT)))
+        if found:
             failed += 1
-            print(stream.getvalue().rstrip())
-    print(f"{len(paths) - failed} passed, {failed} failed")
+            print("\n".join(found))
+        else:
+            passed += 1
+    print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
 
