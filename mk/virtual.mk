@@ -13,7 +13,7 @@ PPM1          ?= 0
 # values share a bucket keeps its reply back for minutes of wall time.
 VIRTUAL_TIMEOUT := 1200
 
-.PHONY: virtual-board virtual-ci virtual-run
+.PHONY: virtual-board virtual-ci virtual-run test-virtual-frames
 
 # =============================================================================
 # Interactive board
@@ -66,3 +66,30 @@ virtual-run: tb-build software-install
 	     --allow-status TABLE_FULL --expect-status TABLE_FULL \
 	&& echo "virtual-run: passed in $$(( $$(date +%s) - start )) s" \
 	&& echo "virtual-run: report in $(VIRTUAL_RUN)/report/report.txt"
+
+# =============================================================================
+# NIC checks of the virtual board (CI)
+# =============================================================================
+# The socket code is linked as the testbench links it, without Verilator. The
+# second run expects the frame with a flipped FCS bit to be delivered and must
+# fail on it, so a harness that stops comparing is caught.
+VIRTUAL_FRAMES     := $(VIRTUAL_DIR)/frames
+VIRTUAL_FRAMES_SRC := tb/unit/virtual_board/tb_virtual_frames.c tb/top/virtual_board_dpi.c
+VIRTUAL_FRAMES_BIN := $(VIRTUAL_FRAMES)/tb_virtual_frames
+
+$(VIRTUAL_FRAMES_BIN): $(VIRTUAL_FRAMES_SRC) mk/virtual.mk
+	mkdir -p $(VIRTUAL_FRAMES)
+	$(CC) -std=gnu11 -O2 -Wall -Wextra -o $@ $(VIRTUAL_FRAMES_SRC)
+
+test-virtual-frames: $(VIRTUAL_FRAMES_BIN)
+	timeout 30 $< $(VIRTUAL_FRAMES)/virtual_board.json > $(VIRTUAL_FRAMES)/test.log 2>&1; \
+	  status=$$?; cat $(VIRTUAL_FRAMES)/test.log; \
+	  test $$status -eq 0 && grep -q '^PASS tb_virtual_frames' $(VIRTUAL_FRAMES)/test.log \
+	  && ! grep -q '^FAIL' $(VIRTUAL_FRAMES)/test.log
+	timeout 30 $< $(VIRTUAL_FRAMES)/selfcheck.json --wrong-expected \
+	  > $(VIRTUAL_FRAMES)/selfcheck.log 2>&1; \
+	  status=$$?; grep -m 2 '^FAIL' $(VIRTUAL_FRAMES)/selfcheck.log; \
+	  test $$status -eq 1 \
+	  && grep -q '^FAIL fcs_bit_flipped: not sent, .* fcs check, expected delivered' \
+	       $(VIRTUAL_FRAMES)/selfcheck.log \
+	  && ! grep -q '^PASS' $(VIRTUAL_FRAMES)/selfcheck.log
