@@ -60,6 +60,8 @@ tb/top/tb_virtual_board.svh       virtual board mode of ``tb_top``
 tb/top/tb_virtual_phy.svh         UDP socket of a PHY model in that mode
 tb/top/tb_virtual_bridge.svh      bridge socket of the bridge model in that mode
 tb/top/virtual_board_dpi.c        sockets, framing and the NIC checks of the virtual board
+tb/unit/virtual_board/            NIC checks of the virtual board, frame by frame, without
+tb_virtual_frames.c               Verilator (section 2.5)
 tools/run_case.py                 build, run, time-out and model comparison of one case
 tools/virtual_board.py            virtual board launcher, its board file and run folder checks
 tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mid``
@@ -223,7 +225,7 @@ checks of the PHY model (section 2.1). It is then checked as the host's NIC
 and stack would check it, in the order below, and its UDP payload, cut at the
 UDP length, is sent to ``listen_on`` from the ``send_to`` socket. A frame
 that fails is dropped, counted by reason and reported in one line
-beginning ``virtual board:``.
+beginning ``virtual board:`` that names the check.
 
 ==================  ==============================================================
 Check               Condition
@@ -232,11 +234,11 @@ length              64 to 1,518 bytes with the FCS
 fcs                 FCS correct
 destination_mac     equal to host_mac
 type                0x0800
-ipv4_header         version 4, header checksum correct, not fragmented, protocol
-                    17, IPv4 length within the frame
+ipv4_header         version 4, IHL 5 or more, header checksum correct, not
+                    fragmented, protocol 17, IPv4 length within the frame
 destination_ip      equal to host_ip
-udp                 destination port equal to host_udp, UDP length within the
-                    IPv4 length
+udp                 destination port equal to host_udp, UDP length 8 or more and
+                    within the IPv4 length
 ==================  ==============================================================
 
 The bridge socket carries 32-bit words, least significant byte first, in
@@ -267,6 +269,83 @@ ports               for each port the datagrams in, the frames out and the drops
                     by check
 dropped             drops of both ports
 ==================  ==============================================================
+
+2.5 Virtual board NIC checks
+----------------------------
+
+``make test-virtual-frames`` sends frames into the NIC checks of section 2.4
+without Verilator. The C harness ``tb/unit/virtual_board/tb_virtual_frames.c``
+is linked with ``virtual_board_dpi.c`` as the model links it and calls the
+same functions as the testbench. It opens port 1 with the addresses of the
+board file of section 7.4, a ``listen_on`` socket of its own on 127.0.0.1
+and a ``send_to`` socket on a free loopback port. In the model, a frame of
+bad length or FCS is stopped by the PHY model (section 2.1) and counted as a
+testbench error, so the length and fcs checks are reached only from this
+harness.
+
+Every frame is a data page reply in the frame format of the External
+Interface (section 3.1), from the local to the host endpoint, with one field
+changed. The IPv4 header checksum and the FCS are then recomputed unless they
+are that field, so each bad frame fails one check only. A frame that must be
+delivered must be sent without any line printed, and its payload, cut at the
+UDP length, must arrive unchanged from the ``send_to`` socket within 2 s. A
+frame that must be dropped must not be sent and must print one line that
+names its check. A good reply is then sent, and it must be the next datagram
+to arrive, which shows without a wait that the bad frame delivered nothing.
+The frames and the result that each must give are listed below.
+
+======================  ==================================================  ================
+Frame                   Change from a good reply                            Result
+======================  ==================================================  ================
+reply                   none, 40-byte payload, 86 bytes                     delivered
+reply_padded_to_64      16-byte payload, padded to 64 bytes                 16 bytes
+                                                                            delivered
+reply_of_1518           1,472-byte payload, 1,518 bytes                     delivered
+ipv4_options            IHL 6 with three NOP options and an end of list     delivered
+udp_short_of_ipv4       UDP length 4 below the IPv4 length                  36 of 40 bytes
+                                                                            delivered
+frame_of_63             padded to 63 bytes                                  length
+frame_of_1519           the 1,518-byte reply with one byte more after the   length
+                        IPv4 datagram
+fcs_bit_flipped         bit 0 of the first FCS byte inverted                fcs
+mac_other               bit 7 of the last destination MAC byte inverted     destination_mac
+type_ipv6               EtherType 0x86DD                                    type
+ipv4_version_6          version 6                                           ipv4_header
+ipv4_ihl_4              IHL 4, header checksum over the 16 bytes stated     ipv4_header
+ipv4_length_past_frame  IPv4 total length one byte beyond the frame         ipv4_header
+ipv4_more_fragments     MF set beside DF                                    ipv4_header
+ipv4_fragment_offset    fragment offset 1 beside DF                         ipv4_header
+ipv4_protocol_6         protocol 6                                          ipv4_header
+ipv4_checksum           bit 0 of the header checksum inverted               ipv4_header
+ip_other                destination IP with bit 0 inverted                  destination_ip
+udp_port_other          destination port with bit 0 inverted                udp
+udp_length_past_ipv4    UDP length one byte beyond the IPv4 length          udp
+udp_length_7            UDP length 7                                        udp
+datagram_1473           a datagram of 1,473 bytes sent to ``send_to``       datagram_size
+datagram_1472           a datagram of 1,472 bytes sent after it             a frame of 1,518
+                                                                            bytes
+======================  ==================================================  ================
+
+The frame of datagram_1472 must be addressed to the local endpoint, carry the
+datagram and end in a correct FCS. At the end the harness stops the board
+with ``vb_close`` and compares the counts of port 1 in ``virtual_board.json``
+(datagrams in, frames out, drops by check and in total) with its own. It
+prints a line for each frame, a line beginning ``FAIL`` for each fault, and
+ends with ``PASS tb_virtual_frames`` or ``FAIL tb_virtual_frames with N
+errors`` and a non-zero exit status. A socket that cannot be opened fails the
+run, and so does a run longer than 20 s.
+
+The target then runs the harness with ``--wrong-expected``, which expects
+fcs_bit_flipped to be delivered, and fails unless that run exits with status
+1 on the line below.
+
+.. code-block:: text
+
+   FAIL fcs_bit_flipped: not sent, board printed virtual board: port 1 dropped a transmitted frame of 86 bytes, fcs check, expected delivered
+
+The order of the checks is not tested, because every bad frame fails one
+check only. An IPv4 total length below IHL plus 8 is not sent, because
+section 2.4 does not say which check it fails.
 
 3 Case Flow
 ===========
@@ -1030,6 +1109,9 @@ virtual-ci    runs the short column of ``tools/gen_columns.py`` end to end on
               the virtual board with ``hythe`` (section 7.4, CI)
 virtual-run   runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
               on the virtual board and writes its report (section 7.4)
+test-         sends a good frame and one bad frame for each NIC check into the
+virtual-      virtual board's socket code, then once more with one expectation
+frames        wrong, which must fail (section 2.5, CI)
 ============  ==================================================================
 
 7.2 Case runs in CI
@@ -1393,6 +1475,9 @@ make virtual-ci        Passed in 53 s with the model built, both runs of the sho
                        column passing every check.
 make test-counters     Passed on seeds 1 to 6, and in CI on seed 1, with the four
                        counter checks failing on their bad inputs.
+make test-virtual-     Passed on its own in 2 s with the build, every frame of section
+frames                 2.5 giving its result, and the run with one expectation wrong
+                       failed as it must.
 =====================  ================================================================
 
 The short cases passed again with the virtual board code compiled into the
@@ -1400,7 +1485,11 @@ model, four at a time in 6.1 minutes. The virtual board checks were shown to
 fail by hand (runs/virtual-board.md, section 4). A reply sent to a wrong host
 MAC, IP or UDP port and a datagram of 1,473 bytes were each dropped and
 reported, and the launcher failed those sessions. ``check-runs`` failed on
-the run folder whose order check failed.
+the run folder whose order check failed. The harness of section 2.5 was also
+built against 20 scratch copies of ``virtual_board_dpi.c``, each with one
+condition of the transmit checks, the cut at the UDP length, the UDP header
+offset or the datagram size limit removed or changed, and failed on every
+copy at the frame of that condition.
 
 Before the release target was run in full, a run limited to the parts
 tb-icarus, model, tb-rate and coverage (``RELEASE_PARTS``) failed, as it
@@ -1554,8 +1643,6 @@ and the netlist run passes with replies and trace identical to the RTL run.
   each needs a model of its own.
 * Receive errors (RX_ER) inside frames, which the token stream supports but no
   case uses yet.
-* The length, FCS, type and IPv4 header checks of the virtual board, which
-  no frame of the design has failed (K38).
 
 10 Host Software Tests
 ======================
