@@ -88,7 +88,7 @@ test-virtual-frames: $(VIRTUAL_FRAMES_BIN)
 	  && ! grep -q '^FAIL' $(VIRTUAL_FRAMES)/test.log
 	timeout 30 $< $(VIRTUAL_FRAMES)/selfcheck.json --wrong-expected \
 	  > $(VIRTUAL_FRAMES)/selfcheck.log 2>&1; \
-	  status=$$?; grep -m 2 '^FAIL' $(VIRTUAL_FRAMES)/selfcheck.log; \
+	  status=$$?; grep '^FAIL' $(VIRTUAL_FRAMES)/selfcheck.log | head -n 2 | sed 's/^/expected failure: /'; \
 	  test $$status -eq 1 \
 	  && grep -q '^FAIL fcs_bit_flipped: not sent, .* fcs check, expected delivered' \
 	       $(VIRTUAL_FRAMES)/selfcheck.log \
