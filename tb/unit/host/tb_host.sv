@@ -253,6 +253,10 @@ module tb_host;
   // snapshot by a clock, so the comparison of the two runs must fail.
   // +check_fault=quiet silences every trace input and snapshot, so every
   // test that checks that it reached its case must fail.
+  // +check_fault=sparse raises the TIMESTAMP period of the idle send at 2^5
+  // clocks to 2^9, so the clocks logged around the send hold at most one
+  // TIMESTAMP word. +check_fault=reset_idle gives the core reset of the
+  // mid-send test no send and no word in flight, so nothing is lost.
   string       check_fault;
 
   initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";

@@ -255,6 +255,7 @@
     int          replaced_before, replaced, expected_replaced, window_words, window_others;
     bit          before_seen, after_seen;
 
+    if (check_fault == "sparse" && period == 5) period = 9;
     mask = timestamp_masked ? 6'h1F : 6'h3F;
     name = timestamp_masked ? "snapshot, TIMESTAMP masked" : $sformatf("snapshot, timestamp period %0d", period);
     if (mask_write) name = {name, ", mask written"};
@@ -313,7 +314,8 @@
       if (timestamp_masked && (before_seen || after_seen))
         test_fail($sformatf("%s: TIMESTAMP word sent", name));
       if (!timestamp_masked && !(before_seen && after_seen))
-        test_fail($sformatf("%s: no TIMESTAMP word on either side of the send", name));
+        test_fail($sformatf("%s: TIMESTAMP word %s before the send, %s after it", name,
+                            before_seen ? "seen" : "missing", after_seen ? "seen" : "missing"));
       else if (!timestamp_masked && (first_after - last_before) / (longint'(1) << period) - 1 != replaced)
         test_fail($sformatf("%s: TIMESTAMP %h then %h across %0d replaced", name, last_before,
                             first_after, replaced));
@@ -553,12 +555,15 @@
   // Replaced TIMESTAMP words are never produced, so the positions stay exact
   // across a core reset in mid-send.
   task automatic test_snapshot_reset();
-    write_ok(16'h080, trace_control(6'h3F, 0, 1));
+    bit reset_idle;
+
+    reset_idle = check_fault == "reset_idle";
+    write_ok(16'h080, trace_control(6'h3F, 0, reset_idle ? 31 : 1));
     overflow_words = 0;
     trace_percent  = '{100, 100, 50, 20, 10, 10};
-    sources_on     = 1'b1;
+    sources_on     = !reset_idle;
     @(negedge clk_core);
-    queue_snapshot();
+    if (!reset_idle) queue_snapshot();
     repeat (150) @(posedge clk_core);
     if (offer_words.size() == 0) test_fail("snapshot reset: the send ended before the core reset");
     core_reset_start();
