@@ -594,8 +594,11 @@ core reset in a send         period 1, random events, core reset 150 clocks into
 The checks were seen to fail on the bad inputs below. The RTL faults
 were planted one at a time in scratch copies of the tree, each run on seed 1
 with ``+error_limit=100000`` so that the run goes on past its first failures.
-The two ``+check_fault`` runs use the committed testbench on the committed
-RTL. Each line names the first failure of each check that failed.
+The ``+check_fault`` runs use the committed testbench on the committed RTL.
+They are started by hand from the binary that ``make test-host`` builds, the
+``sparse`` and ``reset_idle`` runs with the same seed and limit (for example
+``build/host/sim/Vtb_host +seed=1 +error_limit=100000 +check_fault=sparse``).
+Each line names the first failure of each check that failed.
 
 ==================================================  ================================================================
 Bad input                                           Checks that failed
@@ -637,6 +640,14 @@ replaced TIMESTAMP still in the position count      the readout after the reset 
 TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48e2 then 4a0d across 297 replaced``, the run
                                                     comparison (268 words moved at period 0), ``merge held a word
                                                     back during the runs``, the model, the readout
+no SYNC word after a core reset                     the model from the first clock, ``no word sent with 0 words in
+                                                    the trace FIFO``, the readout, such as ``core reset during a
+                                                    snapshot send: OVERFLOW words count 0, 5 words missing before
+                                                    600000000``, ``register 0081: read 00000000, expected
+                                                    00000001``, ``snapshot reset: no OVERFLOW word``
+``sent`` count held in a core reset                 the readout after nine core resets, such as ``core reset during
+                                                    a snapshot send: OVERFLOW words count 4, 5 words missing before
+                                                    600000000``, and nothing else
 ``+check_fault=compare``, DISPATCH a clock late     ``word 100000005 sent in clock 8 without the snapshot, not with
                                                     it`` and the same word only with it, at both periods
 ``+check_fault=quiet``, no input and no snapshot    every check that a test reached its case: no ECC event lost, too
@@ -644,16 +655,23 @@ TIMESTAMP not loaded while a snapshot is offered    ``TIMESTAMP 48e2 then 4a0d a
                                                     no DISPATCH word left in the merge at the write, no lone
                                                     TIMESTAMP at a full queue, no send in progress at the reset, and
                                                     the take counts of every give-way test
+``+check_fault=sparse``, idle send at period 9      ``snapshot, timestamp period 9: TIMESTAMP word missing before the
+                                                    send, missing after it``, and nothing else
+``+check_fault=reset_idle``, reset with no send     ``snapshot reset: the send ended before the core reset``,
+                                                    ``snapshot reset: no OVERFLOW word``, and nothing else
 ==================================================  ================================================================
 
-The check that a TIMESTAMP word is seen on both sides of an idle send failed
-only on a fault of the testbench while it was written, which logged too few
-clocks before the send. The check for an OVERFLOW word after the reset in a
-send was not seen to fail. A planted fault that leaves the TIMESTAMP in a
-replaced row is first stopped by the assertion on the head flag in
-``hy_host_trace_merge``, so the row above was run with that flag corrected
-as well.
-=======
+The OVERFLOW check after the reset in a send only shows that the reset lost
+words and that a loss was marked. The count is checked by the readout, which
+alone caught the held sent count, because the SYNC word still carried the
+words lost after they had left the merge. Under ``+check_fault=quiet`` the
+TIMESTAMP words still run, so that reset loses some of them and its OVERFLOW
+check passes. ``reset_idle`` also raises the TIMESTAMP period to 2^31 clocks
+until the reset. A planted fault that leaves the TIMESTAMP in a replaced row is first
+stopped by the assertion on the head flag in ``hy_host_trace_merge``, so the
+row of the replaced TIMESTAMP still sent was run with that flag corrected as
+well.
+
 5.6 Trace source mask and snapshot sends
 ----------------------------------------
 
