@@ -100,10 +100,6 @@ K36   Virtual board speed                           weakness    The virtual boar
                                                                 about 30 s, and a row group of values in one bucket minutes. It shows
                                                                 function only. Line rate, PAUSE on a real NIC and the trace drain at speed
                                                                 are not seen on it.
-K38   Virtual board NIC checks not seen to fail     unchecked   The destination MAC, destination IP, UDP port and datagram size checks of the
-                                                                virtual board were seen to drop frames by hand, but its length, FCS, type
-                                                                and IPv4 header checks have not, because the design sent no such frame and
-                                                                no test plants one.
 K39   Backlog at a TIMESTAMP every clock            weakness    At a timestamp period of 0 every clock loads a row, so each word that
                                                                 arrives beside a TIMESTAMP adds one word of backlog that no idle clock
                                                                 removes. Once the queue is full it stays full after the traffic stops. Every
@@ -134,10 +130,6 @@ K42   Thin clk_tx margin on seed 11                 weakness    Seed 11 meets cl
                                                                 (runs/release-1.2.md). The port RTL is unchanged since release 1.1, in which
                                                                 seed 11 reached 152.39 MHz, so the spread is that of placement. The limit is
                                                                 the transmit frame sequencer named in K1.
-K43   Host trace tests not seen to fail             unchecked   Two checks of the trace merge tests of make test-host have not failed on a
-                                                                bad input: the TIMESTAMP seen on both sides of a snapshot sent in an idle
-                                                                trace, and the OVERFLOW word after a core reset in the middle of a send
-                                                                (doc/verification.rst section 5.5).
 K44   Snapshot word ahead of an event word          note        While the trace FIFO is full, or a position word is due after a reset, a
                                                                 snapshot word taken into an empty merge queue is sent first, and an event
                                                                 word of the next clock leaves one clock later than without the snapshot
@@ -170,9 +162,54 @@ K48   Out-of-context margin of the host             target      The host alone m
                                                                 limits are the full compare of the readout FIFO and its block RAM output
                                                                 into the parser. In the full design of release 1.2 clk_sram and clk_usb keep
                                                                 27 % and 14 % or more on every seed (runs/release-1.2.md).
+K49   Reach of the host trace tests                 weakness    The OVERFLOW check after a core reset in a snapshot send shows that a loss
+                                                                was marked, not its count, which only the readout checks
+                                                                (doc/verification.rst section 5.5). The checks that a core reset with a
+                                                                source masked gives an OVERFLOW word run while the overload load is set, so
+                                                                the overload alone produces that word. Under +check_fault=quiet the
+                                                                TIMESTAMP words keep running, so some checks that a test reached its case
+                                                                still pass there. The sparse fault left no TIMESTAMP on either side of the
+                                                                send, so a send with one side missing was not produced. The testbench itself
+                                                                is built without lint warnings, and the simulator exits with status 0 on a
+                                                                failed test, so make test-host judges the run by its TEST PASSED line.
+K50   Frame checks the virtual board lacks          note        The virtual board does not check the UDP checksum, the source MAC, IP or
+                                                                port, and drops a broadcast destination MAC. An IPv4 total length below the
+                                                                header length plus eight counts as an ipv4_header drop, which no test sends
+                                                                because doc/verification.rst section 2.4 does not say which check it fails.
+                                                                The design sends a zero UDP checksum and its own source, so none of these is
+                                                                met by its frames. The length and FCS drop paths are reached only from make
+                                                                test-virtual-frames, because the PHY model stops such a frame first.
 ====  ============================================  ==========  ============================================================================
 
-2 Closed at Release 1.2
+
+2 Closed after Release 1.2
+==========================
+
+The items below were open at release 1.2 and were settled by the test that is
+named beside each. None of them changed the RTL.
+
+====  ============================================  ==========  ============================================================================
+ID    Item                                          Kind        Settled by
+====  ============================================  ==========  ============================================================================
+K38   Virtual board NIC checks not seen to fail     unchecked   make test-virtual-frames, in CI, links the board's socket code into a C
+                                                                harness without Verilator and sends five good frames, each delivered with
+                                                                its payload, and sixteen frames bad in one field each: length (63 and 1,519
+                                                                bytes), FCS, destination MAC, type, the IPv4 version, header length, total
+                                                                length, fragment offset, MF bit, protocol and checksum, the destination IP
+                                                                and three UDP faults, each dropped by its own check with nothing delivered.
+                                                                A 1,473-byte datagram is dropped and a 1,472-byte one framed. A run with one
+                                                                expectation wrong must fail (doc/verification.rst section 2.5).
+K43   Host trace tests not seen to fail             unchecked   +check_fault=sparse of make test-host, which moves the idle send to a
+                                                                TIMESTAMP period of 2^9, fails the check for a TIMESTAMP on both sides of an
+                                                                idle send. +check_fault=reset_idle, the core reset of the send test with no
+                                                                send in progress, fails the check for an OVERFLOW word after a reset in a
+                                                                send, which also failed on a scratch copy of the merge that sent no SYNC
+                                                                word after a core reset (doc/verification.rst section 5.5). The fault runs
+                                                                were run by hand and are not part of CI. K49 lists what these checks do not
+                                                                show.
+====  ============================================  ==========  ============================================================================
+
+3 Closed at Release 1.2
 =======================
 
 The items below were open at release 1.1 or were found during the work on
@@ -209,7 +246,7 @@ K37   Insertion order check of hythe                failing     hythe compares t
                                                                 virtual-run passed both runs of the release column (runs/release-1.2.md).
 ====  ============================================  ==========  ============================================================================
 
-3 Closed at Release 1.1
+4 Closed at Release 1.1
 =======================
 
 The items below were open at release 1.0 and were settled by the run or test
@@ -235,7 +272,7 @@ K29   Unknown trace state in the four-state run     failing     Since the SNAPSH
                                                                 unknown arriving bit that the probe found was not traced further.
 ====  ============================================  ==========  ============================================================================
 
-4 Closed at Release 1.0
+5 Closed at Release 1.0
 =======================
 
 The items below were open before release 1.0 and were settled by the run or
