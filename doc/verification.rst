@@ -1100,7 +1100,8 @@ Target        Action
 ============  ==================================================================
 tb-build      builds the Verilator model of the current RTL
 tb-lock       runs lane_split alone, the top-level target of the directed fault
-              D002
+              D002, on a model built without the directed scenarios
+              (``TB_NO_SCENARIOS``)
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, eight at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
@@ -1405,7 +1406,12 @@ Verilator build of the copy, with ``walk of bucket ... started while its
 bucket was locked``. ``tools/mutants.py`` was shown to fail a directed row
 whose replacement leaves the line unchanged (survived), a row whose
 replacement is a syntax error (the target failed
-without the expected text) and a missing directed table.
+without the expected text) and a missing directed table. The full model took 12 minutes of that build
+by release 1.2, and in a CI run of commit 645bb81 that shared the machine
+with five other build and routing jobs the check of D002 passed its 900 s
+limit. ``tb-lock`` therefore builds a model without the directed scenarios,
+which holds the same RTL, checkers and bank scoreboard, and ``tools/mutants.py
+directed --only D002`` then caught D002 in 55 s.
 
 8.4 Planted host faults
 -----------------------

@@ -53,11 +53,14 @@ tb-short: tb-build tb-directed
 	@test "$$(cat $(TB_BUILD)/short/failed_count)" = 0
 
 # One case of duplicates split across the lanes, whose equal values wait on
-# each other's bucket locks. The planted fault D002 is run against it.
+# each other's bucket locks. The planted fault D002 is run against it. The
+# case needs no directed scenario, so its model leaves them out and builds in
+# under a minute instead of the twelve of the full model.
 TB_LOCK_CASE := tests/cases/lane_split
 
-tb-lock: tb-build
-	$(TB_RUN) $(TB_LOCK_CASE) --dump $(TB_BUILD)/lock --wall $(TB_SHORT_WALL)
+tb-lock:
+	$(TB_RUN) $(TB_LOCK_CASE) --dump $(TB_BUILD)/lock --wall $(TB_SHORT_WALL) \
+	  --define TB_NO_SCENARIOS
 
 # =============================================================================
 # Full-length runs, outside CI

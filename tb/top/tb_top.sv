@@ -582,11 +582,17 @@ module tb_top;
   // ===========================================================================
   // Directed scenarios
   // ===========================================================================
-`ifndef TB_NO_INTERNALS
+`ifdef TB_NO_INTERNALS
+`define TB_SCENARIOS_LEFT_OUT
+`endif
+`ifdef TB_NO_SCENARIOS
+`define TB_SCENARIOS_LEFT_OUT
+`endif
+`ifndef TB_SCENARIOS_LEFT_OUT
 `include "tb_scenarios.svh"
 `else
   task automatic run_scenario();
-    if (scenario != "none") fail($sformatf("scenario %s needs the design internals", scenario));
+    if (scenario != "none") fail($sformatf("scenario %s is not built into this model", scenario));
   endtask
 
   task automatic power_on_no_rxc();
