@@ -13,6 +13,20 @@
     return {10'h0, mask, 16'h0} | periods;
   endfunction
 
+  // +mask_fault=NAME spoils one scenario, so that the check that it exists for
+  // can be seen to fail. segment writes each mask of top_mask_each and
+  // top_mask_order after the traffic of its segment, change makes the INSERT
+  // writes of top_mask_change once all traffic has ended, and period raises
+  // both idle TIMESTAMP periods of top_snapshot_timestamp by one.
+  string mask_fault;
+
+  initial begin
+    if (!$value$plusargs("mask_fault=%s", mask_fault)) mask_fault = "none";
+    if (mask_fault != "none" && mask_fault != "segment" && mask_fault != "change"
+        && mask_fault != "period")
+      fail($sformatf("unknown mask fault %s", mask_fault));
+  end
+
   // ===========================================================================
   // One source after another
   // ===========================================================================
@@ -23,10 +37,18 @@
     foreach (masks[segment]) begin
       wait (holding == 2'b11);
       if (segment > 0) check_segment(segment - 1, masks[segment - 1], met_before);
+
+      if (mask_fault == "segment") begin
+        release_streams();
+        wait (holding != 2'b11);
+        wait (holding == 2'b11);
+      end
       met_before = masked_words;
       write_ok(REG_TRACE_CONTROL, trace_control(masks[segment], periods));
-      release_streams();
-      wait (holding != 2'b11);
+      if (mask_fault != "segment") begin
+        release_streams();
+        wait (holding != 2'b11);
+      end
     end
     wait (holding == 2'b11);
     check_segment(masks.size() - 1, masks[masks.size() - 1], met_before);
@@ -59,17 +81,23 @@
   // ===========================================================================
   // INSERT words reach the merge in most clocks of a dictionary at line rate,
   // so some of the writes that toggle the INSERT bit fall in the clock of one.
-  task automatic scenario_mask_change();
-    longint inserts, pages;
-    wait (marker[0] >= 1);
-    inserts = produced_words[1];
-    wait (produced_words[1] >= inserts + 200);
+  task automatic toggle_insert();
     for (int round = 0; round < 4; round++) begin
       write_ok(REG_TRACE_CONTROL, trace_control(6'h3D, MASK_PERIODS));
       write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, MASK_PERIODS));
     end
     if (write_clock_kept == 0) fail("no INSERT word reached the merge in the clock of a mask write");
     if (write_clock_dropped == 0) fail("no INSERT word reached the merge in the clock of an enable");
+  endtask
+
+  task automatic scenario_mask_change();
+    longint inserts, pages;
+    if (mask_fault != "change") begin
+      wait (marker[0] >= 1);
+      inserts = produced_words[1];
+      wait (produced_words[1] >= inserts + 200);
+      toggle_insert();
+    end
 
     wait (marker[0] >= 2);
     pages = masked_words[3];
@@ -80,6 +108,7 @@
     // A send still running when the trace is disabled at the end of the run
     // stops short, so the default period comes back before then.
     wait (stream_done == 2'b11);
+    if (mask_fault == "change") toggle_insert();
     write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
   endtask
 
@@ -117,7 +146,8 @@
                             input int high);
     int     first;
     longint replaced;
-    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00 | 32'(period)));
+    write_ok(REG_TRACE_CONTROL,
+             trace_control(6'h3F, 32'h0A00 | 32'(period) + 32'(mask_fault == "period")));
     wait_sends(what, 1, first);
     replaced = timestamps_replaced;
     wait_sends(what, 3, first);
