@@ -653,7 +653,7 @@ send was not seen to fail. A planted fault that leaves the TIMESTAMP in a
 replaced row is first stopped by the assertion on the head flag in
 ``hy_host_trace_merge``, so the row above was run with that flag corrected
 as well.
-=======
+
 5.6 Trace source mask and snapshot sends
 ----------------------------------------
 
