@@ -685,6 +685,43 @@ the number of words of other types inside it, and a send that is cut short
 is counted as broken. The least, mean and most spans are written to
 ``trace_count.json``, and a rate run also writes them to ``rate.json``.
 
+Three checks of the mask and snapshot scenarios (section 6.1) show that a
+case met the condition that it tests. In top_mask_each and top_mask_order
+every source that a segment masks must meet its mask in that segment. In
+top_mask_change at least one write must fall in the clock of an INSERT word
+each way, and in top_snapshot_timestamp the idle sends must replace the
+number of TIMESTAMP words set for their period. The plusarg ``+mask_fault``
+of the testbench spoils one of these scenarios, so that its check can be seen
+to fail, and a name that it does not know fails the run. A fault run takes
+the committed RTL and case, for example ``tools/run_case.py
+tests/cases/top_mask_change --plusarg mask_fault=change``.
+
+Each fault was run once and failed as given below, and the same cases passed
+without it. The lines are those of the simulation log, which begin with
+``ERROR tb:`` and end with the simulated time.
+
+======================  ========================================  ==========================================
+Case                    ``+mask_fault``                           Lines of the failed checks
+======================  ========================================  ==========================================
+top_mask_each           ``segment``, each mask written once the   ``segment 0 under mask 3b: no ROW_GROUP
+                        traffic of its segment has ended          word met the mask``, and the same for
+                                                                  DATA_PAGE, ERROR and TIMESTAMP in
+                                                                  segments 1 to 3 (4 errors)
+top_mask_order          ``segment``                               ``segment 0 under mask 3e: no DISPATCH
+                                                                  word met the mask``, ``segment 1 under
+                                                                  mask 3d: no INSERT word met the mask``
+top_mask_change         ``change``, the eight INSERT writes made  ``no INSERT word reached the merge in the
+                        once all traffic has ended                clock of a mask write``, ``no INSERT word
+                                                                  reached the merge in the clock of an
+                                                                  enable``
+top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP every clock: 444 TIMESTAMP
+                        one higher                                words replaced over three snapshots,
+                                                                  expected 891 to 891``, ``TIMESTAMP every
+                                                                  second clock: 222 TIMESTAMP words
+                                                                  replaced over three snapshots, expected
+                                                                  444 to 447``
+======================  ========================================  ==========================================
+
 6 Cases and Scenarios
 =====================
 
