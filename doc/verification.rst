@@ -1573,7 +1573,13 @@ with OE_N low, RD_N without OE_N a clock before, a Gray step of two counts, a
 read of an unwritten slot, a reply with a wrong FCS), and each counted it.
 ``tools/run_case.py`` failed on an unparsable ``.frames`` line, on a
 ``meta.json`` without ``ppm``, on a simulated time-out and on missing coverage
-data, and ``tb/gen_directed.py --check`` failed on an edited case file.
+data, and ``tb/gen_directed.py --check`` failed on an edited case file. It
+also fails on a file in a case folder that the generator does not write, on a
+folder that names the generator but is no longer written by it, and when no
+case is generated, and ``make cases-check`` fails on a folder that names
+``tools/gen_cases.py`` but is not written by it. Each of these was seen to
+fail once on such a folder or, for the empty set, on a generator with its
+case list emptied.
 
 The PAUSE and MDIO checks were shown to fail in scratch copies of the
 testbench, each with the faults below, and both cases then failed. The

@@ -28,6 +28,13 @@ cases-check:
 	@set -e; test -n "$$(ls $(MODEL_BUILD)/cases-check)"; \
 	for name in $$(ls $(MODEL_BUILD)/cases-check); do \
 	  diff -r -q $(MODEL_BUILD)/cases-check/$$name $(CASES_DIR)/$$name; \
+	done; \
+	for meta in $(CASES_DIR)/*/meta.json; do \
+	  name=$$(basename $$(dirname $$meta)); \
+	  if grep -q '"generator": "tools/gen_cases.py"' $$meta \
+	     && ! test -d $(MODEL_BUILD)/cases-check/$$name; then \
+	    echo "cases-check: $$name names tools/gen_cases.py but is not written by it"; exit 1; \
+	  fi; \
 	done
 
 # Full-length rate cases stay in the build folder because of their size.

@@ -291,15 +291,36 @@ def main():
         return 0
 
     stale = 0
+    made = set()
     with tempfile.TemporaryDirectory() as scratch:
         for case in all_cases():
-            case.write(Path(scratch) / case.name)
-            for name in ("port0.frames", "port1.frames", "meta.json"):
-                fresh = (Path(scratch) / case.name / name).read_text()
-                committed = Path(args.out) / case.name / name
-                if not committed.exists() or committed.read_text() != fresh:
+            made.add(case.name)
+            fresh_folder = Path(scratch) / case.name
+            committed_folder = Path(args.out) / case.name
+            case.write(fresh_folder)
+            names = {path.name for path in fresh_folder.iterdir()}
+            if committed_folder.is_dir():
+                names |= {path.name for path in committed_folder.iterdir()}
+            for name in sorted(names):
+                fresh = fresh_folder / name
+                committed = committed_folder / name
+                if not fresh.exists():
+                    print(f"gen_directed: {case.name}/{name} is not written by the generator")
+                    stale += 1
+                elif not committed.exists() or committed.read_bytes() != fresh.read_bytes():
                     print(f"gen_directed: {case.name}/{name} is stale or missing")
                     stale += 1
+
+    # Folders that name this generator but are no longer written by it
+    for meta in sorted(Path(args.out).glob("*/meta.json")):
+        if meta.parent.name not in made and json.loads(meta.read_text()).get("generator") == GENERATOR:
+            print(f"gen_directed: {meta.parent.name} names the generator but is not written by it")
+            stale += 1
+
+    if not made:
+        print("gen_directed: no case was generated")
+        stale += 1
+    print(f"gen_directed: {len(made)} cases checked, {stale} differences")
     return 1 if stale else 0
 
 
