@@ -113,11 +113,6 @@ K39   Backlog at a TIMESTAMP every clock            weakness    At a timestamp p
                                                                 the queue, which was not run. The scratch case and its scenario were not
                                                                 kept, because the checker fails a trace with OVERFLOW words outside a core
                                                                 reset.
-K40   Mask scenario checks not seen to fail         unchecked   Three checks of the mask scenarios have not failed on a bad input: a segment
-                                                                in which a masked source met no word, no mask write in the clock of an
-                                                                INSERT word in top_mask_change, and the count of TIMESTAMP words replaced
-                                                                during an idle send. On the RTL from before the mask no send was whole, so
-                                                                the last of these did not run.
 K41   Snapshot send at line-rate dictionaries       note        In top_mask_change, with dictionaries on both ports at line rate and a
                                                                 TIMESTAMP every 256 clocks, the slowest snapshot ended 1,095 clocks after
                                                                 its copy, with 1,025 clocks from its first to its last word, against about
@@ -179,6 +174,17 @@ K50   Frame checks the virtual board lacks          note        The virtual boar
                                                                 The design sends a zero UDP checksum and its own source, so none of these is
                                                                 met by its frames. The length and FCS drop paths are reached only from make
                                                                 test-virtual-frames, because the PHY model stops such a frame first.
+K51   Reach of the mask scenario checks             weakness    The write-clock check of top_mask_change needs at least one mask write and
+                                                                one enable in the clock of an INSERT word, not every write. The check that a
+                                                                masked TIMESTAMP met its mask depends on the timer, not on traffic, and
+                                                                failed under +mask_fault=segment only because no TIMESTAMP fell between the
+                                                                late write and the check on seed 801. The count of replaced TIMESTAMP words
+                                                                failed on a scenario fault only, never on an RTL fault of the take rule
+                                                                (doc/verification.rst section 5.6).
+K52   Simple tables with a wrapped first column     note        Several tables of the documents wrap the text of their first column onto a
+                                                                second line, which reStructuredText reads as a new row, so the row is shown
+                                                                split in a rendered document though its text is whole. The document check
+                                                                does not look for this.
 ====  ============================================  ==========  ============================================================================
 
 
@@ -199,6 +205,14 @@ K38   Virtual board NIC checks not seen to fail     unchecked   make test-virtua
                                                                 and three UDP faults, each dropped by its own check with nothing delivered.
                                                                 A 1,473-byte datagram is dropped and a 1,472-byte one framed. A run with one
                                                                 expectation wrong must fail (doc/verification.rst section 2.5).
+K40   Mask scenario checks not seen to fail         unchecked   Each of the three checks failed once on the committed RTL and cases under
+                                                                the testbench plusarg +mask_fault, and the same cases pass without it:
+                                                                segment (each mask written once its segment's traffic has ended) in
+                                                                top_mask_each and top_mask_order, change (the INSERT mask writes of
+                                                                top_mask_change made after all traffic) and period (the idle TIMESTAMP
+                                                                periods of top_snapshot_timestamp one higher). The fault runs were run by
+                                                                hand (doc/verification.rst section 5.6). K51 lists what these checks do not
+                                                                show.
 K43   Host trace tests not seen to fail             unchecked   +check_fault=sparse of make test-host, which moves the idle send to a
                                                                 TIMESTAMP period of 2^9, fails the check for a TIMESTAMP on both sides of an
                                                                 idle send. +check_fault=reset_idle, the core reset of the send test with no
