@@ -2,8 +2,11 @@
 // hy_port_gray_cross.sv : Gray-coded count crossing between clocks
 // -----------------------------------------------------------------------------
 
+// With DECODE_REG set, the decoded value is registered once more in the
+// destination clock, so no Gray decode sits in front of the logic that uses it.
 module hy_port_gray_cross #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter bit DECODE_REG = 1'b0
 ) (
   input  logic             source_clk,
   input  logic             source_reset_n,
@@ -29,6 +32,7 @@ module hy_port_gray_cross #(
   // Destination side
   // ===========================================================================
   logic [WIDTH-1:0] dest_gray;
+  logic [WIDTH-1:0] dest_decoded;
 
   hy_sync2 #(.WIDTH(WIDTH)) gray_sync (
     .clk     (dest_clk),
@@ -38,7 +42,15 @@ module hy_port_gray_cross #(
   );
 
   always_comb
-    for (int i = 0; i < WIDTH; i++) dest_value[i] = ^(dest_gray >> i);
+    for (int i = 0; i < WIDTH; i++) dest_decoded[i] = ^(dest_gray >> i);
+
+  if (DECODE_REG) begin : g_decode_reg
+    always_ff @(posedge dest_clk or negedge dest_reset_n)
+      if (!dest_reset_n) dest_value <= '0;
+      else               dest_value <= dest_decoded;
+  end else begin : g_decode_comb
+    assign dest_value = dest_decoded;
+  end
 
   // ===========================================================================
   // Checks

@@ -55,11 +55,16 @@ module hy_port_rx_mac (
   logic [7:0] in_byte;
   logic       in_dv;
   logic       in_er;
+  logic       in_preamble;
+  logic       in_delimiter;
 
+  // preamble and delimiter bytes are decoded before the input register
   always_ff @(posedge clk) begin
-    in_byte <= rx_byte;
-    in_dv   <= rx_dv;
-    in_er   <= rx_er;
+    in_byte      <= rx_byte;
+    in_dv        <= rx_dv;
+    in_er        <= rx_er;
+    in_preamble  <= rx_byte == 8'h55;
+    in_delimiter <= rx_byte == 8'hD5;
   end
 
   // ===========================================================================
@@ -270,6 +275,14 @@ module hy_port_rx_mac (
                                           byte_count == 11'd16, byte_count == 11'd15};
     end
 
+  // byte count at the frame limit, one clock ahead of the count
+  logic at_limit;
+
+  always_ff @(posedge clk or negedge mac_reset_n)
+    if (!mac_reset_n)                 at_limit <= 1'b0;
+    else if (state == IDLE)           at_limit <= 1'b0;
+    else if (byte_taken && !at_limit) at_limit <= byte_count == 11'(MAX_FRAME_BYTES - 1);
+
   // ===========================================================================
   // Parser
   // ===========================================================================
@@ -321,7 +334,7 @@ module hy_port_rx_mac (
           lane            <= '0;
           if (in_dv) begin
             if (!enable)               state <= WAIT_IDLE;
-            else if (in_byte == 8'h55) begin
+            else if (in_preamble) begin
               state          <= PREAMBLE;
               preamble_count <= 4'd1;
             end else begin
@@ -335,9 +348,9 @@ module hy_port_rx_mac (
           if (!in_dv) begin
             state      <= DISCARD;
             header_bad <= 1'b1;
-          end else if (in_byte == 8'h55 && preamble_count < 4'd7) begin
+          end else if (in_preamble && preamble_count < 4'd7) begin
             preamble_count <= preamble_count + 1'b1;
-          end else if (in_byte == 8'hD5 && preamble_count == 4'd7) begin
+          end else if (in_delimiter && preamble_count == 4'd7) begin
             state <= BODY;
           end else begin
             state      <= DISCARD;
@@ -350,8 +363,8 @@ module hy_port_rx_mac (
           end else begin
             crc <= crc_next;
             if (in_er) error_seen <= 1'b1;
-            if (byte_count == 11'(MAX_FRAME_BYTES)) too_long <= 1'b1;
-            else                                    byte_count <= byte_count + 1'b1;
+            if (at_limit) too_long   <= 1'b1;
+            else          byte_count <= byte_count + 1'b1;
 
             // destination, type and IPv4 fields
             if (mac_window) begin

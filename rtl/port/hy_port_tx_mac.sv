@@ -72,6 +72,8 @@ module hy_port_tx_mac (
   logic [10:0] body_last;
   logic [10:0] payload_end;
   logic [10:0] payload_last;
+  logic [10:0] payload_before;
+  logic [10:0] body_before;
   logic [17:0] source_sum;
   logic [17:0] dest_sum;
   logic [8:0]  words_left;
@@ -100,6 +102,8 @@ module hy_port_tx_mac (
     payload_end  <= payload_length + 11'(HEADER_BYTES);
     payload_last <= payload_end - 1'b1;
     body_last    <= payload_end < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_last;
+    payload_before <= payload_last - 1'b1;
+    body_before    <= body_last - 1'b1;
   end
 
   // ===========================================================================
@@ -107,7 +111,11 @@ module hy_port_tx_mac (
   // ===========================================================================
   // The start conditions are registered, one clock late, to keep the frame
   // start decision shallow.
+  logic quanta_set;
+  logic timer_zero;
   logic reply_waiting;
+
+  assign quanta_set = pause_quanta != '0;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -115,13 +123,42 @@ module hy_port_tx_mac (
       reply_waiting <= 1'b0;
     end else begin
       pause_due     <= ready && enable && state == TX_IDLE
-                    && (pause_request != pause_state
-                        || (pause_state && pause_timer == '0 && pause_quanta != '0));
+                    && (pause_request != pause_state || (pause_state && timer_zero && quanta_set));
       reply_waiting <= ready && enable && state == TX_IDLE && frames_sent != frames_committed;
     end
 
   assign length_index = frames_sent[4:0];
   assign length_read  = state == TX_IDLE;
+
+  // Every state ends on a flag set one clock ahead, from a compare of the
+  // position against the value before the last one.
+  logic state_last;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) state_last <= 1'b0;
+    else          state_last <= (state == TX_PREAMBLE && position[2:0] == 3'd6)
+                             || (state == TX_BODY     && position == body_before)
+                             || (state == TX_FCS      && position[1:0] == 2'd2)
+                             || (state == TX_GAP      && position[3:0] == 4'(GAP_BYTES - 2));
+
+  // body zones, each flag true from its position to the end of the body
+  logic past_fetch_start;
+  logic past_header;
+  logic before_payload_end;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      past_fetch_start   <= 1'b0;
+      past_header        <= 1'b0;
+      before_payload_end <= 1'b0;
+    end else begin
+      past_fetch_start   <= state == TX_BODY && !state_last
+                         && (past_fetch_start || position[5:0] == 6'd37);
+      past_header        <= state == TX_BODY && !state_last
+                         && (past_header || position[5:0] == 6'(HEADER_BYTES - 2));
+      before_payload_end <= state == TX_PREAMBLE
+                         || (before_payload_end && position != payload_before);
+    end
 
   // A payload word is read every fourth byte from position 39, decided one
   // clock ahead, and waits a clock in the block RAM output register before it
@@ -130,11 +167,20 @@ module hy_port_tx_mac (
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) fetch <= 1'b0;
-    else          fetch <= state == TX_BODY && !is_pause && position >= 11'd38
-                        && position[1:0] == 2'd2 && words_left != '0;
+    else          fetch <= past_fetch_start && !is_pause && position[1:0] == 2'd2
+                        && words_left != '0;
 
   assign read_enable  = fetch;
   assign read_address = read_pointer[9:0];
+
+  // pause timer at zero, kept one clock ahead of the count
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      timer_zero <= 1'b1;
+    else if (state == TX_IDLE && pause_due)
+      timer_zero <= !(pause_request && quanta_set);
+    else
+      timer_zero <= timer_zero || pause_timer == 21'd1;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
@@ -155,6 +201,9 @@ module hy_port_tx_mac (
       pause_done <= 1'b0;
       if (pause_timer != '0) pause_timer <= pause_timer - 1'b1;
 
+      if (state == TX_LOAD || state_last) position <= '0;
+      else if (state != TX_IDLE)          position <= position + 1'b1;
+
       case (state)
         TX_IDLE:
           if (pause_due) begin
@@ -173,47 +222,32 @@ module hy_port_tx_mac (
         TX_LOAD: begin
           payload_length <= is_pause ? '0 : length_data;
           words_left     <= is_pause ? '0 : 9'((length_data + 11'd3) >> 2);
-          position       <= '0;
           state          <= TX_PREAMBLE;
         end
 
-        TX_PREAMBLE: begin
-          position <= position + 1'b1;
-          if (position == 11'd7) begin
-            position <= '0;
-            state    <= TX_BODY;
-          end
-        end
+        TX_PREAMBLE:
+          if (state_last) state <= TX_BODY;
 
         TX_BODY: begin
-          position <= position + 1'b1;
           if (fetch) begin
             read_pointer <= read_pointer + 1'b1;
             words_left   <= words_left - 1'b1;
           end
-          if (position == body_last) begin
-            position <= '0;
-            state    <= TX_FCS;
-          end
+          if (state_last) state <= TX_FCS;
         end
 
-        TX_FCS: begin
-          position <= position + 1'b1;
-          if (position == 11'd3) begin
-            position <= '0;
-            state    <= TX_GAP;
+        TX_FCS:
+          if (state_last) begin
+            state <= TX_GAP;
             if (is_pause) pause_done <= 1'b1;
             else begin
               frame_done  <= 1'b1;
               frames_sent <= frames_sent + 1'b1;
             end
           end
-        end
 
-        TX_GAP: begin
-          position <= position + 1'b1;
-          if (position == 11'(GAP_BYTES - 1)) state <= TX_IDLE;
-        end
+        TX_GAP:
+          if (state_last) state <= TX_IDLE;
 
         default:
           state <= TX_IDLE;
@@ -250,7 +284,7 @@ module hy_port_tx_mac (
                          192'h0};
 
   always_ff @(posedge clk) begin
-    header_load <= state == TX_PREAMBLE && position == 11'd6;
+    header_load <= state == TX_PREAMBLE && position[2:0] == 3'd6;
     if (header_load)            header_shift <= is_pause ? pause_header : reply_header;
     else if (state == TX_BODY)  header_shift <= header_shift << 8;
   end
@@ -258,16 +292,13 @@ module hy_port_tx_mac (
   // payload byte 0 sits at position 42, in bits 31:24 of its word
   assign word_lane = position[1:0] ^ 2'd1;
 
-  // The byte source is decided one clock ahead, against thresholds one
-  // below the real ones, so no adder sits in front of the compare.
+  // byte source, one clock ahead
   logic from_header;
   logic from_payload;
 
   always_ff @(posedge clk) begin
-    from_header  <= state == TX_PREAMBLE
-                 || (state == TX_BODY && position < 11'(HEADER_BYTES - 1));
-    from_payload <= !is_pause && state == TX_BODY
-                 && position >= 11'(HEADER_BYTES - 1) && position < payload_last;
+    from_header  <= state == TX_PREAMBLE || (state == TX_BODY && !past_header);
+    from_payload <= !is_pause && past_header && before_payload_end;
   end
 
   always_comb begin
@@ -295,7 +326,7 @@ module hy_port_tx_mac (
       case (state)
         TX_PREAMBLE: begin
           stage_kind <= KIND_PREAMBLE;
-          stage_byte <= position == 11'd7 ? 8'hD5 : 8'h55;
+          stage_byte <= state_last ? 8'hD5 : 8'h55;
         end
         TX_BODY: begin
           stage_kind <= KIND_DATA;

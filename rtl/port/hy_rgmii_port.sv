@@ -304,7 +304,7 @@ module hy_rgmii_port
     .dest_value     (rx_frames_committed_core)
   );
 
-  hy_port_gray_cross #(.WIDTH(11)) rx_pointer_cross (
+  hy_port_gray_cross #(.WIDTH(11), .DECODE_REG(1'b1)) rx_pointer_cross (
     .source_clk     (clk_core),
     .source_reset_n (core_reset_n),
     .source_clear   (!reader_active),
@@ -314,7 +314,7 @@ module hy_rgmii_port
     .dest_value     (rx_read_pointer_line)
   );
 
-  hy_port_gray_cross #(.WIDTH(7)) rx_frames_read_cross (
+  hy_port_gray_cross #(.WIDTH(7), .DECODE_REG(1'b1)) rx_frames_read_cross (
     .source_clk     (clk_core),
     .source_reset_n (core_reset_n),
     .source_clear   (!reader_active),
