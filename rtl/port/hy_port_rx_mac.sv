@@ -392,7 +392,8 @@ module hy_port_rx_mac (
             if (payload_active) begin
               payload_active <= payload_left != 11'd1;
               if (lane == '0) pack <= {in_byte, 56'h0};
-              else            pack[8*(7 - lane) +: 8] <= in_byte;
+              for (int b = 0; b < 7; b++)
+                if (lane == 3'(7 - b)) pack[8*b +: 8] <= in_byte;
               lane         <= lane + 1'b1;
               payload_left <= payload_left - 1'b1;
               word_ready   <= lane == 3'd7 || payload_left == 11'd1;

@@ -199,7 +199,7 @@ module hy_port_tx_mac (
     end else begin
       frame_done <= 1'b0;
       pause_done <= 1'b0;
-      if (pause_timer != '0) pause_timer <= pause_timer - 1'b1;
+      if (!timer_zero) pause_timer <= pause_timer - 1'b1;
 
       if (state == TX_LOAD || state_last) position <= '0;
       else if (state != TX_IDLE)          position <= position + 1'b1;
