@@ -41,8 +41,23 @@ module hy_port_gray_cross #(
     .out     (dest_gray)
   );
 
-  always_comb
-    for (int i = 0; i < WIDTH; i++) dest_decoded[i] = ^(dest_gray >> i);
+  // The decode takes the parity of each group of four bits first and keeps
+  // those nets, because the mapper otherwise shares one XOR chain across all
+  // the bits, which is a LUT level for every two bits of the width.
+  localparam int GROUPS = (WIDTH + 3) / 4;
+
+  (* keep *) logic [GROUPS-1:0] group_parity;
+
+  always_comb begin
+    group_parity = '0;
+    for (int b = 0; b < WIDTH; b++) group_parity[b / 4] ^= dest_gray[b];
+
+    for (int i = 0; i < WIDTH; i++) begin
+      dest_decoded[i] = 1'b0;
+      for (int b = i; b < WIDTH && b < 4 * (i / 4) + 4; b++) dest_decoded[i] ^= dest_gray[b];
+      for (int g = i / 4 + 1; g < GROUPS; g++)               dest_decoded[i] ^= group_parity[g];
+    end
+  end
 
   if (DECODE_REG) begin : g_decode_reg
     always_ff @(posedge dest_clk or negedge dest_reset_n)
