@@ -106,7 +106,7 @@ module hy_port_rx_mac (
   logic [19:0] header_sum;
   logic [10:0] payload_left;
   logic        payload_active;
-  logic [2:0]  lane;
+  logic [7:0]  lane_select;
   logic [63:0] pack;
   logic        word_ready;
   logic [10:0] frame_words;
@@ -305,7 +305,7 @@ module hy_port_rx_mac (
       header_sum      <= '0;
       payload_left    <= '0;
       payload_active  <= 1'b0;
-      lane            <= '0;
+      lane_select     <= 8'h01;
       pack            <= '0;
       word_ready      <= 1'b0;
     end else begin
@@ -331,7 +331,7 @@ module hy_port_rx_mac (
           header_sum      <= '0;
           payload_left    <= '0;
           payload_active  <= 1'b0;
-          lane            <= '0;
+          lane_select     <= 8'h01;
           if (in_dv) begin
             if (!enable)               state <= WAIT_IDLE;
             else if (in_preamble) begin
@@ -391,12 +391,12 @@ module hy_port_rx_mac (
             if (at_field[5]) payload_active <= payload_left != '0 && !short_bad;
             if (payload_active) begin
               payload_active <= payload_left != 11'd1;
-              if (lane == '0) pack <= {in_byte, 56'h0};
+              if (lane_select[0]) pack <= {in_byte, 56'h0};
               for (int b = 0; b < 7; b++)
-                if (lane == 3'(7 - b)) pack[8*b +: 8] <= in_byte;
-              lane         <= lane + 1'b1;
+                if (lane_select[7 - b]) pack[8*b +: 8] <= in_byte;
+              lane_select  <= {lane_select[6:0], lane_select[7]};
               payload_left <= payload_left - 1'b1;
-              word_ready   <= lane == 3'd7 || payload_left == 11'd1;
+              word_ready   <= lane_select[7] || payload_left == 11'd1;
             end
           end
 
@@ -455,6 +455,11 @@ module hy_port_rx_mac (
   // The full flag shows the fill of two clocks earlier, and the last two
   // words of a payload can be written in successive clocks, so the buffer
   // counts as full at 1,022 words and never holds more than 1,023.
+  // The fill rises by one a clock at most, so it can pass the peak only by
+  // reaching the peak plus one, and an equality compare with a second count
+  // (peak_above) takes the place of a magnitude compare.
+  logic [10:0] peak_above;
+
   always_ff @(posedge clk or negedge buffer_reset_n)
     if (!buffer_reset_n) begin
       fill           <= '0;
@@ -463,6 +468,7 @@ module hy_port_rx_mac (
       queue_full     <= 1'b0;
       pause_request  <= 1'b0;
       fill_peak      <= '0;
+      peak_above     <= 11'd1;
     end else begin
       fill           <= commit_pointer + frame_words - read_pointer;
       full           <= fill >= 11'd1022;
@@ -472,7 +478,10 @@ module hy_port_rx_mac (
         pause_request <= 1'b1;
       else if (fill < 11'(PAUSE_OFF_WORDS) && frames_pending < 7'(PAUSE_OFF_FRAMES))
         pause_request <= 1'b0;
-      if (fill > fill_peak) fill_peak <= fill_peak + 1'b1;
+      if (fill == peak_above) begin
+        fill_peak  <= peak_above;
+        peak_above <= peak_above + 1'b1;
+      end
     end
 
 endmodule
