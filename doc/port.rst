@@ -209,8 +209,10 @@ simulation assertion of this.
 Signal                           From        To          Structure
 ===============================  ==========  ==========  ======================================
 receive committed frames (7)     clk_rx      clk_core    Gray, one step a frame
-receive read pointer (11)        clk_core    clk_rx      Gray, one step a word
-receive frames read (7)          clk_core    clk_rx      Gray, one step a frame
+receive read pointer (11)        clk_core    clk_rx      Gray, one step a word, decoded into
+                                                         a register
+receive frames read (7)          clk_core    clk_rx      Gray, one step a frame, decoded into
+                                                         a register
 receive peak fill (11)           clk_rx      clk_core    Gray, rises by one a clock at most
 receive drop counts (4 x 4)      clk_rx      clk_core    Gray, one step an event
 receive buffer, lengths          clk_rx      clk_core    RAM, read only after the count crossed
@@ -229,6 +231,14 @@ transmit sent counts (2 x 4)     clk_tx      clk_core    Gray, one step a frame
 transmit buffer, lengths         clk_core    clk_tx      RAM, read only after the count crossed
 transmit reset, each side        both        both        reset synchronizer and two-flop copy
 ===============================  ==========  ==========  ======================================
+
+The Gray decode of every crossing takes the parity of each group of four bits
+first, so it is at most three LUT levels deep. The receive read pointer and
+frames read are registered after the decode (the DECODE_REG option of
+``hy_port_gray_cross``), so the fill and the pending frame count see a read
+one clk_rx clock later than the synchronizer alone would show it. A late read
+only overstates the fill, so the full flag and the PAUSE marks keep the
+bounds of section 4.
 
 The configuration fields other than enable and reset are used in clk_rx and
 clk_tx without synchronization. A simulation assertion fails when any of them
@@ -342,20 +352,29 @@ results of the committed seed (1) are given below, with the range over seeds
 ==========  ======  =========  ==============  =====================================
 Clock       Target  Fmax       Seeds 1 to 3    Limiting path
 ==========  ======  =========  ==============  =====================================
-clk_rx      167     154.82     154.8 to 176.3  write address and drop flag carries
-clk_tx      167     172.32     160.3 to 185.3  frame sequencer, byte position to a
-                                               clock enable
-clk_core    67      127.60     124.6 to 130.1  decoded receive commit and peak
-                                               crossings into status enables
+clk_rx      167     195.66     195.1 to 202.0  peak count compare, frame length
+                                               compare into the filter flag
+clk_tx      167     206.95     197.0 to 207.0  PAUSE timer compare into its zero
+                                               flag
+clk_core    67      123.46     123.2 to 133.2  decoded receive peak crossing into
+                                               the status enables
 ==========  ======  =========  ==============  =====================================
 
 The transmit buffer is read through the DP16KD output register (the
 OUTPUT_REG option of ``hy_sram_2clk``), which removed the 5.05 ns block RAM
-output from the clk_tx paths. clk_tx misses the target on seed 2 and clk_rx
-on seed 1. Both are logic depth in the MACs, and both clocks meet 125 MHz in
-the full design on every seed (runs/pnr.md).
+output from the clk_tx paths. The frame sequencers keep their decisions a
+clock ahead. Each transmit state ends on a flag set from the position before
+its last byte, and the header, payload and fetch windows of the body are
+flags set the same way, so no position compare sits in front of a state or
+clock enable. The PAUSE timer has a registered zero flag. The receive MAC
+decodes the preamble and delimiter bytes before its input register, flags
+the frame length limit a byte ahead, steps its pack lanes by a one-hot select
+and tracks the peak fill with an equality compare, which is exact because
+the fill rises by one word a clock at most. Every clock meets its target on
+seeds 1 to 3. The full design has not been placed again with this RTL, and
+its last release run (runs/pnr.md) used the earlier MACs.
 
-The unit uses 2,911 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
-1,811 flip-flops and 6 DP16KD, against the estimate of 4,200 LUTs and 6 block
+The unit uses 2,934 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
+1,872 flip-flops and 6 DP16KD, against the estimate of 4,200 LUTs and 6 block
 RAMs a port. The I/O cells, the pin paths and the bit-to-bit skew of the Gray
 buses are not covered by this run.

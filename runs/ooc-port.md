@@ -86,6 +86,21 @@ Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
 | 12  | DP16KD output register on the transmit buffer read            | 154.82 | 172.32 | 127.60   |
 | 12  | same netlist, seed 2                                          | 176.27 | 160.26 | 130.11   |
 | 12  | same netlist, seed 3                                          | 169.03 | 185.32 | 124.55   |
+| 13  | transmit end flags, decoded read pointer registered           | 186.01 | 192.05 | 127.67   |
+| 13  | same netlist, seed 2                                          | 186.01 | 181.62 | 131.35   |
+| 13  | same netlist, seed 3                                          | 189.90 | 182.88 | 134.83   |
+| 14  | PAUSE timer on its zero flag, constant pack lane decode       | 176.80 | 214.55 | 128.12   |
+| 14  | same netlist, seed 2                                          | 187.23 | 213.63 | 126.33   |
+| 14  | same netlist, seed 3                                          | 193.39 | 184.16 | 129.13   |
+| 15  | Gray decode by kept four-bit group parities                   | 172.98 | 211.10 | 124.49   |
+| 15  | same netlist, seed 2                                          | 195.12 | 210.93 | 127.91   |
+| 15  | same netlist, seed 3                                          | 196.46 | 214.82 | 134.70   |
+| 16  | one-hot pack lane select                                      | 207.90 | 212.72 | 131.96   |
+| 16  | same netlist, seed 2                                          | 183.42 | 213.95 | 131.93   |
+| 16  | same netlist, seed 3                                          | 175.78 | 210.26 | 126.73   |
+| 17  | peak fill by an equality compare                              | 195.66 | 206.95 | 123.46   |
+| 17  | same netlist, seed 2                                          | 195.05 | 197.04 | 123.20   |
+| 17  | same netlist, seed 3                                          | 201.98 | 203.71 | 133.17   |
 
 ## Output register of the transmit buffer
 
@@ -131,10 +146,97 @@ The cross-domain paths were reported between 1.09 and 2.02 ns. They start at
 Gray registers, synchronizer inputs and the static configuration, and
 nextpnr does not constrain them.
 
+## Logic depth in the MACs
+
+Run 12 was placed again on seeds 1 to 3 before any change and gave the same
+figures. nextpnr names each cell after a net it drives, so the critical
+paths below were traced to the RTL through the source attributes of the
+netlist.
+
+The clk_tx limit of run 12 was the end of each transmit state. Every state
+compared the 11-bit position with its last value (7, body_last, 3 or 11) and
+chose between zero and the incremented position on the result, which Yosys
+mapped as five chained LUTs ahead of the state and position enables. The
+header, payload and fetch windows were magnitude compares of the position in
+front of their registers, and the PAUSE refresh tested the 21-bit timer for
+zero. Run 13 sets one flag (state_last) a clock ahead from the position
+before the last, against a registered body_last minus one, and the body
+windows become flags set the same way and held to the end of the body. The
+PAUSE timer gets a zero flag kept a clock ahead, and run 14 steps the timer
+on that flag as well. The bytes on the wire and the clock of every output
+are unchanged.
+
+The clk_rx limit of run 12 on seed 1 was the Gray decode of the receive read
+pointer. The decode of 11 bits was a chain of five LUTs, and it fed the fill
+subtraction directly. Run 13 registers the decoded read pointer and frames
+read in clk_rx (DECODE_REG of `hy_port_gray_cross`), so the receive side
+sees a read one clock later. That only overstates the fill and the pending
+frame count, so the full flag at 1,022 words and the PAUSE marks are kept.
+The chain then showed up alone in front of the new register on seed 1 of
+run 13 and on seeds 1 and 3 of run 14 (seven LUTs, up to 5.66 ns), because
+ABC shares one XOR chain across all the bits wherever the path is not its own
+worst. Run 15 takes the parity of each group of four bits first and keeps
+those nets, which makes any decode three levels deep. Run 13 also decodes the
+preamble and delimiter bytes before the input register and flags the
+1,518-byte limit a byte ahead.
+
+The later clk_rx paths were clock enables of the receive MAC. The pack byte
+was chosen by `8*(7 - lane)`, which became a subtraction in front of the 64
+pack enables (seed 2 of run 13). Run 14 decodes the lane against constants,
+and run 16 replaces the lane count by a one-hot select. The peak fill was
+updated by a magnitude compare of fill and peak, a carry chain in front of
+the peak enables (seeds 2 and 3 of run 16, 5.69 ns). The fill rises by one
+word a clock at most, so in run 17 it passes the peak only by equalling a
+second count (peak_above) one above it, and an equality compare takes the
+place of the carry chain.
+
+Each changed MAC was compared clock by clock with its run 12 module in a
+scratch testbench outside the repository, with random frames, faults, PAUSE
+requests and buffer drains, and no output differed. That testbench did
+report differences when a window or limit constant was put one off. The
+group decode was compared with the plain decode over every code of widths 4,
+6, 7 and 11 in the same way. `make test-port` passed after each change.
+
+Run 17 meets every clock on seeds 1 to 3. The worst clk_tx path runs from
+the PAUSE timer through its compare with one into the timer zero flag, and
+the worst clk_rx paths are the peak compare into the peak enables (seed 1),
+the frame length compare with the IPv4 end into the filter flag (seed 2) and
+the write address adder into the block RAM address (seed 3).
+
+```
+Info:   clk-to-q  0.46  0.46 Source rx_mac.peak_above_TRELLIS_FF_Q_4.Q        (seed 1)
+Info: 1.50 ns logic, 3.61 ns routing
+Info: Max frequency for clock   'clk_tx': 206.95 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 195.66 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 123.46 MHz (PASS at 67.00 MHz)
+Info: 1.71 ns logic, 3.37 ns routing                                         (seed 2, clk_tx)
+Info: Max frequency for clock   'clk_tx': 197.04 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 195.05 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 123.20 MHz (PASS at 67.00 MHz)
+Info:   clk-to-q  0.46  0.46 Source rx_buffer.write_address_CCU2C_S1_A0_TRELLIS_FF_Q.Q   (seed 3)
+Info: 1.69 ns logic, 3.26 ns routing
+Info: Max frequency for clock   'clk_tx': 203.71 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 201.98 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 133.17 MHz (PASS at 67.00 MHz)
+```
+
+The worst figures over the three seeds moved as below.
+
+| Clock    | Target | Run 12 | Run 17 |
+|----------|-------:|-------:|-------:|
+| clk_rx   | 167    | 154.82 | 195.05 |
+| clk_tx   | 167    | 160.26 | 197.04 |
+| clk_core | 67     | 124.55 | 123.20 |
+
+Run 17 uses 2,934 TRELLIS_COMB, 1,872 TRELLIS_FF, 18 TRELLIS_RAMW and 6
+DP16KD, which is 23 TRELLIS_COMB and 61 flip-flops more than run 12.
+
 ## Not checked
 
-On run 12, clk_tx misses 167 MHz on seed 2 and clk_rx on seed 1, as above. The I/O cells, the DELAYG setting and the pin paths
-were not timed, and belong to the receive and transmit budgets of the
-interface document. The skew between the bits of each Gray bus was not
-extracted from the routed delays. The RTL changed between the numbered
-runs, and `make test-port` passed before each run from run 2 on.
+The I/O cells, the DELAYG setting and the pin paths were not timed, and
+belong to the receive and transmit budgets of the interface document. The
+skew between the bits of each Gray bus was not extracted from the routed
+delays. The RTL changed between the numbered runs, and `make test-port`
+passed before each run from run 2 on. The full design was not placed again
+with the RTL of runs 13 to 17. The clock-by-clock comparison of the MACs
+is not part of the project's checks.
