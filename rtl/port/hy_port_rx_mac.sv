@@ -275,7 +275,7 @@ module hy_port_rx_mac (
                                           byte_count == 11'd16, byte_count == 11'd15};
     end
 
-  // byte count at the frame limit, one clock ahead of the count
+  // frame limit flag, set from the count of the byte before
   logic at_limit;
 
   always_ff @(posedge clk or negedge mac_reset_n)
@@ -452,14 +452,14 @@ module hy_port_rx_mac (
   // ===========================================================================
   // Level, PAUSE request and peak
   // ===========================================================================
+  // The fill rises by one a clock at most, so it can pass the peak only by
+  // reaching the peak plus one. An equality compare with a second count
+  // (peak_above) therefore takes the place of a magnitude compare.
+  logic [10:0] peak_above;
+
   // The full flag shows the fill of two clocks earlier, and the last two
   // words of a payload can be written in successive clocks, so the buffer
   // counts as full at 1,022 words and never holds more than 1,023.
-  // The fill rises by one a clock at most, so it can pass the peak only by
-  // reaching the peak plus one, and an equality compare with a second count
-  // (peak_above) takes the place of a magnitude compare.
-  logic [10:0] peak_above;
-
   always_ff @(posedge clk or negedge buffer_reset_n)
     if (!buffer_reset_n) begin
       fill           <= '0;

@@ -91,17 +91,17 @@ module hy_port_tx_mac (
   // Configuration is static while the port is enabled, so the constant part
   // of the IPv4 checksum is recomputed every clock without a handshake.
   always_ff @(posedge clk) begin
-    source_sum   <= 18'(local_ip[31:16]) + 18'(local_ip[15:0]) + 18'h4500;
-    dest_sum     <= 18'(host_ip[31:16])  + 18'(host_ip[15:0])  + 18'h8011;
-    static_sum   <= 19'(source_sum) + 19'(dest_sum);
-    ip_total     <= 16'(payload_length) + 16'd28;
-    udp_length   <= 16'(payload_length) + 16'd8;
-    full_sum     <= static_sum + 19'(ip_total);
-    sum_folded   <= 17'(full_sum[15:0]) + 17'(full_sum[18:16]);
-    checksum     <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
-    payload_end  <= payload_length + 11'(HEADER_BYTES);
-    payload_last <= payload_end - 1'b1;
-    body_last    <= payload_end < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_last;
+    source_sum     <= 18'(local_ip[31:16]) + 18'(local_ip[15:0]) + 18'h4500;
+    dest_sum       <= 18'(host_ip[31:16])  + 18'(host_ip[15:0])  + 18'h8011;
+    static_sum     <= 19'(source_sum) + 19'(dest_sum);
+    ip_total       <= 16'(payload_length) + 16'd28;
+    udp_length     <= 16'(payload_length) + 16'd8;
+    full_sum       <= static_sum + 19'(ip_total);
+    sum_folded     <= 17'(full_sum[15:0]) + 17'(full_sum[18:16]);
+    checksum       <= ~(sum_folded[15:0] + 16'(sum_folded[16]));
+    payload_end    <= payload_length + 11'(HEADER_BYTES);
+    payload_last   <= payload_end - 1'b1;
+    body_last      <= payload_end < 11'(MIN_BODY_BYTES) ? 11'(MIN_BODY_BYTES - 1) : payload_last;
     payload_before <= payload_last - 1'b1;
     body_before    <= body_last - 1'b1;
   end

@@ -195,7 +195,8 @@ scratch testbench outside the repository, with random frames, faults, PAUSE
 requests and buffer drains, and no output differed. That testbench did
 report differences when a window or limit constant was put one off. The
 group decode was compared with the plain decode over every code of widths 4,
-6, 7 and 11 in the same way. `make test-port` passed after each change.
+6, 7 and 11 in the same way. `make test-port` passed after each change, and
+`make tb-short` passed all 39 top-level cases on the RTL of run 17.
 
 Run 17 meets every clock on seeds 1 to 3. The worst clk_tx path runs from
 the PAUSE timer through its compare with one into the timer zero flag, and
