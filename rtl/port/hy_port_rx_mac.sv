@@ -55,11 +55,16 @@ module hy_port_rx_mac (
   logic [7:0] in_byte;
   logic       in_dv;
   logic       in_er;
+  logic       in_preamble;
+  logic       in_delimiter;
 
+  // preamble and delimiter bytes are decoded before the input register
   always_ff @(posedge clk) begin
-    in_byte <= rx_byte;
-    in_dv   <= rx_dv;
-    in_er   <= rx_er;
+    in_byte      <= rx_byte;
+    in_dv        <= rx_dv;
+    in_er        <= rx_er;
+    in_preamble  <= rx_byte == 8'h55;
+    in_delimiter <= rx_byte == 8'hD5;
   end
 
   // ===========================================================================
@@ -101,7 +106,7 @@ module hy_port_rx_mac (
   logic [19:0] header_sum;
   logic [10:0] payload_left;
   logic        payload_active;
-  logic [2:0]  lane;
+  logic [7:0]  lane_select;
   logic [63:0] pack;
   logic        word_ready;
   logic [10:0] frame_words;
@@ -270,6 +275,14 @@ module hy_port_rx_mac (
                                           byte_count == 11'd16, byte_count == 11'd15};
     end
 
+  // frame limit flag, set from the count of the byte before
+  logic at_limit;
+
+  always_ff @(posedge clk or negedge mac_reset_n)
+    if (!mac_reset_n)                 at_limit <= 1'b0;
+    else if (state == IDLE)           at_limit <= 1'b0;
+    else if (byte_taken && !at_limit) at_limit <= byte_count == 11'(MAX_FRAME_BYTES - 1);
+
   // ===========================================================================
   // Parser
   // ===========================================================================
@@ -292,7 +305,7 @@ module hy_port_rx_mac (
       header_sum      <= '0;
       payload_left    <= '0;
       payload_active  <= 1'b0;
-      lane            <= '0;
+      lane_select     <= 8'h01;
       pack            <= '0;
       word_ready      <= 1'b0;
     end else begin
@@ -318,10 +331,10 @@ module hy_port_rx_mac (
           header_sum      <= '0;
           payload_left    <= '0;
           payload_active  <= 1'b0;
-          lane            <= '0;
+          lane_select     <= 8'h01;
           if (in_dv) begin
             if (!enable)               state <= WAIT_IDLE;
-            else if (in_byte == 8'h55) begin
+            else if (in_preamble) begin
               state          <= PREAMBLE;
               preamble_count <= 4'd1;
             end else begin
@@ -335,9 +348,9 @@ module hy_port_rx_mac (
           if (!in_dv) begin
             state      <= DISCARD;
             header_bad <= 1'b1;
-          end else if (in_byte == 8'h55 && preamble_count < 4'd7) begin
+          end else if (in_preamble && preamble_count < 4'd7) begin
             preamble_count <= preamble_count + 1'b1;
-          end else if (in_byte == 8'hD5 && preamble_count == 4'd7) begin
+          end else if (in_delimiter && preamble_count == 4'd7) begin
             state <= BODY;
           end else begin
             state      <= DISCARD;
@@ -350,8 +363,8 @@ module hy_port_rx_mac (
           end else begin
             crc <= crc_next;
             if (in_er) error_seen <= 1'b1;
-            if (byte_count == 11'(MAX_FRAME_BYTES)) too_long <= 1'b1;
-            else                                    byte_count <= byte_count + 1'b1;
+            if (at_limit) too_long   <= 1'b1;
+            else          byte_count <= byte_count + 1'b1;
 
             // destination, type and IPv4 fields
             if (mac_window) begin
@@ -378,11 +391,12 @@ module hy_port_rx_mac (
             if (at_field[5]) payload_active <= payload_left != '0 && !short_bad;
             if (payload_active) begin
               payload_active <= payload_left != 11'd1;
-              if (lane == '0) pack <= {in_byte, 56'h0};
-              else            pack[8*(7 - lane) +: 8] <= in_byte;
-              lane         <= lane + 1'b1;
+              if (lane_select[0]) pack <= {in_byte, 56'h0};
+              for (int b = 0; b < 7; b++)
+                if (lane_select[7 - b]) pack[8*b +: 8] <= in_byte;
+              lane_select  <= {lane_select[6:0], lane_select[7]};
               payload_left <= payload_left - 1'b1;
-              word_ready   <= lane == 3'd7 || payload_left == 11'd1;
+              word_ready   <= lane_select[7] || payload_left == 11'd1;
             end
           end
 
@@ -438,6 +452,11 @@ module hy_port_rx_mac (
   // ===========================================================================
   // Level, PAUSE request and peak
   // ===========================================================================
+  // The fill rises by one a clock at most, so it can pass the peak only by
+  // reaching the peak plus one. An equality compare with a second count
+  // (peak_above) therefore takes the place of a magnitude compare.
+  logic [10:0] peak_above;
+
   // The full flag shows the fill of two clocks earlier, and the last two
   // words of a payload can be written in successive clocks, so the buffer
   // counts as full at 1,022 words and never holds more than 1,023.
@@ -449,6 +468,7 @@ module hy_port_rx_mac (
       queue_full     <= 1'b0;
       pause_request  <= 1'b0;
       fill_peak      <= '0;
+      peak_above     <= 11'd1;
     end else begin
       fill           <= commit_pointer + frame_words - read_pointer;
       full           <= fill >= 11'd1022;
@@ -458,7 +478,10 @@ module hy_port_rx_mac (
         pause_request <= 1'b1;
       else if (fill < 11'(PAUSE_OFF_WORDS) && frames_pending < 7'(PAUSE_OFF_FRAMES))
         pause_request <= 1'b0;
-      if (fill > fill_peak) fill_peak <= fill_peak + 1'b1;
+      if (fill == peak_above) begin
+        fill_peak  <= peak_above;
+        peak_above <= peak_above + 1'b1;
+      end
     end
 
 endmodule
