@@ -358,7 +358,7 @@ module hy_host
   // ===========================================================================
   // Readout FIFO, clk_sram to clk_usb
   // ===========================================================================
-  hy_async_fifo #(.WIDTH(36), .DEPTH(READOUT_DEPTH)) readout_fifo (
+  hy_async_fifo #(.WIDTH(36), .DEPTH(READOUT_DEPTH), .OUTPUT_REG(1'b1)) readout_fifo (
     .write_clk     (clk_sram),
     .write_reset_n (sram_reset_n),
     .write_valid   (ring_out_valid),

@@ -182,6 +182,8 @@ module hy_host_sram_ctrl
         else $error("%m: registered drop differs from the staged word and full ring");
       assert (!out_valid || out_ready || !out_active)
         else $error("%m: readout word offered without room, the claimed-word sum is wrong");
+      assert (visible_any == (visible != '0) && visible_many == (visible > (RING_BITS+1)'(1)))
+        else $error("%m: visible flags differ from the visible count");
     end
 `endif
 
@@ -254,6 +256,7 @@ module hy_host_sram_ctrl
   logic [RING_BITS:0] level_down;
   logic [RING_BITS:0] visible_up;
   logic [RING_BITS:0] visible_down;
+  logic               visible_three;
 
   // Readout room, one and two reads ahead. The words claimed in the readout
   // FIFO are summed into a register from the registered FIFO level, and the
@@ -269,10 +272,11 @@ module hy_host_sram_ctrl
   always_comb
     for (int i = 0; i < 4; i++) readout_fits[i] = readout_claimed < 11'(OUT_DEPTH - i);
 
-  assign level_up     = level + 1'b1;
-  assign level_down   = level - 1'b1;
-  assign visible_up   = visible + 1'b1;
-  assign visible_down = visible - 1'b1;
+  assign level_up      = level + 1'b1;
+  assign level_down    = level - 1'b1;
+  assign visible_up    = visible + 1'b1;
+  assign visible_down  = visible - 1'b1;
+  assign visible_three = (visible[RING_BITS:2] != '0) || (visible[1:0] == 2'd3);
 
   // ===========================================================================
   // Sequencing
@@ -319,17 +323,19 @@ module hy_host_sram_ctrl
       end
 
       // A word is read back no sooner than four clocks after its write cycle,
-      // so the visible count takes each write three clocks late.
+      // so the visible count takes each write three clocks late. The flags
+      // are taken from the count before the step, so no compare waits for
+      // the adder.
       case ({recent_writes[2], cycle_read})
         2'b10: begin
           visible      <= visible_up;
           visible_any  <= 1'b1;
-          visible_many <= (visible_up[RING_BITS:1] != '0);
+          visible_many <= visible_any;
         end
         2'b01: begin
           visible      <= visible_down;
-          visible_any  <= (visible_down != '0);
-          visible_many <= (visible_down[RING_BITS:1] != '0);
+          visible_any  <= visible_many;
+          visible_many <= visible_three;
         end
         default: ;
       endcase

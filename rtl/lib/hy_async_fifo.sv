@@ -3,9 +3,10 @@
 // -----------------------------------------------------------------------------
 
 module hy_async_fifo #(
-  parameter int WIDTH     = 36,
-  parameter int DEPTH     = 1024,
-  parameter int ADDR_BITS = $clog2(DEPTH)
+  parameter int WIDTH      = 36,
+  parameter int DEPTH      = 1024,
+  parameter int ADDR_BITS  = $clog2(DEPTH),
+  parameter bit OUTPUT_REG = 1'b0
 ) (
   input  logic                 write_clk,
   input  logic                 write_reset_n,
@@ -102,17 +103,27 @@ module hy_async_fifo #(
     if (!write_side_n) read_binary_synced <= '0;
     else               read_binary_synced <= from_gray(read_gray_synced);
 
-  assign write_level        = write_binary - read_binary_synced;
-  assign write_ready        = write_active && (write_level != PTR_BITS'(DEPTH));
-  assign write_fire         = write_valid && write_ready;
+  // Full is registered from the level and the write of this clock, so the
+  // write enable of the block RAM sees no compare. It still takes the read
+  // pointer of the clock before, so it clears a clock later and is never early.
+  logic write_full;
+
+  assign write_level = write_binary - read_binary_synced;
+  assign write_ready = write_active && !write_full;
+  assign write_fire  = write_valid && write_ready;
 
   always_ff @(posedge write_clk or negedge write_side_n)
     if (!write_side_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_fire) begin
-      write_binary <= write_binary + 1'b1;
-      write_gray   <= to_gray(write_binary + 1'b1);
+      write_full   <= 1'b0;
+    end else begin
+      if (write_fire) begin
+        write_binary <= write_binary + 1'b1;
+        write_gray   <= to_gray(write_binary + 1'b1);
+      end
+      write_full <= write_fire ? (write_level == PTR_BITS'(DEPTH - 1)) :
+                                 (write_level == PTR_BITS'(DEPTH));
     end
 
   // ===========================================================================
@@ -122,7 +133,7 @@ module hy_async_fifo #(
   logic [PTR_BITS-1:0] write_gray_synced;
   logic [PTR_BITS-1:0] write_binary_synced;
   logic                memory_read;
-  logic                output_valid;
+  logic [WIDTH-1:0]    memory_data;
 
   hy_sync2 #(.WIDTH(PTR_BITS)) write_pointer_sync (
     .clk     (read_clk),
@@ -131,35 +142,84 @@ module hy_async_fifo #(
     .out     (write_gray_synced)
   );
 
-  // First-word fall-through. The memory output register is the output stage,
-  // and it is read again only when its word is taken.
   always_ff @(posedge read_clk or negedge read_side_n)
     if (!read_side_n) write_binary_synced <= '0;
     else              write_binary_synced <= from_gray(write_gray_synced);
 
-  assign memory_read = read_active && (read_binary != write_binary_synced) &&
-                       (!output_valid || read_ready);
-  assign read_valid  = output_valid;
-  assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(output_valid);
-
   always_ff @(posedge read_clk or negedge read_side_n)
     if (!read_side_n) begin
-      read_binary  <= '0;
-      read_gray    <= '0;
-      output_valid <= 1'b0;
-    end else begin
-      if (memory_read) begin
-        read_binary <= read_binary + 1'b1;
-        read_gray   <= to_gray(read_binary + 1'b1);
-      end
-      if (memory_read)     output_valid <= 1'b1;
-      else if (read_ready) output_valid <= 1'b0;
+      read_binary <= '0;
+      read_gray   <= '0;
+    end else if (memory_read) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray   <= to_gray(read_binary + 1'b1);
     end
+
+  if (!OUTPUT_REG) begin : g_fall_through
+
+    // First-word fall-through. The memory output register is the output
+    // stage, and it is read again only when its word is taken.
+    logic output_valid;
+
+    assign memory_read = read_active && (read_binary != write_binary_synced) &&
+                         (!output_valid || read_ready);
+    assign read_valid  = output_valid;
+    assign read_data   = memory_data;
+    assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(output_valid);
+
+    always_ff @(posedge read_clk or negedge read_side_n)
+      if (!read_side_n)     output_valid <= 1'b0;
+      else if (memory_read) output_valid <= 1'b1;
+      else if (read_ready)  output_valid <= 1'b0;
+
+  end else begin : g_read_ahead
+
+    // The block RAM output register cannot hold a word while the next one
+    // is read, so words are read ahead into four slots. Four cover the two
+    // clocks of the block RAM and the clock each slot spends counted, so one
+    // word a clock still passes, and the read enable depends only on
+    // registers.
+    localparam int SLOTS = 4;
+
+    logic [WIDTH-1:0] slot_data [SLOTS];
+    logic [1:0]       fetch_stage;
+    logic [2:0]       held;
+    logic [2:0]       slot_count;
+    logic [1:0]       slot_write;
+    logic [1:0]       slot_read;
+    logic             take;
+
+    assign memory_read = read_active && (read_binary != write_binary_synced) &&
+                         (held != 3'(SLOTS));
+    assign read_valid  = (slot_count != '0);
+    assign read_data   = slot_data[slot_read];
+    assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(held);
+    assign take        = read_valid && read_ready;
+
+    always_ff @(posedge read_clk or negedge read_side_n)
+      if (!read_side_n) begin
+        fetch_stage <= '0;
+        held        <= '0;
+        slot_count  <= '0;
+        slot_write  <= '0;
+        slot_read   <= '0;
+      end else begin
+        fetch_stage <= {fetch_stage[0], memory_read};
+        held        <= held + 3'(memory_read) - 3'(take);
+        slot_count  <= slot_count + 3'(fetch_stage[1]) - 3'(take);
+        if (fetch_stage[1]) slot_write <= slot_write + 2'd1;
+        if (take)           slot_read  <= slot_read + 2'd1;
+      end
+
+    always_ff @(posedge read_clk)
+      if (fetch_stage[1]) slot_data[slot_write] <= memory_data;
+
+  end
 
   // ===========================================================================
   // Storage
   // ===========================================================================
-  hy_sram_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+  hy_sram_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) storage (
     .write_clk     (write_clk),
     .write_enable  (write_fire),
     .write_address (write_binary[ADDR_BITS-1:0]),
@@ -167,7 +227,7 @@ module hy_async_fifo #(
     .read_clk      (read_clk),
     .read_enable   (memory_read),
     .read_address  (read_binary[ADDR_BITS-1:0]),
-    .read_data     (read_data)
+    .read_data     (memory_data)
   );
 
   // ===========================================================================
