@@ -46,11 +46,9 @@ HOST_PNR_SEED := 1
 
 ooc-host:
 	mkdir -p $(HOST_BUILD)/ooc
-	yosys -q -l $(HOST_BUILD)/ooc/synth.log -p \
-	  "read_verilog -lib -specify +/ecp5/cells_sim.v; \
-	   read_slang -D SYNTHESIS $(HOST_OOC_RTL) --top hy_host; \
-	   synth_ecp5 -nowidelut -top hy_host -json $(HOST_BUILD)/ooc/hy_host.json; \
-	   tee -o $(HOST_BUILD)/ooc/stat.txt stat"
+	printf '%s\n' $(HOST_OOC_RTL) > $(HOST_BUILD)/ooc/files.txt
+	FLOW_TOP=hy_host FLOW_OUTPUT=$(HOST_BUILD)/ooc FLOW_FILELIST=$(HOST_BUILD)/ooc/files.txt \
+	  yosys -q -l $(HOST_BUILD)/ooc/synth.log -c flow/synth.tcl
 	printf 'ctx.addClock("%s", %s)\n' clk_usb $(HOST_FAST_MHZ) clk_sram $(HOST_FAST_MHZ) \
 	  clk_core $(HOST_CORE_MHZ) > $(HOST_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \

@@ -276,7 +276,7 @@ module hy_host
   logic                  fifo_out_ready;
   logic [35:0]           fifo_out_word;
 
-  hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH)) trace_fifo (
+  hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH), .OUTPUT_REG(1'b1)) trace_fifo (
     .write_clk     (clk_core),
     .write_reset_n (core_reset_n),
     .write_valid   (merge_valid),
@@ -293,9 +293,8 @@ module hy_host
     .read_active   (trace_read_active)
   );
 
-  // The block RAM read enable and read pointer of the trace FIFO take a
-  // registered ready from this stage, and not the cycle choice of the SRAM
-  // controller.
+  // The capture stage keeps the cycle choice of the SRAM controller off the
+  // read-ahead counts of the trace FIFO.
   logic        capture_valid;
   logic        capture_ready;
   logic [35:0] capture_word;

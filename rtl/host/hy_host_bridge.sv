@@ -253,7 +253,6 @@ module hy_host_bridge (
 
   bus_state_e  bus_state;
   logic        turn_count;
-  logic [2:0]  reads_in_flight;
   logic        read_decision;
   logic        write_decision;
   logic        room_for_read;
@@ -261,17 +260,36 @@ module hy_host_bridge (
 
   // Every read decision stays counted until its word, if any, is in the
   // queue. Queue level plus reads in flight grows only by a new decision, so
-  // room for the next one is worked out a clock ahead.
+  // room for the next one is worked out a clock ahead. The sum is kept in a
+  // register of its own, stepped by each decision, each read that took no
+  // word and each command taken, so the room compare starts from a flop.
   logic [5:0] committed;
+  logic       read_missed;
+  logic       command_taken;
+
+  assign read_missed   = rd_at_edge && !(oe_at_edge && !rxf_sampled_n);
+  assign command_taken = command_valid && command_ready;
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) begin
+      committed     <= '0;
+      room_for_read <= 1'b0;
+    end else begin
+      committed     <= committed + 6'(read_decision) - 6'(read_missed) - 6'(command_taken);
+      room_for_read <= read_decision ? (committed < 6'd15) : (committed < 6'd16);
+    end
+
+`ifndef SYNTHESIS
+  logic [2:0] reads_in_flight;
 
   assign reads_in_flight = 3'(rd_stage) + 3'(rd_late) + 3'(rd_pin) + 3'(rd_at_edge) +
                            3'(taken_early) + 3'(taken);
-  assign committed       = 6'(inbound_level) + 6'(reads_in_flight);
 
-  always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n)           room_for_read <= 1'b0;
-    else if (read_decision) room_for_read <= (committed < 6'd15);
-    else                    room_for_read <= (committed < 6'd16);
+  always_ff @(posedge clk)
+    if (reset_n)
+      assert (committed == 6'(inbound_level) + 6'(reads_in_flight))
+        else $error("%m: committed count differs from queue level and reads in flight");
+`endif
 
   assign read_decision  = (bus_state == BUS_READ) && !outbound_valid && oe_stage &&
                           room_for_read;
