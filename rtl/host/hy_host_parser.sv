@@ -79,7 +79,7 @@ module hy_host_parser #(
   // for trace. The copy can only be lower than the words available.
   logic [LEVEL_BITS-1:0] plan_level;
   logic [LEVEL_BITS:0]   groups_ready;
-  logic [15:0]           groups_sent;
+  logic [15:0]           groups_left;
   logic                  last_group;
   logic [15:0]           groups_total;
   logic [LEVEL_BITS-1:0] words_left;
@@ -206,7 +206,7 @@ module hy_host_parser #(
   always_ff @(posedge clk)
     if (reset_n)
       assert (words_owed == (words_left != '0) && group_word == (parse_state == PARSE_GROUP_WORD) &&
-              (parse_state != PARSE_GROUP_TYPES || last_group == (groups_sent + 1'b1 == groups_total)))
+              (parse_state != PARSE_GROUP_TYPES || last_group == (groups_left == 16'd1)))
         else $error("%m: a registered flag does not match the parser state");
 `endif
   // The group word state and the last group are also held in flags of their
@@ -262,7 +262,7 @@ module hy_host_parser #(
       status       <= '0;
       field        <= '0;
       data_word    <= '0;
-      groups_sent  <= '0;
+      groups_left  <= '0;
       groups_total <= '0;
       last_group   <= 1'b0;
       plan_wait    <= '0;
@@ -320,7 +320,7 @@ module hy_host_parser #(
           else begin
             plan_wait    <= '0;
             groups_total <= planned_groups;
-            groups_sent  <= '0;
+            groups_left  <= planned_groups;
             last_group   <= planned_last;
             slot         <= '0;
             types        <= '0;
@@ -366,8 +366,8 @@ module hy_host_parser #(
         PARSE_GROUP_TYPES:
           if (response_ready) begin
             types       <= '0;
-            groups_sent <= groups_sent + 1'b1;
-            last_group  <= (groups_sent + 16'd2 == groups_total);
+            groups_left <= groups_left - 1'b1;
+            last_group  <= (groups_left == 16'd2);
             parse_state <= last_group ? PARSE_IDLE : PARSE_GROUP_WORD;
             group_word  <= !last_group;
           end
