@@ -43,17 +43,28 @@ module hy_host_sram_ctrl
   // ===========================================================================
   logic        staged_valid;
   logic [35:0] staged_word;
+  logic        staged_overflow;
+  logic        staged_sync;
+  logic        staged_count_any;
   logic        staged_take;
 
   assign in_ready = !staged_valid || staged_take;
 
+  // Type and count flags are decoded as the word is staged, so the choice
+  // and the loss flag start from them.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      staged_valid <= 1'b0;
-      staged_word  <= '0;
+      staged_valid     <= 1'b0;
+      staged_word      <= '0;
+      staged_overflow  <= 1'b0;
+      staged_sync      <= 1'b0;
+      staged_count_any <= 1'b0;
     end else if (in_ready) begin
-      staged_valid <= in_valid;
-      staged_word  <= in_word;
+      staged_valid     <= in_valid;
+      staged_word      <= in_word;
+      staged_overflow  <= (in_word[35:32] == TRACE_OVERFLOW);
+      staged_sync      <= (in_word[35:32] == TRACE_SYNC);
+      staged_count_any <= (in_word[31:0] != '0);
     end
 
   function automatic logic [31:0] add_saturated(input logic [31:0] a, input logic [31:0] b);
@@ -102,12 +113,12 @@ module hy_host_sram_ctrl
   logic        drop_next_held;
   logic [35:0] write_word;
 
-  assign head_is_overflow = staged_valid && (staged_word[35:32] == TRACE_OVERFLOW);
-  assign head_is_sync     = staged_word[35:32] == TRACE_SYNC;
+  assign head_is_overflow = staged_valid && staged_overflow;
+  assign head_is_sync     = staged_sync;
   assign send_overflow    = cycle_write && lost_any;
   assign drop_word        = drop_next_held;
   // The take ignores staged_valid, which in_ready and staged_next already test.
-  assign staged_take      = (cycle_write && (!lost_any || staged_word[35:32] == TRACE_OVERFLOW)) ||
+  assign staged_take      = (cycle_write && (!lost_any || staged_overflow)) ||
                             drop_word;
 
   always_comb begin
@@ -184,6 +195,10 @@ module hy_host_sram_ctrl
         else $error("%m: readout word offered without room, the claimed-word sum is wrong");
       assert (visible_any == (visible != '0) && visible_many == (visible > (RING_BITS+1)'(1)))
         else $error("%m: visible flags differ from the visible count");
+      assert (staged_overflow == (staged_word[35:32] == TRACE_OVERFLOW) &&
+              staged_sync == (staged_word[35:32] == TRACE_SYNC) &&
+              staged_count_any == (staged_word[31:0] != '0))
+        else $error("%m: staged word flags differ from the staged word");
     end
 `endif
 
@@ -311,7 +326,8 @@ module hy_host_sram_ctrl
 
       // Loss counts
       lost             <= lost_now;
-      lost_any         <= (send_overflow ? 1'b0 : lost_any) || (lost_increment != '0);
+      lost_any         <= (send_overflow ? 1'b0 : lost_any) ||
+                          (drop_word && (!head_is_overflow || staged_count_any));
       lost_step        <= lost_increment;
 
       if (cycle_write) begin
