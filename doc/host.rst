@@ -23,10 +23,10 @@ Block                          Clock        Function
 ``hy_host_csr``                core         register map, port and board controls
 ``hy_host_trace_merge``        core         six inputs, TIMESTAMP and snapshot words into
                                             one stream
-``hy_async_fifo`` (trace)      core, sram   1K x 36, 2 DP16KD
+``hy_async_fifo`` (trace)      core, sram   1K x 36, 2 DP16KD, read ahead
 ``hy_skid_buffer`` (capture)   sram         two words, registered ready to the trace FIFO
 ``hy_host_sram_ctrl``          sram         512K x 36 ring, OVERFLOW words
-``hy_async_fifo`` (readout)    sram, usb    512 x 36, 1 DP16KD
+``hy_async_fifo`` (readout)    sram, usb    512 x 36, 2 DP16KD, read ahead
 ``hy_host_snapshot``           sram, core   TRACE_WRITTEN and TRACE_LEVEL for the CSRs
 ``hy_host_snapshot``           usb, core    TRACE_DROPPED for the CSRs
 =============================  ===========  ==============================================
@@ -81,7 +81,9 @@ RXF_N were all low at the same edge. Up to six read decisions are unresolved
 at any time. A new one is made only while the queue level plus the
 unresolved decisions, the new one included, stays within the 16 words of the
 queue. That sum grows only by a new decision, so its test is registered a
-clock ahead.
+clock ahead. The sum is kept in a register of its own, which each decision
+raises and each decision that took no word and each command taken lower, so
+the test compares a register with a constant.
 
 2.3 Writing
 -----------
@@ -133,8 +135,8 @@ SRAM reset during a group   remaining slots of the open groups are PAD words
 
 The count is fixed before the header is sent, so a response never waits for
 trace, and a host that wants more simply sends TRACE_READ again. Each trace
-word passes a register in the parser on its way to the outbound queue,
-because the readout FIFO output comes straight from block RAM.
+word passes a register in the parser on its way to the outbound queue, where
+its type is decoded before the take logic uses it.
 
 3.2 Register crossing
 ---------------------
@@ -298,10 +300,11 @@ run in bursts of up to eight, and a read burst starts only when no trace word
 is waiting, so capture at one word a core clock (half of the SRAM cycles)
 keeps up. A word is read back no sooner than four clocks after its write.
 Reads are issued only while the readout FIFO has room for them and every read
-in flight. The trace FIFO is read into the two-word capture stage, whose
-ready is a register, so the block RAM clock enable and the read pointer of
-the FIFO depend only on that flag and the empty compare. The controller
-registers the word once more before its choice logic uses it.
+in flight. The trace FIFO is read ahead through the block RAM output register
+(section 6) into the two-word capture stage, whose ready is a register. The
+controller registers the word once more, and decodes its type and whether its
+count is nonzero into flags as it does, so the choice logic and the loss flag
+start from registers.
 
 The choice is made a clock ahead, so the pointers, the level, the CE_N and
 WE_N stages and the loss count all start from a register. The choice looks at
@@ -412,10 +415,31 @@ first-word fall-through output. Either side's reset clears both sides through
 a reset synchronizer in each clock, and each side reports itself active only
 when the other side has also left reset. Until then it reads as empty and as
 full. The synchronized pointer is decoded into a register before the level
-arithmetic, which makes full and empty one clock later and never early. Under
-simulation an assertion checks that each Gray pointer changes by at most one
-bit a clock outside reset. The write and read levels are outputs, so a user
-can count what a reset discards.
+arithmetic, and the full flag is registered from the level and the write of
+the same clock, so the block RAM write enable sees no compare. Full and empty
+therefore come later than the pointers, and never early. Under simulation an
+assertion checks that each Gray pointer changes by at most one bit a clock
+outside reset. The write and read levels are outputs, so a user can count
+what a reset discards.
+
+With ``OUTPUT_REG`` set, the block RAM is read through its own output
+register, which cannot hold a word while the next one is read. Words are
+therefore read ahead into four fabric slots, and the output is taken from
+the slots. A block RAM read is issued while fewer than four words are read
+and not yet taken, a test of registers alone. Four slots cover the loop of
+four clocks from a take to the word that replaces it, and one word a clock
+still passes. Each slot count is formed for both outcomes of the take, which
+only selects. The read level includes the words in flight and in the slots.
+Both FIFOs of the unit use the option, and the two modes are compared below.
+
+=====================================  ===================  =====================
+Property                               OUTPUT_REG 0         OUTPUT_REG 1
+=====================================  ===================  =====================
+output stage                           block RAM latch      four fabric slots
+word valid after its block RAM read    1 read clock         3 read clocks
+read enable depends on                 empty test, take     empty test, slots
+DP16KD for 512 x 36                    1                    2 (1K x 18 slices)
+=====================================  ===================  =====================
 
 7 Resources and Timing
 ======================
@@ -436,6 +460,10 @@ driven at its edge and that OE_N stays low through every read window. At
 every clk_usb edge the testbench also checks that the drive enables of banks
 4 and 7 agree, and assertions in the SRAM controller check that every write
 cycle finds a word and a free place and every read cycle a visible word.
+Further assertions compare each registered flag or count with the value that
+it stands for: the committed read count of the bridge, the visible and
+staged-word flags of the SRAM controller and the read-ahead counts of both
+FIFOs.
 
 The testbench takes the words produced from the input stage of the merge,
 half a clock after each edge, and checks each against the event that it

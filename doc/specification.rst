@@ -649,7 +649,7 @@ Buffer              Size         Blocks        Holds
 receive, per port   1K x 72      4 DP16KD      8,192 bytes of payload, 5.5 full pages
 transmit, per port  1K x 36      2 DP16KD      4,096 bytes, 2.7 full replies of 1,472 bytes
 trace FIFO          1K x 36      2 DP16KD      20 us of trace at one word a core clock
-readout FIFO        512 x 36     1 DP16KD
+readout FIFO        512 x 36     2 DP16KD
 SRAM ring           512K x 36    external      10.5 ms at one word a core clock
 ==================  ===========  ============  ==================================================
 

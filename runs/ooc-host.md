@@ -1,6 +1,6 @@
 # Out-of-Context Timing of hy_host
 
-`make ooc-host` synthesizes `hy_host` in Yosys (`read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`) and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1`. A pre-pack script sets clk_usb and clk_sram to 133 MHz and clk_core to 67 MHz, a third above the clocks of the chip. The pins are not pads out of context, so the I/O cell wrappers are replaced by the fabric models in `rtl/host/ooc/hy_io_cells_ooc.sv`, which keep a register on each side of every cell. The target fails when any of the three clocks is below its figure or when its report line is missing.
+`make ooc-host` synthesizes `hy_host` in Yosys through `flow/synth.tcl`, as the full flow does (`read_slang -D SYNTHESIS`, `synth_ecp5 -nowidelut`), and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 --threads 1`. A pre-pack script sets clk_usb and clk_sram to 133 MHz and clk_core to 67 MHz, a third above the clocks of the chip. The pins are not pads out of context, so the I/O cell wrappers are replaced by the fabric models in `rtl/host/ooc/hy_io_cells_ooc.sv`, which keep a register on each side of every cell. The target fails when any of the three clocks is below its figure or when its report line is missing.
 
 ## Runs
 
@@ -241,3 +241,84 @@ The worst clk_core path of seed 1 is the one of the committed RTL, from the read
 ### Not met or not checked
 
 On seed 2 clk_sram misses its target by 0.54 MHz, in the full compare of the readout FIFO, and clk_usb by 1.85 MHz, from the block RAM output of the readout FIFO into the parser. Neither clock's logic was changed, and the committed RTL missed clk_usb on all three seeds, from the parser's group plan and the bridge response path. The full design was not placed and routed, so the route of the take to the counter region is not measured. Hold time and the cross-clock paths are not reported by this flow.
+
+## Read-ahead FIFOs and registered full flag
+
+The committed RTL met every clock on seeds 1 and 3, and on seed 2 reached 132.47 MHz on clk_sram and 131.16 MHz on clk_usb. Both figures were reproduced with the same commands before any change. On all three seeds the clk_usb path started at the block RAM output of the readout FIFO, whose 5.05 ns from clock to output left about 2 ns for the route to the parser and the SYNC type compare in front of `stage_is_sync`. On seed 2 the clk_sram path ran inside the readout FIFO, from the synchronized read pointer through the level subtraction and the full compare to the write enable of the block RAM. On seeds 1 and 3 it ran from the visible count of the SRAM controller through its decrement and the 20-bit nonzero test into `visible_many` (7.20 ns and 6.75 ns).
+
+```
+Info:   clk-to-q  5.05  5.05 Source readout_fifo.storage.g_inferred.memory.0.0.DOB17
+Info: 5.25 ns logic, 2.37 ns routing
+Info:    routing  1.66  7.32 Net readout_fifo.write_fire (46,3) -> (46,22)
+Info:                          Sink readout_fifo.storage.g_inferred.memory.0.0.ADA2
+```
+
+### Fix
+
+Both paths are inside `hy_async_fifo`, whose only instances are the two FIFOs of this unit, so the FIFO in `rtl/lib` was changed rather than copied into `rtl/host`. A copy would also have lost the Gray pointer checks that the top-level testbench binds to `hy_async_fifo`. The full flag is now a register, formed from the level and the write of the same clock, so the write enable sees no compare. It takes the read pointer of the clock before, so full clears one write clock later than before and is never early. The SRAM controller claims readout room from a level at least two clocks old, so a returned read always finds the flag clear, and its existing assertion on this held in every test.
+
+A new OUTPUT_REG parameter of `hy_async_fifo` reads the block RAM through its output register, with the existing OUTPUT_REG option of `hy_sram_2clk`. That register cannot hold a word while the next one is read, so words are read ahead into four fabric slots, and a read is issued while fewer than four words are read and not yet taken. The read enable then depends on registers only, and four slots cover the loop from a take to the next word, so one word a clock still passes. A word reaches the output three read clocks after its block RAM read instead of one, and the read level counts the words in flight and in the slots. The readout FIFO uses it from run 1 and the trace FIFO from run 2. The readout FIFO now takes two DP16KD (1K x 18 slices) instead of one.
+
+The other changes follow the paths that each run left. The visible flags of the SRAM controller are taken from the count before its step (run 1). The bridge keeps the queue level plus the reads in flight in a register of its own, stepped by each decision, each read that took no word and each command taken, so the read room compare starts from a flop (run 2). The parser counts the groups left of a TRACE_READ down, so its last-group flag compares a register with a constant, and the read-ahead counts are formed for both outcomes of the take, which only selects (run 3). The SRAM controller decodes the type of its staged word and whether its count is nonzero into flags as the word is staged, so the loss flag and the take no longer pass the 32-bit loss test (run 4). Simulation assertions check the committed count against the queue level and the reads in flight, the visible flags against the count, the staged flags against the word, and the read-ahead counts against each other.
+
+The first synthesis of run 1 stopped in `read_slang`, because the target read DP16KD only from the simulation models, without the parameters that the OUTPUT_REG wrapper sets. The target now synthesizes through `flow/synth.tcl`, which declares DP16KD on its own, as `make ooc-port` does.
+
+```
+rtl/lib/hy_sram_2clk.sv:53:10: error: parameter 'DATA_WIDTH_A' does not exist in 'DP16KD' [-Wundefined-param-override]
+```
+
+### Results
+
+`make test-host` passed after each change. Each run is one synthesis routed on seeds 1, 2 and 3 side by side, with the nextpnr options of `make ooc-host`. The "before" rows are the committed RTL with the earlier read commands of the target.
+
+| Run | Change | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|---|
+| before | committed RTL | 1 | 138.91 MHz | 138.81 MHz | 76.10 MHz |
+| before | committed RTL | 2 | 132.47 MHz | 131.16 MHz | 76.88 MHz |
+| before | committed RTL | 3 | 148.06 MHz | 133.82 MHz | 76.29 MHz |
+| 1 | readout FIFO read ahead, registered full, visible flags | 1 | 144.38 MHz | 148.63 MHz | 75.54 MHz |
+| 1 | readout FIFO read ahead, registered full, visible flags | 2 | 145.18 MHz | 144.84 MHz | 79.74 MHz |
+| 1 | readout FIFO read ahead, registered full, visible flags | 3 | 144.57 MHz | 137.76 MHz | 78.72 MHz |
+| 2 | trace FIFO read ahead, committed read count | 1 | 151.95 MHz | 142.73 MHz | 78.47 MHz |
+| 2 | trace FIFO read ahead, committed read count | 2 | 157.65 MHz | 132.77 MHz | 75.14 MHz |
+| 2 | trace FIFO read ahead, committed read count | 3 | 165.29 MHz | 139.24 MHz | 79.20 MHz |
+| 3 | counts formed both ways, groups counted down | 1 | 150.67 MHz | 145.69 MHz | 81.69 MHz |
+| 3 | counts formed both ways, groups counted down | 2 | 146.91 MHz | 146.26 MHz | 78.94 MHz |
+| 3 | counts formed both ways, groups counted down | 3 | 139.76 MHz | 146.46 MHz | 82.38 MHz |
+| 4 | staged word flags | 1 | 162.92 MHz | 158.68 MHz | 79.62 MHz |
+| 4 | staged word flags | 2 | 143.35 MHz | 155.76 MHz | 78.00 MHz |
+| 4 | staged word flags | 3 | 147.25 MHz | 166.31 MHz | 77.41 MHz |
+
+Run 4 meets every clock on all three seeds, with 7.8 % above the target of clk_sram on seed 2 as the smallest margin. Run 2 missed clk_usb on seed 2 by 0.24 MHz, on a path from the readout FIFO active flag through the parser take and nine LUT levels into the read-ahead counts (7.53 ns), which run 3 shortened. In run 1 the clk_sram path on every seed was the block RAM output of the trace FIFO into the capture stage (6.9 ns), and the clk_usb path of seed 3 the bridge read room sum (7.26 ns). On seed 3 of run 2 it was the last-group compare behind its 16-bit adder (7.18 ns), and on seed 3 of run 3 the staged word through the 32-bit loss test into `lost_any` (7.16 ns).
+
+The worst paths of run 4 are given below. No block RAM output is on a worst path.
+
+| Seed | Clock | Path | Delay |
+|---|---|---|---|
+| 1 | clk_sram | readout FIFO read pointer synchronizer through the Gray decode | 6.14 ns |
+| 2, 3 | clk_sram | trace FIFO read pointer through the empty compare into the read-ahead count | 6.98 ns, 6.79 ns |
+| 1 | clk_usb | parser stage through the take into the readout read-ahead count | 6.30 ns |
+| 2 | clk_usb | parser stage into the TRACE_DROPPED sum | 6.42 ns |
+| 3 | clk_usb | readout FIFO read pointer through the empty compare to the block RAM CEB | 6.01 ns |
+| 1, 2, 3 | clk_core | merge row queue read address through the head word into the FIFO word | 12.56 to 12.92 ns |
+
+```
+Info:   clk-to-q  0.46  0.46 Source trace_fifo.read_binary_TRELLIS_FF_Q_10.Q          (seed 2)
+Info: 2.12 ns logic, 4.85 ns routing
+Info:   clk-to-q  0.46  0.46 Source readout_fifo.read_binary_TRELLIS_FF_Q_3.Q          (seed 3)
+Info:      setup  0.30  6.01 Source readout_fifo.storage.g_block.g_slice[1].block.CEB
+```
+
+`make ooc-host` passes on seed 1 with the figures of run 4, as given below.
+
+```
+Info: Max frequency for clock  'clk_usb': 158.68 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sram': 162.92 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 79.62 MHz (PASS at 67.00 MHz)
+```
+
+The placed design of run 4 uses 4,830 LUTs (4,715 before), 2,745 flip-flops (2,710 before), 108 LUT RAMs (90 before) and 4 DP16KD (3 before). Yosys maps the four slots of each FIFO into LUT RAM.
+
+### Not run or not checked
+
+The full design was not placed and routed, so the figures of the routed design and the readout RAM region of the floorplan with its second block are not confirmed. The comment of the floorplan on the trace FIFO, which still speaks of 5 ns from the block RAM output, was left as it is, because the flow scripts are outside this change. Hold time and the cross-clock paths are not reported by this flow. The readout rate of one word a clock through the slots follows from the loop of four clocks and was not measured beyond the unit tests.
