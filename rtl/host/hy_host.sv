@@ -276,7 +276,7 @@ module hy_host
   logic                  fifo_out_ready;
   logic [35:0]           fifo_out_word;
 
-  hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH), .OUTPUT_REG(1'b1)) trace_fifo (
+  hy_async_fifo #(.WIDTH(36), .DEPTH(TRACE_DEPTH)) trace_fifo (
     .write_clk     (clk_core),
     .write_reset_n (core_reset_n),
     .write_valid   (merge_valid),
@@ -357,7 +357,7 @@ module hy_host
   // ===========================================================================
   // Readout FIFO, clk_sram to clk_usb
   // ===========================================================================
-  hy_async_fifo #(.WIDTH(36), .DEPTH(READOUT_DEPTH), .OUTPUT_REG(1'b1)) readout_fifo (
+  hy_async_fifo #(.WIDTH(36), .DEPTH(READOUT_DEPTH)) readout_fifo (
     .write_clk     (clk_sram),
     .write_reset_n (sram_reset_n),
     .write_valid   (ring_out_valid),

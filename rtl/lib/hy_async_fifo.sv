@@ -3,10 +3,9 @@
 // -----------------------------------------------------------------------------
 
 module hy_async_fifo #(
-  parameter int WIDTH      = 36,
-  parameter int DEPTH      = 1024,
-  parameter int ADDR_BITS  = $clog2(DEPTH),
-  parameter bit OUTPUT_REG = 1'b0
+  parameter int WIDTH     = 36,
+  parameter int DEPTH     = 1024,
+  parameter int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic                 write_clk,
   input  logic                 write_reset_n,
@@ -155,92 +154,63 @@ module hy_async_fifo #(
       read_gray   <= to_gray(read_binary + 1'b1);
     end
 
-  if (!OUTPUT_REG) begin : g_fall_through
+  // The block RAM is read through its output register, which cannot hold a
+  // word while the next one is read, so words are read ahead into four
+  // slots. Four cover the loop from a take to the word that replaces it, so
+  // one word a clock still passes and the read enable depends only on
+  // registers. Each count is formed both ways ahead of the take, which
+  // arrives late from the consumer and only selects.
+  localparam int SLOTS = 4;
 
-    // First-word fall-through. The memory output register is the output
-    // stage, and it is read again only when its word is taken.
-    logic output_valid;
+  logic [WIDTH-1:0] slot_data [SLOTS];
+  logic [1:0]       fetch_stage;
+  logic [2:0]       held;
+  logic [2:0]       held_kept;
+  logic [2:0]       held_taken;
+  logic [2:0]       slot_count;
+  logic [2:0]       count_kept;
+  logic [2:0]       count_taken;
+  logic             slot_valid;
+  logic [1:0]       slot_write;
+  logic [1:0]       slot_read;
+  logic             take;
 
-    assign memory_read = read_active && (read_binary != write_binary_synced) &&
-                         (!output_valid || read_ready);
-    assign read_valid  = output_valid;
-    assign read_data   = memory_data;
-    assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(output_valid);
+  assign memory_read = read_active && (read_binary != write_binary_synced) &&
+                       (held != 3'(SLOTS));
+  assign read_valid  = slot_valid;
+  assign read_data   = slot_data[slot_read];
+  assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(held);
+  assign take        = slot_valid && read_ready;
 
-    always_ff @(posedge read_clk or negedge read_side_n)
-      if (!read_side_n)     output_valid <= 1'b0;
-      else if (memory_read) output_valid <= 1'b1;
-      else if (read_ready)  output_valid <= 1'b0;
+  assign held_kept   = held + 3'(memory_read);
+  assign held_taken  = held_kept - 3'd1;
+  assign count_kept  = slot_count + 3'(fetch_stage[1]);
+  assign count_taken = count_kept - 3'd1;
 
-  end else begin : g_read_ahead
+  always_ff @(posedge read_clk or negedge read_side_n)
+    if (!read_side_n) begin
+      fetch_stage <= '0;
+      held        <= '0;
+      slot_count  <= '0;
+      slot_valid  <= 1'b0;
+      slot_write  <= '0;
+      slot_read   <= '0;
+    end else begin
+      fetch_stage <= {fetch_stage[0], memory_read};
+      held        <= take ? held_taken : held_kept;
+      slot_count  <= take ? count_taken : count_kept;
+      slot_valid  <= take ? (count_taken != '0) : (count_kept != '0);
+      if (fetch_stage[1]) slot_write <= slot_write + 2'd1;
+      if (take)           slot_read  <= slot_read + 2'd1;
+    end
 
-    // The block RAM output register cannot hold a word while the next one
-    // is read, so words are read ahead into four slots. Four cover the two
-    // clocks of the block RAM and the clock each slot spends counted, so one
-    // word a clock still passes, and the read enable depends only on
-    // registers. Each count is formed both ways ahead of the take, which
-    // arrives late from the consumer and only selects.
-    localparam int SLOTS = 4;
-
-    logic [WIDTH-1:0] slot_data [SLOTS];
-    logic [1:0]       fetch_stage;
-    logic [2:0]       held;
-    logic [2:0]       held_kept;
-    logic [2:0]       held_taken;
-    logic [2:0]       slot_count;
-    logic [2:0]       count_kept;
-    logic [2:0]       count_taken;
-    logic             slot_valid;
-    logic [1:0]       slot_write;
-    logic [1:0]       slot_read;
-    logic             take;
-
-    assign memory_read = read_active && (read_binary != write_binary_synced) &&
-                         (held != 3'(SLOTS));
-    assign read_valid  = slot_valid;
-    assign read_data   = slot_data[slot_read];
-    assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(held);
-    assign take        = slot_valid && read_ready;
-
-    assign held_kept   = held + 3'(memory_read);
-    assign held_taken  = held_kept - 3'd1;
-    assign count_kept  = slot_count + 3'(fetch_stage[1]);
-    assign count_taken = count_kept - 3'd1;
-
-    always_ff @(posedge read_clk or negedge read_side_n)
-      if (!read_side_n) begin
-        fetch_stage <= '0;
-        held        <= '0;
-        slot_count  <= '0;
-        slot_valid  <= 1'b0;
-        slot_write  <= '0;
-        slot_read   <= '0;
-      end else begin
-        fetch_stage <= {fetch_stage[0], memory_read};
-        held        <= take ? held_taken : held_kept;
-        slot_count  <= take ? count_taken : count_kept;
-        slot_valid  <= take ? (count_taken != '0) : (count_kept != '0);
-        if (fetch_stage[1]) slot_write <= slot_write + 2'd1;
-        if (take)           slot_read  <= slot_read + 2'd1;
-      end
-
-    always_ff @(posedge read_clk)
-      if (fetch_stage[1]) slot_data[slot_write] <= memory_data;
-
-`ifndef SYNTHESIS
-    always_ff @(posedge read_clk)
-      if (read_side_n)
-        assert (slot_valid == (slot_count != '0) && held <= 3'(SLOTS) &&
-                held == slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]))
-          else $error("%m: read-ahead counts disagree (held %0d, slots %0d)", held, slot_count);
-`endif
-
-  end
+  always_ff @(posedge read_clk)
+    if (fetch_stage[1]) slot_data[slot_write] <= memory_data;
 
   // ===========================================================================
   // Storage
   // ===========================================================================
-  hy_sram_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(OUTPUT_REG)) storage (
+  hy_sram_2clk #(.WIDTH(WIDTH), .DEPTH(DEPTH), .OUTPUT_REG(1'b1)) storage (
     .write_clk     (write_clk),
     .write_enable  (write_fire),
     .write_address (write_binary[ADDR_BITS-1:0]),
@@ -283,6 +253,12 @@ module hy_async_fifo #(
     read_gray_previous  <= read_gray;
     read_previous_valid <= read_side_n;
   end
+
+  always_ff @(posedge read_clk)
+    if (read_side_n)
+      assert (slot_valid == (slot_count != '0) && held <= 3'(SLOTS) &&
+              held == slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]))
+        else $error("%m: read-ahead counts disagree (held %0d, slots %0d)", held, slot_count);
 `endif
 
 endmodule
