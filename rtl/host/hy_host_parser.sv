@@ -158,16 +158,26 @@ module hy_host_parser #(
       sync_zero   <= (stage_word[31:0] == delivered);
     end
 
+  // The count of a sent OVERFLOW word is held for a clock before it is added
+  // to TRACE_DROPPED, so the saturating sum starts from registers.
+  logic [31:0] dropped_step;
+  logic        dropped_due;
+
   always_ff @(posedge clk or negedge position_reset_n)
     if (!position_reset_n) begin
       delivered     <= '0;
       trace_dropped <= '0;
-    end else if (stage_take) begin
-      if (stage_sync)                             delivered <= stage_word[31:0];
-      else if (stage_type == TRACE_OVERFLOW)      delivered <= delivered + stage_word[31:0];
-      else                                        delivered <= delivered + 1'b1;
-      if (stage_sent && stage_type == TRACE_OVERFLOW)
-        trace_dropped <= add_saturated(trace_dropped, stage_payload);
+      dropped_step  <= '0;
+      dropped_due   <= 1'b0;
+    end else begin
+      if (stage_take) begin
+        if (stage_sync)                        delivered <= stage_word[31:0];
+        else if (stage_type == TRACE_OVERFLOW) delivered <= delivered + stage_word[31:0];
+        else                                   delivered <= delivered + 1'b1;
+        dropped_step <= stage_payload;
+      end
+      dropped_due <= stage_sent && stage_type == TRACE_OVERFLOW;
+      if (dropped_due) trace_dropped <= add_saturated(trace_dropped, dropped_step);
     end
 
   // The plan takes three clocks. The group count of the first is registered,
