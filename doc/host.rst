@@ -422,24 +422,17 @@ assertion checks that each Gray pointer changes by at most one bit a clock
 outside reset. The write and read levels are outputs, so a user can count
 what a reset discards.
 
-With ``OUTPUT_REG`` set, the block RAM is read through its own output
-register, which cannot hold a word while the next one is read. Words are
-therefore read ahead into four fabric slots, and the output is taken from
-the slots. A block RAM read is issued while fewer than four words are read
-and not yet taken, a test of registers alone. Four slots cover the loop of
-four clocks from a take to the word that replaces it, and one word a clock
-still passes. Each slot count is formed for both outcomes of the take, which
-only selects. The read level includes the words in flight and in the slots.
-Both FIFOs of the unit use the option, and the two modes are compared below.
-
-=====================================  ===================  =====================
-Property                               OUTPUT_REG 0         OUTPUT_REG 1
-=====================================  ===================  =====================
-output stage                           block RAM latch      four fabric slots
-word valid after its block RAM read    1 read clock         3 read clocks
-read enable depends on                 empty test, take     empty test, slots
-DP16KD for 512 x 36                    1                    2 (1K x 18 slices)
-=====================================  ===================  =====================
+The block RAM is read through its own output register (the ``OUTPUT_REG``
+option of ``hy_sram_2clk``), which cannot hold a word while the next one is
+read. Words are therefore read ahead into four fabric slots, and the output
+is taken from the slots. A block RAM read is issued while fewer than four
+words are read and not yet taken, a test of registers alone. Four slots cover
+the loop of four clocks from a take to the word that replaces it, and one
+word a clock still passes. Each slot count is formed for both outcomes of the
+take, which only selects. A word is valid at the output three read clocks
+after its block RAM read, and the read level includes the words in flight and
+in the slots. The wrapper builds the output register from 1K x 18 slices, so
+each FIFO of the unit takes two DP16KD.
 
 7 Resources and Timing
 ======================

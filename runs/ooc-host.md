@@ -257,9 +257,9 @@ Info:                          Sink readout_fifo.storage.g_inferred.memory.0.0.A
 
 Both paths are inside `hy_async_fifo`, whose only instances are the two FIFOs of this unit, so the FIFO in `rtl/lib` was changed rather than copied into `rtl/host`. A copy would also have lost the Gray pointer checks that the top-level testbench binds to `hy_async_fifo`. The full flag is now a register, formed from the level and the write of the same clock, so the write enable sees no compare. It takes the read pointer of the clock before, so full clears one write clock later than before and is never early. The SRAM controller claims readout room from a level at least two clocks old, so a returned read always finds the flag clear, and its existing assertion on this held in every test.
 
-A new OUTPUT_REG parameter of `hy_async_fifo` reads the block RAM through its output register, with the existing OUTPUT_REG option of `hy_sram_2clk`. That register cannot hold a word while the next one is read, so words are read ahead into four fabric slots, and a read is issued while fewer than four words are read and not yet taken. The read enable then depends on registers only, and four slots cover the loop from a take to the next word, so one word a clock still passes. A word reaches the output three read clocks after its block RAM read instead of one, and the read level counts the words in flight and in the slots. The readout FIFO uses it from run 1 and the trace FIFO from run 2. The readout FIFO now takes two DP16KD (1K x 18 slices) instead of one.
+The block RAM of `hy_async_fifo` is now read through its output register, with the existing OUTPUT_REG option of `hy_sram_2clk`. That register cannot hold a word while the next one is read, so words are read ahead into four fabric slots, and a read is issued while fewer than four words are read and not yet taken. The read enable then depends on registers only, and four slots cover the loop from a take to the next word, so one word a clock still passes. A word reaches the output three read clocks after its block RAM read instead of one, and the read level counts the words in flight and in the slots. In runs 1 to 4 a parameter of `hy_async_fifo` selected this read, for the readout FIFO from run 1 and for the trace FIFO from run 2. Run 5 removed the parameter and the fall-through branch, which no instance used any more. The readout FIFO now takes two DP16KD (1K x 18 slices) instead of one.
 
-The other changes follow the paths that each run left. The visible flags of the SRAM controller are taken from the count before its step (run 1). The bridge keeps the queue level plus the reads in flight in a register of its own, stepped by each decision, each read that took no word and each command taken, so the read room compare starts from a flop (run 2). The parser counts the groups left of a TRACE_READ down, so its last-group flag compares a register with a constant, and the read-ahead counts are formed for both outcomes of the take, which only selects (run 3). The SRAM controller decodes the type of its staged word and whether its count is nonzero into flags as the word is staged, so the loss flag and the take no longer pass the 32-bit loss test (run 4). Simulation assertions check the committed count against the queue level and the reads in flight, the visible flags against the count, the staged flags against the word, and the read-ahead counts against each other.
+The other changes follow the paths that each run left. The visible flags of the SRAM controller are taken from the count before its step (run 1). The bridge keeps the queue level plus the reads in flight in a register of its own, stepped by each decision, each read that took no word and each command taken, so the read room compare starts from a flop (run 2). The parser counts the groups left of a TRACE_READ down, so its last-group flag compares a register with a constant, and the read-ahead counts are formed for both outcomes of the take, which only selects (run 3). The SRAM controller decodes the type of its staged word and whether its count is nonzero into flags as the word is staged, so the loss flag and the take no longer pass the 32-bit loss test (run 4). The parser adds the count of each sent OVERFLOW word to TRACE_DROPPED a clock after the word, so the saturating sum starts from registers (run 6). TRACE_DROPPED is read through a snapshot crossing to clk_core, and the testbench compares it with the sum of the OVERFLOW counts after each loss phase. Simulation assertions check the committed count against the queue level and the reads in flight, the visible flags against the count, the staged flags against the word, and the read-ahead counts against each other. Each was seen to fail in `make test-host` on a copy of the RTL of its run with one bad line: the committed count without the step of a read that took no word, `visible_many` loaded from `visible_any` on a decrement, the staged count flag taken from the low 16 bits, and the slot valid flag formed without the take. The parser's existing flag check failed in the same way with the last-group flag compared against three groups left.
 
 The first synthesis of run 1 stopped in `read_slang`, because the target read DP16KD only from the simulation models, without the parameters that the OUTPUT_REG wrapper sets. The target now synthesizes through `flow/synth.tcl`, which declares DP16KD on its own, as `make ooc-port` does.
 
@@ -288,36 +288,41 @@ rtl/lib/hy_sram_2clk.sv:53:10: error: parameter 'DATA_WIDTH_A' does not exist in
 | 4 | staged word flags | 1 | 162.92 MHz | 158.68 MHz | 79.62 MHz |
 | 4 | staged word flags | 2 | 143.35 MHz | 155.76 MHz | 78.00 MHz |
 | 4 | staged word flags | 3 | 147.25 MHz | 166.31 MHz | 77.41 MHz |
+| 5 | read-ahead parameter removed | 1 | 161.37 MHz | 159.29 MHz | 78.88 MHz |
+| 5 | read-ahead parameter removed | 2 | 154.08 MHz | 168.78 MHz | 78.08 MHz |
+| 5 | read-ahead parameter removed | 3 | 157.16 MHz | 137.17 MHz | 78.39 MHz |
+| 6 | TRACE_DROPPED added a clock later | 1 | 142.78 MHz | 154.99 MHz | 81.33 MHz |
+| 6 | TRACE_DROPPED added a clock later | 2 | 151.49 MHz | 156.01 MHz | 83.10 MHz |
+| 6 | TRACE_DROPPED added a clock later | 3 | 146.37 MHz | 167.73 MHz | 76.37 MHz |
 
-Run 4 meets every clock on all three seeds, with 7.8 % above the target of clk_sram on seed 2 as the smallest margin. Run 2 missed clk_usb on seed 2 by 0.24 MHz, on a path from the readout FIFO active flag through the parser take and nine LUT levels into the read-ahead counts (7.53 ns), which run 3 shortened. In run 1 the clk_sram path on every seed was the block RAM output of the trace FIFO into the capture stage (6.9 ns), and the clk_usb path of seed 3 the bridge read room sum (7.26 ns). On seed 3 of run 2 it was the last-group compare behind its 16-bit adder (7.18 ns), and on seed 3 of run 3 the staged word through the 32-bit loss test into `lost_any` (7.16 ns).
+Runs 1 and 3 to 6 meet every clock on all three seeds. Run 6 is the committed RTL, and its smallest margin is 7.3 % above the target of clk_sram on seed 1. Run 2 missed clk_usb on seed 2 by 0.24 MHz, on a path from the readout FIFO active flag through the parser take and nine LUT levels into the read-ahead counts (7.53 ns), which run 3 shortened. In run 1 the clk_sram path on every seed was the block RAM output of the trace FIFO into the capture stage (6.9 ns), and the clk_usb path of seed 3 the bridge read room sum (7.26 ns). On seed 3 of run 2 it was the last-group compare behind its 16-bit adder (7.18 ns), on seed 3 of run 3 the staged word through the 32-bit loss test into `lost_any` (7.16 ns), and on seed 3 of run 5 the parser stage through the TRACE_DROPPED sum (7.29 ns). Run 5 changed no logic, so its spread against run 4 (clk_usb from 166.31 to 137.17 MHz on seed 3) comes from placement alone.
 
-The worst paths of run 4 are given below. No block RAM output is on a worst path.
+The worst paths of run 6 are given below. No block RAM output is on a worst path.
 
 | Seed | Clock | Path | Delay |
 |---|---|---|---|
-| 1 | clk_sram | readout FIFO read pointer synchronizer through the Gray decode | 6.14 ns |
-| 2, 3 | clk_sram | trace FIFO read pointer through the empty compare into the read-ahead count | 6.98 ns, 6.79 ns |
-| 1 | clk_usb | parser stage through the take into the readout read-ahead count | 6.30 ns |
-| 2 | clk_usb | parser stage into the TRACE_DROPPED sum | 6.42 ns |
-| 3 | clk_usb | readout FIFO read pointer through the empty compare to the block RAM CEB | 6.01 ns |
-| 1, 2, 3 | clk_core | merge row queue read address through the head word into the FIFO word | 12.56 to 12.92 ns |
+| 1, 2, 3 | clk_sram | trace FIFO synchronized write pointer through the empty compare and the read enable into the read-ahead count | 7.00, 6.60, 6.83 ns |
+| 1 | clk_usb | readout FIFO read pointer through the empty compare into the read-ahead count | 6.45 ns |
+| 2 | clk_usb | parser stage word through the SYNC difference into `sync_loss` | 6.41 ns |
+| 3 | clk_usb | parser stage through the take to a clock enable of the command sequence | 5.96 ns |
+| 1, 2, 3 | clk_core | TRACE_CONTROL through the TIMESTAMP period compare into the accepted count of the merge | 12.30, 12.03, 13.10 ns |
 
 ```
-Info:   clk-to-q  0.46  0.46 Source trace_fifo.read_binary_TRELLIS_FF_Q_10.Q          (seed 2)
-Info: 2.12 ns logic, 4.85 ns routing
-Info:   clk-to-q  0.46  0.46 Source readout_fifo.read_binary_TRELLIS_FF_Q_3.Q          (seed 3)
-Info:      setup  0.30  6.01 Source readout_fifo.storage.g_block.g_slice[1].block.CEB
+Info:   clk-to-q  0.46  0.46 Source trace_fifo.write_pointer_sync.out_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q      (seed 1)
+Info: 2.33 ns logic, 4.67 ns routing
+Info:   clk-to-q  0.46  0.46 Source readout_fifo.read_binary_TRELLIS_FF_Q_2.Q      (seed 1)
+Info: 1.92 ns logic, 4.54 ns routing
 ```
 
-`make ooc-host` passes on seed 1 with the figures of run 4, as given below.
+`make ooc-host` passes on seed 1 with the figures of run 6, as given below.
 
 ```
-Info: Max frequency for clock  'clk_usb': 158.68 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'clk_sram': 162.92 MHz (PASS at 133.01 MHz)
-Info: Max frequency for clock 'clk_core': 79.62 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock  'clk_usb': 154.99 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sram': 142.78 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 81.33 MHz (PASS at 67.00 MHz)
 ```
 
-The placed design of run 4 uses 4,830 LUTs (4,715 before), 2,745 flip-flops (2,710 before), 108 LUT RAMs (90 before) and 4 DP16KD (3 before). Yosys maps the four slots of each FIFO into LUT RAM.
+The placed design of run 6 uses 4,808 LUTs (4,715 before), 2,778 flip-flops (2,710 before), 108 LUT RAMs (90 before) and 4 DP16KD (3 before). Yosys maps the four slots of each FIFO into LUT RAM.
 
 ### Not run or not checked
 
