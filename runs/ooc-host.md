@@ -322,8 +322,10 @@ Info: Max frequency for clock 'clk_sram': 142.78 MHz (PASS at 133.01 MHz)
 Info: Max frequency for clock 'clk_core': 81.33 MHz (PASS at 67.00 MHz)
 ```
 
+`make tb-short`, the top-level cases of CI, passed on the RTL of run 6 with three cases at a time, 0 of 39 failing.
+
 The placed design of run 6 uses 4,808 LUTs (4,715 before), 2,778 flip-flops (2,710 before), 108 LUT RAMs (90 before) and 4 DP16KD (3 before). Yosys maps the four slots of each FIFO into LUT RAM.
 
 ### Not run or not checked
 
-The full design was not placed and routed, so the figures of the routed design and the readout RAM region of the floorplan with its second block are not confirmed. The comment of the floorplan on the trace FIFO, which still speaks of 5 ns from the block RAM output, was left as it is, because the flow scripts are outside this change. Hold time and the cross-clock paths are not reported by this flow. The readout rate of one word a clock through the slots follows from the loop of four clocks and was not measured beyond the unit tests.
+The full design was not placed and routed, so the figures of the routed design and the readout RAM region of the floorplan with its second block are not confirmed. The full design should now take 144 DP16KD, one more than release 1.2, and this was not counted. The comment of the floorplan on the trace FIFO, which still speaks of 5 ns from the block RAM output, was left as it is, because the flow scripts are outside this change. Hold time and the cross-clock paths are not reported by this flow. The readout rate of one word a clock through the slots follows from the loop of four clocks and was not measured beyond the unit tests.
