@@ -293,9 +293,8 @@ module hy_host
     .read_active   (trace_read_active)
   );
 
-  // The block RAM read enable and read pointer of the trace FIFO take a
-  // registered ready from this stage, and not the cycle choice of the SRAM
-  // controller.
+  // The capture stage keeps the cycle choice of the SRAM controller off the
+  // read-ahead counts of the trace FIFO.
   logic        capture_valid;
   logic        capture_ready;
   logic [35:0] capture_word;

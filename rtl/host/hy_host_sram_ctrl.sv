@@ -43,17 +43,28 @@ module hy_host_sram_ctrl
   // ===========================================================================
   logic        staged_valid;
   logic [35:0] staged_word;
+  logic        staged_overflow;
+  logic        staged_sync;
+  logic        staged_count_any;
   logic        staged_take;
 
   assign in_ready = !staged_valid || staged_take;
 
+  // Type and count flags are decoded as the word is staged, so the choice
+  // and the loss flag start from them.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      staged_valid <= 1'b0;
-      staged_word  <= '0;
+      staged_valid     <= 1'b0;
+      staged_word      <= '0;
+      staged_overflow  <= 1'b0;
+      staged_sync      <= 1'b0;
+      staged_count_any <= 1'b0;
     end else if (in_ready) begin
-      staged_valid <= in_valid;
-      staged_word  <= in_word;
+      staged_valid     <= in_valid;
+      staged_word      <= in_word;
+      staged_overflow  <= (in_word[35:32] == TRACE_OVERFLOW);
+      staged_sync      <= (in_word[35:32] == TRACE_SYNC);
+      staged_count_any <= (in_word[31:0] != '0);
     end
 
   function automatic logic [31:0] add_saturated(input logic [31:0] a, input logic [31:0] b);
@@ -102,12 +113,12 @@ module hy_host_sram_ctrl
   logic        drop_next_held;
   logic [35:0] write_word;
 
-  assign head_is_overflow = staged_valid && (staged_word[35:32] == TRACE_OVERFLOW);
-  assign head_is_sync     = staged_word[35:32] == TRACE_SYNC;
+  assign head_is_overflow = staged_valid && staged_overflow;
+  assign head_is_sync     = staged_sync;
   assign send_overflow    = cycle_write && lost_any;
   assign drop_word        = drop_next_held;
   // The take ignores staged_valid, which in_ready and staged_next already test.
-  assign staged_take      = (cycle_write && (!lost_any || staged_word[35:32] == TRACE_OVERFLOW)) ||
+  assign staged_take      = (cycle_write && (!lost_any || staged_overflow)) ||
                             drop_word;
 
   always_comb begin
@@ -182,6 +193,12 @@ module hy_host_sram_ctrl
         else $error("%m: registered drop differs from the staged word and full ring");
       assert (!out_valid || out_ready || !out_active)
         else $error("%m: readout word offered without room, the claimed-word sum is wrong");
+      assert (visible_any == (visible != '0) && visible_many == (visible > (RING_BITS+1)'(1)))
+        else $error("%m: visible flags differ from the visible count");
+      assert (staged_overflow == (staged_word[35:32] == TRACE_OVERFLOW) &&
+              staged_sync == (staged_word[35:32] == TRACE_SYNC) &&
+              staged_count_any == (staged_word[31:0] != '0))
+        else $error("%m: staged word flags differ from the staged word");
     end
 `endif
 
@@ -254,6 +271,7 @@ module hy_host_sram_ctrl
   logic [RING_BITS:0] level_down;
   logic [RING_BITS:0] visible_up;
   logic [RING_BITS:0] visible_down;
+  logic               visible_three;
 
   // Readout room, one and two reads ahead. The words claimed in the readout
   // FIFO are summed into a register from the registered FIFO level, and the
@@ -269,10 +287,11 @@ module hy_host_sram_ctrl
   always_comb
     for (int i = 0; i < 4; i++) readout_fits[i] = readout_claimed < 11'(OUT_DEPTH - i);
 
-  assign level_up     = level + 1'b1;
-  assign level_down   = level - 1'b1;
-  assign visible_up   = visible + 1'b1;
-  assign visible_down = visible - 1'b1;
+  assign level_up      = level + 1'b1;
+  assign level_down    = level - 1'b1;
+  assign visible_up    = visible + 1'b1;
+  assign visible_down  = visible - 1'b1;
+  assign visible_three = (visible[RING_BITS:2] != '0) || (visible[1:0] == 2'd3);
 
   // ===========================================================================
   // Sequencing
@@ -307,7 +326,8 @@ module hy_host_sram_ctrl
 
       // Loss counts
       lost             <= lost_now;
-      lost_any         <= (send_overflow ? 1'b0 : lost_any) || (lost_increment != '0);
+      lost_any         <= (send_overflow ? 1'b0 : lost_any) ||
+                          (drop_word && (!head_is_overflow || staged_count_any));
       lost_step        <= lost_increment;
 
       if (cycle_write) begin
@@ -319,17 +339,19 @@ module hy_host_sram_ctrl
       end
 
       // A word is read back no sooner than four clocks after its write cycle,
-      // so the visible count takes each write three clocks late.
+      // so the visible count takes each write three clocks late. The flags
+      // are taken from the count before the step, so no compare waits for
+      // the adder.
       case ({recent_writes[2], cycle_read})
         2'b10: begin
           visible      <= visible_up;
           visible_any  <= 1'b1;
-          visible_many <= (visible_up[RING_BITS:1] != '0);
+          visible_many <= visible_any;
         end
         2'b01: begin
           visible      <= visible_down;
-          visible_any  <= (visible_down != '0);
-          visible_many <= (visible_down[RING_BITS:1] != '0);
+          visible_any  <= visible_many;
+          visible_many <= visible_three;
         end
         default: ;
       endcase
