@@ -84,9 +84,9 @@ ctx.createRectangularRegion("ports", PORT_COLUMN, 0, 125, EBR_ROWS[2])
 # reason.
 ctx.createRectangularRegion("sram_control", 0, 0, SRAM_COLUMN, 95)
 
-# The trace FIFO feeds the input stage of the SRAM controller straight from
-# its block RAM output, which takes 5 ns of the 10 ns clock, so its blocks sit
-# in the two lower EBR rows at the left edge, beside the controller.
+# The trace FIFO reads its block RAM through the output register into
+# read-ahead slots whose take is decided in the SRAM controller, so its blocks
+# sit in the two lower EBR rows at the left edge, beside the controller.
 ctx.createRectangularRegion("trace_ram", 0, EBR_ROWS[3], SRAM_COLUMN, EBR_ROWS[3])
 for bel in ram_bels((EBR_ROWS[2],), 0, SRAM_COLUMN):
     ctx.addBelToRegion("trace_ram", bel)
