@@ -185,6 +185,12 @@ K52   Simple tables with a wrapped first column     note        Several tables o
                                                                 second line, which reStructuredText reads as a new row, so the row is shown
                                                                 split in a rendered document though its text is whole. The document check
                                                                 does not look for this.
+K53   TRACE_READ group limit                        unchecked   doc/interface.rst section 10.4 gives at most 64 groups a TRACE_READ. The
+                                                                parser returns the groups asked for, up to the visible words rounded up to
+                                                                whole groups, and by reading the RTL more than 512 words can be visible
+                                                                while the staged word and the read-ahead slots are full, so a command that
+                                                                asks for more than 64 groups could be given 65. hythe asks for 64 at most,
+                                                                so it never meets this. No run has reached it.
 ====  ============================================  ==========  ============================================================================
 
 
