@@ -35,9 +35,12 @@ PHY_TEXT_pause_quanta      := PAUSE_QUANTA reads 00000081
 # =============================================================================
 # Planted host faults
 # =============================================================================
-# Each fault runs its case on the shared model with +phy_fault, and the run
-# must fail with its check's text in the simulation log.
-tb-faults: tb-build
+# Each fault runs its case on the model of the case's scenario group with
+# +phy_fault, and the run must fail with its check's text in the simulation log.
+PHY_CASE_DIRS := $(sort $(foreach fault,$(PHY_FAULTS),tests/cases/$(PHY_CASE_$(fault))))
+
+tb-faults:
+	$(TB_RUN) --build-only $(PHY_CASE_DIRS)
 	@rm -rf $(PHY_BUILD) && mkdir -p $(PHY_BUILD)
 	@printf '%s\n' $(foreach fault,$(PHY_FAULTS),$(fault):$(PHY_CASE_$(fault))) | \
 	  xargs -P $(PHY_JOBS) -n 1 sh -c \

@@ -12,12 +12,18 @@ TB_RATE_CASES  := $(TB_BUILD)/rate_cases
 TB_SMOKE       := tests/cases/short_frames
 COVERAGE_MIN   := 90
 
-.PHONY: tb-build tb-short tb-rate tb-icarus tb-gate coverage tb-directed tb-lock
+.PHONY: tb-build tb-build-none tb-short tb-rate tb-icarus tb-gate coverage tb-directed tb-lock
 
 # =============================================================================
-# Model build
+# Model builds
 # =============================================================================
+# A case runs on the model of its scenario group, or on the model without
+# directed scenarios. The models of all cases are built side by side, because
+# g++ compiles the largest file of each on one core.
 tb-build:
+	$(TB_RUN) --build-only $(TB_CASE_DIRS)
+
+tb-build-none:
 	$(TB_RUN) --build-only
 
 tb-directed:
@@ -46,7 +52,7 @@ define tb_cases
 	echo "$(1): $$failed of $(words $(TB_CASE_DIRS)) cases failed"
 endef
 
-# The model is built before the cases start, so that no case waits on the
+# The models are built before the cases start, so that no case waits on a
 # build lock with its wall-clock limit running.
 tb-short: tb-build tb-directed
 	$(call tb_cases,tb-short,$(TB_BUILD)/short,--wall $(TB_SHORT_WALL))
@@ -54,13 +60,12 @@ tb-short: tb-build tb-directed
 
 # One case of duplicates split across the lanes, whose equal values wait on
 # each other's bucket locks. The planted fault D002 is run against it. The
-# case needs no directed scenario, so its model leaves them out and builds in
-# under a minute instead of the twelve of the full model.
+# case has no directed scenario, so it runs on the model without them, which
+# builds in under a minute.
 TB_LOCK_CASE := tests/cases/lane_split
 
 tb-lock:
-	$(TB_RUN) $(TB_LOCK_CASE) --dump $(TB_BUILD)/lock --wall $(TB_SHORT_WALL) \
-	  --define TB_NO_SCENARIOS
+	$(TB_RUN) $(TB_LOCK_CASE) --dump $(TB_BUILD)/lock --wall $(TB_SHORT_WALL)
 
 # =============================================================================
 # Full-length runs, outside CI
@@ -83,7 +88,7 @@ tb-rate:
 	$(TB_RATE_GEN) --only rate_dict4k rate_dict4k_mixed $(TB_RATE_CORNERS) rate_oldest
 	$(TB_RATE_GEN) --only rate_fill75 --set groups=3 found=0.85 pages=32
 	$(PYTHON) tb/gen_directed.py --rate-out $(TB_RATE_CASES)
-	$(TB_RUN) --build-only --rate
+	$(TB_RUN) --build-only --rate $(TB_RATE_CASES)/*/
 	@mkdir -p $(TB_RATE_DUMPS)
 	@ls -d $(TB_RATE_CASES)/*/ | xargs -P $(TB_RATE_JOBS) -n 1 sh -c \
 	  'name=$$(basename $$1); $(TB_RUN) $$1 --dump $(TB_RATE_DUMPS)/$$name \
@@ -128,7 +133,7 @@ tb-gate: $(TB_GATE_NETLIST)
 # =============================================================================
 # The merged figure is reported even when a case fails.
 coverage: tb-directed
-	$(TB_RUN) --build-only --coverage
+	$(TB_RUN) --build-only --coverage $(TB_CASE_DIRS)
 	$(call tb_cases,coverage,$(TB_BUILD)/coverage,--coverage --wall 900)
 	@status=0; \
 	$(TB_RUN) --coverage-report $(TB_BUILD)/coverage --minimum $(COVERAGE_MIN) || status=1; \

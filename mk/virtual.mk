@@ -18,7 +18,7 @@ VIRTUAL_TIMEOUT := 1200
 # =============================================================================
 # Interactive board
 # =============================================================================
-virtual-board: tb-build
+virtual-board: tb-build-none
 	@test -n "$(BOARD)" || { echo "virtual-board: give the board file as BOARD=FILE"; exit 2; }
 	$(VIRTUAL_BOARD) serve --board $(BOARD) --ppm0 $(PPM0) --ppm1 $(PPM1) \
 	  --dump $(VIRTUAL_DIR)/board
@@ -32,7 +32,7 @@ virtual-board: tb-build
 # run finds the table of the first and must clear it by its start sequence.
 VIRTUAL_CI := $(VIRTUAL_DIR)/ci
 
-virtual-ci: tb-build software-install
+virtual-ci: tb-build-none software-install
 	rm -rf $(VIRTUAL_CI) && mkdir -p $(VIRTUAL_CI)
 	$(VIRTUAL_BOARD) board-file --out $(VIRTUAL_CI)/board.json
 	$(COLUMN_GEN) short --out $(VIRTUAL_CI)/column.parquet
@@ -52,7 +52,7 @@ virtual-ci: tb-build software-install
 # row groups past the fill must return TABLE_FULL.
 VIRTUAL_RUN := $(VIRTUAL_DIR)/run
 
-virtual-run: tb-build software-install
+virtual-run: tb-build-none software-install
 	rm -rf $(VIRTUAL_RUN) && mkdir -p $(VIRTUAL_RUN)
 	$(VIRTUAL_BOARD) board-file --out $(VIRTUAL_RUN)/board.json
 	$(COLUMN_GEN) virtual-run --out $(VIRTUAL_RUN)/column.parquet

@@ -193,8 +193,8 @@ def rate_cases(root, out, pages=300):
         b.items[port] += [gen_cases.Item("wait"), gen_cases.Item("hold", idle=2)]
     folder = b.write(Path(out))
     meta = json.loads((folder / "meta.json").read_text())
-    meta.update({"scenario": "mask_error_only_long", "trace_mask": [MASK_ALL, MASK_ERROR_ONLY],
-                 "order_check": False, "generator": "tb/gen_directed.py",
-                 "traffic_clocks": int(clocks)})
+    meta.update({"scenario": "mask_error_only_long", "scenario_group": "mask",
+                 "trace_mask": [MASK_ALL, MASK_ERROR_ONLY], "order_check": False,
+                 "generator": "tb/gen_directed.py", "traffic_clocks": int(clocks)})
     (folder / "meta.json").write_text(json.dumps(meta, indent=1) + "\n")
     return [folder]

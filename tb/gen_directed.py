@@ -41,6 +41,7 @@ class Builder:
         self.seed = seed
         self.description = description
         self.scenario = scenario
+        self.group = "none" if scenario == "none" else "base"
         self.ppm = ppm
         self.rng = random.Random(seed)
         self.items = [[], []]
@@ -98,6 +99,7 @@ class Builder:
             "description": self.description,
             "generator": GENERATOR,
             "scenario": self.scenario,
+            "scenario_group": self.group,
             "expect_no_reply": {"0": [], "1": []},
             "may_drop": {str(port): self.may_drop[port] for port in (0, 1)},
             "ppm": {"0": self.ppm[0], "1": self.ppm[1]},
@@ -266,10 +268,13 @@ def all_cases():
         case_power_on(),
         case_column_reset_mid(),
     ]
-    cases += directed_regs.cases(sys.modules[__name__])
-    cases += directed_phy.cases(sys.modules[__name__])
-    cases += directed_counters.cases(sys.modules[__name__])
-    cases += directed_mask.cases(sys.modules[__name__])
+
+    # Each module's cases run on the model of its own scenario group.
+    for module, group in ((directed_regs, "regs"), (directed_phy, "phy"),
+                          (directed_counters, "counters"), (directed_mask, "mask")):
+        for case in module.cases(sys.modules[__name__]):
+            case.group = group
+            cases.append(case)
     return cases
 
 

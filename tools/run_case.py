@@ -6,13 +6,16 @@
 
 Usage: run_case.py CASE [--dump DIR] [--simulator verilator|icarus|gate]
                         [--wall SECONDS] [--sim-us MICROSECONDS] [--no-model] [--rate]
+       run_case.py --build-only [CASE ...]
 
 The Verilator model is built once for each content of its sources and kept
-under build/tb/. The dump folder receives the replies, the trace words and
-run.json, and tools/check_run.py is then run on it. Any step that cannot run
-is a failure.
+under build/tb/. A case runs on the model of its scenario group, which holds
+that group's directed scenarios only. The dump folder receives the replies,
+the trace words and run.json, and tools/check_run.py is then run on it. Any
+step that cannot run is a failure.
 """
 import argparse
+import concurrent.futures
 import fcntl
 import glob
 import hashlib
@@ -38,6 +41,15 @@ TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_counter_mod
                "tb_rate_monitor.svh", "tb_virtual_board.svh", "tb_virtual_phy.svh",
                "tb_virtual_bridge.svh"]
 TB_DPI = TB_DIR / "virtual_board_dpi.c"
+
+# Scenario groups of meta.json and the define that builds each into a model
+SCENARIO_GROUPS = {
+    "base":     "TB_SCENARIOS_BASE",
+    "regs":     "TB_SCENARIOS_REGS",
+    "phy":      "TB_SCENARIOS_PHY",
+    "counters": "TB_SCENARIOS_COUNTERS",
+    "mask":     "TB_SCENARIOS_MASK",
+}
 
 TOKEN_FRAME = 0x1
 TOKEN_IDLE = 0x2
@@ -102,10 +114,11 @@ def run_tool(command, log, timeout, cwd=None, env=None):
 # =============================================================================
 # Builds
 # =============================================================================
-def build_verilator(coverage=False, extra_sources=(), defines=()):
-    # The scenario tasks are inlined into one coroutine that g++ took more
-    # than an hour to compile with optimization once the counter checks were
-    # added, so every build, the full-length rate build too, is unoptimized.
+def build_verilator(coverage=False, extra_sources=(), defines=(), group="none"):
+    # Every build, the full-length rate build too, is unoptimized. With every
+    # scenario group in one model, g++ took more than an hour on the scenario
+    # coroutine with optimization, and the split models have not been timed
+    # with it.
     optimization = "-O0"
     rtl = rtl_sources()
     tb = [TB_DIR / name for name in TB_COMMON] + [TB_DIR / "tb_binds.sv"]
@@ -114,6 +127,8 @@ def build_verilator(coverage=False, extra_sources=(), defines=()):
              "--top-module", "tb_top", "-I" + str(TB_DIR), "-CFLAGS", optimization,
              "--x-assign", "unique", "--x-initial", "unique"]
     flags += [f"-D{name}" for name in defines]
+    if group != "none":
+        flags.append(f"-D{SCENARIO_GROUPS[group]}")
     if coverage:
         flags.append("--coverage-line")
     missing = [str(path) for path in sources if not Path(path).exists()]
@@ -125,10 +140,10 @@ def build_verilator(coverage=False, extra_sources=(), defines=()):
     BUILD.mkdir(parents=True, exist_ok=True)
     with open(BUILD / (folder.name + ".lock"), "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)
-        return verilator_into(folder, binary, flags, sources)
+        return verilator_into(folder, binary, flags, sources, group)
 
 
-def verilator_into(folder, binary, flags, sources):
+def verilator_into(folder, binary, flags, sources, group):
     if binary.exists():
         return binary
     if folder.exists():
@@ -136,8 +151,12 @@ def verilator_into(folder, binary, flags, sources):
     folder.mkdir(parents=True)
     command = ["verilator", *flags, "-j", os.environ.get("TB_JOBS", "2"), "--Mdir", str(folder),
                "-o", "Vtb_top", *[str(path) for path in sources]]
-    print(f"run_case: building Verilator model in {folder.relative_to(ROOT)}", flush=True)
+    print(f"run_case: building the model of scenario group {group} in "
+          f"{folder.relative_to(ROOT)}", flush=True)
+    started = time.time()
     run_tool(command, folder / "build.log", timeout=3600)
+    print(f"run_case: model of scenario group {group} built in {time.time() - started:.0f} s",
+          flush=True)
     if not binary.exists():
         raise RunError(f"Verilator did not produce {binary}")
     return binary
@@ -211,6 +230,40 @@ def load_meta(case):
         if abs(ppm) > 200:
             raise RunError(f"{path}: ppm {ppm} of port {port} is beyond 200")
     return meta
+
+
+def scenario_group(meta, path):
+    """Scenario group of a case, none for a case without a directed scenario."""
+    scenario = meta.get("scenario", "none")
+    group = meta.get("scenario_group", "none")
+    if scenario == "none":
+        if group != "none":
+            raise RunError(f"{path} gives scenario group {group} to scenario none")
+        return group
+    if group not in SCENARIO_GROUPS:
+        raise RunError(f"{path}: scenario {scenario} has scenario group {group}, "
+                       f"which is none of {' '.join(SCENARIO_GROUPS)}")
+    return group
+
+
+def build_models(cases, coverage, extra_sources, defines):
+    """Every model that the cases need, built side by side, because g++
+    compiles the largest file of each build on one core."""
+    groups = sorted({scenario_group(load_meta(case), case / "meta.json") for case in cases}
+                    if cases else {"none"})
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(groups)) as pool:
+        builds = {group: pool.submit(build_verilator, coverage, extra_sources, defines, group)
+                  for group in groups}
+        failures = []
+        for group, build in builds.items():
+            try:
+                binary = build.result()
+                print(f"run_case: model of scenario group {group} ready in "
+                      f"{binary.parent.relative_to(ROOT)}")
+            except RunError as error:
+                failures.append(f"model of scenario group {group}: {error}")
+    if failures:
+        raise RunError("\n".join(failures))
 
 
 def parse_frames(path):
@@ -301,7 +354,7 @@ def run_checker(case, dump, log):
 # =============================================================================
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("case", nargs="?")
+    parser.add_argument("case", nargs="*", help="case folder, several with --build-only")
     parser.add_argument("--build-only", action="store_true")
     parser.add_argument("--coverage-report", help="merge the coverage files under this folder")
     parser.add_argument("--minimum", type=float, default=0.0, help="least line coverage, percent")
@@ -325,27 +378,29 @@ def main():
     try:
         if args.build_only:
             defines = args.define + (["TB_RATE_MONITOR"] if args.rate else [])
-            binary = build_verilator(args.coverage, [Path(p) for p in args.extra], defines)
-            print(f"run_case: model ready in {binary.parent.relative_to(ROOT)}")
+            build_models([Path(case).resolve() for case in args.case], args.coverage,
+                         [Path(p) for p in args.extra], defines)
             return 0
         if args.coverage_report:
             return coverage_report(Path(args.coverage_report), args.minimum)
     except RunError as error:
         print(f"run_case: FAIL: {error}")
         return 1
-    if not args.case:
-        parser.error("a case folder is needed")
+    if len(args.case) != 1:
+        parser.error("one case folder is needed")
 
-    case = Path(args.case).resolve()
+    case = Path(args.case[0]).resolve()
     dump = Path(args.dump).resolve() if args.dump else BUILD / "dump" / case.name
     started = time.time()
     try:
         meta = load_meta(case)
+        group = scenario_group(meta, case / "meta.json")
         items_by_port = [parse_frames(case / f"port{port}.frames") for port in (0, 1)]
 
         defines = args.define + (["TB_RATE_MONITOR"] if args.rate else [])
         if args.simulator == "verilator":
-            command = [str(build_verilator(args.coverage, [Path(p) for p in args.extra], defines))]
+            command = [str(build_verilator(args.coverage, [Path(p) for p in args.extra], defines,
+                                           group))]
         elif args.simulator == "icarus":
             if args.rate:
                 raise RunError("--rate needs the Verilator model")

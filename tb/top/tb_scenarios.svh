@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// tb_scenarios.svh : directed reset, clock and trace scenarios
+// tb_scenarios.svh : shared scenario tasks, reset scenarios, dispatch
 // -----------------------------------------------------------------------------
 
   // Marker 1 on port 0 starts the scenario in mid-traffic. Release 1 lets both
@@ -7,6 +7,7 @@
 
   localparam logic [15:0] REG_PORT0_CONTROL = REG_PORT_BASE;
   localparam logic [15:0] REG_PORT1_CONTROL = REG_PORT_BASE + REG_PORT_STRIDE;
+  localparam logic [3:0]  PARSER_ISSUE      = 4'd2;
 
   task automatic expect_status(input string what, input logic [3:0] status,
                                input logic [3:0] expected);
@@ -28,6 +29,24 @@
     release_count = release_count + 1;
   endtask
 
+  task automatic core_reset_pulse();
+    acquire_host();
+    force `TB_CORE_RESET_N = 1'b0;
+    wait (holding == 2'b11);
+    #2000.0;
+    release `TB_CORE_RESET_N;
+    release_host();
+  endtask
+
+  // A core reset loses every record, so the run is checked in two halves.
+  task automatic start_second_half();
+    #40000.0;
+    wait_ports_ready(100);
+    mark_epoch();
+    release_streams();
+  endtask
+
+`ifdef TB_SCENARIOS_BASE
   // ===========================================================================
   // Core reset alone
   // ===========================================================================
@@ -61,23 +80,6 @@
     if (value != 0) fail($sformatf("CODES_USED %0d after a core reset", value));
     release_host();
     start_second_half();
-  endtask
-
-  // A core reset loses every record, so the run is checked in two halves.
-  task automatic start_second_half();
-    #40000.0;
-    wait_ports_ready(100);
-    mark_epoch();
-    release_streams();
-  endtask
-
-  task automatic core_reset_pulse();
-    acquire_host();
-    force `TB_CORE_RESET_N = 1'b0;
-    wait (holding == 2'b11);
-    #2000.0;
-    release `TB_CORE_RESET_N;
-    release_host();
   endtask
 
   // ===========================================================================
@@ -259,16 +261,8 @@
     start_second_half();
   endtask
 
-`include "tb_scenarios_regs.svh"
-`include "tb_scenarios_phy.svh"
-`include "tb_scenarios_counters.svh"
-`include "tb_scenarios_mask.svh"
-
-  // ===========================================================================
-  // Dispatch
-  // ===========================================================================
-  task automatic run_scenario();
-    bit handled;
+  task automatic run_scenario_base(output bit handled);
+    handled = 1'b1;
     if      (scenario == "reset_core")        scenario_reset_core();
     else if (scenario == "reset_usb")         scenario_reset_usb();
     else if (scenario == "reset_tx")          scenario_reset_tx();
@@ -278,11 +272,56 @@
     else if (scenario == "port_reset_long")   scenario_reset_rx(0, 1'b1);
     else if (scenario == "rxc_stop")          scenario_rxc_stop();
     else if (scenario == "trace_overflow")    scenario_trace_overflow();
-    else if (scenario != "none" && scenario != "power_on_no_rxc") begin
-      run_scenario_regs(handled);
-      if (!handled) run_scenario_phy(handled);
-      if (!handled) run_scenario_counters(handled);
-      if (!handled) run_scenario_mask(handled);
-      if (!handled) fail($sformatf("unknown scenario %s", scenario));
+    else if (scenario != "power_on_no_rxc")   handled = 1'b0;
+  endtask
+`else
+  task automatic power_on_no_rxc();
+    fail("scenario power_on_no_rxc is not built into this model");
+    finish_run();
+  endtask
+`endif
+
+  // ===========================================================================
+  // Other groups
+  // ===========================================================================
+`ifdef TB_SCENARIOS_REGS
+`include "tb_scenarios_regs.svh"
+`endif
+`ifdef TB_SCENARIOS_PHY
+`include "tb_scenarios_phy.svh"
+`endif
+`ifdef TB_SCENARIOS_COUNTERS
+`include "tb_scenarios_counters.svh"
+`endif
+`ifdef TB_SCENARIOS_MASK
+`include "tb_scenarios_mask.svh"
+`endif
+
+  // ===========================================================================
+  // Dispatch
+  // ===========================================================================
+  // A scenario that no group of this model holds ends the run at once, because
+  // its streams would otherwise wait at their first hold until the time-out.
+  task automatic run_scenario();
+    bit handled;
+    handled = scenario == "none";
+`ifdef TB_SCENARIOS_BASE
+    if (!handled) run_scenario_base(handled);
+`endif
+`ifdef TB_SCENARIOS_REGS
+    if (!handled) run_scenario_regs(handled);
+`endif
+`ifdef TB_SCENARIOS_PHY
+    if (!handled) run_scenario_phy(handled);
+`endif
+`ifdef TB_SCENARIOS_COUNTERS
+    if (!handled) run_scenario_counters(handled);
+`endif
+`ifdef TB_SCENARIOS_MASK
+    if (!handled) run_scenario_mask(handled);
+`endif
+    if (!handled) begin
+      fail($sformatf("scenario %s is not built into this model", scenario));
+      finish_run();
     end
   endtask

@@ -6,8 +6,6 @@
   localparam logic [15:0] REG_ECC_UNCORRECTABLE = 16'h009;
   localparam logic [15:0] REG_INJECT            = 16'h00C;
 
-  localparam logic [3:0]  PARSER_ISSUE          = 4'd2;
-
   localparam real         LOCK_LOSS_LIMIT       = 5000.0;   // ns, assumed for PLL1
   localparam real         RESET_PIN_LIMIT       = 100.0;    // ns from the usb domain reset
 

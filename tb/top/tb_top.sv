@@ -582,13 +582,11 @@ module tb_top;
   // ===========================================================================
   // Directed scenarios
   // ===========================================================================
-`ifdef TB_NO_INTERNALS
-`define TB_SCENARIOS_LEFT_OUT
-`endif
-`ifdef TB_NO_SCENARIOS
-`define TB_SCENARIOS_LEFT_OUT
-`endif
-`ifndef TB_SCENARIOS_LEFT_OUT
+  // A model holds only the scenario groups whose define is given
+  // (TB_SCENARIOS_BASE, _REGS, _PHY, _COUNTERS, _MASK). Its scenarios are
+  // inlined into one coroutine, which took g++ twelve minutes at -O0 with
+  // every group in one model.
+`ifndef TB_NO_INTERNALS
 `include "tb_scenarios.svh"
 `else
   task automatic run_scenario();
@@ -596,7 +594,7 @@ module tb_top;
   endtask
 
   task automatic power_on_no_rxc();
-    fail("scenario power_on_no_rxc is not built in");
+    fail("scenario power_on_no_rxc is not built into this model");
   endtask
 `endif
 
