@@ -342,13 +342,43 @@
                      port, model_management_preamble(port)));
   endtask
 
+  // Every frame is run by this one process, because Verilator inlines a task
+  // at each of its calls. With mdio_frame inlined at every call in
+  // scenario_mdio, that scenario alone made a C++ file of 17 MB.
+  logic        frame_pending = 1'b0;
+  int          frame_port;
+  logic [1:0]  frame_opcode, frame_expected_ta;
+  logic [4:0]  frame_address, frame_register;
+  logic [15:0] frame_write_data, frame_read_data;
+
+  initial forever begin
+    wait (frame_pending);
+    mdio_frame(frame_port, frame_opcode, frame_address, frame_register, frame_write_data,
+               frame_expected_ta, frame_read_data);
+    frame_pending = 1'b0;
+  end
+
+  task automatic mdio_request(input int port, input logic [1:0] opcode, input logic [4:0] phy_address,
+                              input logic [4:0] register, input logic [15:0] write_data,
+                              input logic [1:0] expected_ta, output logic [15:0] read_data);
+    frame_port        = port;
+    frame_opcode      = opcode;
+    frame_address     = phy_address;
+    frame_register    = register;
+    frame_write_data  = write_data;
+    frame_expected_ta = expected_ta;
+    frame_pending     = 1'b1;
+    wait (!frame_pending);
+    read_data = frame_read_data;
+  endtask
+
   task automatic mdio_read(input int port, input logic [4:0] register, output logic [15:0] value);
-    mdio_frame(port, MDIO_OP_READ, 5'(port + 1), register, 16'h0, 2'b10, value);
+    mdio_request(port, MDIO_OP_READ, 5'(port + 1), register, 16'h0, 2'b10, value);
   endtask
 
   task automatic mdio_write(input int port, input logic [4:0] register, input logic [15:0] value);
     logic [15:0] unused;
-    mdio_frame(port, MDIO_OP_WRITE, 5'(port + 1), register, value, 2'b10, unused);
+    mdio_request(port, MDIO_OP_WRITE, 5'(port + 1), register, value, 2'b10, unused);
   endtask
 
   task automatic mdio_expect(input int port, input logic [4:0] register, input logic [15:0] expected);
@@ -394,7 +424,7 @@
       mdio_write(port, MODEL_REG_CONTROL, 16'h1140);
 
       // another PHY address gets no answer, so the line stays pulled up
-      mdio_frame(port, MDIO_OP_READ, 5'(port + 9), MODEL_REG_ID_HIGH, 16'h0, 2'b11, data);
+      mdio_request(port, MDIO_OP_READ, 5'(port + 9), MODEL_REG_ID_HIGH, 16'h0, 2'b11, data);
       if (data != 16'hFFFF) fail($sformatf("port %0d read of an absent PHY gave %h", port, data));
     end
 
