@@ -240,6 +240,8 @@ def scenario_group(meta, path):
         if group != "none":
             raise RunError(f"{path} gives scenario group {group} to scenario none")
         return group
+    if "scenario_group" not in meta:
+        raise RunError(f"{path}: scenario {scenario} has no scenario_group")
     if group not in SCENARIO_GROUPS:
         raise RunError(f"{path}: scenario {scenario} has scenario group {group}, "
                        f"which is none of {' '.join(SCENARIO_GROUPS)}")
