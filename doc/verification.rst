@@ -27,6 +27,44 @@ counters, disables the trace, reads the trace out until the ring is empty
 and writes the dump folder. The model comparison is then made by
 ``tools/check_run.py``.
 
+The directed scenarios are divided into five groups, and each group is
+built into a Verilator model of its own. A case without a directed scenario
+runs on the model without scenarios, and a directed case runs on the model of
+its group, which ``tb/gen_directed.py`` writes into its ``meta.json`` as
+``scenario_group``. The groups are given below.
+
+========  =====================  ==========================================  =====
+Group     Define                 Scenarios                                   Cases
+========  =====================  ==========================================  =====
+none      (none)                 none                                        13
+base      TB_SCENARIOS_BASE      domain resets, receive clock stop,          10
+                                 power-on without RXC, trace overflow
+regs      TB_SCENARIOS_REGS      ECC injection, first access after a         5
+                                 domain reset, bridge clock stop
+phy       TB_SCENARIOS_PHY       PAUSE, MDIO                                 2
+counters  TB_SCENARIOS_COUNTERS  counter clear and snapshot, first counter   4
+                                 access, chain damage
+mask      TB_SCENARIOS_MASK      source masks, snapshot sends, error-only    5
+                                 trace
+========  =====================  ==========================================  =====
+
+The full-length case rate_error_only of ``make tb-rate`` also belongs to the
+mask group.
+
+The split keeps the builds short. Verilator inlines a task at each of its
+calls, and the scenarios of a model form one coroutine, which g++ compiles as
+one source file at ``-O0``. With every group in one model that file was 21 MB
+and its build took about 12 minutes. The MDIO frames of the phy group are run
+by one process of their own, because the MDIO scenario with ``mdio_frame``
+inlined at each call was a 17 MB file by itself.
+
+A model that does not hold the scenario of a run fails it with ``scenario
+NAME is not built into this model`` and ends the run at once. This was seen on
+a copy of top_pause given the mask group and a copy of top_power_on given the
+regs group, which failed after 8 s and 7 s of wall time. ``tools/run_case.py``
+fails a case whose group is missing or unknown, or a case without a scenario
+that names a group, before anything is built.
+
 The files of the testbench are listed below.
 
 ================================  ============================================================
@@ -42,7 +80,9 @@ tb/top/tb_counter_model.svh       own counts of the lane and bank counters, snap
 tb/top/tb_gray_check.sv           one-count step check, bound into every Gray crossing
 tb/top/tb_binds.sv                bind directives of the design checkers
 tb/top/tb_status_pkg.sv           error count shared by the bound checkers
-tb/top/tb_scenarios.svh           directed reset, clock and trace scenarios
+tb/top/tb_scenarios.svh           tasks shared by the scenarios, the domain reset, clock stop and
+                                  trace overflow scenarios, and the scenario dispatch
+tb/top/tb_scenarios_regs.svh      directed ECC, first-access and bridge clock scenarios
 tb/top/tb_scenarios_phy.svh       directed PAUSE and MDIO scenarios
 tb/top/tb_scenarios_counters.svh  directed counter scenarios, and the bank entry access that
                                   closes a chain into a loop
@@ -65,6 +105,8 @@ tb_virtual_frames.c               Verilator (section 2.5)
 tools/run_case.py                 build, run, time-out and model comparison of one case
 tools/virtual_board.py            virtual board launcher, its board file and run folder checks
 tb/gen_directed.py                directed cases ``top_*`` and ``column_reset_mid``
+tb/directed_regs.py               directed register and first-access cases, called by
+                                  ``tb/gen_directed.py``
 tb/directed_phy.py                directed cases top_pause and top_mdio, called by
                                   ``tb/gen_directed.py``
 tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
@@ -177,9 +219,10 @@ and a response that does not arrive within 20,000 bridge clocks are failures.
 The virtual board is the testbench's own Verilator model started with
 ``+virtual_board``, which the host software then uses in place of the board.
 The socket code, ``tb/top/virtual_board_dpi.c``, is compiled into every
-Verilator build of the testbench and is called only in this mode, so the
-short cases and the virtual board share one model. After the board reset and
-the usual 3 us, the testbench opens the sockets instead of starting its host
+Verilator build of the testbench and is called only in this mode. The virtual
+board runs on the model without directed scenarios, which the cases of
+``tools/gen_cases.py`` use as well. After the board reset and the usual 3 us,
+the testbench opens the sockets instead of starting its host
 driver and case streams. The PHY models and the bridge model then exchange
 frames and words with the sockets, and MDIO, PAUSE, the receive clock offsets
 and drift, and every pin and design check work as in a case. The case flow,
@@ -350,10 +393,12 @@ section 2.4 does not say which check it fails.
 3 Case Flow
 ===========
 
-``tools/run_case.py`` builds the Verilator model once for each content of the
-RTL, testbench and flags, in ``build/tb/obj_<key>``, with a lock against
-concurrent builds. It turns each ``.frames`` file into a token stream, runs
-the model with a wall-clock limit and a simulated-time limit, and then runs
+``tools/run_case.py`` builds the Verilator model of the case's scenario group
+once for each content of the RTL, testbench and flags, in
+``build/tb/obj_<key>``, with a lock against concurrent builds. With
+``--build-only`` it builds the models of every case given side by side, or the
+model without scenarios when no case is given. It turns each ``.frames`` file
+into a token stream, runs the model with a wall-clock limit and a simulated-time limit, and then runs
 ``tools/check_run.py``. A run fails when a tool is missing or fails, a file
 cannot be parsed, the run does not complete, the testbench counts an error,
 the simulator log holds an error, or the checker reports a failure or gives
@@ -827,9 +872,9 @@ top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP ev
 
 The cases of ``tools/gen_cases.py`` are run as they are. The directed cases
 below are written by ``tb/gen_directed.py``, with the register and reset
-cases in ``tb/directed_regs.py``. Each one names a scenario in its
-``meta.json`` and carries its own checks in ``tb_scenarios.svh`` or
-``tb_scenarios_regs.svh``. Frames that
+cases in ``tb/directed_regs.py``. Each one names a scenario and its group
+(section 1) in its ``meta.json`` and carries its own checks in the scenario
+file of that group. Frames that
 a reset may lose are listed under ``may_drop``. Where a core reset loses
 every record, the run is split at the ``hold`` item and checked in two
 halves. The table gives each directed case, its checks and the review finding
@@ -1135,15 +1180,18 @@ The targets of the testbench are listed below.
 ============  ==================================================================
 Target        Action
 ============  ==================================================================
-tb-build      builds the Verilator model of the current RTL
+tb-build      builds the Verilator models of every case in ``tests/cases``, one for
+              each scenario group and one without scenarios, side by side
+tb-build-     builds the Verilator model without directed scenarios
+none
 tb-lock       runs lane_split alone, the top-level target of the directed fault
-              D002, on a model built without the directed scenarios
-              (``TB_NO_SCENARIOS``)
+              D002, on the model without directed scenarios
 tb-short      checks the directed cases against their generator, then runs every
               case in ``tests/cases``, eight at a time (CI)
 tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
               the worst mix ``rate_oldest`` among them, and rate_error_only of
-              ``tb/gen_directed.py``, four at a time, with the rate checks
+              ``tb/gen_directed.py`` (group mask), four at a time, on models
+              with the rate monitor, with the rate checks
               (insertion rate, translation lane load, no PAUSE, no receive
               overflow), outside CI
 tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
@@ -1154,8 +1202,9 @@ tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing firs
 tb-faults     runs top_mdio and top_pause with each planted host fault of
               section 8.4, four at a time, and fails unless each run fails with
               the text of its check (CI)
-coverage      runs every case with line coverage, eight at a time, and reports the
-              RTL figure against a minimum of 90 %
+coverage      runs every case with line coverage, eight at a time, on the coverage
+              model of its group, and reports the RTL figure of the merged
+              coverage against a minimum of 90 %
 release       runs every full-size part of a release from one commit and writes
               its summary (section 7.3)
 virtual-      serves the board file ``BOARD`` from the virtual board until it is
@@ -1173,21 +1222,44 @@ frames        wrong, which must fail (section 2.5, CI)
 7.2 Case runs in CI
 -------------------
 
-``make tb-short`` builds the Verilator model first and then runs the case
-folders side by side, ``TB_CASE_JOBS`` at a time (8 by default). Each case
-writes its output to ``build/tb/short/<case>.log`` and its exit status to a
-file beside it, and keeps its wall-clock limit of 300 s. When every case has
-ended, the logs are printed in case order and followed by the line
+``make tb-short`` first builds the six Verilator models side by side, each
+with ``TB_JOBS`` make jobs (2 by default), and then runs the case folders side
+by side, ``TB_CASE_JOBS`` at a time (8 by default), each on the model of its
+group. Each case writes its output to ``build/tb/short/<case>.log`` and its
+exit status to a file beside it, and keeps its wall-clock limit of 300 s. When
+every case has ended, the logs are printed in case order and followed by the line
 ``tb-short: N of M cases failed``. The target fails unless N is zero, and a
 case that left no exit status counts as failed. ``make coverage`` runs the
-cases in the same way into ``build/tb/coverage``, with the coverage model
-built first, and then merges the coverage of every case.
+cases in the same way into ``build/tb/coverage``, with the six coverage
+models built first, and then merges the coverage of every case. The RTL is the
+same in every model, so its lines merge across them.
+
+The wall times of one ``make tb-short`` from an empty build folder are given
+below. It ran with ``TB_JOBS=1`` and ``TB_CASE_JOBS=6`` on a machine shared
+with other work. The single model that held every scenario group took about
+12 minutes to build before the split.
+
+=====================================  ==========
+Step                                   Wall time
+=====================================  ==========
+model none                             88 s
+model base                             82 s
+model regs                             94 s
+model phy                              120 s
+model counters                         83 s
+model mask                             85 s
+six models side by side                120 s
+generator check, 39 cases six at once  246 s
+tb-short in all                        366 s
+=====================================  ==========
 
 ``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
 the five unit testbenches, synthesis, the planted faults and the host
 command's tests, six targets at once, and runs its own cases eight at a time
-among them. ``virtual-ci`` (section 7.4) runs in the same stage, on the model
-that ``tb-short`` builds.
+among them. ``tb-faults`` and ``virtual-ci`` (section 7.4) run in the same
+stage, on the phy model and the model without scenarios that ``tb-short``
+builds as well. Whichever target starts a build first makes it, and the other
+waits on its lock.
 
 7.3 Release runs
 ----------------
@@ -1457,7 +1529,7 @@ The checks of the PAUSE and MDIO cases on the host's own frames and
 registers cannot be reached by a fault in the RTL alone, so the host breaks
 each rule on request. A run with ``+phy_fault=NAME`` breaks one rule, and the
 scenario stops at its first failed check, so such a run takes a few seconds.
-``make tb-faults`` runs every fault on the model of ``tb-build`` and
+``make tb-faults`` builds the phy model, runs every fault on it and
 passes only when each run fails with the text of its check in its simulation
 log. The faults and the checks that they fail are given below.
 
