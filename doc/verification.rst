@@ -1232,7 +1232,9 @@ every case has ended, the logs are printed in case order and followed by the lin
 case that left no exit status counts as failed. ``make coverage`` runs the
 cases in the same way into ``build/tb/coverage``, with the six coverage
 models built first, and then merges the coverage of every case. The RTL is the
-same in every model, so its lines merge across them.
+same in every model, so its lines merge across them. One ``make coverage`` on
+the six models, with the same job counts as the run below, gave 97.0 % of the
+RTL's line points (2,554 of 2,632) in 422 s, the figure of release 1.2.
 
 The wall times of one ``make tb-short`` from an empty build folder are given
 below. It ran with ``TB_JOBS=1`` and ``TB_CASE_JOBS=6`` on a machine shared
