@@ -1255,6 +1255,13 @@ generator check, 39 cases six at once  246 s
 tb-short in all                        366 s
 =====================================  ==========
 
+Outside CI, ``make tb-rate`` builds its two rate models (groups none and mask)
+side by side, which took 76 s with ``TB_JOBS=2``. On the split models only
+rate_error_only has been run, which passed in 861 s with the figures of
+release 1.2 (0.844 values a flowing clock, snapshot sends of 297 to 299
+clocks). The eight cases of ``tools/gen_cases.py rate`` have not been run on
+them.
+
 ``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
 the five unit testbenches, synthesis, the planted faults and the host
 command's tests, six targets at once, and runs its own cases eight at a time
