@@ -228,7 +228,8 @@ answered with status 2.
 Address  Name               Access  Reset         Contents
 =======  =================  ======  ============  ==============================================
 0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010200
+0x001    VERSION            RO      0x00010201    release 1.2.1, [23:16] major, [15:8] minor,
+                                                  [7:0] patch
 0x002    CONTROL            RW      0x00000001    [0] trace enable
 0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
 0x004    STATUS             RO      --            [0] PLL0 lock, [1] PLL1 lock, [2] rx0 alive,

@@ -691,7 +691,7 @@ the words that the design sends, each with its clock.
 Test                         Stimulus                                                  Checks besides the model
 ===========================  ========================================================  ====================================================
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
-                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010200
+                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010201
 source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
                              clocks: light load with ECC losses, an overload, then a   equal to the ECC events lost, or zero with ERROR
                              core reset in mid-traffic                                 masked. OVERFLOW words at the overload and reset
