@@ -13,14 +13,6 @@ run record that holds them.
 ====  ============================================  ==========  ============================================================================
 ID    Item                                          Kind        Reason and best figure
 ====  ============================================  ==========  ============================================================================
-K1    Out-of-context margin of the port clocks      target      The port alone reaches 160.3 to 185.3 MHz on clk_tx and 154.8 to 176.3 MHz
-                                                                on clk_rx over seeds 1 to 3, against the 167 MHz margin target
-                                                                (runs/ooc-port.md, run 12). The block RAM output, the cause of the earlier
-                                                                miss, now passes the DP16KD output register. The remaining limits are logic
-                                                                depth in the transmit frame sequencer (seed 2) and in the receive
-                                                                write-address and drop-flag logic (seed 1). In the full design of release 1.2
-                                                                every port clock meets 125 MHz on all four seeds, the receive clocks with
-                                                                7.2 % or more and clk_tx with 1.4 % on seed 11 (K42, runs/release-1.2.md).
 K6    PHY transmit delay assumed off                board       TXC leaves the device 90 degrees after the data, so the PHY must run with
                                                     assumption  its internal receive delay on and its transmit delay off (doc/interface.rst
                                                                 section 7.3). The PHY model stores its transmit delay bit without acting on
@@ -48,8 +40,8 @@ K14   Hold checks                                   unchecked   nextpnr prints h
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per
                                                                 port, because the reason of some drops (a UDP length under 32, say) can be
                                                                 taken either as filtered or as short.
-K16   LUT use against the estimate                  note        Synthesis of release 1.1 uses 36,821 LUT4, 5,865 carry cells and 273 LUT-RAM
-                                                                blocks, and 143 DP16KD against the 148 estimated (runs/release-1.1.md). The
+K16   LUT use against the estimate                  note        Synthesis of release 1.2.1 uses 37,013 LUT4, 5,844 carry cells and 291 LUT-RAM
+                                                                blocks, and 144 DP16KD against the 148 estimated (runs/release-1.2.1.md). The
                                                                 units of the first plan take 23,499 LUT4 and 2,000 carry cells against the
                                                                 51,000 LUTs estimated. The counter block takes about 20,600 LUTs and 16,100
                                                                 flip-flops against the 14,000 and 14,000 of its plan, because every carry
@@ -120,11 +112,6 @@ K41   Snapshot send at line-rate dictionaries       note        In top_mask_chan
                                                                 every clock (doc/verification.rst section 5.4). The case does not bound its
                                                                 send times. In the nine rate runs of release 1.2 the slowest send took 735
                                                                 clocks, in rate_oldest (runs/release-1.2.md).
-K42   Thin clk_tx margin on seed 11                 weakness    Seed 11 meets clk_tx at 126.79 MHz, 1.4 % above its target, while the
-                                                                committed seed keeps 9.2 % and seeds 23 and 37 keep 9.0 % and 11.8 %
-                                                                (runs/release-1.2.md). The port RTL is unchanged since release 1.1, in which
-                                                                seed 11 reached 152.39 MHz, so the spread is that of placement. The limit is
-                                                                the transmit frame sequencer named in K1.
 K44   Snapshot word ahead of an event word          note        While the trace FIFO is full, or a position word is due after a reset, a
                                                                 snapshot word taken into an empty merge queue is sent first, and an event
                                                                 word of the next clock leaves one clock later than without the snapshot
@@ -142,21 +129,6 @@ K46   Host software on a real board                 unchecked   The hythe comman
                                                                 files compressed with the older LZ4 framing were not tried. The MDIO bit
                                                                 timing of bringup rests on three MDIO_CONTROL reads after each write, which
                                                                 the PHY models' timing checks accept.
-K47   CI time                                       weakness    At release 1.2 ``.ci/run`` took 16.8 minutes on an otherwise idle machine
-                                                                and 20.9 minutes with the release run beside it (README). The longest chain
-                                                                of CI is the build of the top-level Verilator model, about 12 minutes,
-                                                                followed by the 39 short cases, because the testbench's scenarios form one
-                                                                coroutine that g++ compiles as a single 21 MB source file, so the build
-                                                                gains nothing from parallel jobs. A build with clang 14 of that file was
-                                                                stopped after 30 minutes. The next case added to CI shortens the margin
-                                                                further unless that coroutine is split.
-K48   Out-of-context margin of the host             target      The host alone meets the one-third margin on seeds 1 and 3, and on seed 2
-                                                                reaches 132.47 MHz on clk_sram and 131.16 MHz on clk_usb against 133
-                                                                (runs/ooc-host.md). Before the source mask and the registered FIFO room
-                                                                flag, clk_usb missed on all three seeds (107.53 to 113.10 MHz). The seed 2
-                                                                limits are the full compare of the readout FIFO and its block RAM output
-                                                                into the parser. In the full design of release 1.2 clk_sram and clk_usb keep
-                                                                27 % and 14 % or more on every seed (runs/release-1.2.md).
 K49   Reach of the host trace tests                 weakness    The OVERFLOW check after a core reset in a snapshot send shows that a loss
                                                                 was marked, not its count, which only the readout checks
                                                                 (doc/verification.rst section 5.5). The checks that a core reset with a
@@ -197,12 +169,20 @@ K53   TRACE_READ group limit                        unchecked   doc/interface.rs
 2 Closed after Release 1.2
 ==========================
 
-The items below were open at release 1.2 and were settled by the test that is
-named beside each. None of them changed the RTL.
+The items below were open at release 1.2 and were settled by the test or run
+that is named beside each.
 
 ====  ============================================  ==========  ============================================================================
 ID    Item                                          Kind        Settled by
 ====  ============================================  ==========  ============================================================================
+K1    Out-of-context margin of the port clocks      target      The transmit states end on flags set a clock ahead, the PAUSE timer steps on
+                                                                a registered zero flag, the receive pack lanes step by a one-hot select, the
+                                                                peak fill is tracked by an equality compare, and the Gray crossings decode
+                                                                through four-bit group parities, with the decoded read pointer registered.
+                                                                The port alone reaches 197.04 to 206.95 MHz on clk_tx, 195.05 to 201.98 MHz
+                                                                on clk_rx and 123.20 to 133.17 MHz on clk_core over seeds 1 to 3, against
+                                                                167 and 67 MHz (runs/ooc-port.md, run 17). In release 1.2.1 every port clock
+                                                                is 11.3 % or more above 125 MHz on all four seeds (runs/release-1.2.1.md).
 K38   Virtual board NIC checks not seen to fail     unchecked   make test-virtual-frames, in CI, links the board's socket code into a C
                                                                 harness without Verilator and sends five good frames, each delivered with
                                                                 its payload, and sixteen frames bad in one field each: length (63 and 1,519
@@ -219,6 +199,8 @@ K40   Mask scenario checks not seen to fail         unchecked   Each of the thre
                                                                 periods of top_snapshot_timestamp one higher). The fault runs were run by
                                                                 hand (doc/verification.rst section 5.6). K51 lists what these checks do not
                                                                 show.
+K42   Thin clk_tx margin on seed 11                 weakness    The transmit frame sequencer of K1 was shortened. Seed 11 reaches 180.25 MHz
+                                                                on clk_tx in release 1.2.1, 44 % above its target (runs/release-1.2.1.md).
 K43   Host trace tests not seen to fail             unchecked   +check_fault=sparse of make test-host, which moves the idle send to a
                                                                 TIMESTAMP period of 2^9, fails the check for a TIMESTAMP on both sides of an
                                                                 idle send. +check_fault=reset_idle, the core reset of the send test with no
@@ -227,6 +209,22 @@ K43   Host trace tests not seen to fail             unchecked   +check_fault=spa
                                                                 word after a core reset (doc/verification.rst section 5.5). The fault runs
                                                                 were run by hand and are not part of CI. K49 lists what these checks do not
                                                                 show.
+K47   CI time                                       weakness    The top-level testbench is built as six Verilator models, one for each
+                                                                scenario group and one without directed scenarios, side by side, and the
+                                                                MDIO frames run in one process of their own instead of being inlined at
+                                                                every call (doc/verification.rst sections 1 and 7.2). The largest model
+                                                                builds in about 2 minutes, where the single model took about 12. .ci/run on
+                                                                a clean clone of commit af4e4ac took 13.9 minutes (831 s) with the four
+                                                                routing runs of a release beside it, and 12.8 minutes (768 s) on commit
+                                                                e4877a5 with a release run beside it, against 20.9 minutes for release 1.2
+                                                                in the same condition.
+K48   Out-of-context margin of the host             target      The trace and readout FIFOs read their block RAM through the DP16KD output
+                                                                register into four read-ahead slots, the FIFO full flag is registered, and
+                                                                the bridge, parser and SRAM controller flags start from registers. The host
+                                                                alone meets 133, 133 and 67 MHz on seeds 1 to 3 with clk_sram at 142.78 to
+                                                                151.49 MHz, clk_usb at 154.99 to 167.73 MHz and clk_core at 76.37 to 83.10
+                                                                MHz (runs/ooc-host.md, run 6). In release 1.2.1 clk_sram and clk_usb keep 20
+                                                                % and 12 % or more on every seed (runs/release-1.2.1.md).
 ====  ============================================  ==========  ============================================================================
 
 3 Closed at Release 1.2

@@ -1584,20 +1584,22 @@ together, so that fault is caught at the top level alone.
 9.1 Results
 -----------
 
-The release runs of commit 16bb86d (release 1.2) were made by one ``make
-release`` on a fresh clone (runs/release-1.2.md), as were those of releases
-1.1 and 1.0 (runs/release-1.1.md, runs/release-1.0.md). The results of the
-release 1.2 run and of the other runs of the test plan are given below.
+The release runs of commit af4e4ac (release 1.2.1) were made by one ``make
+release`` on a fresh clone (runs/release-1.2.1.md), as were those of releases
+1.2, 1.1 and 1.0 (runs/release-1.2.md, runs/release-1.1.md,
+runs/release-1.0.md). The results of the release 1.2.1 run and of the other
+runs of the test plan are given below.
 
 =====================  ================================================================
 Run                    Result
 =====================  ================================================================
-make release           Passed with no failure in 52.3 minutes. Every part below ran
+make release           Passed with no failure in 68.1 minutes. Every part below ran
                        in it. All four seeds met every clock, hold too, and no
                        crossing was over its bound.
-make coverage          97.0 % of the Verilator line coverage points of the RTL (2,554
-                       of 2,632) in the release run, with every case passing.
-                       Verilator counts statement blocks, not every source line.
+make coverage          97.1 % of the Verilator line coverage points of the RTL (2,620
+                       of 2,698) in the release run, merged over the six models,
+                       with every case passing. Verilator counts statement blocks,
+                       not every source line.
 make tb-rate           All nine rate cases passed in the release run, the ordinary-
                        overlap column at all four clock-offset corners, the worst
                        mix and rate_error_only, with every snapshot whole and no
@@ -1607,12 +1609,12 @@ make tb-gate           short_frames passed on the synthesized netlist in the rel
                        run.
 make tb-icarus         short_frames passed in the release run with no unknown control
                        output.
-make virtual-run       Passed in the release run in 720 s. The last row group of each
+make virtual-run       Passed in the release run in 648 s. The last row group of each
                        run returned TABLE_FULL and the other five OK, and both runs
                        passed every check.
-make tb-short          All 39 cases passed, eight at a time (section 7.2), in
-                       ``.ci/run`` on commit 2e47518, which took 16.8 minutes. The new
-                       mask and snapshot cases took 20 to 33 s each.
+make tb-short          All 39 cases passed, eight at a time on the six models
+                       (section 7.2), in ``.ci/run`` on commit af4e4ac, which took
+                       13.9 minutes with four routing runs beside it.
 make test-software     128 tests passed in three groups of 12 to 28 s.
 make virtual-ci        Passed in 53 s with the model built, both runs of the short
                        column passing every check.
