@@ -178,6 +178,8 @@ H5    CI could not take the new cases within twenty       medium    The long sna
       minutes, because release 1.1 already took 19.6                run of the generated Parquet column go into the     rate_error_only and ``make virtual-run`` run in ``make
       minutes and a snapshot-only run of ten default                release target, the CI cases use a snapshot         release``, and the README records the CI time of the
       periods takes 70 to 100 s of simulation.                      period of 2^10 clocks, and every landing records    landing: 16.8 minutes on an otherwise idle machine at
-                                                                    its CI time.                                        release 1.2, and 20.9 with the release run beside it
-                                                                                                                        (K47).
+                                                                    its CI time.                                        release 1.2, and 20.9 with the release run beside it.
+                                                                                                                        At release 1.2.1, with one testbench model for each
+                                                                                                                        scenario group, 13.9 with the routing runs of the
+                                                                                                                        release beside it (K47, closed).
 ====  ==================================================  ========  ==================================================  ==========================================================
