@@ -180,6 +180,7 @@ H5    CI could not take the new cases within twenty       medium    The long sna
       periods takes 70 to 100 s of simulation.                      period of 2^10 clocks, and every landing records    landing: 16.8 minutes on an otherwise idle machine at
                                                                     its CI time.                                        release 1.2, and 20.9 with the release run beside it.
                                                                                                                         At release 1.2.1, with one testbench model for each
-                                                                                                                        scenario group, 13.9 with the routing runs of the
-                                                                                                                        release beside it (K47, closed).
+                                                                                                                        scenario group, 12.6 on an idle machine and 13.9
+                                                                                                                        with the routing runs of the release beside it
+                                                                                                                        (K47, closed).
 ====  ==================================================  ========  ==================================================  ==========================================================

@@ -214,10 +214,10 @@ K47   CI time                                       weakness    The top-level te
                                                                 MDIO frames run in one process of their own instead of being inlined at
                                                                 every call (doc/verification.rst sections 1 and 7.2). The largest model
                                                                 builds in about 2 minutes, where the single model took about 12. .ci/run on
-                                                                a clean clone of commit af4e4ac took 13.9 minutes (831 s) with the four
-                                                                routing runs of a release beside it, and 12.8 minutes (768 s) on commit
-                                                                e4877a5 with a release run beside it, against 20.9 minutes for release 1.2
-                                                                in the same condition.
+                                                                a clean clone took 12.6 minutes (754 s) on an otherwise idle machine (commit
+                                                                7f9ad55), against 16.8 at release 1.2, and 13.9 minutes (831 s) with the
+                                                                routing runs of a release beside it (commit af4e4ac), against 20.9 for
+                                                                release 1.2 beside its release run.
 K48   Out-of-context margin of the host             target      The trace and readout FIFOs read their block RAM through the DP16KD output
                                                                 register into four read-ahead slots, the FIFO full flag is registered, and
                                                                 the bridge, parser and SRAM controller flags start from registers. The host

@@ -1613,8 +1613,8 @@ make virtual-run       Passed in the release run in 648 s. The last row group of
                        run returned TABLE_FULL and the other five OK, and both runs
                        passed every check.
 make tb-short          All 39 cases passed, eight at a time on the six models
-                       (section 7.2), in ``.ci/run`` on commit af4e4ac, which took
-                       13.9 minutes with four routing runs beside it.
+                       (section 7.2), in ``.ci/run`` on commit 7f9ad55, which took
+                       12.6 minutes on an otherwise idle machine.
 make test-software     128 tests passed in three groups of 12 to 28 s.
 make virtual-ci        Passed in 53 s with the model built, both runs of the short
                        column passing every check.
