@@ -1288,3 +1288,109 @@ so the host must keep several commands in flight to read the trace as fast
 as it is produced. The figures are derived in Hythe Dictionary Unifier
 Prototype: Specification, section 11.6, with the bridge round trip marked as
 assumed.
+
+10.5 Page stream file
+---------------------
+
+A page stream file holds the requests of a column in sending order, as
+``hythe pages`` writes them and the pump reads them. It begins with the eight
+ASCII bytes ``HYPAGES1`` and continues with records. Each record has the
+8-byte header given below, little-endian, followed by its body without
+padding.
+
+======  =====  ================================================================
+Offset  Size   Field
+======  =====  ================================================================
+0       4      body length in bytes
+4       1      record type
+5       1      port, 0xFF where the port is given at run time
+6       2      reserved, 0
+======  =====  ================================================================
+
+The record types are given below. A JSON body is a UTF-8 object.
+
+====  =========  ===========================================================
+Type  Name       Body
+====  =========  ===========================================================
+1     COLUMN     JSON with ``format`` (``hythe-pages``) and ``column``, the
+                 first record, once
+2     ROW_GROUP  JSON with ``row_group``, ``rows``, ``nulls``, ``values``,
+                 ``encoding`` and ``refused`` (null, or the reason), ahead of
+                 the pages of its row group
+3     PAGE       one request of section 3.2 exactly as it is sent as a UDP
+                 payload
+4     END        JSON with ``row_groups`` and ``pages``, the counts of the
+                 records before it, the last record, once
+====  =========  ===========================================================
+
+The dictionary pages of a row group come before its data pages, and a
+refused row group has no pages. A file without END, with a record that runs
+past the end of the file, with an unknown record type or with counts that
+differ from those of END is refused as a whole. Row groups are given to the
+ports in the order of their ROW_GROUP records by the assignment rule of the
+run (``--assign``), refused row groups included in the count.
+
+10.6 Reply order and lost pages
+-------------------------------
+
+The replies of one port leave in the order of its requests, because the page
+unit of a port takes the next page only after the reply of the previous one
+is committed (Hythe Sequencer and Translation Lanes: Unit Datasheet, section
+1). Every reply names its page by its type, row group and index. A request that is dropped (a bad FCS, a
+filtered frame, a frame lost to a receive clock loss or to a full receive
+buffer) has no reply, and the replies of the other requests keep their
+order. The host therefore applies the rule below to each port.
+
+* A reply to a page settles every earlier page of that port that has no
+  reply as lost.
+* A page without a reply when the deadline has passed since it was sent is
+  lost.
+* A reply that names no unsettled page of its port is unmatched. It is
+  counted and fails the reply check of the run.
+
+A lost page frees its place in the window, so a run always ends. Each lost
+page is counted and listed with its port, row group, kind, index and the
+rule that settled it, and its row group is reported as failed with status
+LOST. The data replies of a row group with a lost dictionary page are still
+checked. They must then carry the status of the last dictionary reply of the
+row group if that failed, DICT_INCOMPLETE if every dictionary reply that
+arrived was OK, and NO_REMAP if none arrived.
+
+10.7 Bridge hand-over
+---------------------
+
+One process owns the bridge at a time. ``hythe run`` performs the start of
+section 10.3 itself, waits until none of its commands is in flight, and
+hands the open bridge to the pump, which owns it until it exits. Before it
+exits, the pump sends no further command and waits until every command that
+it sent has its whole response or has passed its deadline and been
+resynchronized (section 10.8). The bridge is thus handed back with no
+command in flight and no partial response unread, and ``hythe run`` reads
+the counters and the rest of the trace.
+
+10.8 TRACE_READ deadline
+------------------------
+
+A usb domain reset loses the commands in flight, and a response can be cut
+short, so a host can no longer tell which word starts the next response.
+When a command has no whole response a deadline after it became the oldest
+in flight, the host brings the word stream back into step as given below.
+
+=====  ==============================================================================
+Step   Action
+=====  ==============================================================================
+1      send no further command
+2      wait until no word has arrived for one deadline, and discard every word
+       received, counting them
+3      send one REG_READ of VERSION
+4      discard words until a REG_READ response header with status 0 is followed by
+       the VERSION value read at the start of the run
+5      resume TRACE_READ commands
+=====  ==============================================================================
+
+The trace words that the device had moved into its readout path at the reset
+are counted into an OVERFLOW word (Hythe Dictionary Unifier Prototype:
+Specification, section 2.2). Words that the host discards in step 2 are not
+marked by the device, so the host lists every resynchronization with its
+position in the raw trace and the words discarded, and the order check of the
+run allows a gap only there and at OVERFLOW words.

@@ -876,3 +876,80 @@ clock leaves readout 70 million of the 100 million SRAM cycles a second, more
 than twice the 30 million that it needs. A host that keeps fewer than 8
 commands in flight falls behind at line rate, and the 512K-word ring then
 fills at the difference between the two rates, in no less than 17 ms.
+
+12 Host at Line Rate
+====================
+
+12.1 Host rates
+---------------
+
+With both ports at line rate (section 10.1) the host must carry the rates
+below. The trace rate is that of section 11.6, and a data reply is its
+16-byte header and 724 codes.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+requests, both ports                           162,549 a second      2 x 81,274
+request payload, both ports                    239.3 Mbyte/s         162,549 x 1,472 bytes
+replies, both ports                            162,549 a second      one a request
+reply payload, both ports, at most             238.0 Mbyte/s         162,549 x 1,464 bytes
+codes, both ports                              117.7 million/s       section 10.1
+dictionary values, dictionary pages only       29.4 million/s        2 x 181 x 81,274
+trace words, at most                           30 million/s          section 11.6
+TRACE_READ responses                           58,600 a second       30 million / 512
+trace readout bytes                            135 Mbyte/s           section 11.6
+datagrams and responses, in all                384,000 a second      162,549 x 2 + 58,600
+data replies of a one-minute run               14.3 Gbyte            238.0 Mbyte/s x 60 s
+=============================================  ====================  =========================================
+
+At a few microseconds of interpreter time for each datagram, reply and
+response, a Python loop would need more than one core for these rates. The
+streams of a run are therefore carried by the pump, a C program of the host
+package, and Python keeps the start and the end of the run (External
+Interface, section 10.3 and 10.7).
+
+12.2 Window and socket buffers
+------------------------------
+
+A port's rate is set by a window of pages sent without a reply. The window
+must cover line rate over the round trip from a request to its reply, which
+is derived below. The device latency and the host turnaround are assumed.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+request on the wire                            12.3 us               section 10.1
+device latency (assumed)                       10 us                 data page translation of 362 core clocks
+                                                                     (7.2 us) and the start of the reply
+reply on the wire                              12.3 us
+host turnaround (assumed)                      100 us                socket, scheduling and batching
+round trip                                     135 us                sum of the above
+pages in flight at line rate                   11.0 a port           81,274 x 135 us
+default window                                 32 pages a port       covers a round trip of 394 us
+socket buffer a datagram, at most              4,096 bytes           kernel accounting of a 1,472-byte
+                                                                     datagram
+reply socket buffer                            131,072 bytes         32 x 4,096
+=============================================  ====================  =========================================
+
+The pump sets the receive buffer of each reply socket to the window times
+4,096 bytes, which is inside the default Linux limit of 212,992 bytes at the
+default window. A larger window needs that limit raised. On a real board the
+port sends PAUSE when its receive buffer of 5.5 frames fills, so the NIC
+holds the rest of the window. On the virtual board and the line-rate
+emulator the window bounds what waits in the request socket, and that socket
+is given a buffer larger than the window, so no datagram is dropped on the
+loopback interface.
+
+12.3 Deadlines
+--------------
+
+A page is normally declared lost by the reply to a later page of its port,
+because the replies of a port leave in request order (External Interface,
+section 10.6). The deadline covers the last pages of a port and a port that
+has stopped. Its default is 50 ms, about 370 of the assumed round trips of
+section 12.2, so that a host that is not scheduled for some milliseconds does
+not declare pages lost. TRACE_READ commands have the same deadline, counted
+from the time at which a command becomes the oldest in flight. The virtual
+board runs at simulation speed, so its runs are given a deadline equal to
+their reply timeout.
