@@ -10,8 +10,10 @@ PPM0          ?= 0
 PPM1          ?= 0
 
 # The model runs at about 900 core clocks a second, so one row group whose
-# values share a bucket keeps its reply back for minutes of wall time.
+# values share a bucket keeps its reply back for minutes of wall time. The
+# pump's page deadline is set to the same figure for that reason.
 VIRTUAL_TIMEOUT := 1200
+VIRTUAL_WAIT    := --timeout $(VIRTUAL_TIMEOUT) --deadline $(VIRTUAL_TIMEOUT)
 
 .PHONY: virtual-board virtual-ci virtual-run test-virtual-frames
 
@@ -39,8 +41,8 @@ virtual-ci: tb-build-none software-install
 	@start=$$(date +%s); \
 	$(VIRTUAL_BOARD) serve --board $(VIRTUAL_CI)/board.json --dump $(VIRTUAL_CI)/board \
 	  --then '$(HYTHE) bringup --board $(VIRTUAL_CI)/board.json' \
-	  --then '$(HYTHE) run $(VIRTUAL_CI)/column.parquet --board $(VIRTUAL_CI)/board.json --timeout $(VIRTUAL_TIMEOUT) --out $(VIRTUAL_CI)/run1' \
-	  --then '$(HYTHE) run $(VIRTUAL_CI)/column.parquet --board $(VIRTUAL_CI)/board.json --timeout $(VIRTUAL_TIMEOUT) --out $(VIRTUAL_CI)/run2' \
+	  --then '$(HYTHE) run $(VIRTUAL_CI)/column.parquet --board $(VIRTUAL_CI)/board.json $(VIRTUAL_WAIT) --out $(VIRTUAL_CI)/run1' \
+	  --then '$(HYTHE) run $(VIRTUAL_CI)/column.parquet --board $(VIRTUAL_CI)/board.json $(VIRTUAL_WAIT) --out $(VIRTUAL_CI)/run2' \
 	  --then '$(HYTHE) report $(VIRTUAL_CI)/run2' \
 	&& $(VIRTUAL_BOARD) check-runs $(VIRTUAL_CI)/run1 $(VIRTUAL_CI)/run2 \
 	&& echo "virtual-ci: passed in $$(( $$(date +%s) - start )) s"
@@ -59,8 +61,8 @@ virtual-run: tb-build-none software-install
 	@start=$$(date +%s); \
 	$(VIRTUAL_BOARD) serve --board $(VIRTUAL_RUN)/board.json --dump $(VIRTUAL_RUN)/board \
 	  --then '$(HYTHE) bringup --board $(VIRTUAL_RUN)/board.json' \
-	  --then '$(HYTHE) run $(VIRTUAL_RUN)/column.parquet --board $(VIRTUAL_RUN)/board.json --timeout $(VIRTUAL_TIMEOUT) --out $(VIRTUAL_RUN)/run1; test $$? = 3' \
-	  --then '$(HYTHE) run $(VIRTUAL_RUN)/column.parquet --board $(VIRTUAL_RUN)/board.json --timeout $(VIRTUAL_TIMEOUT) --out $(VIRTUAL_RUN)/run2; test $$? = 3' \
+	  --then '$(HYTHE) run $(VIRTUAL_RUN)/column.parquet --board $(VIRTUAL_RUN)/board.json $(VIRTUAL_WAIT) --out $(VIRTUAL_RUN)/run1; test $$? = 3' \
+	  --then '$(HYTHE) run $(VIRTUAL_RUN)/column.parquet --board $(VIRTUAL_RUN)/board.json $(VIRTUAL_WAIT) --out $(VIRTUAL_RUN)/run2; test $$? = 3' \
 	  --then '$(HYTHE) report $(VIRTUAL_RUN)/run2 --out $(VIRTUAL_RUN)/report' \
 	&& $(VIRTUAL_BOARD) check-runs $(VIRTUAL_RUN)/run1 $(VIRTUAL_RUN)/run2 \
 	     --allow-status TABLE_FULL --expect-status TABLE_FULL \

@@ -8,7 +8,7 @@ import json
 from hythe import counters
 from hythe.constants import BANK_COUNTERS, BANKS, LANE_COUNTERS, LANES, UNIT_CODES
 
-from . import checks
+from . import checks, interim, stream
 from .board import load_board
 from .bridge import Bridge
 from .errors import EXIT_CHECK, EXIT_OK, EXIT_REFUSED, EXIT_USAGE, HytheError, report
@@ -33,8 +33,8 @@ def load_stream(path, column):
     return column_stream(read_column(path, column))
 
 
-def refusals(stream):
-    refused = [item for item in stream.row_groups if item.get("refused")]
+def refusals(info):
+    refused = [item for item in info.row_groups if item.get("refused")]
     for item in refused:
         report(f"row group {item['row_group']}: {item['refused']}")
     return refused
@@ -66,21 +66,23 @@ def command_pages(args):
 
 
 def command_run(args):
-    from .run import run
+    from .run import convert, run
 
-    if args.window < 1 or args.rate <= 0 or args.trace_queue < 1 or not 0 <= args.snapshot_period <= 31:
-        raise HytheError("--window and --trace-queue must be at least 1, --rate above 0 and "
-                         "--snapshot-period from 0 to 31")
+    if (args.window < 1 or args.window > 4096 or args.trace_queue < 1 or args.trace_queue > 512
+            or not 0 <= args.snapshot_period <= 31 or not args.deadline > 0
+            or (args.rate is not None and not args.rate > 0)):
+        raise HytheError("--window must be from 1 to 4096, --trace-queue from 1 to 512, "
+                         "--snapshot-period from 0 to 31, and --deadline and --rate above 0")
     sources = [name.strip().upper() for name in args.trace_mask.split(",") if name.strip()]
     wrong = [name for name in sources if name not in TRACE_SOURCES]
     if wrong:
         raise HytheError(f"--trace-mask: {', '.join(wrong)} is not one of {', '.join(TRACE_SOURCES)}")
     args.trace_mask = [name for name in TRACE_SOURCES if name in sources]
 
-    stream = load_stream(args.input, args.column)
     board = load_board(args.board)
-    refused = refusals(stream)
-    summary, results = run(stream, board, args, args.out, out)
+    info = convert(args)
+    refused = refusals(info)
+    summary, results, limited = run(info, board, args, out)
     failed = [item for item in summary["row_groups"]
               if item["status"] not in ("OK", "REFUSED")]
     for item in failed:
@@ -88,6 +90,9 @@ def command_run(args):
     for item in results:
         for problem in item.problems[:checks.SHOWN]:
             report(f"{item.name}: {problem}")
+    if limited:
+        report("the pump stopped at its time limit before every page was settled")
+        return EXIT_USAGE
     if any(item.result == checks.FAIL for item in results):
         return EXIT_CHECK
     return EXIT_REFUSED if refused or failed else EXIT_OK
@@ -189,8 +194,10 @@ def parser():
     board_options(item)
     item.add_argument("--column")
     item.add_argument("--assign", default="0,1")
-    item.add_argument("--window", type=int, default=8)
-    item.add_argument("--rate", type=float, default=50.0)
+    item.add_argument("--window", type=int, default=32)
+    item.add_argument("--rate", type=float, help="cap of each port's rate, Mbit/s")
+    item.add_argument("--deadline", type=float, default=0.05)
+    item.add_argument("--keep-data-replies", action="store_true")
     item.add_argument("--trace-queue", type=int, default=16)
     item.add_argument("--trace-mask", default=",".join(TRACE_SOURCES))
     item.add_argument("--snapshot-period", type=int, default=16)
@@ -231,6 +238,8 @@ def main(argv=None):
         args = parser().parse_args(argv)
     except SystemExit as error:
         return EXIT_USAGE if error.code else EXIT_OK
+    if not hasattr(stream, "convert_input"):
+        interim.adopt()
     try:
         return args.handler(args)
     except HytheError as error:

@@ -94,8 +94,11 @@ def start_board():
 
 
 def run_column(fake, column, folder, *options, timeout=COMMAND_TIMEOUT):
+    # The fake board answers from the model in Python, a page in a few
+    # milliseconds, so a window of pages waits far longer than the default
+    # deadline.
     return hythe("run", column, "--out", folder, "--board", fake.path, "--timeout", 5,
-                 *options, timeout=timeout)
+                 "--deadline", 5, *options, timeout=timeout)
 
 
 @pytest.fixture(scope="session")

@@ -12,9 +12,9 @@ from collections import deque
 
 from hythe import counters, trace
 from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, COUNTER_MAX, LANES,
-                             PAGE_COLUMN_RESET, PAGE_MAGIC, REQUEST_HEADER_BYTES, TRACE_DATA_PAGE,
-                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW,
-                             TRACE_ROW_GROUP, TRACE_TIMESTAMP)
+                             PAGE_COLUMN_RESET, PAGE_DATA, PAGE_MAGIC, REQUEST_HEADER_BYTES,
+                             TRACE_DATA_PAGE, TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT,
+                             TRACE_OVERFLOW, TRACE_ROW_GROUP, TRACE_TIMESTAMP)
 from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
 
@@ -192,8 +192,12 @@ class FakeBoard:
         self.read_xor = {}               # address: bits flipped on every read
         self.counter_values = None       # code: value, else counted from the model
         self.counter_bias = {}           # code: added to the model count
+        # A silent port and a dropped request lose the frame before the model,
+        # as a frame with a bad FCS is lost on the board.
         self.silent_ports = set()
+        self.dropped_requests = set()    # (port, request number)
         self.corrupt_reply = None        # (port, reply number)
+        self.corrupt_data_reply = None   # (port, data reply number)
         self.reply_delay = 0.0
         # The table clear of a column reset takes a while on the board, so its
         # reply is held back to show a host that does not wait for it.
@@ -202,6 +206,8 @@ class FakeBoard:
         self.outstanding = [0, 0]
         self.outstanding_peak = [0, 0]
         self.replies_sent = [0, 0]
+        self.requests_seen = [0, 0]
+        self.data_replies_seen = [0, 0]
         self.trace_reads_peak = 0
         self.running = False
         self.threads = []
@@ -507,6 +513,11 @@ class FakeBoard:
             if len(payload) < REQUEST_HEADER_BYTES or magic != PAGE_MAGIC:
                 self.note("dropped", port=port, bytes=len(payload))
                 return
+            number = self.requests_seen[port]
+            self.requests_seen[port] += 1
+            if port in self.silent_ports or (port, number) in self.dropped_requests:
+                self.note("dropped", port=port, bytes=len(payload), request=number)
+                return
             request = decode_request(payload)
             mark = len(self.unifier.trace)
             reply = self.unifier.handle(port, request)
@@ -518,13 +529,15 @@ class FakeBoard:
                       index=request.index, count=request.count, payload=payload.hex())
             self.outstanding[port] += 1
             self.outstanding_peak[port] = max(self.outstanding_peak[port], self.outstanding[port])
-            if port in self.silent_ports:
-                return
             answer = bytearray(encode_reply(reply))
             number = self.pages_seen[port]
             self.pages_seen[port] += 1
             if self.corrupt_reply == (port, number) and reply.codes:
                 answer[16] ^= 0x01
+            if request.page_type == PAGE_DATA:
+                if self.corrupt_data_reply == (port, self.data_replies_seen[port]) and reply.codes:
+                    answer[16] ^= 0x01
+                self.data_replies_seen[port] += 1
         delay = self.reset_delay if request.page_type == PAGE_COLUMN_RESET else self.reply_delay
         if delay:
             threading.Timer(delay, self.send_reply, (port, bytes(answer))).start()

@@ -26,6 +26,52 @@ def read_raw(path):
     return trace.unpack_groups(readout)
 
 
+# =============================================================================
+# Page stream and reply logs
+# =============================================================================
+def stream_records(path):
+    """(type, body) of every record of a binary page stream."""
+    data = open(path, "rb").read()
+    assert data[:8] == b"HYPAGES1", f"{path}: no stream magic"
+    at, records = 8, []
+    while at < len(data):
+        length, kind = struct.unpack_from("<IB", data, at)
+        records.append((kind, data[at + 8:at + 8 + length]))
+        at += 8 + length
+    assert at == len(data), f"{path}: the last record runs past the end"
+    return records
+
+
+def write_stream(path, column, row_groups, pages):
+    """A binary page stream of row group headers and (row group, payload) pages."""
+    def record(kind, body):
+        return struct.pack("<IBBH", len(body), kind, 0xFF, 0) + body
+
+    out = [b"HYPAGES1", record(1, json.dumps({"format": "hythe-pages", "column": column}).encode())]
+    for header in row_groups:
+        out.append(record(2, json.dumps(header).encode()))
+        out += [record(3, payload) for number, payload in pages if number == header["row_group"]]
+    out.append(record(4, json.dumps({"row_groups": len(row_groups), "pages": len(pages)}).encode()))
+    with open(path, "wb") as handle:
+        handle.write(b"".join(out))
+
+
+def reply_log(path):
+    """(port, state, request, reply) of every record of a reply log."""
+    data = open(path, "rb").read()
+    assert data[:8] == b"HYREPLY1", f"{path}: no reply log magic"
+    at, records = 8, []
+    while at < len(data):
+        length, port, state, _, request_length, reply_length = struct.unpack_from("<IBBHII",
+                                                                                  data, at)
+        assert length == 16 + request_length + reply_length
+        request = data[at + 16:at + 16 + request_length]
+        records.append((port, state, request, data[at + 16 + request_length:at + length]))
+        at += length
+    assert at == len(data), f"{path}: the last record runs past the end"
+    return records
+
+
 def kinds(words, kind):
     return [item for item in words if trace.split(item)[0] == kind]
 

@@ -2,7 +2,9 @@
 # test_run.py : run start sequence, streams, checks and run folder
 # -----------------------------------------------------------------------------
 
+import json
 import shutil
+import struct
 
 import pytest
 
@@ -15,7 +17,8 @@ from hythe.constants import (COUNTER_CHAIN_READS, PAGE_COLUMN_RESET, PAGE_DATA, 
                              TRACE_DISPATCH, TRACE_INSERT, TRACE_OVERFLOW, TRACE_SNAPSHOT)
 
 OUTCOMES  = ("pass", "fail", "not run")
-RUN_FILES = ("pages.jsonl", "replies.jsonl", "trace.raw", "counters.json", "summary.json")
+RUN_FILES = ("pages.hps", "dictionary.rpl", "row_groups.jsonl", "trace.raw", "pump.json",
+             "counters.json", "summary.json")
 
 
 def first(entries, test, after=0):
@@ -103,19 +106,72 @@ def test_port_streams(short_run, columns):
         assert positions == sorted(positions), "row groups interleaved on one port"
 
 
-def test_pages_file_is_what_was_sent(short_run, columns):
+def stream_ports(records):
+    """Port of every page record of a stream under the default rule 0,1."""
+    port_of = {}
+    for kind, body in records:
+        if kind == 2:
+            port_of[json.loads(body)["row_group"]] = len(port_of) % 2
+    return [(port_of[struct.unpack(">I", body[4:8])[0]], body) for kind, body in records
+            if kind == 3]
+
+
+def test_stream_file_is_what_was_sent(short_run):
     board, folder, result = short_run
-    header, stream = expect.read_stream(folder / "pages.jsonl")
+    records = runfolder.stream_records(folder / "pages.hps")
+    assert records[0][0] == 1 and records[-1][0] == 4
+    assert json.loads(records[-1][1]) == {"row_groups": sum(1 for kind, _ in records if kind == 2),
+                                          "pages": sum(1 for kind, _ in records if kind == 3)}
     for port in (0, 1):
-        written = [page.payload.hex() for page in stream if page.port == port]
-        received = [item["payload"] for item in board.entries("page") if item["port"] == port]
+        written = [body.hex() for number, body in stream_ports(records) if number == port]
+        received = [item["payload"] for item in pages_of(board) if item["port"] == port]
         assert written == received
-    assert expect.check_stream(folder / "pages.jsonl", expect.from_parquet(columns("short"))) == []
 
 
-def test_replies_file(short_run):
+def test_reply_log(short_run):
     board, folder, result = short_run
-    assert len(runfolder.jsonl(folder / "replies.jsonl")) == len(board.entries("reply"))
+    records = runfolder.reply_log(folder / "dictionary.rpl")
+    assert records[0][:2] == (0, 0) and records[0][2][3] == PAGE_COLUMN_RESET
+    assert all(state == 0 for _, state, _, _ in records)
+    for port in (0, 1):
+        sent = [item["payload"] for item in board.entries("page") if item["port"] == port
+                and item["page_type"] != PAGE_DATA]
+        assert [request.hex() for number, _, request, _ in records if number == port] == sent
+    answered = [item for item in board.entries("reply") if item["page_type"] != 0x80 | PAGE_DATA]
+    assert len(records) == len(answered)
+    assert not (folder / "data.rpl").exists()
+
+
+def test_row_groups_file(short_run, columns):
+    board, folder, result = short_run
+    column = expect.from_parquet(columns("short"))
+    listed = sorted(runfolder.jsonl(folder / "row_groups.jsonl"), key=lambda item: item["row_group"])
+    sent = [sum(1 for item in pages_of(board) if item["row_group"] == group.number)
+            for group in column.row_groups]
+    assert listed == [{"row_group": group.number, "port": group.number % 2, "pages": count,
+                       "lost": 0, "status": "OK", "data_failures": 0}
+                      for group, count in zip(column.row_groups, sent)]
+
+
+def test_pump_record(short_run):
+    board, folder, result = short_run
+    pump = runfolder.load(folder, "pump.json")
+    assert (pump["format"], pump["result"]) == ("hythe-pump", "complete")
+    settings = pump["settings"]
+    assert (settings["window"], settings["deadline"], settings["rate_cap"],
+            settings["trace_queue"], settings["assign"]) == (32, 5, None, 16, "0,1")
+    for port in (0, 1):
+        item = pump["ports"][port]
+        sent = [entry for entry in pages_of(board) if entry["port"] == port]
+        data = sum(1 for entry in sent if entry["page_type"] == PAGE_DATA)
+        assert (item["pages"], item["replies"], item["data_pages"], item["data_checked"]) == \
+            (len(sent), len(sent), data, data)
+        assert item["lost"] == item["data_failed"] == item["unmatched"] == 0
+        assert item["receive_buffer"] >= 32 * 4096
+    assert pump["lost_pages"] == [] and pump["data_problems"] == []
+    assert pump["trace"]["commands"] == pump["trace"]["responses"] > 0
+    assert pump["trace"]["resyncs"] == 0 and pump["trace"]["handed_back_clean"]
+    assert pump["resources"]["max_rss_kb"] > 0
 
 
 def test_counters_file(short_run):
@@ -206,9 +262,60 @@ def test_reply_unequal_to_model(board, columns, tmp_path):
 
 def test_port_without_replies(board, columns, tmp_path):
     board.silent_ports = {1}
-    result = hythe("run", columns("short"), "--out", tmp_path / "run", "--board", board.path,
-                   "--timeout", 1)
-    assert result.returncode == 2
+    folder = tmp_path / "run"
+    result = hythe("run", columns("short"), "--out", folder, "--board", board.path,
+                   "--timeout", 5, "--deadline", 0.2)
+    assert result.returncode == 3, result.stdout + result.stderr
+    pump = runfolder.load(folder, "pump.json")
+    assert pump["ports"][0]["lost"] == 0
+    assert pump["ports"][1]["lost_deadline"] == pump["ports"][1]["pages"] == board.requests_seen[1]
+    assert {item["reason"] for item in pump["lost_pages"]} == {"deadline"}
+    summary = runfolder.load(folder, "summary.json")
+    assert [item["status"] for item in summary["row_groups"]] == \
+        ["LOST" if item["port"] == 1 else "OK" for item in summary["row_groups"]]
+    assert [check_status(item) for item in summary["checks"].values()] == ["pass"] * 3
+
+
+def test_dropped_request(board, columns, tmp_path):
+    # Request 0 of port 0 is the column reset, so request 1 is the first page.
+    board.dropped_requests = {(0, 1)}
+    folder = tmp_path / "run"
+    result = run_column(board, columns("short"), folder)
+    assert result.returncode == 3, result.stdout + result.stderr
+    pump = runfolder.load(folder, "pump.json")
+    assert pump["lost_pages"] == [{"port": 0, "row_group": 0, "kind": "dictionary", "index": 0,
+                                   "reason": "later reply"}]
+    assert pump["ports"][0]["data_failed"] == 0
+    summary = runfolder.load(folder, "summary.json")
+    assert [item["status"] for item in summary["row_groups"]][:2] == ["LOST", "OK"]
+    assert [check_status(item) for item in summary["checks"].values()] == ["pass"] * 3
+    states = [state for port, state, _, _ in runfolder.reply_log(folder / "dictionary.rpl")]
+    assert states.count(1) == 1 and states.count(2) == 0
+
+
+def test_data_reply_unequal_to_remap(board, columns, tmp_path):
+    board.corrupt_data_reply = (1, 0)
+    folder = tmp_path / "run"
+    result = run_column(board, columns("short"), folder)
+    assert result.returncode == 1, result.stdout + result.stderr
+    pump = runfolder.load(folder, "pump.json")
+    assert pump["ports"][1]["data_failed"] == 1 and pump["ports"][0]["data_failed"] == 0
+    assert "code 0 is" in pump["data_problems"][0]
+    checks = runfolder.load(folder, "summary.json")["checks"]
+    assert check_status(checks["replies"]) == "fail"
+    assert [item["data_failures"] for item in runfolder.jsonl(folder / "row_groups.jsonl")
+            if item["port"] == 1].count(1) == 1
+
+
+def test_keep_data_replies(board, columns, tmp_path):
+    folder = tmp_path / "run"
+    result = run_column(board, columns("short"), folder, "--keep-data-replies")
+    assert result.returncode == 0, result.stdout + result.stderr
+    records = runfolder.reply_log(folder / "data.rpl")
+    data = [item for item in pages_of(board) if item["page_type"] == PAGE_DATA]
+    assert sorted(request.hex() for _, _, request, _ in records) == \
+        sorted(item["payload"] for item in data)
+    assert all(reply[2] == 0x80 | PAGE_DATA for _, _, _, reply in records)
 
 
 def test_table_full(board, columns, tmp_path):
@@ -301,3 +408,28 @@ def test_run_from_page_stream(board, columns, tmp_path):
                if page.kind != "column_reset"]
     received = [item["payload"] for item in pages_of(board)]
     assert sorted(received) == sorted(written)
+
+
+def test_run_from_binary_stream(board, columns, streams, tmp_path):
+    result, jsonl = streams("short")
+    assert result.returncode == 0, result.stdout + result.stderr
+    header, pages = expect.read_stream(jsonl)
+    binary = tmp_path / "short.hps"
+    runfolder.write_stream(binary, header["column"], header["row_groups"],
+                           [(page.row_group, page.payload) for page in pages])
+    result = run_column(board, binary, tmp_path / "run")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert sorted(item["payload"] for item in pages_of(board)) == \
+        sorted(page.payload.hex() for page in pages)
+
+
+def test_cut_binary_stream_refused(board, columns, streams, tmp_path):
+    result, jsonl = streams("short")
+    header, pages = expect.read_stream(jsonl)
+    binary = tmp_path / "short.hps"
+    runfolder.write_stream(binary, header["column"], header["row_groups"],
+                           [(page.row_group, page.payload) for page in pages])
+    binary.write_bytes(binary.read_bytes()[:-20])
+    result = run_column(board, binary, tmp_path / "run")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert board.entries("page") == []
