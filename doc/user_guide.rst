@@ -12,7 +12,9 @@ conflicts that the lane and bank counters show. It is one Python package,
 ``hythe_host``, with one command, ``hythe``. It uses the reference model
 package ``hythe`` for the page format, the trace decoder and the model, and
 imports nothing beyond the standard library except pyarrow, which reads
-Parquet files.
+Parquet files. The port streams and the trace readout of a run are carried
+by the pump, a C program that is built and installed with the package, so
+that both ports can be fed at line rate.
 
 The same command runs against the board and against the virtual board of
 section 8, which is the top-level testbench running the RTL in Verilator.
@@ -22,7 +24,9 @@ Only the board file of section 3.1 differs between the two.
 ==============
 
 The package is installed from a checkout of the repository with pip, which
-also installs the model package and pyarrow.
+also installs the model package and pyarrow, and compiles the pump with the
+C compiler (``cc``, or ``CC`` where it is set) at -O2 into
+``hythe_host/bin/hythe-pump``. A C compiler is therefore needed.
 
 .. code-block:: sh
 
@@ -170,44 +174,73 @@ status is then 3.
 stream file and leaves a run folder (section 6). Its options are given
 below.
 
-=======================  ==================================================================
-Option                   Meaning
-=======================  ==================================================================
-``--column NAME``        column of a Parquet file with more than one column
-``--assign RULE``        ports of the row groups, as a comma-separated list of ports used
-                         in turn, by default ``0,1``. ``0`` or ``1`` alone sends every row
-                         group on one port
-``--window N``           pages outstanding on each port, by default 8
-``--rate MBIT``          sending rate of each port in Mbit/s of UDP payload, by default 50
-``--trace-queue N``      TRACE_READ commands kept in the bridge, by default 16
-``--trace-mask LIST``    sources left enabled, a comma-separated list of DISPATCH, INSERT,
-                         ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP, by default all
-``--snapshot-period P``  snapshot period, log2 core clocks, by default 16
-``--timeout S``          seconds to wait for a reply, by default 10
-=======================  ==================================================================
+=========================  ================================================================
+Option                     Meaning
+=========================  ================================================================
+``--column NAME``          column of a Parquet file with more than one column
+``--assign RULE``          ports of the row groups, as a comma-separated list of ports used
+                           in turn, by default ``0,1``. ``0`` or ``1`` alone sends every
+                           row group on one port
+``--window N``             pages without a settled reply on each port, 1 to 4,096, by
+                           default 32
+``--rate MBIT``            cap on the sending rate of each port in Mbit/s of UDP payload,
+                           by default none, so the window alone sets the rate
+``--deadline S``           seconds after which a page or a TRACE_READ without its answer
+                           is given up, by default 0.05
+``--keep-data-replies``    also keep every data page and its reply in ``data.rpl``
+``--trace-queue N``        TRACE_READ commands kept in the bridge, 1 to 512, by default 16
+``--trace-mask LIST``      sources left enabled, a comma-separated list of DISPATCH,
+                           INSERT, ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP, by default all
+``--snapshot-period P``    snapshot period, log2 core clocks, by default 16
+``--timeout S``            seconds to wait for a register answer, the column reset reply
+                           and the engine to go idle, by default 10
+=========================  ================================================================
 
 A run follows the steps below.
 
-1. It writes TRACE_CONTROL with the mask and periods of the options, and
+1. It converts the input into the binary page stream ``pages.hps`` in the
+   run folder.
+2. It writes TRACE_CONTROL with the mask and periods of the options, and
    reads the trace out until a response returns no group.
-2. It sends one column reset on port 0 and waits for its reply.
-3. It writes COUNTER_CONTROL with bit 0 set.
-4. It opens both port streams. Each port sends its row groups in order,
-   every page of a row group after the pages before it, with at most the
-   window of pages without a reply and paced to the rate. Meanwhile the
-   trace is read into the run folder with the trace queue of TRACE_READ
-   commands kept in flight.
-5. When every page has its reply, it waits for STATUS to show the engine
-   idle, reads all 148 counters, writes COUNTER_CONTROL with bit 1 set,
-   reads the trace out until a response returns no group, and writes the
-   summary.
+3. It sends one column reset on port 0, waits for its reply and writes the
+   pair as the first record of ``dictionary.rpl``.
+4. It writes COUNTER_CONTROL with bit 0 set, waits until no
+   bridge command is in flight, and closes its port socket.
+5. It starts the pump, which inherits the open bridge, and waits for it.
+   The pump sends each port's row groups in order, every page of a row group
+   after the pages before it, with at most the window of pages unsettled and
+   no faster than the cap. It keeps the trace queue of TRACE_READ commands in
+   flight and appends the readout to ``trace.raw``. Before it ends it lets
+   every command it sent be answered or pass its deadline, so the bridge is
+   handed back with nothing in flight.
+6. It waits for STATUS to show the engine idle, reads all 148 counters,
+   writes COUNTER_CONTROL with bit 1 set, reads the trace out until a
+   response returns no group, and checks the run folder.
 
-A register command answered with status 1 (domain in reset) is sent again,
-up to 16 times. Every dictionary reply is checked against the model replayed
-in dispatch order, which the reply's info field gives, and every data reply
-against the remap that the model built for its row group. A row group that
-returns TABLE_FULL or any other error status is reported by row group and
-status name, and the run goes on with the other row groups.
+A reply settles its page and, because a port replies in request order,
+every earlier unsettled page of the same port, which is then counted as lost
+by a later reply. A page left without a reply for the deadline is lost by
+the deadline. A lost page frees its place in the window and fails its row
+group with status LOST, so a run always ends. Lost pages are listed in
+``pump.json`` and ``summary.json`` and give exit status 3, but they do not
+fail the replies check.
+
+Every dictionary reply and the column reset reply are checked against the
+model replayed in dispatch order, which the reply's info field gives. The
+pump checks every data reply as it arrives against the remap that the
+dictionary replies of its row group gave, and a data reply that differs
+fails the replies check. A row group that returns TABLE_FULL or any other
+error status is reported by row group and status name, and the run goes on
+with the other row groups. A register command answered with status 1
+(domain in reset) is sent again, up to 16 times.
+
+The pump sets the receive buffer of each of its reply sockets to the window
+times 4,096 bytes, which holds a full window of the largest datagram. The
+default window of 32 gives 131,072 bytes, within the usual Linux limit of
+212,992 (``net.core.rmem_max``). A larger window needs that limit raised,
+or replies are dropped by the host and the pages counted as lost. The pump
+stops at an hour in any case, and ``hythe run`` then finishes the run
+folder and exits with status 2.
 
 4.5 regs and counters
 ---------------------
@@ -321,15 +354,27 @@ whose rows are all null is not refused. It has no pages and its status is OK.
 
 A run folder holds the files below.
 
-=================  ===========================================================================
-File               Contents
-=================  ===========================================================================
-pages.jsonl        the page stream as sent, each page with its port
-replies.jsonl      every reply, in arrival order on each port
-trace.raw          the trace as read (section 6.3)
-counters.json      the final counter reads, in the form of ``hythe counters --json``
-summary.json       the run's settings, row groups, checks and trace accounting (section 6.4)
-=================  ===========================================================================
+====================  =======================================================================
+File                  Contents
+====================  =======================================================================
+pages.hps             the binary page stream of the input, as sent
+dictionary.rpl        every dictionary page and the column reset with its reply, in the
+                      order in which the pages were settled, lost pages included
+data.rpl              every data page with its reply, only with ``--keep-data-replies``
+row_groups.jsonl      one line a row group, with its ``port``, ``pages``, ``lost``,
+                      ``status`` and ``data_failures``, written when its pages are settled
+trace.raw             the trace as read (section 6.3)
+pump.json             the pump's settings, counts a port, lost pages, data reply problems,
+                      trace readout counts and its CPU time and peak memory
+counters.json         the final counter reads, in the form of ``hythe counters --json``
+summary.json          the run's settings, row groups, checks and trace accounting
+                      (section 6.4)
+====================  =======================================================================
+
+Each record of ``dictionary.rpl`` and ``data.rpl`` holds the port, whether
+the page was answered or lost by a later reply or by the deadline, and the
+request and reply payloads. The pump writes every file as it goes, so its
+memory does not grow with the length of the run.
 
 6.2 Page stream
 ---------------
@@ -363,7 +408,7 @@ A raw trace file holds the readout groups of the TRACE_READ responses as
 read, without their headers, nine 32-bit little-endian words a group
 (External Interface, section 4.1).
 
-The trace.raw file of a run folder starts after the drain of step 1 of
+The trace.raw file of a run folder starts after the drain of step 2 of
 section 4.4, so it holds the DISPATCH word of the column reset and
 everything after it.
 
@@ -378,7 +423,7 @@ Key                Meaning
 settings           the options of the run, with the trace mask and periods
 row_groups         for every row group its ``row_group``, ``port``, ``rows``, ``nulls``,
                    ``values``, ``status`` (a status name of External Interface, section 3.4,
-                   or ``REFUSED``) and ``reason``
+                   ``LOST`` or ``REFUSED``) and ``reason``
 checks             ``replies``, ``order`` and ``counters``, each an object whose
                    ``result`` is ``pass``, ``fail`` or ``not run`` and whose ``detail``
                    is one line
@@ -466,8 +511,14 @@ frame was dropped or the testbench counted an error.
 The virtual board runs at simulation speed, about 900 core clocks a second,
 so it shows function and never rate. A register command takes about 20 ms
 and a bring-up about 30 s. A row group whose values share one bucket can
-keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` of
-that order for such a column.
+keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` and
+a ``--deadline`` of that order for such a column. The make targets of the
+virtual board give both as 1,200 s.
+
+The virtual board leaves the receive buffer of its port sockets at the
+system default (``net.core.rmem_default``, 212,992 bytes on the machines of
+this project), which holds 52 datagrams of the largest size. A window above
+that loses requests on the loopback interface.
 
 9 Not Run in This Release
 =========================

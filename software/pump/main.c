@@ -269,6 +269,22 @@ static void string_list(FILE *file, char (*list)[256], long count)
   fputs(count ? "\n  ]" : "]", file);
 }
 
+/* Peak resident memory of this image. ru_maxrss is not used because it
+ * keeps the peak of the parent's image from before the exec. */
+static long peak_resident_kb(void)
+{
+  char line[256];
+  long peak = -1;
+  FILE *status = fopen("/proc/self/status", "r");
+  if (status == NULL)
+    return -1;
+  while (fgets(line, sizeof(line), status))
+    if (sscanf(line, "VmHWM: %ld kB", &peak) == 1)
+      break;
+  fclose(status);
+  return peak;
+}
+
 static void write_record(const char *result, int bridge_clean)
 {
   const struct settings *settings = &pump.settings;
@@ -360,7 +376,7 @@ static void write_record(const char *result, int bridge_clean)
           "\"receiving_thread_seconds\": %.3f}\n}\n", now() - pump.started,
           (double)usage.ru_utime.tv_sec + 1e-6 * (double)usage.ru_utime.tv_usec,
           (double)usage.ru_stime.tv_sec + 1e-6 * (double)usage.ru_stime.tv_usec,
-          usage.ru_maxrss, pump.thread_seconds[0], pump.thread_seconds[1]);
+          peak_resident_kb(), pump.thread_seconds[0], pump.thread_seconds[1]);
   if (fclose(file) != 0)
     fail("%s: %s", path, strerror(errno));
   free(path);
