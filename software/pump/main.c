@@ -547,7 +547,13 @@ int main(int count, char **arguments)
     }
     if (received)
       busy = time;
-    if (pump.ports[0].head + pump.ports[1].head != settled
+    int room = 0;
+    for (int number = 0; number < PORTS; number++) {
+      const struct port *port = &pump.ports[number];
+      if (port->window - (port->sent - port->head) >= port_batch(port))
+        room = 1;
+    }
+    if (pump.ports[0].head + pump.ports[1].head != settled && room
         && atomic_exchange(&pump.sender_waiting, 0))
       wake(pump.wake_sender);
   }

@@ -15,6 +15,7 @@
 
 #define SOCKET_BYTES_PER_PAGE 4096
 #define STREAM_RING_BYTES     (1 << 20)
+#define RATE_CREDIT           1e-3
 
 static const char *const status_names[] = {
   "OK", "TABLE_FULL", "ECC_ERROR", "WALK_LIMIT", "OUT_OF_RANGE", "FRAGMENT_GAP",
@@ -248,6 +249,15 @@ static void fill_window(struct port *port)
 /* ============================================================================
  * Sending
  * ========================================================================= */
+/* While pages are in flight, sending waits for a quarter of the window (at
+ * most 8 pages) to be free, because every send and every wake costs about as
+ * much as a page on the loopback interface. */
+int port_batch(const struct port *port)
+{
+  int batch = port->window / 4;
+  return batch < 1 ? 1 : batch > 8 ? 8 : batch;
+}
+
 int port_send(struct port *port, double time)
 {
   struct mmsghdr messages[BATCH];
@@ -255,6 +265,9 @@ int port_send(struct port *port, double time)
   int total = 0;
 
   fill_window(port);
+  if (port->sent - port->head > 0 && port->tail - port->sent < port_batch(port)
+      && !port->stream_done)
+    return 0;
   while (port->sent < port->tail) {
     int count = 0;
     while (count < BATCH && port->sent + count < port->tail) {
@@ -262,8 +275,10 @@ int port_send(struct port *port, double time)
       if (port->rate_bits > 0) {
         if (time < port->next_send)
           break;
-        port->next_send = (port->next_send > time ? port->next_send : time)
-                          + 8.0 * slot->length / port->rate_bits;
+        /* A late wake keeps up to 1 ms of credit, so timer slack does not
+         * lower the rate below the cap. */
+        double base = port->next_send > time - RATE_CREDIT ? port->next_send : time - RATE_CREDIT;
+        port->next_send = base + 8.0 * slot->length / port->rate_bits;
       }
       vectors[count].iov_base = slot->payload;
       vectors[count].iov_len = slot->length;
@@ -509,6 +524,14 @@ static void take_reply(struct port *port, const uint8_t *reply, uint32_t length,
    * this one is lost. */
   while (port->head < found)
     settle(port, LOST_LATER, NULL, 0, time);
+
+  /* The request was written by the other thread, so its lines are fetched
+   * from that core; the next page's are asked for while this one is checked. */
+  if (found + 1 < port->sent) {
+    const uint8_t *next = port->slots[(found + 1) % port->window].payload;
+    for (int line = 0; line < PAYLOAD_MAX; line += 64)
+      __builtin_prefetch(next + line);
+  }
   settle(port, LOST_NONE, reply, length, time);
 }
 

@@ -278,6 +278,7 @@ void   fail(const char *format, ...) __attribute__((noreturn, format(printf, 1, 
 
 int    port_open(struct port *port, const struct settings *settings, int number);
 int    port_send(struct port *port, double time);
+int    port_batch(const struct port *port);
 int    port_receive(struct port *port, double time);
 void   port_deadlines(struct port *port, double time);
 void   port_give_up(struct port *port);
