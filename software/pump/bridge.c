@@ -138,6 +138,20 @@ void bridge_start(struct bridge *bridge, double deadline)
 }
 
 /* ============================================================================
+ * Readout held back by one response
+ * ========================================================================= */
+/* A response cut by a bridge reset makes the next one be read as its tail,
+ * and that shows only at the header after it. Each readout is therefore
+ * written once the next header is found in step, and dropped otherwise. */
+static void release_held(struct bridge *bridge)
+{
+  if (bridge->held_bytes) {
+    output_put(&pump.trace, bridge->held, bridge->held_bytes);
+    bridge->held_bytes = 0;
+  }
+}
+
+/* ============================================================================
  * Resynchronization
  * ========================================================================= */
 static void start_resync(struct bridge *bridge, double time)
@@ -145,7 +159,9 @@ static void start_resync(struct bridge *bridge, double time)
   bridge->resyncs++;
   gap_offset = pump.trace.written / (4 * GROUP_WORDS) * 8;
   gap_discard_base = bridge->discarded;
-  bridge->discarded += bridge->level;
+  bridge->discarded += bridge->level + bridge->held_bytes;
+  bridge->groups -= bridge->held_bytes / (4 * GROUP_WORDS);
+  bridge->held_bytes = 0;
   bridge->level = 0;
   bridge->first += bridge->count;
   bridge->count = 0;
@@ -210,16 +226,18 @@ static void parse(struct bridge *bridge, double time)
       words = 2;
     else if (opcode == OP_TRACE_READ && status == STATUS_DONE)
       words = 1 + GROUP_WORDS * (size_t)low;
-    if (4 * words > BRIDGE_IN_BYTES) {
+    if (opcode == OP_TRACE_READ && status == STATUS_DONE && low > GROUPS_MAX) {
       start_resync(bridge, time);
       return;
     }
+    release_held(bridge);
     if (bridge->level - at < 4 * words)
       break;
 
     if (opcode == OP_TRACE_READ) {
       if (status == STATUS_DONE && low) {
-        output_put(&pump.trace, word + 4, 4 * GROUP_WORDS * (size_t)low);
+        memcpy(bridge->held, word + 4, 4 * GROUP_WORDS * (size_t)low);
+        bridge->held_bytes = 4 * GROUP_WORDS * (size_t)low;
         bridge->groups += low;
       }
       if (status != STATUS_DONE || low == 0)
@@ -291,9 +309,12 @@ int bridge_service(struct bridge *bridge, double time, double deadline, int keep
   return moved;
 }
 
-int bridge_idle(const struct bridge *bridge)
+int bridge_idle(struct bridge *bridge)
 {
-  return bridge->fd < 0 || (bridge->count == 0 && bridge->resync == IN_STEP);
+  if (bridge->fd >= 0 && (bridge->count || bridge->resync != IN_STEP))
+    return 0;
+  release_held(bridge);
+  return 1;
 }
 
 double bridge_wake(const struct bridge *bridge, double deadline, int keep_reading)

@@ -209,6 +209,8 @@ struct bridge {
 
   uint8_t  *input;
   size_t    level;
+  uint8_t   held[4 * 9 * 64];
+  size_t    held_bytes;
 
   uint8_t   opcodes[COMMAND_QUEUE];
   long      first;
@@ -289,7 +291,7 @@ double port_send_wake(const struct port *port);
 int    bridge_open(struct bridge *bridge, const char *spec, int trace, int queue);
 void   bridge_start(struct bridge *bridge, double deadline);
 int    bridge_service(struct bridge *bridge, double time, double deadline, int keep_reading);
-int    bridge_idle(const struct bridge *bridge);
+int    bridge_idle(struct bridge *bridge);
 double bridge_wake(const struct bridge *bridge, double deadline, int keep_reading);
 void   bridge_restore(struct bridge *bridge);
 
