@@ -9,6 +9,7 @@
 #include <stdarg.h>
 #include <stdlib.h>
 #include <string.h>
+#include <netinet/udp.h>
 #include <sys/socket.h>
 #include <unistd.h>
 
@@ -16,6 +17,8 @@
 #define SOCKET_BYTES_PER_PAGE 4096
 #define STREAM_RING_BYTES     (1 << 20)
 #define RATE_CREDIT           1e-3
+#define SEGMENTS_MAX          44
+#define SEGMENT_BYTES_MAX     65000
 
 static const char *const status_names[] = {
   "OK", "TABLE_FULL", "ECC_ERROR", "WALK_LIMIT", "OUT_OF_RANGE", "FRAGMENT_GAP",
@@ -258,10 +261,20 @@ int port_batch(const struct port *port)
   return batch < 1 ? 1 : batch > 8 ? 8 : batch;
 }
 
+/* Runs of pages of one length leave as one UDP_SEGMENT message, which the
+ * kernel cuts into the same datagrams at a fraction of the cost of one call
+ * a datagram on the loopback interface. */
+static int segments_allowed = 1;
+
 int port_send(struct port *port, double time)
 {
   struct mmsghdr messages[BATCH];
   struct iovec vectors[BATCH];
+  int segments[BATCH];
+  union {
+    char           space[CMSG_SPACE(sizeof(uint16_t))];
+    struct cmsghdr align;
+  } controls[BATCH];
   int total = 0;
 
   fill_window(port);
@@ -269,9 +282,10 @@ int port_send(struct port *port, double time)
       && !port->stream_done)
     return 0;
   while (port->sent < port->tail) {
-    int count = 0;
-    while (count < BATCH && port->sent + count < port->tail) {
-      struct slot *slot = &port->slots[(port->sent + count) % port->window];
+    int count = 0, pages = 0, message = -1;
+    size_t message_bytes = 0;
+    while (pages < BATCH && port->sent + pages < port->tail) {
+      struct slot *slot = &port->slots[(port->sent + pages) % port->window];
       if (port->rate_bits > 0) {
         if (time < port->next_send)
           break;
@@ -280,34 +294,70 @@ int port_send(struct port *port, double time)
         double base = port->next_send > time - RATE_CREDIT ? port->next_send : time - RATE_CREDIT;
         port->next_send = base + 8.0 * slot->length / port->rate_bits;
       }
-      vectors[count].iov_base = slot->payload;
-      vectors[count].iov_len = slot->length;
-      memset(&messages[count], 0, sizeof(messages[count]));
-      messages[count].msg_hdr.msg_name = &port->send_to;
-      messages[count].msg_hdr.msg_namelen = sizeof(port->send_to);
-      messages[count].msg_hdr.msg_iov = &vectors[count];
-      messages[count].msg_hdr.msg_iovlen = 1;
-      count++;
+      vectors[pages].iov_base = slot->payload;
+      vectors[pages].iov_len = slot->length;
+
+      /* Join the open message while every earlier segment has this length */
+      struct msghdr *open = message >= 0 ? &messages[message].msg_hdr : NULL;
+      int join = open != NULL && segments_allowed && segments[message] < SEGMENTS_MAX
+                 && vectors[pages - 1].iov_len == slot->length
+                 && message_bytes + slot->length <= SEGMENT_BYTES_MAX;
+      if (join) {
+        open->msg_iovlen++;
+        segments[message]++;
+        message_bytes += slot->length;
+      } else {
+        message = count++;
+        memset(&messages[message], 0, sizeof(messages[message]));
+        messages[message].msg_hdr.msg_name = &port->send_to;
+        messages[message].msg_hdr.msg_namelen = sizeof(port->send_to);
+        messages[message].msg_hdr.msg_iov = &vectors[pages];
+        messages[message].msg_hdr.msg_iovlen = 1;
+        segments[message] = 1;
+        message_bytes = slot->length;
+      }
+      pages++;
     }
     if (count == 0)
       break;
+    for (int k = 0; k < count; k++) {
+      if (segments[k] < 2)
+        continue;
+      struct msghdr *header = &messages[k].msg_hdr;
+      header->msg_control = controls[k].space;
+      header->msg_controllen = sizeof(controls[k].space);
+      struct cmsghdr *control = CMSG_FIRSTHDR(header);
+      control->cmsg_level = SOL_UDP;
+      control->cmsg_type = UDP_SEGMENT;
+      control->cmsg_len = CMSG_LEN(sizeof(uint16_t));
+      uint16_t size = (uint16_t)header->msg_iov[0].iov_len;
+      memcpy(CMSG_DATA(control), &size, sizeof(size));
+    }
 
     /* The pages are published before the call, because the first replies
      * of a batch can reach the receiving thread before sendmmsg returns. */
     long first = port->sent;
-    for (int k = 0; k < count; k++)
+    for (int k = 0; k < pages; k++)
       port->slots[(first + k) % port->window].sent_at = time;
-    atomic_store(&port->sent, first + count);
+    atomic_store(&port->sent, first + pages);
     int done = sendmmsg(port->send_fd, messages, (unsigned)count, 0);
     if (done < 0) {
+      if (done < 0 && segments_allowed && (errno == EINVAL || errno == EIO || errno == ENOPROTOOPT)) {
+        segments_allowed = 0;
+        atomic_store(&port->sent, first);
+        continue;
+      }
       if (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR && errno != ENOBUFS)
         fail("port %d: cannot send: %s", port->number, strerror(errno));
       done = 0;
     }
-    if (done < count)
-      atomic_store(&port->sent, first + done);
+    int done_pages = 0;
+    for (int k = 0; k < done; k++)
+      done_pages += segments[k];
+    if (done_pages < pages)
+      atomic_store(&port->sent, first + done_pages);
 
-    for (int k = 0; k < done; k++) {
+    for (int k = 0; k < done_pages; k++) {
       struct slot *slot = &port->slots[(first + k) % port->window];
       port->stats.pages++;
       port->stats.bytes += slot->length;
@@ -316,10 +366,10 @@ int port_send(struct port *port, double time)
       else
         port->stats.data_pages++;
     }
-    if (port->stats.first_send < 0 && done > 0)
+    if (port->stats.first_send < 0 && done_pages > 0)
       port->stats.first_send = time;
-    total += done;
-    if (done < count)
+    total += done_pages;
+    if (done_pages < pages)
       break;
   }
   return total;
