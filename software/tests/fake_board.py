@@ -198,6 +198,7 @@ class FakeBoard:
         self.dropped_requests = set()    # (port, request number)
         self.corrupt_reply = None        # (port, reply number)
         self.corrupt_data_reply = None   # (port, data reply number)
+        self.duplicate_reply = None      # (port, reply number) sent twice
         self.reply_delay = 0.0
         # The table clear of a column reset takes a while on the board, so its
         # reply is held back to show a host that does not wait for it.
@@ -538,10 +539,14 @@ class FakeBoard:
                 if self.corrupt_data_reply == (port, self.data_replies_seen[port]) and reply.codes:
                     answer[16] ^= 0x01
                 self.data_replies_seen[port] += 1
+            twice = self.duplicate_reply == (port, number)
         delay = self.reset_delay if request.page_type == PAGE_COLUMN_RESET else self.reply_delay
         if delay:
             threading.Timer(delay, self.send_reply, (port, bytes(answer))).start()
         else:
+            self.send_reply(port, bytes(answer))
+        if twice:
+            self.outstanding[port] += 1
             self.send_reply(port, bytes(answer))
 
     def send_reply(self, port, answer):

@@ -307,6 +307,19 @@ def test_data_reply_unequal_to_remap(board, columns, tmp_path):
             if item["port"] == 1].count(1) == 1
 
 
+def test_reply_to_no_page(board, columns, tmp_path):
+    board.duplicate_reply = (0, 2)
+    folder = tmp_path / "run"
+    result = run_column(board, columns("short"), folder)
+    assert result.returncode == 1, result.stdout + result.stderr
+    pump = runfolder.load(folder, "pump.json")
+    assert (pump["ports"][0]["unmatched"], pump["ports"][1]["unmatched"]) == (1, 0)
+    assert "names no page" in pump["unmatched_replies"][0]
+    assert pump["lost_pages"] == []
+    checks = runfolder.load(folder, "summary.json")["checks"]
+    assert check_status(checks["replies"]) == "fail"
+
+
 def test_keep_data_replies(board, columns, tmp_path):
     folder = tmp_path / "run"
     result = run_column(board, columns("short"), folder, "--keep-data-replies")
