@@ -130,9 +130,8 @@ static void queue_commands(struct bridge *bridge, int opcode, uint32_t argument,
   send_words(bridge, words, count);
 }
 
-void bridge_start(struct bridge *bridge, double deadline)
+void bridge_start(struct bridge *bridge)
 {
-  (void)deadline;
   if (bridge->fd >= 0 && bridge->trace)
     queue_commands(bridge, OP_REG_READ, VERSION_ADDRESS, 1, now());
 }

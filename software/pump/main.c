@@ -325,7 +325,9 @@ static void write_record(const char *result, int bridge_clean)
           settings->deadline, settings->keep_data ? "true" : "false", settings->limit,
           settings->no_trace ? "true" : "false");
 
-  /* Ports */
+  /* Stream and ports */
+  fprintf(file, "  \"stream\": {\"row_groups\": %ld, \"pages\": %ld},\n", pump.totals.row_groups,
+          pump.totals.pages);
   fputs("  \"ports\": [", file);
   for (int number = 0; number < PORTS; number++) {
     const struct port *port = &pump.ports[number];
@@ -419,7 +421,7 @@ static void *sender(void *unused)
   int watched = pump.bridge.fd >= 0 ? 2 : 1;
   (void)unused;
 
-  bridge_start(&pump.bridge, settings->deadline);
+  bridge_start(&pump.bridge);
   double busy = now();
   while (!atomic_load(&pump.streams_over)) {
     double time = now();
@@ -474,14 +476,13 @@ static void *sender(void *unused)
 int main(int count, char **arguments)
 {
   struct settings *settings = &pump.settings;
-  struct stream_totals totals;
   pthread_t sending;
   int timed_out = 0;
 
   pump.bridge.fd = -1;
   parse_options(count, arguments, settings);
   pump.started = now();
-  stream_scan(settings->stream, settings->assign, settings->assign_count, &totals);
+  stream_scan(settings->stream, &pump.totals);
 
   /* Run folder files */
   char *path = malloc(strlen(settings->out) + 32);

@@ -107,11 +107,9 @@ void cursor_close(struct cursor *cursor);
 struct stream_totals {
   long row_groups;
   long pages;
-  long pages_of_port[PORTS];
 };
 
-int  stream_scan(const char *path, const int *assign, int assign_count,
-                 struct stream_totals *totals);
+int  stream_scan(const char *path, struct stream_totals *totals);
 int  json_integer(const uint8_t *body, size_t length, const char *key, long *value);
 int  json_is_null(const uint8_t *body, size_t length, const char *key);
 
@@ -271,6 +269,7 @@ struct pump {
   _Atomic int     streams_over;
   int             bridge_clean;
   double          thread_seconds[2];
+  struct stream_totals totals;
 };
 
 extern struct pump pump;
@@ -289,7 +288,7 @@ double port_deadline_wake(const struct port *port);
 double port_send_wake(const struct port *port);
 
 int    bridge_open(struct bridge *bridge, const char *spec, int trace, int queue);
-void   bridge_start(struct bridge *bridge, double deadline);
+void   bridge_start(struct bridge *bridge);
 int    bridge_service(struct bridge *bridge, double time, double deadline, int keep_reading);
 int    bridge_idle(struct bridge *bridge);
 double bridge_wake(const struct bridge *bridge, double deadline, int keep_reading);

@@ -216,12 +216,11 @@ static uint32_t get32(const uint8_t *data)
 
 /* The whole file is read once before any page is sent, so a damaged stream
  * is refused with the board untouched. */
-int stream_scan(const char *path, const int *assign, int assign_count,
-                struct stream_totals *totals)
+int stream_scan(const char *path, struct stream_totals *totals)
 {
   struct cursor cursor;
   struct record record;
-  long number = -1, group_port = 0, end_groups = -1, end_pages = -1;
+  long number = -1, end_groups = -1, end_pages = -1;
   int refused = 0, in_data = 0, seen_column = 0, seen_end = 0;
 
   memset(totals, 0, sizeof(*totals));
@@ -250,7 +249,6 @@ int stream_scan(const char *path, const int *assign, int assign_count,
         fail("%s: ROW_GROUP record at byte %llu has no row_group number", path,
              (unsigned long long)at);
       refused = !json_is_null(record.body, record.length, "refused");
-      group_port = assign[totals->row_groups % assign_count];
       totals->row_groups++;
       in_data = 0;
       break;
@@ -278,7 +276,6 @@ int stream_scan(const char *path, const int *assign, int assign_count,
         fail("%s: dictionary page at byte %llu follows a data page of row group %ld", path,
              (unsigned long long)at, number);
       totals->pages++;
-      totals->pages_of_port[group_port]++;
       break;
     }
 
