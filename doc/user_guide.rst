@@ -204,8 +204,8 @@ A run follows the steps below.
    reads the trace out until a response returns no group.
 3. It sends one column reset on port 0, waits for its reply and writes the
    pair as the first record of ``dictionary.rpl``.
-4. It writes COUNTER_CONTROL with bit 0 set, waits until no
-   bridge command is in flight, and closes its port socket.
+4. It writes COUNTER_CONTROL with bit 0 set, waits until no bridge command
+   is in flight, and closes its port socket.
 5. It starts the pump, which inherits the open bridge, and waits for it.
    The pump sends each port's row groups in order, every page of a row group
    after the pages before it, with at most the window of pages unsettled and
@@ -238,9 +238,10 @@ The pump sets the receive buffer of each of its reply sockets to the window
 times 4,096 bytes, which holds a full window of the largest datagram. The
 default window of 32 gives 131,072 bytes, within the usual Linux limit of
 212,992 (``net.core.rmem_max``). A larger window needs that limit raised,
-or replies are dropped by the host and the pages counted as lost. The pump
-stops at an hour in any case, and ``hythe run`` then finishes the run
-folder and exits with status 2.
+or replies are dropped by the host and the pages counted as lost.
+
+The pump stops after an hour in any case. ``hythe run`` then finishes the
+run folder with the pages settled so far and exits with status 2.
 
 4.5 regs and counters
 ---------------------
