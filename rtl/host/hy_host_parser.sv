@@ -47,6 +47,8 @@ module hy_host_parser #(
   localparam logic [3:0] TRACE_OVERFLOW = 4'h7;
   localparam logic [3:0] TRACE_SYNC     = 4'h8;
 
+  localparam int         GROUPS_MAX     = 64;
+
   typedef enum logic [3:0] {
     PARSE_IDLE,
     PARSE_WRITE_DATA,
@@ -183,6 +185,9 @@ module hy_host_parser #(
   // The plan takes three clocks. The group count of the first is registered,
   // the second clamps it to the groups wanted and registers the result, and
   // the third loads it, so no compare reaches the group registers directly.
+  // The staged word and the read-ahead slots can make more than 512 words
+  // visible, so the count is capped at 64 groups, which is the response
+  // limit of the interface.
   logic [1:0]  plan_wait;
   logic [15:0] planned_groups;
   logic        planned_last;
@@ -193,7 +198,9 @@ module hy_host_parser #(
       planned_groups <= '0;
       planned_last   <= 1'b0;
     end else begin
-      groups_ready   <= ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
+      groups_ready   <= (plan_level > LEVEL_BITS'(8 * GROUPS_MAX))
+                        ? (LEVEL_BITS+1)'(GROUPS_MAX)
+                        : ((LEVEL_BITS+1)'(plan_level) + (LEVEL_BITS+1)'(7)) >> 3;
       planned_groups <= header_groups;
       planned_last   <= (16'(groups_ready) == 16'd1 && field != '0) ||
                         (field == 16'd1 && groups_ready != '0);

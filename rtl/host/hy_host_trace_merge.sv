@@ -80,6 +80,7 @@ module hy_host_trace_merge
   logic [SOURCES-1:0] loading;
   logic               ecc_lost_enabled;
   logic [31:0]        lost;
+  logic               stamp_waiting;
 
   assign timestamp_due    = ((cycle_count & ((32'd1 << trace_period) - 32'd1)) == '0);
   assign ecc_lost_enabled = trace_enable && source_mask[4];
@@ -88,7 +89,7 @@ module hy_host_trace_merge
     loading = '0;
     for (int i = 0; i < 6; i++)
       loading[i+1] = trace_enable && events[i].valid && source_enabled(events[i].kind, source_mask);
-    loading[STAMP_SLOT] = trace_enable && timestamp_due && source_mask[5];
+    loading[STAMP_SLOT] = trace_enable && timestamp_due && source_mask[5] && !stamp_waiting;
   end
 
   // Slot 0 is filled only at the queue input, so it is loaded with zero here.
@@ -200,6 +201,30 @@ module hy_host_trace_merge
       rows[row_write[ROW_BITS-1:0]]       <= entering;
       row_single[row_write[ROW_BITS-1:0]] <= entering_single;
     end
+
+  // ===========================================================================
+  // Timestamp hold
+  // ===========================================================================
+  // A TIMESTAMP is loaded only while no earlier one waits in the input stage
+  // or the queue, or leaves the queue in this clock. At a period of one or
+  // two clocks the stamps would otherwise fill every slot that the events
+  // leave, and a backlog would never drain. A snapshot word that took the
+  // place of a TIMESTAMP holds the next one in the same way, so the rows
+  // taken are those of a run without the snapshot.
+  logic [ROWS-1:0] row_stamp;
+  logic            stamp_queued;
+  logic            stamp_leaving;
+
+  always_ff @(posedge clk)
+    if (row_push) row_stamp[row_write[ROW_BITS-1:0]] <= arriving.valid[STAMP_SLOT];
+
+  assign stamp_leaving = row_pop && row_stamp[row_read[ROW_BITS-1:0]];
+  assign stamp_waiting = arriving.valid[STAMP_SLOT] || (stamp_queued && !stamp_leaving);
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n) stamp_queued <= 1'b0;
+    else          stamp_queued <= (stamp_queued && !stamp_leaving)
+                                  || (row_push && arriving.valid[STAMP_SLOT]);
 
   // ===========================================================================
   // Serializer
@@ -376,6 +401,8 @@ module hy_host_trace_merge
         else $error("%m: head flag %b for unsent slots %b", head_last, remaining);
       assert (loss_due == (lost != '0))
         else $error("%m: loss flag %b with a count of %0d", loss_due, lost);
+      assert (!(stamp_queued && arriving.valid[STAMP_SLOT]))
+        else $error("%m: a second TIMESTAMP loaded while one waits in the queue");
       assert (input_empty == (arriving.valid == '0) && input_single == exactly_one(arriving.valid)
               && input_lone_stamp == (arriving.valid == SOURCES'(1) << STAMP_SLOT))
         else $error("%m: input flags differ from the input stage %b", arriving.valid);
