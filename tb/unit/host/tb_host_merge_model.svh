@@ -9,9 +9,11 @@
   localparam int          ERROR_BIT           = 20;
   localparam int          TIMESTAMP_BIT       = 21;
 
+  // stamp marks a row whose input stage held a TIMESTAMP, replaced or not
   typedef struct {
     logic [7:0]       valid;
     logic [7:0][35:0] word;
+    logic             stamp;
   } model_row_t;
 
   // ===========================================================================
@@ -55,6 +57,7 @@
   int          last_word_takes        = 0;
   longint      stall_clocks           = 0;
   longint      control_write_clock    = -1;
+  longint      timestamps_held        = 0;
 
   // Words that the merge sends and takes, with their clocks, as the design
   // gives them, for the checks that do not rest on this model
@@ -62,6 +65,13 @@
   longint      sent_clock [$];
   logic [35:0] sent_word  [$];
   longint      take_clock [$];
+
+  // Queue rows, event rows in the input stage and losses of each logged
+  // clock, for the drain checks
+  longint      row_log_clock [$];
+  int          row_log_rows  [$];
+  bit          row_log_event [$];
+  longint      loss_clock    [$];
 
   function automatic logic source_enabled(input logic [31:0] control, input logic [3:0] kind);
     if (kind < TRACE_DISPATCH || kind > TRACE_ERROR) return 1'b1;
@@ -81,6 +91,7 @@
 
   task automatic model_reset(input logic csr_reset);
     model_stage.valid   = '0;
+    model_stage.stamp   = 1'b0;
     model_rows.delete();
     model_consumed      = '0;
     model_lost          = '0;
@@ -116,6 +127,7 @@
     logic [7:0]  pick;
     logic        queue_empty, queue_full, send_sync, sending, pops;
     logic        expect_valid, expect_take, stage_any, lone_timestamp, idle, timestamp_clock;
+    logic        stamp_waiting, stamp_due;
     logic [35:0] expect_word;
     int          stage_count;
     model_row_t  entering;
@@ -199,9 +211,16 @@
                              model_lost));
       if (snapshot_valid_in && lone_timestamp && queue_full) timestamp_lost_offered++;
       if (sent_log_on && snapshot_take_out) take_clock.push_back(clock_index);
+      if (sent_log_on) begin
+        row_log_clock.push_back(clock_index);
+        row_log_rows.push_back(model_rows.size());
+        row_log_event.push_back(model_stage.valid[6:1] != '0);
+        if (stage_any && queue_full) loss_clock.push_back(clock_index);
+      end
 
       // row entering the queue
       entering = model_stage;
+      entering.stamp = model_stage.valid[7];
       entering.valid[0] = model_lost != '0;
       entering.word[0]  = {TRACE_OVERFLOW, model_lost};
       if (expect_take) begin
@@ -234,17 +253,27 @@
           pending_words.push_back({4'hF, 32'(lost_serial++)});
       end
 
+      // A TIMESTAMP is loaded only while no earlier one, or the snapshot word
+      // that took its place, is in the input stage or the queue, unless its
+      // row leaves in this clock.
+      stamp_waiting = model_stage.valid[7];
+      foreach (model_rows[row])
+        if (model_rows[row].stamp && !(row == 0 && pops)) stamp_waiting = 1'b1;
+
       // input stage of the next clock
       step_stage.valid = '0;
       step_stage.word  = '0;
+      step_stage.stamp = 1'b0;
       for (int i = 0; i < 6; i++) begin
         step_stage.word[i+1]  = {driven_events[i].kind, driven_events[i].payload};
         step_stage.valid[i+1] = model_enable && driven_events[i].valid
                                 && source_enabled(model_control, driven_events[i].kind);
       end
       step_stage.word[7]  = {TRACE_TIMESTAMP, cycle_count_out};
-      step_stage.valid[7] = model_enable && model_control[TIMESTAMP_BIT]
+      stamp_due           = model_enable && model_control[TIMESTAMP_BIT]
                             && (cycle_count_out & ((32'd1 << model_control[4:0]) - 32'd1)) == '0;
+      step_stage.valid[7] = stamp_due && !stamp_waiting;
+      if (stamp_due && stamp_waiting) timestamps_held++;
       for (int slot = 1; slot < 8; slot++)
         if (step_stage.valid[slot]) pending_words.push_back(step_stage.word[slot]);
 

@@ -35,6 +35,10 @@
     sent_clock.delete();
     sent_word.delete();
     take_clock.delete();
+    row_log_clock.delete();
+    row_log_rows.delete();
+    row_log_event.delete();
+    loss_clock.delete();
   endfunction
 
   task automatic wait_offers_taken(input int limit);
@@ -242,6 +246,12 @@
     return total;
   endfunction
 
+  // With the trace otherwise idle a TIMESTAMP leaves two clocks after it is
+  // loaded, so at period 0 the next one follows two clocks later.
+  function automatic longint stamp_step(input int period);
+    return period == 0 ? 2 : longint'(1) << period;
+  endfunction
+
   // A snapshot with the trace otherwise idle leaves in 297 consecutive clocks.
   // The last run masks TIMESTAMP, and the second writes the mask mid-send.
   int idle_periods [5] = '{0, 1, 2, 5, 0};
@@ -306,17 +316,24 @@
         test_fail($sformatf("%s: %0d words sent during the send, %0d of them not snapshot words", name,
                             window_words, window_others));
 
-      // Every TIMESTAMP due in a take clock is replaced and never sent.
+      // From period 1 on every TIMESTAMP due in a take clock is replaced and
+      // never sent. At period 0 the next one is loaded only as the snapshot
+      // word that replaced the last leaves, so every second take replaces one.
       expected_replaced = timestamp_masked ? 0 : due_takes(cycle_offset, period);
-      if (replaced != expected_replaced)
+      if (!timestamp_masked && period == 0) begin
+        if (replaced != SNAPSHOT_WORDS / 2 && replaced != SNAPSHOT_WORDS / 2 + 1)
+          test_fail($sformatf("%s: %0d TIMESTAMP words replaced, expected %0d or %0d", name,
+                              replaced, SNAPSHOT_WORDS / 2, SNAPSHOT_WORDS / 2 + 1));
+      end else if (replaced != expected_replaced) begin
         test_fail($sformatf("%s: %0d TIMESTAMP words replaced, %0d due in the take clocks", name,
                             replaced, expected_replaced));
+      end
       if (timestamp_masked && (before_seen || after_seen))
         test_fail($sformatf("%s: TIMESTAMP word sent", name));
       if (!timestamp_masked && !(before_seen && after_seen))
         test_fail($sformatf("%s: TIMESTAMP word %s before the send, %s after it", name,
                             before_seen ? "seen" : "missing", after_seen ? "seen" : "missing"));
-      else if (!timestamp_masked && (first_after - last_before) / (longint'(1) << period) - 1 != replaced)
+      else if (!timestamp_masked && (first_after - last_before) / stamp_step(period) - 1 != replaced)
         test_fail($sformatf("%s: TIMESTAMP %h then %h across %0d replaced", name, last_before,
                             first_after, replaced));
     end
@@ -394,8 +411,8 @@
       step.fire     = '0;
       step.ecc_lost = '0;
       step.snapshot = i == 10;
-      // At period 0 the TIMESTAMP words fill the drain, so every event word
-      // stays queued for good. The bursts add up to nine words.
+      // At period 0 a TIMESTAMP is held while another waits, so the bursts,
+      // which add up to nine words, each leave a short backlog.
       if (period == 0) begin
         if (i == 5 || i == 6) step.fire = 6'b000111;
         if (i == 120)         step.fire = 6'b000001;
@@ -476,24 +493,28 @@
     $display("%s: %0d words compared, %0d TIMESTAMP words replaced", name, without_entries.size(), replaced);
   endtask
 
-  // At period 0 after a burst the queue stays nearly full, because every
-  // loss puts a second word into the next row. Lone TIMESTAMP words keep
-  // finding the queue full, and the merge model checks that each is lost
-  // and counted while the snapshot waits. The snapshot goes out once the
-  // period is raised.
+  // At period 2 every input fires in the three clocks of each four that
+  // carry no TIMESTAMP, so the queue stays full and every TIMESTAMP arrives
+  // alone. Each is lost and counted while the snapshot waits, which the merge
+  // model checks. The snapshot goes out once the inputs stop.
   task automatic test_snapshot_queue_full();
     plan_step_t step;
     int         lost_before;
 
-    write_ok(16'h080, trace_control(6'h3F, 0, 0));
+    write_ok(16'h080, trace_control(6'h3F, 0, 2));
     repeat (20) @(posedge clk_core);
     overflow_words = 0;
     lost_before    = timestamp_lost_offered;
     clear_logs();
     sent_log_on = 1'b1;
-    @(negedge clk_core);
-    for (int i = 0; i < 320; i++) begin
-      step.fire     = i < 20 ? 6'h3F : 6'h00;
+
+    // Step i of the plan meets the TIMESTAMP due check of count 4k + i.
+    while (1) begin
+      @(negedge clk_core);
+      if ((cycle_count_out & 32'd3) == 32'd3) break;
+    end
+    for (int i = 0; i < 640; i++) begin
+      step.fire     = (i < 600 && i % 4 != 0) ? 6'h3F : 6'h00;
       step.ecc_lost = '0;
       step.snapshot = i == 0;
       plan.push_back(step);
@@ -574,6 +595,158 @@
     run_traffic(2);
     decode_trace("core reset during a snapshot send");
     if (overflow_words == 0) test_fail("snapshot reset: no OVERFLOW word");
+    repeat (100) @(posedge clk_core);
+    expect_read(16'h082, overflow_total);
+    trace_percent = '{0, 0, 0, 0, 0, 0};
+  endtask
+
+  // ===========================================================================
+  // TIMESTAMP hold
+  // ===========================================================================
+  // After the last event row the merge holds at most 16 queue rows and the
+  // input stage, each with seven words besides a TIMESTAMP, and one TIMESTAMP.
+  // Those words leave before any later one, so at most DRAIN_WORDS are sent
+  // before the queue is down to one row.
+  localparam int DRAIN_WORDS = 17 * 7 + 1;
+
+  task automatic test_timestamp_hold(input int period);
+    plan_step_t step;
+    string      name;
+    longint     last_event, drained, previous;
+    int         last_index, drained_index, burst_rows, words, late_rows, late_losses;
+    int         short_gaps, idle_gaps, stamps, held_before;
+    bit         previous_seen;
+
+    name = $sformatf("TIMESTAMP hold, period %0d", period);
+    write_ok(16'h080, trace_control(6'h3F, 0, period));
+    repeat (20) @(posedge clk_core);
+    overflow_words = 0;
+    held_before    = timestamps_held;
+    clear_logs();
+    sent_log_on = 1'b1;
+    @(negedge clk_core);
+    for (int i = 0; i < 700; i++) begin
+      step.fire     = i < (check_fault == "hold_burst" ? 2 : 30) ? 6'h3F : 6'h00;
+      step.ecc_lost = '0;
+      step.snapshot = 1'b0;
+      plan.push_back(step);
+    end
+    while (plan.size() > 0) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    sent_log_on = 1'b0;
+
+    // last event row and the first clock after it with one row or none
+    last_index = -1;
+    foreach (row_log_event[i]) if (row_log_event[i]) last_index = i;
+    drained_index = -1;
+    late_rows     = 0;
+    if (last_index >= 0) begin
+      burst_rows = row_log_rows[last_index];
+      for (int i = last_index + 1; i < row_log_rows.size(); i++)
+        if (row_log_rows[i] <= 1 && drained_index < 0) drained_index = i;
+        else if (row_log_rows[i] > 1 && drained_index >= 0) late_rows++;
+    end
+
+    if (last_index < 0) begin
+      test_fail($sformatf("%s: no event row logged", name));
+    end else if (burst_rows != MERGE_ROWS) begin
+      test_fail($sformatf("%s: the burst left %0d rows, not a full queue", name, burst_rows));
+    end else if (drained_index < 0) begin
+      test_fail($sformatf("%s: queue never down to one row after the burst", name));
+    end else begin
+      last_event = row_log_clock[last_index];
+      drained    = row_log_clock[drained_index];
+      words      = 0;
+      foreach (sent_clock[i])
+        if (sent_clock[i] >= last_event && sent_clock[i] < drained && sent_word[i][35:32] != TRACE_SYNC)
+          words++;
+      late_losses = 0;
+      foreach (loss_clock[i]) if (loss_clock[i] >= drained) late_losses++;
+
+      // TIMESTAMP values step by 2 at least, and exactly by the idle step once drained
+      stamps        = 0;
+      short_gaps    = 0;
+      idle_gaps     = 0;
+      previous_seen = 1'b0;
+      foreach (sent_word[i])
+        if (sent_word[i][35:32] == TRACE_TIMESTAMP) begin
+          stamps++;
+          if (previous_seen && (longint'(sent_word[i][31:0]) - previous < 2
+                                || (longint'(sent_word[i][31:0]) - previous) % (longint'(1) << period) != 0))
+            short_gaps++;
+          if (previous_seen && sent_clock[i] > drained + 4
+              && longint'(sent_word[i][31:0]) - previous != stamp_step(period))
+            idle_gaps++;
+          previous      = longint'(sent_word[i][31:0]);
+          previous_seen = 1'b1;
+        end
+
+      $display("%s: %0d rows at the last event row, %0d words sent before one row was left, %0d clocks, %0d TIMESTAMP words held",
+               name, burst_rows, words, drained - last_event, timestamps_held - held_before);
+      if (words > DRAIN_WORDS)
+        test_fail($sformatf("%s: %0d words sent before the queue was down to one row, limit %0d", name,
+                            words, DRAIN_WORDS));
+      if (late_rows != 0)
+        test_fail($sformatf("%s: more than one row in %0d clocks after the queue drained", name, late_rows));
+      if (late_losses != 0)
+        test_fail($sformatf("%s: %0d rows lost after the queue drained", name, late_losses));
+      if (short_gaps != 0)
+        test_fail($sformatf("%s: %0d TIMESTAMP gaps below 2 or off the period", name, short_gaps));
+      if (idle_gaps != 0)
+        test_fail($sformatf("%s: %0d idle TIMESTAMP gaps other than %0d", name, idle_gaps,
+                            stamp_step(period)));
+      if (stamps < 100) test_fail($sformatf("%s: only %0d TIMESTAMP words sent", name, stamps));
+    end
+    if (timestamps_held == held_before) test_fail($sformatf("%s: no TIMESTAMP held", name));
+
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
+    drain_trace();
+    decode_trace(name);
+  endtask
+
+  // ===========================================================================
+  // TRACE_READ group cap
+  // ===========================================================================
+  // A full ring keeps the readout FIFO, its read-ahead slots and the parser
+  // stage full, so more than 512 words are visible to the plan.
+  task automatic test_read_cap();
+    int sent, visible, asked, waited;
+
+    asked = check_fault == "cap_small" ? 64 : 100;
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
+    overflow_words = 0;
+    trace_percent  = '{0, 1000, 0, 0, 0, 0};
+    burst_every    = 0;
+    sources_on     = 1'b1;
+    repeat ((1 << RING_BITS) + 3000) @(posedge clk_core);
+    sources_on = 1'b0;
+    repeat (100) @(posedge clk_core);
+
+    waited = 0;
+    while (int'(dut.parser.trace_level) + int'(dut.parser.stage_valid) <= 512 && waited < 2000) begin
+      @(posedge clk_usb);
+      waited++;
+    end
+    visible = -1;
+    fork
+      begin
+        wait (dut.parser.parse_state == 4'd4);     // PARSE_PLAN, level held
+        @(negedge clk_usb);
+        visible = int'(dut.parser.plan_level);
+      end
+      trace_read(asked, sent);
+    join
+    $display("read cap: %0d groups for %0d asked with %0d words visible", sent, asked, visible);
+    if (visible <= 512)
+      test_fail($sformatf("read cap: %0d words visible at the plan, not more than 512", visible));
+    if (asked <= 64)
+      test_fail($sformatf("read cap: %0d groups asked, not more than 64", asked));
+    if (sent != 64)
+      test_fail($sformatf("read cap: %0d groups sent for %0d asked, expected 64", sent, asked));
+
+    drain_trace();
+    decode_trace("read cap with the ring full");
+    if (overflow_words == 0) test_fail("read cap: no OVERFLOW word from the full ring");
     repeat (100) @(posedge clk_core);
     expect_read(16'h082, overflow_total);
     trace_percent = '{0, 0, 0, 0, 0, 0};
