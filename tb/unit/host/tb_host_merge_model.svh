@@ -67,7 +67,7 @@
   longint      take_clock [$];
 
   // Queue rows, event rows in the input stage and losses of each logged
-  // clock, for the drain checks
+  // clock, taken from the design for the drain checks
   longint      row_log_clock [$];
   int          row_log_rows  [$];
   bit          row_log_event [$];
@@ -213,9 +213,9 @@
       if (sent_log_on && snapshot_take_out) take_clock.push_back(clock_index);
       if (sent_log_on) begin
         row_log_clock.push_back(clock_index);
-        row_log_rows.push_back(model_rows.size());
-        row_log_event.push_back(model_stage.valid[6:1] != '0);
-        if (stage_any && queue_full) loss_clock.push_back(clock_index);
+        row_log_rows.push_back(int'(dut.merge.row_used));
+        row_log_event.push_back(dut.merge.arriving.valid[6:1] != '0);
+        if (dut.merge.arriving.valid != '0 && dut.merge.queue_full) loss_clock.push_back(clock_index);
       end
 
       // row entering the queue

@@ -364,14 +364,17 @@
   endfunction
 
   task automatic run_stimulus(input plan_step_t stimulus [$], input bit with_snapshot,
-                              input int window, output sent_entry_t entries [$]);
+                              input int period, input int window, output sent_entry_t entries [$]);
     longint     start, cycle_offset;
     plan_step_t step;
 
-    // Both runs start at the same TIMESTAMP phase and page word kind.
+    // Both runs start at the same TIMESTAMP phase and page word kind. At
+    // period 0 the phase is that of the TIMESTAMP loads, which the hold sets
+    // to every second clock in an idle trace.
     while (1) begin
       @(negedge clk_core);
-      if ((cycle_count_out & 32'd63) == 32'd63 && (clock_index + 1) % 3 == 0) break;
+      if ((clock_index + 1) % 3 == 0
+          && (period == 0 ? dut.merge.loading[7] : (cycle_count_out & 32'd63) == 32'd63)) break;
     end
     start        = clock_index + 1;
     cycle_offset = longint'(cycle_count_out) + 1 - start;
@@ -430,7 +433,7 @@
     stalls_before   = stall_clocks;
     replaced_before = timestamp_replaced;
     for (int run = 0; run < 2; run++) begin
-      run_stimulus(stimulus, run == 0, window, entries);
+      run_stimulus(stimulus, run == 0, period, window, entries);
       if (run == 1) without_entries = entries;
       if (run == 0) begin
         with_entries = entries;
