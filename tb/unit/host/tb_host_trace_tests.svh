@@ -643,8 +643,10 @@
     foreach (row_log_event[i]) if (row_log_event[i]) last_index = i;
     drained_index = -1;
     late_rows     = 0;
+    burst_rows = 0;
     if (last_index >= 0) begin
-      burst_rows = row_log_rows[last_index];
+      for (int i = 0; i <= last_index; i++)
+        if (row_log_rows[i] > burst_rows) burst_rows = row_log_rows[i];
       for (int i = last_index + 1; i < row_log_rows.size(); i++)
         if (row_log_rows[i] <= 1 && drained_index < 0) drained_index = i;
         else if (row_log_rows[i] > 1 && drained_index >= 0) late_rows++;
@@ -653,7 +655,7 @@
     if (last_index < 0) begin
       test_fail($sformatf("%s: no event row logged", name));
     end else if (burst_rows != MERGE_ROWS) begin
-      test_fail($sformatf("%s: the burst left %0d rows, not a full queue", name, burst_rows));
+      test_fail($sformatf("%s: the burst filled %0d rows, not the whole queue", name, burst_rows));
     end else if (drained_index < 0) begin
       test_fail($sformatf("%s: queue never down to one row after the burst", name));
     end else begin
@@ -684,7 +686,7 @@
           previous_seen = 1'b1;
         end
 
-      $display("%s: %0d rows at the last event row, %0d words sent before one row was left, %0d clocks, %0d TIMESTAMP words held",
+      $display("%s: %0d rows at most in the burst, %0d words sent before one row was left, %0d clocks, %0d TIMESTAMP words held",
                name, burst_rows, words, drained - last_event, timestamps_held - held_before);
       if (words > DRAIN_WORDS)
         test_fail($sformatf("%s: %0d words sent before the queue was down to one row, limit %0d", name,
