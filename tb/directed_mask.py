@@ -139,6 +139,25 @@ def case_snapshot_timestamp(g, seed=804):
 
 
 # =============================================================================
+# Backlog at a TIMESTAMP every clock
+# =============================================================================
+def case_snapshot_backlog(g, seed=806):
+    b = builder(g, "top_snapshot_backlog", seed,
+                "Twelve data pages a port at a TIMESTAMP every clock with a snapshot period of "
+                "1,024 clocks, then the trace idle at the same periods. The merge queue must "
+                "drain after the traffic, lose no word once drained, and send each idle "
+                "snapshot in 297 consecutive clocks.",
+                "snapshot_backlog", (150, -150))
+    size = g.first_half(b, size=200, pages=1, codes=200)
+    hold(b, 1)
+    for port in (0, 1):
+        b.data(port, 10 + port, size, 12, 600, first_index=10)
+        b.wait(port)
+    hold(b, 2)
+    return b
+
+
+# =============================================================================
 # Errors and snapshots only
 # =============================================================================
 def case_mask_error_only(g, seed=805):
@@ -160,6 +179,7 @@ def cases(g):
         case_mask_order(g),
         case_mask_change(g),
         case_snapshot_timestamp(g),
+        case_snapshot_backlog(g),
         case_mask_error_only(g),
     ]
 

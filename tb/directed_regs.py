@@ -109,6 +109,21 @@ def case_first_sram(g, seed=613):
 
 
 # =============================================================================
+# TRACE_READ group cap
+# =============================================================================
+def case_trace_read_cap(g, seed=615):
+    b = g.Builder("top_trace_read_cap", seed,
+                  "The trace reader stops while a TIMESTAMP every clock fills the readout "
+                  "FIFO, and a TRACE_READ for 100 groups with more than 512 words visible "
+                  "must return 64.",
+                  "trace_read_cap", (-150, 150))
+    g.first_half(b)
+    hold(b, 1)
+    g.second_half(b)
+    return b
+
+
+# =============================================================================
 # Bridge clock stopped
 # =============================================================================
 def case_bridge_clock_stop(g, seed=614):
@@ -141,4 +156,5 @@ def cases(g):
         case_first_tx(g),
         case_first_sram(g),
         case_bridge_clock_stop(g),
+        case_trace_read_cap(g),
     ]

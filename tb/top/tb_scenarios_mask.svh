@@ -7,7 +7,7 @@
   localparam int          SNAPSHOT_IDLE_SPAN = 1 + 2 * COUNTERS;
 
   // send times from the snapshot clock at line rate, specification 11.4
-  localparam int          SEND_LIMIT_STAMP_1 = 1640;
+  localparam int          SEND_LIMIT_SHORT   = 1860;      // timestamp period 0 or 1
 
   function automatic logic [31:0] trace_control(input logic [5:0] mask, input logic [31:0] periods);
     return {10'h0, mask, 16'h0} | periods;
@@ -17,14 +17,17 @@
   // can be seen to fail. segment writes each mask of top_mask_each and
   // top_mask_order after the traffic of its segment, change makes the INSERT
   // writes of top_mask_change once all traffic has ended, and period raises
-  // both idle TIMESTAMP periods of top_snapshot_timestamp by one.
+  // both idle TIMESTAMP periods of top_snapshot_timestamp by one. stamp is a
+  // fault of the design rather than of the scenario: it holds the take in
+  // place of a TIMESTAMP in the trace merge off for the whole run.
   string mask_fault;
 
   initial begin
     if (!$value$plusargs("mask_fault=%s", mask_fault)) mask_fault = "none";
     if (mask_fault != "none" && mask_fault != "segment" && mask_fault != "change"
-        && mask_fault != "period")
+        && mask_fault != "period" && mask_fault != "stamp")
       fail($sformatf("unknown mask fault %s", mask_fault));
+    if (mask_fault == "stamp") force `TB_TRACE_MERGE.take_stamp = 1'b0;
   end
 
   // ===========================================================================
@@ -163,7 +166,10 @@
   task automatic scenario_snapshot_timestamp();
     int first;
     wait (holding == 2'b11);
-    idle_sends("TIMESTAMP every clock", 5'd0, SNAPSHOT_IDLE_SPAN, SNAPSHOT_IDLE_SPAN);
+    // At period 0 a TIMESTAMP is loaded only as the snapshot word that
+    // replaced the one before leaves, so at both periods every second
+    // snapshot word takes the place of a TIMESTAMP.
+    idle_sends("TIMESTAMP every clock", 5'd0, SNAPSHOT_IDLE_SPAN / 2, SNAPSHOT_IDLE_SPAN / 2 + 1);
     idle_sends("TIMESTAMP every second clock", 5'd1, SNAPSHOT_IDLE_SPAN / 2,
                SNAPSHOT_IDLE_SPAN / 2 + 1);
 
@@ -175,7 +181,42 @@
       fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
     else
       check_sends("TIMESTAMP every second clock, with traffic", first, send_span.size() - first,
-                  SEND_LIMIT_STAMP_1);
+                  SEND_LIMIT_SHORT);
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
+    release_streams();
+  endtask
+
+  // ===========================================================================
+  // Backlog at a TIMESTAMP every clock
+  // ===========================================================================
+  // Data pages on both ports at period 0, then an idle trace at the same
+  // period. The drain monitor bounds the backlog after the traffic and fails a
+  // row lost once it has drained, and the idle sends must leave whole in
+  // consecutive clocks.
+  task automatic scenario_snapshot_backlog();
+    int first;
+    int drains_before;
+    wait (holding == 2'b11);
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
+    drains_before = drains;
+    first         = send_span.size();
+    release_streams();
+    wait (holding != 2'b11);
+    wait (holding == 2'b11);
+    if (send_span.size() < first + 2)
+      fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
+    else
+      check_sends("TIMESTAMP every clock, with traffic", first, send_span.size() - first,
+                  SEND_LIMIT_SHORT);
+
+    // The first send after the traffic may straddle its end, so it is left out.
+    wait_sends("TIMESTAMP every clock, idle after traffic", 1, first);
+    wait_sends("TIMESTAMP every clock, idle after traffic", 3, first);
+    if (send_span.size() >= first + 3)
+      check_sends("TIMESTAMP every clock, idle after traffic", first, 3, 0);
+    if (drains == drains_before) fail("no merge backlog drained during the case");
+    $display("tb: backlog: %0d drains from more than one row, at most %0d words sent, %0d rows lost idle",
+             drains - drains_before, drain_words_most, idle_rows_lost);
     write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     release_streams();
   endtask
@@ -211,6 +252,7 @@
     else if (scenario == "mask_order")         scenario_mask_order();
     else if (scenario == "mask_change")        scenario_mask_change();
     else if (scenario == "snapshot_timestamp") scenario_snapshot_timestamp();
+    else if (scenario == "snapshot_backlog")   scenario_snapshot_backlog();
     else if (scenario == "mask_error_only")    scenario_mask_error_only(MASK_PERIODS, 3);
     else if (scenario == "mask_error_only_long")
       scenario_mask_error_only(TRACE_CONTROL_RESET[15:0], 10);

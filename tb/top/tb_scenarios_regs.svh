@@ -180,6 +180,48 @@
   endtask
 
   // ===========================================================================
+  // TRACE_READ group cap
+  // ===========================================================================
+  // With the reader stopped, TIMESTAMP words fill the readout FIFO, its
+  // read-ahead slots and the parser stage, so more than 512 words are visible
+  // to the plan of a TRACE_READ that asks for 100 groups. It must get 64.
+  task automatic scenario_trace_read_cap();
+    int         received, visible, waited;
+    logic [3:0] status;
+
+    wait (holding == 2'b11);
+    trace_reader_on = 1'b0;
+    acquire_host();
+    release_host();
+    write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL);
+    waited = 0;
+    while (int'(`TB_PARSER.trace_level) + int'(`TB_PARSER.stage_valid) <= 512 && waited < 400) begin
+      #1000.0;
+      waited++;
+    end
+    write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
+
+    visible = -1;
+    acquire_host();
+    fork
+      begin
+        wait (`TB_PARSER.parse_state == 4'd4);    // PARSE_PLAN, level held
+        @(negedge usb_clk);
+        visible = int'(`TB_PARSER.plan_level);
+      end
+      trace_read(100, received, status);
+    join
+    release_host();
+    $display("tb: read cap: %0d groups for 100 asked with %0d words visible", received, visible);
+    if (status != 0) fail($sformatf("TRACE_READ for 100 groups answered with status %0d", status));
+    if (visible <= 512) fail($sformatf("%0d words visible to the TRACE_READ plan, not more than 512", visible));
+    if (received != 64) fail($sformatf("TRACE_READ for 100 groups returned %0d, expected 64", received));
+
+    trace_reader_on = 1'b1;
+    release_streams();
+  endtask
+
+  // ===========================================================================
   // Bridge clock stopped
   // ===========================================================================
   // The trace is read out before the stop, and the pages of the stop are
@@ -270,5 +312,6 @@
     else if (scenario == "first_tx")          scenario_first_tx();
     else if (scenario == "first_sram")        scenario_first_sram();
     else if (scenario == "bridge_clock_stop") scenario_bridge_clock_stop();
+    else if (scenario == "trace_read_cap")    scenario_trace_read_cap();
     else                                      handled = 1'b0;
   endtask

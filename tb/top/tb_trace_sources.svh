@@ -47,6 +47,7 @@
   int          write_clock_kept    = 0;      // word of a source just masked, produced
   int          write_clock_dropped = 0;      // word of a source just enabled, not produced
   int          mask_errors         = 0;
+  longint      timestamps_held     = 0;      // due but held behind an earlier one
   logic [7:1]  input_expected;
   bit          input_known         = 1'b0;
   string       mask_records        [$];
@@ -67,10 +68,17 @@
                                      trace_clock, trace_events_made, mask));
   endfunction
 
+  // A TIMESTAMP waits from its load until its word, or the snapshot word that
+  // took its place, leaves the merge, or until its row is lost at a full
+  // queue. No other is loaded meanwhile, except in the clock in which the
+  // waiting word leaves.
+  bit          stamp_held = 1'b0;
+  logic [35:0] stamp_held_word;
+
   always @(posedge `TB_ENGINE.clk_core) begin
     logic [5:0]  next_mask;
     logic [31:0] stamp_mask;
-    bit          enabled, writing;
+    bit          enabled, writing, stamp_leaving, stamp_waiting;
     int          source;
 
     next_mask = trace_mask;
@@ -85,8 +93,22 @@
 
     if (`TB_TRACE_MERGE.reset_n !== 1'b1) begin
       input_known = 1'b0;
+      stamp_held  = 1'b0;
     end else begin
       enabled = `TB_TRACE_MERGE.trace_enable === 1'b1;
+
+      // TIMESTAMP hold
+      stamp_leaving = stamp_held && `TB_TRACE_MERGE.fifo_valid === 1'b1
+                      && `TB_TRACE_MERGE.fifo_ready === 1'b1
+                      && `TB_TRACE_MERGE.fifo_word === stamp_held_word;
+      stamp_waiting = `TB_TRACE_MERGE.arriving.valid[7] === 1'b1 || (stamp_held && !stamp_leaving);
+      if (`TB_TRACE_MERGE.arriving.valid[7] === 1'b1) begin
+        stamp_held      = `TB_TRACE_MERGE.queue_full !== 1'b1;
+        stamp_held_word = `TB_TRACE_MERGE.snapshot_take === 1'b1 ? `TB_TRACE_MERGE.snapshot_word
+                                                                 : `TB_TRACE_MERGE.arriving.word[7];
+      end else if (stamp_leaving) begin
+        stamp_held = 1'b0;
+      end
 
       // input stage loaded at the last edge
       if (input_known && `TB_TRACE_MERGE.arriving.valid[7:1] !== input_expected)
@@ -134,7 +156,9 @@
       stamp_mask        = (32'd1 << `TB_TRACE_MERGE.trace_period) - 32'd1;
       input_expected[7] = 1'b0;
       if (enabled && (`TB_TRACE_MERGE.cycle_count & stamp_mask) == 0) begin
-        if (trace_mask[5]) begin
+        if (trace_mask[5] && stamp_waiting) begin
+          timestamps_held++;
+        end else if (trace_mask[5]) begin
           produced_words[5]++;
           trace_events_made++;
           input_expected[7] = 1'b1;
@@ -150,6 +174,60 @@
     if (next_mask != trace_mask) record_mask(next_mask);
     trace_mask = next_mask;
     trace_clock++;
+  end
+
+  // ===========================================================================
+  // Backlog drain
+  // ===========================================================================
+  // From each clock in which an event row is in the merge input stage, the
+  // words that the merge sends are counted up to the first later clock with
+  // one queue row or none (Specification, section 11.4). From then until the
+  // next event row no row may be lost.
+  localparam int DRAIN_WORDS = 17 * 7 + 1;
+
+  bit     drain_open       = 1'b0;
+  bit     drain_idle       = 1'b0;
+  int     drain_words      = 0;
+  int     drain_rows_first = 0;
+  int     drain_words_most = 0;
+  int     drains           = 0;      // drains that started with more than one row
+  int     idle_rows_lost   = 0;
+  int     drain_errors     = 0;
+
+  always @(posedge `TB_ENGINE.clk_core) begin
+    if (`TB_TRACE_MERGE.reset_n !== 1'b1) begin
+      drain_open = 1'b0;
+      drain_idle = 1'b0;
+    end else begin
+      if (`TB_TRACE_MERGE.arriving.valid[6:1] !== '0) begin
+        drain_open       = 1'b1;
+        drain_idle       = 1'b0;
+        drain_words      = 0;
+        drain_rows_first = int'(`TB_TRACE_MERGE.row_used);
+      end else if (drain_open && `TB_TRACE_MERGE.row_used <= 1) begin
+        drain_open = 1'b0;
+        drain_idle = 1'b1;
+        if (drain_rows_first > 1) drains++;
+        if (drain_words > drain_words_most) drain_words_most = drain_words;
+      end
+
+      if (drain_open && `TB_TRACE_MERGE.fifo_valid === 1'b1 && `TB_TRACE_MERGE.fifo_ready === 1'b1
+          && `TB_TRACE_MERGE.fifo_word[35:32] != TRACE_SYNC) begin
+        drain_words++;
+        if (drain_words == DRAIN_WORDS + 1) begin
+          if (drain_errors < 5)
+            fail($sformatf("merge queue still holds %0d rows after %0d words sent from the last event row",
+                           `TB_TRACE_MERGE.row_used, DRAIN_WORDS));
+          drain_errors++;
+        end
+      end
+
+      if (drain_idle && `TB_TRACE_MERGE.arriving.valid !== '0 && `TB_TRACE_MERGE.queue_full === 1'b1) begin
+        idle_rows_lost++;
+        if (drain_errors < 5) fail("trace row lost at a full merge queue in an idle trace");
+        drain_errors++;
+      end
+    end
   end
 
   // ===========================================================================
@@ -241,6 +319,9 @@
         $fwrite(file, "\"%s\": %0d%s", source_name(source), masked_words[source],
                 source + 1 < MASK_SOURCES ? ", " : "},\n");
       $fdisplay(file, "  \"timestamps_replaced\": %0d,", timestamps_replaced);
+      $fdisplay(file, "  \"timestamps_held\": %0d,", timestamps_held);
+      $fdisplay(file, "  \"drain\": {\"drains\": %0d, \"words_most\": %0d, \"idle_rows_lost\": %0d},",
+                drains, drain_words_most, idle_rows_lost);
       $fdisplay(file, "  \"write_clock_words\": {\"kept\": %0d, \"dropped\": %0d},",
                 write_clock_kept, write_clock_dropped);
       $fdisplay(file, "  \"mask_changes\": [");
