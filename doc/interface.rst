@@ -215,7 +215,9 @@ The response header holds the opcode in bits 31:28 and a status in bits
 Bits 15:0 hold the address, or for TRACE_READ the number of groups that
 follow. A group carries eight trace words. Words 0 to 7 are their payloads
 and word 8 holds their types, type k in bits 4k+3:4k. A group with fewer
-than eight words waiting is completed with PAD words.
+than eight words waiting is completed with PAD words. A TRACE_READ response
+carries at most 64 groups, however many groups the command asks for and
+however many words are waiting.
 
 4.2 Register map
 ----------------
@@ -228,7 +230,7 @@ answered with status 2.
 Address  Name               Access  Reset         Contents
 =======  =================  ======  ============  ==============================================
 0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010201    release 1.2.1, [23:16] major, [15:8] minor,
+0x001    VERSION            RO      0x00010300    release 1.3, [23:16] major, [15:8] minor,
                                                   [7:0] patch
 0x002    CONTROL            RW      0x00000001    [0] trace enable
 0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set
@@ -462,8 +464,9 @@ defined as follows.
   inputs, the TIMESTAMP words and the snapshot words, taken only while
   CONTROL.trace_enable is set and, except for snapshot words, while their
   source is enabled (section 5.5). A TIMESTAMP word whose place is taken by
-  a snapshot word is not produced (section 5.4). An ECC event that found no
-  free ERROR word is a word produced and lost in the same clock.
+  a snapshot word is not produced, and neither is a TIMESTAMP held behind an
+  earlier one (section 5.4). An ECC event that found no free ERROR word is a
+  word produced and lost in the same clock.
 * A word is read when the design places it into a TRACE_READ response.
 * A word is lost when it is produced and never read. An OVERFLOW word with
   count n stands for n lost words and is not itself a lost or produced word.
@@ -542,14 +545,37 @@ trace FIFO has room. While the trace FIFO is full, or a position word is due
 after a reset, a snapshot word taken into an empty queue is sent first, and
 an event word of the next clock leaves one clock later. The second case keeps
 a short timestamp period from holding a snapshot back for ever, because with
-a TIMESTAMP every clock or every second clock the queue is never empty in a
+a TIMESTAMP every clock or every second clock the queue is rarely empty in a
 clock without an arriving word. With the trace otherwise idle and the merge
 queue empty a snapshot leaves in 297 consecutive core clocks at any
-timestamp period. Note that at a period of one clock the TIMESTAMP words
-alone fill every slot of the trace, so words that arrive beside them leave a
-backlog in the queue that does not drain while that period is set. The send
-times at line rate are derived in Hythe Dictionary Unifier Prototype:
-Specification, section 11.4.
+timestamp period. The send times at line rate are derived in Hythe
+Dictionary Unifier Prototype: Specification, section 11.4.
+
+A TIMESTAMP is held while an earlier one waits in the merge, by the rule
+below, so that the TIMESTAMP words never take more than the slots that the
+events leave.
+
+* A TIMESTAMP waits from the clock in which it enters the input stage until
+  the clock in which its word, or the snapshot word that took its place, is
+  written to the trace FIFO, or until its row is lost at a full queue.
+* A TIMESTAMP that falls due while an earlier one waits is not produced,
+  unless the waiting word is written to the trace FIFO in that clock. It is
+  not lost either, and no OVERFLOW word counts it.
+
+At most one TIMESTAMP is therefore in the merge at any time. Once the last
+event word has entered the input stage, the merge sends at most 120 words
+before its queue holds one row or none, and it then holds no more than one
+row and loses no word until the next event word. With the trace FIFO taking
+a word every core clock the queue drains within 120 core clocks at every
+period (Specification, section 11.4).
+
+A decoder can rely on the following at every period p. TIMESTAMP values
+increase and are multiples of 2^p, and consecutive values differ by at
+least 2. With the trace otherwise idle and no snapshot being sent,
+consecutive values differ by exactly 2 at periods 0 and 1 and by 2^p above.
+While a backlog is sent the gaps are longer and irregular, so a decoder must
+take time from the value of each TIMESTAMP and never from the number of
+TIMESTAMP words. A TIMESTAMP that was held leaves no mark in the stream.
 
 The SNAPSHOT word describes the copy that follows it, as given below.
 
@@ -601,9 +627,12 @@ a snapshot word offered                     TIMESTAMP word if no loss is due and
                                             With the queue full the TIMESTAMP word is lost and
                                             counted, and the snapshot word waits.
 a TIMESTAMP every core clock (period 0)     A snapshot word is taken in every clock in which
-                                            the TIMESTAMP is alone. With the trace otherwise
-                                            idle a snapshot leaves in 297 consecutive clocks,
-                                            and no TIMESTAMP word is produced meanwhile.
+                                            the TIMESTAMP is alone. A TIMESTAMP is produced at
+                                            most every second clock by the hold. With the trace
+                                            otherwise idle a snapshot leaves in 297
+                                            consecutive clocks, every second of them takes the
+                                            place of a TIMESTAMP word, and no TIMESTAMP word is
+                                            produced meanwhile.
 a TIMESTAMP every second clock (period 1)   A snapshot word is taken in every clock in which
                                             the TIMESTAMP is alone and in every idle clock.
                                             With the trace otherwise idle a snapshot leaves
@@ -611,6 +640,11 @@ a TIMESTAMP every second clock (period 1)   A snapshot word is taken in every cl
                                             them takes the place of a TIMESTAMP word.
 TIMESTAMP source masked (section 5.5)       No TIMESTAMP word is produced, so snapshot words
                                             are taken only in idle clocks.
+a TIMESTAMP due while an earlier one, or    Not produced, lost or counted. The next TIMESTAMP
+the snapshot word in its place, waits in    is produced in the first clock at its period in
+the merge                                   which none waits, or in which the waiting word is
+                                            written to the trace FIFO. The queue therefore
+                                            takes the same rows with a snapshot as without.
 ==========================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other
@@ -1118,6 +1152,9 @@ groups wanted                               waiting when the header is sent, and
                                             is completed with PAD words. A position word that
                                             reports no loss takes no slot, so a response may
                                             end in more PAD words than the words waiting imply.
+TRACE_READ for more than 64 groups          64 groups are sent if more than 504 words are
+                                            waiting, even when the read-ahead slots and the
+                                            parser stage make more than 512 words visible.
 an sram reset during a TRACE_READ           The rest of the open group is filled with PAD words,
                                             and the lost words are counted exactly
                                             (section 5.3).
@@ -1283,8 +1320,8 @@ first new value of the run is given code 0, as in the model.
 10.4 Trace readout
 ------------------
 
-One TRACE_READ returns at most 64 groups, the 512 words of the readout FIFO,
-so the host must keep several commands in flight to read the trace as fast
-as it is produced. The figures are derived in Hythe Dictionary Unifier
+One TRACE_READ returns at most 64 groups (512 words, section 4.1), so the
+host must keep several commands in flight to read the trace as fast as it
+is produced. The figures are derived in Hythe Dictionary Unifier
 Prototype: Specification, section 11.6, with the bridge round trip marked as
 assumed.

@@ -767,25 +767,26 @@ first counter word after the snapshot clock    3 clocks              section 11.
 =============================================  ====================  =========================================
 
 The send time of a snapshot follows from the rate s at which the merge takes
-its words. With event rows arriving in a share e of the clocks and a
-TIMESTAMP every 2^p clocks, the serializer stands idle in 1 - e - 2^-p of the
-clocks, and a TIMESTAMP arrives alone in (1 - e) x 2^-p of them. Both kinds
-of clock take a word, so s = 1 - e - e x 2^-p, which is 0.40 - 0.60 x 2^-p at
-line rate. Where e + 2^-p exceeds 1 the merge is overloaded and the queue
-stays full. It then admits 1 / (e + 2^-p) of the rows whatever they hold,
-and the snapshot takes only the lone TIMESTAMP rows among them, so s =
-(1 - e) x 2^-p / (e + 2^-p). A send takes 3 + 297 / s clocks. With the trace
-otherwise idle every clock is either idle or of a lone TIMESTAMP, so s is 1
-at every period. With every source masked except ERROR no TIMESTAMP is
-produced and errors are rare, so s is 1 again. The send times for each
-timestamp period p are given below.
+its words. Event rows arrive in a share e of the clocks, and TIMESTAMP words
+at a rate t, which is 2^-p for a period of 2^p clocks unless the hold of
+External Interface, section 5.4, lowers it. The serializer stands idle in
+1 - e - t of the clocks, and a TIMESTAMP arrives alone in (1 - e) x t of
+them. Both kinds of clock take a word, so s = 1 - e - e x t. The hold admits
+a TIMESTAMP only once the one before has left, so t never exceeds the
+share 1 - e that the events leave, and t = min(2^-p, 1 - e). At line rate t
+is 0.40 at p = 0 and 1, which gives s = (1 - e)^2 = 0.16, and 2^-p from
+p = 2, which gives s = 0.40 - 0.60 x 2^-p. A send takes 3 + 297 / s clocks.
+With the trace otherwise idle every clock is either idle or of a lone
+TIMESTAMP, so s is 1 at every period. With every source masked except ERROR
+no TIMESTAMP is produced and errors are rare, so s is 1 again. The send
+times for each timestamp period p are given below.
 
 ======  ===================  =======================  ==================  ==================
 p       s at line rate       Line rate                Trace otherwise     Snapshots and
                                                       idle                errors only
 ======  ===================  =======================  ==================  ==================
-0       0.25, overloaded     1,190 clocks, 23.8 us    300 clocks, 6 us    300 clocks, 6 us
-1       0.18, overloaded     1,640 clocks, 32.8 us    300 clocks, 6 us    300 clocks, 6 us
+0       0.16                 1,860 clocks, 37.2 us    300 clocks, 6 us    300 clocks, 6 us
+1       0.16                 1,860 clocks, 37.2 us    300 clocks, 6 us    300 clocks, 6 us
 2       0.25                 1,190 clocks, 23.8 us    300 clocks, 6 us    300 clocks, 6 us
 3       0.325                920 clocks, 18.4 us      300 clocks, 6 us    300 clocks, 6 us
 4       0.36                 820 clocks, 16.4 us      300 clocks, 6 us    300 clocks, 6 us
@@ -793,11 +794,33 @@ p       s at line rate       Line rate                Trace otherwise     Snapsh
 more                         15.0 to 15.6 us
 ======  ===================  =======================  ==================  ==================
 
-At p = 0 the merge receives 1.6 words a clock and loses 0.6, and at p = 1 it
-receives 1.1 and loses 0.1, whether or not a snapshot is being sent. A
-timestamp period of 2 or more is therefore needed at line rate for a trace
-without loss. At the default periods (p = 16, snapshot every 2^16 clocks) a
-snapshot is sent in about 750 clocks, 1.1 % of its period.
+With the hold the merge receives at most one word a clock on average at
+every period, so the queue is not overloaded at line rate. Without it, as in
+release 1.2.1, the merge received 1.6 words a clock at p = 0 and lost 0.6,
+and 1.1 at p = 1 and lost 0.1, and a snapshot took 1,190 and 1,640 clocks.
+The hold lengthens the send at p = 0 and 1 because the words that were lost
+now take their slots. At the default periods (p = 16, snapshot every 2^16
+clocks) a snapshot is sent in about 750 clocks, 1.1 % of its period.
+
+The drain of the merge after traffic follows from the same rule. In the
+clock in which the last event row is in the input stage, the merge holds at
+most the 16 rows of its queue and the input stage. Each row holds at most
+seven words besides a TIMESTAMP (an OVERFLOW word in slot 0 and six events),
+and the hold allows one TIMESTAMP in the whole merge, so the merge holds at
+most 17 x 7 + 1 = 120 words. A snapshot word is taken into a queue of more
+than one row only in place of a TIMESTAMP, so it adds no word. These words
+leave in order, one a clock while the trace FIFO has room. The next
+TIMESTAMP enters only as the one before leaves, behind every word still
+queued, so once the 120 words have been sent the queue holds one row or
+none, and it holds no more than one until the next event row.
+
+=============================================  ====================  =========================================
+Quantity                                       Value                 Derivation
+=============================================  ====================  =========================================
+words in the merge at the last event row       120                   17 rows x 7 words + 1 TIMESTAMP
+drain after the last event row                 120 clocks, 2.4 us    one word a clock with the trace FIFO
+                                                                     taking a word every clock
+=============================================  ====================  =========================================
 
 The fastest counters wrap as given below. A lane is granted at most one read
 a clock, so the chain reads of all walks together grow by at most four a

@@ -669,8 +669,10 @@ TRACE_CONTROL and CONTROL writes as the CSRs receive them, and CYCLE_COUNT.
 It takes only the handshake, the level and the active flag of the trace
 FIFO from the design, and the merge may hold a word back only while the
 FIFO was within two words of full at the last edge, or is inactive.
-The model holds the input stage, the 16-row queue, the loss count and the
-SYNC flag of Host Unit, section 4.1. In every clock the design must send the
+The model holds the input stage, the 16-row queue, the loss count, the
+SYNC flag of Host Unit, section 4.1, and the TIMESTAMP hold of External
+Interface, section 5.4, with a flag on each row whose input stage held a
+TIMESTAMP. In every clock the design must send the
 word that the model sends and raise ``snapshot_take`` exactly when the model
 takes a word, so every take, loss and OVERFLOW count is checked as it
 happens.
@@ -691,7 +693,15 @@ the words that the design sends, each with its clock.
 Test                         Stimulus                                                  Checks besides the model
 ===========================  ========================================================  ====================================================
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
-                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010201
+                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010300
+TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 120 words sent
+                             quiet clocks                                              from the last event row until one row is left, and
+                                                                                       one row at most afterwards, no row lost once
+                                                                                       drained, TIMESTAMP values 2 or more apart and on
+                                                                                       the period, exactly 2 or 2^p apart once drained,
+                                                                                       some TIMESTAMP held
+TRACE_READ cap               ring filled with no readout, then one TRACE_READ for      more than 512 words visible to the plan, exactly 64
+                             100 groups                                                groups returned
 source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
                              clocks: light load with ECC losses, an overload, then a   equal to the ECC events lost, or zero with ERROR
                              core reset in mid-traffic                                 masked. OVERFLOW words at the overload and reset
@@ -703,12 +713,12 @@ mask write                   DISPATCH in every clock, masked and enabled again b
                                                                                        words queued before the masking write still sent
 snapshot in an idle trace    TIMESTAMP period 0, 1 (with a mask write during the       297 takes in consecutive clocks, only snapshot words
                              send), 2, 5, and TIMESTAMP masked                         sent meanwhile, every TIMESTAMP due in a take clock
-                                                                                       replaced and none sent, all 297 at period 0
+                                                                                       replaced and none sent, 148 or 149 at period 0
 snapshot among events        one stimulus at period 0 and one at period 1, each run    every word of the run without the snapshot sent in
                              with and without a snapshot                               the same clock with it, except the TIMESTAMP words
                                                                                        replaced, and 297 snapshot words sent
-snapshot at a full queue     every input for 20 clocks at period 0, then the period    lone TIMESTAMP words met a full queue while the
-                             raised                                                    snapshot waited, snapshot sent whole afterwards
+snapshot at a full queue     every input in three clocks of four for 600 clocks at     lone TIMESTAMP words met a full queue while the
+                             period 2, each TIMESTAMP alone, then the period raised    snapshot waited, snapshot sent whole afterwards
 snapshot behind a burst      TIMESTAMP masked, every input for three clocks            first snapshot word taken in the clock in which the
                                                                                        last event word is sent
 core reset in a send         period 1, random events, core reset 150 clocks into a     OVERFLOW counts exact after the reset
@@ -783,6 +793,18 @@ no SYNC word after a core reset                     the model from the first clo
                                                     send, missing after it``, and nothing else
 ``+check_fault=reset_idle``, reset with no send     ``snapshot reset: the send ended before the core reset``,
                                                     ``snapshot reset: no OVERFLOW word``, and nothing else
+merge of commit 6ff8926 (release 1.2.1)             ``TIMESTAMP hold, period 0: queue never down to one row after
+                                                    the burst``, ``period 1: 149 words sent before the queue was
+                                                    down to one row, limit 120``, ``period 2: 123 words sent``,
+                                                    ``snapshot, timestamp period 0: TIMESTAMP 48ac then 49d6 across
+                                                    149 replaced``, ``snapshot among events, timestamp period 0:
+                                                    297 TIMESTAMP words missing, 146 replaced``, the model from the
+                                                    first TIMESTAMP at period 0, the readout (9,147 errors)
+parser of commit 6ff8926 (release 1.2.1)            ``read cap: 65 groups sent for 100 asked, expected 64``, and
+                                                    nothing else
+``+check_fault=hold_burst``, burst of two clocks    ``TIMESTAMP hold, period 0: the burst filled 1 rows, not the
+                                                    whole queue``, the same at periods 1 and 2, and nothing else
+``+check_fault=cap_small``, 64 groups asked         ``read cap: 64 groups asked, not more than 64``, and nothing else
 ==================================================  ================================================================
 
 The OVERFLOW check after the reset in a send only shows that the reset lost

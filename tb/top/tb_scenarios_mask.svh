@@ -192,14 +192,15 @@
   // Data pages on both ports at period 0, then an idle trace at the same
   // period. The drain monitor bounds the backlog after the traffic and fails a
   // row lost once it has drained, and the idle sends must leave whole in
-  // consecutive clocks.
+  // consecutive clocks. Words that arrive beside a TIMESTAMP are what left a
+  // backlog before the hold, so the traffic must have met the hold.
   task automatic scenario_snapshot_backlog();
-    int first;
-    int drains_before;
+    int     first;
+    longint held_before;
     wait (holding == 2'b11);
     write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
-    drains_before = drains;
-    first         = send_span.size();
+    held_before = timestamps_held;
+    first       = send_span.size();
     release_streams();
     wait (holding != 2'b11);
     wait (holding == 2'b11);
@@ -208,15 +209,15 @@
     else
       check_sends("TIMESTAMP every clock, with traffic", first, send_span.size() - first,
                   SEND_LIMIT_SHORT);
+    if (timestamps_held == held_before) fail("no TIMESTAMP held during the traffic");
 
     // The first send after the traffic may straddle its end, so it is left out.
     wait_sends("TIMESTAMP every clock, idle after traffic", 1, first);
     wait_sends("TIMESTAMP every clock, idle after traffic", 3, first);
     if (send_span.size() >= first + 3)
       check_sends("TIMESTAMP every clock, idle after traffic", first, 3, 0);
-    if (drains == drains_before) fail("no merge backlog drained during the case");
-    $display("tb: backlog: %0d drains from more than one row, at most %0d words sent, %0d rows lost idle",
-             drains - drains_before, drain_words_most, idle_rows_lost);
+    $display("tb: backlog: %0d TIMESTAMP words held, %0d drains from more than one row, at most %0d words sent, %0d rows lost idle",
+             timestamps_held - held_before, drains, drain_words_most, idle_rows_lost);
     write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     release_streams();
   endtask
