@@ -125,8 +125,8 @@ Case                        Behaviour
 ==========================  ======================================================
 REG_READ with an error      header with the status, then a data word of zero
 unknown opcode              one header, status 3, bits 15:0 copied from the command
-TRACE_READ group count      min(groups wanted, ceil(W / 8)), W the words visible to
-                            the parser when the command is decoded
+TRACE_READ group count      min(groups wanted, ceil(W / 8), 64), W the words visible
+                            to the parser when the command is decoded
 TRACE_READ words            min(W, 8 x groups) words taken from the readout FIFO,
                             the rest PAD, and a SYNC word with nothing lost takes
                             no slot
@@ -134,7 +134,11 @@ SRAM reset during a group   remaining slots of the open groups are PAD words
 ==========================  ======================================================
 
 The count is fixed before the header is sent, so a response never waits for
-trace, and a host that wants more simply sends TRACE_READ again. Each trace
+trace, and a host that wants more simply sends TRACE_READ again. W counts the
+512 words of the readout FIFO, its four read-ahead slots and the parser's own
+stage, so it can reach 517 with the FIFO full. The first plan clock therefore
+loads 64 groups for any W above 512, in parallel with the rounding, rather
+than ceil(W / 8). Each trace
 word passes a register in the parser on its way to the outbound queue, where
 its type is decoded before the take logic uses it.
 
@@ -221,6 +225,18 @@ rows the merge absorbs every input firing together for two clocks (12 words)
 followed by any load at or below one word a clock, and any burst of up to 16
 clocks whose excess fits in the rows. A sustained load above one word a clock
 fills the queue, and rows are then dropped and counted.
+
+The TIMESTAMP slot is loaded only while no earlier TIMESTAMP waits in the
+input stage or the queue, or in the clock in which the row that holds it is
+popped. A per-row bit, written as a row is pushed, records that its input
+stage held a TIMESTAMP, whether or not a snapshot word took its place, and a
+flag records that such a row is queued. The load therefore depends only on
+registers, the pop and the row bit of the head. At periods of one
+and two clocks the TIMESTAMP words would otherwise take every slot that the
+events leave, and a backlog left by a burst would never drain. With the hold
+at most one TIMESTAMP is in the merge, so after the last event row the queue
+is down to one row once 120 words have been sent (External Interface,
+section 5.4).
 
 CONTROL.trace_enable and the source mask (``source_mask``, TRACE_CONTROL[21:16])
 gate every slot at the input. An event slot is gated by the bit of its word's

@@ -829,7 +829,11 @@ value (External Interface, section 5.5). In every clock the testbench
 predicts the slots of the merge input stage that the next edge loads. An
 event slot is loaded when its input is valid, the trace is enabled and the
 mask enables the source of its word type. The TIMESTAMP slot is loaded when
-the timestamp period falls due and TIMESTAMP is enabled. The input stage
+the timestamp period falls due, TIMESTAMP is enabled and no earlier
+TIMESTAMP is held (External Interface, section 5.4). The testbench follows
+the held TIMESTAMP itself from the input stage: it is held until its word,
+or the snapshot word that took its place, leaves the merge, or until its row
+meets a full queue, and a TIMESTAMP due meanwhile is counted as held. The input stage
 (``arriving.valid``) must equal the prediction one clock later.
 
 Produced words are counted by source at the edge that takes them. These are
@@ -854,9 +858,13 @@ case met the condition that it tests. In top_mask_each and top_mask_order
 every source that a segment masks must meet its mask in that segment. In
 top_mask_change at least one write must fall in the clock of an INSERT word
 each way, and in top_snapshot_timestamp the idle sends must replace the
-number of TIMESTAMP words set for their period. The plusarg ``+mask_fault``
-of the testbench spoils one of these scenarios, so that its check can be seen
-to fail, and a name that it does not know fails the run. A fault run takes
+number of TIMESTAMP words set for their period, which is 148 to 149 a send
+at both periods. The plusarg ``+mask_fault`` of the testbench spoils one of
+these scenarios, so that its check can be seen to fail, and a name that it
+does not know fails the run. The fault ``stamp`` is a fault of the design
+rather than of a scenario. It forces the take in place of a TIMESTAMP
+(``take_stamp`` of the trace merge) off for the whole run, so that the count
+of replaced TIMESTAMP words is seen to fail on a broken take rule as well. A fault run takes
 the committed RTL and case, for example ``tools/run_case.py
 tests/cases/top_mask_change --plusarg mask_fault=change``.
 
@@ -878,13 +886,24 @@ top_mask_change         ``change``, the eight INSERT writes made  ``no INSERT wo
                         once all traffic has ended                clock of a mask write``, ``no INSERT word
                                                                   reached the merge in the clock of an
                                                                   enable``
-top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP every clock: 444 TIMESTAMP
-                        one higher                                words replaced over three snapshots,
-                                                                  expected 891 to 891``, ``TIMESTAMP every
-                                                                  second clock: 222 TIMESTAMP words
-                                                                  replaced over three snapshots, expected
-                                                                  444 to 447``
+top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP every second clock: 222
+                        one higher                                TIMESTAMP words replaced over three
+                                                                  snapshots, expected 444 to 447``, and
+                                                                  nothing else
+top_snapshot_timestamp  ``stamp``, no take in place of a          ``offered snapshot word not taken (0
+                        TIMESTAMP in the design                   rows, slots 10000000)`` from the first
+                                                                  offer, ``TIMESTAMP every clock: snapshot
+                                                                  from clock 3175 took 593 clocks with 296
+                                                                  other words``, ``TIMESTAMP every clock: 0
+                                                                  TIMESTAMP words replaced over three
+                                                                  snapshots, expected 444 to 447``, and the
+                                                                  same at every second clock (4,449 errors)
 ======================  ========================================  ==========================================
+
+Before the TIMESTAMP hold, the ``period`` fault also failed the count at a
+TIMESTAMP every clock (444 replaced against 891). With the hold both idle
+periods replace every second TIMESTAMP, so raising period 0 to 1 no longer
+changes the count, and only the second period fails.
 
 6 Cases and Scenarios
 =====================
@@ -994,10 +1013,18 @@ top_mask_change         INSERT masked and enabled four times during dictionaries
 top_snapshot_timestamp  snapshot period of 1,024 clocks; with the trace otherwise       (counters)
                         idle, a TIMESTAMP every clock and then every second clock,
                         where each of three sends must leave in 297 consecutive clocks
-                        and replace 297, or 148 to 149, TIMESTAMP words; then data
-                        pages at a TIMESTAMP every second clock, where every send must
-                        end within 1,640 clocks of its snapshot clock, the line-rate
-                        figure of Specification, section 11.4
+                        and replace 148 to 149 TIMESTAMP words; then data pages at a
+                        TIMESTAMP every second clock, where every send must end within
+                        1,860 clocks of its snapshot clock, the line-rate figure of
+                        Specification, section 11.4
+top_snapshot_backlog    snapshot period of 1,024 clocks and a TIMESTAMP every clock;    (trace)
+                        twelve data pages a port, during which some TIMESTAMP must be
+                        held and every send must end within 1,860 clocks of its
+                        snapshot clock; then the trace idle, where each of three sends
+                        must leave in 297 consecutive clocks with no other word
+top_trace_read_cap      trace reader stopped while a TIMESTAMP every clock fills the    (trace)
+                        readout FIFO; a TRACE_READ for 100 groups with more than 512
+                        words visible to the parser's plan must return exactly 64
 top_mask_error_only     every source but ERROR masked, snapshot period of 1,024         (counters)
                         clocks, traffic with dropped frames; no send broken, at least
                         three sends, each taking 297 clocks plus one for every ERROR
@@ -1006,6 +1033,10 @@ top_mask_error_only     every source but ERROR masked, snapshot period of 1,024 
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
+every case              merge backlog: at most 120 words sent from each clock with an   (trace)
+                        event row in the merge input stage until the queue holds one
+                        row or none, and no row lost from then until the next event
+                        row (Specification, section 11.4)
 every case              counter snapshots, register reads and the model's chain         (counters)
                         counters (section 6.3)
 ======================  ==============================================================  =========
