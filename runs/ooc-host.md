@@ -329,3 +329,38 @@ The placed design of run 6 uses 4,808 LUTs (4,715 before), 2,778 flip-flops (2,7
 ### Not run or not checked
 
 The full design was not placed and routed, so the figures of the routed design and the readout RAM region of the floorplan with its second block are not confirmed. The full design should now take 144 DP16KD, one more than release 1.2, and this was not counted. The comment of the floorplan on the trace FIFO, which still speaks of 5 ns from the block RAM output, was left as it is, because the flow scripts are outside this change. Hold time and the cross-clock paths are not reported by this flow. The readout rate of one word a clock through the slots follows from the loop of four clocks and was not measured beyond the unit tests.
+
+## TIMESTAMP hold and TRACE_READ group cap
+
+The merge now loads a TIMESTAMP only while no earlier one waits in its input stage or queue, or in the clock in which the row that holds it is popped. A bit for each queue row and one flag record where the waiting TIMESTAMP is, so the load depends on registers, the pop and the head row's bit. The parser loads 64 groups in the first clock of its plan whenever more than 512 words are visible, beside the rounding of the visible words to groups. VERSION reads 0x00010300. The RTL is that of commit 7b10399, and each seed was routed with `make ooc-host` and its own build folder (`BUILD=build/ooc-seedN HOST_PNR_SEED=N`), one after another.
+
+### Results
+
+The "before" rows are run 6 of the section above, on the RTL of release 1.2.1.
+
+| RTL | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| before (run 6) | 1 | 142.78 MHz | 154.99 MHz | 81.33 MHz |
+| before (run 6) | 2 | 151.49 MHz | 156.01 MHz | 83.10 MHz |
+| before (run 6) | 3 | 146.37 MHz | 167.73 MHz | 76.37 MHz |
+| TIMESTAMP hold, group cap | 1 | 128.29 MHz | 132.87 MHz | 78.54 MHz |
+| TIMESTAMP hold, group cap | 2 | 165.67 MHz | 136.76 MHz | 78.82 MHz |
+| TIMESTAMP hold, group cap | 3 | 149.52 MHz | 142.15 MHz | 78.27 MHz |
+
+Seeds 2 and 3 meet every clock. Seed 1 misses clk_sram by 4.72 MHz and clk_usb by 0.14 MHz, so `make ooc-host` fails on the committed seed.
+
+```
+ERROR: Max frequency for clock 'clk_sram': 128.29 MHz (FAIL at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 78.54 MHz (PASS at 67.00 MHz)
+ERROR: Max frequency for clock  'clk_usb': 132.87 MHz (FAIL at 133.01 MHz)
+```
+
+Neither failing path passes the changed logic. The clk_sram path of seed 1 is the one of run 6, from the read pointer of the trace FIFO through the compare with the synchronized write pointer and the block RAM read enable into the read-ahead count, now 7.80 ns with 5.46 ns of routing against 7.00 ns. The clk_usb path of seed 1 starts at the active flag of the readout FIFO and passes the parser's response valid and six LUTs of the bridge into a clock enable of its response register (7.53 ns, 5.61 ns of routing). The group cap is on no worst path. On seed 2 the clk_usb path runs from the synchronized write pointer of the readout FIFO into its read-ahead count (7.31 ns).
+
+The worst clk_core path is 12.7 ns on every seed. On seeds 1 and 3 it runs from the TRACE_CONTROL write through the TIMESTAMP period compare and the input gating into the accepted count, as in run 6, and on seed 2 from the read address of the row queue through the head word into the serializer output. The TIMESTAMP hold adds the pop and the head row's bit beside the period compare, and the clk_core margin stays 17 % or more.
+
+The placed design uses 4,873 LUTs (4,808 in run 6), 2,795 flip-flops (2,778), 108 LUT RAMs and 4 DP16KD.
+
+### Not met or not checked
+
+Seed 1 misses two clocks on paths that this change does not touch, which moved with the placement. No change was tried against them. The full design was not placed and routed with this RTL. Hold time and the cross-clock paths are not reported by this flow.
