@@ -357,7 +357,7 @@ ERROR: Max frequency for clock  'clk_usb': 132.87 MHz (FAIL at 133.01 MHz)
 
 Neither failing path passes the changed logic. The clk_sram path of seed 1 is the one of run 6, from the read pointer of the trace FIFO through the compare with the synchronized write pointer and the block RAM read enable into the read-ahead count, now 7.80 ns with 5.46 ns of routing against 7.00 ns. The clk_usb path of seed 1 starts at the active flag of the readout FIFO and passes the parser's response valid and six LUTs of the bridge into a clock enable of its response register (7.53 ns, 5.61 ns of routing). The group cap is on no worst path. On seed 2 the clk_usb path runs from the synchronized write pointer of the readout FIFO into its read-ahead count (7.31 ns).
 
-The worst clk_core path is 12.7 ns on every seed. On seeds 1 and 3 it runs from the TRACE_CONTROL write through the TIMESTAMP period compare and the input gating into the accepted count, as in run 6, and on seed 2 from the read address of the row queue through the head word into the serializer output. The TIMESTAMP hold adds the pop and the head row's bit beside the period compare, and the clk_core margin stays 17 % or more.
+The worst clk_core path is 12.7 ns on every seed. On seeds 1 and 3 it runs from the TRACE_CONTROL write through the TIMESTAMP period compare and the input gating into the accepted count, as in run 6, and on seed 2 from the read address of the row queue through the head word into the serializer output. The TIMESTAMP hold adds the pop and the head row's bit beside the period compare, and the clk_core margin stays 16 % or more.
 
 The placed design uses 4,873 LUTs (4,808 in run 6), 2,795 flip-flops (2,778), 108 LUT RAMs and 4 DP16KD.
 
