@@ -160,48 +160,45 @@ one of these faults, on the RTL as it stands (section 2.6), or on a
 behavioural model of the block written for this purpose and not kept. The
 faults of that model are given below with the check that failed first.
 
-===========================================  ================================================
-Fault                                        First failed check
-===========================================  ================================================
-events added one clock late                  snapshot values (lane 0 CHAIN_BIN6)
-length 8 counted in CHAIN_BIN5               snapshot values
-bank CONFLICTS counting every lane naming    snapshot values
-the bank
-lane CONFLICTS counted without a refusal     snapshot values
-lock wait counted in another bank            snapshot values
-CHAIN_READS capped at 16,383                 snapshot values
-a walk counted without walk_done             low word
-no saturation flag                           snapshot values (all ones expected)
-saturation flag from bit 47                  low word
-a clear that adds its clock's events         snapshot values
-no clear with trace disabled                 snapshot values
-low and high halves swapped in the words     snapshot values
-a high-word latch for each counter           high word
-lane counter 11 mapped                       register read (unmapped answered as mapped)
-answer after 11 clocks                       register read (not answered within 8 clocks),
-                                             and mapped reads answered as unmapped
-answer held for two clocks                   register read (response with no read)
-SNAPSHOT word of type 8                      snapshot order
-snapshot number not counted                  SNAPSHOT number
-requested flag inverted                      SNAPSHOT requested
-cleared flag not set after a core reset      SNAPSHOT cleared
-a send cut short not counted as skipped      SNAPSHOT skipped
-a period in the clock of a write counted as  SNAPSHOT skipped
-skipped
-skipped count wrapping instead of            SNAPSHOT skipped
-saturating
-skipped count kept over a core reset         SNAPSHOT skipped
-a due period restarting a send               word offer (changed before taken)
-a counter word changing while offered        snapshot values
-a one-clock gap after word 5                 word offer (next word not ready)
-a stale word after the last word             word offer (offered with no send), and a
-                                             word taken with no send
-a send not stopped by trace disabled         word offer (offered with no send)
-SNAPSHOT word 20 clocks after the copy       word offer (SNAPSHOT word within 16 clocks)
-snapshot_valid high in reset                 core reset
-snapshot_valid of one instance dropped       instances
-cleared flag of one instance inverted        instances (SNAPSHOT words differ)
-===========================================  ================================================
+===================================================  ================================================
+Fault                                                First failed check
+===================================================  ================================================
+events added one clock late                          snapshot values (lane 0 CHAIN_BIN6)
+length 8 counted in CHAIN_BIN5                       snapshot values
+bank CONFLICTS counting every lane naming the bank   snapshot values
+lane CONFLICTS counted without a refusal             snapshot values
+lock wait counted in another bank                    snapshot values
+CHAIN_READS capped at 16,383                         snapshot values
+a walk counted without walk_done                     low word
+no saturation flag                                   snapshot values (all ones expected)
+saturation flag from bit 47                          low word
+a clear that adds its clock's events                 snapshot values
+no clear with trace disabled                         snapshot values
+low and high halves swapped in the words             snapshot values
+a high-word latch for each counter                   high word
+lane counter 11 mapped                               register read (unmapped answered as mapped)
+answer after 11 clocks                               register read (not answered within 8 clocks),
+                                                     and mapped reads answered as unmapped
+answer held for two clocks                           register read (response with no read)
+SNAPSHOT word of type 8                              snapshot order
+snapshot number not counted                          SNAPSHOT number
+requested flag inverted                              SNAPSHOT requested
+cleared flag not set after a core reset              SNAPSHOT cleared
+a send cut short not counted as skipped              SNAPSHOT skipped
+a period in the clock of a write counted as skipped  SNAPSHOT skipped
+skipped count wrapping instead of saturating         SNAPSHOT skipped
+skipped count kept over a core reset                 SNAPSHOT skipped
+a due period restarting a send                       word offer (changed before taken)
+a counter word changing while offered                snapshot values
+a one-clock gap after word 5                         word offer (next word not ready)
+a stale word after the last word                     word offer (offered with no send), and a
+                                                     word taken with no send
+a send not stopped by trace disabled                 word offer (offered with no send)
+SNAPSHOT word 20 clocks after the copy               word offer (SNAPSHOT word within 16 clocks)
+snapshot_valid high in reset                         core reset
+snapshot_valid of one instance dropped               instances
+cleared flag of one instance inverted                instances (SNAPSHOT words differ)
+===================================================  ================================================
 
 The skipped count is now checked exactly, where the testbench first accepted
 a skip counted in either of two SNAPSHOT words. The exact check was seen to
@@ -250,15 +247,14 @@ clocks, a requested snapshot sent whole), which must raise no failure, and
 then one bad input for each check, which must raise the failure given below.
 Any other outcome fails ``make test-counters``.
 
-=========================================  ===================================================
-Bad input                                  Failure raised
-=========================================  ===================================================
-walk result two clocks after its walk end  ``lane 1 done_valid 0 a clock after walk end 1``
-CYCLE_COUNT stepping by two in one clock   ``CYCLE_COUNT steps from 00000165 to 00000167``
-counter read answered after nine clocks    ``counter read of 0200 answered after 9 clocks``
-first snapshot word taken while none is    ``snapshot word taken while not offered``
-offered
-=========================================  ===================================================
+===============================================  ===================================================
+Bad input                                        Failure raised
+===============================================  ===================================================
+walk result two clocks after its walk end        ``lane 1 done_valid 0 a clock after walk end 1``
+CYCLE_COUNT stepping by two in one clock         ``CYCLE_COUNT steps from 00000165 to 00000167``
+counter read answered after nine clocks          ``counter read of 0200 answered after 9 clocks``
+first snapshot word taken while none is offered  ``snapshot word taken while not offered``
+===============================================  ===================================================
 
 The stubs carry the signal names that the file reads, so a change to the
 names it watches must be made in ``tb_counter_checks`` as well, or the unit

@@ -1121,8 +1121,7 @@ reset                                       in clk_core. A counter kept in the d
                                             reads the last value copied into clk_core.
 a configuration write while ENABLE is set   Ignored and answered with status 0. CONTROL and
                                             MDIO_CONTROL are always written.
-an INJECT write in the clock in which an    The write wins, so the newly written arm stays set.
-armed injection is taken
+an INJECT write as an armed one is taken    The write wins, so the newly written arm stays set.
 PORTn_CONTROL.reset and a lost receive      One port reset. The port leaves it only when the
 clock at once                               clock is alive, the bit is clear and the drain is
                                             done.
@@ -1172,8 +1171,7 @@ cases of a snapshot are given in section 5.4.
 ==========================================  ===================================================
 Case                                        Outcome
 ==========================================  ===================================================
-a clear and an event whose addition falls   The event is not counted (section 4.4).
-in the same clock
+a clear and an event in the same clock      The event is not counted (section 4.4).
 a counter read while events are counted     The value of one clock between the request reaching
                                             clk_core and the response. Which clock is free.
 a clear between the low-word and the        The high word is the latched half from before the
@@ -1186,8 +1184,7 @@ a reset of an rx, tx, sram or usb domain    Counters are kept. Snapshot words lo
 a counter read in the first core clock      Refused with status 1, as every register
 after a core reset                          (section 9.1). The next read returns the events
                                             counted since the reset.
-a saturated counter and a clear in one      The counter is cleared.
-clock
+a saturated counter and a clear at once     The counter is cleared.
 ==========================================  ===================================================
 
 9 Resets

@@ -42,32 +42,25 @@ high first half, so TXC is centred on the data.
 The ports follow the unit interface of the specification, with the names
 given below.
 
-=========================  ====  ==================================================
-Port                       Dir   Meaning
-=========================  ====  ==================================================
-clk_rx, clk_tx, clk_tx90,  in    clocks
-clk_core
-board_reset_n              in    raw board reset, reaches the watchdog divider
-tx_reset_n, core_reset_n   in    synchronized domain resets
-rgmii_rxd[3:0],            in    receive pins
-rgmii_rx_ctl
-rgmii_txc,                 out   transmit pins
-rgmii_txd[3:0],
-rgmii_tx_ctl
-port_config                in    port_config_t, clk_core
-status                     out   port_status_t, clk_core
-rx_valid, rx_word,         --    receive stream (rx_word_t)
-rx_ready
-port_reset_request         out   high from the reset request until the release
-tx_ready                   out   both sides of the transmit buffer out of reset
-tx_space                   out   room for a reply of 1,464 bytes
-tx_write, tx_data          in    append a payload word
-tx_header_write,           in    write header word 0 to 3 of the open reply
-tx_header_index,
-tx_header_data
-tx_commit, tx_length       in    commit the open reply, UDP payload bytes
-trace_drop                 out   trace_event_t, ERROR words
-=========================  ====  ==================================================
+================================================  ====  ==================================================
+Port                                              Dir   Meaning
+================================================  ====  ==================================================
+clk_rx, clk_tx, clk_tx90, clk_core                in    clocks
+board_reset_n                                     in    raw board reset, reaches the watchdog divider
+tx_reset_n, core_reset_n                          in    synchronized domain resets
+rgmii_rxd[3:0], rgmii_rx_ctl                      in    receive pins
+rgmii_txc, rgmii_txd[3:0], rgmii_tx_ctl           out   transmit pins
+port_config                                       in    port_config_t, clk_core
+status                                            out   port_status_t, clk_core
+rx_valid, rx_word, rx_ready                       --    receive stream (rx_word_t)
+port_reset_request                                out   high from the reset request until the release
+tx_ready                                          out   both sides of the transmit buffer out of reset
+tx_space                                          out   room for a reply of 1,464 bytes
+tx_write, tx_data                                 in    append a payload word
+tx_header_write, tx_header_index, tx_header_data  in    write header word 0 to 3 of the open reply
+tx_commit, tx_length                              in    commit the open reply, UDP payload bytes
+trace_drop                                        out   trace_event_t, ERROR words
+================================================  ====  ==================================================
 
 The parameters are given below.
 
@@ -93,19 +86,16 @@ A frame starts when DV rises with the port enabled. It must begin with seven
 specification framing table and drops it at the end of the frame, or commits
 it. The drop reasons and the counters they reach are given below.
 
-==============================  ======  =================  ==================
-Cause                           Reason  Counter            Trace detail
-==============================  ======  =================  ==================
-FCS wrong, or ER during DV      0       FRAMES_CRC_ERROR   frame dropped, 0
-preamble, MAC, type, IPv4,      1       FRAMES_FILTERED    frame dropped, 1
-UDP port or length, frame
-longer than 1,518 bytes, frame
-shorter than its IPv4 length
-UDP length under 32 bytes, or   3       FRAMES_FILTERED    frame dropped, 3
-magic not 0x4854
-no room in the buffer or the    2       FRAMES_OVERFLOW    frame dropped, 2
-length queue
-==============================  ======  =================  ==================
+======  =================  ==================  ===================================================
+Reason  Counter            Trace detail        Cause
+======  =================  ==================  ===================================================
+0       FRAMES_CRC_ERROR   frame dropped, 0    FCS wrong, or ER during DV
+1       FRAMES_FILTERED    frame dropped, 1    preamble, MAC, type, IPv4, UDP port or length,
+                                               frame longer than 1,518 bytes, frame shorter
+                                               than its IPv4 length
+3       FRAMES_FILTERED    frame dropped, 3    UDP length under 32 bytes, or magic not 0x4854
+2       FRAMES_OVERFLOW    frame dropped, 2    no room in the buffer or the length queue
+======  =================  ==================  ===================================================
 
 Payload bytes are packed eight to a 64-bit word, byte 0 in bits 63:56, and
 the last word is padded with zeros. Words are written behind the committed
@@ -315,13 +305,13 @@ monitor samples the transmit pins on TXC. The cases are listed below.
 Case                                   Checks
 =====================================  =================================================
 power-on with a live receive clock     release after the watchdog, one release word
-good frames, 24 to 1,472 bytes, and    payload, padding, sop, eop, length, counters
-a broadcast frame
+good frames and a broadcast frame      payload, padding, sop, eop, length, counters, for
+                                       frames of 24 to 1,472 bytes
 bad FCS, ER during a frame             FRAMES_CRC_ERROR, no delivery
-filtered frames (preamble, MAC, type,  FRAMES_FILTERED, trace reasons 1 and 3
-IP, checksum, fragment, UDP port,
-too long, UDP length, IPv4 length,
-short, bad magic)
+filtered frames                        FRAMES_FILTERED, trace reasons 1 and 3, for a bad
+                                       preamble, MAC, type, IP, checksum, fragment, UDP
+                                       port, UDP length or IPv4 length, and for frames
+                                       too long, short or with a bad magic
 frames that do not fit                 FRAMES_OVERFLOW equals the frames missing, every
                                        committed frame delivered, PAUSE with quanta above
                                        the high mark and zero PAUSE after the drain

@@ -34,47 +34,45 @@ Dictionary Unifier Prototype: Specification, section 9.4), with no port
 added. Arrays of two are packed arrays indexed by port. The table below
 gives their types.
 
-==============================  ====  =====================================
-Port                            Dir   Type
-==============================  ====  =====================================
-clk_core, reset_n               in    logic
-rx_valid, rx_ready              --    logic [1:0]
-rx_word                         in    rx_word_t [1:0]
-port_reset_request              in    logic [1:0]
-tx_ready, tx_space              in    logic [1:0]
-tx_write, tx_header_write,      out   logic [1:0]
-tx_commit
-tx_data, tx_header_data         out   logic [1:0][31:0]
-tx_header_index                 out   logic [1:0][1:0]
-tx_length                       out   logic [1:0][10:0]
-dispatch_valid, dispatch_ready  --    logic
-dispatch                        out   dispatch_t
-retire_valid                    in    logic
-retire                          in    retire_t
-clear_start                     out   logic, one-clock pulse
-engine_status                   in    engine_status_t
-trace_dispatch, trace_insert,   out   trace_event_t, one word a clock each
-trace_page
-status                          out   sequencer_status_t
-==============================  ====  =====================================
+========================================  ====  =====================================
+Port                                      Dir   Type
+========================================  ====  =====================================
+clk_core, reset_n                         in    logic
+rx_valid, rx_ready                        --    logic [1:0]
+rx_word                                   in    rx_word_t [1:0]
+port_reset_request                        in    logic [1:0]
+tx_ready, tx_space                        in    logic [1:0]
+tx_write, tx_header_write, tx_commit      out   logic [1:0]
+tx_data, tx_header_data                   out   logic [1:0][31:0]
+tx_header_index                           out   logic [1:0][1:0]
+tx_length                                 out   logic [1:0][10:0]
+dispatch_valid, dispatch_ready            --    logic
+dispatch                                  out   dispatch_t
+retire_valid                              in    logic
+retire                                    in    retire_t
+clear_start                               out   logic, one-clock pulse
+engine_status                             in    engine_status_t
+trace_dispatch, trace_insert, trace_page  out   trace_event_t, one word a clock each
+status                                    out   sequencer_status_t
+========================================  ====  =====================================
 
 ``hy_translate_lane`` has the ports below. A lookup result appears
 ``LOOKUP_LATENCY`` (2) clocks after the lookup.
 
-==============================  ====  =====================================
-Port                            Dir   Meaning
-==============================  ====  =====================================
-clk, reset_n                    in
-swap                            in    exchange the build and active buffers
-write_enable, write_local,      in    write a 16-bit code into the build
-write_code                            buffer
-lookup_valid, lookup_code       in    one code a clock
-lookup_size                     in    dictionary size of the active record
-lookup_bypass                   in    return the code unchanged
-result_valid, result_code       out   translated code, or 0xFFFF at or
-                                      above the dictionary size
-result_miss                     out   the code was out of range
-==============================  ====  =====================================
+=====================================  ====  =====================================
+Port                                   Dir   Meaning
+=====================================  ====  =====================================
+clk, reset_n                           in
+swap                                   in    exchange the build and active buffers
+write_enable, write_local, write_code  in    write a 16-bit code into the build
+                                             buffer
+lookup_valid, lookup_code              in    one code a clock
+lookup_size                            in    dictionary size of the active record
+lookup_bypass                          in    return the code unchanged
+result_valid, result_code              out   translated code, or 0xFFFF at or
+                                             above the dictionary size
+result_miss                            out   the code was out of range
+=====================================  ====  =====================================
 
 3 Operation
 ===========

@@ -379,35 +379,31 @@ indexed by port, and they are packed in the sequencer and unpacked in the host.
 ``hy_rgmii_port`` has the ports below. The receive stream and the transmit
 interface are in clk_core.
 
-=========================  ====  ==================================================
-Port                       Dir   Meaning
-=========================  ====  ==================================================
-clk_rx                     in    RXC from its PCLK pin
-clk_tx, clk_tx90           in    transmit clock and its 90 degree copy for TXC
-clk_core                   in
-board_reset_n              in    raw board reset, asynchronous
-tx_reset_n, core_reset_n   in    synchronized resets of clk_tx and clk_core
-rgmii_rxd[3:0],            in    pins
-rgmii_rx_ctl
-rgmii_txc, rgmii_txd[3:0]  out   pins
-rgmii_tx_ctl
-port_config                in    port_config_t, clk_core, static while enable is
-                                 clear
-status (port_status_t)     out   clk_core
-rx_valid, rx_word,         --    receive stream (rx_word_t), one committed frame
-rx_ready                         after another
-port_reset_request         out   clk_core, high while the port reset is requested
-tx_ready                   out   both sides of the transmit buffer out of reset
-tx_space                   out   room for a reply of 1,464 bytes
-tx_write, tx_data[31:0]    in    append a payload word after the reserved header
-tx_header_write,           in    write header word 0 to 3 of the open reply
-tx_header_index[1:0],
-tx_header_data[31:0]
-tx_commit,                 in    commit the open reply with its UDP payload length
-tx_length[10:0]                  in bytes, and reserve the next header
-trace_drop                 out   ERROR words for dropped frames and port resets
-                                 (trace_event_t)
-=========================  ====  ==================================================
+===========================================================  ====  ==================================================
+Port                                                         Dir   Meaning
+===========================================================  ====  ==================================================
+clk_rx                                                       in    RXC from its PCLK pin
+clk_tx, clk_tx90                                             in    transmit clock and its 90 degree copy for TXC
+clk_core                                                     in
+board_reset_n                                                in    raw board reset, asynchronous
+tx_reset_n, core_reset_n                                     in    synchronized resets of clk_tx and clk_core
+rgmii_rxd[3:0], rgmii_rx_ctl                                 in    pins
+rgmii_txc, rgmii_txd[3:0], rgmii_tx_ctl                      out   pins
+port_config                                                  in    port_config_t, clk_core, static while enable is
+                                                                   clear
+status (port_status_t)                                       out   clk_core
+rx_valid, rx_word, rx_ready                                  --    receive stream (rx_word_t), one committed frame
+                                                                   after another
+port_reset_request                                           out   clk_core, high while the port reset is requested
+tx_ready                                                     out   both sides of the transmit buffer out of reset
+tx_space                                                     out   room for a reply of 1,464 bytes
+tx_write, tx_data[31:0]                                      in    append a payload word after the reserved header
+tx_header_write, tx_header_index[1:0], tx_header_data[31:0]  in    write header word 0 to 3 of the open reply
+tx_commit, tx_length[10:0]                                   in    commit the open reply with its UDP payload length
+                                                                   in bytes, and reserve the next header
+trace_drop                                                   out   ERROR words for dropped frames and port resets
+                                                                   (trace_event_t)
+===========================================================  ====  ==================================================
 
 9.3 Insertion engine
 --------------------
@@ -439,26 +435,22 @@ counter_events             out   registered event taps for the counters
 below. The testbench watches these ports to check that no read of a locked
 head or of a newly allocated slot is issued before its write is performed.
 
-=========================  ====  ==================================================
-Port                       Dir   Meaning
-=========================  ====  ==================================================
-read_valid, read_head      in    read a head (read_head high) or an entry
-read_row[10:0], read_tag   in    row (a head row uses bits 9:0), and a 17-bit tag
-                                 returned with the data, which carries the row
-result_valid, result_tag   out   fixed latency after the read
-result_data[78:0]          out   corrected data bits (head in bits 14:0)
-result_corrected,          out   single-bit error corrected, uncorrectable error
-result_uncorrectable
-entry_write, entry_row,    in    write an entry
-entry_data[78:0]
-head_write, head_row,      in    write a head
-head_data[14:0]
-entry_write_done,          out   one clock after the write edge
-head_write_done
-clear_start, clear_busy    --    clear every head, clear_busy rises the clock after
-                                 clear_start
-entry_inject, inject       in    apply inject_config_t to the next entry write
-=========================  ====  ==================================================
+========================================  ====  ==================================================
+Port                                      Dir   Meaning
+========================================  ====  ==================================================
+read_valid, read_head                     in    read a head (read_head high) or an entry
+read_row[10:0], read_tag                  in    row (a head row uses bits 9:0), and a 17-bit tag
+                                                returned with the data, which carries the row
+result_valid, result_tag                  out   fixed latency after the read
+result_data[78:0]                         out   corrected data bits (head in bits 14:0)
+result_corrected, result_uncorrectable    out   single-bit error corrected, uncorrectable error
+entry_write, entry_row, entry_data[78:0]  in    write an entry
+head_write, head_row, head_data[14:0]     in    write a head
+entry_write_done, head_write_done         out   one clock after the write edge
+clear_start, clear_busy                   --    clear every head, clear_busy rises the clock after
+                                                clear_start
+entry_inject, inject                      in    apply inject_config_t to the next entry write
+========================================  ====  ==================================================
 
 The write edge is the edge at which the bank writes its RAM, two clocks after
 the write request, because the bank registers the request first.
@@ -472,29 +464,25 @@ drives the four ``hy_translate_lane`` instances and builds every reply into
 the transmit interfaces. Its ports are given below, all in clk_core. Arrays
 of two are indexed by port.
 
-==============================  ====  ==============================================
-Port                            Dir   Meaning
-==============================  ====  ==============================================
-clk_core, reset_n               in
-rx_valid[2], rx_word[2],        --    receive streams of both ports
-rx_ready[2]
-port_reset_request[2]           in    from the ports, section 2.3
-tx_ready[2], tx_space[2]        in    transmit interfaces of both ports, section 9.2
-tx_write[2], tx_data[2]         out
-tx_header_write[2],             out
-tx_header_index[2],
-tx_header_data[2]
-tx_commit[2], tx_length[2]      out
-dispatch_valid, dispatch,       --    to the engine
-dispatch_ready
-retire_valid, retire            in    from the engine
-clear_start                     out
-engine_status                   in
-trace_dispatch                  out   DISPATCH words
-trace_insert                    out   INSERT words
-trace_page                      out   ROW_GROUP and DATA_PAGE words
-status (sequencer_status_t)     out   DISPATCH_COUNT, PAGES_BAD, ROW_GROUPS_FAILED
-==============================  ====  ==============================================
+=========================================================  ====  ==============================================
+Port                                                       Dir   Meaning
+=========================================================  ====  ==============================================
+clk_core, reset_n                                          in
+rx_valid[2], rx_word[2], rx_ready[2]                       --    receive streams of both ports
+port_reset_request[2]                                      in    from the ports, section 2.3
+tx_ready[2], tx_space[2]                                   in    transmit interfaces of both ports, section 9.2
+tx_write[2], tx_data[2]                                    out
+tx_header_write[2], tx_header_index[2], tx_header_data[2]  out
+tx_commit[2], tx_length[2]                                 out
+dispatch_valid, dispatch, dispatch_ready                   --    to the engine
+retire_valid, retire                                       in    from the engine
+clear_start                                                out
+engine_status                                              in
+trace_dispatch                                             out   DISPATCH words
+trace_insert                                               out   INSERT words
+trace_page                                                 out   ROW_GROUP and DATA_PAGE words
+status (sequencer_status_t)                                out   DISPATCH_COUNT, PAGES_BAD, ROW_GROUPS_FAILED
+=========================================================  ====  ==============================================
 
 9.5 Host, trace and SRAM
 ------------------------
@@ -503,41 +491,37 @@ status (sequencer_status_t)     out   DISPATCH_COUNT, PAGES_BAD, ROW_GROUPS_FAIL
 trace merge, trace FIFO, SRAM controller and readout. Its ports are given
 below.
 
-==============================  ====  ==============================================
-Port                            Dir   Meaning
-==============================  ====  ==============================================
-clk_core, core_reset_n          in
-clk_sram, sram_reset_n          in
-clk_usb, usb_reset_n            in    clk_usb is the deskewed bridge clock
-usb_data[31:0], usb_be[3:0]     io    bridge pins, External Interface 6.1
-usb_rxf_n, usb_txe_n            in
-usb_rd_n, usb_wr_n, usb_oe_n    out
-usb_reset_n_pin                 out   bridge reset
-sram_clk                        out   inverted clk_sram through an ODDR
-sram_address[18:0]              out   SRAM pins, External Interface 6.2
-sram_data[35:0]                 io
-sram_ce_n, sram_we_n,           out
-sram_adv_ld, sram_oe_n
-pll_lock[1:0]                   in    PLL0 and PLL1 lock, for STATUS
-port_config[2]                  out   port_config_t
-port_status[2]                  in    port_status_t
-mdio_control[2], mdio_in[2]     --    mdio_control_t and the MDIO input bit
-domain_reset                    out   domain_reset_t, clk_core
-engine_status                   in
-inject, inject_taken            --    inject_config_t and its pulse
-sequencer_status                in
-trace_dispatch, trace_insert,   in    trace_event_t, clk_core, one word a clock each
-trace_page, trace_ecc,
-trace_drop[2]
-counter_control                 out   COUNTER_CONTROL write pulse (counter_control_t)
-counter_read, counter_response  --    counter register read and its answer
-                                      (counter_read_t, counter_response_t)
-snapshot_period[4:0]            out   TRACE_CONTROL[12:8]
-trace_enable, cycle_count       out   CONTROL.trace_enable and CYCLE_COUNT
-snapshot_valid,                 in    snapshot word offered to the trace merge
-snapshot_word[35:0]
-snapshot_take                   out   the merge takes the word in this clock
-==============================  ====  ==============================================
+==================================================================  ====  ==============================================
+Port                                                                Dir   Meaning
+==================================================================  ====  ==============================================
+clk_core, core_reset_n                                              in
+clk_sram, sram_reset_n                                              in
+clk_usb, usb_reset_n                                                in    clk_usb is the deskewed bridge clock
+usb_data[31:0], usb_be[3:0]                                         io    bridge pins, External Interface 6.1
+usb_rxf_n, usb_txe_n                                                in
+usb_rd_n, usb_wr_n, usb_oe_n                                        out
+usb_reset_n_pin                                                     out   bridge reset
+sram_clk                                                            out   inverted clk_sram through an ODDR
+sram_address[18:0]                                                  out   SRAM pins, External Interface 6.2
+sram_data[35:0]                                                     io
+sram_ce_n, sram_we_n, sram_adv_ld, sram_oe_n                        out
+pll_lock[1:0]                                                       in    PLL0 and PLL1 lock, for STATUS
+port_config[2]                                                      out   port_config_t
+port_status[2]                                                      in    port_status_t
+mdio_control[2], mdio_in[2]                                         --    mdio_control_t and the MDIO input bit
+domain_reset                                                        out   domain_reset_t, clk_core
+engine_status                                                       in
+inject, inject_taken                                                --    inject_config_t and its pulse
+sequencer_status                                                    in
+trace_dispatch, trace_insert, trace_page, trace_ecc, trace_drop[2]  in    trace_event_t, clk_core, one word a clock each
+counter_control                                                     out   COUNTER_CONTROL write pulse (counter_control_t)
+counter_read, counter_response                                      --    counter register read and its answer
+                                                                          (counter_read_t, counter_response_t)
+snapshot_period[4:0]                                                out   TRACE_CONTROL[12:8]
+trace_enable, cycle_count                                           out   CONTROL.trace_enable and CYCLE_COUNT
+snapshot_valid, snapshot_word[35:0]                                 in    snapshot word offered to the trace merge
+snapshot_take                                                       out   the merge takes the word in this clock
+==================================================================  ====  ==============================================
 
 The MDIO_CONTROL register behind mdio_control is given with the port
 registers in Hythe Dictionary Unifier Prototype: External Interface, section
@@ -552,22 +536,21 @@ register read multiplexer, the snapshot register and the snapshot
 serializer. It is instantiated as ``counters`` in ``hythe_top``, all in
 clk_core, and its ports are given below.
 
-==============================  ====  ==============================================
-Port                            Dir   Meaning
-==============================  ====  ==============================================
-clk, reset_n                    in    clk_core and the core reset
-events                          in    counter_events_t from the engine
-control                         in    counter_control_t, one clock a write
-read                            in    counter_read_t, one clock a read
-response                        out   counter_response_t, one clock, within eight
-                                      clocks of the read
-trace_enable                    in    CONTROL.trace_enable
-snapshot_period[4:0]            in    TRACE_CONTROL[12:8]
-cycle_count[31:0]               in    CYCLE_COUNT
-snapshot_valid,                 out   the next snapshot word, held until taken
-snapshot_word[35:0]
-snapshot_take                   in    the merge takes the word in this clock
-==============================  ====  ==============================================
+===================================  ====  ==============================================
+Port                                 Dir   Meaning
+===================================  ====  ==============================================
+clk, reset_n                         in    clk_core and the core reset
+events                               in    counter_events_t from the engine
+control                              in    counter_control_t, one clock a write
+read                                 in    counter_read_t, one clock a read
+response                             out   counter_response_t, one clock, within eight
+                                           clocks of the read
+trace_enable                         in    CONTROL.trace_enable
+snapshot_period[4:0]                 in    TRACE_CONTROL[12:8]
+cycle_count[31:0]                    in    CYCLE_COUNT
+snapshot_valid, snapshot_word[35:0]  out   the next snapshot word, held until taken
+snapshot_take                        in    the merge takes the word in this clock
+===================================  ====  ==============================================
 
 The engine copies its events into ``counter_events_t`` through one register,
 so every field below describes the clock before the one in which it is seen
@@ -812,7 +795,8 @@ than one row only in place of a TIMESTAMP, so it adds no word. These words
 leave in order, one a clock while the trace FIFO has room. The next
 TIMESTAMP enters only as the one before leaves, behind every word still
 queued, so once the 120 words have been sent the queue holds one row or
-none, and it holds no more than one until the next event row.
+none, and it holds no more than one until the next event row. The figures
+are given below.
 
 =============================================  ====================  =========================================
 Quantity                                       Value                 Derivation

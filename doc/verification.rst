@@ -624,30 +624,29 @@ plusargs ``+counter_fault`` and ``+counter_latency`` corrupt the own counts,
 the prediction or the pipeline rule. The two RTL faults were planted in
 scratch copies of the tree. Each was run once.
 
-==========================================  ====================  ==============================================
-Bad input                                   Case                  Checks that failed
-==========================================  ====================  ==============================================
-``+counter_fault=count``, one walk added    lane_split            a low word read, a counter word of the last
-to bank 0 only                                                    snapshot, the lane and bank sums at that
-                                                                  snapshot and at the end, the register read at
-                                                                  the end (5 errors)
-``+counter_fault=header``, one skipped      top_counter_snapshot  the SNAPSHOT word of every snapshot after the
-snapshot too many                                                 first (9 errors)
-``+counter_fault=copy``, no copy expected   lane_split            ``snapshot_copy`` in the clock of the first
-at the first snapshot clock                                       copy
-``+counter_latency=4``                      top_counter_clear     counter words of three snapshots, a low word
-                                                                  read and the register read at the end of
-                                                                  LOCK_WAITS of bank 3 (5 errors)
-``+counter_latency=6``                      top_counter_clear     counter words of two snapshots, a low word
-                                                                  read and a register read at the end (8 errors)
-``+counter_latency=6``                      top_counter_snapshot  counter words of four snapshots (7 errors)
-unmapped flag of the counter response       top_counter_clear     the unmapped flag of all five reads of no
-never set                                                         counter, and their status 2 (10 errors)
-high word of the counter response with bit  lane_split            every high word read (156 errors)
-0 flipped
-D002, bucket lock released at retirement    lane_split            walk start while its bucket was locked
-                                            (``tb-lock``)
-==========================================  ====================  ==============================================
+====================================================  ====================  ==============================================
+Bad input                                             Case                  Checks that failed
+====================================================  ====================  ==============================================
+``+counter_fault=count``, one walk added              lane_split            a low word read, a counter word of the last
+to bank 0 only                                                              snapshot, the lane and bank sums at that
+                                                                            snapshot and at the end, the register read at
+                                                                            the end (5 errors)
+``+counter_fault=header``, one skipped                top_counter_snapshot  the SNAPSHOT word of every snapshot after the
+snapshot too many                                                           first (9 errors)
+``+counter_fault=copy``, no copy expected             lane_split            ``snapshot_copy`` in the clock of the first
+at the first snapshot clock                                                 copy
+``+counter_latency=4``                                top_counter_clear     counter words of three snapshots, a low word
+                                                                            read and the register read at the end of
+                                                                            LOCK_WAITS of bank 3 (5 errors)
+``+counter_latency=6``                                top_counter_clear     counter words of two snapshots, a low word
+                                                                            read and a register read at the end (8 errors)
+``+counter_latency=6``                                top_counter_snapshot  counter words of four snapshots (7 errors)
+unmapped flag of the counter response                 top_counter_clear     the unmapped flag of all five reads of no
+never set                                                                   counter, and their status 2 (10 errors)
+high word of the counter response with bit 0 flipped  lane_split            every high word read (156 errors)
+D002, bucket lock released at retirement              lane_split            walk start while its bucket was locked
+                                                      (``tb-lock``)
+====================================================  ====================  ==============================================
 
 Four checks of this section are fed their bad inputs in every ``make
 test-counters`` instead, because no fault of the counter RTL reaches them.
@@ -1230,47 +1229,46 @@ fault for every check above.
 
 The targets of the testbench are listed below.
 
-============  ==================================================================
-Target        Action
-============  ==================================================================
-tb-build      builds the Verilator models of every case in ``tests/cases``, one for
-              each scenario group and one without scenarios, side by side
-tb-build-     builds the Verilator model without directed scenarios
-none
-tb-lock       runs lane_split alone, the top-level target of the directed fault
-              D002, on the model without directed scenarios
-tb-short      checks the directed cases against their generator, then runs every
-              case in ``tests/cases``, eight at a time (CI)
-tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
-              the worst mix ``rate_oldest`` among them, and rate_error_only of
-              ``tb/gen_directed.py`` (group mask), four at a time, on models
-              with the rate monitor, with the rate checks
-              (insertion rate, translation lane load, no PAUSE, no receive
-              overflow), outside CI
-tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
-              with the four-state checks (section 4.1)
-tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
-              if the RTL has changed, and runs ``short_frames`` on it in
-              Verilator (section 4.2)
-tb-faults     runs top_mdio and top_pause with each planted host fault of
-              section 8.4, four at a time, and fails unless each run fails with
-              the text of its check (CI)
-coverage      runs every case with line coverage, eight at a time, on the coverage
-              model of its group, and reports the RTL figure of the merged
-              coverage against a minimum of 90 %
-release       runs every full-size part of a release from one commit and writes
-              its summary (section 7.3)
-virtual-      serves the board file ``BOARD`` from the virtual board until it is
-board         stopped, with ``PPM0`` and ``PPM1`` as the receive clock offsets
-              (section 2.4)
-virtual-ci    runs the short column of ``tools/gen_columns.py`` end to end on
-              the virtual board with ``hythe`` (section 7.4, CI)
-virtual-run   runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
-              on the virtual board and writes its report (section 7.4)
-test-         sends a good frame and one bad frame for each NIC check into the
-virtual-      virtual board's socket code, then once more with one expectation
-frames        wrong, which must fail (section 2.5, CI)
-============  ==================================================================
+===================  ==================================================================
+Target               Action
+===================  ==================================================================
+tb-build             builds the Verilator models of every case in ``tests/cases``, one for
+                     each scenario group and one without scenarios, side by side
+tb-build-none        builds the Verilator model without directed scenarios
+tb-lock              runs lane_split alone, the top-level target of the directed fault
+                     D002, on the model without directed scenarios
+tb-short             checks the directed cases against their generator, then runs every
+                     case in ``tests/cases``, eight at a time (CI)
+tb-rate              runs the eight full-length cases of ``tools/gen_cases.py rate``,
+                     the worst mix ``rate_oldest`` among them, and rate_error_only of
+                     ``tb/gen_directed.py`` (group mask), four at a time, on models
+                     with the rate monitor, with the rate checks
+                     (insertion rate, translation lane load, no PAUSE, no receive
+                     overflow), outside CI
+tb-icarus            elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
+                     with the four-state checks (section 4.1)
+tb-gate              writes the netlist of ``make synth`` as Verilog, synthesizing first
+                     if the RTL has changed, and runs ``short_frames`` on it in
+                     Verilator (section 4.2)
+tb-faults            runs top_mdio and top_pause with each planted host fault of
+                     section 8.4, four at a time, and fails unless each run fails with
+                     the text of its check (CI)
+coverage             runs every case with line coverage, eight at a time, on the coverage
+                     model of its group, and reports the RTL figure of the merged
+                     coverage against a minimum of 90 %
+release              runs every full-size part of a release from one commit and writes
+                     its summary (section 7.3)
+virtual-board        serves the board file ``BOARD`` from the virtual board until it is
+                     stopped, with ``PPM0`` and ``PPM1`` as the receive clock offsets
+                     (section 2.4)
+virtual-ci           runs the short column of ``tools/gen_columns.py`` end to end on
+                     the virtual board with ``hythe`` (section 7.4, CI)
+virtual-run          runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
+                     on the virtual board and writes its report (section 7.4)
+test-virtual-frames  sends a good frame and one bad frame for each NIC check into the
+                     virtual board's socket code, then once more with one expectation
+                     wrong, which must fail (section 2.5, CI)
+===================  ==================================================================
 
 7.2 Case runs in CI
 -------------------
@@ -1643,40 +1641,40 @@ release`` on a fresh clone (runs/release-1.2.1.md), as were those of releases
 runs/release-1.0.md). The results of the release 1.2.1 run and of the other
 runs of the test plan are given below.
 
-=====================  ================================================================
-Run                    Result
-=====================  ================================================================
-make release           Passed with no failure in 68.1 minutes. Every part below ran
-                       in it. All four seeds met every clock, hold too, and no
-                       crossing was over its bound.
-make coverage          97.1 % of the Verilator line coverage points of the RTL (2,620
-                       of 2,698) in the release run, merged over the six models,
-                       with every case passing. Verilator counts statement blocks,
-                       not every source line.
-make tb-rate           All nine rate cases passed in the release run, the ordinary-
-                       overlap column at all four clock-offset corners, the worst
-                       mix and rate_error_only, with every snapshot whole and no
-                       OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
-                       of the core clocks over each data phase.
-make tb-gate           short_frames passed on the synthesized netlist in the release
-                       run.
-make tb-icarus         short_frames passed in the release run with no unknown control
-                       output.
-make virtual-run       Passed in the release run in 648 s. The last row group of each
-                       run returned TABLE_FULL and the other five OK, and both runs
-                       passed every check.
-make tb-short          All 39 cases passed, eight at a time on the six models
-                       (section 7.2), in ``.ci/run`` on commit 7f9ad55, which took
-                       12.6 minutes on an otherwise idle machine.
-make test-software     128 tests passed in three groups of 12 to 28 s.
-make virtual-ci        Passed in 53 s with the model built, both runs of the short
-                       column passing every check.
-make test-counters     Passed on seeds 1 to 6, and in CI on seed 1, with the four
-                       counter checks failing on their bad inputs.
-make test-virtual-     Passed on its own in 2 s with the build, every frame of section
-frames                 2.5 giving its result, and the run with one expectation wrong
-                       failed as it must.
-=====================  ================================================================
+========================  ================================================================
+Run                       Result
+========================  ================================================================
+make release              Passed with no failure in 68.1 minutes. Every part below ran
+                          in it. All four seeds met every clock, hold too, and no
+                          crossing was over its bound.
+make coverage             97.1 % of the Verilator line coverage points of the RTL (2,620
+                          of 2,698) in the release run, merged over the six models,
+                          with every case passing. Verilator counts statement blocks,
+                          not every source line.
+make tb-rate              All nine rate cases passed in the release run, the ordinary-
+                          overlap column at all four clock-offset corners, the worst
+                          mix and rate_error_only, with every snapshot whole and no
+                          OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
+                          of the core clocks over each data phase.
+make tb-gate              short_frames passed on the synthesized netlist in the release
+                          run.
+make tb-icarus            short_frames passed in the release run with no unknown control
+                          output.
+make virtual-run          Passed in the release run in 648 s. The last row group of each
+                          run returned TABLE_FULL and the other five OK, and both runs
+                          passed every check.
+make tb-short             All 39 cases passed, eight at a time on the six models
+                          (section 7.2), in ``.ci/run`` on commit 7f9ad55, which took
+                          12.6 minutes on an otherwise idle machine.
+make test-software        128 tests passed in three groups of 12 to 28 s.
+make virtual-ci           Passed in 53 s with the model built, both runs of the short
+                          column passing every check.
+make test-counters        Passed on seeds 1 to 6, and in CI on seed 1, with the four
+                          counter checks failing on their bad inputs.
+make test-virtual-frames  Passed on its own in 2 s with the build, every frame of section
+                          2.5 giving its result, and the run with one expectation wrong
+                          failed as it must.
+========================  ================================================================
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
@@ -1721,28 +1719,27 @@ The PAUSE and MDIO checks were shown to fail in scratch copies of the
 testbench, each with the faults below, and both cases then failed. The
 results are given below.
 
-========================================  =============================================================
-Fault                                     Checks that failed
-========================================  =============================================================
-PHY model drives the second turnaround    host turnaround 11 against 10, and the model's frame record,
-bit high                                  on every read of port 0
-host sends write turnaround 00 on port 0  the model's write turnaround check, and the control register
-                                          read back unchanged
-host sends a preamble of 31 ones on       the model took no frame, then counted a preamble of 49 and
-port 1                                    decoded frames out of step
-PHY model ignores its receive delay       port 0 committed both pages sent with the delay off, and
-                                          counted no bad frame
-receive mark of 520 words in the check    the PAUSE request rule, at the first rise on each port
-PHY model ignores PAUSE                   frame starts inside a PAUSE, no frame held, FRAMES_OVERFLOW
-                                          non-zero, replies missing at the time-out
-expected quanta 0x0081                    every PAUSE with 0x0080 failed
-PHY model counts one PAUSE too many       PAUSE_SENT against the model's count, and a release with no
-                                          open PAUSE
-expected refresh after 48 clk_tx clocks   every refresh, seen after 32,784 ns against 49,152 ns
-a quantum
-PHY model drops the PAUSE with zero       no release at the end of the episode, and PAUSE_SENT against
-quanta                                    the model's count
-========================================  =============================================================
+=================================================  =============================================================
+Fault                                              Checks that failed
+=================================================  =============================================================
+PHY model drives the second turnaround             host turnaround 11 against 10, and the model's frame record,
+bit high                                           on every read of port 0
+host sends write turnaround 00 on port 0           the model's write turnaround check, and the control register
+                                                   read back unchanged
+host sends a preamble of 31 ones on                the model took no frame, then counted a preamble of 49 and
+port 1                                             decoded frames out of step
+PHY model ignores its receive delay                port 0 committed both pages sent with the delay off, and
+                                                   counted no bad frame
+receive mark of 520 words in the check             the PAUSE request rule, at the first rise on each port
+PHY model ignores PAUSE                            frame starts inside a PAUSE, no frame held, FRAMES_OVERFLOW
+                                                   non-zero, replies missing at the time-out
+expected quanta 0x0081                             every PAUSE with 0x0080 failed
+PHY model counts one PAUSE too many                PAUSE_SENT against the model's count, and a release with no
+                                                   open PAUSE
+expected refresh after 48 clk_tx clocks a quantum  every refresh, seen after 32,784 ns against 49,152 ns
+PHY model drops the PAUSE with zero                no release at the end of the episode, and PAUSE_SENT against
+quanta                                             the model's count
+=================================================  =============================================================
 
 A run in which the scenario did not wait for the traffic failed the checks
 for no PAUSE request, fewer than three PAUSE frames and a receive peak below

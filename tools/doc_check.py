@@ -3,8 +3,9 @@
 # doc_check.py : parses every reStructuredText document
 # -----------------------------------------------------------------------------
 """Fail on any docutils warning or error in the project's documents, on a
-merge conflict marker, and on a numbered heading that docutils did not take
-as a section title."""
+merge conflict marker, on a numbered heading that docutils did not take as a
+section title, and on a simple table whose first column wraps onto a second
+line, which docutils reads as a new row."""
 import argparse
 import io
 import re
@@ -19,6 +20,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CONFLICT = re.compile(r"^(<{7}|>{7}|\|{7})( |$)|^={7}$")
 NUMBERED = re.compile(r"^\d+(\.\d+)* \S")
 RULE = re.compile(r"^([=\-~^\"'`#*+])\1{2,}$")
+TABLE_BORDER = re.compile(r"^=+( +=+)+ *$")
 
 # Self-test inputs
 GOOD = """\
@@ -45,6 +47,27 @@ BAD = {
     "swallowed heading": (GOOD.replace("A paragraph.\n\n1.1 Part",
                                        "A paragraph\nthat ends here.\n1.1 Part"),
                           "is no section title"),
+    "wrapped first column": (GOOD.replace("Another paragraph.\n", """\
+The ports are listed below.
+
+================  =====  ===============
+Port              Dir    Use
+================  =====  ===============
+clk_rx, clk_tx,   in     clocks
+clk_core
+reset_n           in     reset
+================  =====  ===============
+"""), "first column wraps"),
+    "wrapped first column after a comma": (GOOD.replace("Another paragraph.\n", """\
+The ports are listed below.
+
+================  =====  ===============
+Port              Dir    Use
+================  =====  ===============
+clk_rx, clk_tx,   in     clocks of the
+clk_core                 port
+================  =====  ===============
+"""), "first column wraps"),
 }
 
 
@@ -71,6 +94,45 @@ def problems(text, source):
         if NUMBERED.match(line) and RULE.match(underline) and len(underline) >= len(line.rstrip()):
             if line.strip() not in titles:
                 found.append(f"{source}:{number}: heading {line.strip()!r} is no section title")
+
+    found += wrapped_first_columns(lines, source)
+    return found
+
+
+def wrapped_first_columns(lines, source):
+    """Body lines of simple tables that continue the first cell of the row
+    above. A line with text in the first column starts a new row, so a line
+    that holds nothing but first-column text, or follows a first cell that
+    ends in a comma or hyphen, is taken as a wrapped first column. Tables are
+    found from their '=' borders, and only body lines between the last two
+    borders are looked at."""
+    found = []
+    number = 0
+    while number < len(lines):
+        if not TABLE_BORDER.match(lines[number]):
+            number += 1
+            continue
+        borders = [number]
+        scan = number + 1
+        while scan < len(lines) and len(borders) < 3 and lines[scan].strip():
+            if TABLE_BORDER.match(lines[scan]):
+                borders.append(scan)
+            scan += 1
+        if len(borders) < 2:
+            number += 1
+            continue
+        first_end = [match.start() for match in re.finditer(r"=+", lines[borders[0]])][1]
+        body = range(borders[-2] + 1, borders[-1])
+        for index in body:
+            line = lines[index]
+            above = lines[index - 1]
+            if index == body.start or not above.strip() or not line[:first_end].strip():
+                continue
+            first_above = above[:first_end].strip()
+            if not line[first_end:].strip() or first_above.endswith((",", "-")):
+                found.append(f"{source}:{index + 1}: first column wraps onto a second line "
+                             f"of a table: {line[:first_end].strip()!r}")
+        number = borders[-1] + 1
     return found
 
 
