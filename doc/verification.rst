@@ -1040,6 +1040,31 @@ every case              counter snapshots, register reads and the model's chain 
                         counters (section 6.3)
 ======================  ==============================================================  =========
 
+The checks of top_snapshot_backlog and top_trace_read_cap, the backlog
+monitor among them, were seen to fail on the RTL of release 1.2.1. Each
+case was run by hand with ``tools/run_case.py`` on a scratch copy of the
+tree that took one file from commit 6ff8926, as given below.
+
+=====================  ====================  ===========================================
+Case                   File of 6ff8926       Lines of the failed checks
+=====================  ====================  ===========================================
+top_snapshot_backlog   hy_host_trace_merge   ``trace input stage holds 1000000, expected
+                                             0000000`` from the first TIMESTAMP at
+                                             period 0, ``merge queue still holds 3 rows
+                                             after 120 words sent from the last event
+                                             row`` and up to 11 rows, ``TIMESTAMP every
+                                             clock, idle after traffic: snapshot from
+                                             clock 9348 took 889 clocks with 592 other
+                                             words`` for each of the three idle sends
+                                             (10,421 errors)
+top_trace_read_cap     hy_host_parser        ``TRACE_READ for 100 groups returned 65,
+                                             expected 64``, and nothing else
+=====================  ====================  ===========================================
+
+The idle sends of the first run took the 889 clocks with 592 other words
+that the backlog left in release 1.2.1, and its sends during the traffic
+grew from 297 to 547 clocks as the backlog built up.
+
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
 lane_split, a full table from full_table, and an uncorrectable entry met by
@@ -1563,6 +1588,13 @@ D011  ``hy_counter_cell.sv``, clear        a clear keeps the events of its clock
 D012  ``hy_counter_read.sv``, read value   a saturated counter reads its wrapped     test-counters  caught, 41 s
                                            value
 ====  ===================================  ========================================  =============  ===============
+
+M010 was drawn from the trace merge after the TIMESTAMP hold was added, with
+``tools/mutants.py draw --count 1 --area rtl/host/hy_host_trace_merge.sv``.
+It sets the reset value of ``sync_due`` to 1'b0, so no SYNC word follows a
+core reset, and ``tools/mutants.py run --only M010`` on commit b1c248e
+caught it with test-host in 45 s. The lines of M003 and M009 in the merge
+are unchanged.
 
 D001 is the early lock release that, before the lock scoreboard of the
 engine testbench, only the pipeline protocol model caught. The engine
