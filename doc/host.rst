@@ -231,9 +231,10 @@ input stage or the queue, or in the clock in which the row that holds it is
 popped. A per-row bit, written as a row is pushed, records that its input
 stage held a TIMESTAMP, whether or not a snapshot word took its place, and a
 flag records that such a row is queued. The load therefore depends only on
-registers, the pop and the row bit of the head. At periods of one
-and two clocks the TIMESTAMP words would otherwise take every slot that the
-events leave, and a backlog left by a burst would never drain. With the hold
+registers, the pop and the row bit of the head. At a period of one
+clock the TIMESTAMP words would otherwise take every slot that the events
+leave, so a backlog left by a burst would never drain, and at two clocks it
+would drain at half the rate. With the hold
 at most one TIMESTAMP is in the merge, so after the last event row the queue
 is down to one row once 120 words have been sent (External Interface,
 section 5.4).
