@@ -206,11 +206,11 @@ module hy_host_trace_merge
   // Timestamp hold
   // ===========================================================================
   // A TIMESTAMP is loaded only while no earlier one waits in the input stage
-  // or the queue, or leaves the queue in this clock. At a period of one or
-  // two clocks the stamps would otherwise fill every slot that the events
-  // leave, and a backlog would never drain. A snapshot word that took the
-  // place of a TIMESTAMP holds the next one in the same way, so the rows
-  // taken are those of a run without the snapshot.
+  // or the queue, or leaves the queue in this clock. At a period of one
+  // clock the stamps would otherwise fill every slot that the events leave,
+  // so a backlog would never drain. A snapshot word that took the place of a
+  // TIMESTAMP holds the next one in the same way, so the rows taken are those
+  // of a run without the snapshot.
   logic [ROWS-1:0] row_stamp;
   logic            stamp_queued;
   logic            stamp_leaving;
