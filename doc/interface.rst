@@ -567,7 +567,7 @@ event word has entered the input stage, the merge sends at most 120 words
 before its queue holds one row or none, and it then holds no more than one
 row and loses no word until the next event word. With the trace FIFO taking
 a word every core clock the queue drains within 120 core clocks at every
-period (Specification, section 11.4).
+period (Hythe Dictionary Unifier Prototype: Specification, section 11.4).
 
 A decoder can rely on the following at every period p. TIMESTAMP values
 increase and are multiples of 2^p, and consecutive values differ by at
