@@ -332,7 +332,7 @@ The full design was not placed and routed, so the figures of the routed design a
 
 ## TIMESTAMP hold and TRACE_READ group cap
 
-The merge now loads a TIMESTAMP only while no earlier one waits in its input stage or queue, or in the clock in which the row that holds it is popped. A bit for each queue row and one flag record where the waiting TIMESTAMP is, so the load depends on registers, the pop and the head row's bit. The parser loads 64 groups in the first clock of its plan whenever more than 512 words are visible, beside the rounding of the visible words to groups. VERSION reads 0x00010300. The RTL is that of commit 7b10399, and each seed was routed with `make ooc-host` and its own build folder (`BUILD=build/ooc-seedN HOST_PNR_SEED=N`), one after another.
+The merge now loads a TIMESTAMP only while no earlier one waits in its input stage or queue, or in the clock in which the row that holds it is popped. A bit for each queue row and one flag record where the waiting TIMESTAMP is, so the load depends on registers, the pop and the head row's bit. The parser loads 64 groups in the first clock of its plan whenever more than 512 words are visible, beside the rounding of the visible words to groups. VERSION reads 0x00010300. The RTL is that of commit 7b10399, whose logic later commits leave unchanged (one comment of the merge was reworded), and each seed was routed with `make ooc-host` and its own build folder (`BUILD=build/ooc-seedN HOST_PNR_SEED=N`), one after another.
 
 ### Results
 
