@@ -640,11 +640,13 @@ a TIMESTAMP every second clock (period 1)   A snapshot word is taken in every cl
                                             them takes the place of a TIMESTAMP word.
 TIMESTAMP source masked (section 5.5)       No TIMESTAMP word is produced, so snapshot words
                                             are taken only in idle clocks.
-a TIMESTAMP due while an earlier one, or    Not produced, lost or counted. The next TIMESTAMP
-the snapshot word in its place, waits in    is produced in the first clock at its period in
-the merge                                   which none waits, or in which the waiting word is
-                                            written to the trace FIFO. The queue therefore
-                                            takes the same rows with a snapshot as without.
+a TIMESTAMP due while an earlier one waits  Not produced, lost or counted, also when the
+                                            earlier one was replaced by a snapshot word. The
+                                            next TIMESTAMP is produced in the first clock at
+                                            its period in which none waits, or in which the
+                                            waiting word is written to the trace FIFO. The
+                                            queue therefore takes the same rows with a
+                                            snapshot as without.
 ==========================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other
