@@ -242,8 +242,9 @@
     wait (marker[0] >= 1);
     overflow_before = trace_overflow_words;
 
-    // one timestamp a core clock while the SRAM side is held, so the trace
-    // FIFO fills and words are dropped
+    // A TIMESTAMP every core clock while the SRAM side is held. The hold
+    // keeps the merge from filling, so the words lost are those that the
+    // reset clears from the trace FIFO and the ring.
     write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL);
     write_ok(REG_DOMAIN_RESET, 32'h8);
     #40000.0;
