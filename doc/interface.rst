@@ -597,57 +597,57 @@ Bits        Field         Meaning
 
 The cases in which a snapshot meets another request are given below.
 
-==========================================  ===================================================
-Case                                        Outcome
-==========================================  ===================================================
-period due while a snapshot is being sent   No copy is taken. The period counts as skipped.
-COUNTER_CONTROL write while a snapshot is   The send stops after the words already produced,
-being sent                                  and that snapshot counts as skipped. The write
-                                            takes its copy, and clears if bit 0 is set, in the
-                                            clock in which it is performed, and its snapshot is
-                                            sent next.
-period due in the clock of a                One snapshot, marked requested. The period is not
-COUNTER_CONTROL write                       counted as skipped.
-CONTROL.trace_enable clear                  No copy is taken and no snapshot word is produced.
-                                            A period due or a write counts as skipped, a send
-                                            in progress stops and counts as skipped, and a
-                                            write with bit 0 set still clears.
-core reset                                  The counters, the snapshot number and the skipped
-                                            count are cleared, and a send in progress stops.
-                                            Its words in the merge are lost and counted
-                                            (section 5.3). The next SNAPSHOT word has cleared
-                                            set.
-an event word entering the merge queue in   The event word enters and the snapshot word waits.
-the clock of an offered snapshot word       An event word that reaches the merge inputs in the
-                                            clock in which a snapshot word is taken enters the
-                                            queue a clock later, behind it, and is not delayed.
-a TIMESTAMP alone in the input stage with   The snapshot word is taken in place of the
-a snapshot word offered                     TIMESTAMP word if no loss is due and the queue has
-                                            room, and that TIMESTAMP word is not produced.
-                                            With the queue full the TIMESTAMP word is lost and
-                                            counted, and the snapshot word waits.
-a TIMESTAMP every core clock (period 0)     A snapshot word is taken in every clock in which
-                                            the TIMESTAMP is alone. A TIMESTAMP is produced at
-                                            most every second clock by the hold. With the trace
-                                            otherwise idle a snapshot leaves in 297
-                                            consecutive clocks, every second of them takes the
-                                            place of a TIMESTAMP word, and no TIMESTAMP word is
-                                            produced meanwhile.
-a TIMESTAMP every second clock (period 1)   A snapshot word is taken in every clock in which
-                                            the TIMESTAMP is alone and in every idle clock.
-                                            With the trace otherwise idle a snapshot leaves
-                                            in 297 consecutive clocks, and every second of
-                                            them takes the place of a TIMESTAMP word.
-TIMESTAMP source masked (section 5.5)       No TIMESTAMP word is produced, so snapshot words
-                                            are taken only in idle clocks.
-a TIMESTAMP due while an earlier one waits  Not produced, lost or counted, also when the
-                                            earlier one was replaced by a snapshot word. The
-                                            next TIMESTAMP is produced in the first clock at
-                                            its period in which none waits, or in which the
-                                            waiting word is written to the trace FIFO. The
-                                            queue therefore takes the same rows with a
-                                            snapshot as without.
-==========================================  ===================================================
+====================================================  ===================================================
+Case                                                  Outcome
+====================================================  ===================================================
+period due while a snapshot is being sent             No copy is taken. The period counts as skipped.
+COUNTER_CONTROL write while a snapshot is being sent  The send stops after the words already produced,
+                                                      and that snapshot counts as skipped. The write
+                                                      takes its copy, and clears if bit 0 is set, in the
+                                                      clock in which it is performed, and its snapshot is
+                                                      sent next.
+period due in the clock of a COUNTER_CONTROL write    One snapshot, marked requested. The period is not
+                                                      counted as skipped.
+CONTROL.trace_enable clear                            No copy is taken and no snapshot word is produced.
+                                                      A period due or a write counts as skipped, a send
+                                                      in progress stops and counts as skipped, and a
+                                                      write with bit 0 set still clears.
+core reset                                            The counters, the snapshot number and the skipped
+                                                      count are cleared, and a send in progress stops.
+                                                      Its words in the merge are lost and counted
+                                                      (section 5.3). The next SNAPSHOT word has cleared
+                                                      set.
+an event word entering as a snapshot word is offered  The event word enters and the snapshot word waits.
+                                                      An event word that reaches the merge inputs in the
+                                                      clock in which a snapshot word is taken enters the
+                                                      queue a clock later, behind it, and is not delayed.
+a lone TIMESTAMP with a snapshot word offered         The snapshot word is taken in place of the
+                                                      TIMESTAMP word if no loss is due and the queue has
+                                                      room, and that TIMESTAMP word is not produced.
+                                                      With the queue full the TIMESTAMP word is lost and
+                                                      counted, and the snapshot word waits.
+a TIMESTAMP every core clock (period 0)               A snapshot word is taken in every clock in which
+                                                      the TIMESTAMP is alone. A TIMESTAMP is produced at
+                                                      most every second clock by the hold. With the trace
+                                                      otherwise idle a snapshot leaves in 297
+                                                      consecutive clocks, every second of them takes the
+                                                      place of a TIMESTAMP word, and no TIMESTAMP word is
+                                                      produced meanwhile.
+a TIMESTAMP every second clock (period 1)             A snapshot word is taken in every clock in which
+                                                      the TIMESTAMP is alone and in every idle clock.
+                                                      With the trace otherwise idle a snapshot leaves
+                                                      in 297 consecutive clocks, and every second of
+                                                      them takes the place of a TIMESTAMP word.
+TIMESTAMP source masked (section 5.5)                 No TIMESTAMP word is produced, so snapshot words
+                                                      are taken only in idle clocks.
+a TIMESTAMP due while an earlier one waits            Not produced, lost or counted, also when the
+                                                      earlier one was replaced by a snapshot word. The
+                                                      next TIMESTAMP is produced in the first clock at
+                                                      its period in which none waits, or in which the
+                                                      waiting word is written to the trace FIFO. The
+                                                      queue therefore takes the same rows with a
+                                                      snapshot as without.
+====================================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other
 word (section 5.3). A decoder finds each snapshot from its SNAPSHOT word and
@@ -695,11 +695,12 @@ as given below.
 ==========================================  ===================================================
 Case                                        Outcome
 ==========================================  ===================================================
-an event word reaching the merge inputs in  Masked by the value before the write. The new
-the clock of the write                      value applies from the next clock.
-words already in the input stage, the       Sent whatever the new mask, so words of a source
-merge queue, the trace FIFO, the SRAM ring  just masked can still be read for as long as those
-or the readout                              stages take to empty.
+an event word in the clock of the write     Masked by the value before the write. The new
+                                            value applies from the next clock.
+words already in the merge or beyond        Sent whatever the new mask, so words of a source
+                                            just masked can still be read for as long as the
+                                            input stage, the merge queue, the trace FIFO, the
+                                            SRAM ring and the readout take to empty.
 a source enabled again                      Its words are produced from the clock after the
                                             write. Nothing marks the gap in the stream.
 a write that changes only the mask          The timestamp and snapshot periods, and a snapshot
@@ -1029,75 +1030,81 @@ The cases below are those in which two requests can meet on one value,
 bucket, record, buffer or pin, and the outcome of each. Where the order is
 free, the table says so, and a test may not depend on it.
 
-==========================================  ===================================================
-Case                                        Outcome
-==========================================  ===================================================
-equal values on two lanes, from one port    The later value is not dispatched while the
-or both                                     earlier one is in flight, because both have the
-                                            same bucket. It then finds the earlier entry and
-                                            retires found with the same code.
-values of one bucket that differ            Dispatched one at a time in sequence order. Both
-                                            are inserted, the later at the head of the chain.
-walks that finish out of order              The finishing order is free. Results retire in
-                                            sequence order and codes are allocated in that
-                                            order, so the codes do not depend on it.
-two new values and one free code            The value with the lower sequence number takes the
-                                            last code, and the other retires with TABLE_FULL.
-fragments or column resets of both ports    Port 0 is dispatched first. Each fragment is
-reaching the sequencer in one clock         dispatched whole before the next, and dispatch
-                                            numbers follow the dispatch order.
-a column reset while the other port's       That record fails with COLUMN_RESET when the column
-dictionary is open                          reset is dispatched. Its later fragments still
-                                            follow the record, are inserted into the cleared
-                                            table and return codes, and every reply of the row
-                                            group carries COLUMN_RESET. Complete and active
-                                            records of both ports are kept.
-a column reset from each port in one clock  Port 0 first. The second waits until dispatch
-                                            reopens after the first, then clears again. Each
-                                            reply is sent when dispatch reopens after it.
-an equal value behind a walk that ends in   The failed walk retires with no code and no table
-ECC_ERROR or WALK_LIMIT                     write and releases its bucket. The later value then
-                                            walks the chain itself, and it can never receive a
-                                            second code for a value already in the table.
-the same row group number on both ports     Each port keeps its own records, so the two
-                                            dictionaries stay separate. Equal values in them
-                                            still receive one code.
-a BAD_PAGE request between two fragments    It is never dispatched and changes no record, so
-of a dictionary                             the next fragment still follows.
-a column reset dispatched while a data      The order of the two decides. A record still in
-page waits for its build record             build when the column reset is dispatched fails
-                                            with COLUMN_RESET if its dictionary is incomplete,
-                                            and the page is answered with that status after
-                                            the swap. A record swapped in first keeps
-                                            DICT_INCOMPLETE or OK and is not touched.
-a data page for a row group whose           The page, and the pages behind it on that port,
-dictionary is still retiring                wait until every dispatched value of the record has
-                                            retired and its remap write is done. The records
-                                            are then swapped. DICT_INCOMPLETE is set if values
-                                            or LAST are missing. The other port is not held.
-a data page of the active row group while   No interaction. Translation reads the active remap
-the next dictionary is being built          buffer and retirement writes the build buffer.
-build and active records of one row group   A data page swaps in the build record.
-fragment 0 while the build record holds a   The build record is replaced. A later data page for
-complete dictionary that no page used       the replaced row group receives NO_REMAP unless it
-                                            is the active one.
-a read and a write of one bank word in one  The read returns the old word. The bucket locks
-clock                                       keep every walk from reading a locked head or a
-                                            newly allocated entry before its write is done, so
-                                            no result depends on that old word.
-a port reset while frames are committed     The receive MAC stops and its partial frame is lost.
-                                            Committed frames are still read and answered. The
-                                            open row group fails with PORT_RESET unless its
-                                            dictionary is complete, and an earlier failure is
-                                            kept.
-a tx reset while a reply is on the wire     The frame is cut short, both transmit buffers are
-                                            emptied, and replies built during the reset are
-                                            discarded and counted. Receive and insertion run on.
-a frame that does not fit the receive       Dropped whole, counted in FRAMES_OVERFLOW and traced
-buffer                                      as a frame-dropped ERROR word.
-no free walk context or retirement entry    Dispatch stalls, and DISPATCH_STALLS counts the
-                                            clocks.
-==========================================  ===================================================
+========================================================  ===================================================
+Case                                                      Outcome
+========================================================  ===================================================
+equal values on two lanes, from one port or both          The later value is not dispatched while the
+                                                          earlier one is in flight, because both have the
+                                                          same bucket. It then finds the earlier entry and
+                                                          retires found with the same code.
+values of one bucket that differ                          Dispatched one at a time in sequence order. Both
+                                                          are inserted, the later at the head of the chain.
+walks that finish out of order                            The finishing order is free. Results retire in
+                                                          sequence order and codes are allocated in that
+                                                          order, so the codes do not depend on it.
+two new values and one free code                          The value with the lower sequence number takes the
+                                                          last code, and the other retires with TABLE_FULL.
+fragments or column resets of both ports                  Port 0 is dispatched first, when both reach the
+                                                          sequencer in one clock. Each fragment is
+                                                          dispatched whole before the next, and dispatch
+                                                          numbers follow the dispatch order.
+a column reset while the other port's dictionary is open  That record fails with COLUMN_RESET when the column
+                                                          reset is dispatched. Its later fragments still
+                                                          follow the record, are inserted into the cleared
+                                                          table and return codes, and every reply of the row
+                                                          group carries COLUMN_RESET. Complete and active
+                                                          records of both ports are kept.
+a column reset from each port in one clock                Port 0 first. The second waits until dispatch
+                                                          reopens after the first, then clears again. Each
+                                                          reply is sent when dispatch reopens after it.
+an equal value behind a walk that fails                   The walk that ends in ECC_ERROR or WALK_LIMIT
+                                                          retires with no code and no table write and
+                                                          releases its bucket. The later value then
+                                                          walks the chain itself, and it can never receive a
+                                                          second code for a value already in the table.
+the same row group number on both ports                   Each port keeps its own records, so the two
+                                                          dictionaries stay separate. Equal values in them
+                                                          still receive one code.
+a BAD_PAGE request between two fragments of a dictionary  It is never dispatched and changes no record, so
+                                                          the next fragment still follows.
+a column reset while a data page waits                    The order of the two decides, when the page waits
+                                                          for its build record. A record still in
+                                                          build when the column reset is dispatched fails
+                                                          with COLUMN_RESET if its dictionary is incomplete,
+                                                          and the page is answered with that status after
+                                                          the swap. A record swapped in first keeps
+                                                          DICT_INCOMPLETE or OK and is not touched.
+a data page while its dictionary retires                  The page, and the pages behind it on that port,
+                                                          wait until every dispatched value of the record has
+                                                          retired and its remap write is done. The records
+                                                          are then swapped. DICT_INCOMPLETE is set if values
+                                                          or LAST are missing. The other port is not held.
+a data page during the next build                         No interaction, when the page is of the active
+                                                          row group. Translation reads the active remap
+                                                          buffer and retirement writes the build buffer.
+build and active records of one row group                 A data page swaps in the build record.
+fragment 0 over an unused complete build                  The build record, which holds a complete
+                                                          dictionary that no page used, is replaced. A later
+                                                          data page for the replaced row group receives
+                                                          NO_REMAP unless it
+                                                          is the active one.
+a read and a write of one bank word in one clock          The read returns the old word. The bucket locks
+                                                          keep every walk from reading a locked head or a
+                                                          newly allocated entry before its write is done, so
+                                                          no result depends on that old word.
+a port reset while frames are committed                   The receive MAC stops and its partial frame is lost.
+                                                          Committed frames are still read and answered. The
+                                                          open row group fails with PORT_RESET unless its
+                                                          dictionary is complete, and an earlier failure is
+                                                          kept.
+a tx reset while a reply is on the wire                   The frame is cut short, both transmit buffers are
+                                                          emptied, and replies built during the reset are
+                                                          discarded and counted. Receive and insertion run on.
+a frame that does not fit the receive buffer              Dropped whole, counted in FRAMES_OVERFLOW and traced
+                                                          as a frame-dropped ERROR word.
+no free walk context or retirement entry                  Dispatch stalls, and DISPATCH_STALLS counts the
+                                                          clocks.
+========================================================  ===================================================
 
 8.2 Host and registers
 ----------------------
@@ -1105,64 +1112,64 @@ no free walk context or retirement entry    Dispatch stalls, and DISPATCH_STALLS
 The host sees the cases below. Commands are carried out one at a time in the
 order in which they arrive, and each is answered before the next starts.
 
-==========================================  ===================================================
-Case                                        Outcome
-==========================================  ===================================================
-a register access during a core reset       Not performed, and answered with status 1. The
-                                            request link stays in reset until both the core and
-                                            the usb domain are out of reset, so no request is
-                                            replayed afterwards.
-a register access during a usb reset        RESET_N goes low with the domain, without a
-                                            clock, so the bridge keeps every command it holds
-                                            and none is taken during the reset. Those commands
-                                            are answered in order after the reset. A command
-                                            already taken and not yet answered is lost, with no
-                                            response.
-a register access during an rx, tx or sram  Performed as usual, because every register is held
-reset                                       in clk_core. A counter kept in the domain in reset
-                                            reads the last value copied into clk_core.
-a configuration write while ENABLE is set   Ignored and answered with status 0. CONTROL and
-                                            MDIO_CONTROL are always written.
-an INJECT write as an armed one is taken    The write wins, so the newly written arm stays set.
-PORTn_CONTROL.reset and a lost receive      One port reset. The port leaves it only when the
-clock at once                               clock is alive, the bit is clear and the drain is
-                                            done.
-RXF_N high at an edge where RD_N is low     No word is taken, and none is counted.
-==========================================  ===================================================
+====================================================  ===================================================
+Case                                                  Outcome
+====================================================  ===================================================
+a register access during a core reset                 Not performed, and answered with status 1. The
+                                                      request link stays in reset until both the core and
+                                                      the usb domain are out of reset, so no request is
+                                                      replayed afterwards.
+a register access during a usb reset                  RESET_N goes low with the domain, without a
+                                                      clock, so the bridge keeps every command it holds
+                                                      and none is taken during the reset. Those commands
+                                                      are answered in order after the reset. A command
+                                                      already taken and not yet answered is lost, with no
+                                                      response.
+a register access during an rx, tx or sram reset      Performed as usual, because every register is held
+                                                      in clk_core. A counter kept in the domain in reset
+                                                      reads the last value copied into clk_core.
+a configuration write while ENABLE is set             Ignored and answered with status 0. CONTROL and
+                                                      MDIO_CONTROL are always written.
+an INJECT write as an armed one is taken              The write wins, so the newly written arm stays set.
+PORTn_CONTROL.reset and a lost receive clock at once  One port reset. The port leaves it only when the
+                                                      clock is alive, the bit is clear and the drain is
+                                                      done.
+RXF_N high at an edge where RD_N is low               No word is taken, and none is counted.
+====================================================  ===================================================
 
 8.3 Trace
 ---------
 
 The trace cases are given below.
 
-==========================================  ===================================================
-Case                                        Outcome
-==========================================  ===================================================
-merge queue or SRAM ring full               The word is dropped and counted. An OVERFLOW word
-                                            with the count is placed where it was lost
-                                            (section 5.3).
-several events in one core clock            Written in the order DISPATCH, INSERT, ROW_GROUP or
-                                            DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
-                                            TIMESTAMP, after any OVERFLOW word that is due.
-capture and readout on the SRAM             A word is never read before its write reaches the
-                                            SRAM. Words are read out once each, in the order
-                                            written. How capture and readout share the SRAM
-                                            cycles is free.
-TRACE_READ with fewer words waiting than    The number of groups is fixed from the words
-groups wanted                               waiting when the header is sent, and the last group
-                                            is completed with PAD words. A position word that
-                                            reports no loss takes no slot, so a response may
-                                            end in more PAD words than the words waiting imply.
-TRACE_READ for more than 64 groups          64 groups are sent if more than 504 words are
-                                            waiting, even when the read-ahead slots and the
-                                            parser stage make more than 512 words visible.
-an sram reset during a TRACE_READ           The rest of the open group is filled with PAD words,
-                                            and the lost words are counted exactly
-                                            (section 5.3).
-a reset of the core, sram or usb domain     The words lost are counted exactly and reported in
-in mid-traffic                              one or more adjacent OVERFLOW words at the place of
-                                            the loss (section 5.3).
-==========================================  ===================================================
+======================================================  ===================================================
+Case                                                    Outcome
+======================================================  ===================================================
+merge queue or SRAM ring full                           The word is dropped and counted. An OVERFLOW word
+                                                        with the count is placed where it was lost
+                                                        (section 5.3).
+several events in one core clock                        Written in the order DISPATCH, INSERT, ROW_GROUP or
+                                                        DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
+                                                        TIMESTAMP, after any OVERFLOW word that is due.
+capture and readout on the SRAM                         A word is never read before its write reaches the
+                                                        SRAM. Words are read out once each, in the order
+                                                        written. How capture and readout share the SRAM
+                                                        cycles is free.
+TRACE_READ with fewer words waiting than groups wanted  The number of groups is fixed from the words
+                                                        waiting when the header is sent, and the last group
+                                                        is completed with PAD words. A position word that
+                                                        reports no loss takes no slot, so a response may
+                                                        end in more PAD words than the words waiting imply.
+TRACE_READ for more than 64 groups                      64 groups are sent if more than 504 words are
+                                                        waiting, even when the read-ahead slots and the
+                                                        parser stage make more than 512 words visible.
+an sram reset during a TRACE_READ                       The rest of the open group is filled with PAD words,
+                                                        and the lost words are counted exactly
+                                                        (section 5.3).
+a reset of the core, sram or usb domain in mid-traffic  The words lost are counted exactly and reported in
+                                                        one or more adjacent OVERFLOW words at the place of
+                                                        the loss (section 5.3).
+======================================================  ===================================================
 
 8.4 Counters
 ------------
@@ -1176,16 +1183,18 @@ Case                                        Outcome
 a clear and an event in the same clock      The event is not counted (section 4.4).
 a counter read while events are counted     The value of one clock between the request reaching
                                             clk_core and the response. Which clock is free.
-a clear between the low-word and the        The high word is the latched half from before the
-high-word read of a counter                 clear.
-several walks ending in one clock with      All are counted in that clock, and their chain
-their heads in one bank                     lengths are added together.
+a clear between the two word reads          The high word is the latched half from before the
+                                            clear, when the clear falls between the low-word
+                                            and the high-word read of a counter.
+walks of one head bank ending in one clock  All are counted in that clock, and their chain
+                                            lengths are added together.
 a column reset                              Counters are kept.
 a reset of an rx, tx, sram or usb domain    Counters are kept. Snapshot words lost by the reset
                                             are counted as in section 5.3.
-a counter read in the first core clock      Refused with status 1, as every register
-after a core reset                          (section 9.1). The next read returns the events
-                                            counted since the reset.
+a counter read just after a core reset      Refused with status 1 in the first core clock after
+                                            the reset, as every register (section 9.1). The
+                                            next read returns the events counted since the
+                                            reset.
 a saturated counter and a clear at once     The counter is cleared.
 ==========================================  ===================================================
 

@@ -68,6 +68,17 @@ clk_rx, clk_tx,   in     clocks of the
 clk_core                 port
 ================  =====  ===============
 """), "first column wraps"),
+    "wrapped first column of a case table": (GOOD.replace("Another paragraph.\n", """\
+The cases are given below.
+
+======================  ==========================
+Case                    Outcome
+======================  ==========================
+a read during a core    Refused with status 1, and
+reset                   the host must retry.
+a write while enabled   Ignored.
+======================  ==========================
+"""), "first column wraps"),
 }
 
 
@@ -102,10 +113,12 @@ def problems(text, source):
 def wrapped_first_columns(lines, source):
     """Body lines of simple tables that continue the first cell of the row
     above. A line with text in the first column starts a new row, so a line
-    that holds nothing but first-column text, or follows a first cell that
-    ends in a comma or hyphen, is taken as a wrapped first column. Tables are
-    found from their '=' borders, and only body lines between the last two
-    borders are looked at."""
+    is taken as a wrapped first column when it holds nothing but first-column
+    text, when it follows a first cell that ends in a comma or hyphen, or, in
+    a table whose last cell ends in a full stop, when the last column of the
+    line above stops short of a full stop and its own last column goes on in
+    lower case. Tables are found from their '=' borders, and only body lines
+    between the last two borders are looked at."""
     found = []
     number = 0
     while number < len(lines):
@@ -121,15 +134,22 @@ def wrapped_first_columns(lines, source):
         if len(borders) < 2:
             number += 1
             continue
-        first_end = [match.start() for match in re.finditer(r"=+", lines[borders[0]])][1]
+        starts = [match.start() for match in re.finditer(r"=+", lines[borders[0]])]
+        first_end = starts[1]
+        last_start = starts[-1]
         body = range(borders[-2] + 1, borders[-1])
+        sentences = len(body) > 0 and lines[body[-1]][last_start:].strip().endswith(".")
         for index in body:
             line = lines[index]
             above = lines[index - 1]
             if index == body.start or not above.strip() or not line[:first_end].strip():
                 continue
             first_above = above[:first_end].strip()
-            if not line[first_end:].strip() or first_above.endswith((",", "-")):
+            last_above = above[last_start:].strip()
+            last_here = line[last_start:].strip()
+            sentence_goes_on = (sentences and last_above and not last_above.endswith(".")
+                                and last_here[:1].islower())
+            if not line[first_end:].strip() or first_above.endswith((",", "-")) or sentence_goes_on:
                 found.append(f"{source}:{index + 1}: first column wraps onto a second line "
                              f"of a table: {line[:first_end].strip()!r}")
         number = borders[-1] + 1
