@@ -1708,6 +1708,13 @@ make test-virtual-frames  Passed on its own in 2 s with the build, every frame o
                           failed as it must.
 ========================  ================================================================
 
+The RTL of release 1.3, with the TIMESTAMP hold, the group cap and VERSION
+0x00010300, has not had a release run. On it ``make test-host`` passed on
+seed 1 in 46 s with its build, and by hand on seeds 2 to 4. ``make
+tb-short`` passed all 41 cases on commit 29f7bcc, three at a time in 485 s,
+after the six models had been built one after another with three jobs in 37
+to 76 s each. ``make lint`` and ``make cases-check`` passed.
+
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
 fail by hand (runs/virtual-board.md, section 4). A reply sent to a wrong host
