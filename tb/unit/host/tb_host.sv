@@ -258,8 +258,10 @@ module tb_host;
   // TIMESTAMP word. +check_fault=reset_idle gives the core reset of the
   // mid-send test no send and no word in flight, so nothing is lost.
   // +check_fault=hold_burst cuts the burst of the TIMESTAMP hold test to two
-  // clocks, which leave the queue short of full. +check_fault=cap_small asks
-  // for 64 groups in the TRACE_READ cap test instead of 100.
+  // clocks, which leave the queue short of full, and hold_stampless runs that
+  // test with no TIMESTAMP. +check_fault=cap_small asks for 64 groups in the
+  // TRACE_READ cap test instead of 100, and cap_empty leaves the ring empty
+  // before it.
   string       check_fault;
 
   initial if (!$value$plusargs("check_fault=%s", check_fault)) check_fault = "none";

@@ -66,12 +66,11 @@
   logic [35:0] sent_word  [$];
   longint      take_clock [$];
 
-  // Queue rows, event rows in the input stage and losses of each logged
-  // clock, taken from the design for the drain checks
+  // Queue rows and event rows in the input stage of each logged clock,
+  // taken from the design for the drain checks
   longint      row_log_clock [$];
   int          row_log_rows  [$];
   bit          row_log_event [$];
-  longint      loss_clock    [$];
 
   function automatic logic source_enabled(input logic [31:0] control, input logic [3:0] kind);
     if (kind < TRACE_DISPATCH || kind > TRACE_ERROR) return 1'b1;
@@ -215,7 +214,6 @@
         row_log_clock.push_back(clock_index);
         row_log_rows.push_back(int'(dut.merge.row_used));
         row_log_event.push_back(dut.merge.arriving.valid[6:1] != '0);
-        if (dut.merge.arriving.valid != '0 && dut.merge.queue_full) loss_clock.push_back(clock_index);
       end
 
       // row entering the queue

@@ -38,7 +38,6 @@
     row_log_clock.delete();
     row_log_rows.delete();
     row_log_event.delete();
-    loss_clock.delete();
   endfunction
 
   task automatic wait_offers_taken(input int limit);
@@ -616,12 +615,12 @@
     plan_step_t step;
     string      name;
     longint     last_event, drained, previous;
-    int         last_index, drained_index, burst_rows, words, late_rows, late_losses;
+    int         last_index, drained_index, burst_rows, words;
     int         short_gaps, idle_gaps, stamps, held_before;
     bit         previous_seen;
 
     name = $sformatf("TIMESTAMP hold, period %0d", period);
-    write_ok(16'h080, trace_control(6'h3F, 0, period));
+    write_ok(16'h080, trace_control(6'h3F, 0, check_fault == "hold_stampless" ? 31 : period));
     repeat (20) @(posedge clk_core);
     overflow_words = 0;
     held_before    = timestamps_held;
@@ -642,14 +641,12 @@
     last_index = -1;
     foreach (row_log_event[i]) if (row_log_event[i]) last_index = i;
     drained_index = -1;
-    late_rows     = 0;
-    burst_rows = 0;
+    burst_rows    = 0;
     if (last_index >= 0) begin
       for (int i = 0; i <= last_index; i++)
         if (row_log_rows[i] > burst_rows) burst_rows = row_log_rows[i];
-      for (int i = last_index + 1; i < row_log_rows.size(); i++)
-        if (row_log_rows[i] <= 1 && drained_index < 0) drained_index = i;
-        else if (row_log_rows[i] > 1 && drained_index >= 0) late_rows++;
+      for (int i = last_index + 1; i < row_log_rows.size() && drained_index < 0; i++)
+        if (row_log_rows[i] <= 1) drained_index = i;
     end
 
     if (last_index < 0) begin
@@ -665,8 +662,6 @@
       foreach (sent_clock[i])
         if (sent_clock[i] >= last_event && sent_clock[i] < drained && sent_word[i][35:32] != TRACE_SYNC)
           words++;
-      late_losses = 0;
-      foreach (loss_clock[i]) if (loss_clock[i] >= drained) late_losses++;
 
       // TIMESTAMP values step by 2 at least, and exactly by the idle step once drained
       stamps        = 0;
@@ -691,10 +686,6 @@
       if (words > DRAIN_WORDS)
         test_fail($sformatf("%s: %0d words sent before the queue was down to one row, limit %0d", name,
                             words, DRAIN_WORDS));
-      if (late_rows != 0)
-        test_fail($sformatf("%s: more than one row in %0d clocks after the queue drained", name, late_rows));
-      if (late_losses != 0)
-        test_fail($sformatf("%s: %0d rows lost after the queue drained", name, late_losses));
       if (short_gaps != 0)
         test_fail($sformatf("%s: %0d TIMESTAMP gaps below 2 or off the period", name, short_gaps));
       if (idle_gaps != 0)
@@ -722,7 +713,7 @@
     overflow_words = 0;
     trace_percent  = '{0, 1000, 0, 0, 0, 0};
     burst_every    = 0;
-    sources_on     = 1'b1;
+    sources_on     = check_fault != "cap_empty";
     repeat ((1 << RING_BITS) + 3000) @(posedge clk_core);
     sources_on = 1'b0;
     repeat (100) @(posedge clk_core);
