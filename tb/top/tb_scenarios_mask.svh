@@ -17,15 +17,16 @@
   // can be seen to fail. segment writes each mask of top_mask_each and
   // top_mask_order after the traffic of its segment, change makes the INSERT
   // writes of top_mask_change once all traffic has ended, and period raises
-  // both idle TIMESTAMP periods of top_snapshot_timestamp by one. stamp is a
-  // fault of the design rather than of the scenario: it holds the take in
-  // place of a TIMESTAMP in the trace merge off for the whole run.
+  // both idle TIMESTAMP periods of top_snapshot_timestamp by one. backlog runs
+  // the traffic of top_snapshot_backlog at a TIMESTAMP every 16 clocks. stamp
+  // is a fault of the design rather than of the scenario: it holds the take
+  // in place of a TIMESTAMP in the trace merge off for the whole run.
   string mask_fault;
 
   initial begin
     if (!$value$plusargs("mask_fault=%s", mask_fault)) mask_fault = "none";
     if (mask_fault != "none" && mask_fault != "segment" && mask_fault != "change"
-        && mask_fault != "period" && mask_fault != "stamp")
+        && mask_fault != "period" && mask_fault != "backlog" && mask_fault != "stamp")
       fail($sformatf("unknown mask fault %s", mask_fault));
     if (mask_fault == "stamp") force `TB_TRACE_MERGE.take_stamp = 1'b0;
   end
@@ -198,7 +199,7 @@
     int     first;
     longint held_before;
     wait (holding == 2'b11);
-    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
+    write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, mask_fault == "backlog" ? 32'h0A04 : 32'h0A00));
     held_before = timestamps_held;
     first       = send_span.size();
     release_streams();
@@ -212,6 +213,7 @@
     if (timestamps_held == held_before) fail("no TIMESTAMP held during the traffic");
 
     // The first send after the traffic may straddle its end, so it is left out.
+    if (mask_fault == "backlog") write_ok(REG_TRACE_CONTROL, trace_control(6'h3F, 32'h0A00));
     wait_sends("TIMESTAMP every clock, idle after traffic", 1, first);
     wait_sends("TIMESTAMP every clock, idle after traffic", 3, first);
     if (send_span.size() >= first + 3)

@@ -185,6 +185,8 @@
   // With the reader stopped, TIMESTAMP words fill the readout FIFO, its
   // read-ahead slots and the parser stage, so more than 512 words are visible
   // to the plan of a TRACE_READ that asks for 100 groups. It must get 64.
+  // +read_cap_fault leaves the period at its default, so the readout FIFO
+  // does not fill and the check that the case was met must fail.
   task automatic scenario_trace_read_cap();
     int         received, visible, waited;
     logic [3:0] status;
@@ -193,7 +195,7 @@
     trace_reader_on = 1'b0;
     acquire_host();
     release_host();
-    write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL);
+    if (!$test$plusargs("read_cap_fault")) write_ok(REG_TRACE_CONTROL, TRACE_SOURCES_ALL);
     waited = 0;
     while (int'(`TB_PARSER.trace_level) + int'(`TB_PARSER.stage_valid) <= 512 && waited < 400) begin
       #1000.0;
