@@ -694,11 +694,10 @@ Test                         Stimulus                                           
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
                              core reset                                                0x003F1F1F for all ones, VERSION 0x00010300
 TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 120 words sent
-                             quiet clocks                                              from the last event row until one row is left, and
-                                                                                       one row at most afterwards, no row lost once
-                                                                                       drained, TIMESTAMP values 2 or more apart and on
-                                                                                       the period, exactly 2 or 2^p apart once drained,
-                                                                                       some TIMESTAMP held
+                             quiet clocks                                              from the last event row until one row is left,
+                                                                                       TIMESTAMP values 2 or more apart and on the
+                                                                                       period, exactly 2 or 2^p apart once drained, at
+                                                                                       least 100 TIMESTAMP words sent and some held
 TRACE_READ cap               ring filled with no readout, then one TRACE_READ for      more than 512 words visible to the plan, exactly 64
                              100 groups                                                groups returned
 source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
@@ -804,6 +803,18 @@ parser of commit 6ff8926 (release 1.2.1)            ``read cap: 65 groups sent f
 ``+check_fault=hold_burst``, burst of two clocks    ``TIMESTAMP hold, period 0: the burst filled 1 rows, not the
                                                     whole queue``, the same at periods 1 and 2, and nothing else
 ``+check_fault=cap_small``, 64 groups asked         ``read cap: 64 groups asked, not more than 64``, and nothing else
+``+check_fault=hold_stampless``, no TIMESTAMP       ``TIMESTAMP hold, period 0: only 0 TIMESTAMP words sent``, ``no
+                                                    TIMESTAMP held``, the same at periods 1 and 2, and nothing else
+``+check_fault=cap_empty``, ring left empty         ``read cap: 0 words visible at the plan, not more than 512``,
+                                                    ``0 groups sent for 100 asked, expected 64``, ``no OVERFLOW word
+                                                    from the full ring``, and nothing else
+hold from the input stage only, queue ignored       the assertion of ``hy_host_trace_merge``, ``a second TIMESTAMP
+                                                    loaded while one waits in the queue``, which stops the run
+no take in place of a TIMESTAMP (``take_stamp`` 0)  ``snapshot, timestamp period 0: taken in 593 clocks``, ``593
+                                                    words sent during the send, 296 of them not snapshot words``,
+                                                    ``297 TIMESTAMP words replaced, expected 148 or 149`` (the
+                                                    model's count), ``TIMESTAMP 481a then 4a6c across 297
+                                                    replaced``, the model, the readout
 ==================================================  ================================================================
 
 The OVERFLOW check after the reset in a send only shows that the reset lost
@@ -1059,11 +1070,22 @@ top_snapshot_backlog   hy_host_trace_merge   ``trace input stage holds 1000000, 
                                              (10,421 errors)
 top_trace_read_cap     hy_host_parser        ``TRACE_READ for 100 groups returned 65,
                                              expected 64``, and nothing else
+top_trace_overflow     hy_host_trace_merge   ``trace input stage holds 1000000, expected
+                                             0000000``, then ``trace row lost at a full
+                                             merge queue in an idle trace`` once the
+                                             SRAM side was held (2,050 errors)
 =====================  ====================  ===========================================
 
 The idle sends of the first run took the 889 clocks with 592 other words
 that the backlog left in release 1.2.1, and its sends during the traffic
-grew from 297 to 547 clocks as the backlog built up.
+grew from 297 to 547 clocks as the backlog built up. The checks that the two
+new cases met their conditions were seen to fail on the committed RTL under
+two plusargs. ``+mask_fault=backlog`` runs the traffic of
+top_snapshot_backlog at a TIMESTAMP every 16 clocks and failed with ``no
+TIMESTAMP held during the traffic`` and nothing else. ``+read_cap_fault``
+leaves the TIMESTAMP period of top_trace_read_cap at its default and failed
+with ``0 words visible to the TRACE_READ plan, not more than 512`` and
+``TRACE_READ for 100 groups returned 0, expected 64``.
 
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
@@ -1711,9 +1733,9 @@ make test-virtual-frames  Passed on its own in 2 s with the build, every frame o
 The RTL of release 1.3, with the TIMESTAMP hold, the group cap and VERSION
 0x00010300, has not had a release run. On it ``make test-host`` passed on
 seed 1 in 46 s with its build, and by hand on seeds 2 to 4. ``make
-tb-short`` passed all 41 cases on commit 29f7bcc, three at a time in 485 s,
-after the six models had been built one after another with three jobs in 37
-to 76 s each. ``make lint`` and ``make cases-check`` passed.
+tb-short`` passed all 41 cases on commit 5e6d056, three at a time in 525 s,
+after the models had been built one after another with three jobs in 37 to
+76 s each. ``make lint`` and ``make cases-check`` passed.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
