@@ -145,13 +145,26 @@ module hy_async_fifo #(
     if (!read_side_n) write_binary_synced <= '0;
     else              write_binary_synced <= from_gray(write_gray_synced);
 
+  // A flag for a stored word is registered from the pointers of the next
+  // clock, so the read enable sees no compare. Equal Gray codes mean equal
+  // pointers, so the synchronizer output is compared without its decode.
+  logic [PTR_BITS-1:0] read_gray_step;
+  logic                stored_any;
+
+  assign read_gray_step = to_gray(read_binary + 1'b1);
+
   always_ff @(posedge read_clk or negedge read_side_n)
     if (!read_side_n) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (memory_read) begin
-      read_binary <= read_binary + 1'b1;
-      read_gray   <= to_gray(read_binary + 1'b1);
+      stored_any  <= 1'b0;
+    end else begin
+      if (memory_read) begin
+        read_binary <= read_binary + 1'b1;
+        read_gray   <= read_gray_step;
+      end
+      stored_any <= memory_read ? (read_gray_step != write_gray_synced) :
+                                  (read_gray != write_gray_synced);
     end
 
   // The block RAM is read through its output register, which cannot hold a
@@ -173,10 +186,10 @@ module hy_async_fifo #(
   logic             slot_valid;
   logic [1:0]       slot_write;
   logic [1:0]       slot_read;
+  logic             slot_room;
   logic             take;
 
-  assign memory_read = read_active && (read_binary != write_binary_synced) &&
-                       (held != 3'(SLOTS));
+  assign memory_read = read_active && stored_any && slot_room;
   assign read_valid  = slot_valid;
   assign read_data   = slot_data[slot_read];
   assign read_level  = (write_binary_synced - read_binary) + PTR_BITS'(held);
@@ -193,11 +206,13 @@ module hy_async_fifo #(
       held        <= '0;
       slot_count  <= '0;
       slot_valid  <= 1'b0;
+      slot_room   <= 1'b1;
       slot_write  <= '0;
       slot_read   <= '0;
     end else begin
       fetch_stage <= {fetch_stage[0], memory_read};
       held        <= take ? held_taken : held_kept;
+      slot_room   <= take ? (held_taken != 3'(SLOTS)) : (held_kept != 3'(SLOTS));
       slot_count  <= take ? count_taken : count_kept;
       slot_valid  <= take ? (count_taken != '0) : (count_kept != '0);
       if (fetch_stage[1]) slot_write <= slot_write + 2'd1;
@@ -257,7 +272,9 @@ module hy_async_fifo #(
   always_ff @(posedge read_clk)
     if (read_side_n)
       assert (slot_valid == (slot_count != '0) && held <= 3'(SLOTS) &&
-              held == slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]))
+              held == slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]) &&
+              slot_room == (held != 3'(SLOTS)) &&
+              stored_any == (read_binary != write_binary_synced))
         else $error("%m: read-ahead counts disagree (held %0d, slots %0d)", held, slot_count);
 `endif
 
