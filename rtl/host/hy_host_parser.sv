@@ -232,6 +232,11 @@ module hy_host_parser #(
   assign stage_sent     = group_word && word_from_fifo && stage_out_valid && response_ready;
   assign stage_take     = stage_sent || (group_word && word_from_fifo && sync_silent);
 
+  // The group word handshake is formed here rather than from response_valid,
+  // so the registers of the group states skip the output mux of every state.
+  logic group_fire;
+  assign group_fire = response_ready && (!word_from_fifo || stage_out_valid);
+
   // ===========================================================================
   // Outputs
   // ===========================================================================
@@ -361,7 +366,7 @@ module hy_host_parser #(
           if (response_ready) parse_state <= PARSE_IDLE;
 
         PARSE_GROUP_WORD:
-          if (response_valid && response_ready) begin
+          if (group_fire) begin
             if (!trace_active) begin
               words_left <= '0;
               words_owed <= 1'b0;
