@@ -442,8 +442,11 @@ what a reset discards.
 The block RAM is read through its own output register (the ``OUTPUT_REG``
 option of ``hy_sram_2clk``), which cannot hold a word while the next one is
 read. Words are therefore read ahead into four fabric slots, and the output
-is taken from the slots. A block RAM read is issued while fewer than four
-words are read and not yet taken, a test of registers alone. Four slots cover
+is taken from the slots. A block RAM read is issued while a word is stored
+and fewer than four words are read and not yet taken. Both tests are flags
+registered from the pointers and counts of the next clock, and the stored-word
+flag compares the Gray codes of the read pointer and the synchronized write
+pointer, so the read enable is a gate of three registers. Four slots cover
 the loop of four clocks from a take to the word that replaces it, and one
 word a clock still passes. Each slot count is formed for both outcomes of the
 take, which only selects. A word is valid at the output three read clocks
@@ -472,8 +475,8 @@ every clk_usb edge the testbench also checks that the drive enables of banks
 cycle finds a word and a free place and every read cycle a visible word.
 Further assertions compare each registered flag or count with the value that
 it stands for: the committed read count of the bridge, the visible and
-staged-word flags of the SRAM controller and the read-ahead counts of both
-FIFOs.
+staged-word flags of the SRAM controller and the read-ahead counts,
+stored-word flags and slot-room flags of both FIFOs.
 
 The testbench takes the words produced from the input stage of the merge,
 half a clock after each edge, and checks each against the event that it
