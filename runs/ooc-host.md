@@ -364,3 +364,70 @@ The placed design uses 4,873 LUTs (4,808 in run 6), 2,795 flip-flops (2,778), 10
 ### Not met or not checked
 
 Seed 1 misses two clocks on paths that this change does not touch, which moved with the placement. No change was tried against them. The full design was not placed and routed with this RTL. Hold time and the cross-clock paths are not reported by this flow.
+
+## Registered stored-word flag and group word handshake
+
+The netlist of the TIMESTAMP hold and group cap was routed again on seeds 1, 2 and 3, and every figure matched the section above. On seed 1 the clk_sram path ran from the read pointer of the trace FIFO through the 11-bit compare with the decoded write pointer, the read enable and the step of `held` into the read-ahead count, with seven LUTs and 5.46 ns of routing in 7.80 ns. The read enable also drives the clock enables of both read pointers and of the block RAM, so the compare sat in front of a net of high fan-out.
+
+```
+Info:   clk-to-q  0.46  0.46 Source trace_fifo.read_binary_TRELLIS_FF_Q_1.Q
+Info:      logic  0.21  5.25 Source trace_fifo.memory_read_LUT4_Z.F
+Info: 2.33 ns logic, 5.46 ns routing
+```
+
+The clk_usb path of seed 1 ran from the active flag of the readout FIFO through `word_from_fifo` into the parser's `response_valid`, which is the output mux over every parser state. The command sequence then used `response_valid && response_ready` as the handshake of the group word state, so five more LUTs decoded the state a second time before the clock enable of a group register (7.53 ns, 5.61 ns of routing).
+
+```
+Info:      logic  0.21  2.89 Source bridge.response_valid_LUT4_Z.F
+Info:    routing  0.95  7.53 Net bridge.response_valid_LUT4_D_Z_LUT4_D_1_Z_LUT4_D_Z_LUT4_D_Z_LUT4_D_Z (67,11) -> (69,7)
+Info:                          Sink bridge.response_data_LUT4_Z_18_D_LUT4_Z_A_TRELLIS_FF_Q.CE
+```
+
+### Fix
+
+Attempt 1 changed `hy_async_fifo` only. A stored-word flag (`stored_any`) is registered from the read pointer of the next clock, so it is exactly the old compare of the clock in which it is used. Equal Gray codes mean equal pointers, so the flag compares the Gray code of the read pointer, or of its increment when a read is issued, with the synchronizer output, and the decode is left out. A slot-room flag (`slot_room`) is formed in the same way from the next value of `held`. The read enable is now the active flag, `stored_any` and `slot_room`. Both FIFOs of the unit use the module, and no other unit does.
+
+Attempt 2 added a handshake of its own for the group word state of the parser (`group_fire`), formed from `response_ready`, `word_from_fifo` and `stage_out_valid`, in place of `response_valid && response_ready`. It is the same function, so the parser behaves as before in every clock.
+
+The simulation assertion of the read-ahead counts now also compares `stored_any` with the pointer compare and `slot_room` with `held`. It was seen to fail in `make test-host` on two copies of the RTL with one bad line each. With the Gray code of the old read pointer used after a read, it failed at 375 ns in the trace FIFO (`held 1, slots 0`). With `slot_room` formed without the take, it failed in the readout FIFO.
+
+### Results
+
+`make test-host` passes after each attempt, and `make lint` passes on the RTL of attempt 2. `make tb-short` passed on the RTL of attempt 2 with three cases at a time, 0 of 41 cases failing. `make test-counters` and `make test-port` also pass, although neither unit uses `hy_async_fifo`. Each attempt is one synthesis routed on seeds 1, 2 and 3 side by side with `make ooc-host`, each seed in its own build folder.
+
+| RTL | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| before | 1 | 128.29 MHz | 132.87 MHz | 78.54 MHz |
+| before | 2 | 165.67 MHz | 136.76 MHz | 78.82 MHz |
+| before | 3 | 149.52 MHz | 142.15 MHz | 78.27 MHz |
+| 1, stored-word and slot-room flags | 1 | 151.26 MHz | 159.41 MHz | 82.15 MHz |
+| 1, stored-word and slot-room flags | 2 | 168.83 MHz | 141.62 MHz | 80.06 MHz |
+| 1, stored-word and slot-room flags | 3 | 165.18 MHz | 145.12 MHz | 79.94 MHz |
+| 2, attempt 1 and group handshake | 1 | 162.42 MHz | 142.98 MHz | 80.93 MHz |
+| 2, attempt 1 and group handshake | 2 | 162.18 MHz | 153.56 MHz | 82.35 MHz |
+| 2, attempt 1 and group handshake | 3 | 165.65 MHz | 146.52 MHz | 82.93 MHz |
+
+Both attempts meet every clock on all three seeds. The smallest margin of attempt 2 is that of clk_usb on seed 1, 7.5 % above its target, against 6.5 % (clk_usb, seed 2) for attempt 1. Attempt 2 raised the lowest clk_sram figure from 151.26 to 162.18 MHz although it did not touch clk_sram logic, and it lowered clk_usb on seed 1 from 159.41 to 142.98 MHz, so a spread of more than 15 MHz between nearly equal netlists still comes from placement. `make ooc-host` passes on seed 1 with the lines below.
+
+```
+Info: Max frequency for clock  'clk_usb': 142.98 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sram': 162.42 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 80.93 MHz (PASS at 67.00 MHz)
+```
+
+The worst paths of attempt 2 are given below. None passes `response_valid`, and no read enable of a FIFO is on a worst path.
+
+| Seed | Clock | Path | Delay |
+|---|---|---|---|
+| 1, 2 | clk_sram | trace FIFO read pointer through the increment and the Gray compare into `stored_any` | 6.16, 6.17 ns |
+| 3 | clk_sram | `cycle_write` of the SRAM controller into `cycle_read` | 6.04 ns |
+| 1 | clk_usb | parser command sequence register into a clock enable of another (1.50 ns logic) | 6.99 ns |
+| 2 | clk_usb | parser trace stage into `sync_loss` | 6.51 ns |
+| 3 | clk_usb | parser trace stage into a clock enable of the stage | 6.82 ns |
+| 1, 2, 3 | clk_core | merge row read or TRACE_CONTROL into the merge output word or the accepted count | 12.36, 12.14, 12.06 ns |
+
+The placed design of attempt 2 uses 4,864 LUTs (4,873 before), 2,788 flip-flops (2,795), 108 LUT RAMs and 4 DP16KD.
+
+### Not met or not checked
+
+The full design was not placed and routed with this RTL, so the figures of the routed design are not confirmed. The clk_usb margin on seed 1 rests on a path of mostly routing inside the parser, and placement alone moved it by 16 MHz between the two attempts. Hold time and the cross-clock paths are not reported by this flow. The four-state Icarus run and the netlist smoke test were not run.
