@@ -367,7 +367,7 @@ Seed 1 misses two clocks on paths that this change does not touch, which moved w
 
 ## Registered stored-word flag and group word handshake
 
-The netlist of the TIMESTAMP hold and group cap was routed again on seeds 1, 2 and 3, and every figure matched the section above. On seed 1 the clk_sram path ran from the read pointer of the trace FIFO through the 11-bit compare with the decoded write pointer, the read enable and the step of `held` into the read-ahead count, with seven LUTs and 5.46 ns of routing in 7.80 ns. The read enable also drives the clock enables of both read pointers and of the block RAM, so the compare sat in front of a net of high fan-out.
+The netlist of the TIMESTAMP hold and group cap was routed again on seeds 1, 2 and 3, and every figure matched the section above. On seed 1 the clk_sram path ran from the read pointer of the trace FIFO through the 11-bit compare with the decoded write pointer, the read enable and the step of `held` into the read-ahead count, with nine LUTs and 5.46 ns of routing in 7.80 ns. The read enable also drives the clock enables of both read pointers and of the block RAM, so the compare sat in front of a net of high fan-out.
 
 ```
 Info:   clk-to-q  0.46  0.46 Source trace_fifo.read_binary_TRELLIS_FF_Q_1.Q
