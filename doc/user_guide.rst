@@ -368,8 +368,9 @@ summary.json       the run's settings, row groups, lost pages, checks and trace 
 6.2 Page stream
 ---------------
 
-``hythe pages`` writes the binary page stream by default. It starts with the
-8 ASCII bytes ``HYPAGES1`` and goes on with records. Each record has the
+``hythe pages`` writes the binary page stream of External Interface,
+section 10.5, by default. It starts with the 8 ASCII bytes ``HYPAGES1`` and
+goes on with records. Each record has the
 header below, in little-endian order, followed by its body with no padding.
 
 ======  =====  ==============================================================================
@@ -502,8 +503,13 @@ The checks are made after the run from the files of the folder, in one pass
 of the model over ``dictionary.rpl`` with ``trace.raw`` decoded beside it.
 The model replays the answered records in dispatch order. Each port's records
 are read by a reader of their own, and the next record taken is the one whose
-reply carries the next dispatch number in its info field. Lost pages have no
-reply and are left out. The three checks are given below.
+reply carries the next dispatch number in its info field. Lost pages
+(External Interface, section 10.6) have no reply and are left out. A page
+whose frame was dropped never reached the dispatcher, but a page whose reply
+alone was lost did, so where the next dispatch number is in neither port, a
+lost page before the next answered record of a port is replayed in its
+place, port 0 first, and counted in the detail of the check. The three checks
+are given below.
 
 =========  ===================================================================================
 Check      Passes when
