@@ -141,6 +141,7 @@ class StreamWriter:
 
     def abandon(self):
         self.handle.close()
+        Path(self.path).unlink(missing_ok=True)
 
 
 def is_binary_stream(path):
@@ -351,6 +352,9 @@ def input_items(path, column=None):
 
 def convert_input(input_path, column, out_path, form="binary"):
     """Write the page stream of any accepted input, row group at a time."""
+    if os.path.exists(out_path) and os.path.exists(input_path) \
+            and os.path.samefile(input_path, out_path):
+        raise HytheError(f"{out_path}: the output would overwrite the input")
     items = input_items(input_path, column)
     kind, name = next(items)
     if form == "jsonl":
