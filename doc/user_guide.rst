@@ -342,6 +342,18 @@ host-rate-dictionary   binary page stream, 14,400 row groups of 4,096 dictionary
                        Parquet column chunk cannot hold a dictionary page without rows
 =====================  ===========================================================================
 
+The sizes and times below were measured on these machines. The conversion is
+``hythe pages`` into a binary page stream, and its peak memory is the
+resident set of the process.
+
+==============================  =========  ===========  ===========  ============  ===========
+Input                           Generated  File size    Conversion   Stream size   Peak memory
+==============================  =========  ===========  ===========  ============  ===========
+host-rate                       18.0 s     364 Mbyte    54.2 s       491 Mbyte     239 Mbyte
+host-rate, ``--scale 0.1``      3.3 s      36.9 Mbyte   6.4 s        49.7 Mbyte    213 Mbyte
+host-rate-dictionary            6.1 s      484 Mbyte    4.7 s        484 Mbyte     44 Mbyte
+==============================  =========  ===========  ===========  ============  ===========
+
 6 Run Folder
 ============
 
