@@ -546,11 +546,27 @@ matches. After a resynchronization listed in ``pump.json``, any number may
 be. Every gap used is listed in the detail of the check. A trace whose
 DISPATCH or INSERT source was masked leaves the order check not run.
 
-The model replays about 41,000 dictionary values a second with the checks
-beside it on these machines, so a run takes about 24 s a million dictionary
-values to check. The checks of a dictionary-only run of 5,898,240 values took
-176 s at 72 Mbyte of peak memory before the last speed-up of the model, and
-14.4 s for 589,824 values after it.
+The checks take about 21 to 25 s for each million dictionary values on these
+machines, nearly all of it in the model, and their memory does not grow with
+the run. The figures below were measured on run folders that the model wrote
+through the helper of the software tests (``software/tests/modelrun.py``),
+from the host-rate inputs of section 5.4, so they time the checks alone and
+not a run on a board. Every check passed on each of them.
+
+================================  ==============  ==========  ===============  ===========
+Run folder from                   Dictionary      Check time  Per million      Peak memory
+                                  values                      values
+================================  ==============  ==========  ===============  ===========
+host-rate                         833,628         22.0 s      24.3 s           70.7 Mbyte
+host-rate-dictionary, scale 0.01  589,824         14.4 s      24.4 s           70.7 Mbyte
+host-rate-dictionary, scale 0.1   5,898,240       133 s       22.5 s           72.4 Mbyte
+host-rate-dictionary              58,982,400      1,233 s     20.9 s           72.7 Mbyte
+================================  ==============  ==========  ===============  ===========
+
+``hythe trace decode`` of the 268 Mbyte trace of the last of these took 115 s
+at 66 Mbyte of peak memory. ``hythe report`` holds the figures of every
+snapshot interval, so its memory grows with the snapshots of the run. It took
+1,291 s at 145 Mbyte for the last of these folders, with 900 intervals.
 
 7 Report
 ========
