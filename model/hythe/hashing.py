@@ -8,6 +8,7 @@ from .tables import (ENTRY_CHECK_BITS, ENTRY_COLUMN, ENTRY_DATA_BITS,
                      H3_ROW, HEAD_CHECK_BITS, HEAD_COLUMN, HEAD_DATA_BITS, VALUE_BITS)
 
 VALUE_MASK = (1 << VALUE_BITS) - 1
+DECODED_LIMIT = 1 << 18
 
 
 def _byte_tables(columns):
@@ -38,8 +39,17 @@ def _xor_columns(tables, word):
 _H3_TABLES = _byte_tables(H3_ROW)
 
 
+_H3_KNOWN = {}
+
+
 def h3_hash(value):
-    return _xor_columns(_H3_TABLES, value & VALUE_MASK)
+    bucket = _H3_KNOWN.get(value)
+    if bucket is None:
+        bucket = _xor_columns(_H3_TABLES, value & VALUE_MASK)
+        if len(_H3_KNOWN) >= DECODED_LIMIT:
+            _H3_KNOWN.clear()
+        _H3_KNOWN[value] = bucket
+    return bucket
 
 
 def h3_hash_direct(value):
@@ -119,6 +129,10 @@ class Secded:
         for check in range(check_bits):
             self.syndrome_bit[1 << check] = data_bits + check
 
+        # A table holds few distinct codewords, so a chain walk mostly decodes
+        # words it has decoded before.
+        self.decoded = {}
+
     @property
     def codeword_bits(self):
         return self.data_bits + self.check_bits
@@ -139,6 +153,15 @@ class Secded:
 
     def decode(self, codeword):
         """Return (data, state) where state is GOOD, CORRECTED or UNCORRECTABLE."""
+        known = self.decoded.get(codeword)
+        if known is None:
+            known = self.decode_word(codeword)
+            if len(self.decoded) >= DECODED_LIMIT:
+                self.decoded.clear()
+            self.decoded[codeword] = known
+        return known
+
+    def decode_word(self, codeword):
         data = codeword & self.data_mask
         stored = codeword >> self.data_bits
         syndrome = stored ^ self.check(data)

@@ -8,7 +8,7 @@ import json
 from hythe import counters
 from hythe.constants import BANK_COUNTERS, BANKS, LANE_COUNTERS, LANES, UNIT_CODES
 
-from . import checks, interim, stream
+from . import checks
 from .board import load_board
 from .bridge import Bridge
 from .errors import EXIT_CHECK, EXIT_OK, EXIT_REFUSED, EXIT_USAGE, HytheError, report
@@ -22,15 +22,6 @@ def out(line):
 def open_bridge(args):
     board = load_board(args.board)
     return board, Bridge(board.bridge, args.timeout)
-
-
-def load_stream(path, column):
-    from .columns import read_column
-    from .stream import column_stream, is_stream_file, read_stream
-
-    if is_stream_file(path):
-        return read_stream(path)
-    return column_stream(read_column(path, column))
 
 
 def refusals(info):
@@ -57,12 +48,11 @@ def command_bringup(args):
 
 
 def command_pages(args):
-    from .stream import write_stream
+    from .stream import convert_input
 
-    stream = load_stream(args.input, args.column)
-    write_stream(args.out, stream)
-    out(f"{len(stream.pages)} pages of {len(stream.row_groups)} row groups written to {args.out}")
-    return EXIT_REFUSED if refusals(stream) else EXIT_OK
+    info = convert_input(args.input, args.column, args.out, args.format)
+    out(f"{info.pages} pages of {len(info.row_groups)} row groups written to {args.out}")
+    return EXIT_REFUSED if refusals(info) else EXIT_OK
 
 
 def command_run(args):
@@ -83,8 +73,7 @@ def command_run(args):
     info = convert(args)
     refused = refusals(info)
     summary, results, limited = run(info, board, args, out)
-    failed = [item for item in summary["row_groups"]
-              if item["status"] not in ("OK", "REFUSED")]
+    failed = summary["failed_row_groups"]
     for item in failed:
         report(f"row group {item['row_group']}: {item['status']}")
     for item in results:
@@ -186,6 +175,7 @@ def parser():
     item.add_argument("input")
     item.add_argument("--out", required=True)
     item.add_argument("--column")
+    item.add_argument("--format", choices=("binary", "jsonl"), default="binary")
     item.set_defaults(handler=command_pages)
 
     item = commands.add_parser("run", help="send a column and check every reply")
@@ -238,8 +228,6 @@ def main(argv=None):
         args = parser().parse_args(argv)
     except SystemExit as error:
         return EXIT_USAGE if error.code else EXIT_OK
-    if not hasattr(stream, "convert_input"):
-        interim.adopt()
     try:
         return args.handler(args)
     except HytheError as error:
