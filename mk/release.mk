@@ -6,7 +6,7 @@ RELEASE_DIR     := $(BUILD)/release
 RELEASE_JOBS    ?= 10
 RELEASE_DIRTY   ?=
 RELEASE_PARTS   := synth $(addprefix pnr-seed,$(FLOW_SEEDS)) bitstream picture \
-                   tb-rate coverage tb-gate tb-icarus model virtual-run
+                   tb-rate coverage tb-gate tb-icarus model virtual-run host-rate
 RELEASE_SUMMARY := $(PYTHON) tools/release_summary.py
 
 # A dry run (make -n release) still enters every part, one at a time, so that
@@ -96,11 +96,17 @@ release_virtual-run = status=0; $(MAKE) --no-print-directory virtual-run || stat
                         test ! -f $$file || $(RELEASE_RUN) cp $$file $(RELEASE_DIR)/virtual-run/; \
                       done; exit $$status
 
+# The host-rate runs judge wall-clock rates, so they wait for the simulation
+# parts, which load every core, and share the machine only with routing.
+release_host-rate = $(MAKE) --no-print-directory host-rate
+
 $(addprefix release-,$(RELEASE_PARTS)): release-%:
 	$(call release_part,$*,$(release_$*))
 
 $(addprefix release-pnr-seed,$(FLOW_SEEDS)) release-tb-gate: release-synth
 release-bitstream release-picture: release-pnr-seed$(FLOW_SEED)
+release-host-rate: release-tb-rate release-coverage release-tb-gate release-tb-icarus \
+                   release-model release-virtual-run
 
 release-parts: $(addprefix release-,$(RELEASE_PARTS))
 

@@ -44,6 +44,8 @@ CASE_PASS = re.compile(r"^run_case: (?P<case>\S+): PASS in \d+ s")
 RUN_CHECK = re.compile(r"^check-runs: (?P<folder>\S+): (?P<result>PASS|FAIL)"
                        r"(?:, (?P<groups>\d+) row groups, (?P<statuses>.*))?")
 REPORT_LINE = re.compile(r"^virtual-run: report in (?P<path>\S+)$")
+HOST_RATE_LINE = re.compile(r"^host-rate: (?P<name>\w+): (?P<result>PASS|FAIL) ?(?P<detail>.*)$")
+HOST_RATE_RUNS = ("a", "b", "c", "memory")
 VIRTUAL_RUNS = 2
 STATUS_LINE = re.compile(r"^release part (?P<part>[\w-]+): exit (?P<status>\d+) "
                          r"after (?P<seconds>\d+) s$")
@@ -138,7 +140,7 @@ def finish(args):
 # =============================================================================
 def required_parts(seeds):
     return ["synth", *[f"pnr-seed{seed}" for seed in seeds], "bitstream", "picture",
-            "tb-rate", "coverage", "tb-gate", "tb-icarus", "model", "virtual-run"]
+            "tb-rate", "coverage", "tb-gate", "tb-icarus", "model", "virtual-run", "host-rate"]
 
 
 def load_part(folder, name):
@@ -217,6 +219,15 @@ def check_part(name, lines, release):
         figures = {"runs": [{"folder": match["folder"], "row_groups": int(match["groups"] or 0),
                              "statuses": match["statuses"] or ""} for match in runs],
                    "report": report["path"] if report else None}
+    elif name == "host-rate":
+        runs = {match["name"]: match for match in map(HOST_RATE_LINE.match, lines) if match}
+        for run in HOST_RATE_RUNS:
+            if run not in runs:
+                faults.append(f"no 'host-rate: {run}: PASS|FAIL' line")
+            elif runs[run]["result"] != "PASS":
+                faults.append(f"host-rate {run}: {runs[run]['detail']}")
+        figures = {"runs": {name: {"result": match["result"], "detail": match["detail"]}
+                            for name, match in runs.items()}}
     elif name == "tb-rate":
         counts = [CASE_COUNT.match(line) for line in lines]
         counts = [count for count in counts if count and count["target"] == "tb-rate"]
@@ -496,6 +507,7 @@ def judge(folder):
         "coverage": figures.get("coverage", {}),
         "netlist": figures.get("synth", {}).get("netlist"),
         "virtual_run": figures.get("virtual-run", {}),
+        "host_rate": figures.get("host-rate", {}),
     }
 
 
@@ -603,6 +615,15 @@ def markdown(report, release_clocks):
         out += ["", f"Report {virtual['report'] or 'missing'}."]
     else:
         out.append("No virtual board run.")
+
+    host = report.get("host_rate", {}).get("runs", {})
+    out += ["", "## Host at line rate", ""]
+    if host:
+        out += ["| Run | Result | Figures |", "|---|---|---|"]
+        for name, run in host.items():
+            out.append(f"| {name} | {run['result']} | {run['detail']} |")
+    else:
+        out.append("No host-rate run.")
 
     out += ["", "## Tools", "", "| Tool | Version |", "|---|---|"]
     for name, version in report["tools"].items():
