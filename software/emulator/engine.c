@@ -1,0 +1,1243 @@
+/* ----------------------------------------------------------------------------
+ * engine.c : ports, unifier, counters and trace producer
+ * ------------------------------------------------------------------------- */
+
+#define _GNU_SOURCE
+
+#include <errno.h>
+#include <poll.h>
+#include <string.h>
+#include <time.h>
+#include <unistd.h>
+#include <linux/sock_diag.h>
+#include <sys/eventfd.h>
+#include <sys/socket.h>
+
+#include "emulator.h"
+#include "hythe_tables.h"
+
+/* ============================================================================
+ * State
+ * ========================================================================= */
+struct record {
+  uint32_t row_group;
+  uint32_t dict_size;
+  uint32_t status;
+  uint32_t next_index;
+  uint32_t next_first;
+  uint32_t received;
+  int      last_seen;
+  uint16_t remap[MAX_DICT_SIZE];
+};
+
+enum phy_state { PHY_IDLE, PHY_HEADER, PHY_READ, PHY_WRITE };
+
+struct phy {
+  int      address;
+  uint16_t registers[32];
+  int      state;
+  int      ones;
+  int      count;
+  uint32_t shift;
+  int      answer;
+  int      drive;
+  int      value;
+  int      mdc;
+  int      selected;
+  uint16_t data;
+};
+
+struct port {
+  int          number;
+  int          fd;
+  int          ppm;
+  struct frame frames[FRAME_SLOTS];
+  uint32_t     released;
+  uint32_t     processed;
+  uint32_t     admitted;
+  int          staged;
+  int64_t      staged_at;
+  int          blocked;
+  uint32_t     buffered;
+  uint32_t     buffer_peak;
+  int64_t      wire_free;
+  int64_t      room_time;
+  int64_t      release_last;
+  int64_t      tx_free;
+  int64_t      retire_last;
+  uint64_t     received_datagrams;
+
+  struct record records[2];
+  int           build;
+  int           active;
+
+  uint32_t     registers[0x0B];
+  uint64_t     committed;
+  uint64_t     crc_errors;
+  uint64_t     filtered;
+  uint64_t     sent;
+  uint64_t     pauses;
+  uint64_t     pages_bad;
+  uint64_t     row_groups_failed;
+  struct phy   phy;
+};
+
+struct walk_event {
+  int64_t  dispatch;
+  int64_t  end;
+  uint32_t reads;
+  uint32_t lock_wait;
+  uint16_t bank_reads[BANKS];
+  uint16_t bank_conflicts[BANKS];
+  uint16_t conflicts;
+  uint8_t  lane;
+  uint8_t  bank;
+  uint8_t  applied;
+};
+
+#define EVENT_SLOTS  65536
+#define BOOK_SLOTS   65536
+
+static struct port        ports[2];
+
+static uint16_t           h3_bytes[8][256];
+static uint64_t           entry_value[TABLE_SLOTS];
+static int16_t            entry_next[TABLE_SLOTS];
+static int16_t            head[BUCKETS];
+static uint32_t           codes_used;
+static int64_t            lock_until[BUCKETS];
+static uint64_t           booked[BOOK_SLOTS];
+
+static uint64_t           dispatch_count;
+static uint64_t           sequence;
+static uint64_t           walk_steps;
+static uint64_t           dispatch_stalls;
+static int64_t            dispatch_free;
+static int64_t            drain_clock;
+
+static struct walk_event  events[EVENT_SLOTS];
+static uint64_t           event_head;
+static uint64_t           event_tail;
+static uint64_t           counters[UNITS][UNIT_CODES];
+static uint32_t           counter_latch;
+
+static uint32_t           control = 0x00000001;
+static uint32_t           domain_reset;
+static uint32_t           inject;
+static uint32_t           trace_control = 0x003F1010;
+static int64_t            trace_clock;
+static int64_t            snapshot_busy;
+static uint32_t           snapshot_number;
+static uint32_t           snapshot_skipped;
+static int                cleared_since = 1;
+
+static uint64_t           ring_head_local;
+static uint64_t           ring_tail_seen;
+static uint64_t           lost_pending;
+
+static int64_t            latency_ps;
+static uint64_t           drop_state;
+static uint64_t           drop_threshold;
+
+_Atomic int engine_sleeping;
+extern _Atomic int bridge_sleeping;
+extern int bridge_wake;
+
+static const uint32_t port_reset_values[0x0B] = {
+  0x00000001, 0x00000248, 0x59544800, 0x0A000002, 0x00004854, 0x00000248,
+  0x59544880, 0x0A000001, 0x00004854, 0x0000FFFF, 0x00000008
+};
+
+/* ============================================================================
+ * Helpers
+ * ========================================================================= */
+static inline uint16_t get16(const uint8_t *p) { return (uint16_t)(p[0] << 8 | p[1]); }
+static inline uint32_t get32(const uint8_t *p)
+{
+  return (uint32_t)p[0] << 24 | (uint32_t)p[1] << 16 | (uint32_t)p[2] << 8 | p[3];
+}
+static inline uint64_t get64(const uint8_t *p) { return (uint64_t)get32(p) << 32 | get32(p + 4); }
+static inline void put16(uint8_t *p, uint32_t v) { p[0] = (uint8_t)(v >> 8); p[1] = (uint8_t)v; }
+static inline void put32(uint8_t *p, uint32_t v)
+{
+  p[0] = (uint8_t)(v >> 24); p[1] = (uint8_t)(v >> 16); p[2] = (uint8_t)(v >> 8); p[3] = (uint8_t)v;
+}
+static inline int64_t max64(int64_t a, int64_t b) { return a > b ? a : b; }
+
+static inline int64_t clock_of(int64_t ps) { return ps / PS_PER_CLOCK; }
+
+static uint64_t splitmix(uint64_t *state)
+{
+  uint64_t z = (*state += 0x9E3779B97F4A7C15ull);
+  z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ull;
+  z = (z ^ (z >> 27)) * 0x94D049BB133111EBull;
+  return z ^ (z >> 31);
+}
+
+static uint32_t frame_bytes(uint32_t payload)
+{
+  uint32_t frame = payload + 46;
+  return (frame < 64 ? 64 : frame) + 20;
+}
+
+static int64_t wire_ps(uint32_t bytes, int ppm)
+{
+  return (int64_t)bytes * PS_PER_BYTE * 1000000 / (1000000 + ppm);
+}
+
+/* ============================================================================
+ * Trace ring
+ * ========================================================================= */
+static void ring_put(uint32_t kind, uint32_t payload)
+{
+  ring_tail_seen = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
+  uint64_t used = ring_head_local - ring_tail_seen;
+  if (used > emulator.ring_peak)
+    emulator.ring_peak = used;
+
+  if (lost_pending) {
+    if (used >= RING_WORDS) {
+      if (lost_pending < LOSS_MAX)
+        lost_pending++;
+      emulator.lost_words++;
+      return;
+    }
+    emulator.ring[ring_head_local % RING_WORDS] = (uint64_t)TRACE_OVERFLOW << 32 | lost_pending;
+    ring_head_local++;
+    used++;
+    emulator.overflow_words++;
+    emulator.words_written++;
+    lost_pending = 0;
+  }
+  if (used >= RING_WORDS) {
+    lost_pending = 1;
+    emulator.lost_words++;
+    return;
+  }
+  emulator.ring[ring_head_local % RING_WORDS] = (uint64_t)kind << 32 | payload;
+  ring_head_local++;
+  emulator.words_written++;
+  atomic_store_explicit(&emulator.ring_head, ring_head_local, memory_order_release);
+}
+
+static int source_bit(uint32_t kind)
+{
+  switch (kind) {
+  case TRACE_DISPATCH:  return 0;
+  case TRACE_INSERT:    return 1;
+  case TRACE_ROW_GROUP: return 2;
+  case TRACE_DATA_PAGE: return 3;
+  case TRACE_ERROR:     return 4;
+  default:              return 5;
+  }
+}
+
+static inline int source_on(uint32_t kind)
+{
+  return (control & 1) && ((trace_control >> (16 + source_bit(kind))) & 1);
+}
+
+static void trace_event(uint32_t kind, uint32_t payload)
+{
+  if (source_on(kind))
+    ring_put(kind, payload);
+}
+
+/* ============================================================================
+ * Counters
+ * ========================================================================= */
+static inline void add_count(uint64_t *counter, uint64_t amount)
+{
+  uint64_t sum = *counter + amount;
+  *counter = sum > COUNTER_MAX ? COUNTER_MAX : sum;
+}
+
+static int chain_bin(uint32_t length)
+{
+  if (length < 5)
+    return (int)length;
+  if (length < 8)
+    return 5;
+  return length < 16 ? 6 : 7;
+}
+
+static void count_walk(const struct walk_event *event)
+{
+  uint64_t *lane = counters[event->lane];
+  uint64_t *bank = counters[LANES + event->bank];
+  int bin = chain_bin(event->reads);
+
+  add_count(&lane[bin], 1);
+  add_count(&lane[CHAIN_READS], event->reads);
+  if (event->reads > lane[CHAIN_LONGEST])
+    lane[CHAIN_LONGEST] = event->reads;
+  add_count(&lane[CONFLICTS], event->conflicts);
+
+  add_count(&bank[bin], 1);
+  add_count(&bank[CHAIN_READS], event->reads);
+  if (event->reads > bank[CHAIN_LONGEST])
+    bank[CHAIN_LONGEST] = event->reads;
+  add_count(&bank[LOCK_WAITS], event->lock_wait);
+
+  for (int b = 0; b < BANKS; b++) {
+    if (event->bank_reads[b])
+      add_count(&counters[LANES + b][READS_SERVED], event->bank_reads[b]);
+    if (event->bank_conflicts[b])
+      add_count(&counters[LANES + b][CONFLICTS], event->bank_conflicts[b]);
+  }
+}
+
+/* Applies every walk that ended at or before the clock. Walks leave the queue
+ * in dispatch order, so a long walk holds shorter ones behind it until it
+ * ends, and the scan stops at the first walk dispatched too late to end. */
+static void apply_walks(int64_t clock)
+{
+  for (uint64_t index = event_head; index < event_tail; index++) {
+    struct walk_event *event = &events[index % EVENT_SLOTS];
+    if (event->dispatch + 2 > clock)
+      break;
+    if (!event->applied && event->end <= clock) {
+      count_walk(event);
+      event->applied = 1;
+    }
+    if (event->applied && index == event_head)
+      event_head++;
+  }
+}
+
+static void clear_counters(void)
+{
+  memset(counters, 0, sizeof counters);
+}
+
+static int counter_exists(int unit, int number)
+{
+  return unit < UNITS && number < (unit < LANES ? LANE_COUNTERS : BANK_COUNTERS);
+}
+
+/* ============================================================================
+ * Snapshots and timestamps
+ * ========================================================================= */
+static void send_snapshot(int64_t clock, int requested)
+{
+  if (!(control & 1) || (!requested && clock < snapshot_busy)) {
+    snapshot_skipped++;
+    return;
+  }
+  uint32_t skipped = snapshot_skipped > 0xFFFF ? 0xFFFF : snapshot_skipped;
+  ring_put(TRACE_SNAPSHOT, (snapshot_number % 4096) << 20 | skipped << 4
+                           | (uint32_t)requested << 1 | (uint32_t)cleared_since);
+  for (int unit = 0; unit < UNITS; unit++) {
+    int count = unit < LANES ? LANE_COUNTERS : BANK_COUNTERS;
+    for (int number = 0; number < count; number++) {
+      uint32_t code = (uint32_t)(UNIT_CODES * unit + number);
+      uint64_t value = counters[unit][number];
+      ring_put(TRACE_COUNT_LOW, code << 24 | (uint32_t)(value & 0xFFFFFF));
+      ring_put(TRACE_COUNT_HIGH, code << 24 | (uint32_t)(value >> 24 & 0xFFFFFF));
+    }
+  }
+  snapshot_number++;
+  snapshot_skipped = 0;
+  cleared_since = 0;
+  snapshot_busy = clock + 300;
+}
+
+/* Brings TIMESTAMP words and periodic snapshots up to the clock, in clock
+ * order, ahead of the event words of later clocks. */
+static void advance_trace(int64_t clock)
+{
+  if (clock <= trace_clock)
+    return;
+  int64_t stamp_period = (int64_t)1 << (trace_control & 0x1F);
+  uint32_t snapshot_log = trace_control >> 8 & 0x1F;
+  int64_t snapshot_period = snapshot_log ? (int64_t)1 << snapshot_log : 0;
+  int stamps = source_on(TRACE_TIMESTAMP);
+
+  int64_t next_stamp = (trace_clock / stamp_period + 1) * stamp_period;
+  int64_t next_snapshot = snapshot_period ? (trace_clock / snapshot_period + 1) * snapshot_period
+                                          : INT64_MAX;
+  if (!stamps)
+    next_stamp = INT64_MAX;
+  while (next_stamp <= clock || next_snapshot <= clock) {
+    if (next_stamp <= next_snapshot) {
+      ring_put(TRACE_TIMESTAMP, (uint32_t)next_stamp);
+      next_stamp += stamp_period;
+    } else {
+      apply_walks(next_snapshot - COUNTER_LATENCY);
+      send_snapshot(next_snapshot, 0);
+      next_snapshot += snapshot_period;
+    }
+  }
+  trace_clock = clock;
+}
+
+/* ============================================================================
+ * Hash table
+ * ========================================================================= */
+static void build_hash(void)
+{
+  for (int byte = 0; byte < 8; byte++)
+    for (int value = 0; value < 256; value++) {
+      uint16_t acc = 0;
+      for (int bit = 0; bit < 8; bit++)
+        if (value >> bit & 1)
+          acc ^= H3_ROW[8 * byte + bit];
+      h3_bytes[byte][value] = acc;
+    }
+}
+
+static inline uint32_t h3_hash(uint64_t value)
+{
+  uint32_t bucket = 0;
+  for (int byte = 0; byte < 8; byte++, value >>= 8)
+    bucket ^= h3_bytes[byte][value & 0xFF];
+  return bucket;
+}
+
+static void clear_table(void)
+{
+  memset(head, 0xFF, sizeof head);
+  codes_used = 0;
+}
+
+/* Books one bank read in its clock; a second read of the bank in the same
+ * clock is a conflict. The tag holds the clock above the bank mask. */
+static inline int book_read(int64_t clock, int bank)
+{
+  uint64_t *slot = &booked[clock & (BOOK_SLOTS - 1)];
+  uint64_t tag = (uint64_t)clock << 8;
+  if ((*slot & ~0xFFull) != tag)
+    *slot = tag;
+  if (*slot & (1u << bank))
+    return 1;
+  *slot |= 1u << bank;
+  return 0;
+}
+
+/* ============================================================================
+ * Records
+ * ========================================================================= */
+static void record_fail(struct port *port, struct record *record, uint32_t status)
+{
+  if (record->status == STATUS_OK) {
+    record->status = status;
+    port->row_groups_failed++;
+  }
+}
+
+static int record_complete(const struct record *record)
+{
+  return record->last_seen && record->received == record->dict_size;
+}
+
+static struct record *open_record(struct port *port, uint32_t row_group, uint32_t dict_size,
+                                  uint32_t status)
+{
+  int slot = port->active == 0 ? 1 : 0;
+  struct record *record = &port->records[slot];
+  record->row_group = row_group;
+  record->dict_size = dict_size;
+  record->status = STATUS_OK;
+  record->next_index = 0;
+  record->next_first = 0;
+  record->received = 0;
+  record->last_seen = 0;
+  for (uint32_t i = 0; i < dict_size && i < MAX_DICT_SIZE; i++)
+    record->remap[i] = CODE_NONE;
+  if (status != STATUS_OK)
+    record_fail(port, record, status);
+  port->build = slot;
+  return record;
+}
+
+/* ============================================================================
+ * Replies
+ * ========================================================================= */
+static struct reply_slot *reply_begin(struct port *port)
+{
+  struct reply_queue *queue = emulator.replies[port->number];
+  uint32_t tail = atomic_load_explicit(&queue->tail, memory_order_relaxed);
+  while (tail - atomic_load_explicit(&queue->head, memory_order_acquire) >= REPLY_SLOTS) {
+    emulator.engine_stalls++;
+    if (atomic_load(&emulator.stop))
+      break;
+  }
+  return &queue->slots[tail % REPLY_SLOTS];
+}
+
+static void reply_header(uint8_t *out, uint32_t type, uint32_t status, uint32_t row_group,
+                         uint32_t index, uint32_t count, uint32_t info)
+{
+  put16(out, PAGE_MAGIC);
+  out[2] = (uint8_t)type;
+  out[3] = (uint8_t)status;
+  put32(out + 4, row_group);
+  put16(out + 8, index);
+  put16(out + 10, count);
+  put32(out + 12, info);
+}
+
+static void reply_commit(struct port *port, struct reply_slot *slot, uint32_t length,
+                         int64_t ingress_end)
+{
+  struct reply_queue *queue = emulator.replies[port->number];
+  int64_t start = max64(ingress_end + latency_ps, port->tx_free);
+  slot->length = length;
+  slot->due = start + wire_ps(frame_bytes(length), 0);
+  port->tx_free = slot->due;
+  port->sent++;
+  atomic_store_explicit(&queue->tail, atomic_load_explicit(&queue->tail, memory_order_relaxed) + 1,
+                        memory_order_release);
+  if (atomic_load(&bridge_sleeping)) {
+    uint64_t one = 1;
+    if (write(bridge_wake, &one, sizeof one) < 0 && errno != EAGAIN)
+      fail("bridge wake: %s", strerror(errno));
+  }
+}
+
+/* ============================================================================
+ * Requests
+ * ========================================================================= */
+static const char *request_fault(const uint8_t *payload, uint32_t length)
+{
+  uint32_t type = payload[3];
+  uint32_t count = get16(payload + 12);
+  uint32_t first = get16(payload + 10);
+  uint32_t dict_size = get16(payload + 14);
+  uint32_t body = length - REQUEST_HEADER_BYTES;
+
+  if (payload[2] != PAGE_VERSION)
+    return "version";
+  if (type == PAGE_DICT) {
+    if (count == 0 || count > MAX_DICT_VALUES)
+      return "count";
+    if (body < 8 * count)
+      return "payload short";
+    if (dict_size == 0 || dict_size > MAX_DICT_SIZE)
+      return "dictionary size";
+    if (first + count > dict_size)
+      return "first local";
+    return NULL;
+  }
+  if (type == PAGE_DATA) {
+    if (count == 0 || count > MAX_DATA_CODES)
+      return "count";
+    return body < 2 * count ? "payload short" : NULL;
+  }
+  if (type == PAGE_COLUMN_RESET)
+    return count ? "count" : NULL;
+  return "page type";
+}
+
+static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t ready,
+                          uint8_t *reply)
+{
+  uint32_t row_group = get32(payload + 4);
+  uint32_t index = get16(payload + 8);
+  uint32_t first = get16(payload + 10);
+  uint32_t count = get16(payload + 12);
+  uint32_t dict_size = get16(payload + 14);
+  int last = payload[20] & FLAG_LAST;
+  uint32_t number = (uint32_t)dispatch_count++;
+  int64_t clock = max64(ready, dispatch_free);
+
+  trace_event(TRACE_DISPATCH, (uint32_t)port->number << 31 | (index & 0xFFF) << 16
+                              | (number & 0xFFFF));
+
+  /* Record */
+  struct record *record = port->build >= 0 ? &port->records[port->build] : NULL;
+  int follows = record && record->row_group == row_group && index == record->next_index
+                && first == record->next_first && dict_size == record->dict_size
+                && !record->last_seen;
+  if (index == 0)
+    record = open_record(port, row_group, dict_size, first ? STATUS_FRAGMENT_GAP : STATUS_OK);
+  else if (!follows) {
+    if (record && record->row_group == row_group)
+      record_fail(port, record, STATUS_FRAGMENT_GAP);
+    else
+      record = open_record(port, row_group, dict_size, STATUS_FRAGMENT_GAP);
+  }
+  record->next_index = index + 1;
+  record->next_first = first + count;
+  record->received += count;
+  if (last)
+    record->last_seen = 1;
+
+  /* Values */
+  int inserts = source_on(TRACE_INSERT);
+  const uint8_t *values = payload + REQUEST_HEADER_BYTES;
+  uint8_t *codes = reply + REPLY_HEADER_BYTES;
+  for (uint32_t offset = 0; offset < count; offset++) {
+    uint64_t value = get64(values + 8 * offset);
+    uint32_t bucket = h3_hash(value);
+    struct walk_event *event = &events[event_tail % EVENT_SLOTS];
+    if (event_tail - event_head >= EVENT_SLOTS) {
+      fail("walk queue full at clock %lld", (long long)clock);
+      return clock;
+    }
+    memset(event, 0, sizeof *event);
+
+    if (lock_until[bucket] + 1 >= clock) {
+      int64_t free_at = lock_until[bucket] + 2;
+      event->lock_wait = (uint32_t)(free_at - clock);
+      dispatch_stalls += event->lock_wait;
+      clock = free_at;
+    }
+
+    /* Walk */
+    int outcome = -1;
+    uint32_t code = 0;
+    uint32_t reads = 0;
+    event->conflicts = (uint16_t)book_read(clock + 1, (int)(bucket % BANKS));
+    event->bank_conflicts[bucket % BANKS] += event->conflicts;
+    event->bank_reads[bucket % BANKS]++;
+    int pointer = head[bucket];
+    while (pointer >= 0) {
+      reads++;
+      int bank = pointer % BANKS;
+      int refused = book_read(clock + 1 + 3 * (int64_t)reads, bank);
+      event->bank_reads[bank]++;
+      event->bank_conflicts[bank] += (uint16_t)refused;
+      event->conflicts += (uint16_t)refused;
+      if (entry_value[pointer] == value) {
+        outcome = OUTCOME_FOUND;
+        code = (uint32_t)pointer;
+        break;
+      }
+      pointer = entry_next[pointer];
+    }
+    walk_steps += reads;
+    if (outcome < 0) {
+      if (codes_used >= TABLE_SLOTS) {
+        outcome = OUTCOME_TABLE_FULL;
+      } else {
+        code = codes_used++;
+        entry_value[code] = value;
+        entry_next[code] = head[bucket];
+        head[bucket] = (int16_t)code;
+        outcome = OUTCOME_INSERTED;
+      }
+    }
+
+    /* Retirement */
+    int good = outcome != OUTCOME_TABLE_FULL;
+    uint32_t local = first + offset;
+    record->remap[local] = good ? (uint16_t)code : CODE_NONE;
+    if (!good)
+      record_fail(port, record, STATUS_TABLE_FULL);
+    put16(codes + 2 * offset, good ? code : CODE_NONE);
+    if (inserts)
+      ring_put(TRACE_INSERT, (uint32_t)outcome << 29 | (uint32_t)port->number << 28
+                             | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0));
+
+    event->dispatch = clock;
+    event->end = clock + 2 + 3 * (int64_t)reads;
+    event->reads = reads;
+    event->lane = (uint8_t)(sequence % LANES);
+    event->bank = (uint8_t)(bucket % BANKS);
+    event_tail++;
+    sequence++;
+
+    int64_t release = event->end + (outcome == OUTCOME_INSERTED ? 3 : 1);
+    lock_until[bucket] = release;
+    drain_clock = max64(drain_clock, release);
+    port->retire_last = max64(port->retire_last, release);
+    clock++;
+  }
+  emulator.values_dispatched += count;
+  dispatch_free = clock;
+
+  reply_header(reply, PAGE_DICT | PAGE_REPLY_FLAG, record->status, row_group, index, count, number);
+  return clock;
+}
+
+static int64_t column_reset(struct port *port, const uint8_t *payload, int64_t ready,
+                            uint8_t *reply)
+{
+  uint32_t number = (uint32_t)dispatch_count++;
+  int64_t clock = max64(max64(ready, dispatch_free), drain_clock);
+
+  trace_event(TRACE_DISPATCH, (uint32_t)port->number << 31 | 1u << 28
+                              | (get16(payload + 8) & 0xFFF) << 16 | (number & 0xFFFF));
+  clear_table();
+  for (int p = 0; p < 2; p++) {
+    struct port *other = &ports[p];
+    if (other->build >= 0 && !record_complete(&other->records[other->build]))
+      record_fail(other, &other->records[other->build], STATUS_COLUMN_RESET);
+  }
+  dispatch_free = clock + CLEAR_CLOCKS;
+  reply_header(reply, PAGE_COLUMN_RESET | PAGE_REPLY_FLAG, STATUS_OK, get32(payload + 4),
+               get16(payload + 8), 0, number);
+  return dispatch_free;
+}
+
+static int64_t data_page(struct port *port, const uint8_t *payload, int64_t ready,
+                         uint8_t *reply)
+{
+  uint32_t row_group = get32(payload + 4);
+  uint32_t index = get16(payload + 8);
+  uint32_t count = get16(payload + 12);
+  struct record *record = NULL;
+  int64_t clock = ready;
+
+  if (port->build >= 0 && port->records[port->build].row_group == row_group) {
+    record = &port->records[port->build];
+    port->active = port->build;
+    port->build = -1;
+    if (!record_complete(record))
+      record_fail(port, record, STATUS_DICT_INCOMPLETE);
+    trace_event(TRACE_ROW_GROUP, (uint32_t)port->number << 31 | (record->status & 0x7F) << 24
+                                 | (row_group & 0xFFFFFF));
+    clock = max64(clock, port->retire_last);
+  } else if (port->active >= 0 && port->records[port->active].row_group == row_group) {
+    record = &port->records[port->active];
+  }
+
+  const uint8_t *locals = payload + REQUEST_HEADER_BYTES;
+  uint8_t *codes = reply + REPLY_HEADER_BYTES;
+  uint32_t status;
+  uint32_t info = 0;
+  if (!record || record->status != STATUS_OK) {
+    status = record ? record->status : STATUS_NO_REMAP;
+    memcpy(codes, locals, 2 * count);
+  } else {
+    uint32_t size = record->dict_size;
+    for (uint32_t i = 0; i < count; i++) {
+      uint32_t local = get16(locals + 2 * i);
+      uint32_t code = CODE_NONE;
+      if (local < size)
+        code = record->remap[local];
+      else
+        info++;
+      put16(codes + 2 * i, code);
+    }
+    status = info ? STATUS_OUT_OF_RANGE : STATUS_OK;
+  }
+  trace_event(TRACE_DATA_PAGE, (uint32_t)port->number << 31 | (status & 0x7F) << 24
+                               | (index & 0xFFFF));
+  reply_header(reply, PAGE_DATA | PAGE_REPLY_FLAG, status, row_group, index, count, info);
+  return clock + (count + 1) / 2;
+}
+
+static void drop_word(struct port *port, uint32_t reason)
+{
+  trace_event(TRACE_ERROR, ERROR_FRAME_DROPPED << 28 | (uint32_t)port->number << 27 | reason << 24);
+}
+
+/* One request at its ingress end, in dispatch order. */
+static void process(struct port *port, struct frame *frame)
+{
+  struct port_report *report = &emulator.port[port->number];
+  int64_t ready = (frame->end + PS_PER_CLOCK - 1) / PS_PER_CLOCK;
+  int64_t done = ready;
+  uint8_t *payload = frame->payload;
+
+  advance_trace(ready);
+  if (drop_threshold && splitmix(&drop_state) < drop_threshold) {
+    port->crc_errors++;
+    report->dropped++;
+    drop_word(port, DROP_CRC);
+  } else if (frame->length > PAYLOAD_MAX) {
+    port->filtered++;
+    report->filtered++;
+    drop_word(port, DROP_FILTER);
+  } else if (frame->length < REQUEST_HEADER_BYTES || get16(payload) != PAGE_MAGIC) {
+    port->committed++;
+    port->pages_bad++;
+    report->pages_bad++;
+    drop_word(port, DROP_SHORT);
+  } else {
+    port->committed++;
+    struct reply_slot *slot = reply_begin(port);
+    uint32_t type = payload[3];
+    uint32_t length = REPLY_HEADER_BYTES;
+    if (request_fault(payload, frame->length)) {
+      port->pages_bad++;
+      report->pages_bad++;
+      if (type == PAGE_DATA)
+        trace_event(TRACE_DATA_PAGE, (uint32_t)port->number << 31 | STATUS_BAD_PAGE << 24
+                                     | get16(payload + 8));
+      reply_header(slot->payload, type | PAGE_REPLY_FLAG, STATUS_BAD_PAGE, get32(payload + 4),
+                   get16(payload + 8), 0, 0);
+    } else if (type == PAGE_DICT) {
+      done = dictionary(port, payload, ready, slot->payload);
+      length += 2 * get16(payload + 12);
+    } else if (type == PAGE_DATA) {
+      done = data_page(port, payload, ready, slot->payload);
+      length += 2 * get16(payload + 12);
+    } else {
+      done = column_reset(port, payload, ready, slot->payload);
+    }
+    reply_commit(port, slot, length, frame->end);
+    report->replies++;
+  }
+  frame->release = max64(done * PS_PER_CLOCK, port->release_last);
+  port->release_last = frame->release;
+}
+
+/* ============================================================================
+ * Ingress
+ * ========================================================================= */
+static void sample_backlog(struct port *port)
+{
+  uint32_t memory[SK_MEMINFO_VARS];
+  socklen_t length = sizeof memory;
+  if (getsockopt(port->fd, SOL_SOCKET, SO_MEMINFO, memory, &length) == 0) {
+    struct port_report *report = &emulator.port[port->number];
+    if (memory[SK_MEMINFO_RMEM_ALLOC] > report->backlog_peak)
+      report->backlog_peak = memory[SK_MEMINFO_RMEM_ALLOC];
+  }
+}
+
+static int enabled(const struct port *port)
+{
+  return (port->registers[0] & 3) == 1;
+}
+
+/* Takes datagrams off the socket while the wire is free and the receive
+ * buffer has room; the rest stay in the socket. */
+static int ingress(struct port *port, int64_t now)
+{
+  struct port_report *report = &emulator.port[port->number];
+  int moved = 0;
+
+  for (;;) {
+    struct frame *frame = &port->frames[port->admitted % FRAME_SLOTS];
+    if (!port->staged) {
+      ssize_t length = recv(port->fd, frame->payload, DATAGRAM_MAX, MSG_DONTWAIT | MSG_TRUNC);
+      if (length < 0) {
+        if (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR)
+          fail("port %d receive: %s", port->number, strerror(errno));
+        break;
+      }
+      moved = 1;
+      int64_t expected = -1;
+      atomic_compare_exchange_strong(&emulator.first_request, &expected, now);
+      if (!enabled(port)) {
+        report->ignored++;
+        continue;
+      }
+      frame->length = (uint32_t)length;
+      port->staged = 1;
+      port->staged_at = now;
+      if (port->blocked || (++port->received_datagrams & 31) == 0)
+        sample_backlog(port);
+    }
+
+    uint32_t bytes = frame_bytes(frame->length);
+    if (port->wire_free > now || port->admitted - port->released >= FRAME_SLOTS - 1)
+      break;
+    if (port->buffered && port->buffered + bytes > BUFFER_BYTES) {
+      if (!port->blocked) {
+        port->blocked = 1;
+        port->pauses++;
+        report->pauses++;
+        sample_backlog(port);
+      }
+      break;
+    }
+    port->blocked = 0;
+
+    int64_t start = max64(max64(port->wire_free, port->staged_at), port->room_time);
+    frame->start = start;
+    frame->end = start + wire_ps(bytes, port->ppm);
+    frame->wire_bytes = bytes;
+    port->wire_free = frame->end;
+    port->buffered += bytes;
+    if (port->buffered > port->buffer_peak)
+      port->buffer_peak = port->buffered;
+    if (!report->frames)
+      report->first_start = start;
+    report->last_end = frame->end;
+    report->wire_sum += frame->end - start;
+    report->frames++;
+    report->bytes += frame->length;
+    port->admitted++;
+    port->staged = 0;
+    moved = 1;
+  }
+  return moved;
+}
+
+static void release_frames(struct port *port, int64_t now)
+{
+  while (port->released != port->processed) {
+    struct frame *frame = &port->frames[port->released % FRAME_SLOTS];
+    if (frame->release > now)
+      break;
+    port->buffered -= frame->wire_bytes;
+    port->room_time = frame->release;
+    port->released++;
+  }
+}
+
+/* The port whose next request ends its ingress first, by core clock, with
+ * port 0 first when both end in one clock. */
+static struct port *next_due(int64_t now)
+{
+  struct port *best = NULL;
+  int64_t best_clock = 0;
+  for (int p = 0; p < 2; p++) {
+    struct port *port = &ports[p];
+    if (port->processed == port->admitted)
+      continue;
+    struct frame *frame = &port->frames[port->processed % FRAME_SLOTS];
+    int64_t clock = (frame->end + PS_PER_CLOCK - 1) / PS_PER_CLOCK;
+    if (clock * PS_PER_CLOCK > now)
+      continue;
+    if (!best || clock < best_clock) {
+      best = port;
+      best_clock = clock;
+    }
+  }
+  return best;
+}
+
+static int engine_idle(int64_t clock)
+{
+  for (int p = 0; p < 2; p++)
+    if (ports[p].released != ports[p].admitted || ports[p].staged)
+      return 0;
+  apply_walks(clock - COUNTER_LATENCY);
+  return event_head == event_tail && clock >= drain_clock + COUNTER_LATENCY
+         && clock >= dispatch_free;
+}
+
+/* ============================================================================
+ * Registers
+ * ========================================================================= */
+static int phy_line(const struct phy *phy, uint32_t mdio)
+{
+  if (mdio & 4)
+    return mdio >> 1 & 1;
+  return phy->drive ? phy->value : 1;
+}
+
+static void phy_idle(struct phy *phy)
+{
+  phy->state = PHY_IDLE;
+  phy->ones = phy->count = 0;
+  phy->shift = 0;
+  phy->answer = phy->drive = 0;
+  phy->value = 1;
+}
+
+/* Clause 22 frames, one MDC edge a write. A driven bit changes just after
+ * the rising edge that calls for it. */
+static void phy_control(struct phy *phy, uint32_t mdio)
+{
+  int rising = (mdio & 1) && !phy->mdc;
+  phy->mdc = mdio & 1;
+  if (!(mdio & 8)) {
+    phy_idle(phy);
+    return;
+  }
+  if (!rising)
+    return;
+  int sample = phy_line(phy, mdio);
+
+  if (phy->state == PHY_IDLE) {
+    if (sample) {
+      phy->ones++;
+    } else {
+      if (phy->ones >= 32) {
+        phy->state = PHY_HEADER;
+        phy->count = 1;
+        phy->shift = 0;
+      }
+      phy->ones = 0;
+    }
+    return;
+  }
+  phy->shift = phy->shift << 1 | (uint32_t)sample;
+  phy->count++;
+
+  if (phy->state == PHY_HEADER && phy->count == 14) {
+    uint32_t start = phy->shift >> 12 & 3;
+    uint32_t operation = phy->shift >> 10 & 3;
+    phy->answer = (int)(phy->shift >> 5 & 0x1F) == phy->address;
+    phy->selected = (int)(phy->shift & 0x1F);
+    if (start != 1 || (operation != 1 && operation != 2)) {
+      phy_idle(phy);
+    } else {
+      phy->state = operation == 2 ? PHY_READ : PHY_WRITE;
+      phy->data = phy->registers[phy->selected];
+    }
+  } else if (phy->state == PHY_READ) {
+    if (phy->answer) {
+      if (phy->count == 15) {
+        phy->drive = 1;
+        phy->value = 0;
+      } else if (phy->count < 32) {
+        phy->drive = 1;
+        phy->value = phy->data >> (31 - phy->count) & 1;
+      } else {
+        phy->drive = 0;
+        phy->value = 1;
+      }
+    }
+    if (phy->count == 32) {
+      phy->state = PHY_IDLE;
+      phy->ones = 0;
+    }
+  } else if (phy->state == PHY_WRITE && phy->count == 32) {
+    if ((phy->shift >> 16 & 3) == 2 && phy->answer)
+      phy->registers[phy->selected] = (uint16_t)phy->shift;
+    phy->state = PHY_IDLE;
+    phy->ones = 0;
+  }
+}
+
+static void port_control(struct port *port, uint32_t value)
+{
+  uint32_t before = port->registers[0];
+  if ((value & 2) && !(before & 2)) {
+    trace_event(TRACE_ERROR, ERROR_PORT_RESET << 28 | (uint32_t)port->number << 27 | 1u << 26);
+    if (port->build >= 0 && !record_complete(&port->records[port->build]))
+      record_fail(port, &port->records[port->build], STATUS_PORT_RESET);
+  } else if (!(value & 2) && (before & 2)) {
+    trace_event(TRACE_ERROR, ERROR_PORT_RESET << 28 | (uint32_t)port->number << 27);
+  }
+  port->registers[0] = value;
+}
+
+static uint32_t port_read(struct port *port, uint32_t offset, uint32_t *value)
+{
+  if (offset < 0x0B) {
+    *value = port->registers[offset];
+    if (offset == 0x0A)
+      *value = (*value & 0xF) | (uint32_t)phy_line(&port->phy, *value) << 4;
+    return 0;
+  }
+  switch (offset) {
+  case 0x10: *value = (uint32_t)port->committed; return 0;
+  case 0x11: *value = (uint32_t)port->crc_errors; return 0;
+  case 0x12: *value = (uint32_t)port->filtered; return 0;
+  case 0x13: *value = 0; return 0;
+  case 0x14: *value = (uint32_t)port->sent; return 0;
+  case 0x15: *value = (uint32_t)port->pauses; return 0;
+  case 0x16: {
+    uint32_t words = (port->buffer_peak + 7) / 8;
+    *value = words > 0x7FF ? 0x7FF : words;
+    return 0;
+  }
+  case 0x17: *value = (uint32_t)port->pages_bad; return 0;
+  case 0x18: *value = (uint32_t)port->row_groups_failed; return 0;
+  default:   return 2;
+  }
+}
+
+static uint32_t port_write(struct port *port, uint32_t offset, uint32_t data)
+{
+  if (offset == 0x00) {
+    port_control(port, data);
+    return 0;
+  }
+  if (offset == 0x0A) {
+    port->registers[offset] = data & 0xF;
+    phy_control(&port->phy, data & 0xF);
+    return 0;
+  }
+  if (offset < 0x0A) {
+    if (!(port->registers[0] & 1))
+      port->registers[offset] = data;
+    return 0;
+  }
+  return offset >= 0x10 && offset <= 0x18 ? 0 : 2;
+}
+
+static uint32_t register_read(uint32_t address, int64_t clock, uint32_t *value)
+{
+  *value = 0;
+  if (address >= 0x040 && address < 0x080)
+    return port_read(&ports[(address - 0x040) / 0x20], (address - 0x040) % 0x20, value);
+  if (address >= 0x200 && address < 0x380) {
+    int unit = (int)(address - 0x200) / 0x20;
+    int number = (int)((address - 0x200) % 0x20) / 2;
+    if (!counter_exists(unit, number))
+      return 2;
+    if (address & 1) {
+      *value = counter_latch;
+      return 0;
+    }
+    apply_walks(clock - COUNTER_LATENCY);
+    uint64_t count = counters[unit][number];
+    counter_latch = (uint32_t)(count >> 32 & 0xFFFF);
+    *value = (uint32_t)count;
+    return 0;
+  }
+
+  uint64_t head_now = ring_head_local;
+  uint64_t tail_now = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
+  switch (address) {
+  case 0x000: *value = 0x48595448; return 0;
+  case 0x001: *value = 0x00010300; return 0;
+  case 0x002: *value = control; return 0;
+  case 0x003: *value = domain_reset; return 0;
+  case 0x004: {
+    uint32_t status = 0x0F | (engine_idle(clock) ? 1u << 6 : 0);
+    status |= (ports[0].registers[0] & 2) ? 1u << 4 : 0;
+    status |= (ports[1].registers[0] & 2) ? 1u << 5 : 0;
+    *value = status;
+    return 0;
+  }
+  case 0x005: *value = codes_used; return 0;
+  case 0x006: *value = (uint32_t)dispatch_count; return 0;
+  case 0x007: *value = (uint32_t)sequence; return 0;
+  case 0x008: case 0x009: return 0;
+  case 0x00A: *value = (uint32_t)walk_steps; return 0;
+  case 0x00B: *value = (uint32_t)dispatch_stalls; return 0;
+  case 0x00C: *value = inject; return 0;
+  case 0x00D: *value = (uint32_t)clock; return 0;
+  case 0x080: *value = trace_control; return 0;
+  case 0x081: *value = (uint32_t)emulator.words_written; return 0;
+  case 0x082: {
+    uint64_t dropped = atomic_load(&emulator.trace_dropped);
+    *value = dropped > LOSS_MAX ? (uint32_t)LOSS_MAX : (uint32_t)dropped;
+    return 0;
+  }
+  case 0x083: *value = (uint32_t)(head_now - tail_now); return 0;
+  case 0x084: return 0;
+  default:    return 2;
+  }
+}
+
+static uint32_t register_write(uint32_t address, uint32_t data, int64_t clock)
+{
+  if (address >= 0x040 && address < 0x080)
+    return port_write(&ports[(address - 0x040) / 0x20], (address - 0x040) % 0x20, data);
+  switch (address) {
+  case 0x002: control = data; return 0;
+  case 0x003: domain_reset = data; return 0;
+  case 0x00C: inject = data; return 0;
+  case 0x080: trace_control = data; return 0;
+  case 0x084:
+    if (data & 3) {
+      apply_walks(clock - COUNTER_LATENCY);
+      send_snapshot(clock, 1);
+      if (data & 1) {
+        clear_counters();
+        cleared_since = 1;
+      }
+    }
+    return 0;
+  case 0x000: case 0x001: case 0x004: case 0x005: case 0x006: case 0x007: case 0x008:
+  case 0x009: case 0x00A: case 0x00B: case 0x00D: case 0x081: case 0x082: case 0x083:
+    return 0;
+  default:
+    return 2;
+  }
+}
+
+static int serve_mailbox(int64_t now)
+{
+  struct mailbox *mailbox = &emulator.mailbox;
+  if (atomic_load_explicit(&mailbox->state, memory_order_acquire) != MAILBOX_POSTED)
+    return 0;
+  int64_t clock = clock_of(now);
+  advance_trace(clock);
+  if (mailbox->write)
+    mailbox->status = register_write(mailbox->address, mailbox->data, clock);
+  else
+    mailbox->status = register_read(mailbox->address, clock, &mailbox->value);
+  atomic_store_explicit(&mailbox->state, MAILBOX_DONE, memory_order_release);
+  return 1;
+}
+
+/* ============================================================================
+ * Thread
+ * ========================================================================= */
+static void engine_setup(void)
+{
+  struct settings *settings = &emulator.settings;
+  build_hash();
+  clear_table();
+  for (int b = 0; b < BUCKETS; b++)
+    lock_until[b] = INT64_MIN / 4;
+  latency_ps = (int64_t)(settings->latency_us * PS_PER_US);
+  drop_state = settings->drop_seed;
+  if (settings->drop > 0)
+    drop_threshold = settings->drop >= 1 ? UINT64_MAX : (uint64_t)(settings->drop * 18446744073709551616.0);
+
+  for (int p = 0; p < 2; p++) {
+    struct port *port = &ports[p];
+    port->number = p;
+    port->fd = emulator.port_fd[p];
+    port->ppm = settings->ppm[p];
+    port->build = port->active = -1;
+    memcpy(port->registers, port_reset_values, sizeof port->registers);
+    port->registers[0x02] |= (uint32_t)p;
+    port->registers[0x03] |= (uint32_t)p << 8;
+    port->registers[0x06] |= (uint32_t)p;
+    port->registers[0x07] |= (uint32_t)p << 8;
+    port->phy.address = settings->phy_address[p];
+    phy_idle(&port->phy);
+  }
+}
+
+static void engine_sleep(void)
+{
+  struct pollfd fds[3] = {
+    {.fd = ports[0].fd, .events = POLLIN},
+    {.fd = ports[1].fd, .events = POLLIN},
+    {.fd = emulator.engine_wake, .events = POLLIN},
+  };
+  struct timespec wait = {.tv_sec = 0, .tv_nsec = 1000000};
+  atomic_store(&engine_sleeping, 1);
+  if (atomic_load(&emulator.mailbox.state) != MAILBOX_POSTED)
+    ppoll(fds, 3, &wait, NULL);
+  atomic_store(&engine_sleeping, 0);
+  uint64_t count;
+  if (fds[2].revents & POLLIN && read(emulator.engine_wake, &count, sizeof count) < 0 && errno != EAGAIN)
+    fail("engine wake: %s", strerror(errno));
+}
+
+void *engine_thread(void *argument)
+{
+  (void)argument;
+  engine_setup();
+  int64_t last_activity = 0;
+  int64_t last_apply = 0;
+
+  while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
+    int64_t now = now_ps();
+    int active = 0;
+
+    for (int p = 0; p < 2; p++) {
+      release_frames(&ports[p], now);
+      active |= ingress(&ports[p], now);
+    }
+
+    struct port *port;
+    while ((port = next_due(now)) != NULL) {
+      process(port, &port->frames[port->processed % FRAME_SLOTS]);
+      port->processed++;
+      active = 1;
+    }
+
+    int64_t clock = clock_of(now);
+    advance_trace(clock);
+    if (clock - last_apply >= 256) {
+      apply_walks(clock - COUNTER_LATENCY);
+      last_apply = clock;
+    }
+    active |= serve_mailbox(now);
+
+    int pending = 0;
+    for (int p = 0; p < 2; p++)
+      pending |= ports[p].staged || ports[p].released != ports[p].admitted;
+    if (active || pending)
+      last_activity = now;
+    else if (now - last_activity > 2000 * PS_PER_US)
+      engine_sleep();
+  }
+
+  struct timespec used;
+  clock_gettime(CLOCK_THREAD_CPUTIME_ID, &used);
+  emulator.engine_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
+  emulator.codes_used = codes_used;
+  emulator.dispatches = dispatch_count;
+  for (int p = 0; p < 2; p++)
+    emulator.port[p].buffer_peak = ports[p].buffer_peak;
+  return NULL;
+}
