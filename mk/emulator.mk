@@ -6,7 +6,7 @@ EMULATOR_DIR   := $(BUILD)/emulator
 EMULATOR_SRC   := $(sort $(wildcard software/emulator/*.c))
 EMULATOR_HDR   := $(sort $(wildcard software/emulator/*.h))
 EMULATOR_BIN   := $(EMULATOR_DIR)/hythe-emulator
-EMULATOR_FLAGS := -std=gnu11 -O2 -Wall -Wextra -pthread
+EMULATOR_FLAGS := -std=gnu11 -O2 -g -Wall -Wextra -pthread
 EMULATOR_CHECK := env PYTHONDONTWRITEBYTECODE=1 timeout 60 $(PYTHON) tools/emulator_check.py
 
 .PHONY: emulator test-emulator-model

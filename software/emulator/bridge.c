@@ -291,7 +291,7 @@ static int send_replies(int port, int64_t now)
   if (sent < 0) {
     if (errno == EAGAIN || errno == EWOULDBLOCK || errno == EINTR)
       return 0;
-    emulator.port[port].replies_failed++;
+    emulator.replies_failed[port]++;
     sent = 1;
   }
   atomic_store_explicit(&queue->head, head + (uint32_t)sent, memory_order_release);

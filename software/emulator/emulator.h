@@ -168,7 +168,6 @@ struct port_report {
   uint64_t frames;
   uint64_t bytes;
   uint64_t replies;
-  uint64_t replies_failed;
   uint64_t dropped;
   uint64_t filtered;
   uint64_t pages_bad;
@@ -181,6 +180,10 @@ struct port_report {
   uint64_t backlog_peak;
 };
 
+/* Each thread writes its own cache lines, so the fields are grouped by the
+ * thread that writes them. */
+#define LINE _Alignas(64)
+
 struct emulator {
   struct settings     settings;
   int                 port_fd[2];
@@ -188,21 +191,20 @@ struct emulator {
   int                 engine_wake;
   int64_t             start_ns;
 
-  _Atomic int         stop;
+  LINE _Atomic int    stop;
   _Atomic int         failed;
   _Atomic int64_t     first_request;
-
-  struct mailbox      mailbox;
-  struct reply_queue *replies[2];
-
-  /* Trace ring: the engine writes, the bridge reads */
   uint64_t           *ring;
-  _Atomic uint64_t    ring_head;
-  _Atomic uint64_t    ring_tail;
+  struct reply_queue *replies[2];
+  char                failure[256];
+
+  LINE struct mailbox mailbox;
+  LINE _Atomic uint64_t ring_head;
+  LINE _Atomic uint64_t ring_tail;
   _Atomic uint64_t    trace_dropped;
 
-  /* Report */
-  struct port_report  port[2];
+  /* Engine thread */
+  LINE struct port_report port[2];
   uint64_t            ring_peak;
   uint64_t            overflow_words;
   uint64_t            lost_words;
@@ -211,6 +213,10 @@ struct emulator {
   uint64_t            dispatches;
   uint64_t            codes_used;
   uint64_t            engine_stalls;
+  double              engine_cpu;
+
+  /* Bridge thread */
+  LINE uint64_t       replies_failed[2];
   uint64_t            trace_reads;
   uint64_t            trace_words_read;
   uint64_t            bridge_commands;
@@ -218,9 +224,7 @@ struct emulator {
   uint64_t            bridge_connections;
   uint64_t            responses_discarded;
   uint64_t            readout_lost;
-  double              engine_cpu;
   double              bridge_cpu;
-  char                failure[256];
 };
 
 extern struct emulator emulator;

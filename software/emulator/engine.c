@@ -66,6 +66,7 @@ struct port {
   int64_t      tx_free;
   int64_t      retire_last;
   uint64_t     received_datagrams;
+  int          readable;
 
   struct record records[2];
   int           build;
@@ -82,21 +83,27 @@ struct port {
   struct phy   phy;
 };
 
+/* The bank and refusal of the first four reads of a walk are packed into
+ * touches, four bits each; a longer walk keeps its banks in long_walks. */
 struct walk_event {
-  int64_t  dispatch;
   int64_t  end;
-  uint32_t reads;
   uint32_t lock_wait;
-  uint16_t bank_reads[BANKS];
-  uint16_t bank_conflicts[BANKS];
+  uint16_t reads;
   uint16_t conflicts;
+  uint16_t touches;
   uint8_t  lane;
   uint8_t  bank;
-  uint8_t  applied;
+  uint32_t applied;
 };
 
-#define EVENT_SLOTS  65536
-#define BOOK_SLOTS   65536
+struct long_walk {
+  uint16_t reads[BANKS];
+  uint16_t conflicts[BANKS];
+};
+
+#define TOUCHES      4
+#define EVENT_SLOTS  16384
+#define BOOK_SLOTS   16384
 
 static struct port        ports[2];
 
@@ -116,6 +123,7 @@ static int64_t            dispatch_free;
 static int64_t            drain_clock;
 
 static struct walk_event  events[EVENT_SLOTS];
+static struct long_walk   long_walks[EVENT_SLOTS];
 static uint64_t           event_head;
 static uint64_t           event_tail;
 static uint64_t           counters[UNITS][UNIT_CODES];
@@ -136,6 +144,7 @@ static uint64_t           ring_tail_seen;
 static uint64_t           lost_pending;
 
 static int64_t            latency_ps;
+static int64_t            realtime_offset;
 static uint64_t           drop_state;
 static uint64_t           drop_threshold;
 
@@ -188,12 +197,21 @@ static int64_t wire_ps(uint32_t bytes, int ppm)
 /* ============================================================================
  * Trace ring
  * ========================================================================= */
+static void ring_publish(void)
+{
+  atomic_store_explicit(&emulator.ring_head, ring_head_local, memory_order_release);
+  ring_tail_seen = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
+  if (ring_head_local - ring_tail_seen > emulator.ring_peak)
+    emulator.ring_peak = ring_head_local - ring_tail_seen;
+}
+
 static void ring_put(uint32_t kind, uint32_t payload)
 {
-  ring_tail_seen = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
   uint64_t used = ring_head_local - ring_tail_seen;
-  if (used > emulator.ring_peak)
-    emulator.ring_peak = used;
+  if (used >= RING_WORDS - 1) {
+    ring_publish();
+    used = ring_head_local - ring_tail_seen;
+  }
 
   if (lost_pending) {
     if (used >= RING_WORDS) {
@@ -217,7 +235,8 @@ static void ring_put(uint32_t kind, uint32_t payload)
   emulator.ring[ring_head_local % RING_WORDS] = (uint64_t)kind << 32 | payload;
   ring_head_local++;
   emulator.words_written++;
-  atomic_store_explicit(&emulator.ring_head, ring_head_local, memory_order_release);
+  if ((ring_head_local & 255) == 0)
+    ring_publish();
 }
 
 static int source_bit(uint32_t kind)
@@ -246,10 +265,17 @@ static void trace_event(uint32_t kind, uint32_t payload)
 /* ============================================================================
  * Counters
  * ========================================================================= */
+/* Counters are kept in 64 bits and saturate at 48 where they are read, which
+ * gives the same value as saturating at every addition. */
 static inline void add_count(uint64_t *counter, uint64_t amount)
 {
-  uint64_t sum = *counter + amount;
-  *counter = sum > COUNTER_MAX ? COUNTER_MAX : sum;
+  *counter += amount;
+}
+
+static inline uint64_t counter_read(int unit, int number)
+{
+  uint64_t value = counters[unit][number];
+  return value > COUNTER_MAX ? COUNTER_MAX : value;
 }
 
 static int chain_bin(uint32_t length)
@@ -261,7 +287,7 @@ static int chain_bin(uint32_t length)
   return length < 16 ? 6 : 7;
 }
 
-static void count_walk(const struct walk_event *event)
+static void count_walk(const struct walk_event *event, uint64_t index)
 {
   uint64_t *lane = counters[event->lane];
   uint64_t *bank = counters[LANES + event->bank];
@@ -279,11 +305,18 @@ static void count_walk(const struct walk_event *event)
     bank[CHAIN_LONGEST] = event->reads;
   add_count(&bank[LOCK_WAITS], event->lock_wait);
 
+  if (event->reads < TOUCHES) {
+    uint32_t touches = event->touches;
+    for (uint32_t read = 0; read <= event->reads; read++, touches >>= 4) {
+      counters[LANES + (touches & 7)][READS_SERVED]++;
+      counters[LANES + (touches & 7)][CONFLICTS] += touches >> 3 & 1;
+    }
+    return;
+  }
+  const struct long_walk *walk = &long_walks[index % EVENT_SLOTS];
   for (int b = 0; b < BANKS; b++) {
-    if (event->bank_reads[b])
-      add_count(&counters[LANES + b][READS_SERVED], event->bank_reads[b]);
-    if (event->bank_conflicts[b])
-      add_count(&counters[LANES + b][CONFLICTS], event->bank_conflicts[b]);
+    add_count(&counters[LANES + b][READS_SERVED], walk->reads[b]);
+    add_count(&counters[LANES + b][CONFLICTS], walk->conflicts[b]);
   }
 }
 
@@ -294,10 +327,10 @@ static void apply_walks(int64_t clock)
 {
   for (uint64_t index = event_head; index < event_tail; index++) {
     struct walk_event *event = &events[index % EVENT_SLOTS];
-    if (event->dispatch + 2 > clock)
+    if (event->end - 2 - 3 * (int64_t)event->reads > clock)
       break;
     if (!event->applied && event->end <= clock) {
-      count_walk(event);
+      count_walk(event, index);
       event->applied = 1;
     }
     if (event->applied && index == event_head)
@@ -331,7 +364,7 @@ static void send_snapshot(int64_t clock, int requested)
     int count = unit < LANES ? LANE_COUNTERS : BANK_COUNTERS;
     for (int number = 0; number < count; number++) {
       uint32_t code = (uint32_t)(UNIT_CODES * unit + number);
-      uint64_t value = counters[unit][number];
+      uint64_t value = counter_read(unit, number);
       ring_put(TRACE_COUNT_LOW, code << 24 | (uint32_t)(value & 0xFFFFFF));
       ring_put(TRACE_COUNT_HIGH, code << 24 | (uint32_t)(value >> 24 & 0xFFFFFF));
     }
@@ -575,7 +608,8 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
       fail("walk queue full at clock %lld", (long long)clock);
       return clock;
     }
-    memset(event, 0, sizeof *event);
+    event->lock_wait = 0;
+    event->applied = 0;
 
     if (lock_until[bucket] + 1 >= clock) {
       int64_t free_at = lock_until[bucket] + 2;
@@ -588,17 +622,32 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     int outcome = -1;
     uint32_t code = 0;
     uint32_t reads = 0;
-    event->conflicts = (uint16_t)book_read(clock + 1, (int)(bucket % BANKS));
-    event->bank_conflicts[bucket % BANKS] += event->conflicts;
-    event->bank_reads[bucket % BANKS]++;
+    uint32_t head_bank = bucket % BANKS;
+    uint32_t refused = (uint32_t)book_read(clock + 1, (int)head_bank);
+    uint32_t conflicts = refused;
+    uint32_t touches = head_bank | refused << 3;
+    struct long_walk *walk = NULL;
     int pointer = head[bucket];
     while (pointer >= 0) {
       reads++;
-      int bank = pointer % BANKS;
-      int refused = book_read(clock + 1 + 3 * (int64_t)reads, bank);
-      event->bank_reads[bank]++;
-      event->bank_conflicts[bank] += (uint16_t)refused;
-      event->conflicts += (uint16_t)refused;
+      uint32_t bank = (uint32_t)pointer % BANKS;
+      refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)reads, (int)bank);
+      conflicts += refused;
+      if (reads < TOUCHES) {
+        touches |= (bank | refused << 3) << (4 * reads);
+      } else {
+        if (!walk) {
+          walk = &long_walks[event_tail % EVENT_SLOTS];
+          memset(walk, 0, sizeof *walk);
+          for (uint32_t read = 0; read < TOUCHES; read++) {
+            uint32_t touch = touches >> (4 * read);
+            walk->reads[touch & 7]++;
+            walk->conflicts[touch & 7] += touch >> 3 & 1;
+          }
+        }
+        walk->reads[bank]++;
+        walk->conflicts[bank] += (uint16_t)refused;
+      }
       if (entry_value[pointer] == value) {
         outcome = OUTCOME_FOUND;
         code = (uint32_t)pointer;
@@ -630,11 +679,12 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
       ring_put(TRACE_INSERT, (uint32_t)outcome << 29 | (uint32_t)port->number << 28
                              | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0));
 
-    event->dispatch = clock;
     event->end = clock + 2 + 3 * (int64_t)reads;
-    event->reads = reads;
+    event->reads = (uint16_t)reads;
+    event->conflicts = (uint16_t)conflicts;
+    event->touches = (uint16_t)touches;
     event->lane = (uint8_t)(sequence % LANES);
-    event->bank = (uint8_t)(bucket % BANKS);
+    event->bank = (uint8_t)head_bank;
     event_tail++;
     sequence++;
 
@@ -701,15 +751,19 @@ static int64_t data_page(struct port *port, const uint8_t *payload, int64_t read
     status = record ? record->status : STATUS_NO_REMAP;
     memcpy(codes, locals, 2 * count);
   } else {
+    /* The remap is read once a code, so the loop works on big-endian words
+     * and byte swaps only the local code. */
     uint32_t size = record->dict_size;
     for (uint32_t i = 0; i < count; i++) {
-      uint32_t local = get16(locals + 2 * i);
-      uint32_t code = CODE_NONE;
+      uint16_t word;
+      memcpy(&word, locals + 2 * i, 2);
+      uint32_t local = __builtin_bswap16(word);
+      uint16_t code = 0xFFFF;
       if (local < size)
-        code = record->remap[local];
+        code = __builtin_bswap16(record->remap[local]);
       else
         info++;
-      put16(codes + 2 * i, code);
+      memcpy(codes + 2 * i, &code, 2);
     }
     status = info ? STATUS_OUT_OF_RANGE : STATUS_OK;
   }
@@ -794,6 +848,21 @@ static int enabled(const struct port *port)
   return (port->registers[0] & 3) == 1;
 }
 
+/* The kernel's receive time of a datagram, on the emulator's time base. */
+static int64_t arrival_ps(struct msghdr *message, int64_t now)
+{
+  for (struct cmsghdr *item = CMSG_FIRSTHDR(message); item; item = CMSG_NXTHDR(message, item)) {
+    if (item->cmsg_level == SOL_SOCKET && item->cmsg_type == SCM_TIMESTAMPNS) {
+      struct timespec stamp;
+      memcpy(&stamp, CMSG_DATA(item), sizeof stamp);
+      int64_t ns = (int64_t)stamp.tv_sec * 1000000000 + stamp.tv_nsec - realtime_offset;
+      int64_t ps = (ns - emulator.start_ns) * 1000;
+      return ps < now ? ps : now;
+    }
+  }
+  return now;
+}
+
 /* Takes datagrams off the socket while the wire is free and the receive
  * buffer has room; the rest stay in the socket. */
 static int ingress(struct port *port, int64_t now)
@@ -804,22 +873,30 @@ static int ingress(struct port *port, int64_t now)
   for (;;) {
     struct frame *frame = &port->frames[port->admitted % FRAME_SLOTS];
     if (!port->staged) {
-      ssize_t length = recv(port->fd, frame->payload, DATAGRAM_MAX, MSG_DONTWAIT | MSG_TRUNC);
+      if (!port->readable)
+        break;
+      struct iovec vector = {.iov_base = frame->payload, .iov_len = DATAGRAM_MAX};
+      char control_data[CMSG_SPACE(sizeof(struct timespec))];
+      struct msghdr message = {.msg_iov = &vector, .msg_iovlen = 1,
+                               .msg_control = control_data, .msg_controllen = sizeof control_data};
+      ssize_t length = recvmsg(port->fd, &message, MSG_DONTWAIT | MSG_TRUNC);
       if (length < 0) {
         if (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR)
           fail("port %d receive: %s", port->number, strerror(errno));
+        port->readable = 0;
         break;
       }
       moved = 1;
+      int64_t arrival = arrival_ps(&message, now);
       int64_t expected = -1;
-      atomic_compare_exchange_strong(&emulator.first_request, &expected, now);
+      atomic_compare_exchange_strong(&emulator.first_request, &expected, arrival);
       if (!enabled(port)) {
         report->ignored++;
         continue;
       }
       frame->length = (uint32_t)length;
       port->staged = 1;
-      port->staged_at = now;
+      port->staged_at = arrival;
       if (port->blocked || (++port->received_datagrams & 31) == 0)
         sample_backlog(port);
     }
@@ -1061,7 +1138,7 @@ static uint32_t register_read(uint32_t address, int64_t clock, uint32_t *value)
       return 0;
     }
     apply_walks(clock - COUNTER_LATENCY);
-    uint64_t count = counters[unit][number];
+    uint64_t count = counter_read(unit, number);
     counter_latch = (uint32_t)(count >> 32 & 0xFFFF);
     *value = (uint32_t)count;
     return 0;
@@ -1140,6 +1217,7 @@ static int serve_mailbox(int64_t now)
     mailbox->status = register_write(mailbox->address, mailbox->data, clock);
   else
     mailbox->status = register_read(mailbox->address, clock, &mailbox->value);
+  ring_publish();
   atomic_store_explicit(&mailbox->state, MAILBOX_DONE, memory_order_release);
   return 1;
 }
@@ -1155,6 +1233,10 @@ static void engine_setup(void)
   for (int b = 0; b < BUCKETS; b++)
     lock_until[b] = INT64_MIN / 4;
   latency_ps = (int64_t)(settings->latency_us * PS_PER_US);
+  struct timespec real, monotonic;
+  clock_gettime(CLOCK_REALTIME, &real);
+  clock_gettime(CLOCK_MONOTONIC, &monotonic);
+  realtime_offset = ((int64_t)real.tv_sec - monotonic.tv_sec) * 1000000000 + real.tv_nsec - monotonic.tv_nsec;
   drop_state = settings->drop_seed;
   if (settings->drop > 0)
     drop_threshold = settings->drop >= 1 ? UINT64_MAX : (uint64_t)(settings->drop * 18446744073709551616.0);
@@ -1171,6 +1253,9 @@ static void engine_setup(void)
     port->registers[0x06] |= (uint32_t)p;
     port->registers[0x07] |= (uint32_t)p << 8;
     port->phy.address = settings->phy_address[p];
+    int on = 1;
+    if (setsockopt(port->fd, SOL_SOCKET, SO_TIMESTAMPNS, &on, sizeof on) < 0)
+      fail("port %d receive stamps: %s", p, strerror(errno));
     phy_idle(&port->phy);
   }
 }
@@ -1203,6 +1288,17 @@ void *engine_thread(void *argument)
     int64_t now = now_ps();
     int active = 0;
 
+    /* One readiness poll for the ports with no datagram in hand, so that a
+     * frame is dispatched only after every earlier arrival has been seen. */
+    struct pollfd fds[2];
+    int watched = 0;
+    for (int p = 0; p < 2; p++)
+      if (!ports[p].staged)
+        fds[watched++] = (struct pollfd){.fd = ports[p].fd, .events = POLLIN};
+    if (watched && poll(fds, (nfds_t)watched, 0) > 0)
+      for (int w = 0; w < watched; w++)
+        ports[fds[w].fd == ports[1].fd].readable = (fds[w].revents & POLLIN) != 0;
+
     for (int p = 0; p < 2; p++) {
       release_frames(&ports[p], now);
       active |= ingress(&ports[p], now);
@@ -1217,6 +1313,8 @@ void *engine_thread(void *argument)
 
     int64_t clock = clock_of(now);
     advance_trace(clock);
+    if (ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
+      ring_publish();
     if (clock - last_apply >= 256) {
       apply_walks(clock - COUNTER_LATENCY);
       last_apply = clock;

@@ -246,7 +246,7 @@ static int write_report(const char *result, double wall)
             p, span > 0 ? (double)port->wire_sum / (double)span : 0.0,
             seconds(port->first_start), seconds(port->last_end),
             (unsigned long long)port->frames, (unsigned long long)port->bytes,
-            (unsigned long long)port->replies, (unsigned long long)port->replies_failed,
+            (unsigned long long)port->replies, (unsigned long long)emulator.replies_failed[p],
             (unsigned long long)port->dropped, (unsigned long long)port->filtered,
             (unsigned long long)port->pages_bad, (unsigned long long)port->ignored,
             (unsigned long long)port->pauses, (unsigned long long)port->buffer_peak,
