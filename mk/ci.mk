@@ -5,7 +5,8 @@
 CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-check \
              test-model cases-check
 CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short tb-faults \
-             synth mutants test-software virtual-ci test-virtual-frames
+             synth mutants test-software virtual-ci test-virtual-frames \
+             test-emulator-model
 CI_IMAGE  := pack
 CI_JOBS   ?= 6
 

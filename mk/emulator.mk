@@ -37,3 +37,39 @@ test-emulator-model: $(EMULATOR_BIN)
 	  && grep -q '^FAIL port .* 1 codes differ' $(EMULATOR_DIR)/model-selfcheck.log \
 	  && ! grep -q 'PASS' $(EMULATOR_DIR)/model-selfcheck.log || exit 1; \
 	echo "test-emulator-model: passed in $$(( $$(date +%s) - start )) s"
+
+# =============================================================================
+# Interactive board
+# =============================================================================
+# LINE_RATE_OPTIONS passes further serve options, for example --drop 0.001
+# --bridge-reset-after 0.5 for a run with lost pages.
+LINE_RATE_OPTIONS ?=
+
+.PHONY: line-rate-board
+
+line-rate-board: $(EMULATOR_BIN)
+	@test -n "$(BOARD)" || { echo "line-rate-board: give the board file as BOARD=FILE"; exit 2; }
+	$(PYTHON) tools/virtual_board.py serve --line-rate --board $(BOARD) --ppm0 $(PPM0) \
+	  --ppm1 $(PPM1) --dump $(EMULATOR_DIR)/board $(LINE_RATE_OPTIONS)
+
+# =============================================================================
+# Host end to end, outside CI
+# =============================================================================
+# The host of this checkout runs a short column twice against the emulator,
+# so the second run must clear the table of the first by its start sequence.
+LINE_RATE_CI := $(EMULATOR_DIR)/ci
+
+.PHONY: line-rate-ci
+
+line-rate-ci: $(EMULATOR_BIN) software-install
+	rm -rf $(LINE_RATE_CI) && mkdir -p $(LINE_RATE_CI)
+	$(PYTHON) tools/virtual_board.py board-file --out $(LINE_RATE_CI)/board.json
+	$(VENV)/bin/python tools/gen_columns.py short --out $(LINE_RATE_CI)/column.parquet
+	@start=$$(date +%s); \
+	$(PYTHON) tools/virtual_board.py serve --line-rate --board $(LINE_RATE_CI)/board.json \
+	  --dump $(LINE_RATE_CI)/board --limit 300 \
+	  --then '$(HYTHE) bringup --board $(LINE_RATE_CI)/board.json' \
+	  --then '$(HYTHE) run $(LINE_RATE_CI)/column.parquet --board $(LINE_RATE_CI)/board.json --timeout 10 --out $(LINE_RATE_CI)/run1' \
+	  --then '$(HYTHE) run $(LINE_RATE_CI)/column.parquet --board $(LINE_RATE_CI)/board.json --timeout 10 --out $(LINE_RATE_CI)/run2' \
+	&& $(PYTHON) tools/virtual_board.py check-runs $(LINE_RATE_CI)/run1 $(LINE_RATE_CI)/run2 \
+	&& echo "line-rate-ci: passed in $$(( $$(date +%s) - start )) s"

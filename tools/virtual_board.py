@@ -21,6 +21,9 @@ import run_case  # noqa: E402
 ROOT = run_case.ROOT
 DUMP = ROOT / "build" / "virtual" / "board"
 READY_LINE = "virtual board: sockets open"
+LINE_RATE_READY = "line-rate board: sockets open"
+EMULATOR = ROOT / "build" / "emulator" / "hythe-emulator"
+LINE_RATE_DUMP = ROOT / "build" / "emulator" / "board"
 READY_WAIT = 600          # s from the start of the model to open sockets
 STOP_WAIT = 60            # s from SIGTERM to the end of the model
 ERROR_ECHO = 40           # testbench error lines copied to the console
@@ -87,6 +90,33 @@ def load_board(path):
                      f"+vb_local{number}={endpoint(port, 'local', number)}",
                      f"+vb_host{number}={endpoint(port, 'host', number)}"]
     return plusargs, socket_path
+
+
+def line_rate_arguments(path):
+    """Emulator arguments for one board file."""
+    try:
+        board = json.loads(Path(path).read_text())
+    except (OSError, json.JSONDecodeError) as error:
+        raise BoardError(f"cannot read {path}: {error}")
+    bridge = board.get("bridge", "")
+    if not isinstance(bridge, str) or not bridge.startswith("unix:"):
+        raise BoardError(f"bridge {bridge!r} is not unix:PATH")
+    socket_path = Path(bridge[5:]).resolve()
+    ports = board.get("ports")
+    if not isinstance(ports, list) or len(ports) != 2:
+        raise BoardError("ports must list two port objects")
+    arguments = ["--bridge", f"unix:{socket_path}"]
+    for number, port in enumerate(ports):
+        for key in ("send_to", "listen_on"):
+            if key not in port:
+                raise BoardError(f"port {number} needs {key} on the loopback interface")
+        send_to = loopback(port["send_to"], f"port {number} send_to")
+        listen_on = loopback(port["listen_on"], f"port {number} listen_on")
+        phy = port.get("phy_address", number + 1)
+        if not isinstance(phy, int) or not 0 <= phy <= 31:
+            raise BoardError(f"port {number} phy_address {phy!r} is not 0 to 31")
+        arguments += [f"--port{number}", f"{send_to},{listen_on}", f"--phy{number}", str(phy)]
+    return arguments, socket_path
 
 
 def free_udp_ports(count):
@@ -169,6 +199,121 @@ class Model:
         return self.process.returncode
 
 
+class LineRateBoard:
+    """The emulator process, with the interface of Model."""
+
+    def __init__(self, arguments, dump):
+        self.dump = dump
+        self.report = dump / "line_rate_board.json"
+        self.ready = threading.Event()
+        self.log = open(dump / "emulator.log", "w")
+        self.process = subprocess.Popen([str(EMULATOR), *arguments, "--report", str(self.report)],
+                                        stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                        text=True, bufsize=1)
+        self.reader = threading.Thread(target=self.read_output, daemon=True)
+        self.reader.start()
+
+    def read_output(self):
+        for line in self.process.stdout:
+            self.log.write(line)
+            self.log.flush()
+            if line.startswith(LINE_RATE_READY):
+                self.ready.set()
+            print(line.rstrip(), flush=True)
+
+    def running(self):
+        return self.process.poll() is None
+
+    def stop(self):
+        if self.running():
+            self.process.send_signal(signal.SIGTERM)
+            try:
+                self.process.wait(STOP_WAIT)
+            except subprocess.TimeoutExpired:
+                print(f"line-rate board: no stop within {STOP_WAIT} s, killed", flush=True)
+                self.process.kill()
+                self.process.wait()
+        self.reader.join(10)
+        self.log.close()
+        return self.process.returncode
+
+    def faults(self, status):
+        try:
+            report = json.loads(self.report.read_text())
+        except (OSError, json.JSONDecodeError) as error:
+            return None, [f"the emulator wrote no readable report ({error})"]
+        faults = []
+        if status == 3:
+            faults.append("the emulator reached its time limit")
+        elif status != 0:
+            faults.append(f"the emulator exited with status {status}")
+        return report, faults
+
+
+def serve_line_rate(args, board_path, stopping):
+    if not EMULATOR.exists():
+        raise BoardError(f"no emulator at {EMULATOR}, run make emulator")
+    arguments, socket_path = line_rate_arguments(board_path)
+    if len(str(socket_path)) > 107:
+        raise BoardError(f"socket path {socket_path} is longer than 107 bytes")
+    arguments += ["--ppm0", str(args.ppm0), "--ppm1", str(args.ppm1),
+                  "--latency-us", str(args.latency_us), "--drop", str(args.drop),
+                  "--drop-seed", str(args.drop_seed), "--limit", str(args.limit)]
+    if args.bridge_reset_after is not None:
+        arguments += ["--bridge-reset-after", str(args.bridge_reset_after)]
+    dump = Path(args.dump if args.dump != str(DUMP) else LINE_RATE_DUMP).resolve()
+    dump.mkdir(parents=True, exist_ok=True)
+
+    board = LineRateBoard(arguments, dump)
+    started = time.time()
+    while not board.ready.wait(0.2):
+        if not board.running() or stopping.is_set() or time.time() - started > READY_WAIT:
+            board.stop()
+            print(f"line_rate_board: FAIL: the emulator did not open its sockets, see "
+                  f"{dump / 'emulator.log'}")
+            return 1
+    print(f"line-rate board ready, bridge unix:{socket_path}", flush=True)
+
+    status = run_steps(args, board_path, board, stopping, started)
+    lost = not board.running()
+    exit_status = board.stop()
+    report, faults = board.faults(exit_status)
+    if lost and exit_status == 0:
+        faults.insert(0, "the emulator ended by itself")
+    if report:
+        ports = report["ports"]
+        print(f"line-rate board: {report['resources']['wall_seconds']:.1f} s, frames "
+              f"{ports[0]['frames']} and {ports[1]['frames']}, wire busy "
+              f"{ports[0]['wire_busy_fraction']:.3f} and {ports[1]['wire_busy_fraction']:.3f}, "
+              f"{report['trace']['overflow_words']} OVERFLOW words, report {board.report}",
+              flush=True)
+    for fault in faults:
+        print(f"line_rate_board: FAIL: {fault}, see {dump / 'emulator.log'}")
+    if faults:
+        return status or 1
+    return status
+
+
+def run_steps(args, board_path, board, stopping, started):
+    status = 0
+    environment = dict(os.environ, HYTHE_BOARD=str(Path(board_path).resolve()))
+    for number, command in enumerate(args.then, 1):
+        step_start = time.time()
+        print(f"virtual board: step {number}: {command}", flush=True)
+        status = subprocess.run(command, shell=True, env=environment).returncode
+        print(f"virtual board: step {number} exit {status} after {time.time() - step_start:.1f} s",
+              flush=True)
+        if status != 0 or stopping.is_set() or not board.running():
+            status = status or 1
+            break
+    if not args.then:
+        while not stopping.is_set() and board.running():
+            if args.seconds and time.time() - started > args.seconds:
+                break
+            time.sleep(0.2)
+    return status
+
+
 def summary_faults(dump):
     path = dump / "virtual_board.json"
     try:
@@ -198,6 +343,8 @@ def serve(args):
     for number, ppm in enumerate((args.ppm0, args.ppm1)):
         if abs(ppm) > PPM_LIMIT:
             raise BoardError(f"PPM{number} {ppm} is beyond {PPM_LIMIT}")
+    if args.line_rate:
+        return serve_line_rate(args, board_path, stopping)
     plusargs, socket_path = load_board(board_path)
     if len(str(socket_path)) > 107:
         raise BoardError(f"socket path {socket_path} is longer than 107 bytes")
@@ -219,23 +366,7 @@ def serve(args):
     print(f"virtual board ready after {time.time() - started:.1f} s, bridge unix:{socket_path}",
           flush=True)
 
-    status = 0
-    environment = dict(os.environ, HYTHE_BOARD=str(Path(board_path).resolve()))
-    for number, command in enumerate(args.then, 1):
-        step_start = time.time()
-        print(f"virtual board: step {number}: {command}", flush=True)
-        status = subprocess.run(command, shell=True, env=environment).returncode
-        print(f"virtual board: step {number} exit {status} after {time.time() - step_start:.1f} s",
-              flush=True)
-        if status != 0 or stopping.is_set() or not model.running():
-            status = status or 1
-            break
-    if not args.then:
-        while not stopping.is_set() and model.running():
-            if args.seconds and time.time() - started > args.seconds:
-                break
-            time.sleep(0.2)
-
+    status = run_steps(args, board_path, model, stopping, started)
     lost = not model.running()
     model.stop()
     summary, faults = summary_faults(dump)
@@ -307,6 +438,18 @@ def main():
     serve_parser.add_argument("--seconds", type=float, default=0.0, help="stop after this wall time")
     serve_parser.add_argument("--dump", default=str(DUMP), help="folder of the model's files")
     serve_parser.add_argument("--poll", type=int, default=10, help="socket poll interval, bridge clocks")
+    serve_parser.add_argument("--line-rate", action="store_true",
+                              help="serve the line-rate board emulator instead of the model")
+    serve_parser.add_argument("--latency-us", type=float, default=10.0,
+                              help="line-rate board: reply latency after ingress")
+    serve_parser.add_argument("--drop", type=float, default=0.0,
+                              help="line-rate board: fraction of requests dropped as bad FCS")
+    serve_parser.add_argument("--drop-seed", type=int, default=1)
+    serve_parser.add_argument("--bridge-reset-after", type=float,
+                              help="line-rate board: one bridge reset this long after the "
+                                   "first request, s")
+    serve_parser.add_argument("--limit", type=float, default=600.0,
+                              help="line-rate board: time limit, s")
     serve_parser.add_argument("--then", action="append", default=[],
                               help="shell command run once the board is ready; the board stops "
                                    "after the last one or the first that fails")
