@@ -469,8 +469,206 @@ and a bring-up about 30 s. A row group whose values share one bucket can
 keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` of
 that order for such a column.
 
-9 Not Run in This Release
-=========================
+9 Line-Rate Board Emulator
+==========================
+
+9.1 Design
+----------
+
+The line-rate board emulator (``hythe-emulator``) is a C program that
+presents the virtual board's two transports on the loopback interface with
+the device's outward behaviour at the device's rates, but without its lanes
+and clock-level timing. Each port is a UDP socket bound to ``send_to`` of the
+board file that replies to ``listen_on``, and the bridge is a Unix-domain
+stream socket at the ``bridge`` path that serves one client at a time. The
+datagrams carry the UDP payloads of External Interface, section 3, and the
+bridge carries the command and response words of section 4.1.
+
+Two threads share the work. The engine thread takes requests off the
+sockets, dispatches them, keeps the table, records, counters and registers,
+and writes the trace ring. The bridge thread performs the bridge commands,
+reads the ring for TRACE_READ and sends every reply at its time. Register
+commands pass from the bridge thread to the engine thread one at a time, so
+every register has one owner. Both threads poll without sleeping while
+traffic flows, and sleep in 1 ms steps after 2 ms without any.
+
+The emulator's core clock is 50 MHz of wall time from its start. Frame times
+are kept in picoseconds, and requests are dispatched in core clocks.
+
+9.2 Running
+-----------
+
+The emulator is built into the build folder by ``make emulator`` and is not
+installed with the package. It is started from a board file by the command
+below, which prints ``line-rate board ready`` once its sockets are open and
+runs until SIGINT or SIGTERM.
+
+.. code-block:: sh
+
+   make line-rate-board BOARD=board.json
+
+The target runs ``tools/virtual_board.py serve --line-rate``, which takes the
+same board files as the virtual board, any PHY address from 0 to 31, and the
+same ``--then`` steps. ``PPM0`` and ``PPM1`` select the receive clock offsets,
+and ``LINE_RATE_OPTIONS`` passes the further options below. The report is
+written to ``build/emulator/board/line_rate_board.json``.
+
+The options of the emulator itself are listed below.
+
+=======================================  ====================================================
+Option                                   Meaning
+=======================================  ====================================================
+``--bridge unix:PATH``                   bridge socket
+``--port0 BIND:PORT,REPLY:PORT``         port 0 socket address and reply address, loopback
+``--port1 BIND:PORT,REPLY:PORT``         the same for port 1
+``--report FILE``                        report written at the end (section 9.5)
+``--ppm0 N``, ``--ppm1 N``               receive clock offset, -200 to 200, default 0
+``--latency-us US``                      reply latency after ingress, default 10
+``--drop F``, ``--drop-seed N``          fraction of requests dropped as bad FCS, and the
+                                         seed of their choice
+``--bridge-reset-after S``               one bridge reset S seconds after the first request
+``--limit S``                            time limit, default 600
+``--phy0 N``, ``--phy1 N``               MDIO address of each port's PHY, default 1 and 2
+=======================================  ====================================================
+
+The emulator exits with status 0 when it is stopped by a signal, 3 at its
+time limit, 2 on bad usage and 1 on an internal error. Its sockets are
+refused on any address outside 127.0.0.0/8.
+
+9.3 Ports, dispatch and replies
+-------------------------------
+
+The rules below give the emulator's timing. The wire time of a frame of P
+bytes of UDP payload is (max(64, P + 46) + 20) x 8 ns, divided by
+1 + ppm x 10^-6 on receive.
+
+=====================  ==========================================================================
+Stage                  Rule
+=====================  ==========================================================================
+ingress                A datagram is taken off the socket when the port's wire is free and the
+                       receive buffer has room for its frame. Its ingress starts at the latest
+                       of the kernel's receive time, the end of the previous frame and the
+                       release that made room, and ends one wire time later.
+receive buffer         8,459 byte times (5.5 full frames). A frame leaves it when its last value
+                       is dispatched, when a data page has been translated at two codes a core
+                       clock, or at its ingress end for any other page. A datagram that does
+                       not fit waits with the rest left in the socket, and each such wait
+                       counts one in PAUSE_SENT.
+dispatch               Requests are taken in the order of the core clock in which their ingress
+                       ends, port 0 first in one clock. A fragment starts at the later of that
+                       clock and the end of the previous fragment, and dispatches one value a
+                       clock. A column reset waits for every value to retire and holds dispatch
+                       for 1,024 clocks.
+bucket lock            A value whose bucket is held by an earlier value is dispatched two clocks
+                       after the release, which is one clock after the walk end for a found or
+                       failed value and three clocks after it for an inserted one.
+walk                   The head is read one clock after dispatch and entry k is read 3k clocks
+                       later. The walk ends 2 + 3 x reads clocks after dispatch.
+reply                  A reply starts on the transmit wire at the later of ingress end plus the
+                       latency and the end of the previous reply of its port, and its datagram
+                       is sent when its wire time at 125 MHz ends.
+bridge                 A command is performed when its words arrive. Its response is sent 125 us
+                       later, and never sooner than 12.5 ns a word after the previous response.
+=====================  ==========================================================================
+
+Global codes, records, remap, translation and every status follow the
+reference model in dispatch order. Data pages and bad pages are applied in
+the same order as the fragments of both ports, so a column reset reaches a
+data page of the other port exactly as its ingress order gives.
+
+9.4 Registers, trace and counters
+---------------------------------
+
+The registers of External Interface, section 4.2, answer as the device's,
+with VERSION 0x00010300 and the port registers of section 4.3. MDIO_CONTROL
+drives a clause 22 PHY on each port, whose 32 registers read zero after
+start. Setting a port's CONTROL reset bit fails an incomplete build record
+with PORT_RESET, and setting and clearing it write the two port reset ERROR
+words. ECC_CORRECTED,
+ECC_UNCORRECTABLE and FRAMES_OVERFLOW read zero. DOMAIN_RESET and INJECT hold
+what is written and have no effect. DISPATCH_STALLS counts the clocks of
+bucket lock waits, and FIFO_PEAK gives the peak receive buffer fill in 8-byte
+words.
+
+Trace words follow External Interface, section 5. The ring holds 512K words,
+and its losses are counted into OVERFLOW words as the device counts them. A
+TIMESTAMP is written at every multiple of the timestamp period, and a
+periodic snapshot at every multiple of the snapshot period, both ahead of the
+words of later clocks. A snapshot is written whole in its clock, so a
+snapshot is never cut, and a period that falls within 300 clocks of the last
+snapshot counts as skipped.
+
+Every counter event of a walk is applied at its walk end, and a counter read
+or snapshot in clock k holds the walks that ended by clock k - 5. The bank
+chain counters therefore equal the model's once the engine is idle, and a
+snapshot in mid-traffic sees walks end out of dispatch order. The lane
+counters and the timing counters are the emulator's own, by the rules below.
+
+=============  ==================================================================================
+Counter        Rule
+=============  ==================================================================================
+lane           The value of sequence number n is walked by lane n mod 4, counting values from
+               the emulator's start.
+CONFLICTS      Each head or entry read that falls in the clock and bank of a read of an earlier
+               value counts one for its lane and its bank. The read is not delayed.
+READS_SERVED   Every head and entry read counts one for the bank that holds it.
+LOCK_WAITS     The clocks from a value's dispatch request to its dispatch after a bucket lock
+               count for the bank of its bucket.
+=============  ==================================================================================
+
+Note that the lane CONFLICTS add up to the bank CONFLICTS, and READS_SERVED
+of the eight banks adds up to the walks and CHAIN_READS together.
+
+9.5 Report
+----------
+
+The report is one JSON object. Its main keys are listed below.
+
+=============================  ==============================================================
+Key                            Contents
+=============================  ==============================================================
+result                         ``stopped``, ``time limit`` or ``internal error``
+ports                          for each port the wire busy fraction from the start of its
+                               first ingress to the end of its last, frames, UDP payload
+                               bytes, replies, requests dropped, filtered and bad, PAUSE
+                               events, peak receive buffer fill and peak socket backlog in
+                               bytes of kernel receive memory
+trace                          ring peak fill, OVERFLOW words, lost words, words written,
+                               TRACE_READ responses, words read and words lost in the readout
+bridge                         commands, resets, connections and discarded responses
+engine                         codes used, values dispatched and dispatches
+resources                      wall, user and system seconds, each thread's CPU seconds and
+                               the peak resident memory in kilobytes
+=============================  ==============================================================
+
+9.6 Faults
+----------
+
+``--drop`` drops each request with the given probability as a frame with a
+bad FCS. No reply is sent, FRAMES_CRC_ERROR counts it and an ERROR word
+(frame dropped, reason 0) is written. ``--bridge-reset-after`` resets the
+bridge once. Every response not yet begun on the socket is discarded with
+the command bytes not yet parsed, and its trace words are counted into
+an OVERFLOW word that leads the next TRACE_READ. A response cut part way is
+counted as read, as the device counts it.
+
+9.7 Limits
+----------
+
+The emulator does not model the lanes, the walk contexts, the retirement
+queue, the bank arbiter, ECC errors, WALK_LIMIT, the port addresses, the
+Ethernet framing, the receive clock watchdog, domain resets other than the
+bridge, PAUSE frames on the wire or the 16-word inbound bridge queue. Its
+replies do not wait for the walks of their values. The values it reports for
+the lanes and for CONFLICTS, READS_SERVED and LOCK_WAITS follow the rules of
+section 9.4 and are not the device's.
+
+The emulator does not carry both ports at line rate on the 2.0 GHz cores of
+these machines. Its measured rates are recorded in the run record of the
+emulator's rate runs.
+
+10 Not Run in This Release
+==========================
 
 The host software has run only against the virtual board. Line-rate sending
 and trace draining on a real board, a real NIC with its PAUSE handling, and
