@@ -73,3 +73,30 @@ line-rate-ci: $(EMULATOR_BIN) software-install
 	  --then '$(HYTHE) run $(LINE_RATE_CI)/column.parquet --board $(LINE_RATE_CI)/board.json --timeout 10 --out $(LINE_RATE_CI)/run2' \
 	&& $(PYTHON) tools/virtual_board.py check-runs $(LINE_RATE_CI)/run1 $(LINE_RATE_CI)/run2 \
 	&& echo "line-rate-ci: passed in $$(( $$(date +%s) - start )) s"
+
+# =============================================================================
+# Rate run, outside CI
+# =============================================================================
+# RATE_WINDOW 0 paces each port open loop at line rate plus 100 ppm, and any
+# other value keeps that many pages a port without a reply.
+EMULATOR_RATE := $(EMULATOR_DIR)/emulator_rate
+RATE_DIR      := $(EMULATOR_DIR)/rate
+RATE_STREAM   ?= mixed
+RATE_WINDOW   ?= 0
+RATE_SECONDS  ?= 2
+
+.PHONY: emulator-rate
+
+$(EMULATOR_RATE): tools/emulator_rate.c mk/emulator.mk
+	mkdir -p $(EMULATOR_DIR)
+	$(CC) -std=gnu11 -O2 -Wall -Wextra -o $@ $<
+
+emulator-rate: $(EMULATOR_BIN) $(EMULATOR_RATE)
+	rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
+	$(PYTHON) tools/virtual_board.py board-file --out $(RATE_DIR)/board.json
+	$(PYTHON) tools/virtual_board.py serve --line-rate --board $(RATE_DIR)/board.json \
+	  --dump $(RATE_DIR) --limit 60 \
+	  --then "$(EMULATOR_RATE) $(RATE_STREAM) $(RATE_SECONDS) $(RATE_WINDOW) $$($(PYTHON) -c \
+	    'import json, sys; b = json.load(open(sys.argv[1])); \
+	     print(b["bridge"][5:], *(p["send_to"] + "," + p["listen_on"] for p in b["ports"]))' \
+	    $(RATE_DIR)/board.json) 1"
