@@ -50,6 +50,10 @@ extern _Atomic int engine_sleeping;
 /* ============================================================================
  * Register commands
  * ========================================================================= */
+static int send_replies(int port, int64_t now);
+
+/* The engine thread can be waiting for a free reply slot, so replies are
+ * still sent while a register command waits for it. */
 static uint32_t engine_call(int is_write, uint32_t address, uint32_t data, uint32_t *value)
 {
   struct mailbox *mailbox = &emulator.mailbox;
@@ -65,7 +69,9 @@ static uint32_t engine_call(int is_write, uint32_t address, uint32_t data, uint3
   while (atomic_load_explicit(&mailbox->state, memory_order_acquire) != MAILBOX_DONE) {
     if (atomic_load_explicit(&emulator.stop, memory_order_relaxed))
       return 1;
-    __builtin_ia32_pause();
+    int64_t now = now_ps();
+    send_replies(0, now);
+    send_replies(1, now);
   }
   *value = mailbox->value;
   uint32_t status = mailbox->status;
