@@ -23,14 +23,20 @@ emulator: $(EMULATOR_BIN)
 # =============================================================================
 # Model comparison (CI)
 # =============================================================================
-# The second run corrupts one expected reply code, so a driver that stops
+# The second run drops 3 % of the requests, which must then be settled as
+# lost by later replies and leave every other reply equal to the model. The
+# third run corrupts one expected reply code, so a driver that stops
 # comparing replies is caught.
 test-emulator-model: $(EMULATOR_BIN)
 	@start=$$(date +%s); \
-	$(EMULATOR_CHECK) --report $(EMULATOR_DIR)/model-check.json > $(EMULATOR_DIR)/model-check.log 2>&1; \
-	  status=$$?; cat $(EMULATOR_DIR)/model-check.log; \
-	  test $$status -eq 0 && grep -q '^emulator_check: PASS' $(EMULATOR_DIR)/model-check.log \
-	  && ! grep -q '^FAIL' $(EMULATOR_DIR)/model-check.log || exit 1; \
+	for run in check:'' drop:'--drop 0.03'; do \
+	  name=$${run%%:*}; \
+	  $(EMULATOR_CHECK) $${run#*:} --report $(EMULATOR_DIR)/model-$$name.json \
+	    > $(EMULATOR_DIR)/model-$$name.log 2>&1; \
+	  status=$$?; cat $(EMULATOR_DIR)/model-$$name.log; \
+	  test $$status -eq 0 && grep -q '^emulator_check: PASS' $(EMULATOR_DIR)/model-$$name.log \
+	  && ! grep -q '^FAIL' $(EMULATOR_DIR)/model-$$name.log || exit 1; \
+	done; \
 	$(EMULATOR_CHECK) --plant reply > $(EMULATOR_DIR)/model-selfcheck.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(EMULATOR_DIR)/model-selfcheck.log | head -n 2 | sed 's/^/expected failure: /'; \
 	  test $$status -eq 1 \

@@ -40,6 +40,7 @@ BINARY = ROOT / "build" / "emulator" / "hythe-emulator"
 READY_LINE = "line-rate board: sockets open"
 READY_WAIT = 10.0
 REPLY_WAIT = 5.0
+LOSS_WAIT = 0.2
 WINDOW = 8
 TRACE_QUEUE = 4
 TRACE_CONTROL = 0x003F_1410        # every source, snapshot every 2^20 clocks
@@ -166,7 +167,7 @@ def free_ports(count):
 
 
 class Emulator:
-    def __init__(self, folder, limit):
+    def __init__(self, folder, limit, drop, seed):
         numbers = free_ports(4)
         self.send_to = [("127.0.0.1", numbers[0]), ("127.0.0.1", numbers[2])]
         self.listen_on = [("127.0.0.1", numbers[1]), ("127.0.0.1", numbers[3])]
@@ -175,7 +176,8 @@ class Emulator:
         if not BINARY.exists():
             raise CheckError(f"no emulator binary at {BINARY}")
         command = [str(BINARY), "--bridge", self.bridge, "--report", str(self.report),
-                   "--limit", str(limit), "--phy0", "1", "--phy1", "2"]
+                   "--limit", str(limit), "--phy0", "1", "--phy1", "2", "--ppm0", "200",
+                   "--ppm1", "-200", "--drop", str(drop), "--drop-seed", str(seed)]
         for port in (0, 1):
             command += [f"--port{port}", "{}:{},{}:{}".format(*self.send_to[port],
                                                                *self.listen_on[port])]
@@ -211,11 +213,13 @@ class Entry:
         self.page = page
         self.request = decode_request(page.payload) if page.answered else None
         self.reply = None
+        self.lost = False
 
 
 class Runner:
-    def __init__(self, emulator, bridge):
+    def __init__(self, emulator, bridge, dropping):
         self.emulator = emulator
+        self.dropping = dropping
         self.bridge = bridge
         self.sockets = []
         for port in (0, 1):
@@ -268,15 +272,27 @@ class Runner:
                     if not waiting[port]:
                         self.unmatched.append(f"port {port}: reply with nothing outstanding")
                         continue
+                    found = (reply.page_type, reply.row_group, reply.index)
+                    keys = [(entry.request.page_type | 0x80, entry.request.row_group,
+                             entry.request.index) for entry in waiting[port]]
+                    if not self.dropping or found not in keys:
+                        keys = keys[:1]
+                    # A reply to a later page settles the earlier ones as lost.
+                    while len(keys) > 1 and keys[0] != found:
+                        waiting[port].pop(0).lost = True
+                        keys.pop(0)
                     entry = waiting[port].pop(0)
-                    key = (entry.request.page_type | 0x80, entry.request.row_group,
-                           entry.request.index)
-                    if (reply.page_type, reply.row_group, reply.index) != key:
-                        self.unmatched.append(f"port {port}: reply {reply.page_type:#x} "
-                                              f"{reply.row_group} {reply.index} for {key}")
+                    if found != keys[0]:
+                        self.unmatched.append(f"port {port}: reply {found} for {keys[0]}")
                     entry.reply = reply
-                    deadline = time.monotonic() + REPLY_WAIT
+                    deadline = time.monotonic() + (LOSS_WAIT if self.dropping else REPLY_WAIT)
             if time.monotonic() > deadline:
+                if self.dropping:
+                    for port in (0, 1):
+                        for entry in waiting[port]:
+                            entry.lost = True
+                        waiting[port] = []
+                    continue
                 missing = sum(len(item) for item in waiting)
                 raise CheckError(f"{missing} replies missing after {REPLY_WAIT:g} s")
 
@@ -326,7 +342,7 @@ def compare(runner, model, expected, reads, registers, report, values_before, pl
     compared = 0
     for port in (0, 1):
         for entry in runner.entries[port]:
-            if not entry.page.answered:
+            if not entry.page.answered or entry.lost:
                 continue
             want = expected.get(id(entry))
             if want is None:
@@ -368,10 +384,12 @@ def compare(runner, model, expected, reads, registers, report, values_before, pl
         if got_ports[port] != want_ports[port]:
             problems.append(f"port {port}: ROW_GROUP and DATA_PAGE words differ from the model "
                             f"({len(got_ports[port])} against {len(want_ports[port])})")
-        dropped = sum(1 for entry in runner.entries[port] if not entry.page.answered)
-        if len(errors[port]) != dropped:
-            problems.append(f"port {port}: {len(errors[port])} ERROR words for {dropped} "
-                            f"dropped pages")
+        for reason, dropped in ((3, sum(not entry.page.answered for entry in runner.entries[port])),
+                                (0, sum(entry.lost for entry in runner.entries[port]))):
+            found = sum(1 for item in errors[port] if trace.split(item)[1] >> 24 & 7 == reason)
+            if found != dropped:
+                problems.append(f"port {port}: {found} ERROR words of reason {reason} for "
+                                f"{dropped} dropped pages")
 
     # Counters
     snapshots = trace.decode_snapshots(words)
@@ -410,12 +428,16 @@ def compare(runner, model, expected, reads, registers, report, values_before, pl
     for name, value, want_value in registers(model):
         if value != want_value:
             problems.append(f"{name} reads {value:#x}, the model gives {want_value:#x}")
-    replies = [sum(1 for entry in runner.entries[port] if entry.page.answered) for port in (0, 1)]
+    replies = [sum(1 for entry in runner.entries[port] if entry.reply is not None)
+               for port in (0, 1)]
     for port in (0, 1):
         item = report["ports"][port]
-        if item["replies"] != replies[port] or item["frames"] != len(runner.entries[port]):
-            problems.append(f"report port {port}: {item['frames']} frames and {item['replies']} "
-                            f"replies, {len(runner.entries[port])} and {replies[port]} sent")
+        lost = sum(entry.lost for entry in runner.entries[port])
+        if (item["replies"] != replies[port] or item["frames"] != len(runner.entries[port])
+                or item["dropped"] != lost):
+            problems.append(f"report port {port}: {item['frames']} frames, {item['replies']} "
+                            f"replies and {item['dropped']} dropped, {len(runner.entries[port])}, "
+                            f"{replies[port]} and {lost} seen")
     if report["engine"]["codes_used"] != model.table.codes_used:
         problems.append(f"report codes_used {report['engine']['codes_used']}, the model has "
                         f"{model.table.codes_used}")
@@ -428,7 +450,7 @@ def compare(runner, model, expected, reads, registers, report, values_before, pl
 def run(args):
     streams, cut, fill = column(args.seed)
     with tempfile.TemporaryDirectory(prefix="hythe-emulator-") as folder:
-        emulator = Emulator(folder, args.limit)
+        emulator = Emulator(folder, args.limit, args.drop, args.seed)
         bridge = runner = None
         try:
             bridge = Bridge(emulator.bridge, 5.0)
@@ -443,11 +465,14 @@ def run(args):
             if not bringup(bridge, board, lambda line: None):
                 raise CheckError("bring-up read-backs differ")
 
-            runner = Runner(emulator, bridge)
+            runner = Runner(emulator, bridge, args.drop > 0)
             bridge.write(REGISTERS["TRACE_CONTROL"], TRACE_CONTROL)
             runner.finish_trace()
             runner.readout = []
-            runner.send([[Page(Request(PAGE_COLUMN_RESET))], []])
+            for _ in range(8):
+                runner.send([[Page(Request(PAGE_COLUMN_RESET))], []])
+                if runner.entries[0][-1].reply is not None:
+                    break
             bridge.write(REGISTERS["COUNTER_CONTROL"], 1)
             values_before = bridge.read(REGISTERS["VALUES_RETIRED"])
 
@@ -466,7 +491,8 @@ def run(args):
             live = {name: bridge.read(REGISTERS[name]) for name in
                     ("ID", "VERSION", "CODES_USED", "DISPATCH_COUNT")}
             live.update({f"PORT{port}.{name}": bridge.read(port_register(port, name))
-                         for port in (0, 1) for name in ("FRAMES_SENT", "PAGES_BAD")})
+                         for port in (0, 1)
+                         for name in ("FRAMES_SENT", "PAGES_BAD", "FRAMES_CRC_ERROR")})
         finally:
             if bridge is not None:
                 bridge.close()
@@ -477,10 +503,10 @@ def run(args):
                 Path(args.report).write_text(json.dumps(report, indent=2) + "\n")
 
     problems = []
-    first = runner.entries[0][0]
+    first = next(entry for entry in runner.entries[0] if entry.reply is not None)
     model = Unifier()
     model.dispatch_count = first.reply.info
-    model, expected = replay([[e for e in runner.entries[p] if e.page.answered] for p in (0, 1)],
+    model, expected = replay([[e for e in runner.entries[p] if e.reply is not None] for p in (0, 1)],
                              [], [[], []], problems.append, unifier=model)
 
     def registers(unifier):
@@ -489,10 +515,12 @@ def run(args):
                 ("DISPATCH_COUNT", live["DISPATCH_COUNT"], unifier.dispatch_count)]
         for port in (0, 1):
             entries = runner.entries[port]
-            bad = sum(1 for e in entries if not e.page.answered or e.request.bad)
+            bad = sum(1 for e in entries if not e.page.answered or (e.request.bad and not e.lost))
             rows += [(f"PORT{port}.FRAMES_SENT", live[f"PORT{port}.FRAMES_SENT"],
-                      sum(1 for e in entries if e.page.answered)),
-                     (f"PORT{port}.PAGES_BAD", live[f"PORT{port}.PAGES_BAD"], bad)]
+                      sum(1 for e in entries if e.reply is not None)),
+                     (f"PORT{port}.PAGES_BAD", live[f"PORT{port}.PAGES_BAD"], bad),
+                     (f"PORT{port}.FRAMES_CRC_ERROR", live[f"PORT{port}.FRAMES_CRC_ERROR"],
+                      sum(e.lost for e in entries))]
         return rows
 
     found, compared = compare(runner, model, expected, reads, registers, report, values_before,
@@ -500,10 +528,11 @@ def run(args):
     problems += found
     pages = sum(len(item) for item in runner.entries)
     values = sum(item.count for port in runner.entries for item in
-                 (entry.request for entry in port if entry.page.answered) if item.page_type == PAGE_DICT
-                 and not item.bad)
-    print(f"emulator_check: {pages} pages, {values} dictionary values, {compared} replies "
-          f"compared, {len(model.insertions)} walks, traffic {elapsed:.2f} s")
+                 (entry.request for entry in port if entry.reply is not None)
+                 if item.page_type == PAGE_DICT and not item.bad)
+    lost = sum(entry.lost for port in runner.entries for entry in port)
+    print(f"emulator_check: {pages} pages, {lost} dropped, {values} dictionary values, "
+          f"{compared} replies compared, {len(model.insertions)} walks, traffic {elapsed:.2f} s")
     statuses = {}
     for port in (0, 1):
         for entry in runner.entries[port]:
@@ -525,6 +554,8 @@ def main():
     parser.add_argument("--seed", type=int, default=13)
     parser.add_argument("--limit", type=float, default=50.0, help="emulator time limit, s")
     parser.add_argument("--report", help="copy of the emulator's report")
+    parser.add_argument("--drop", type=float, default=0.0,
+                        help="fraction of requests that the emulator drops")
     parser.add_argument("--plant", choices=("reply", "counter"),
                         help="corrupt one expected value, so the check must fail")
     args = parser.parse_args()
