@@ -165,7 +165,12 @@ static inline uint32_t get32(const uint8_t *p)
 {
   return (uint32_t)p[0] << 24 | (uint32_t)p[1] << 16 | (uint32_t)p[2] << 8 | p[3];
 }
-static inline uint64_t get64(const uint8_t *p) { return (uint64_t)get32(p) << 32 | get32(p + 4); }
+static inline uint64_t get64(const uint8_t *p)
+{
+  uint64_t word;
+  memcpy(&word, p, 8);
+  return __builtin_bswap64(word);
+}
 static inline void put16(uint8_t *p, uint32_t v) { p[0] = (uint8_t)(v >> 8); p[1] = (uint8_t)v; }
 static inline void put32(uint8_t *p, uint32_t v)
 {
@@ -897,7 +902,7 @@ static int ingress(struct port *port, int64_t now)
       frame->length = (uint32_t)length;
       port->staged = 1;
       port->staged_at = arrival;
-      if (port->blocked || (++port->received_datagrams & 31) == 0)
+      if ((++port->received_datagrams & 31) == 0)
         sample_backlog(port);
     }
 
@@ -1315,7 +1320,7 @@ void *engine_thread(void *argument)
     advance_trace(clock);
     if (ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
       ring_publish();
-    if (clock - last_apply >= 256) {
+    if (clock - last_apply >= 1024) {
       apply_walks(clock - COUNTER_LATENCY);
       last_apply = clock;
     }
