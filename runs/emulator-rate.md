@@ -4,7 +4,7 @@ The emulator was fed on both ports by `tools/emulator_rate.c`, a single-threaded
 
 ## Results
 
-The emulator does not carry both ports at line rate. The final figures are given below.
+The emulator does not carry both ports at line rate. The figures of step 6 below, on a quieter machine, are given below.
 
 | Stream | Sender | Requests sent a port | Wire busy, port 0 | Trace words | Engine thread | Bridge thread | Peak RSS |
 |---|---|---|---|---|---|---|---|
@@ -12,6 +12,8 @@ The emulator does not carry both ports at line rate. The final figures are given
 | mixed | window 32 | 47,894/s | 0.588 | 3.53 million/s | 1.98 s | 1.98 s | 11,168 kB |
 | dictionary only | paced | 82,532/s | 0.204 | 6.25 million/s | 1.99 s | 2.00 s | 11,412 kB |
 | dictionary only | window 32 | 15,571/s | 0.189 | 5.82 million/s | 1.96 s | 1.95 s | 11,060 kB |
+
+The figures vary with the other jobs of the machine. Repeated later under a load average of 7 to 12, after the change of step 7 below, the paced mixed stream gave 0.48 to 0.71 and the paced dictionary-only stream 0.18 to 0.21.
 
 The CPU times are those of each thread over the emulator's life of about 2.4 s, taken from `CLOCK_THREAD_CPUTIME_ID`, and the resident memory is `ru_maxrss`. Both threads poll while traffic flows, so together they take just under two cores. No run lost a trace word. In the paced runs the receive buffer was full at each frame (22,228 waits on port 0 in the mixed run), and the rest of each port's requests stayed in its socket until the socket dropped them.
 
@@ -36,6 +38,7 @@ Each change below was measured on the build before it, so the figures show the t
 | 4 | counters added in 64 bits and saturated at read | 0.176 (window 32, no trace) | 0.441 (paced) |
 | 5 | data pages translated on big-endian words | | 0.524 (paced) |
 | 6 | walk queue and bank booking table cut to 16K entries | 0.213 (paced) | 0.622 (paced) |
+| 7 | backlog sampled every 32 datagrams, walks applied every 1,024 clocks, values read with one byte swap | 0.18 to 0.21 (paced, loaded) | 0.48 to 0.71 (paced, loaded) |
 
 ## Not run
 
