@@ -189,6 +189,7 @@ static int parse_commands(int64_t now)
       offset += 4;
     }
 
+    /* Response time */
     int64_t wire_end = bridge_free + (int64_t)response->words * BRIDGE_PS_PER_WORD;
     response->due = now + BRIDGE_TRIP_PS > wire_end ? now + BRIDGE_TRIP_PS : wire_end;
     bridge_free = response->due;
@@ -241,6 +242,7 @@ static int serve_client(int64_t now)
   }
   active |= parse_commands(now);
 
+  /* Due responses */
   while (response_head != response_tail) {
     struct response *response = &responses[response_head % RESPONSE_SLOTS];
     if (response->due > now)
@@ -348,6 +350,7 @@ void *bridge_thread(void *argument)
       active |= send_replies(port, now);
     active |= serve_client(now);
 
+    /* Bridge reset */
     int64_t first = atomic_load(&emulator.first_request);
     if (!reset_done && first >= 0 && now >= first + reset_delay) {
       discard_responses();

@@ -325,9 +325,8 @@ static void count_walk(const struct walk_event *event, uint64_t index)
   }
 }
 
-/* Applies every walk that ended at or before the clock. Walks leave the queue
- * in dispatch order, so a long walk holds shorter ones behind it until it
- * ends, and the scan stops at the first walk dispatched too late to end. */
+/* Walks leave the queue in dispatch order, so a long walk holds the shorter
+ * ones behind it in the queue, already applied, until it ends. */
 static void apply_walks(int64_t clock)
 {
   for (uint64_t index = event_head; index < event_tail; index++) {
@@ -783,7 +782,7 @@ static void drop_word(struct port *port, uint32_t reason)
   trace_event(TRACE_ERROR, ERROR_FRAME_DROPPED << 28 | (uint32_t)port->number << 27 | reason << 24);
 }
 
-/* One request at its ingress end, in dispatch order. */
+/* Request at ingress end */
 static void process(struct port *port, struct frame *frame)
 {
   struct port_report *report = &emulator.port[port->number];
@@ -792,6 +791,7 @@ static void process(struct port *port, struct frame *frame)
   uint8_t *payload = frame->payload;
 
   advance_trace(ready);
+  /* Drops and filters */
   if (drop_threshold && splitmix(&drop_state) < drop_threshold) {
     port->crc_errors++;
     report->dropped++;
@@ -806,6 +806,7 @@ static void process(struct port *port, struct frame *frame)
     report->pages_bad++;
     drop_word(port, DROP_SHORT);
   } else {
+    /* Page */
     port->committed++;
     struct reply_slot *slot = reply_begin(port);
     uint32_t type = payload[3];
@@ -853,7 +854,7 @@ static int enabled(const struct port *port)
   return (port->registers[0] & 3) == 1;
 }
 
-/* The kernel's receive time of a datagram, on the emulator's time base. */
+/* Kernel receive time */
 static int64_t arrival_ps(struct msghdr *message, int64_t now)
 {
   for (struct cmsghdr *item = CMSG_FIRSTHDR(message); item; item = CMSG_NXTHDR(message, item)) {
@@ -906,6 +907,7 @@ static int ingress(struct port *port, int64_t now)
         sample_backlog(port);
     }
 
+    /* Admission */
     uint32_t bytes = frame_bytes(frame->length);
     if (port->wire_free > now || port->admitted - port->released >= FRAME_SLOTS - 1)
       break;
@@ -1309,6 +1311,7 @@ void *engine_thread(void *argument)
       active |= ingress(&ports[p], now);
     }
 
+    /* Due requests */
     struct port *port;
     while ((port = next_due(now)) != NULL) {
       process(port, &port->frames[port->processed % FRAME_SLOTS]);
@@ -1326,6 +1329,7 @@ void *engine_thread(void *argument)
     }
     active |= serve_mailbox(now);
 
+    /* Idle */
     int pending = 0;
     for (int p = 0; p < 2; p++)
       pending |= ports[p].staged || ports[p].released != ports[p].admitted;

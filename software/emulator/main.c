@@ -298,10 +298,12 @@ int main(int argc, char **argv)
     fprintf(stderr, "hythe-emulator: out of memory or descriptors\n");
     return 1;
   }
+  /* Sockets */
   emulator.port_fd[0] = open_port(0);
   emulator.port_fd[1] = open_port(1);
   emulator.bridge_fd = open_bridge(emulator.settings.bridge_path);
 
+  /* Threads */
   sigset_t signals;
   sigemptyset(&signals);
   sigaddset(&signals, SIGINT);
