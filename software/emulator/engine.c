@@ -385,24 +385,20 @@ static void advance_trace(int64_t clock)
 {
   if (clock <= trace_clock)
     return;
-  int64_t stamp_period = (int64_t)1 << (trace_control & 0x1F);
+  uint32_t stamp_log = trace_control & 0x1F;
   uint32_t snapshot_log = trace_control >> 8 & 0x1F;
-  int64_t snapshot_period = snapshot_log ? (int64_t)1 << snapshot_log : 0;
-  int stamps = source_on(TRACE_TIMESTAMP);
-
-  int64_t next_stamp = (trace_clock / stamp_period + 1) * stamp_period;
-  int64_t next_snapshot = snapshot_period ? (trace_clock / snapshot_period + 1) * snapshot_period
-                                          : INT64_MAX;
-  if (!stamps)
-    next_stamp = INT64_MAX;
+  int64_t next_stamp = source_on(TRACE_TIMESTAMP) ? ((trace_clock >> stamp_log) + 1) << stamp_log
+                                                  : INT64_MAX;
+  int64_t next_snapshot = snapshot_log ? ((trace_clock >> snapshot_log) + 1) << snapshot_log
+                                       : INT64_MAX;
   while (next_stamp <= clock || next_snapshot <= clock) {
     if (next_stamp <= next_snapshot) {
       ring_put(TRACE_TIMESTAMP, (uint32_t)next_stamp);
-      next_stamp += stamp_period;
+      next_stamp += (int64_t)1 << stamp_log;
     } else {
       apply_walks(next_snapshot - COUNTER_LATENCY);
       send_snapshot(next_snapshot, 0);
-      next_snapshot += snapshot_period;
+      next_snapshot += (int64_t)1 << snapshot_log;
     }
   }
   trace_clock = clock;

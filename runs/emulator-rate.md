@@ -39,6 +39,10 @@ Each change below was measured on the build before it, so the figures show the t
 | 5 | data pages translated on big-endian words | | 0.524 (paced) |
 | 6 | walk queue and bank booking table cut to 16K entries | 0.213 (paced) | 0.622 (paced) |
 | 7 | backlog sampled every 32 datagrams, walks applied every 1,024 clocks, values read with one byte swap | 0.18 to 0.21 (paced, loaded) | 0.48 to 0.71 (paced, loaded) |
+| 8 | port 1 received by the bridge thread, up to four datagrams staged ahead of ingress, not kept | 0.19 to 0.32 (paced, loaded) | 0.53 to 0.63 (paced, loaded) |
+| 9 | TIMESTAMP and snapshot clocks found by shifts instead of divisions | | |
+
+Step 8 was run three times alternately with the build of step 7, which gave 0.17 to 0.29 and 0.55 to 0.69 in the same minutes. The gain did not stand out from the spread, the bridge thread then spent 93 % of its time in system calls, and port 1 ran below port 0, so the change was dropped. Step 9 removes two 64-bit divisions from every pass of the engine loop, which took 9.5 % of the engine thread in the profile of step 8, and was not measured alone.
 
 ## Not run
 
