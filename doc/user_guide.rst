@@ -535,6 +535,22 @@ The emulator exits with status 0 when it is stopped by a signal, 3 at its
 time limit, 2 on bad usage and 1 on an internal error. Its sockets are
 refused on any address outside 127.0.0.0/8.
 
+The targets below build and check the emulator.
+
+=========================  ==========================================================================
+Target                     Action
+=========================  ==========================================================================
+``emulator``               builds ``build/emulator/hythe-emulator``
+``test-emulator-model``    sends a short seeded column through the emulator at +200 and -200 ppm,
+                           once without and once with 3 % of the requests dropped, and compares
+                           every reply, the trace order, the counters and the registers with the
+                           reference model (CI, about 10 s)
+``line-rate-ci``           runs ``hythe bringup`` and two ``hythe run`` passes of the short column
+                           against the emulator
+``emulator-rate``          feeds both ports at line rate for ``RATE_SECONDS`` with the stream
+                           ``RATE_STREAM`` (``mixed`` or ``dictionary``) and prints the report
+=========================  ==========================================================================
+
 9.3 Ports, dispatch and replies
 -------------------------------
 
