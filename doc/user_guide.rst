@@ -548,7 +548,8 @@ Target                     Action
 ``line-rate-ci``           runs ``hythe bringup`` and two ``hythe run`` passes of the short column
                            against the emulator
 ``emulator-rate``          feeds both ports at line rate for ``RATE_SECONDS`` with the stream
-                           ``RATE_STREAM`` (``mixed`` or ``dictionary``) and prints the report
+                           ``RATE_STREAM`` (``mixed`` or ``dictionary``) and prints the wire busy
+                           fractions of the report
 =========================  ==========================================================================
 
 9.3 Ports, dispatch and replies

@@ -44,6 +44,18 @@ Each change below was measured on the build before it, so the figures show the t
 
 Step 8 was run three times alternately with the build of step 7, which gave 0.17 to 0.29 and 0.55 to 0.69 in the same minutes. The gain did not stand out from the spread, the bridge thread then spent 93 % of its time in system calls, and port 1 ran below port 0, so the change was dropped. Step 9 removes two 64-bit divisions from every pass of the engine loop, which took 9.5 % of the engine thread in the profile of step 8, and was not measured alone.
 
+## Function runs with the host
+
+The host of this checkout, which still carries the streams in Python at its default rate, passed every check against the emulator. `make line-rate-ci` ran bring-up and two runs of the short column in 6 s. The release column of `make virtual-run` (`tools/gen_columns.py virtual-run`, which fills the table) was run twice in the same way by hand, and both runs passed with row group 5 at TABLE_FULL.
+
+```
+replies   pass     164 replies equal to the model
+order     pass     118 DISPATCH and 20352 INSERT words equal to the model
+counters  pass     final reads equal to last snapshot 3334, bank chain counters equal to the model's 20352 walks
+```
+
+`hythe report` of these runs marks every bank chain total "not comparable", although each equals the model. The report takes any snapshot after the second one that is marked cleared as a clear inside the run, and at the default period of 2^16 clocks periodic snapshots fall between the trace drain and the counter clear of the start sequence, which the virtual board never reaches at its speed.
+
 ## Not run
 
 The host's pump was written in parallel and was not joined, so no `hythe run` at line rate was made. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were not run at rate. The bridge reset was seen once outside the make targets: six responses were discarded, and the next TRACE_READ began with an OVERFLOW word of 192, the trace words that they held.
