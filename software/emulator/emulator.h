@@ -111,7 +111,7 @@
  * Queues between the threads
  * ========================================================================= */
 #define FRAME_SLOTS        128
-#define REPLY_SLOTS        1024
+#define REPLY_SLOTS        64
 
 struct frame {
   int64_t  start;
@@ -120,6 +120,20 @@ struct frame {
   uint32_t wire_bytes;
   uint32_t length;
   uint8_t  payload[DATAGRAM_MAX];
+};
+
+/* Frames pass from the receive thread to the engine thread in ingress
+ * order. The engine may dispatch a frame of one port only when the other
+ * port can no longer produce a frame that ends its ingress sooner, and
+ * settled is the receive thread's bound on the start of that frame. */
+struct frame_ring {
+  _Alignas(64) _Atomic uint32_t admitted;
+  _Atomic int64_t     settled;
+  _Atomic uint32_t    staged;
+  _Atomic int64_t     release_last;
+  _Alignas(64) _Atomic uint32_t processed;
+  _Atomic int         enabled;
+  _Alignas(64) struct frame frames[FRAME_SLOTS];
 };
 
 struct reply_slot {
@@ -165,19 +179,22 @@ struct settings {
 };
 
 struct port_report {
-  uint64_t frames;
-  uint64_t bytes;
   uint64_t replies;
   uint64_t dropped;
   uint64_t filtered;
   uint64_t pages_bad;
-  uint64_t ignored;
-  uint64_t pauses;
-  int64_t  first_start;
-  int64_t  last_end;
-  int64_t  wire_sum;
-  uint64_t buffer_peak;
-  uint64_t backlog_peak;
+};
+
+struct ingress_report {
+  uint64_t          frames;
+  uint64_t          bytes;
+  uint64_t          ignored;
+  _Atomic uint64_t  pauses;
+  _Atomic uint64_t  buffer_peak;
+  uint64_t          backlog_peak;
+  int64_t           first_start;
+  int64_t           last_end;
+  int64_t           wire_sum;
 };
 
 /* Each thread writes its own cache lines, so the fields are grouped by the
@@ -196,6 +213,7 @@ struct emulator {
   _Atomic int64_t     first_request;
   uint64_t           *ring;
   struct reply_queue *replies[2];
+  struct frame_ring  *rings[2];
   char                failure[256];
 
   LINE struct mailbox mailbox;
@@ -215,6 +233,10 @@ struct emulator {
   uint64_t            engine_stalls;
   double              engine_cpu;
 
+  /* Receive thread */
+  LINE struct ingress_report ingress[2];
+  double              receive_cpu;
+
   /* Bridge thread */
   LINE uint64_t       replies_failed[2];
   uint64_t            trace_reads;
@@ -233,6 +255,7 @@ int64_t now_ps(void);
 void    fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
 
 void   *engine_thread(void *argument);
+void   *receive_thread(void *argument);
 void   *bridge_thread(void *argument);
 
 #endif

@@ -48,25 +48,14 @@ struct phy {
 };
 
 struct port {
-  int          number;
-  int          fd;
-  int          ppm;
-  struct frame frames[FRAME_SLOTS];
-  uint32_t     released;
-  uint32_t     processed;
-  uint32_t     admitted;
-  int          staged;
-  int64_t      staged_at;
-  int          blocked;
-  uint32_t     buffered;
-  uint32_t     buffer_peak;
-  int64_t      wire_free;
-  int64_t      room_time;
-  int64_t      release_last;
-  int64_t      tx_free;
-  int64_t      retire_last;
-  uint64_t     received_datagrams;
-  int          readable;
+  int                number;
+  struct frame_ring *ring;
+  uint32_t           processed;
+  uint32_t           admitted;
+  int64_t            settled_clock;
+  int64_t            release_last;
+  int64_t            tx_free;
+  int64_t            retire_last;
 
   struct record records[2];
   int           build;
@@ -77,7 +66,6 @@ struct port {
   uint64_t     crc_errors;
   uint64_t     filtered;
   uint64_t     sent;
-  uint64_t     pauses;
   uint64_t     pages_bad;
   uint64_t     row_groups_failed;
   struct phy   phy;
@@ -105,11 +93,20 @@ struct long_walk {
 #define EVENT_SLOTS  16384
 #define BOOK_SLOTS   16384
 
+/* Requests are dispatched this many clocks after their ingress end, unless
+ * a register command waits, so most walks end before any later counter read
+ * or snapshot can be taken and are counted at once instead of queued. */
+#define LAG_CLOCKS   1000
+
 static struct port        ports[2];
 
 static uint16_t           h3_bytes[8][256];
-static uint64_t           entry_value[TABLE_SLOTS];
-static int16_t            entry_next[TABLE_SLOTS];
+struct entry {
+  uint64_t value;
+  int32_t  next;
+};
+
+static struct entry       entries[TABLE_SLOTS];
 static int16_t            head[BUCKETS];
 static uint32_t           codes_used;
 static int64_t            lock_until[BUCKETS];
@@ -121,6 +118,7 @@ static uint64_t           walk_steps;
 static uint64_t           dispatch_stalls;
 static int64_t            dispatch_free;
 static int64_t            drain_clock;
+static int64_t            observed_clock;
 
 static struct walk_event  events[EVENT_SLOTS];
 static struct long_walk   long_walks[EVENT_SLOTS];
@@ -144,7 +142,6 @@ static uint64_t           ring_tail_seen;
 static uint64_t           lost_pending;
 
 static int64_t            latency_ps;
-static int64_t            realtime_offset;
 static uint64_t           drop_state;
 static uint64_t           drop_threshold;
 
@@ -292,33 +289,33 @@ static int chain_bin(uint32_t length)
   return length < 16 ? 6 : 7;
 }
 
-static void count_walk(const struct walk_event *event, uint64_t index)
+static inline void count_walk(uint32_t lane_number, uint32_t bank_number, uint32_t reads,
+                              uint32_t conflicts, uint32_t lock_wait, uint32_t touches,
+                              const struct long_walk *walk)
 {
-  uint64_t *lane = counters[event->lane];
-  uint64_t *bank = counters[LANES + event->bank];
-  int bin = chain_bin(event->reads);
+  uint64_t *lane = counters[lane_number];
+  uint64_t *bank = counters[LANES + bank_number];
+  int bin = chain_bin(reads);
 
   add_count(&lane[bin], 1);
-  add_count(&lane[CHAIN_READS], event->reads);
-  if (event->reads > lane[CHAIN_LONGEST])
-    lane[CHAIN_LONGEST] = event->reads;
-  add_count(&lane[CONFLICTS], event->conflicts);
+  add_count(&lane[CHAIN_READS], reads);
+  if (reads > lane[CHAIN_LONGEST])
+    lane[CHAIN_LONGEST] = reads;
+  add_count(&lane[CONFLICTS], conflicts);
 
   add_count(&bank[bin], 1);
-  add_count(&bank[CHAIN_READS], event->reads);
-  if (event->reads > bank[CHAIN_LONGEST])
-    bank[CHAIN_LONGEST] = event->reads;
-  add_count(&bank[LOCK_WAITS], event->lock_wait);
+  add_count(&bank[CHAIN_READS], reads);
+  if (reads > bank[CHAIN_LONGEST])
+    bank[CHAIN_LONGEST] = reads;
+  add_count(&bank[LOCK_WAITS], lock_wait);
 
-  if (event->reads < TOUCHES) {
-    uint32_t touches = event->touches;
-    for (uint32_t read = 0; read <= event->reads; read++, touches >>= 4) {
+  if (reads < TOUCHES) {
+    for (uint32_t read = 0; read <= reads; read++, touches >>= 4) {
       counters[LANES + (touches & 7)][READS_SERVED]++;
       counters[LANES + (touches & 7)][CONFLICTS] += touches >> 3 & 1;
     }
     return;
   }
-  const struct long_walk *walk = &long_walks[index % EVENT_SLOTS];
   for (int b = 0; b < BANKS; b++) {
     add_count(&counters[LANES + b][READS_SERVED], walk->reads[b]);
     add_count(&counters[LANES + b][CONFLICTS], walk->conflicts[b]);
@@ -334,7 +331,8 @@ static void apply_walks(int64_t clock)
     if (event->end - 2 - 3 * (int64_t)event->reads > clock)
       break;
     if (!event->applied && event->end <= clock) {
-      count_walk(event, index);
+      count_walk(event->lane, event->bank, event->reads, event->conflicts, event->lock_wait,
+                 event->touches, &long_walks[index % EVENT_SLOTS]);
       event->applied = 1;
     }
     if (event->applied && index == event_head)
@@ -421,10 +419,10 @@ static void build_hash(void)
 
 static inline uint32_t h3_hash(uint64_t value)
 {
-  uint32_t bucket = 0;
-  for (int byte = 0; byte < 8; byte++, value >>= 8)
-    bucket ^= h3_bytes[byte][value & 0xFF];
-  return bucket;
+  return (h3_bytes[0][value & 0xFF] ^ h3_bytes[1][value >> 8 & 0xFF]
+          ^ h3_bytes[2][value >> 16 & 0xFF] ^ h3_bytes[3][value >> 24 & 0xFF])
+         ^ (h3_bytes[4][value >> 32 & 0xFF] ^ h3_bytes[5][value >> 40 & 0xFF]
+            ^ h3_bytes[6][value >> 48 & 0xFF] ^ h3_bytes[7][value >> 56]);
 }
 
 static void clear_table(void)
@@ -596,25 +594,52 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
   if (last)
     record->last_seen = 1;
 
-  /* Values */
-  int inserts = source_on(TRACE_INSERT);
+  /* Hashes */
   const uint8_t *values = payload + REQUEST_HEADER_BYTES;
-  uint8_t *codes = reply + REPLY_HEADER_BYTES;
+  uint64_t keys[MAX_DICT_VALUES];
+  uint16_t buckets[MAX_DICT_VALUES];
   for (uint32_t offset = 0; offset < count; offset++) {
-    uint64_t value = get64(values + 8 * offset);
-    uint32_t bucket = h3_hash(value);
-    struct walk_event *event = &events[event_tail % EVENT_SLOTS];
-    if (event_tail - event_head >= EVENT_SLOTS) {
-      fail("walk queue full at clock %lld", (long long)clock);
-      return clock;
-    }
-    event->lock_wait = 0;
-    event->applied = 0;
+    keys[offset] = get64(values + 8 * offset);
+    buckets[offset] = (uint16_t)h3_hash(keys[offset]);
+    __builtin_prefetch(&head[buckets[offset]]);
+    __builtin_prefetch(&lock_until[buckets[offset]]);
+  }
 
+  /* The INSERT words go straight into the ring when it has room for the
+   * whole fragment and no loss is pending. */
+  int inserts = source_on(TRACE_INSERT);
+  int direct = inserts && !lost_pending && ring_head_local - ring_tail_seen + count < RING_WORDS - 1;
+  uint64_t insert_head = ring_head_local;
+  uint64_t insert_tag = (uint64_t)TRACE_INSERT << 32 | (uint32_t)port->number << 28;
+  uint8_t *codes = reply + REPLY_HEADER_BYTES;
+  int64_t drain = drain_clock;
+  int64_t retire = port->retire_last;
+  uint64_t steps = 0;
+  struct long_walk long_local;
+
+  /* A walk that ends by this clock is seen by every later read and snapshot */
+  int64_t counted_by = observed_clock;
+  uint32_t snapshot_log = trace_control >> 8 & 0x1F;
+  if (snapshot_log) {
+    int64_t next_snapshot = ((trace_clock >> snapshot_log) + 1) << snapshot_log;
+    if (next_snapshot < counted_by)
+      counted_by = next_snapshot;
+  }
+  counted_by -= COUNTER_LATENCY;
+
+  for (uint32_t offset = 0; offset < count; offset++) {
+    uint64_t value = keys[offset];
+    uint32_t bucket = buckets[offset];
+    if (offset + 4 < count) {
+      int ahead = head[buckets[offset + 4]];
+      if (ahead >= 0)
+        __builtin_prefetch(&entries[ahead]);
+    }
+    uint32_t lock_wait = 0;
     if (lock_until[bucket] + 1 >= clock) {
       int64_t free_at = lock_until[bucket] + 2;
-      event->lock_wait = (uint32_t)(free_at - clock);
-      dispatch_stalls += event->lock_wait;
+      lock_wait = (uint32_t)(free_at - clock);
+      dispatch_stalls += lock_wait;
       clock = free_at;
     }
 
@@ -629,6 +654,7 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     struct long_walk *walk = NULL;
     int pointer = head[bucket];
     while (pointer >= 0) {
+      const struct entry *entry = &entries[pointer];
       reads++;
       uint32_t bank = (uint32_t)pointer % BANKS;
       refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)reads, (int)bank);
@@ -637,7 +663,7 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
         touches |= (bank | refused << 3) << (4 * reads);
       } else {
         if (!walk) {
-          walk = &long_walks[event_tail % EVENT_SLOTS];
+          walk = &long_local;
           memset(walk, 0, sizeof *walk);
           for (uint32_t read = 0; read < TOUCHES; read++) {
             uint32_t touch = touches >> (4 * read);
@@ -648,21 +674,21 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
         walk->reads[bank]++;
         walk->conflicts[bank] += (uint16_t)refused;
       }
-      if (entry_value[pointer] == value) {
+      if (entry->value == value) {
         outcome = OUTCOME_FOUND;
         code = (uint32_t)pointer;
         break;
       }
-      pointer = entry_next[pointer];
+      pointer = entry->next;
     }
-    walk_steps += reads;
+    steps += reads;
     if (outcome < 0) {
       if (codes_used >= TABLE_SLOTS) {
         outcome = OUTCOME_TABLE_FULL;
       } else {
         code = codes_used++;
-        entry_value[code] = value;
-        entry_next[code] = head[bucket];
+        entries[code].value = value;
+        entries[code].next = head[bucket];
         head[bucket] = (int16_t)code;
         outcome = OUTCOME_INSERTED;
       }
@@ -671,28 +697,63 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     /* Retirement */
     int good = outcome != OUTCOME_TABLE_FULL;
     uint32_t local = first + offset;
-    record->remap[local] = good ? (uint16_t)code : CODE_NONE;
+    uint32_t given = good ? code : CODE_NONE;
+    record->remap[local] = (uint16_t)given;
     if (!good)
       record_fail(port, record, STATUS_TABLE_FULL);
-    put16(codes + 2 * offset, good ? code : CODE_NONE);
-    if (inserts)
-      ring_put(TRACE_INSERT, (uint32_t)outcome << 29 | (uint32_t)port->number << 28
-                             | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0));
+    uint16_t big = __builtin_bswap16((uint16_t)given);
+    memcpy(codes + 2 * offset, &big, 2);
+    if (inserts) {
+      uint32_t word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
+      if (direct) {
+        if (insert_head % 8 == 0)
+          __builtin_prefetch(&emulator.ring[(insert_head + 512) % RING_WORDS], 1);
+        emulator.ring[insert_head++ % RING_WORDS] = insert_tag | word;
+      }
+      else
+        ring_put(TRACE_INSERT, (uint32_t)port->number << 28 | word);
+    }
 
-    event->end = clock + 2 + 3 * (int64_t)reads;
-    event->reads = (uint16_t)reads;
-    event->conflicts = (uint16_t)conflicts;
-    event->touches = (uint16_t)touches;
-    event->lane = (uint8_t)(sequence % LANES);
-    event->bank = (uint8_t)head_bank;
-    event_tail++;
+    /* Counters */
+    int64_t end = clock + 2 + 3 * (int64_t)reads;
+    uint32_t lane = (uint32_t)(sequence % LANES);
+    if (end <= counted_by) {
+      count_walk(lane, head_bank, reads, conflicts, lock_wait, touches, walk);
+    } else {
+      if (event_tail - event_head >= EVENT_SLOTS) {
+        fail("walk queue full at clock %lld", (long long)clock);
+        return clock;
+      }
+      struct walk_event *event = &events[event_tail % EVENT_SLOTS];
+      event->end = end;
+      event->lock_wait = lock_wait;
+      event->applied = 0;
+      event->reads = (uint16_t)reads;
+      event->conflicts = (uint16_t)conflicts;
+      event->touches = (uint16_t)touches;
+      event->lane = (uint8_t)lane;
+      event->bank = (uint8_t)head_bank;
+      if (walk)
+        long_walks[event_tail % EVENT_SLOTS] = *walk;
+      event_tail++;
+    }
     sequence++;
 
-    int64_t release = event->end + (outcome == OUTCOME_INSERTED ? 3 : 1);
+    int64_t release = end + (outcome == OUTCOME_INSERTED ? 3 : 1);
     lock_until[bucket] = release;
-    drain_clock = max64(drain_clock, release);
-    port->retire_last = max64(port->retire_last, release);
+    drain = max64(drain, release);
+    retire = max64(retire, release);
     clock++;
+  }
+  walk_steps += steps;
+  drain_clock = drain;
+  port->retire_last = retire;
+  if (direct) {
+    int crossed = ring_head_local >> 8 != insert_head >> 8;
+    emulator.words_written += insert_head - ring_head_local;
+    ring_head_local = insert_head;
+    if (crossed)
+      ring_publish();
   }
   emulator.values_dispatched += count;
   dispatch_free = clock;
@@ -829,155 +890,56 @@ static void process(struct port *port, struct frame *frame)
   }
   frame->release = max64(done * PS_PER_CLOCK, port->release_last);
   port->release_last = frame->release;
+  port->processed++;
+  atomic_store_explicit(&port->ring->processed, port->processed, memory_order_release);
 }
 
 /* ============================================================================
- * Ingress
+ * Merge of the ports
  * ========================================================================= */
-static void sample_backlog(struct port *port)
+static void take_frames(struct port *port)
 {
-  uint32_t memory[SK_MEMINFO_VARS];
-  socklen_t length = sizeof memory;
-  if (getsockopt(port->fd, SOL_SOCKET, SO_MEMINFO, memory, &length) == 0) {
-    struct port_report *report = &emulator.port[port->number];
-    if (memory[SK_MEMINFO_RMEM_ALLOC] > report->backlog_peak)
-      report->backlog_peak = memory[SK_MEMINFO_RMEM_ALLOC];
-  }
+  int64_t settled = atomic_load_explicit(&port->ring->settled, memory_order_acquire);
+  port->admitted = atomic_load_explicit(&port->ring->admitted, memory_order_acquire);
+  port->settled_clock = (settled + PS_PER_CLOCK) / PS_PER_CLOCK;
 }
 
-static int enabled(const struct port *port)
+static inline int64_t end_clock(const struct port *port)
 {
-  return (port->registers[0] & 3) == 1;
-}
-
-/* Kernel receive time */
-static int64_t arrival_ps(struct msghdr *message, int64_t now)
-{
-  for (struct cmsghdr *item = CMSG_FIRSTHDR(message); item; item = CMSG_NXTHDR(message, item)) {
-    if (item->cmsg_level == SOL_SOCKET && item->cmsg_type == SCM_TIMESTAMPNS) {
-      struct timespec stamp;
-      memcpy(&stamp, CMSG_DATA(item), sizeof stamp);
-      int64_t ns = (int64_t)stamp.tv_sec * 1000000000 + stamp.tv_nsec - realtime_offset;
-      int64_t ps = (ns - emulator.start_ns) * 1000;
-      return ps < now ? ps : now;
-    }
-  }
-  return now;
-}
-
-/* Takes datagrams off the socket while the wire is free and the receive
- * buffer has room; the rest stay in the socket. */
-static int ingress(struct port *port, int64_t now)
-{
-  struct port_report *report = &emulator.port[port->number];
-  int moved = 0;
-
-  for (;;) {
-    struct frame *frame = &port->frames[port->admitted % FRAME_SLOTS];
-    if (!port->staged) {
-      if (!port->readable)
-        break;
-      struct iovec vector = {.iov_base = frame->payload, .iov_len = DATAGRAM_MAX};
-      char control_data[CMSG_SPACE(sizeof(struct timespec))];
-      struct msghdr message = {.msg_iov = &vector, .msg_iovlen = 1,
-                               .msg_control = control_data, .msg_controllen = sizeof control_data};
-      ssize_t length = recvmsg(port->fd, &message, MSG_DONTWAIT | MSG_TRUNC);
-      if (length < 0) {
-        if (errno != EAGAIN && errno != EWOULDBLOCK && errno != EINTR)
-          fail("port %d receive: %s", port->number, strerror(errno));
-        port->readable = 0;
-        break;
-      }
-      moved = 1;
-      int64_t arrival = arrival_ps(&message, now);
-      int64_t expected = -1;
-      atomic_compare_exchange_strong(&emulator.first_request, &expected, arrival);
-      if (!enabled(port)) {
-        report->ignored++;
-        continue;
-      }
-      frame->length = (uint32_t)length;
-      port->staged = 1;
-      port->staged_at = arrival;
-      if ((++port->received_datagrams & 31) == 0)
-        sample_backlog(port);
-    }
-
-    /* Admission */
-    uint32_t bytes = frame_bytes(frame->length);
-    if (port->wire_free > now || port->admitted - port->released >= FRAME_SLOTS - 1)
-      break;
-    if (port->buffered && port->buffered + bytes > BUFFER_BYTES) {
-      if (!port->blocked) {
-        port->blocked = 1;
-        port->pauses++;
-        report->pauses++;
-        sample_backlog(port);
-      }
-      break;
-    }
-    port->blocked = 0;
-
-    int64_t start = max64(max64(port->wire_free, port->staged_at), port->room_time);
-    frame->start = start;
-    frame->end = start + wire_ps(bytes, port->ppm);
-    frame->wire_bytes = bytes;
-    port->wire_free = frame->end;
-    port->buffered += bytes;
-    if (port->buffered > port->buffer_peak)
-      port->buffer_peak = port->buffered;
-    if (!report->frames)
-      report->first_start = start;
-    report->last_end = frame->end;
-    report->wire_sum += frame->end - start;
-    report->frames++;
-    report->bytes += frame->length;
-    port->admitted++;
-    port->staged = 0;
-    moved = 1;
-  }
-  return moved;
-}
-
-static void release_frames(struct port *port, int64_t now)
-{
-  while (port->released != port->processed) {
-    struct frame *frame = &port->frames[port->released % FRAME_SLOTS];
-    if (frame->release > now)
-      break;
-    port->buffered -= frame->wire_bytes;
-    port->room_time = frame->release;
-    port->released++;
-  }
+  const struct frame *frame = &port->ring->frames[port->processed % FRAME_SLOTS];
+  return (frame->end + PS_PER_CLOCK - 1) / PS_PER_CLOCK;
 }
 
 /* The port whose next request ends its ingress first, by core clock, with
- * port 0 first when both end in one clock. */
+ * port 0 first when both end in one clock. A port with no frame in hand
+ * holds the other back until its settled clock passes. */
 static struct port *next_due(int64_t now)
 {
-  struct port *best = NULL;
-  int64_t best_clock = 0;
+  int64_t clock[2];
   for (int p = 0; p < 2; p++) {
     struct port *port = &ports[p];
-    if (port->processed == port->admitted)
-      continue;
-    struct frame *frame = &port->frames[port->processed % FRAME_SLOTS];
-    int64_t clock = (frame->end + PS_PER_CLOCK - 1) / PS_PER_CLOCK;
-    if (clock * PS_PER_CLOCK > now)
-      continue;
-    if (!best || clock < best_clock) {
-      best = port;
-      best_clock = clock;
-    }
+    if (port->processed != port->admitted)
+      clock[p] = end_clock(port);
+    else
+      clock[p] = port->settled_clock;
   }
-  return best;
+  int p = clock[1] < clock[0] ? 1 : 0;
+  struct port *port = &ports[p];
+  if (port->processed == port->admitted || clock[p] * PS_PER_CLOCK > now)
+    return NULL;
+  return port;
 }
 
 static int engine_idle(int64_t clock)
 {
-  for (int p = 0; p < 2; p++)
-    if (ports[p].released != ports[p].admitted || ports[p].staged)
+  int64_t now = clock * PS_PER_CLOCK;
+  for (int p = 0; p < 2; p++) {
+    struct frame_ring *ring = ports[p].ring;
+    if (atomic_load_explicit(&ring->staged, memory_order_relaxed)
+        || atomic_load_explicit(&ring->admitted, memory_order_acquire) != ports[p].processed
+        || ports[p].release_last > now)
       return 0;
+  }
   apply_walks(clock - COUNTER_LATENCY);
   return event_head == event_tail && clock >= drain_clock + COUNTER_LATENCY
          && clock >= dispatch_free;
@@ -1079,6 +1041,7 @@ static void port_control(struct port *port, uint32_t value)
     trace_event(TRACE_ERROR, ERROR_PORT_RESET << 28 | (uint32_t)port->number << 27);
   }
   port->registers[0] = value;
+  atomic_store(&port->ring->enabled, (value & 3) == 1);
 }
 
 static uint32_t port_read(struct port *port, uint32_t offset, uint32_t *value)
@@ -1095,9 +1058,9 @@ static uint32_t port_read(struct port *port, uint32_t offset, uint32_t *value)
   case 0x12: *value = (uint32_t)port->filtered; return 0;
   case 0x13: *value = 0; return 0;
   case 0x14: *value = (uint32_t)port->sent; return 0;
-  case 0x15: *value = (uint32_t)port->pauses; return 0;
+  case 0x15: *value = (uint32_t)atomic_load(&emulator.ingress[port->number].pauses); return 0;
   case 0x16: {
-    uint32_t words = (port->buffer_peak + 7) / 8;
+    uint32_t words = (uint32_t)(atomic_load(&emulator.ingress[port->number].buffer_peak) + 7) / 8;
     *value = words > 0x7FF ? 0x7FF : words;
     return 0;
   }
@@ -1214,6 +1177,14 @@ static int serve_mailbox(int64_t now)
   struct mailbox *mailbox = &emulator.mailbox;
   if (atomic_load_explicit(&mailbox->state, memory_order_acquire) != MAILBOX_POSTED)
     return 0;
+  /* Catch up with every request whose ingress has ended */
+  observed_clock = clock_of(now);
+  struct port *port;
+  for (int p = 0; p < 2; p++)
+    take_frames(&ports[p]);
+  while ((port = next_due(now)) != NULL)
+    process(port, &port->ring->frames[port->processed % FRAME_SLOTS]);
+
   int64_t clock = clock_of(now);
   advance_trace(clock);
   if (mailbox->write)
@@ -1236,10 +1207,6 @@ static void engine_setup(void)
   for (int b = 0; b < BUCKETS; b++)
     lock_until[b] = INT64_MIN / 4;
   latency_ps = (int64_t)(settings->latency_us * PS_PER_US);
-  struct timespec real, monotonic;
-  clock_gettime(CLOCK_REALTIME, &real);
-  clock_gettime(CLOCK_MONOTONIC, &monotonic);
-  realtime_offset = ((int64_t)real.tv_sec - monotonic.tv_sec) * 1000000000 + real.tv_nsec - monotonic.tv_nsec;
   drop_state = settings->drop_seed;
   if (settings->drop > 0)
     drop_threshold = settings->drop >= 1 ? UINT64_MAX : (uint64_t)(settings->drop * 18446744073709551616.0);
@@ -1247,8 +1214,7 @@ static void engine_setup(void)
   for (int p = 0; p < 2; p++) {
     struct port *port = &ports[p];
     port->number = p;
-    port->fd = emulator.port_fd[p];
-    port->ppm = settings->ppm[p];
+    port->ring = emulator.rings[p];
     port->build = port->active = -1;
     memcpy(port->registers, port_reset_values, sizeof port->registers);
     port->registers[0x02] |= (uint32_t)p;
@@ -1256,27 +1222,21 @@ static void engine_setup(void)
     port->registers[0x06] |= (uint32_t)p;
     port->registers[0x07] |= (uint32_t)p << 8;
     port->phy.address = settings->phy_address[p];
-    int on = 1;
-    if (setsockopt(port->fd, SOL_SOCKET, SO_TIMESTAMPNS, &on, sizeof on) < 0)
-      fail("port %d receive stamps: %s", p, strerror(errno));
+    atomic_store(&port->ring->enabled, (port->registers[0] & 3) == 1);
     phy_idle(&port->phy);
   }
 }
 
 static void engine_sleep(void)
 {
-  struct pollfd fds[3] = {
-    {.fd = ports[0].fd, .events = POLLIN},
-    {.fd = ports[1].fd, .events = POLLIN},
-    {.fd = emulator.engine_wake, .events = POLLIN},
-  };
+  struct pollfd fds[1] = {{.fd = emulator.engine_wake, .events = POLLIN}};
   struct timespec wait = {.tv_sec = 0, .tv_nsec = 1000000};
   atomic_store(&engine_sleeping, 1);
   if (atomic_load(&emulator.mailbox.state) != MAILBOX_POSTED)
-    ppoll(fds, 3, &wait, NULL);
+    ppoll(fds, 1, &wait, NULL);
   atomic_store(&engine_sleeping, 0);
   uint64_t count;
-  if (fds[2].revents & POLLIN && read(emulator.engine_wake, &count, sizeof count) < 0 && errno != EAGAIN)
+  if (fds[0].revents & POLLIN && read(emulator.engine_wake, &count, sizeof count) < 0 && errno != EAGAIN)
     fail("engine wake: %s", strerror(errno));
 }
 
@@ -1289,33 +1249,21 @@ void *engine_thread(void *argument)
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
     int64_t now = now_ps();
+    int64_t horizon = now - LAG_CLOCKS * PS_PER_CLOCK;
     int active = 0;
+    observed_clock = clock_of(now);
 
-    /* One readiness poll for the ports with no datagram in hand, so that a
-     * frame is dispatched only after every earlier arrival has been seen. */
-    struct pollfd fds[2];
-    int watched = 0;
     for (int p = 0; p < 2; p++)
-      if (!ports[p].staged)
-        fds[watched++] = (struct pollfd){.fd = ports[p].fd, .events = POLLIN};
-    if (watched && poll(fds, (nfds_t)watched, 0) > 0)
-      for (int w = 0; w < watched; w++)
-        ports[fds[w].fd == ports[1].fd].readable = (fds[w].revents & POLLIN) != 0;
-
-    for (int p = 0; p < 2; p++) {
-      release_frames(&ports[p], now);
-      active |= ingress(&ports[p], now);
-    }
+      take_frames(&ports[p]);
 
     /* Due requests */
     struct port *port;
-    while ((port = next_due(now)) != NULL) {
-      process(port, &port->frames[port->processed % FRAME_SLOTS]);
-      port->processed++;
+    while ((port = next_due(horizon)) != NULL) {
+      process(port, &port->ring->frames[port->processed % FRAME_SLOTS]);
       active = 1;
     }
 
-    int64_t clock = clock_of(now);
+    int64_t clock = clock_of(horizon);
     advance_trace(clock);
     if (ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
       ring_publish();
@@ -1328,7 +1276,7 @@ void *engine_thread(void *argument)
     /* Idle */
     int pending = 0;
     for (int p = 0; p < 2; p++)
-      pending |= ports[p].staged || ports[p].released != ports[p].admitted;
+      pending |= ports[p].processed != ports[p].admitted || ports[p].release_last > now;
     if (active || pending)
       last_activity = now;
     else if (now - last_activity > 2000 * PS_PER_US)
@@ -1340,7 +1288,5 @@ void *engine_thread(void *argument)
   emulator.engine_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
   emulator.codes_used = codes_used;
   emulator.dispatches = dispatch_count;
-  for (int p = 0; p < 2; p++)
-    emulator.port[p].buffer_peak = ports[p].buffer_peak;
   return NULL;
 }

@@ -237,20 +237,21 @@ static int write_report(const char *result, double wall)
   fprintf(out, "  \"ports\": [\n");
   for (int p = 0; p < 2; p++) {
     struct port_report *port = &emulator.port[p];
-    int64_t span = port->last_end - port->first_start;
+    struct ingress_report *ingress = &emulator.ingress[p];
+    int64_t span = ingress->last_end - ingress->first_start;
     fprintf(out, "    {\"port\": %d, \"wire_busy_fraction\": %.6f, \"first_start\": %.6f, "
                  "\"last_end\": %.6f, \"frames\": %llu, \"bytes\": %llu, \"replies\": %llu, "
                  "\"replies_failed\": %llu, \"dropped\": %llu, \"filtered\": %llu, "
                  "\"pages_bad\": %llu, \"ignored\": %llu, \"pauses\": %llu, "
                  "\"receive_buffer_peak_bytes\": %llu, \"socket_backlog_peak_bytes\": %llu}%s\n",
-            p, span > 0 ? (double)port->wire_sum / (double)span : 0.0,
-            seconds(port->first_start), seconds(port->last_end),
-            (unsigned long long)port->frames, (unsigned long long)port->bytes,
+            p, span > 0 ? (double)ingress->wire_sum / (double)span : 0.0,
+            seconds(ingress->first_start), seconds(ingress->last_end),
+            (unsigned long long)ingress->frames, (unsigned long long)ingress->bytes,
             (unsigned long long)port->replies, (unsigned long long)emulator.replies_failed[p],
             (unsigned long long)port->dropped, (unsigned long long)port->filtered,
-            (unsigned long long)port->pages_bad, (unsigned long long)port->ignored,
-            (unsigned long long)port->pauses, (unsigned long long)port->buffer_peak,
-            (unsigned long long)port->backlog_peak, p ? "" : ",");
+            (unsigned long long)port->pages_bad, (unsigned long long)ingress->ignored,
+            (unsigned long long)ingress->pauses, (unsigned long long)ingress->buffer_peak,
+            (unsigned long long)ingress->backlog_peak, p ? "" : ",");
   }
   fprintf(out, "  ],\n");
 
@@ -272,11 +273,12 @@ static int write_report(const char *result, double wall)
           (unsigned long long)emulator.codes_used, (unsigned long long)emulator.values_dispatched,
           (unsigned long long)emulator.dispatches, (unsigned long long)emulator.engine_stalls);
   fprintf(out, "  \"resources\": {\"wall_seconds\": %.3f, \"user_seconds\": %.3f, "
-               "\"system_seconds\": %.3f, \"engine_thread_seconds\": %.3f, "
-               "\"bridge_thread_seconds\": %.3f, \"max_rss_kb\": %ld}\n}\n",
+               "\"system_seconds\": %.3f, \"receive_thread_seconds\": %.3f, "
+               "\"engine_thread_seconds\": %.3f, \"bridge_thread_seconds\": %.3f, "
+               "\"max_rss_kb\": %ld}\n}\n",
           wall, (double)usage.ru_utime.tv_sec + usage.ru_utime.tv_usec * 1e-6,
           (double)usage.ru_stime.tv_sec + usage.ru_stime.tv_usec * 1e-6,
-          emulator.engine_cpu, emulator.bridge_cpu, usage.ru_maxrss);
+          emulator.receive_cpu, emulator.engine_cpu, emulator.bridge_cpu, usage.ru_maxrss);
   return fclose(out);
 }
 
@@ -291,13 +293,19 @@ int main(int argc, char **argv)
   emulator.ring = calloc(RING_WORDS, sizeof *emulator.ring);
   emulator.replies[0] = calloc(1, sizeof *emulator.replies[0]);
   emulator.replies[1] = calloc(1, sizeof *emulator.replies[1]);
+  emulator.rings[0] = aligned_alloc(64, sizeof *emulator.rings[0]);
+  emulator.rings[1] = aligned_alloc(64, sizeof *emulator.rings[1]);
   emulator.engine_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   bridge_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   if (!emulator.ring || !emulator.replies[0] || !emulator.replies[1]
+      || !emulator.rings[0] || !emulator.rings[1]
       || emulator.engine_wake < 0 || bridge_wake < 0) {
     fprintf(stderr, "hythe-emulator: out of memory or descriptors\n");
     return 1;
   }
+  memset(emulator.rings[0], 0, sizeof *emulator.rings[0]);
+  memset(emulator.rings[1], 0, sizeof *emulator.rings[1]);
+
   /* Sockets */
   emulator.port_fd[0] = open_port(0);
   emulator.port_fd[1] = open_port(1);
@@ -314,8 +322,9 @@ int main(int argc, char **argv)
   clock_gettime(CLOCK_MONOTONIC, &start);
   emulator.start_ns = (int64_t)start.tv_sec * 1000000000 + start.tv_nsec;
 
-  pthread_t engine, bridge;
-  if (pthread_create(&engine, NULL, engine_thread, NULL)
+  pthread_t receive, engine, bridge;
+  if (pthread_create(&receive, NULL, receive_thread, NULL)
+      || pthread_create(&engine, NULL, engine_thread, NULL)
       || pthread_create(&bridge, NULL, bridge_thread, NULL)) {
     fprintf(stderr, "hythe-emulator: cannot start its threads\n");
     return 1;
@@ -342,6 +351,7 @@ int main(int argc, char **argv)
     }
   }
   atomic_store(&emulator.stop, 1);
+  pthread_join(receive, NULL);
   pthread_join(engine, NULL);
   pthread_join(bridge, NULL);
   double wall = seconds(now_ps());
