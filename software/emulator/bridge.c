@@ -369,5 +369,6 @@ void *bridge_thread(void *argument)
   struct timespec used;
   clock_gettime(CLOCK_THREAD_CPUTIME_ID, &used);
   emulator.bridge_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
+  emulator.bridge_switches = thread_switches();
   return NULL;
 }

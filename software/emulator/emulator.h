@@ -232,10 +232,12 @@ struct emulator {
   uint64_t            codes_used;
   uint64_t            engine_stalls;
   double              engine_cpu;
+  long                engine_switches;
 
   /* Receive thread */
   LINE struct ingress_report ingress[2];
   double              receive_cpu;
+  long                receive_switches;
 
   /* Bridge thread */
   LINE uint64_t       replies_failed[2];
@@ -247,11 +249,13 @@ struct emulator {
   uint64_t            responses_discarded;
   uint64_t            readout_lost;
   double              bridge_cpu;
+  long                bridge_switches;
 };
 
 extern struct emulator emulator;
 
 int64_t now_ps(void);
+long    thread_switches(void);
 void    fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
 
 void   *engine_thread(void *argument);

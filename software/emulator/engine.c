@@ -96,7 +96,7 @@ struct long_walk {
 /* Requests are dispatched this many clocks after their ingress end, unless
  * a register command waits, so most walks end before any later counter read
  * or snapshot can be taken and are counted at once instead of queued. */
-#define LAG_CLOCKS   1000
+#define LAG_CLOCKS   500
 
 static struct port        ports[2];
 
@@ -310,7 +310,10 @@ static inline void count_walk(uint32_t lane_number, uint32_t bank_number, uint32
   add_count(&bank[LOCK_WAITS], lock_wait);
 
   if (reads < TOUCHES) {
-    for (uint32_t read = 0; read <= reads; read++, touches >>= 4) {
+    counters[LANES + (touches & 7)][READS_SERVED]++;
+    counters[LANES + (touches & 7)][CONFLICTS] += touches >> 3 & 1;
+    for (uint32_t read = 1; read <= reads; read++) {
+      touches >>= 4;
       counters[LANES + (touches & 7)][READS_SERVED]++;
       counters[LANES + (touches & 7)][CONFLICTS] += touches >> 3 & 1;
     }
@@ -437,12 +440,11 @@ static inline int book_read(int64_t clock, int bank)
 {
   uint64_t *slot = &booked[clock & (BOOK_SLOTS - 1)];
   uint64_t tag = (uint64_t)clock << 8;
-  if ((*slot & ~0xFFull) != tag)
-    *slot = tag;
-  if (*slot & (1u << bank))
-    return 1;
-  *slot |= 1u << bank;
-  return 0;
+  uint64_t word = *slot;
+  word = (word & ~0xFFull) == tag ? word : tag;
+  int taken = (int)(word >> bank & 1);
+  *slot = word | 1u << bank;
+  return taken;
 }
 
 /* ============================================================================
@@ -1286,6 +1288,7 @@ void *engine_thread(void *argument)
   struct timespec used;
   clock_gettime(CLOCK_THREAD_CPUTIME_ID, &used);
   emulator.engine_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
+  emulator.engine_switches = thread_switches();
   emulator.codes_used = codes_used;
   emulator.dispatches = dispatch_count;
   return NULL;

@@ -41,6 +41,14 @@ int64_t now_ps(void)
   return ((int64_t)now.tv_sec * 1000000000 + now.tv_nsec - emulator.start_ns) * 1000;
 }
 
+/* Times the thread was taken off its core while it could still run */
+long thread_switches(void)
+{
+  struct rusage usage;
+  getrusage(RUSAGE_THREAD, &usage);
+  return usage.ru_nivcsw;
+}
+
 void fail(const char *format, ...)
 {
   if (!atomic_exchange(&emulator.failed, 1)) {
@@ -275,10 +283,12 @@ static int write_report(const char *result, double wall)
   fprintf(out, "  \"resources\": {\"wall_seconds\": %.3f, \"user_seconds\": %.3f, "
                "\"system_seconds\": %.3f, \"receive_thread_seconds\": %.3f, "
                "\"engine_thread_seconds\": %.3f, \"bridge_thread_seconds\": %.3f, "
-               "\"max_rss_kb\": %ld}\n}\n",
+               "\"preemptions\": [%ld, %ld, %ld], \"max_rss_kb\": %ld}\n}\n",
           wall, (double)usage.ru_utime.tv_sec + usage.ru_utime.tv_usec * 1e-6,
           (double)usage.ru_stime.tv_sec + usage.ru_stime.tv_usec * 1e-6,
-          emulator.receive_cpu, emulator.engine_cpu, emulator.bridge_cpu, usage.ru_maxrss);
+          emulator.receive_cpu, emulator.engine_cpu, emulator.bridge_cpu,
+          emulator.receive_switches, emulator.engine_switches, emulator.bridge_switches,
+          usage.ru_maxrss);
   return fclose(out);
 }
 

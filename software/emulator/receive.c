@@ -285,5 +285,6 @@ void *receive_thread(void *argument)
   struct timespec used;
   clock_gettime(CLOCK_THREAD_CPUTIME_ID, &used);
   emulator.receive_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
+  emulator.receive_switches = thread_switches();
   return NULL;
 }
