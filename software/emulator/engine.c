@@ -521,7 +521,11 @@ static void reply_commit(struct port *port, struct reply_slot *slot, uint32_t le
   port->sent++;
   atomic_store_explicit(&queue->tail, atomic_load_explicit(&queue->tail, memory_order_relaxed) + 1,
                         memory_order_release);
-  if (atomic_load(&bridge_sleeping)) {
+
+  /* The fence keeps the tail store ahead of the flag load, or both threads
+   * could miss each other and the reply wait out a whole sleep. */
+  atomic_thread_fence(memory_order_seq_cst);
+  if (atomic_load_explicit(&bridge_sleeping, memory_order_relaxed)) {
     uint64_t one = 1;
     if (write(bridge_wake, &one, sizeof one) < 0 && errno != EAGAIN)
       fail("bridge wake: %s", strerror(errno));
@@ -1234,7 +1238,10 @@ static void engine_sleep(void)
   struct pollfd fds[1] = {{.fd = emulator.engine_wake, .events = POLLIN}};
   struct timespec wait = {.tv_sec = 0, .tv_nsec = 1000000};
   atomic_store(&engine_sleeping, 1);
-  if (atomic_load(&emulator.mailbox.state) != MAILBOX_POSTED)
+  int waiting = atomic_load(&emulator.mailbox.state) == MAILBOX_POSTED;
+  for (int p = 0; p < 2; p++)
+    waiting |= atomic_load(&ports[p].ring->admitted) != ports[p].processed;
+  if (!waiting)
     ppoll(fds, 1, &wait, NULL);
   atomic_store(&engine_sleeping, 0);
   uint64_t count;

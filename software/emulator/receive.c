@@ -268,6 +268,7 @@ void *receive_thread(void *argument)
       publish(in);
       pending |= in->staged || in->released != in->admitted;
     }
+    atomic_thread_fence(memory_order_seq_cst);
     if (active && atomic_load_explicit(&engine_sleeping, memory_order_relaxed)) {
       uint64_t one = 1;
       if (write(emulator.engine_wake, &one, sizeof one) < 0 && errno != EAGAIN)
