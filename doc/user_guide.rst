@@ -484,13 +484,26 @@ stream socket at the ``bridge`` path that serves one client at a time. The
 datagrams carry the UDP payloads of External Interface, section 3, and the
 bridge carries the command and response words of section 4.1.
 
-Two threads share the work. The engine thread takes requests off the
-sockets, dispatches them, keeps the table, records, counters and registers,
+Three threads share the work. The receive thread takes requests off both
+port sockets, at most four datagrams of a port ahead of ingress, applies the
+ingress rules of section 9.3 and passes each frame to the engine thread
+through a ring of 128 frames a port. With the frames it publishes the
+earliest time at which a later frame of the port could start, which lets the
+engine thread merge the two ports in ingress order. The engine thread
+dispatches the requests, keeps the table, records, counters and registers,
 and writes the trace ring. The bridge thread performs the bridge commands,
 reads the ring for TRACE_READ and sends every reply at its time. Register
 commands pass from the bridge thread to the engine thread one at a time, so
-every register has one owner. Both threads poll without sleeping while
+every register has one owner. The threads poll without sleeping while
 traffic flows, and sleep in 1 ms steps after 2 ms without any.
+
+The engine thread dispatches a request 500 core clocks of wall time after its
+ingress ends. A walk that ends before the current clock and before the next
+periodic snapshot is then counted at once, because no later counter read or
+snapshot can miss it, and only the other walks wait in the walk queue. A
+register command first dispatches every request whose ingress has ended, so
+a counter read sees the walks of section 9.4 exactly. The delay equals the
+default reply latency, so it does not hold back the replies.
 
 The emulator's core clock is 50 MHz of wall time from its start. Frame times
 are kept in picoseconds, and requests are dispatched in core clocks.
@@ -562,10 +575,11 @@ bytes of UDP payload is (max(64, P + 46) + 20) x 8 ns, divided by
 =====================  ==========================================================================
 Stage                  Rule
 =====================  ==========================================================================
-ingress                A datagram is taken off the socket when the port's wire is free and the
-                       receive buffer has room for its frame. Its ingress starts at the latest
-                       of the kernel's receive time, the end of the previous frame and the
-                       release that made room, and ends one wire time later.
+ingress                A datagram enters ingress when the port's wire is free and the receive
+                       buffer has room for its frame. Its ingress starts at the latest of the
+                       kernel's receive time, the end of the previous frame and the release
+                       that made room, and ends one wire time later. A receive time earlier
+                       than the start already promised to the engine thread is raised to it.
 receive buffer         8,459 byte times (5.5 full frames). A frame leaves it when its last value
                        is dispatched, when a data page has been translated at two codes a core
                        clock, or at its ingress end for any other page. A datagram that does
@@ -654,8 +668,9 @@ trace                          ring peak fill, OVERFLOW words, lost words, words
                                TRACE_READ responses, words read and words lost in the readout
 bridge                         commands, resets, connections and discarded responses
 engine                         codes used, values dispatched and dispatches
-resources                      wall, user and system seconds, each thread's CPU seconds and
-                               the peak resident memory in kilobytes
+resources                      wall, user and system seconds, the CPU seconds of the
+                               receive, engine and bridge threads, the times each of them
+                               was preempted, and the peak resident memory in kilobytes
 =============================  ==============================================================
 
 9.6 Faults
@@ -681,8 +696,11 @@ the lanes and for CONFLICTS, READS_SERVED and LOCK_WAITS follow the rules of
 section 9.4 and are not the device's.
 
 The emulator does not carry both ports at line rate on the 2.0 GHz cores of
-these machines. Its measured rates are recorded in the run record of the
-emulator's rate runs.
+these machines. A dictionary-only stream is limited by the engine thread,
+which needs about three times the time a value that line rate allows. A
+mixed stream is limited by stalls of a few milliseconds that every busy
+thread of these machines meets, which overflow the port sockets. The
+measured rates are recorded in the run record of the emulator's rate runs.
 
 10 Not Run in This Release
 ==========================

@@ -2,9 +2,66 @@
 
 The emulator was fed on both ports by `tools/emulator_rate.c`, a single-threaded sender that keeps 16 TRACE_READ commands of 64 groups in flight, in two ways. The paced sender sends each port's pages open loop at line rate plus 100 ppm and reads replies only to count them, so the emulator always has a request waiting and its wire busy fraction shows its own capacity. The windowed sender keeps 32 pages a port without a reply, as the host does. The mixed stream has row groups of a 4,096-value dictionary (23 fragments) and 100 full data pages, with values drawn from a pool of 12,000. The dictionary-only stream has the fragments alone. Every run lasted 2 s with the default TRACE_CONTROL (every source, both periods 2^16 clocks) on the 2.0 GHz cores of these machines, with the emulator built at `-O2`.
 
-## Results
+## 1 Results
 
-The emulator does not carry both ports at line rate. The figures of step 6 below, on a quieter machine, are given below.
+The emulator does not carry both ports at line rate. The three-thread emulator of section 3 was measured against the two-thread build before it (commit 9f5ad1f) in alternating runs of the same minutes, under a load average of 8.0 to 8.6 from other jobs. The table below gives the wire busy fraction of both ports over two runs of each kind.
+
+| Stream | Sender | Before | After |
+|---|---|---|---|
+| mixed | paced | 0.497 to 0.552 | 0.858 to 0.871 |
+| mixed | window 32 | 0.513 to 0.589 | 0.689 to 0.836 |
+| dictionary only | paced | 0.203 to 0.210 | 0.298 to 0.378 |
+| dictionary only | window 32 | 0.180 to 0.205 | 0.330 to 0.347 |
+
+Other runs of the final build gave 0.44 to 0.82 on the paced mixed stream under a load average of 6 to 11, and 0.667 in the last one. The best figures are 0.871 for the mixed stream and 0.378 for the dictionary-only stream, against the bar of 0.99.
+
+Each of the three threads polls while traffic flows, so the emulator takes three cores. The CPU times of the last two runs, from `CLOCK_THREAD_CPUTIME_ID` over a life of 2.1 s, and their preemptions are shown below.
+
+```
+mixed:      "receive_thread_seconds": 1.918, "engine_thread_seconds": 1.685, "bridge_thread_seconds": 1.715, "preemptions": [8, 17, 10], "max_rss_kb": 23368
+dictionary: "receive_thread_seconds": 1.840, "engine_thread_seconds": 1.958, "bridge_thread_seconds": 1.899, "preemptions": [7, 15, 12], "max_rss_kb": 23340
+```
+
+Paced dictionary-only runs since step 11 wrote OVERFLOW words in four of seven runs, up to 889 words standing for 3,188,611 lost trace words. In that run the sender's 16 TRACE_READ commands took 1.1 ms each on average instead of 125 us, so the readout fell below the 7 to 11 million words a second written and the 512K-word ring filled. The windowed runs, the mixed stream and the pump runs below lost no trace word. Whether the sender's single loop or the bridge thread delays the commands was not found.
+
+The pump of the host, built from its own branch, was run with a window of 32 against both builds on page streams from `tools/gen_columns.py` of the scale branch (`host-rate-dictionary --scale 0.5`, 165,600 pages, and `host-rate --scale 0.3` converted by `hythe pages`, 99,383 pages). The table below gives each run.
+
+| Stream | Before | After |
+|---|---|---|
+| dictionary only | 0.137 to 0.141, 7.5 s, no page lost | 0.263 to 0.273, 3.9 s, 3 pages lost; 0.204 to 0.215, 5.0 s, 39 lost |
+| mixed | 0.681 to 0.698, 0.94 s, no page lost | 0.676 to 0.698, 0.95 s, no page lost |
+
+Two earlier mixed runs of the after build gave only 0.093 to 0.128 with 188 and 18 pages lost. A page is lost when its reply comes more than the pump's deadline of 50 ms after it was sent, and the reply then counts as unmatched. Every lost page belonged to the first three row groups of a port, so the first windows of a run were answered late. The pump took 1.0 to 1.2 cores, so the pump and the emulator together took four to four and a quarter cores, against the budget of four.
+
+## 2 Cause
+
+The dictionary-only stream is limited by the engine thread. With the sockets taken off it, the engine thread was timed alone on stored frames of the same streams (thread CPU time, best of three). A value costs 97 ns, of which 11 ns is the bank booking, 19 ns the counting and 7 ns the INSERT word. The rest, which is the hash, the bucket lock, the chain walk and the reply codes, costs 57 ns against the 34 ns a value that 29.4 million values a second leave to one thread. Memory is slow on these machines beyond the 1 MB L2 cache, as a pointer chase shows below, so the chain walk over 192 kB of entries costs more than its instruction count suggests.
+
+| Working set | 128 kB | 512 kB | 2 MB | 16 MB |
+|---|---|---|---|---|
+| Load to load | 7.0 ns | 11.5 ns | 131 ns | 154 ns |
+
+The mixed stream is limited by stalls of the machine. In a paced run at 0.461 the receive thread's loop stopped 258 times for more than 0.5 ms, 0.433 s in all, while it was preempted only 8 times, and each port socket dropped 59,110 datagrams. A bare loop that only reads the clock sees the same: alone it stopped 6 times in 2 s (0.011 s, longest 4.1 ms), and with four copies running each copy stopped 7 to 131 times (0.016 to 0.303 s, longest 5.3 ms). A port socket of 425,984 bytes holds about 1.2 to 2 ms of line rate, so a longer stall of any thread in the chain drops datagrams, and the wire stays idle until new ones arrive. The profile of the mixed stream showed the engine thread polling idle for about a fifth of its time.
+
+A windowed sender is more exposed, because a window of 32 pages covers 394 us. The engine thread also waits for the receive thread before it dispatches. A frame of one port is dispatched only when the receive thread has shown that the other port can no longer produce an earlier frame, so a stalled receive thread holds both ports. In one pump run with timing prints added, the receive thread did not run for 2.5 ms after the first frames, and the first frame of port 1 was dispatched 6 ms after its ingress end. That delay alone does not reach the 50 ms deadline, and the cause of the late first windows was not found.
+
+## 3 Changes
+
+The changes below were each measured on the build before them, under the load of the moment, so they show the trend.
+
+| Step | Change | Dictionary only | Mixed |
+|---|---|---|---|
+| 10 | receive thread with batched `recvmmsg` and a frame ring a port, dispatch 1,000 clocks after ingress end with walks counted at once, hashes ahead of the walk, INSERT words written straight, reply queue of 64 slots | 0.17 to 0.27 (paced) | 0.63 to 0.34 and 0.89 (paced) |
+| 11 | bank booking and short-walk counting without branches, dispatch 500 clocks after ingress end, preemptions in the report | 0.35 (paced) | 0.44 to 0.82 (paced) |
+| 12 | a fence between each ring publish and the check for a sleeping thread, and an engine thread that stays awake while a frame waits | pump run (`--deadline 1`) of 17.1 s down to 11.4 s | |
+
+On stored frames the engine thread went from 155 ns a value to 130 ns with step 10's value loop and to 94 to 102 ns with the counting at once, and step 11 gave 88 to 97 ns. The counting at once is exact because a walk is counted at dispatch only when it ends before every later counter read and periodic snapshot can be taken.
+
+Three attempts were dropped. Building the engine at `-O3` gave 169 to 179 ns a value against 169 ns at `-O2`. A reply queue of 1,024 slots instead of 64 still lost 34 and 49 pages in two pump runs. A receive thread that never sleeps lost no page in one pump run (0.278 to 0.285), which is too few runs to show a cause, so it was not kept.
+
+## 4 Two-Thread Design
+
+The first design (steps 1 to 9 of the table of section 3) had an engine thread that also received the requests, one `recvmsg` at a time, and a bridge thread. Its figures of step 6, on a quieter machine, are given below.
 
 | Stream | Sender | Requests sent a port | Wire busy, port 0 | Trace words | Engine thread | Bridge thread | Peak RSS |
 |---|---|---|---|---|---|---|---|
@@ -22,13 +79,9 @@ The CPU times are those of each thread over the emulator's life of about 2.4 s, 
 "resources": {"wall_seconds": 2.415, "user_seconds": 2.109, "system_seconds": 1.911, "engine_thread_seconds": 2.012, "bridge_thread_seconds": 2.001, "max_rss_kb": 10984}
 ```
 
-## Cause
+Its engine thread was the limit. A lone loop of the H3 hash and the chain walk over a table of 12,000 values takes 40.2 ns a value on these cores, 12.1 ns of it in the hash, so the 29.4 million values a second of a dictionary-only stream would need 1.18 s of one core for the hash and walk alone. The engine thread also takes each request off its socket, and a system call costs 1.34 us here with nothing to read and 6.3 us for a 1,472-byte datagram sent and received on the loopback interface. Profiles of the final build put 52 % of the engine thread in the value path and translation and most of the rest in `recvmsg` and `poll`, and 60 % of the bridge thread in `sendmmsg` of the replies.
 
-The engine thread is the limit. A lone loop of the H3 hash and the chain walk over a table of 12,000 values takes 40.2 ns a value on these cores, 12.1 ns of it in the hash, so the 29.4 million values a second of a dictionary-only stream would need 1.18 s of one core for the hash and walk alone. The engine thread also takes each request off its socket, and a system call costs 1.34 us here with nothing to read and 6.3 us for a 1,472-byte datagram sent and received on the loopback interface. Profiles of the final build put 52 % of the engine thread in the value path and translation and most of the rest in `recvmsg` and `poll`, and 60 % of the bridge thread in `sendmmsg` of the replies.
-
-## Changes
-
-Each change below was measured on the build before it, so the figures show the trend rather than a controlled comparison.
+Each change of that design was measured on the build before it, so the figures show the trend rather than a controlled comparison.
 
 | Step | Change | Dictionary only | Mixed |
 |---|---|---|---|
@@ -44,7 +97,7 @@ Each change below was measured on the build before it, so the figures show the t
 
 Step 8 was run three times alternately with the build of step 7, which gave 0.17 to 0.29 and 0.55 to 0.69 in the same minutes. The gain did not stand out from the spread, the bridge thread then spent 93 % of its time in system calls, and port 1 ran below port 0, so the change was dropped. Step 9 removes two 64-bit divisions from every pass of the engine loop, which took 9.5 % of the engine thread in the profile of step 8, and was not measured alone.
 
-## Function runs with the host
+## 5 Function Runs of the Two-Thread Design
 
 The host of this checkout, which still carries the streams in Python at its default rate, passed every check against the emulator. `make line-rate-ci` ran bring-up and two runs of the short column in 6 s. The release column of `make virtual-run` (`tools/gen_columns.py virtual-run`, which fills the table) was run twice in the same way by hand, and both runs passed with row group 5 at TABLE_FULL.
 
@@ -56,6 +109,16 @@ counters  pass     final reads equal to last snapshot 3334, bank chain counters 
 
 `hythe report` of these runs marks every bank chain total "not comparable", although each equals the model. The report takes any snapshot after the second one that is marked cleared as a clear inside the run, and at the default period of 2^16 clocks periodic snapshots fall between the trace drain and the counter clear of the start sequence, which the virtual board never reaches at its speed.
 
-## Not run
+The host's pump was then not joined, so no `hythe run` at line rate was made with that design. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were not run at rate. The bridge reset was seen once outside the make targets: six responses were discarded, and the next TRACE_READ began with an OVERFLOW word of 192, the trace words that they held.
 
-The host's pump was written in parallel and was not joined, so no `hythe run` at line rate was made. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were not run at rate. The bridge reset was seen once outside the make targets: six responses were discarded, and the next TRACE_READ began with an OVERFLOW word of 192, the trace words that they held.
+## 6 Function Runs of the Three-Thread Design
+
+`make test-emulator-model` passed after every step, in 7 to 10 s, with the planted reply fault caught. `make line-rate-ci` passed in 5 s. The host with the pump, built from its own branch, ran bring-up and the release column of `make virtual-run` against the emulator, and every check passed with row group 5 at TABLE_FULL.
+
+```
+replies   pass     118 replies equal to the model
+order     pass     118 DISPATCH and 20352 INSERT words equal to the model
+counters  pass     final reads equal to last snapshot 3052, bank chain counters equal to the model's 20352 walks
+```
+
+The tests of the test branch were not run against this design, because that branch was still changing. No `hythe run` with its checks was made at line rate, and the pump runs above used streams of a half and three tenths of the host-rate scale, so they carried 4 s and 1 s of traffic rather than 2 s at line rate. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were run only in `make test-emulator-model`, not at rate.
