@@ -204,6 +204,7 @@ static int parse_commands(int64_t now)
 
 static void drop_client(void)
 {
+  atomic_store(&emulator.host_present, 0);
   discard_responses();
   close(client);
   client = -1;
@@ -221,6 +222,12 @@ static int serve_client(int64_t now)
       return 0;
     }
     emulator.bridge_connections++;
+    atomic_store(&emulator.host_present, 1);
+    if (atomic_load(&engine_sleeping)) {
+      uint64_t one = 1;
+      if (write(emulator.engine_wake, &one, sizeof one) < 0 && errno != EAGAIN)
+        fail("engine wake: %s", strerror(errno));
+    }
     input_length = 0;
     response_sent = 0;
   }
@@ -340,6 +347,7 @@ void *bridge_thread(void *argument)
   (void)argument;
   int64_t last_activity = 0;
   int reset_done = emulator.settings.bridge_reset_after < 0;
+  prefault(responses, sizeof responses);
   int64_t reset_delay = (int64_t)(emulator.settings.bridge_reset_after * 1e12);
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
@@ -358,7 +366,8 @@ void *bridge_thread(void *argument)
       reset_done = 1;
     }
 
-    if (active || response_head != response_tail || replies_waiting())
+    if (active || response_head != response_tail || replies_waiting()
+        || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
       last_activity = now;
     else if (now - last_activity > 2000 * PS_PER_US)
       bridge_sleep();

@@ -211,6 +211,7 @@ struct emulator {
   LINE _Atomic int    stop;
   _Atomic int         failed;
   _Atomic int64_t     first_request;
+  _Atomic int         host_present;
   uint64_t           *ring;
   struct reply_queue *replies[2];
   struct frame_ring  *rings[2];
@@ -256,6 +257,7 @@ extern struct emulator emulator;
 
 int64_t now_ps(void);
 long    thread_switches(void);
+void    prefault(void *memory, size_t bytes);
 void    fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
 
 void   *engine_thread(void *argument);

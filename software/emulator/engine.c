@@ -1210,6 +1210,10 @@ static void engine_setup(void)
   struct settings *settings = &emulator.settings;
   build_hash();
   clear_table();
+  prefault(entries, sizeof entries);
+  prefault(booked, sizeof booked);
+  prefault(events, sizeof events);
+  prefault(long_walks, sizeof long_walks);
   for (int b = 0; b < BUCKETS; b++)
     lock_until[b] = INT64_MIN / 4;
   latency_ps = (int64_t)(settings->latency_us * PS_PER_US);
@@ -1286,7 +1290,7 @@ void *engine_thread(void *argument)
     int pending = 0;
     for (int p = 0; p < 2; p++)
       pending |= ports[p].processed != ports[p].admitted || ports[p].release_last > now;
-    if (active || pending)
+    if (active || pending || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
       last_activity = now;
     else if (now - last_activity > 2000 * PS_PER_US)
       engine_sleep();

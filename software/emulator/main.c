@@ -41,6 +41,15 @@ int64_t now_ps(void)
   return ((int64_t)now.tv_sec * 1000000000 + now.tv_nsec - emulator.start_ns) * 1000;
 }
 
+/* Writes every page once at start, so the first traffic takes no page
+ * faults on the trace ring and tables. */
+void prefault(void *memory, size_t bytes)
+{
+  volatile uint8_t *byte = memory;
+  for (size_t offset = 0; offset < bytes; offset += 4096)
+    byte[offset] = byte[offset];
+}
+
 /* Times the thread was taken off its core while it could still run */
 long thread_switches(void)
 {
@@ -315,6 +324,9 @@ int main(int argc, char **argv)
   }
   memset(emulator.rings[0], 0, sizeof *emulator.rings[0]);
   memset(emulator.rings[1], 0, sizeof *emulator.rings[1]);
+  prefault(emulator.ring, RING_WORDS * sizeof *emulator.ring);
+  prefault(emulator.replies[0], sizeof *emulator.replies[0]);
+  prefault(emulator.replies[1], sizeof *emulator.replies[1]);
 
   /* Sockets */
   emulator.port_fd[0] = open_port(0);

@@ -277,7 +277,7 @@ void *receive_thread(void *argument)
 
     /* Idle */
     int64_t now = now_ps();
-    if (active || pending)
+    if (active || pending || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
       last_activity = now;
     else if (now - last_activity > 2000 * PS_PER_US)
       receive_sleep();
