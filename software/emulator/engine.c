@@ -27,7 +27,7 @@ struct record {
   uint32_t next_first;
   uint32_t received;
   int      last_seen;
-  uint16_t remap[MAX_DICT_SIZE];
+  uint16_t remap[MAX_DICT_SIZE];    /* big-endian, as sent */
 };
 
 enum phy_state { PHY_IDLE, PHY_HEADER, PHY_READ, PHY_WRITE };
@@ -704,10 +704,10 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     int good = outcome != OUTCOME_TABLE_FULL;
     uint32_t local = first + offset;
     uint32_t given = good ? code : CODE_NONE;
-    record->remap[local] = (uint16_t)given;
+    uint16_t big = __builtin_bswap16((uint16_t)given);
+    record->remap[local] = big;
     if (!good)
       record_fail(port, record, STATUS_TABLE_FULL);
-    uint16_t big = __builtin_bswap16((uint16_t)given);
     memcpy(codes + 2 * offset, &big, 2);
     if (inserts) {
       uint32_t word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
@@ -818,16 +818,16 @@ static int64_t data_page(struct port *port, const uint8_t *payload, int64_t read
     status = record ? record->status : STATUS_NO_REMAP;
     memcpy(codes, locals, 2 * count);
   } else {
-    /* The remap is read once a code, so the loop works on big-endian words
-     * and byte swaps only the local code. */
+    /* The remap holds big-endian codes, so only the local code is swapped */
     uint32_t size = record->dict_size;
+    const uint16_t *remap = record->remap;
     for (uint32_t i = 0; i < count; i++) {
       uint16_t word;
       memcpy(&word, locals + 2 * i, 2);
       uint32_t local = __builtin_bswap16(word);
       uint16_t code = 0xFFFF;
       if (local < size)
-        code = __builtin_bswap16(record->remap[local]);
+        code = remap[local];
       else
         info++;
       memcpy(codes + 2 * i, &code, 2);
