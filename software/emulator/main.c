@@ -324,6 +324,11 @@ int main(int argc, char **argv)
   }
   memset(emulator.rings[0], 0, sizeof *emulator.rings[0]);
   memset(emulator.rings[1], 0, sizeof *emulator.rings[1]);
+
+  /* Ports leave reset enabled. The flags are set here, not by the engine
+   * thread, so a request that arrives before that thread is ready is kept. */
+  atomic_store(&emulator.rings[0]->enabled, 1);
+  atomic_store(&emulator.rings[1]->enabled, 1);
   prefault(emulator.ring, RING_WORDS * sizeof *emulator.ring);
   prefault(emulator.replies[0], sizeof *emulator.replies[0]);
   prefault(emulator.replies[1], sizeof *emulator.replies[1]);
