@@ -494,8 +494,10 @@ dispatches the requests, keeps the table, records, counters and registers,
 and writes the trace ring. The bridge thread performs the bridge commands,
 reads the ring for TRACE_READ and sends every reply at its time. Register
 commands pass from the bridge thread to the engine thread one at a time, so
-every register has one owner. The threads poll without sleeping while
-traffic flows, and sleep in 1 ms steps after 2 ms without any.
+every register has one owner. The threads poll without sleeping while a
+host holds the bridge or traffic flows, and sleep in 1 ms steps after 2 ms
+without either. Every page of the trace ring, queues and tables is written
+once at start, so the first requests of a run take no page faults.
 
 The engine thread dispatches a request 500 core clocks of wall time after its
 ingress ends. A walk that ends before the current clock and before the next

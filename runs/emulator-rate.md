@@ -4,34 +4,43 @@ The emulator was fed on both ports by `tools/emulator_rate.c`, a single-threaded
 
 ## 1 Results
 
-The emulator does not carry both ports at line rate. The three-thread emulator of section 3 was measured against the two-thread build before it (commit 9f5ad1f) in alternating runs of the same minutes, under a load average of 8.0 to 8.6 from other jobs. The table below gives the wire busy fraction of both ports over two runs of each kind.
+The emulator does not carry both ports at line rate. The three-thread emulator of section 3 was first measured at step 12 against the two-thread build before it (commit 9f5ad1f), in alternating runs of the same minutes under a load average of 8.0 to 8.6 from other jobs. The table below gives the wire busy fraction of both ports over two runs of each kind.
 
-| Stream | Sender | Before | After |
+| Stream | Sender | Before | Step 12 |
 |---|---|---|---|
 | mixed | paced | 0.497 to 0.552 | 0.858 to 0.871 |
 | mixed | window 32 | 0.513 to 0.589 | 0.689 to 0.836 |
 | dictionary only | paced | 0.203 to 0.210 | 0.298 to 0.378 |
 | dictionary only | window 32 | 0.180 to 0.205 | 0.330 to 0.347 |
 
-Other runs of the final build gave 0.44 to 0.82 on the paced mixed stream under a load average of 6 to 11, and 0.667 in the last one. The best figures are 0.871 for the mixed stream and 0.378 for the dictionary-only stream, against the bar of 0.99.
+The builds of steps 13 and 15 were measured in the same way under two loads, as the table below shows.
 
-Each of the three threads polls while traffic flows, so the emulator takes three cores. The CPU times of the last two runs, from `CLOCK_THREAD_CPUTIME_ID` over a life of 2.1 s, and their preemptions are shown below.
+| Stream | Sender | Step 13, load 5.2 to 5.8 | Step 15, load 8.9 to 10.8 |
+|---|---|---|---|
+| mixed | paced | 0.869 to 0.941 | 0.787 to 0.914 |
+| mixed | window 32 | 0.752 to 0.813 | 0.698 to 0.809 |
+| dictionary only | paced | 0.344 to 0.358 | 0.286 to 0.313 |
+| dictionary only | window 32 | 0.342 to 0.352 | 0.267 to 0.319 |
+
+The best figures are 0.941 for the mixed stream and 0.385 for the dictionary-only stream (with the pump, below), against the bar of 0.99.
+
+Each of the three threads polls while a host holds the bridge, so the emulator takes three cores. The CPU times of two paced runs of step 11, from `CLOCK_THREAD_CPUTIME_ID` over a life of 2.1 s, and their preemptions are shown below.
 
 ```
 mixed:      "receive_thread_seconds": 1.918, "engine_thread_seconds": 1.685, "bridge_thread_seconds": 1.715, "preemptions": [8, 17, 10], "max_rss_kb": 23368
 dictionary: "receive_thread_seconds": 1.840, "engine_thread_seconds": 1.958, "bridge_thread_seconds": 1.899, "preemptions": [7, 15, 12], "max_rss_kb": 23340
 ```
 
-Paced dictionary-only runs since step 11 wrote OVERFLOW words in four of seven runs, up to 889 words standing for 3,188,611 lost trace words. In that run the sender's 16 TRACE_READ commands took 1.1 ms each on average instead of 125 us, so the readout fell below the 7 to 11 million words a second written and the 512K-word ring filled. The windowed runs, the mixed stream and the pump runs below lost no trace word. Whether the sender's single loop or the bridge thread delays the commands was not found.
+Paced dictionary-only runs since step 11 wrote OVERFLOW words in seven of thirteen runs, up to 889 words standing for 3,188,611 lost trace words. In that run the sender's 16 TRACE_READ commands took 1.1 ms each on average instead of 125 us, so the readout fell below the 7 to 11 million words a second written and the 512K-word ring filled. The windowed runs, the mixed stream and the pump runs lost no trace word. Whether the sender's single loop or the bridge thread delays the commands was not found.
 
-The pump of the host, built from its own branch, was run with a window of 32 against both builds on page streams from `tools/gen_columns.py` of the scale branch (`host-rate-dictionary --scale 0.5`, 165,600 pages, and `host-rate --scale 0.3` converted by `hythe pages`, 99,383 pages). The table below gives each run.
+The pump of the host, built from its own branch, was run with a window of 32 on page streams from `tools/gen_columns.py` of the scale branch (`host-rate-dictionary --scale 0.5`, 165,600 pages, and `host-rate --scale 0.3` converted by `hythe pages`, 99,383 pages). The table below gives the runs of the two-thread build, of step 12 and of steps 13 to 15.
 
-| Stream | Before | After |
-|---|---|---|
-| dictionary only | 0.137 to 0.141, 7.5 s, no page lost | 0.263 to 0.273, 3.9 s, 3 pages lost; 0.204 to 0.215, 5.0 s, 39 lost |
-| mixed | 0.681 to 0.698, 0.94 s, no page lost | 0.676 to 0.698, 0.95 s, no page lost |
+| Stream | Before | Step 12 | Steps 13 to 15 |
+|---|---|---|---|
+| dictionary only | 0.137 to 0.141, 7.5 s, no page lost | 0.204 to 0.273, 3.9 to 5.0 s, 3 and 39 pages lost | 0.244 to 0.385 in six runs, 2.8 to 4.3 s, no page lost |
+| mixed | 0.681 to 0.698, 0.94 s, no page lost | 0.093 to 0.698 in three runs, 188, 18 and 0 pages lost | 0.414 to 0.798 in five runs, no page lost |
 
-Two earlier mixed runs of the after build gave only 0.093 to 0.128 with 188 and 18 pages lost. A page is lost when its reply comes more than the pump's deadline of 50 ms after it was sent, and the reply then counts as unmatched. Every lost page belonged to the first three row groups of a port, so the first windows of a run were answered late. The pump took 1.0 to 1.2 cores, so the pump and the emulator together took four to four and a quarter cores, against the budget of four.
+A page is lost when its reply comes more than the pump's deadline of 50 ms after it was sent, and the reply then counts as unmatched. At step 12 every lost page belonged to the first three row groups of a port, and step 13 removed the cause. The pump took 1.3 cores in its own CPU time (1.474 s user and 2.221 s system over 2.92 s in one dictionary-only run), so the pump and the emulator together took about four and a third cores, against the budget of four.
 
 ## 2 Cause
 
@@ -43,7 +52,7 @@ The dictionary-only stream is limited by the engine thread. With the sockets tak
 
 The mixed stream is limited by stalls of the machine. In a paced run at 0.461 the receive thread's loop stopped 258 times for more than 0.5 ms, 0.433 s in all, while it was preempted only 8 times, and each port socket dropped 59,110 datagrams. A bare loop that only reads the clock sees the same: alone it stopped 6 times in 2 s (0.011 s, longest 4.1 ms), and with four copies running each copy stopped 7 to 131 times (0.016 to 0.303 s, longest 5.3 ms). A port socket of 425,984 bytes holds about 1.2 to 2 ms of line rate, so a longer stall of any thread in the chain drops datagrams, and the wire stays idle until new ones arrive. The profile of the mixed stream showed the engine thread polling idle for about a fifth of its time.
 
-A windowed sender is more exposed, because a window of 32 pages covers 394 us. The engine thread also waits for the receive thread before it dispatches. A frame of one port is dispatched only when the receive thread has shown that the other port can no longer produce an earlier frame, so a stalled receive thread holds both ports. In one pump run with timing prints added, the receive thread did not run for 2.5 ms after the first frames, and the first frame of port 1 was dispatched 6 ms after its ingress end. That delay alone does not reach the 50 ms deadline, and the cause of the late first windows was not found.
+A windowed sender is more exposed, because a window of 32 pages covers 394 us. The engine thread also waits for the receive thread before it dispatches. A frame of one port is dispatched only when the receive thread has shown that the other port can no longer produce an earlier frame, so a stalled receive thread holds both ports. In one pump run with timing prints added, the receive thread did not run for 2.5 ms after the first frames, and the first frame of port 1 was dispatched 6 ms after its ingress end. The first requests of a run came to threads that had slept since start, and each waited up to 17 ms to be scheduled again, so the first windows of a run could pass the pump's deadline. Step 13 keeps the threads polling while a host holds the bridge.
 
 ## 3 Changes
 
@@ -54,10 +63,15 @@ The changes below were each measured on the build before them, under the load of
 | 10 | receive thread with batched `recvmmsg` and a frame ring a port, dispatch 1,000 clocks after ingress end with walks counted at once, hashes ahead of the walk, INSERT words written straight, reply queue of 64 slots | 0.17 to 0.27 (paced) | 0.63 to 0.34 and 0.89 (paced) |
 | 11 | bank booking and short-walk counting without branches, dispatch 500 clocks after ingress end, preemptions in the report | 0.35 (paced) | 0.44 to 0.82 (paced) |
 | 12 | a fence between each ring publish and the check for a sleeping thread, and an engine thread that stays awake while a frame waits | pump run (`--deadline 1`) of 17.1 s down to 11.4 s | |
+| 13 | every thread polls while a host holds the bridge, and the trace ring, queues and tables are written once at start | pump: 0.244 to 0.385, no page lost | pump: 0.707 to 0.798, no page lost |
+| 14 | remap kept in big-endian codes, one byte swap a code | | 2.18 to 2.06 ns a code on stored pages |
+| 15 | port enable flags set before the threads start | windowed runs with no frame: two of eight before, none of five after | |
 
 On stored frames the engine thread went from 155 ns a value to 130 ns with step 10's value loop and to 94 to 102 ns with the counting at once, and step 11 gave 88 to 97 ns. The counting at once is exact because a walk is counted at dispatch only when it ends before every later counter read and periodic snapshot can be taken.
 
-Three attempts were dropped. Building the engine at `-O3` gave 169 to 179 ns a value against 169 ns at `-O2`. A reply queue of 1,024 slots instead of 64 still lost 34 and 49 pages in two pump runs. A receive thread that never sleeps lost no page in one pump run (0.278 to 0.285), which is too few runs to show a cause, so it was not kept.
+Step 15 mends a fault of step 10. The ports' enable flags were set by the engine thread during its start, and the receive thread ignored every request that came before, so a windowed sender that sent its first 32 pages at once waited for ever (`"ignored": 32` on both ports). Writing the tables at start in step 13 widened that window until two windowed runs in eight carried no frame.
+
+Five attempts were dropped. Building the engine at `-O3` gave 169 to 179 ns a value against 169 ns at `-O2`. A reply queue of 1,024 slots instead of 64 still lost 34 and 49 pages in two pump runs. A receive thread that never sleeps lost no page in one pump run (0.278 to 0.285), and step 13 took its place. An open-addressed index of the values, with the chain followed only by next pointers, gave 93 to 130 ns a value against 65 to 120 ns in alternating runs. Short walks counted over all four touch slots without a loop exit gave 95 to 99 ns against 91 to 97 ns.
 
 ## 4 Two-Thread Design
 
@@ -113,12 +127,14 @@ The host's pump was then not joined, so no `hythe run` at line rate was made wit
 
 ## 6 Function Runs of the Three-Thread Design
 
-`make test-emulator-model` passed after every step, in 7 to 10 s, with the planted reply fault caught. `make line-rate-ci` passed in 5 s. The host with the pump, built from its own branch, ran bring-up and the release column of `make virtual-run` against the emulator, and every check passed with row group 5 at TABLE_FULL.
+`make test-emulator-model` passed after every step, in 6 to 10 s, with the planted reply fault caught. `make line-rate-ci` passed in 5 s. The host with the pump, built from its own branch, ran bring-up and the release column of `make virtual-run` against the emulator, and every check passed with row group 5 at TABLE_FULL.
 
 ```
 replies   pass     118 replies equal to the model
 order     pass     118 DISPATCH and 20352 INSERT words equal to the model
-counters  pass     final reads equal to last snapshot 3052, bank chain counters equal to the model's 20352 walks
+counters  pass     final reads equal to last snapshot 1156, bank chain counters equal to the model's 20352 walks
 ```
+
+`hythe run` exits with status 3 there, as it must for a column with a row group at TABLE_FULL.
 
 The tests of the test branch were not run against this design, because that branch was still changing. No `hythe run` with its checks was made at line rate, and the pump runs above used streams of a half and three tenths of the host-rate scale, so they carried 4 s and 1 s of traffic rather than 2 s at line rate. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were run only in `make test-emulator-model`, not at rate.
