@@ -715,9 +715,9 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
         if (insert_head % 8 == 0)
           __builtin_prefetch(&emulator.ring[(insert_head + 512) % RING_WORDS], 1);
         emulator.ring[insert_head++ % RING_WORDS] = insert_tag | word;
-      }
-      else
+      } else {
         ring_put(TRACE_INSERT, (uint32_t)port->number << 28 | word);
+      }
     }
 
     /* Counters */
