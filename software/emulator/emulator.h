@@ -130,7 +130,6 @@ struct frame_ring {
   _Alignas(64) _Atomic uint32_t admitted;
   _Atomic int64_t     settled;
   _Atomic uint32_t    staged;
-  _Atomic int64_t     release_last;
   _Alignas(64) _Atomic uint32_t processed;
   _Atomic int         enabled;
   _Alignas(64) struct frame frames[FRAME_SLOTS];
