@@ -137,4 +137,6 @@ counters  pass     final reads equal to last snapshot 1156, bank chain counters 
 
 `hythe run` exits with status 3 there, as it must for a column with a row group at TABLE_FULL.
 
-The tests of the test branch were not run against this design, because that branch was still changing. No `hythe run` with its checks was made at line rate, and the pump runs above used streams of a half and three tenths of the host-rate scale, so they carried 4 s and 1 s of traffic rather than 2 s at line rate. The clock offsets of -200 and +200 ppm, the drop fraction and the bridge reset were run only in `make test-emulator-model`, not at rate.
+One pump run of the mixed stream was made with clock offsets of +200 and -200 ppm, 0.1 % of the requests dropped and one bridge reset after 0.4 s. The pump listed exactly the 40 and 43 requests that the emulator dropped, each lost by a later reply, with no unmatched reply and no OVERFLOW word, at 0.805 to 0.819 wire busy. The bridge reset found no response waiting, so it discarded none and the pump needed no resynchronization, and the reset path was therefore not exercised at rate.
+
+The tests of the test branch were not run against this design, because that branch was still changing. No `hythe run` with its checks was made at line rate, and the pump runs above used streams of a half and three tenths of the host-rate scale, so they carried 4 s and 1 s of traffic rather than 2 s at line rate. Apart from that run, the clock offsets, the drop fraction and the bridge reset were run only in `make test-emulator-model`.
