@@ -61,7 +61,7 @@ The changes below were each measured on the build before them, under the load of
 | Step | Change | Dictionary only | Mixed |
 |---|---|---|---|
 | 10 | receive thread with batched `recvmmsg` and a frame ring a port, dispatch 1,000 clocks after ingress end with walks counted at once, hashes ahead of the walk, INSERT words written straight, reply queue of 64 slots | 0.17 to 0.27 (paced) | 0.63 to 0.34 and 0.89 (paced) |
-| 11 | bank booking and short-walk counting without branches, dispatch 500 clocks after ingress end, preemptions in the report | 0.35 (paced) | 0.44 to 0.82 (paced) |
+| 11 | bank booking without branches, the first read of a short walk counted outside its loop, dispatch 500 clocks after ingress end, preemptions in the report | 0.35 (paced) | 0.44 to 0.82 (paced) |
 | 12 | a fence between each ring publish and the check for a sleeping thread, and an engine thread that stays awake while a frame waits | pump run (`--deadline 1`) of 17.1 s down to 11.4 s | |
 | 13 | every thread polls while a host holds the bridge, and the trace ring, queues and tables are written once at start | pump: 0.244 to 0.385, no page lost | pump: 0.707 to 0.798, no page lost |
 | 14 | remap kept in big-endian codes, one byte swap a code | | 2.18 to 2.06 ns a code on stored pages |
