@@ -624,30 +624,29 @@ plusargs ``+counter_fault`` and ``+counter_latency`` corrupt the own counts,
 the prediction or the pipeline rule. The two RTL faults were planted in
 scratch copies of the tree. Each was run once.
 
-==========================================  ====================  ==============================================
-Bad input                                   Case                  Checks that failed
-==========================================  ====================  ==============================================
-``+counter_fault=count``, one walk added    lane_split            a low word read, a counter word of the last
-to bank 0 only                                                    snapshot, the lane and bank sums at that
-                                                                  snapshot and at the end, the register read at
-                                                                  the end (5 errors)
-``+counter_fault=header``, one skipped      top_counter_snapshot  the SNAPSHOT word of every snapshot after the
-snapshot too many                                                 first (9 errors)
-``+counter_fault=copy``, no copy expected   lane_split            ``snapshot_copy`` in the clock of the first
-at the first snapshot clock                                       copy
-``+counter_latency=4``                      top_counter_clear     counter words of three snapshots, a low word
-                                                                  read and the register read at the end of
-                                                                  LOCK_WAITS of bank 3 (5 errors)
-``+counter_latency=6``                      top_counter_clear     counter words of two snapshots, a low word
-                                                                  read and a register read at the end (8 errors)
-``+counter_latency=6``                      top_counter_snapshot  counter words of four snapshots (7 errors)
-unmapped flag of the counter response       top_counter_clear     the unmapped flag of all five reads of no
-never set                                                         counter, and their status 2 (10 errors)
-high word of the counter response with bit  lane_split            every high word read (156 errors)
-0 flipped
-D002, bucket lock released at retirement    lane_split            walk start while its bucket was locked
-                                            (``tb-lock``)
-==========================================  ====================  ==============================================
+====================================================  ====================  ==============================================
+Bad input                                             Case                  Checks that failed
+====================================================  ====================  ==============================================
+``+counter_fault=count``, one walk added              lane_split            a low word read, a counter word of the last
+to bank 0 only                                                              snapshot, the lane and bank sums at that
+                                                                            snapshot and at the end, the register read at
+                                                                            the end (5 errors)
+``+counter_fault=header``, one skipped                top_counter_snapshot  the SNAPSHOT word of every snapshot after the
+snapshot too many                                                           first (9 errors)
+``+counter_fault=copy``, no copy expected             lane_split            ``snapshot_copy`` in the clock of the first
+at the first snapshot clock                                                 copy
+``+counter_latency=4``                                top_counter_clear     counter words of three snapshots, a low word
+                                                                            read and the register read at the end of
+                                                                            LOCK_WAITS of bank 3 (5 errors)
+``+counter_latency=6``                                top_counter_clear     counter words of two snapshots, a low word
+                                                                            read and a register read at the end (8 errors)
+``+counter_latency=6``                                top_counter_snapshot  counter words of four snapshots (7 errors)
+unmapped flag of the counter response                 top_counter_clear     the unmapped flag of all five reads of no
+never set                                                                   counter, and their status 2 (10 errors)
+high word of the counter response with bit 0 flipped  lane_split            every high word read (156 errors)
+D002, bucket lock released at retirement              lane_split            walk start while its bucket was locked
+                                                      (``tb-lock``)
+====================================================  ====================  ==============================================
 
 Four checks of this section are fed their bad inputs in every ``make
 test-counters`` instead, because no fault of the counter RTL reaches them.
@@ -669,8 +668,10 @@ TRACE_CONTROL and CONTROL writes as the CSRs receive them, and CYCLE_COUNT.
 It takes only the handshake, the level and the active flag of the trace
 FIFO from the design, and the merge may hold a word back only while the
 FIFO was within two words of full at the last edge, or is inactive.
-The model holds the input stage, the 16-row queue, the loss count and the
-SYNC flag of Host Unit, section 4.1. In every clock the design must send the
+The model holds the input stage, the 16-row queue, the loss count, the
+SYNC flag of Host Unit, section 4.1, and the TIMESTAMP hold of External
+Interface, section 5.4, with a flag on each row whose input stage held a
+TIMESTAMP. In every clock the design must send the
 word that the model sends and raise ``snapshot_take`` exactly when the model
 takes a word, so every take, loss and OVERFLOW count is checked as it
 happens.
@@ -691,7 +692,14 @@ the words that the design sends, each with its clock.
 Test                         Stimulus                                                  Checks besides the model
 ===========================  ========================================================  ====================================================
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
-                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010201
+                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010300
+TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 120 words sent
+                             quiet clocks                                              from the last event row until one row is left,
+                                                                                       TIMESTAMP values 2 or more apart and on the
+                                                                                       period, exactly 2 or 2^p apart once drained, at
+                                                                                       least 100 TIMESTAMP words sent and some held
+TRACE_READ cap               ring filled with no readout, then one TRACE_READ for      more than 512 words visible to the plan, exactly 64
+                             100 groups                                                groups returned
 source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
                              clocks: light load with ECC losses, an overload, then a   equal to the ECC events lost, or zero with ERROR
                              core reset in mid-traffic                                 masked. OVERFLOW words at the overload and reset
@@ -703,12 +711,12 @@ mask write                   DISPATCH in every clock, masked and enabled again b
                                                                                        words queued before the masking write still sent
 snapshot in an idle trace    TIMESTAMP period 0, 1 (with a mask write during the       297 takes in consecutive clocks, only snapshot words
                              send), 2, 5, and TIMESTAMP masked                         sent meanwhile, every TIMESTAMP due in a take clock
-                                                                                       replaced and none sent, all 297 at period 0
+                                                                                       replaced and none sent, 148 or 149 at period 0
 snapshot among events        one stimulus at period 0 and one at period 1, each run    every word of the run without the snapshot sent in
                              with and without a snapshot                               the same clock with it, except the TIMESTAMP words
                                                                                        replaced, and 297 snapshot words sent
-snapshot at a full queue     every input for 20 clocks at period 0, then the period    lone TIMESTAMP words met a full queue while the
-                             raised                                                    snapshot waited, snapshot sent whole afterwards
+snapshot at a full queue     every input in three clocks of four for 600 clocks at     lone TIMESTAMP words met a full queue while the
+                             period 2, each TIMESTAMP alone, then the period raised    snapshot waited, snapshot sent whole afterwards
 snapshot behind a burst      TIMESTAMP masked, every input for three clocks            first snapshot word taken in the clock in which the
                                                                                        last event word is sent
 core reset in a send         period 1, random events, core reset 150 clocks into a     OVERFLOW counts exact after the reset
@@ -783,6 +791,30 @@ no SYNC word after a core reset                     the model from the first clo
                                                     send, missing after it``, and nothing else
 ``+check_fault=reset_idle``, reset with no send     ``snapshot reset: the send ended before the core reset``,
                                                     ``snapshot reset: no OVERFLOW word``, and nothing else
+merge of commit 6ff8926 (release 1.2.1)             ``TIMESTAMP hold, period 0: queue never down to one row after
+                                                    the burst``, ``period 1: 149 words sent before the queue was
+                                                    down to one row, limit 120``, ``period 2: 123 words sent``,
+                                                    ``snapshot, timestamp period 0: TIMESTAMP 48ac then 49d6 across
+                                                    149 replaced``, ``snapshot among events, timestamp period 0:
+                                                    297 TIMESTAMP words missing, 146 replaced``, the model from the
+                                                    first TIMESTAMP at period 0, the readout (9,147 errors)
+parser of commit 6ff8926 (release 1.2.1)            ``read cap: 65 groups sent for 100 asked, expected 64``, and
+                                                    nothing else
+``+check_fault=hold_burst``, burst of two clocks    ``TIMESTAMP hold, period 0: the burst filled 1 rows, not the
+                                                    whole queue``, the same at periods 1 and 2, and nothing else
+``+check_fault=cap_small``, 64 groups asked         ``read cap: 64 groups asked, not more than 64``, and nothing else
+``+check_fault=hold_stampless``, no TIMESTAMP       ``TIMESTAMP hold, period 0: only 0 TIMESTAMP words sent``, ``no
+                                                    TIMESTAMP held``, the same at periods 1 and 2, and nothing else
+``+check_fault=cap_empty``, ring left empty         ``read cap: 0 words visible at the plan, not more than 512``,
+                                                    ``0 groups sent for 100 asked, expected 64``, ``no OVERFLOW word
+                                                    from the full ring``, and nothing else
+hold from the input stage only, queue ignored       the assertion of ``hy_host_trace_merge``, ``a second TIMESTAMP
+                                                    loaded while one waits in the queue``, which stops the run
+no take in place of a TIMESTAMP (``take_stamp`` 0)  ``snapshot, timestamp period 0: taken in 593 clocks``, ``593
+                                                    words sent during the send, 296 of them not snapshot words``,
+                                                    ``297 TIMESTAMP words replaced, expected 148 or 149`` (the
+                                                    model's count), ``TIMESTAMP 481a then 4a6c across 297
+                                                    replaced``, the model, the readout
 ==================================================  ================================================================
 
 The OVERFLOW check after the reset in a send only shows that the reset lost
@@ -807,7 +839,11 @@ value (External Interface, section 5.5). In every clock the testbench
 predicts the slots of the merge input stage that the next edge loads. An
 event slot is loaded when its input is valid, the trace is enabled and the
 mask enables the source of its word type. The TIMESTAMP slot is loaded when
-the timestamp period falls due and TIMESTAMP is enabled. The input stage
+the timestamp period falls due, TIMESTAMP is enabled and no earlier
+TIMESTAMP is held (External Interface, section 5.4). The testbench follows
+the held TIMESTAMP itself from the input stage: it is held until its word,
+or the snapshot word that took its place, leaves the merge, or until its row
+meets a full queue, and a TIMESTAMP due meanwhile is counted as held. The input stage
 (``arriving.valid``) must equal the prediction one clock later.
 
 Produced words are counted by source at the edge that takes them. These are
@@ -832,9 +868,13 @@ case met the condition that it tests. In top_mask_each and top_mask_order
 every source that a segment masks must meet its mask in that segment. In
 top_mask_change at least one write must fall in the clock of an INSERT word
 each way, and in top_snapshot_timestamp the idle sends must replace the
-number of TIMESTAMP words set for their period. The plusarg ``+mask_fault``
-of the testbench spoils one of these scenarios, so that its check can be seen
-to fail, and a name that it does not know fails the run. A fault run takes
+number of TIMESTAMP words set for their period, which is 148 to 149 a send
+at both periods. The plusarg ``+mask_fault`` of the testbench spoils one of
+these scenarios, so that its check can be seen to fail, and a name that it
+does not know fails the run. The fault ``stamp`` is a fault of the design
+rather than of a scenario. It forces the take in place of a TIMESTAMP
+(``take_stamp`` of the trace merge) off for the whole run, so that the count
+of replaced TIMESTAMP words is seen to fail on a broken take rule as well. A fault run takes
 the committed RTL and case, for example ``tools/run_case.py
 tests/cases/top_mask_change --plusarg mask_fault=change``.
 
@@ -856,13 +896,24 @@ top_mask_change         ``change``, the eight INSERT writes made  ``no INSERT wo
                         once all traffic has ended                clock of a mask write``, ``no INSERT word
                                                                   reached the merge in the clock of an
                                                                   enable``
-top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP every clock: 444 TIMESTAMP
-                        one higher                                words replaced over three snapshots,
-                                                                  expected 891 to 891``, ``TIMESTAMP every
-                                                                  second clock: 222 TIMESTAMP words
-                                                                  replaced over three snapshots, expected
-                                                                  444 to 447``
+top_snapshot_timestamp  ``period``, both idle TIMESTAMP periods   ``TIMESTAMP every second clock: 222
+                        one higher                                TIMESTAMP words replaced over three
+                                                                  snapshots, expected 444 to 447``, and
+                                                                  nothing else
+top_snapshot_timestamp  ``stamp``, no take in place of a          ``offered snapshot word not taken (0
+                        TIMESTAMP in the design                   rows, slots 10000000)`` from the first
+                                                                  offer, ``TIMESTAMP every clock: snapshot
+                                                                  from clock 3175 took 593 clocks with 296
+                                                                  other words``, ``TIMESTAMP every clock: 0
+                                                                  TIMESTAMP words replaced over three
+                                                                  snapshots, expected 444 to 447``, and the
+                                                                  same at every second clock (4,449 errors)
 ======================  ========================================  ==========================================
+
+Before the TIMESTAMP hold, the ``period`` fault also failed the count at a
+TIMESTAMP every clock (444 replaced against 891). With the hold both idle
+periods replace every second TIMESTAMP, so raising period 0 to 1 no longer
+changes the count, and only the second period fails.
 
 6 Cases and Scenarios
 =====================
@@ -972,10 +1023,18 @@ top_mask_change         INSERT masked and enabled four times during dictionaries
 top_snapshot_timestamp  snapshot period of 1,024 clocks; with the trace otherwise       (counters)
                         idle, a TIMESTAMP every clock and then every second clock,
                         where each of three sends must leave in 297 consecutive clocks
-                        and replace 297, or 148 to 149, TIMESTAMP words; then data
-                        pages at a TIMESTAMP every second clock, where every send must
-                        end within 1,640 clocks of its snapshot clock, the line-rate
-                        figure of Specification, section 11.4
+                        and replace 148 to 149 TIMESTAMP words; then data pages at a
+                        TIMESTAMP every second clock, where every send must end within
+                        1,860 clocks of its snapshot clock, the line-rate figure of
+                        Specification, section 11.4
+top_snapshot_backlog    snapshot period of 1,024 clocks and a TIMESTAMP every clock;    (trace)
+                        twelve data pages a port, during which some TIMESTAMP must be
+                        held and every send must end within 1,860 clocks of its
+                        snapshot clock; then the trace idle, where each of three sends
+                        must leave in 297 consecutive clocks with no other word
+top_trace_read_cap      trace reader stopped while a TIMESTAMP every clock fills the    (trace)
+                        readout FIFO; a TRACE_READ for 100 groups with more than 512
+                        words visible to the parser's plan must return exactly 64
 top_mask_error_only     every source but ERROR masked, snapshot period of 1,024         (counters)
                         clocks, traffic with dropped frames; no send broken, at least
                         three sends, each taking 297 clocks plus one for every ERROR
@@ -984,9 +1043,49 @@ top_mask_error_only     every source but ERROR masked, snapshot period of 1,024 
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
+every case              merge backlog: at most 120 words sent from each clock with an   (trace)
+                        event row in the merge input stage until the queue holds one
+                        row or none, and no row lost from then until the next event
+                        row (Specification, section 11.4)
 every case              counter snapshots, register reads and the model's chain         (counters)
                         counters (section 6.3)
 ======================  ==============================================================  =========
+
+The checks of top_snapshot_backlog and top_trace_read_cap, the backlog
+monitor among them, were seen to fail on the RTL of release 1.2.1. Each
+case was run by hand with ``tools/run_case.py`` on a scratch copy of the
+tree that took one file from commit 6ff8926, as given below.
+
+=====================  ====================  ===========================================
+Case                   File of 6ff8926       Lines of the failed checks
+=====================  ====================  ===========================================
+top_snapshot_backlog   hy_host_trace_merge   ``trace input stage holds 1000000, expected
+                                             0000000`` from the first TIMESTAMP at
+                                             period 0, ``merge queue still holds 3 rows
+                                             after 120 words sent from the last event
+                                             row`` and up to 11 rows, ``TIMESTAMP every
+                                             clock, idle after traffic: snapshot from
+                                             clock 9348 took 889 clocks with 592 other
+                                             words`` for each of the three idle sends
+                                             (10,421 errors)
+top_trace_read_cap     hy_host_parser        ``TRACE_READ for 100 groups returned 65,
+                                             expected 64``, and nothing else
+top_trace_overflow     hy_host_trace_merge   ``trace input stage holds 1000000, expected
+                                             0000000``, then ``trace row lost at a full
+                                             merge queue in an idle trace`` once the
+                                             SRAM side was held (2,050 errors)
+=====================  ====================  ===========================================
+
+The idle sends of the first run took the 889 clocks with 592 other words
+that the backlog left in release 1.2.1, and its sends during the traffic
+grew from 297 to 547 clocks as the backlog built up. The checks that the two
+new cases met their conditions were seen to fail on the committed RTL under
+two plusargs. ``+mask_fault=backlog`` runs the traffic of
+top_snapshot_backlog at a TIMESTAMP every 16 clocks and failed with ``no
+TIMESTAMP held during the traffic`` and nothing else. ``+read_cap_fault``
+leaves the TIMESTAMP period of top_trace_read_cap at its default and failed
+with ``0 words visible to the TRACE_READ plan, not more than 512`` and
+``TRACE_READ for 100 groups returned 0, expected 64``.
 
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
@@ -1177,47 +1276,46 @@ fault for every check above.
 
 The targets of the testbench are listed below.
 
-============  ==================================================================
-Target        Action
-============  ==================================================================
-tb-build      builds the Verilator models of every case in ``tests/cases``, one for
-              each scenario group and one without scenarios, side by side
-tb-build-     builds the Verilator model without directed scenarios
-none
-tb-lock       runs lane_split alone, the top-level target of the directed fault
-              D002, on the model without directed scenarios
-tb-short      checks the directed cases against their generator, then runs every
-              case in ``tests/cases``, eight at a time (CI)
-tb-rate       runs the eight full-length cases of ``tools/gen_cases.py rate``,
-              the worst mix ``rate_oldest`` among them, and rate_error_only of
-              ``tb/gen_directed.py`` (group mask), four at a time, on models
-              with the rate monitor, with the rate checks
-              (insertion rate, translation lane load, no PAUSE, no receive
-              overflow), outside CI
-tb-icarus     elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
-              with the four-state checks (section 4.1)
-tb-gate       writes the netlist of ``make synth`` as Verilog, synthesizing first
-              if the RTL has changed, and runs ``short_frames`` on it in
-              Verilator (section 4.2)
-tb-faults     runs top_mdio and top_pause with each planted host fault of
-              section 8.4, four at a time, and fails unless each run fails with
-              the text of its check (CI)
-coverage      runs every case with line coverage, eight at a time, on the coverage
-              model of its group, and reports the RTL figure of the merged
-              coverage against a minimum of 90 %
-release       runs every full-size part of a release from one commit and writes
-              its summary (section 7.3)
-virtual-      serves the board file ``BOARD`` from the virtual board until it is
-board         stopped, with ``PPM0`` and ``PPM1`` as the receive clock offsets
-              (section 2.4)
-virtual-ci    runs the short column of ``tools/gen_columns.py`` end to end on
-              the virtual board with ``hythe`` (section 7.4, CI)
-virtual-run   runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
-              on the virtual board and writes its report (section 7.4)
-test-         sends a good frame and one bad frame for each NIC check into the
-virtual-      virtual board's socket code, then once more with one expectation
-frames        wrong, which must fail (section 2.5, CI)
-============  ==================================================================
+===================  ==================================================================
+Target               Action
+===================  ==================================================================
+tb-build             builds the Verilator models of every case in ``tests/cases``, one for
+                     each scenario group and one without scenarios, side by side
+tb-build-none        builds the Verilator model without directed scenarios
+tb-lock              runs lane_split alone, the top-level target of the directed fault
+                     D002, on the model without directed scenarios
+tb-short             checks the directed cases against their generator, then runs every
+                     case in ``tests/cases``, eight at a time (CI)
+tb-rate              runs the eight full-length cases of ``tools/gen_cases.py rate``,
+                     the worst mix ``rate_oldest`` among them, and rate_error_only of
+                     ``tb/gen_directed.py`` (group mask), four at a time, on models
+                     with the rate monitor, with the rate checks
+                     (insertion rate, translation lane load, no PAUSE, no receive
+                     overflow), outside CI
+tb-icarus            elaborates the RTL with Yosys and runs ``short_frames`` in Icarus
+                     with the four-state checks (section 4.1)
+tb-gate              writes the netlist of ``make synth`` as Verilog, synthesizing first
+                     if the RTL has changed, and runs ``short_frames`` on it in
+                     Verilator (section 4.2)
+tb-faults            runs top_mdio and top_pause with each planted host fault of
+                     section 8.4, four at a time, and fails unless each run fails with
+                     the text of its check (CI)
+coverage             runs every case with line coverage, eight at a time, on the coverage
+                     model of its group, and reports the RTL figure of the merged
+                     coverage against a minimum of 90 %
+release              runs every full-size part of a release from one commit and writes
+                     its summary (section 7.3)
+virtual-board        serves the board file ``BOARD`` from the virtual board until it is
+                     stopped, with ``PPM0`` and ``PPM1`` as the receive clock offsets
+                     (section 2.4)
+virtual-ci           runs the short column of ``tools/gen_columns.py`` end to end on
+                     the virtual board with ``hythe`` (section 7.4, CI)
+virtual-run          runs the column ``virtual-run`` of ``tools/gen_columns.py`` twice
+                     on the virtual board and writes its report (section 7.4)
+test-virtual-frames  sends a good frame and one bad frame for each NIC check into the
+                     virtual board's socket code, then once more with one expectation
+                     wrong, which must fail (section 2.5, CI)
+===================  ==================================================================
 
 7.2 Case runs in CI
 -------------------
@@ -1513,6 +1611,13 @@ D012  ``hy_counter_read.sv``, read value   a saturated counter reads its wrapped
                                            value
 ====  ===================================  ========================================  =============  ===============
 
+M010 was drawn from the trace merge after the TIMESTAMP hold was added, with
+``tools/mutants.py draw --count 1 --area rtl/host/hy_host_trace_merge.sv``.
+It sets the reset value of ``sync_due`` to 1'b0, so no SYNC word follows a
+core reset, and ``tools/mutants.py run --only M010`` on commit b1c248e
+caught it with test-host in 45 s. The lines of M003 and M009 in the merge
+are unchanged.
+
 D001 is the early lock release that, before the lock scoreboard of the
 engine testbench, only the pipeline protocol model caught. The engine
 testbench now fails on it with ``walk of bucket 801 started with 2 of its
@@ -1590,40 +1695,47 @@ release`` on a fresh clone (runs/release-1.2.1.md), as were those of releases
 runs/release-1.0.md). The results of the release 1.2.1 run and of the other
 runs of the test plan are given below.
 
-=====================  ================================================================
-Run                    Result
-=====================  ================================================================
-make release           Passed with no failure in 68.1 minutes. Every part below ran
-                       in it. All four seeds met every clock, hold too, and no
-                       crossing was over its bound.
-make coverage          97.1 % of the Verilator line coverage points of the RTL (2,620
-                       of 2,698) in the release run, merged over the six models,
-                       with every case passing. Verilator counts statement blocks,
-                       not every source line.
-make tb-rate           All nine rate cases passed in the release run, the ordinary-
-                       overlap column at all four clock-offset corners, the worst
-                       mix and rate_error_only, with every snapshot whole and no
-                       OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
-                       of the core clocks over each data phase.
-make tb-gate           short_frames passed on the synthesized netlist in the release
-                       run.
-make tb-icarus         short_frames passed in the release run with no unknown control
-                       output.
-make virtual-run       Passed in the release run in 648 s. The last row group of each
-                       run returned TABLE_FULL and the other five OK, and both runs
-                       passed every check.
-make tb-short          All 39 cases passed, eight at a time on the six models
-                       (section 7.2), in ``.ci/run`` on commit 7f9ad55, which took
-                       12.6 minutes on an otherwise idle machine.
-make test-software     128 tests passed in three groups of 12 to 28 s.
-make virtual-ci        Passed in 53 s with the model built, both runs of the short
-                       column passing every check.
-make test-counters     Passed on seeds 1 to 6, and in CI on seed 1, with the four
-                       counter checks failing on their bad inputs.
-make test-virtual-     Passed on its own in 2 s with the build, every frame of section
-frames                 2.5 giving its result, and the run with one expectation wrong
-                       failed as it must.
-=====================  ================================================================
+========================  ================================================================
+Run                       Result
+========================  ================================================================
+make release              Passed with no failure in 68.1 minutes. Every part below ran
+                          in it. All four seeds met every clock, hold too, and no
+                          crossing was over its bound.
+make coverage             97.1 % of the Verilator line coverage points of the RTL (2,620
+                          of 2,698) in the release run, merged over the six models,
+                          with every case passing. Verilator counts statement blocks,
+                          not every source line.
+make tb-rate              All nine rate cases passed in the release run, the ordinary-
+                          overlap column at all four clock-offset corners, the worst
+                          mix and rate_error_only, with every snapshot whole and no
+                          OVERFLOW word. Every translation lane carried 58.83 to 58.86 %
+                          of the core clocks over each data phase.
+make tb-gate              short_frames passed on the synthesized netlist in the release
+                          run.
+make tb-icarus            short_frames passed in the release run with no unknown control
+                          output.
+make virtual-run          Passed in the release run in 648 s. The last row group of each
+                          run returned TABLE_FULL and the other five OK, and both runs
+                          passed every check.
+make tb-short             All 39 cases passed, eight at a time on the six models
+                          (section 7.2), in ``.ci/run`` on commit 7f9ad55, which took
+                          12.6 minutes on an otherwise idle machine.
+make test-software        128 tests passed in three groups of 12 to 28 s.
+make virtual-ci           Passed in 53 s with the model built, both runs of the short
+                          column passing every check.
+make test-counters        Passed on seeds 1 to 6, and in CI on seed 1, with the four
+                          counter checks failing on their bad inputs.
+make test-virtual-frames  Passed on its own in 2 s with the build, every frame of section
+                          2.5 giving its result, and the run with one expectation wrong
+                          failed as it must.
+========================  ================================================================
+
+The RTL of release 1.3, with the TIMESTAMP hold, the group cap and VERSION
+0x00010300, has not had a release run. On it ``make test-host`` passed on
+seed 1 in 46 s with its build, and by hand on seeds 2 to 4. ``make
+tb-short`` passed all 41 cases on commit 5e6d056, three at a time in 525 s,
+after the models had been built one after another with three jobs in 37 to
+76 s each. ``make lint`` and ``make cases-check`` passed.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
@@ -1668,28 +1780,27 @@ The PAUSE and MDIO checks were shown to fail in scratch copies of the
 testbench, each with the faults below, and both cases then failed. The
 results are given below.
 
-========================================  =============================================================
-Fault                                     Checks that failed
-========================================  =============================================================
-PHY model drives the second turnaround    host turnaround 11 against 10, and the model's frame record,
-bit high                                  on every read of port 0
-host sends write turnaround 00 on port 0  the model's write turnaround check, and the control register
-                                          read back unchanged
-host sends a preamble of 31 ones on       the model took no frame, then counted a preamble of 49 and
-port 1                                    decoded frames out of step
-PHY model ignores its receive delay       port 0 committed both pages sent with the delay off, and
-                                          counted no bad frame
-receive mark of 520 words in the check    the PAUSE request rule, at the first rise on each port
-PHY model ignores PAUSE                   frame starts inside a PAUSE, no frame held, FRAMES_OVERFLOW
-                                          non-zero, replies missing at the time-out
-expected quanta 0x0081                    every PAUSE with 0x0080 failed
-PHY model counts one PAUSE too many       PAUSE_SENT against the model's count, and a release with no
-                                          open PAUSE
-expected refresh after 48 clk_tx clocks   every refresh, seen after 32,784 ns against 49,152 ns
-a quantum
-PHY model drops the PAUSE with zero       no release at the end of the episode, and PAUSE_SENT against
-quanta                                    the model's count
-========================================  =============================================================
+=================================================  =============================================================
+Fault                                              Checks that failed
+=================================================  =============================================================
+PHY model drives the second turnaround             host turnaround 11 against 10, and the model's frame record,
+bit high                                           on every read of port 0
+host sends write turnaround 00 on port 0           the model's write turnaround check, and the control register
+                                                   read back unchanged
+host sends a preamble of 31 ones on                the model took no frame, then counted a preamble of 49 and
+port 1                                             decoded frames out of step
+PHY model ignores its receive delay                port 0 committed both pages sent with the delay off, and
+                                                   counted no bad frame
+receive mark of 520 words in the check             the PAUSE request rule, at the first rise on each port
+PHY model ignores PAUSE                            frame starts inside a PAUSE, no frame held, FRAMES_OVERFLOW
+                                                   non-zero, replies missing at the time-out
+expected quanta 0x0081                             every PAUSE with 0x0080 failed
+PHY model counts one PAUSE too many                PAUSE_SENT against the model's count, and a release with no
+                                                   open PAUSE
+expected refresh after 48 clk_tx clocks a quantum  every refresh, seen after 32,784 ns against 49,152 ns
+PHY model drops the PAUSE with zero                no release at the end of the episode, and PAUSE_SENT against
+quanta                                             the model's count
+=================================================  =============================================================
 
 A run in which the scenario did not wait for the traffic failed the checks
 for no PAUSE request, fewer than three PAUSE frames and a receive peak below
