@@ -26,6 +26,9 @@
 #define TRACE_QUEUE   16
 #define GROUPS        64
 #define PACE_PPM      100           /* open-loop pacing above nominal line rate */
+#define SENT_SLOTS    65536
+#define TRIP_BINS     50000         /* 1 us each */
+#define STALL_SECONDS 0.0005
 
 struct page {
   uint32_t length;
@@ -36,6 +39,8 @@ static struct page *pages;
 static uint32_t     page_count;
 static uint64_t     pool[POOL];
 static uint64_t     random_state = 0x48595448;
+static double       sent_at[2][SENT_SLOTS];
+static uint32_t     trip_bins[2][TRIP_BINS];
 
 /* ============================================================================
  * Helpers
@@ -123,6 +128,39 @@ static void build_pages(int dictionary_only)
 }
 
 /* ============================================================================
+ * Round trip
+ * ========================================================================= */
+static void print_trips(int port)
+{
+  uint64_t total = 0;
+  double sum = 0;
+  int longest = 0;
+  for (int bin = 0; bin < TRIP_BINS; bin++) {
+    total += trip_bins[port][bin];
+    sum += (double)trip_bins[port][bin] * (bin + 0.5);
+    if (trip_bins[port][bin])
+      longest = bin;
+  }
+  if (!total)
+    return;
+  const double shares[] = {0.5, 0.9, 0.99, 0.999};
+  int marks[4] = {0, 0, 0, 0};
+  for (int k = 0; k < 4; k++) {
+    uint64_t seen = 0;
+    for (int bin = 0; bin < TRIP_BINS; bin++) {
+      seen += trip_bins[port][bin];
+      if ((double)seen >= shares[k] * (double)total) {
+        marks[k] = bin + 1;
+        break;
+      }
+    }
+  }
+  printf("emulator_rate: port %d round trip mean %.0f us, median %d, 90 %% %d, 99 %% %d, "
+         "99.9 %% %d, longest %d us\n", port, sum / (double)total, marks[0], marks[1], marks[2],
+         marks[3], longest + 1);
+}
+
+/* ============================================================================
  * Main
  * ========================================================================= */
 int main(int argc, char **argv)
@@ -179,10 +217,22 @@ int main(int argc, char **argv)
   double start = now();
   double end = start + seconds;
   double next_time[2] = {start, start};
+  double last_pass = start, stall_sum = 0, stall_longest = 0;
+  uint64_t stalls = 0;
 
   while (now() < end || replies[0] < sent[0] || replies[1] < sent[1]) {
-    if (now() > end + (window ? 1.0 : 0.1))
+    double pass = now();
+    if (pass > end + (window ? 1.0 : 0.1))
       break;
+
+    /* Loop stalls */
+    if (pass - last_pass > STALL_SECONDS && pass < end) {
+      stalls++;
+      stall_sum += pass - last_pass;
+      if (pass - last_pass > stall_longest)
+        stall_longest = pass - last_pass;
+    }
+    last_pass = pass;
     for (int p = 0; p < 2; p++) {
       unsigned count = 0;
       double moment = now();
@@ -202,7 +252,10 @@ int main(int argc, char **argv)
         next_time[p] += (page->length + 46 + 20) * 8e-9 / (1 + PACE_PPM * 1e-6);
       }
       if (count) {
+        double moment_sent = now();
         int done = sendmmsg(fds[p], messages, count, 0);
+        for (int i = 0; i < done; i++)
+          sent_at[p][(sent[p] + (uint64_t)i) % SENT_SLOTS] = moment_sent;
         sent[p] += done > 0 ? (uint64_t)done : 0;
       }
       for (int i = 0; i < BATCH; i++) {
@@ -212,6 +265,12 @@ int main(int argc, char **argv)
         messages[i].msg_hdr.msg_iovlen = 1;
       }
       int taken = recvmmsg(fds[p], messages, BATCH, MSG_DONTWAIT, NULL);
+      double moment_received = now();
+      for (int i = 0; i < taken; i++) {
+        double trip = moment_received - sent_at[p][(replies[p] + (uint64_t)i) % SENT_SLOTS];
+        int bin = (int)(trip * 1e6);
+        trip_bins[p][bin < 0 ? 0 : bin >= TRIP_BINS ? TRIP_BINS - 1 : bin]++;
+      }
       if (taken > 0)
         replies[p] += (uint64_t)taken;
     }
@@ -256,5 +315,9 @@ int main(int argc, char **argv)
   printf("emulator_rate: %llu TRACE_READ responses, %llu trace words, %.2f million words a second "
          "(first response %u words)\n", (unsigned long long)responses,
          (unsigned long long)trace_words, trace_words / seconds / 1e6, first_words);
+  for (int p = 0; p < 2; p++)
+    print_trips(p);
+  printf("emulator_rate: sender stalls over 0.5 ms %llu, %.1f ms in all, longest %.2f ms\n",
+         (unsigned long long)stalls, stall_sum * 1e3, stall_longest * 1e3);
   return 0;
 }

@@ -203,6 +203,7 @@ struct ingress_report {
 struct emulator {
   struct settings     settings;
   int                 port_fd[2];
+  int                 socket_bytes[2];
   int                 bridge_fd;
   int                 engine_wake;
   int64_t             start_ns;

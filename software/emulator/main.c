@@ -24,7 +24,10 @@
 #include "emulator.h"
 
 #define READY_LINE     "line-rate board: sockets open"
-#define SOCKET_BUFFER  212992
+/* Asks for 4 MB a request socket, which the kernel caps at
+ * net.core.rmem_max and doubles. A window of 256 pages needs 1 MB, and the
+ * rest absorbs host stalls of a few milliseconds at line rate. */
+#define SOCKET_BUFFER  4194304
 #define PPM_LIMIT      200
 
 struct emulator emulator;
@@ -199,6 +202,8 @@ static int open_port(int port)
     fprintf(stderr, "hythe-emulator: port %d socket: %s\n", port, strerror(errno));
     exit(2);
   }
+  socklen_t length = sizeof emulator.socket_bytes[port];
+  getsockopt(fd, SOL_SOCKET, SO_RCVBUF, &emulator.socket_bytes[port], &length);
   return fd;
 }
 
@@ -260,7 +265,8 @@ static int write_report(const char *result, double wall)
                  "\"last_end\": %.6f, \"frames\": %llu, \"bytes\": %llu, \"replies\": %llu, "
                  "\"replies_failed\": %llu, \"dropped\": %llu, \"filtered\": %llu, "
                  "\"pages_bad\": %llu, \"ignored\": %llu, \"pauses\": %llu, "
-                 "\"receive_buffer_peak_bytes\": %llu, \"socket_backlog_peak_bytes\": %llu}%s\n",
+                 "\"receive_buffer_peak_bytes\": %llu, \"socket_backlog_peak_bytes\": %llu, "
+                 "\"socket_bytes\": %d}%s\n",
             p, span > 0 ? (double)ingress->wire_sum / (double)span : 0.0,
             seconds(ingress->first_start), seconds(ingress->last_end),
             (unsigned long long)ingress->frames, (unsigned long long)ingress->bytes,
@@ -268,7 +274,7 @@ static int write_report(const char *result, double wall)
             (unsigned long long)port->dropped, (unsigned long long)port->filtered,
             (unsigned long long)port->pages_bad, (unsigned long long)ingress->ignored,
             (unsigned long long)ingress->pauses, (unsigned long long)ingress->buffer_peak,
-            (unsigned long long)ingress->backlog_peak, p ? "" : ",");
+            (unsigned long long)ingress->backlog_peak, emulator.socket_bytes[p], p ? "" : ",");
   }
   fprintf(out, "  ],\n");
 
