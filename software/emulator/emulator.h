@@ -206,6 +206,7 @@ struct emulator {
   int                 socket_bytes[2];
   int                 bridge_fd;
   int                 engine_wake;
+  int                 counter_wake;
   int64_t             start_ns;
 
   LINE _Atomic int    stop;
@@ -224,16 +225,21 @@ struct emulator {
 
   /* Engine thread */
   LINE struct port_report port[2];
-  uint64_t            ring_peak;
-  uint64_t            overflow_words;
-  uint64_t            lost_words;
-  uint64_t            words_written;
   uint64_t            values_dispatched;
   uint64_t            dispatches;
   uint64_t            codes_used;
   uint64_t            engine_stalls;
+  uint64_t            pipeline_stalls;
   double              engine_cpu;
   long                engine_switches;
+
+  /* Counter thread */
+  LINE uint64_t       ring_peak;
+  uint64_t            overflow_words;
+  uint64_t            lost_words;
+  uint64_t            words_written;
+  double              counter_cpu;
+  long                counter_switches;
 
   /* Receive thread */
   LINE struct ingress_report ingress[2];
@@ -261,6 +267,7 @@ void    prefault(void *memory, size_t bytes);
 void    fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
 
 void   *engine_thread(void *argument);
+void   *counter_thread(void *argument);
 void   *receive_thread(void *argument);
 void   *bridge_thread(void *argument);
 

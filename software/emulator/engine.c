@@ -98,6 +98,29 @@ struct long_walk {
  * or snapshot can be taken and are counted at once instead of queued. */
 #define LAG_CLOCKS   500
 
+/* Counter thread state, on cache lines of its own so the engine thread's
+ * stores next to it do not take the lines away on every value. */
+static struct {
+  uint64_t  ring_head_local;
+  uint64_t  ring_tail_seen;
+  uint64_t  lost_pending;
+  uint64_t  sequence;
+  uint64_t  event_head;
+  uint64_t  event_tail;
+  int64_t   trace_clock;
+  int64_t   snapshot_busy;
+  uint32_t  snapshot_number;
+  uint32_t  snapshot_skipped;
+  int       cleared_since;
+  uint32_t  counter_latch;
+  uint64_t  fragment_tag;
+  uint64_t  fragment_head;
+  int64_t   fragment_counted_by;
+  uint32_t  fragment_left;
+  int       fragment_inserts;
+  int       fragment_direct;
+} _Alignas(64) counting = {.cleared_since = 1};
+
 static struct port        ports[2];
 
 static uint16_t           h3_bytes[8][256];
@@ -110,10 +133,10 @@ static struct entry       entries[TABLE_SLOTS];
 static int16_t            head[BUCKETS];
 static uint32_t           codes_used;
 static int64_t            lock_until[BUCKETS];
-static uint64_t           booked[BOOK_SLOTS];
+static _Alignas(64) uint64_t booked[BOOK_SLOTS];
 
 static uint64_t           dispatch_count;
-static uint64_t           sequence;
+static uint8_t            spill[TABLE_SLOTS];
 static uint64_t           walk_steps;
 static uint64_t           dispatch_stalls;
 static int64_t            dispatch_free;
@@ -122,30 +145,21 @@ static int64_t            observed_clock;
 
 static struct walk_event  events[EVENT_SLOTS];
 static struct long_walk   long_walks[EVENT_SLOTS];
-static uint64_t           event_head;
-static uint64_t           event_tail;
-static uint64_t           counters[UNITS][UNIT_CODES];
-static uint32_t           counter_latch;
+static _Alignas(64) uint64_t counters[UNITS][UNIT_CODES];
 
 static uint32_t           control = 0x00000001;
 static uint32_t           domain_reset;
 static uint32_t           inject;
 static uint32_t           trace_control = 0x003F1010;
-static int64_t            trace_clock;
-static int64_t            snapshot_busy;
-static uint32_t           snapshot_number;
-static uint32_t           snapshot_skipped;
-static int                cleared_since = 1;
 
-static uint64_t           ring_head_local;
-static uint64_t           ring_tail_seen;
-static uint64_t           lost_pending;
+static int64_t            advanced_clock;
 
 static int64_t            latency_ps;
 static uint64_t           drop_state;
 static uint64_t           drop_threshold;
 
 _Atomic int engine_sleeping;
+_Atomic int counter_sleeping;
 extern _Atomic int bridge_sleeping;
 extern int bridge_wake;
 
@@ -201,43 +215,43 @@ static int64_t wire_ps(uint32_t bytes, int ppm)
  * ========================================================================= */
 static void ring_publish(void)
 {
-  atomic_store_explicit(&emulator.ring_head, ring_head_local, memory_order_release);
-  ring_tail_seen = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
-  if (ring_head_local - ring_tail_seen > emulator.ring_peak)
-    emulator.ring_peak = ring_head_local - ring_tail_seen;
+  atomic_store_explicit(&emulator.ring_head, counting.ring_head_local, memory_order_release);
+  counting.ring_tail_seen = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
+  if (counting.ring_head_local - counting.ring_tail_seen > emulator.ring_peak)
+    emulator.ring_peak = counting.ring_head_local - counting.ring_tail_seen;
 }
 
 static void ring_put(uint32_t kind, uint32_t payload)
 {
-  uint64_t used = ring_head_local - ring_tail_seen;
+  uint64_t used = counting.ring_head_local - counting.ring_tail_seen;
   if (used >= RING_WORDS - 1) {
     ring_publish();
-    used = ring_head_local - ring_tail_seen;
+    used = counting.ring_head_local - counting.ring_tail_seen;
   }
 
-  if (lost_pending) {
+  if (counting.lost_pending) {
     if (used >= RING_WORDS) {
-      if (lost_pending < LOSS_MAX)
-        lost_pending++;
+      if (counting.lost_pending < LOSS_MAX)
+        counting.lost_pending++;
       emulator.lost_words++;
       return;
     }
-    emulator.ring[ring_head_local % RING_WORDS] = (uint64_t)TRACE_OVERFLOW << 32 | lost_pending;
-    ring_head_local++;
+    emulator.ring[counting.ring_head_local % RING_WORDS] = (uint64_t)TRACE_OVERFLOW << 32 | counting.lost_pending;
+    counting.ring_head_local++;
     used++;
     emulator.overflow_words++;
     emulator.words_written++;
-    lost_pending = 0;
+    counting.lost_pending = 0;
   }
   if (used >= RING_WORDS) {
-    lost_pending = 1;
+    counting.lost_pending = 1;
     emulator.lost_words++;
     return;
   }
-  emulator.ring[ring_head_local % RING_WORDS] = (uint64_t)kind << 32 | payload;
-  ring_head_local++;
+  emulator.ring[counting.ring_head_local % RING_WORDS] = (uint64_t)kind << 32 | payload;
+  counting.ring_head_local++;
   emulator.words_written++;
-  if ((ring_head_local & 255) == 0)
+  if ((counting.ring_head_local & 255) == 0)
     ring_publish();
 }
 
@@ -258,10 +272,97 @@ static inline int source_on(uint32_t kind)
   return (control & 1) && ((trace_control >> (16 + source_bit(kind))) & 1);
 }
 
+/* ============================================================================
+ * Pipeline to the counter thread
+ * ========================================================================= */
+/* The engine thread owns the table, the records and the replies. The counter
+ * thread owns the bank booking, the walk counters, the snapshots and the
+ * trace ring, and takes its work from the engine in dispatch order through
+ * this ring of steps. A register command first drains the ring, and the
+ * engine thread then works on the counter thread's state itself while that
+ * thread waits for the next step. */
+enum step_type { STEP_WORD, STEP_ADVANCE, STEP_APPLY, STEP_FRAGMENT, STEP_VALUE, STEP_BANKS };
+
+struct step {
+  int64_t  clock;
+  uint64_t banks;
+  uint32_t word;
+  uint32_t lock_wait;
+  uint16_t reads;
+  uint8_t  type;
+  uint8_t  head_bank;
+  uint32_t count;
+};
+
+#define STEP_SLOTS   16384
+#define BANKS_A_STEP 21
+
+static _Alignas(64) struct step steps[STEP_SLOTS];
+
+static struct {
+  _Alignas(64) _Atomic uint64_t made;
+  _Alignas(64) _Atomic uint64_t done;
+} progress;
+
+static struct {
+  uint64_t made;
+  uint64_t published;
+  uint64_t done_seen;
+  int      direct_trace;
+} _Alignas(64) producer;
+
+static void step_publish(void)
+{
+  if (producer.made == producer.published)
+    return;
+  producer.published = producer.made;
+  atomic_store_explicit(&progress.made, producer.made, memory_order_release);
+
+  /* Same fence as at a reply commit, for the same reason */
+  atomic_thread_fence(memory_order_seq_cst);
+  if (atomic_load_explicit(&counter_sleeping, memory_order_relaxed)) {
+    uint64_t one = 1;
+    if (write(emulator.counter_wake, &one, sizeof one) < 0 && errno != EAGAIN)
+      fail("counter wake: %s", strerror(errno));
+  }
+}
+
+static struct step *step_begin(void)
+{
+  if (producer.made - producer.done_seen >= STEP_SLOTS) {
+    step_publish();
+    for (;;) {
+      producer.done_seen = atomic_load_explicit(&progress.done, memory_order_acquire);
+      if (producer.made - producer.done_seen < STEP_SLOTS || atomic_load(&emulator.stop))
+        break;
+      emulator.pipeline_stalls++;
+    }
+  }
+  return &steps[producer.made % STEP_SLOTS];
+}
+
+static void pipeline_drain(void)
+{
+  step_publish();
+  while (atomic_load_explicit(&progress.done, memory_order_acquire) != producer.made)
+    if (atomic_load(&emulator.stop))
+      break;
+  producer.done_seen = producer.made;
+}
+
 static void trace_event(uint32_t kind, uint32_t payload)
 {
-  if (source_on(kind))
+  if (!source_on(kind))
+    return;
+  if (producer.direct_trace) {
     ring_put(kind, payload);
+    return;
+  }
+  struct step *step = step_begin();
+  step->type = STEP_WORD;
+  step->count = kind;
+  step->word = payload;
+  producer.made++;
 }
 
 /* ============================================================================
@@ -329,7 +430,7 @@ static inline void count_walk(uint32_t lane_number, uint32_t bank_number, uint32
  * ones behind it in the queue, already applied, until it ends. */
 static void apply_walks(int64_t clock)
 {
-  for (uint64_t index = event_head; index < event_tail; index++) {
+  for (uint64_t index = counting.event_head; index < counting.event_tail; index++) {
     struct walk_event *event = &events[index % EVENT_SLOTS];
     if (event->end - 2 - 3 * (int64_t)event->reads > clock)
       break;
@@ -338,8 +439,8 @@ static void apply_walks(int64_t clock)
                  event->touches, &long_walks[index % EVENT_SLOTS]);
       event->applied = 1;
     }
-    if (event->applied && index == event_head)
-      event_head++;
+    if (event->applied && index == counting.event_head)
+      counting.event_head++;
   }
 }
 
@@ -358,13 +459,13 @@ static int counter_exists(int unit, int number)
  * ========================================================================= */
 static void send_snapshot(int64_t clock, int requested)
 {
-  if (!(control & 1) || (!requested && clock < snapshot_busy)) {
-    snapshot_skipped++;
+  if (!(control & 1) || (!requested && clock < counting.snapshot_busy)) {
+    counting.snapshot_skipped++;
     return;
   }
-  uint32_t skipped = snapshot_skipped > 0xFFFF ? 0xFFFF : snapshot_skipped;
-  ring_put(TRACE_SNAPSHOT, (snapshot_number % 4096) << 20 | skipped << 4
-                           | (uint32_t)requested << 1 | (uint32_t)cleared_since);
+  uint32_t skipped = counting.snapshot_skipped > 0xFFFF ? 0xFFFF : counting.snapshot_skipped;
+  ring_put(TRACE_SNAPSHOT, (counting.snapshot_number % 4096) << 20 | skipped << 4
+                           | (uint32_t)requested << 1 | (uint32_t)counting.cleared_since);
   for (int unit = 0; unit < UNITS; unit++) {
     int count = unit < LANES ? LANE_COUNTERS : BANK_COUNTERS;
     for (int number = 0; number < count; number++) {
@@ -374,23 +475,23 @@ static void send_snapshot(int64_t clock, int requested)
       ring_put(TRACE_COUNT_HIGH, code << 24 | (uint32_t)(value >> 24 & 0xFFFFFF));
     }
   }
-  snapshot_number++;
-  snapshot_skipped = 0;
-  cleared_since = 0;
-  snapshot_busy = clock + 300;
+  counting.snapshot_number++;
+  counting.snapshot_skipped = 0;
+  counting.cleared_since = 0;
+  counting.snapshot_busy = clock + 300;
 }
 
 /* Brings TIMESTAMP words and periodic snapshots up to the clock, in clock
  * order, ahead of the event words of later clocks. */
 static void advance_trace(int64_t clock)
 {
-  if (clock <= trace_clock)
+  if (clock <= counting.trace_clock)
     return;
   uint32_t stamp_log = trace_control & 0x1F;
   uint32_t snapshot_log = trace_control >> 8 & 0x1F;
-  int64_t next_stamp = source_on(TRACE_TIMESTAMP) ? ((trace_clock >> stamp_log) + 1) << stamp_log
+  int64_t next_stamp = source_on(TRACE_TIMESTAMP) ? ((counting.trace_clock >> stamp_log) + 1) << stamp_log
                                                   : INT64_MAX;
-  int64_t next_snapshot = snapshot_log ? ((trace_clock >> snapshot_log) + 1) << snapshot_log
+  int64_t next_snapshot = snapshot_log ? ((counting.trace_clock >> snapshot_log) + 1) << snapshot_log
                                        : INT64_MAX;
   while (next_stamp <= clock || next_snapshot <= clock) {
     if (next_stamp <= next_snapshot) {
@@ -402,7 +503,27 @@ static void advance_trace(int64_t clock)
       next_snapshot += (int64_t)1 << snapshot_log;
     }
   }
-  trace_clock = clock;
+  counting.trace_clock = clock;
+}
+
+/* Asks for the trace to be brought up to the clock only when a TIMESTAMP or
+ * periodic snapshot falls due, since the next one is the same from any clock
+ * short of it. */
+static void request_advance(int64_t clock)
+{
+  if (clock <= advanced_clock)
+    return;
+  uint32_t stamp_log = trace_control & 0x1F;
+  uint32_t snapshot_log = trace_control >> 8 & 0x1F;
+  int due = snapshot_log && clock >= (((advanced_clock >> snapshot_log) + 1) << snapshot_log);
+  due |= source_on(TRACE_TIMESTAMP) && clock >= (((advanced_clock >> stamp_log) + 1) << stamp_log);
+  advanced_clock = clock;
+  if (!due)
+    return;
+  struct step *step = step_begin();
+  step->type = STEP_ADVANCE;
+  step->clock = clock;
+  producer.made++;
 }
 
 /* ============================================================================
@@ -445,6 +566,184 @@ static inline int book_read(int64_t clock, int bank)
   int taken = (int)(word >> bank & 1);
   *slot = word | 1u << bank;
   return taken;
+}
+
+/* ============================================================================
+ * Counter thread
+ * ========================================================================= */
+static const struct step *step_wait(uint64_t index)
+{
+  while (atomic_load_explicit(&progress.made, memory_order_acquire) <= index)
+    if (atomic_load(&emulator.stop))
+      break;
+  return &steps[index % STEP_SLOTS];
+}
+
+static void begin_fragment(const struct step *step)
+{
+  counting.fragment_left = step->count;
+  counting.fragment_inserts = step->head_bank;
+  counting.fragment_tag = (uint64_t)TRACE_INSERT << 32 | step->word;
+  counting.fragment_counted_by = step->clock;
+  counting.fragment_direct = counting.fragment_inserts && !counting.lost_pending
+                    && counting.ring_head_local - counting.ring_tail_seen + step->count < RING_WORDS - 1;
+  counting.fragment_head = counting.ring_head_local;
+}
+
+static void end_fragment(void)
+{
+  if (!counting.fragment_direct)
+    return;
+  int crossed = counting.ring_head_local >> 8 != counting.fragment_head >> 8;
+  emulator.words_written += counting.fragment_head - counting.ring_head_local;
+  counting.ring_head_local = counting.fragment_head;
+  if (crossed)
+    ring_publish();
+}
+
+/* Books the walk's bank reads, counts the walk and writes its INSERT word.
+ * Returns the steps taken, one more for each 21 reads past the first 21. */
+static uint64_t count_value(uint64_t index)
+{
+  const struct step *step = &steps[index % STEP_SLOTS];
+  int64_t clock = step->clock;
+  uint32_t reads = step->reads;
+  uint32_t head_bank = step->head_bank;
+  uint32_t lock_wait = step->lock_wait;
+  uint32_t word = step->word;
+  uint64_t banks = step->banks;
+  uint64_t taken = 1;
+
+  /* Bank booking */
+  uint32_t refused = (uint32_t)book_read(clock + 1, (int)head_bank);
+  uint32_t conflicts = refused;
+  uint32_t touches = head_bank | refused << 3;
+  struct long_walk long_local;
+  struct long_walk *walk = NULL;
+  for (uint32_t read = 1; read <= reads; read++) {
+    if (read > 1 && (read - 1) % BANKS_A_STEP == 0)
+      banks = step_wait(index + taken++)->banks;
+    uint32_t bank = (uint32_t)(banks & 7);
+    banks >>= 3;
+    refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)read, (int)bank);
+    conflicts += refused;
+    if (read < TOUCHES) {
+      touches |= (bank | refused << 3) << (4 * read);
+      continue;
+    }
+    if (!walk) {
+      walk = &long_local;
+      memset(walk, 0, sizeof *walk);
+      for (uint32_t first = 0; first < TOUCHES; first++) {
+        uint32_t touch = touches >> (4 * first);
+        walk->reads[touch & 7]++;
+        walk->conflicts[touch & 7] += touch >> 3 & 1;
+      }
+    }
+    walk->reads[bank]++;
+    walk->conflicts[bank] += (uint16_t)refused;
+  }
+
+  /* INSERT word */
+  if (counting.fragment_inserts) {
+    if (counting.fragment_direct) {
+      if (counting.fragment_head % 8 == 0)
+        __builtin_prefetch(&emulator.ring[(counting.fragment_head + 512) % RING_WORDS], 1);
+      emulator.ring[counting.fragment_head++ % RING_WORDS] = counting.fragment_tag | word;
+    } else {
+      ring_put(TRACE_INSERT, (uint32_t)counting.fragment_tag | word);
+    }
+  }
+
+  /* Counters */
+  int64_t end = clock + 2 + 3 * (int64_t)reads;
+  uint32_t lane = (uint32_t)(counting.sequence % LANES);
+  if (end <= counting.fragment_counted_by) {
+    count_walk(lane, head_bank, reads, conflicts, lock_wait, touches, walk);
+  } else if (counting.event_tail - counting.event_head >= EVENT_SLOTS) {
+    fail("walk queue full at clock %lld", (long long)clock);
+  } else {
+    struct walk_event *event = &events[counting.event_tail % EVENT_SLOTS];
+    event->end = end;
+    event->lock_wait = lock_wait;
+    event->applied = 0;
+    event->reads = (uint16_t)reads;
+    event->conflicts = (uint16_t)conflicts;
+    event->touches = (uint16_t)touches;
+    event->lane = (uint8_t)lane;
+    event->bank = (uint8_t)head_bank;
+    if (walk)
+      long_walks[counting.event_tail % EVENT_SLOTS] = *walk;
+    counting.event_tail++;
+  }
+  counting.sequence++;
+
+  if (--counting.fragment_left == 0)
+    end_fragment();
+  return taken;
+}
+
+static uint64_t run_step(uint64_t index)
+{
+  const struct step *step = &steps[index % STEP_SLOTS];
+  switch (step->type) {
+  case STEP_WORD:     ring_put(step->count, step->word); return 1;
+  case STEP_ADVANCE:  advance_trace(step->clock); return 1;
+  case STEP_APPLY:    apply_walks(step->clock); return 1;
+  case STEP_FRAGMENT: begin_fragment(step); return 1;
+  case STEP_VALUE:    return count_value(index);
+  default:            fail("step %u out of place", step->type); return 1;
+  }
+}
+
+static void counter_sleep(void)
+{
+  struct pollfd fds[1] = {{.fd = emulator.counter_wake, .events = POLLIN}};
+  struct timespec wait = {.tv_sec = 0, .tv_nsec = 1000000};
+  atomic_store(&counter_sleeping, 1);
+  if (atomic_load(&progress.made) == atomic_load_explicit(&progress.done, memory_order_relaxed))
+    ppoll(fds, 1, &wait, NULL);
+  atomic_store(&counter_sleeping, 0);
+  uint64_t count;
+  if (fds[0].revents & POLLIN && read(emulator.counter_wake, &count, sizeof count) < 0
+      && errno != EAGAIN)
+    fail("counter wake: %s", strerror(errno));
+}
+
+void *counter_thread(void *argument)
+{
+  (void)argument;
+  prefault(booked, sizeof booked);
+  prefault(events, sizeof events);
+  prefault(long_walks, sizeof long_walks);
+  uint64_t done = 0;
+  int64_t last_activity = 0;
+
+  while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
+    uint64_t made = atomic_load_explicit(&progress.made, memory_order_acquire);
+    if (made != done) {
+      while (done < made)
+        done += run_step(done);
+      if (counting.ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
+        ring_publish();
+      atomic_store_explicit(&progress.done, done, memory_order_release);
+      last_activity = 0;
+      continue;
+    }
+
+    /* Idle */
+    int64_t now = now_ps();
+    if (!last_activity || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+      last_activity = now;
+    else if (now - last_activity > 2000 * PS_PER_US)
+      counter_sleep();
+  }
+
+  struct timespec used;
+  clock_gettime(CLOCK_THREAD_CPUTIME_ID, &used);
+  emulator.counter_cpu = (double)used.tv_sec + used.tv_nsec * 1e-9;
+  emulator.counter_switches = thread_switches();
+  return NULL;
 }
 
 /* ============================================================================
@@ -611,27 +910,28 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     __builtin_prefetch(&lock_until[buckets[offset]]);
   }
 
-  /* The INSERT words go straight into the ring when it has room for the
-   * whole fragment and no loss is pending. */
-  int inserts = source_on(TRACE_INSERT);
-  int direct = inserts && !lost_pending && ring_head_local - ring_tail_seen + count < RING_WORDS - 1;
-  uint64_t insert_head = ring_head_local;
-  uint64_t insert_tag = (uint64_t)TRACE_INSERT << 32 | (uint32_t)port->number << 28;
   uint8_t *codes = reply + REPLY_HEADER_BYTES;
   int64_t drain = drain_clock;
   int64_t retire = port->retire_last;
-  uint64_t steps = 0;
-  struct long_walk long_local;
+  uint64_t walked = 0;
 
   /* A walk that ends by this clock is seen by every later read and snapshot */
   int64_t counted_by = observed_clock;
   uint32_t snapshot_log = trace_control >> 8 & 0x1F;
   if (snapshot_log) {
-    int64_t next_snapshot = ((trace_clock >> snapshot_log) + 1) << snapshot_log;
+    int64_t next_snapshot = ((advanced_clock >> snapshot_log) + 1) << snapshot_log;
     if (next_snapshot < counted_by)
       counted_by = next_snapshot;
   }
   counted_by -= COUNTER_LATENCY;
+
+  struct step *step = step_begin();
+  step->type = STEP_FRAGMENT;
+  step->clock = counted_by;
+  step->count = count;
+  step->word = (uint32_t)port->number << 28;
+  step->head_bank = (uint8_t)source_on(TRACE_INSERT);
+  producer.made++;
 
   for (uint32_t offset = 0; offset < count; offset++) {
     uint64_t value = keys[offset];
@@ -653,33 +953,15 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     int outcome = -1;
     uint32_t code = 0;
     uint32_t reads = 0;
-    uint32_t head_bank = bucket % BANKS;
-    uint32_t refused = (uint32_t)book_read(clock + 1, (int)head_bank);
-    uint32_t conflicts = refused;
-    uint32_t touches = head_bank | refused << 3;
-    struct long_walk *walk = NULL;
+    uint64_t banks = 0;
     int pointer = head[bucket];
     while (pointer >= 0) {
       const struct entry *entry = &entries[pointer];
+      if (reads < BANKS_A_STEP)
+        banks |= (uint64_t)((uint32_t)pointer % BANKS) << (3 * reads);
+      else
+        spill[reads - BANKS_A_STEP] = (uint8_t)((uint32_t)pointer % BANKS);
       reads++;
-      uint32_t bank = (uint32_t)pointer % BANKS;
-      refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)reads, (int)bank);
-      conflicts += refused;
-      if (reads < TOUCHES) {
-        touches |= (bank | refused << 3) << (4 * reads);
-      } else {
-        if (!walk) {
-          walk = &long_local;
-          memset(walk, 0, sizeof *walk);
-          for (uint32_t read = 0; read < TOUCHES; read++) {
-            uint32_t touch = touches >> (4 * read);
-            walk->reads[touch & 7]++;
-            walk->conflicts[touch & 7] += touch >> 3 & 1;
-          }
-        }
-        walk->reads[bank]++;
-        walk->conflicts[bank] += (uint16_t)refused;
-      }
       if (entry->value == value) {
         outcome = OUTCOME_FOUND;
         code = (uint32_t)pointer;
@@ -687,7 +969,7 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
       }
       pointer = entry->next;
     }
-    steps += reads;
+    walked += reads;
     if (outcome < 0) {
       if (codes_used >= TABLE_SLOTS) {
         outcome = OUTCOME_TABLE_FULL;
@@ -709,58 +991,36 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     if (!good)
       record_fail(port, record, STATUS_TABLE_FULL);
     memcpy(codes + 2 * offset, &big, 2);
-    if (inserts) {
-      uint32_t word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
-      if (direct) {
-        if (insert_head % 8 == 0)
-          __builtin_prefetch(&emulator.ring[(insert_head + 512) % RING_WORDS], 1);
-        emulator.ring[insert_head++ % RING_WORDS] = insert_tag | word;
-      } else {
-        ring_put(TRACE_INSERT, (uint32_t)port->number << 28 | word);
-      }
+
+    /* Counting, to the counter thread */
+    step = step_begin();
+    step->type = STEP_VALUE;
+    step->clock = clock;
+    step->banks = banks;
+    step->word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
+    step->lock_wait = lock_wait;
+    step->reads = (uint16_t)reads;
+    step->head_bank = (uint8_t)(bucket % BANKS);
+    producer.made++;
+    for (uint32_t more = BANKS_A_STEP; more < reads; more += BANKS_A_STEP) {
+      uint64_t packed = 0;
+      for (uint32_t read = more; read < reads && read < more + BANKS_A_STEP; read++)
+        packed |= (uint64_t)spill[read - BANKS_A_STEP] << (3 * (read - more));
+      step = step_begin();
+      step->type = STEP_BANKS;
+      step->banks = packed;
+      producer.made++;
     }
 
-    /* Counters */
-    int64_t end = clock + 2 + 3 * (int64_t)reads;
-    uint32_t lane = (uint32_t)(sequence % LANES);
-    if (end <= counted_by) {
-      count_walk(lane, head_bank, reads, conflicts, lock_wait, touches, walk);
-    } else {
-      if (event_tail - event_head >= EVENT_SLOTS) {
-        fail("walk queue full at clock %lld", (long long)clock);
-        return clock;
-      }
-      struct walk_event *event = &events[event_tail % EVENT_SLOTS];
-      event->end = end;
-      event->lock_wait = lock_wait;
-      event->applied = 0;
-      event->reads = (uint16_t)reads;
-      event->conflicts = (uint16_t)conflicts;
-      event->touches = (uint16_t)touches;
-      event->lane = (uint8_t)lane;
-      event->bank = (uint8_t)head_bank;
-      if (walk)
-        long_walks[event_tail % EVENT_SLOTS] = *walk;
-      event_tail++;
-    }
-    sequence++;
-
-    int64_t release = end + (outcome == OUTCOME_INSERTED ? 3 : 1);
+    int64_t release = clock + 2 + 3 * (int64_t)reads + (outcome == OUTCOME_INSERTED ? 3 : 1);
     lock_until[bucket] = release;
     drain = max64(drain, release);
     retire = max64(retire, release);
     clock++;
   }
-  walk_steps += steps;
+  walk_steps += walked;
   drain_clock = drain;
   port->retire_last = retire;
-  if (direct) {
-    int crossed = ring_head_local >> 8 != insert_head >> 8;
-    emulator.words_written += insert_head - ring_head_local;
-    ring_head_local = insert_head;
-    if (crossed)
-      ring_publish();
-  }
   emulator.values_dispatched += count;
   dispatch_free = clock;
 
@@ -853,7 +1113,8 @@ static void process(struct port *port, struct frame *frame)
   int64_t done = ready;
   uint8_t *payload = frame->payload;
 
-  advance_trace(ready);
+  request_advance(ready);
+
   /* Drops and filters */
   if (drop_threshold && splitmix(&drop_state) < drop_threshold) {
     port->crc_errors++;
@@ -898,6 +1159,7 @@ static void process(struct port *port, struct frame *frame)
   port->release_last = frame->release;
   port->processed++;
   atomic_store_explicit(&port->ring->processed, port->processed, memory_order_release);
+  step_publish();
 }
 
 /* ============================================================================
@@ -947,7 +1209,7 @@ static int engine_idle(int64_t clock)
       return 0;
   }
   apply_walks(clock - COUNTER_LATENCY);
-  return event_head == event_tail && clock >= drain_clock + COUNTER_LATENCY
+  return counting.event_head == counting.event_tail && clock >= drain_clock + COUNTER_LATENCY
          && clock >= dispatch_free;
 }
 
@@ -1106,17 +1368,17 @@ static uint32_t register_read(uint32_t address, int64_t clock, uint32_t *value)
     if (!counter_exists(unit, number))
       return 2;
     if (address & 1) {
-      *value = counter_latch;
+      *value = counting.counter_latch;
       return 0;
     }
     apply_walks(clock - COUNTER_LATENCY);
     uint64_t count = counter_read(unit, number);
-    counter_latch = (uint32_t)(count >> 32 & 0xFFFF);
+    counting.counter_latch = (uint32_t)(count >> 32 & 0xFFFF);
     *value = (uint32_t)count;
     return 0;
   }
 
-  uint64_t head_now = ring_head_local;
+  uint64_t head_now = counting.ring_head_local;
   uint64_t tail_now = atomic_load_explicit(&emulator.ring_tail, memory_order_acquire);
   switch (address) {
   case 0x000: *value = 0x48595448; return 0;
@@ -1132,7 +1394,7 @@ static uint32_t register_read(uint32_t address, int64_t clock, uint32_t *value)
   }
   case 0x005: *value = codes_used; return 0;
   case 0x006: *value = (uint32_t)dispatch_count; return 0;
-  case 0x007: *value = (uint32_t)sequence; return 0;
+  case 0x007: *value = (uint32_t)counting.sequence; return 0;
   case 0x008: case 0x009: return 0;
   case 0x00A: *value = (uint32_t)walk_steps; return 0;
   case 0x00B: *value = (uint32_t)dispatch_stalls; return 0;
@@ -1166,7 +1428,7 @@ static uint32_t register_write(uint32_t address, uint32_t data, int64_t clock)
       send_snapshot(clock, 1);
       if (data & 1) {
         clear_counters();
-        cleared_since = 1;
+        counting.cleared_since = 1;
       }
     }
     return 0;
@@ -1191,13 +1453,19 @@ static int serve_mailbox(int64_t now)
   while ((port = next_due(now)) != NULL)
     process(port, &port->ring->frames[port->processed % FRAME_SLOTS]);
 
+  /* Counter thread drained and waiting */
   int64_t clock = clock_of(now);
+  pipeline_drain();
+  producer.direct_trace = 1;
   advance_trace(clock);
+  if (counting.trace_clock > advanced_clock)
+    advanced_clock = counting.trace_clock;
   if (mailbox->write)
     mailbox->status = register_write(mailbox->address, mailbox->data, clock);
   else
     mailbox->status = register_read(mailbox->address, clock, &mailbox->value);
   ring_publish();
+  producer.direct_trace = 0;
   atomic_store_explicit(&mailbox->state, MAILBOX_DONE, memory_order_release);
   return 1;
 }
@@ -1211,9 +1479,7 @@ static void engine_setup(void)
   build_hash();
   clear_table();
   prefault(entries, sizeof entries);
-  prefault(booked, sizeof booked);
-  prefault(events, sizeof events);
-  prefault(long_walks, sizeof long_walks);
+  prefault(steps, sizeof steps);
   for (int b = 0; b < BUCKETS; b++)
     lock_until[b] = INT64_MIN / 4;
   latency_ps = (int64_t)(settings->latency_us * PS_PER_US);
@@ -1277,13 +1543,15 @@ void *engine_thread(void *argument)
     }
 
     int64_t clock = clock_of(horizon);
-    advance_trace(clock);
-    if (ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
-      ring_publish();
+    request_advance(clock);
     if (clock - last_apply >= 1024) {
-      apply_walks(clock - COUNTER_LATENCY);
+      struct step *step = step_begin();
+      step->type = STEP_APPLY;
+      step->clock = clock - COUNTER_LATENCY;
+      producer.made++;
       last_apply = clock;
     }
+    step_publish();
     active |= serve_mailbox(now);
 
     /* Idle */

@@ -292,17 +292,20 @@ static int write_report(const char *result, double wall)
           (unsigned long long)emulator.bridge_connections,
           (unsigned long long)emulator.responses_discarded);
   fprintf(out, "  \"engine\": {\"codes_used\": %llu, \"values_dispatched\": %llu, "
-               "\"dispatches\": %llu, \"reply_queue_stalls\": %llu},\n",
+               "\"dispatches\": %llu, \"reply_queue_stalls\": %llu, \"pipeline_stalls\": %llu},\n",
           (unsigned long long)emulator.codes_used, (unsigned long long)emulator.values_dispatched,
-          (unsigned long long)emulator.dispatches, (unsigned long long)emulator.engine_stalls);
+          (unsigned long long)emulator.dispatches, (unsigned long long)emulator.engine_stalls,
+          (unsigned long long)emulator.pipeline_stalls);
   fprintf(out, "  \"resources\": {\"wall_seconds\": %.3f, \"user_seconds\": %.3f, "
                "\"system_seconds\": %.3f, \"receive_thread_seconds\": %.3f, "
-               "\"engine_thread_seconds\": %.3f, \"bridge_thread_seconds\": %.3f, "
-               "\"preemptions\": [%ld, %ld, %ld], \"max_rss_kb\": %ld}\n}\n",
+               "\"engine_thread_seconds\": %.3f, \"counter_thread_seconds\": %.3f, "
+               "\"bridge_thread_seconds\": %.3f, \"preemptions\": [%ld, %ld, %ld, %ld], "
+               "\"max_rss_kb\": %ld}\n}\n",
           wall, (double)usage.ru_utime.tv_sec + usage.ru_utime.tv_usec * 1e-6,
           (double)usage.ru_stime.tv_sec + usage.ru_stime.tv_usec * 1e-6,
-          emulator.receive_cpu, emulator.engine_cpu, emulator.bridge_cpu,
-          emulator.receive_switches, emulator.engine_switches, emulator.bridge_switches,
+          emulator.receive_cpu, emulator.engine_cpu, emulator.counter_cpu, emulator.bridge_cpu,
+          emulator.receive_switches, emulator.engine_switches, emulator.counter_switches,
+          emulator.bridge_switches,
           usage.ru_maxrss);
   return fclose(out);
 }
@@ -321,10 +324,11 @@ int main(int argc, char **argv)
   emulator.rings[0] = aligned_alloc(64, sizeof *emulator.rings[0]);
   emulator.rings[1] = aligned_alloc(64, sizeof *emulator.rings[1]);
   emulator.engine_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
+  emulator.counter_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   bridge_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   if (!emulator.ring || !emulator.replies[0] || !emulator.replies[1]
       || !emulator.rings[0] || !emulator.rings[1]
-      || emulator.engine_wake < 0 || bridge_wake < 0) {
+      || emulator.engine_wake < 0 || emulator.counter_wake < 0 || bridge_wake < 0) {
     fprintf(stderr, "hythe-emulator: out of memory or descriptors\n");
     return 1;
   }
@@ -355,9 +359,10 @@ int main(int argc, char **argv)
   clock_gettime(CLOCK_MONOTONIC, &start);
   emulator.start_ns = (int64_t)start.tv_sec * 1000000000 + start.tv_nsec;
 
-  pthread_t receive, engine, bridge;
+  pthread_t receive, engine, counter, bridge;
   if (pthread_create(&receive, NULL, receive_thread, NULL)
       || pthread_create(&engine, NULL, engine_thread, NULL)
+      || pthread_create(&counter, NULL, counter_thread, NULL)
       || pthread_create(&bridge, NULL, bridge_thread, NULL)) {
     fprintf(stderr, "hythe-emulator: cannot start its threads\n");
     return 1;
@@ -386,6 +391,7 @@ int main(int argc, char **argv)
   atomic_store(&emulator.stop, 1);
   pthread_join(receive, NULL);
   pthread_join(engine, NULL);
+  pthread_join(counter, NULL);
   pthread_join(bridge, NULL);
   double wall = seconds(now_ps());
 
