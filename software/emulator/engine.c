@@ -116,6 +116,7 @@ static struct {
   uint64_t  fragment_tag;
   uint64_t  fragment_head;
   int64_t   fragment_counted_by;
+  int64_t   fragment_clock;
   uint32_t  fragment_left;
   int       fragment_inserts;
   int       fragment_direct;
@@ -281,21 +282,35 @@ static inline int source_on(uint32_t kind)
  * this ring of steps. A register command first drains the ring, and the
  * engine thread then works on the counter thread's state itself while that
  * thread waits for the next step. */
-enum step_type { STEP_WORD, STEP_ADVANCE, STEP_APPLY, STEP_FRAGMENT, STEP_VALUE, STEP_BANKS };
+enum step_type {
+  STEP_WORD, STEP_ADVANCE, STEP_APPLY, STEP_FRAGMENT, STEP_BOUND, STEP_VALUE, STEP_BANKS
+};
 
+/* Four steps share a cache line. A value carries no clock, because its
+ * clock is the fragment's first clock plus one a value and its lock waits.
+ * A lock wait stays below 3 x 16,384 + 6 clocks, so 16 bits hold it. */
 struct step {
-  int64_t  clock;
-  uint64_t banks;
-  uint32_t word;
-  uint32_t lock_wait;
+  union {
+    int64_t  clock;
+    uint64_t banks_more;
+    struct {
+      uint32_t word;
+      uint32_t banks;
+    };
+  };
+  uint16_t lock_wait;
   uint16_t reads;
   uint8_t  type;
   uint8_t  head_bank;
-  uint32_t count;
+  uint16_t kind;
 };
 
-#define STEP_SLOTS   16384
-#define BANKS_A_STEP 21
+#define STEP_SLOTS   32768
+#define STEP_BATCH   1024
+#define OFFER_PS     (100 * PS_PER_US)
+#define COUNTER_SPIN_PS (20 * PS_PER_US)
+#define BANKS_FIRST  10
+#define BANKS_MORE   21
 
 static _Alignas(64) struct step steps[STEP_SLOTS];
 
@@ -307,6 +322,7 @@ static struct {
 static struct {
   uint64_t made;
   uint64_t published;
+  int64_t  published_at;
   uint64_t done_seen;
   int      direct_trace;
 } _Alignas(64) producer;
@@ -320,11 +336,22 @@ static void step_publish(void)
 
   /* Same fence as at a reply commit, for the same reason */
   atomic_thread_fence(memory_order_seq_cst);
-  if (atomic_load_explicit(&counter_sleeping, memory_order_relaxed)) {
+  if (atomic_load_explicit(&counter_sleeping, memory_order_relaxed)
+      && atomic_exchange(&counter_sleeping, 0)) {
     uint64_t one = 1;
     if (write(emulator.counter_wake, &one, sizeof one) < 0 && errno != EAGAIN)
       fail("counter wake: %s", strerror(errno));
   }
+}
+
+/* Steps are handed over in batches, or after a short while, so the counter
+ * thread can sleep between the few steps of a stream of data pages. */
+static void step_offer(int64_t now)
+{
+  if (producer.made - producer.published < STEP_BATCH && now - producer.published_at < OFFER_PS)
+    return;
+  producer.published_at = now;
+  step_publish();
 }
 
 static struct step *step_begin(void)
@@ -360,7 +387,7 @@ static void trace_event(uint32_t kind, uint32_t payload)
   }
   struct step *step = step_begin();
   step->type = STEP_WORD;
-  step->count = kind;
+  step->kind = (uint16_t)kind;
   step->word = payload;
   producer.made++;
 }
@@ -581,12 +608,13 @@ static const struct step *step_wait(uint64_t index)
 
 static void begin_fragment(const struct step *step)
 {
-  counting.fragment_left = step->count;
-  counting.fragment_inserts = step->head_bank;
-  counting.fragment_tag = (uint64_t)TRACE_INSERT << 32 | step->word;
-  counting.fragment_counted_by = step->clock;
+  uint32_t count = step->lock_wait;
+  counting.fragment_left = count;
+  counting.fragment_inserts = step->head_bank & 1;
+  counting.fragment_tag = (uint64_t)TRACE_INSERT << 32 | (uint32_t)(step->head_bank >> 1) << 28;
+  counting.fragment_clock = step->clock;
   counting.fragment_direct = counting.fragment_inserts && !counting.lost_pending
-                    && counting.ring_head_local - counting.ring_tail_seen + step->count < RING_WORDS - 1;
+                    && counting.ring_head_local - counting.ring_tail_seen + count < RING_WORDS - 1;
   counting.fragment_head = counting.ring_head_local;
 }
 
@@ -606,13 +634,15 @@ static void end_fragment(void)
 static uint64_t count_value(uint64_t index)
 {
   const struct step *step = &steps[index % STEP_SLOTS];
-  int64_t clock = step->clock;
   uint32_t reads = step->reads;
   uint32_t head_bank = step->head_bank;
   uint32_t lock_wait = step->lock_wait;
   uint32_t word = step->word;
   uint64_t banks = step->banks;
+  uint32_t banks_left = BANKS_FIRST;
   uint64_t taken = 1;
+  int64_t clock = counting.fragment_clock + lock_wait;
+  counting.fragment_clock = clock + 1;
 
   /* Bank booking */
   uint32_t refused = (uint32_t)book_read(clock + 1, (int)head_bank);
@@ -621,8 +651,11 @@ static uint64_t count_value(uint64_t index)
   struct long_walk long_local;
   struct long_walk *walk = NULL;
   for (uint32_t read = 1; read <= reads; read++) {
-    if (read > 1 && (read - 1) % BANKS_A_STEP == 0)
-      banks = step_wait(index + taken++)->banks;
+    if (!banks_left) {
+      banks = step_wait(index + taken++)->banks_more;
+      banks_left = BANKS_MORE;
+    }
+    banks_left--;
     uint32_t bank = (uint32_t)(banks & 7);
     banks >>= 3;
     refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)read, (int)bank);
@@ -687,10 +720,11 @@ static uint64_t run_step(uint64_t index)
 {
   const struct step *step = &steps[index % STEP_SLOTS];
   switch (step->type) {
-  case STEP_WORD:     ring_put(step->count, step->word); return 1;
+  case STEP_WORD:     ring_put(step->kind, step->word); return 1;
   case STEP_ADVANCE:  advance_trace(step->clock); return 1;
   case STEP_APPLY:    apply_walks(step->clock); return 1;
   case STEP_FRAGMENT: begin_fragment(step); return 1;
+  case STEP_BOUND:    counting.fragment_counted_by = step->clock; return 1;
   case STEP_VALUE:    return count_value(index);
   default:            fail("step %u out of place", step->type); return 1;
   }
@@ -731,11 +765,13 @@ void *counter_thread(void *argument)
       continue;
     }
 
-    /* Idle */
+    /* The counter thread sleeps after a short spin even while a host holds
+     * the bridge, because nothing waits on it but the step ring, which holds
+     * about a millisecond of values at line rate. */
     int64_t now = now_ps();
-    if (!last_activity || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+    if (!last_activity)
       last_activity = now;
-    else if (now - last_activity > 2000 * PS_PER_US)
+    else if (now - last_activity > COUNTER_SPIN_PS)
       counter_sleep();
   }
 
@@ -927,10 +963,13 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
 
   struct step *step = step_begin();
   step->type = STEP_FRAGMENT;
+  step->clock = clock;
+  step->lock_wait = (uint16_t)count;
+  step->head_bank = (uint8_t)(port->number << 1 | source_on(TRACE_INSERT));
+  producer.made++;
+  step = step_begin();
+  step->type = STEP_BOUND;
   step->clock = counted_by;
-  step->count = count;
-  step->word = (uint32_t)port->number << 28;
-  step->head_bank = (uint8_t)source_on(TRACE_INSERT);
   producer.made++;
 
   for (uint32_t offset = 0; offset < count; offset++) {
@@ -953,14 +992,14 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     int outcome = -1;
     uint32_t code = 0;
     uint32_t reads = 0;
-    uint64_t banks = 0;
+    uint32_t banks = 0;
     int pointer = head[bucket];
     while (pointer >= 0) {
       const struct entry *entry = &entries[pointer];
-      if (reads < BANKS_A_STEP)
-        banks |= (uint64_t)((uint32_t)pointer % BANKS) << (3 * reads);
+      if (reads < BANKS_FIRST)
+        banks |= ((uint32_t)pointer % BANKS) << (3 * reads);
       else
-        spill[reads - BANKS_A_STEP] = (uint8_t)((uint32_t)pointer % BANKS);
+        spill[reads - BANKS_FIRST] = (uint8_t)((uint32_t)pointer % BANKS);
       reads++;
       if (entry->value == value) {
         outcome = OUTCOME_FOUND;
@@ -995,20 +1034,19 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     /* Counting, to the counter thread */
     step = step_begin();
     step->type = STEP_VALUE;
-    step->clock = clock;
     step->banks = banks;
     step->word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
     step->lock_wait = lock_wait;
     step->reads = (uint16_t)reads;
     step->head_bank = (uint8_t)(bucket % BANKS);
     producer.made++;
-    for (uint32_t more = BANKS_A_STEP; more < reads; more += BANKS_A_STEP) {
+    for (uint32_t more = BANKS_FIRST; more < reads; more += BANKS_MORE) {
       uint64_t packed = 0;
-      for (uint32_t read = more; read < reads && read < more + BANKS_A_STEP; read++)
-        packed |= (uint64_t)spill[read - BANKS_A_STEP] << (3 * (read - more));
+      for (uint32_t read = more; read < reads && read < more + BANKS_MORE; read++)
+        packed |= (uint64_t)spill[read - BANKS_FIRST] << (3 * (read - more));
       step = step_begin();
       step->type = STEP_BANKS;
-      step->banks = packed;
+      step->banks_more = packed;
       producer.made++;
     }
 
@@ -1159,7 +1197,6 @@ static void process(struct port *port, struct frame *frame)
   port->release_last = frame->release;
   port->processed++;
   atomic_store_explicit(&port->ring->processed, port->processed, memory_order_release);
-  step_publish();
 }
 
 /* ============================================================================
@@ -1551,7 +1588,7 @@ void *engine_thread(void *argument)
       producer.made++;
       last_apply = clock;
     }
-    step_publish();
+    step_offer(now);
     active |= serve_mailbox(now);
 
     /* Idle */
