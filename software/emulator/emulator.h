@@ -119,6 +119,8 @@ struct frame {
   int64_t  release;
   uint32_t wire_bytes;
   uint32_t length;
+  uint32_t hashed;
+  uint16_t buckets[MAX_DICT_VALUES];
   uint8_t  payload[DATAGRAM_MAX];
 };
 
@@ -261,6 +263,17 @@ struct emulator {
 
 extern struct emulator emulator;
 
+extern uint16_t h3_bytes[8][256];
+
+static inline uint32_t h3_hash(uint64_t value)
+{
+  return (h3_bytes[0][value & 0xFF] ^ h3_bytes[1][value >> 8 & 0xFF]
+          ^ h3_bytes[2][value >> 16 & 0xFF] ^ h3_bytes[3][value >> 24 & 0xFF])
+         ^ (h3_bytes[4][value >> 32 & 0xFF] ^ h3_bytes[5][value >> 40 & 0xFF]
+            ^ h3_bytes[6][value >> 48 & 0xFF] ^ h3_bytes[7][value >> 56]);
+}
+
+void    build_hash(void);
 int64_t now_ps(void);
 long    thread_switches(void);
 void    prefault(void *memory, size_t bytes);

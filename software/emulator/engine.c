@@ -124,7 +124,6 @@ static struct {
 
 static struct port        ports[2];
 
-static uint16_t           h3_bytes[8][256];
 struct entry {
   uint64_t value;
   int32_t  next;
@@ -308,7 +307,8 @@ struct step {
 #define STEP_SLOTS   32768
 #define STEP_BATCH   1024
 #define OFFER_PS     (100 * PS_PER_US)
-#define COUNTER_SPIN_PS (20 * PS_PER_US)
+#define COUNTER_SPIN_PS      (20 * PS_PER_US)
+#define COUNTER_BUSY_SPIN_PS (2000 * PS_PER_US)
 #define BANKS_FIRST  10
 #define BANKS_MORE   21
 
@@ -556,7 +556,9 @@ static void request_advance(int64_t clock)
 /* ============================================================================
  * Hash table
  * ========================================================================= */
-static void build_hash(void)
+uint16_t h3_bytes[8][256];
+
+void build_hash(void)
 {
   for (int byte = 0; byte < 8; byte++)
     for (int value = 0; value < 256; value++) {
@@ -566,14 +568,6 @@ static void build_hash(void)
           acc ^= H3_ROW[8 * byte + bit];
       h3_bytes[byte][value] = acc;
     }
-}
-
-static inline uint32_t h3_hash(uint64_t value)
-{
-  return (h3_bytes[0][value & 0xFF] ^ h3_bytes[1][value >> 8 & 0xFF]
-          ^ h3_bytes[2][value >> 16 & 0xFF] ^ h3_bytes[3][value >> 24 & 0xFF])
-         ^ (h3_bytes[4][value >> 32 & 0xFF] ^ h3_bytes[5][value >> 40 & 0xFF]
-            ^ h3_bytes[6][value >> 48 & 0xFF] ^ h3_bytes[7][value >> 56]);
 }
 
 static void clear_table(void)
@@ -752,10 +746,12 @@ void *counter_thread(void *argument)
   prefault(long_walks, sizeof long_walks);
   uint64_t done = 0;
   int64_t last_activity = 0;
+  int64_t spin = COUNTER_SPIN_PS;
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
     uint64_t made = atomic_load_explicit(&progress.made, memory_order_acquire);
     if (made != done) {
+      spin = made - done >= STEP_BATCH ? COUNTER_BUSY_SPIN_PS : COUNTER_SPIN_PS;
       while (done < made)
         done += run_step(done);
       if (counting.ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
@@ -767,11 +763,13 @@ void *counter_thread(void *argument)
 
     /* The counter thread sleeps after a short spin even while a host holds
      * the bridge, because nothing waits on it but the step ring, which holds
-     * about a millisecond of values at line rate. */
+     * about a millisecond of values at line rate. After a full batch it spins
+     * longer, since a wake can take milliseconds on these machines and the
+     * ring would fill meanwhile. */
     int64_t now = now_ps();
     if (!last_activity)
       last_activity = now;
-    else if (now - last_activity > COUNTER_SPIN_PS)
+    else if (now - last_activity > spin)
       counter_sleep();
   }
 
@@ -901,9 +899,10 @@ static const char *request_fault(const uint8_t *payload, uint32_t length)
   return "page type";
 }
 
-static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t ready,
+static int64_t dictionary(struct port *port, const struct frame *frame, int64_t ready,
                           uint8_t *reply)
 {
+  const uint8_t *payload = frame->payload;
   uint32_t row_group = get32(payload + 4);
   uint32_t index = get16(payload + 8);
   uint32_t first = get16(payload + 10);
@@ -941,7 +940,7 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
   uint16_t buckets[MAX_DICT_VALUES];
   for (uint32_t offset = 0; offset < count; offset++) {
     keys[offset] = get64(values + 8 * offset);
-    buckets[offset] = (uint16_t)h3_hash(keys[offset]);
+    buckets[offset] = frame->hashed ? frame->buckets[offset] : (uint16_t)h3_hash(keys[offset]);
     __builtin_prefetch(&head[buckets[offset]]);
     __builtin_prefetch(&lock_until[buckets[offset]]);
   }
@@ -1182,7 +1181,7 @@ static void process(struct port *port, struct frame *frame)
       reply_header(slot->payload, type | PAGE_REPLY_FLAG, STATUS_BAD_PAGE, get32(payload + 4),
                    get16(payload + 8), 0, 0);
     } else if (type == PAGE_DICT) {
-      done = dictionary(port, payload, ready, slot->payload);
+      done = dictionary(port, frame, ready, slot->payload);
       length += 2 * get16(payload + 12);
     } else if (type == PAGE_DATA) {
       done = data_page(port, payload, ready, slot->payload);
@@ -1513,7 +1512,6 @@ static int serve_mailbox(int64_t now)
 static void engine_setup(void)
 {
   struct settings *settings = &emulator.settings;
-  build_hash();
   clear_table();
   prefault(entries, sizeof entries);
   prefault(steps, sizeof steps);

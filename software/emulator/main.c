@@ -343,6 +343,8 @@ int main(int argc, char **argv)
   prefault(emulator.replies[0], sizeof *emulator.replies[0]);
   prefault(emulator.replies[1], sizeof *emulator.replies[1]);
 
+  build_hash();
+
   /* Sockets */
   emulator.port_fd[0] = open_port(0);
   emulator.port_fd[1] = open_port(1);

@@ -83,6 +83,25 @@ static int64_t arrival_ps(struct msghdr *message, int64_t now)
 /* ============================================================================
  * Socket
  * ========================================================================= */
+/* Dictionary values are hashed here, off the engine thread, which checks
+ * the page itself and hashes again any page left unhashed. */
+static void hash_values(struct frame *frame)
+{
+  const uint8_t *payload = frame->payload;
+  uint32_t count = (uint32_t)payload[12] << 8 | payload[13];
+  frame->hashed = 0;
+  if (frame->length < REQUEST_HEADER_BYTES || frame->length > PAYLOAD_MAX
+      || payload[3] != PAGE_DICT || count > MAX_DICT_VALUES
+      || frame->length < REQUEST_HEADER_BYTES + 8 * count)
+    return;
+  for (uint32_t offset = 0; offset < count; offset++) {
+    uint64_t word;
+    memcpy(&word, payload + REQUEST_HEADER_BYTES + 8 * offset, 8);
+    frame->buckets[offset] = (uint16_t)h3_hash(__builtin_bswap64(word));
+  }
+  frame->hashed = 1;
+}
+
 /* Takes at most STAGE_MAX datagrams ahead of ingress, so the rest of the
  * backlog waits in the socket as it would behind PAUSE. */
 static int take(struct ingress *in, int64_t now)
@@ -134,6 +153,7 @@ static int take(struct ingress *in, int64_t now)
       memcpy(frame->payload, vectors[i].iov_base,
              messages[i].msg_len < DATAGRAM_MAX ? messages[i].msg_len : DATAGRAM_MAX);
     frame->length = messages[i].msg_len;
+    hash_values(frame);
 
     /* A datagram stamped before the bound already given to the engine is
      * taken to arrive at that bound, to keep the merge of the ports in order. */
