@@ -304,7 +304,8 @@ struct step {
   uint16_t kind;
 };
 
-#define STEP_SLOTS   32768
+/* A larger ring pushes the table out of the engine core's 1 MB L2 */
+#define STEP_SLOTS   8192
 #define STEP_BATCH   1024
 #define OFFER_PS     (100 * PS_PER_US)
 #define COUNTER_SPIN_PS      (20 * PS_PER_US)
@@ -762,10 +763,9 @@ void *counter_thread(void *argument)
     }
 
     /* The counter thread sleeps after a short spin even while a host holds
-     * the bridge, because nothing waits on it but the step ring, which holds
-     * about a millisecond of values at line rate. After a full batch it spins
-     * longer, since a wake can take milliseconds on these machines and the
-     * ring would fill meanwhile. */
+     * the bridge, because only the step ring waits on it. After a full batch
+     * it spins longer, since a wake can take milliseconds on these machines
+     * and the ring holds 0.3 ms of values at line rate. */
     int64_t now = now_ps();
     if (!last_activity)
       last_activity = now;
