@@ -536,20 +536,41 @@ stream socket at the ``bridge`` path that serves one client at a time. The
 datagrams carry the UDP payloads of External Interface, section 3, and the
 bridge carries the command and response words of section 4.1.
 
-Three threads share the work. The receive thread takes requests off both
-port sockets, at most four datagrams of a port ahead of ingress, applies the
-ingress rules of section 9.3 and passes each frame to the engine thread
-through a ring of 128 frames a port. With the frames it publishes the
-earliest time at which a later frame of the port could start, which lets the
-engine thread merge the two ports in ingress order. The engine thread
-dispatches the requests, keeps the table, records, counters and registers,
-and writes the trace ring. The bridge thread performs the bridge commands,
-reads the ring for TRACE_READ and sends every reply at its time. Register
-commands pass from the bridge thread to the engine thread one at a time, so
-every register has one owner. The threads poll without sleeping while a
-host holds the bridge or traffic flows, and sleep in 1 ms steps after 2 ms
-without either. Every page of the trace ring, queues and tables is written
-once at start, so the first requests of a run take no page faults.
+Four threads share the work. The receive thread takes requests off both
+port sockets, at most four datagrams of a port ahead of ingress, hashes the
+values of each dictionary page, applies the ingress rules of section 9.3 and
+passes each frame to the engine thread through a ring of 128 frames a port.
+With the frames it publishes the earliest time at which a later frame of the
+port could start, which lets the engine thread merge the two ports in
+ingress order. The engine thread dispatches the requests, walks and fills
+the table, keeps the records and registers, and builds every reply. The
+counter thread books the bank reads of each walk, counts the walks, takes
+the snapshots and writes every trace word. The bridge thread performs the
+bridge commands, reads the trace ring for TRACE_READ and sends every reply
+at its time.
+
+The engine thread passes its work to the counter thread in dispatch order
+through a ring of 8,192 steps of 16 bytes. A step is a trace word, a request
+to bring TIMESTAMP words and periodic snapshots up to a clock, a request to
+apply ended walks, the start of a dictionary fragment, or one value with its
+lock wait, chain length and the bank of each read. The counter thread
+rebuilds each value's clock from the fragment's first clock, so the trace
+words, the counters and the snapshots come out exactly as one thread would
+give them. Register commands pass from the bridge thread to the engine
+thread one at a time, so every register has one owner. Before it performs a
+command the engine thread waits until the counter thread has taken every
+step, and then reads or writes the counters and the trace ring itself while
+that thread waits for the next step.
+
+The receive, engine and bridge threads poll without sleeping while a host
+holds the bridge or traffic flows, and sleep in 1 ms steps after 2 ms
+without either. The counter thread sleeps after 20 us without a step, or
+2 ms after a full batch of 1,024 steps, even while a host holds the bridge,
+because only the step ring waits on it. Every page of the trace ring, queues
+and tables is written once at start, so the first requests of a run take no
+page faults. Each port socket asks for a receive buffer of 4 MB, which the
+kernel limits to ``net.core.rmem_max`` and doubles. It holds a window of 256
+pages and a few milliseconds of stall at line rate.
 
 The engine thread dispatches a request 500 core clocks of wall time after its
 ingress ends. A walk that ends before the current clock and before the next
@@ -750,11 +771,13 @@ the lanes and for CONFLICTS, READS_SERVED and LOCK_WAITS follow the rules of
 section 9.4 and are not the device's.
 
 The emulator does not carry both ports at line rate on the 2.0 GHz cores of
-these machines. A dictionary-only stream is limited by the engine thread,
-which needs about three times the time a value that line rate allows. A
-mixed stream is limited by stalls of a few milliseconds that every busy
-thread of these machines meets, which overflow the port sockets. The
-measured rates are recorded in the run record of the emulator's rate runs.
+these machines. A dictionary-only stream is limited by the engine and
+counter threads, which each need somewhat less than twice the time a value
+that line rate allows. A mixed stream reaches line rate only with a window
+of about 256 pages, because stalls of a few milliseconds that every busy
+thread of these machines meets empty a smaller window. The emulator takes
+about three and a half cores at line rate. The measured rates are recorded
+in the run record of the emulator's rate runs.
 
 10 Not Run in This Release
 ==========================
