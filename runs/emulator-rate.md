@@ -140,3 +140,95 @@ counters  pass     final reads equal to last snapshot 1156, bank chain counters 
 One pump run of the mixed stream was made with clock offsets of +200 and -200 ppm, 0.1 % of the requests dropped and one bridge reset after 0.4 s. The pump listed exactly the 40 and 43 requests that the emulator dropped, each lost by a later reply, with no unmatched reply and no OVERFLOW word, at 0.805 to 0.819 wire busy. The bridge reset found no response waiting, so it discarded none and the pump needed no resynchronization, and the reset path was therefore not exercised at rate.
 
 The tests of the test branch were not run against this design, because that branch was still changing. No `hythe run` with its checks was made at line rate, and the pump runs above used streams of a half and three tenths of the host-rate scale, so they carried 4 s and 1 s of traffic rather than 2 s at line rate. Apart from that run, the clock offsets, the drop fraction and the bridge reset were run only in `make test-emulator-model`.
+
+## 7 Third Attempt: Window and Engine Pipeline
+
+### 7.1 Round trip and window
+
+The round trip of 300 to 550 us measured before was the window itself. With 32 pages a port in flight and the wire busy, each request waits behind the rest of the window in the emulator's port socket, so the round trip is close to 32 x 12.3 us = 394 us whatever the latency. The rate sender now records the time from each request's `sendmmsg` to the `recvmmsg` that returns its reply, and the stops of its own loop longer than 0.5 ms. With one page a port in flight the round trip is short, as the lines below from two runs of `make emulator-rate RATE_WINDOW=1` show.
+
+```
+emulator_rate: port 0 round trip mean 50 us, median 49, 90 % 58, 99 % 75, 99.9 % 92, longest 2237 us
+emulator_rate: port 0 round trip mean 64 us, median 61, 90 % 79, 99 % 97, 99.9 % 118, longest 7985 us
+emulator_rate: sender stalls over 0.5 ms 5, 18.0 ms in all, longest 4.10 ms
+```
+
+Over six runs at window 1 the mean was 50 to 65 us and 99.9 % of the trips ended within 133 us. The pump at window 1 settled 8,300 pages a second a port on a tenth of the mixed stream, which is a round trip of 120 us including its own turnaround. The sender's loop stopped for more than 0.5 ms up to 9 times in 2 s, for up to 37 ms in all, and the longest stop was 4.1 ms. The longest single trips of 2 to 8 ms are such stops.
+
+The window that keeps the wire busy through a stall of S after a round trip of R is 81,274 x (R + S) pages. With R = 0.13 ms this is 11 pages with no stall, and each further millisecond of stall needs 81 pages. A window of 128 rides out 1.4 ms, and 256 rides out 3.0 ms. The stops of 4 to 8 ms seen here would need 400 to 650 pages. The pump's reply sockets ask for the window times 4,096 bytes (1 MB at 256, within the `net.core.rmem_max` of 4,194,304), and the emulator now asks for 4 MB a port socket, which the kernel doubles to 8 MB.
+
+The pump was run with the emulator on the `host-rate` column of the scale branch (2 s of both ports, 331,786 pages) at each window. The table below gives the wire busy fraction of both ports from three runs, and two more at a quiet moment.
+
+| Window | Build | Wire busy | Load | Pages lost |
+|---|---|---|---|---|
+| 32 | step 18 | 0.713 to 0.848 | 6.5 to 7.0 | none |
+| 64 | step 18 | 0.831 to 0.904 | 6.5 to 7.0 | none |
+| 128 | step 18 | 0.934 to 0.960 | 6.4 to 7.1 | none |
+| 256 | step 18 | 0.957 to 0.991 | 6.0 to 7.0 | 128 and 129 in two runs |
+| 32 | step 20 | 0.508 to 0.869 | 4.3 to 5.2 | none |
+| 128 | step 20 | 0.753 to 0.985 | 4.6 to 6.3 | none |
+| 256 | step 20 | 0.879 to 0.980 | 4.3 to 6.1 | none |
+| 128 | step 20, quiet | 0.989 to 0.992 | 2.5 to 2.7 | none |
+| 256 | step 20, quiet | 0.996 to 0.998 | 2.5 to 2.7 | none |
+
+A window of 128 or 256 brings the mixed stream to 0.99 only while the other jobs of the machine leave it quiet. At a load of 4 to 7 the stalls grow past what 256 pages cover. The pages lost at window 256 were the first data pages of a port, settled by the deadline of 50 ms and then answered as unmatched replies, and their cause was not found. A window of 256 queues only 3.1 ms, so some other stop of about 50 ms early in the run is needed to explain them. A run at window 128 with clock offsets of +200 and -200 ppm, 0.1 % of the requests dropped and a bridge reset after 0.4 s gave 0.989 and 0.990, and the pump listed exactly the 149 and 162 dropped requests as lost by a later reply.
+
+### 7.2 Engine pipeline
+
+The dictionary-only stream was limited by the engine thread, which spent 97 ns a value under load against the 34 ns that line rate allows. The engine's work is now split across two threads. The engine thread keeps the table, the records and the replies, and it no longer hashes the values, because the receive thread hashes those of each dictionary page as it takes the datagram. A new counter thread books the bank reads, counts the walks, takes the snapshots and writes every trace word. The engine thread hands it the work in dispatch order as 16-byte steps through a ring of 8,192, and a register command first waits until the counter thread has taken every step. The trace words, codes, replies and counters are therefore given exactly as before.
+
+The steps of this attempt are listed in the table below. Steps 17 to 20 were each measured against the build before them in two to four alternating runs of the paced and window-32 dictionary-only streams. Step 16 was not measured alone, and its figure is that of three paced mixed runs at a load of 4.2 to 4.5.
+
+| Step | Change | Before | After |
+|---|---|---|---|
+| 16 | port sockets of 4 MB, round trip and stalls in the rate sender | | 0.656 to 0.962 (mixed) |
+| 17 | counter thread with 32-byte steps, counter state on cache lines of its own | 0.359 to 0.465 | 0.504 to 0.509 |
+| 18 | 16-byte steps, batches of 1,024 steps or 100 us, counter thread sleeps after 20 us | 0.434 to 0.529 | 0.449 to 0.555 |
+| 19 | values hashed on the receive thread, counter thread spins 2 ms after a full batch | 0.466 to 0.499 | 0.424 to 0.546 |
+| 20 | step ring cut from 32,768 to 8,192 steps | 0.454 to 0.774 | 0.446 to 0.757 |
+
+Step 17 first ran at 0.15 to 0.29, below the single engine thread. A profile put about 40 % of the counter thread's samples on two accesses to its own variables, which shared cache lines with the engine thread's dispatch counters, and grouping them on lines of their own gave the figure in the table. With the counter thread booking and counting nothing the engine thread reached 0.57, so the split leaves both threads near 55 to 65 ns a value. A software prefetch of the steps 32 ahead gave no gain that stood out from the spread and was dropped.
+
+The builds were compared once more after the last step, the branch head before this attempt (step 15) against the final build, in runs that alternated between them. The rate sender gave the figures of the first table below, with three runs of each.
+
+| Stream | Sender | Step 15 | Step 20 | Load |
+|---|---|---|---|---|
+| mixed | paced | 0.957 to 0.999 | 0.987 to 0.999 | 4.7 to 6.0 |
+| mixed | window 32 | 0.722 to 0.975 | 0.932 to 0.988 | 4.6 to 5.7 |
+| mixed | window 128 | 0.903 to 0.998 | 0.779 to 0.999 | 4.5 to 5.8 |
+| dictionary only | paced | 0.407 to 0.585 | 0.537 to 0.746 | 4.3 to 5.2 |
+| dictionary only | window 32 | 0.527 to 0.590 | 0.531 to 0.700 | 4.1 to 5.5 |
+| dictionary only | window 128 | 0.357 to 0.590 | 0.426 to 0.527 | 4.2 to 5.0 |
+
+The pump gave the figures below on the `host-rate-dictionary` stream of the scale branch (331,200 pages), three runs of each at a load of 6.2 to 9.8 and two more at 2.6 to 4.2.
+
+| Window | Step 15 | Step 20 |
+|---|---|---|
+| 32 | 0.293 to 0.499 | 0.400 to 0.559 |
+| 128 | 0.310 to 0.461 | 0.424 to 0.512 |
+| 256 | 0.269 to 0.504, 101,069 to 116,254 pages lost | 0.421 to 0.685, 97 and 72 pages lost in two runs |
+
+The final build was the faster in 13 of the 15 pump pairs, by up to 0.22, and the slower in two by 0.04 and 0.08. The rate sender at the lower load showed no clear gain (medians 0.538 and 0.553). At window 256 the build of step 15 dropped requests in its 212,992-byte port sockets, and the pump settled them as lost by later replies.
+
+The CPU times of two runs with the pump are shown below, from `CLOCK_THREAD_CPUTIME_ID` for the emulator's receive, engine, counter and bridge threads and from `pump.json` for the pump.
+
+| Run | Receive | Engine | Counter | Bridge | Emulator | Pump |
+|---|---|---|---|---|---|---|
+| mixed, window 256, 2.06 s | 2.06 s | 2.06 s | 0.73 s | 2.07 s | 3.4 cores | 1.71 s user, 2.03 s system, 1.7 cores |
+| dictionary only, window 32, 4.73 s | 4.74 s | 4.73 s | 4.71 s | 4.73 s | 4.0 cores | 2.58 s user, 4.14 s system, 1.4 cores |
+
+The pump and the emulator together take 5.0 to 5.4 cores, against the budget of four. The three threads that poll take three cores whatever the stream, and the counter thread adds a third of a core on the mixed stream and a whole core on the dictionary-only stream.
+
+### 7.3 Limits and function runs
+
+The dictionary-only stream is now limited by both halves of the engine. In most runs the engine thread waits for room in the step ring (tens to hundreds of millions of polls in a run), so the counter thread is the slower of the two. The fastest runs (0.80 to 0.85) lost millions of trace words to OVERFLOW, which the counter thread then does not write, so the trace writes and their readout are likely a large share of its time. The dictionary-only runs of the final build wrote OVERFLOW words in 4 of 9 rate-sender runs and 7 of 15 pump runs, against none and 2 of 15 for step 15. The mixed stream is limited by the stalls of the machine, as before.
+
+`make test-emulator-model` passed after every step, in 4 to 8 s, and caught the planted reply fault each time. Its column holds a bucket of 70 values, so walks longer than 10 and 31 reads pass through the steps that carry further banks. `make line-rate-ci` passed. The release column of `make virtual-run` gave the lines below against the final build, with row group 5 at TABLE_FULL and exit status 3.
+
+```
+replies   pass     118 replies equal to the model
+order     pass     118 DISPATCH and 20352 INSERT words equal to the model
+counters  pass     final reads equal to last snapshot 660, bank chain counters equal to the model's 20352 walks
+```
+
+The bar of 0.99 was not met on the dictionary-only stream, and on the mixed stream it was met only at a load below 3. The emulator and the pump take more than the four cores allowed. The lanes' CONFLICTS, READS_SERVED and LOCK_WAITS depend on wall-clock dispatch and were not compared between the builds. The bridge reset of the drop run again found no response waiting, so its discard path was not exercised at rate. No `hythe run` with its checks was made at line rate, the pump ran on its own against the emulator, and the cause of the pages lost at window 256 was not found. The runs shared the machine with other jobs at a load of 2.5 to 9.8, and the spread from that load is as large as most of the gains above.
