@@ -774,9 +774,10 @@ The emulator does not carry both ports at line rate on the 2.0 GHz cores of
 these machines. A dictionary-only stream is limited by the engine and
 counter threads, which each need somewhat less than twice the time a value
 that line rate allows. A mixed stream reaches line rate only with a window
-of about 256 pages, because stalls of a few milliseconds that every busy
-thread of these machines meets empty a smaller window. The emulator takes
-about three and a half cores at line rate. The measured rates are recorded
+of 128 to 256 pages and only while the machine is quiet, because stalls of a
+few milliseconds that every busy thread of these machines meets empty a
+smaller window. The emulator takes three and a half to four cores at line
+rate. The measured rates are recorded
 in the run record of the emulator's rate runs.
 
 10 Not Run in This Release

@@ -4,7 +4,7 @@ The emulator was fed on both ports by `tools/emulator_rate.c`, a single-threaded
 
 ## 1 Results
 
-The emulator does not carry both ports at line rate. The three-thread emulator of section 3 was first measured at step 12 against the two-thread build before it (commit 9f5ad1f), in alternating runs of the same minutes under a load average of 8.0 to 8.6 from other jobs. The table below gives the wire busy fraction of both ports over two runs of each kind.
+The emulator does not carry both ports at line rate. Sections 1 to 6 record the first two designs, and section 7 the third, whose figures replace theirs. The three-thread emulator of section 3 was first measured at step 12 against the two-thread build before it (commit 9f5ad1f), in alternating runs of the same minutes under a load average of 8.0 to 8.6 from other jobs. The table below gives the wire busy fraction of both ports over two runs of each kind.
 
 | Stream | Sender | Before | Step 12 |
 |---|---|---|---|
