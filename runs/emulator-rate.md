@@ -231,4 +231,12 @@ order     pass     118 DISPATCH and 20352 INSERT words equal to the model
 counters  pass     final reads equal to last snapshot 660, bank chain counters equal to the model's 20352 walks
 ```
 
-The bar of 0.99 was not met on the dictionary-only stream, and on the mixed stream it was met only at a load below 3. The emulator and the pump take more than the four cores allowed. The lanes' CONFLICTS, READS_SERVED and LOCK_WAITS depend on wall-clock dispatch and were not compared between the builds. The bridge reset of the drop run again found no response waiting, so its discard path was not exercised at rate. No `hythe run` with its checks was made at line rate, the pump ran on its own against the emulator, and the cause of the pages lost at window 256 was not found. The runs shared the machine with other jobs at a load of 2.5 to 9.8, and the spread from that load is as large as most of the gains above.
+`hythe run` with every check was run at window 256 on a tenth of the `host-rate` column (33,600 pages, 0.25 s of traffic) after `hythe bringup`. Every check passed at 0.838 and 0.967 wire busy, with no page lost and no OVERFLOW word in the run's trace. The emulator's report shows one OVERFLOW word, which the start sequence drained before the run, because the trace ring filled with TIMESTAMP and snapshot words at the reset TRACE_CONTROL during the 25 s in which `hythe run` converted the column.
+
+```
+replies   pass     480 replies equal to the model
+order     pass     480 DISPATCH and 84299 INSERT words equal to the model
+counters  pass     final reads equal to last snapshot 4026, bank chain counters equal to the model's 84299 walks
+```
+
+The bar of 0.99 was not met on the dictionary-only stream, and on the mixed stream it was met only at a load below 3. The emulator and the pump take more than the four cores allowed. The lanes' CONFLICTS, READS_SERVED and LOCK_WAITS depend on wall-clock dispatch and were not compared between the builds. The bridge reset of the drop run again found no response waiting, so its discard path was not exercised at rate. Only a tenth of the `host-rate` column went through `hythe run` with its checks, the full-length runs used the pump on its own, and the cause of the pages lost at window 256 was not found. The runs shared the machine with other jobs at a load of 2.5 to 9.8, and the spread from that load is as large as most of the gains above.
