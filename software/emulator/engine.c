@@ -236,7 +236,8 @@ static void ring_put(uint32_t kind, uint32_t payload)
       emulator.lost_words++;
       return;
     }
-    emulator.ring[counting.ring_head_local % RING_WORDS] = (uint64_t)TRACE_OVERFLOW << 32 | counting.lost_pending;
+    emulator.ring[counting.ring_head_local % RING_WORDS] = (uint64_t)TRACE_OVERFLOW << 32
+                                                           | counting.lost_pending;
     counting.ring_head_local++;
     used++;
     emulator.overflow_words++;
@@ -305,13 +306,13 @@ struct step {
 };
 
 /* A larger ring pushes the table out of the engine core's 1 MB L2 */
-#define STEP_SLOTS   8192
-#define STEP_BATCH   1024
-#define OFFER_PS     (100 * PS_PER_US)
+#define STEP_SLOTS           8192
+#define STEP_BATCH           1024
+#define OFFER_PS             (100 * PS_PER_US)
 #define COUNTER_SPIN_PS      (20 * PS_PER_US)
 #define COUNTER_BUSY_SPIN_PS (2000 * PS_PER_US)
-#define BANKS_FIRST  10
-#define BANKS_MORE   21
+#define BANKS_FIRST          10
+#define BANKS_MORE           21
 
 static _Alignas(64) struct step steps[STEP_SLOTS];
 
@@ -517,10 +518,10 @@ static void advance_trace(int64_t clock)
     return;
   uint32_t stamp_log = trace_control & 0x1F;
   uint32_t snapshot_log = trace_control >> 8 & 0x1F;
-  int64_t next_stamp = source_on(TRACE_TIMESTAMP) ? ((counting.trace_clock >> stamp_log) + 1) << stamp_log
+  int64_t last = counting.trace_clock;
+  int64_t next_stamp = source_on(TRACE_TIMESTAMP) ? ((last >> stamp_log) + 1) << stamp_log
                                                   : INT64_MAX;
-  int64_t next_snapshot = snapshot_log ? ((counting.trace_clock >> snapshot_log) + 1) << snapshot_log
-                                       : INT64_MAX;
+  int64_t next_snapshot = snapshot_log ? ((last >> snapshot_log) + 1) << snapshot_log : INT64_MAX;
   while (next_stamp <= clock || next_snapshot <= clock) {
     if (next_stamp <= next_snapshot) {
       ring_put(TRACE_TIMESTAMP, (uint32_t)next_stamp);
@@ -755,7 +756,8 @@ void *counter_thread(void *argument)
       spin = made - done >= STEP_BATCH ? COUNTER_BUSY_SPIN_PS : COUNTER_SPIN_PS;
       while (done < made)
         done += run_step(done);
-      if (counting.ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
+      uint64_t published = atomic_load_explicit(&emulator.ring_head, memory_order_relaxed);
+      if (counting.ring_head_local != published)
         ring_publish();
       atomic_store_explicit(&progress.done, done, memory_order_release);
       last_activity = 0;
