@@ -1,0 +1,681 @@
+# -----------------------------------------------------------------------------
+# test_emulator.py : hythe-emulator against the model and the interface
+# -----------------------------------------------------------------------------
+
+import os
+import re
+import time
+
+import pytest
+
+from emulator_client import (CODES_USED, COUNTER_CONTROL, DISPATCH_COUNT, FRAMES_CRC,
+                             ENGINE_IDLE, GROUPS_MAX, ID, PORT_BASES, STATUS, TRACE_CONTROL,
+                             TRACE_DROPPED, VERSION, Emulator, emulator_binary, entries_of,
+                             split_responses, timestamp_gaps, trace_control, wire_seconds)
+from hythe import counters, trace
+from hythe.constants import (CODE_NONE, ERROR_FRAME_DROPPED, FLAG_LAST,
+                             PAGE_DATA, PAGE_DICT, STATUS_BAD_PAGE, STATUS_DICT_INCOMPLETE,
+                             STATUS_FRAGMENT_GAP, STATUS_NO_REMAP, STATUS_OK,
+                             STATUS_OUT_OF_RANGE, STATUS_TABLE_FULL, TABLE_SLOTS, TRACE_DATA_PAGE,
+                             TRACE_DISPATCH, TRACE_ERROR, TRACE_INSERT, TRACE_OVERFLOW,
+                             TRACE_ROW_GROUP, TRACE_SNAPSHOT, TRACE_TIMESTAMP)
+from hythe.pages import Request, decode_reply, encode_request
+from hythe.replay import replay, reply_differences
+from hythe.unifier import Unifier
+from pagestream import Group, column_reset, overlap_column, payloads, port_payloads
+
+RING_WORDS = 512 * 1024
+ID_VALUE = 0x4859_5448
+VERSION_VALUE = 0x0001_0300
+ORDER_SOURCES = ("DISPATCH", "INSERT", "ROW_GROUP", "DATA_PAGE", "ERROR")
+IDLE_WAIT = 2.0
+
+
+# =============================================================================
+# Set-up
+# =============================================================================
+@pytest.fixture(autouse=True)
+def emulator_present():
+    path = emulator_binary()
+    if not (path.is_file() and os.access(path, os.X_OK)):
+        pytest.fail(f"hythe-emulator not found at {path}; build it first")
+
+
+@pytest.fixture
+def board():
+    made = []
+
+    def start(*options, limit=60):
+        made.append(Emulator(*options, limit=limit).start())
+        return made[-1]
+    yield start
+    for item in made:
+        item.close()
+
+
+def wait_idle(bridge):
+    limit = time.monotonic() + IDLE_WAIT
+    while time.monotonic() < limit:
+        if bridge.value(STATUS) & ENGINE_IDLE:
+            return
+        time.sleep(0.005)
+    raise AssertionError("STATUS never showed the engine idle")
+
+
+def start_sequence(emulator, bridge, sources=ORDER_SOURCES, timestamp_period=16):
+    """Trace control, drain, column reset alone on port 0, as a run starts.
+    Returns the column reset and its reply."""
+    assert bridge.write(TRACE_CONTROL, trace_control(sources, timestamp_period)) == 0
+    bridge.read_trace()
+    outcome = emulator.exchange([[column_reset()], []])
+    assert outcome[0][0][1] is not None, "no reply to the column reset"
+    return outcome[0][0]
+
+
+def model_of(outcome, first):
+    """The model replayed from the column reset in the dispatch order that the
+    replies give."""
+    problems = []
+    unifier = Unifier()
+    unifier.dispatch_count = decode_reply(first[1]).info
+    entries = entries_of([[first] + list(outcome[0]), outcome[1]])
+    unifier, expected = replay(entries, [], [[], []], problems.append, unifier=unifier)
+    assert problems == []
+    differences = []
+    for port in (0, 1):
+        for entry in entries[port]:
+            if entry.reply is None:
+                continue
+            found = reply_differences(entry.reply, expected[id(entry)])
+            if found:
+                differences.append(f"port {port} {entry.request}: {'; '.join(found)}")
+    return unifier, entries, differences
+
+
+def order_lists(words):
+    """DISPATCH words, INSERT words, and each port's ROW_GROUP and DATA_PAGE
+    words, the lists in which emulator and model must agree."""
+    decoded = [trace.decode_word(item) for item in words]
+    dispatch = [event.payload for event in decoded if event.kind == TRACE_DISPATCH]
+    insert = [event.payload for event in decoded if event.kind == TRACE_INSERT]
+    ports = [[(event.kind, event.payload) for event in decoded
+              if event.kind in (TRACE_ROW_GROUP, TRACE_DATA_PAGE) and event.payload >> 31 == port]
+             for port in (0, 1)]
+    return dispatch, insert, ports
+
+
+def kinds(words):
+    return {trace.split(item)[0] for item in words}
+
+
+# =============================================================================
+# Report
+# =============================================================================
+def flatten(document, prefix=""):
+    out = {}
+    if isinstance(document, dict):
+        for key, value in document.items():
+            out.update(flatten(value, f"{prefix}{key}."))
+    elif isinstance(document, list):
+        for index, value in enumerate(document):
+            out.update(flatten(value, f"{prefix}{index}."))
+    else:
+        out[prefix.rstrip(".")] = document
+    return out
+
+
+def tokens(path):
+    return re.split(r"[._\-]", path.lower())
+
+
+def figure(report, *words, within=None):
+    """The figure of the report whose key path holds every word of its
+    quantity, a key that is exactly those words winning a tie. The
+    specification names the quantities of the report but not its keys."""
+    flat = flatten(within if within is not None else report)
+    found = [path for path in flat if all(word in tokens(path) for word in words)]
+    exact = [path for path in found if path.rsplit(".", 1)[-1] == "_".join(words)]
+    found = exact or found
+    assert len(found) == 1, f"{words}: {found or 'no such figure'} in {sorted(flat)}"
+    return flat[found[0]]
+
+
+def port_reports(report):
+    """The two per-port objects: dictionaries that hold a busy fraction."""
+    flat = flatten(report)
+    paths = sorted({path.rsplit(".", 1)[0] for path in flat if "busy" in path.rsplit(".", 1)[-1]})
+    assert len(paths) == 2, f"per-port busy figures: {paths}"
+    objects = []
+    for path in paths:
+        node = report
+        for part in path.split("."):
+            node = node[int(part)] if isinstance(node, list) else node[part]
+        objects.append(node)
+    return objects
+
+
+REPORT_PORT_FIGURES = (("wire", "busy"), ("frames",), ("bytes",), ("replies",), ("dropped",),
+                       ("peak", "backlog"))
+REPORT_FIGURES = (("ring", "peak", "fill"), ("overflow", "words"), ("lost", "words"),
+                  ("words", "written"), ("read", "responses"), ("bridge", "commands"),
+                  ("bridge", "resets"), ("codes", "used"), ("values", "dispatched"),
+                  ("user", "seconds"), ("system", "seconds"), ("rss",))
+
+
+def test_ready_line_stop_and_report(board):
+    """The ready line, exit status 0 on SIGTERM, and a report that gives every
+    quantity of the emulator's specification. Seen to fail with the figure of
+    idle cycles expected in the report."""
+    emulator = board()
+    assert emulator.stop() == 0, emulator.errors
+    report = emulator.report()
+    for item in port_reports(report):
+        for words in REPORT_PORT_FIGURES:
+            figure(report, *words, within=item)
+    for words in REPORT_FIGURES:
+        figure(report, *words)
+
+
+def test_limit_ends_the_emulator(board):
+    """--limit 1: the emulator stops by itself with status 3 and writes its
+    report. Seen to fail with status 0 expected."""
+    emulator = board(limit=1)
+    assert emulator.wait(timeout=6) == 3
+    assert time.monotonic() - emulator.started < 4
+    assert emulator.report()
+
+
+# =============================================================================
+# Registers
+# =============================================================================
+def test_identity_registers(board):
+    emulator = board()
+    bridge = emulator.bridge()
+    assert bridge.value(ID) == ID_VALUE
+    assert bridge.value(VERSION) == VERSION_VALUE
+    assert bridge.value(TRACE_CONTROL) == 0x003F_1010
+    for port, base in enumerate(PORT_BASES):
+        assert bridge.value(base) == 0x1
+        assert bridge.value(base + 0x03) == 0x0A00_0002 | (port << 8)
+    assert bridge.write(TRACE_CONTROL, 0x0007_0004) == 0
+    assert bridge.value(TRACE_CONTROL) == 0x0007_0004
+
+
+# =============================================================================
+# Replies and trace against the model
+# =============================================================================
+def test_short_column_equals_model(board):
+    """Four overlapping row groups on alternate ports: every reply equals the
+    model replayed in the dispatch order of the replies, the DISPATCH and
+    INSERT words equal the model's, and so do each port's ROW_GROUP and
+    DATA_PAGE words. Seen to fail with the model replayed in arrival order of
+    port 1 before port 0."""
+    emulator = board()
+    bridge = emulator.bridge()
+    first = start_sequence(emulator, bridge)
+    groups = overlap_column(count=4, size=300, rows=900, seed=3)
+    streams = [port_payloads(groups, 0), port_payloads(groups, 1)]
+    outcome = emulator.exchange(streams)
+    assert all(reply is not None for port in (0, 1) for _, reply in outcome[port])
+    wait_idle(bridge)
+    words = bridge.read_trace()
+
+    unifier, entries, differences = model_of(outcome, first)
+    assert differences == []
+    dispatch, insert, ports = order_lists(words)
+    model_dispatch, model_insert, model_ports = order_lists(unifier.trace)
+    assert dispatch == model_dispatch
+    assert insert == model_insert
+    assert ports == model_ports
+    assert kinds(words) <= {TRACE_DISPATCH, TRACE_INSERT, TRACE_ROW_GROUP, TRACE_DATA_PAGE}
+
+    assert bridge.value(CODES_USED) == unifier.table.codes_used
+    assert bridge.value(DISPATCH_COUNT) == unifier.dispatch_count
+    assert bridge.value(STATUS) & ENGINE_IDLE
+    bridge.close()
+
+    assert emulator.stop() == 0
+    report = emulator.report()
+    for port, item in enumerate(port_reports(report)):
+        sent = streams[port] + ([column_reset()] if port == 0 else [])
+        assert figure(report, "frames", within=item) == len(sent)
+        assert figure(report, "bytes", within=item) == sum(len(payload) for payload in sent)
+        assert figure(report, "replies", within=item) == len(sent)
+        assert figure(report, "dropped", within=item) == 0
+    assert figure(report, "codes", "used") == unifier.table.codes_used
+    assert figure(report, "values", "dispatched") == len(unifier.insertions)
+
+
+def test_first_occurrence_port_zero_on_a_tie(board):
+    """Both ports hold one fragment of equal length, sharing one new value,
+    when the emulator resumes, so both ingress ends fall in one instant.
+    Port 0 must be dispatched first and give the value its code. Port 1's
+    datagram is sent first each time. Seen to fail with port 1 expected
+    first."""
+    emulator = board()
+    bridge = emulator.bridge()
+    start_sequence(emulator, bridge)
+    used = 0
+    for round_number in range(3):
+        shared = 0x5A5A_0000 + round_number
+        values = [[shared] + [0x1000_0000 * (port + 1) + 16 * round_number + k for k in range(3)]
+                  for port in (0, 1)]
+        pages = [encode_request(Request(PAGE_DICT, 10 * round_number + port, 0, 0, 4, 4,
+                                        flags=FLAG_LAST, values=values[port])) for port in (0, 1)]
+        emulator.pause()
+        emulator.send(1, pages[1])
+        emulator.send(0, pages[0])
+        emulator.resume()
+        replies = [decode_reply(emulator.receive(port, 2.0)[1]) for port in (0, 1)]
+        assert replies[0].info + 1 == replies[1].info
+        assert replies[0].codes == [used, used + 1, used + 2, used + 3]
+        assert replies[1].codes == [used, used + 4, used + 5, used + 6]
+        used += 7
+
+
+def test_dispatch_by_ingress_end(board):
+    """Port 0 holds a fragment of 181 values and port 1 one of a single value
+    when the emulator resumes. Port 1's frame ends its ingress 11.5 us earlier
+    and is dispatched first, so it inserts the shared value. Seen to fail
+    with port 0 expected first."""
+    emulator = board()
+    bridge = emulator.bridge()
+    start_sequence(emulator, bridge)
+    shared = 0x7777_0001
+    long_values = [shared] + [0x3000_0000 + k for k in range(180)]
+    pages = [encode_request(Request(PAGE_DICT, 1, 0, 0, 181, 181, flags=FLAG_LAST,
+                                    values=long_values)),
+             encode_request(Request(PAGE_DICT, 2, 0, 0, 1, 1, flags=FLAG_LAST, values=[shared]))]
+    emulator.pause()
+    emulator.send(0, pages[0])
+    emulator.send(1, pages[1])
+    emulator.resume()
+    replies = [decode_reply(emulator.receive(port, 2.0)[1]) for port in (0, 1)]
+    assert replies[1].info + 1 == replies[0].info
+    assert replies[1].codes == [0] and replies[0].codes == list(range(181))
+
+
+def test_table_full(board):
+    """Five row groups of 4,096 new values on port 0: four fill the 16,384
+    codes, and every reply of the fifth is TABLE_FULL with no code given.
+    Seen to fail with the table expected full one row group later."""
+    emulator = board()
+    bridge = emulator.bridge()
+    first = start_sequence(emulator, bridge, sources=())
+    groups = [Group(number, [0x4000_0000 * (number + 1) + 3 * k for k in range(4096)],
+                    list(range(0, 4096, 7))) for number in range(5)]
+    outcome = emulator.exchange([payloads(groups), []])
+    unifier, entries, differences = model_of(outcome, first)
+    assert differences == []
+    statuses = {}
+    for entry in entries[0][1:]:
+        assert entry.reply is not None
+        statuses.setdefault(entry.request.row_group, set()).add(entry.reply.status)
+    assert [statuses[number] for number in range(5)] == [{STATUS_OK}] * 4 + [{STATUS_TABLE_FULL}]
+    dictionary = [entry.reply for entry in entries[0]
+                  if entry.request.row_group == 4 and entry.request.page_type == PAGE_DICT]
+    assert all(set(reply.codes) == {CODE_NONE} for reply in dictionary)
+    assert bridge.value(CODES_USED) == TABLE_SLOTS
+
+
+def status_pages():
+    """Requests of port 0 that meet each reply rule, and the status each
+    reply must carry."""
+    def page(page_type, row_group, index, first, count, size, values, flags=0, **changes):
+        request = Request(page_type, row_group, index, first, count, size, flags=flags,
+                          values=values)
+        for key, value in changes.items():
+            setattr(request, key, value)
+        return encode_request(request)
+
+    cases = [
+        (page(PAGE_DICT, 10, 0, 0, 5, 10, list(range(100, 105))), STATUS_OK),
+        (page(PAGE_DATA, 10, 0, 0, 3, 10, [0, 1, 2]), STATUS_DICT_INCOMPLETE),
+        (page(PAGE_DATA, 11, 0, 0, 2, 8, [1, 2]), STATUS_NO_REMAP),
+        (page(PAGE_DICT, 12, 0, 0, 5, 20, list(range(200, 205))), STATUS_OK),
+        (page(PAGE_DICT, 12, 2, 10, 5, 20, list(range(210, 215))), STATUS_FRAGMENT_GAP),
+        (page(PAGE_DICT, 12, 3, 15, 5, 20, list(range(215, 220)), FLAG_LAST),
+         STATUS_FRAGMENT_GAP),
+        (page(PAGE_DATA, 12, 0, 0, 2, 20, [0, 19]), STATUS_FRAGMENT_GAP),
+        (page(PAGE_DICT, 13, 0, 0, 8, 8, list(range(300, 308)), FLAG_LAST), STATUS_OK),
+        (page(PAGE_DATA, 13, 0, 0, 5, 8, [0, 7, 8, 9, 4095]), STATUS_OUT_OF_RANGE),
+        (page(PAGE_DATA, 13, 1, 0, 2, 8, [3, 4]), STATUS_OK),
+        (page(PAGE_DICT, 14, 0, 0, 2, 4, [1, 2], version=2), STATUS_BAD_PAGE),
+        (page(5, 14, 1, 0, 1, 4, [1]), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 2, 0, 0, 4, []), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 3, 0, 182, 4096, list(range(10))), STATUS_BAD_PAGE),
+        (page(PAGE_DATA, 14, 4, 0, 725, 4096, [0] * 10), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 5, 0, 10, 20, list(range(9))), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 6, 0, 2, 0, [1, 2]), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 7, 0, 2, 4097, [1, 2]), STATUS_BAD_PAGE),
+        (page(PAGE_DICT, 14, 8, 3, 2, 4, [1, 2]), STATUS_BAD_PAGE),
+        (page(PAGE_DATA, 14, 9, 0, 0, 4, []), STATUS_BAD_PAGE),
+    ]
+    return cases
+
+
+def test_reply_status_rules(board):
+    """DICT_INCOMPLETE, NO_REMAP, FRAGMENT_GAP, OUT_OF_RANGE and every BAD_PAGE
+    fault, each reply equal to the model and carrying the status named. A
+    payload shorter than the header and one with a wrong magic get no reply.
+    Seen to fail with the bad-version page expected OK."""
+    emulator = board()
+    bridge = emulator.bridge()
+    first = start_sequence(emulator, bridge)
+    cases = status_pages()
+    short = bytes.fromhex("4854") + bytes(18)
+    wrong_magic = bytes.fromhex("1234") + encode_request(Request(PAGE_DATA, 20, 0, 0, 1, 4,
+                                                                 values=[1]))[2:]
+    normal = overlap_column(count=1, size=50, rows=100, seed=9)
+    normal[0].number = 21
+    streams = [[payload for payload, _ in cases], [short, wrong_magic] + payloads(normal)]
+    outcome = emulator.exchange(streams, window=1, quiet=0.3)
+
+    assert [reply is None for _, reply in outcome[1]] == [True, True] + [False] * len(normal[0].requests())
+    outcome[1] = outcome[1][2:]
+    unifier, entries, differences = model_of(outcome, first)
+    assert differences == []
+    del entries[0][0]
+    statuses = [entry.reply.status if entry.reply else None for entry in entries[0]]
+    assert statuses == [status for _, status in cases]
+    out_of_range = entries[0][8].reply
+    assert (out_of_range.info, out_of_range.codes[2:]) == (3, [CODE_NONE] * 3)
+    for entry in entries[0]:
+        if entry.reply.status == STATUS_BAD_PAGE:
+            assert (entry.reply.row_group, entry.reply.index, entry.reply.codes) == (
+                entry.request.row_group, entry.request.index, [])
+            assert entry.reply.page_type == entry.payload[3] | 0x80
+
+
+# =============================================================================
+# Trace readout
+# =============================================================================
+def test_trace_read_at_most_64_groups(board):
+    """546 words waiting: a TRACE_READ of 100 groups returns 64, one of 3
+    returns 3, and the rest comes as two groups, the last padded. Seen to
+    fail with 65 groups expected."""
+    emulator = board()
+    bridge = emulator.bridge()
+    start_sequence(emulator, bridge, sources=("DISPATCH", "INSERT"))
+    bridge.read_trace()
+    group = Group(1, [0x6000 + k for k in range(543)], [])
+    emulator.exchange([payloads([group]), []])
+    wait_idle(bridge)
+    assert bridge.trace_read(100)[0] == GROUPS_MAX
+    assert bridge.trace_read(3)[0] == 3
+    groups, words = bridge.trace_read(100)
+    assert (groups, len(words)) == (2, 546 - 8 * 67)
+    assert bridge.trace_read(64) == (0, [])
+
+
+def test_source_mask(board):
+    """Only the enabled sources give words: INSERT alone, then DISPATCH,
+    ROW_GROUP and DATA_PAGE, each in the number that the model gives. Seen to
+    fail with the INSERT words expected under the second mask."""
+    emulator = board()
+    bridge = emulator.bridge()
+    first = start_sequence(emulator, bridge, sources=("INSERT",))
+    groups = overlap_column(count=2, size=200, rows=800, seed=4)
+    outcome = emulator.exchange([port_payloads(groups, 0), port_payloads(groups, 1)])
+    wait_idle(bridge)
+    words = bridge.read_trace()
+    unifier, _, differences = model_of(outcome, first)
+    assert differences == []
+    assert kinds(words) == {TRACE_INSERT}
+    assert order_lists(words)[1] == order_lists(unifier.trace)[1]
+
+    bridge.write(TRACE_CONTROL, trace_control(("DISPATCH", "ROW_GROUP", "DATA_PAGE"), 16))
+    later = overlap_column(count=2, size=200, rows=800, seed=5, base=0x9000)
+    for group in later:
+        group.number += 2
+    outcome = emulator.exchange([port_payloads(later, 0), port_payloads(later, 1)])
+    wait_idle(bridge)
+    words = bridge.read_trace()
+    sent = [payload[3] for port in (0, 1) for payload, _ in outcome[port]]
+    found = [trace.split(item)[0] for item in words]
+    assert set(found) == {TRACE_DISPATCH, TRACE_ROW_GROUP, TRACE_DATA_PAGE}
+    assert found.count(TRACE_DISPATCH) == sent.count(PAGE_DICT)
+    assert found.count(TRACE_DATA_PAGE) == sent.count(PAGE_DATA)
+    assert found.count(TRACE_ROW_GROUP) == len(later)
+
+
+def test_timestamp_period(board):
+    """TIMESTAMP words alone at a period of 2^12 clocks are 4,096 clocks apart,
+    and their clock runs at 50 MHz of wall time."""
+    emulator = board()
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    bridge.write(TRACE_CONTROL, trace_control(("TIMESTAMP",), 12))
+    start = time.monotonic()
+    time.sleep(0.3)
+    words = bridge.read_trace()
+    elapsed = time.monotonic() - start
+    assert kinds(words) == {TRACE_TIMESTAMP}
+    values = [trace.split(item)[1] for item in words]
+    assert {(b - a) & 0xFFFF_FFFF for a, b in zip(values, values[1:])} == {4096}
+    assert 0.8 * elapsed < (values[-1] - values[0]) * 20e-9 < 1.2 * elapsed
+
+
+def test_ring_overflow_without_reader(board):
+    """A TIMESTAMP every clock fills the 512K-word ring in 10.5 ms. Nothing is
+    read for 50 ms, the source is then masked and a snapshot requested. The
+    ring gives at most 512K consecutive TIMESTAMP words and then an OVERFLOW
+    word before the snapshot, and TRACE_DROPPED and the report agree with it.
+    Seen to fail with no OVERFLOW word expected."""
+    emulator = board()
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    bridge.write(TRACE_CONTROL, trace_control(("TIMESTAMP",), 0))
+    time.sleep(0.05)
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    words = bridge.read_trace()
+    bridge.write(COUNTER_CONTROL, 0x2)
+    time.sleep(0.01)
+    words += bridge.read_trace()
+
+    stamps = [trace.split(item)[1] for item in words if trace.split(item)[0] == TRACE_TIMESTAMP]
+    assert RING_WORDS - 2 <= len(stamps) <= RING_WORDS
+    assert all((b - a) & 0xFFFF_FFFF == 1 for a, b in zip(stamps, stamps[1:]))
+    first_snapshot = next(n for n, item in enumerate(words) if trace.split(item)[0] == TRACE_SNAPSHOT)
+    overflow = [trace.split(item)[1] for item in words[len(stamps):first_snapshot]
+                if trace.split(item)[0] == TRACE_OVERFLOW]
+    assert words[:len(stamps)] == [trace.timestamp_word(value) for value in stamps]
+    assert overflow and all(overflow)
+    assert bridge.value(TRACE_DROPPED) == sum(overflow)
+    bridge.close()
+    emulator.stop()
+    report = emulator.report()
+    assert RING_WORDS - 2 <= figure(report, "ring", "peak", "fill") <= RING_WORDS
+    assert figure(report, "lost", "words") == sum(overflow)
+
+
+# =============================================================================
+# Counters and snapshots
+# =============================================================================
+def test_snapshot_format_and_counters(board):
+    """A requested snapshot is one SNAPSHOT word and 148 counter pairs in code
+    order, equal to the register reads with the engine idle. The bank chain
+    counters equal the model's and the lanes add up to the banks. Seen to
+    fail with one bank counter of the model raised by one."""
+    emulator = board()
+    bridge = emulator.bridge()
+    first = start_sequence(emulator, bridge, sources=())
+    bridge.write(COUNTER_CONTROL, 0x1)
+    groups = overlap_column(count=4, size=400, rows=400, seed=6)
+    outcome = emulator.exchange([port_payloads(groups, 0), port_payloads(groups, 1)])
+    wait_idle(bridge)
+    reads = bridge.counters(counters.CODES)
+    bridge.write(COUNTER_CONTROL, 0x2)
+    time.sleep(0.01)
+    words = bridge.read_trace()
+
+    stream = trace.decode_snapshots(words)
+    assert stream.problems == [] and stream.stray == []
+    assert len(stream.snapshots) == 2
+    cleared, requested = stream.snapshots
+    assert requested.complete and requested.requested and requested.cleared
+    assert requested.number == (cleared.number + 1) % 4096
+    assert len(words) == 2 * (1 + 2 * len(counters.CODES))
+    assert requested.counts == reads
+
+    unifier, _, differences = model_of(outcome, first)
+    assert differences == []
+    predicted, totals = counters.bank_chain_counters(counters.walks_of(unifier))
+    assert {code: reads[code] for code in predicted} == predicted
+    for number in counters.SUMMED:
+        lanes, banks = counters.unit_values(reads, number)
+        assert sum(lanes) == sum(banks), counters.NAMES[number]
+    lanes, banks = counters.unit_values(reads, 9)
+    assert max(lanes) == max(banks)
+
+
+# =============================================================================
+# Faults
+# =============================================================================
+def data_pages(port, count):
+    return [encode_request(Request(PAGE_DATA, 100 + port, index, 0, 1, 4, values=[1]))
+            for index in range(count)]
+
+
+def dropped_pages(outcome, port):
+    return [number for number, (_, reply) in enumerate(outcome[port]) if reply is None]
+
+
+def test_drop_fraction(board):
+    """--drop 0.25: a dropped request gets no reply, is counted in
+    FRAMES_CRC_ERROR and the report, and gives one ERROR word of source
+    frame dropped, reason CRC, with its port. Seen to fail with --drop 0."""
+    emulator = board("--drop", 0.25, "--drop-seed", 5)
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(("ERROR",)))
+    bridge.read_trace()
+    outcome = emulator.exchange([data_pages(0, 200), data_pages(1, 200)], quiet=0.3)
+    dropped = [dropped_pages(outcome, port) for port in (0, 1)]
+    assert 65 <= len(dropped[0]) + len(dropped[1]) <= 135
+
+    words = bridge.read_trace()
+    errors = [trace.decode_word(item).fields() for item in words]
+    assert kinds(words) <= {TRACE_ERROR}
+    for port in (0, 1):
+        mine = [item for item in errors if item["detail"] >> 27 == port]
+        assert len(mine) == len(dropped[port])
+        assert all(item["source"] == ERROR_FRAME_DROPPED and (item["detail"] >> 24) & 7 == 0
+                   for item in mine)
+        assert bridge.value(PORT_BASES[port] + FRAMES_CRC) == len(dropped[port])
+    bridge.close()
+    emulator.stop()
+    for port, item in enumerate(port_reports(emulator.report())):
+        assert figure(emulator.report(), "dropped", within=item) == len(dropped[port])
+
+
+def test_drop_seed_repeats(board):
+    """The same seed drops the same requests of one port, another seed others."""
+    sets = []
+    for seed in (11, 11, 12):
+        emulator = board("--drop", 0.2, "--drop-seed", seed)
+        sets.append(dropped_pages(emulator.exchange([data_pages(0, 150), []], quiet=0.3), 0))
+        emulator.close()
+    assert sets[0] == sets[1] and sets[0] != sets[2]
+    assert sets[0]
+
+
+def test_bridge_reset(board):
+    """--bridge-reset-after 0.4 while 300 TRACE_READ commands wait unread
+    behind a TIMESTAMP every 16 clocks. The commands in flight get no answer,
+    a REG_READ of VERSION then answers in step, and every TIMESTAMP missing
+    from the stream is counted by the OVERFLOW words between its neighbours.
+    Only at the reset may words be missing beyond that, and no more than the
+    response that the reset cut. Seen to fail with the deficit allowed at the
+    reset set to zero on a run that cut a response."""
+    period = 4
+    emulator = board("--bridge-reset-after", 0.4)
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    bridge.write(TRACE_CONTROL, trace_control(("TIMESTAMP",), period))
+    start = time.monotonic()
+    assert emulator.exchange([data_pages(0, 1), []])[0][0][1] is not None
+
+    words = bridge.read_trace(until_empty=False, seconds=0.15)
+    for _ in range(300):
+        bridge.send((0x3 << 28) | GROUPS_MAX)
+    time.sleep(max(0.0, start + 0.8 - time.monotonic()))
+    while bridge.fill(len(bridge.buffer) + 1, wait=0.3):
+        pass
+    responses, cut, cut_bytes = split_responses(bridge.buffer)
+    bridge.buffer.clear()
+    assert len(responses) < 300, "every command was answered across the reset"
+    allowance = 8 * (cut & 0xFFFF) if cut is not None else 0
+    boundary = len(words) + sum(len(got) for _, got in responses)
+    for _, got in responses:
+        words += got
+
+    bridge.send((0x1 << 28) | VERSION)
+    assert bridge.take(2) == (0x1000_0000 | VERSION, VERSION_VALUE)
+    words += bridge.read_trace(until_empty=False, seconds=0.1)
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    words += bridge.read_trace()
+
+    assert kinds(words) <= {TRACE_TIMESTAMP, TRACE_OVERFLOW}
+    after = next(n for n in range(boundary, len(words))
+                 if trace.split(words[n])[0] == TRACE_TIMESTAMP)
+    for position, missing, counted in timestamp_gaps(words, period):
+        if position == after:
+            assert 0 <= missing - counted <= allowance, (missing, counted, cut_bytes)
+        else:
+            assert missing == counted, (position, missing, counted)
+    bridge.close()
+    emulator.stop()
+    assert figure(emulator.report(), "bridge", "resets") == 1
+
+
+# =============================================================================
+# Ingress rate
+# =============================================================================
+def slope(stamps):
+    count = len(stamps)
+    mean_index = (count - 1) / 2
+    mean_time = sum(stamps) / count
+    spread = sum((index - mean_index) ** 2 for index in range(count))
+    return sum((index - mean_index) * (stamp - mean_time)
+               for index, stamp in enumerate(stamps)) / spread
+
+
+@pytest.mark.parametrize("ports", [(0,), (0, 1)])
+def test_ingress_at_wire_rate(board, ports):
+    """150 full-size requests wait in each socket when the emulator resumes.
+    No reply may arrive before its request could have crossed the wire after
+    the resume, replies follow one another at the wire time of 12.304 us
+    within 10 % (a least-squares slope over the kernel arrival times), and the
+    report shows each wire busy from the first frame to the last. With both
+    ports loaded each keeps its own wire. Seen to fail with the two ports
+    expected to share one wire."""
+    count = 150
+    wire = wire_seconds(1472)
+    emulator = board()
+    full = encode_request(Request(PAGE_DATA, 7, 0, 0, 724, 4, values=[1] * 724))
+    assert len(full) == 1472
+    emulator.pause()
+    for port in ports:
+        for index in range(count):
+            emulator.send(port, full[:8] + index.to_bytes(2, "big") + full[10:])
+    resumed = time.time()
+    emulator.resume()
+    for port in ports:
+        stamps = []
+        while len(stamps) < count:
+            got = emulator.receive(port, 2.0)
+            assert got is not None, f"port {port}: {len(stamps)} of {count} replies"
+            stamps.append(got[0])
+        early = [index for index, stamp in enumerate(stamps)
+                 if stamp - resumed < (index + 1) * wire]
+        assert early == [], f"port {port}: replies ahead of the wire: {early[:8]}"
+        assert 0.9 * wire <= slope(stamps) <= 1.1 * wire, (port, slope(stamps), wire)
+    emulator.stop()
+    report = emulator.report()
+    for port in ports:
+        item = port_reports(report)[port]
+        assert figure(report, "frames", within=item) == count
+        assert figure(report, "wire", "busy", within=item) >= 0.99
