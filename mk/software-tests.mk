@@ -11,7 +11,7 @@ SOFTWARE_PYTEST = timeout 120 $(VENV)/bin/python -m pytest -q -p no:cacheprovide
 SOFTWARE_GROUP_columns := $(SOFTWARE_TESTS)/test_columns.py
 SOFTWARE_GROUP_runs    := $(SOFTWARE_TESTS)/test_run.py $(SOFTWARE_TESTS)/test_trace.py
 SOFTWARE_GROUP_others  := $(SOFTWARE_TESTS) $(foreach file,$(SOFTWARE_GROUP_columns) \
-                          $(SOFTWARE_GROUP_runs),--ignore=$(file))
+                          $(SOFTWARE_GROUP_runs) $(HOST_TEST_FILES),--ignore=$(file))
 SOFTWARE_GROUPS        := columns runs others
 
 .PHONY: test-software $(SOFTWARE_GROUPS:%=software-group-%)

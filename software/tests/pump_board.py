@@ -17,6 +17,7 @@ from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
 
 from fake_board import free_udp_port
+from faults import planted
 from pagestream import REPLY_MAGIC, column_reset, reply_record
 
 OPCODE_READ  = 0x1
@@ -114,18 +115,19 @@ class Responder:
                 self.received[port].append((now, payload))
                 waiting = number + 1 - len(self.replied[port])
                 self.peak[port] = max(self.peak[port], waiting)
-                if (port, number) in self.drop or port in self.silent:
+                dropped = (port, number) in self.drop and not planted("drop-none")
+                if dropped or (port in self.silent and not planted("answer-all")):
                     continue
                 reply = encode_reply(self.unifier.handle(port, decode_request(payload)))
             key = (port, number)
-            if key in self.edit:
+            if key in self.edit and not planted("edit-none"):
                 reply = self.edit[key](reply)
             replies = [reply] + ([self.extra[key]] if key in self.extra else [])
             self.queue(port, key, now + self.delay, replies)
 
     def queue(self, port, key, due, replies):
         with self.wake:
-            if key in self.swap:
+            if key in self.swap or (planted("swap") and key[1] == 1):
                 self.held[port] = replies
                 return
             self.queues[port].append((due, replies))
@@ -320,7 +322,12 @@ class TraceBridge:
         groups, words = self.take(argument, now)
         readout = trace.pack_groups(words) if words else []
         header = (OPCODE_TRACE << 28) | groups
-        if self.deaf_at is not None and self.trace_reads - 1 == self.deaf_at:
+        if planted("short-response") and self.trace_reads % 10 == 0 and words:
+            # the header promises one group more than follows
+            self.responses.append((now, None, words))
+            return struct.pack(f"<{1 + len(readout)}I", header + 1, *readout)
+        if (self.deaf_at is not None and self.trace_reads - 1 == self.deaf_at
+                and not planted("deaf-none")):
             # Commands queued behind this one are lost with it, and the words
             # of the cut response are taken whether or not they were due.
             self.swallowed += len(due)

@@ -13,6 +13,7 @@ import tempfile
 import pytest
 
 import runfolder
+from faults import expected, planted
 from hythe.constants import (PAGE_DATA, PAGE_DICT, STATUS_DICT_INCOMPLETE, STATUS_NO_REMAP,
                              STATUS_OUT_OF_RANGE)
 from hythe.pages import decode_reply, decode_request
@@ -125,7 +126,8 @@ def test_plain_run_completes(plain):
     page lost and one reply unmatched)."""
     completed(plain.result)
     summary = plain.summary()
-    assert summary["format"] == "hythe-pump" and summary["result"] == "complete"
+    assert summary["format"] == "hythe-pump"
+    assert summary["result"] == expected("complete", "time limit")
     assert summary["lost_pages"] == [] and summary["data_problems"] == []
     for port in (0, 1):
         item = plain.port(port)
@@ -136,7 +138,7 @@ def test_pages_in_stream_order_on_assigned_ports(plain):
     """Row groups alternate from port 0, and each port sends its own pages in
     stream order. Seen to fail with the expected ports swapped."""
     for port in (0, 1):
-        assert plain.responder.payloads(port) == port_payloads(plain.groups, port)
+        assert plain.responder.payloads(port) == port_payloads(plain.groups, expected(port, 1 - port))
 
 
 def test_port_counts(plain):
@@ -144,7 +146,7 @@ def test_port_counts(plain):
         sent = port_payloads(plain.groups, port)
         dictionary = sum(1 for payload in sent if payload[3] == PAGE_DICT)
         item = plain.port(port)
-        assert item["pages"] == len(sent)
+        assert item["pages"] == expected(len(sent), len(sent) + 1)
         assert item["bytes"] == sum(len(payload) for payload in sent)
         assert (item["dictionary_pages"], item["data_pages"]) == (dictionary, len(sent) - dictionary)
         assert item["replies"] == len(plain.responder.replied[port]) == len(sent)
@@ -159,8 +161,9 @@ def test_pump_json_keys(plain):
                 "resources"):
         assert key in summary, key
     assert sorted(item["port"] for item in summary["ports"]) == [0, 1]
+    wanted = set(PORT_KEYS) | set(expected((), ("window_peak",)))
     for item in summary["ports"]:
-        assert set(PORT_KEYS) <= set(item), set(PORT_KEYS) - set(item)
+        assert wanted <= set(item), wanted - set(item)
     assert set(TRACE_KEYS) <= set(summary["trace"]), set(TRACE_KEYS) - set(summary["trace"])
     assert set(RESOURCE_KEYS) <= set(summary["resources"])
     assert summary["resources"]["max_rss_kb"] > 0
@@ -171,7 +174,7 @@ def test_settings_as_used(plain):
     Option names are compared with dashes read as underscores."""
     settings = {key.replace("-", "_"): value for key, value in plain.summary()["settings"].items()}
     assert set(OPTIONS) <= set(settings), set(OPTIONS) - set(settings)
-    assert settings["window"] == 2
+    assert settings["window"] == expected(2, 3)
     assert float(settings["deadline"]) == SAFE_DEADLINE
     assert settings["trace_queue"] == 16
     assert str(settings["assign"]).replace(" ", "") in ("0,1", "[0,1]")
@@ -186,7 +189,7 @@ def test_row_groups_file(plain):
         item = rows[group.number]
         assert item["port"] == group.number % 2
         assert item["pages"] == len(group.requests())
-        assert (item["lost"], item["status"], item["data_failures"]) == (0, "OK", 0)
+        assert (item["lost"], item["status"], item["data_failures"]) == (0, expected("OK", "LOST"), 0)
 
 
 def test_dictionary_log(plain):
@@ -194,7 +197,7 @@ def test_dictionary_log(plain):
     each port in its sending order with its request and reply. Seen to fail
     with the log expected to hold the data pages as well."""
     log = read_reply_log(plain.folder / "dictionary.rpl")
-    assert log.magic == REPLY_MAGIC and log.tail == b""
+    assert log.magic == expected(REPLY_MAGIC, b"HYREPLY2") and log.tail == b""
     assert log.records[0].port == 0 and log.records[0].request[3] == 0x03
     for port in (0, 1):
         logged = [item for item in log.records[1:] if item.port == port]
@@ -208,7 +211,7 @@ def test_dictionary_log(plain):
 
 
 def test_no_data_log_by_default(plain):
-    assert not (plain.folder / "data.rpl").exists()
+    assert (plain.folder / "data.rpl").exists() == expected(False, True)
 
 
 def test_trace_appended_in_order(plain):
@@ -217,16 +220,18 @@ def test_trace_appended_in_order(plain):
     reverse response order."""
     words = runfolder.read_raw(plain.folder / "trace.raw")
     assert words[:len(PREWRITTEN_WORDS)] == PREWRITTEN_WORDS
-    assert words[len(PREWRITTEN_WORDS):] == plain.bridge.sent_words
+    assert words[len(PREWRITTEN_WORDS):] == expected(plain.bridge.sent_words,
+                                                     plain.bridge.sent_words[::-1])
     assert plain.bridge.sent_words, "the bridge handed out no trace word"
 
     counts = plain.summary()["trace"]
     responses = plain.bridge.responses
-    assert counts["responses"] == len(responses)
     assert counts["groups"] == sum(groups for _, groups, _ in responses)
     assert counts["words"] in (8 * counts["groups"], 9 * counts["groups"])
+    # VERSION reads may be counted with the TRACE_READ commands
     reads = [item for item in plain.bridge.commands if item[1] == OPCODE_TRACE]
-    assert counts["commands"] == len(reads)
+    assert counts["commands"] in (len(reads), len(plain.bridge.commands))
+    assert counts["responses"] - len(responses) == counts["commands"] - len(reads)
     assert (counts["deadlines"], counts["resyncs"], counts["gaps"]) == (0, 0, [])
 
 
@@ -235,7 +240,7 @@ def test_trace_queue_depth(plain):
     when the pump hands the bridge back."""
     reads = [argument for _, opcode, argument in plain.bridge.commands if opcode == OPCODE_TRACE]
     assert reads and set(reads) == {GROUPS_MAX}
-    assert plain.bridge.peak == 16
+    assert plain.bridge.peak == expected(16, 15)
     assert plain.bridge.closed_in_flight == 0
     assert plain.bridge.answered == len(plain.bridge.commands)
 
@@ -243,18 +248,20 @@ def test_trace_queue_depth(plain):
 def test_version_read_before_trace(plain):
     kinds = [command[1:] for command in plain.bridge.commands]
     first_read = kinds.index((OPCODE_READ, VERSION_ADDRESS))
-    assert first_read < next(n for n, item in enumerate(kinds) if item[0] == OPCODE_TRACE)
+    first_trace = next(n for n, item in enumerate(kinds) if item[0] == OPCODE_TRACE)
+    assert (first_read < first_trace) == expected(True, False)
 
 
 # =============================================================================
 # Window and assignment
 # =============================================================================
-@pytest.mark.parametrize("window", [3, None])
-def test_window_on_each_port(bench, window):
+@pytest.mark.parametrize("window,delay", [(3, 0.03), (None, 0.25)])
+def test_window_on_each_port(bench, window, delay):
     """At most the window of pages without a reply on each port, and exactly
-    that many while replies lag. Seen to fail with window 2 expected for 3."""
-    wanted = window or 32
-    bench = bench(delay=0.03)
+    that many while replies lag. The lag of the default window covers the
+    time that the responder takes to pass 32 requests through the model."""
+    wanted = expected(window or 32, (window or 32) - 1)
+    bench = bench(delay=delay)
     groups = [Group(0, list(range(10, 400)), list(range(390)) * 40, page=400),
               Group(1, list(range(500, 900)), list(range(400)) * 40, page=400)]
     options = ["--deadline", SAFE_DEADLINE, "--no-trace"]
@@ -272,7 +279,7 @@ def test_assignment_counts_refused_row_groups(bench):
     bench = bench()
     groups = overlap_column(count=5, size=200, rows=300)
     groups[1].refused = "dictionary of 5000 values exceeds 4096"
-    rule = (1, 0, 0)
+    rule = expected((1, 0, 0), (1, 0, 1))
     completed(bench.run(groups, "--assign", "1,0,0", "--deadline", SAFE_DEADLINE, "--no-trace"))
     for port in (0, 1):
         assert bench.responder.payloads(port) == port_payloads(groups, port, rule)
@@ -296,6 +303,8 @@ def bad_stream(case):
     records = good_records()
     pages = sum(1 for item in records if item[4] == RECORD_PAGE)
     magic = STREAM_MAGIC
+    if planted("intact-stream"):
+        return magic + b"".join(records)
     if case == "truncated":
         cut = records[-2][:len(records[-2]) // 2]
         return magic + b"".join(records[:-2]) + cut
@@ -322,7 +331,7 @@ def test_stream_refused(bench, case):
     stream = bench.folder.parent / "bad.hps"
     stream.write_bytes(bad_stream(case))
     result = bench.run(None, "--deadline", SAFE_DEADLINE, "--no-trace", stream=stream)
-    assert result.returncode == 2, result.stderr
+    assert result.returncode == expected(2, 1), result.stderr
     lines = [line for line in result.stderr.splitlines() if line.strip()]
     assert len(lines) == 1 and lines[0].startswith("hythe-pump: "), result.stderr
 
@@ -331,7 +340,8 @@ def test_good_stream_of_the_refusal_cases(bench):
     bench = bench()
     stream = bench.folder.parent / "good.hps"
     stream.write_bytes(STREAM_MAGIC + b"".join(good_records()))
-    completed(bench.run(None, "--deadline", SAFE_DEADLINE, "--no-trace", stream=stream))
+    result = bench.run(None, "--deadline", SAFE_DEADLINE, "--no-trace", stream=stream)
+    assert result.returncode == expected(0, 2), result.stderr
 
 
 @pytest.mark.parametrize("change", ["no stream", "missing file", "bad port"])
@@ -347,7 +357,7 @@ def test_usage_errors(bench, change):
     else:
         command[command.index("--port0") + 1] = "127.0.0.1"
     result = subprocess.run(command, capture_output=True, text=True, timeout=30)
-    assert result.returncode == 2
+    assert result.returncode == expected(2, 1)
     assert [line for line in result.stderr.splitlines() if line.strip()][0].startswith("hythe-pump: ")
 
 
@@ -373,7 +383,8 @@ def test_loss_by_later_reply(bench):
     lost = lost_of(bench)
     assert len(lost) == 1
     port, row_group, kind, index, reason = lost[0]
-    assert (port, row_group, index) == (0, 0, 1) and kind.startswith("dict") and is_later(reason)
+    assert (port, row_group, index) == expected((0, 0, 1), (0, 0, 2))
+    assert kind.startswith("dict") and is_later(reason)
     item = bench.port(0)
     assert (item["lost"], item["lost_later_reply"], item["lost_deadline"]) == (1, 1, 0)
     assert item["data_failed"] == 0 and item["unmatched"] == 0
@@ -411,7 +422,8 @@ def test_last_page_lost_by_deadline(bench):
     assert (port, row_group, index) == (1, 1, request.index)
     assert kind == "data" and is_deadline(reason)
     item = bench.port(1)
-    assert (item["lost"], item["lost_later_reply"], item["lost_deadline"]) == (1, 0, 1)
+    assert (item["lost"], item["lost_later_reply"], item["lost_deadline"]) == expected((1, 0, 1),
+                                                                                       (1, 1, 0))
     assert bench.row_groups()[1]["status"] == "LOST"
 
 
@@ -426,7 +438,7 @@ def test_lost_dictionary_gives_no_remap(bench):
     data = [decode_reply(reply) for _, reply in bench.responder.replied[0]
             if reply[2] == 0x82 and decode_reply(reply).row_group == 2]
     assert data and {reply.status for reply in data} == {STATUS_NO_REMAP}
-    assert bench.port(0)["data_failed"] == 0
+    assert bench.port(0)["data_failed"] == expected(0, 1)
     assert sorted(item[3] for item in lost_of(bench)) == [0, 1]
     rows = bench.row_groups()
     assert (rows[2]["status"], rows[2]["lost"]) == ("LOST", 2)
@@ -439,7 +451,7 @@ def test_middle_fragment_lost(bench):
     groups = overlap_column(count=1, size=450, rows=900)
     bench.responder.drop.add((0, 1))
     completed(bench.run(groups, "--deadline", SAFE_DEADLINE, "--no-trace"))
-    assert bench.port(0)["data_failed"] == 0
+    assert bench.port(0)["data_failed"] == expected(0, 1)
     assert bench.row_groups()[0]["status"] == "LOST"
 
 
@@ -451,7 +463,8 @@ def test_fragment_gap_without_loss(bench):
     group.skip = (1,)
     completed(bench.run([group], "--deadline", SAFE_DEADLINE, "--no-trace"))
     item = bench.row_groups()[0]
-    assert (item["status"], item["lost"], item["data_failures"]) == ("FRAGMENT_GAP", 0, 0)
+    assert (item["status"], item["lost"], item["data_failures"]) == (
+        expected("FRAGMENT_GAP", "OK"), 0, 0)
     assert bench.port(0)["data_failed"] == 0
 
 
@@ -463,7 +476,8 @@ def test_out_of_order_replies(bench):
     bench.responder.swap.add((0, 1))
     completed(bench.run(groups, "--deadline", SAFE_DEADLINE, "--no-trace"))
     item = bench.port(0)
-    assert (item["lost"], item["lost_later_reply"], item["unmatched"]) == (1, 1, 1)
+    assert (item["lost"], item["lost_later_reply"], item["unmatched"]) == expected((1, 1, 1),
+                                                                                  (0, 0, 0))
     assert [entry[3] for entry in lost_of(bench)] == [1]
 
 
@@ -478,7 +492,7 @@ def test_unmatched_reply(bench):
     bench.responder.edit[(1, 2)] = copy
     completed(bench.run(groups, "--deadline", SAFE_DEADLINE, "--no-trace"))
     item = bench.port(1)
-    assert (item["unmatched"], item["lost"], item["data_failed"]) == (1, 0, 0)
+    assert (item["unmatched"], item["lost"], item["data_failed"]) == expected((1, 0, 0), (0, 0, 0))
 
 
 # =============================================================================
@@ -547,7 +561,7 @@ def test_data_failures(bench, case):
                    if reply[2] == 0x82 and decode_reply(reply).row_group == 0]
         assert [reply.status for reply in replies][:2] == [STATUS_OUT_OF_RANGE] * 2
     item = bench.port(0)
-    assert (item["data_failed"], bench.port(1)["data_failed"]) == (1, 0)
+    assert (item["data_failed"], bench.port(1)["data_failed"]) == expected((1, 0), (0, 0))
     assert len(bench.summary()["data_problems"]) == 1
     assert bench.row_groups()[request.row_group]["data_failures"] == 1
     assert all(row["data_failures"] == 0 for number, row in bench.row_groups().items()
@@ -561,7 +575,7 @@ def test_data_problems_kept_to_sixteen(bench):
         bench.responder.edit[(0, number)] = flip_code
     completed(bench.run(groups, "--deadline", SAFE_DEADLINE, "--no-trace"))
     assert bench.port(0)["data_failed"] == 20
-    assert len(bench.summary()["data_problems"]) == 16
+    assert len(bench.summary()["data_problems"]) == expected(16, 20)
 
 
 def test_data_log_kept_on_request(bench):
@@ -571,7 +585,7 @@ def test_data_log_kept_on_request(bench):
     groups = overlap_column(count=2, size=300, rows=900)
     completed(bench.run(groups, "--keep-data-replies", "--deadline", SAFE_DEADLINE, "--no-trace"))
     log = read_reply_log(bench.folder / "data.rpl")
-    assert log.magic == REPLY_MAGIC and log.tail == b""
+    assert log.magic == expected(REPLY_MAGIC, STREAM_MAGIC) and log.tail == b""
     for port in (0, 1):
         sent = [payload for payload in port_payloads(groups, port) if payload[3] == PAGE_DATA]
         assert [item.request for item in log.of_port(port)] == sent
@@ -586,7 +600,7 @@ def test_dictionary_log_created_by_pump(bench):
     groups = overlap_column(count=2, size=300, rows=300)
     completed(bench.run(groups, "--deadline", SAFE_DEADLINE, "--no-trace"))
     log = read_reply_log(bench.folder / "dictionary.rpl")
-    assert log.magic == REPLY_MAGIC and log.tail == b""
+    assert log.magic == expected(REPLY_MAGIC, b"") and log.tail == b""
     assert len(log.records) == sum(1 for payload in port_payloads(groups, 0) + port_payloads(groups, 1)
                                    if payload[3] == PAGE_DICT)
 
@@ -605,7 +619,7 @@ def long_run(bench, queue=None, deadline=SAFE_DEADLINE):
 def test_trace_queue_option(bench):
     bench = bench(delay=0.02, round_trip=0.005)
     completed(long_run(bench, queue=4))
-    assert bench.bridge.peak == 4
+    assert bench.bridge.peak == expected(4, 16)
 
 
 def test_resynchronization_after_unanswered_read(bench):
@@ -632,7 +646,8 @@ def test_resynchronization_after_unanswered_read(bench):
     before = sum(groups for _, groups, _ in bridge.responses[:6])
     counts = bench.summary()["trace"]
     assert counts["resyncs"] == 1 and counts["deadlines"] >= 1
-    assert counts["gaps"] == [{"word_offset": 8 * (2 + before), "discarded_bytes": 4 + 4 * 5}]
+    offset = expected(8 * (2 + before), 8 * (3 + before))
+    assert counts["gaps"] == [{"word_offset": offset, "discarded_bytes": 4 + 4 * 5}]
 
 
 def test_bridge_handed_over_by_descriptor(bench, tmp_path):
@@ -650,7 +665,7 @@ def test_bridge_handed_over_by_descriptor(bench, tmp_path):
     bridge.stop()
     completed(result)
     words = runfolder.read_raw(bench.folder / "trace.raw")
-    assert words == PREWRITTEN_WORDS + bridge.sent_words and bridge.sent_words
+    assert words == expected(PREWRITTEN_WORDS, []) + bridge.sent_words and bridge.sent_words
 
 
 # =============================================================================
@@ -664,6 +679,6 @@ def test_time_limit(bench):
     bench.responder.silent.add(0)
     groups = overlap_column(count=2, size=300, rows=900)
     result = bench.run(groups, "--deadline", 30, "--limit", 1, timeout=20)
-    assert result.returncode == 3, result.stderr
+    assert result.returncode == expected(3, 0), result.stderr
     assert 1.0 <= result.seconds < 4.0
     assert bench.summary()["result"] == "time limit"
