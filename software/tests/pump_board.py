@@ -7,6 +7,7 @@ import select
 import socket
 import struct
 import subprocess
+import sysconfig
 import threading
 import time
 from collections import deque
@@ -32,11 +33,12 @@ PUMP_TIMEOUT    = 60
 
 
 def pump_binary():
-    """The pump installed with the host package, or HYTHE_PUMP."""
+    """The pump installed with the host package, or HYTHE_PUMP. The installed
+    package is found by the environment's library path, because the column
+    generator puts the source tree's hythe_host first on sys.path."""
     if os.environ.get("HYTHE_PUMP"):
         return Path(os.environ["HYTHE_PUMP"])
-    import hythe_host
-    return Path(hythe_host.__file__).resolve().parent / "bin" / "hythe-pump"
+    return Path(sysconfig.get_paths()["purelib"]) / "hythe_host" / "bin" / "hythe-pump"
 
 
 # =============================================================================

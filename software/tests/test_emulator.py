@@ -247,55 +247,63 @@ def test_short_column_equals_model(board):
     assert figure(report, "values", "dispatched") == len(unifier.insertions)
 
 
-def test_first_occurrence_port_zero_on_a_tie(board):
-    """Both ports hold one fragment of equal length, sharing one new value,
-    when the emulator resumes, so both ingress ends fall in one instant.
-    Port 0 must be dispatched first and give the value its code. Port 1's
-    datagram is sent first each time. Seen to fail with port 1 expected
-    first."""
+def test_first_occurrence_across_ports(board):
+    """Each round puts one fragment of four values on each port at once, the
+    two sharing one new value. The fragment dispatched first, by the dispatch
+    numbers of the replies, gives the shared value the next code and its own
+    values the codes after it, and the other finds the shared value. Which
+    port wins is left to the ingress ends, because arrival times are kernel
+    time stamps and two ports never tie to the nanosecond. Seen to fail with
+    port 0 expected to win every round."""
     emulator = board()
     bridge = emulator.bridge()
     start_sequence(emulator, bridge)
     used = 0
-    for round_number in range(3):
+    winners = []
+    for round_number in range(6):
         shared = 0x5A5A_0000 + round_number
         values = [[shared] + [0x1000_0000 * (port + 1) + 16 * round_number + k for k in range(3)]
                   for port in (0, 1)]
         pages = [encode_request(Request(PAGE_DICT, 10 * round_number + port, 0, 0, 4, 4,
                                         flags=FLAG_LAST, values=values[port])) for port in (0, 1)]
-        emulator.pause()
-        emulator.send(1, pages[1])
-        emulator.send(0, pages[0])
-        emulator.resume()
+        emulator.send(round_number % 2, pages[round_number % 2])
+        emulator.send(1 - round_number % 2, pages[1 - round_number % 2])
         replies = [decode_reply(emulator.receive(port, 2.0)[1]) for port in (0, 1)]
-        first, second = expected((0, 1), (1, 0))
-        assert replies[first].info + 1 == replies[second].info
-        assert replies[0].codes == [used, used + 1, used + 2, used + 3]
-        assert replies[1].codes == [used, used + 4, used + 5, used + 6]
+        first = 0 if replies[0].info < replies[1].info else 1
+        winners.append(first)
+        assert replies[first].info + 1 == replies[1 - first].info
+        assert replies[first].codes == [used, used + 1, used + 2, used + 3]
+        assert replies[1 - first].codes == [used, used + 4, used + 5, used + 6]
         used += 7
+    assert expected(True, winners == [0] * 6)
 
 
 def test_dispatch_by_ingress_end(board):
-    """Port 0 holds a fragment of 181 values and port 1 one of a single value
-    when the emulator resumes. Port 1's frame ends its ingress 11.5 us earlier
-    and is dispatched first, so it inserts the shared value. Seen to fail
-    with port 0 expected first."""
+    """Port 0 gets twenty full-size data pages and then a fragment of 181
+    values, port 1 then gets a fragment of one value. Port 0's fragment waits
+    behind about 250 us of wire while port 1's crosses in 0.784 us, so port 1
+    is dispatched first although its datagram arrived last, and it inserts
+    the value that the two share. Seen to fail with port 0 expected first."""
     emulator = board()
     bridge = emulator.bridge()
     start_sequence(emulator, bridge)
     shared = 0x7777_0001
     long_values = [shared] + [0x3000_0000 + k for k in range(180)]
-    pages = [encode_request(Request(PAGE_DICT, 1, 0, 0, 181, 181, flags=FLAG_LAST,
-                                    values=long_values)),
-             encode_request(Request(PAGE_DICT, 2, 0, 0, 1, 1, flags=FLAG_LAST, values=[shared]))]
-    emulator.pause()
-    emulator.send(0, pages[0])
-    emulator.send(1, pages[1])
-    emulator.resume()
-    replies = [decode_reply(emulator.receive(port, 2.0)[1]) for port in (0, 1)]
-    first, second = expected((1, 0), (0, 1))
-    assert replies[first].info + 1 == replies[second].info
-    assert replies[1].codes == [0] and replies[0].codes == list(range(181))
+    backlog = [encode_request(Request(PAGE_DATA, 7, index, 0, 724, 4, values=[1] * 724))
+               for index in range(20)]
+    long_page = encode_request(Request(PAGE_DICT, 1, 0, 0, 181, 181, flags=FLAG_LAST,
+                                       values=long_values))
+    short_page = encode_request(Request(PAGE_DICT, 2, 0, 0, 1, 1, flags=FLAG_LAST,
+                                        values=[shared]))
+    for payload in backlog + [long_page]:
+        emulator.send(0, payload)
+    emulator.send(1, short_page)
+    replies = [[decode_reply(emulator.receive(port, 2.0)[1])
+                for _ in range(len(backlog) + 1 if port == 0 else 1)] for port in (0, 1)]
+    long_reply, short_reply = replies[0][-1], replies[1][0]
+    first, second = expected((short_reply, long_reply), (long_reply, short_reply))
+    assert first.info + 1 == second.info
+    assert short_reply.codes == [0] and long_reply.codes == list(range(181))
 
 
 def test_table_full(board):
@@ -640,40 +648,60 @@ def test_bridge_reset(board):
 # =============================================================================
 # Ingress rate
 # =============================================================================
+def ingress_ends(times, wire):
+    """Ingress end of each frame of a burst whose datagrams became available
+    at the given times, one wire time after the later of the wire being free
+    and the datagram being there."""
+    ends = []
+    free = 0.0
+    for available in times:
+        free = max(free, available) + wire
+        ends.append(free)
+    return ends
+
+
 @pytest.mark.parametrize("ports", [(0,), (0, 1)])
 def test_ingress_at_wire_rate(board, ports):
-    """150 full-size requests wait in each socket when the emulator resumes.
-    No reply may arrive, by its kernel time stamp, before its request could
-    have crossed the wire after the resume, the last reply of each port must
-    arrive within 1.25 times the burst's wire time and 1 ms, and the report
-    counts every frame and a wire busy for at least 90 % of the burst. With
-    both ports loaded each keeps its own wire. Replies may leave in batches,
-    so their spacing is not judged. Seen to fail with the two ports expected
-    to share one wire."""
+    """150 full-size requests sent on each port in turn, as fast as this
+    process can, within the socket buffer. The time before and after each
+    send bound its datagram's arrival, and so bound every ingress end. No
+    reply may arrive, by its kernel time stamp, before the earliest possible
+    end of its request's ingress, the last must arrive within 5 ms of the
+    latest, and the wire busy fraction of the report must reach the least
+    that the send times allow, less 0.01. With both ports loaded each keeps
+    its own wire. Replies may leave in batches and the emulator can be
+    descheduled, so only the lower bound on replies is tight. Seen to fail
+    with the two ports expected to share one wire."""
     count = 150
     wire = wire_seconds(1472) * expected(1, len(ports) + 1)
     emulator = board()
     full = encode_request(Request(PAGE_DATA, 7, 0, 0, 724, 4, values=[1] * 724))
     assert len(full) == 1472
-    emulator.pause()
+    burst = [full[:8] + index.to_bytes(2, "big") + full[10:] for index in range(count)]
+    before, after = {}, {}
     for port in ports:
-        for index in range(count):
-            emulator.send(port, full[:8] + index.to_bytes(2, "big") + full[10:])
-    resumed = time.time()
-    emulator.resume()
+        before[port], after[port] = [], []
+        for payload in burst:
+            before[port].append(time.time())
+            emulator.send(port, payload)
+            after[port].append(time.time())
+    least_busy = {}
     for port in ports:
+        earliest = ingress_ends(before[port], wire)
+        latest = ingress_ends(after[port], wire)
+        least_busy[port] = count * wire / (latest[-1] - before[port][0])
         stamps = []
         while len(stamps) < count:
             got = emulator.receive(port, 2.0)
             assert got is not None, f"port {port}: {len(stamps)} of {count} replies"
             stamps.append(got[0])
-        early = [index for index, stamp in enumerate(stamps)
-                 if stamp - resumed < (index + 1) * wire]
+        early = [index for index in range(count) if stamps[index] < earliest[index]]
         assert early == [], f"port {port}: replies ahead of the wire: {early[:8]}"
-        assert stamps[-1] - resumed <= 1.25 * count * wire + 1e-3, (port, stamps[-1] - resumed)
+        assert stamps[-1] <= latest[-1] + 5e-3, (port, stamps[-1] - latest[-1])
     emulator.stop()
     report = emulator.report()
     for port in ports:
         item = port_reports(report)[port]
         assert figure(report, "frames", within=item) == count
-        assert figure(report, "wire", "busy", within=item) >= 0.9
+        busy = figure(report, "wire", "busy", within=item)
+        assert least_busy[port] - 0.01 <= busy <= 1.0, (port, busy, least_busy[port])
