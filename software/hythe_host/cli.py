@@ -57,12 +57,11 @@ def command_bringup(args):
 
 
 def command_pages(args):
-    from .stream import write_stream
+    from .stream import convert_input
 
-    stream = load_stream(args.input, args.column)
-    write_stream(args.out, stream)
-    out(f"{len(stream.pages)} pages of {len(stream.row_groups)} row groups written to {args.out}")
-    return EXIT_REFUSED if refusals(stream) else EXIT_OK
+    info = convert_input(args.input, args.column, args.out, args.format)
+    out(f"{info.pages} pages of {len(info.row_groups)} row groups written to {args.out}")
+    return EXIT_REFUSED if refusals(info) else EXIT_OK
 
 
 def command_run(args):
@@ -181,6 +180,7 @@ def parser():
     item.add_argument("input")
     item.add_argument("--out", required=True)
     item.add_argument("--column")
+    item.add_argument("--format", choices=("binary", "jsonl"), default="binary")
     item.set_defaults(handler=command_pages)
 
     item = commands.add_parser("run", help="send a column and check every reply")

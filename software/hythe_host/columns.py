@@ -4,8 +4,8 @@
 
 import json
 import struct
-from dataclasses import dataclass, field
-from decimal import Decimal
+
+import numpy
 
 from hythe.constants import MAX_DICT_SIZE
 
@@ -14,60 +14,73 @@ from .thrift import CompactReader
 
 PAGE_DICTIONARY = 2
 VALUE_BYTES     = 8
+NO_VALUES       = numpy.zeros(0, numpy.uint64)
 
 
-@dataclass
 class RowGroup:
-    number: int
-    rows: int = 0
-    nulls: int = 0
-    dictionary: list = field(default_factory=list)     # 64-bit values by local code
-    codes: list = field(default_factory=list)          # local code of every non-null row
-    encoding: str = "first-occurrence"
-    refused: str = None
+    def __init__(self, number, rows=0, nulls=0, encoding="first-occurrence", refused=None):
+        self.number = number
+        self.rows = rows
+        self.nulls = nulls
+        self.encoding = encoding
+        self.refused = refused
+        self.dictionary = NO_VALUES        # 64-bit values by local code
+        self.codes = NO_VALUES             # local code of every non-null row
+
+    @property
+    def size(self):
+        return len(self.dictionary)
+
+    def dictionary_bytes(self):
+        return self.dictionary.astype(">u8").tobytes()
+
+    def code_bytes(self):
+        return self.codes.astype(">u2").tobytes()
 
 
-@dataclass
-class Column:
-    name: str
-    row_groups: list
+def padded(raw, width):
+    """64-bit values of rows of PLAIN bytes, padded with zeros."""
+    rows = numpy.zeros((len(raw), VALUE_BYTES), numpy.uint8)
+    rows[:, :width] = raw
+    return rows.view("<u8").reshape(-1)
 
 
-def pad_value(data):
-    """The 64-bit value of PLAIN bytes, padded with zeros."""
-    return int.from_bytes(bytes(data).ljust(VALUE_BYTES, b"\0"), "little")
-
-
-def assign_codes(group, values, page=()):
-    """Local codes for values in row order, after the dictionary page."""
-    group.dictionary = list(page)
-    index = {}
-    for code, value in enumerate(group.dictionary):
-        index.setdefault(value, code)
-    for value in values:
-        if value is None:
-            group.nulls += 1
-            continue
-        code = index.get(value)
-        if code is None:
-            code = index[value] = len(group.dictionary)
-            group.dictionary.append(value)
-        group.codes.append(code)
-    group.rows = len(values)
-    if len(group.dictionary) > MAX_DICT_SIZE:
-        group.refused = f"dictionary of {len(group.dictionary)} values exceeds {MAX_DICT_SIZE}"
+def assign_codes(group, values, page=None):
+    """Local codes of the non-null values: dictionary page order first, then
+    first occurrence."""
+    page = NO_VALUES if page is None else page
+    codes = numpy.zeros(len(values), numpy.int64)
+    found = numpy.zeros(len(values), bool)
+    if len(page):
+        unique, first = numpy.unique(page, return_index=True)
+        position = numpy.minimum(numpy.searchsorted(unique, values), len(unique) - 1)
+        found = unique[position] == values
+        codes[found] = first[position[found]]
+    extra = values[~found]
+    dictionary = page
+    if len(extra):
+        unique, first, inverse = numpy.unique(extra, return_index=True, return_inverse=True)
+        order = numpy.argsort(first, kind="stable")
+        rank = numpy.empty(len(order), numpy.int64)
+        rank[order] = numpy.arange(len(order))
+        codes[~found] = len(page) + rank[inverse.reshape(-1)]
+        dictionary = numpy.concatenate([page, unique[order]])
+    group.dictionary, group.codes = dictionary.astype(numpy.uint64), codes
+    if group.size > MAX_DICT_SIZE:
+        group.refused = f"dictionary of {group.size} values exceeds {MAX_DICT_SIZE}"
     return group
 
 
-def read_column(path, name=None):
+def column_reader(path, name=None):
+    """Column name and an iterator over its row groups, read one at a time."""
     try:
         with open(path, "rb") as handle:
             start = handle.read(4)
     except OSError as error:
         raise HytheError(f"{path}: {error.strerror or error}") from None
     if start == b"PAR1":
-        return read_parquet(path, name)
-    return read_column_file(path, name)
+        return parquet_reader(path, name)
+    return column_file_reader(path, name)
 
 
 # =============================================================================
@@ -91,7 +104,7 @@ COLUMN_TYPES = {
 }
 
 
-def read_column_file(path, name=None):
+def column_file_reader(path, name=None):
     try:
         with open(path) as handle:
             record = json.load(handle)
@@ -108,22 +121,25 @@ def read_column_file(path, name=None):
     column_name = str(record.get("name", ""))
     if name is not None and name != column_name:
         raise HytheError(f"{path}: holds column '{column_name}', not '{name}'")
+    return column_name, column_file_groups(path, kind, groups)
 
+
+def column_file_groups(path, kind, groups):
     form, low, high = COLUMN_TYPES[kind]
-    row_groups = []
+    floating = low is None
     for number, items in enumerate(groups):
-        values = []
+        packed = []
         for item in items:
             if item is None:
-                values.append(None)
                 continue
-            floating = low is None
             if isinstance(item, bool) or not isinstance(item, (float, int) if floating else int) \
                     or (not floating and not low <= item <= high):
                 raise HytheError(f"{path}: row group {number}: {item!r} is not a {kind} value")
-            values.append(pad_value(struct.pack(form, item)))
-        row_groups.append(assign_codes(RowGroup(number), values))
-    return Column(column_name, row_groups)
+            packed.append(struct.pack(form, item))
+        width = struct.calcsize(form)
+        raw = numpy.frombuffer(b"".join(packed), numpy.uint8).reshape(-1, width)
+        group = RowGroup(number, rows=len(items), nulls=len(items) - len(packed))
+        yield assign_codes(group, padded(raw, width))
 
 
 # =============================================================================
@@ -132,7 +148,7 @@ def read_column_file(path, name=None):
 PHYSICAL_BYTES = {"INT32": 4, "INT64": 8, "FLOAT": 4, "DOUBLE": 8, "INT96": 12, "BOOLEAN": 1}
 
 
-def read_parquet(path, name=None):
+def parquet_reader(path, name=None):
     import pyarrow
     import pyarrow.parquet as parquet
 
@@ -147,14 +163,20 @@ def read_parquet(path, name=None):
         name = schema.names[0]
     if name not in schema.names:
         raise HytheError(f"{path}: has no column '{name}'")
-    arrow_type = schema.field(name).type
+    return name, parquet_groups(path, source, name)
+
+
+def parquet_groups(path, source, name):
+    import pyarrow
+
+    arrow_type = source.schema_arrow.field(name).type
     leaves = [source.schema.column(i).path for i in range(len(source.schema))]
 
     # Width and type refusals hold for every row group.
     refused = None
+    physical = width = leaf = None
     if name not in leaves or pyarrow.types.is_nested(arrow_type):
         refused = f"variable-length type {arrow_type}"
-        leaf = None
     else:
         leaf = leaves.index(name)
         descriptor = source.schema.column(leaf)
@@ -165,50 +187,47 @@ def read_parquet(path, name=None):
         elif width > VALUE_BYTES:
             refused = f"value of {width} bytes is wider than {VALUE_BYTES}"
 
-    row_groups = []
     for number in range(source.metadata.num_row_groups):
         group = RowGroup(number, rows=source.metadata.row_group(number).num_rows)
         if refused:
             group.refused = refused
-            row_groups.append(group)
+            yield group
             continue
         try:
             array = source.read_row_group(number, columns=[name]).column(0).combine_chunks()
             chunk = source.metadata.row_group(number).column(leaf)
-            page = []
+            page = None
             if chunk.has_dictionary_page:
                 page = dictionary_page(path, chunk, physical, width)
                 group.encoding = "dictionary"
+            group.nulls = array.null_count
+            values = physical_values(array.drop_null(), physical, width)
         except (OSError, EOFError, ValueError, pyarrow.ArrowException) as error:
             raise HytheError(f"{path}: row group {number}: {error}") from None
-        row_groups.append(assign_codes(group, physical_values(array, physical, width), page))
-    return Column(name, row_groups)
+        del array
+        yield assign_codes(group, values, page)
 
 
 def physical_values(array, physical, width):
-    """PLAIN bytes of every row as a 64-bit value, None for a null."""
+    """PLAIN bytes of every row of an array without nulls, as 64-bit values."""
     import pyarrow
     import pyarrow.compute as compute
 
-    valid = array.is_valid().to_pylist()
+    if pyarrow.types.is_dictionary(array.type):
+        array = array.dictionary_decode()
     if physical == "BOOLEAN":
-        return [int(item) if item is not None else None for item in array.to_pylist()]
+        return array.cast(pyarrow.uint8()).to_numpy().astype(numpy.uint64)
 
-    if pyarrow.types.is_decimal(array.type):
-        scale = array.type.scale
-        values = []
-        for item in array.to_pylist():
-            if item is None:
-                values.append(None)
-                continue
-            # stored big-endian in a fixed-length array, little-endian as an integer
-            unscaled = int(Decimal(item).scaleb(scale))
-            order = "big" if physical == "FIXED_LEN_BYTE_ARRAY" else "little"
-            values.append(pad_value(unscaled.to_bytes(width, order, signed=True)))
-        return values
-
-    if physical == "FIXED_LEN_BYTE_ARRAY":
-        return [pad_value(item) if item is not None else None for item in array.to_pylist()]
+    if pyarrow.types.is_decimal(array.type) or physical == "FIXED_LEN_BYTE_ARRAY":
+        size = array.type.byte_width
+        data = numpy.frombuffer(array.buffers()[1], numpy.uint8)
+        rows = data[array.offset * size:(array.offset + len(array)) * size].reshape(-1, size)
+        if pyarrow.types.is_decimal(array.type):
+            # a decimal is held little-endian in memory, stored big-endian in a fixed-length array
+            rows = rows[:, :width]
+            if physical == "FIXED_LEN_BYTE_ARRAY":
+                rows = rows[:, ::-1]
+        return padded(rows, width)
 
     target = {"INT32": pyarrow.int32(), "INT64": pyarrow.int64(),
               "FLOAT": pyarrow.float32(), "DOUBLE": pyarrow.float64()}[physical]
@@ -218,11 +237,8 @@ def physical_values(array, physical, width):
         else:
             array = array.view(target) if array.type.bit_width == target.bit_width \
                 else compute.cast(array, target, safe=False)
-    data = array.buffers()[1]
-    raw = memoryview(data)[array.offset * width:(array.offset + len(array)) * width]
-    form = "<I" if width == 4 else "<Q"
-    bits = [item[0] for item in struct.iter_unpack(form, raw)]
-    return [value if ok else None for value, ok in zip(bits, valid)]
+    bits = array.to_numpy(zero_copy_only=False)
+    return bits.view(numpy.uint32 if width == 4 else numpy.uint64).astype(numpy.uint64)
 
 
 # =============================================================================
@@ -251,7 +267,11 @@ def dictionary_page(path, chunk, physical, width):
         body = pyarrow.Codec(codec).decompress(body, decompressed_size=uncompressed, asbytes=True)
 
     if physical == "BOOLEAN":
-        return [(body[i // 8] >> (i % 8)) & 1 for i in range(count)]
+        bits = numpy.unpackbits(numpy.frombuffer(body, numpy.uint8), bitorder="little")
+        if len(bits) < count:
+            raise ValueError(f"dictionary page of {len(body)} bytes holds fewer than {count} values")
+        return bits[:count].astype(numpy.uint64)
     if len(body) < count * width:
         raise ValueError(f"dictionary page of {len(body)} bytes holds fewer than {count} values")
-    return [pad_value(body[i * width:(i + 1) * width]) for i in range(count)]
+    raw = numpy.frombuffer(body, numpy.uint8, count * width).reshape(count, width)
+    return padded(raw, width)
