@@ -2,6 +2,8 @@
 # counters.py : lane and bank counter codes, chain prediction
 # -----------------------------------------------------------------------------
 
+from bisect import bisect_right
+
 from .constants import (BANKS, BANK_COUNTERS, CHAIN_BINS, COUNTER_CHAIN_LONGEST,
                         COUNTER_CHAIN_READS, COUNTER_CONFLICTS, COUNTER_MAX, LANE_COUNTERS,
                         LANES, UNIT_CODES)
@@ -49,7 +51,7 @@ def describe(counter_code):
 
 
 def chain_bin(length):
-    return max(index for index, first in enumerate(BIN_FIRST) if length >= first)
+    return bisect_right(BIN_FIRST, length) - 1
 
 
 # =============================================================================
@@ -60,23 +62,43 @@ def walks_of(unifier):
     return [(item.bucket, item.entry_reads) for item in unifier.insertions]
 
 
+class ChainTally:
+    """Bank chain counters of walks added as they retire."""
+
+    def __init__(self):
+        self.counts = {bank_code(bank, number): 0 for bank in range(BANKS)
+                       for number in CHAIN_COUNTERS}
+        self.walks = 0
+
+    def add(self, bucket, length):
+        bank = bucket % BANKS
+        self.counts[bank_code(bank, chain_bin(length))] += 1
+        self.counts[bank_code(bank, COUNTER_CHAIN_READS)] += length
+        longest = bank_code(bank, COUNTER_CHAIN_LONGEST)
+        if length > self.counts[longest]:
+            self.counts[longest] = length
+        self.walks += 1
+
+    def add_insertions(self, insertions):
+        for item in insertions:
+            self.add(item.bucket, item.entry_reads)
+
+    def result(self):
+        counts = {key: min(value, COUNTER_MAX) for key, value in self.counts.items()}
+        totals = {}
+        for number in CHAIN_COUNTERS:
+            values = [counts[bank_code(bank, number)] for bank in range(BANKS)]
+            totals[number] = max(values) if number == COUNTER_CHAIN_LONGEST else sum(values)
+        return counts, totals
+
+
 def bank_chain_counters(walks):
     """Chain counters of every bank, by code, and their totals over the banks,
     by counter number, for walks given as (bucket, chain length)."""
-    counts = {bank_code(bank, number): 0 for bank in range(BANKS) for number in CHAIN_COUNTERS}
+    tally = ChainTally()
     for bucket, length in walks:
-        bank = bucket % BANKS
-        counts[bank_code(bank, chain_bin(length))] += 1
-        counts[bank_code(bank, COUNTER_CHAIN_READS)] += length
-        longest = bank_code(bank, COUNTER_CHAIN_LONGEST)
-        counts[longest] = max(counts[longest], length)
-    counts = {key: min(value, COUNTER_MAX) for key, value in counts.items()}
-
-    totals = {}
-    for number in CHAIN_COUNTERS:
-        values = [counts[bank_code(bank, number)] for bank in range(BANKS)]
-        totals[number] = max(values) if number == COUNTER_CHAIN_LONGEST else sum(values)
-    return counts, totals
+        tally.add(bucket, length)
+    return tally.result()
 
 
 def unit_values(counts, number):

@@ -8,6 +8,7 @@ from .tables import (ENTRY_CHECK_BITS, ENTRY_COLUMN, ENTRY_DATA_BITS,
                      H3_ROW, HEAD_CHECK_BITS, HEAD_COLUMN, HEAD_DATA_BITS, VALUE_BITS)
 
 VALUE_MASK = (1 << VALUE_BITS) - 1
+DECODED_LIMIT = 1 << 20
 
 
 def _byte_tables(columns):
@@ -119,6 +120,10 @@ class Secded:
         for check in range(check_bits):
             self.syndrome_bit[1 << check] = data_bits + check
 
+        # A table holds few distinct codewords, so a chain walk mostly decodes
+        # words it has decoded before.
+        self.decoded = {}
+
     @property
     def codeword_bits(self):
         return self.data_bits + self.check_bits
@@ -139,6 +144,15 @@ class Secded:
 
     def decode(self, codeword):
         """Return (data, state) where state is GOOD, CORRECTED or UNCORRECTABLE."""
+        known = self.decoded.get(codeword)
+        if known is None:
+            known = self.decode_word(codeword)
+            if len(self.decoded) >= DECODED_LIMIT:
+                self.decoded.clear()
+            self.decoded[codeword] = known
+        return known
+
+    def decode_word(self, codeword):
         data = codeword & self.data_mask
         stored = codeword >> self.data_bits
         syndrome = stored ^ self.check(data)

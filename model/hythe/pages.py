@@ -202,14 +202,14 @@ def decode_request(payload):
         elif first_local + count > dict_size:
             request.bad = "first local + count above dictionary size"
         else:
-            request.values = [struct.unpack(">Q", body[8 * i:8 * i + 8])[0] for i in range(count)]
+            request.values = list(struct.unpack_from(f">{count}Q", body))
     elif page_type == PAGE_DATA:
         if count == 0 or count > MAX_DATA_CODES:
             request.bad = "count"
         elif len(body) < 2 * count:
             request.bad = "payload short"
         else:
-            request.values = [struct.unpack(">H", body[2 * i:2 * i + 2])[0] for i in range(count)]
+            request.values = list(struct.unpack_from(f">{count}H", body))
     elif page_type == PAGE_COLUMN_RESET:
         if count != 0:
             request.bad = "count"
@@ -247,7 +247,7 @@ def decode_reply(payload):
     body = payload[REPLY_HEADER_BYTES:]
     if len(body) != 2 * count:
         raise ValueError(f"reply count {count} needs {2 * count} bytes, payload has {len(body)}")
-    codes = [struct.unpack(">H", body[2 * i:2 * i + 2])[0] for i in range(count)]
+    codes = list(struct.unpack(f">{count}H", body))
     return Reply(page_type, status, row_group, index, info, codes)
 
 

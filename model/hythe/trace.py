@@ -226,70 +226,103 @@ class SnapshotStream:
     problems: list = field(default_factory=list)
 
 
-def decode_snapshots(words):
-    """Find the snapshots in a trace and the counters known in each.
+class SnapshotDecoder:
+    """Find the snapshots in a trace and the counters known in each, one word
+    at a time.
 
     A counter is known when its COUNTER_LOW and COUNTER_HIGH words arrive
     before the next SNAPSHOT word. An OVERFLOW word also ends the counters
     of a snapshot, because the lost words may hold the SNAPSHOT word of the
     next one, and counter words after it are stray. Without a loss the words
     must follow the code order exactly, and any other word is a problem.
+    A snapshot is handed to on_snapshot when the next one starts and at the
+    end, and is kept in the stream only when keep is set.
     """
-    stream = SnapshotStream()
-    current = None
-    taking = False
-    pending = None
-    expected = 0
-    overflow = None
 
-    for position, item in enumerate(words):
+    def __init__(self, keep=True, on_snapshot=None):
+        self.stream = SnapshotStream()
+        self.keep = keep
+        self.on_snapshot = on_snapshot
+        self.current = None
+        self.taking = False
+        self.pending = None
+        self.expected = 0
+        self.overflow = None
+        self.count = 0
+        self.last = None
+
+    def _close(self):
+        if self.current is not None:
+            self.last = self.current
+            if self.on_snapshot is not None:
+                self.on_snapshot(self.current)
+        self.current = None
+
+    def finish(self):
+        self._close()
+        return self.stream
+
+    def feed(self, position, item):
         kind, payload = split(item)
         if kind == TRACE_SNAPSHOT:
+            self._close()
             fields = TraceEvent(kind, payload).fields()
-            current = Snapshot(position, fields["number"], fields["skipped"],
-                               bool(fields["requested"]), bool(fields["cleared"]))
+            self.current = Snapshot(position, fields["number"], fields["skipped"],
+                                    bool(fields["requested"]), bool(fields["cleared"]))
             if fields["zero"]:
-                stream.problems.append(f"word {position}: SNAPSHOT bits 3:2 are {fields['zero']}")
-            stream.snapshots.append(current)
-            taking, pending, expected, overflow = True, None, 0, None
-            continue
+                self.stream.problems.append(f"word {position}: SNAPSHOT bits 3:2 are "
+                                            f"{fields['zero']}")
+            if self.keep:
+                self.stream.snapshots.append(self.current)
+            self.count += 1
+            self.taking, self.pending, self.expected, self.overflow = True, None, 0, None
+            return
         if kind == TRACE_OVERFLOW:
-            overflow = position
-            if taking:
-                current.lost_at = position
-                taking = False
-            continue
+            self.overflow = position
+            if self.taking:
+                self.current.lost_at = position
+                self.taking = False
+            return
         if kind not in (TRACE_COUNT_LOW, TRACE_COUNT_HIGH):
-            continue
-        if not taking:
-            stream.stray.append((position, overflow))
-            continue
+            return
+        if not self.taking:
+            self.stream.stray.append((position, self.overflow))
+            return
 
+        problems = self.stream.problems
+        current = self.current
         name = TYPE_NAMES[kind]
         counter, bits = payload >> HALF_BITS, payload & HALF_MASK
         if counter not in CODE_INDEX:
-            stream.problems.append(f"word {position}: {name} names no counter (code {counter})")
-            continue
+            problems.append(f"word {position}: {name} names no counter (code {counter})")
+            return
         if kind == TRACE_COUNT_LOW:
-            if pending is not None:
-                stream.problems.append(f"word {position}: COUNTER_LOW of code {counter} follows "
-                                       f"COUNTER_LOW of code {pending[0]} without its HIGH word")
-            if counter in current.counts or CODE_INDEX[counter] != expected:
-                wanted = CODES[expected] if expected < len(CODES) else "none"
-                stream.problems.append(f"word {position}: COUNTER_LOW of code {counter} where "
-                                       f"code {wanted} is next")
+            if self.pending is not None:
+                problems.append(f"word {position}: COUNTER_LOW of code {counter} follows "
+                                f"COUNTER_LOW of code {self.pending[0]} without its HIGH word")
+            if counter in current.counts or CODE_INDEX[counter] != self.expected:
+                wanted = CODES[self.expected] if self.expected < len(CODES) else "none"
+                problems.append(f"word {position}: COUNTER_LOW of code {counter} where "
+                                f"code {wanted} is next")
             if counter in current.counts:
-                pending = None
-                continue
-            pending = (counter, bits)
-            expected = CODE_INDEX[counter] + 1
-        elif pending is None or pending[0] != counter:
-            stream.problems.append(f"word {position}: COUNTER_HIGH of code {counter} without "
-                                   f"its COUNTER_LOW word")
+                self.pending = None
+                return
+            self.pending = (counter, bits)
+            self.expected = CODE_INDEX[counter] + 1
+        elif self.pending is None or self.pending[0] != counter:
+            problems.append(f"word {position}: COUNTER_HIGH of code {counter} without "
+                            f"its COUNTER_LOW word")
         else:
-            current.counts[counter] = (bits << HALF_BITS) | pending[1]
-            pending = None
-    return stream
+            current.counts[counter] = (bits << HALF_BITS) | self.pending[1]
+            self.pending = None
+
+
+def decode_snapshots(words):
+    """Snapshots of a whole trace held in memory (see SnapshotDecoder)."""
+    decoder = SnapshotDecoder()
+    for position, item in enumerate(words):
+        decoder.feed(position, item)
+    return decoder.finish()
 
 
 # =============================================================================

@@ -65,6 +65,13 @@ class Unifier:
         self.insertions = []
         self.dispatches = []          # (dispatch number, port, kind, index, value count)
 
+    def drain(self):
+        """Trace words and insertions produced since the last drain. A long replay
+        takes them as it goes, so the lists never hold a whole run."""
+        words, insertions = self.trace, self.insertions
+        self.trace, self.insertions, self.dispatches = [], [], []
+        return words, insertions
+
     def _emit(self, trace_word):
         self.trace.append(trace_word)
 

@@ -2,18 +2,29 @@
 # checks.py : replies, insertion order and counters against the model
 # -----------------------------------------------------------------------------
 
+import time
+from collections import deque
+from pathlib import Path
+
 from hythe import counters, trace
 from hythe.constants import (DISPATCH_COLUMN_RESET, OUTCOME_FOUND, OUTCOME_INSERTED,
-                             PAGE_COLUMN_RESET, PAGE_REPLY_FLAG, TRACE_DISPATCH, TRACE_INSERT,
-                             TRACE_OVERFLOW)
+                             PAGE_COLUMN_RESET, PAGE_DICT, TRACE_DISPATCH,
+                             TRACE_INSERT, TRACE_OVERFLOW, TRACE_SNAPSHOT)
 from hythe.pages import decode_reply, decode_request
-from hythe.replay import replay, reply_differences
+from hythe.replay import reply_differences
 from hythe.unifier import Unifier
 
-from .stream import KIND_PAGE
+from .errors import HytheError
+from .registers import TRACE_SOURCES
+from .runfolder import (STATE_ANSWERED, check_trace_file, read_counters_file, read_pump,
+                        read_row_groups, reply_records, stream_headers, trace_blocks, write_json)
+from .stream import PAGE_KIND
 
 PASS, FAIL, NOT_RUN = "pass", "fail", "not run"
 SHOWN = 4
+KEPT = 100
+START_WORDS = 1 << 16
+LAG_LIMIT = 1 << 20
 
 
 class Check:
@@ -27,139 +38,349 @@ class Check:
         return {"result": self.result, "detail": self.detail}
 
 
-class Entry:
-    def __init__(self, page):
-        self.page = page
-        self.port = page.port
-        self.request = decode_request(page.payload)
-        self.reply = None
+class Problems:
+    """A count of problems with the first few kept."""
 
-    @property
-    def key(self):
-        return (KIND_PAGE[self.page.kind] | PAGE_REPLY_FLAG, self.page.row_group, self.page.index)
+    def __init__(self):
+        self.count = 0
+        self.kept = []
 
-    @property
-    def name(self):
-        return f"port {self.port} row group {self.page.row_group} {self.page.kind} {self.page.index}"
+    def add(self, text):
+        self.count += 1
+        if len(self.kept) < KEPT:
+            self.kept.append(text)
+
+    def __bool__(self):
+        return self.count > 0
+
+
+def record_name(record, request):
+    kind = PAGE_KIND.get(request.page_type, f"type {request.page_type:#04x}")
+    return f"port {record.port} row group {request.row_group} {kind} {request.index}"
 
 
 # =============================================================================
-# Pairing and model
+# Replay in dispatch order
 # =============================================================================
-def pair(pages, replies):
-    """Entries by port in sending order, each with the reply that matches it."""
-    entries = [[Entry(page) for page in pages if page.port == port] for port in (0, 1)]
-    problems = []
-    for port in (0, 1):
-        waiting = list(entries[port])
-        for number, item in enumerate(record for record in replies if record.port == port):
-            try:
-                reply = decode_reply(item.payload)
-            except ValueError as error:
-                problems.append(f"port {port} reply {number}: {error}")
-                continue
-            key = (reply.page_type, reply.row_group, reply.index)
-            match = next((entry for entry in waiting if entry.key == key), None)
-            if match is None:
-                problems.append(f"port {port} reply {number} (type {reply.page_type:#04x}, row "
-                                f"group {reply.row_group}, index {reply.index}) matches no page")
-                continue
-            waiting.remove(match)
-            match.reply = reply
-        problems += [f"{entry.name}: no reply" for entry in waiting]
-    return entries, problems
+class Step:
+    def __init__(self, record, request, reply, expected, words, insertions):
+        self.record = record
+        self.request = request
+        self.reply = reply
+        self.expected = expected
+        self.words = words
+        self.insertions = insertions
 
 
-def model_run(entries):
-    """Model replayed in dispatch order from the column reset of the run."""
-    problems = []
-    first = next((entry for entry in entries[0]
-                  if entry.request.page_type == PAGE_COLUMN_RESET and entry.reply is not None), None)
+def answered(path, port, problems):
+    for record in reply_records(path, port):
+        if record.state != STATE_ANSWERED:
+            continue
+        request = decode_request(record.request)
+        try:
+            reply = decode_reply(record.reply)
+        except ValueError as error:
+            problems.add(f"{record_name(record, request)}: {error}")
+            continue
+        yield record, request, reply
+
+
+def replay_log(path, take, problems):
+    """Replay the answered records of a dictionary reply log in dispatch order.
+
+    Each port's records are read by a reader of their own, so the two ports
+    are merged by the dispatch number in each reply's info field whatever
+    order the pump settled them in. Lost pages have no reply and are left
+    out. take is called with a Step for every record replayed.
+    """
+    sources = [answered(path, port, problems) for port in (0, 1)]
+    heads = [next(source, None) for source in sources]
     unifier = Unifier()
-    if first is None:
-        problems.append("the run has no column reset with a reply on port 0")
-        return unifier, {}, problems
+    started = False
 
-    # Dispatch numbers run on from before the run, so the model starts at the
-    # number of the column reset.
-    unifier.dispatch_count = first.reply.info
-    unifier, expected = replay(entries, [], [[], []], problems.append, unifier=unifier)
-    return unifier, expected, problems
+    while heads[0] is not None or heads[1] is not None:
+        if not started:
+            record, request, reply = heads[0] or (None, None, None)
+            if request is None or request.page_type != PAGE_COLUMN_RESET:
+                problems.add("the log does not start with a column reset answered on port 0")
+                return unifier
 
+            # Dispatch numbers run on from before the run, so the model starts at
+            # the number of the column reset.
+            unifier.dispatch_count = reply.info
+            started = True
 
-def check_replies(entries, expected, problems):
-    problems = list(problems)
-    compared = 0
-    for port in (0, 1):
-        for entry in entries[port]:
-            model = expected.get(id(entry))
-            if model is None:
-                continue
-            compared += 1
-            differences = reply_differences(entry.reply, model)
-            if differences:
-                problems.append(f"{entry.name}: " + "; ".join(differences))
-    if problems:
-        return Check("replies", FAIL, f"{len(problems)} problems in {compared} replies compared, "
-                                      f"first: {problems[0]}", problems)
-    return Check("replies", PASS, f"{compared} replies equal to the model")
+        ready = [port for port in (0, 1) if heads[port] is not None
+                 and not Unifier.dispatched(heads[port][1])]
+        if not ready:
+            ready = [port for port in (0, 1) if heads[port] is not None
+                     and heads[port][2].info == unifier.dispatch_count]
+        if not ready:
+            found = ", ".join(f"port {port} has {heads[port][2].info}" for port in (0, 1)
+                              if heads[port] is not None)
+            problems.add(f"replay: dispatch number {unifier.dispatch_count} is next in neither "
+                         f"port ({found}), so later replies are not compared")
+            return unifier
+        port = ready[0]
+        record, request, reply = heads[port]
+        heads[port] = next(sources[port], None)
+        expected = unifier.handle(port, request)
+        words, insertions = unifier.drain()
+        take(Step(record, request, reply, expected, words, insertions))
+    if not started:
+        problems.add("the log holds no answered record")
+    return unifier
 
 
 # =============================================================================
 # Insertion order
 # =============================================================================
-def insert_key(fields):
-    good = fields["outcome"] in (OUTCOME_FOUND, OUTCOME_INSERTED)
-    return ("INSERT", fields["outcome"], fields["port"], fields["local_index"],
-            fields["code"] if good else None)
+def order_key(item):
+    kind, payload = (item >> 32) & 0xF, item & 0xFFFF_FFFF
+    if kind == TRACE_DISPATCH:
+        return ("DISPATCH", payload >> 31, (payload >> 28) & 7, (payload >> 16) & 0xFFF,
+                payload & 0xFFFF)
+    if kind == TRACE_INSERT:
+        outcome = payload >> 29
+        good = outcome in (OUTCOME_FOUND, OUTCOME_INSERTED)
+        return ("INSERT", outcome, (payload >> 28) & 1, (payload >> 14) & 0xFFF,
+                payload & 0x3FFF if good else None)
+    if kind == TRACE_OVERFLOW:
+        return ("OVERFLOW", payload, None)
+    return None
 
 
-def order_words(events):
-    out = []
-    for event in events:
-        if event.kind == TRACE_DISPATCH:
-            fields = event.fields()
-            out.append(("DISPATCH", fields["port"], fields["kind"], fields["fragment_index"],
-                        fields["dispatch"]))
-        elif event.kind == TRACE_INSERT:
-            out.append(insert_key(event.fields()))
-    return out
+class TraceScan:
+    """One pass over a raw trace: counts, snapshots, and the DISPATCH, INSERT and
+    OVERFLOW words handed on in order."""
+
+    def __init__(self, path, keep_snapshots=False):
+        self.path = path
+        check_trace_file(path)
+        self.snapshots = trace.SnapshotDecoder(keep=keep_snapshots)
+        self.words = 0
+        self.overflow_words = 0
+        self.lost = 0
+        self.inserts = 0
+        self.insert_marks = []          # INSERT words before each SNAPSHOT word
+        self.kinds = {}
+        self.source = self._scan()
+
+    def _scan(self):
+        decoder = self.snapshots
+        kinds = self.kinds
+        for offsets, words in trace_blocks(self.path):
+            self.words += len(words)
+            for offset, item in zip(offsets, words):
+                kind = item >> 32
+                kinds[kind] = kinds.get(kind, 0) + 1
+                if kind == TRACE_INSERT:
+                    self.inserts += 1
+                    yield offset, order_key(item)
+                elif kind == TRACE_DISPATCH:
+                    yield offset, order_key(item)
+                elif kind == TRACE_OVERFLOW:
+                    self.overflow_words += 1
+                    self.lost += item & 0xFFFF_FFFF
+                    decoder.feed(offset, item)
+                    yield offset, order_key(item)
+                elif kind >= TRACE_SNAPSHOT:
+                    if kind == TRACE_SNAPSHOT:
+                        self.insert_marks.append(self.inserts)
+                    decoder.feed(offset, item)
+
+    def next(self):
+        return next(self.source, None)
+
+    def finish(self):
+        for _ in self.source:
+            pass
+        return self.snapshots.finish()
 
 
-def check_order(words, unifier, sources):
-    masked = [name for name in ("DISPATCH", "INSERT") if name not in sources]
-    if masked:
+class Gap:
+    def __init__(self, kind, offset, allowed):
+        self.kind = kind
+        self.offset = offset
+        self.allowed = allowed          # None for any number
+        self.remaining = allowed
+        self.missing = 0
+
+    def describe(self):
+        limit = "any number" if self.allowed is None else f"up to {self.allowed}"
+        return (f"{self.kind} at word {self.offset}: {self.missing} model words missing "
+                f"({limit} allowed)")
+
+
+class OrderCheck:
+    """DISPATCH and INSERT words of the trace against the model's, as the
+    model produces them.
+
+    The DISPATCH word of the next dispatch may fall between the INSERT words
+    of the one before, so the two kinds are compared as separate queues.
+    After an OVERFLOW word of count n, up to n model words in all may be
+    missing before the next word of each kind matches, and after a resync gap
+    of the pump any number may be.
+    """
+
+    def __init__(self, scan, resyncs=()):
+        self.scan = scan
+        self.resyncs = deque(sorted(resyncs))
+        self.queues = {"DISPATCH": deque(), "INSERT": deque()}
+        self.matched = {"DISPATCH": 0, "INSERT": 0}
+        self.open = {"DISPATCH": [], "INSERT": []}
+        self.gaps = []
+        self.pending = deque()
+        self.held = None
+        self.started = False
+        self.failure = None
+
+    def feed(self, words):
+        if self.failure is not None:
+            return
+        for item in words:
+            key = order_key(item)
+            if key is not None and key[0] != "OVERFLOW":
+                self.queues[key[0]].append(key)
+        self.advance()
+
+    def next_word(self):
+        if self.pending:
+            entry = self.pending.popleft()
+        else:
+            entry = self.scan.next()
+        if entry is None:
+            return None
+        while self.resyncs and self.resyncs[0][0] <= entry[0]:
+            self.open_gap(Gap("pump resync", *self.resyncs.popleft()))
+        return entry
+
+    def open_gap(self, gap):
+        self.gaps.append(gap)
+        for kind in self.open:
+            self.open[kind].append(gap)
+
+    def allowance(self, kind):
+        total = 0
+        for gap in self.open[kind]:
+            if gap.remaining is None:
+                return None
+            total += gap.remaining
+        return total
+
+    def spend(self, kind):
+        for gap in self.open[kind]:
+            if gap.remaining is None or gap.remaining > 0:
+                if gap.remaining is not None:
+                    gap.remaining -= 1
+                gap.missing += 1
+                return
+
+    def may_skip(self, kind):
+        allowance = self.allowance(kind)
+        return allowance is None or allowance > 0
+
+    def find_start(self):
+        model = self.queues["DISPATCH"]
+        if not model:
+            return False
+        while True:
+            chunk = []
+            while len(chunk) < START_WORDS:
+                entry = self.scan.next()
+                if entry is None:
+                    break
+                chunk.append(entry)
+            if not chunk:
+                self.failure = "the DISPATCH word of the column reset is not in the trace"
+                return False
+            got = [key for _, key in chunk]
+
+            # Words before the column reset of the run belong to an earlier run.
+            start = next((index for index, item in enumerate(got)
+                          if model and item == model[0] and item[2] == DISPATCH_COLUMN_RESET), None)
+            if start is not None:
+                self.pending.extend(chunk[start:])
+                self.started = True
+                return True
+
+    def advance(self, final=False):
+        while self.failure is None:
+            if not self.started:
+                if not self.find_start():
+                    return
+                continue
+            if self.held is None:
+                self.held = self.next_word()
+                if self.held is None:
+                    return
+            offset, key = self.held
+            kind = key[0]
+            if kind == "OVERFLOW":
+                self.open_gap(Gap("OVERFLOW", offset, key[1]))
+                self.held = None
+                continue
+
+            queue = self.queues[kind]
+            while queue and queue[0] != key and self.may_skip(kind):
+                queue.popleft()
+                self.spend(kind)
+            if not queue:
+                if final:
+                    self.failure = (f"the trace holds more {kind} words than the model's "
+                                    f"{self.matched[kind]}, the next at word {offset}")
+                return
+            if queue[0] != key:
+                self.failure = (f"{kind} word {self.matched[kind]} (trace word {offset}) is "
+                                f"{key}, the model has {queue[0]}")
+                return
+            queue.popleft()
+            self.matched[kind] += 1
+            self.open[kind] = []
+            self.held = None
+            if max(len(item) for item in self.queues.values()) > LAG_LIMIT:
+                self.failure = f"the trace lags the model by more than {LAG_LIMIT} words"
+
+    def finish(self):
+        """Result once the model has produced every word."""
+        self.advance(final=True)
+        while self.failure is None and self.resyncs:
+            self.open_gap(Gap("pump resync", *self.resyncs.popleft()))
+        if self.failure is None:
+            for kind, queue in self.queues.items():
+                while queue and self.may_skip(kind):
+                    queue.popleft()
+                    self.spend(kind)
+                if queue:
+                    self.failure = (f"{self.matched[kind]} {kind} words in the trace, the "
+                                    f"model has {self.matched[kind] + len(queue)} at least")
+                    break
+        return self.failure
+
+
+def order_decodable(sources):
+    return all(name in sources for name in ("DISPATCH", "INSERT"))
+
+
+def check_order(order, sources, scan):
+    """The order check's result, with the rest of the trace read."""
+    if not order_decodable(sources):
+        scan.finish()
+        masked = [name for name in ("DISPATCH", "INSERT") if name not in sources]
         return Check("order", NOT_RUN, f"the {' and '.join(masked)} source was masked, so the "
                                        f"trace cannot give the insertion order")
-    events = [trace.decode_word(item) for item in words]
-    lost = sum(event.payload for event in events if event.kind == TRACE_OVERFLOW)
-    model = order_words(trace.decode_word(item) for item in unifier.trace)
-    got = order_words(events)
-
-    # Words before the column reset of the run belong to an earlier run.
-    start = next((index for index, item in enumerate(got)
-                  if model and item == model[0] and item[2] == DISPATCH_COLUMN_RESET), None)
-    loss = f", and the trace lost {lost} words" if lost else ""
-    if start is None:
-        return Check("order", FAIL, f"the DISPATCH word of the column reset is not in the "
-                                    f"trace{loss}")
-    got = got[start:]
-
-    # The DISPATCH word of the next dispatch may fall between the INSERT words
-    # of the one before, so the two kinds are compared as separate lists.
-    for kind in ("DISPATCH", "INSERT"):
-        got_kind = [item for item in got if item[0] == kind]
-        model_kind = [item for item in model if item[0] == kind]
-        for number, (a, b) in enumerate(zip(got_kind, model_kind)):
-            if a != b:
-                return Check("order", FAIL, f"{kind} word {number} is {a}, the model has "
-                                            f"{b}{loss}")
-        if len(got_kind) != len(model_kind):
-            return Check("order", FAIL, f"{len(got_kind)} {kind} words, the model has "
-                                        f"{len(model_kind)}{loss}")
-    dispatches = sum(1 for item in model if item[0] == "DISPATCH")
-    return Check("order", PASS, f"{dispatches} DISPATCH and {len(model) - dispatches} INSERT "
-                                f"words equal to the model")
+    failure = order.finish()
+    scan.finish()
+    allowed = [gap.describe() for gap in order.gaps if gap.missing]
+    loss = f", and the trace lost {scan.lost} words" if scan.lost else ""
+    if failure is not None:
+        return Check("order", FAIL, failure + loss, [failure] + allowed)
+    gaps = ""
+    if allowed:
+        gaps = f", with {len(allowed)} gaps allowed: " + "; ".join(allowed[:SHOWN])
+    return Check("order", PASS, f"{order.matched['DISPATCH']} DISPATCH and "
+                                f"{order.matched['INSERT']} INSERT words equal to the "
+                                f"model{gaps}", allowed)
 
 
 # =============================================================================
@@ -172,26 +393,205 @@ def describe_differences(got, want, codes):
     return wrong, text
 
 
-def check_counters(reads, words, unifier):
+def check_counters(reads, last, tally):
     problems = []
-    snapshots = trace.decode_snapshots(words).snapshots
-    if not snapshots:
+    if last is None:
         problems.append("the trace holds no snapshot")
     else:
-        last = snapshots[-1]
         if not last.complete:
             problems.append(f"last snapshot {last.number} lacks {len(last.missing())} counters")
         wrong, text = describe_differences(reads, last.counts, sorted(last.counts))
         if wrong:
             problems.append(f"{len(wrong)} final reads differ from last snapshot {last.number}: "
                             f"{text}")
-    predicted, _ = counters.bank_chain_counters(counters.walks_of(unifier))
+    predicted, _ = tally.result()
     wrong, text = describe_differences(reads, predicted, sorted(predicted))
     if wrong:
         problems.append(f"{len(wrong)} bank chain counters differ from the model's "
-                        f"{len(unifier.insertions)} walks: {text}")
+                        f"{tally.walks} walks: {text}")
     if problems:
         return Check("counters", FAIL, "; ".join(problems), problems)
-    return Check("counters", PASS, f"final reads equal to last snapshot {snapshots[-1].number}, "
+    return Check("counters", PASS, f"final reads equal to last snapshot {last.number}, "
                                    f"bank chain counters equal to the model's "
-                                   f"{len(unifier.insertions)} walks")
+                                   f"{tally.walks} walks")
+
+
+# =============================================================================
+# Replies
+# =============================================================================
+class ReplyCheck:
+    def __init__(self):
+        self.problems = Problems()
+        self.compared = 0
+        self.values = 0
+
+    def take(self, step):
+        self.compared += 1
+        if step.request.page_type == PAGE_DICT:
+            self.values += step.request.count
+        differences = reply_differences(step.reply, step.expected)
+        if differences:
+            self.problems.add(f"{record_name(step.record, step.request)}: "
+                              + "; ".join(differences))
+
+    def result(self, pump):
+        problems = self.problems
+        if pump is not None:
+            if pump.get("result") != "complete":
+                problems.add(f"the pump ended with result {pump.get('result')!r}")
+            for item in pump["ports"]:
+                for key in ("data_failed", "unmatched"):
+                    if item.get(key):
+                        problems.add(f"port {item.get('port')}: {item[key]} {key.replace('_', ' ')}")
+            for text in pump.get("data_problems", []):
+                problems.add(f"data reply: {text}")
+        checked = sum(item.get("data_checked", 0) for item in pump["ports"]) if pump else 0
+        if problems:
+            return Check("replies", FAIL, f"{problems.count} problems in {self.compared} "
+                                          f"dictionary replies compared and {checked} data "
+                                          f"replies checked, first: {problems.kept[0]}",
+                         problems.kept)
+        return Check("replies", PASS, f"{self.compared} dictionary and column reset replies "
+                                      f"equal to the model, {checked} data replies checked by "
+                                      f"the pump")
+
+
+# =============================================================================
+# Row groups and lost pages
+# =============================================================================
+def assign_ports(rule, count):
+    try:
+        ports = [int(item) for item in str(rule).split(",")]
+    except ValueError:
+        ports = []
+    if not ports or any(port not in (0, 1) for port in ports):
+        raise HytheError(f"--assign {rule}: not a comma-separated list of ports 0 and 1")
+    return [ports[number % len(ports)] for number in range(count)]
+
+
+def row_group_summary(headers, settled, pump, assign):
+    lost = {}
+    for item in (pump or {}).get("lost_pages", []):
+        lost.setdefault(item.get("row_group"), []).append(item)
+    ports = assign_ports(assign, len(headers))
+    groups, problems = [], []
+    for header, port in zip(headers, ports):
+        number = header.get("row_group")
+        line = settled.get(number, {})
+        status, reason = "REFUSED", header.get("refused")
+        if not reason:
+            status = line.get("status")
+            if number in lost:
+                status = "LOST"
+            elif status is None:
+                status = "OK" if not header.get("values") and not header.get("rows") else "MISSING"
+        if status == "MISSING":
+            problems.append(f"row group {number} has no line in row_groups.jsonl")
+        groups.append({"row_group": number, "port": line.get("port", port),
+                       "rows": header.get("rows"), "nulls": header.get("nulls"),
+                       "values": header.get("values"), "status": status, "reason": reason,
+                       "lost_pages": len(lost.get(number, [])),
+                       "data_failures": line.get("data_failures", 0)})
+    listed = [{"row_group": number, "pages": [{key: item.get(key) for key in
+                                               ("port", "kind", "index", "reason")}
+                                              for item in items]}
+              for number, items in sorted(lost.items(), key=lambda pair: str(pair[0]))]
+    return groups, listed, problems
+
+
+# =============================================================================
+# Run folder
+# =============================================================================
+def check_run(folder, settings, reads=None, out=print):
+    """Checks of a run folder from its files, and its summary.json."""
+    folder = Path(folder)
+    began = time.monotonic()
+    results = []
+
+    # Files written by the pump and the run
+    pump, headers, settled, failures = None, [], {}, []
+    for name, reader in (("pump.json", read_pump), ("pages.hps", stream_headers),
+                         ("row_groups.jsonl", read_row_groups)):
+        try:
+            value = reader(folder / name)
+        except HytheError as error:
+            failures.append(str(error))
+            continue
+        if name == "pump.json":
+            pump = value
+        elif name == "pages.hps":
+            headers = value
+        else:
+            settled = value
+    if reads is None:
+        try:
+            reads = read_counters_file(folder / "counters.json")
+        except HytheError as error:
+            failures.append(str(error))
+
+    # Model replay, with the trace read alongside
+    sources = settings.get("trace_mask", TRACE_SOURCES)
+    gaps = [(item["word_offset"], None) for item in (pump or {}).get("trace", {}).get("gaps", [])]
+    replies = ReplyCheck()
+    tally = counters.ChainTally()
+    scan = order = None
+    trace_failure = None
+    try:
+        scan = TraceScan(folder / "trace.raw")
+    except HytheError as error:
+        trace_failure = str(error)
+    if scan is not None and order_decodable(sources):
+        order = OrderCheck(scan, gaps)
+
+    def take(step):
+        replies.take(step)
+        tally.add_insertions(step.insertions)
+        if order is not None:
+            order.feed(step.words)
+
+    merge = Problems()
+    try:
+        replay_log(folder / "dictionary.rpl", take, merge)
+    except HytheError as error:
+        merge.add(str(error))
+    for text in merge.kept + failures:
+        replies.problems.add(text)
+    results.append(replies.result(pump))
+
+    if scan is None:
+        results.append(Check("order", FAIL, f"the trace cannot be read: {trace_failure}",
+                             [trace_failure]))
+    else:
+        results.append(check_order(order, sources, scan))
+    if reads is None:
+        results.append(Check("counters", FAIL, "no final counter reads"))
+    elif scan is None:
+        results.append(Check("counters", FAIL, f"the trace cannot be read: {trace_failure}"))
+    else:
+        results.append(check_counters(reads, scan.snapshots.last, tally))
+    seconds = time.monotonic() - began
+
+    # Summary
+    groups, listed, missing = row_group_summary(headers, settled, pump,
+                                                settings.get("assign", "0,1"))
+    if missing and results[0].result == PASS:
+        results[0] = Check("replies", FAIL, missing[0], missing)
+    summary = {"settings": settings, "row_groups": groups,
+               "lost_pages": {"count": sum(len(item["pages"]) for item in listed),
+                              "row_groups": listed},
+               "checks": {item.name: item.record() for item in results},
+               "trace": {"words": scan.words if scan else 0,
+                         "overflow_words": scan.overflow_words if scan else 0,
+                         "lost": scan.lost if scan else 0,
+                         "snapshots": scan.snapshots.count if scan else 0,
+                         "gaps": [gap.describe() for gap in order.gaps] if order else []},
+               "check_time": {"seconds": round(seconds, 3),
+                              "dictionary_values": replies.values,
+                              "seconds_per_million_values":
+                                  round(seconds * 1e6 / replies.values, 1)
+                                  if replies.values else None}}
+    write_json(folder / "summary.json", summary)
+
+    for item in results:
+        out(f"{item.name:<9} {item.result:<8} {item.detail}")
+    return summary, results

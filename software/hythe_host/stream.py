@@ -151,13 +151,14 @@ def is_binary_stream(path):
         return False
 
 
-def stream_records(path):
+def stream_records(path, skip_pages=False):
     """(type, port, body) of every record, with the rules of the format checked
-    as the records go by."""
+    as the records go by. PAGE bodies are None when skipped."""
     try:
         handle = open(path, "rb", buffering=READ_BYTES)
     except OSError as error:
         raise HytheError(f"{path}: {error.strerror or error}") from None
+    size = os.path.getsize(path)
     with handle:
         if handle.read(len(STREAM_MAGIC)) != STREAM_MAGIC:
             raise HytheError(f"{path}: not a binary page stream")
@@ -173,8 +174,15 @@ def stream_records(path):
             if len(head) < RECORD_HEADER.size:
                 raise HytheError(f"{where}: the stream ends inside a record header")
             length, kind, port, _ = RECORD_HEADER.unpack(head)
-            body = handle.read(length)
-            if len(body) < length:
+            if skip_pages and kind == RECORD_PAGE:
+                handle.seek(length, os.SEEK_CUR)
+                body = None
+                if offset + RECORD_HEADER.size + length > size:
+                    raise HytheError(f"{where}: the record of {length} bytes runs past the end "
+                                     f"of the stream")
+            else:
+                body = handle.read(length)
+            if body is not None and len(body) < length:
                 raise HytheError(f"{where}: the record of {length} bytes runs past the end of "
                                  f"the stream")
             if kind not in RECORD_NAMES:
