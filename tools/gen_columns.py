@@ -11,8 +11,11 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
+import numpy
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "software"))
 
 from hythe.hashing import bucket_values                                    # noqa: E402
 
@@ -405,13 +408,100 @@ def column_json(column, data):
     return json.dumps(document) + "\n"
 
 
+# =============================================================================
+# Host-rate inputs
+# =============================================================================
+# Two seconds at line rate on both ports is 117.7 million codes a second in
+# data pages, or 29.4 million values a second in dictionary pages alone.
+HOST_RATE_GROUPS            = 237
+HOST_RATE_ROWS              = 1_000_000
+HOST_RATE_NULLS             = 0.001
+HOST_RATE_DISTINCT          = 16_000
+HOST_RATE_DICTIONARY_GROUPS = 14_400
+DICTIONARY_SMALLEST         = 3_000
+DICTIONARY_LARGEST          = 4_096
+
+
+def distinct_pool(rng, count):
+    pool = numpy.zeros(0, numpy.int64)
+    while len(pool) < count:
+        more = rng.integers(-(1 << 63), (1 << 63) - 1, count - len(pool), dtype=numpy.int64,
+                            endpoint=True)
+        pool = numpy.concatenate([pool, more])
+        _, first = numpy.unique(pool, return_index=True)
+        pool = pool[numpy.sort(first)]
+    return pool
+
+
+def host_rate_dictionaries(rng, groups, fixed_size=None):
+    """Each row group draws its dictionary from a window of the pool that widens
+    by 1,024 values a row group, so early row groups bring new values and later
+    ones overlap the earlier ones, and the whole column stays inside the table."""
+    pool = distinct_pool(rng, HOST_RATE_DISTINCT)
+    for number in range(groups):
+        size = fixed_size or int(rng.integers(DICTIONARY_SMALLEST, DICTIONARY_LARGEST + 1))
+        window = min(len(pool), max(size, DICTIONARY_LARGEST + 1024 * number))
+        yield pool[rng.choice(window, size, replace=False)]
+
+
+def scaled(count, scale):
+    return max(1, round(count * scale))
+
+
+def write_host_rate(path, seed, scale):
+    import pyarrow as pa
+    import pyarrow.parquet as pq
+    rng = numpy.random.default_rng(seed)
+    schema = pa.schema([("host_rate", pa.int64())])
+    groups = scaled(HOST_RATE_GROUPS, scale)
+    with pq.ParquetWriter(path, schema, compression="NONE", write_statistics=False) as writer:
+        for dictionary in host_rate_dictionaries(rng, groups):
+            rows = dictionary[rng.integers(0, len(dictionary), HOST_RATE_ROWS)]
+            nulls = rng.random(HOST_RATE_ROWS) < HOST_RATE_NULLS
+            table = pa.table({"host_rate": pa.array(rows, pa.int64(), mask=nulls)}, schema=schema)
+            writer.write_table(table, row_group_size=HOST_RATE_ROWS)
+    return f"{groups} row groups of {HOST_RATE_ROWS} rows"
+
+
+def write_host_rate_dictionary(path, seed, scale):
+    """Row groups with a dictionary and no rows cannot be written as Parquet,
+    so this input is written as a binary page stream."""
+    from hythe_host.columns import RowGroup
+    from hythe_host.stream import StreamWriter, header_of, row_group_pages
+    rng = numpy.random.default_rng(seed)
+    groups = scaled(HOST_RATE_DICTIONARY_GROUPS, scale)
+    writer = StreamWriter(path, "host_rate_dictionary")
+    for number, dictionary in enumerate(host_rate_dictionaries(rng, groups, DICTIONARY_LARGEST)):
+        group = RowGroup(number, encoding="dictionary")
+        group.dictionary = dictionary.view(numpy.uint64)
+        writer.row_group(header_of(group))
+        for page in row_group_pages(group):
+            writer.page(page.payload)
+    writer.close()
+    return f"{groups} row groups of {DICTIONARY_LARGEST} dictionary values and no data pages"
+
+
+STREAMED = {"host-rate": write_host_rate, "host-rate-dictionary": write_host_rate_dictionary}
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Write a seeded test column.")
-    parser.add_argument("name", choices=sorted(CASES))
+    parser.add_argument("name", choices=sorted(CASES) + sorted(STREAMED))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--format", choices=("parquet", "column"), default="parquet")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scale", type=float, default=1.0)
     options = parser.parse_args(argv)
+
+    if options.name in STREAMED:
+        if options.format != "parquet" or options.scale <= 0:
+            print(f"gen_columns: {options.name} is written only in its own form, with a scale "
+                  f"above 0", file=sys.stderr)
+            return 2
+        options.out.parent.mkdir(parents=True, exist_ok=True)
+        shape = STREAMED[options.name](options.out, options.seed, options.scale)
+        print(f"{options.out}: {options.name}, {shape}")
+        return 0
 
     column = CASES[options.name](options.seed)
     data = parquet_bytes(column)

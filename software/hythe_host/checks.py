@@ -502,6 +502,35 @@ def row_group_summary(headers, settled, pump, assign):
 # =============================================================================
 # Run folder
 # =============================================================================
+def resync_gaps(folder):
+    path = Path(folder) / "pump.json"
+    if not path.exists():
+        return []
+    return [(item["word_offset"], None) for item in read_pump(path)["trace"].get("gaps", [])]
+
+
+def order_of_run(folder, trace_path, settings):
+    """The order check alone, for a trace decoded against its run folder."""
+    sources = settings.get("trace_mask", TRACE_SOURCES)
+    scan = TraceScan(trace_path)
+    order = OrderCheck(scan, resync_gaps(folder)) if order_decodable(sources) else None
+    problems = Problems()
+
+    def take(step):
+        if order is not None:
+            order.feed(step.words)
+
+    try:
+        replay_log(Path(folder) / "dictionary.rpl", take, problems)
+    except HytheError as error:
+        problems.add(str(error))
+    result = check_order(order, sources, scan)
+    if problems and result.result == PASS:
+        result = Check("order", FAIL, f"the model replay failed: {problems.kept[0]}",
+                       problems.kept)
+    return result
+
+
 def check_run(folder, settings, reads=None, out=print):
     """Checks of a run folder from its files, and its summary.json."""
     folder = Path(folder)

@@ -11,11 +11,12 @@ from pathlib import Path
 import numpy
 
 from hythe import counters
-from hythe.constants import TRACE_PAD
+from hythe.constants import STATUS_NAMES, TRACE_PAD
+from hythe.pages import decode_reply
 
 from .errors import HytheError
 from .registers import unit_name
-from .stream import RECORD_ROW_GROUP, stream_records
+from .stream import PAGE_KIND, RECORD_ROW_GROUP, stream_records
 
 REPLY_MAGIC   = b"HYREPLY1"
 REPLY_HEADER  = struct.Struct("<IBBHII")
@@ -59,6 +60,25 @@ def read_json(path):
 # =============================================================================
 # Reply logs
 # =============================================================================
+@dataclass
+class ReplyRecord:
+    port: int
+    payload: bytes
+
+    def record(self):
+        item = {"port": self.port}
+        try:
+            reply = decode_reply(self.payload)
+            item.update(kind=PAGE_KIND.get(reply.page_type & 0x7F, "unknown"),
+                        row_group=reply.row_group, index=reply.index,
+                        status=STATUS_NAMES.get(reply.status, f"{reply.status:#04x}"),
+                        info=reply.info)
+        except ValueError as error:
+            item["error"] = str(error)
+        item["payload"] = self.payload.hex()
+        return item
+
+
 @dataclass
 class ReplyLog:
     port: int

@@ -4,6 +4,7 @@
 
 import time
 from collections import Counter
+from pathlib import Path
 
 from hythe import counters, trace
 from hythe.constants import BANKS, LANES, TRACE_OVERFLOW, UNIT_CODES
@@ -11,8 +12,10 @@ from hythe.constants import BANKS, LANES, TRACE_OVERFLOW, UNIT_CODES
 from . import checks
 from .errors import HytheError
 from .registers import unit_name
-from .runfolder import load_run, read_raw
 from .run import TraceReader
+from .runfolder import check_trace_file, read_json, trace_blocks, trace_words
+
+ORDER = {kind: number for number, kind in enumerate(trace.TYPE_NAMES)}
 
 
 def capture(bridge, path, seconds, queue, out):
@@ -50,36 +53,38 @@ def snapshot_lines(snapshot):
 
 def decode(path, run_folder, expect_order, out):
     """Exit status of trace decode."""
-    readout = read_raw(path)
-    words = trace.unpack_groups(readout)
-    events = [trace.decode_word(item) for item in words]
+    if run_folder is None and expect_order:
+        raise HytheError("--expect-order needs --run")
 
-    kinds = Counter(event.name for event in events)
-    out(f"{len(words)} words in {len(readout) // 9} groups")
-    for name in sorted(kinds, key=lambda item: list(trace.TYPE_NAMES.values()).index(item)
-                       if item in trace.TYPE_NAMES.values() else 99):
-        out(f"  {name:<13} {kinds[name]}")
-    overflows = [event.payload for event in events if event.kind == TRACE_OVERFLOW]
-    out(f"OVERFLOW words {len(overflows)}, words lost {sum(overflows)}")
-    counter_names = " ".join(counters.NAMES)
-    out(f"snapshot counters by unit: {counter_names}")
-    for snapshot in trace.decode_snapshots(words).snapshots:
-        for line in snapshot_lines(snapshot):
-            out(line)
+    # Counts, then the snapshots in a second pass, so the file is never held whole
+    groups = check_trace_file(path) // 36
+    kinds = Counter()
+    overflows = lost = words = 0
+    for _, block in trace_blocks(path):
+        words += len(block)
+        for item in block:
+            kind = item >> 32
+            kinds[kind] += 1
+            if kind == TRACE_OVERFLOW:
+                overflows += 1
+                lost += item & 0xFFFF_FFFF
+    out(f"{words} words in {groups} groups")
+    for kind in sorted(kinds, key=lambda item: ORDER.get(item, 99)):
+        out(f"  {trace.TraceEvent(kind, 0).name:<13} {kinds[kind]}")
+    out(f"OVERFLOW words {overflows}, words lost {lost}")
+    out(f"snapshot counters by unit: {' '.join(counters.NAMES)}")
+
+    decoder = trace.SnapshotDecoder(keep=False, on_snapshot=lambda snapshot: [
+        out(line) for line in snapshot_lines(snapshot)])
+    for position, item in trace_words(path):
+        decoder.feed(position, item)
+    decoder.finish()
 
     if run_folder is None:
-        if expect_order:
-            raise HytheError("--expect-order needs --run")
         return 0
-    run = load_run(run_folder, need_counters=False)
-    sources = run.summary.get("settings", {}).get("trace_mask", [])
-    entries, _ = checks.pair(run.pages, run.replies)
-    unifier, _, problems = checks.model_run(entries)
-    result = checks.check_order(words, unifier, sources)
-    if problems and result.result == checks.PASS:
-        result = checks.Check("order", checks.FAIL, f"the model replay failed: {problems[0]}")
+    summary = read_json(Path(run_folder) / "summary.json")
+    result = checks.order_of_run(run_folder, path, summary.get("settings", {}))
     out(f"order     {result.result:<8} {result.detail}")
     if result.result == checks.FAIL or (result.result == checks.NOT_RUN and expect_order):
         return 1
     return 0
-

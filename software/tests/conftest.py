@@ -69,7 +69,7 @@ def streams(columns, tmp_path_factory):
 
     def stream(name, form="parquet"):
         if (name, form) not in made:
-            out = folder / f"{name}-{form}.jsonl"
+            out = folder / f"{name}-{form}.hps"
             result = hythe("pages", columns(name, form), "--out", out)
             made[(name, form)] = (result, out)
         return made[(name, form)]
@@ -96,6 +96,23 @@ def start_board():
 def run_column(fake, column, folder, *options, timeout=COMMAND_TIMEOUT):
     return hythe("run", column, "--out", folder, "--board", fake.path, "--timeout", 5,
                  *options, timeout=timeout)
+
+
+@pytest.fixture(scope="session")
+def model_run(streams, tmp_path_factory):
+    """Run folders that the model writes from a page stream, by case name, with
+    no board and no pump."""
+    import modelrun
+    folder = tmp_path_factory.mktemp("model-runs")
+    made = {}
+
+    def run(name="short"):
+        if name not in made:
+            result, stream = streams(name)
+            assert result.returncode in (0, 3), result.stderr
+            made[name] = modelrun.write_run(folder / name, stream)
+        return made[name]
+    return run
 
 
 @pytest.fixture(scope="session")

@@ -129,7 +129,36 @@ class Page:
     line: int = 0
 
 
+def read_binary_stream(path):
+    """Header and pages of a binary page stream, read by the format alone."""
+    data = open(path, "rb").read()
+    assert data[:8] == b"HYPAGES1", f"{path}: magic {data[:8]!r}"
+    offset, records = 8, []
+    while offset < len(data):
+        length, kind, port, reserved = struct.unpack_from("<IBBH", data, offset)
+        assert (port, reserved) == (0xFF, 0), f"{path}: record at {offset}: port {port}"
+        records.append((kind, data[offset + 8:offset + 8 + length]))
+        offset += 8 + length
+    assert offset == len(data), f"{path}: last record runs past the end"
+    assert records[0][0] == 1 and records[-1][0] == 4
+    header = dict(json.loads(records[0][1]), row_groups=[])
+    pages = []
+    for number, (kind, body) in enumerate(records[1:-1], 1):
+        if kind == 2:
+            header["row_groups"].append(json.loads(body))
+            continue
+        assert kind == 3, f"{path}: record {number} of type {kind}"
+        fields = header_fields(body)
+        name = {PAGE_DICT: "dictionary", PAGE_DATA: "data"}[fields["page_type"]]
+        pages.append(Page(fields["row_group"], name, fields["index"], body, None, number))
+    end = json.loads(records[-1][1])
+    assert end == {"row_groups": len(header["row_groups"]), "pages": len(pages)}, end
+    return header, pages
+
+
 def read_stream(path):
+    if open(path, "rb").read(8) == b"HYPAGES1":
+        return read_binary_stream(path)
     lines = [json.loads(text) for text in open(path).read().splitlines() if text.strip()]
     header, pages = lines[0], []
     for number, item in enumerate(lines[1:], 2):

@@ -4,12 +4,15 @@
 
 import json
 import re
+import struct
+import subprocess
+import sys
 
 import pytest
 
 import expect
 import gen_columns
-from conftest import error_lines, generate, hythe
+from conftest import GENERATOR, error_lines, generate, hythe
 from hythe.hashing import h3_hash
 from hythe.pages import decode_request
 from hythe.unifier import Unifier
@@ -284,3 +287,122 @@ def test_column_by_name(tmp_path):
     assert header["column"] == "second"
     assert [(item["rows"], item["nulls"], item["values"]) for item in header["row_groups"]] == \
         [(3, 1, 1)]
+
+
+# =============================================================================
+# Binary page stream
+# =============================================================================
+def test_binary_equals_jsonl(columns, streams, tmp_path):
+    result, binary, (header, stream) = cached(streams, "short")
+    assert result.returncode == 0, result.stderr
+    lines = tmp_path / "short.jsonl"
+    assert hythe("pages", columns("short"), "--out", lines, "--format", "jsonl").returncode == 0
+    assert lines.read_bytes()[:1] == b"{"
+    jsonl_header, jsonl_stream = expect.read_stream(lines)
+    assert jsonl_header == header
+    assert [(page.row_group, page.kind, page.index, page.payload) for page in jsonl_stream] == \
+        [(page.row_group, page.kind, page.index, page.payload) for page in stream]
+
+
+@pytest.mark.parametrize("form", ["binary", "jsonl"])
+def test_stream_as_input(streams, tmp_path, form):
+    """A page stream given to hythe pages comes back as the same binary stream."""
+    result, binary, _ = cached(streams, "virtual-run")
+    assert result.returncode == 0, result.stderr
+    source = binary
+    if form == "jsonl":
+        source = tmp_path / "lines.jsonl"
+        assert hythe("pages", binary, "--out", source, "--format", "jsonl").returncode == 0
+    again = tmp_path / "again.hps"
+    result = hythe("pages", source, "--out", again)
+    assert result.returncode == 0, result.stderr
+    assert again.read_bytes() == binary.read_bytes()
+
+
+def test_refused_row_groups_in_order(streams):
+    result, binary, _ = cached(streams, "dictionary-limit")
+    kinds = []
+    data = binary.read_bytes()
+    offset = 8
+    while offset < len(data):
+        length, kind, _, _ = struct.unpack_from("<IBBH", data, offset)
+        body = data[offset + 8:offset + 8 + length]
+        kinds.append(json.loads(body)["row_group"] if kind == 2 else
+                     expect.header_fields(body)["row_group"] if kind == 3 else kind)
+        offset += 8 + length
+    assert kinds[0] == 1 and kinds[-1] == 4
+    assert kinds[1:-1] == sorted(kinds[1:-1]) and kinds.count(1) == 2
+
+
+def stream_with(streams, tmp_path, change):
+    result, binary, _ = cached(streams, "short")
+    path = tmp_path / "bad.hps"
+    path.write_bytes(change(bytearray(binary.read_bytes())))
+    return hythe("pages", path, "--out", tmp_path / "out.hps")
+
+
+def end_record(data):
+    return data.rindex(struct.pack("<IBBH", len(data) - data.rindex(b'{"row_groups"'), 4, 0xFF, 0))
+
+
+@pytest.mark.parametrize("fault, message", [
+    (lambda data: data[:-20], "runs past the end"),
+    (lambda data: data[:end_record(data)], "no END record"),
+    (lambda data: data[:8] + struct.pack("<IBBH", 0, 9, 0xFF, 0) + data[8:], "unknown record type 9"),
+    (lambda data: data[:end_record(data)] + (lambda body: struct.pack("<IBBH", len(body), 4, 0xFF, 0)
+                                              + body)(b'{"row_groups": 4, "pages": 99}'),
+     "END gives"),
+])
+def test_bad_stream_refused(streams, tmp_path, fault, message):
+    result = stream_with(streams, tmp_path, fault)
+    assert result.returncode == 2
+    assert any(message in line for line in error_lines(result)), result.stderr
+
+
+def test_good_stream_copy_passes(streams, tmp_path):
+    """The same path with the file unchanged, so the refusals above come from their faults."""
+    assert stream_with(streams, tmp_path, lambda data: data).returncode == 0
+
+
+# =============================================================================
+# Host-rate inputs
+# =============================================================================
+def test_host_rate_shape(tmp_path):
+    import pyarrow.parquet as pq
+    path = tmp_path / "host-rate.parquet"
+    run = subprocess.run([sys.executable, str(GENERATOR), "host-rate", "--out", str(path),
+                          "--scale", "0.01"], capture_output=True, text=True, timeout=120)
+    assert run.returncode == 0, run.stderr
+    source = pq.ParquetFile(path)
+    assert source.metadata.num_row_groups == 2
+    seen = set()
+    for number in range(2):
+        chunk = source.metadata.row_group(number)
+        assert chunk.num_rows == gen_columns.HOST_RATE_ROWS
+        assert chunk.column(0).has_dictionary_page
+        values = set(source.read_row_group(number).column(0).drop_null().to_pylist())
+        assert 3000 <= len(values) <= 4096
+        if seen:
+            assert values & seen
+        seen |= values
+    assert len(seen) <= 16384
+    assert gen_columns.HOST_RATE_GROUPS * gen_columns.HOST_RATE_ROWS * \
+        (1 - 2 * gen_columns.HOST_RATE_NULLS) >= 2 * 117.7e6
+
+
+def test_host_rate_dictionary_shape(tmp_path):
+    path = tmp_path / "dictionary.hps"
+    run = subprocess.run([sys.executable, str(GENERATOR), "host-rate-dictionary", "--out",
+                          str(path), "--scale", "0.001"], capture_output=True, text=True,
+                         timeout=120)
+    assert run.returncode == 0, run.stderr
+    header, stream = expect.read_stream(path)
+    assert len(header["row_groups"]) == 14
+    assert {page.kind for page in stream} == {"dictionary"}
+    values = set()
+    for page in stream:
+        body = expect.header_fields(page.payload)["body"]
+        values |= {body[k:k + 8] for k in range(0, len(body), 8)}
+    assert len(values) <= 16384
+    assert sum(item["values"] for item in header["row_groups"]) == 14 * 4096
+    assert gen_columns.HOST_RATE_DICTIONARY_GROUPS * 4096 >= 2 * 29.4e6
