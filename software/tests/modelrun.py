@@ -3,7 +3,9 @@
 # -----------------------------------------------------------------------------
 
 import json
+import shutil
 import struct
+from collections import deque
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -42,40 +44,49 @@ class ModelRun:
     gap_offset: int = None
 
 
-def lane_counts(walks, counts):
-    for position, (_, length) in enumerate(walks):
-        lane = position % LANES
-        counts[counters.lane_code(lane, counters.chain_bin(length))] += 1
-        counts[counters.lane_code(lane, COUNTER_CHAIN_READS)] += length
+class Tally:
+    """Lane and bank chain counters of the walks so far. Walks are dealt to the
+    lanes in turn, as the fake board deals them."""
+
+    def __init__(self):
+        self.banks = counters.ChainTally()
+        self.lanes = {code: 0 for code in counters.CODES
+                      if code < LANES * 16}
+
+    def add(self, bucket, length):
+        lane = self.banks.walks % LANES
+        self.banks.add(bucket, length)
+        self.lanes[counters.lane_code(lane, counters.chain_bin(length))] += 1
+        self.lanes[counters.lane_code(lane, COUNTER_CHAIN_READS)] += length
         longest = counters.lane_code(lane, COUNTER_CHAIN_LONGEST)
-        counts[longest] = max(counts[longest], length)
+        self.lanes[longest] = max(self.lanes[longest], length)
+
+    def counts(self):
+        counts, _ = self.banks.result()
+        counts.update(self.lanes)
+        for code in counters.CODES:
+            counts.setdefault(code, 0)
+        return counts
 
 
-def model_counts(walks):
-    counts, _ = counters.bank_chain_counters(walks)
-    for code in counters.CODES:
-        counts.setdefault(code, 0)
-    lane_counts(walks, counts)
-    return counts
-
-
-def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300):
+def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300,
+              keep_words=True, model_data=True):
     """Dispatch a page stream through the model, one page of each port in turn,
-    and write the files that the pump and the run leave."""
+    and write the files that the pump and the run leave. Without keep_words the
+    trace is written as it goes, for long streams, and no trace fault is made.
+    Without model_data the data pages are settled without the model, which
+    leaves the dictionary replies as they are."""
     faults = faults or Faults()
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "pages.hps").write_bytes(Path(stream_path).read_bytes())
+    shutil.copyfile(stream_path, folder / "pages.hps")
 
-    items = list(read_binary(stream_path))
-    headers = [item for kind, item in items if kind == "row_group"]
     rule = [int(port) for port in assign.split(",")]
+    headers = [item for kind, item in read_binary(stream_path) if kind == "row_group"]
     port_of = {header["row_group"]: rule[number % len(rule)]
                for number, header in enumerate(headers)}
-    queues = [[], []]
-    for kind, item in items:
-        if kind == "page":
-            queues[port_of[item.row_group]].append(item)
+    queues = [deque(), deque()]
+    source = (item for kind, item in read_binary(stream_path) if kind == "page")
 
     unifier = Unifier()
     unifier.dispatch_count = FIRST_DISPATCH
@@ -83,9 +94,19 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
     held = []
     lost_pages = []
     groups = {}
-    walks = []
+    tally = Tally()
     words = []
+    trace_file = open(folder / "trace.raw", "wb")
     snapshot = 0
+    written = 0
+
+    def flush(everything=False):
+        nonlocal written
+        count = len(words) if everything else len(words) - len(words) % 8
+        readout = trace.pack_groups(words[:count])
+        trace_file.write(struct.pack(f"<{len(readout)}I", *readout))
+        del words[:count]
+        written += count
 
     def settle(port, state, request, reply):
         if port == 0:
@@ -115,10 +136,13 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
             if page.kind != "data":
                 settle(port, STATE_LOST_LATER, page.payload, b"")
             return
+        if page.kind == "data" and not model_data:
+            return
         reply = unifier.handle(port, decode_request(page.payload))
         produced, insertions = unifier.drain()
         words.extend(produced)
-        walks.extend((item.bucket, item.entry_reads) for item in insertions)
+        for item in insertions:
+            tally.add(item.bucket, item.entry_reads)
         if KIND_PAGE[page.kind] == PAGE_DICT and group["status"] == "OK":
             if reply.status != STATUS_OK:
                 group["status"] = STATUS_NAMES[reply.status]
@@ -126,22 +150,29 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
             reply.codes[0] ^= 1
         if KIND_PAGE[page.kind] != PAGE_DATA:
             settle(port, STATE_ANSWERED, page.payload, encode_reply(reply))
-        if len(walks) >= (snapshot + 1) * snapshot_every:
+        if tally.banks.walks >= (snapshot + 1) * snapshot_every:
             words.extend(trace.snapshot_words(snapshot, 0, False, snapshot == 0,
-                                              model_counts(walks)))
+                                              tally.counts()))
             snapshot += 1
+        if not keep_words and len(words) > 1 << 16:
+            flush()
 
     reset = column_reset_page()
     send(0, reset)
+    for page in source:
+        queues[port_of[page.row_group]].append(page)
+        while queues[0] and queues[1]:
+            for port in (0, 1):
+                send(port, queues[port].popleft())
     while queues[0] or queues[1]:
         for port in (0, 1):
             if queues[port]:
-                send(port, queues[port].pop(0))
+                send(port, queues[port].popleft())
     for item in held:
         log.write(*item)
     log.close()
 
-    reads = model_counts(walks)
+    reads = tally.counts()
     for code, delta in faults.counter_bias.items():
         reads[code] += delta
     words.extend(trace.snapshot_words(snapshot, 0, True, snapshot == 0, reads))
@@ -159,8 +190,10 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
         first, count = faults.resync
         del words[inserts[first]:inserts[first] + count]
         gap_offset = inserts[first]
-    readout = trace.pack_groups(words)
-    (folder / "trace.raw").write_bytes(struct.pack(f"<{len(readout)}I", *readout))
+    kept = list(words) if keep_words else None
+    flush(everything=True)
+    trace_file.close()
+    total = written
 
     (folder / "counters.json").write_text(json.dumps(counters_record(reads)))
     with open(folder / "row_groups.jsonl", "w") as handle:
@@ -176,9 +209,9 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
             "ports": ports, "lost_pages": lost_pages,
             "data_problems": ["row group 1 data page 0: code 3 differs"] if faults.data_failed
             else [],
-            "trace": {"commands": 1, "responses": 1, "groups": len(readout) // 9,
-                      "words": len(words), "deadlines": 0, "resyncs": len(gaps), "gaps": gaps},
+            "trace": {"commands": 1, "responses": 1, "groups": -(-total // 8),
+                      "words": total, "deadlines": 0, "resyncs": len(gaps), "gaps": gaps},
             "resources": {}}
     (folder / "pump.json").write_text(json.dumps(pump, indent=1))
     settings = {"assign": assign, "trace_mask": list(SOURCES)}
-    return ModelRun(folder, settings, reads, words, len(walks), gap_offset)
+    return ModelRun(folder, settings, reads, kept, tally.banks.walks, gap_offset)

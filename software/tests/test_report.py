@@ -15,7 +15,8 @@ from conftest import hythe
 from hythe import counters, trace
 from hythe.constants import (BANKS, CHAIN_BINS, COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS,
                              COUNTER_CONFLICTS, COUNTER_LOCK_WAITS, COUNTER_READS_SERVED, LANES,
-                             TRACE_SNAPSHOT)
+                             TRACE_INSERT, TRACE_SNAPSHOT)
+from hythe_host import checks
 
 UNITS = [f"lane {lane}" for lane in range(LANES)] + [f"bank {bank}" for bank in range(BANKS)]
 QUIET_LANE = 3          # no walks in interval 2
@@ -54,7 +55,8 @@ def crafted_snapshots(seed=3):
 
 
 class Prepared:
-    def __init__(self, folder, snapshots, cleared, lost, totals, model):
+    def __init__(self, folder, snapshots, cleared, lost, totals, model, marks):
+        self.marks = marks
         self.folder = folder
         self.snapshots = snapshots
         self.cleared = cleared
@@ -63,17 +65,17 @@ class Prepared:
         self.model = model
 
 
-def prepared(short_run, tmp_path, mid_clear=False, bias=None, lost_from=None):
-    board, folder, result = short_run
-    assert result.returncode == 0, result.stdout + result.stderr
+def prepared(model_run, tmp_path, mid_clear=False, bias=None, lost_from=None):
+    run = model_run("short")
     copy = tmp_path / "run"
-    shutil.copytree(folder, copy)
+    shutil.copytree(run.folder, copy)
+    checks.check_run(copy, run.settings, None, lambda line: None)
 
     snapshots = crafted_snapshots()
     cleared = [False, True, mid_clear, False]
     requested = [True, False, False, True]
     lost = [set(), set(), set(), set()]
-    events = [item for item in runfolder.read_raw(folder / "trace.raw")
+    events = [item for item in runfolder.read_raw(run.folder / "trace.raw")
               if trace.split(item)[0] < TRACE_SNAPSHOT]
     third = len(events) // 3
     words = []
@@ -88,7 +90,7 @@ def prepared(short_run, tmp_path, mid_clear=False, bias=None, lost_from=None):
 
     # totals differ from the last snapshot, and the bank chain counters are the model's
     totals = {code: value + 3 for code, value in snapshots[-1].items()}
-    model = board.model_counts()
+    model = run.reads
     for bank in range(BANKS):
         for number in counters.CHAIN_COUNTERS:
             totals[counters.bank_code(bank, number)] = model[counters.bank_code(bank, number)]
@@ -97,7 +99,9 @@ def prepared(short_run, tmp_path, mid_clear=False, bias=None, lost_from=None):
     listed = [{"code": code, "unit": unit_of(code)[0], "name": counters.NAMES[code % 16],
                "value": totals[code]} for code in counters.CODES]
     (copy / "counters.json").write_text(json.dumps({"counters": listed}, indent=1))
-    return Prepared(copy, snapshots, cleared, lost, totals, model)
+    marks = [sum(1 for item in events[:index * third] if trace.split(item)[0] == TRACE_INSERT)
+             for index in range(4)]
+    return Prepared(copy, snapshots, cleared, lost, totals, model, marks)
 
 
 def quantities(counts, unit, previous=None, lost=frozenset(), lost_before=frozenset()):
@@ -190,16 +194,16 @@ def report(folder, *options):
 # =============================================================================
 # Tests
 # =============================================================================
-def test_report_files(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_report_files(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     result = report(run.folder)
     for name in ("report.txt", "report.csv", "report.json"):
         assert (run.folder / name).is_file(), name
     assert (run.folder / "report.txt").read_text().strip() == result.stdout.strip()
 
 
-def test_report_out_folder(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_report_out_folder(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     report(run.folder, "--out", tmp_path / "elsewhere")
     assert (tmp_path / "elsewhere" / "report.csv").is_file()
     assert not (run.folder / "report.csv").exists()
@@ -219,8 +223,8 @@ def compare(found, wanted):
     return wrong
 
 
-def test_report_csv_figures(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_report_csv_figures(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     report(run.folder)
     found = read_csv(run.folder / "report.csv")
     wrong = compare(found, expected_figures(run))
@@ -229,23 +233,23 @@ def test_report_csv_figures(short_run, tmp_path):
                    if unit.startswith("lane") for name in figures)
 
 
-def test_report_lost_counters(short_run, tmp_path):
-    run = prepared(short_run, tmp_path, lost_from=100)
+def test_report_lost_counters(model_run, tmp_path):
+    run = prepared(model_run, tmp_path, lost_from=100)
     report(run.folder)
     wrong = compare(read_csv(run.folder / "report.csv"), expected_figures(run))
     assert wrong == [], "\n".join(wrong[:20])
 
 
-def test_report_clear_inside_run(short_run, tmp_path):
-    run = prepared(short_run, tmp_path, mid_clear=True)
+def test_report_clear_inside_run(model_run, tmp_path):
+    run = prepared(model_run, tmp_path, mid_clear=True)
     result = report(run.folder)
     wrong = compare(read_csv(run.folder / "report.csv"), expected_figures(run))
     assert wrong == [], "\n".join(wrong[:20])
     assert "not comparable" in result.stdout.lower()
 
 
-def test_report_json_figures(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_report_json_figures(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     report(run.folder)
     numbers = [value for _, value in leaves(json.loads((run.folder / "report.json").read_text()))
                if isinstance(value, (int, float)) and not isinstance(value, bool)]
@@ -268,8 +272,8 @@ def model_rows(folder):
     return [row for row in rows if str(row.get("model", "")).strip()]
 
 
-def test_prediction_equal(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_prediction_equal(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     result = report(run.folder)
     rows = model_rows(run.folder)
     units = {row["unit"].strip().lower() for row in rows}
@@ -283,8 +287,8 @@ def test_prediction_equal(short_run, tmp_path):
     assert "not comparable" not in result.stdout.lower()
 
 
-def test_prediction_unequal(short_run, tmp_path):
-    run = prepared(short_run, tmp_path, bias={counters.bank_code(2, 1): 1})
+def test_prediction_unequal(model_run, tmp_path):
+    run = prepared(model_run, tmp_path, bias={counters.bank_code(2, 1): 1})
     report(run.folder)
     unequal = [(row["unit"].strip().lower(), normal(row["quantity"]))
                for row in model_rows(run.folder) if truth(row["equal"]) is not True]
@@ -292,8 +296,8 @@ def test_prediction_unequal(short_run, tmp_path):
     assert all(unit == "bank 2" for unit, _ in unequal)
 
 
-def test_report_nulls(short_run, tmp_path):
-    run = prepared(short_run, tmp_path)
+def test_report_nulls(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
     result = report(run.folder)
     nulls = {item["row_group"]: item["nulls"]
              for item in runfolder.load(run.folder, "summary.json")["row_groups"]}
@@ -302,8 +306,52 @@ def test_report_nulls(short_run, tmp_path):
 
 
 @pytest.mark.parametrize("name", ["counters.json", "trace.raw"])
-def test_report_missing_file(short_run, tmp_path, name):
-    run = prepared(short_run, tmp_path)
+def test_report_missing_file(model_run, tmp_path, name):
+    run = prepared(model_run, tmp_path)
     (run.folder / name).unlink()
     result = hythe("report", run.folder)
     assert result.returncode == 2
+
+
+# =============================================================================
+# Model reference of each interval
+# =============================================================================
+def model_walks(folder):
+    walks = []
+    problems = checks.Problems()
+    checks.replay_log(folder / "dictionary.rpl", lambda step: walks.extend(
+        (item.bucket, item.entry_reads) for item in step.insertions), problems)
+    assert not problems
+    return walks
+
+
+def test_interval_reference(model_run, tmp_path):
+    run = prepared(model_run, tmp_path)
+    result = report(run.folder)
+    assert "reference only" in result.stdout
+    walks = model_walks(run.folder)
+    rows = list(csv.DictReader(open(run.folder / "report.csv", newline="")))
+    found = {(row["interval"], row["unit"], row["quantity"]): row["reference"] for row in rows}
+    compared = 0
+    for index in range(1, 4):
+        now, _ = counters.bank_chain_counters(walks[:run.marks[index]])
+        then, _ = counters.bank_chain_counters(walks[:run.marks[index - 1]])
+        for bank in range(BANKS):
+            for number in range(CHAIN_BINS):
+                code = counters.bank_code(bank, number)
+                wanted = now[code] - (0 if run.cleared[index] else then[code])
+                got = found[(str(index), f"bank {bank}", f"CHAIN_BIN{number}")]
+                assert int(got) == wanted, (index, bank, number)
+                compared += 1
+            longest = now[counters.bank_code(bank, COUNTER_CHAIN_LONGEST)]
+            assert int(found[(str(index), f"bank {bank}", "CHAIN_LONGEST")]) == longest
+    assert compared == 3 * BANKS * CHAIN_BINS
+    assert all(value == "" for (interval, unit, _), value in found.items()
+               if interval == "total" or unit.startswith("lane"))
+
+
+def test_interval_reference_not_compared(model_run, tmp_path):
+    """Snapshots unequal to the reference leave every total equal."""
+    run = prepared(model_run, tmp_path)
+    report(run.folder)
+    assert all(truth(row["equal"]) is True for row in model_rows(run.folder))
