@@ -71,12 +71,12 @@ class ChainTally:
         self.walks = 0
 
     def add(self, bucket, length):
-        bank = bucket % BANKS
-        self.counts[bank_code(bank, chain_bin(length))] += 1
-        self.counts[bank_code(bank, COUNTER_CHAIN_READS)] += length
-        longest = bank_code(bank, COUNTER_CHAIN_LONGEST)
-        if length > self.counts[longest]:
-            self.counts[longest] = length
+        base = UNIT_CODES * (LANES + bucket % BANKS)
+        counts = self.counts
+        counts[base + chain_bin(length)] += 1
+        counts[base + COUNTER_CHAIN_READS] += length
+        if length > counts[base + COUNTER_CHAIN_LONGEST]:
+            counts[base + COUNTER_CHAIN_LONGEST] = length
         self.walks += 1
 
     def add_insertions(self, insertions):

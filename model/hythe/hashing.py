@@ -39,8 +39,17 @@ def _xor_columns(tables, word):
 _H3_TABLES = _byte_tables(H3_ROW)
 
 
+_H3_KNOWN = {}
+
+
 def h3_hash(value):
-    return _xor_columns(_H3_TABLES, value & VALUE_MASK)
+    bucket = _H3_KNOWN.get(value)
+    if bucket is None:
+        bucket = _xor_columns(_H3_TABLES, value & VALUE_MASK)
+        if len(_H3_KNOWN) >= DECODED_LIMIT:
+            _H3_KNOWN.clear()
+        _H3_KNOWN[value] = bucket
+    return bucket
 
 
 def h3_hash_direct(value):

@@ -97,13 +97,17 @@ class HashTable:
         return data, state
 
     def read_head(self, bucket):
-        bank, row = self.head_location(bucket)
-        data, state = self._read(HEAD_CODE, self.heads[bucket], bank, row, True)
+        data, state = HEAD_CODE.decode(self.heads[bucket])
+        if state != Secded.GOOD:
+            data, state = self._read(HEAD_CODE, self.heads[bucket], *self.head_location(bucket),
+                                     True)
         return data & POINTER_MASK, bool((data >> 14) & 1), state
 
     def read_entry(self, slot):
-        bank, row = self.slot_location(slot)
-        data, state = self._read(ENTRY_CODE, self.entries[slot], bank, row, False)
+        data, state = ENTRY_CODE.decode(self.entries[slot])
+        if state != Secded.GOOD:
+            data, state = self._read(ENTRY_CODE, self.entries[slot], *self.slot_location(slot),
+                                     False)
         return data & VALUE_MASK, (data >> 64) & POINTER_MASK, bool((data >> 78) & 1), state
 
     # =========================================================================

@@ -135,19 +135,32 @@ def replay_log(path, take, problems):
 # =============================================================================
 # Insertion order
 # =============================================================================
-def order_key(item):
-    kind, payload = (item >> 32) & 0xF, item & 0xFFFF_FFFF
-    if kind == TRACE_DISPATCH:
-        return ("DISPATCH", payload >> 31, (payload >> 28) & 7, (payload >> 16) & 0xFFF,
-                payload & 0xFFFF)
+GOOD_OUTCOMES = (OUTCOME_FOUND, OUTCOME_INSERTED)
+ORDER_NAMES   = {TRACE_DISPATCH: "DISPATCH", TRACE_INSERT: "INSERT"}
+INSERT_ZERO   = 3 << 26
+INSERT_CODE   = 0x3FFF
+
+
+def order_value(kind, payload):
+    """The payload bits that the order check compares. INSERT bits 27:26 are
+    zero by format, and the code of a failed value is not defined."""
     if kind == TRACE_INSERT:
-        outcome = payload >> 29
-        good = outcome in (OUTCOME_FOUND, OUTCOME_INSERTED)
-        return ("INSERT", outcome, (payload >> 28) & 1, (payload >> 14) & 0xFFF,
-                payload & 0x3FFF if good else None)
-    if kind == TRACE_OVERFLOW:
-        return ("OVERFLOW", payload, None)
-    return None
+        payload &= ~INSERT_ZERO
+        if payload >> 29 not in GOOD_OUTCOMES:
+            payload &= ~INSERT_CODE
+    return payload
+
+
+def order_key(kind, value):
+    """A word of the order check as a readable tuple."""
+    if kind == TRACE_DISPATCH:
+        return ("DISPATCH", value >> 31, (value >> 28) & 7, (value >> 16) & 0xFFF,
+                value & 0xFFFF)
+    if kind == TRACE_INSERT:
+        outcome = value >> 29
+        return ("INSERT", outcome, (value >> 28) & 1, (value >> 14) & 0xFFF,
+                value & INSERT_CODE if outcome in GOOD_OUTCOMES else None)
+    return ("OVERFLOW", value, None)
 
 
 class TraceScan:
@@ -176,14 +189,14 @@ class TraceScan:
                 kinds[kind] = kinds.get(kind, 0) + 1
                 if kind == TRACE_INSERT:
                     self.inserts += 1
-                    yield offset, order_key(item)
+                    yield offset, kind, order_value(kind, item & 0xFFFF_FFFF)
                 elif kind == TRACE_DISPATCH:
-                    yield offset, order_key(item)
+                    yield offset, kind, item & 0xFFFF_FFFF
                 elif kind == TRACE_OVERFLOW:
                     self.overflow_words += 1
                     self.lost += item & 0xFFFF_FFFF
                     decoder.feed(offset, item)
-                    yield offset, order_key(item)
+                    yield offset, kind, item & 0xFFFF_FFFF
                 elif kind >= TRACE_SNAPSHOT:
                     if kind == TRACE_SNAPSHOT:
                         self.insert_marks.append(self.inserts)
@@ -226,9 +239,9 @@ class OrderCheck:
     def __init__(self, scan, resyncs=()):
         self.scan = scan
         self.resyncs = deque(sorted(resyncs))
-        self.queues = {"DISPATCH": deque(), "INSERT": deque()}
-        self.matched = {"DISPATCH": 0, "INSERT": 0}
-        self.open = {"DISPATCH": [], "INSERT": []}
+        self.queues = {TRACE_DISPATCH: deque(), TRACE_INSERT: deque()}
+        self.matched = {TRACE_DISPATCH: 0, TRACE_INSERT: 0}
+        self.open = {TRACE_DISPATCH: [], TRACE_INSERT: []}
         self.gaps = []
         self.pending = deque()
         self.held = None
@@ -238,11 +251,14 @@ class OrderCheck:
     def feed(self, words):
         if self.failure is not None:
             return
+        queues = self.queues
         for item in words:
-            key = order_key(item)
-            if key is not None and key[0] != "OVERFLOW":
-                self.queues[key[0]].append(key)
+            kind = item >> 32
+            if kind in queues:
+                queues[kind].append(order_value(kind, item & 0xFFFF_FFFF))
         self.advance()
+        if max(len(queues[TRACE_DISPATCH]), len(queues[TRACE_INSERT])) > LAG_LIMIT:
+            self.failure = f"the trace lags the model by more than {LAG_LIMIT} words"
 
     def next_word(self):
         if self.pending:
@@ -260,13 +276,13 @@ class OrderCheck:
         for kind in self.open:
             self.open[kind].append(gap)
 
-    def allowance(self, kind):
+    def may_skip(self, kind):
         total = 0
         for gap in self.open[kind]:
             if gap.remaining is None:
-                return None
+                return True
             total += gap.remaining
-        return total
+        return total > 0
 
     def spend(self, kind):
         for gap in self.open[kind]:
@@ -276,14 +292,10 @@ class OrderCheck:
                 gap.missing += 1
                 return
 
-    def may_skip(self, kind):
-        allowance = self.allowance(kind)
-        return allowance is None or allowance > 0
-
     def find_start(self):
-        model = self.queues["DISPATCH"]
-        if not model:
+        if not self.queues[TRACE_DISPATCH]:
             return False
+        model = [order_key(TRACE_DISPATCH, self.queues[TRACE_DISPATCH][0])]
         while True:
             chunk = []
             while len(chunk) < START_WORDS:
@@ -294,7 +306,7 @@ class OrderCheck:
             if not chunk:
                 self.failure = "the DISPATCH word of the column reset is not in the trace"
                 return False
-            got = [key for _, key in chunk]
+            got = [order_key(kind, value) for _, kind, value in chunk]
 
             # Words before the column reset of the run belong to an earlier run.
             start = next((index for index, item in enumerate(got)
@@ -305,6 +317,7 @@ class OrderCheck:
                 return True
 
     def advance(self, final=False):
+        queues, matched = self.queues, self.matched
         while self.failure is None:
             if not self.started:
                 if not self.find_start():
@@ -314,32 +327,32 @@ class OrderCheck:
                 self.held = self.next_word()
                 if self.held is None:
                     return
-            offset, key = self.held
-            kind = key[0]
-            if kind == "OVERFLOW":
-                self.open_gap(Gap("OVERFLOW", offset, key[1]))
+            offset, kind, value = self.held
+            if kind == TRACE_OVERFLOW:
+                self.open_gap(Gap("OVERFLOW", offset, value))
                 self.held = None
                 continue
 
-            queue = self.queues[kind]
-            while queue and queue[0] != key and self.may_skip(kind):
+            queue = queues[kind]
+            if queue and queue[0] == value:
+                queue.popleft()
+                matched[kind] += 1
+                if self.open[kind]:
+                    self.open[kind] = []
+                self.held = None
+                continue
+            while queue and queue[0] != value and self.may_skip(kind):
                 queue.popleft()
                 self.spend(kind)
             if not queue:
                 if final:
-                    self.failure = (f"the trace holds more {kind} words than the model's "
-                                    f"{self.matched[kind]}, the next at word {offset}")
+                    self.failure = (f"the trace holds more {ORDER_NAMES[kind]} words than the "
+                                    f"model's {matched[kind]}, the next at word {offset}")
                 return
-            if queue[0] != key:
-                self.failure = (f"{kind} word {self.matched[kind]} (trace word {offset}) is "
-                                f"{key}, the model has {queue[0]}")
-                return
-            queue.popleft()
-            self.matched[kind] += 1
-            self.open[kind] = []
-            self.held = None
-            if max(len(item) for item in self.queues.values()) > LAG_LIMIT:
-                self.failure = f"the trace lags the model by more than {LAG_LIMIT} words"
+            if queue[0] != value:
+                self.failure = (f"{ORDER_NAMES[kind]} word {matched[kind]} (trace word {offset}) "
+                                f"is {order_key(kind, value)}, the model has "
+                                f"{order_key(kind, queue[0])}")
 
     def finish(self):
         """Result once the model has produced every word."""
@@ -352,8 +365,9 @@ class OrderCheck:
                     queue.popleft()
                     self.spend(kind)
                 if queue:
-                    self.failure = (f"{self.matched[kind]} {kind} words in the trace, the "
-                                    f"model has {self.matched[kind] + len(queue)} at least")
+                    self.failure = (f"{self.matched[kind]} {ORDER_NAMES[kind]} words in the "
+                                    f"trace, the model has {self.matched[kind] + len(queue)} "
+                                    f"at least")
                     break
         return self.failure
 
@@ -378,8 +392,8 @@ def check_order(order, sources, scan):
     gaps = ""
     if allowed:
         gaps = f", with {len(allowed)} gaps allowed: " + "; ".join(allowed[:SHOWN])
-    return Check("order", PASS, f"{order.matched['DISPATCH']} DISPATCH and "
-                                f"{order.matched['INSERT']} INSERT words equal to the "
+    return Check("order", PASS, f"{order.matched[TRACE_DISPATCH]} DISPATCH and "
+                                f"{order.matched[TRACE_INSERT]} INSERT words equal to the "
                                 f"model{gaps}", allowed)
 
 
