@@ -263,7 +263,14 @@ and timestamp, and ``null`` marks a null.
     "row_groups": [[5, 7, null, 5], [9, 7]]}
 
 One row group of the file is one row group of the prototype, numbered from 0
-in file order.
+in file order. A Parquet file is read one row group at a time, and the values
+and codes of a row group are found with numpy array operations, so the memory
+of ``hythe pages`` and of the conversion at the start of ``hythe run`` is set
+by the largest row group and not by the length of the column. A column file
+is parsed whole by the JSON reader and is meant for small columns.
+
+A page stream (section 6.2) is also accepted as input, in either of its two
+forms, and is copied into the binary form with its checks applied.
 
 5.2 Values and local codes
 --------------------------
@@ -288,8 +295,9 @@ decimal, fixed-length byte array  FIXED_LEN_BYTE_ARRAY  as stored, big-endian fo
                                                         decimal
 ================================  ====================  ===============================
 
-For example, an int8 value of -1 becomes 0x00000000FFFFFFFF. Nulls carry no code, so they are left out of the data
-pages, and they are counted in the summary and the report.
+For example, an int8 value of -1 becomes 0x00000000FFFFFFFF. Nulls carry no
+code, so they are left out of the data pages, and they are counted in the
+summary and the report.
 
 Where the column chunk of a row group is dictionary encoded, its dictionary
 page gives the local codes in the file's order, and values of the chunk that
@@ -313,62 +321,163 @@ variable-length type                     ``variable-length type TYPE``
 The width and type cases refuse every row group of the column. A row group
 whose rows are all null is not refused. It has no pages and its status is OK.
 
+5.4 Host-rate columns
+---------------------
+
+``tools/gen_columns.py`` writes the seeded test columns. Two of them are
+long enough to keep both ports at line rate for at least 2 s, which is
+117.7 million codes a second in data pages or 29.4 million values a second
+in dictionary pages alone. Both are written one row group at a time, and
+``--scale 0.1`` writes a tenth of the row groups.
+
+=====================  ===========================================================================
+Case                   Contents
+=====================  ===========================================================================
+host-rate              Parquet, 237 row groups of 1,000,000 int64 rows with 0.1 % nulls, each
+                       dictionary of 3,000 to 4,096 values drawn from a window of 16,000 distinct
+                       values that widens by 1,024 values a row group, so later dictionaries
+                       overlap earlier ones and the table never fills
+host-rate-dictionary   binary page stream, 14,400 row groups of 4,096 dictionary values from the
+                       same kind of window and no data pages (58,982,400 values), because a
+                       Parquet column chunk cannot hold a dictionary page without rows
+=====================  ===========================================================================
+
 6 Run Folder
 ============
 
 6.1 Files
 ---------
 
-A run folder holds the files below.
+A run folder holds the files below. Every file is written as the run goes
+and read back in blocks by the checks and the report, so none of them is
+held whole in memory.
 
 =================  ===========================================================================
 File               Contents
 =================  ===========================================================================
-pages.jsonl        the page stream as sent, each page with its port
-replies.jsonl      every reply, in arrival order on each port
-trace.raw          the trace as read (section 6.3)
+pages.hps          the input converted into a binary page stream (section 6.2)
+dictionary.rpl     every dictionary page and column reset with its reply (section 6.3)
+data.rpl           every data page with its reply, only where the run was asked to keep them
+row_groups.jsonl   one line for each row group once all of its pages are settled (6.4)
+trace.raw          the trace as read (section 6.5)
+pump.json          the pump's counts, lost pages and trace readout (section 6.6)
 counters.json      the final counter reads, in the form of ``hythe counters --json``
-summary.json       the run's settings, row groups, checks and trace accounting (section 6.4)
+summary.json       the run's settings, row groups, lost pages, checks and trace (6.7)
 =================  ===========================================================================
 
 6.2 Page stream
 ---------------
 
-The page stream file is JSON lines. The first line is the header, and every
-further line is one page, in sending order within its row group.
+``hythe pages`` writes the binary page stream by default. It starts with the
+8 ASCII bytes ``HYPAGES1`` and goes on with records. Each record has the
+header below, in little-endian order, followed by its body with no padding.
 
-=====================  ======================================================================
-Key                    Meaning
-=====================  ======================================================================
-format                 ``hythe-pages`` in the header
-column                 column name, in the header
-row_groups             in the header, one object for each row group with ``row_group``,
-                       ``rows``, ``nulls``, ``values`` (dictionary size), ``encoding``
-                       (``dictionary`` or ``first-occurrence``) and ``refused`` (the reason,
-                       or null)
-row_group              row group of the page
-kind                   ``dictionary``, ``data`` or ``column_reset``
-index                  fragment or page index
-payload                the request of External Interface, section 3.2, in hex
-port                   port on which the page was sent, in a run folder only
-=====================  ======================================================================
+======  =====  ==============================================================================
+Offset  Type   Field
+======  =====  ==============================================================================
+0       u32    body length B in bytes
+4       u8     record type
+5       u8     port, 0xFF in a stream written by ``hythe pages``
+6       u16    reserved, 0
+8       B      body
+======  =====  ==============================================================================
 
-Dictionary pages carry up to 181 values and data pages up to 724 codes. The
-dictionary of a row group is sent first and its data pages follow.
+The record types are given below.
 
-6.3 Raw trace
+====  =========  ===================================================================================
+Type  Name       Body
+====  =========  ===================================================================================
+1     COLUMN     JSON object ``{"format": "hythe-pages", "column": NAME}``, the first record
+2     ROW_GROUP  JSON object with ``row_group``, ``rows``, ``nulls``, ``values`` (dictionary
+                 size), ``encoding`` (``dictionary`` or ``first-occurrence``) and ``refused``
+                 (the reason, or null), ahead of the pages of its row group
+3     PAGE       the request exactly as sent in the UDP payload (External Interface, section 3.2)
+4     END        JSON object ``{"row_groups": N, "pages": M}``, the last record
+====  =========  ===================================================================================
+
+A PAGE record is named by its own page header. The dictionary pages of a row
+group come before its data pages, and a refused row group has a ROW_GROUP
+record and no pages. Dictionary pages carry up to 181 values and data pages
+up to 724 codes. A stream is refused with exit status 2 when a record runs
+past the end of the file, when a record type is unknown, when COLUMN is not
+the first record, when END is missing, or when the counts of END differ from
+the records before it. Ports are given to the row groups only when a run
+starts, in the order of their ROW_GROUP records.
+
+``hythe pages --format jsonl`` writes the JSON lines of release 1.2 instead,
+a header line with every row group followed by one line for each page with
+its ``row_group``, ``kind``, ``index`` and ``payload`` in hex. The page lines
+are written to a temporary file beside the output first, because the header
+must hold every row group.
+
+6.3 Reply logs
+--------------
+
+``dictionary.rpl`` and ``data.rpl`` start with the 8 ASCII bytes
+``HYREPLY1`` and hold one record for each page settled, with the
+little-endian header below.
+
+======  =====  ==============================================================================
+Offset  Type   Field
+======  =====  ==============================================================================
+0       u32    record length in bytes, this header included
+4       u8     port
+5       u8     state: 0 answered, 1 lost by a reply to a later page, 2 lost by the deadline
+6       u16    reserved, 0
+8       u32    request length R
+12      u32    reply length P, 0 for a lost page
+16      R + P  request, then reply (UDP payloads)
+======  =====  ==============================================================================
+
+The records of one port are in that port's sending order, and the two ports
+are interleaved in the order in which their pages were settled. The first
+record is the column reset of the run start on port 0.
+
+6.4 Row group lines
+-------------------
+
+Each line of ``row_groups.jsonl`` is a JSON object with ``row_group``,
+``port``, ``pages``, ``lost``, ``status`` and ``data_failures``. The status is
+the status name of the last dictionary reply of the row group, ``OK`` where
+there was none, or ``LOST`` where a page of the row group was lost.
+
+6.5 Raw trace
 -------------
 
 A raw trace file holds the readout groups of the TRACE_READ responses as
 read, without their headers, nine 32-bit little-endian words a group
-(External Interface, section 4.1).
+(External Interface, section 4.1). A word offset counts eight trace words a
+group from the start of the file, PAD words included, and is the position
+given for a snapshot by ``hythe trace decode`` and for a resynchronization
+in ``pump.json``.
 
 The trace.raw file of a run folder starts after the drain of step 1 of
 section 4.4, so it holds the DISPATCH word of the column reset and
 everything after it.
 
-6.4 Summary
------------
+6.6 Pump record
+---------------
+
+``pump.json`` is written when the pump ends. The keys that the checks read
+are given below.
+
+=================  ===========================================================================
+Key                Meaning
+=================  ===========================================================================
+result             ``complete``, or ``time limit`` where the pump stopped at its bound
+ports              for each port its counts of pages, replies, data replies checked
+                   (``data_checked``) and failed (``data_failed``), lost pages and replies that
+                   matched no page (``unmatched``)
+lost_pages         every lost page with its ``port``, ``row_group``, ``kind``, ``index`` and
+                   ``reason``
+data_problems      the first 16 data replies that broke a rule, one line each
+trace              TRACE_READ commands, responses, groups and words, and ``gaps``, each
+                   resynchronization of the bridge stream with the ``word_offset`` at which it
+                   happened and the bytes discarded
+=================  ===========================================================================
+
+6.7 Summary and checks
+----------------------
 
 ``summary.json`` holds the keys below.
 
@@ -378,16 +487,52 @@ Key                Meaning
 settings           the options of the run, with the trace mask and periods
 row_groups         for every row group its ``row_group``, ``port``, ``rows``, ``nulls``,
                    ``values``, ``status`` (a status name of External Interface, section 3.4,
-                   or ``REFUSED``) and ``reason``
+                   ``LOST`` or ``REFUSED``), ``reason``, ``lost_pages`` and ``data_failures``
+lost_pages         ``count`` of lost pages, and ``row_groups``, each lost page by row group
 checks             ``replies``, ``order`` and ``counters``, each an object whose
                    ``result`` is ``pass``, ``fail`` or ``not run`` and whose ``detail``
                    is one line
 trace              ``words`` read, ``overflow_words``, ``lost`` (sum of OVERFLOW counts),
-                   ``snapshots``
+                   ``snapshots`` and the ``gaps`` that the order check met
+check_time         seconds taken by the checks, dictionary values replayed and seconds for
+                   each million values
 =================  ===========================================================================
 
-The ``counters`` check compares the final counter reads with the last
-snapshot of the trace, and the bank chain counters with the model.
+The checks are made after the run from the files of the folder, in one pass
+of the model over ``dictionary.rpl`` with ``trace.raw`` decoded beside it.
+The model replays the answered records in dispatch order. Each port's records
+are read by a reader of their own, and the next record taken is the one whose
+reply carries the next dispatch number in its info field. Lost pages have no
+reply and are left out. The three checks are given below.
+
+=========  ===================================================================================
+Check      Passes when
+=========  ===================================================================================
+replies    every dictionary and column reset reply equals the model's, the pump reports no
+           failed data reply and no reply that matched no page, and the pump completed
+order      the DISPATCH and INSERT words of the trace equal the model's, as the model
+           produces them, with the gaps below allowed
+counters   the final reads equal the last snapshot of the trace, and the bank chain counters
+           read after the engine is idle equal the model's totals
+=========  ===================================================================================
+
+A data reply is checked by the pump against the remap that the dictionary
+replies of its row group gave, and those replies are checked against the
+model, so every code of a data reply is checked against the model too. A
+lost page fails its row group and is listed, but does not fail the replies
+check. The order check compares DISPATCH words and INSERT words as two
+separate sequences, because the DISPATCH word of a fragment can fall among
+the INSERT words of the fragment before. After an OVERFLOW word of count n,
+up to n model words may be missing before the next word of each kind
+matches. After a resynchronization listed in ``pump.json``, any number may
+be. Every gap used is listed in the detail of the check. A trace whose
+DISPATCH or INSERT source was masked leaves the order check not run.
+
+The model replays about 41,000 dictionary values a second with the checks
+beside it on these machines, so a run takes about 24 s a million dictionary
+values to check. The checks of a dictionary-only run of 5,898,240 values took
+176 s at 72 Mbyte of peak memory before the last speed-up of the model, and
+14.4 s for 589,824 values after it.
 
 7 Report
 ========
@@ -412,17 +557,29 @@ READS_SERVED           banks only
 LOCK_WAITS             banks only
 =====================  ========================================================================
 
-Beside the measured bank chain counters the report places the model's
+Beside the measured bank chain totals the report places the model's
 prediction and whether the two are equal. The prediction is compared only
 where no clear fell inside the run, which holds for a run that ``hythe run``
-started, and is marked ``not comparable`` otherwise. The nulls of every row
-group are listed. ``report.csv`` has one row for every interval, unit and
-quantity, with the interval ``total`` for the totals, and ``report.json``
-holds the same figures. Its columns are ``interval``, ``unit``,
-``quantity``, ``value``, ``model`` and ``equal``, and the last two are filled
-in for the bank chain totals only. The quantities are named CHAIN_BIN0 to
-CHAIN_BIN7, WALKS, MEAN_CHAIN_LENGTH, CHAIN_LONGEST, CONFLICTS,
-READS_SERVED and LOCK_WAITS.
+started, and is marked ``not comparable`` otherwise.
+
+Each snapshot interval is followed by the model's bank chain figures after
+as many INSERT words as the trace holds before the snapshot, worked out by
+the same interval rule. These figures are a reference only and are never
+compared. When a snapshot is copied, up to 32 values are in flight in the
+lanes, and their walks end out of dispatch order, so no replay of the model
+to a point in dispatch order need equal the snapshot. Only the totals read
+after the engine is idle must equal the model.
+
+The nulls of every row group are listed. ``report.csv`` has one row for
+every interval, unit and quantity, with the interval ``total`` for the
+totals, and ``report.json`` holds the same figures. Its columns are
+``interval``, ``unit``, ``quantity``, ``value``, ``model``, ``equal`` and
+``reference``. The ``model`` and ``equal`` columns are filled in for the
+bank chain totals only, and ``reference`` for the bank chain figures of each
+interval. The quantities are named CHAIN_BIN0 to CHAIN_BIN7, WALKS,
+MEAN_CHAIN_LENGTH, CHAIN_LONGEST, CONFLICTS, READS_SERVED and LOCK_WAITS.
+The report reads the run folder in the same way as the checks, so it takes
+about as long.
 
 8 Virtual Board
 ===============
