@@ -72,11 +72,13 @@ class Step:
         self.insertions = insertions
 
 
-def answered(path, port, problems):
+def answered(path, port, problems, lost):
+    """Answered records of one port. Lost records met on the way are added to lost."""
     for record in reply_records(path, port):
-        if record.state != STATE_ANSWERED:
-            continue
         request = decode_request(record.request)
+        if record.state != STATE_ANSWERED:
+            lost.append((record, request, None))
+            continue
         try:
             reply = decode_reply(record.reply)
         except ValueError as error:
@@ -90,10 +92,14 @@ def replay_log(path, take, problems):
 
     Each port's records are read by a reader of their own, so the two ports
     are merged by the dispatch number in each reply's info field whatever
-    order the pump settled them in. Lost pages have no reply and are left
-    out. take is called with a Step for every record replayed.
+    order the pump settled them in. Lost pages are left out, except where the
+    next dispatch number is in neither port. A lost page before a port's next
+    answered record was then dispatched and its reply lost, so it is replayed
+    in that place, port 0 first. take is called with a Step for every record
+    replayed, whose reply is None for a lost page.
     """
-    sources = [answered(path, port, problems) for port in (0, 1)]
+    lost = [[], []]
+    sources = [answered(path, port, problems, lost[port]) for port in (0, 1)]
     heads = [next(source, None) for source in sources]
     unifier = Unifier()
     started = False
@@ -101,7 +107,7 @@ def replay_log(path, take, problems):
     while heads[0] is not None or heads[1] is not None:
         if not started:
             record, request, reply = heads[0] or (None, None, None)
-            if request is None or request.page_type != PAGE_COLUMN_RESET:
+            if request is None or request.page_type != PAGE_COLUMN_RESET or lost[0]:
                 problems.add("the log does not start with a column reset answered on port 0")
                 return unifier
 
@@ -115,15 +121,24 @@ def replay_log(path, take, problems):
         if not ready:
             ready = [port for port in (0, 1) if heads[port] is not None
                      and heads[port][2].info == unifier.dispatch_count]
-        if not ready:
-            found = ", ".join(f"port {port} has {heads[port][2].info}" for port in (0, 1)
-                              if heads[port] is not None)
-            problems.add(f"replay: dispatch number {unifier.dispatch_count} is next in neither "
-                         f"port ({found}), so later replies are not compared")
-            return unifier
-        port = ready[0]
-        record, request, reply = heads[port]
-        heads[port] = next(sources[port], None)
+        if ready:
+            port = ready[0]
+            record, request, reply = heads[port]
+            lost[port].clear()
+            heads[port] = next(sources[port], None)
+        else:
+            waiting = [port for port in (0, 1) if heads[port] is not None and
+                       any(Unifier.dispatched(item[1]) for item in lost[port])]
+            if not waiting:
+                found = ", ".join(f"port {port} has {heads[port][2].info}" for port in (0, 1)
+                                  if heads[port] is not None)
+                problems.add(f"replay: dispatch number {unifier.dispatch_count} is next in "
+                             f"neither port ({found}), so later replies are not compared")
+                return unifier
+            port = waiting[0]
+            while not Unifier.dispatched(lost[port][0][1]):
+                lost[port].pop(0)
+            record, request, reply = lost[port].pop(0)
         expected = unifier.handle(port, request)
         words, insertions = unifier.drain()
         take(Step(record, request, reply, expected, words, insertions))
@@ -438,11 +453,15 @@ class ReplyCheck:
         self.problems = Problems()
         self.compared = 0
         self.values = 0
+        self.replayed_lost = 0
 
     def take(self, step):
-        self.compared += 1
         if step.request.page_type == PAGE_DICT:
             self.values += step.request.count
+        if step.reply is None:
+            self.replayed_lost += 1
+            return
+        self.compared += 1
         differences = reply_differences(step.reply, step.expected)
         if differences:
             self.problems.add(f"{record_name(step.record, step.request)}: "
@@ -465,9 +484,13 @@ class ReplyCheck:
                                           f"dictionary replies compared and {checked} data "
                                           f"replies checked, first: {problems.kept[0]}",
                          problems.kept)
+        replayed = ""
+        if self.replayed_lost:
+            replayed = (f", and {self.replayed_lost} lost pages replayed where their dispatch "
+                        f"numbers were missing")
         return Check("replies", PASS, f"{self.compared} dictionary and column reset replies "
                                       f"equal to the model, {checked} data replies checked by "
-                                      f"the pump")
+                                      f"the pump{replayed}")
 
 
 # =============================================================================

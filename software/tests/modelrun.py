@@ -14,8 +14,8 @@ from hythe.constants import (COUNTER_CHAIN_LONGEST, COUNTER_CHAIN_READS, LANES, 
                              PAGE_DICT, STATUS_NAMES, STATUS_OK, TRACE_INSERT)
 from hythe.pages import decode_request, encode_reply
 from hythe.unifier import Unifier
-from hythe_host.runfolder import (STATE_ANSWERED, STATE_LOST_LATER, ReplyWriter,
-                                  counters_record)
+from hythe_host.runfolder import (STATE_ANSWERED, STATE_LOST_LATER, STATE_LOST_TIMER,
+                                  ReplyWriter, counters_record)
 from hythe_host.stream import KIND_PAGE, column_reset_page, read_binary
 
 FIRST_DISPATCH = 37
@@ -25,6 +25,7 @@ SOURCES = ["DISPATCH", "INSERT", "ROW_GROUP", "DATA_PAGE", "ERROR", "TIMESTAMP"]
 @dataclass
 class Faults:
     lost: set = field(default_factory=set)          # (row group, kind, index) never dispatched
+    lost_reply: set = field(default_factory=set)    # dispatched, with the reply lost
     wrong_reply: tuple = None                       # (row group, kind, index) with a code flipped
     drop_insert: int = None                         # INSERT word left out of the trace, by number
     overflow: tuple = None                          # (first INSERT number, words lost)
@@ -148,7 +149,14 @@ def write_run(folder, stream_path, faults=None, assign="0,1", snapshot_every=300
                 group["status"] = STATUS_NAMES[reply.status]
         if key == faults.wrong_reply:
             reply.codes[0] ^= 1
-        if KIND_PAGE[page.kind] != PAGE_DATA:
+        if key in faults.lost_reply:
+            group["lost"] += 1
+            group["status"] = "LOST"
+            lost_pages.append({"port": port, "row_group": page.row_group, "kind": page.kind,
+                               "index": page.index, "reason": "deadline"})
+            if page.kind != "data":
+                settle(port, STATE_LOST_TIMER, page.payload, b"")
+        elif KIND_PAGE[page.kind] != PAGE_DATA:
             settle(port, STATE_ANSWERED, page.payload, encode_reply(reply))
         if tally.banks.walks >= (snapshot + 1) * snapshot_every:
             words.extend(trace.snapshot_words(snapshot, 0, False, snapshot == 0,

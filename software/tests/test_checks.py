@@ -91,6 +91,30 @@ def test_lost_pages_listed(model_run, tmp_path):
     assert statuses[0] == "OK"
 
 
+def test_lost_reply_of_a_dispatched_page(model_run, tmp_path):
+    """A page dispatched with its reply lost is replayed at its dispatch number."""
+    run = faulty(model_run, tmp_path, lost_reply={(1, "dictionary", 3), (4, "dictionary", 0)})
+    summary, results, _ = check(run)
+    assert [results[key].result for key in ("replies", "order", "counters")] == ["pass"] * 3
+    assert "2 lost pages replayed" in results["replies"].detail
+    assert summary["lost_pages"]["count"] == 2
+
+
+def test_record_missing_from_log_fails(model_run, tmp_path):
+    run = model_run("virtual-run")
+    copy = tmp_path / "run"
+    shutil.copytree(run.folder, copy)
+    records = list(folder_files.reply_records(copy / "dictionary.rpl"))
+    writer = folder_files.ReplyWriter(copy / "dictionary.rpl")
+    for number, record in enumerate(records):
+        if number != 20:
+            writer.write(record.port, record.state, record.request, record.reply)
+    writer.close()
+    _, results, _ = check(run, copy)
+    assert results["replies"].result == "fail"
+    assert "is next in neither port" in results["replies"].detail
+
+
 def test_truncated_reply_log_fails(model_run, tmp_path):
     run = model_run("short")
     copy = tmp_path / "run"
