@@ -11,7 +11,7 @@ import pytest
 import modelrun
 import runfolder
 from hythe import counters, trace
-from hythe.constants import COUNTER_CHAIN_READS, TRACE_INSERT
+from hythe.constants import COUNTER_CHAIN_READS
 from hythe_host import checks
 from hythe_host import runfolder as folder_files
 
@@ -218,29 +218,3 @@ def test_reads_unequal_to_last_snapshot_fail(model_run, tmp_path):
     _, results, _ = check(run, copy)
     assert results["counters"].result == "fail"
     assert "last snapshot" in results["counters"].detail
-
-
-# =============================================================================
-# Trace decode against a run folder
-# =============================================================================
-def test_decode_order_of_model_run(model_run):
-    from conftest import hythe
-    run = model_run("short")
-    check(run)
-    result = hythe("trace", "decode", run.folder / "trace.raw", "--run", run.folder,
-                   "--expect-order")
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert "order     pass" in result.stdout
-
-
-def test_decode_order_with_a_missing_insert(model_run, tmp_path):
-    from conftest import hythe
-    run = model_run("short")
-    check(run)
-    copy = tmp_path / "run"
-    shutil.copytree(run.folder, copy)
-    words = runfolder.read_raw(copy / "trace.raw")
-    del words[[k for k, item in enumerate(words) if trace.split(item)[0] == TRACE_INSERT][7]]
-    runfolder.write_raw(copy / "trace.raw", words)
-    result = hythe("trace", "decode", copy / "trace.raw", "--run", copy, "--expect-order")
-    assert result.returncode == 1

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import os
+import shutil
 
 import pytest
 
@@ -13,6 +14,7 @@ from hythe import counters, trace
 from hythe.constants import TRACE_DISPATCH, TRACE_INSERT
 from hythe.pages import decode_request
 from hythe.unifier import Unifier
+from hythe_host import checks
 
 SNAPSHOT_NUMBER  = 37
 SNAPSHOT_SKIPPED = 5
@@ -106,3 +108,27 @@ def test_capture(board, tmp_path):
     assert path.stat().st_size % 36 == 0
     assert runfolder.read_raw(path) == words
     assert board.entries("trace_read")[-1]["groups"] == 0
+
+
+# =============================================================================
+# Trace decode against a run folder
+# =============================================================================
+def test_decode_order_of_model_run(model_run):
+    run = model_run("short")
+    checks.check_run(run.folder, run.settings, None, lambda line: None)
+    result = hythe("trace", "decode", run.folder / "trace.raw", "--run", run.folder,
+                   "--expect-order")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "order     pass" in result.stdout
+
+
+def test_decode_order_with_a_missing_insert(model_run, tmp_path):
+    run = model_run("short")
+    checks.check_run(run.folder, run.settings, None, lambda line: None)
+    copy = tmp_path / "run"
+    shutil.copytree(run.folder, copy)
+    words = runfolder.read_raw(copy / "trace.raw")
+    del words[[k for k, item in enumerate(words) if trace.split(item)[0] == TRACE_INSERT][7]]
+    runfolder.write_raw(copy / "trace.raw", words)
+    result = hythe("trace", "decode", copy / "trace.raw", "--run", copy, "--expect-order")
+    assert result.returncode == 1
