@@ -521,7 +521,7 @@ def row_group_summary(headers, settled, pump, assign):
             if number in lost:
                 status = "LOST"
             elif status is None:
-                status = "OK" if not header.get("values") and not header.get("rows") else "MISSING"
+                status = "MISSING" if header.get("values") else "OK"
         if status == "MISSING":
             problems.append(f"row group {number} has no line in row_groups.jsonl")
         groups.append({"row_group": number, "port": line.get("port", port),

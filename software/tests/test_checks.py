@@ -14,6 +14,7 @@ from hythe import counters, trace
 from hythe.constants import COUNTER_CHAIN_READS
 from hythe_host import checks
 from hythe_host import runfolder as folder_files
+from hythe_host.stream import convert_input
 
 
 def check(run, folder=None):
@@ -46,6 +47,25 @@ def test_table_full_row_group(model_run):
     summary, results, _ = check(model_run("virtual-run"))
     assert [item["status"] for item in summary["row_groups"]] == ["OK"] * 5 + ["TABLE_FULL"]
     assert results["replies"].result == "pass"
+
+
+def test_row_group_without_pages(tmp_path):
+    """An all-null row group has no pages, so the pump writes no line for it."""
+    path = tmp_path / "sparse.json"
+    path.write_text(json.dumps({"format": "hythe-column", "name": "sparse", "type": "int32",
+                                "row_groups": [[1, 2], [None, None], [3]]}))
+    stream = tmp_path / "sparse.hps"
+    convert_input(path, None, stream)
+    run = modelrun.write_run(tmp_path / "run", stream)
+    summary, results, _ = check(run)
+    assert [item["status"] for item in summary["row_groups"]] == ["OK"] * 3
+    assert results["replies"].result == "pass"
+
+    lines = (run.folder / "row_groups.jsonl").read_text().splitlines()
+    (run.folder / "row_groups.jsonl").write_text("\n".join(lines[1:]) + "\n")
+    summary, results, _ = check(run)
+    assert summary["row_groups"][0]["status"] == "MISSING"
+    assert results["replies"].result == "fail"
 
 
 def test_ports_merged_by_dispatch_number(model_run, tmp_path):
