@@ -8,7 +8,7 @@ from .tables import (ENTRY_CHECK_BITS, ENTRY_COLUMN, ENTRY_DATA_BITS,
                      H3_ROW, HEAD_CHECK_BITS, HEAD_COLUMN, HEAD_DATA_BITS, VALUE_BITS)
 
 VALUE_MASK = (1 << VALUE_BITS) - 1
-DECODED_LIMIT = 1 << 20
+DECODED_LIMIT = 1 << 18
 
 
 def _byte_tables(columns):
