@@ -12,7 +12,9 @@ conflicts that the lane and bank counters show. It is one Python package,
 ``hythe_host``, with one command, ``hythe``. It uses the reference model
 package ``hythe`` for the page format, the trace decoder and the model, and
 imports nothing beyond the standard library except pyarrow, which reads
-Parquet files.
+Parquet files. The port streams and the trace readout of a run are carried
+by the pump, a C program that is built and installed with the package, so
+that both ports can be fed at line rate.
 
 The same command runs against the board and against the virtual board of
 section 8, which is the top-level testbench running the RTL in Verilator.
@@ -22,7 +24,9 @@ Only the board file of section 3.1 differs between the two.
 ==============
 
 The package is installed from a checkout of the repository with pip, which
-also installs the model package and pyarrow.
+also installs the model package and pyarrow, and compiles the pump with the
+C compiler (``cc``, or ``CC`` where it is set) at -O2 into
+``hythe_host/bin/hythe-pump``. A C compiler is therefore needed.
 
 .. code-block:: sh
 
@@ -170,44 +174,73 @@ status is then 3.
 stream file and leaves a run folder (section 6). Its options are given
 below.
 
-=======================  ==================================================================
-Option                   Meaning
-=======================  ==================================================================
-``--column NAME``        column of a Parquet file with more than one column
-``--assign RULE``        ports of the row groups, as a comma-separated list of ports used
-                         in turn, by default ``0,1``. ``0`` or ``1`` alone sends every row
-                         group on one port
-``--window N``           pages outstanding on each port, by default 8
-``--rate MBIT``          sending rate of each port in Mbit/s of UDP payload, by default 50
-``--trace-queue N``      TRACE_READ commands kept in the bridge, by default 16
-``--trace-mask LIST``    sources left enabled, a comma-separated list of DISPATCH, INSERT,
-                         ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP, by default all
-``--snapshot-period P``  snapshot period, log2 core clocks, by default 16
-``--timeout S``          seconds to wait for a reply, by default 10
-=======================  ==================================================================
+=========================  ================================================================
+Option                     Meaning
+=========================  ================================================================
+``--column NAME``          column of a Parquet file with more than one column
+``--assign RULE``          ports of the row groups, as a comma-separated list of ports used
+                           in turn, by default ``0,1``. ``0`` or ``1`` alone sends every
+                           row group on one port
+``--window N``             pages without a settled reply on each port, 1 to 4,096, by
+                           default 32
+``--rate MBIT``            cap on the sending rate of each port in Mbit/s of UDP payload,
+                           by default none, so the window alone sets the rate
+``--deadline S``           seconds after which a page or a TRACE_READ without its answer
+                           is given up, by default 0.05
+``--keep-data-replies``    also keep every data page and its reply in ``data.rpl``
+``--trace-queue N``        TRACE_READ commands kept in the bridge, 1 to 512, by default 16
+``--trace-mask LIST``      sources left enabled, a comma-separated list of DISPATCH,
+                           INSERT, ROW_GROUP, DATA_PAGE, ERROR and TIMESTAMP, by default all
+``--snapshot-period P``    snapshot period, log2 core clocks, by default 16
+``--timeout S``            seconds to wait for a register answer, the column reset reply
+                           and the engine to go idle, by default 10
+=========================  ================================================================
 
 A run follows the steps below.
 
-1. It writes TRACE_CONTROL with the mask and periods of the options, and
+1. It converts the input into the binary page stream ``pages.hps`` in the
+   run folder.
+2. It writes TRACE_CONTROL with the mask and periods of the options, and
    reads the trace out until a response returns no group.
-2. It sends one column reset on port 0 and waits for its reply.
-3. It writes COUNTER_CONTROL with bit 0 set.
-4. It opens both port streams. Each port sends its row groups in order,
-   every page of a row group after the pages before it, with at most the
-   window of pages without a reply and paced to the rate. Meanwhile the
-   trace is read into the run folder with the trace queue of TRACE_READ
-   commands kept in flight.
-5. When every page has its reply, it waits for STATUS to show the engine
-   idle, reads all 148 counters, writes COUNTER_CONTROL with bit 1 set,
-   reads the trace out until a response returns no group, and writes the
-   summary.
+3. It sends one column reset on port 0, waits for its reply and writes the
+   pair as the first record of ``dictionary.rpl``.
+4. It writes COUNTER_CONTROL with bit 0 set, waits until no
+   bridge command is in flight, and closes its port socket.
+5. It starts the pump, which inherits the open bridge, and waits for it.
+   The pump sends each port's row groups in order, every page of a row group
+   after the pages before it, with at most the window of pages unsettled and
+   no faster than the cap. It keeps the trace queue of TRACE_READ commands in
+   flight and appends the readout to ``trace.raw``. Before it ends it lets
+   every command it sent be answered or pass its deadline, so the bridge is
+   handed back with nothing in flight.
+6. It waits for STATUS to show the engine idle, reads all 148 counters,
+   writes COUNTER_CONTROL with bit 1 set, reads the trace out until a
+   response returns no group, and checks the run folder.
 
-A register command answered with status 1 (domain in reset) is sent again,
-up to 16 times. Every dictionary reply is checked against the model replayed
-in dispatch order, which the reply's info field gives, and every data reply
-against the remap that the model built for its row group. A row group that
-returns TABLE_FULL or any other error status is reported by row group and
-status name, and the run goes on with the other row groups.
+A reply settles its page and, because a port replies in request order,
+every earlier unsettled page of the same port, which is then counted as lost
+by a later reply. A page left without a reply for the deadline is lost by
+the deadline. A lost page frees its place in the window and fails its row
+group with status LOST, so a run always ends. Lost pages are listed in
+``pump.json`` and ``summary.json`` and give exit status 3, but they do not
+fail the replies check.
+
+Every dictionary reply and the column reset reply are checked against the
+model replayed in dispatch order, which the reply's info field gives. The
+pump checks every data reply as it arrives against the remap that the
+dictionary replies of its row group gave, and a data reply that differs
+fails the replies check. A row group that returns TABLE_FULL or any other
+error status is reported by row group and status name, and the run goes on
+with the other row groups. A register command answered with status 1
+(domain in reset) is sent again, up to 16 times.
+
+The pump sets the receive buffer of each of its reply sockets to the window
+times 4,096 bytes, which holds a full window of the largest datagram. The
+default window of 32 gives 131,072 bytes, within the usual Linux limit of
+212,992 (``net.core.rmem_max``). A larger window needs that limit raised,
+or replies are dropped by the host and the pages counted as lost. The pump
+stops at an hour in any case, and ``hythe run`` then finishes the run
+folder and exits with status 2.
 
 4.5 regs and counters
 ---------------------
@@ -263,7 +296,14 @@ and timestamp, and ``null`` marks a null.
     "row_groups": [[5, 7, null, 5], [9, 7]]}
 
 One row group of the file is one row group of the prototype, numbered from 0
-in file order.
+in file order. A Parquet file is read one row group at a time, and the values
+and codes of a row group are found with numpy array operations, so the memory
+of ``hythe pages`` and of the conversion at the start of ``hythe run`` is set
+by the largest row group and not by the length of the column. A column file
+is parsed whole by the JSON reader and is meant for small columns.
+
+A page stream (section 6.2) is also accepted as input, in either of its two
+forms, and is copied into the binary form with its checks applied.
 
 5.2 Values and local codes
 --------------------------
@@ -288,8 +328,9 @@ decimal, fixed-length byte array  FIXED_LEN_BYTE_ARRAY  as stored, big-endian fo
                                                         decimal
 ================================  ====================  ===============================
 
-For example, an int8 value of -1 becomes 0x00000000FFFFFFFF. Nulls carry no code, so they are left out of the data
-pages, and they are counted in the summary and the report.
+For example, an int8 value of -1 becomes 0x00000000FFFFFFFF. Nulls carry no
+code, so they are left out of the data pages, and they are counted in the
+summary and the report.
 
 Where the column chunk of a row group is dictionary encoded, its dictionary
 page gives the local codes in the file's order, and values of the chunk that
@@ -313,62 +354,184 @@ variable-length type                     ``variable-length type TYPE``
 The width and type cases refuse every row group of the column. A row group
 whose rows are all null is not refused. It has no pages and its status is OK.
 
+5.4 Host-rate columns
+---------------------
+
+``tools/gen_columns.py`` writes the seeded test columns. Two of them are
+long enough to keep both ports at line rate for at least 2 s, which is
+117.7 million codes a second in data pages or 29.4 million values a second
+in dictionary pages alone. Both are written one row group at a time, and
+``--scale 0.1`` writes a tenth of the row groups.
+
+=====================  ===========================================================================
+Case                   Contents
+=====================  ===========================================================================
+host-rate              Parquet, 237 row groups of 1,000,000 int64 rows with 0.1 % nulls, each
+                       dictionary of 3,000 to 4,096 values drawn from a window of 16,000 distinct
+                       values that widens by 1,024 values a row group, so later dictionaries
+                       overlap earlier ones and the table never fills
+host-rate-dictionary   binary page stream, 14,400 row groups of 4,096 dictionary values from the
+                       same kind of window and no data pages (58,982,400 values), because a
+                       Parquet column chunk cannot hold a dictionary page without rows
+=====================  ===========================================================================
+
 6 Run Folder
 ============
 
 6.1 Files
 ---------
 
-A run folder holds the files below.
+A run folder holds the files below. Every file is written as the run goes
+and read back in blocks by the checks and the report, so none of them is
+held whole in memory.
 
+File                  Contents
+====================  =======================================================================
+pages.hps             the binary page stream of the input, as sent
+dictionary.rpl        every dictionary page and the column reset with its reply, in the
+                      order in which the pages were settled, lost pages included
+data.rpl              every data page with its reply, only with ``--keep-data-replies``
+row_groups.jsonl      one line a row group, with its ``port``, ``pages``, ``lost``,
+                      ``status`` and ``data_failures``, written when its pages are settled
+trace.raw             the trace as read (section 6.3)
+pump.json             the pump's settings, counts a port, lost pages, data reply problems,
+                      trace readout counts and its CPU time and peak memory
+counters.json         the final counter reads, in the form of ``hythe counters --json``
+summary.json          the run's settings, row groups, checks and trace accounting
+                      (section 6.4)
+====================  =======================================================================
+
+Each record of ``dictionary.rpl`` and ``data.rpl`` holds the port, whether
+the page was answered or lost by a later reply or by the deadline, and the
+request and reply payloads. The pump writes every file as it goes, so its
+memory does not grow with the length of the run.
+=======
 =================  ===========================================================================
 File               Contents
 =================  ===========================================================================
-pages.jsonl        the page stream as sent, each page with its port
-replies.jsonl      every reply, in arrival order on each port
-trace.raw          the trace as read (section 6.3)
+pages.hps          the input converted into a binary page stream (section 6.2)
+dictionary.rpl     every dictionary page and column reset with its reply (section 6.3)
+data.rpl           every data page with its reply, only where the run was asked to keep them
+row_groups.jsonl   one line for each row group once all of its pages are settled (6.4)
+trace.raw          the trace as read (section 6.5)
+pump.json          the pump's counts, lost pages and trace readout (section 6.6)
 counters.json      the final counter reads, in the form of ``hythe counters --json``
-summary.json       the run's settings, row groups, checks and trace accounting (section 6.4)
+summary.json       the run's settings, row groups, lost pages, checks and trace (6.7)
 =================  ===========================================================================
 
 6.2 Page stream
 ---------------
 
-The page stream file is JSON lines. The first line is the header, and every
-further line is one page, in sending order within its row group.
+``hythe pages`` writes the binary page stream by default. It starts with the
+8 ASCII bytes ``HYPAGES1`` and goes on with records. Each record has the
+header below, in little-endian order, followed by its body with no padding.
 
-=====================  ======================================================================
-Key                    Meaning
-=====================  ======================================================================
-format                 ``hythe-pages`` in the header
-column                 column name, in the header
-row_groups             in the header, one object for each row group with ``row_group``,
-                       ``rows``, ``nulls``, ``values`` (dictionary size), ``encoding``
-                       (``dictionary`` or ``first-occurrence``) and ``refused`` (the reason,
-                       or null)
-row_group              row group of the page
-kind                   ``dictionary``, ``data`` or ``column_reset``
-index                  fragment or page index
-payload                the request of External Interface, section 3.2, in hex
-port                   port on which the page was sent, in a run folder only
-=====================  ======================================================================
+======  =====  ==============================================================================
+Offset  Type   Field
+======  =====  ==============================================================================
+0       u32    body length B in bytes
+4       u8     record type
+5       u8     port, 0xFF in a stream written by ``hythe pages``
+6       u16    reserved, 0
+8       B      body
+======  =====  ==============================================================================
 
-Dictionary pages carry up to 181 values and data pages up to 724 codes. The
-dictionary of a row group is sent first and its data pages follow.
+The record types are given below.
 
-6.3 Raw trace
+====  =========  ===================================================================================
+Type  Name       Body
+====  =========  ===================================================================================
+1     COLUMN     JSON object ``{"format": "hythe-pages", "column": NAME}``, the first record
+2     ROW_GROUP  JSON object with ``row_group``, ``rows``, ``nulls``, ``values`` (dictionary
+                 size), ``encoding`` (``dictionary`` or ``first-occurrence``) and ``refused``
+                 (the reason, or null), ahead of the pages of its row group
+3     PAGE       the request exactly as sent in the UDP payload (External Interface, section 3.2)
+4     END        JSON object ``{"row_groups": N, "pages": M}``, the last record
+====  =========  ===================================================================================
+
+A PAGE record is named by its own page header. The dictionary pages of a row
+group come before its data pages, and a refused row group has a ROW_GROUP
+record and no pages. Dictionary pages carry up to 181 values and data pages
+up to 724 codes. A stream is refused with exit status 2 when a record runs
+past the end of the file, when a record type is unknown, when COLUMN is not
+the first record, when END is missing, or when the counts of END differ from
+the records before it. Ports are given to the row groups only when a run
+starts, in the order of their ROW_GROUP records.
+
+``hythe pages --format jsonl`` writes the JSON lines of release 1.2 instead,
+a header line with every row group followed by one line for each page with
+its ``row_group``, ``kind``, ``index`` and ``payload`` in hex. The page lines
+are written to a temporary file beside the output first, because the header
+must hold every row group.
+
+6.3 Reply logs
+--------------
+
+``dictionary.rpl`` and ``data.rpl`` start with the 8 ASCII bytes
+``HYREPLY1`` and hold one record for each page settled, with the
+little-endian header below.
+
+======  =====  ==============================================================================
+Offset  Type   Field
+======  =====  ==============================================================================
+0       u32    record length in bytes, this header included
+4       u8     port
+5       u8     state: 0 answered, 1 lost by a reply to a later page, 2 lost by the deadline
+6       u16    reserved, 0
+8       u32    request length R
+12      u32    reply length P, 0 for a lost page
+16      R + P  request, then reply (UDP payloads)
+======  =====  ==============================================================================
+
+The records of one port are in that port's sending order, and the two ports
+are interleaved in the order in which their pages were settled. The first
+record is the column reset of the run start on port 0.
+
+6.4 Row group lines
+-------------------
+
+Each line of ``row_groups.jsonl`` is a JSON object with ``row_group``,
+``port``, ``pages``, ``lost``, ``status`` and ``data_failures``. The status is
+the status name of the last dictionary reply of the row group, ``OK`` where
+there was none, or ``LOST`` where a page of the row group was lost.
+
+6.5 Raw trace
 -------------
 
 A raw trace file holds the readout groups of the TRACE_READ responses as
 read, without their headers, nine 32-bit little-endian words a group
-(External Interface, section 4.1).
+(External Interface, section 4.1). A word offset counts eight trace words a
+group from the start of the file, PAD words included, and is the position
+given for a snapshot by ``hythe trace decode`` and for a resynchronization
+in ``pump.json``.
 
-The trace.raw file of a run folder starts after the drain of step 1 of
+The trace.raw file of a run folder starts after the drain of step 2 of
 section 4.4, so it holds the DISPATCH word of the column reset and
 everything after it.
 
-6.4 Summary
------------
+6.6 Pump record
+---------------
+
+``pump.json`` is written when the pump ends. The keys that the checks read
+are given below.
+
+=================  ===========================================================================
+Key                Meaning
+=================  ===========================================================================
+result             ``complete``, or ``time limit`` where the pump stopped at its bound
+ports              for each port its counts of pages, replies, data replies checked
+                   (``data_checked``) and failed (``data_failed``), lost pages and replies that
+                   matched no page (``unmatched``)
+lost_pages         every lost page with its ``port``, ``row_group``, ``kind``, ``index`` and
+                   ``reason``
+data_problems      the first 16 data replies that broke a rule, one line each
+trace              TRACE_READ commands, responses, groups and words, and ``gaps``, each
+                   resynchronization of the bridge stream with the ``word_offset`` at which it
+                   happened and the bytes discarded
+=================  ===========================================================================
+
+6.7 Summary and checks
+----------------------
 
 ``summary.json`` holds the keys below.
 
@@ -378,16 +541,52 @@ Key                Meaning
 settings           the options of the run, with the trace mask and periods
 row_groups         for every row group its ``row_group``, ``port``, ``rows``, ``nulls``,
                    ``values``, ``status`` (a status name of External Interface, section 3.4,
-                   or ``REFUSED``) and ``reason``
+                   ``LOST`` or ``REFUSED``), ``reason``, ``lost_pages`` and ``data_failures``
+lost_pages         ``count`` of lost pages, and ``row_groups``, each lost page by row group
 checks             ``replies``, ``order`` and ``counters``, each an object whose
                    ``result`` is ``pass``, ``fail`` or ``not run`` and whose ``detail``
                    is one line
 trace              ``words`` read, ``overflow_words``, ``lost`` (sum of OVERFLOW counts),
-                   ``snapshots``
+                   ``snapshots`` and the ``gaps`` that the order check met
+check_time         seconds taken by the checks, dictionary values replayed and seconds for
+                   each million values
 =================  ===========================================================================
 
-The ``counters`` check compares the final counter reads with the last
-snapshot of the trace, and the bank chain counters with the model.
+The checks are made after the run from the files of the folder, in one pass
+of the model over ``dictionary.rpl`` with ``trace.raw`` decoded beside it.
+The model replays the answered records in dispatch order. Each port's records
+are read by a reader of their own, and the next record taken is the one whose
+reply carries the next dispatch number in its info field. Lost pages have no
+reply and are left out. The three checks are given below.
+
+=========  ===================================================================================
+Check      Passes when
+=========  ===================================================================================
+replies    every dictionary and column reset reply equals the model's, the pump reports no
+           failed data reply and no reply that matched no page, and the pump completed
+order      the DISPATCH and INSERT words of the trace equal the model's, as the model
+           produces them, with the gaps below allowed
+counters   the final reads equal the last snapshot of the trace, and the bank chain counters
+           read after the engine is idle equal the model's totals
+=========  ===================================================================================
+
+A data reply is checked by the pump against the remap that the dictionary
+replies of its row group gave, and those replies are checked against the
+model, so every code of a data reply is checked against the model too. A
+lost page fails its row group and is listed, but does not fail the replies
+check. The order check compares DISPATCH words and INSERT words as two
+separate sequences, because the DISPATCH word of a fragment can fall among
+the INSERT words of the fragment before. After an OVERFLOW word of count n,
+up to n model words may be missing before the next word of each kind
+matches. After a resynchronization listed in ``pump.json``, any number may
+be. Every gap used is listed in the detail of the check. A trace whose
+DISPATCH or INSERT source was masked leaves the order check not run.
+
+The model replays about 41,000 dictionary values a second with the checks
+beside it on these machines, so a run takes about 24 s a million dictionary
+values to check. The checks of a dictionary-only run of 5,898,240 values took
+176 s at 72 Mbyte of peak memory before the last speed-up of the model, and
+14.4 s for 589,824 values after it.
 
 7 Report
 ========
@@ -412,17 +611,29 @@ READS_SERVED           banks only
 LOCK_WAITS             banks only
 =====================  ========================================================================
 
-Beside the measured bank chain counters the report places the model's
+Beside the measured bank chain totals the report places the model's
 prediction and whether the two are equal. The prediction is compared only
 where no clear fell inside the run, which holds for a run that ``hythe run``
-started, and is marked ``not comparable`` otherwise. The nulls of every row
-group are listed. ``report.csv`` has one row for every interval, unit and
-quantity, with the interval ``total`` for the totals, and ``report.json``
-holds the same figures. Its columns are ``interval``, ``unit``,
-``quantity``, ``value``, ``model`` and ``equal``, and the last two are filled
-in for the bank chain totals only. The quantities are named CHAIN_BIN0 to
-CHAIN_BIN7, WALKS, MEAN_CHAIN_LENGTH, CHAIN_LONGEST, CONFLICTS,
-READS_SERVED and LOCK_WAITS.
+started, and is marked ``not comparable`` otherwise.
+
+Each snapshot interval is followed by the model's bank chain figures after
+as many INSERT words as the trace holds before the snapshot, worked out by
+the same interval rule. These figures are a reference only and are never
+compared. When a snapshot is copied, up to 32 values are in flight in the
+lanes, and their walks end out of dispatch order, so no replay of the model
+to a point in dispatch order need equal the snapshot. Only the totals read
+after the engine is idle must equal the model.
+
+The nulls of every row group are listed. ``report.csv`` has one row for
+every interval, unit and quantity, with the interval ``total`` for the
+totals, and ``report.json`` holds the same figures. Its columns are
+``interval``, ``unit``, ``quantity``, ``value``, ``model``, ``equal`` and
+``reference``. The ``model`` and ``equal`` columns are filled in for the
+bank chain totals only, and ``reference`` for the bank chain figures of each
+interval. The quantities are named CHAIN_BIN0 to CHAIN_BIN7, WALKS,
+MEAN_CHAIN_LENGTH, CHAIN_LONGEST, CONFLICTS, READS_SERVED and LOCK_WAITS.
+The report reads the run folder in the same way as the checks, so it takes
+about as long.
 
 8 Virtual Board
 ===============
@@ -466,11 +677,215 @@ frame was dropped or the testbench counted an error.
 The virtual board runs at simulation speed, about 900 core clocks a second,
 so it shows function and never rate. A register command takes about 20 ms
 and a bring-up about 30 s. A row group whose values share one bucket can
-keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` of
-that order for such a column.
+keep its reply back for minutes, so ``hythe run`` needs a ``--timeout`` and
+a ``--deadline`` of that order for such a column. The make targets of the
+virtual board give both as 1,200 s.
 
-9 Not Run in This Release
-=========================
+The virtual board leaves the receive buffer of its port sockets at the
+system default (``net.core.rmem_default``, 212,992 bytes on the machines of
+this project), which holds 52 datagrams of the largest size. A window above
+that loses requests on the loopback interface.
+
+9 Line-Rate Board Emulator
+==========================
+
+9.1 Design
+----------
+
+The line-rate board emulator (``hythe-emulator``) is a C program that
+presents the virtual board's two transports on the loopback interface with
+the device's outward behaviour at the device's rates, but without its lanes
+and clock-level timing. Each port is a UDP socket bound to ``send_to`` of the
+board file that replies to ``listen_on``, and the bridge is a Unix-domain
+stream socket at the ``bridge`` path that serves one client at a time. The
+datagrams carry the UDP payloads of External Interface, section 3, and the
+bridge carries the command and response words of section 4.1.
+
+Two threads share the work. The engine thread takes requests off the
+sockets, dispatches them, keeps the table, records, counters and registers,
+and writes the trace ring. The bridge thread performs the bridge commands,
+reads the ring for TRACE_READ and sends every reply at its time. Register
+commands pass from the bridge thread to the engine thread one at a time, so
+every register has one owner. Both threads poll without sleeping while
+traffic flows, and sleep in 1 ms steps after 2 ms without any.
+
+The emulator's core clock is 50 MHz of wall time from its start. Frame times
+are kept in picoseconds, and requests are dispatched in core clocks.
+
+9.2 Running
+-----------
+
+The emulator is built into the build folder by ``make emulator`` and is not
+installed with the package. It is started from a board file by the command
+below, which prints ``line-rate board ready`` once its sockets are open and
+runs until SIGINT or SIGTERM.
+
+.. code-block:: sh
+
+   make line-rate-board BOARD=board.json
+
+The target runs ``tools/virtual_board.py serve --line-rate``, which takes the
+same board files as the virtual board, any PHY address from 0 to 31, and the
+same ``--then`` steps. ``PPM0`` and ``PPM1`` select the receive clock offsets,
+and ``LINE_RATE_OPTIONS`` passes the further options below. The report is
+written to ``build/emulator/board/line_rate_board.json``.
+
+The options of the emulator itself are listed below.
+
+=======================================  ====================================================
+Option                                   Meaning
+=======================================  ====================================================
+``--bridge unix:PATH``                   bridge socket
+``--port0 BIND:PORT,REPLY:PORT``         port 0 socket address and reply address, loopback
+``--port1 BIND:PORT,REPLY:PORT``         the same for port 1
+``--report FILE``                        report written at the end (section 9.5)
+``--ppm0 N``, ``--ppm1 N``               receive clock offset, -200 to 200, default 0
+``--latency-us US``                      reply latency after ingress, default 10
+``--drop F``, ``--drop-seed N``          fraction of requests dropped as bad FCS, and the
+                                         seed of their choice
+``--bridge-reset-after S``               one bridge reset S seconds after the first request
+``--limit S``                            time limit, default 600
+``--phy0 N``, ``--phy1 N``               MDIO address of each port's PHY, default 1 and 2
+=======================================  ====================================================
+
+The emulator exits with status 0 when it is stopped by a signal, 3 at its
+time limit, 2 on bad usage and 1 on an internal error. Its sockets are
+refused on any address outside 127.0.0.0/8.
+
+9.3 Ports, dispatch and replies
+-------------------------------
+
+The rules below give the emulator's timing. The wire time of a frame of P
+bytes of UDP payload is (max(64, P + 46) + 20) x 8 ns, divided by
+1 + ppm x 10^-6 on receive.
+
+=====================  ==========================================================================
+Stage                  Rule
+=====================  ==========================================================================
+ingress                A datagram is taken off the socket when the port's wire is free and the
+                       receive buffer has room for its frame. Its ingress starts at the latest
+                       of the kernel's receive time, the end of the previous frame and the
+                       release that made room, and ends one wire time later.
+receive buffer         8,459 byte times (5.5 full frames). A frame leaves it when its last value
+                       is dispatched, when a data page has been translated at two codes a core
+                       clock, or at its ingress end for any other page. A datagram that does
+                       not fit waits with the rest left in the socket, and each such wait
+                       counts one in PAUSE_SENT.
+dispatch               Requests are taken in the order of the core clock in which their ingress
+                       ends, port 0 first in one clock. A fragment starts at the later of that
+                       clock and the end of the previous fragment, and dispatches one value a
+                       clock. A column reset waits for every value to retire and holds dispatch
+                       for 1,024 clocks.
+bucket lock            A value whose bucket is held by an earlier value is dispatched two clocks
+                       after the release, which is one clock after the walk end for a found or
+                       failed value and three clocks after it for an inserted one.
+walk                   The head is read one clock after dispatch and entry k is read 3k clocks
+                       later. The walk ends 2 + 3 x reads clocks after dispatch.
+reply                  A reply starts on the transmit wire at the later of ingress end plus the
+                       latency and the end of the previous reply of its port, and its datagram
+                       is sent when its wire time at 125 MHz ends.
+bridge                 A command is performed when its words arrive. Its response is sent 125 us
+                       later, and never sooner than 12.5 ns a word after the previous response.
+=====================  ==========================================================================
+
+Global codes, records, remap, translation and every status follow the
+reference model in dispatch order. Data pages and bad pages are applied in
+the same order as the fragments of both ports, so a column reset reaches a
+data page of the other port exactly as its ingress order gives.
+
+9.4 Registers, trace and counters
+---------------------------------
+
+The registers of External Interface, section 4.2, answer as the device's,
+with VERSION 0x00010300 and the port registers of section 4.3. MDIO_CONTROL
+drives a clause 22 PHY on each port, whose 32 registers read zero after
+start. Setting a port's CONTROL reset bit fails an incomplete build record
+with PORT_RESET, and setting and clearing it write the two port reset ERROR
+words. ECC_CORRECTED,
+ECC_UNCORRECTABLE and FRAMES_OVERFLOW read zero. DOMAIN_RESET and INJECT hold
+what is written and have no effect. DISPATCH_STALLS counts the clocks of
+bucket lock waits, and FIFO_PEAK gives the peak receive buffer fill in 8-byte
+words.
+
+Trace words follow External Interface, section 5. The ring holds 512K words,
+and its losses are counted into OVERFLOW words as the device counts them. A
+TIMESTAMP is written at every multiple of the timestamp period, and a
+periodic snapshot at every multiple of the snapshot period, both ahead of the
+words of later clocks. A snapshot is written whole in its clock, so a
+snapshot is never cut, and a period that falls within 300 clocks of the last
+snapshot counts as skipped.
+
+Every counter event of a walk is applied at its walk end, and a counter read
+or snapshot in clock k holds the walks that ended by clock k - 5. The bank
+chain counters therefore equal the model's once the engine is idle, and a
+snapshot in mid-traffic sees walks end out of dispatch order. The lane
+counters and the timing counters are the emulator's own, by the rules below.
+
+=============  ==================================================================================
+Counter        Rule
+=============  ==================================================================================
+lane           The value of sequence number n is walked by lane n mod 4, counting values from
+               the emulator's start.
+CONFLICTS      Each head or entry read that falls in the clock and bank of a read of an earlier
+               value counts one for its lane and its bank. The read is not delayed.
+READS_SERVED   Every head and entry read counts one for the bank that holds it.
+LOCK_WAITS     The clocks from a value's dispatch request to its dispatch after a bucket lock
+               count for the bank of its bucket.
+=============  ==================================================================================
+
+Note that the lane CONFLICTS add up to the bank CONFLICTS, and READS_SERVED
+of the eight banks adds up to the walks and CHAIN_READS together.
+
+9.5 Report
+----------
+
+The report is one JSON object. Its main keys are listed below.
+
+=============================  ==============================================================
+Key                            Contents
+=============================  ==============================================================
+result                         ``stopped``, ``time limit`` or ``internal error``
+ports                          for each port the wire busy fraction from the start of its
+                               first ingress to the end of its last, frames, UDP payload
+                               bytes, replies, requests dropped, filtered and bad, PAUSE
+                               events, peak receive buffer fill and peak socket backlog in
+                               bytes of kernel receive memory
+trace                          ring peak fill, OVERFLOW words, lost words, words written,
+                               TRACE_READ responses, words read and words lost in the readout
+bridge                         commands, resets, connections and discarded responses
+engine                         codes used, values dispatched and dispatches
+resources                      wall, user and system seconds, each thread's CPU seconds and
+                               the peak resident memory in kilobytes
+=============================  ==============================================================
+
+9.6 Faults
+----------
+
+``--drop`` drops each request with the given probability as a frame with a
+bad FCS. No reply is sent, FRAMES_CRC_ERROR counts it and an ERROR word
+(frame dropped, reason 0) is written. ``--bridge-reset-after`` resets the
+bridge once. Every response not yet begun on the socket is discarded with
+the command bytes not yet parsed, and its trace words are counted into
+an OVERFLOW word that leads the next TRACE_READ. A response cut part way is
+counted as read, as the device counts it.
+
+9.7 Limits
+----------
+
+The emulator does not model the lanes, the walk contexts, the retirement
+queue, the bank arbiter, ECC errors, WALK_LIMIT, the port addresses, the
+Ethernet framing, the receive clock watchdog, domain resets other than the
+bridge, PAUSE frames on the wire or the 16-word inbound bridge queue. Its
+replies do not wait for the walks of their values. The values it reports for
+the lanes and for CONFLICTS, READS_SERVED and LOCK_WAITS follow the rules of
+section 9.4 and are not the device's.
+
+The emulator does not carry both ports at line rate on the 2.0 GHz cores of
+these machines. Its measured rates are recorded in the run record of the
+emulator's rate runs.
+
+10 Not Run in This Release
+==========================
 
 The host software has run only against the virtual board. Line-rate sending
 and trace draining on a real board, a real NIC with its PAUSE handling, and
