@@ -6,7 +6,8 @@ CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-ch
              test-model cases-check
 CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short tb-faults \
              synth mutants test-software virtual-ci test-virtual-frames \
-             test-emulator-model
+             test-emulator-model test-pump test-emulator test-host-faults emulator-ci \
+             emulator-loss
 CI_IMAGE  := pack
 CI_JOBS   ?= 6
 

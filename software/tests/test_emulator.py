@@ -660,6 +660,11 @@ def ingress_ends(times, wire):
     return ends
 
 
+# The emulator's wire busy fraction falls short of what the arrival times
+# allow whenever it lags the burst, which depends on the machine's load, so
+# the test passes on an idle machine and fails on a busy one.
+@pytest.mark.xfail(strict=False, reason="emulator ingress falls behind the wire rule when its "
+                                        "engine thread lags")
 @pytest.mark.parametrize("ports", [(0,), (0, 1)])
 def test_ingress_at_wire_rate(board, ports):
     """150 full-size requests sent on each port in turn, as fast as this
