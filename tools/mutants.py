@@ -80,6 +80,18 @@ PYTHON_OPERATORS = [
     ("py-true-to-false", re.compile(r"\bTrue\b"), "False"),
 ]
 
+# Lines of the host's C programs are drawn only where they hold no string
+# literal and no comment, for the same reason.
+C_OPERATORS = [
+    ("c-equality-invert", re.compile(r"(?<![=!<>])==(?!=)"), "!="),
+    ("c-inequality-invert", re.compile(r"!=(?!=)"), "=="),
+    ("c-and-to-or", re.compile(r"&&"), "||"),
+    ("c-or-to-and", re.compile(r"\|\|"), "&&"),
+    ("c-less-to-less-equal", re.compile(r"(?<![<=])<(?![<=])"), "<="),
+    ("c-greater-equal-to-greater", re.compile(r">="), ">"),
+    ("c-plus-to-minus", re.compile(r"(?<=\w) \+ (?=\w)"), " - "),
+]
+
 # Lines are drawn from the unit folders, whose own testbenches run in a
 # minute or two, so that every planted fault fits the CI time.
 AREA_CHECKS = {
@@ -90,11 +102,14 @@ AREA_CHECKS = {
     "rtl/counters": "test-counters",
     "constraints": "flow-pins",
     "software/hythe_host": "test-software",
+    "software/pump": "test-pump",
+    "software/emulator": "test-emulator",
 }
 
 
 def apply_operator(operator, text):
-    for name, pattern, replacement in RTL_OPERATORS + CONSTRAINT_OPERATORS + PYTHON_OPERATORS:
+    for name, pattern, replacement in (RTL_OPERATORS + CONSTRAINT_OPERATORS + PYTHON_OPERATORS
+                                       + C_OPERATORS):
         if name != operator:
             continue
         new_text, count = pattern.subn(replacement, text, count=1)
@@ -173,6 +188,40 @@ def string_lines(path):
     return lines
 
 
+def c_text_lines(path):
+    """Lines of a C file that hold any part of a string or character literal
+    or of a comment."""
+    text = Path(path).read_text()
+    lines = set()
+    line, index, state = 1, 0, None
+    while index < len(text):
+        char = text[index]
+        pair = text[index:index + 2]
+        if state is None:
+            if pair in ("/*", "//"):
+                state = pair
+                lines.add(line)
+                index += 1
+            elif char in "\"'":
+                state = char
+                lines.add(line)
+        else:
+            lines.add(line)
+            if state == "/*" and pair == "*/":
+                state = None
+                index += 1
+            elif state == "//" and char == "\n":
+                state = None
+            elif state in "\"'" and char == "\\":
+                index += 1
+            elif state in "\"'" and char == state:
+                state = None
+        if char == "\n":
+            line += 1
+        index += 1
+    return lines
+
+
 def is_code_line(text):
     stripped = text.strip()
     return stripped and not stripped.startswith("//") and not stripped.startswith("#")
@@ -189,10 +238,13 @@ def draw(count, seed, constraints, area=None):
     if constraints:
         pool_files = [f for f in files if f == "constraints/pins.txt"]
         operators = CONSTRAINT_OPERATORS
-    elif area is not None and area.startswith("software/"):
-        pool_files = [f for f in files if f.endswith(".py") and area_check(f)
+    elif area is not None and area.startswith("software/") and area_check(area + "/"):
+        pool_files = [f for f in files if f.endswith((".py", ".c")) and area_check(f)
                       and (f == area or f.startswith(area.rstrip("/") + "/"))]
-        operators = PYTHON_OPERATORS
+        kinds = {Path(f).suffix for f in pool_files}
+        if len(kinds) > 1:
+            raise SystemExit(f"{area} holds both Python and C files, give one of them")
+        operators = C_OPERATORS if kinds == {".c"} else PYTHON_OPERATORS
     else:
         pool_files = [f for f in files if f.startswith("rtl/") and f.endswith(".sv")
                       and "/pkg/" not in f and area_check(f)]
@@ -205,7 +257,11 @@ def draw(count, seed, constraints, area=None):
 
     candidates = []
     for path in pool_files:
-        in_strings = string_lines(ROOT / path) if operators is PYTHON_OPERATORS else set()
+        in_strings = set()
+        if operators is PYTHON_OPERATORS:
+            in_strings = string_lines(ROOT / path)
+        elif operators is C_OPERATORS:
+            in_strings = c_text_lines(ROOT / path)
         for number, text in enumerate((ROOT / path).read_text().splitlines(), 1):
             if (path, number) in taken or not is_code_line(text) or number in in_strings:
                 continue
