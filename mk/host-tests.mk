@@ -49,7 +49,7 @@ emulator-ci: $(EMULATOR_BIN) software-install
 	  --ppm0 200 --ppm1 -200 --limit 90 \
 	  --then '$(HYTHE) bringup --board $(EMULATOR_CI)/board.json' \
 	  --then '$(HYTHE) run $(EMULATOR_CI)/column.parquet --board $(EMULATOR_CI)/board.json --timeout 10 --out $(EMULATOR_CI)/run' \
-	  --then '$(HYTHE) report $(EMULATOR_CI)/run' \
+	  --then '$(HYTHE) report $(EMULATOR_CI)/run > $(EMULATOR_CI)/report.log' \
 	&& $(PYTHON) tools/virtual_board.py check-runs $(EMULATOR_CI)/run \
 	&& echo "emulator-ci: passed in $$(( $$(date +%s) - start )) s"
 
