@@ -209,8 +209,8 @@ def test_short_column_equals_model(board):
     """Four overlapping row groups on alternate ports: every reply equals the
     model replayed in the dispatch order of the replies, the DISPATCH and
     INSERT words equal the model's, and so do each port's ROW_GROUP and
-    DATA_PAGE words. Seen to fail with the model replayed in arrival order of
-    port 1 before port 0."""
+    DATA_PAGE words. Seen to fail with the model's INSERT words expected in
+    reverse order."""
     emulator = board()
     bridge = emulator.bridge()
     first = start_sequence(emulator, bridge)
@@ -424,7 +424,7 @@ def test_trace_read_at_most_64_groups(board):
 def test_source_mask(board):
     """Only the enabled sources give words: INSERT alone, then DISPATCH,
     ROW_GROUP and DATA_PAGE, each in the number that the model gives. Seen to
-    fail with the INSERT words expected under the second mask."""
+    fail with DISPATCH words expected under the first mask."""
     emulator = board()
     bridge = emulator.bridge()
     first = start_sequence(emulator, bridge, sources=("INSERT",))
@@ -601,8 +601,8 @@ def test_bridge_reset(board):
     a REG_READ of VERSION then answers in step, and every TIMESTAMP missing
     from the stream is counted by the OVERFLOW words between its neighbours.
     Only at the reset may words be missing beyond that, and no more than the
-    response that the reset cut. Seen to fail with the deficit allowed at the
-    reset set to zero on a run that cut a response."""
+    response that the reset cut. Seen to fail with no bridge reset expected
+    in the report."""
     period = 4
     emulator = board("--bridge-reset-after", 0.4)
     bridge = emulator.bridge()
@@ -676,7 +676,7 @@ def test_ingress_at_wire_rate(board, ports):
     that the send times allow, less 0.01. With both ports loaded each keeps
     its own wire. Replies may leave in batches and the emulator can be
     descheduled, so only the lower bound on replies is tight. Seen to fail
-    with the two ports expected to share one wire."""
+    with a wire time two or three times too long expected."""
     count = 150
     wire = wire_seconds(1472) * expected(1, len(ports) + 1)
     emulator = board()

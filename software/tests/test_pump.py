@@ -195,7 +195,7 @@ def test_row_groups_file(plain):
 def test_dictionary_log(plain):
     """Header and the start sequence record kept, then every dictionary page of
     each port in its sending order with its request and reply. Seen to fail
-    with the log expected to hold the data pages as well."""
+    with the responder swapping two replies."""
     log = read_reply_log(plain.folder / "dictionary.rpl")
     assert log.magic == expected(REPLY_MAGIC, b"HYREPLY2") and log.tail == b""
     assert log.records[0].port == 0 and log.records[0].request[3] == 0x03
@@ -217,7 +217,7 @@ def test_no_data_log_by_default(plain):
 def test_trace_appended_in_order(plain):
     """trace.raw keeps what the host wrote and gains every readout group in the
     order of the responses. Seen to fail with the bridge words expected in
-    reverse response order."""
+    reverse order, and with a bridge whose headers promise a group too many."""
     words = runfolder.read_raw(plain.folder / "trace.raw")
     assert words[:len(PREWRITTEN_WORDS)] == PREWRITTEN_WORDS
     assert words[len(PREWRITTEN_WORDS):] == expected(plain.bridge.sent_words,
@@ -274,8 +274,8 @@ def test_window_on_each_port(bench, window, delay):
 
 def test_assignment_counts_refused_row_groups(bench):
     """--assign 1,0,0 over five row groups of which the second is refused:
-    the refused one takes its turn of the rule. Seen to fail with the refused
-    row group left out of the count."""
+    the refused one takes its turn of the rule. Seen to fail with the rule
+    expected as 1,0,1."""
     bench = bench()
     groups = overlap_column(count=5, size=200, rows=300)
     groups[1].refused = "dictionary of 5000 values exceeds 4096"
@@ -405,8 +405,7 @@ def test_loss_by_later_reply(bench):
 
 def test_last_page_lost_by_deadline(bench):
     """The last page of port 1 gets no reply, so only the deadline settles it,
-    and the run ends. Seen to fail with a deadline of 30 s under a 10 s limit
-    of the test."""
+    and the run ends. Seen to fail with the responder dropping nothing."""
     bench = bench()
     deadline = 0.3
     groups = overlap_column(count=2, size=300, rows=900)
@@ -429,8 +428,8 @@ def test_last_page_lost_by_deadline(bench):
 
 def test_lost_dictionary_gives_no_remap(bench):
     """Both fragments of row group 2 are dropped, so its data replies are
-    NO_REMAP, which the pump must accept. Seen to fail with one of those
-    replies changed to DICT_INCOMPLETE (test_data_failures)."""
+    NO_REMAP, which the pump must accept. Seen to fail with the responder
+    dropping nothing."""
     bench = bench()
     groups = overlap_column(count=3, size=300, rows=900)
     bench.responder.drop |= {(0, 4), (0, 5)}
