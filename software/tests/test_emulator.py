@@ -453,8 +453,9 @@ def test_source_mask(board):
 
 
 def test_timestamp_period(board):
-    """TIMESTAMP words alone at a period of 2^12 clocks are 4,096 clocks apart,
-    and their clock runs at 50 MHz of wall time."""
+    """TIMESTAMP words alone at a period of 2^12 clocks fall on multiples of
+    4,096 clocks, one after another, and their clock runs at 50 MHz of wall
+    time. Seen to fail with 2,048 clocks expected."""
     emulator = board()
     bridge = emulator.bridge()
     bridge.write(TRACE_CONTROL, trace_control(()))
@@ -467,6 +468,7 @@ def test_timestamp_period(board):
     assert kinds(words) == {TRACE_TIMESTAMP}
     values = [trace.split(item)[1] for item in words]
     assert {(b - a) & 0xFFFF_FFFF for a, b in zip(values, values[1:])} == expected({4096}, {2048})
+    assert {value % 4096 for value in values} == {0}
     assert 0.8 * elapsed < (values[-1] - values[0]) * 20e-9 < 1.2 * elapsed
 
 
@@ -510,8 +512,10 @@ def test_ring_overflow_without_reader(board):
 def test_snapshot_format_and_counters(board):
     """A requested snapshot is one SNAPSHOT word and 148 counter pairs in code
     order, equal to the register reads with the engine idle. The bank chain
-    counters equal the model's and the lanes add up to the banks. Seen to
-    fail with one bank counter of the model raised by one."""
+    counters equal the model's, the lanes add up to the banks, each lane
+    holds the walks of every fourth value, and READS_SERVED adds up to the
+    walks and their entry reads. Seen to fail with one bank counter of the
+    model raised by one."""
     emulator = board()
     bridge = emulator.bridge()
     first = start_sequence(emulator, bridge, sources=())
@@ -543,6 +547,42 @@ def test_snapshot_format_and_counters(board):
         assert sum(lanes) == sum(banks), counters.NAMES[number]
     lanes, banks = counters.unit_values(reads, 9)
     assert max(lanes) == max(banks)
+
+    # lane of the value of sequence number n is n mod 4, from the start
+    walks = counters.walks_of(unifier)
+    for lane in range(4):
+        mine = [length for _, length in walks[lane::4]]
+        got = [reads[counters.lane_code(lane, number)] for number in range(8)]
+        assert got == [sum(1 for length in mine if counters.chain_bin(length) == number)
+                       for number in range(8)], f"lane {lane}"
+        assert reads[counters.lane_code(lane, 8)] == sum(mine)
+        assert reads[counters.lane_code(lane, 9)] == max(mine, default=0)
+    served = [reads[counters.bank_code(bank, 11)] for bank in range(8)]
+    assert sum(served) == len(walks) + sum(length for _, length in walks)
+
+
+def test_periodic_snapshots(board):
+    """A snapshot period of 2^14 clocks gives whole snapshots, numbered one
+    after another with none skipped, not marked requested, at 50 MHz of wall
+    time, within 20 %."""
+    emulator = board()
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    bridge.write(TRACE_CONTROL, trace_control((), 16, 14))
+    start = time.monotonic()
+    time.sleep(0.1)
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    elapsed = time.monotonic() - start
+    words = bridge.read_trace()
+    stream = trace.decode_snapshots(words)
+    assert stream.problems == [] and stream.stray == []
+    snapshots = stream.snapshots
+    assert all(item.complete and not item.requested and item.skipped == 0 for item in snapshots)
+    numbers = [item.number for item in snapshots]
+    assert numbers == [(numbers[0] + k) % 4096 for k in range(len(numbers))]
+    wanted = elapsed * 50e6 / (1 << 14)
+    assert 0.8 * wanted <= len(snapshots) <= expected(1.2, 0.7) * wanted + 1
 
 
 # =============================================================================
