@@ -385,27 +385,6 @@ A run folder holds the files below. Every file is written as the run goes
 and read back in blocks by the checks and the report, so none of them is
 held whole in memory.
 
-File                  Contents
-====================  =======================================================================
-pages.hps             the binary page stream of the input, as sent
-dictionary.rpl        every dictionary page and the column reset with its reply, in the
-                      order in which the pages were settled, lost pages included
-data.rpl              every data page with its reply, only with ``--keep-data-replies``
-row_groups.jsonl      one line a row group, with its ``port``, ``pages``, ``lost``,
-                      ``status`` and ``data_failures``, written when its pages are settled
-trace.raw             the trace as read (section 6.3)
-pump.json             the pump's settings, counts a port, lost pages, data reply problems,
-                      trace readout counts and its CPU time and peak memory
-counters.json         the final counter reads, in the form of ``hythe counters --json``
-summary.json          the run's settings, row groups, checks and trace accounting
-                      (section 6.4)
-====================  =======================================================================
-
-Each record of ``dictionary.rpl`` and ``data.rpl`` holds the port, whether
-the page was answered or lost by a later reply or by the deadline, and the
-request and reply payloads. The pump writes every file as it goes, so its
-memory does not grow with the length of the run.
-=======
 =================  ===========================================================================
 File               Contents
 =================  ===========================================================================
