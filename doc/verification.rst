@@ -1446,8 +1446,10 @@ makes its target fail. Both tables are run by ``tools/mutants.py``.
 ``tests/mutants.tsv`` is written by ``tools/mutants.py draw``, which picks
 lines of the unit RTL or of the pin plan at random and gives each one
 operator of a fixed list (an inverted compare, a swapped logic operator, a
-flipped constant bit, a changed I/O standard). The target is the unit test of
-the line's folder, or ``flow-pins`` for the pin plan. Rows are only appended.
+flipped constant bit, a changed I/O standard). Lines of the host's Python and
+C sources are drawn with operators of their own language, and a C line only
+where it holds no literal or comment. The target is the unit test of the
+line's folder, or ``flow-pins`` for the pin plan. Rows are only appended.
 A row leaves the table only when its line is gone or its copy does not
 build, and a fault shown to be equivalent stays listed with its reason while
 another is drawn. At least three drawn faults must be caught.
@@ -2004,3 +2006,238 @@ The tests do not cover the following.
   figures they must show.
 * The pass and fail lines of ``hythe bringup`` for the PHY register, beyond
   the exit status.
+
+11 Pump and Emulator Tests
+==========================
+
+11.1 Test set-up
+----------------
+
+The pump (``hythe-pump``) and the line-rate board emulator
+(``hythe-emulator``) are tested as programs, through their sockets, bridge
+and files, by ``software/tests/test_pump.py`` and
+``software/tests/test_emulator.py``. The expected values are derived from
+Hythe Dictionary Unifier Prototype: External Interface, sections 3, 4.1, 5
+and 10, and User Guide, sections 4.4, 6 and 9, with the reference model for
+replies, trace words and counters. The tests were written before the two
+programs and judge them by those documents alone. The keys of the emulator's
+report are the exception, because the documents name only its quantities,
+so a test finds each figure by the words of its quantity.
+
+The pump is taken from ``hythe_host/bin`` in the library of the environment
+that ``make software-install`` builds, and the emulator from
+``build/emulator/hythe-emulator``. ``HYTHE_PUMP`` and ``HYTHE_EMULATOR`` name
+other files. A test that finds no program fails. Every process, socket and
+wait of the tests has a time limit, and every socket is on the loopback
+interface.
+
+The pump runs against the counterparts below, which live in the test process
+(``software/tests/pump_board.py``).
+
+=============  ===========================================================================
+Part           Behaviour
+=============  ===========================================================================
+responder      one UDP socket for each port. Every request that is not dropped is
+               answered by the reference model in arrival order, and its reply leaves
+               after a set delay, in request order on its port. Every request and reply
+               is logged with its time, with the peak of requests without a reply. A
+               request can be dropped, a reply edited, two replies swapped, a reply sent
+               twice, and a port kept silent.
+trace bridge   a Unix-domain socket, or one end of a socket pair whose other end the
+               pump inherits. REG_READ (VERSION reads 0x00010300), REG_WRITE and
+               TRACE_READ are answered in order after a set round trip, TRACE_READ with
+               at most 64 groups of TIMESTAMP words made available at a set rate. Every
+               command, the peak of commands in flight and every word handed out are
+               logged. One TRACE_READ can be cut after its header and five words, after
+               which TRACE_READ is ignored until a REG_READ arrives.
+run folder     ``trace.raw`` holds two groups and ``dictionary.rpl`` its header and the
+               column reset record of a start sequence before the pump starts, as
+               ``hythe run`` leaves them.
+=============  ===========================================================================
+
+The page streams are written by the tests from small columns with 40 %
+overlap between row groups, in fragments of up to 181 values and data pages
+of up to 724 codes. The emulator is started afresh for every test and is
+driven as the host drives a board, by requests to its ports, by replies
+taken with their kernel receive time stamps, and by commands on its bridge.
+Where a test needs the state of a run, it writes TRACE_CONTROL, drains the
+trace and sends one column reset on port 0 alone, as ``hythe run`` does.
+
+11.2 Pump tests
+---------------
+
+The pump tests are listed below. The nine tests of the plain run read one
+run of six row groups with a window of 2, replies 10 ms late and the trace
+drained throughout.
+
+=============================================  ===========================================================
+Test                                           Checks
+=============================================  ===========================================================
+plain run                                      result ``complete`` with no page lost, each port's pages
+                                               in stream order with row groups alternating from port 0,
+                                               the counts of each port, every key of ``pump.json`` and
+                                               every option in its settings, ``row_groups.jsonl``,
+                                               ``dictionary.rpl`` with the start record kept and every
+                                               dictionary page and reply in sending order, no
+                                               ``data.rpl``, ``trace.raw`` equal to the host's groups and
+                                               every group handed out in order, 16 TRACE_READ commands of
+                                               64 groups in flight and none left at the hand-back,
+                                               VERSION read before the first TRACE_READ
+test_window_on_each_port                       windows of 3 and 32 reached and never passed on both ports
+test_assignment_counts_refused_row_groups      ``--assign 1,0,0`` over five row groups, the second refused
+test_stream_refused, test_usage_errors         exit status 2 and one ``hythe-pump:`` line for a cut
+                                               record, no END, END pages or row groups one high, an
+                                               unknown record type, a wrong magic, a record length past
+                                               the end of the file, no ``--stream``, a missing file and a
+                                               port without its send address
+test_loss_by_later_reply                       the dropped LAST fragment declared lost by the next reply
+                                               in less than the 2 s deadline, its row group LOST, its
+                                               data replies DICT_INCOMPLETE and accepted, its log record
+                                               in state 1 with no reply
+test_last_page_lost_by_deadline                the last page of port 1 lost by the 0.3 s deadline, and the
+                                               run ends
+test_lost_dictionary_gives_no_remap,           NO_REMAP and FRAGMENT_GAP data replies after lost fragments
+test_middle_fragment_lost                      accepted, the row groups LOST
+test_fragment_gap_without_loss                 a stream with a fragment left out gives its row group the
+                                               status FRAGMENT_GAP
+test_out_of_order_replies                      two replies swapped: one page lost by the later reply and
+                                               the late reply unmatched
+test_unmatched_reply                           a reply sent twice counts one unmatched reply
+test_data_failures                             one spoiled data reply (a translated code, the OUT_OF_RANGE
+                                               count, NO_REMAP changed to DICT_INCOMPLETE, a count one
+                                               short) is one data failure of its port and row group with
+                                               one description, and the exit status stays 0
+test_data_problems_kept_to_sixteen             20 data failures, 16 described
+test_data_log_kept_on_request                  ``data.rpl`` with ``--keep-data-replies``, with its header
+test_dictionary_log_created_by_pump            ``dictionary.rpl`` with its header where the pump creates it
+test_trace_queue_option                        ``--trace-queue 4`` keeps 4 commands in flight
+test_resynchronization_after_unanswered_read   after the cut response the pump waits out the deadline,
+                                               reads VERSION, resumes TRACE_READ, keeps every whole
+                                               response in order and lists one gap at the right word
+                                               offset with its 24 discarded bytes
+test_bridge_handed_over_by_descriptor          ``--bridge fd:N``
+test_time_limit                                ``--limit 1`` ends a run whose port never answers with
+                                               exit status 3 and result ``time limit`` within 4 s
+=============================================  ===========================================================
+
+Where the documents leave a detail open, the tests take the readings below.
+
+* A lost page is of kind dictionary when its kind begins with ``dict``, and
+  its reason is the later reply or the deadline when it holds ``later`` or
+  ``deadline``.
+* The trace ``words`` of ``pump.json`` may count eight or nine words a group,
+  and its ``commands`` and ``responses`` may include the VERSION reads.
+* Options in the settings of ``pump.json`` may be named with dashes or
+  underscores.
+
+11.3 Emulator tests
+-------------------
+
+The emulator tests are listed below. The wire time of a frame of UDP payload
+P is (max(64, P + 46) + 20) x 8 ns, 12.304 us for 1,472 bytes.
+
+=========================================  ===============================================================
+Test                                       Checks
+=========================================  ===============================================================
+test_ready_line_stop_and_report            the ready line, exit status 0 on SIGTERM, every quantity of
+                                           the report
+test_limit_ends_the_emulator               ``--limit 1`` ends it with status 3 and a report
+test_identity_registers                    ID, VERSION 0x00010300, TRACE_CONTROL and port reset values
+test_short_column_equals_model             four overlapping row groups on both ports: every reply equal to
+                                           the model replayed in dispatch order, DISPATCH and INSERT words
+                                           and each port's ROW_GROUP and DATA_PAGE words equal to the
+                                           model's, CODES_USED, DISPATCH_COUNT, the STATUS idle bit and the
+                                           report's counts
+test_first_occurrence_across_ports         fragments on both ports sharing a new value: the one dispatched
+                                           first gives it the next code
+test_dispatch_by_ingress_end               a fragment behind 250 us of port 0 wire is dispatched after a
+                                           later one-value fragment of port 1
+test_table_full                            five row groups of 4,096 new values: the fifth is TABLE_FULL
+                                           throughout, CODES_USED 16,384
+test_reply_status_rules                    DICT_INCOMPLETE, NO_REMAP, FRAGMENT_GAP, OUT_OF_RANGE with its
+                                           count, nine BAD_PAGE faults, no reply to a short payload or a
+                                           wrong magic, every reply equal to the model
+test_trace_read_at_most_64_groups          100 groups asked, 64 given, and the rest padded
+test_source_mask                           INSERT alone, then DISPATCH, ROW_GROUP and DATA_PAGE alone, in
+                                           the model's numbers
+test_timestamp_period                      TIMESTAMP on multiples of 2^12 clocks at 50 MHz of wall time
+test_ring_overflow_without_reader          a TIMESTAMP every clock for 50 ms unread: at most 512K words,
+                                           then OVERFLOW before the next words, TRACE_DROPPED and the report
+                                           equal to its count
+test_snapshot_format_and_counters          a requested snapshot of 297 words equal to the counter reads,
+                                           bank chain counters equal to the model, lanes by the rule of
+                                           every fourth value, lanes summing to banks, READS_SERVED summing
+                                           to walks and entry reads
+test_periodic_snapshots                    snapshots every 2^14 clocks, whole, numbered on, none skipped
+test_drop_fraction                         ``--drop 0.25`` over 400 requests: 65 to 135 dropped, each with
+                                           no reply, one ERROR word of its port with reason CRC, and a
+                                           count in FRAMES_CRC_ERROR and the report
+test_drop_seed_repeats                     one seed drops the same requests twice, another seed others
+test_bridge_reset                          ``--bridge-reset-after 0.4`` with 300 TRACE_READ commands unread:
+                                           commands in flight unanswered, VERSION then answered in step,
+                                           every TIMESTAMP missing counted by the OVERFLOW words around it
+                                           except the words of the one response the reset cut
+test_ingress_at_wire_rate                  150 full-size requests sent faster than the wire on one and on
+                                           two ports: no reply ahead of its earliest ingress end, the last
+                                           within 5 ms of its latest, and the reported wire busy fraction
+                                           no lower than the send times allow, less 0.01
+=========================================  ===============================================================
+
+Two rules of the emulator cannot be seen from outside. Arrival times are
+kernel time stamps, so two ports never tie and the rule of port 0 first on a
+tie is not tested. The order in which walks end is seen only in a snapshot
+taken while values are in flight, which no test compares.
+
+11.4 Runs of hythe on the emulator
+----------------------------------
+
+Two targets run ``hythe`` against the emulator through ``tools/virtual_board.py
+serve --line-rate`` and stop by themselves. ``make emulator-ci`` runs
+``hythe bringup``, one ``hythe run`` of the column ``short`` (seed 2) and
+``hythe report``, with the receive clocks at +200 and -200 ppm, and passes
+when every check of the run passes and every row group is OK. ``make
+emulator-loss`` runs two row groups of a million rows of the column
+``host-rate`` at 20 Mbit/s a port, with 1 % of the requests dropped (seed 4)
+and one bridge reset 0.5 s after the first request, which falls inside the
+pump's part of the run. ``tools/check_lost_pages.py`` then requires the
+checks below.
+
+* The lost pages of each port in ``pump.json`` are as many as the requests
+  that the emulator dropped on it, and at least one was dropped.
+* ``summary.json`` lists the same lost pages, with their count.
+* Every row group with a lost page is LOST in ``summary.json`` and
+  ``row_groups.jsonl``, and every other row group is OK.
+* The replies, order and counters checks pass, the pump's result is
+  ``complete``, and the emulator reports one bridge reset, after which the
+  pump resynchronized.
+
+The check must then fail on a copy of the folder whose ``summary.json`` lists
+one lost page fewer. Seed 4 keeps the column reset of the start sequence,
+because a run does not survive losing it.
+
+11.5 Checks seen to fail
+------------------------
+
+Every test of both files compares one of its figures with a wrong value when
+``HYTHE_TEST_FAULT`` is ``expectation``, and ``make test-host-faults``, which
+runs in CI, fails unless every test then fails. The counterparts of the pump
+also take the faults below, and the tests that each failed are listed.
+
+==============  ==========================================  ======================================
+Fault           Change                                      Tests that failed
+==============  ==========================================  ======================================
+swap            replies 1 and 2 of each port swapped        plain run, row groups, dictionary log,
+                                                            every loss and data check test (14)
+drop-none       no request dropped                          the four loss tests
+edit-none       no reply edited                             the data failure tests, unmatched reply
+answer-all      no port kept silent                         test_time_limit
+short-response  every tenth TRACE_READ header one group     trace order, resynchronization,
+                high                                        descriptor hand-over, time limit
+deaf-none       no TRACE_READ cut                           test_resynchronization_after_unanswered_read
+intact-stream   the good stream in place of each bad one    the seven stream refusals
+==============  ==========================================  ======================================
+
+``tools/check_lost_pages.py`` is seen to fail in every run of ``make
+emulator-loss`` (section 11.4). The planted fault M010 of
+``tests/mutants.tsv``, ``&&`` changed to ``||`` in the pump's test of a port
+that has finished, is caught by ``make test-pump`` in 46 s.
