@@ -4,8 +4,10 @@
 
 import json
 import os
+import re
 import socket
 import struct
+import subprocess
 import threading
 import time
 from collections import deque
@@ -83,6 +85,20 @@ def free_udp_port():
     number = probe.getsockname()[1]
     probe.close()
     return number
+
+
+def receive_buffer(port, seconds=5.0):
+    """Receive buffer of the UDP socket bound to a loopback port, in bytes, as
+    the kernel reports it (twice the size that was set)."""
+    limit = time.monotonic() + seconds
+    while time.monotonic() < limit:
+        shown = subprocess.run(["ss", "-uanm", f"sport = :{port}"], capture_output=True,
+                               text=True, timeout=10).stdout
+        found = re.search(r"\brb(\d+)", shown)
+        if found:
+            return int(found.group(1))
+        time.sleep(0.01)
+    raise AssertionError(f"no socket on port {port} in ss")
 
 
 # =============================================================================

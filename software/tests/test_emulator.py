@@ -12,6 +12,7 @@ from emulator_client import (CODES_USED, COUNTER_CONTROL, DISPATCH_COUNT, FRAMES
                              ENGINE_IDLE, GROUPS_MAX, ID, PORT_BASES, STATUS, TRACE_CONTROL,
                              TRACE_DROPPED, VERSION, Emulator, emulator_binary, entries_of,
                              split_responses, timestamp_gaps, trace_control, wire_seconds)
+from fake_board import receive_buffer
 from faults import expected
 from hythe import counters, trace
 from hythe.constants import (CODE_NONE, ERROR_FRAME_DROPPED, FLAG_LAST,
@@ -200,6 +201,14 @@ def test_identity_registers(board):
         assert bridge.value(base + 0x03) == 0x0A00_0002 | (port << 8)
     assert bridge.write(TRACE_CONTROL, 0x0007_0004) == 0
     assert bridge.value(TRACE_CONTROL) == 0x0007_0004
+
+
+def test_request_socket_buffers(board):
+    """Both request sockets get 212,992 bytes, which the kernel reports
+    doubled. Seen to fail with a window-sized buffer expected."""
+    emulator = board()
+    sizes = [receive_buffer(emulator.ports[port]) for port in (0, 1)]
+    assert sizes == expected([2 * 212992] * 2, [2 * 32 * 4096] * 2)
 
 
 # =============================================================================

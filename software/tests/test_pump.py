@@ -4,15 +4,18 @@
 
 import json
 import os
+import re
 import shutil
 import socket
 import struct
 import subprocess
 import tempfile
+import time
 
 import pytest
 
 import runfolder
+from fake_board import receive_buffer
 from faults import expected, planted
 from hythe.constants import (PAGE_DATA, PAGE_DICT, STATUS_DICT_INCOMPLETE, STATUS_NO_REMAP,
                              STATUS_OUT_OF_RANGE)
@@ -228,11 +231,18 @@ def test_trace_appended_in_order(plain):
     responses = plain.bridge.responses
     assert counts["groups"] == sum(groups for _, groups, _ in responses)
     assert counts["words"] in (8 * counts["groups"], 9 * counts["groups"])
-    # VERSION reads may be counted with the TRACE_READ commands
-    reads = [item for item in plain.bridge.commands if item[1] == OPCODE_TRACE]
-    assert counts["commands"] in (len(reads), len(plain.bridge.commands))
-    assert counts["responses"] - len(responses) == counts["commands"] - len(reads)
     assert (counts["deadlines"], counts["resyncs"], counts["gaps"]) == (0, 0, [])
+
+
+@pytest.mark.xfail(strict=True, reason="the pump counts its VERSION read among the TRACE_READ "
+                                       "commands and responses")
+def test_trace_command_counts(plain):
+    """The trace counts of pump.json are those of TRACE_READ commands and
+    responses alone."""
+    counts = plain.summary()["trace"]
+    reads = [item for item in plain.bridge.commands if item[1] == OPCODE_TRACE]
+    assert (counts["commands"], counts["responses"]) == expected(
+        (len(reads), len(plain.bridge.responses)), (0, 0))
 
 
 def test_trace_queue_depth(plain):
@@ -255,6 +265,26 @@ def test_version_read_before_trace(plain):
 # =============================================================================
 # Window and assignment
 # =============================================================================
+@pytest.mark.parametrize("window", [5, None])
+def test_reply_socket_buffers(bench, window):
+    """Each reply socket is given a receive buffer of the window times 4,096
+    bytes, which the kernel reports doubled. Seen to fail with the default
+    buffer of 212,992 bytes expected."""
+    bench = bench(delay=0.1)
+    groups = overlap_column(count=2, size=181, rows=724 * 9)
+    stream = write_stream(bench.folder.parent / "pages.hps", groups)
+    options = ["--deadline", SAFE_DEADLINE, "--no-trace"] + (["--window", window] if window else [])
+    command = pump_command(stream, bench.folder, bench.responder, bench.bridge.argument, *options)
+    process = subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    try:
+        sizes = [receive_buffer(bench.responder.listen[port]) for port in (0, 1)]
+    finally:
+        _, errors = process.communicate(timeout=60)
+    assert process.returncode == 0, errors
+    wanted = 2 * (window or 32) * 4096
+    assert sizes == expected([wanted, wanted], [212992, 212992])
+
+
 @pytest.mark.parametrize("window,delay", [(3, 0.03), (None, 0.25)])
 def test_window_on_each_port(bench, window, delay):
     """At most the window of pages without a reply on each port, and exactly
