@@ -375,6 +375,18 @@ host-rate-dictionary   binary page stream, 14,400 row groups of 4,096 dictionary
                        Parquet column chunk cannot hold a dictionary page without rows
 =====================  ===========================================================================
 
+The sizes and times below were measured on these machines. The conversion is
+``hythe pages`` into a binary page stream, and its peak memory is the
+resident set of the process.
+
+==============================  =========  ===========  ===========  ============  ===========
+Input                           Generated  File size    Conversion   Stream size   Peak memory
+==============================  =========  ===========  ===========  ============  ===========
+host-rate                       18.0 s     364 Mbyte    54.2 s       491 Mbyte     239 Mbyte
+host-rate, ``--scale 0.1``      3.3 s      36.9 Mbyte   6.4 s        49.7 Mbyte    213 Mbyte
+host-rate-dictionary            6.1 s      484 Mbyte    4.7 s        484 Mbyte     44 Mbyte
+==============================  =========  ===========  ===========  ============  ===========
+
 6 Run Folder
 ============
 
@@ -401,8 +413,9 @@ summary.json       the run's settings, row groups, lost pages, checks and trace 
 6.2 Page stream
 ---------------
 
-``hythe pages`` writes the binary page stream by default. It starts with the
-8 ASCII bytes ``HYPAGES1`` and goes on with records. Each record has the
+``hythe pages`` writes the binary page stream of External Interface,
+section 10.5, by default. It starts with the 8 ASCII bytes ``HYPAGES1`` and
+goes on with records. Each record has the
 header below, in little-endian order, followed by its body with no padding.
 
 ======  =====  ==============================================================================
@@ -535,8 +548,13 @@ The checks are made after the run from the files of the folder, in one pass
 of the model over ``dictionary.rpl`` with ``trace.raw`` decoded beside it.
 The model replays the answered records in dispatch order. Each port's records
 are read by a reader of their own, and the next record taken is the one whose
-reply carries the next dispatch number in its info field. Lost pages have no
-reply and are left out. The three checks are given below.
+reply carries the next dispatch number in its info field. Lost pages
+(External Interface, section 10.6) have no reply and are left out. A page
+whose frame was dropped never reached the dispatcher, but a page whose reply
+alone was lost did, so where the next dispatch number is in neither port, a
+lost page before the next answered record of a port is replayed in its
+place, port 0 first, and counted in the detail of the check. The three checks
+are given below.
 
 =========  ===================================================================================
 Check      Passes when
@@ -730,6 +748,23 @@ Option                                   Meaning
 The emulator exits with status 0 when it is stopped by a signal, 3 at its
 time limit, 2 on bad usage and 1 on an internal error. Its sockets are
 refused on any address outside 127.0.0.0/8.
+
+The targets below build and check the emulator.
+
+=========================  ==========================================================================
+Target                     Action
+=========================  ==========================================================================
+``emulator``               builds ``build/emulator/hythe-emulator``
+``test-emulator-model``    sends a short seeded column through the emulator at +200 and -200 ppm,
+                           once without and once with 3 % of the requests dropped, and compares
+                           every reply, the trace order, the counters and the registers with the
+                           reference model (CI, about 10 s)
+``line-rate-ci``           runs ``hythe bringup`` and two ``hythe run`` passes of the short column
+                           against the emulator
+``emulator-rate``          feeds both ports at line rate for ``RATE_SECONDS`` with the stream
+                           ``RATE_STREAM`` (``mixed`` or ``dictionary``) and prints the wire busy
+                           fractions of the report
+=========================  ==========================================================================
 
 9.3 Ports, dispatch and replies
 -------------------------------

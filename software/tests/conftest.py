@@ -119,6 +119,23 @@ def model_run(streams, tmp_path_factory):
 
 
 @pytest.fixture(scope="session")
+def model_run(streams, tmp_path_factory):
+    """Run folders that the model writes from a page stream, by case name, with
+    no board and no pump."""
+    import modelrun
+    folder = tmp_path_factory.mktemp("model-runs")
+    made = {}
+
+    def run(name="short"):
+        if name not in made:
+            result, stream = streams(name)
+            assert result.returncode in (0, 3), result.stderr
+            made[name] = modelrun.write_run(folder / name, stream)
+        return made[name]
+    return run
+
+
+@pytest.fixture(scope="session")
 def short_run(columns, tmp_path_factory):
     """One run of the short column, shared by the tests that only read its folder."""
     fake = start_board()
