@@ -2083,6 +2083,9 @@ plain run                                      result ``complete`` with no page 
                                                every group handed out in order, 16 TRACE_READ commands of
                                                64 groups in flight and none left at the hand-back,
                                                VERSION read before the first TRACE_READ
+test_trace_command_counts                      the trace counts of ``pump.json`` are TRACE_READ counts
+test_reply_socket_buffers                      each reply socket's receive buffer is the window times
+                                               4,096 bytes, for windows of 5 and 32, as ``ss`` reports it
 test_window_on_each_port                       windows of 3 and 32 reached and never passed on both ports
 test_assignment_counts_refused_row_groups      ``--assign 1,0,0`` over five row groups, the second refused
 test_stream_refused, test_usage_errors         exit status 2 and one ``hythe-pump:`` line for a cut
@@ -2125,8 +2128,7 @@ Where the documents leave a detail open, the tests take the readings below.
 * A lost page is of kind dictionary when its kind begins with ``dict``, and
   its reason is the later reply or the deadline when it holds ``later`` or
   ``deadline``.
-* The trace ``words`` of ``pump.json`` may count eight or nine words a group,
-  and its ``commands`` and ``responses`` may include the VERSION reads.
+* The trace ``words`` of ``pump.json`` may count eight or nine words a group.
 * Options in the settings of ``pump.json`` may be named with dashes or
   underscores.
 
@@ -2143,6 +2145,7 @@ test_ready_line_stop_and_report            the ready line, exit status 0 on SIGT
                                            the report
 test_limit_ends_the_emulator               ``--limit 1`` ends it with status 3 and a report
 test_identity_registers                    ID, VERSION 0x00010300, TRACE_CONTROL and port reset values
+test_request_socket_buffers                receive buffers of 212,992 bytes on both request sockets
 test_short_column_equals_model             four overlapping row groups on both ports: every reply equal to
                                            the model replayed in dispatch order, DISPATCH and INSERT words
                                            and each port's ROW_GROUP and DATA_PAGE words equal to the
@@ -2241,3 +2244,50 @@ intact-stream   the good stream in place of each bad one    the seven stream ref
 emulator-loss`` (section 11.4). The planted fault M010 of
 ``tests/mutants.tsv``, ``&&`` changed to ``||`` in the pump's test of a port
 that has finished, is caught by ``make test-pump`` in 46 s.
+
+11.6 Results
+------------
+
+The results below are those of the host branches merged at commit c8a812b,
+on a machine shared with other work at a load of about 6.
+
+=========================  ========  =====================================================
+Target                     Time      Result
+=========================  ========  =====================================================
+``make test-pump``         30 s      45 passed, 1 expected failure
+``make test-emulator``     11 s      18 passed, 2 expected failures that pass on an idle
+                                     machine
+``make test-host-faults``  45 s      every test failed under the planted expectation
+``make emulator-ci``       25 s      failed, ``hythe`` does not start (see below)
+``make emulator-loss``     7 s       failed, ``hythe`` does not start (see below)
+=========================  ========  =====================================================
+
+The expected failures are listed below with the fault that each shows.
+
+* test_trace_command_counts: the pump counts its VERSION read among the
+  TRACE_READ commands and responses of ``pump.json``, which User Guide,
+  section 6.6, gives as TRACE_READ counts.
+* test_ingress_at_wire_rate, both cases: the emulator's wire busy fraction
+  falls below what the send times of the burst allow, down to 0.67 against
+  0.97, and its last reply comes up to 8 ms late, whenever it lags the burst.
+  On an idle machine both cases pass. Its replies leave in batches about
+  4 us apart, which the documents allow.
+
+``hythe`` of the merged branches stops at its import, because the stand-in
+module of the pump branch imports a name that the rewritten run folder
+reader no longer has. With that import made optional in a scratch copy,
+``make emulator-ci`` passed in 25 s, and ``make emulator-loss`` passed in
+7 s with 29 of 2,803 requests dropped, each listed as lost by a later reply,
+both row groups LOST, the three checks passed and one resynchronization at
+trace word 127,576 with no model word missing there.
+
+The tests do not cover the following.
+
+* Rate over more than a burst of 150 requests, which only the release runs
+  show.
+* The pump's resident memory over a long run.
+* A wire time that the emulator takes up to 25 % too long under load, which
+  the 5 ms allowance of the ingress test hides.
+* The tie rule of dispatch and the order of walk ends in a snapshot
+  (section 11.3).
+
