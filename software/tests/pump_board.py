@@ -49,8 +49,9 @@ class Responder:
     goes through the model in arrival order, and its reply leaves after the
     delay, in request order on each port."""
 
-    def __init__(self, delay=0.0):
+    def __init__(self, delay=0.0, echo=False):
         self.delay = delay
+        self.echo = echo
         self.unifier = Unifier()
         self.lock = threading.Lock()
         self.sockets = []
@@ -120,12 +121,20 @@ class Responder:
                 dropped = (port, number) in self.drop and not planted("drop-none")
                 if dropped or (port in self.silent and not planted("answer-all")):
                     continue
-                reply = encode_reply(self.unifier.handle(port, decode_request(payload)))
+                reply = self.answer(port, payload)
             key = (port, number)
             if key in self.edit and not planted("edit-none"):
                 reply = self.edit[key](reply)
             replies = [reply] + ([self.extra[key]] if key in self.extra else [])
             self.queue(port, key, now + self.delay, replies)
+
+    def answer(self, port, payload):
+        if self.echo:
+            # NO_REMAP with the codes echoed, the reply to a data page whose
+            # row group has no remap, made without the model to keep up
+            return (payload[:2] + bytes([payload[3] | 0x80, 0x07]) + payload[4:10]
+                    + payload[12:14] + bytes(4) + payload[24:])
+        return encode_reply(self.unifier.handle(port, decode_request(payload)))
 
     def queue(self, port, key, due, replies):
         with self.wake:

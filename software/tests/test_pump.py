@@ -48,11 +48,11 @@ def pump_present():
 
 
 class Bench:
-    def __init__(self, folder, delay=0.0, rate=100000.0, round_trip=0.002):
+    def __init__(self, folder, delay=0.0, rate=100000.0, round_trip=0.002, echo=False):
         # A short folder keeps the socket path within the Unix-domain limit.
         self.scratch = tempfile.mkdtemp(prefix="hyp")
-        self.folder = prepare_folder(folder / "run")
-        self.responder = Responder(delay).start()
+        self.folder = prepare_folder(folder / f"run{len(list(folder.glob('run*')))}")
+        self.responder = Responder(delay, echo).start()
         self.bridge = TraceBridge(self.scratch, rate, round_trip).start()
 
     def run(self, groups, *options, stream=None, **keywords):
@@ -695,6 +695,44 @@ def test_bridge_handed_over_by_descriptor(bench, tmp_path):
     completed(result)
     words = runfolder.read_raw(bench.folder / "trace.raw")
     assert words == expected(PREWRITTEN_WORDS, []) + bridge.sent_words and bridge.sent_words
+
+
+# =============================================================================
+# Rate cap and memory
+# =============================================================================
+def data_only(groups, pages):
+    """Row groups of full data pages and no dictionary, which the device
+    answers with NO_REMAP."""
+    return [Group(number, [], [0] * (724 * pages)) for number in range(groups)]
+
+
+def test_rate_cap(bench):
+    """--rate-cap 4 holds each port to 4 Mbit/s of UDP payload: 40 full pages
+    a port take at least 0.11 s. Seen to fail with twice the cap expected."""
+    bench = bench(echo=True)
+    groups = data_only(2, 40)
+    completed(bench.run(groups, "--rate-cap", 4, "--deadline", SAFE_DEADLINE, "--no-trace"))
+    cap = expected(4.0, 2.0)
+    for port in (0, 1):
+        times = [stamp for stamp, _ in bench.responder.received[port]]
+        sent = sum(len(payload) for payload in bench.responder.payloads(port)[1:])
+        assert sent * 8 / (times[-1] - times[0]) <= 1.05 * cap * 1e6
+        assert bench.port(port)["payload_mbit_per_s"] <= 1.05 * cap
+
+
+def test_memory_does_not_grow_with_the_stream(bench):
+    """The pump's peak resident memory for 8,000 full data pages is within
+    20 % and 2 MB of that for 800, although the stream is ten times longer
+    (11.8 Mbyte against 1.2). Seen to fail with the two peaks expected apart
+    by more than that."""
+    peaks = []
+    for pages in (400, 4000):
+        run = bench(echo=True)
+        completed(run.run(data_only(2, pages), "--deadline", SAFE_DEADLINE, "--no-trace"))
+        assert run.port(0)["data_failed"] == 0 and run.port(0)["pages"] == pages
+        peaks.append(run.summary()["resources"]["max_rss_kb"])
+    small, large = peaks
+    assert (large <= 1.2 * small + 2048) == expected(True, False), peaks
 
 
 # =============================================================================
