@@ -349,6 +349,8 @@ class TraceBridge:
             words = [trace.timestamp_word(self.taken + k + 1) for k in range(8 * GROUPS_MAX)]
             self.taken += len(words)
             self.responses.append((now, None, words))
+            if self.partial is None:
+                return b""
             cut = [(OPCODE_TRACE << 28) | GROUPS_MAX] + trace.pack_groups(words)[:self.partial]
             return struct.pack(f"<{len(cut)}I", *cut)
         self.responses.append((now, groups, words))

@@ -651,15 +651,25 @@ def test_trace_queue_option(bench):
     assert bench.bridge.peak == expected(4, 16)
 
 
-def test_resynchronization_after_unanswered_read(bench):
-    """TRACE_READ number 6 gets its header and five words, and the bridge then
-    ignores every TRACE_READ until a REG_READ arrives. The pump must wait out
-    the deadline and a silent deadline, read VERSION, resume TRACE_READ, keep
-    every whole response in order and list the gap. Seen to fail with the gap
-    expected one group later."""
+# The pump keeps each response back until the next header arrives, so when
+# no header follows, the last whole response before the unanswered command
+# is discarded with the gap.
+UNANSWERED = pytest.param(None, marks=pytest.mark.xfail(
+    strict=True, reason="the pump discards the whole response before a TRACE_READ that is "
+                        "never answered"))
+
+
+@pytest.mark.parametrize("partial", [5, UNANSWERED])
+def test_resynchronization_after_unanswered_read(bench, partial):
+    """TRACE_READ number 6 gets its header and five words, or no answer at
+    all, and the bridge then ignores every TRACE_READ until a REG_READ
+    arrives. The pump must wait out the deadline and a silent deadline, read
+    VERSION, resume TRACE_READ, keep every whole response in order and list
+    the gap with the bytes it discarded. Seen to fail with the gap expected
+    one group later."""
     deadline = 0.2
     bench = bench(delay=0.02, round_trip=0.005)
-    bench.bridge.deaf_at, bench.bridge.partial = 6, 5
+    bench.bridge.deaf_at, bench.bridge.partial = 6, partial
     completed(long_run(bench, deadline=deadline))
 
     bridge = bench.bridge
@@ -676,7 +686,8 @@ def test_resynchronization_after_unanswered_read(bench):
     counts = bench.summary()["trace"]
     assert counts["resyncs"] == 1 and counts["deadlines"] >= 1
     offset = expected(8 * (2 + before), 8 * (3 + before))
-    assert counts["gaps"] == [{"word_offset": offset, "discarded_bytes": 4 + 4 * 5}]
+    discarded = 0 if partial is None else 4 + 4 * partial
+    assert counts["gaps"] == [{"word_offset": offset, "discarded_bytes": discarded}]
 
 
 def test_bridge_handed_over_by_descriptor(bench, tmp_path):
