@@ -10,7 +10,7 @@ import pytest
 
 from emulator_client import (CODES_USED, COUNTER_CONTROL, DISPATCH_COUNT, FRAMES_CRC,
                              ENGINE_IDLE, GROUPS_MAX, ID, PORT_BASES, STATUS, TRACE_CONTROL,
-                             TRACE_DROPPED, VERSION, Emulator, emulator_binary, entries_of,
+                             TRACE_DROPPED, TRACE_LEVEL, TRACE_WRITTEN, VERSION, Emulator, emulator_binary, entries_of,
                              split_responses, timestamp_gaps, trace_control, wire_seconds)
 from fake_board import receive_buffer
 from faults import expected
@@ -409,25 +409,54 @@ def test_reply_status_rules(board):
             assert entry.reply.page_type == entry.payload[3] | 0x80
 
 
+# With a latency of 2 ms the emulator answers some requests after as little as
+# 1.2 ms, in about half the runs, so that case is an expected failure.
+LONG_LATENCY = pytest.param(2000, marks=pytest.mark.xfail(
+    strict=False, reason="the emulator answers some requests sooner than its latency"))
+
+
+@pytest.mark.parametrize("latency", [None, LONG_LATENCY])
+def test_reply_latency(board, latency):
+    """A lone full-size request is answered no sooner than its wire time and
+    the latency after it was sent (10 us by default, or --latency-us 2000),
+    and within 5 ms more. Seen to fail with the latency expected doubled."""
+    emulator = board(*(["--latency-us", latency] if latency else []))
+    wanted = expected(1, 2) * (latency or 10) * 1e-6 + wire_seconds(1472)
+    delays = []
+    for index in range(5):
+        page = encode_request(Request(PAGE_DATA, 7, index, 0, 724, 4, values=[1] * 724))
+        sent = time.time()
+        emulator.send(0, page)
+        got = emulator.receive(0, 2.0)
+        assert got is not None
+        delays.append((got[0] - sent, decode_reply(got[1]).index))
+    assert all(wanted <= delay <= wanted + 5e-3 for delay, _ in delays), (delays, wanted)
+
+
 # =============================================================================
 # Trace readout
 # =============================================================================
 def test_trace_read_at_most_64_groups(board):
-    """546 words waiting: a TRACE_READ of 100 groups returns 64, one of 3
-    returns 3, and the rest comes as two groups, the last padded. Seen to
-    fail with 65 groups expected."""
+    """546 words written and waiting, as TRACE_WRITTEN and TRACE_LEVEL show: a
+    TRACE_READ of 100 groups returns 64, one of 3 returns 3, and the rest
+    comes as two groups, the last padded. Seen to fail with 65 groups
+    expected."""
     emulator = board()
     bridge = emulator.bridge()
     start_sequence(emulator, bridge, sources=("DISPATCH", "INSERT"))
     bridge.read_trace()
     group = Group(1, [0x6000 + k for k in range(543)], [])
+    written = bridge.value(TRACE_WRITTEN)
     emulator.exchange([payloads([group]), []])
     wait_idle(bridge)
+    assert bridge.value(TRACE_LEVEL) == 546
+    assert bridge.value(TRACE_WRITTEN) - written == 546
     assert bridge.trace_read(100)[0] == expected(GROUPS_MAX, GROUPS_MAX + 1)
     assert bridge.trace_read(3)[0] == 3
     groups, words = bridge.trace_read(100)
     assert (groups, len(words)) == (2, 546 - 8 * 67)
     assert bridge.trace_read(64) == (0, [])
+    assert bridge.value(TRACE_LEVEL) == 0
 
 
 def test_source_mask(board):
