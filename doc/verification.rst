@@ -2114,11 +2114,17 @@ test_data_problems_kept_to_sixteen             20 data failures, 16 described
 test_data_log_kept_on_request                  ``data.rpl`` with ``--keep-data-replies``, with its header
 test_dictionary_log_created_by_pump            ``dictionary.rpl`` with its header where the pump creates it
 test_trace_queue_option                        ``--trace-queue 4`` keeps 4 commands in flight
-test_resynchronization_after_unanswered_read   after the cut response the pump waits out the deadline,
-                                               reads VERSION, resumes TRACE_READ, keeps every whole
-                                               response in order and lists one gap at the right word
-                                               offset with its 24 discarded bytes
+test_resynchronization_after_unanswered_read   after a response cut after five words, or a TRACE_READ
+                                               with no answer, the pump waits out the deadline, reads
+                                               VERSION, resumes TRACE_READ, keeps every whole response
+                                               in order and lists one gap at the right word offset with
+                                               the bytes it discarded (24 or none)
 test_bridge_handed_over_by_descriptor          ``--bridge fd:N``
+test_rate_cap                                  ``--rate-cap 4`` keeps each port at or below 4 Mbit/s
+test_memory_does_not_grow_with_the_stream      the peak resident memory for 8,000 pages is within 20 %
+                                               and 2 MB of that for 800, with a responder that answers
+                                               data pages of row groups without a dictionary with
+                                               NO_REMAP by echoing them, to keep up
 test_time_limit                                ``--limit 1`` ends a run whose port never answers with
                                                exit status 3 and result ``time limit`` within 4 s
 =============================================  ===========================================================
@@ -2160,7 +2166,11 @@ test_table_full                            five row groups of 4,096 new values: 
 test_reply_status_rules                    DICT_INCOMPLETE, NO_REMAP, FRAGMENT_GAP, OUT_OF_RANGE with its
                                            count, nine BAD_PAGE faults, no reply to a short payload or a
                                            wrong magic, every reply equal to the model
-test_trace_read_at_most_64_groups          100 groups asked, 64 given, and the rest padded
+test_reply_latency                         a lone full-size request answered no sooner than its wire time
+                                           and the latency (10 us, or 2 ms with ``--latency-us``), and
+                                           within 5 ms more
+test_trace_read_at_most_64_groups          TRACE_WRITTEN and TRACE_LEVEL of 546 words, 100 groups asked
+                                           and 64 given, and the rest padded
 test_source_mask                           INSERT alone, then DISPATCH, ROW_GROUP and DATA_PAGE alone, in
                                            the model's numbers
 test_timestamp_period                      TIMESTAMP on multiples of 2^12 clocks at 50 MHz of wall time
