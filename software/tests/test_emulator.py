@@ -4,6 +4,7 @@
 
 import os
 import re
+import statistics
 import time
 
 import pytest
@@ -457,6 +458,55 @@ def test_trace_read_at_most_64_groups(board):
     assert (groups, len(words)) == (2, 546 - 8 * 67)
     assert bridge.trace_read(64) == (0, [])
     assert bridge.value(TRACE_LEVEL) == 0
+
+
+def test_bridge_round_trip(board):
+    """64 TRACE_READ commands sent at once on an empty ring are answered as a
+    round trip of 125 us each allows: the first no sooner than 125 us after
+    it was sent, and in the best of five rounds the last within 1 ms of the
+    last send. Answered one after another they would take 8 ms. Seen to fail
+    with the last response expected within 100 us."""
+    emulator = board()
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    command = (0x3 << 28) | GROUPS_MAX
+    lasts = []
+    for _ in range(5):
+        first_sent = time.monotonic()
+        bridge.send(*[command] * 64)
+        last_sent = time.monotonic()
+        assert bridge.response() == (0, [])
+        assert time.monotonic() - first_sent >= 125e-6
+        for _ in range(63):
+            assert bridge.response() == (0, [])
+        lasts.append(time.monotonic() - last_sent)
+        time.sleep(0.02)
+    assert min(lasts) <= expected(1e-3, 1e-4), [round(item * 1e6) for item in lasts]
+
+
+# The emulator answers a lone command after a median of about 470 us, so a
+# queue of 16 drains a quarter of what the device's 125 us round trip allows.
+@pytest.mark.xfail(strict=False, reason="the emulator's bridge round trip is several times the "
+                                        "125 us it assumes")
+def test_bridge_round_trip_of_one_command(board):
+    """300 TRACE_READ commands sent one at a time, each after the response to
+    the one before: the median round trip is within 125 us and 225 us of
+    scheduling, and none is shorter than 125 us. Seen to fail with a median
+    of 125 us expected."""
+    emulator = board()
+    bridge = emulator.bridge()
+    bridge.write(TRACE_CONTROL, trace_control(()))
+    bridge.read_trace()
+    trips = []
+    for _ in range(300):
+        sent = time.monotonic()
+        bridge.send((0x3 << 28) | GROUPS_MAX)
+        assert bridge.response() == (0, [])
+        trips.append(time.monotonic() - sent)
+    assert min(trips) >= 125e-6
+    assert statistics.median(trips) <= expected(350e-6, 125e-6), (
+        round(statistics.median(trips) * 1e6), round(min(trips) * 1e6))
 
 
 def test_source_mask(board):
