@@ -2,6 +2,7 @@
 # pump_board.py : ports and bridge that answer the pump
 # -----------------------------------------------------------------------------
 
+import multiprocessing
 import os
 import select
 import socket
@@ -356,6 +357,53 @@ class TraceBridge:
         self.responses.append((now, groups, words))
         self.sent_words += words
         return struct.pack(f"<{1 + len(readout)}I", header, *readout)
+
+
+class BridgeProcess:
+    """A trace bridge in a process of its own, so that no thread of the test
+    delays its answers. stop() returns the times of its TRACE_READ commands
+    and of its responses."""
+
+    def __init__(self, folder, rate=0.0, round_trip=0.002):
+        context = multiprocessing.get_context("fork")
+        self.pipe, far = context.Pipe()
+        self.argument = f"unix:{Path(folder) / 'bridge.sock'}"
+        self.process = context.Process(target=self.serve, args=(folder, rate, round_trip, far),
+                                       daemon=True)
+        self.process.start()
+        if not self.pipe.poll(10):
+            raise AssertionError("the bridge process did not start")
+        self.pipe.recv()
+
+    @staticmethod
+    def serve(folder, rate, round_trip, pipe):
+        bridge = TraceBridge(folder, rate, round_trip).start()
+        pipe.send("ready")
+        pipe.poll(120)
+        bridge.stop()
+        commands = [when for when, opcode, _ in bridge.commands if opcode == OPCODE_TRACE]
+        pipe.send((commands, [when for when, _, _ in bridge.responses]))
+
+    def stop(self):
+        self.pipe.send("stop")
+        if not self.pipe.poll(10):
+            self.process.kill()
+            raise AssertionError("the bridge process did not stop")
+        result = self.pipe.recv()
+        self.process.join(5)
+        return result
+
+
+def mean_in_flight(commands, responses):
+    """Time-weighted mean of the commands in flight, from the first command to
+    the last response."""
+    events = sorted([(when, 1) for when in commands] + [(when, -1) for when in responses])
+    depth, area, last = 0, 0.0, events[0][0]
+    for when, step in events:
+        area += depth * (when - last)
+        last = when
+        depth += step
+    return area / (events[-1][0] - events[0][0])
 
 
 # =============================================================================

@@ -24,8 +24,8 @@ from pagestream import (RECORD_END, RECORD_PAGE, REPLY_MAGIC, STATE_ANSWERED,
                         STATE_LOST_LATER, STREAM_MAGIC, Group, json_body, overlap_column,
                         port_payloads, read_reply_log, record, stream_records, write_stream)
 from pump_board import (GROUPS_MAX, OPCODE_READ, OPCODE_TRACE, PREWRITTEN_WORDS, VERSION_ADDRESS,
-                        Responder, TraceBridge, prepare_folder, pump_binary, pump_command,
-                        run_pump)
+                        BridgeProcess, Responder, TraceBridge, mean_in_flight, prepare_folder,
+                        pump_binary, pump_command, run_pump)
 
 SAFE_DEADLINE = 2.0
 PORT_KEYS = ("port", "pages", "bytes", "dictionary_pages", "data_pages", "replies",
@@ -649,6 +649,31 @@ def test_trace_queue_option(bench):
     bench = bench(delay=0.02, round_trip=0.005)
     completed(long_run(bench, queue=4))
     assert bench.bridge.peak == expected(4, 16)
+
+
+# The pump sends its next TRACE_READ about 0.6 ms after a response arrives, so
+# at a 2 ms round trip it keeps about 12 of its 16 commands in flight.
+@pytest.mark.xfail(strict=False, reason="the pump refills its TRACE_READ queue about 0.6 ms "
+                                        "after each response")
+def test_trace_queue_kept_full(bench):
+    """With a bridge in a process of its own answering after 2 ms, the pump
+    keeps on average at least 14 of its 16 TRACE_READ commands in flight over
+    a second of pages, as it must to drain the device's trace at a 125 us
+    round trip. Seen to fail with 16 expected."""
+    bench = bench(delay=0.02)
+    scratch = tempfile.mkdtemp(prefix="hyq")
+    bridge = BridgeProcess(scratch, rate=0.0, round_trip=0.002)
+    try:
+        groups = overlap_column(count=2, size=181, rows=724 * 44)
+        stream = write_stream(bench.folder.parent / "pages.hps", groups)
+        result = run_pump(stream, bench.folder, bench.responder, bridge, "--window", 1,
+                          "--deadline", SAFE_DEADLINE)
+    finally:
+        commands, responses = bridge.stop()
+        shutil.rmtree(scratch, ignore_errors=True)
+    completed(result)
+    assert len(commands) > 100
+    assert mean_in_flight(commands, responses) >= expected(14, 16)
 
 
 # The pump keeps each response back until the next header arrives, so when
