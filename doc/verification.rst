@@ -2209,11 +2209,11 @@ serve --line-rate`` and stop by themselves. ``make emulator-ci`` runs
 ``hythe bringup``, one ``hythe run`` of the column ``short`` (seed 2) and
 ``hythe report``, with the receive clocks at +200 and -200 ppm, and passes
 when every check of the run passes and every row group is OK. ``make
-emulator-loss`` runs two row groups of a million rows of the column
-``host-rate`` at 20 Mbit/s a port, with 1 % of the requests dropped (seed 4)
-and one bridge reset 0.5 s after the first request, which falls inside the
-pump's part of the run. ``tools/check_lost_pages.py`` then requires the
-checks below.
+emulator-loss`` runs seven row groups of a million rows of the column
+``host-rate`` at 20 Mbit/s a port, about four seconds of pages, with 0.07 %
+of the requests dropped (seed 4) and one bridge reset 1.5 s after the first
+request, which falls inside the pump's part of the run.
+``tools/check_lost_pages.py`` then requires the checks below.
 
 * The lost pages of each port in ``pump.json`` are as many as the requests
   that the emulator dropped on it, and at least one was dropped.
@@ -2221,12 +2221,16 @@ checks below.
 * Every row group with a lost page is LOST in ``summary.json`` and
   ``row_groups.jsonl``, and every other row group is OK.
 * The replies, order and counters checks pass, the pump's result is
-  ``complete``, and the emulator reports one bridge reset, after which the
-  pump resynchronized.
+  ``complete``, and the emulator reports one bridge reset.
+* The pump resynchronized if the reset discarded a response, and not
+  otherwise.
 
 The check must then fail on a copy of the folder whose ``summary.json`` lists
 one lost page fewer. Seed 4 keeps the column reset of the start sequence,
-because a run does not survive losing it.
+because a run does not survive losing it. The pump refills its TRACE_READ
+queue in bursts (section 11.6), so the reset finds commands in flight in
+about half of the runs, and the target prints how many responses it
+discarded.
 
 11.5 Checks seen to fail
 ------------------------

@@ -56,22 +56,23 @@ emulator-ci: $(EMULATOR_BIN) software-install
 # =============================================================================
 # Lost pages on the emulator (CI)
 # =============================================================================
-# Two row groups of a million rows, sent at 20 Mbit/s a port so that the
-# bridge reset at 0.5 s falls inside the pump's part of the run, with 1 % of
-# the requests dropped. Seed 4 keeps the column reset of the start sequence,
-# the first request, which the run does not survive losing. hythe run ends
-# with status 3 for the LOST row groups. The check must then fail on a copy
-# of the folder whose summary lists one lost page fewer.
+# Seven row groups of a million rows, sent at 20 Mbit/s a port for about four
+# seconds, with 0.07 % of the requests dropped and one bridge reset 1.5 s
+# after the first request, inside the pump's part of the run. Seed 4 keeps
+# the column reset of the start sequence, the first request, which the run
+# does not survive losing. hythe run ends with status 3 for the LOST row
+# groups. The check must then fail on a copy of the folder whose summary
+# lists one lost page fewer.
 EMULATOR_LOSS := $(HOST_EMULATOR_DIR)/loss
 
 emulator-loss: $(EMULATOR_BIN) software-install
 	rm -rf $(EMULATOR_LOSS) && mkdir -p $(EMULATOR_LOSS)
 	$(PYTHON) tools/virtual_board.py board-file --out $(EMULATOR_LOSS)/board.json
-	$(VENV)/bin/python tools/gen_columns.py host-rate --scale 0.01 --seed 3 \
+	$(VENV)/bin/python tools/gen_columns.py host-rate --scale 0.03 --seed 3 \
 	  --out $(EMULATOR_LOSS)/column.parquet
 	@start=$$(date +%s); \
 	timeout 180 $(LINE_RATE_SERVE) --board $(EMULATOR_LOSS)/board.json --dump $(EMULATOR_LOSS)/board \
-	  --drop 0.01 --drop-seed 4 --bridge-reset-after 0.5 --limit 150 \
+	  --drop 0.0007 --drop-seed 4 --bridge-reset-after 1.5 --limit 150 \
 	  --then '$(HYTHE) run $(EMULATOR_LOSS)/column.parquet --board $(EMULATOR_LOSS)/board.json --rate 20 --timeout 10 --out $(EMULATOR_LOSS)/run; test $$? = 3' \
 	&& $(PYTHON) tools/check_lost_pages.py $(EMULATOR_LOSS)/run \
 	     $(EMULATOR_LOSS)/board/line_rate_board.json --resets 1 \

@@ -83,11 +83,17 @@ def run_checks(folder, report, resets):
     for name in CHECKS:
         result = summary["checks"].get(name, {}).get("result")
         check(f"{name} check", result == "pass", summary["checks"].get(name, {}).get("detail", ""))
+    # A reset that finds no command in flight needs no resynchronization.
     if resets is not None:
-        seen = report.get("bridge", {}).get("resets")
+        bridge = report.get("bridge", {})
+        seen = bridge.get("resets")
         check("bridge resets", seen == resets, f"{seen} in the report, {resets} wanted")
-        gaps = pump.get("trace", {}).get("resyncs", 0)
-        check("resynchronized", gaps >= 1 if resets else True, f"{gaps} resynchronizations")
+        discarded = bridge.get("responses_discarded", 0)
+        resyncs = pump.get("trace", {}).get("resyncs", 0)
+        check("resynchronized", resyncs >= 1 if discarded else resyncs == 0,
+              f"{resyncs} resynchronizations after {discarded} responses discarded")
+        print(f"check_lost_pages: the bridge reset discarded {discarded} responses, "
+              f"{resyncs} resynchronizations")
     return results
 
 
