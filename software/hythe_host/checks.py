@@ -2,6 +2,7 @@
 # checks.py : replies, insertion order and counters against the model
 # -----------------------------------------------------------------------------
 
+import json
 import time
 from collections import deque
 from pathlib import Path
@@ -16,8 +17,7 @@ from hythe.unifier import Unifier
 
 from .errors import HytheError
 from .registers import TRACE_SOURCES
-from .runfolder import (STATE_ANSWERED, check_trace_file, read_counters_file, read_pump,
-                        read_row_groups, reply_records, stream_headers, trace_blocks, write_json)
+from .runfolder import (STATE_ANSWERED, check_trace_file, read_counters_file, read_pump, reply_records, settled_lines, stream_headers, trace_blocks)
 from .stream import PAGE_KIND
 
 PASS, FAIL, NOT_RUN = "pass", "fail", "not run"
@@ -496,25 +496,46 @@ class ReplyCheck:
 # =============================================================================
 # Row groups and lost pages
 # =============================================================================
-def assign_ports(rule, count):
+def assign_rule(rule):
     try:
         ports = [int(item) for item in str(rule).split(",")]
     except ValueError:
         ports = []
     if not ports or any(port not in (0, 1) for port in ports):
         raise HytheError(f"--assign {rule}: not a comma-separated list of ports 0 and 1")
-    return [ports[number % len(ports)] for number in range(count)]
+    return ports
 
 
-def row_group_summary(headers, settled, pump, assign):
+def lost_by_row_group(pump):
     lost = {}
     for item in (pump or {}).get("lost_pages", []):
-        lost.setdefault(item.get("row_group"), []).append(item)
-    ports = assign_ports(assign, len(headers))
-    groups, problems = [], []
-    for header, port in zip(headers, ports):
+        lost.setdefault(item.get("row_group"), []).append(
+            {key: item.get(key) for key in ("port", "kind", "index", "reason")})
+    return lost
+
+
+def row_group_summary(folder, lost, assign, problems):
+    """Summary of every row group, in stream order.
+
+    The pump writes a port's lines in that port's row group order, so each
+    port's lines are joined to the stream headers by a reader of their own,
+    and neither file is held whole. A row group without values has no pages
+    and no line.
+    """
+    try:
+        rule = assign_rule(assign)
+    except HytheError as error:
+        problems.add(str(error))
+        return
+    readers = [settled_lines(Path(folder) / "row_groups.jsonl", port) for port in (0, 1)]
+    heads = [next(reader, None) for reader in readers]
+    for position, header in enumerate(stream_headers(Path(folder) / "pages.hps")):
         number = header.get("row_group")
-        line = settled.get(number, {})
+        port = rule[position % len(rule)]
+        line = {}
+        if heads[port] is not None and heads[port].get("row_group") == number:
+            line = heads[port]
+            heads[port] = next(readers[port], None)
         status, reason = "REFUSED", header.get("refused")
         if not reason:
             status = line.get("status")
@@ -523,17 +544,32 @@ def row_group_summary(headers, settled, pump, assign):
             elif status is None:
                 status = "MISSING" if header.get("values") else "OK"
         if status == "MISSING":
-            problems.append(f"row group {number} has no line in row_groups.jsonl")
-        groups.append({"row_group": number, "port": line.get("port", port),
-                       "rows": header.get("rows"), "nulls": header.get("nulls"),
-                       "values": header.get("values"), "status": status, "reason": reason,
-                       "lost_pages": len(lost.get(number, [])),
-                       "data_failures": line.get("data_failures", 0)})
-    listed = [{"row_group": number, "pages": [{key: item.get(key) for key in
-                                               ("port", "kind", "index", "reason")}
-                                              for item in items]}
-              for number, items in sorted(lost.items(), key=lambda pair: str(pair[0]))]
-    return groups, listed, problems
+            problems.add(f"row group {number} has no line in row_groups.jsonl")
+        yield {"row_group": number, "port": line.get("port", port),
+               "rows": header.get("rows"), "nulls": header.get("nulls"),
+               "values": header.get("values"), "status": status, "reason": reason,
+               "lost_pages": len(lost.get(number, [])),
+               "data_failures": line.get("data_failures", 0)}
+    for port in (0, 1):
+        if heads[port] is not None:
+            problems.add(f"row_groups.jsonl: the line of row group {heads[port].get('row_group')} "
+                         f"on port {port} matches no row group of the stream in order")
+
+
+def write_summary(path, settings, groups, finish):
+    """summary.json with its row groups written as they come, and the keys that
+    finish gives after them."""
+    try:
+        with open(path, "w") as handle:
+            handle.write('{\n  "settings": ' + json.dumps(settings) + ',\n  "row_groups": [')
+            for number, group in enumerate(groups):
+                handle.write(("," if number else "") + "\n    " + json.dumps(group))
+            handle.write("\n  ]")
+            for key, value in finish().items():
+                handle.write(f',\n  "{key}": ' + json.dumps(value, indent=2).replace("\n", "\n  "))
+            handle.write("\n}\n")
+    except OSError as error:
+        raise HytheError(f"{path}: {error.strerror or error}") from None
 
 
 # =============================================================================
@@ -569,26 +605,21 @@ def order_of_run(folder, trace_path, settings):
 
 
 def check_run(folder, settings, reads=None, out=print):
-    """Checks of a run folder from its files, and its summary.json."""
+    """Checks of a run folder from its files, and its summary.json.
+
+    The summary returned is that of the file without its row groups, which
+    can be many, and with failed_row_groups, those whose status is neither
+    OK nor REFUSED."""
     folder = Path(folder)
     began = time.monotonic()
     results = []
 
     # Files written by the pump and the run
-    pump, headers, settled, failures = None, [], {}, []
-    for name, reader in (("pump.json", read_pump), ("pages.hps", stream_headers),
-                         ("row_groups.jsonl", read_row_groups)):
-        try:
-            value = reader(folder / name)
-        except HytheError as error:
-            failures.append(str(error))
-            continue
-        if name == "pump.json":
-            pump = value
-        elif name == "pages.hps":
-            headers = value
-        else:
-            settled = value
+    pump, failures = None, []
+    try:
+        pump = read_pump(folder / "pump.json")
+    except HytheError as error:
+        failures.append(str(error))
     if reads is None:
         try:
             reads = read_counters_file(folder / "counters.json")
@@ -637,27 +668,44 @@ def check_run(folder, settings, reads=None, out=print):
         results.append(check_counters(reads, scan.snapshots.last, tally))
     seconds = time.monotonic() - began
 
-    # Summary
-    groups, listed, missing = row_group_summary(headers, settled, pump,
-                                                settings.get("assign", "0,1"))
-    if missing and results[0].result == PASS:
-        results[0] = Check("replies", FAIL, missing[0], missing)
-    summary = {"settings": settings, "row_groups": groups,
-               "lost_pages": {"count": sum(len(item["pages"]) for item in listed),
-                              "row_groups": listed},
-               "checks": {item.name: item.record() for item in results},
-               "trace": {"words": scan.words if scan else 0,
-                         "overflow_words": scan.overflow_words if scan else 0,
-                         "lost": scan.lost if scan else 0,
-                         "snapshots": scan.snapshots.count if scan else 0,
-                         "gaps": [gap.describe() for gap in order.gaps] if order else []},
-               "check_time": {"seconds": round(seconds, 3),
-                              "dictionary_values": replies.values,
-                              "seconds_per_million_values":
-                                  round(seconds * 1e6 / replies.values, 1)
-                                  if replies.values else None}}
-    write_json(folder / "summary.json", summary)
+    # Summary, with the row groups streamed
+    missing = Problems()
+    lost = lost_by_row_group(pump)
 
+    failed = []
+
+    def groups():
+        try:
+            for group in row_group_summary(folder, lost, settings.get("assign", "0,1"), missing):
+                if group["status"] not in ("OK", "REFUSED"):
+                    failed.append(group)
+                yield group
+        except HytheError as error:
+            missing.add(str(error))
+
+    def finish():
+        if missing and results[0].result == PASS:
+            results[0] = Check("replies", FAIL, missing.kept[0], missing.kept)
+        return {"lost_pages": {"count": sum(len(items) for items in lost.values()),
+                               "row_groups": [{"row_group": number, "pages": items}
+                                              for number, items in sorted(
+                                                  lost.items(), key=lambda pair: str(pair[0]))]},
+                "checks": {item.name: item.record() for item in results},
+                "trace": {"words": scan.words if scan else 0,
+                          "overflow_words": scan.overflow_words if scan else 0,
+                          "lost": scan.lost if scan else 0,
+                          "snapshots": scan.snapshots.count if scan else 0,
+                          "gaps": [gap.describe() for gap in order.gaps] if order else []},
+                "check_time": {"seconds": round(seconds, 3),
+                               "dictionary_values": replies.values,
+                               "seconds_per_million_values":
+                                   round(seconds * 1e6 / replies.values, 1)
+                                   if replies.values else None}}
+
+    summary = {}
+    write_summary(folder / "summary.json", settings, groups(),
+                  lambda: summary.update(finish()) or summary)
+    summary.update(settings=settings, failed_row_groups=failed)
     for item in results:
         out(f"{item.name:<9} {item.result:<8} {item.detail}")
     return summary, results

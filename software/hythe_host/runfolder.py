@@ -218,22 +218,23 @@ def read_pump(path):
     return record
 
 
-def read_row_groups(path):
-    """Row group lines of the pump, by row group."""
-    listed = {}
+def settled_lines(path, port):
+    """Row group lines of one port, in the order that the pump wrote them."""
     with open_file(path, "r") as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip():
                 continue
             try:
                 item = json.loads(line)
-                listed[int(item["row_group"])] = item
+                int(item["row_group"])
             except (ValueError, KeyError, TypeError):
                 raise HytheError(f"{path}: line {number} is not a row group object") from None
-    return listed
+            if item.get("port") == port:
+                yield item
 
 
 def stream_headers(path):
     """Row group headers of a binary page stream, in stream order."""
-    return [json.loads(body) for kind, _, body in stream_records(path, skip_pages=True)
-            if kind == RECORD_ROW_GROUP]
+    for kind, _, body in stream_records(path, skip_pages=True):
+        if kind == RECORD_ROW_GROUP:
+            yield json.loads(body)

@@ -18,8 +18,14 @@ from hythe_host.stream import convert_input
 
 
 def check(run, folder=None):
+    """The summary file, the checks by name and the lines printed."""
     lines = []
-    summary, results = checks.check_run(folder or run.folder, run.settings, None, lines.append)
+    folder = folder or run.folder
+    returned, results = checks.check_run(folder, run.settings, None, lines.append)
+    summary = json.loads((folder / "summary.json").read_text())
+    assert returned["failed_row_groups"] == [item for item in summary["row_groups"]
+                                             if item["status"] not in ("OK", "REFUSED")]
+    assert returned["checks"] == summary["checks"]
     return summary, {item.name: item for item in results}, lines
 
 
