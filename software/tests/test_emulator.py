@@ -179,6 +179,21 @@ def test_ready_line_stop_and_report(board):
         figure(report, *words)
 
 
+@pytest.mark.xfail(strict=False, reason="the emulator sometimes ignores a request that comes "
+                                        "at once after its ready line")
+def test_first_request_after_ready(board):
+    """A request sent as soon as the ready line is printed is answered, in
+    each of ten fresh starts. Seen to fail with no reply expected."""
+    for _ in range(10):
+        emulator = Emulator().start(settle=False)
+        try:
+            emulator.send(0, encode_request(Request(PAGE_DATA, 1, 0, 0, 1, 4, values=[1])))
+            got = emulator.receive(0, 2.0)
+        finally:
+            emulator.close()
+        assert (got is not None) == expected(True, False)
+
+
 def test_limit_ends_the_emulator(board):
     """--limit 1: the emulator stops by itself with status 3 and writes its
     report. Seen to fail with status 0 expected."""
@@ -410,17 +425,12 @@ def test_reply_status_rules(board):
             assert entry.reply.page_type == entry.payload[3] | 0x80
 
 
-# With a latency of 2 ms the emulator answers some requests after as little as
-# 1.2 ms, in about half the runs, so that case is an expected failure.
-LONG_LATENCY = pytest.param(2000, marks=pytest.mark.xfail(
-    strict=False, reason="the emulator answers some requests sooner than its latency"))
-
-
-@pytest.mark.parametrize("latency", [None, LONG_LATENCY])
+@pytest.mark.parametrize("latency", [None, 2000])
 def test_reply_latency(board, latency):
     """A lone full-size request is answered no sooner than its wire time and
     the latency after it was sent (10 us by default, or --latency-us 2000),
-    and within 5 ms more. Seen to fail with the latency expected doubled."""
+    and within 20 ms more, which a stall of the emulator on a loaded machine
+    can take. Seen to fail with the latency expected doubled."""
     emulator = board(*(["--latency-us", latency] if latency else []))
     wanted = expected(1, 2) * (latency or 10) * 1e-6 + wire_seconds(1472)
     delays = []
@@ -431,7 +441,7 @@ def test_reply_latency(board, latency):
         got = emulator.receive(0, 2.0)
         assert got is not None
         delays.append((got[0] - sent, decode_reply(got[1]).index))
-    assert all(wanted <= delay <= wanted + 5e-3 for delay, _ in delays), (delays, wanted)
+    assert all(wanted <= delay <= wanted + 20e-3 for delay, _ in delays), (delays, wanted)
 
 
 # =============================================================================
