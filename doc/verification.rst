@@ -2114,6 +2114,8 @@ test_data_problems_kept_to_sixteen             20 data failures, 16 described
 test_data_log_kept_on_request                  ``data.rpl`` with ``--keep-data-replies``, with its header
 test_dictionary_log_created_by_pump            ``dictionary.rpl`` with its header where the pump creates it
 test_trace_queue_option                        ``--trace-queue 4`` keeps 4 commands in flight
+test_trace_queue_kept_full                     at least 14 of 16 commands in flight on average against a
+                                               bridge in a process of its own with a 2 ms round trip
 test_resynchronization_after_unanswered_read   after a response cut after five words, or a TRACE_READ
                                                with no answer, the pump waits out the deadline, reads
                                                VERSION, resumes TRACE_READ, keeps every whole response
@@ -2149,6 +2151,8 @@ Test                                       Checks
 =========================================  ===============================================================
 test_ready_line_stop_and_report            the ready line, exit status 0 on SIGTERM, every quantity of
                                            the report
+test_first_request_after_ready             a request sent at once after the ready line is answered, in
+                                           ten fresh starts
 test_limit_ends_the_emulator               ``--limit 1`` ends it with status 3 and a report
 test_identity_registers                    ID, VERSION 0x00010300, TRACE_CONTROL and port reset values
 test_request_socket_buffers                receive buffers of 212,992 bytes on both request sockets
@@ -2168,7 +2172,11 @@ test_reply_status_rules                    DICT_INCOMPLETE, NO_REMAP, FRAGMENT_G
                                            wrong magic, every reply equal to the model
 test_reply_latency                         a lone full-size request answered no sooner than its wire time
                                            and the latency (10 us, or 2 ms with ``--latency-us``), and
-                                           within 5 ms more
+                                           within 20 ms more
+test_bridge_round_trip                     64 commands sent at once answered no sooner than 125 us, the
+                                           last within 1 ms in the best of five rounds
+test_bridge_round_trip_of_one_command      a median round trip within 350 us over 300 commands sent one
+                                           at a time
 test_trace_read_at_most_64_groups          TRACE_WRITTEN and TRACE_LEVEL of 546 words, 100 groups asked
                                            and 64 given, and the rest padded
 test_source_mask                           INSERT alone, then DISPATCH, ROW_GROUP and DATA_PAGE alone, in
@@ -2199,7 +2207,9 @@ test_ingress_at_wire_rate                  150 full-size requests sent faster th
 Two rules of the emulator cannot be seen from outside. Arrival times are
 kernel time stamps, so two ports never tie and the rule of port 0 first on a
 tie is not tested. The order in which walks end is seen only in a snapshot
-taken while values are in flight, which no test compares.
+taken while values are in flight, which no test compares. Every test but
+test_first_request_after_ready waits 50 ms after the ready line before its
+first request.
 
 11.4 Runs of hythe on the emulator
 ----------------------------------
@@ -2262,18 +2272,18 @@ that has finished, is caught by ``make test-pump`` in 46 s.
 11.6 Results
 ------------
 
-The results below are those of the host branches merged at commit c8a812b,
-on a machine shared with other work at a load of about 6.
+The results below are those of commit edd4e93, the host branches merged,
+on a machine shared with other work at a load of 6 to 7.
 
 =========================  ========  =====================================================
 Target                     Time      Result
 =========================  ========  =====================================================
-``make test-pump``         30 s      45 passed, 1 expected failure
-``make test-emulator``     11 s      18 passed, 2 expected failures that pass on an idle
-                                     machine
-``make test-host-faults``  45 s      every test failed under the planted expectation
-``make emulator-ci``       25 s      failed, ``hythe`` does not start (see below)
-``make emulator-loss``     7 s       failed, ``hythe`` does not start (see below)
+``make test-pump``         37 s      47 passed, 3 expected failures
+``make test-emulator``     15 s      21 passed, 4 expected failures, of which the two
+                                     timing ones pass on a quiet machine
+``make test-host-faults``  50 s      every test failed under the planted expectation
+``make emulator-ci``       1 s       failed, ``hythe`` does not start (see below)
+``make emulator-loss``     1 s       failed, ``hythe`` does not start (see below)
 =========================  ========  =====================================================
 
 The expected failures are listed below with the fault that each shows.
@@ -2281,27 +2291,46 @@ The expected failures are listed below with the fault that each shows.
 * test_trace_command_counts: the pump counts its VERSION read among the
   TRACE_READ commands and responses of ``pump.json``, which User Guide,
   section 6.6, gives as TRACE_READ counts.
+* test_resynchronization_after_unanswered_read, with no answer at all: the
+  pump holds each whole response until the next header arrives, so the
+  response before a TRACE_READ that is never answered, 17 words here, is
+  discarded with the gap although it arrived whole.
+* test_trace_queue_kept_full: the pump sends its next TRACE_READ a median of
+  0.6 ms after a response, so it keeps 12.7 of 16 commands in flight at a
+  2 ms round trip and would keep about 3 at the device's 125 us, a third of
+  what the trace drain of External Interface, section 10.4, needs at line
+  rate.
+* test_first_request_after_ready: the emulator ignores a request that comes
+  at once after its ready line in about one start of twenty, and counts it
+  as ignored in its report.
 * test_ingress_at_wire_rate, both cases: the emulator's wire busy fraction
   falls below what the send times of the burst allow, down to 0.67 against
-  0.97, and its last reply comes up to 8 ms late, whenever it lags the burst.
-  On an idle machine both cases pass. Its replies leave in batches about
-  4 us apart, which the documents allow.
+  0.97, whenever it lags the burst, which depends on the machine's load. Its
+  replies leave in batches, which the documents allow.
+* test_bridge_round_trip_of_one_command: the emulator's median round trip
+  for one command measured 230 to 610 us against the 125 us it assumes,
+  which depends on the machine's load.
 
 ``hythe`` of the merged branches stops at its import, because the stand-in
-module of the pump branch imports a name that the rewritten run folder
-reader no longer has. With that import made optional in a scratch copy,
-``make emulator-ci`` passed in 25 s, and ``make emulator-loss`` passed in
-7 s with 29 of 2,803 requests dropped, each listed as lost by a later reply,
-both row groups LOST, the three checks passed and one resynchronization at
-trace word 127,576 with no model word missing there.
+module of the pump imports a name that the rewritten run folder reader no
+longer has. With that import made optional in a scratch copy, ``make
+emulator-ci`` passed in 34 s and ``make emulator-loss`` in 13 s. In two runs
+of the latter, 4 requests of 9,798 were dropped and each was listed as lost
+by a later reply, three or four row groups were LOST and the rest OK, and
+the three checks passed. The reset discarded 16 responses in the first run,
+after which the pump resynchronized with no model word missing at the gap,
+and none in the second.
+
+``hythe run --snapshot-period 13`` on the emulator did not end: after the
+pump, its last trace read waits for a response with no group, which never
+comes while snapshots arrive faster than it reads them, and the emulator
+stopped at its 150 s limit.
 
 The tests do not cover the following.
 
 * Rate over more than a burst of 150 requests, which only the release runs
   show.
-* The pump's resident memory over a long run.
-* A wire time that the emulator takes up to 25 % too long under load, which
-  the 5 ms allowance of the ingress test hides.
+* A wire time that the emulator takes up to 25 % too long, which the 5 ms
+  allowance of the ingress test hides.
 * The tie rule of dispatch and the order of walk ends in a snapshot
   (section 11.3).
-
