@@ -2297,9 +2297,9 @@ The expected failures are listed below with the fault that each shows.
   discarded with the gap although it arrived whole.
 * test_trace_queue_kept_full: the pump sends its next TRACE_READ a median of
   0.6 ms after a response, so it keeps 12.7 of 16 commands in flight at a
-  2 ms round trip and would keep about 3 at the device's 125 us, a third of
-  what the trace drain of External Interface, section 10.4, needs at line
-  rate.
+  2 ms round trip and would keep about 3 at the device's 125 us, against the
+  least of 8 that the trace drain needs at line rate (Hythe Dictionary
+  Unifier Prototype: Specification, section 11.6).
 * test_first_request_after_ready: the emulator ignores a request that comes
   at once after its ready line in about one start of twenty, and counts it
   as ignored in its report.
