@@ -8,8 +8,8 @@ import struct
 from dataclasses import dataclass, field
 
 from hythe.constants import (FLAG_LAST, MAX_DATA_CODES, MAX_DICT_VALUES, PAGE_COLUMN_RESET,
-                             PAGE_DATA, PAGE_DICT, REQUEST_HEADER_BYTES)
-from hythe.pages import Request, decode_request, encode_request
+                             PAGE_DATA, PAGE_DICT)
+from hythe.pages import Request, encode_request
 
 STREAM_MAGIC = b"HYPAGES1"
 REPLY_MAGIC  = b"HYREPLY1"
@@ -23,7 +23,6 @@ ANY_PORT = 0xFF
 
 STATE_ANSWERED   = 0
 STATE_LOST_LATER = 1
-STATE_LOST_LATE  = 2
 
 
 # =============================================================================
@@ -175,11 +174,3 @@ def read_reply_log(path):
     log.tail = data[offset:]
     return log
 
-
-def page_key(payload):
-    request = decode_request(payload)
-    return request.page_type, request.row_group, request.index
-
-
-def is_dictionary(payload):
-    return len(payload) >= REQUEST_HEADER_BYTES and payload[3] == PAGE_DICT

@@ -4,13 +4,11 @@
 
 import json
 import os
-import re
 import shutil
 import socket
 import struct
 import subprocess
 import tempfile
-import time
 
 import pytest
 
@@ -100,14 +98,6 @@ def is_later(reason):
 
 def is_deadline(reason):
     return "deadline" in reason
-
-
-def kind_of(page_type):
-    return "dictionary" if page_type == PAGE_DICT else "data"
-
-
-def requests_of(bench, port):
-    return [decode_request(payload) for payload in bench.responder.payloads(port)]
 
 
 # =============================================================================
