@@ -18,9 +18,10 @@ from faults import expected, planted
 from hythe.constants import (PAGE_DATA, PAGE_DICT, STATUS_DICT_INCOMPLETE, STATUS_NO_REMAP,
                              STATUS_OUT_OF_RANGE)
 from hythe.pages import decode_reply, decode_request
-from pagestream import (RECORD_END, RECORD_PAGE, REPLY_MAGIC, STATE_ANSWERED,
-                        STATE_LOST_LATER, STREAM_MAGIC, Group, json_body, overlap_column,
-                        port_payloads, read_reply_log, record, stream_records, write_stream)
+from pagestream import (RECORD_COLUMN, RECORD_END, RECORD_PAGE, RECORD_ROW_GROUP, REPLY_MAGIC,
+                        STATE_ANSWERED, STATE_LOST_LATER, STREAM_MAGIC, Group, json_body,
+                        overlap_column, port_payloads, read_reply_log, record, stream_records,
+                        write_stream)
 from pump_board import (GROUPS_MAX, OPCODE_READ, OPCODE_TRACE, PREWRITTEN_WORDS, VERSION_ADDRESS,
                         BridgeProcess, Responder, TraceBridge, mean_in_flight, prepare_folder,
                         pump_binary, pump_command, run_pump)
@@ -354,6 +355,35 @@ def test_stream_refused(bench, case):
     assert result.returncode == expected(2, 1), result.stderr
     lines = [line for line in result.stderr.splitlines() if line.strip()]
     assert len(lines) == 1 and lines[0].startswith("hythe-pump: "), result.stderr
+
+
+def odd_stream(case):
+    records = good_records()
+    if case == "row group without refused":
+        header = json.loads(records[1][8:])
+        del header["refused"]
+        records[1] = record(RECORD_ROW_GROUP, json_body(header))
+    elif case == "row group not JSON":
+        records[1] = record(RECORD_ROW_GROUP, b"{")
+    elif case == "column not JSON":
+        records[0] = record(RECORD_COLUMN, b"[1, 2")
+    return STREAM_MAGIC + b"".join(records)
+
+
+@pytest.mark.parametrize("case", ["row group without refused", "row group not JSON",
+                                  "column not JSON"])
+def test_odd_json_records(bench, case):
+    """A JSON body that lacks a key or does not parse is run or refused, never
+    a crash: exit status 0, or 2 with one hythe-pump: line. Seen to fail with
+    status 1 expected."""
+    bench = bench()
+    stream = bench.folder.parent / "odd.hps"
+    stream.write_bytes(odd_stream(case))
+    result = bench.run(None, "--deadline", SAFE_DEADLINE, "--no-trace", stream=stream)
+    assert result.returncode in expected((0, 2), (1,)), (result.returncode, result.stderr)
+    if result.returncode == 2:
+        lines = [line for line in result.stderr.splitlines() if line.strip()]
+        assert len(lines) == 1 and lines[0].startswith("hythe-pump: "), result.stderr
 
 
 def test_good_stream_of_the_refusal_cases(bench):
