@@ -2199,6 +2199,9 @@ test_reply_socket_buffers                      each reply socket's receive buffe
                                                4,096 bytes, for windows of 5 and 32, as ``ss`` reports it
 test_window_on_each_port                       windows of 3 and 32 reached and never passed on both ports
 test_assignment_counts_refused_row_groups      ``--assign 1,0,0`` over five row groups, the second refused
+test_odd_json_records                          a ROW_GROUP without ``refused`` or a COLUMN or ROW_GROUP
+                                               body that does not parse gives exit status 0, or 2 with
+                                               one ``hythe-pump:`` line, and never a crash
 test_stream_refused, test_usage_errors         exit status 2 and one ``hythe-pump:`` line for a cut
                                                record, no END, END pages or row groups one high, an
                                                unknown record type, a wrong magic, a record length past
@@ -2376,9 +2379,14 @@ intact-stream   the good stream in place of each bad one    the seven stream ref
 ==============  ==========================================  ======================================
 
 ``tools/check_lost_pages.py`` is seen to fail in every run of ``make
-emulator-loss`` (section 11.4). The planted fault M010 of
-``tests/mutants.tsv``, ``&&`` changed to ``||`` in the pump's test of a port
-that has finished, is caught by ``make test-pump`` in 46 s.
+emulator-loss`` (section 11.4). The planted fault M011 of
+``tests/mutants.tsv`` inverts the test for a missing key in the pump's JSON
+reader, so a ROW_GROUP record without ``refused`` crashes the pump and a
+refused row group is reported OK in ``row_groups.jsonl``. It survived ``make
+test-pump`` at first, because no stream lacked the key and the line of a
+refused row group is not checked, since User Guide, section 6.4, gives no
+status for it. test_odd_json_records was then added from the exit statuses
+of the pump, and the fault is caught in 64 s.
 
 11.6 Results
 ------------
