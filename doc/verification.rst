@@ -2213,8 +2213,10 @@ test_loss_by_later_reply                       the dropped LAST fragment declare
                                                in state 1 with no reply
 test_last_page_lost_by_deadline                the last page of port 1 lost by the 0.3 s deadline, and the
                                                run ends
-test_lost_dictionary_gives_no_remap,           NO_REMAP and FRAGMENT_GAP data replies after lost fragments
-test_middle_fragment_lost                      accepted, the row groups LOST
+test_lost_dictionary_gives_no_remap            NO_REMAP data replies after both fragments were lost
+                                               accepted, the row group LOST
+test_middle_fragment_lost                      FRAGMENT_GAP data replies after the middle fragment was
+                                               lost accepted, the row group LOST
 test_fragment_gap_without_loss                 a stream with a fragment left out gives its row group the
                                                status FRAGMENT_GAP
 test_out_of_order_replies                      two replies swapped: one page lost by the later reply and
