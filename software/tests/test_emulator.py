@@ -430,9 +430,10 @@ def test_reply_latency(board, latency):
     """A lone full-size request is answered no sooner than its wire time and
     the latency after it was sent (10 us by default, or --latency-us 2000),
     and within 20 ms more, which a stall of the emulator on a loaded machine
-    can take. Seen to fail with the latency expected doubled."""
+    can take. Seen to fail with no time allowed beyond the latency."""
     emulator = board(*(["--latency-us", latency] if latency else []))
-    wanted = expected(1, 2) * (latency or 10) * 1e-6 + wire_seconds(1472)
+    wanted = (latency or 10) * 1e-6 + wire_seconds(1472)
+    slack = expected(20e-3, 0.0)
     delays = []
     for index in range(5):
         page = encode_request(Request(PAGE_DATA, 7, index, 0, 724, 4, values=[1] * 724))
@@ -441,7 +442,7 @@ def test_reply_latency(board, latency):
         got = emulator.receive(0, 2.0)
         assert got is not None
         delays.append((got[0] - sent, decode_reply(got[1]).index))
-    assert all(wanted <= delay <= wanted + 20e-3 for delay, _ in delays), (delays, wanted)
+    assert all(wanted <= delay <= wanted + slack for delay, _ in delays), (delays, wanted)
 
 
 # =============================================================================
