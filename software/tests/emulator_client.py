@@ -24,7 +24,6 @@ from fake_board import free_udp_port
 ROOT = Path(__file__).resolve().parents[2]
 READY_LINE = "line-rate board: sockets open"
 START_TIMEOUT = 10.0
-SETTLE_SECONDS = 0.05
 STOP_TIMEOUT = 10.0
 
 OPCODE_READ  = 0x1
@@ -98,7 +97,7 @@ class Emulator:
         self.output = ""
         self.errors = ""
 
-    def start(self, settle=True):
+    def start(self):
         self.started = time.monotonic()
         self.process = subprocess.Popen(self.command, stdout=subprocess.PIPE,
                                         stderr=subprocess.PIPE, text=True)
@@ -116,11 +115,6 @@ class Emulator:
             self.kill()
             raise AssertionError(f"no ready line from the emulator: {line!r} "
                                  f"{self.process.stderr.read()}")
-
-        # The emulator sometimes ignores a request sent at once after its ready
-        # line, which one test shows, so the others wait a little.
-        if settle:
-            time.sleep(SETTLE_SECONDS)
         return self
 
     def stop(self, sign=signal.SIGTERM):
