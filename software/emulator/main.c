@@ -24,7 +24,10 @@
 #include "emulator.h"
 
 #define READY_LINE     "line-rate board: sockets open"
-#define SOCKET_BUFFER  212992
+/* Asks for 4 MB a request socket, which the kernel caps at
+ * net.core.rmem_max and doubles. A window of 256 pages needs 1 MB, and the
+ * rest absorbs host stalls of a few milliseconds at line rate. */
+#define SOCKET_BUFFER  4194304
 #define PPM_LIMIT      200
 
 struct emulator emulator;
@@ -199,6 +202,8 @@ static int open_port(int port)
     fprintf(stderr, "hythe-emulator: port %d socket: %s\n", port, strerror(errno));
     exit(2);
   }
+  socklen_t length = sizeof emulator.socket_bytes[port];
+  getsockopt(fd, SOL_SOCKET, SO_RCVBUF, &emulator.socket_bytes[port], &length);
   return fd;
 }
 
@@ -260,7 +265,8 @@ static int write_report(const char *result, double wall)
                  "\"last_end\": %.6f, \"frames\": %llu, \"bytes\": %llu, \"replies\": %llu, "
                  "\"replies_failed\": %llu, \"dropped\": %llu, \"filtered\": %llu, "
                  "\"pages_bad\": %llu, \"ignored\": %llu, \"pauses\": %llu, "
-                 "\"receive_buffer_peak_bytes\": %llu, \"socket_backlog_peak_bytes\": %llu}%s\n",
+                 "\"receive_buffer_peak_bytes\": %llu, \"socket_backlog_peak_bytes\": %llu, "
+                 "\"socket_bytes\": %d}%s\n",
             p, span > 0 ? (double)ingress->wire_sum / (double)span : 0.0,
             seconds(ingress->first_start), seconds(ingress->last_end),
             (unsigned long long)ingress->frames, (unsigned long long)ingress->bytes,
@@ -268,7 +274,7 @@ static int write_report(const char *result, double wall)
             (unsigned long long)port->dropped, (unsigned long long)port->filtered,
             (unsigned long long)port->pages_bad, (unsigned long long)ingress->ignored,
             (unsigned long long)ingress->pauses, (unsigned long long)ingress->buffer_peak,
-            (unsigned long long)ingress->backlog_peak, p ? "" : ",");
+            (unsigned long long)ingress->backlog_peak, emulator.socket_bytes[p], p ? "" : ",");
   }
   fprintf(out, "  ],\n");
 
@@ -286,17 +292,20 @@ static int write_report(const char *result, double wall)
           (unsigned long long)emulator.bridge_connections,
           (unsigned long long)emulator.responses_discarded);
   fprintf(out, "  \"engine\": {\"codes_used\": %llu, \"values_dispatched\": %llu, "
-               "\"dispatches\": %llu, \"reply_queue_stalls\": %llu},\n",
+               "\"dispatches\": %llu, \"reply_queue_stalls\": %llu, \"pipeline_stalls\": %llu},\n",
           (unsigned long long)emulator.codes_used, (unsigned long long)emulator.values_dispatched,
-          (unsigned long long)emulator.dispatches, (unsigned long long)emulator.engine_stalls);
+          (unsigned long long)emulator.dispatches, (unsigned long long)emulator.engine_stalls,
+          (unsigned long long)emulator.pipeline_stalls);
   fprintf(out, "  \"resources\": {\"wall_seconds\": %.3f, \"user_seconds\": %.3f, "
                "\"system_seconds\": %.3f, \"receive_thread_seconds\": %.3f, "
-               "\"engine_thread_seconds\": %.3f, \"bridge_thread_seconds\": %.3f, "
-               "\"preemptions\": [%ld, %ld, %ld], \"max_rss_kb\": %ld}\n}\n",
+               "\"engine_thread_seconds\": %.3f, \"counter_thread_seconds\": %.3f, "
+               "\"bridge_thread_seconds\": %.3f, \"preemptions\": [%ld, %ld, %ld, %ld], "
+               "\"max_rss_kb\": %ld}\n}\n",
           wall, (double)usage.ru_utime.tv_sec + usage.ru_utime.tv_usec * 1e-6,
           (double)usage.ru_stime.tv_sec + usage.ru_stime.tv_usec * 1e-6,
-          emulator.receive_cpu, emulator.engine_cpu, emulator.bridge_cpu,
-          emulator.receive_switches, emulator.engine_switches, emulator.bridge_switches,
+          emulator.receive_cpu, emulator.engine_cpu, emulator.counter_cpu, emulator.bridge_cpu,
+          emulator.receive_switches, emulator.engine_switches, emulator.counter_switches,
+          emulator.bridge_switches,
           usage.ru_maxrss);
   return fclose(out);
 }
@@ -315,10 +324,11 @@ int main(int argc, char **argv)
   emulator.rings[0] = aligned_alloc(64, sizeof *emulator.rings[0]);
   emulator.rings[1] = aligned_alloc(64, sizeof *emulator.rings[1]);
   emulator.engine_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
+  emulator.counter_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   bridge_wake = eventfd(0, EFD_NONBLOCK | EFD_CLOEXEC);
   if (!emulator.ring || !emulator.replies[0] || !emulator.replies[1]
       || !emulator.rings[0] || !emulator.rings[1]
-      || emulator.engine_wake < 0 || bridge_wake < 0) {
+      || emulator.engine_wake < 0 || emulator.counter_wake < 0 || bridge_wake < 0) {
     fprintf(stderr, "hythe-emulator: out of memory or descriptors\n");
     return 1;
   }
@@ -349,9 +359,10 @@ int main(int argc, char **argv)
   clock_gettime(CLOCK_MONOTONIC, &start);
   emulator.start_ns = (int64_t)start.tv_sec * 1000000000 + start.tv_nsec;
 
-  pthread_t receive, engine, bridge;
+  pthread_t receive, engine, counter, bridge;
   if (pthread_create(&receive, NULL, receive_thread, NULL)
       || pthread_create(&engine, NULL, engine_thread, NULL)
+      || pthread_create(&counter, NULL, counter_thread, NULL)
       || pthread_create(&bridge, NULL, bridge_thread, NULL)) {
     fprintf(stderr, "hythe-emulator: cannot start its threads\n");
     return 1;
@@ -380,6 +391,7 @@ int main(int argc, char **argv)
   atomic_store(&emulator.stop, 1);
   pthread_join(receive, NULL);
   pthread_join(engine, NULL);
+  pthread_join(counter, NULL);
   pthread_join(bridge, NULL);
   double wall = seconds(now_ps());
 
