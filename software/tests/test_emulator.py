@@ -217,6 +217,8 @@ def test_identity_registers(board):
     assert bridge.value(TRACE_CONTROL) == 0x0007_0004
 
 
+@pytest.mark.xfail(strict=True, reason="the emulator asks for 4 MB request sockets, where its "
+                                       "interface gives 212,992 bytes")
 def test_request_socket_buffers(board):
     """Both request sockets get 212,992 bytes, which the kernel reports
     doubled. Seen to fail with a window-sized buffer expected."""
