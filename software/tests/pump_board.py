@@ -206,6 +206,7 @@ class TraceBridge:
         self.responses = []               # (time, groups, trace words)
         self.sent_words = []              # every trace word handed out, in order
         self.closed_in_flight = None
+        self.connected = False
 
         # resynchronization fault: the TRACE_READ of this ordinal gets a header
         # and partial words, and every TRACE_READ after it is ignored until a
@@ -230,9 +231,13 @@ class TraceBridge:
         self.thread.start()
         return self
 
-    def wait_closed(self, seconds=3.0):
-        limit = time.monotonic() + seconds
-        while self.closed_in_flight is None and time.monotonic() < limit:
+    def wait_closed(self, seconds=3.0, unused=0.2):
+        """Wait for the pump's connection to end, or for a short while when no
+        connection came, as for a stream refused before the bridge is used."""
+        start = time.monotonic()
+        while self.closed_in_flight is None and time.monotonic() - start < seconds:
+            if not self.connected and time.monotonic() - start > unused:
+                return
             time.sleep(0.01)
 
     def stop(self):
@@ -269,6 +274,7 @@ class TraceBridge:
                 return
         if connection is None:
             return
+        self.connected = True
         with connection:
             self.serve_connection(connection)
 
