@@ -14,7 +14,8 @@ from hythe.constants import (PAGE_COLUMN_RESET, PAGE_REPLY_FLAG, TRACE_COUNT_HIG
                              TRACE_OVERFLOW, TRACE_SNAPSHOT)
 from hythe.pages import Request, encode_request
 
-from . import checks, interim, stream
+from .checks import check_run
+from .stream import convert_input
 from .bridge import Bridge
 from .errors import HytheError, TransportError
 from .ports import PortLink
@@ -29,11 +30,6 @@ PUMP_GRACE  = 60.0
 REPLY_MAGIC = b"HYREPLY1"
 
 EXIT_PUMP_LIMIT = 3
-
-# Stand-ins, used only while stream.py and checks.py lack the calls
-convert_input = getattr(stream, "convert_input", interim.convert_input)
-check_run = getattr(checks, "check_run", interim.check_run)
-
 
 # =============================================================================
 # Trace reader
