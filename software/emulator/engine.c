@@ -116,6 +116,7 @@ static struct {
   uint64_t  fragment_tag;
   uint64_t  fragment_head;
   int64_t   fragment_counted_by;
+  int64_t   fragment_clock;
   uint32_t  fragment_left;
   int       fragment_inserts;
   int       fragment_direct;
@@ -123,7 +124,6 @@ static struct {
 
 static struct port        ports[2];
 
-static uint16_t           h3_bytes[8][256];
 struct entry {
   uint64_t value;
   int32_t  next;
@@ -281,21 +281,37 @@ static inline int source_on(uint32_t kind)
  * this ring of steps. A register command first drains the ring, and the
  * engine thread then works on the counter thread's state itself while that
  * thread waits for the next step. */
-enum step_type { STEP_WORD, STEP_ADVANCE, STEP_APPLY, STEP_FRAGMENT, STEP_VALUE, STEP_BANKS };
+enum step_type {
+  STEP_WORD, STEP_ADVANCE, STEP_APPLY, STEP_FRAGMENT, STEP_BOUND, STEP_VALUE, STEP_BANKS
+};
 
+/* Four steps share a cache line. A value carries no clock, because its
+ * clock is the fragment's first clock plus one a value and its lock waits.
+ * A lock wait stays below 3 x 16,384 + 6 clocks, so 16 bits hold it. */
 struct step {
-  int64_t  clock;
-  uint64_t banks;
-  uint32_t word;
-  uint32_t lock_wait;
+  union {
+    int64_t  clock;
+    uint64_t banks_more;
+    struct {
+      uint32_t word;
+      uint32_t banks;
+    };
+  };
+  uint16_t lock_wait;
   uint16_t reads;
   uint8_t  type;
   uint8_t  head_bank;
-  uint32_t count;
+  uint16_t kind;
 };
 
-#define STEP_SLOTS   16384
-#define BANKS_A_STEP 21
+/* A larger ring pushes the table out of the engine core's 1 MB L2 */
+#define STEP_SLOTS   8192
+#define STEP_BATCH   1024
+#define OFFER_PS     (100 * PS_PER_US)
+#define COUNTER_SPIN_PS      (20 * PS_PER_US)
+#define COUNTER_BUSY_SPIN_PS (2000 * PS_PER_US)
+#define BANKS_FIRST  10
+#define BANKS_MORE   21
 
 static _Alignas(64) struct step steps[STEP_SLOTS];
 
@@ -307,6 +323,7 @@ static struct {
 static struct {
   uint64_t made;
   uint64_t published;
+  int64_t  published_at;
   uint64_t done_seen;
   int      direct_trace;
 } _Alignas(64) producer;
@@ -320,11 +337,22 @@ static void step_publish(void)
 
   /* Same fence as at a reply commit, for the same reason */
   atomic_thread_fence(memory_order_seq_cst);
-  if (atomic_load_explicit(&counter_sleeping, memory_order_relaxed)) {
+  if (atomic_load_explicit(&counter_sleeping, memory_order_relaxed)
+      && atomic_exchange(&counter_sleeping, 0)) {
     uint64_t one = 1;
     if (write(emulator.counter_wake, &one, sizeof one) < 0 && errno != EAGAIN)
       fail("counter wake: %s", strerror(errno));
   }
+}
+
+/* Steps are handed over in batches, or after a short while, so the counter
+ * thread can sleep between the few steps of a stream of data pages. */
+static void step_offer(int64_t now)
+{
+  if (producer.made - producer.published < STEP_BATCH && now - producer.published_at < OFFER_PS)
+    return;
+  producer.published_at = now;
+  step_publish();
 }
 
 static struct step *step_begin(void)
@@ -360,7 +388,7 @@ static void trace_event(uint32_t kind, uint32_t payload)
   }
   struct step *step = step_begin();
   step->type = STEP_WORD;
-  step->count = kind;
+  step->kind = (uint16_t)kind;
   step->word = payload;
   producer.made++;
 }
@@ -529,7 +557,9 @@ static void request_advance(int64_t clock)
 /* ============================================================================
  * Hash table
  * ========================================================================= */
-static void build_hash(void)
+uint16_t h3_bytes[8][256];
+
+void build_hash(void)
 {
   for (int byte = 0; byte < 8; byte++)
     for (int value = 0; value < 256; value++) {
@@ -539,14 +569,6 @@ static void build_hash(void)
           acc ^= H3_ROW[8 * byte + bit];
       h3_bytes[byte][value] = acc;
     }
-}
-
-static inline uint32_t h3_hash(uint64_t value)
-{
-  return (h3_bytes[0][value & 0xFF] ^ h3_bytes[1][value >> 8 & 0xFF]
-          ^ h3_bytes[2][value >> 16 & 0xFF] ^ h3_bytes[3][value >> 24 & 0xFF])
-         ^ (h3_bytes[4][value >> 32 & 0xFF] ^ h3_bytes[5][value >> 40 & 0xFF]
-            ^ h3_bytes[6][value >> 48 & 0xFF] ^ h3_bytes[7][value >> 56]);
 }
 
 static void clear_table(void)
@@ -581,12 +603,13 @@ static const struct step *step_wait(uint64_t index)
 
 static void begin_fragment(const struct step *step)
 {
-  counting.fragment_left = step->count;
-  counting.fragment_inserts = step->head_bank;
-  counting.fragment_tag = (uint64_t)TRACE_INSERT << 32 | step->word;
-  counting.fragment_counted_by = step->clock;
+  uint32_t count = step->lock_wait;
+  counting.fragment_left = count;
+  counting.fragment_inserts = step->head_bank & 1;
+  counting.fragment_tag = (uint64_t)TRACE_INSERT << 32 | (uint32_t)(step->head_bank >> 1) << 28;
+  counting.fragment_clock = step->clock;
   counting.fragment_direct = counting.fragment_inserts && !counting.lost_pending
-                    && counting.ring_head_local - counting.ring_tail_seen + step->count < RING_WORDS - 1;
+                    && counting.ring_head_local - counting.ring_tail_seen + count < RING_WORDS - 1;
   counting.fragment_head = counting.ring_head_local;
 }
 
@@ -606,13 +629,15 @@ static void end_fragment(void)
 static uint64_t count_value(uint64_t index)
 {
   const struct step *step = &steps[index % STEP_SLOTS];
-  int64_t clock = step->clock;
   uint32_t reads = step->reads;
   uint32_t head_bank = step->head_bank;
   uint32_t lock_wait = step->lock_wait;
   uint32_t word = step->word;
   uint64_t banks = step->banks;
+  uint32_t banks_left = BANKS_FIRST;
   uint64_t taken = 1;
+  int64_t clock = counting.fragment_clock + lock_wait;
+  counting.fragment_clock = clock + 1;
 
   /* Bank booking */
   uint32_t refused = (uint32_t)book_read(clock + 1, (int)head_bank);
@@ -621,8 +646,11 @@ static uint64_t count_value(uint64_t index)
   struct long_walk long_local;
   struct long_walk *walk = NULL;
   for (uint32_t read = 1; read <= reads; read++) {
-    if (read > 1 && (read - 1) % BANKS_A_STEP == 0)
-      banks = step_wait(index + taken++)->banks;
+    if (!banks_left) {
+      banks = step_wait(index + taken++)->banks_more;
+      banks_left = BANKS_MORE;
+    }
+    banks_left--;
     uint32_t bank = (uint32_t)(banks & 7);
     banks >>= 3;
     refused = (uint32_t)book_read(clock + 1 + 3 * (int64_t)read, (int)bank);
@@ -687,10 +715,11 @@ static uint64_t run_step(uint64_t index)
 {
   const struct step *step = &steps[index % STEP_SLOTS];
   switch (step->type) {
-  case STEP_WORD:     ring_put(step->count, step->word); return 1;
+  case STEP_WORD:     ring_put(step->kind, step->word); return 1;
   case STEP_ADVANCE:  advance_trace(step->clock); return 1;
   case STEP_APPLY:    apply_walks(step->clock); return 1;
   case STEP_FRAGMENT: begin_fragment(step); return 1;
+  case STEP_BOUND:    counting.fragment_counted_by = step->clock; return 1;
   case STEP_VALUE:    return count_value(index);
   default:            fail("step %u out of place", step->type); return 1;
   }
@@ -718,10 +747,12 @@ void *counter_thread(void *argument)
   prefault(long_walks, sizeof long_walks);
   uint64_t done = 0;
   int64_t last_activity = 0;
+  int64_t spin = COUNTER_SPIN_PS;
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
     uint64_t made = atomic_load_explicit(&progress.made, memory_order_acquire);
     if (made != done) {
+      spin = made - done >= STEP_BATCH ? COUNTER_BUSY_SPIN_PS : COUNTER_SPIN_PS;
       while (done < made)
         done += run_step(done);
       if (counting.ring_head_local != atomic_load_explicit(&emulator.ring_head, memory_order_relaxed))
@@ -731,11 +762,14 @@ void *counter_thread(void *argument)
       continue;
     }
 
-    /* Idle */
+    /* The counter thread sleeps after a short spin even while a host holds
+     * the bridge, because only the step ring waits on it. After a full batch
+     * it spins longer, since a wake can take milliseconds on these machines
+     * and the ring holds 0.3 ms of values at line rate. */
     int64_t now = now_ps();
-    if (!last_activity || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+    if (!last_activity)
       last_activity = now;
-    else if (now - last_activity > 2000 * PS_PER_US)
+    else if (now - last_activity > spin)
       counter_sleep();
   }
 
@@ -865,9 +899,10 @@ static const char *request_fault(const uint8_t *payload, uint32_t length)
   return "page type";
 }
 
-static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t ready,
+static int64_t dictionary(struct port *port, const struct frame *frame, int64_t ready,
                           uint8_t *reply)
 {
+  const uint8_t *payload = frame->payload;
   uint32_t row_group = get32(payload + 4);
   uint32_t index = get16(payload + 8);
   uint32_t first = get16(payload + 10);
@@ -905,7 +940,7 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
   uint16_t buckets[MAX_DICT_VALUES];
   for (uint32_t offset = 0; offset < count; offset++) {
     keys[offset] = get64(values + 8 * offset);
-    buckets[offset] = (uint16_t)h3_hash(keys[offset]);
+    buckets[offset] = frame->hashed ? frame->buckets[offset] : (uint16_t)h3_hash(keys[offset]);
     __builtin_prefetch(&head[buckets[offset]]);
     __builtin_prefetch(&lock_until[buckets[offset]]);
   }
@@ -927,10 +962,13 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
 
   struct step *step = step_begin();
   step->type = STEP_FRAGMENT;
+  step->clock = clock;
+  step->lock_wait = (uint16_t)count;
+  step->head_bank = (uint8_t)(port->number << 1 | source_on(TRACE_INSERT));
+  producer.made++;
+  step = step_begin();
+  step->type = STEP_BOUND;
   step->clock = counted_by;
-  step->count = count;
-  step->word = (uint32_t)port->number << 28;
-  step->head_bank = (uint8_t)source_on(TRACE_INSERT);
   producer.made++;
 
   for (uint32_t offset = 0; offset < count; offset++) {
@@ -953,14 +991,14 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     int outcome = -1;
     uint32_t code = 0;
     uint32_t reads = 0;
-    uint64_t banks = 0;
+    uint32_t banks = 0;
     int pointer = head[bucket];
     while (pointer >= 0) {
       const struct entry *entry = &entries[pointer];
-      if (reads < BANKS_A_STEP)
-        banks |= (uint64_t)((uint32_t)pointer % BANKS) << (3 * reads);
+      if (reads < BANKS_FIRST)
+        banks |= ((uint32_t)pointer % BANKS) << (3 * reads);
       else
-        spill[reads - BANKS_A_STEP] = (uint8_t)((uint32_t)pointer % BANKS);
+        spill[reads - BANKS_FIRST] = (uint8_t)((uint32_t)pointer % BANKS);
       reads++;
       if (entry->value == value) {
         outcome = OUTCOME_FOUND;
@@ -995,20 +1033,19 @@ static int64_t dictionary(struct port *port, const uint8_t *payload, int64_t rea
     /* Counting, to the counter thread */
     step = step_begin();
     step->type = STEP_VALUE;
-    step->clock = clock;
     step->banks = banks;
     step->word = (uint32_t)outcome << 29 | (local & 0xFFF) << 14 | (good ? code & 0x3FFF : 0);
     step->lock_wait = lock_wait;
     step->reads = (uint16_t)reads;
     step->head_bank = (uint8_t)(bucket % BANKS);
     producer.made++;
-    for (uint32_t more = BANKS_A_STEP; more < reads; more += BANKS_A_STEP) {
+    for (uint32_t more = BANKS_FIRST; more < reads; more += BANKS_MORE) {
       uint64_t packed = 0;
-      for (uint32_t read = more; read < reads && read < more + BANKS_A_STEP; read++)
-        packed |= (uint64_t)spill[read - BANKS_A_STEP] << (3 * (read - more));
+      for (uint32_t read = more; read < reads && read < more + BANKS_MORE; read++)
+        packed |= (uint64_t)spill[read - BANKS_FIRST] << (3 * (read - more));
       step = step_begin();
       step->type = STEP_BANKS;
-      step->banks = packed;
+      step->banks_more = packed;
       producer.made++;
     }
 
@@ -1144,7 +1181,7 @@ static void process(struct port *port, struct frame *frame)
       reply_header(slot->payload, type | PAGE_REPLY_FLAG, STATUS_BAD_PAGE, get32(payload + 4),
                    get16(payload + 8), 0, 0);
     } else if (type == PAGE_DICT) {
-      done = dictionary(port, payload, ready, slot->payload);
+      done = dictionary(port, frame, ready, slot->payload);
       length += 2 * get16(payload + 12);
     } else if (type == PAGE_DATA) {
       done = data_page(port, payload, ready, slot->payload);
@@ -1159,7 +1196,6 @@ static void process(struct port *port, struct frame *frame)
   port->release_last = frame->release;
   port->processed++;
   atomic_store_explicit(&port->ring->processed, port->processed, memory_order_release);
-  step_publish();
 }
 
 /* ============================================================================
@@ -1476,7 +1512,6 @@ static int serve_mailbox(int64_t now)
 static void engine_setup(void)
 {
   struct settings *settings = &emulator.settings;
-  build_hash();
   clear_table();
   prefault(entries, sizeof entries);
   prefault(steps, sizeof steps);
@@ -1551,7 +1586,7 @@ void *engine_thread(void *argument)
       producer.made++;
       last_apply = clock;
     }
-    step_publish();
+    step_offer(now);
     active |= serve_mailbox(now);
 
     /* Idle */
