@@ -2353,8 +2353,7 @@ The check must then fail on a copy of the folder whose ``summary.json`` lists
 one lost page fewer. Seed 4 keeps the column reset of the start sequence,
 because a run does not survive losing it. The pump refills its TRACE_READ
 queue in bursts (section 11.6), so the reset finds commands in flight in
-about half of the runs, and the target prints how many responses it
-discarded.
+some runs only, and the target prints how many responses it discarded.
 
 11.5 Checks seen to fail
 ------------------------
@@ -2391,21 +2390,32 @@ of the pump, and the fault is caught in 64 s.
 11.6 Results
 ------------
 
-The results below are those of commit edd4e93, the host branches merged,
-on a machine shared with other work at a load of 6 to 7.
+The results below are those of commit e02f164, with the pump, the emulator
+and the checks at scale merged, on a machine shared with other work at a
+load of 6 to 14.
 
 =========================  ========  =====================================================
 Target                     Time      Result
 =========================  ========  =====================================================
-``make test-pump``         37 s      47 passed, 3 expected failures
-``make test-emulator``     15 s      21 passed, 4 expected failures, of which the two
-                                     timing ones pass on a quiet machine
-``make test-host-faults``  50 s      every test failed under the planted expectation
-``make emulator-ci``       1 s       failed, ``hythe`` does not start (see below)
-``make emulator-loss``     1 s       failed, ``hythe`` does not start (see below)
+``make test-pump``         17 s      50 passed, 3 expected failures
+``make test-emulator``     12 s      19 passed, 6 expected failures, of which the five
+                                     that depend on the machine's load passed in this run
+``make test-host-faults``  30 s      every one of the 78 tests failed under the planted
+                                     expectation
+``make emulator-ci``       18 s      passed, every check and row group OK
+``make emulator-loss``     13 s      passed in four runs out of four
 =========================  ========  =====================================================
 
-The expected failures are listed below with the fault that each shows.
+In the four runs of ``make emulator-loss``, 4 requests of 9,798 were dropped
+each time, each was listed as lost by a later reply, three row groups of
+seven were LOST and the other four OK, and the three checks passed. The
+bridge reset discarded 16 responses in one of the runs, after which the
+pump resynchronized, the emulator marked 298 lost words with an OVERFLOW
+word at the gap and the order check found no model word missing there. In
+the other three runs the reset found no command in flight.
+
+The expected failures are listed below with the fault that each shows. The
+first four fail in every run.
 
 * test_trace_command_counts: the pump counts its VERSION read among the
   TRACE_READ commands and responses of ``pump.json``, which User Guide,
@@ -2418,24 +2428,25 @@ The expected failures are listed below with the fault that each shows.
   0.6 ms after a response, so it keeps 12.7 of 16 commands in flight at a
   2 ms round trip and would keep about 3 at the device's 125 us, against the
   least of 8 that the trace drain needs at line rate (Hythe Dictionary
-  Unifier Prototype: Specification, section 11.6).
-* test_ingress_at_wire_rate, both cases: the emulator's wire busy fraction
-  falls below what the send times of the burst allow, down to 0.67 against
-  0.97, whenever it lags the burst, which depends on the machine's load. Its
-  replies leave in batches, which the documents allow.
-* test_bridge_round_trip_of_one_command: the emulator's median round trip
-  for one command measured 230 to 610 us against the 125 us it assumes,
-  which depends on the machine's load.
+  Unifier Prototype: Specification, section 11.6). It is also why a bridge
+  reset often finds no command in flight.
+* test_request_socket_buffers: the emulator asks for request sockets of 4 MB
+  where 212,992 bytes were fixed for it.
+* test_ingress_at_wire_rate, both cases: on a loaded machine the emulator's
+  wire busy fraction fell below what the send times of the burst allow,
+  down to 0.67 against 0.97, whenever it lagged the burst.
+* test_reply_latency with 2 ms: on a loaded machine the emulator answered
+  some requests 1.2 to 1.8 ms after they were sent.
+* test_bridge_round_trip and test_bridge_round_trip_of_one_command: on a
+  loaded machine the emulator answered 64 commands in 4 to 30 ms, and one
+  command after a median of 230 to 610 us, against the 125 us it assumes.
 
-``hythe`` of the merged branches stops at its import, because the stand-in
-module of the pump imports a name that the rewritten run folder reader no
-longer has. With that import made optional in a scratch copy, ``make
-emulator-ci`` passed in 34 s and ``make emulator-loss`` in 13 s. In two runs
-of the latter, 4 requests of 9,798 were dropped and each was listed as lost
-by a later reply, three or four row groups were LOST and the rest OK, and
-the three checks passed. The reset discarded 16 responses in the first run,
-after which the pump resynchronized with no model word missing at the gap,
-and none in the second.
+Two faults that the tests found were mended in the emulator while these
+tests were written: a request sent at once after the ready line was ignored
+in about one start of twenty, and replies with a 2 ms latency came early on
+an idle machine as well. The first request after a start still takes up to
+0.1 s to be answered on a loaded machine, which test_reply_latency leaves
+unjudged.
 
 ``hythe run --snapshot-period 13`` on the emulator did not end: after the
 pump, its last trace read waits for a response with no group, which never
@@ -2450,3 +2461,5 @@ The tests do not cover the following.
   allowance of the ingress test hides.
 * The tie rule of dispatch and the order of walk ends in a snapshot
   (section 11.3).
+* The status that ``row_groups.jsonl`` gives a refused row group, which User
+  Guide, section 6.4, does not state.
