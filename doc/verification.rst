@@ -1544,8 +1544,10 @@ makes its target fail. Both tables are run by ``tools/mutants.py``.
 ``tests/mutants.tsv`` is written by ``tools/mutants.py draw``, which picks
 lines of the unit RTL or of the pin plan at random and gives each one
 operator of a fixed list (an inverted compare, a swapped logic operator, a
-flipped constant bit, a changed I/O standard). The target is the unit test of
-the line's folder, or ``flow-pins`` for the pin plan. Rows are only appended.
+flipped constant bit, a changed I/O standard). Lines of the host's Python and
+C sources are drawn with operators of their own language, and a C line only
+where it holds no literal or comment. The target is the unit test of the
+line's folder, or ``flow-pins`` for the pin plan. Rows are only appended.
 A row leaves the table only when its line is gone or its copy does not
 build, and a fault shown to be equivalent stays listed with its reason while
 another is drawn. At least three drawn faults must be caught.
@@ -2115,3 +2117,349 @@ The tests do not cover the following.
   figures they must show.
 * The pass and fail lines of ``hythe bringup`` for the PHY register, beyond
   the exit status.
+
+11 Pump and Emulator Tests
+==========================
+
+11.1 Test set-up
+----------------
+
+The pump (``hythe-pump``) and the line-rate board emulator
+(``hythe-emulator``) are tested as programs, through their sockets, bridge
+and files, by ``software/tests/test_pump.py`` and
+``software/tests/test_emulator.py``. The expected values are derived from
+Hythe Dictionary Unifier Prototype: External Interface, sections 3, 4.1, 5
+and 10, and User Guide, sections 4.4, 6 and 9, with the reference model for
+replies, trace words and counters. The tests were written before the two
+programs and judge them by those documents alone. The keys of the emulator's
+report are the exception, because the documents name only its quantities,
+so a test finds each figure by the words of its quantity.
+
+The pump is taken from ``hythe_host/bin`` in the library of the environment
+that ``make software-install`` builds, and the emulator from
+``build/emulator/hythe-emulator``. ``HYTHE_PUMP`` and ``HYTHE_EMULATOR`` name
+other files. A test that finds no program fails. Every process, socket and
+wait of the tests has a time limit, and every socket is on the loopback
+interface.
+
+The pump runs against the counterparts below, which live in the test process
+(``software/tests/pump_board.py``).
+
+=============  ===========================================================================
+Part           Behaviour
+=============  ===========================================================================
+responder      one UDP socket for each port. Every request that is not dropped is
+               answered by the reference model in arrival order, and its reply leaves
+               after a set delay, in request order on its port. Every request and reply
+               is logged with its time, with the peak of requests without a reply. A
+               request can be dropped, a reply edited, two replies swapped, a reply sent
+               twice, and a port kept silent.
+trace bridge   a Unix-domain socket, or one end of a socket pair whose other end the
+               pump inherits. REG_READ (VERSION reads 0x00010300), REG_WRITE and
+               TRACE_READ are answered in order after a set round trip, TRACE_READ with
+               at most 64 groups of TIMESTAMP words made available at a set rate. Every
+               command, the peak of commands in flight and every word handed out are
+               logged. One TRACE_READ can be cut after its header and five words, after
+               which TRACE_READ is ignored until a REG_READ arrives.
+run folder     ``trace.raw`` holds two groups and ``dictionary.rpl`` its header and the
+               column reset record of a start sequence before the pump starts, as
+               ``hythe run`` leaves them.
+=============  ===========================================================================
+
+The page streams are written by the tests from small columns with 40 %
+overlap between row groups, in fragments of up to 181 values and data pages
+of up to 724 codes. The emulator is started afresh for every test and is
+driven as the host drives a board, by requests to its ports, by replies
+taken with their kernel receive time stamps, and by commands on its bridge.
+Where a test needs the state of a run, it writes TRACE_CONTROL, drains the
+trace and sends one column reset on port 0 alone, as ``hythe run`` does.
+
+11.2 Pump tests
+---------------
+
+The pump tests are listed below. The nine tests of the plain run read one
+run of six row groups with a window of 2, replies 10 ms late and the trace
+drained throughout.
+
+=============================================  ===========================================================
+Test                                           Checks
+=============================================  ===========================================================
+plain run                                      result ``complete`` with no page lost, each port's pages
+                                               in stream order with row groups alternating from port 0,
+                                               the counts of each port, every key of ``pump.json`` and
+                                               every option in its settings, ``row_groups.jsonl``,
+                                               ``dictionary.rpl`` with the start record kept and every
+                                               dictionary page and reply in sending order, no
+                                               ``data.rpl``, ``trace.raw`` equal to the host's groups and
+                                               every group handed out in order, 16 TRACE_READ commands of
+                                               64 groups in flight and none left at the hand-back,
+                                               VERSION read before the first TRACE_READ
+test_trace_command_counts                      the trace counts of ``pump.json`` are TRACE_READ counts
+test_reply_socket_buffers                      each reply socket's receive buffer is the window times
+                                               4,096 bytes, for windows of 5 and 32, as ``ss`` reports it
+test_window_on_each_port                       windows of 3 and 32 reached and never passed on both ports
+test_assignment_counts_refused_row_groups      ``--assign 1,0,0`` over five row groups, the second refused
+test_odd_json_records                          a ROW_GROUP without ``refused`` or a COLUMN or ROW_GROUP
+                                               body that does not parse gives exit status 0, or 2 with
+                                               one ``hythe-pump:`` line, and never a crash
+test_stream_refused, test_usage_errors         exit status 2 and one ``hythe-pump:`` line for a cut
+                                               record, no END, END pages or row groups one high, an
+                                               unknown record type, a wrong magic, a record length past
+                                               the end of the file, no ``--stream``, a missing file and a
+                                               port without its send address
+test_loss_by_later_reply                       the dropped LAST fragment declared lost by the next reply
+                                               in less than the 2 s deadline, its row group LOST, its
+                                               data replies DICT_INCOMPLETE and accepted, its log record
+                                               in state 1 with no reply
+test_last_page_lost_by_deadline                the last page of port 1 lost by the 0.3 s deadline, and the
+                                               run ends
+test_lost_dictionary_gives_no_remap            NO_REMAP data replies after both fragments were lost
+                                               accepted, the row group LOST
+test_middle_fragment_lost                      FRAGMENT_GAP data replies after the middle fragment was
+                                               lost accepted, the row group LOST
+test_fragment_gap_without_loss                 a stream with a fragment left out gives its row group the
+                                               status FRAGMENT_GAP
+test_out_of_order_replies                      two replies swapped: one page lost by the later reply and
+                                               the late reply unmatched
+test_unmatched_reply                           a reply sent twice counts one unmatched reply
+test_data_failures                             one spoiled data reply (a translated code, the OUT_OF_RANGE
+                                               count, NO_REMAP changed to DICT_INCOMPLETE, a count one
+                                               short) is one data failure of its port and row group with
+                                               one description, and the exit status stays 0
+test_data_problems_kept_to_sixteen             20 data failures, 16 described
+test_data_log_kept_on_request                  ``data.rpl`` with ``--keep-data-replies``, with its header
+test_dictionary_log_created_by_pump            ``dictionary.rpl`` with its header where the pump creates it
+test_trace_queue_option                        ``--trace-queue 4`` keeps 4 commands in flight
+test_trace_queue_kept_full                     at least 14 of 16 commands in flight on average against a
+                                               bridge in a process of its own with a 2 ms round trip
+test_resynchronization_after_unanswered_read   after a response cut after five words, or a TRACE_READ
+                                               with no answer, the pump waits out the deadline, reads
+                                               VERSION, resumes TRACE_READ, keeps every whole response
+                                               in order and lists one gap at the right word offset with
+                                               the bytes it discarded (24 or none)
+test_bridge_handed_over_by_descriptor          ``--bridge fd:N``
+test_rate_cap                                  ``--rate-cap 4`` keeps each port at or below 4 Mbit/s
+test_memory_does_not_grow_with_the_stream      the peak resident memory for 8,000 pages is within 20 %
+                                               and 2 MB of that for 800, with a responder that answers
+                                               data pages of row groups without a dictionary with
+                                               NO_REMAP by echoing them, to keep up
+test_time_limit                                ``--limit 1`` ends a run whose port never answers with
+                                               exit status 3 and result ``time limit`` within 4 s
+=============================================  ===========================================================
+
+Where the documents leave a detail open, the tests take the readings below.
+
+* A lost page is of kind dictionary when its kind begins with ``dict``, and
+  its reason is the later reply or the deadline when it holds ``later`` or
+  ``deadline``.
+* The trace ``words`` of ``pump.json`` may count eight or nine words a group.
+* Options in the settings of ``pump.json`` may be named with dashes or
+  underscores.
+
+11.3 Emulator tests
+-------------------
+
+The emulator tests are listed below. The wire time of a frame of UDP payload
+P is (max(64, P + 46) + 20) x 8 ns, 12.304 us for 1,472 bytes.
+
+=========================================  ===============================================================
+Test                                       Checks
+=========================================  ===============================================================
+test_ready_line_stop_and_report            the ready line, exit status 0 on SIGTERM, every quantity of
+                                           the report
+test_first_request_after_ready             a request sent at once after the ready line is answered, in
+                                           ten fresh starts
+test_limit_ends_the_emulator               ``--limit 1`` ends it with status 3 and a report
+test_identity_registers                    ID, VERSION 0x00010300, TRACE_CONTROL and port reset values
+test_request_socket_buffers                receive buffers of 212,992 bytes on both request sockets
+test_short_column_equals_model             four overlapping row groups on both ports: every reply equal to
+                                           the model replayed in dispatch order, DISPATCH and INSERT words
+                                           and each port's ROW_GROUP and DATA_PAGE words equal to the
+                                           model's, CODES_USED, DISPATCH_COUNT, the STATUS idle bit and the
+                                           report's counts
+test_first_occurrence_across_ports         fragments on both ports sharing a new value: the one dispatched
+                                           first gives it the next code
+test_dispatch_by_ingress_end               a fragment behind 250 us of port 0 wire is dispatched after a
+                                           later one-value fragment of port 1
+test_table_full                            five row groups of 4,096 new values: the fifth is TABLE_FULL
+                                           throughout, CODES_USED 16,384
+test_reply_status_rules                    DICT_INCOMPLETE, NO_REMAP, FRAGMENT_GAP, OUT_OF_RANGE with its
+                                           count, nine BAD_PAGE faults, no reply to a short payload or a
+                                           wrong magic, every reply equal to the model
+test_reply_latency                         a lone full-size request answered no sooner than its wire time
+                                           and the latency (10 us, or 2 ms with ``--latency-us``), and
+                                           within 20 ms more, after a first request that is not judged
+test_bridge_round_trip                     64 commands sent at once answered no sooner than 125 us, the
+                                           last within 3 ms in the best of five rounds
+test_bridge_round_trip_of_one_command      a median round trip within 350 us over 300 commands sent one
+                                           at a time
+test_trace_read_at_most_64_groups          TRACE_WRITTEN and TRACE_LEVEL of 546 words, 100 groups asked
+                                           and 64 given, and the rest padded
+test_source_mask                           INSERT alone, then DISPATCH, ROW_GROUP and DATA_PAGE alone, in
+                                           the model's numbers
+test_timestamp_period                      TIMESTAMP on multiples of 2^12 clocks at 50 MHz of wall time
+test_ring_overflow_without_reader          a TIMESTAMP every clock for 50 ms unread: at most 512K words,
+                                           then OVERFLOW before the next words, TRACE_DROPPED and the report
+                                           equal to its count
+test_snapshot_format_and_counters          a requested snapshot of 297 words equal to the counter reads,
+                                           bank chain counters equal to the model, lanes by the rule of
+                                           every fourth value, lanes summing to banks, READS_SERVED summing
+                                           to walks and entry reads
+test_periodic_snapshots                    snapshots every 2^14 clocks, whole, numbered on, none skipped
+test_drop_fraction                         ``--drop 0.25`` over 400 requests: 65 to 135 dropped, each with
+                                           no reply, one ERROR word of its port with reason CRC, and a
+                                           count in FRAMES_CRC_ERROR and the report
+test_drop_seed_repeats                     one seed drops the same requests twice, another seed others
+test_bridge_reset                          ``--bridge-reset-after 0.4`` with 300 TRACE_READ commands unread:
+                                           commands in flight unanswered, VERSION then answered in step,
+                                           every TIMESTAMP missing counted by the OVERFLOW words around it
+                                           except the words of the one response the reset cut
+test_ingress_at_wire_rate                  150 full-size requests sent faster than the wire on one and on
+                                           two ports: no reply ahead of its earliest ingress end, the last
+                                           within 5 ms of its latest, and the reported wire busy fraction
+                                           no lower than the send times allow, less 0.01
+=========================================  ===============================================================
+
+Two rules of the emulator cannot be seen from outside. Arrival times are
+kernel time stamps, so two ports never tie and the rule of port 0 first on a
+tie is not tested. The order in which walks end is seen only in a snapshot
+taken while values are in flight, which no test compares.
+
+11.4 Runs of hythe on the emulator
+----------------------------------
+
+Two targets run ``hythe`` against the emulator through ``tools/virtual_board.py
+serve --line-rate`` and stop by themselves. ``make emulator-ci`` runs
+``hythe bringup``, one ``hythe run`` of the column ``short`` (seed 2) and
+``hythe report``, with the receive clocks at +200 and -200 ppm, and passes
+when every check of the run passes and every row group is OK. ``make
+emulator-loss`` runs seven row groups of a million rows of the column
+``host-rate`` at 20 Mbit/s a port, about four seconds of pages, with 0.07 %
+of the requests dropped (seed 4) and one bridge reset 1.5 s after the first
+request, which falls inside the pump's part of the run.
+``tools/check_lost_pages.py`` then requires the checks below.
+
+* The lost pages of each port in ``pump.json`` are as many as the requests
+  that the emulator dropped on it, and at least one was dropped.
+* ``summary.json`` lists the same lost pages, with their count.
+* Every row group with a lost page is LOST in ``summary.json`` and
+  ``row_groups.jsonl``, and every other row group is OK.
+* The replies, order and counters checks pass, the pump's result is
+  ``complete``, and the emulator reports one bridge reset.
+* The pump resynchronized if the reset discarded a response, and not
+  otherwise.
+
+The check must then fail on a copy of the folder whose ``summary.json`` lists
+one lost page fewer. Seed 4 keeps the column reset of the start sequence,
+because a run does not survive losing it. The pump refills its TRACE_READ
+queue in bursts (section 11.6), so the reset finds commands in flight in
+some runs only, and the target prints how many responses it discarded.
+
+11.5 Checks seen to fail
+------------------------
+
+Every test of both files compares one of its figures with a wrong value when
+``HYTHE_TEST_FAULT`` is ``expectation``, and ``make test-host-faults``, which
+runs in CI, fails unless every test then fails. The counterparts of the pump
+also take the faults below, and the tests that each failed are listed.
+
+==============  ==========================================  ======================================
+Fault           Change                                      Tests that failed
+==============  ==========================================  ======================================
+swap            replies 1 and 2 of each port swapped        plain run, row groups, dictionary log,
+                                                            every loss and data check test (14)
+drop-none       no request dropped                          the four loss tests
+edit-none       no reply edited                             the data failure tests, unmatched reply
+answer-all      no port kept silent                         test_time_limit
+short-response  every tenth TRACE_READ header one group     trace order, resynchronization,
+                high                                        descriptor hand-over, time limit
+deaf-none       no TRACE_READ cut                           test_resynchronization_after_unanswered_read
+intact-stream   the good stream in place of each bad one    the seven stream refusals
+==============  ==========================================  ======================================
+
+``tools/check_lost_pages.py`` is seen to fail in every run of ``make
+emulator-loss`` (section 11.4). The planted fault M011 of
+``tests/mutants.tsv`` inverts the test for a missing key in the pump's JSON
+reader, so a ROW_GROUP record without ``refused`` crashes the pump and a
+refused row group is reported OK in ``row_groups.jsonl``. It survived ``make
+test-pump`` at first, because no stream lacked the key and the line of a
+refused row group is not checked, since User Guide, section 6.4, gives no
+status for it. test_odd_json_records was then added from the exit statuses
+of the pump, and the fault is caught in 64 s.
+
+11.6 Results
+------------
+
+The results below are those of commit e02f164, with the pump, the emulator
+and the checks at scale merged, on a machine shared with other work at a
+load of 6 to 14.
+
+=========================  ========  =====================================================
+Target                     Time      Result
+=========================  ========  =====================================================
+``make test-pump``         17 s      50 passed, 3 expected failures
+``make test-emulator``     12 s      19 passed, 6 expected failures, of which the five
+                                     that depend on the machine's load passed in this run
+``make test-host-faults``  30 s      every one of the 78 tests failed under the planted
+                                     expectation
+``make emulator-ci``       18 s      passed, every check and row group OK
+``make emulator-loss``     13 s      passed in four runs out of four
+=========================  ========  =====================================================
+
+In the four runs of ``make emulator-loss``, 4 requests of 9,798 were dropped
+each time, each was listed as lost by a later reply, three row groups of
+seven were LOST and the other four OK, and the three checks passed. The
+bridge reset discarded 16 responses in one of the runs, after which the
+pump resynchronized, the emulator marked 298 lost words with an OVERFLOW
+word at the gap and the order check found no model word missing there. In
+the other three runs the reset found no command in flight.
+
+The expected failures are listed below with the fault that each shows. The
+first four fail in every run.
+
+* test_trace_command_counts: the pump counts its VERSION read among the
+  TRACE_READ commands and responses of ``pump.json``, which User Guide,
+  section 6.6, gives as TRACE_READ counts.
+* test_resynchronization_after_unanswered_read, with no answer at all: the
+  pump holds each whole response until the next header arrives, so the
+  response before a TRACE_READ that is never answered, 17 words here, is
+  discarded with the gap although it arrived whole.
+* test_trace_queue_kept_full: the pump sends its next TRACE_READ a median of
+  0.6 ms after a response, so it keeps 12.7 of 16 commands in flight at a
+  2 ms round trip and would keep about 3 at the device's 125 us, against the
+  least of 8 that the trace drain needs at line rate (Hythe Dictionary
+  Unifier Prototype: Specification, section 11.6). It is also why a bridge
+  reset often finds no command in flight.
+* test_request_socket_buffers: the emulator asks for request sockets of 4 MB
+  where 212,992 bytes were fixed for it.
+* test_ingress_at_wire_rate, both cases: on a loaded machine the emulator's
+  wire busy fraction fell below what the send times of the burst allow,
+  down to 0.67 against 0.97, whenever it lagged the burst.
+* test_reply_latency with 2 ms: on a loaded machine the emulator answered
+  some requests 1.2 to 1.8 ms after they were sent.
+* test_bridge_round_trip and test_bridge_round_trip_of_one_command: on a
+  loaded machine the emulator answered 64 commands in 4 to 30 ms, and one
+  command after a median of 230 to 610 us, against the 125 us it assumes.
+
+Two faults that the tests found were mended in the emulator while these
+tests were written: a request sent at once after the ready line was ignored
+in about one start of twenty, and replies with a 2 ms latency came early on
+an idle machine as well. The first request after a start still takes up to
+0.1 s to be answered on a loaded machine, which test_reply_latency leaves
+unjudged.
+
+``hythe run --snapshot-period 13`` on the emulator did not end: after the
+pump, its last trace read waits for a response with no group, which never
+comes while snapshots arrive faster than it reads them, and the emulator
+stopped at its 150 s limit.
+
+The tests do not cover the following.
+
+* Rate over more than a burst of 150 requests, which only the release runs
+  show.
+* A wire time that the emulator takes up to 25 % too long, which the 5 ms
+  allowance of the ingress test hides.
+* The tie rule of dispatch and the order of walk ends in a snapshot
+  (section 11.3).
+* The status that ``row_groups.jsonl`` gives a refused row group, which User
+  Guide, section 6.4, does not state.
