@@ -920,8 +920,11 @@ Interface, section 10.3 and 10.7).
 ------------------------------
 
 A port's rate is set by a window of pages sent without a reply. The window
-must cover line rate over the round trip from a request to its reply, which
-is derived below. The device latency and the host turnaround are assumed.
+must cover line rate over the round trip from a request to its reply and
+over the stops of the host's threads, which are derived below. The device
+latency is assumed. The host figures were measured on the loopback interface
+of the machines of this project against the line-rate emulator
+(runs/emulator-rate.md, section 3), because no board was available.
 
 =============================================  ====================  =========================================
 Quantity                                       Value                 Derivation
@@ -929,24 +932,26 @@ Quantity                                       Value                 Derivation
 request on the wire                            12.3 us               section 10.1
 device latency (assumed)                       10 us                 data page translation of 362 core clocks
                                                                      (7.2 us) and the start of the reply
-reply on the wire                              12.3 us
-host turnaround (assumed)                      100 us                socket, scheduling and batching
-round trip                                     135 us                sum of the above
-pages in flight at line rate                   11.0 a port           81,274 x 135 us
-default window                                 32 pages a port       covers a round trip of 394 us
+round trip, one page in flight (measured)      120 us                8,300 pages a second a port at a window
+                                                                     of one
+stops of a host thread (measured)              up to 4.1 ms          most under 1.4 ms
+pages in flight at line rate, no stop          10 a port             81,274 x 120 us
+pages a millisecond of stop                    81 a port             81,274 x 1 ms
+default window                                 128 pages a port      covers 1.57 ms, a stop of 1.45 ms
 socket buffer a datagram, at most              4,096 bytes           kernel accounting of a 1,472-byte
                                                                      datagram
-reply socket buffer                            131,072 bytes         32 x 4,096
+reply socket buffer                            524,288 bytes         128 x 4,096
 =============================================  ====================  =========================================
 
 The pump sets the receive buffer of each reply socket to the window times
-4,096 bytes, which is inside the default Linux limit of 212,992 bytes at the
-default window. A larger window needs that limit raised. On a real board the
-port sends PAUSE when its receive buffer of 5.5 frames fills, so the NIC
-holds the rest of the window. On the virtual board and the line-rate
-emulator the window bounds what waits in the request socket, and that socket
-is given a buffer larger than the window, so no datagram is dropped on the
-loopback interface.
+4,096 bytes. At the default window this is above the stock Linux limit of
+212,992 bytes, so ``net.core.rmem_max`` must be raised to at least 524,288
+(the machines of this project have 4,194,304), or replies are dropped by the
+host and counted as lost pages. On a real board the port sends PAUSE when
+its receive buffer of 5.5 frames fills, so the NIC holds the rest of the
+window. On the virtual board and the line-rate emulator the window bounds
+what waits in the request socket, and the emulator asks for request socket
+buffers of 4 Mbyte, so no datagram is dropped on the loopback interface.
 
 12.3 Deadlines
 --------------
@@ -954,9 +959,9 @@ loopback interface.
 A page is normally declared lost by the reply to a later page of its port,
 because the replies of a port leave in request order (External Interface,
 section 10.6). The deadline covers the last pages of a port and a port that
-has stopped. Its default is 50 ms, about 370 of the assumed round trips of
-section 12.2, so that a host that is not scheduled for some milliseconds does
-not declare pages lost. TRACE_READ commands have the same deadline, counted
+has stopped. Its default is 250 ms, far above the round trip and the stops of
+section 12.2, because runs at a window of 256 lost pages to a 50 ms deadline
+on a loaded machine (runs/emulator-rate.md, section 3). TRACE_READ commands have the same deadline, counted
 from the time at which a command becomes the oldest in flight. The virtual
 board runs at simulation speed, so its runs are given a deadline equal to
 their reply timeout.

@@ -182,11 +182,11 @@ Option                     Meaning
                            in turn, by default ``0,1``. ``0`` or ``1`` alone sends every
                            row group on one port
 ``--window N``             pages without a settled reply on each port, 1 to 4,096, by
-                           default 32
+                           default 128
 ``--rate MBIT``            cap on the sending rate of each port in Mbit/s of UDP payload,
                            by default none, so the window alone sets the rate
 ``--deadline S``           seconds after which a page or a TRACE_READ without its answer
-                           is given up, by default 0.05
+                           is given up, by default 0.25
 ``--keep-data-replies``    also keep every data page and its reply in ``data.rpl``
 ``--trace-queue N``        TRACE_READ commands kept in the bridge, 1 to 512, by default 16
 ``--trace-mask LIST``      sources left enabled, a comma-separated list of DISPATCH,
@@ -236,9 +236,9 @@ with the other row groups. A register command answered with status 1
 
 The pump sets the receive buffer of each of its reply sockets to the window
 times 4,096 bytes, which holds a full window of the largest datagram. The
-default window of 32 gives 131,072 bytes, within the usual Linux limit of
-212,992 (``net.core.rmem_max``). A larger window needs that limit raised,
-or replies are dropped by the host and the pages counted as lost.
+default window of 128 gives 524,288 bytes, above the stock Linux limit of
+212,992 (``net.core.rmem_max``), which must therefore be raised, or replies
+are dropped by the host and the pages counted as lost.
 
 The pump stops after an hour in any case. ``hythe run`` then finishes the
 run folder with the pages settled so far and exits with status 2.

@@ -11,9 +11,11 @@ PPM1          ?= 0
 
 # The model runs at about 900 core clocks a second, so one row group whose
 # values share a bucket keeps its reply back for minutes of wall time. The
-# pump's page deadline is set to the same figure for that reason.
+# pump's page deadline is set to the same figure for that reason. The model's
+# request sockets keep the system's default buffer of about 52 full
+# datagrams, so the window stays at 32 there.
 VIRTUAL_TIMEOUT := 1200
-VIRTUAL_WAIT    := --timeout $(VIRTUAL_TIMEOUT) --deadline $(VIRTUAL_TIMEOUT)
+VIRTUAL_WAIT    := --timeout $(VIRTUAL_TIMEOUT) --deadline $(VIRTUAL_TIMEOUT) --window 32
 
 .PHONY: virtual-board virtual-ci virtual-run test-virtual-frames
 

@@ -242,6 +242,7 @@ class FakeBoard:
         self.listen = []
         for port in (0, 1):
             handle = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+            handle.setsockopt(socket.SOL_SOCKET, socket.SO_RCVBUF, 1 << 22)
             handle.bind(("127.0.0.1", 0))
             handle.settimeout(0.1)
             self.udp.append(handle)

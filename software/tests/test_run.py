@@ -159,7 +159,7 @@ def test_pump_record(short_run):
     assert (pump["format"], pump["result"]) == ("hythe-pump", "complete")
     settings = pump["settings"]
     assert (settings["window"], settings["deadline"], settings["rate_cap"],
-            settings["trace_queue"], settings["assign"]) == (32, 5, None, 16, "0,1")
+            settings["trace_queue"], settings["assign"]) == (128, 5, None, 16, "0,1")
     for port in (0, 1):
         item = pump["ports"][port]
         sent = [entry for entry in pages_of(board) if entry["port"] == port]
@@ -167,7 +167,7 @@ def test_pump_record(short_run):
         assert (item["pages"], item["replies"], item["data_pages"], item["data_checked"]) == \
             (len(sent), len(sent), data, data)
         assert item["lost"] == item["data_failed"] == item["unmatched"] == 0
-        assert item["receive_buffer"] >= 32 * 4096
+        assert item["receive_buffer"] >= 128 * 4096
     assert pump["lost_pages"] == [] and pump["data_problems"] == []
     assert pump["trace"]["commands"] == pump["trace"]["responses"] > 0
     assert pump["trace"]["resyncs"] == 0 and pump["trace"]["handed_back_clean"]
