@@ -7,6 +7,7 @@ import argparse
 import ipaddress
 import json
 import os
+import random
 import signal
 import socket
 import subprocess
@@ -29,6 +30,7 @@ STOP_WAIT = 60            # s from SIGTERM to the end of the model
 ERROR_ECHO = 40           # testbench error lines copied to the console
 PPM_LIMIT = 200
 PHY_DELAY_REGISTER = 0x14
+BOARD_PORTS = (20000, 32000)     # below the ephemeral ports of Linux
 
 
 class BoardError(Exception):
@@ -120,12 +122,21 @@ def line_rate_arguments(path):
 
 
 def free_udp_ports(count):
-    """Loopback UDP ports that nothing holds at the moment of the call."""
+    """Loopback UDP ports that nothing holds at the moment of the call.
+
+    The ports are drawn below the ephemeral range, because a socket bound to
+    port 0 by a job running beside this one can take an ephemeral port
+    between the writing of the board file and the bind of the board."""
     holders = []
+    chooser = random.SystemRandom()
     try:
-        for _ in range(count):
+        while len(holders) < count:
             holder = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-            holder.bind(("127.0.0.1", 0))
+            try:
+                holder.bind(("127.0.0.1", chooser.randrange(*BOARD_PORTS)))
+            except OSError:
+                holder.close()
+                continue
             holders.append(holder)
         return [holder.getsockname()[1] for holder in holders]
     finally:

@@ -288,7 +288,7 @@ static int send_replies(int port, int64_t now)
 
   while (head + count != tail && count < SEND_BATCH) {
     struct reply_slot *slot = &queue->slots[(head + count) % REPLY_SLOTS];
-    if (slot->due > now)
+    if (slot->due > now || slot->steps > steps_done())
       break;
     vectors[count].iov_base = slot->payload;
     vectors[count].iov_len = slot->length;

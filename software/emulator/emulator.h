@@ -139,6 +139,7 @@ struct frame_ring {
 
 struct reply_slot {
   int64_t  due;
+  uint64_t steps;
   uint32_t length;
   uint8_t  payload[REPLY_MAX];
 };
@@ -273,7 +274,8 @@ static inline uint32_t h3_hash(uint64_t value)
             ^ h3_bytes[6][value >> 48 & 0xFF] ^ h3_bytes[7][value >> 56]);
 }
 
-void    build_hash(void);
+void     build_hash(void);
+uint64_t steps_done(void);
 int64_t now_ps(void);
 long    thread_switches(void);
 void    prefault(void *memory, size_t bytes);

@@ -370,6 +370,11 @@ static struct step *step_begin(void)
   return &steps[producer.made % STEP_SLOTS];
 }
 
+uint64_t steps_done(void)
+{
+  return atomic_load_explicit(&progress.done, memory_order_acquire);
+}
+
 static void pipeline_drain(void)
 {
   step_publish();
@@ -850,6 +855,11 @@ static void reply_commit(struct port *port, struct reply_slot *slot, uint32_t le
 {
   struct reply_queue *queue = emulator.replies[port->number];
   int64_t start = max64(ingress_end + latency_ps, port->tx_free);
+
+  /* A reply waits for the trace words of its request, as on the device,
+   * where they reach the readout long before the reply reaches the host. */
+  step_publish();
+  slot->steps = producer.made;
   slot->length = length;
   slot->due = start + wire_ps(frame_bytes(length), 0);
   port->tx_free = slot->due;

@@ -4,6 +4,7 @@
 
 import json
 import os
+import random
 import re
 import socket
 import struct
@@ -80,11 +81,20 @@ def counter_address(counter_code):
 
 
 def free_udp_port():
-    probe = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-    probe.bind(("127.0.0.1", 0))
-    number = probe.getsockname()[1]
-    probe.close()
-    return number
+    """A loopback UDP port below the ephemeral range that nothing holds now,
+    so a socket bound to port 0 by another test cannot take it before the
+    pump binds it."""
+    chooser = random.SystemRandom()
+    while True:
+        probe = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
+        try:
+            probe.bind(("127.0.0.1", chooser.randrange(20000, 32000)))
+        except OSError:
+            continue
+        else:
+            return probe.getsockname()[1]
+        finally:
+            probe.close()
 
 
 def receive_buffer(port, seconds=5.0):
