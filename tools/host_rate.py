@@ -17,6 +17,7 @@ import os
 import signal
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -93,6 +94,54 @@ class Emulator:
         return self.status
 
 
+def cpu_seconds(pid):
+    """User and system time of a running process from /proc."""
+    try:
+        fields = Path(f"/proc/{pid}/stat").read_text().rsplit(")", 1)[1].split()
+    except OSError as error:
+        raise RunError(f"no CPU time of process {pid}: {error}")
+    return (int(fields[11]) + int(fields[12])) / os.sysconf("SC_CLK_TCK")
+
+
+class Sampler:
+    """CPU time of the emulator over the life of the pump, sampled every
+    10 ms, so that the emulator's polling during the start and the end of a
+    run, which Python carries, is left out."""
+
+    def __init__(self, emulator):
+        self.emulator = emulator
+        self.samples = []
+        self.done = threading.Event()
+        self.thread = threading.Thread(target=self.sample, daemon=True)
+        self.thread.start()
+
+    def pump_running(self):
+        for entry in Path("/proc").iterdir():
+            try:
+                if entry.name.isdigit() and (entry / "comm").read_text().strip() == "hythe-pump":
+                    return True
+            except OSError:
+                continue
+        return False
+
+    def sample(self):
+        while not self.done.wait(0.01):
+            try:
+                self.samples.append((time.monotonic(), cpu_seconds(self.emulator),
+                                     self.pump_running()))
+            except RunError:
+                return
+
+    def stop(self):
+        self.done.set()
+        self.thread.join()
+        running = [sample for sample in self.samples if sample[2]]
+        if len(running) < 2:
+            return None
+        seconds = running[-1][0] - running[0][0]
+        return {"seconds": round(seconds, 3), "cpu_seconds": round(running[-1][1] - running[0][1], 3)}
+
+
 # =============================================================================
 # One run
 # =============================================================================
@@ -129,8 +178,10 @@ def run_case(args):
     try:
         figures["bringup"] = measured([hythe(out), "bringup", "--board", str(board_path)],
                                       out / "bringup.log", 120)
+        sampler = Sampler(emulator.process.pid)
         figures["run"] = measured([hythe(out), "run", str(stream), "--board", str(board_path),
                                    "--out", str(out / "run")], out / "run.log", args.limit)
+        figures["emulator_pump_window"] = sampler.stop()
     finally:
         figures["emulator_status"] = emulator.stop()
 
@@ -193,13 +244,12 @@ def judge(figures):
     if figures["pump"].get("result") != "complete":
         faults.append(f"pump result {figures['pump'].get('result')}")
 
-    # Cores of the pump and the emulator
+    # Cores of the pump and the emulator over the pump's life
     pump_use = figures["pump"].get("resources") or {}
-    emulator_use = figures["emulator"].get("resources") or {}
+    window = figures.get("emulator_pump_window") or {}
     try:
         cores = ((pump_use["user_seconds"] + pump_use["system_seconds"]) / pump_use["wall_seconds"]
-                 + (emulator_use["user_seconds"] + emulator_use["system_seconds"])
-                 / emulator_use["wall_seconds"])
+                 + window["cpu_seconds"] / window["seconds"])
         figures["cores"] = round(cores, 2)
         if cores > CORES_MOST:
             faults.append(f"pump and emulator took {cores:.2f} cores against {CORES_MOST}")
