@@ -12,7 +12,9 @@ of the plan against the requirements gave the findings of section 3, and the
 review of the lane and bank counters gave those of section 4. The last column
 names the test or run that covers each finding and its result at release 1.0
 (commit 5e8ea67, runs/release-1.0.md) or, for the counters, at release 1.1
-(commit 5f6200b, runs/release-1.1.md).
+(commit 5f6200b, runs/release-1.1.md). Sections 5 and 6 hold the reviews of
+the host software and of the host at line rate, with their results at
+releases 1.2 and 1.3.
 
 2 First Review
 ==============
@@ -183,4 +185,37 @@ H5    CI could not take the new cases within twenty       medium    The long sna
                                                                                                                         scenario group, 12.6 on an idle machine and 13.9
                                                                                                                         with the routing runs of the release beside it
                                                                                                                         (K47, closed).
+====  ==================================================  ========  ==================================================  ==========================================================
+
+6 Host at Line Rate Review
+==========================
+
+The host at line rate, the line-rate board emulator and the two trace fixes
+of the image were reviewed in the same way before their interfaces were
+fixed, against the requirements and the plan with its section on the host at
+line rate. The findings are listed in the table below, and each was fixed in
+the plan before any code was written. The last column gives the result at
+release 1.3.
+
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.3
+====  ==================================================  ========  ==================================================  ==========================================================
+L1    A page or command without an answer stopped the     high      Every reply names its page. A reply to a later      ``make test-pump`` (a request dropped by the responder is
+      run for ever. With 16 pages in a port's window                page of the port or a deadline declares a page      settled by a later reply, the last pages of a silent port
+      and its receive clock stopped for 1 ms, 11 slots              lost, and a lost page frees its slot and is         by the deadline, a TRACE_READ never answered is resynced
+      were held by pages that would never be answered,              listed by row group. TRACE_READ commands have the   and its gap listed) and ``make emulator-loss`` (a run of
+      and a bridge reset left 16 TRACE_READ commands                same deadline, after which the bridge word stream   seven row groups on the emulator with 0.07 % of its
+      waiting.                                                      is brought back into step (External Interface,      requests dropped and one bridge reset, which must end with
+                                                                    sections 10.6 and 10.8).                            every lost page listed in pump.json and summary.json and
+                                                                                                                        every other check passing): pass in CI at release 1.3.
+L2    A mapped page stream made the pump's resident       medium    The pump reads the stream through a fixed ring of   ``make host-rate`` compares the peak resident memory of
+      memory grow with the run, about 485 MB for two                buffers with read(), and the memory bound counts    ``hythe run`` with its pump, file-backed pages included,
+      seconds at line rate against about 50 MB for a                file-backed pages.                                  between the two-second column and the column a tenth as
+      run a tenth as long, so the 20 % bound failed.                                                                    long (runs/host-rate.md).
+L3    The bank chain counters of each snapshot            medium    Only the totals read after the engine is idle must  The counters check of every run compares the totals only,
+      interval cannot equal the model on the device,                equal the model. The model's figures of each        and the report shows the model's figures beside each
+      because walks end out of dispatch order with up               interval are shown beside the measured ones as a    interval as a reference (``make test-software``). The
+      to 30 values in flight, and an emulator that                  reference, and the emulator ends each walk after a  emulator ends walks after a delay that grows with chain
+      ends walks in dispatch order would hide it.                   delay that grows with its chain length.             length (``make test-emulator-model``, which also compares
+                                                                                                                        its chain counters with the model): pass in CI.
 ====  ==================================================  ========  ==================================================  ==========================================================
