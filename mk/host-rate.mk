@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 HOST_RATE     := $(BUILD)/host-rate
-HOST_RATE_RUN := HYTHE=$(abspath $(HYTHE)) $(PYTHON) tools/host_rate.py
-HOST_RATE_GEN := $(VENV)/bin/python tools/gen_columns.py
+HOST_RATE_RUN  = HYTHE=$(abspath $(HYTHE)) $(PYTHON) tools/host_rate.py
+HOST_RATE_GEN  = $(VENV)/bin/python tools/gen_columns.py
 
 .PHONY: host-rate
 
