@@ -2153,14 +2153,17 @@ responder      one UDP socket for each port. Every request that is not dropped i
                after a set delay, in request order on its port. Every request and reply
                is logged with its time, with the peak of requests without a reply. A
                request can be dropped, a reply edited, two replies swapped, a reply sent
-               twice, and a port kept silent.
+               twice, and a port kept silent. For long streams of data pages without
+               a dictionary it echoes each one as NO_REMAP without the model.
 trace bridge   a Unix-domain socket, or one end of a socket pair whose other end the
                pump inherits. REG_READ (VERSION reads 0x00010300), REG_WRITE and
                TRACE_READ are answered in order after a set round trip, TRACE_READ with
                at most 64 groups of TIMESTAMP words made available at a set rate. Every
                command, the peak of commands in flight and every word handed out are
-               logged. One TRACE_READ can be cut after its header and five words, after
-               which TRACE_READ is ignored until a REG_READ arrives.
+               logged. One TRACE_READ can be cut after its header and five words, or
+               left without any answer, after which TRACE_READ is ignored until a
+               REG_READ arrives. For the queue depth test it runs in a process of its
+               own.
 run folder     ``trace.raw`` holds two groups and ``dictionary.rpl`` its header and the
                column reset record of a start sequence before the pump starts, as
                ``hythe run`` leaves them.
