@@ -914,7 +914,9 @@ Key                            Contents
 =============================  ==============================================================
 result                         ``stopped``, ``time limit`` or ``internal error``
 ports                          for each port the wire busy fraction from the start of its
-                               first ingress to the end of its last, frames, UDP payload
+                               first ingress to the end of its last, leaving out a column
+                               reset that comes first and alone as in the start of a run,
+                               frames, UDP payload
                                bytes, replies, requests dropped, filtered and bad, PAUSE
                                events, peak receive buffer fill and peak socket backlog in
                                bytes of kernel receive memory

@@ -194,6 +194,7 @@ struct ingress_report {
   _Atomic uint64_t  pauses;
   _Atomic uint64_t  buffer_peak;
   uint64_t          backlog_peak;
+  uint64_t          stream_frames;
   int64_t           first_start;
   int64_t           last_end;
   int64_t           wire_sum;

@@ -212,10 +212,18 @@ static int admit(struct ingress *in, int64_t now)
     in->buffered += bytes;
     if (in->buffered > atomic_load_explicit(&report->buffer_peak, memory_order_relaxed))
       atomic_store_explicit(&report->buffer_peak, in->buffered, memory_order_relaxed);
-    if (!report->frames)
-      report->first_start = start;
-    report->last_end = frame->end;
-    report->wire_sum += frame->end - start;
+    /* The busy span starts at the first page other than a column reset,
+     * because a run's start sequence sends its column reset alone and
+     * waits for the reply before the streams begin. */
+    int lone_reset = !report->stream_frames && frame->length > 3
+                     && frame->payload[3] == PAGE_COLUMN_RESET;
+    if (!lone_reset) {
+      if (!report->stream_frames)
+        report->first_start = start;
+      report->last_end = frame->end;
+      report->wire_sum += frame->end - start;
+      report->stream_frames++;
+    }
     report->frames++;
     report->bytes += frame->length;
     in->admitted++;
