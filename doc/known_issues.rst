@@ -92,19 +92,6 @@ K36   Virtual board speed                           weakness    The virtual boar
                                                                 about 30 s, and a row group of values in one bucket minutes. It shows
                                                                 function only. Line rate, PAUSE on a real NIC and the trace drain at speed
                                                                 are not seen on it.
-K39   Backlog at a TIMESTAMP every clock            weakness    At a timestamp period of 0 every clock loads a row, so each word that
-                                                                arrives beside a TIMESTAMP adds one word of backlog that no idle clock
-                                                                removes. Once the queue is full it stays full after the traffic stops. Every
-                                                                second TIMESTAMP is then lost, the rows that follow carry an OVERFLOW word
-                                                                beside the TIMESTAMP, and a snapshot with the trace otherwise idle takes 889
-                                                                clocks with 592 other words inside it, against the 297 consecutive clocks of
-                                                                doc/interface.rst section 5.4. This was seen in a scratch case with twelve
-                                                                data pages a port at period 0, which lost 1,733 words. Its sends during the
-                                                                traffic ended 302 to 633 clocks after their copies, within the 1,190 of
-                                                                doc/specification.rst section 11.4. A write of a longer period should drain
-                                                                the queue, which was not run. The scratch case and its scenario were not
-                                                                kept, because the checker fails a trace with OVERFLOW words outside a core
-                                                                reset.
 K41   Snapshot send at line-rate dictionaries       note        In top_mask_change, with dictionaries on both ports at line rate and a
                                                                 TIMESTAMP every 256 clocks, the slowest snapshot ended 1,095 clocks after
                                                                 its copy, with 1,025 clocks from its first to its last word, against about
@@ -146,27 +133,47 @@ K50   Frame checks the virtual board lacks          note        The virtual boar
                                                                 The design sends a zero UDP checksum and its own source, so none of these is
                                                                 met by its frames. The length and FCS drop paths are reached only from make
                                                                 test-virtual-frames, because the PHY model stops such a frame first.
-K51   Reach of the mask scenario checks             weakness    The write-clock check of top_mask_change needs at least one mask write and
-                                                                one enable in the clock of an INSERT word, not every write. The check that a
-                                                                masked TIMESTAMP met its mask depends on the timer, not on traffic, and
-                                                                failed under +mask_fault=segment only because no TIMESTAMP fell between the
-                                                                late write and the check on seed 801. The count of replaced TIMESTAMP words
-                                                                failed on a scenario fault only, never on an RTL fault of the take rule
-                                                                (doc/verification.rst section 5.6).
-K52   Simple tables with a wrapped first column     note        Several tables of the documents wrap the text of their first column onto a
-                                                                second line, which reStructuredText reads as a new row, so the row is shown
-                                                                split in a rendered document though its text is whole. The document check
-                                                                does not look for this.
-K53   TRACE_READ group limit                        unchecked   doc/interface.rst section 10.4 gives at most 64 groups a TRACE_READ. The
-                                                                parser returns the groups asked for, up to the visible words rounded up to
-                                                                whole groups, and by reading the RTL more than 512 words can be visible
-                                                                while the staged word and the read-ahead slots are full, so a command that
-                                                                asks for more than 64 groups could be given 65. hythe asks for 64 at most,
-                                                                so it never meets this. No run has reached it.
 ====  ============================================  ==========  ============================================================================
 
 
-2 Closed after Release 1.2
+2 Closed at Release 1.3
+=======================
+
+The items below were open at release 1.2.1 and were settled by the test or
+run that is named beside each.
+
+====  ============================================  ==========  ============================================================================
+ID    Item                                          Kind        Settled by
+====  ============================================  ==========  ============================================================================
+K39   Backlog at a TIMESTAMP every clock            weakness    The merge loads no TIMESTAMP while an earlier one, or the snapshot word that
+                                                                took its place, still waits in it (doc/interface.rst section 5.4), so the
+                                                                queue drains once traffic stops at every period. Case top_snapshot_backlog,
+                                                                twelve data pages a port at period 0, sends its idle snapshots in 297
+                                                                consecutive clocks with no other word inside, and the queue drains within
+                                                                the 120 words derived in doc/specification.rst section 11.4. The unit
+                                                                testbench checks the drain at periods 0, 1 and 2 (97, 97 and 96 words). Both
+                                                                fail on the merge of release 1.2.1, which reproduces the 889-clock send of
+                                                                this item (doc/verification.rst section 5.5).
+K51   Reach of the mask scenario checks             weakness    The switch +mask_fault=stamp holds the design's take of a TIMESTAMP off, an
+                                                                RTL fault of the take rule, and the count of replaced TIMESTAMP words then
+                                                                fails with 0 against 444 to 447 at both periods (doc/verification.rst
+                                                                section 5.6). The other reach limits of this item, the write-clock check
+                                                                needing one write in an INSERT clock and the masked TIMESTAMP check
+                                                                depending on the timer, remain as described in the verification plan.
+K52   Simple tables with a wrapped first column     note        The first column of every table that wrapped it is kept on one line, and
+                                                                tools/doc_check.py fails on a line holding only first-column text, on a line
+                                                                after a first cell that ends in a comma or hyphen, and on a lower-case
+                                                                continuation of a sentence in the last column. Its self-test refuses three
+                                                                bad inputs of that kind. The rule cannot see a wrapped first cell after a
+                                                                line that ends in a full stop or one that continues in upper case (K60).
+K53   TRACE_READ group limit                        unchecked   The parser gives at most 64 groups whatever a command asks. A TRACE_READ of
+                                                                100 groups with 517 words visible returns exactly 64 in make test-host and
+                                                                in case top_trace_read_cap of make tb-short, and both return 65 on the
+                                                                parser of release 1.2.1.
+====  ============================================  ==========  ============================================================================
+
+
+3 Closed after Release 1.2
 ==========================
 
 The items below were open at release 1.2 and were settled by the test or run
@@ -227,7 +234,7 @@ K48   Out-of-context margin of the host             target      The trace and re
                                                                 % and 12 % or more on every seed (runs/release-1.2.1.md).
 ====  ============================================  ==========  ============================================================================
 
-3 Closed at Release 1.2
+4 Closed at Release 1.2
 =======================
 
 The items below were open at release 1.1 or were found during the work on
@@ -264,7 +271,7 @@ K37   Insertion order check of hythe                failing     hythe compares t
                                                                 virtual-run passed both runs of the release column (runs/release-1.2.md).
 ====  ============================================  ==========  ============================================================================
 
-4 Closed at Release 1.1
+5 Closed at Release 1.1
 =======================
 
 The items below were open at release 1.0 and were settled by the run or test
@@ -290,7 +297,7 @@ K29   Unknown trace state in the four-state run     failing     Since the SNAPSH
                                                                 unknown arriving bit that the probe found was not traced further.
 ====  ============================================  ==========  ============================================================================
 
-5 Closed at Release 1.0
+6 Closed at Release 1.0
 =======================
 
 The items below were open before release 1.0 and were settled by the run or
