@@ -12,19 +12,20 @@ conflicts that the lane and bank counters show. It is one Python package,
 ``hythe_host``, with one command, ``hythe``. It uses the reference model
 package ``hythe`` for the page format, the trace decoder and the model, and
 imports nothing beyond the standard library except pyarrow, which reads
-Parquet files. The port streams and the trace readout of a run are carried
+Parquet files, and numpy, which builds the pages of a row group. The port streams and the trace readout of a run are carried
 by the pump, a C program that is built and installed with the package, so
 that both ports can be fed at line rate.
 
-The same command runs against the board and against the virtual board of
-section 8, which is the top-level testbench running the RTL in Verilator.
-Only the board file of section 3.1 differs between the two.
+The same command runs against the board, against the virtual board of
+section 8, which is the top-level testbench running the RTL in Verilator,
+and against the line-rate board emulator of section 9. Only the board file
+of section 3.1 differs between them.
 
 2 Installation
 ==============
 
 The package is installed from a checkout of the repository with pip, which
-also installs the model package and pyarrow, and compiles the pump with the
+also installs the model package, pyarrow and numpy, and compiles the pump with the
 C compiler (``cc``, or ``CC`` where it is set) at -O2 into
 ``hythe_host/bin/hythe-pump``. A C compiler is therefore needed.
 
@@ -415,41 +416,10 @@ summary.json       the run's settings, row groups, lost pages, checks and trace 
 ---------------
 
 ``hythe pages`` writes the binary page stream of External Interface,
-section 10.5, by default. It starts with the 8 ASCII bytes ``HYPAGES1`` and
-goes on with records. Each record has the
-header below, in little-endian order, followed by its body with no padding.
-
-======  =====  ==============================================================================
-Offset  Type   Field
-======  =====  ==============================================================================
-0       u32    body length B in bytes
-4       u8     record type
-5       u8     port, 0xFF in a stream written by ``hythe pages``
-6       u16    reserved, 0
-8       B      body
-======  =====  ==============================================================================
-
-The record types are given below.
-
-====  =========  ===================================================================================
-Type  Name       Body
-====  =========  ===================================================================================
-1     COLUMN     JSON object ``{"format": "hythe-pages", "column": NAME}``, the first record
-2     ROW_GROUP  JSON object with ``row_group``, ``rows``, ``nulls``, ``values`` (dictionary
-                 size), ``encoding`` (``dictionary`` or ``first-occurrence``) and ``refused``
-                 (the reason, or null), ahead of the pages of its row group
-3     PAGE       the request exactly as sent in the UDP payload (External Interface, section 3.2)
-4     END        JSON object ``{"row_groups": N, "pages": M}``, the last record
-====  =========  ===================================================================================
-
-A PAGE record is named by its own page header. The dictionary pages of a row
-group come before its data pages, and a refused row group has a ROW_GROUP
-record and no pages. Dictionary pages carry up to 181 values and data pages
-up to 724 codes. A stream is refused with exit status 2 when a record runs
-past the end of the file, when a record type is unknown, when COLUMN is not
-the first record, when END is missing, or when the counts of END differ from
-the records before it. Ports are given to the row groups only when a run
-starts, in the order of their ROW_GROUP records.
+section 10.5, by default, which ``hythe run`` and the pump read. Dictionary
+pages carry up to 181 values and data pages up to 724 codes. A stream that
+the interface refuses makes ``hythe pages`` and ``hythe run`` exit with
+status 2 before any page is sent.
 
 ``hythe pages --format jsonl`` writes the JSON lines of release 1.2 instead,
 a header line with every row group followed by one line for each page with
