@@ -668,7 +668,8 @@ virtual board give both as 1,200 s.
 The virtual board leaves the receive buffer of its port sockets at the
 system default (``net.core.rmem_default``, 212,992 bytes on the machines of
 this project), which holds 52 datagrams of the largest size. A window above
-that loses requests on the loopback interface.
+that loses requests on the loopback interface, so its make targets run with
+``--window 32``, and a run on it must give a window of 52 or less.
 
 9 Line-Rate Board Emulator
 ==========================
@@ -934,6 +935,9 @@ in the run record of the emulator's rate runs.
 10 Not Run in This Release
 ==========================
 
-The host software has run only against the virtual board. Line-rate sending
-and trace draining on a real board, a real NIC with its PAUSE handling, and
-a real bridge driver have not been run.
+The host software has run against the fake board of its unit tests, the
+virtual board and the line-rate emulator, all on the loopback interface.
+Line-rate sending and trace draining on a real board, a real NIC with its
+PAUSE handling and its interrupt coalescing, and a real bridge driver have
+not been run, so the window and deadline derived from the emulator's round
+trip are not confirmed on a board.
