@@ -965,3 +965,16 @@ on a loaded machine (runs/emulator-rate.md, section 3). TRACE_READ commands have
 from the time at which a command becomes the oldest in flight. The virtual
 board runs at simulation speed, so its runs are given a deadline equal to
 their reply timeout.
+
+12.4 Checks at scale
+--------------------
+
+After a run the model replays the dictionary pages in dispatch order, one at
+a time, and the trace and the reply log are read in blocks beside it, so no
+step holds a whole run. The model dominates the check time, at about 21 s a
+million dictionary values on the machines of this project
+(runs/host-rate.md). A run of ordinary overlap carries about 0.4 million
+dictionary values a second of line rate and is checked in about 9 s a
+second of traffic. A dictionary-only stream carries 29.4 million values a
+second of line rate and takes about 10 minutes of checking a second of
+traffic.
