@@ -124,6 +124,11 @@ int port_open(struct port *port, const struct settings *settings, int number)
   for (int k = 0; k < port->group_capacity; k++)
     port->groups[k].remap = port->remaps + (size_t)k * DICT_SIZE_MAX;
 
+  /* The row groups take the remap slots in turn, so a long run would touch
+   * more of them than a short one. Touching all of them now keeps the
+   * resident memory of a run independent of its length. */
+  memset(port->remaps, 0, (size_t)port->group_capacity * DICT_SIZE_MAX * sizeof(uint16_t));
+
   cursor_open(&port->cursor, settings->stream, STREAM_RING_BYTES);
   port->rate_bits = settings->rate_cap > 0 ? settings->rate_cap * 1e6 : 0;
   port->stats.first_send = -1;
