@@ -109,13 +109,15 @@ K45   Counter checks built into test-counters       note        make test-counte
                                                                 tb/top/tb_counter_model.svh with stubs for the design signals that they
                                                                 read. A design signal renamed in that file must be renamed in the stubs too,
                                                                 or the test-counters build fails.
-K46   Host software on a real board                 unchecked   The hythe command has run against the fake board of its unit tests and
-                                                                against the virtual board only. Line-rate sending, the trace drain at line
-                                                                rate, the NIC's PAUSE handling, the static neighbour entries and a real
-                                                                bridge driver have not been run (doc/user_guide.rst section 9). Parquet
-                                                                files compressed with the older LZ4 framing were not tried. The MDIO bit
-                                                                timing of bringup rests on three MDIO_CONTROL reads after each write, which
-                                                                the PHY models' timing checks accept.
+K46   Host software on a real board                 unchecked   The hythe command has run against the fake board of its unit tests, the
+                                                                virtual board and the line-rate emulator, all on the loopback interface.
+                                                                Line-rate sending to a real NIC, its PAUSE handling and interrupt
+                                                                coalescing, the static neighbour entries and a real bridge driver have not
+                                                                been run (doc/user_guide.rst section 10), so the window and deadline derived
+                                                                from the emulator's round trip are not confirmed on a board. Parquet files
+                                                                compressed with the older LZ4 framing were not tried. The MDIO bit timing of
+                                                                bringup rests on three MDIO_CONTROL reads after each write, which the PHY
+                                                                models' timing checks accept.
 K49   Reach of the host trace tests                 weakness    The OVERFLOW check after a core reset in a snapshot send shows that a loss
                                                                 was marked, not its count, which only the readout checks
                                                                 (doc/verification.rst section 5.5). The checks that a core reset with a
@@ -133,6 +135,69 @@ K50   Frame checks the virtual board lacks          note        The virtual boar
                                                                 The design sends a zero UDP checksum and its own source, so none of these is
                                                                 met by its frames. The length and FCS drop paths are reached only from make
                                                                 test-virtual-frames, because the PHY model stops such a frame first.
+K56   What the line-rate emulator leaves out        note        The emulator models no ECC error, WALK_LIMIT, port address or framing check,
+                                                                receive clock loss, domain reset other than the bridge's, PAUSE frame, walk
+                                                                context, retirement queue or 16-word inbound bridge queue. It sends every
+                                                                snapshot whole and does not model the TIMESTAMP hold or the snapshot word
+                                                                that takes a TIMESTAMP's place, so timestamp periods below 2 are not
+                                                                faithful. Its lane counters, CONFLICTS, READS_SERVED and LOCK_WAITS follow
+                                                                its own rules (doc/user_guide.rst section 9), and its replies leave after a
+                                                                fixed latency without waiting for their walks, so on a column of one bucket
+                                                                its dispatch can run far behind its replies. A walk longer than about 5,400
+                                                                reads can alias in its conflict booking table. Its threads poll a whole core
+                                                                each while a host holds the bridge.
+K57   A lost reply of a dispatched page             weakness    A dictionary page whose request was dispatched but whose reply was lost
+                                                                looks to the pump like a lost request. Its dispatch number is then missing
+                                                                from the reply log, and the replay places the page at that number, trying
+                                                                port 0 first when both ports have such a page. A wrong choice fails the
+                                                                replies check and never passes silently. The data replies of its row group
+                                                                then fail the pump's check. No run met this case, because the emulator drops
+                                                                requests, not replies.
+K58   Memory of the report and trace capture        weakness    The report holds every snapshot interval, so its memory grows with their
+                                                                number (145 Mbyte and 1,291 s for the 900 intervals of a two-second
+                                                                dictionary-only run, measured on a folder that the model wrote). hythe trace
+                                                                capture keeps its readout in memory, and a column file, being one JSON
+                                                                document, is parsed whole. hythe pages peaked at 239 Mbyte on the two-second
+                                                                column against 213 Mbyte on a tenth of it, which is bounded by the row group
+                                                                of one million rows, not by the run.
+K59   Reach of the TIMESTAMP hold tests             weakness    Case top_trace_overflow no longer fills the merge queue, because the hold
+                                                                keeps it from filling, so its OVERFLOW word now comes from the SRAM reset
+                                                                alone and no top-level case reaches a full merge queue. The unit tests still
+                                                                do. +mask_fault=period no longer fails at period 0, because periods 0 and 1
+                                                                now replace the same number of TIMESTAMP words. The drain bound of 120 words
+                                                                and the snapshot send time of about 1,860 clocks at periods 0 and 1 at line
+                                                                rate are derived (doc/specification.rst section 11.4), and the tests reached
+                                                                97 words at most, with no line-rate run at those periods. The monitors read
+                                                                internal merge signals, and the cap tests wait for the parser's plan state
+                                                                by its number.
+K60   Blind spots of the table check                note        tools/doc_check.py cannot see a wrapped first cell after a line that ends in
+                                                                a full stop, or one whose continuation begins in upper case. A scan of the
+                                                                documents found only whole rows left, but other wraps of that kind may
+                                                                remain.
+K61   Details of the pump                           note        When the trace is empty the pump holds one TRACE_READ back for 0.2 ms
+                                                                instead of keeping all 16 in flight. A TRACE_READ lost without a cut
+                                                                response is noticed only when the queue empties at the end of the run. Its
+                                                                time limit of one hour is fixed in hythe run. pip install with --no-index
+                                                                fails for want of setuptools in pip's isolated build environment, as it did
+                                                                before the pump. A port that answers nothing takes the number of its pages
+                                                                divided by the window, times the deadline, to settle.
+K62   Window of the virtual board                   note        The virtual board keeps the system's default socket buffer of 212,992 bytes,
+                                                                about 52 full datagrams, so its make targets run hythe at a window of 32 and
+                                                                a window above 52 loses requests on it. The default window of 128 needs
+                                                                net.core.rmem_max of at least 524,288 bytes on the host
+                                                                (doc/specification.rst section 12.2).
+K63   Expected failures of the pump and emulator    failing     Nine test cases of make test-pump and make test-emulator stay in as expected
+      tests                                         test        failures (doc/verification.rst section 11). Of the emulator: its request
+                                                                sockets get 4 Mbyte, where the test expects 212,992 bytes, the figure before
+                                                                the window was derived again (doc/specification.rst section 12.2); some
+                                                                replies come sooner than a latency of 2 ms; 64 commands at once take 4 to 30
+                                                                ms and the round trip of one command is several times the 125 us that the
+                                                                emulator assumes, on a loaded machine; its ingress falls behind the wire
+                                                                rule, on one port and on two, when its engine thread lags. Of the pump: its
+                                                                VERSION read of a resynchronization is counted among the TRACE_READ
+                                                                commands; it refills its TRACE_READ queue about 0.6 ms after each response,
+                                                                so fewer than 14 of 16 are in flight on average; and it discards the whole
+                                                                response before a TRACE_READ that is never answered.
 ====  ============================================  ==========  ============================================================================
 
 
