@@ -1401,7 +1401,39 @@ tb-icarus    ``make tb-icarus``
 model        ``make model``
 virtual-run  ``make virtual-run``, with the report copied into
              ``build/release/virtual-run``
+host-rate    ``make host-rate``, the three runs of the host at     tb-rate, coverage,
+             line rate on the emulator and their bars              tb-gate, tb-icarus,
+                                                                   model, virtual-run
 ===========  ====================================================  ===================
+
+The host-rate part judges rates in wall time, so it waits for the simulation
+parts and shares the machine only with routing. Its three runs go one after
+another, each through ``tools/host_rate.py``, which writes the page stream,
+starts the emulator, brings the board up and runs ``hythe run`` with every
+trace source on. Run a is the generated Parquet column of ordinary overlap
+(``tools/gen_columns.py host-rate``, 237 row groups of one million rows,
+two seconds of both ports at line rate), run b the dictionary-only stream
+(``host-rate-dictionary``, 14,400 row groups of 4,096 values), and run c the
+column of run a a tenth as long. The bars of each run are given below.
+
+=============================  ================================================================
+Bar                            Condition
+=============================  ================================================================
+wire busy                      each port at least 0.99 of the time from the start of its first
+                               page after the start sequence to the end of its last, by the
+                               emulator's report
+traffic                        at least 2 s on each port, in runs a and b
+checks                         replies, order and counters pass
+loss                           no OVERFLOW word in the run's trace and no page lost
+cores                          the pump's CPU time over its life, and the emulator's CPU time
+                               over the life of the pump, together at most 4 cores
+memory                         the peak resident memory of ``hythe run`` with its pump, and of
+                               the pump alone, in run a at most 20 % above that of run c
+=============================  ================================================================
+
+Each run records the trace words a second, the CPU time and peak memory of
+``hythe run`` and of ``hythe pages``, the check time and the emulator's
+report in ``build/host-rate/<run>/host_rate.json``.
 
 Each routing run takes one core, a few GB and 40 to 48 minutes, and the four
 run at once. A part that needs the output of another runs only if that part
