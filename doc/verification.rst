@@ -2395,7 +2395,8 @@ of the pump, and the fault is caught in 64 s.
 
 The results below are those of commit e02f164, with the pump, the emulator
 and the checks at scale merged, on a machine shared with other work at a
-load of 6 to 14.
+load of 6 to 14. Commit 94e1ca2 gave the same results, with M011 caught in
+27 s.
 
 =========================  ========  =====================================================
 Target                     Time      Result
