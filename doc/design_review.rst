@@ -202,12 +202,16 @@ ID    Failing case                                        Severity  Fix         
 ====  ==================================================  ========  ==================================================  ==========================================================
 L1    A page or command without an answer stopped the     high      Every reply names its page. A reply to a later      ``make test-pump`` (a request dropped by the responder is
       run for ever. With 16 pages in a port's window                page of the port or a deadline declares a page      settled by a later reply, the last pages of a silent port
-      and its receive clock stopped for 1 ms, 11 slots              lost, and a lost page frees its slot and is         by the deadline, a TRACE_READ never answered is resynced
+      and its receive clock stopped for 1 ms, 11 slots              lost, and a lost page frees its slot and is         by the deadline, a cut TRACE_READ response is resynced
       were held by pages that would never be answered,              listed by row group. TRACE_READ commands have the   and its gap listed) and ``make emulator-loss`` (a run of
       and a bridge reset left 16 TRACE_READ commands                same deadline, after which the bridge word stream   seven row groups on the emulator with 0.07 % of its
       waiting.                                                      is brought back into step (External Interface,      requests dropped and one bridge reset, which must end with
                                                                     sections 10.6 and 10.8).                            every lost page listed in pump.json and summary.json and
                                                                                                                         every other check passing): pass in CI at release 1.3.
+                                                                                                                        A TRACE_READ that is never answered at all also loses the
+                                                                                                                        whole response before it (K63), and the bridge reset of
+                                                                                                                        ``make emulator-loss`` found commands in flight in only 2
+                                                                                                                        of 6 runs.
 L2    A mapped page stream made the pump's resident       medium    The pump reads the stream through a fixed ring of   ``make host-rate`` compares the peak resident memory of
       memory grow with the run, about 485 MB for two                buffers with read(), and the memory bound counts    ``hythe run`` with its pump, file-backed pages included,
       seconds at line rate against about 50 MB for a                file-backed pages.                                  between the two-second column and the column a tenth as

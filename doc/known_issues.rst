@@ -198,6 +198,12 @@ K63   Expected failures of the pump and emulator    failing     Nine test cases 
                                                                 commands; it refills its TRACE_READ queue about 0.6 ms after each response,
                                                                 so fewer than 14 of 16 are in flight on average; and it discards the whole
                                                                 response before a TRACE_READ that is never answered.
+K64   End of a run at a short snapshot period       weakness    hythe run --snapshot-period 13 on the emulator never ends. The final trace
+                                                                drain waits for a TRACE_READ that returns no group, and snapshots of 297
+                                                                words every 2^13 clocks (164 us) arrive faster than a drain that reads one
+                                                                response at a time can empty the ring. The runs of this project use the
+                                                                default period of 2^16 clocks. Found by the pump and emulator tests, not by
+                                                                a test of its own.
 ====  ============================================  ==========  ============================================================================
 
 

@@ -455,8 +455,10 @@ record is the column reset of the run start on port 0.
 
 Each line of ``row_groups.jsonl`` is a JSON object with ``row_group``,
 ``port``, ``pages``, ``lost``, ``status`` and ``data_failures``. The status is
-the status name of the last dictionary reply of the row group, ``OK`` where
-there was none, or ``LOST`` where a page of the row group was lost.
+the status name of the last dictionary reply of the row group, or
+DICT_INCOMPLETE or NO_REMAP where its data replies carry that status, ``OK``
+where there was neither, ``LOST`` where a page of the row group was lost, and
+``REFUSED`` for a refused row group, which has no pages.
 
 6.5 Raw trace
 -------------
