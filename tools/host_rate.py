@@ -115,12 +115,19 @@ class Sampler:
         self.thread = threading.Thread(target=self.sample, daemon=True)
         self.thread.start()
 
+    @staticmethod
+    def parent(pid):
+        return int(Path(f"/proc/{pid}/stat").read_text().rsplit(")", 1)[1].split()[1])
+
     def pump_running(self):
+        """A pump whose parent is a child of this process, so that a pump
+        of another job on the machine is not taken for it."""
         for entry in Path("/proc").iterdir():
             try:
-                if entry.name.isdigit() and (entry / "comm").read_text().strip() == "hythe-pump":
+                if (entry.name.isdigit() and (entry / "comm").read_text().strip() == "hythe-pump"
+                        and self.parent(self.parent(int(entry.name))) == os.getpid()):
                     return True
-            except OSError:
+            except (OSError, ValueError, IndexError):
                 continue
         return False
 
