@@ -81,6 +81,7 @@ int bridge_open(struct bridge *bridge, const char *spec, int trace, int queue)
   bridge->gaps = tmpfile();
   if (bridge->input == NULL || bridge->gaps == NULL)
     fail("no memory or temporary file for the bridge");
+  touch_pages(bridge->input, BRIDGE_IN_BYTES);
   return 0;
 }
 

@@ -64,6 +64,22 @@ void fail(const char *format, ...)
 }
 
 /* ============================================================================
+ * Resident memory
+ * ========================================================================= */
+/* Writes one byte of every page, so that a buffer is resident from the start
+ * and the peak memory of a run does not depend on how much of its buffers the
+ * run reached. A memset of zeros would not do: the compiler may turn malloc
+ * and memset into calloc, which leaves fresh pages of the kernel untouched. */
+void touch_pages(void *memory, size_t bytes)
+{
+  volatile uint8_t *byte = memory;
+  for (size_t offset = 0; offset < bytes; offset += 4096)
+    byte[offset] = byte[offset];
+  if (bytes)
+    byte[bytes - 1] = byte[bytes - 1];
+}
+
+/* ============================================================================
  * Buffered output
  * ========================================================================= */
 int output_open(struct output *out, const char *path, int append, size_t size)
@@ -80,6 +96,7 @@ int output_open(struct output *out, const char *path, int append, size_t size)
   out->size = size;
   if (out->buffer == NULL)
     fail("no memory for the buffer of %s", path);
+  touch_pages(out->buffer, size);
   return 0;
 }
 

@@ -125,9 +125,13 @@ int port_open(struct port *port, const struct settings *settings, int number)
     port->groups[k].remap = port->remaps + (size_t)k * DICT_SIZE_MAX;
 
   /* The row groups take the remap slots in turn, so a long run would touch
-   * more of them than a short one. Touching all of them now keeps the
-   * resident memory of a run independent of its length. */
-  memset(port->remaps, 0, (size_t)port->group_capacity * DICT_SIZE_MAX * sizeof(uint16_t));
+   * more of them than a short one. Touching all of them now, with the slots
+   * and the record body, keeps the resident memory of a run independent of
+   * its length. */
+  touch_pages(port->remaps, (size_t)port->group_capacity * DICT_SIZE_MAX * sizeof(uint16_t));
+  touch_pages(port->slots, (size_t)port->window * sizeof(struct slot));
+  touch_pages(port->groups, (size_t)port->group_capacity * sizeof(struct row_group));
+  touch_pages(port->record.body, RECORD_BODY_MAX);
 
   cursor_open(&port->cursor, settings->stream, STREAM_RING_BYTES);
   port->rate_bits = settings->rate_cap > 0 ? settings->rate_cap * 1e6 : 0;

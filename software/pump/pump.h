@@ -275,6 +275,7 @@ struct pump {
 extern struct pump pump;
 
 double now(void);
+void   touch_pages(void *memory, size_t bytes);
 void   fail(const char *format, ...) __attribute__((noreturn, format(printf, 1, 2)));
 
 int    port_open(struct port *port, const struct settings *settings, int number);

@@ -27,7 +27,7 @@ int cursor_open(struct cursor *cursor, const char *path, size_t size)
   cursor->ring = malloc(size);
   if (cursor->ring == NULL)
     fail("no memory for the stream ring");
-  memset(cursor->ring, 0, size);
+  touch_pages(cursor->ring, size);
   posix_fadvise(cursor->fd, 0, 0, POSIX_FADV_SEQUENTIAL);
 
   size_t got = 0;
