@@ -28,7 +28,7 @@ STATE_NAMES   = {STATE_ANSWERED: "answered", STATE_LOST_LATER: "later reply",
 
 GROUP_WORDS   = 9
 GROUP_BYTES   = 4 * GROUP_WORDS
-BLOCK_GROUPS  = 1 << 14
+BLOCK_GROUPS  = 1 << 12
 READ_BYTES    = 1 << 20
 SHIFTS        = numpy.arange(8, dtype=numpy.uint32) * 4
 
