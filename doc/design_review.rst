@@ -215,7 +215,10 @@ L1    A page or command without an answer stopped the     high      Every reply 
 L2    A mapped page stream made the pump's resident       medium    The pump reads the stream through a fixed ring of   ``make host-rate`` compares the peak resident memory of
       memory grow with the run, about 485 MB for two                buffers with read(), and the memory bound counts    ``hythe run`` with its pump, file-backed pages included,
       seconds at line rate against about 50 MB for a                file-backed pages.                                  between the two-second column and the column a tenth as
-      run a tenth as long, so the 20 % bound failed.                                                                    long (runs/host-rate.md).
+      run a tenth as long, so the 20 % bound failed.                                                                    long: the release run failed on the pump (+35 %, buffers
+                                                                                                                        left untouched by a short run), and after the fix the
+                                                                                                                        run passed, 56,592 against 56,672 kB (runs/host-rate.md
+                                                                                                                        sections 1 and 2).
 L3    The bank chain counters of each snapshot            medium    Only the totals read after the engine is idle must  The counters check of every run compares the totals only,
       interval cannot equal the model on the device,                equal the model. The model's figures of each        and the report shows the model's figures beside each
       because walks end out of dispatch order with up               interval are shown beside the measured ones as a    interval as a reference (``make test-software``). The

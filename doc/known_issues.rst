@@ -135,6 +135,26 @@ K50   Frame checks the virtual board lacks          note        The virtual boar
                                                                 The design sends a zero UDP checksum and its own source, so none of these is
                                                                 met by its frames. The length and FCS drop paths are reached only from make
                                                                 test-virtual-frames, because the PHY model stops such a frame first.
+K54   Host at line rate on the emulator             target      make host-rate of the release (runs/host-rate.md section 1) kept 0.9971 and
+                                                                0.9970 wire busy on the two-second column and 0.9948 on a tenth of it, but
+                                                                0.6173 and 0.6081 on the dictionary-only stream, against 0.99, and the pump
+                                                                and the emulator took 5.40 to 5.59 cores against four. The run after the
+                                                                memory fixes (section 2 of that record) gave 0.9949 and 0.9942, 0.6327 and
+                                                                0.6257, and 0.9892 and 0.9850 on the short column, with 5.24 to 5.60 cores.
+                                                                Three designs of the emulator were tried (runs/emulator-rate.md sections 1,
+                                                                3 and 7). Its engine spends 55 to 65 ns a dictionary value on each of its
+                                                                two threads against the 34 ns that line rate leaves, and its receive,
+                                                                engine and bridge threads poll a core each while a host holds the bridge,
+                                                                because a sleeping thread took up to 17 ms to run again on these machines.
+                                                                The short column's miss in one run of two was not traced to a cause. Every
+                                                                check passed, no page was lost and the runs' traces held no OVERFLOW word.
+K55   Window and round trip on a board              unchecked   The default window of 128 pages and the deadline of 0.25 s rest on a round
+                                                                trip of 120 us and thread stops of up to 4.1 ms measured on the loopback
+                                                                interface against the emulator, whose device latency of 10 us and bridge
+                                                                round trip of 125 us at 80 million words a second are assumed
+                                                                (doc/specification.rst sections 12.2 and 12.3). The wire busy figures of
+                                                                make host-rate show the host against the emulator on a machine shared with
+                                                                other jobs, not against the device, a NIC or a bridge driver (K46).
 K56   What the line-rate emulator leaves out        note        The emulator models no ECC error, WALK_LIMIT, port address or framing check,
                                                                 receive clock loss, domain reset other than the bridge's, PAUSE frame, walk
                                                                 context, retirement queue or 16-word inbound bridge queue. It sends every
@@ -302,7 +322,10 @@ K48   Out-of-context margin of the host             target      The trace and re
                                                                 alone meets 133, 133 and 67 MHz on seeds 1 to 3 with clk_sram at 142.78 to
                                                                 151.49 MHz, clk_usb at 154.99 to 167.73 MHz and clk_core at 76.37 to 83.10
                                                                 MHz (runs/ooc-host.md, run 6). In release 1.2.1 clk_sram and clk_usb keep 20
-                                                                % and 12 % or more on every seed (runs/release-1.2.1.md).
+                                                                % and 12 % or more on every seed (runs/release-1.2.1.md). With the RTL of
+                                                                release 1.3 the host alone reaches 162.18 to 165.65 MHz on clk_sram, 142.98
+                                                                to 153.56 MHz on clk_usb and 80.93 to 82.93 MHz on clk_core (runs/ooc-host.md,
+                                                                section Registered stored-word flag and group word handshake).
 ====  ============================================  ==========  ============================================================================
 
 4 Closed at Release 1.2

@@ -924,7 +924,7 @@ must cover line rate over the round trip from a request to its reply and
 over the stops of the host's threads, which are derived below. The device
 latency is assumed. The host figures were measured on the loopback interface
 of the machines of this project against the line-rate emulator
-(runs/emulator-rate.md, section 3), because no board was available.
+(runs/emulator-rate.md, section 7.1), because no board was available.
 
 =============================================  ====================  =========================================
 Quantity                                       Value                 Derivation
@@ -961,20 +961,20 @@ because the replies of a port leave in request order (External Interface,
 section 10.6). The deadline covers the last pages of a port and a port that
 has stopped. Its default is 250 ms, far above the round trip and the stops of
 section 12.2, because runs at a window of 256 lost pages to a 50 ms deadline
-on a loaded machine (runs/emulator-rate.md, section 3). TRACE_READ commands have the same deadline, counted
-from the time at which a command becomes the oldest in flight. The virtual
-board runs at simulation speed, so its runs are given a deadline equal to
-their reply timeout.
+on a loaded machine (runs/emulator-rate.md, section 7.1). TRACE_READ
+commands have the same deadline, counted from the time at which a command
+becomes the oldest in flight. The virtual board runs at simulation speed, so
+its runs are given a deadline equal to their reply timeout.
 
 12.4 Checks at scale
 --------------------
 
 After a run the model replays the dictionary pages in dispatch order, one at
 a time, and the trace and the reply log are read in blocks beside it, so no
-step holds a whole run. The model dominates the check time, at about 21 s a
-million dictionary values on the machines of this project
-(runs/host-rate.md). A run of ordinary overlap carries about 0.4 million
-dictionary values a second of line rate and is checked in about 9 s a
+step holds a whole run. The model dominates the check time, at 8 to 21 s a
+million dictionary values on the machines of this project, by the load of
+the machine (runs/host-rate.md). A run of ordinary overlap carries about 0.4
+million dictionary values a second of line rate and is checked in 3 to 9 s a
 second of traffic. A dictionary-only stream carries 29.4 million values a
-second of line rate and takes about 10 minutes of checking a second of
+second of line rate and takes 4 to 10 minutes of checking a second of
 traffic.
