@@ -1765,7 +1765,8 @@ make test-virtual-frames  Passed on its own in 2 s with the build, every frame o
 ========================  ================================================================
 
 The RTL of release 1.3, with the TIMESTAMP hold, the group cap and VERSION
-0x00010300, has not had a release run. On it ``make test-host`` passed on
+0x00010300, had its release run on commit 2ba2d02 (runs/release-1.3.md),
+with every image part passing. On it ``make test-host`` passed on
 seed 1 in 46 s with its build, and by hand on seeds 2 to 4. ``make
 tb-short`` passed all 41 cases on commit 5e6d056, three at a time in 525 s,
 after the models had been built one after another with three jobs in 37 to
