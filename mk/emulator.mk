@@ -25,11 +25,14 @@ emulator: $(EMULATOR_BIN)
 # =============================================================================
 # The second run drops 3 % of the requests, which must then be settled as
 # lost by later replies and leave every other reply equal to the model. The
-# third run corrupts one expected reply code, so a driver that stops
+# third run naps every thread for 50 us when it finds nothing to do, which
+# must change no reply, word or counter, and its report must show the nap.
+# The fourth run corrupts one expected reply code, so a driver that stops
 # comparing replies is caught.
 test-emulator-model: $(EMULATOR_BIN)
 	@start=$$(date +%s); \
-	for run in check:'' drop:'--drop 0.03'; do \
+	for run in check:'' drop:'--drop 0.03' \
+	    nap:'--emulator-option=--nap-us=50 --emulator-option=--nap-pending'; do \
 	  name=$${run%%:*}; \
 	  $(EMULATOR_CHECK) $${run#*:} --report $(EMULATOR_DIR)/model-$$name.json \
 	    > $(EMULATOR_DIR)/model-$$name.log 2>&1; \
@@ -37,6 +40,10 @@ test-emulator-model: $(EMULATOR_BIN)
 	  test $$status -eq 0 && grep -q '^emulator_check: PASS' $(EMULATOR_DIR)/model-$$name.log \
 	  && ! grep -q '^FAIL' $(EMULATOR_DIR)/model-$$name.log || exit 1; \
 	done; \
+	$(PYTHON) -c 'import json, sys; s = json.load(open(sys.argv[1]))["settings"]; \
+	  sys.exit(s.get("nap_us") != 50 or s.get("nap_pending") is not True)' \
+	  $(EMULATOR_DIR)/model-nap.json \
+	  || { echo "test-emulator-model: the nap run's report shows no nap"; exit 1; }; \
 	$(EMULATOR_CHECK) --plant reply > $(EMULATOR_DIR)/model-selfcheck.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(EMULATOR_DIR)/model-selfcheck.log | head -n 2 | sed 's/^/expected failure: /'; \
 	  test $$status -eq 1 \

@@ -6,6 +6,9 @@ HOST_RATE     := $(BUILD)/host-rate
 HOST_RATE_RUN  = HYTHE=$(abspath $(HYTHE)) $(PYTHON) tools/host_rate.py
 HOST_RATE_GEN  = $(VENV)/bin/python tools/gen_columns.py
 
+# Options passed on to the emulator, such as --nap-us=50; none by default
+HOST_RATE_EMULATOR ?=
+
 .PHONY: host-rate
 
 # =============================================================================
@@ -27,6 +30,7 @@ host-rate: $(EMULATOR_BIN) software-install
 	  IFS=: read -r name input least <<< "$$run"; \
 	  $(HOST_RATE_RUN) run --name $$name --input $(HOST_RATE)/$$name/$$input \
 	    --out $(HOST_RATE)/$$name --emulator $(EMULATOR_BIN) --seconds-least $$least \
+	    $(addprefix --emulator-option=,$(HOST_RATE_EMULATOR)) \
 	    || failed=$$((failed + 1)); \
 	done; \
 	$(HOST_RATE_RUN) memory --large $(HOST_RATE)/a --small $(HOST_RATE)/c || failed=$$((failed + 1)); \

@@ -167,7 +167,7 @@ def free_ports(count):
 
 
 class Emulator:
-    def __init__(self, folder, limit, drop, seed):
+    def __init__(self, folder, limit, drop, seed, extra=()):
         numbers = free_ports(4)
         self.send_to = [("127.0.0.1", numbers[0]), ("127.0.0.1", numbers[2])]
         self.listen_on = [("127.0.0.1", numbers[1]), ("127.0.0.1", numbers[3])]
@@ -177,7 +177,7 @@ class Emulator:
             raise CheckError(f"no emulator binary at {BINARY}")
         command = [str(BINARY), "--bridge", self.bridge, "--report", str(self.report),
                    "--limit", str(limit), "--phy0", "1", "--phy1", "2", "--ppm0", "200",
-                   "--ppm1", "-200", "--drop", str(drop), "--drop-seed", str(seed)]
+                   "--ppm1", "-200", "--drop", str(drop), "--drop-seed", str(seed), *extra]
         for port in (0, 1):
             command += [f"--port{port}", "{}:{},{}:{}".format(*self.send_to[port],
                                                                *self.listen_on[port])]
@@ -450,7 +450,7 @@ def compare(runner, model, expected, reads, registers, report, values_before, pl
 def run(args):
     streams, cut, fill = column(args.seed)
     with tempfile.TemporaryDirectory(prefix="hythe-emulator-") as folder:
-        emulator = Emulator(folder, args.limit, args.drop, args.seed)
+        emulator = Emulator(folder, args.limit, args.drop, args.seed, args.emulator_option)
         bridge = runner = None
         try:
             bridge = Bridge(emulator.bridge, 5.0)
@@ -556,6 +556,8 @@ def main():
     parser.add_argument("--report", help="copy of the emulator's report")
     parser.add_argument("--drop", type=float, default=0.0,
                         help="fraction of requests that the emulator drops")
+    parser.add_argument("--emulator-option", action="append", default=[],
+                        help="an option passed on to the emulator, such as --nap-us=50")
     parser.add_argument("--plant", choices=("reply", "counter"),
                         help="corrupt one expected value, so the check must fail")
     args = parser.parse_args()

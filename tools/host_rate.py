@@ -60,12 +60,13 @@ def measured(command, log, limit):
 
 
 class Emulator:
-    def __init__(self, binary, board, report, ppm, limit, log):
+    def __init__(self, binary, board, report, ppm, limit, log, extra=()):
         ports = []
         for number, port in enumerate(board["ports"]):
             ports += [f"--port{number}", f"{port['send_to']},{port['listen_on']}"]
         command = [str(binary), "--bridge", board["bridge"], *ports, "--report", str(report),
-                   "--ppm0", str(ppm[0]), "--ppm1", str(ppm[1]), "--limit", str(limit)]
+                   "--ppm0", str(ppm[0]), "--ppm1", str(ppm[1]), "--limit", str(limit),
+                   *extra]
         self.report = report
         self.log = open(log, "w")
         self.process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=self.log,
@@ -181,7 +182,7 @@ def run_case(args):
 
     # Emulator, bring-up and run
     emulator = Emulator(args.emulator, board, out / "emulator.json", (args.ppm0, args.ppm1),
-                        args.limit, out / "emulator.log")
+                        args.limit, out / "emulator.log", args.emulator_option)
     try:
         figures["bringup"] = measured([hythe(out), "bringup", "--board", str(board_path)],
                                       out / "bringup.log", 120)
@@ -301,6 +302,8 @@ def main():
     item.add_argument("--ppm1", type=int, default=0)
     item.add_argument("--limit", type=int, default=1800)
     item.add_argument("--seconds-least", type=float, default=0.0)
+    item.add_argument("--emulator-option", action="append", default=[],
+                      help="an option passed on to the emulator, such as --nap-us=50")
     item = actions.add_parser("memory")
     item.add_argument("--large", required=True)
     item.add_argument("--small", required=True)

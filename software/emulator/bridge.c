@@ -348,6 +348,7 @@ void *bridge_thread(void *argument)
   int64_t last_activity = 0;
   int reset_done = emulator.settings.bridge_reset_after < 0;
   prefault(responses, sizeof responses);
+  nap_begin();
   int64_t reset_delay = (int64_t)(emulator.settings.bridge_reset_after * 1e12);
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
@@ -367,10 +368,13 @@ void *bridge_thread(void *argument)
     }
 
     if (active || response_head != response_tail || replies_waiting()
-        || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+        || atomic_load_explicit(&emulator.host_present, memory_order_relaxed)) {
       last_activity = now;
-    else if (now - last_activity > 2000 * PS_PER_US)
+      if (!active && napping(0))
+        nap();
+    } else if (now - last_activity > 2000 * PS_PER_US) {
       bridge_sleep();
+    }
   }
 
   if (client >= 0)

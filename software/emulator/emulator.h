@@ -106,6 +106,7 @@
 #define BUFFER_BYTES       8459          /* 5.5 frames of 1,538 byte times */
 #define BRIDGE_PS_PER_WORD 12500         /* 80 million words a second */
 #define BRIDGE_TRIP_PS     (125 * PS_PER_US)
+#define NAP_US_DEFAULT     0
 
 /* ============================================================================
  * Queues between the threads
@@ -177,6 +178,8 @@ struct settings {
   uint64_t           drop_seed;
   double             bridge_reset_after;
   double             limit;
+  double             nap_us;
+  int                nap_pending;
   char               report[4096];
 };
 
@@ -280,6 +283,9 @@ uint64_t steps_done(void);
 int64_t now_ps(void);
 long    thread_switches(void);
 void    prefault(void *memory, size_t bytes);
+void    nap_begin(void);
+int     napping(int pending);
+void    nap(void);
 void    fail(const char *format, ...) __attribute__((format(printf, 1, 2)));
 
 void   *engine_thread(void *argument);

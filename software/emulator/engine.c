@@ -751,6 +751,7 @@ void *counter_thread(void *argument)
   prefault(booked, sizeof booked);
   prefault(events, sizeof events);
   prefault(long_walks, sizeof long_walks);
+  nap_begin();
   uint64_t done = 0;
   int64_t last_activity = 0;
   int64_t spin = COUNTER_SPIN_PS;
@@ -758,7 +759,7 @@ void *counter_thread(void *argument)
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
     uint64_t made = atomic_load_explicit(&progress.made, memory_order_acquire);
     if (made != done) {
-      spin = made - done >= STEP_BATCH ? COUNTER_BUSY_SPIN_PS : COUNTER_SPIN_PS;
+      spin = made - done >= STEP_BATCH && !napping(0) ? COUNTER_BUSY_SPIN_PS : COUNTER_SPIN_PS;
       while (done < made)
         done += run_step(done);
       uint64_t published = atomic_load_explicit(&emulator.ring_head, memory_order_relaxed);
@@ -1570,6 +1571,7 @@ void *engine_thread(void *argument)
 {
   (void)argument;
   engine_setup();
+  nap_begin();
   int64_t last_activity = 0;
   int64_t last_apply = 0;
 
@@ -1605,10 +1607,13 @@ void *engine_thread(void *argument)
     int pending = 0;
     for (int p = 0; p < 2; p++)
       pending |= ports[p].processed != ports[p].admitted || ports[p].release_last > now;
-    if (active || pending || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+    if (active || pending || atomic_load_explicit(&emulator.host_present, memory_order_relaxed)) {
       last_activity = now;
-    else if (now - last_activity > 2000 * PS_PER_US)
+      if (!active && napping(pending))
+        nap();
+    } else if (now - last_activity > 2000 * PS_PER_US) {
       engine_sleep();
+    }
   }
 
   struct timespec used;

@@ -6,6 +6,7 @@
 
 #include <errno.h>
 #include <getopt.h>
+#include <sys/prctl.h>
 #include <pthread.h>
 #include <signal.h>
 #include <stdarg.h>
@@ -53,6 +54,34 @@ void prefault(void *memory, size_t bytes)
     byte[offset] = byte[offset];
 }
 
+/* Naps. While a host holds the bridge, a thread that finds nothing to do
+ * sleeps for --nap-us instead of polling, so it takes a core only while it
+ * has work. The receive and engine threads nap only while no frame is on
+ * its way through them, unless --nap-pending is given. The emulator's times
+ * are those of the wire, not of the thread, so a nap delays a step in wall
+ * time only, and a reply leaves up to a nap late. A nap of 0, the default,
+ * keeps the threads polling. The timer slack of the thread is cut to 1 us,
+ * or a nap of tens of microseconds would last 50 us more. */
+void nap_begin(void)
+{
+  if (emulator.settings.nap_us > 0 && prctl(PR_SET_TIMERSLACK, 1000UL, 0, 0, 0) != 0)
+    fail("timer slack: %s", strerror(errno));
+}
+
+/* Whether a thread with nothing to do now naps; pending tells that frames
+ * are on their way through a receive or engine thread. */
+int napping(int pending)
+{
+  return emulator.settings.nap_us > 0 && (!pending || emulator.settings.nap_pending);
+}
+
+void nap(void)
+{
+  int64_t ns = (int64_t)(emulator.settings.nap_us * 1000);
+  struct timespec wait = {.tv_sec = ns / 1000000000, .tv_nsec = ns % 1000000000};
+  nanosleep(&wait, NULL);
+}
+
 /* Times the thread was taken off its core while it could still run */
 long thread_switches(void)
 {
@@ -78,7 +107,7 @@ static void usage(const char *message)
   fprintf(stderr, "usage: hythe-emulator --bridge unix:PATH --port0 BIND:PORT,REPLY:PORT "
                   "--port1 BIND:PORT,REPLY:PORT --report FILE [--ppm0 N] [--ppm1 N] "
                   "[--latency-us US] [--drop FRACTION] [--drop-seed N] "
-                  "[--bridge-reset-after S] [--limit S] [--phy0 N] [--phy1 N]\n");
+                  "[--bridge-reset-after S] [--limit S] [--phy0 N] [--phy1 N] [--nap-us US] [--nap-pending]\n");
   exit(2);
 }
 
@@ -146,12 +175,15 @@ static void parse_options(int argc, char **argv)
     {"limit", required_argument, 0, 't'},
     {"phy0", required_argument, 0, 'a'},
     {"phy1", required_argument, 0, 'c'},
+    {"nap-us", required_argument, 0, 'n'},
+    {"nap-pending", no_argument, 0, 'N'},
     {0, 0, 0, 0},
   };
   struct settings *settings = &emulator.settings;
   int have[2] = {0, 0};
   settings->latency_us = 10;
   settings->limit = 600;
+  settings->nap_us = NAP_US_DEFAULT;
   settings->bridge_reset_after = -1;
   settings->phy_address[0] = 1;
   settings->phy_address[1] = 2;
@@ -181,6 +213,8 @@ static void parse_options(int argc, char **argv)
     case 't': settings->limit = parse_number(optarg, "--limit", 0.001, 1e6); break;
     case 'a': settings->phy_address[0] = (int)parse_number(optarg, "--phy0", 0, 31); break;
     case 'c': settings->phy_address[1] = (int)parse_number(optarg, "--phy1", 0, 31); break;
+    case 'n': settings->nap_us = parse_number(optarg, "--nap-us", 0, 1000); break;
+    case 'N': settings->nap_pending = 1; break;
     default:  usage("unknown option");
     }
   }
@@ -251,10 +285,11 @@ static int write_report(const char *result, double wall)
     fprintf(out, "  \"failure\": \"%s\",\n", emulator.failure);
   fprintf(out, "  \"settings\": {\"bridge\": \"unix:%s\", \"ppm\": [%d, %d], \"latency_us\": %g, "
                "\"drop\": %g, \"drop_seed\": %llu, \"bridge_reset_after\": %g, \"limit\": %g, "
-               "\"phy_address\": [%d, %d]},\n",
+               "\"phy_address\": [%d, %d], \"nap_us\": %g, \"nap_pending\": %s},\n",
           settings->bridge_path, settings->ppm[0], settings->ppm[1], settings->latency_us,
           settings->drop, (unsigned long long)settings->drop_seed, settings->bridge_reset_after,
-          settings->limit, settings->phy_address[0], settings->phy_address[1]);
+          settings->limit, settings->phy_address[0], settings->phy_address[1], settings->nap_us,
+          settings->nap_pending ? "true" : "false");
 
   fprintf(out, "  \"ports\": [\n");
   for (int p = 0; p < 2; p++) {

@@ -282,6 +282,7 @@ void *receive_thread(void *argument)
       fail("port %d receive stamps: %s", p, strerror(errno));
   }
   int64_t last_activity = 0;
+  nap_begin();
 
   while (!atomic_load_explicit(&emulator.stop, memory_order_relaxed)) {
     int active = 0;
@@ -305,10 +306,14 @@ void *receive_thread(void *argument)
 
     /* Idle */
     int64_t now = now_ps();
-    if (active || pending || atomic_load_explicit(&emulator.host_present, memory_order_relaxed))
+    int present = atomic_load_explicit(&emulator.host_present, memory_order_relaxed);
+    if (active || pending || present) {
       last_activity = now;
-    else if (now - last_activity > 2000 * PS_PER_US)
+      if (!active && napping(pending))
+        nap();
+    } else if (now - last_activity > 2000 * PS_PER_US) {
       receive_sleep();
+    }
   }
 
   struct timespec used;
