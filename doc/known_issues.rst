@@ -146,6 +146,10 @@ K54   Host at line rate on the emulator             target      make host-rate o
                                                                 two threads against the 34 ns that line rate leaves, and its receive,
                                                                 engine and bridge threads poll a core each while a host holds the bridge,
                                                                 because a sleeping thread took up to 17 ms to run again on these machines.
+                                                                A fourth attempt let the threads nap instead of polling (section 8 of that
+                                                                record): every setting missed one bar or both, the best being 3.87 and 3.98
+                                                                cores at 0.955 to 0.962 wire busy, because a frame waits in the receive
+                                                                buffer of 67 us until the engine has dispatched it.
                                                                 The short column's miss in one run of two was not traced to a cause. Every
                                                                 check passed, no page was lost and the runs' traces held no OVERFLOW word.
 K55   Window and round trip on a board              unchecked   The default window of 128 pages and the deadline of 0.25 s rest on a round

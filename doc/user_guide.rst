@@ -769,6 +769,12 @@ Option                                   Meaning
 ``--bridge-reset-after S``               one bridge reset S seconds after the first request
 ``--limit S``                            time limit, default 600
 ``--phy0 N``, ``--phy1 N``               MDIO address of each port's PHY, default 1 and 2
+``--nap-us US``                          while a host holds the bridge, a thread with nothing
+                                         to do sleeps US microseconds instead of polling, the
+                                         receive and engine threads only while no frame is on
+                                         its way; default 0, polling (section 9.7)
+``--nap-pending``                        with ``--nap-us``, the receive and engine threads nap
+                                         also while frames are on their way
 =======================================  ====================================================
 
 The emulator exits with status 0 when it is stopped by a signal, 3 at its
@@ -782,9 +788,10 @@ Target                     Action
 =========================  ==========================================================================
 ``emulator``               builds ``build/emulator/hythe-emulator``
 ``test-emulator-model``    sends a short seeded column through the emulator at +200 and -200 ppm,
-                           once without and once with 3 % of the requests dropped, and compares
-                           every reply, the trace order, the counters and the registers with the
-                           reference model (CI, about 10 s)
+                           once without and once with 3 % of the requests dropped, and once with
+                           every thread napping 50 us, and compares every reply, the trace order,
+                           the counters and the registers with the reference model (CI, about 10
+                           s)
 ``line-rate-ci``           runs ``hythe bringup`` and two ``hythe run`` passes of the short column
                            against the emulator
 ``emulator-rate``          feeds both ports at line rate for ``RATE_SECONDS`` with the stream
@@ -931,8 +938,12 @@ that line rate allows. A mixed stream reaches line rate only with a window
 of 128 to 256 pages and only while the machine is quiet, because stalls of a
 few milliseconds that every busy thread of these machines meets empty a
 smaller window. The emulator takes three and a half to four cores at line
-rate. The measured rates are recorded
-in the run record of the emulator's rate runs.
+rate. Naps cut its cores but also its rate: a frame waits in the receive
+buffer of 5.5 frames, 67 us of line rate, until the engine has dispatched
+it, so a nap of the receive or engine thread stops the wire once the buffer
+fills. No nap kept both the wire busy and the cores within their bars
+(``make host-rate HOST_RATE_EMULATOR=...`` passes the options). The
+measured rates are recorded in the run record of the emulator's rate runs.
 
 10 Not Run in This Release
 ==========================

@@ -240,3 +240,21 @@ counters  pass     final reads equal to last snapshot 4026, bank chain counters 
 ```
 
 The bar of 0.99 was not met on the dictionary-only stream, and on the mixed stream it was met only at a load below 3. The emulator and the pump take more than the four cores allowed. The lanes' CONFLICTS, READS_SERVED and LOCK_WAITS depend on wall-clock dispatch and were not compared between the builds. The bridge reset of the drop run again found no response waiting, so its discard path was not exercised at rate. Only a tenth of the `host-rate` column went through `hythe run` with its checks, the full-length runs used the pump on its own, and the cause of the pages lost at window 256 was not found. The runs shared the machine with other jobs at a load of 2.5 to 9.8, and the spread from that load is as large as most of the gains above.
+
+## 8 Fourth Attempt: Naps Instead of Polling
+
+The release run of `make host-rate` (runs/host-rate.md) met the wire busy bar on the mixed column but took 5.40 to 5.59 cores, because the receive, engine and bridge threads poll a core each while a host holds the bridge and the counter thread spins 2 ms after each full batch. The emulator now takes `--nap-us US`: a thread that finds nothing to do sleeps US microseconds instead of polling, with its timer slack cut to 1 us, and the counter thread spins 20 us instead of 2 ms after a full batch. The receive and engine threads nap only while no frame is on its way through them, unless `--nap-pending` is also given. The times of the wire and of the replies are the device's in either case, so a nap delays a step in wall time only, and `make test-emulator-model` runs its column once with `--nap-us=50 --nap-pending` and must find every reply, trace word and counter equal to the model. A nanosleep of 50 us took 57.8 us on average and 100 us took 107.2 us on this machine.
+
+Each setting was run twice on runs a and c of `make host-rate`, on the columns of the run of commit f338e58, in alternating order, with `tools/host_rate.py run --emulator-option=...` (or `make host-rate HOST_RATE_EMULATOR=...`) on a machine with no other job, at a load of 0.9 to 1.9.
+
+| Emulator options | Run a, wire busy | Run a, cores | Run c, wire busy | Run c, cores |
+|---|---|---|---|---|
+| none (polling) | 0.9328 to 0.9988 | 5.21, 5.45 | 0.8506 to 0.9993 | 4.80, 5.43 |
+| `--nap-us=50` | 0.9080 to 0.9301 | 4.57, 4.86 | 0.7223 to 0.8858 | 3.97, 4.60 |
+| `--nap-us=50 --nap-pending` | 0.7209 to 0.7283 | 2.84, 2.93 | 0.5598 to 0.7688 | 2.64, 3.05 |
+| `--nap-us=20 --nap-pending` | 0.9548 to 0.9616 | 3.87, 3.98 | 0.8745 to 0.9484 | 3.70, 3.78 |
+| `--nap-us=10 --nap-pending` | 0.9152 to 0.9671 | 4.31, 4.53 | 0.8976 to 0.9507 | 4.29, 4.49 |
+
+No setting met both bars. Napping every thread for 50 us brought the pump and the emulator to under three cores but cut the wire to 0.72. The round trip of one page in flight grew from 50 to 65 us to 134 us, and at a window of 128 the rate sender measured 2.1 ms and 0.73 wire busy (`make emulator-rate RATE_WINDOW=128` on a build napping every thread for 50 us). So the loss is of throughput, not of the window. A frame stays in the receive buffer of 5.5 frames, 67 us of line rate, until the engine thread has dispatched it, and the receive thread admits the next frame only when it sees the room. With both threads napping, the buffer fills within one nap, and the wire waits for the next wake. Napping only the idle threads (`--nap-us=50`) gave 0.908 to 0.930 wire busy on run a and saved 0.4 to 0.9 cores, because at line rate the receive and engine threads nearly always have a frame on its way, and the bridge and counter threads have work between most naps. The best compromise, 20 us with every thread napping, took 3.87 and 3.98 cores at 0.955 to 0.962 wire busy.
+
+The polling build gave 0.933 and 0.857 in its first pair and 0.999 in its second, on the same quiet machine, so a single run does not place a setting within a few hundredths. The dictionary-only stream was not run with naps, because its engine and counter threads have no idle time to nap in. The options stay in the emulator with polling as the default, and the release runs use the default.
