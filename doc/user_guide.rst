@@ -893,20 +893,21 @@ The report is one JSON object. Its main keys are listed below.
 Key                            Contents
 =============================  ==============================================================
 result                         ``stopped``, ``time limit`` or ``internal error``
+settings                       the options of the run, the nap among them
 ports                          for each port the wire busy fraction from the start of its
                                first ingress to the end of its last, leaving out a column
                                reset that comes first and alone as in the start of a run,
-                               frames, UDP payload
-                               bytes, replies, requests dropped, filtered and bad, PAUSE
-                               events, peak receive buffer fill and peak socket backlog in
-                               bytes of kernel receive memory
+                               frames, UDP payload bytes, replies, requests dropped,
+                               filtered and bad, PAUSE events, peak receive buffer fill and
+                               peak socket backlog in bytes of kernel receive memory
 trace                          ring peak fill, OVERFLOW words, lost words, words written,
                                TRACE_READ responses, words read and words lost in the readout
 bridge                         commands, resets, connections and discarded responses
 engine                         codes used, values dispatched and dispatches
 resources                      wall, user and system seconds, the CPU seconds of the
-                               receive, engine and bridge threads, the times each of them
-                               was preempted, and the peak resident memory in kilobytes
+                               receive, engine, counter and bridge threads, the times each
+                               of them was preempted, and the peak resident memory in
+                               kilobytes
 =============================  ==============================================================
 
 9.6 Faults
