@@ -234,8 +234,8 @@ K64   End of a run at a short snapshot period       weakness    hythe run --snap
 2 Closed at Release 1.3
 =======================
 
-The items below were open at release 1.2.1 and were settled by the test or
-run that is named beside each.
+The items below were open at release 1.2.1, or were found during the work on
+release 1.3, and were settled by the test or run that is named beside each.
 
 ====  ============================================  ==========  ============================================================================
 ID    Item                                          Kind        Settled by
@@ -265,6 +265,13 @@ K53   TRACE_READ group limit                        unchecked   The parser gives
                                                                 100 groups with 517 words visible returns exactly 64 in make test-host and
                                                                 in case top_trace_read_cap of make tb-short, and both return 65 on the
                                                                 parser of release 1.2.1.
+K65   Reply order of the test board                 weakness    The Python test board of make test-software sent each held-back reply from a
+                                                                timer thread of its own, so on a loaded machine two replies of one port
+                                                                could leave out of request order; the pump then declared the earlier page
+                                                                lost, as doc/interface.rst section 10.6 asks, and test_window failed once in
+                                                                CI. Each port now sends its replies from one queue in request order. With
+                                                                fourteen busy loops beside it, test_window failed 1 of 6 runs on the old
+                                                                board and passed 20 of 20 on the new one.
 ====  ============================================  ==========  ============================================================================
 
 

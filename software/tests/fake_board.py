@@ -238,6 +238,8 @@ class FakeBoard:
         self.trace_reads_peak = 0
         self.running = False
         self.threads = []
+        self.reply_queue = [deque(), deque()]   # (due time, reply) of each port
+        self.reply_ready = [threading.Condition(threading.Lock()) for _ in (0, 1)]
 
     # =========================================================================
     # Start and stop
@@ -260,6 +262,8 @@ class FakeBoard:
         self.running = True
         self.threads = [threading.Thread(target=self.serve_bridge, daemon=True)]
         self.threads += [threading.Thread(target=self.serve_port, args=(port,), daemon=True)
+                         for port in (0, 1)]
+        self.threads += [threading.Thread(target=self.serve_replies, args=(port,), daemon=True)
                          for port in (0, 1)]
         for thread in self.threads:
             thread.start()
@@ -568,13 +572,39 @@ class FakeBoard:
                 self.data_replies_seen[port] += 1
             twice = self.duplicate_reply == (port, number)
         delay = self.reset_delay if request.page_type == PAGE_COLUMN_RESET else self.reply_delay
-        if delay:
-            threading.Timer(delay, self.send_reply, (port, bytes(answer))).start()
-        else:
-            self.send_reply(port, bytes(answer))
+        self.queue_reply(port, bytes(answer), delay)
         if twice:
-            self.outstanding[port] += 1
-            self.send_reply(port, bytes(answer))
+            with self.lock:
+                self.outstanding[port] += 1
+            self.queue_reply(port, bytes(answer), 0.0)
+
+    def queue_reply(self, port, answer, delay):
+        # Replies of a port leave in request order, as on the board: a held
+        # reply holds back every later one, so a delay never reorders them.
+        with self.reply_ready[port]:
+            if delay == 0 and not self.reply_queue[port]:
+                self.send_reply(port, answer)
+                return
+            due = time.monotonic() + delay
+            if self.reply_queue[port]:
+                due = max(due, self.reply_queue[port][-1][0])
+            self.reply_queue[port].append((due, answer))
+            self.reply_ready[port].notify()
+
+    def serve_replies(self, port):
+        ready = self.reply_ready[port]
+        with ready:
+            while self.running:
+                if not self.reply_queue[port]:
+                    ready.wait(0.1)
+                    continue
+                due, answer = self.reply_queue[port][0]
+                wait = due - time.monotonic()
+                if wait > 0:
+                    ready.wait(wait)
+                    continue
+                self.reply_queue[port].popleft()
+                self.send_reply(port, answer)
 
     def send_reply(self, port, answer):
         with self.lock:
