@@ -97,8 +97,12 @@ frame size         at most 1,518 bytes including FCS
 
 Only the UDP payload, cut at the UDP length, enters the receive buffer. Its
 first byte is bits 63:56 of the first 64-bit word, and the last word is
-padded with zeros. A frame that does not fit in the free space of the buffer
-is dropped whole and counted as an overflow.
+padded with zeros. A frame that fails a check is counted by the first check
+that it fails, in FRAMES_CRC_ERROR for the CRC and in FRAMES_FILTERED for
+every other check, even when it would not fit in the buffer. Only a frame
+that passes every check, the magic of section 3.2 included, and does not fit
+in the free space of the buffer is dropped whole and counted in
+FRAMES_OVERFLOW.
 
 Replies are sent from the local MAC, IP and UDP port of the port to the host
 MAC, IP and UDP port of the same port. The IPv4 identification is zero, DF
@@ -132,12 +136,12 @@ big-endian. A data page carries count 16-bit local codes, big-endian. A
 column reset carries no payload, and its row group, index and count are zero.
 
 A frame whose payload is shorter than 24 bytes or whose magic is wrong is
-dropped and counted, because no reply can be formed for it. A request with
-any other fault receives a reply with status BAD_PAGE, count 0 and its row
-group and index echoed. The faults are an unknown version or page type, a
-count of zero or above the maximum of its type, a payload shorter than the
-header and count need, a dictionary size of zero or above 4,096, and
-first local + count above the dictionary size.
+dropped by the port and counted in FRAMES_FILTERED, because no reply can be
+formed for it. A request with any other fault receives a reply with status
+BAD_PAGE, count 0 and its row group and index echoed. The faults are an
+unknown version or page type, a count of zero or above the maximum of its
+type, a payload shorter than the header and count need, a dictionary size of
+zero or above 4,096, and first local + count above the dictionary size.
 
 3.3 Reply header
 ----------------
@@ -1101,7 +1105,8 @@ a tx reset while a reply is on the wire                   The frame is cut short
                                                           emptied, and replies built during the reset are
                                                           discarded and counted. Receive and insertion run on.
 a frame that does not fit the receive buffer              Dropped whole, counted in FRAMES_OVERFLOW and traced
-                                                          as a frame-dropped ERROR word.
+                                                          as a frame-dropped ERROR word, if it passes every
+                                                          check (section 3.1).
 no free walk context or retirement entry                  Dispatch stalls, and DISPATCH_STALLS counts the
                                                           clocks.
 ========================================================  ===================================================

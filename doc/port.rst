@@ -90,9 +90,9 @@ it. The drop reasons and the counters they reach are given below.
 Reason  Counter            Trace detail        Cause
 ======  =================  ==================  ===================================================
 0       FRAMES_CRC_ERROR   frame dropped, 0    FCS wrong, or ER during DV
-1       FRAMES_FILTERED    frame dropped, 1    preamble, MAC, type, IPv4, UDP port or length,
-                                               frame longer than 1,518 bytes, frame shorter
-                                               than its IPv4 length
+1       FRAMES_FILTERED    frame dropped, 1    preamble, MAC, type, IPv4, UDP port, UDP length
+                                               beyond the IPv4 length, frame longer than 1,518
+                                               bytes, frame shorter than its IPv4 length
 3       FRAMES_FILTERED    frame dropped, 3    UDP length under 32 bytes, or magic not 0x4854
 2       FRAMES_OVERFLOW    frame dropped, 2    no room in the buffer or the length queue
 ======  =================  ==================  ===================================================

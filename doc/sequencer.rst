@@ -84,10 +84,12 @@ A page unit takes word 0 of a page only in a clock in which tx_ready and
 tx_space are both high, so a reply is never started without room for the
 largest one. rx_ready is low during reset and in the first clock after it,
 so a word offered then is taken one clock later. A page whose length is
-below 24 bytes or whose magic is wrong is dropped to its last word, counted
-in PAGES_BAD and traced as an ERROR word. The header checks then run in one
-clock, and a page that fails them is drained and answered with BAD_PAGE,
-count 0 and info 0.
+below 24 bytes or whose magic is wrong is dropped by the port first (Hythe
+RGMII Port: Unit Datasheet, section 3), so none reaches a page unit in the
+design. A page unit that receives one anyway drops it to its last word,
+counts it in pages_bad and traces an ERROR word. The header checks then run
+in one clock, and a page that fails them is drained and answered with
+BAD_PAGE, count 0 and info 0.
 
 Dictionary fragments and column resets request the dispatcher. A data page
 is translated at once when it names the active record, waits for the build
