@@ -206,13 +206,14 @@ The host writes commands as 32-bit words to the bridge, and the design
 answers on the same bridge. Bits 31:28 of the first word hold the opcode, as
 given below.
 
-======  ===========  =======================  ==================================
-Opcode  Command      Words from the host      Words to the host
-======  ===========  =======================  ==================================
-0x1     REG_READ     [15:0] address           header, data
-0x2     REG_WRITE    [15:0] address, data     header
-0x3     TRACE_READ   [15:0] groups wanted     header, 9 words a group
-======  ===========  =======================  ==================================
+==========  ===========  =======================  ==================================
+Opcode      Command      Words from the host      Words to the host
+==========  ===========  =======================  ==================================
+0x1         REG_READ     [15:0] address           header, data
+0x2         REG_WRITE    [15:0] address, data     header
+0x3         TRACE_READ   [15:0] groups wanted     header, 9 words a group
+all others  unknown      one word                 header with status 3
+==========  ===========  =======================  ==================================
 
 The response header holds the opcode in bits 31:28 and a status in bits
 27:24 (0 done, 1 domain in reset, 2 no such register, 3 unknown opcode).
@@ -227,8 +228,8 @@ however many words are waiting.
 ----------------
 
 Registers are 32 bits wide at word addresses, and the map is given below.
-Writes to read-only registers are ignored, and an unmapped address is
-answered with status 2.
+A write to a read-only register is ignored and answered with status 0, and
+an unmapped address is answered with status 2.
 
 =======  =================  ======  ============  ==============================================
 Address  Name               Access  Reset         Contents
@@ -278,7 +279,10 @@ the transmit clock delay off (section 7.3).
 ======  =================  ======  ==============  ===========================================
 Offset  Name               Access  Reset           Contents
 ======  =================  ======  ==============  ===========================================
-0x00    CONTROL            RW      0x00000001      [0] enable, [1] reset, held while set
+0x00    CONTROL            RW      0x00000001      [0] enable, [1] reset, held while set. A
+                                                   frame already started in either direction
+                                                   when enable is cleared is received or sent
+                                                   whole
 0x01    LOCAL_MAC_HIGH     RW      0x00000248      MAC bits 47:32
 0x02    LOCAL_MAC_LOW      RW      0x5954480n      MAC bits 31:0, n the port number
 0x03    LOCAL_IP           RW      0x0A000n02      10.0.n.2
@@ -295,10 +299,13 @@ Offset  Name               Access  Reset           Contents
 0x11    FRAMES_CRC_ERROR   RO      0
 0x12    FRAMES_FILTERED    RO      0
 0x13    FRAMES_OVERFLOW    RO      0
-0x14    FRAMES_SENT        RO      0
+0x14    FRAMES_SENT        RO      0               replies sent, PAUSE frames counted only in
+                                                   PAUSE_SENT
 0x15    PAUSE_SENT         RO      0
-0x16    FIFO_PEAK          RO      0               [10:0] receive words, [26:16] transmit words
-0x17    PAGES_BAD          RO      0               BAD_PAGE replies and dropped short pages
+0x16    FIFO_PEAK          RO      0x00040000      [10:0] receive words, [26:16] transmit words,
+                                                   which include the four reserved header words
+                                                   of the open reply
+0x17    PAGES_BAD          RO      0               BAD_PAGE replies
 0x18    ROW_GROUPS_FAILED  RO      0
 ======  =================  ======  ==============  ===========================================
 
