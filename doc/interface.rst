@@ -1087,9 +1087,11 @@ a column reset while a data page waits                    The order of the two d
                                                           DICT_INCOMPLETE or OK and is not touched.
 a data page while its dictionary retires                  The page, and the pages behind it on that port,
                                                           wait until every dispatched value of the record has
-                                                          retired and its remap write is done. The records
-                                                          are then swapped. DICT_INCOMPLETE is set if values
-                                                          or LAST are missing. The other port is not held.
+                                                          retired and its remap write is done. The build
+                                                          record then becomes the active one, and the record
+                                                          that was active is discarded. DICT_INCOMPLETE is
+                                                          set if values or LAST are missing. The other port
+                                                          is not held.
 a data page during the next build                         No interaction, when the page is of the active
                                                           row group. Translation reads the active remap
                                                           buffer and retirement writes the build buffer.

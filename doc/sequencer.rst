@@ -125,10 +125,11 @@ record holds exactly the fragments dispatched so far. A column reset or port
 reset that reaches the record in the clock of a grant is applied first,
 because the granted fragment is dispatched after it. A data page of the
 build row group waits until the dispatched and retired counts of the record
-are equal and then swaps the records, failing an incomplete dictionary with
-DICT_INCOMPLETE and writing a ROW_GROUP word. A row group keeps its first
-failure. ROW_GROUPS_FAILED counts each record once, when its status first
-leaves OK.
+are equal and then swaps in the build record (Hythe Dictionary Unifier
+Prototype: Specification, section 4.2), failing an incomplete dictionary
+with DICT_INCOMPLETE and writing a ROW_GROUP word. A row group keeps its
+first failure. ROW_GROUPS_FAILED counts each record once, when its status
+first leaves OK.
 
 3.5 Translation
 ---------------

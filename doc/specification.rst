@@ -163,10 +163,11 @@ first data page.
 
 A data page for the row group of the build record waits until every value of
 that record that has been dispatched has retired and been written into the
-remap. The build and active records are then swapped, and the page and all
-later pages of that row group use the active record. A data page for the row
-group of the active record uses it at once. A data page for any other row
-group is answered with NO_REMAP.
+remap. The build record then becomes the active record, and the page and all
+later pages of that row group use it. The record that was active is
+discarded, so a later page of its row group receives NO_REMAP. A data page
+for the row group of the active record uses it at once. A data page for any
+other row group is answered with NO_REMAP.
 
 When a record is swapped in with fewer values than its dictionary size, or
 without its LAST fragment, the row group is failed with DICT_INCOMPLETE.
