@@ -1055,17 +1055,19 @@ walks that finish out of order                            The finishing order is
                                                           order, so the codes do not depend on it.
 two new values and one free code                          The value with the lower sequence number takes the
                                                           last code, and the other retires with TABLE_FULL.
-fragments or column resets of both ports                  Port 0 is dispatched first, when both reach the
-                                                          sequencer in one clock. Each fragment is
-                                                          dispatched whole before the next, and dispatch
-                                                          numbers follow the dispatch order.
+fragments or column resets of both ports                  Dispatched in the order in which they reach the
+                                                          sequencer. The order of two that reach it in one
+                                                          clock is free, and the dispatch number in each
+                                                          reply gives it. Each fragment is dispatched whole
+                                                          before the next, and dispatch numbers follow the
+                                                          dispatch order.
 a column reset while the other port's dictionary is open  That record fails with COLUMN_RESET when the column
                                                           reset is dispatched. Its later fragments still
                                                           follow the record, are inserted into the cleared
                                                           table and return codes, and every reply of the row
                                                           group carries COLUMN_RESET. Complete and active
                                                           records of both ports are kept.
-a column reset from each port in one clock                Port 0 first. The second waits until dispatch
+a column reset from each port in one clock                The order is free. The second waits until dispatch
                                                           reopens after the first, then clears again. Each
                                                           reply is sent when dispatch reopens after it.
 an equal value behind a walk that fails                   The walk that ends in ECC_ERROR or WALK_LIMIT

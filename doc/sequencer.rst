@@ -99,8 +99,9 @@ otherwise.
 3.2 Dispatch
 ------------
 
-The dispatcher grants the oldest request, and port 0 when both requests
-rise in the same clock. Each grant takes the next dispatch number, which
+The dispatcher grants the oldest request, and breaks a tie between requests
+that rise in the same clock as given in Hythe Dictionary Unifier Prototype:
+Specification, section 6.1. Each grant takes the next dispatch number, which
 counts from 0 after reset, and writes a DISPATCH word. The values of a
 fragment then pass from the receive stream through one output register to
 the engine at one value a clock, with the port, local index and last flag of

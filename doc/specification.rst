@@ -279,11 +279,14 @@ which they were built.
 ------------
 
 Dictionary fragments and column resets of both ports are dispatched one at a
-time, in the order in which their headers reach the sequencer. When both
-ports wait at once, the port that was not served last goes first. Each receives the next dispatch number, which
-counts from 0 after a core reset and is returned in its reply. The values of
-a fragment are dispatched in order, at most one per core clock, and each
-value takes the next sequence number.
+time, in the order in which their headers reach the sequencer. When the
+requests of both ports reach it in one clock and the dispatcher is idle, the
+port that was not served last goes first, or port 0 when neither has been
+served since the core reset. When they reach it in one clock while it is
+busy, port 0 goes first. Each request receives the next dispatch number,
+which counts from 0 after a core reset and is returned in its reply. The
+values of a fragment are dispatched in order, at most one per core clock,
+and each value takes the next sequence number.
 
 A value is dispatched only when a retirement queue entry is free for its
 sequence number, when no value in flight has the same bucket, and when a walk
