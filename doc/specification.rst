@@ -199,9 +199,9 @@ and the RTL follow them.
 * A NO_REMAP reply and the reply to a data page of a failed row group echo the
   local codes, with info 0.
 * A BAD_PAGE request is never dispatched. It takes no dispatch number, writes
-  no trace word and changes no record. The dictionary-size and first-local
-  checks apply to dictionary pages only, and a column reset with a nonzero
-  count is BAD_PAGE.
+  no DISPATCH, INSERT, ROW_GROUP or ERROR word and changes no record. The
+  dictionary-size and first-local checks apply to dictionary pages only, and
+  a column reset with a nonzero count is BAD_PAGE.
 * A column reset fails the incomplete build records at the moment it is
   dispatched. A data page that needs a record swap waits from the dispatch of
   a column reset until dispatch reopens, and a fragment dispatched before the
