@@ -299,9 +299,10 @@ after reset.
 
 While inject.arm is high the next entry write is injected: bit_a of the 87-bit
 stored word is flipped, and bit_b as well when double_bit is set. Positions
-87 to 127 flip nothing. The engine takes one injection for each rising edge
-of arm, and pulses inject_taken one clock after the write is issued. Heads
-are never injected.
+87 to 127 flip nothing. With double_bit set and bit_b equal to bit_a the two
+flips cancel, and the word is written unchanged. The engine takes one
+injection for each rising edge of arm, and pulses inject_taken one clock
+after the write is issued. Heads are never injected.
 
 11 Insertion Rate
 =================
