@@ -63,9 +63,16 @@ K22   Trace stream positions across resets          weakness    The exact loss c
                                                                 host reads, and the words behind it are counted as lost if the merge queue
                                                                 overflows. Counts saturate at 0xFFFFFFFF, after which they are no longer
                                                                 exact (doc/interface.rst section 5.3).
-K23   No timestamp at cycle 0 after a board reset   note        With the position word that follows every reset, the TIMESTAMP of cycle 0
-                                                                after a board reset is no longer produced, and the one word of TRACE_WRITTEN
-                                                                at power-up is the position word.
+K23   No timestamp at cycle 0 after a board reset   note        The stream position of the trace merge leaves reset two core clocks after
+                                                                the first of the core, sram and usb domains, and the merge waits for it.
+                                                                After a board reset the merge therefore leaves reset one core clock after
+                                                                CYCLE_COUNT starts, and the TIMESTAMP of cycle 0 is not produced, unless the
+                                                                usb domain left reset at least a core clock before the core domain, which
+                                                                depends on the PLL locks and the phase of the bridge clock. The trace then
+                                                                begins with the position word and the snapshot of cycle 0. In case bad_page
+                                                                the testbench counts no TIMESTAMP produced. After a core reset in which the
+                                                                usb domain stays out of reset, as in case top_reset_core, the TIMESTAMP of
+                                                                cycle 0 is produced behind the position word.
 K24   Command in the first core clock               note        A register command that reaches the core in the first clock after a core
                                                                 reset is refused with status 1, because the request link leaves reset two
                                                                 clocks after both domains (doc/interface.rst section 9.1). A host must retry
