@@ -71,7 +71,8 @@ lookup_size                            in    dictionary size of the active recor
 lookup_bypass                          in    return the code unchanged
 result_valid, result_code              out   translated code, or 0xFFFF at or
                                              above the dictionary size
-result_miss                            out   the code was out of range
+result_miss                            out   the code was out of range, only with
+                                             result_valid
 =====================================  ====  =====================================
 
 3 Operation
@@ -135,7 +136,9 @@ Each receive word carries four codes, which the two lanes translate in two
 clocks. A lane returns remap[c] for a code below the dictionary size and
 0xFFFF otherwise. For a failed row group or NO_REMAP the lanes return the
 codes unchanged. Results are packed two to a transmit word, first code in
-bits 31:16.
+bits 31:16. For a page with an odd count, lane 1 makes no lookup for the
+slot after the last code, so that half of the last reply word is zero and
+never counts as out of range, whatever bytes the request carries there.
 
 3.6 Replies
 -----------
@@ -229,6 +232,7 @@ run.
 
 * ordinary traffic on both ports, and transmit room withheld at random
 * full data pages at line rate, with an out-of-range code as the last code
+* data pages of odd and even counts with 0xFF bytes after the last code
 * malformed and dropped requests
 * fragment gaps, missing LAST fragments, short dictionaries and NO_REMAP
 * ECC_ERROR and WALK_LIMIT values, and a full table

@@ -71,6 +71,8 @@ module hy_translate_lane
       result_valid <= stage_valid;
     end
 
+  // The range compare runs in every clock, also on the slot after the last
+  // code of a page, so the miss is qualified with the lookup.
   always_ff @(posedge clk) begin
     stage_bypass <= lookup_bypass;
     stage_miss   <= lookup_code >= 16'(lookup_size);
@@ -79,7 +81,7 @@ module hy_translate_lane
     if (stage_bypass)    result_code <= stage_code;
     else if (stage_miss) result_code <= CODE_NONE;
     else                 result_code <= read_data;
-    result_miss <= stage_miss & ~stage_bypass;
+    result_miss <= stage_valid & stage_miss & ~stage_bypass;
   end
 
 endmodule

@@ -105,6 +105,7 @@ module tb_sequencer;
     logic [63:0] values [$];
     logic [15:0] codes [$];
     int          length_change = 0;
+    logic [7:0]  fill_byte     = 8'h00;
     bit          dropped       = 0;
     longint      start_cycle   = -1;
   endclass
@@ -170,7 +171,7 @@ module tb_sequencer;
     end
     length = bytes.size() + request.length_change;
     while (bytes.size() > length) void'(bytes.pop_back());
-    while (bytes.size() < length) bytes.push_back(8'h00);
+    while (bytes.size() < length) bytes.push_back(request.fill_byte);
     words = (length + 7) / 8;
     for (int w = 0; w < words; w++) begin
       beat_t beat;
@@ -570,12 +571,18 @@ module tb_sequencer;
     end
   endfunction
 
+  // tail adds that many 0xFF bytes after the last code
   function automatic void send_data(input int port, input logic [31:0] row_group, input int index,
-                                    input int count, input int range, input int wild);
+                                    input int count, input int range, input int wild,
+                                    input int tail = 0);
     logic [15:0] codes [$];
+    Request      request;
     for (int i = 0; i < count; i++) codes.push_back(16'($urandom_range(range - 1, 0)));
     for (int i = 0; i < wild; i++) codes[$urandom_range(count - 1, 0)] = 16'($urandom_range(16'hFFFF, range));
-    send(port, data_page(row_group, index, codes));
+    request               = data_page(row_group, index, codes);
+    request.length_change = tail;
+    request.fill_byte     = 8'hFF;
+    send(port, request);
   endfunction
 
   task automatic settle();
@@ -700,6 +707,20 @@ module tb_sequencer;
     gap_percent   = 20;
     stall_percent = 10;
     latency_max   = 30;
+
+    // Bytes after the last code of an odd count fill the slot of a code that
+    // lane 1 does not look up. They must not count as out of range.
+    $display("phase: bytes after the last code");
+    for (int port = 0; port < 2; port++) begin
+      send_dictionary(port, 32'hE00 + port, 100, 60);
+      send_data(port, 32'hE00 + port, 0, 1, 100, 0, 2);
+      send_data(port, 32'hE00 + port, 1, 3, 100, 0, 1);
+      send_data(port, 32'hE00 + port, 2, 2, 100, 0, 5);
+      send_data(port, 32'hE00 + port, 3, 5, 100, 0, 7);
+      send_data(port, 32'hE00 + port, 4, 723, 100, 0, 1);
+      send_data(port, 32'hE00 + port, 5, 7, 100, 1, 3);
+    end
+    settle();
 
     // malformed and dropped requests
     $display("phase: malformed requests");
