@@ -168,9 +168,23 @@ empty the buffer before traffic resumes, which costs throughput only while
 the backstop is in use.
 
 The transmit MAC sends a PAUSE with PAUSE_QUANTA when the request rises and
-a PAUSE with zero quanta when it falls. While the request stays high the
-PAUSE is repeated after half its pause time (quanta x 32 clk_tx clocks), so
-the partner does not resume on its own.
+a PAUSE with zero quanta when it falls. Each of these waits only for the
+frame on the wire and goes ahead of any waiting reply. While the request
+stays high, the PAUSE is repeated when half its pause time (quanta x 32
+clk_tx clocks) has passed from the start of the previous PAUSE, so the
+partner does not resume on its own. A due refresh also waits for the frame
+on the wire and goes ahead of waiting replies, except directly after a PAUSE
+frame, when one waiting reply is sent first. Replies therefore keep leaving
+at every PAUSE_QUANTA, and a refresh starts at most one reply after it falls
+due or after the PAUSE before it ends, whichever is later.
+
+A PAUSE frame takes 85 clk_tx clocks with its load clock and gap. At
+PAUSE_QUANTA 1 and 2 the next refresh is due before the frame ends, so
+refreshes and replies alternate while replies wait. The partner stays
+paused between refreshes only while quanta x 64 byte times exceed the
+refresh time plus the longest reply (1,530 byte times), which holds from
+PAUSE_QUANTA 48. PAUSE_QUANTA 0 gives PAUSE frames with zero quanta at the
+rise and the fall and no refresh, so the partner is never paused.
 
 5 Transmit Path
 ===============
@@ -186,7 +200,8 @@ and the port is enabled. It sends the preamble, the Ethernet header (host MAC,
 local MAC, 0x0800), the IPv4 header (identification 0, DF set, TTL 64,
 protocol 17, checksum from the configuration and the length), the UDP header
 (checksum zero), the payload, zero padding to 60 bytes, the FCS and a gap of
-12 bytes. A PAUSE request is served between frames ahead of any reply.
+12 bytes. PAUSE frames are placed between frames by the rules of section
+4.2.
 
 6 Clock Crossings
 =================
@@ -317,6 +332,12 @@ frames that do not fit                 FRAMES_OVERFLOW equals the frames missing
                                        the high mark and zero PAUSE after the drain
 transmit replies, 16 to 1,464 bytes    every byte, IPv4 checksum, UDP length, padding,
                                        FCS, gap, FRAMES_SENT
+PAUSE_QUANTA 1, 2, 3, 24 and 0         request held up by 18 frames, eight waiting
+                                       replies all leave, no refresh before quanta x 32
+                                       clocks from the previous PAUSE, at most one reply
+                                       after a refresh falls due, no PAUSE directly after
+                                       a PAUSE while a reply waits, no refresh at quanta
+                                       0, zero PAUSE after the drain
 receive clock stopped mid-frame        request within 80 core clocks, three committed
                                        frames drained, no release while stopped, partial
                                        frame never delivered, traffic after release

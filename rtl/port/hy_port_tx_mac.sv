@@ -114,17 +114,26 @@ module hy_port_tx_mac (
   logic quanta_set;
   logic timer_zero;
   logic reply_waiting;
+  logic reply_pending;
+  logic pause_change;
+  logic pause_refresh;
 
-  assign quanta_set = pause_quanta != '0;
+  assign quanta_set    = pause_quanta != '0;
+  assign reply_pending = frames_sent != frames_committed;
+  assign pause_change  = pause_request != pause_state;
+
+  // A due refresh gives way to a waiting reply when the last frame was a
+  // PAUSE. Quanta 1 and 2 run the timer out within one PAUSE frame, and the
+  // replies would otherwise never leave.
+  assign pause_refresh = pause_state && timer_zero && quanta_set && !(is_pause && reply_pending);
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       pause_due     <= 1'b0;
       reply_waiting <= 1'b0;
     end else begin
-      pause_due     <= ready && enable && state == TX_IDLE
-                    && (pause_request != pause_state || (pause_state && timer_zero && quanta_set));
-      reply_waiting <= ready && enable && state == TX_IDLE && frames_sent != frames_committed;
+      pause_due     <= ready && enable && state == TX_IDLE && (pause_change || pause_refresh);
+      reply_waiting <= ready && enable && state == TX_IDLE && reply_pending;
     end
 
   assign length_index = frames_sent[4:0];

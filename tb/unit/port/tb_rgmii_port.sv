@@ -298,6 +298,12 @@ module tb_rgmii_port;
   // ===========================================================================
   // TXC is centred on the data, so the PHY-side view samples the low nibble
   // at its rising edge and the high nibble at its falling edge.
+  typedef enum int {
+    LINE_REPLY,
+    LINE_PAUSE,
+    LINE_ZERO
+  } line_kind_e;
+
   byte_queue_t expected_reply [$];
   int          replies_checked;
   int          pauses_on;
@@ -306,6 +312,15 @@ module tb_rgmii_port;
   byte_queue_t line;
   logic [3:0]  low_nibble;
   logic        low_enable;
+  logic [15:0] quanta;
+  realtime     line_start;
+
+  // frame record of the PAUSE refresh cases
+  bit          record_lines;
+  line_kind_e  line_kinds [$];
+  realtime     line_starts [$];
+  realtime     line_ends [$];
+  realtime     commit_times [$];
 
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
@@ -317,6 +332,7 @@ module tb_rgmii_port;
       if (low_enable != rgmii_tx_ctl) fail("TX_CTL differs between the halves");
       if (low_enable) begin
         if (line.size() == 0 && idle_run < 12) fail($sformatf("gap of %0d bytes", idle_run));
+        if (line.size() == 0) line_start = $realtime;
         line.push_back({rgmii_txd, low_nibble});
         idle_run = 0;
       end else begin
@@ -344,11 +360,18 @@ module tb_rgmii_port;
       if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} != 48'h0180C2000001)
         fail("PAUSE destination");
       if ({frame[14], frame[15]} != 16'h0001) fail("PAUSE opcode");
-      if ({frame[16], frame[17]} == QUANTA) pauses_on++;
-      else if ({frame[16], frame[17]} == 16'h0) pauses_off++;
-      else fail("PAUSE quanta");
+      if ({frame[16], frame[17]} == 16'h0) begin
+        pauses_off++;
+        record_line(LINE_ZERO);
+      end else if ({frame[16], frame[17]} == quanta) begin
+        pauses_on++;
+        record_line(LINE_PAUSE);
+      end else begin
+        fail("PAUSE quanta");
+      end
       return;
     end
+    record_line(LINE_REPLY);
 
     if (expected_reply.size() == 0) begin
       fail("unexpected reply frame");
@@ -380,6 +403,13 @@ module tb_rgmii_port;
       if (frame[i] != 8'h00) fail("reply padding");
     replies_checked++;
   endtask
+
+  function automatic void record_line(input line_kind_e kind);
+    if (!record_lines) return;
+    line_kinds.push_back(kind);
+    line_starts.push_back(line_start);
+    line_ends.push_back($realtime);
+  endfunction
 
   // ===========================================================================
   // Core-side reply writer
@@ -415,6 +445,7 @@ module tb_rgmii_port;
     tx_header_write = 1'b0;
     tx_commit       = 1'b0;
     expected_reply.push_back(payload);
+    commit_times.push_back($realtime);
   endtask
 
   // ===========================================================================
@@ -466,6 +497,113 @@ module tb_rgmii_port;
   endtask
 
   // ===========================================================================
+  // PAUSE refresh against waiting replies
+  // ===========================================================================
+  localparam realtime TX_CLOCK = 8.0;
+
+  task automatic set_quanta(input logic [15:0] value);
+    port_config.enable = 1'b0;
+    wait_core(20);
+    port_config.pause_quanta = value;
+    quanta                   = value;
+    wait_core(2);
+    port_config.enable = 1'b1;
+    wait_core(20);
+  endtask
+
+  // Margins of a few clk_tx clocks cover the registered start decision and
+  // the clock crossing of a commit.
+  task automatic check_refresh_lines();
+    realtime refresh      = real'(quanta) * 32.0 * TX_CLOCK;
+    realtime latest;
+    int      last_pause   = 0;
+    int      refreshes    = 0;
+    int      replies_seen = 0;
+    int      late_replies = 0;
+    int      starved      = 0;
+
+    if (line_kinds.size() == 0 || line_kinds[0] == LINE_REPLY) begin
+      fail("no PAUSE when the request rose");
+      return;
+    end
+
+    for (int i = 1; i < line_kinds.size(); i++) begin
+      if (line_kinds[i] == LINE_REPLY) begin
+        if (line_starts[i] > line_starts[last_pause] + refresh + 5.0 * TX_CLOCK) late_replies++;
+        replies_seen++;
+        continue;
+      end
+
+      if (line_kinds[i] == LINE_ZERO) fail("zero PAUSE while the request is up");
+      refreshes++;
+
+      if (line_starts[i] - line_starts[last_pause] < refresh)
+        fail($sformatf("refresh after %0.1f ns, half the pause time is %0.1f ns",
+                       line_starts[i] - line_starts[last_pause], refresh));
+      if (late_replies > 1)
+        fail($sformatf("%0d replies went ahead of a due refresh", late_replies));
+      latest = line_starts[last_pause] + refresh + 6.0 * TX_CLOCK;
+      if (line_ends[i - 1] + 20.0 * TX_CLOCK > latest) latest = line_ends[i - 1] + 20.0 * TX_CLOCK;
+      if (line_starts[i] > latest) fail("refresh held back after it fell due");
+
+      if (line_kinds[i - 1] != LINE_REPLY && replies_seen < commit_times.size() &&
+          commit_times[replies_seen] < line_ends[i - 1] - 40.0)
+        starved++;
+
+      last_pause   = i;
+      late_replies = 0;
+    end
+
+    if (starved != 0) fail($sformatf("%0d PAUSE frames followed a PAUSE while a reply waited", starved));
+    if (quanta != 0 && refreshes < 2) fail($sformatf("only %0d refreshes", refreshes));
+    $display("PAUSE_QUANTA %0d: %0d frames, %0d refreshes, %0d replies", quanta,
+             line_kinds.size(), refreshes, replies_seen);
+  endtask
+
+  task automatic pause_with_replies(input logic [15:0] value);
+    int waited;
+    int pauses_before;
+
+    set_quanta(value);
+    ready_percent = 0;
+    wait_core(10);
+    line_kinds.delete();
+    line_starts.delete();
+    line_ends.delete();
+    commit_times.delete();
+    record_lines  = 1'b1;
+    pauses_before = pauses_on + pauses_off;
+
+    // 16 frames in the receive buffer raise the request
+    for (int i = 0; i < 18; i++) send_good(24);
+    waited = 0;
+    while (pauses_on + pauses_off == pauses_before && waited < 2000) begin
+      wait_core(1);
+      waited++;
+    end
+
+    lengths = '{16, 300, 17, 100, 40, 64, 200, 30};
+    foreach (lengths[i]) send_reply(lengths[i]);
+    waited = 0;
+    while (expected_reply.size() != 0 && waited < 4000) begin
+      wait_core(1);
+      waited++;
+    end
+    if (expected_reply.size() != 0)
+      fail($sformatf("%0d replies held back at PAUSE_QUANTA %0d", expected_reply.size(), value));
+    wait_core(1000);
+
+    record_lines = 1'b0;
+    check_refresh_lines();
+    pauses_before = pauses_off;
+    ready_percent = 70;
+    wait_drained(4000);
+    wait (expected_reply.size() == 0);
+    wait_core(400);
+    if (pauses_off == pauses_before) fail("no zero PAUSE after the drain");
+  endtask
+
+  // ===========================================================================
   // Test sequence
   // ===========================================================================
   int committed_before;
@@ -506,6 +644,8 @@ module tb_rgmii_port;
     port_config.host_ip      = HOST_IP;
     port_config.host_udp     = UDP_PORT;
     port_config.pause_quanta = QUANTA;
+    quanta                   = QUANTA;
+    record_lines             = 1'b0;
 
     board_reset_n = 1'b0;
     core_reset_n  = 1'b0;
@@ -585,6 +725,15 @@ module tb_rgmii_port;
     check_count("FRAMES_SENT", status.frames_sent, 9);
     check_count("replies checked", replies_checked, 9);
     if (status.tx_fifo_peak < 11'd366) fail("transmit peak below one full reply");
+
+    // -------------------------------------------------------------------------
+    $display("PAUSE refresh with replies waiting");
+    pause_with_replies(16'd1);
+    pause_with_replies(16'd2);
+    pause_with_replies(16'd3);
+    pause_with_replies(16'd24);
+    pause_with_replies(16'd0);
+    set_quanta(QUANTA);
 
     // -------------------------------------------------------------------------
     $display("receive clock stop with committed frames");
