@@ -363,11 +363,11 @@ results of the committed seed (1) are given below, with the range over seeds
 ==========  ======  =========  ==============  =====================================
 Clock       Target  Fmax       Seeds 1 to 3    Limiting path
 ==========  ======  =========  ==============  =====================================
-clk_rx      167     195.66     195.1 to 202.0  peak count compare, frame length
-                                               compare into the filter flag
-clk_tx      167     206.95     197.0 to 207.0  PAUSE timer compare into its zero
+clk_rx      167     204.92     201.9 to 217.8  frame length compare into the
+                                               filter flag
+clk_tx      167     199.76     199.4 to 207.7  PAUSE timer compare into its zero
                                                flag
-clk_core    67      123.46     123.2 to 133.2  decoded receive peak crossing into
+clk_core    67      135.14     125.4 to 135.1  decoded receive peak crossing into
                                                the status enables
 ==========  ======  =========  ==============  =====================================
 
@@ -385,7 +385,7 @@ the fill rises by one word a clock at most. Every clock meets its target on
 seeds 1 to 3. The full design has not been placed again with this RTL, and
 its last release run (runs/pnr.md) used the earlier MACs.
 
-The unit uses 2,934 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
+The unit uses 2,931 LUTs and carry cells (TRELLIS_COMB), 18 LUT RAM cells,
 1,872 flip-flops and 6 DP16KD, against the estimate of 4,200 LUTs and 6 block
 RAMs a port. The I/O cells, the pin paths and the bit-to-bit skew of the Gray
 buses are not covered by this run.

@@ -47,10 +47,29 @@ The spread of 70.7 to 87.5 MHz between runs of nearly equal logic comes mostly f
 | 2 | 83.34 MHz | 82.53 MHz |
 | 3 | 84.07 MHz | 79.99 MHz |
 
+## Range miss qualified with the lookup
+
+Run 7 registers the range miss of each translation lane only with its lookup, because lane 1 reported a miss for the slot after the last code of an odd count when the request carried bytes there. The change adds one input to the result_miss register of each lane. Before it, the RTL of release 1.3 was placed again on seeds 1 to 3 on the same machine. That RTL maps to 2,920 LUT4 and 1,538 flip-flops, not the figures of run 6, because the sequencer changed after that run.
+
+| Seed | Release 1.3 | Run 7 |
+|---|---|---|
+| 1 | 85.14 MHz | 82.91 MHz |
+| 2 | 84.36 MHz | 82.77 MHz |
+| 3 | 73.54 MHz | 87.18 MHz |
+
+Run 7 uses 2,961 LUT4, 1,538 flip-flops and 32 DP16KD. A separate synthesis of `hy_translate_lane` gives 19 LUT4, 8 CCU2C and 38 flip-flops before and after the change, so the 41 LUT4 more of the whole unit come from the mapping of the sequencer around it. On seed 1 the path of both netlists runs from a page header register through the record logic into the status counters, and no lane register is on it.
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].page.header_TRELLIS_FF_Q_6.Q      (run 7, seed 1)
+Info:                          Sink status_TRELLIS_FF_Q.DI
+Info: 4.24 ns logic, 7.83 ns routing
+Info: Max frequency for clock 'clk_core': 82.91 MHz (PASS at 67.00 MHz)
+```
+
 ## Check of the target
 
 With `CORE_FREQ=90` on the run 3 RTL, nextpnr stopped after routing with `ERROR: Max frequency for clock 'clk_core': 73.50 MHz (FAIL at 90.00 MHz)` and the make target failed. The final awk step was also run on a log without a frequency line, and it exited with status 1.
 
 ## Not checked
 
-Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 6 at 87.53 MHz on seed 1 is the committed figure, and its worst seed of the three reached 79.99 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
+Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 7 at 82.91 MHz on seed 1 is the committed figure, and its worst seed of the three reached 82.77 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.

@@ -101,6 +101,9 @@ Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
 | 17  | peak fill by an equality compare                              | 195.66 | 206.95 | 123.46   |
 | 17  | same netlist, seed 2                                          | 195.05 | 197.04 | 123.20   |
 | 17  | same netlist, seed 3                                          | 201.98 | 203.71 | 133.17   |
+| 18  | refresh after a PAUSE gives way to a waiting reply            | 204.92 | 199.76 | 135.14   |
+| 18  | same netlist, seed 2                                          | 201.86 | 207.73 | 128.55   |
+| 18  | same netlist, seed 3                                          | 217.82 | 199.36 | 125.44   |
 
 ## Output register of the transmit buffer
 
@@ -232,6 +235,40 @@ The worst figures over the three seeds moved as below.
 Run 17 uses 2,934 TRELLIS_COMB, 1,872 TRELLIS_FF, 18 TRELLIS_RAMW and 6
 DP16KD, which is 23 TRELLIS_COMB and 61 flip-flops more than run 12.
 
+## Refresh arbitration
+
+Run 18 changes the start decision of the transmit MAC only. A PAUSE refresh
+that falls due now gives way to a waiting reply when the last frame sent was
+a PAUSE, because at PAUSE_QUANTA 1 and 2 the refresh timer runs out within
+the PAUSE frame itself and the replies never left. The registered pause_due
+flag gains is_pause and the reply-pending compare that already fed
+reply_waiting. The run 17 netlist was placed again on seed 1 before the
+change and gave the run 17 figures exactly.
+
+The worst figures over the three seeds moved as below.
+
+| Clock    | Target | Run 17 | Run 18 |
+|----------|-------:|-------:|-------:|
+| clk_rx   | 167    | 195.05 | 201.86 |
+| clk_tx   | 167    | 197.04 | 199.36 |
+| clk_core | 67     | 123.20 | 125.44 |
+
+The worst clk_tx path of seed 1 is still the PAUSE timer through its compare
+with one into the timer zero flag, and the new term of pause_due is not on
+any reported path. The receive MAC and the core side did not change, so
+their moves are placement.
+
+```
+Info:   clk-to-q  0.46  0.46 Source tx_mac.pause_due_LUT4_C_Z_CCU2C_S0_A1_TRELLIS_FF_Q.Q   (seed 1)
+Info: 1.50 ns logic, 3.51 ns routing
+Info: Max frequency for clock   'clk_tx': 199.76 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 204.92 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 135.14 MHz (PASS at 67.00 MHz)
+```
+
+Run 18 uses 2,931 TRELLIS_COMB, 1,872 TRELLIS_FF, 18 TRELLIS_RAMW and 6
+DP16KD. `make test-port` passed on its RTL.
+
 ## Not checked
 
 The I/O cells, the DELAYG setting and the pin paths were not timed, and
@@ -239,5 +276,5 @@ belong to the receive and transmit budgets of the interface document. The
 skew between the bits of each Gray bus was not extracted from the routed
 delays. The RTL changed between the numbered runs, and `make test-port`
 passed before each run from run 2 on. The full design was not placed again
-with the RTL of runs 13 to 17. The clock-by-clock comparison of the MACs
+with the RTL of runs 13 to 18. The clock-by-clock comparison of the MACs
 is not part of the project's checks.
