@@ -296,8 +296,6 @@ module tb_rgmii_port;
   // ===========================================================================
   // Transmit monitor
   // ===========================================================================
-  // TXC is centred on the data, so the PHY-side view samples the low nibble
-  // at its rising edge and the high nibble at its falling edge.
   typedef enum int {
     LINE_REPLY,
     LINE_PAUSE,
@@ -322,6 +320,8 @@ module tb_rgmii_port;
   realtime     line_ends [$];
   realtime     commit_times [$];
 
+  // TXC is centred on the data, so the PHY-side view samples the low nibble
+  // at its rising edge and the high nibble at its falling edge.
   always @(posedge rgmii_txc) begin
     low_nibble = rgmii_txd;
     low_enable = rgmii_tx_ctl;
@@ -561,6 +561,7 @@ module tb_rgmii_port;
   endtask
 
   task automatic pause_with_replies(input logic [15:0] value);
+    int reply_lengths [8] = '{16, 300, 17, 100, 40, 64, 200, 30};
     int waited;
     int pauses_before;
 
@@ -582,8 +583,7 @@ module tb_rgmii_port;
       waited++;
     end
 
-    lengths = '{16, 300, 17, 100, 40, 64, 200, 30};
-    foreach (lengths[i]) send_reply(lengths[i]);
+    foreach (reply_lengths[i]) send_reply(reply_lengths[i]);
     waited = 0;
     while (expected_reply.size() != 0 && waited < 4000) begin
       wait_core(1);
