@@ -337,6 +337,27 @@ def case_out_of_range(seed=109):
     return b
 
 
+def case_odd_count_tail(seed=113, size=100):
+    b = CaseBuilder("odd_count_tail", seed, "Data pages of odd and even counts whose UDP "
+                    "payload carries 0xFF bytes after the last code, with and without codes at "
+                    "or above the dictionary size.")
+    values = b.fresh_values(2 * size)
+    for port in (0, 1):
+        b.dictionary(port, 1, values[size * port:size * (port + 1)])
+
+        # The first 0xFF byte after an odd count lies in the unused half of the
+        # last code pair. A page of 723 codes with two bytes after them is the
+        # longest frame of 1,518 bytes.
+        pages = [(b.random_codes(size, count), tail)
+                 for count, tail in ((1, 1), (3, 2), (5, 7), (1, 16), (MAX_DATA_CODES - 1, 2),
+                                     (2, 3))]
+        pages += [([5, size, 7], 1), ([size + 1], 2), ([0xFFFF, 0, size], 4)]
+        for index, (codes, tail) in enumerate(pages):
+            b.request(port, Request(PAGE_DATA, 1, index, 0, len(codes), 0, b.rng.getrandbits(32),
+                                    0, codes), extra=b"\xff" * tail)
+    return b
+
+
 def case_no_remap(seed=110):
     b = CaseBuilder("no_remap", seed, "Data pages naming row groups that have no remap on "
                     "their port.")
@@ -420,7 +441,7 @@ def case_column_reset(seed=112):
 
 CI_CASES = [case_overlap, case_one_bucket, case_lane_split, case_full_table, case_short_frames,
             case_bad_frames, case_fragment_gap, case_dict_incomplete, case_out_of_range,
-            case_no_remap, case_bad_page, case_column_reset]
+            case_odd_count_tail, case_no_remap, case_bad_page, case_column_reset]
 
 
 # =============================================================================
