@@ -297,6 +297,9 @@
 `ifdef TB_SCENARIOS_MASK
 `include "tb_scenarios_mask.svh"
 `endif
+`ifdef TB_SCENARIOS_PERIODS
+`include "tb_scenarios_periods.svh"
+`endif
 
   // ===========================================================================
   // Dispatch
@@ -320,6 +323,9 @@
 `endif
 `ifdef TB_SCENARIOS_MASK
     if (!handled) run_scenario_mask(handled);
+`endif
+`ifdef TB_SCENARIOS_PERIODS
+    if (!handled) run_scenario_periods(handled);
 `endif
     if (!handled) begin
       fail($sformatf("scenario %s is not built into this model", scenario));
