@@ -27,7 +27,7 @@ counters, disables the trace, reads the trace out until the ring is empty
 and writes the dump folder. The model comparison is then made by
 ``tools/check_run.py``.
 
-The directed scenarios are divided into five groups, and each group is
+The directed scenarios are divided into six groups, and each group is
 built into a Verilator model of its own. A case without a directed scenario
 runs on the model without scenarios, and a directed case runs on the model of
 its group, which ``tb/gen_directed.py`` writes into its ``meta.json`` as
@@ -36,16 +36,18 @@ its group, which ``tb/gen_directed.py`` writes into its ``meta.json`` as
 ========  =====================  ==========================================  =====
 Group     Define                 Scenarios                                   Cases
 ========  =====================  ==========================================  =====
-none      (none)                 none                                        13
+none      (none)                 none                                        14
 base      TB_SCENARIOS_BASE      domain resets, receive clock stop,          10
                                  power-on without RXC, trace overflow
-regs      TB_SCENARIOS_REGS      ECC injection, first access after a         5
+regs      TB_SCENARIOS_REGS      ECC injection, first access after a         6
                                  domain reset, bridge clock stop
 phy       TB_SCENARIOS_PHY       PAUSE, MDIO                                 2
 counters  TB_SCENARIOS_COUNTERS  counter clear and snapshot, first counter   4
                                  access, chain damage
-mask      TB_SCENARIOS_MASK      source masks, snapshot sends, error-only    5
+mask      TB_SCENARIOS_MASK      source masks, snapshot sends, error-only    6
                                  trace
+periods   TB_SCENARIOS_PERIODS   PAUSE refresh at PAUSE_QUANTA 1 and 2,      3
+                                 TIMESTAMP periods 0 to 4 at line rate
 ========  =====================  ==========================================  =====
 
 The full-length case rate_error_only of ``make tb-rate`` also belongs to the
@@ -90,6 +92,8 @@ tb/top/tb_internals.svh           scoreboard wiring to the bank ports
 tb/top/tb_trace_sources.svh       trace source mask, words produced by source, snapshot send
                                   times and ``trace_count.json``
 tb/top/tb_scenarios_mask.svh      directed source mask and snapshot send scenarios
+tb/top/tb_scenarios_periods.svh   directed PAUSE refresh and TIMESTAMP period scenarios, and the
+                                  check of replies held behind PAUSE frames
 tb/top/tb_paths.svh               design instance paths that the testbench watches or forces
 tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-ups and the
                                   management pins of the PHY models
@@ -112,6 +116,8 @@ tb/directed_phy.py                directed cases top_pause and top_mdio, called 
 tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
 tb/directed_mask.py               directed mask cases and the full-length case rate_error_only,
                                   called by ``tb/gen_directed.py``
+tb/directed_periods.py            directed cases top_pause_short and top_stamp_period_*, called
+                                  by ``tb/gen_directed.py``
 ================================  ============================================================
 
 2 Board Models
@@ -1040,6 +1046,20 @@ top_mask_error_only     every source but ERROR masked, snapshot period of 1,024 
                         three sends, each taking 297 clocks plus one for every ERROR
                         word inside it, and the last snapshot equal to the register
                         reads
+top_pause_short         PAUSE_QUANTA 1 on port 0 and 2 on port 1, written with the      (PAUSE)
+                        port disabled; a chain of 60 values in one bucket on each
+                        port, then 40 one-value fragments of that bucket back to back;
+                        no port may end three PAUSE frames in a row while a committed
+                        reply waits; every request answered within 2 ms of the
+                        release, or the run ends at once; every PAUSE carries the
+                        quanta of its port or zero and the last one zero; PAUSE_SENT
+                        equals the PAUSE frames seen and FRAMES_OVERFLOW is zero
+top_stamp_period_0_1    TRACE_CONTROL 0x003F0000 + p at p = 0, then p = 1, each over    (trace)
+                        four dictionaries of 724 values a port, 30 % of them found in
+                        earlier dictionaries, in fragments of 181 values back to back;
+                        the trace of each period is read out at the default period
+                        and no OVERFLOW word may follow
+top_stamp_period_2_4    as top_stamp_period_0_1 at p = 2, then p = 4                    (trace)
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
@@ -1086,6 +1106,35 @@ TIMESTAMP held during the traffic`` and nothing else. ``+read_cap_fault``
 leaves the TIMESTAMP period of top_trace_read_cap at its default and failed
 with ``0 words visible to the TRACE_READ plan, not more than 512`` and
 ``TRACE_READ for 100 groups returned 0, expected 64``.
+
+The cases top_pause_short, top_stamp_period_0_1 and top_stamp_period_2_4,
+and the case odd_count_tail of ``tools/gen_cases.py``, were seen to fail on
+the RTL of commit d3bcafe. Each was run by hand with ``tools/run_case.py``,
+with the results given below. The wall times are those of the simulation
+alone.
+
+=====================  ================================================================
+Case                   Lines of the failed checks
+=====================  ================================================================
+top_pause_short        ``port 0 sent 3 PAUSE frames in a row while a reply waited``
+                       after 339 PAUSE frames, up to 28 in a row, and the same for
+                       port 1, with 1 and 2 of 41 requests answered when the scenario
+                       ended the run at 0.5 ms (23 s)
+top_stamp_period_0_1   ``TIMESTAMP period 0: OVERFLOW words count 137 lost words``, and
+                       95 lost words at period 1 (18 s)
+top_stamp_period_2_4   206 lost words at period 2 and 9 at period 4 (21 s)
+odd_count_tail         every data page of odd count with 0xFF bytes after its codes
+                       answered OUT_OF_RANGE with info 1 where the model gives OK and
+                       0, and the pages with codes out of range given one more than
+                       the model, 18 checks in all (5 s)
+=====================  ================================================================
+
+A chain of 60 values holds the engine back long enough for the PAUSE request
+to rise, and it stops the ports of top_pause_short within 0.5 ms, where a
+chain of 150 values needed more than 2 ms of simulated time. Three of six
+seeds of top_stamp_period_2_4 lost no word at period 4 on that RTL, so the
+case uses one that did (seed 907). Two periods share one case, because the
+new values of four periods would fill the table.
 
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
@@ -1320,7 +1369,7 @@ test-virtual-frames  sends a good frame and one bad frame for each NIC check int
 7.2 Case runs in CI
 -------------------
 
-``make tb-short`` first builds the six Verilator models side by side, each
+``make tb-short`` first builds the seven Verilator models side by side, each
 with ``TB_JOBS`` make jobs (2 by default), and then runs the case folders side
 by side, ``TB_CASE_JOBS`` at a time (8 by default), each on the model of its
 group. Each case writes its output to ``build/tb/short/<case>.log`` and its
@@ -1328,7 +1377,7 @@ exit status to a file beside it, and keeps its wall-clock limit of 300 s. When
 every case has ended, the logs are printed in case order and followed by the line
 ``tb-short: N of M cases failed``. The target fails unless N is zero, and a
 case that left no exit status counts as failed. ``make coverage`` runs the
-cases in the same way into ``build/tb/coverage``, with the six coverage
+cases in the same way into ``build/tb/coverage``, with the seven coverage
 models built first, and then merges the coverage of every case. The RTL is the
 same in every model, so its lines merge across them. One ``make coverage`` on
 the six models, with the same job counts as the run below, gave 97.0 % of the
