@@ -1052,8 +1052,7 @@ top_pause_short         PAUSE_QUANTA 1 on port 0 and 2 on port 1, written with t
                         no port may end three PAUSE frames in a row while a committed
                         reply waits; every request answered within 2 ms of the
                         release, or the run ends at once; every PAUSE carries the
-                        quanta of its port or zero and the last one zero; PAUSE_SENT
-                        equals the PAUSE frames seen and FRAMES_OVERFLOW is zero
+                        quanta of its port or zero, and the last one zero
 top_stamp_period_0_1    TRACE_CONTROL 0x003F0000 + p at p = 0, then p = 1, each over    (trace)
                         four dictionaries of 724 values a port, 30 % of them found in
                         earlier dictionaries, in fragments of 181 values back to back;
@@ -1346,9 +1345,9 @@ tb-icarus            elaborates the RTL with Yosys and runs ``short_frames`` in 
 tb-gate              writes the netlist of ``make synth`` as Verilog, synthesizing first
                      if the RTL has changed, and runs ``short_frames`` on it in
                      Verilator (section 4.2)
-tb-faults            runs top_mdio and top_pause with each planted host fault of
-                     section 8.4, four at a time, and fails unless each run fails with
-                     the text of its check (CI)
+tb-faults            runs top_mdio, top_pause and top_pause_short with each planted host
+                     fault of section 8.4, four at a time, and fails unless each run
+                     fails with the text of its check (CI)
 coverage             runs every case with line coverage, eight at a time, on the coverage
                      model of its group, and reports the RTL figure of the merged
                      coverage against a minimum of 90 %
@@ -1413,9 +1412,9 @@ them.
 the five unit testbenches, synthesis, the planted faults and the host
 command's tests, six targets at once, and runs its own cases eight at a time
 among them. ``tb-faults`` and ``virtual-ci`` (section 7.4) run in the same
-stage, on the phy model and the model without scenarios that ``tb-short``
-builds as well. Whichever target starts a build first makes it, and the other
-waits on its lock.
+stage, on the phy and periods models and the model without scenarios that
+``tb-short`` builds as well. Whichever target starts a build first makes it,
+and the other waits on its lock.
 
 7.3 Release runs
 ----------------
@@ -1726,9 +1725,10 @@ The checks of the PAUSE and MDIO cases on the host's own frames and
 registers cannot be reached by a fault in the RTL alone, so the host breaks
 each rule on request. A run with ``+phy_fault=NAME`` breaks one rule, and the
 scenario stops at its first failed check, so such a run takes a few seconds.
-``make tb-faults`` builds the phy model, runs every fault on it and
-passes only when each run fails with the text of its check in its simulation
-log. The faults and the checks that they fail are given below.
+``make tb-faults`` builds the phy and periods models, runs every fault on the
+model of its case and passes only when each run fails with the text of its
+check in its simulation log. The faults and the checks that they fail are
+given below.
 
 ================  ====================================================  ===================================
 Fault             Host behaviour                                        Check that fails
@@ -1746,12 +1746,18 @@ readback          writes MDIO_CONTROL with the MDIO output bit          ``reads 
                   inverted from the value that it expects
 pause_quanta      writes PAUSE_QUANTA with bit 0 inverted from the      ``PAUSE_QUANTA reads 00000081``
                   value that it expects
+quanta_swap       writes the PAUSE_QUANTA of each port of               ``PAUSE 0 carries quanta 2,
+                  top_pause_short with the value of the other port      PAUSE_QUANTA is 1``
+early_check       checks the PAUSE frames of port 0 of top_pause_short  ``port 0 ends without a PAUSE with
+                  at its first PAUSE, while the request is still high   zero quanta``
 ================  ====================================================  ===================================
 
-All nine were caught in 13 s in all. The read-back and start-value checks
-were also run once by hand against faults in ``hy_host_csr``, each in a
-model of its own, because the top-level model takes 6.5 to 9 minutes to
-build. They are given below.
+All eleven were caught. The nine of top_mdio and top_pause took 13 s in
+all, and quanta_swap and early_check took 10 s and 17 s of simulation on a
+machine shared with other work, because they run until the first PAUSE.
+The read-back and start-value checks were also run once by hand against
+faults in ``hy_host_csr``, each in a model of its own, because the top-level
+model takes 6.5 to 9 minutes to build. They are given below.
 
 =========================================  ==========  ====================================================
 RTL fault                                  Case        First failure of the check

@@ -8,7 +8,7 @@ PHY_WALL   := 600
 
 # Fault, case and the text that the run's log must hold
 PHY_FAULTS := mdc_low mdc_high setup start opcode hold control_at_start readback \
-              pause_quanta
+              pause_quanta quanta_swap early_check
 
 PHY_CASE_mdc_low           := top_mdio
 PHY_CASE_mdc_high          := top_mdio
@@ -19,6 +19,8 @@ PHY_CASE_hold              := top_mdio
 PHY_CASE_control_at_start  := top_mdio
 PHY_CASE_readback          := top_mdio
 PHY_CASE_pause_quanta      := top_pause
+PHY_CASE_quanta_swap       := top_pause_short
+PHY_CASE_early_check       := top_pause_short
 
 PHY_TEXT_mdc_low           := MDIO MDC low time short
 PHY_TEXT_mdc_high          := MDIO MDC high time short
@@ -29,6 +31,8 @@ PHY_TEXT_hold              := MDIO not released after a frame
 PHY_TEXT_control_at_start  := MDIO_CONTROL reads 00000019 at start
 PHY_TEXT_readback          := MDIO_CONTROL reads 8 after a was written
 PHY_TEXT_pause_quanta      := PAUSE_QUANTA reads 00000081
+PHY_TEXT_quanta_swap       := PAUSE 0 carries quanta 2, PAUSE_QUANTA is 1
+PHY_TEXT_early_check       := port 0 ends without a PAUSE with zero quanta
 
 .PHONY: tb-faults
 
