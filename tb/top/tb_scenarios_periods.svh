@@ -67,16 +67,17 @@
   int pause_last_quanta [2]  = '{-1, -1};
 
   for (genvar p = 0; p < 2; p++) begin : pause_watch
-    always @(phy[p].model.pause_until) if (phy[p].model.pause_received > pauses_seen[p]) begin
-      pauses_seen[p]       = phy[p].model.pause_received;
-      pause_last_quanta[p] = $rtoi((phy[p].model.pause_until - $realtime) / PAUSE_QUANTUM_NS + 0.5);
-      if (pause_last_quanta[p] != 0 && pause_last_quanta[p] != int'(SHORT_QUANTA[p])) begin
-        if (pauses_wrong[p] == 0)
-          fail($sformatf("port %0d PAUSE %0d carries quanta %0d, PAUSE_QUANTA is %0d", p,
-                         pauses_seen[p] - 1, pause_last_quanta[p], SHORT_QUANTA[p]));
-        pauses_wrong[p]++;
+    always @(phy[p].model.pause_until)
+      if (scenario == "pause_short" && phy[p].model.pause_received > pauses_seen[p]) begin
+        pauses_seen[p]       = phy[p].model.pause_received;
+        pause_last_quanta[p] = $rtoi((phy[p].model.pause_until - $realtime) / PAUSE_QUANTUM_NS + 0.5);
+        if (pause_last_quanta[p] != 0 && pause_last_quanta[p] != int'(SHORT_QUANTA[p])) begin
+          if (pauses_wrong[p] == 0)
+            fail($sformatf("port %0d PAUSE %0d carries quanta %0d, PAUSE_QUANTA is %0d", p,
+                           pauses_seen[p] - 1, pause_last_quanta[p], SHORT_QUANTA[p]));
+          pauses_wrong[p]++;
+        end
       end
-    end
   end
 
   // ===========================================================================
