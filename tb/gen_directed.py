@@ -29,6 +29,7 @@ from hythe.pages import Request, encode_request, request_frame             # noq
 
 import directed_counters                                                   # noqa: E402
 import directed_mask                                                       # noqa: E402
+import directed_order                                                      # noqa: E402
 import directed_phy                                                        # noqa: E402
 import directed_regs                                                       # noqa: E402
 
@@ -271,7 +272,8 @@ def all_cases():
 
     # Each module's cases run on the model of its own scenario group.
     for module, group in ((directed_regs, "regs"), (directed_phy, "phy"),
-                          (directed_counters, "counters"), (directed_mask, "mask")):
+                          (directed_counters, "counters"), (directed_mask, "mask"),
+                          (directed_order, "order")):
         for case in module.cases(sys.modules[__name__]):
             case.group = group
             cases.append(case)

@@ -39,7 +39,7 @@ TB_INCLUDES = ["tb_paths.svh", "tb_dut.svh", "tb_internals.svh", "tb_counter_mod
                "tb_scenarios.svh", "tb_scenarios_regs.svh", "tb_scenarios_counters.svh",
                "tb_scenarios_phy.svh", "tb_scenarios_mask.svh", "tb_trace_sources.svh",
                "tb_rate_monitor.svh", "tb_virtual_board.svh", "tb_virtual_phy.svh",
-               "tb_virtual_bridge.svh"]
+               "tb_virtual_bridge.svh", "tb_scenarios_order.svh"]
 TB_DPI = TB_DIR / "virtual_board_dpi.c"
 
 # Scenario groups of meta.json and the define that builds each into a model
@@ -49,6 +49,7 @@ SCENARIO_GROUPS = {
     "phy":      "TB_SCENARIOS_PHY",
     "counters": "TB_SCENARIOS_COUNTERS",
     "mask":     "TB_SCENARIOS_MASK",
+    "order":    "TB_SCENARIOS_ORDER",
 }
 
 TOKEN_FRAME = 0x1

@@ -297,6 +297,9 @@
 `ifdef TB_SCENARIOS_MASK
 `include "tb_scenarios_mask.svh"
 `endif
+`ifdef TB_SCENARIOS_ORDER
+`include "tb_scenarios_order.svh"
+`endif
 
   // ===========================================================================
   // Dispatch
@@ -320,6 +323,9 @@
 `endif
 `ifdef TB_SCENARIOS_MASK
     if (!handled) run_scenario_mask(handled);
+`endif
+`ifdef TB_SCENARIOS_ORDER
+    if (!handled) run_scenario_order(handled);
 `endif
     if (!handled) begin
       fail($sformatf("scenario %s is not built into this model", scenario));

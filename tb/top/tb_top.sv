@@ -583,9 +583,9 @@ module tb_top;
   // Directed scenarios
   // ===========================================================================
   // A model holds only the scenario groups whose define is given
-  // (TB_SCENARIOS_BASE, _REGS, _PHY, _COUNTERS, _MASK). Its scenarios are
-  // inlined into one coroutine, which took g++ twelve minutes at -O0 with
-  // every group in one model.
+  // (TB_SCENARIOS_BASE, _REGS, _PHY, _COUNTERS, _MASK, _ORDER). Its
+  // scenarios are inlined into one coroutine, which took g++ twelve minutes
+  // at -O0 with every group in one model.
 `ifndef TB_NO_INTERNALS
 `include "tb_scenarios.svh"
 `else
