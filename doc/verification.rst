@@ -27,7 +27,7 @@ counters, disables the trace, reads the trace out until the ring is empty
 and writes the dump folder. The model comparison is then made by
 ``tools/check_run.py``.
 
-The directed scenarios are divided into five groups, and each group is
+The directed scenarios are divided into six groups, and each group is
 built into a Verilator model of its own. A case without a directed scenario
 runs on the model without scenarios, and a directed case runs on the model of
 its group, which ``tb/gen_directed.py`` writes into its ``meta.json`` as
@@ -46,6 +46,8 @@ counters  TB_SCENARIOS_COUNTERS  counter clear and snapshot, first counter   4
                                  access, chain damage
 mask      TB_SCENARIOS_MASK      source masks, snapshot sends, error-only    5
                                  trace
+order     TB_SCENARIOS_ORDER     record swap and port reset against a        2
+                                 column reset
 ========  =====================  ==========================================  =====
 
 The full-length case rate_error_only of ``make tb-rate`` also belongs to the
@@ -90,6 +92,7 @@ tb/top/tb_internals.svh           scoreboard wiring to the bank ports
 tb/top/tb_trace_sources.svh       trace source mask, words produced by source, snapshot send
                                   times and ``trace_count.json``
 tb/top/tb_scenarios_mask.svh      directed source mask and snapshot send scenarios
+tb/top/tb_scenarios_order.svh     directed record swap and column reset order scenarios
 tb/top/tb_paths.svh               design instance paths that the testbench watches or forces
 tb/top/tb_dut.svh                 ``hythe_top`` instance, board nets, MDIO pull-ups and the
                                   management pins of the PHY models
@@ -111,6 +114,8 @@ tb/directed_phy.py                directed cases top_pause and top_mdio, called 
                                   ``tb/gen_directed.py``
 tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
 tb/directed_mask.py               directed mask cases and the full-length case rate_error_only,
+                                  called by ``tb/gen_directed.py``
+tb/directed_order.py              directed cases top_swap_order and top_port_reset_clear,
                                   called by ``tb/gen_directed.py``
 ================================  ============================================================
 
@@ -135,7 +140,9 @@ Each receive clock runs at 125 MHz with the offset of the case (``ppm`` in
 ``meta.json``) plus a triangular drift of 20 ppm peak, taking 200 us from one
 extreme to the other. The sum is held within 200 ppm either way. RXC stops while the PHY reset
 pin is low, at power-on in the ``power_on_no_rxc`` scenario, and while a
-scenario stops it.
+scenario stops it. The scenarios of the order group set the drift to zero
+when they start, so that both receive clocks keep a fixed phase against the
+core clock.
 
 The transmit side samples TXD and TX_CTL on both edges of TXC. A frame must
 start with the preamble and delimiter, be 64 to 1,518 bytes long, carry a
@@ -1040,6 +1047,20 @@ top_mask_error_only     every source but ERROR masked, snapshot period of 1,024 
                         three sends, each taking 297 clocks plus one for every ERROR
                         word inside it, and the last snapshot equal to the register
                         reads
+top_swap_order          a data page that swaps in 10 of 12 values without LAST, and a   (order)
+                        column reset from the other port whose frame ends 8 ns before
+                        to 80 ns after the page frame, in byte steps at two phases
+                        4 ns apart against the core clock, with each port sending the
+                        page in turn (48 rounds); each port must meet both the swap
+                        ahead of the grant (DICT_INCOMPLETE) and the swap held to the
+                        reopen (COLUMN_RESET), and the model places every swap by the
+                        DISPATCH words ahead of its ROW_GROUP word
+top_port_reset_clear    30 of 31 values without LAST on one port, a column reset from   (order)
+                        the other, and PORTn_CONTROL.reset of the first port set for
+                        3 us from 1, 2, 3 and 4 us after that frame, each port in
+                        turn; every port reset request must fall while clear_busy is
+                        high, every swap must carry COLUMN_RESET, and
+                        ROW_GROUPS_FAILED must rise by one a row group
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
@@ -1086,6 +1107,42 @@ TIMESTAMP held during the traffic`` and nothing else. ``+read_cap_fault``
 leaves the TIMESTAMP period of top_trace_read_cap at its default and failed
 with ``0 words visible to the TRACE_READ plan, not more than 512`` and
 ``TRACE_READ for 100 groups returned 0, expected 64``.
+
+The two cases of the order group were seen to fail on the RTL of release
+1.3 (commit d3bcafe), each run once with ``tools/run_case.py``, as given
+below.
+
+====================  ===================================================================
+Case                  Failed checks
+====================  ===================================================================
+top_swap_order        ``port 0 frame 9: status DICT_INCOMPLETE (model COLUMN_RESET)`` and
+                      11 more pages, three at each phase and port, where the column
+                      reset's DISPATCH word and the ROW_GROUP word reached the trace in
+                      one clock, and the first ROW_GROUP and DATA_PAGE word that differ
+                      on each port (16 failures)
+top_port_reset_clear  ``port 0 swapped in 2 row groups, 0 of them with COLUMN_RESET,
+                      expected 2`` and the same on port 1, then in the model comparison
+                      ``port 0 frame 1: status PORT_RESET (model COLUMN_RESET)`` for all
+                      four data pages and the first ROW_GROUP and DATA_PAGE word that
+                      differ on each port (8 failures)
+====================  ===================================================================
+
+The checks of the order scenarios that do not fail on that RTL were seen to
+fail on the bad inputs below, each in a scratch copy of the tree.
+
+====================  ==================================  ======================================
+Case                  Bad input                           Checks that failed
+====================  ==================================  ======================================
+top_swap_order        sweep cut to 64 to 80 ns after the  ``the sweep of port 0 reached 6 swaps
+                      page frame                          ahead of the grant and 0 after the
+                                                          reopen``, and the same on port 1
+top_port_reset_clear  last port reset 30 us after the     ``the port reset of port 1 30000 ns
+                      column reset frame                  after the column reset frame missed
+                                                          the clear``, and the swap statuses
+top_port_reset_clear  a column reset that counts a        ``ROW_GROUPS_FAILED of port 0 rose by
+                      record already failed               4, expected 2``, the same on port 1,
+                      (``hy_sequencer_port``)             and the swap statuses
+====================  ==================================  ======================================
 
 The counters are checked in every case (section 5.4). Long chains, the top
 bin and CHAIN_LONGEST come from one_bucket, lock waits and conflicts from
@@ -1320,7 +1377,7 @@ test-virtual-frames  sends a good frame and one bad frame for each NIC check int
 7.2 Case runs in CI
 -------------------
 
-``make tb-short`` first builds the six Verilator models side by side, each
+``make tb-short`` first builds the seven Verilator models side by side, each
 with ``TB_JOBS`` make jobs (2 by default), and then runs the case folders side
 by side, ``TB_CASE_JOBS`` at a time (8 by default), each on the model of its
 group. Each case writes its output to ``build/tb/short/<case>.log`` and its
@@ -1328,7 +1385,7 @@ exit status to a file beside it, and keeps its wall-clock limit of 300 s. When
 every case has ended, the logs are printed in case order and followed by the line
 ``tb-short: N of M cases failed``. The target fails unless N is zero, and a
 case that left no exit status counts as failed. ``make coverage`` runs the
-cases in the same way into ``build/tb/coverage``, with the six coverage
+cases in the same way into ``build/tb/coverage``, with the seven coverage
 models built first, and then merges the coverage of every case. The RTL is the
 same in every model, so its lines merge across them. One ``make coverage`` on
 the six models, with the same job counts as the run below, gave 97.0 % of the
@@ -1352,6 +1409,10 @@ six models side by side                120 s
 generator check, 39 cases six at once  246 s
 tb-short in all                        366 s
 =====================================  ==========
+
+The model of the order group came later and was not part of that run. Built
+alone with ``TB_JOBS=3`` it took 25 s, and its cases top_swap_order and
+top_port_reset_clear ran in 35 s and 8 s of wall time on one core.
 
 Outside CI, ``make tb-rate`` builds its two rate models (groups none and mask)
 side by side, which took 76 s with ``TB_JOBS=2``. On the split models only
