@@ -13,6 +13,9 @@ SWAP_PHASES = (0, 3)
 # Port reset after the column reset frame, ns, as in tb_scenarios_order.svh
 RESET_DELAYS = (1000, 2000, 3000, 4000)
 
+# Rounds of the port reset sweep on each port after the first, as in tb_scenarios_order.svh
+GRANT_STEPS = 17
+
 
 def open_fragment(g, b, port, row_group, size, count):
     """Fragment 0 of a dictionary of size values, with count values and no LAST."""
@@ -94,5 +97,35 @@ def case_port_reset_clear(g, seed=702):
     return b
 
 
+# =============================================================================
+# Port reset against a column reset grant
+# =============================================================================
+def case_port_reset_grant(g, seed=703):
+    b = g.Builder("top_port_reset_grant", seed,
+                  "A port holds 10 of 12 values of a dictionary without LAST when the "
+                  "other port sends a column reset, and PORTn_CONTROL.reset of the first "
+                  "port is written so that its request is swept in 10 ns steps from "
+                  "4 clocks before to 4 clocks after the grant, on each port in turn. "
+                  "The trace must order each port reset and grant as the replies show.",
+                  "port_reset_grant", (0, 0))
+    release = 0
+    ports = [0] + [0] * GRANT_STEPS + [1] * GRANT_STEPS
+    for number, reset_port in enumerate(ports):
+        column_port = 1 - reset_port
+        row_group = 400 + number
+        open_fragment(g, b, reset_port, row_group, 12, 10)
+        for port in (0, 1):
+            b.wait(port)
+            b.mark(port, "hold", release + 1)
+        b.column_reset(column_port)
+        b.wait(column_port)
+        for port in (0, 1):
+            b.mark(port, "hold", release + 2)
+        b.data(reset_port, row_group, 12, 1, 1)
+        release += 2
+    final_hold(b, release + 1)
+    return b
+
+
 def cases(g):
-    return [case_swap_order(g), case_port_reset_clear(g)]
+    return [case_swap_order(g), case_port_reset_clear(g), case_port_reset_grant(g)]
