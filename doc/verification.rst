@@ -46,7 +46,7 @@ counters  TB_SCENARIOS_COUNTERS  counter clear and snapshot, first counter   4
                                  access, chain damage
 mask      TB_SCENARIOS_MASK      source masks, snapshot sends, error-only    5
                                  trace
-order     TB_SCENARIOS_ORDER     record swap and port reset against a        2
+order     TB_SCENARIOS_ORDER     record swap and port reset against a        3
                                  column reset
 ========  =====================  ==========================================  =====
 
@@ -115,8 +115,8 @@ tb/directed_phy.py                directed cases top_pause and top_mdio, called 
 tb/directed_counters.py           directed counter cases, called by ``tb/gen_directed.py``
 tb/directed_mask.py               directed mask cases and the full-length case rate_error_only,
                                   called by ``tb/gen_directed.py``
-tb/directed_order.py              directed cases top_swap_order and top_port_reset_clear,
-                                  called by ``tb/gen_directed.py``
+tb/directed_order.py              directed cases top_swap_order, top_port_reset_clear and
+                                  top_port_reset_grant, called by ``tb/gen_directed.py``
 ================================  ============================================================
 
 2 Board Models
@@ -1061,6 +1061,15 @@ top_port_reset_clear    30 of 31 values without LAST on one port, a column reset
                         turn; every port reset request must fall while clear_busy is
                         high, every swap must carry COLUMN_RESET, and
                         ROW_GROUPS_FAILED must rise by one a row group
+top_port_reset_grant    10 of 12 values without LAST on one port, a column reset from   (order)
+                        the other, and PORTn_CONTROL.reset of the first port written
+                        with the host held and the bridge not stalling; a first round
+                        measures the write and grant times, then 17 rounds on each
+                        port place the request from 4 clocks before to 4 clocks after
+                        the grant in 10 ns steps; each port must meet both the port
+                        reset ahead of the column reset (PORT_RESET) and after it
+                        (COLUMN_RESET), and the model places every port reset by the
+                        DISPATCH words ahead of its ERROR word
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
@@ -1108,7 +1117,7 @@ leaves the TIMESTAMP period of top_trace_read_cap at its default and failed
 with ``0 words visible to the TRACE_READ plan, not more than 512`` and
 ``TRACE_READ for 100 groups returned 0, expected 64``.
 
-The two cases of the order group were seen to fail on the RTL of release
+The three cases of the order group were seen to fail on the RTL of release
 1.3 (commit d3bcafe), each run once with ``tools/run_case.py``, as given
 below.
 
@@ -1125,6 +1134,12 @@ top_port_reset_clear  ``port 0 swapped in 2 row groups, 0 of them with COLUMN_RE
                       ``port 0 frame 1: status PORT_RESET (model COLUMN_RESET)`` for all
                       four data pages and the first ROW_GROUP and DATA_PAGE word that
                       differ on each port (8 failures)
+top_port_reset_grant  ``the sweep of port 0 reached 18 port resets ahead of the column
+                      reset and 0 after it`` and the same on port 1, then ``port 0
+                      frame 19: status PORT_RESET (model COLUMN_RESET)`` for the 18
+                      pages whose request rose in the clock of the grant or later, and
+                      the first ROW_GROUP and DATA_PAGE word that differ on each port
+                      (22 failures)
 ====================  ===================================================================
 
 The checks of the order scenarios that do not fail on that RTL were seen to
@@ -1411,8 +1426,9 @@ tb-short in all                        366 s
 =====================================  ==========
 
 The model of the order group came later and was not part of that run. Built
-alone with ``TB_JOBS=3`` it took 25 s, and its cases top_swap_order and
-top_port_reset_clear ran in 35 s and 8 s of wall time on one core.
+alone with ``TB_JOBS=3`` it took 25 s, and its cases top_swap_order,
+top_port_reset_clear and top_port_reset_grant ran in 35 s, 8 s and 31 s of
+wall time on one core.
 
 Outside CI, ``make tb-rate`` builds its two rate models (groups none and mask)
 side by side, which took 76 s with ``TB_JOBS=2``. On the split models only
