@@ -23,6 +23,21 @@ def open_fragment(g, b, port, row_group, size, count):
     b.request(port, g.Request(g.PAGE_DICT, row_group, 0, 0, count, size, 0, 0, values))
 
 
+def reset_round(g, b, reset_port, row_group, size, count, codes, release):
+    """An open dictionary on reset_port, a column reset from the other port at
+    release + 1, and a data page of the dictionary at release + 2."""
+    column_port = 1 - reset_port
+    open_fragment(g, b, reset_port, row_group, size, count)
+    for port in (0, 1):
+        b.wait(port)
+        b.mark(port, "hold", release + 1)
+    b.column_reset(column_port)
+    b.wait(column_port)
+    for port in (0, 1):
+        b.mark(port, "hold", release + 2)
+    b.data(reset_port, row_group, size, 1, codes)
+
+
 def final_hold(b, number):
     for port in (0, 1):
         b.wait(port)
@@ -38,7 +53,7 @@ def case_swap_order(g, seed=701):
                   "One port sends a data page that swaps in an incomplete dictionary of "
                   "10 of 12 values while the other port sends a column reset. The column "
                   "reset frame end is swept against the page frame end, so the swap "
-                  "falls before, beside and after the grant; the trace must place each "
+                  "falls before, beside and after the grant. The trace must place each "
                   "swap where its reply says it happened.", "swap_order", (0, 0))
 
     # The data page frame is two bytes longer than the column reset frame.
@@ -78,22 +93,9 @@ def case_port_reset_clear(g, seed=702):
                   "heads are cleared, PORTn_CONTROL.reset of the first port is set for "
                   "3 us. Its next data page must be answered COLUMN_RESET.",
                   "port_reset_clear", (0, 0))
-    release = 0
     for number, _ in enumerate(RESET_DELAYS):
-        reset_port = number % 2
-        column_port = 1 - reset_port
-        row_group = 300 + number
-        open_fragment(g, b, reset_port, row_group, 31, 30)
-        for port in (0, 1):
-            b.wait(port)
-            b.mark(port, "hold", release + 1)
-        b.column_reset(column_port)
-        b.wait(column_port)
-        for port in (0, 1):
-            b.mark(port, "hold", release + 2)
-        b.data(reset_port, row_group, 31, 1, 4)
-        release += 2
-    final_hold(b, release + 1)
+        reset_round(g, b, number % 2, 300 + number, 31, 30, 4, 2 * number)
+    final_hold(b, 2 * len(RESET_DELAYS) + 1)
     return b
 
 
@@ -108,22 +110,10 @@ def case_port_reset_grant(g, seed=703):
                   "4 clocks before to 4 clocks after the grant, on each port in turn. "
                   "The trace must order each port reset and grant as the replies show.",
                   "port_reset_grant", (0, 0))
-    release = 0
     ports = [0] + [0] * GRANT_STEPS + [1] * GRANT_STEPS
     for number, reset_port in enumerate(ports):
-        column_port = 1 - reset_port
-        row_group = 400 + number
-        open_fragment(g, b, reset_port, row_group, 12, 10)
-        for port in (0, 1):
-            b.wait(port)
-            b.mark(port, "hold", release + 1)
-        b.column_reset(column_port)
-        b.wait(column_port)
-        for port in (0, 1):
-            b.mark(port, "hold", release + 2)
-        b.data(reset_port, row_group, 12, 1, 1)
-        release += 2
-    final_hold(b, release + 1)
+        reset_round(g, b, reset_port, 400 + number, 12, 10, 1, 2 * number)
+    final_hold(b, 2 * len(ports) + 1)
     return b
 
 
