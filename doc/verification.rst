@@ -140,9 +140,9 @@ Each receive clock runs at 125 MHz with the offset of the case (``ppm`` in
 ``meta.json``) plus a triangular drift of 20 ppm peak, taking 200 us from one
 extreme to the other. The sum is held within 200 ppm either way. RXC stops while the PHY reset
 pin is low, at power-on in the ``power_on_no_rxc`` scenario, and while a
-scenario stops it. The scenarios of the order group set the drift to zero
-when they start, so that both receive clocks keep a fixed phase against the
-core clock.
+scenario stops it. The scenarios of top_swap_order and top_port_reset_grant
+set the drift to zero when they start, so that both receive clocks keep a
+fixed phase against the core clock.
 
 The transmit side samples TXD and TX_CTL on both edges of TXC. A frame must
 start with the preamble and delimiter, be 64 to 1,518 bytes long, carry a
