@@ -300,6 +300,9 @@
 `ifdef TB_SCENARIOS_PERIODS
 `include "tb_scenarios_periods.svh"
 `endif
+`ifdef TB_SCENARIOS_ORDER
+`include "tb_scenarios_order.svh"
+`endif
 
   // ===========================================================================
   // Dispatch
@@ -326,6 +329,9 @@
 `endif
 `ifdef TB_SCENARIOS_PERIODS
     if (!handled) run_scenario_periods(handled);
+`endif
+`ifdef TB_SCENARIOS_ORDER
+    if (!handled) run_scenario_order(handled);
 `endif
     if (!handled) begin
       fail($sformatf("scenario %s is not built into this model", scenario));
