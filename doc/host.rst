@@ -219,6 +219,11 @@ Words of one clock therefore keep the source order above, and words of
 different clocks keep their arrival order. TIMESTAMP is due when the low
 TRACE_CONTROL[4:0] bits of the core clock count are zero.
 
+An idle clock is one in which the input stage holds no event word, no loss
+count waits, and the queue is empty or sends the last word of its only row.
+The serializer would then stand idle in the next clock, and only then does a
+TIMESTAMP or snapshot word enter the queue, as the only word of its row.
+
 The queue is sized from the drain rate of one word a clock. A burst of B words
 over T clocks needs B - T words of storage, held in at most T rows. With 16
 rows the merge absorbs every input firing together for two clocks (12 words)
@@ -226,18 +231,18 @@ followed by any load at or below one word a clock, and any burst of up to 16
 clocks whose excess fits in the rows. A sustained load above one word a clock
 fills the queue, and rows are then dropped and counted.
 
-The TIMESTAMP slot is loaded only while no earlier TIMESTAMP waits in the
-input stage or the queue, or in the clock in which the row that holds it is
-popped. A per-row bit, written as a row is pushed, records that its input
-stage held a TIMESTAMP, whether or not a snapshot word took its place, and a
-flag records that such a row is queued. The load therefore depends only on
-registers, the pop and the row bit of the head. At a period of one
-clock the TIMESTAMP words would otherwise take every slot that the events
-leave, so a backlog left by a burst would never drain, and at two clocks it
-would drain at half the rate. With the hold
-at most one TIMESTAMP is in the merge, so after the last event row the queue
-is down to one row once 120 words have been sent (External Interface,
-section 5.4).
+A due TIMESTAMP sets a pending flag, which is cleared when a TIMESTAMP word
+enters the queue or is replaced by a snapshot word. While the TIMESTAMP is
+due or pending, slot 7 is loaded with the core clock count in every clock
+except the one that uses the word loaded before. The word in slot 7 enters
+the queue only in an idle clock, and in any other clock it is cleared at the
+queue input, so it is dropped without being produced or counted, and the
+copy of the next clock tries again. The load depends only on registers and
+the period compare. The TIMESTAMP words thus take only slots that the events
+leave at every period, and they can neither fill the queue nor delay an event
+word while the trace FIFO has room (External Interface, section 5.4). After
+the last event row the queue is down to one row once 119 words have been
+sent.
 
 CONTROL.trace_enable and the source mask (``source_mask``, TRACE_CONTROL[21:16])
 gate every slot at the input. An event slot is gated by the bit of its word's
@@ -249,43 +254,44 @@ register, and a write therefore applies to the words that reach the inputs in
 the next clock.
 
 A snapshot word from the counter block fills slot 0 of a row that holds
-nothing else. It is taken in either of the two clocks given below, while trace
-is enabled and the domain is out of reset.
+nothing else. It is taken in every idle clock while trace is enabled and the
+domain is out of reset, in one of the two ways given below.
 
-==============  ==============================================  =====================================
-Clock           Condition                                       Row written
-==============  ==============================================  =====================================
-idle            input stage empty, no loss count waiting, and   a new row holding the snapshot word
-                the queue empty or sending the last word of
-                its only row
-lone TIMESTAMP  input stage holding the TIMESTAMP alone, no     the TIMESTAMP row, with the snapshot
-                loss count waiting, and the queue not full      word in place of the TIMESTAMP
-==============  ==============================================  =====================================
+===============  =========================  ============================================
+Take             Slot 7 in the idle clock   Row written
+===============  =========================  ============================================
+``take_idle``    empty                      a new row holding the snapshot word
+``take_stamp``   TIMESTAMP word             the TIMESTAMP row, with the snapshot word in
+                                            place of the TIMESTAMP
+===============  =========================  ============================================
 
-In both cases the queue takes the same rows, each as long, as without the
-snapshot. A snapshot word taken in an idle clock is sent in the next clock,
-in which the serializer would otherwise stand idle, and an event word that
-reaches the inputs in the clock of the take enters the queue behind it. A
-replaced TIMESTAMP is not produced. Its count in the accepted position stands
-for the snapshot word, which is therefore not counted again.
+In both cases the queue takes the same event rows as without the snapshot.
+A snapshot word is sent in the clock after its take, in which the serializer
+would otherwise stand idle, and an event word that reaches the inputs in the
+clock of the take enters the queue behind it. A replaced TIMESTAMP is not
+produced. The accepted position counts a TIMESTAMP as it enters the queue and
+a snapshot word as it is taken.
 
 The take leaves the merge for the serializer in the counter region, which
 lies across part of the die, so it is formed from ``snapshot_valid`` and
-registered flags only. The input stage keeps flags for an empty row, a row of
-one word and a lone TIMESTAMP. A loss flag follows a nonzero loss count from
-the terms of its sum. The queue keeps flags for empty, one row and full, and
-a flag for a head row with one unsent word, on which the serializer also pops
-the row. A per-row bit records a row of one word, so the head flag is known
-when the next row becomes the head. The ready of the trace FIFO comes from a
-pointer subtraction, so the merge writes only while the FIFO level of the
-clock before left room for two words, which gives up one of its 1,024 words.
-Simulation assertions compare every flag with the signal that it stands for.
+registered flags only. The input stage keeps flags for a row with no event
+word and a row of one event word, and slot 7 is itself a flop. A loss flag
+follows a nonzero loss count from the terms of its sum. The queue keeps flags
+for empty, one row and full, and a flag for a head row with one unsent word,
+on which the serializer also pops the row. A per-row bit records a row of one
+word, so the head flag is known when the next row becomes the head. The
+ready of the trace FIFO comes from a pointer subtraction, so the merge writes
+only while the FIFO level of the clock before left room for two words, which
+gives up one of its 1,024 words. Simulation assertions compare every flag
+with the signal that it stands for, and check that a TIMESTAMP word enters
+only as the one word of a row and only into a queue that stands empty after
+that clock.
 
-Note that an empty queue takes the word in an idle clock even while the trace
-FIFO is full or a SYNC word is due. In that case an event word that arrives
-in the next clock is sent one clock later than it would be without the
-snapshot. Both conditions arise only while the sram side is slow to drain or
-has just been reset.
+Note that an empty queue takes a TIMESTAMP or snapshot word in an idle clock
+even while the trace FIFO is full or a SYNC word is due. In that case an
+event word that arrives in the next clock is sent one clock later than it
+would be without that word. Both conditions arise only while the sram side is
+slow to drain or has just been reset.
 
 4.2 SRAM ring
 -------------
@@ -355,10 +361,10 @@ position in that measure, modulo 2^32, as given below.
 ======================  =========  ==============================================
 Counter                 Clock      Counts
 ======================  =========  ==============================================
-accepted (merge)        core       every word taken into the input stage, every
-                                   snapshot word taken outside the place of a
-                                   TIMESTAMP, and every count on trace_ecc_lost
-                                   while the ERROR source is enabled
+accepted (merge)        core       every event word taken into the input stage,
+                                   every TIMESTAMP word that enters the queue,
+                                   every snapshot word taken, and every count on
+                                   trace_ecc_lost while the ERROR source is enabled
 sent (merge)            core       every word written to the trace FIFO, at its
                                    weight, and set to the accepted count while
                                    the core domain is in reset
@@ -479,8 +485,8 @@ staged-word flags of the SRAM controller and the read-ahead counts,
 stored-word flags and slot-room flags of both FIFOs.
 
 The testbench takes the words produced from the input stage of the merge,
-half a clock after each edge, and checks each against the event that it
-drove. It asserts a core reset half a clock after an edge, after that
+and the TIMESTAMP and snapshot words from its queue input, half a clock after
+each edge, and checks each against the event that it drove. It asserts a core reset half a clock after an edge, after that
 clock's row has been recorded. Every received word must be the next
 expected word, except that a run of OVERFLOW words must count exactly the
 expected words skipped before the next word received, or before the end of

@@ -460,13 +460,13 @@ either read by the host or counted in an OVERFLOW word, and the terms are
 defined as follows.
 
 * A word is produced when the trace merge takes it into its input stage,
-  or for a snapshot word into its queue. These are the words of the six trace
-  inputs, the TIMESTAMP words and the snapshot words, taken only while
-  CONTROL.trace_enable is set and, except for snapshot words, while their
-  source is enabled (section 5.5). A TIMESTAMP word whose place is taken by
-  a snapshot word is not produced, and neither is a TIMESTAMP held behind an
-  earlier one (section 5.4). An ECC event that found no free ERROR word is a
-  word produced and lost in the same clock.
+  or for a TIMESTAMP or snapshot word into its queue. These are the words of
+  the six trace inputs, the TIMESTAMP words and the snapshot words, taken
+  only while CONTROL.trace_enable is set and, except for snapshot words,
+  while their source is enabled (section 5.5). A TIMESTAMP word that is
+  dropped or whose place is taken by a snapshot word is not produced
+  (section 5.4). An ECC event that found no free ERROR word is a word
+  produced and lost in the same clock.
 * A word is read when the design places it into a TRACE_READ response.
 * A word is lost when it is produced and never read. An OVERFLOW word with
   count n stands for n lost words and is not itself a lost or produced word.
@@ -529,53 +529,60 @@ zero, where p is TRACE_CONTROL[12:8] and is not 0, and in the clock in which
 a COUNTER_CONTROL write with bit 0 or bit 1 set is performed. At the default
 period of 2^16 core clocks a snapshot is taken every 1.31 ms.
 
-Snapshot words take only capacity that no other word needs, and a snapshot
-word that is offered is taken into the merge queue in either of two clocks:
+TIMESTAMP and snapshot words take only output slots that no event word
+needs. Either enters the merge queue only in an idle clock, in which no
+event word and no loss enters the queue, and the queue is empty or sends its
+last word in that clock. It enters as the only word of its row and leaves in
+the next clock, in which the merge would otherwise send nothing. The event
+words therefore enter and leave the queue in the same clocks as with the
+TIMESTAMP source masked and no snapshot, so a TIMESTAMP or snapshot word
+never displaces an event word and never delays one while the trace FIFO has
+room. While the trace FIFO is full, or a position word is due after a reset,
+a TIMESTAMP or snapshot word taken into an empty queue is sent first, and an
+event word of the next clock leaves one clock later.
 
-* an idle clock, in which no other word and no loss enters the queue, and
-  the queue is empty or sends its last word in that clock,
-* a TIMESTAMP clock, in which the input stage holds a TIMESTAMP word and no
-  other word, no loss is due and the queue has room, whatever the queue
-  holds. The snapshot word then takes the place of the TIMESTAMP word, which
-  is not produced.
+A snapshot word that is offered is taken in every idle clock. With the
+trace otherwise idle and the merge queue empty a snapshot leaves in 297
+consecutive core clocks at any timestamp period. The send times at line
+rate are derived in Hythe Dictionary Unifier Prototype: Specification,
+section 11.4.
 
-In both cases the queue takes the same rows as without the snapshot, so a
-snapshot word never displaces an event word and never delays one while the
-trace FIFO has room. While the trace FIFO is full, or a position word is due
-after a reset, a snapshot word taken into an empty queue is sent first, and
-an event word of the next clock leaves one clock later. The second case keeps
-a short timestamp period from holding a snapshot back for ever, because with
-a TIMESTAMP every clock or every second clock the queue is rarely empty in a
-clock without an arriving word. With the trace otherwise idle and the merge
-queue empty a snapshot leaves in 297 consecutive core clocks at any
-timestamp period. The send times at line rate are derived in Hythe
-Dictionary Unifier Prototype: Specification, section 11.4.
+A TIMESTAMP falls due in the clock in which CYCLE_COUNT bits p-1:0 are all
+zero, where p is TRACE_CONTROL[4:0]. It is then pending until its word
+enters the queue or a snapshot word takes its place, by the rules below.
 
-A TIMESTAMP is held while an earlier one waits in the merge, by the rule
-below, so that the TIMESTAMP words never take more than the slots that the
-events leave.
+* In every clock in which a TIMESTAMP is due or pending, the merge loads a
+  TIMESTAMP word with CYCLE_COUNT of that clock into its input stage. No word
+  is loaded in the clock in which the word loaded before enters the queue or
+  is replaced.
+* The word enters the queue in the next clock if that clock is idle, and
+  the TIMESTAMP is then produced. If a snapshot word is taken in that clock,
+  the snapshot word takes the place of the TIMESTAMP word, which is not
+  produced. In any other clock the word is dropped and the TIMESTAMP stays
+  pending.
+* A TIMESTAMP that falls due while one is pending gives no word of its own.
 
-* A TIMESTAMP waits from the clock in which it enters the input stage until
-  the clock in which its word, or the snapshot word that took its place, is
-  written to the trace FIFO, or until its row is lost at a full queue.
-* A TIMESTAMP that falls due while an earlier one waits is not produced,
-  unless the waiting word is written to the trace FIFO in that clock. It is
-  not lost either, and no OVERFLOW word counts it.
+A dropped or replaced TIMESTAMP word is neither produced nor lost, and no
+OVERFLOW word counts it. At most one TIMESTAMP is in the queue at any time,
+and it is the only row there when it enters. Once the last event word has
+entered the input stage, the merge sends at most 119 words before its queue
+holds one row or none, and it then holds no more than one row and loses no
+word until the next event word. With the trace FIFO taking a word every core
+clock the queue drains within 119 core clocks at every period (Hythe
+Dictionary Unifier Prototype: Specification, section 11.4).
 
-At most one TIMESTAMP is therefore in the merge at any time. Once the last
-event word has entered the input stage, the merge sends at most 120 words
-before its queue holds one row or none, and it then holds no more than one
-row and loses no word until the next event word. With the trace FIFO taking
-a word every core clock the queue drains within 120 core clocks at every
-period (Hythe Dictionary Unifier Prototype: Specification, section 11.4).
-
-A decoder can rely on the following at every period p. TIMESTAMP values
-increase and are multiples of 2^p, and consecutive values differ by at
-least 2. With the trace otherwise idle and no snapshot being sent,
-consecutive values differ by exactly 2 at periods 0 and 1 and by 2^p above.
-While a backlog is sent the gaps are longer and irregular, so a decoder must
-take time from the value of each TIMESTAMP and never from the number of
-TIMESTAMP words. A TIMESTAMP that was held leaves no mark in the stream.
+A decoder can rely on the following at every period p. Consecutive
+TIMESTAMP values increase by at least 2. The value is the core clock count
+of the clock in which the TIMESTAMP word was loaded, and no event word was
+loaded in that clock, so every event word before it in the stream was loaded
+in an earlier clock and every event word after it in a later one. While the
+merge is busy a TIMESTAMP waits for an idle clock, and those that fall due
+meanwhile give no word, so the gaps are longer and irregular and the values
+need not be multiples of 2^p. A decoder must therefore take time from the
+value of each TIMESTAMP and never from the number of TIMESTAMP words. Once
+the trace has been otherwise idle for 2^(p+1) clocks with no snapshot being
+sent, consecutive values differ by exactly 2 at periods 0 and 1 and by 2^p
+above, and from period 2 up they are multiples of 2^p.
 
 The SNAPSHOT word describes the copy that follows it, as given below.
 
@@ -621,32 +628,23 @@ an event word entering as a snapshot word is offered  The event word enters and 
                                                       An event word that reaches the merge inputs in the
                                                       clock in which a snapshot word is taken enters the
                                                       queue a clock later, behind it, and is not delayed.
-a lone TIMESTAMP with a snapshot word offered         The snapshot word is taken in place of the
-                                                      TIMESTAMP word if no loss is due and the queue has
-                                                      room, and that TIMESTAMP word is not produced.
-                                                      With the queue full the TIMESTAMP word is lost and
-                                                      counted, and the snapshot word waits.
-a TIMESTAMP every core clock (period 0)               A snapshot word is taken in every clock in which
-                                                      the TIMESTAMP is alone. A TIMESTAMP is produced at
-                                                      most every second clock by the hold. With the trace
-                                                      otherwise idle a snapshot leaves in 297
+a TIMESTAMP word with a snapshot word offered         In an idle clock the snapshot word is taken in
+                                                      place of the TIMESTAMP word, which is not produced.
+                                                      In any other clock, a full queue included, the
+                                                      TIMESTAMP word is dropped, and the snapshot word
+                                                      waits.
+a TIMESTAMP every core clock (period 0)               A snapshot word is taken in every idle clock. With
+                                                      the trace otherwise idle a snapshot leaves in 297
                                                       consecutive clocks, every second of them takes the
                                                       place of a TIMESTAMP word, and no TIMESTAMP word is
                                                       produced meanwhile.
-a TIMESTAMP every second clock (period 1)             A snapshot word is taken in every clock in which
-                                                      the TIMESTAMP is alone and in every idle clock.
-                                                      With the trace otherwise idle a snapshot leaves
-                                                      in 297 consecutive clocks, and every second of
-                                                      them takes the place of a TIMESTAMP word.
-TIMESTAMP source masked (section 5.5)                 No TIMESTAMP word is produced, so snapshot words
-                                                      are taken only in idle clocks.
-a TIMESTAMP due while an earlier one waits            Not produced, lost or counted, also when the
-                                                      earlier one was replaced by a snapshot word. The
-                                                      next TIMESTAMP is produced in the first clock at
-                                                      its period in which none waits, or in which the
-                                                      waiting word is written to the trace FIFO. The
-                                                      queue therefore takes the same rows with a
-                                                      snapshot as without.
+a TIMESTAMP every second clock (period 1)             As at period 0.
+TIMESTAMP source masked (section 5.5)                 No TIMESTAMP word is produced, and snapshot words
+                                                      are taken in the same idle clocks.
+a TIMESTAMP due while an earlier one is pending       No word of its own, and nothing lost or counted,
+                                                      also when the pending one is then replaced by a
+                                                      snapshot word. The queue therefore takes the same
+                                                      rows with a snapshot as without.
 ====================================================  ===================================================
 
 A snapshot word that is lost is counted in an OVERFLOW word like any other
@@ -1150,7 +1148,8 @@ merge queue or SRAM ring full                           The word is dropped and 
                                                         (section 5.3).
 several events in one core clock                        Written in the order DISPATCH, INSERT, ROW_GROUP or
                                                         DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
-                                                        TIMESTAMP, after any OVERFLOW word that is due.
+                                                        after any OVERFLOW word that is due. A TIMESTAMP
+                                                        word loaded beside them is dropped (section 5.4).
 capture and readout on the SRAM                         A word is never read before its write reaches the
                                                         SRAM. Words are read out once each, in the order
                                                         written. How capture and readout share the SRAM

@@ -720,16 +720,15 @@ counter word is ready, in the fourth clock after the snapshot clock, so the
 297 words of a snapshot can leave in 297 consecutive clocks. An offered word
 is held until it is taken or the send stops.
 
-The merge takes an offered word in an idle clock or in place of a lone
-TIMESTAMP (External Interface, section 5.4). In an idle clock no word and no
-loss enters the queue, and the queue is empty or sends the last word of its
-only row, so the serializer would stand idle in the next clock. A TIMESTAMP
-is replaced when it is alone in the input stage, no loss is due and the queue
-has room, whatever the queue holds. Either way the snapshot word fills slot 0
-of a row that holds nothing else, and the queue takes the same rows as
-without the snapshot. The take travels from the merge to the serializer
-across part of the die, so the merge forms it from ``snapshot_valid`` and
-its own registered flags only.
+The merge takes an offered word in every idle clock (External Interface,
+section 5.4). In an idle clock no event word and no loss enters the queue,
+and the queue is empty or sends the last word of its only row, so the
+serializer would stand idle in the next clock. A TIMESTAMP word in the input
+stage in that clock is replaced. The snapshot word fills slot 0 of a row that
+holds nothing else, and the queue takes the same event rows as without the
+snapshot. The take travels from the merge to the serializer across part of
+the die, so the merge forms it from ``snapshot_valid`` and its own
+registered flags only.
 
 11.4 Budgets
 ------------
@@ -749,60 +748,59 @@ rows written at line rate, dictionary phase    about 0.60 a clock    0.59 INSERT
 first counter word after the snapshot clock    3 clocks              section 11.3
 =============================================  ====================  =========================================
 
+The load of the merge queue follows from the rule for TIMESTAMP and
+snapshot words in External Interface, section 5.4. Either enters only in an
+idle clock c, in which no event row is pushed and the queue stands empty
+after c, and it forms a row of one word. In clock c + 1 that row is the only
+one in the queue and sends its word. The event row in the input stage in
+clock c + 1 is pushed at the end of c + 1 and sent from c + 2 on, as it would
+be without the TIMESTAMP or snapshot word. By induction over the clocks,
+every event row enters and leaves the queue in the same clocks as with the
+TIMESTAMP source masked and no snapshot. The queue then holds the same event
+rows in every clock, and one row more only in a clock in which it would
+otherwise be empty. A row is lost at the full 16-row queue in exactly the
+clocks in which it would be lost with the TIMESTAMP source masked, so no
+TIMESTAMP period from 0 to 31 adds a loss. The events alone bring at most one
+word a clock on average at line rate, about 0.60 in the dictionary phase, and
+the bursts above one word a clock that the 16 rows absorb are given in Hythe
+Host Unit: Datasheet, section 4.1. The argument holds while the trace FIFO
+has room. While it is full the serializer sends nothing, and the queue can
+hold the one TIMESTAMP or snapshot row that entered before.
+
 The send time of a snapshot follows from the rate s at which the merge takes
-its words. Event rows arrive in a share e of the clocks, and TIMESTAMP words
-at a rate t, which is 2^-p for a period of 2^p clocks unless the hold of
-External Interface, section 5.4, lowers it. The serializer stands idle in
-1 - e - t of the clocks, and a TIMESTAMP arrives alone in (1 - e) x t of
-them. Both kinds of clock take a word, so s = 1 - e - e x t. The hold admits
-a TIMESTAMP only once the one before has left, so t never exceeds the
-share 1 - e that the events leave, and t = min(2^-p, 1 - e). At line rate t
-is 0.40 at p = 0 and 1, which gives s = (1 - e)^2 = 0.16, and 2^-p from
-p = 2, which gives s = 0.40 - 0.60 x 2^-p. A send takes 3 + 297 / s clocks.
-With the trace otherwise idle every clock is either idle or of a lone
-TIMESTAMP, so s is 1 at every period. With every source masked except ERROR
-no TIMESTAMP is produced and errors are rare, so s is 1 again. The send
-times for each timestamp period p are given below.
+its words. Event rows arrive in a share e of the clocks, one word a row, and
+the serializer stands idle in the other 1 - e of them. Every idle clock takes
+a snapshot word, with or without a TIMESTAMP word in the input stage, so
+s = 1 - e at every timestamp period. At line rate e is 0.60 and s is 0.40. A
+send takes 3 + 297 / s clocks, as given below.
 
-======  ===================  =======================  ==================  ==================
-p       s at line rate       Line rate                Trace otherwise     Snapshots and
-                                                      idle                errors only
-======  ===================  =======================  ==================  ==================
-0       0.16                 1,860 clocks, 37.2 us    300 clocks, 6 us    300 clocks, 6 us
-1       0.16                 1,860 clocks, 37.2 us    300 clocks, 6 us    300 clocks, 6 us
-2       0.25                 1,190 clocks, 23.8 us    300 clocks, 6 us    300 clocks, 6 us
-3       0.325                920 clocks, 18.4 us      300 clocks, 6 us    300 clocks, 6 us
-4       0.36                 820 clocks, 16.4 us      300 clocks, 6 us    300 clocks, 6 us
-5 and   0.38 to 0.40         750 to 780 clocks,       300 clocks, 6 us    300 clocks, 6 us
-more                         15.0 to 15.6 us
-======  ===================  =======================  ==================  ==================
+==============================  ====  ======================
+Trace                           s     Send time
+==============================  ====  ======================
+line rate, dictionary phase     0.40  746 clocks, 14.9 us
+otherwise idle                  1     300 clocks, 6 us
+snapshots and errors only       1     300 clocks, 6 us
+==============================  ====  ======================
 
-With the hold the merge receives at most one word a clock on average at
-every period, so the queue is not overloaded at line rate. Without it, as in
-release 1.2.1, the merge received 1.6 words a clock at p = 0 and lost 0.6,
-and 1.1 at p = 1 and lost 0.1, and a snapshot took 1,190 and 1,640 clocks.
-The hold lengthens the send at p = 0 and 1 because the words that were lost
-now take their slots. At the default periods (p = 16, snapshot every 2^16
-clocks) a snapshot is sent in about 750 clocks, 1.1 % of its period.
+At the default snapshot period of 2^16 clocks a send at line rate takes
+1.1 % of the period.
 
 The drain of the merge after traffic follows from the same rule. In the
 clock in which the last event row is in the input stage, the merge holds at
-most the 16 rows of its queue and the input stage. Each row holds at most
-seven words besides a TIMESTAMP (an OVERFLOW word in slot 0 and six events),
-and the hold allows one TIMESTAMP in the whole merge, so the merge holds at
-most 17 x 7 + 1 = 120 words. A snapshot word is taken into a queue of more
-than one row only in place of a TIMESTAMP, so it adds no word. These words
-leave in order, one a clock while the trace FIFO has room. The next
-TIMESTAMP enters only as the one before leaves, behind every word still
-queued, so once the 120 words have been sent the queue holds one row or
-none, and it holds no more than one until the next event row. The figures
-are given below.
+most the 16 rows of its queue and the input stage. An event row holds at most
+seven words (an OVERFLOW word in slot 0 and six events), and a TIMESTAMP or
+snapshot row one word, so the merge holds at most 17 x 7 = 119 words. These
+words leave in order, one a clock while the trace FIFO has room. A TIMESTAMP
+or snapshot word enters only a queue that stands empty after that clock, so
+none enters ahead of them, and once the 119 words have been sent the queue
+holds one row or none. It holds no more than one until the next event row.
+The figures are given below.
 
 =============================================  ====================  =========================================
 Quantity                                       Value                 Derivation
 =============================================  ====================  =========================================
-words in the merge at the last event row       120                   17 rows x 7 words + 1 TIMESTAMP
-drain after the last event row                 120 clocks, 2.4 us    one word a clock with the trace FIFO
+words in the merge at the last event row       119                   17 rows x 7 words
+drain after the last event row                 119 clocks, 2.4 us    one word a clock with the trace FIFO
                                                                      taking a word every clock
 =============================================  ====================  =========================================
 

@@ -596,11 +596,13 @@ next copy. The section leaves two cases open, which are taken as follows.
 * A COUNTER_CONTROL write, or the trace disabled, in the clock of the last
   take loses no word, so the snapshot sent is whole and not skipped.
 
-A snapshot word may be taken only in an idle clock, where no word and no loss
-enters and the queue is empty or sends the last word of its only row, or in
-place of a lone TIMESTAMP with no loss due and room in the queue (External
+A snapshot word may be taken only in an idle clock, where no event word and
+no loss enters and the queue is empty or sends the last word of its only
+row, with or without a TIMESTAMP word in the input stage (External
 Interface, section 5.4). A word taken in any other clock is a failure, and
-so is an offered word that is not taken in such a clock. The earlier form of
+so is an offered word that is not taken in such a clock. With the take in
+place of a TIMESTAMP forced off (``+mask_fault=stamp``, section 5.6) the
+check failed from the first offer of top_snapshot_timestamp. The earlier form of
 the check, which allowed only an empty queue, failed 2,447 times in
 top_counter_snapshot with the queue check removed from ``snapshot_take`` in
 a scratch copy of the RTL. The present form failed top_counter_snapshot

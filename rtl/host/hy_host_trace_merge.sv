@@ -72,15 +72,16 @@ module hy_host_trace_merge
   // Input stage
   // ===========================================================================
   // Events are taken in source order, so words of one clock keep the order
-  // dispatch, insert, page, ECC, drop 0, drop 1, timestamp. Slot 0 of a row
-  // holds the OVERFLOW word for rows dropped before it.
+  // dispatch, insert, page, ECC, drop 0, drop 1. Slot 0 of a row holds the
+  // OVERFLOW word for rows dropped before it, and slot 7 a TIMESTAMP copy.
   trace_row_t         arriving;
   trace_row_t         entering;
   logic               timestamp_due;
   logic [SOURCES-1:0] loading;
   logic               ecc_lost_enabled;
   logic [31:0]        lost;
-  logic               stamp_waiting;
+  logic               stamp_wanted;
+  logic               stamp_used;
 
   assign timestamp_due    = ((cycle_count & ((32'd1 << trace_period) - 32'd1)) == '0);
   assign ecc_lost_enabled = trace_enable && source_mask[4];
@@ -89,7 +90,7 @@ module hy_host_trace_merge
     loading = '0;
     for (int i = 0; i < 6; i++)
       loading[i+1] = trace_enable && events[i].valid && source_enabled(events[i].kind, source_mask);
-    loading[STAMP_SLOT] = trace_enable && timestamp_due && source_mask[5] && !stamp_waiting;
+    loading[STAMP_SLOT] = stamp_wanted && !stamp_used;
   end
 
   // Slot 0 is filled only at the queue input, so it is loaded with zero here.
@@ -108,20 +109,17 @@ module hy_host_trace_merge
       arriving.word[STAMP_SLOT]  <= {TRACE_TIMESTAMP, cycle_count};
     end
 
-  // Input stage shape
+  // Event slots of the input stage
   logic input_empty;
   logic input_single;
-  logic input_lone_stamp;
 
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
-      input_empty      <= 1'b1;
-      input_single     <= 1'b0;
-      input_lone_stamp <= 1'b0;
+      input_empty  <= 1'b1;
+      input_single <= 1'b0;
     end else begin
-      input_empty      <= (loading == '0);
-      input_single     <= exactly_one(loading);
-      input_lone_stamp <= (loading == SOURCES'(1) << STAMP_SLOT);
+      input_empty  <= (loading[STAMP_SLOT-1:1] == '0);
+      input_single <= exactly_one({2'b00, loading[STAMP_SLOT-1:1]});
     end
 
   // ===========================================================================
@@ -141,30 +139,35 @@ module hy_host_trace_merge
   assign fifo_go = fifo_room && fifo_active;
 
   // ===========================================================================
-  // Snapshot take
+  // Idle clock
   // ===========================================================================
-  // A snapshot word fills slot 0 of a row that holds nothing else. It is taken
-  // when the queue would otherwise stand empty after this clock, or in place
-  // of a lone TIMESTAMP, so the rows that the queue takes are those of a run
-  // without the snapshot.
+  // In an idle clock no event word and no loss enters the queue, and the
+  // queue is empty or sends the last word of its only row, so the serializer
+  // would stand idle in the next clock. A TIMESTAMP or snapshot word enters
+  // only then, as the one word of its row, and the queue otherwise takes the
+  // same rows as with neither.
   logic queue_empty;
   logic queue_single;
   logic queue_full;
   logic head_last;
   logic sync_due;
   logic loss_due;
+  logic idle_clock;
   logic take_idle;
   logic take_stamp;
 
-  assign take_idle     = input_empty && !loss_due
+  assign idle_clock    = input_empty && !loss_due
                          && (queue_empty || (queue_single && head_last && !sync_due && fifo_go));
-  assign take_stamp    = input_lone_stamp && !loss_due && !queue_full;
+  assign take_idle     = idle_clock && !arriving.valid[STAMP_SLOT];
+  assign take_stamp    = idle_clock && arriving.valid[STAMP_SLOT];
   assign snapshot_take = snapshot_valid && trace_enable && reset_n && (take_idle || take_stamp);
+  assign stamp_used    = arriving.valid[STAMP_SLOT] && idle_clock;
 
   always_comb begin
     entering          = arriving;
     entering.valid[0] = (lost != '0);
     entering.word[0]  = {TRACE_OVERFLOW, lost};
+    if (!idle_clock) entering.valid[STAMP_SLOT] = 1'b0;
     if (snapshot_take) begin
       entering.valid[0]          = 1'b1;
       entering.word[0]           = snapshot_word;
@@ -189,11 +192,12 @@ module hy_host_trace_merge
   assign row_used        = row_write - row_read;
   assign row_push        = (entering.valid != '0) && !queue_full;
   assign head            = rows[row_read[ROW_BITS-1:0]];
-  assign entering_single = snapshot_take || (loss_due ? input_empty : input_single);
+  assign entering_single = idle_clock || (loss_due ? input_empty : input_single);
 
+  // A TIMESTAMP left in the input stage is dropped, not lost
   always_comb begin
     arriving_count = '0;
-    for (int i = 0; i < SOURCES; i++) arriving_count += 4'(arriving.valid[i]);
+    for (int i = 1; i < STAMP_SLOT; i++) arriving_count += 4'(arriving.valid[i]);
   end
 
   always_ff @(posedge clk)
@@ -203,28 +207,22 @@ module hy_host_trace_merge
     end
 
   // ===========================================================================
-  // Timestamp hold
+  // Timestamp load
   // ===========================================================================
-  // A TIMESTAMP is loaded only while no earlier one waits in the input stage
-  // or the queue, or leaves the queue in this clock. At a period of one
-  // clock the stamps would otherwise fill every slot that the events leave,
-  // so a backlog would never drain. A snapshot word that took the place of a
-  // TIMESTAMP holds the next one in the same way, so the rows taken are those
-  // of a run without the snapshot.
-  logic [ROWS-1:0] row_stamp;
-  logic            stamp_queued;
-  logic            stamp_leaving;
+  // A TIMESTAMP stays pending from its due clock until a copy of its word
+  // enters the queue, or is replaced by a snapshot word, in an idle clock.
+  // A copy is loaded in every pending clock, and one that meets a busy clock
+  // is dropped unseen, so TIMESTAMP words only fill slots that the events
+  // leave. Nothing is loaded in the clock that uses a copy, which keeps
+  // TIMESTAMP values two clocks apart.
+  logic stamp_pending;
 
-  always_ff @(posedge clk)
-    if (row_push) row_stamp[row_write[ROW_BITS-1:0]] <= arriving.valid[STAMP_SLOT];
-
-  assign stamp_leaving = row_pop && row_stamp[row_read[ROW_BITS-1:0]];
-  assign stamp_waiting = arriving.valid[STAMP_SLOT] || (stamp_queued && !stamp_leaving);
+  assign stamp_wanted = trace_enable && source_mask[5] && (timestamp_due || stamp_pending);
 
   always_ff @(posedge clk or negedge reset_n)
-    if (!reset_n) stamp_queued <= 1'b0;
-    else          stamp_queued <= (stamp_queued && !stamp_leaving)
-                                  || (row_push && arriving.valid[STAMP_SLOT]);
+    if (!reset_n) stamp_pending <= 1'b0;
+    else          stamp_pending <= trace_enable && source_mask[5]
+                                   && (timestamp_due || (stamp_pending && !stamp_used));
 
   // ===========================================================================
   // Serializer
@@ -300,7 +298,7 @@ module hy_host_trace_merge
 
   always_comb begin
     lost_now = queue_full ? lost : '0;
-    if (arriving.valid != '0 && queue_full)
+    if (!input_empty && queue_full)
       lost_now = add_saturated(lost_now, 32'(arriving_count));
     if (ecc_lost_enabled)
       lost_now = add_saturated(lost_now, 32'(upstream_lost));
@@ -329,12 +327,12 @@ module hy_host_trace_merge
   logic [31:0] picked_weight;
 
   // The input stage loads nothing while this domain is in reset, so neither
-  // does the accepted count. A snapshot word is counted when it is taken,
-  // except in place of a TIMESTAMP, whose count it then inherits.
+  // does the accepted count. A TIMESTAMP is counted when it enters the queue
+  // and a snapshot word when it is taken.
   always_comb begin
     accepted_step = ecc_lost_enabled ? 5'(upstream_lost) : 5'd0;
-    for (int i = 1; i < SOURCES; i++) accepted_step += 5'(loading[i]);
-    accepted_step += 5'(snapshot_take && !input_lone_stamp);
+    for (int i = 1; i < STAMP_SLOT; i++) accepted_step += 5'(loading[i]);
+    accepted_step += 5'(entering.valid[STAMP_SLOT]) + 5'(snapshot_take);
     if (!reset_n) accepted_step = '0;
   end
 
@@ -401,10 +399,11 @@ module hy_host_trace_merge
         else $error("%m: head flag %b for unsent slots %b", head_last, remaining);
       assert (loss_due == (lost != '0))
         else $error("%m: loss flag %b with a count of %0d", loss_due, lost);
-      assert (!(stamp_queued && arriving.valid[STAMP_SLOT]))
-        else $error("%m: a second TIMESTAMP loaded while one waits in the queue");
-      assert (input_empty == (arriving.valid == '0) && input_single == exactly_one(arriving.valid)
-              && input_lone_stamp == (arriving.valid == SOURCES'(1) << STAMP_SLOT))
+      assert (!entering.valid[STAMP_SLOT]
+              || (entering.valid == SOURCES'(1) << STAMP_SLOT && (queue_empty || (queue_single && row_pop))))
+        else $error("%m: TIMESTAMP entering behind queued words or beside others");
+      assert (input_empty == (arriving.valid[STAMP_SLOT-1:1] == '0)
+              && input_single == exactly_one({2'b00, arriving.valid[STAMP_SLOT-1:1]}))
         else $error("%m: input flags differ from the input stage %b", arriving.valid);
     end
 `endif

@@ -8,8 +8,6 @@
   localparam int      SKIPPED_MAX     = 16'hFFFF;
   localparam int      WALK_CONTEXTS   = 8;
   localparam int      EVENT_SLOTS     = 8;
-  localparam int      MERGE_ROWS      = 16;
-  localparam logic [7:0] MERGE_LONE_STAMP = 8'h80;   // TIMESTAMP slot alone
 
   function automatic int lane_code(input int lane, input int number);
     return 16 * lane + number;
@@ -295,7 +293,7 @@
     bit          due, write, clear, enabled, in_progress, finished, copy_expected, dropped;
     logic [4:0]  queued_rows;
     int          queued;
-    bit          last_leaves, idle_clock, stamp_clock, slot_open;
+    bit          slot_open;
 
     slot     = int'(counter_clock % EVENT_SLOTS);
     entering = int'((counter_clock + EVENT_SLOTS + 1 - counter_latency) % EVENT_SLOTS);
@@ -403,21 +401,14 @@
       in_progress = send_active;
       finished    = 1'b0;
 
-      // Snapshot words go into idle clocks, where the queue is empty or sends
-      // the last word of its only row, and in place of a lone TIMESTAMP. An
-      // offered word must be taken in every such clock.
+      // Snapshot words go into idle clocks of the merge, in place of the
+      // TIMESTAMP copy in its input stage if there is one. An offered word
+      // must be taken in every such clock.
       queued_rows = `TB_TRACE_MERGE.row_write - `TB_TRACE_MERGE.row_read;
       queued      = int'(queued_rows);
-      last_leaves = queued == 1 && $countones(`TB_TRACE_MERGE.remaining) == 1
-                    && `TB_TRACE_MERGE.fifo_valid && `TB_TRACE_MERGE.fifo_ready
-                    && `TB_TRACE_MERGE.fifo_word[35:32] != TRACE_SYNC;
-      idle_clock  = `TB_TRACE_MERGE.arriving.valid == '0 && `TB_TRACE_MERGE.lost == '0
-                    && (queued == 0 || last_leaves);
-      stamp_clock = `TB_TRACE_MERGE.arriving.valid == MERGE_LONE_STAMP
-                    && `TB_TRACE_MERGE.lost == '0 && queued < MERGE_ROWS;
-      slot_open   = enabled && `TB_TRACE_MERGE.reset_n === 1'b1 && (idle_clock || stamp_clock);
+      slot_open   = enabled && `TB_TRACE_MERGE.reset_n === 1'b1 && merge_idle_clock();
       if (`TB_TRACE_MERGE.snapshot_take && !slot_open)
-        counter_fail($sformatf("snapshot word taken outside an idle or lone TIMESTAMP clock (%0d rows, slots %b)",
+        counter_fail($sformatf("snapshot word taken outside an idle clock (%0d rows, slots %b)",
                                queued, `TB_TRACE_MERGE.arriving.valid));
       if (`TB_TRACE_MERGE.snapshot_valid && slot_open && !`TB_TRACE_MERGE.snapshot_take)
         counter_fail($sformatf("offered snapshot word not taken (%0d rows, slots %b)", queued,

@@ -6,8 +6,8 @@
   localparam logic [31:0] MASK_PERIODS       = 32'h0000_0A08;
   localparam int          SNAPSHOT_IDLE_SPAN = 1 + 2 * COUNTERS;
 
-  // send times from the snapshot clock at line rate, specification 11.4
-  localparam int          SEND_LIMIT_SHORT   = 1860;      // timestamp period 0 or 1
+  // send time from the snapshot clock at line rate, specification 11.4
+  localparam int          SEND_LIMIT_LINE    = 746;
 
   function automatic logic [31:0] trace_control(input logic [5:0] mask, input logic [31:0] periods);
     return {10'h0, mask, 16'h0} | periods;
@@ -167,9 +167,8 @@
   task automatic scenario_snapshot_timestamp();
     int first;
     wait (holding == 2'b11);
-    // At period 0 a TIMESTAMP is loaded only as the snapshot word that
-    // replaced the one before leaves, so at both periods every second
-    // snapshot word takes the place of a TIMESTAMP.
+    // No TIMESTAMP copy is loaded in the clock that uses one, so at both
+    // periods every second snapshot word takes the place of a TIMESTAMP.
     idle_sends("TIMESTAMP every clock", 5'd0, SNAPSHOT_IDLE_SPAN / 2, SNAPSHOT_IDLE_SPAN / 2 + 1);
     idle_sends("TIMESTAMP every second clock", 5'd1, SNAPSHOT_IDLE_SPAN / 2,
                SNAPSHOT_IDLE_SPAN / 2 + 1);
@@ -182,7 +181,7 @@
       fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
     else
       check_sends("TIMESTAMP every second clock, with traffic", first, send_span.size() - first,
-                  SEND_LIMIT_SHORT);
+                  SEND_LIMIT_LINE);
     write_ok(REG_TRACE_CONTROL, TRACE_CONTROL_RESET);
     release_streams();
   endtask
@@ -193,8 +192,8 @@
   // Data pages on both ports at period 0, then an idle trace at the same
   // period. The drain monitor bounds the backlog after the traffic and fails a
   // row lost once it has drained, and the idle sends must leave whole in
-  // consecutive clocks. Words that arrive beside a TIMESTAMP are what left a
-  // backlog before the hold, so the traffic must have met the hold.
+  // consecutive clocks. The traffic must keep some TIMESTAMP pending past the
+  // next one due, or it never made the TIMESTAMP words wait for idle clocks.
   task automatic scenario_snapshot_backlog();
     int     first;
     longint held_before;
@@ -209,7 +208,7 @@
       fail($sformatf("%0d snapshots sent whole during traffic", send_span.size() - first));
     else
       check_sends("TIMESTAMP every clock, with traffic", first, send_span.size() - first,
-                  SEND_LIMIT_SHORT);
+                  SEND_LIMIT_LINE);
     if (timestamps_held == held_before) fail("no TIMESTAMP held during the traffic");
 
     // The first send after the traffic may straddle its end, so it is left out.

@@ -47,7 +47,7 @@
   int          write_clock_kept    = 0;      // word of a source just masked, produced
   int          write_clock_dropped = 0;      // word of a source just enabled, not produced
   int          mask_errors         = 0;
-  longint      timestamps_held     = 0;      // due but held behind an earlier one
+  longint      timestamps_held     = 0;      // due while an earlier one is pending
   logic [7:1]  input_expected;
   bit          input_known         = 1'b0;
   string       mask_records        [$];
@@ -68,17 +68,35 @@
                                      trace_clock, trace_events_made, mask));
   endfunction
 
-  // A TIMESTAMP waits from its load until its word, or the snapshot word that
-  // took its place, leaves the merge, or until its row is lost at a full
-  // queue. No other is loaded meanwhile, except in the clock in which the
-  // waiting word leaves.
-  bit          stamp_held = 1'b0;
-  logic [35:0] stamp_held_word;
+  // ===========================================================================
+  // Idle clock of the merge
+  // ===========================================================================
+  // No event word and no loss enters the queue, and the queue is empty or
+  // sends the last word of its only row. It is formed from the row pointers
+  // and the unsent slots of the head rather than from the merge's own flags.
+  function automatic bit merge_idle_clock();
+    logic [4:0] queued_rows;
+    int         queued;
+    bit         last_leaves;
+    queued_rows = `TB_TRACE_MERGE.row_write - `TB_TRACE_MERGE.row_read;
+    queued      = int'(queued_rows);
+    last_leaves = queued == 1 && $countones(`TB_TRACE_MERGE.remaining) == 1
+                  && `TB_TRACE_MERGE.fifo_valid && `TB_TRACE_MERGE.fifo_ready
+                  && `TB_TRACE_MERGE.fifo_word[35:32] != TRACE_SYNC;
+    return `TB_TRACE_MERGE.arriving.valid[6:1] == '0 && `TB_TRACE_MERGE.lost == '0
+           && (queued == 0 || last_leaves);
+  endfunction
+
+  // A TIMESTAMP is pending from the clock in which it falls due until a copy
+  // of it enters the queue, or a snapshot word takes its place, in an idle
+  // clock. A copy is loaded in every pending clock except the one that uses
+  // the last. The TIMESTAMP is produced when its copy enters the queue.
+  bit          stamp_pending = 1'b0;
 
   always @(posedge `TB_ENGINE.clk_core) begin
     logic [5:0]  next_mask;
     logic [31:0] stamp_mask;
-    bit          enabled, writing, stamp_leaving, stamp_waiting;
+    bit          enabled, writing, stamp_used, stamp_due;
     int          source;
 
     next_mask = trace_mask;
@@ -92,38 +110,25 @@
     end
 
     if (`TB_TRACE_MERGE.reset_n !== 1'b1) begin
-      input_known = 1'b0;
-      stamp_held  = 1'b0;
+      input_known   = 1'b0;
+      stamp_pending = 1'b0;
     end else begin
-      enabled = `TB_TRACE_MERGE.trace_enable === 1'b1;
-
-      // TIMESTAMP hold
-      stamp_leaving = stamp_held && `TB_TRACE_MERGE.fifo_valid === 1'b1
-                      && `TB_TRACE_MERGE.fifo_ready === 1'b1
-                      && `TB_TRACE_MERGE.fifo_word === stamp_held_word;
-      stamp_waiting = `TB_TRACE_MERGE.arriving.valid[7] === 1'b1 || (stamp_held && !stamp_leaving);
-      if (`TB_TRACE_MERGE.arriving.valid[7] === 1'b1) begin
-        stamp_held      = `TB_TRACE_MERGE.queue_full !== 1'b1;
-        stamp_held_word = `TB_TRACE_MERGE.snapshot_take === 1'b1 ? `TB_TRACE_MERGE.snapshot_word
-                                                                 : `TB_TRACE_MERGE.arriving.word[7];
-      end else if (stamp_leaving) begin
-        stamp_held = 1'b0;
-      end
+      enabled    = `TB_TRACE_MERGE.trace_enable === 1'b1;
+      stamp_used = `TB_TRACE_MERGE.arriving.valid[7] === 1'b1 && merge_idle_clock();
 
       // input stage loaded at the last edge
       if (input_known && `TB_TRACE_MERGE.arriving.valid[7:1] !== input_expected)
         mask_fail($sformatf("trace input stage holds %b, expected %b under mask %h",
                             `TB_TRACE_MERGE.arriving.valid[7:1], input_expected, trace_mask));
 
-      // snapshot word, which may take the place of a lone TIMESTAMP
+      // snapshot or TIMESTAMP word entering the queue alone
       if (`TB_TRACE_MERGE.snapshot_take === 1'b1) begin
         produced_words[SNAPSHOT_COUNT]++;
         trace_events_made++;
-        if (`TB_TRACE_MERGE.arriving.valid[7] === 1'b1) begin
-          produced_words[5]--;
-          trace_events_made--;
-          timestamps_replaced++;
-        end
+        if (stamp_used) timestamps_replaced++;
+      end else if (stamp_used) begin
+        produced_words[5]++;
+        trace_events_made++;
       end
 
       // ECC events without an ERROR word, produced and lost at once
@@ -152,23 +157,20 @@
         end
       end
 
-      // TIMESTAMP of this clock
+      // TIMESTAMP copy of this clock
       stamp_mask        = (32'd1 << `TB_TRACE_MERGE.trace_period) - 32'd1;
-      input_expected[7] = 1'b0;
-      if (enabled && (`TB_TRACE_MERGE.cycle_count & stamp_mask) == 0) begin
-        if (trace_mask[5] && stamp_waiting) begin
-          timestamps_held++;
-        end else if (trace_mask[5]) begin
-          produced_words[5]++;
-          trace_events_made++;
-          input_expected[7] = 1'b1;
-          if (writing && !next_mask[5]) write_clock_kept++;
-        end else begin
-          masked_words[5]++;
-          if (writing && next_mask[5]) write_clock_dropped++;
-        end
+      stamp_due         = enabled && (`TB_TRACE_MERGE.cycle_count & stamp_mask) == 0;
+      input_expected[7] = enabled && trace_mask[5] && (stamp_due || stamp_pending) && !stamp_used;
+      if (stamp_due && !trace_mask[5]) begin
+        masked_words[5]++;
+        if (writing && next_mask[5]) write_clock_dropped++;
+      end else if (stamp_due && stamp_pending && !stamp_used) begin
+        timestamps_held++;
+      end else if (stamp_due && input_expected[7] && writing && !next_mask[5]) begin
+        write_clock_kept++;
       end
-      input_known = 1'b1;
+      stamp_pending = enabled && trace_mask[5] && (stamp_due || (stamp_pending && !stamp_used));
+      input_known   = 1'b1;
     end
 
     if (next_mask != trace_mask) record_mask(next_mask);
@@ -183,7 +185,7 @@
   // words that the merge sends are counted up to the first later clock with
   // one queue row or none (Specification, section 11.4). From then until the
   // next event row no row may be lost.
-  localparam int DRAIN_WORDS = 17 * 7 + 1;
+  localparam int DRAIN_WORDS = 17 * 7;
 
   bit     drain_open       = 1'b0;
   bit     drain_idle       = 1'b0;

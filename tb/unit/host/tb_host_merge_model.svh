@@ -9,11 +9,9 @@
   localparam int          ERROR_BIT           = 20;
   localparam int          TIMESTAMP_BIT       = 21;
 
-  // stamp marks a row whose input stage held a TIMESTAMP, replaced or not
   typedef struct {
     logic [7:0]       valid;
     logic [7:0][35:0] word;
-    logic             stamp;
   } model_row_t;
 
   // ===========================================================================
@@ -27,12 +25,12 @@
   logic        model_active_before;
   logic [31:0] model_control;
   logic        model_enable;
+  logic        model_stamp_pending;
 
   // Words of a clock reach the expected trace at the next sample, once that
   // clock has ended outside reset, because a core reset asserted after the
   // sample stops them from being produced.
   logic [35:0] pending_words [$];
-  bit          pending_replace;
   int          lost_serial = 0;
 
   // Decisions of the last clock that wait for its closing edge
@@ -50,14 +48,14 @@
   int          edge_level;
 
   // figures that the tests read back
-  int          model_errors           = 0;
-  int          timestamp_replaced     = 0;
-  int          timestamp_lost_offered = 0;
-  int          idle_takes             = 0;
-  int          last_word_takes        = 0;
-  longint      stall_clocks           = 0;
-  longint      control_write_clock    = -1;
-  longint      timestamps_held        = 0;
+  int          model_errors              = 0;
+  int          timestamp_replaced        = 0;
+  int          timestamp_dropped_offered = 0;
+  int          idle_takes                = 0;
+  int          last_word_takes           = 0;
+  longint      stall_clocks              = 0;
+  longint      control_write_clock       = -1;
+  longint      timestamps_held           = 0;
 
   // Words that the merge sends and takes, with their clocks, as the design
   // gives them, for the checks that do not rest on this model
@@ -90,14 +88,13 @@
 
   task automatic model_reset(input logic csr_reset);
     model_stage.valid   = '0;
-    model_stage.stamp   = 1'b0;
     model_rows.delete();
     model_consumed      = '0;
     model_lost          = '0;
     model_sync_due      = 1'b1;
     model_active_before = 1'b0;
+    model_stamp_pending = 1'b0;
     pending_words.delete();
-    pending_replace     = 1'b0;
     step_open           = 1'b0;
     if (csr_reset) begin
       model_control = TRACE_CONTROL_RESET;
@@ -125,8 +122,8 @@
     logic [7:0]  remaining;
     logic [7:0]  pick;
     logic        queue_empty, queue_full, send_sync, sending, pops;
-    logic        expect_valid, expect_take, stage_any, lone_timestamp, idle, timestamp_clock;
-    logic        stamp_waiting, stamp_due;
+    logic        expect_valid, expect_take, stage_events, idle, stamp_used;
+    logic        stamp_due, stamp_wanted;
     logic [35:0] expect_word;
     int          stage_count;
     model_row_t  entering;
@@ -158,16 +155,7 @@
         model_stage = step_stage;
       end
 
-      // The TIMESTAMP replaced in the last clock was the last word produced,
-      // and it now counts as never produced.
-      if (pending_replace) begin
-        if (expected_trace.size() == 0 || expected_trace[$][35:32] !== TRACE_TIMESTAMP)
-          model_fail("replaced TIMESTAMP is not the last word produced");
-        else
-          void'(expected_trace.pop_back());
-      end
       while (pending_words.size() > 0) expected_trace.push_back(pending_words.pop_front());
-      pending_replace = 1'b0;
 
       // words sent in this clock
       queue_empty  = model_rows.size() == 0;
@@ -196,19 +184,19 @@
       else if (dut.merge.fifo_valid && !send_sync && dut.merge.fifo_word !== expect_word)
         model_fail($sformatf("sends %h, expected %h", dut.merge.fifo_word, expect_word));
 
-      // snapshot take
-      stage_any       = model_stage.valid != '0;
-      lone_timestamp  = model_stage.valid == 8'b1000_0000;
-      idle            = !stage_any && model_lost == '0
-                        && (queue_empty || (pops && model_rows.size() == 1));
-      timestamp_clock = lone_timestamp && model_lost == '0 && !queue_full;
-      expect_take     = snapshot_valid_in && model_enable && (idle || timestamp_clock);
+      // idle clock, which alone takes a TIMESTAMP or snapshot word
+      stage_events = model_stage.valid[6:1] != '0;
+      idle         = !stage_events && model_lost == '0
+                     && (queue_empty || (pops && model_rows.size() == 1));
+      stamp_used   = model_stage.valid[7] && idle;
+      expect_take  = snapshot_valid_in && model_enable && idle;
 
       if (snapshot_take_out !== expect_take)
         model_fail($sformatf("snapshot_take %b, expected %b (input stage %b, %0d rows, loss %0d)",
                              snapshot_take_out, expect_take, model_stage.valid, model_rows.size(),
                              model_lost));
-      if (snapshot_valid_in && lone_timestamp && queue_full) timestamp_lost_offered++;
+      if (snapshot_valid_in && model_stage.valid == 8'b1000_0000 && queue_full)
+        timestamp_dropped_offered++;
       if (sent_log_on && snapshot_take_out) take_clock.push_back(clock_index);
       if (sent_log_on) begin
         row_log_clock.push_back(clock_index);
@@ -216,17 +204,16 @@
         row_log_event.push_back(dut.merge.arriving.valid[6:1] != '0);
       end
 
-      // row entering the queue
+      // row entering the queue, where a TIMESTAMP is produced
       entering = model_stage;
-      entering.stamp = model_stage.valid[7];
       entering.valid[0] = model_lost != '0;
       entering.word[0]  = {TRACE_OVERFLOW, model_lost};
+      entering.valid[7] = stamp_used;
       if (expect_take) begin
         entering.valid[0] = 1'b1;
         entering.word[0]  = snapshot_word_in;
-        if (timestamp_clock) begin
-          entering.valid[7] = 1'b0;
-          pending_replace   = 1'b1;
+        entering.valid[7] = 1'b0;
+        if (stamp_used) begin
           timestamp_replaced++;
         end else begin
           idle_takes++;
@@ -234,13 +221,14 @@
         end
         pending_words.push_back(snapshot_word_in);
       end
+      if (entering.valid[7]) pending_words.push_back(entering.word[7]);
 
       // loss count
       stage_count = 0;
-      for (int slot = 1; slot < 8; slot++) stage_count += int'(model_stage.valid[slot]);
+      for (int slot = 1; slot < 7; slot++) stage_count += int'(model_stage.valid[slot]);
       step_push = entering.valid != '0 && !queue_full;
       step_lost = step_push ? '0 : model_lost;
-      if (stage_any && queue_full) step_lost = add_saturated(step_lost, 32'(stage_count));
+      if (stage_events && queue_full) step_lost = add_saturated(step_lost, 32'(stage_count));
 
       // An ECC event with no free ERROR word is produced and lost at once.
       // It stands in the expected trace as a word of the unused type 0xF,
@@ -251,28 +239,27 @@
           pending_words.push_back({4'hF, 32'(lost_serial++)});
       end
 
-      // A TIMESTAMP is loaded only while no earlier one, or the snapshot word
-      // that took its place, is in the input stage or the queue, unless its
-      // row leaves in this clock.
-      stamp_waiting = model_stage.valid[7];
-      foreach (model_rows[row])
-        if (model_rows[row].stamp && !(row == 0 && pops)) stamp_waiting = 1'b1;
+      // A TIMESTAMP is pending from the clock in which it falls due until
+      // one enters the queue or is replaced, and a copy is loaded in every
+      // pending clock except that one. A due clock that finds one already
+      // pending is counted as held.
+      stamp_due    = model_enable && model_control[TIMESTAMP_BIT]
+                     && (cycle_count_out & ((32'd1 << model_control[4:0]) - 32'd1)) == '0;
+      stamp_wanted = model_enable && model_control[TIMESTAMP_BIT] && (stamp_due || model_stamp_pending);
+      if (stamp_due && model_stamp_pending && !stamp_used) timestamps_held++;
+      model_stamp_pending = stamp_due || (stamp_wanted && !stamp_used);
 
       // input stage of the next clock
       step_stage.valid = '0;
       step_stage.word  = '0;
-      step_stage.stamp = 1'b0;
       for (int i = 0; i < 6; i++) begin
         step_stage.word[i+1]  = {driven_events[i].kind, driven_events[i].payload};
         step_stage.valid[i+1] = model_enable && driven_events[i].valid
                                 && source_enabled(model_control, driven_events[i].kind);
       end
       step_stage.word[7]  = {TRACE_TIMESTAMP, cycle_count_out};
-      stamp_due           = model_enable && model_control[TIMESTAMP_BIT]
-                            && (cycle_count_out & ((32'd1 << model_control[4:0]) - 32'd1)) == '0;
-      step_stage.valid[7] = stamp_due && !stamp_waiting;
-      if (stamp_due && stamp_waiting) timestamps_held++;
-      for (int slot = 1; slot < 8; slot++)
+      step_stage.valid[7] = stamp_wanted && !stamp_used;
+      for (int slot = 1; slot < 7; slot++)
         if (step_stage.valid[slot]) pending_words.push_back(step_stage.word[slot]);
 
       step_open      = 1'b1;

@@ -389,9 +389,10 @@
       end
 
     // =========================================================================
-    // TIMESTAMP hold and the TRACE_READ cap
+    // TIMESTAMP hold and load, TRACE_READ cap
     // =========================================================================
     for (int period = 0; period < 3; period++) test_timestamp_hold(period);
+    for (int period = 0; period < 7; period++) test_timestamp_line_rate(period);
     test_read_cap();
 
     // =========================================================================

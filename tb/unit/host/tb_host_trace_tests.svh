@@ -316,8 +316,8 @@
                             window_words, window_others));
 
       // From period 1 on every TIMESTAMP due in a take clock is replaced and
-      // never sent. At period 0 the next one is loaded only as the snapshot
-      // word that replaced the last leaves, so every second take replaces one.
+      // never sent. At period 0 no copy is loaded in the clock that replaces
+      // one, so every second take replaces one.
       expected_replaced = timestamp_masked ? 0 : due_takes(cycle_offset, period);
       if (!timestamp_masked && period == 0) begin
         if (replaced != SNAPSHOT_WORDS / 2 && replaced != SNAPSHOT_WORDS / 2 + 1)
@@ -368,12 +368,12 @@
     plan_step_t step;
 
     // Both runs start at the same TIMESTAMP phase and page word kind. At
-    // period 0 the phase is that of the TIMESTAMP loads, which the hold sets
-    // to every second clock in an idle trace.
+    // periods 0 and 1 the phase is that of the TIMESTAMP loads, every second
+    // clock in an idle trace, and at period 1 it can be odd after a busy spell.
     while (1) begin
       @(negedge clk_core);
       if ((clock_index + 1) % 3 == 0
-          && (period == 0 ? dut.merge.loading[7] : (cycle_count_out & 32'd63) == 32'd63)) break;
+          && (period <= 1 ? dut.merge.loading[7] : (cycle_count_out & 32'd63) == 32'd63)) break;
     end
     start        = clock_index + 1;
     cycle_offset = longint'(cycle_count_out) + 1 - start;
@@ -413,8 +413,8 @@
       step.fire     = '0;
       step.ecc_lost = '0;
       step.snapshot = i == 10;
-      // At period 0 a TIMESTAMP is held while another waits, so the bursts,
-      // which add up to nine words, each leave a short backlog.
+      // At period 0 a TIMESTAMP waits for an idle clock, so the bursts,
+      // which add up to nine words, each hold it back for a few clocks.
       if (period == 0) begin
         if (i == 5 || i == 6) step.fire = 6'b000111;
         if (i == 120)         step.fire = 6'b000001;
@@ -495,10 +495,10 @@
     $display("%s: %0d words compared, %0d TIMESTAMP words replaced", name, without_entries.size(), replaced);
   endtask
 
-  // At period 2 every input fires in the three clocks of each four that
-  // carry no TIMESTAMP, so the queue stays full and every TIMESTAMP arrives
-  // alone. Each is lost and counted while the snapshot waits, which the merge
-  // model checks. The snapshot goes out once the inputs stop.
+  // At period 2 every input fires in three clocks of each four, so the queue
+  // stays full and a TIMESTAMP reaches the input stage alone after every
+  // fourth clock. Each is dropped uncounted while the snapshot waits, which
+  // the merge model checks. The snapshot goes out once the inputs stop.
   task automatic test_snapshot_queue_full();
     plan_step_t step;
     int         lost_before;
@@ -506,7 +506,7 @@
     write_ok(16'h080, trace_control(6'h3F, 0, 2));
     repeat (20) @(posedge clk_core);
     overflow_words = 0;
-    lost_before    = timestamp_lost_offered;
+    lost_before    = timestamp_dropped_offered;
     clear_logs();
     sent_log_on = 1'b1;
 
@@ -522,15 +522,15 @@
       plan.push_back(step);
     end
     while (plan.size() > 0) @(posedge clk_core);
-    if (timestamp_lost_offered == lost_before)
+    if (timestamp_dropped_offered == lost_before)
       test_fail("queue full: no lone TIMESTAMP met a full queue with a snapshot word offered");
     write_ok(16'h080, trace_control(6'h3F, 0, 31));
     wait_offers_taken(2000);
     sent_log_on = 1'b0;
     if (take_clock.size() != SNAPSHOT_WORDS)
       test_fail($sformatf("queue full: %0d snapshot words taken after the queue drained", take_clock.size()));
-    $display("queue full: %0d clocks with a lone TIMESTAMP lost while a snapshot word was offered",
-             timestamp_lost_offered - lost_before);
+    $display("queue full: %0d clocks with a lone TIMESTAMP dropped while a snapshot word was offered",
+             timestamp_dropped_offered - lost_before);
     drain_trace();
     decode_trace("snapshot at a full queue");
     if (overflow_words == 0) test_fail("queue full: no OVERFLOW word");
@@ -606,15 +606,15 @@
   // TIMESTAMP hold
   // ===========================================================================
   // After the last event row the merge holds at most 16 queue rows and the
-  // input stage, each with seven words besides a TIMESTAMP, and one TIMESTAMP.
-  // Those words leave before any later one, so at most DRAIN_WORDS are sent
-  // before the queue is down to one row.
-  localparam int DRAIN_WORDS = 17 * 7 + 1;
+  // input stage, each with seven words. A TIMESTAMP enters only a queue that
+  // is empty after that clock, so at most DRAIN_WORDS are sent before the
+  // queue is down to one row.
+  localparam int DRAIN_WORDS = 17 * 7;
 
   task automatic test_timestamp_hold(input int period);
     plan_step_t step;
     string      name;
-    longint     last_event, drained, previous;
+    longint     last_event, drained, previous, previous_clock;
     int         last_index, drained_index, burst_rows, words;
     int         short_gaps, idle_gaps, stamps, held_before;
     bit         previous_seen;
@@ -663,7 +663,10 @@
         if (sent_clock[i] >= last_event && sent_clock[i] < drained && sent_word[i][35:32] != TRACE_SYNC)
           words++;
 
-      // TIMESTAMP values step by 2 at least, and exactly by the idle step once drained
+      // TIMESTAMP values step by 2 at least. The one held through the drain
+      // leaves within eight clocks of it with the count of its load, and the
+      // next one may be held once more, so the idle step, and from period 2
+      // on the period itself, are checked from two periods later.
       stamps        = 0;
       short_gaps    = 0;
       idle_gaps     = 0;
@@ -671,14 +674,14 @@
       foreach (sent_word[i])
         if (sent_word[i][35:32] == TRACE_TIMESTAMP) begin
           stamps++;
-          if (previous_seen && (longint'(sent_word[i][31:0]) - previous < 2
-                                || (longint'(sent_word[i][31:0]) - previous) % (longint'(1) << period) != 0))
-            short_gaps++;
-          if (previous_seen && sent_clock[i] > drained + 4
-              && longint'(sent_word[i][31:0]) - previous != stamp_step(period))
+          if (previous_seen && longint'(sent_word[i][31:0]) - previous < 2) short_gaps++;
+          if (previous_seen && previous_clock > drained + 8 + (longint'(2) << period)
+              && (longint'(sent_word[i][31:0]) - previous != stamp_step(period)
+                  || (period >= 2 && longint'(sent_word[i][31:0]) % (longint'(1) << period) != 0)))
             idle_gaps++;
-          previous      = longint'(sent_word[i][31:0]);
-          previous_seen = 1'b1;
+          previous       = longint'(sent_word[i][31:0]);
+          previous_clock = sent_clock[i];
+          previous_seen  = 1'b1;
         end
 
       $display("%s: %0d rows at most in the burst, %0d words sent before one row was left, %0d clocks, %0d TIMESTAMP words held",
@@ -687,10 +690,10 @@
         test_fail($sformatf("%s: %0d words sent before the queue was down to one row, limit %0d", name,
                             words, DRAIN_WORDS));
       if (short_gaps != 0)
-        test_fail($sformatf("%s: %0d TIMESTAMP gaps below 2 or off the period", name, short_gaps));
+        test_fail($sformatf("%s: %0d TIMESTAMP gaps below 2", name, short_gaps));
       if (idle_gaps != 0)
-        test_fail($sformatf("%s: %0d idle TIMESTAMP gaps other than %0d", name, idle_gaps,
-                            stamp_step(period)));
+        test_fail($sformatf("%s: %0d idle TIMESTAMP gaps other than %0d or off the period", name,
+                            idle_gaps, stamp_step(period)));
       if (stamps < 100) test_fail($sformatf("%s: only %0d TIMESTAMP words sent", name, stamps));
     end
     if (timestamps_held == held_before) test_fail($sformatf("%s: no TIMESTAMP held", name));
@@ -698,6 +701,100 @@
     write_ok(16'h080, trace_control(6'h3F, 0, 31));
     drain_trace();
     decode_trace(name);
+  endtask
+
+  // ===========================================================================
+  // TIMESTAMP load at line rate
+  // ===========================================================================
+  // Two bursts of two 181-value fragments retire one INSERT a clock, with a
+  // DISPATCH beside the first INSERT of each fragment, and a phase with an
+  // INSERT every second clock follows. That is 0.6 words a clock over the
+  // bursts and their gaps. The stimulus runs once with TIMESTAMP masked and
+  // once with it enabled, and every event word must leave in the same clock
+  // both times.
+  localparam int LINE_FRAGMENT = 181;
+  localparam int LINE_BURST    = 2 * LINE_FRAGMENT;
+  localparam int LINE_GAP      = 240;
+  localparam int LINE_ROUND    = LINE_BURST + LINE_GAP;
+  localparam int LINE_SPARSE   = 300;
+  localparam int LINE_LENGTH   = 2 * LINE_ROUND + LINE_SPARSE + 200;
+
+  task automatic test_timestamp_line_rate(input int period);
+    plan_step_t  stimulus [$];
+    plan_step_t  step;
+    sent_entry_t masked_entries [$];
+    sent_entry_t stamped_entries [$];
+    sent_entry_t entries [$];
+    sent_entry_t event_entries [2][$];
+    string       name;
+    int          offset, moved, sparse_stamps, sparse_least;
+    longint      stalls_before, value;
+
+    name = $sformatf("TIMESTAMP at line rate, period %0d", period);
+    for (int i = 0; i < LINE_LENGTH; i++) begin
+      offset        = i % LINE_ROUND;
+      step.fire     = '0;
+      step.ecc_lost = '0;
+      step.snapshot = 1'b0;
+      if (i < 2 * LINE_ROUND && offset < LINE_BURST) begin
+        step.fire[1] = 1'b1;
+        step.fire[0] = offset % LINE_FRAGMENT == 0;
+      end else if (i >= 2 * LINE_ROUND && i < 2 * LINE_ROUND + LINE_SPARSE) begin
+        step.fire[1] = i % 2 == 0;
+      end
+      stimulus.push_back(step);
+    end
+
+    overflow_words = 0;
+    stalls_before  = stall_clocks;
+    for (int run = 0; run < 2; run++) begin
+      write_ok(16'h080, trace_control(run == 0 ? 6'h1F : 6'h3F, 0, period));
+      repeat (40) @(posedge clk_core);
+      // the cycle count phase of 63 lines up every period up to 2^6
+      run_stimulus(stimulus, 1'b0, 6, LINE_LENGTH + 100, entries);
+      if (run == 0) masked_entries = entries;
+      else          stamped_entries = entries;
+      drain_quiet();
+      decode_trace({name, run == 0 ? ", TIMESTAMP masked" : ", TIMESTAMP enabled"});
+    end
+    if (stall_clocks != stalls_before) test_fail($sformatf("%s: merge held a word back during the runs", name));
+    if (overflow_words != 0) test_fail($sformatf("%s: %0d OVERFLOW words", name, overflow_words));
+
+    // event words of both runs, in order, with their clocks
+    foreach (masked_entries[i])
+      if (masked_entries[i].word[35:32] != TRACE_TIMESTAMP) event_entries[0].push_back(masked_entries[i]);
+    sparse_stamps = 0;
+    foreach (stamped_entries[i]) begin
+      if (stamped_entries[i].word[35:32] != TRACE_TIMESTAMP) begin
+        event_entries[1].push_back(stamped_entries[i]);
+      end else begin
+        value = longint'(stamped_entries[i].word[31:0]);
+        if (value >= 2 * LINE_ROUND + 8 && value < 2 * LINE_ROUND + LINE_SPARSE - 8) sparse_stamps++;
+      end
+    end
+    moved = 0;
+    if (event_entries[0].size() != event_entries[1].size())
+      test_fail($sformatf("%s: %0d event words sent with TIMESTAMP masked, %0d with it enabled", name,
+                          event_entries[0].size(), event_entries[1].size()));
+    foreach (event_entries[0][i])
+      if (i < event_entries[1].size() && (event_entries[0][i].clock != event_entries[1][i].clock
+                                           || event_entries[0][i].word != event_entries[1][i].word)) begin
+        if (moved < 5)
+          test_fail($sformatf("%s: word %h sent in clock %0d with TIMESTAMP masked, %h in clock %0d with it",
+                              name, event_entries[0][i].word, event_entries[0][i].clock,
+                              event_entries[1][i].word, event_entries[1][i].clock));
+        moved++;
+      end
+    if (moved != 0) test_fail($sformatf("%s: %0d event words moved by the TIMESTAMP words", name, moved));
+
+    // Half the slots of the sparse phase are free, so TIMESTAMP words keep coming.
+    sparse_least = (LINE_SPARSE - 16) / (period < 1 ? 2 : 1 << period) - 1;
+    if (sparse_stamps < sparse_least)
+      test_fail($sformatf("%s: %0d TIMESTAMP words in the sparse phase, expected %0d or more", name,
+                          sparse_stamps, sparse_least));
+    $display("%s: %0d event words compared, %0d moved, %0d TIMESTAMP words in the sparse phase", name,
+             event_entries[0].size(), moved, sparse_stamps);
+    write_ok(16'h080, trace_control(6'h3F, 0, 31));
   endtask
 
   // ===========================================================================
