@@ -661,9 +661,9 @@ own failure (Lane and Bank Counters, section 2.8).
 5.5 Trace merge in the host unit testbench
 ------------------------------------------
 
-``make test-host`` checks the source mask and the snapshot give-way rule of
-External Interface, sections 5.4 and 5.5, where they are decided, in the
-trace merge. A model of the merge (``tb/unit/host/tb_host_merge_model.svh``)
+``make test-host`` checks the source mask, the TIMESTAMP rule and the
+snapshot give-way rule of External Interface, sections 5.4 and 5.5, where
+they are decided, in the trace merge. A model of the merge (``tb/unit/host/tb_host_merge_model.svh``)
 steps one core clock at a time from what the testbench itself drives: the
 events and ECC losses at the six inputs, the snapshot words offered, the
 TRACE_CONTROL and CONTROL writes as the CSRs receive them, and CYCLE_COUNT.
@@ -671,16 +671,15 @@ It takes only the handshake, the level and the active flag of the trace
 FIFO from the design, and the merge may hold a word back only while the
 FIFO was within two words of full at the last edge, or is inactive.
 The model holds the input stage, the 16-row queue, the loss count, the
-SYNC flag of Host Unit, section 4.1, and the TIMESTAMP hold of External
-Interface, section 5.4, with a flag on each row whose input stage held a
-TIMESTAMP. In every clock the design must send the
+SYNC flag of Host Unit, section 4.1, and the pending TIMESTAMP of External
+Interface, section 5.4. In every clock the design must send the
 word that the model sends and raise ``snapshot_take`` exactly when the model
 takes a word, so every take, loss and OVERFLOW count is checked as it
 happens.
 
 The model also writes the expected trace. A word of a masked source is never
-entered, a TIMESTAMP replaced by a snapshot word is removed again, and an ECC
-event with no free ERROR word enters as a word of the unused type 0xF that
+entered, a TIMESTAMP is entered only when its word enters the queue, and an
+ECC event with no free ERROR word enters as a word of the unused type 0xF that
 is never read. Each word read through TRACE_READ must be the next expected
 word, and each run of OVERFLOW words must count exactly the expected words
 skipped, so a masked word counted as lost, or a replaced TIMESTAMP still
@@ -695,11 +694,17 @@ Test                         Stimulus                                           
 ===========================  ========================================================  ====================================================
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
                              core reset                                                0x003F1F1F for all ones, VERSION 0x00010300
-TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 120 words sent
+TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 119 words sent
                              quiet clocks                                              from the last event row until one row is left,
-                                                                                       TIMESTAMP values 2 or more apart and on the
-                                                                                       period, exactly 2 or 2^p apart once drained, at
-                                                                                       least 100 TIMESTAMP words sent and some held
+                                                                                       TIMESTAMP values 2 or more apart, exactly 2 or 2^p
+                                                                                       apart and from period 2 on the period once two
+                                                                                       periods past the drain, at least 100 TIMESTAMP
+                                                                                       words sent and some held
+TIMESTAMP at line rate       periods 0 to 6, two bursts of two 181-value fragments     no OVERFLOW word, every event word sent in the same
+                             with one INSERT a clock and a DISPATCH at the start of    clock in both runs, at least (284 / 2^p) - 1
+                             each fragment, 240 quiet clocks after each burst, then    TIMESTAMP words in the sparse phase (142 at
+                             an INSERT every second clock for 300 clocks, run once     periods 0 and 1)
+                             with TIMESTAMP masked and once enabled
 TRACE_READ cap               ring filled with no readout, then one TRACE_READ for      more than 512 words visible to the plan, exactly 64
                              100 groups                                                groups returned
 source masked alone          each of the six sources in turn, TIMESTAMP every 4        no word of the masked type read. OVERFLOW counts
@@ -717,8 +722,8 @@ snapshot in an idle trace    TIMESTAMP period 0, 1 (with a mask write during the
 snapshot among events        one stimulus at period 0 and one at period 1, each run    every word of the run without the snapshot sent in
                              with and without a snapshot                               the same clock with it, except the TIMESTAMP words
                                                                                        replaced, and 297 snapshot words sent
-snapshot at a full queue     every input in three clocks of four for 600 clocks at     lone TIMESTAMP words met a full queue while the
-                             period 2, each TIMESTAMP alone, then the period raised    snapshot waited, snapshot sent whole afterwards
+snapshot at a full queue     every input in three clocks of four for 600 clocks at     lone TIMESTAMP words dropped at a full queue while
+                             period 2, then the period raised                          the snapshot waited, snapshot sent whole afterwards
 snapshot behind a burst      TIMESTAMP masked, every input for three clocks            first snapshot word taken in the clock in which the
                                                                                        last event word is sent
 core reset in a send         period 1, random events, core reset 150 clocks into a     OVERFLOW counts exact after the reset
@@ -810,8 +815,17 @@ parser of commit 6ff8926 (release 1.2.1)            ``read cap: 65 groups sent f
 ``+check_fault=cap_empty``, ring left empty         ``read cap: 0 words visible at the plan, not more than 512``,
                                                     ``0 groups sent for 100 asked, expected 64``, ``no OVERFLOW word
                                                     from the full ring``, and nothing else
-hold from the input stage only, queue ignored       the assertion of ``hy_host_trace_merge``, ``a second TIMESTAMP
-                                                    loaded while one waits in the queue``, which stops the run
+merge of commit d3bcafe (release 1.3)               ``TIMESTAMP at line rate, period 0: 42 OVERFLOW words``, ``853
+                                                    event words moved by the TIMESTAMP words``, OVERFLOW words at
+                                                    periods 0 to 4 and moved words at every period, ``period 1:
+                                                    71 TIMESTAMP words in the sparse phase, expected 141 or more``,
+                                                    ``snapshot among events, timestamp period 0: 149 TIMESTAMP
+                                                    words missing, 151 replaced``, the model, the readout (40,230
+                                                    errors)
+TIMESTAMP entering without the idle-clock rule      the assertion of ``hy_host_trace_merge``, ``TIMESTAMP entering
+                                                    behind queued words or beside others``, which stops the run. The
+                                                    planted line let a TIMESTAMP word enter whenever no event word
+                                                    was beside it, whatever the queue held
 no take in place of a TIMESTAMP (``take_stamp`` 0)  ``snapshot, timestamp period 0: taken in 593 clocks``, ``593
                                                     words sent during the send, 296 of them not snapshot words``,
                                                     ``297 TIMESTAMP words replaced, expected 148 or 149`` (the
@@ -840,22 +854,24 @@ word at the merge inputs in the clock of the write is taken under the old
 value (External Interface, section 5.5). In every clock the testbench
 predicts the slots of the merge input stage that the next edge loads. An
 event slot is loaded when its input is valid, the trace is enabled and the
-mask enables the source of its word type. The TIMESTAMP slot is loaded when
-the timestamp period falls due, TIMESTAMP is enabled and no earlier
-TIMESTAMP is held (External Interface, section 5.4). The testbench follows
-the held TIMESTAMP itself from the input stage: it is held until its word,
-or the snapshot word that took its place, leaves the merge, or until its row
-meets a full queue, and a TIMESTAMP due meanwhile is counted as held. The input stage
-(``arriving.valid``) must equal the prediction one clock later.
+mask enables the source of its word type. The testbench keeps its own
+pending TIMESTAMP (External Interface, section 5.4). It forms the idle clock
+from the row pointers, the unsent slots of the head row and the handshake of
+the trace FIFO, and a TIMESTAMP word in the input stage in an idle clock is
+used. The TIMESTAMP slot is loaded when TIMESTAMP is enabled and a TIMESTAMP
+is due or pending, except in a clock that uses one, and a due clock that
+finds one pending and unused is counted as held. The input stage
+(``arriving.valid``) must equal the prediction one clock later. The snapshot
+take is checked against the same idle clock.
 
 Produced words are counted by source at the edge that takes them. These are
-the predicted words, the ECC events reported lost while ERROR is enabled and
-the snapshot words that the merge takes. A TIMESTAMP word that is in the input
-stage in the clock in which a snapshot word is taken is not produced, and it
-is counted as replaced. Every mask change is recorded with the number of
-words produced before it applies. Mask writes that fall in the clock of a
-word whose source they disable or enable are counted, so that a scenario can
-show that it met the write-clock case.
+the predicted event words, the TIMESTAMP words used without a snapshot take,
+the ECC events reported lost while ERROR is enabled and the snapshot words
+that the merge takes. A TIMESTAMP word used in the clock in which a snapshot
+word is taken is not produced, and it is counted as replaced. Every mask
+change is recorded with the number of words produced before it applies. Mask
+writes that fall in the clock of a word whose source they disable or enable
+are counted, so that a scenario can show that it met the write-clock case.
 
 Snapshot sends are timed at the merge output, from the clock in which the
 SNAPSHOT word leaves to the clock in which the COUNTER_HIGH word of the last
@@ -909,13 +925,12 @@ top_snapshot_timestamp  ``stamp``, no take in place of a          ``offered snap
                                                                   other words``, ``TIMESTAMP every clock: 0
                                                                   TIMESTAMP words replaced over three
                                                                   snapshots, expected 444 to 447``, and the
-                                                                  same at every second clock (4,449 errors)
+                                                                  same at every second clock (4,461 errors)
 ======================  ========================================  ==========================================
 
-Before the TIMESTAMP hold, the ``period`` fault also failed the count at a
-TIMESTAMP every clock (444 replaced against 891). With the hold both idle
-periods replace every second TIMESTAMP, so raising period 0 to 1 no longer
-changes the count, and only the second period fails.
+Both idle periods replace every second TIMESTAMP, so raising period 0 to 1
+does not change the count, and the ``period`` fault fails only at the second
+period.
 
 6 Cases and Scenarios
 =====================
@@ -1027,11 +1042,11 @@ top_snapshot_timestamp  snapshot period of 1,024 clocks; with the trace otherwis
                         where each of three sends must leave in 297 consecutive clocks
                         and replace 148 to 149 TIMESTAMP words; then data pages at a
                         TIMESTAMP every second clock, where every send must end within
-                        1,860 clocks of its snapshot clock, the line-rate figure of
+                        746 clocks of its snapshot clock, the line-rate figure of
                         Specification, section 11.4
 top_snapshot_backlog    snapshot period of 1,024 clocks and a TIMESTAMP every clock;    (trace)
                         twelve data pages a port, during which some TIMESTAMP must be
-                        held and every send must end within 1,860 clocks of its
+                        held and every send must end within 746 clocks of its
                         snapshot clock; then the trace idle, where each of three sends
                         must leave in 297 consecutive clocks with no other word
 top_trace_read_cap      trace reader stopped while a TIMESTAMP every clock fills the    (trace)
@@ -1045,7 +1060,7 @@ top_mask_error_only     every source but ERROR masked, snapshot period of 1,024 
 every case              bank scoreboard, Gray steps, pin rules of all models            R3, R7
 every case              trace loss count of section 6.2, ECC counters and ECC words     (trace)
                         against the model
-every case              merge backlog: at most 120 words sent from each clock with an   (trace)
+every case              merge backlog: at most 119 words sent from each clock with an   (trace)
                         event row in the merge input stage until the queue holds one
                         row or none, and no row lost from then until the next event
                         row (Specification, section 11.4)
