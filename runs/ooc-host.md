@@ -431,3 +431,47 @@ The placed design of attempt 2 uses 4,864 LUTs (4,873 before), 2,788 flip-flops 
 ### Not met or not checked
 
 The full design was not placed and routed with this RTL, so the figures of the routed design are not confirmed. The clk_usb margin on seed 1 rests on a path of mostly routing inside the parser, and placement alone moved it by 16 MHz between the two attempts. Hold time and the cross-clock paths are not reported by this flow. The four-state Icarus run and the netlist smoke test were not run.
+
+## TIMESTAMP words only in idle clocks
+
+The trace merge loaded a TIMESTAMP whenever no earlier one waited in it, so one TIMESTAMP joined every transit of the queue whatever the event load. While values retired one a clock the event words took every output slot, and each TIMESTAMP added a word that could not leave, until the 16-row queue was full and event rows were dropped. The new test of `make test-host` (TIMESTAMP at line rate, two bursts of two 181-value fragments at one INSERT a clock) lost words at periods 0 to 4 on the merge of commit d3bcafe, and at every period it delayed event words against a run with TIMESTAMP masked.
+
+```
+ERROR TIMESTAMP at line rate, period 0: 42 OVERFLOW words
+ERROR TIMESTAMP at line rate, period 0: 853 event words moved by the TIMESTAMP words
+ERROR TIMESTAMP at line rate, period 4: 46 OVERFLOW words
+ERROR TIMESTAMP at line rate, period 6: 686 event words moved by the TIMESTAMP words
+```
+
+### Fix
+
+A due TIMESTAMP now sets a pending flag. A copy of its word is loaded into slot 7 of the input stage in every pending clock, and it enters the queue only in an idle clock, the clock in which a snapshot word may be taken. In any other clock it is cleared at the queue input. The row bits and the queued flag of the old hold are gone, and the take in place of a TIMESTAMP now uses the idle-clock condition. The load depends on the period compare and registers only, so the change adds no logic to the path of the take.
+
+### Results
+
+Each row is one synthesis routed on the seed shown with `make ooc-host`, each seed in its own build folder (`BUILD=build/ooc-seedN HOST_PNR_SEED=N`). The "before" rows are attempt 2 of the section above, the RTL of commit d3bcafe.
+
+| RTL | Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|---|
+| before | 1 | 162.42 MHz | 142.98 MHz | 80.93 MHz |
+| before | 2 | 162.18 MHz | 153.56 MHz | 82.35 MHz |
+| before | 3 | 165.65 MHz | 146.52 MHz | 82.93 MHz |
+| idle-clock TIMESTAMP | 1 | 147.04 MHz | 151.65 MHz | 81.35 MHz |
+| idle-clock TIMESTAMP | 2 | 161.08 MHz | 161.34 MHz | 76.96 MHz |
+| idle-clock TIMESTAMP | 3 | 155.52 MHz | 155.16 MHz | 80.46 MHz |
+
+Every clock meets its target on all three seeds, and `make ooc-host` passes on seed 1 with the lines below.
+
+```
+Info: Max frequency for clock  'clk_usb': 151.65 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_sram': 147.04 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 81.35 MHz (PASS at 67.00 MHz)
+```
+
+The change touches clk_core only. Its worst path on all three seeds runs from the read address of the merge row queue through the head word into the serializer output register (12.29, 12.99 and 12.43 ns), as in the last section, and no worst path passes the TIMESTAMP load. The smallest clk_core margin is 14.9 % above the target, on seed 2, against 20.8 % before. The clk_sram and clk_usb paths lie in the FIFOs, the parser and the SRAM controller, which the change does not touch, so their spread comes from placement. The placed design uses 4,851 LUTs (4,864 before), 2,771 flip-flops (2,788), 108 LUT RAMs and 4 DP16KD.
+
+On the same RTL `make test-host` passed on seeds 1 to 10, `make tb-short` passed all 41 cases two at a time in 337 s, and `make tb-icarus` and `make tb-gate` passed short_frames.
+
+### Not run or not checked
+
+The full design was synthesized for `make tb-gate` but not placed and routed with this RTL, so the routed figures of clk_core are not confirmed. Hold time and the cross-clock paths are not reported by this flow.
