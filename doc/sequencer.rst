@@ -239,9 +239,15 @@ run.
 * core reset in mid-traffic, with the next page offered in the first clock
   after the reset
 
-The record model applies a column reset to the other port when that port
-next meets a dispatch number above it, so tests never run data pages of one
-port beside a column reset of the other.
+The record model places column resets and port resets by the trace, as the
+replay of the reference model does. A reset is applied to the records of a
+port ahead of the first fragment or record swap of that port whose DISPATCH
+or ROW_GROUP word follows the reset's own word. The testbench takes the
+words of one clock in the order of the host trace merge and places the port
+reset word one clock after port_reset_request rises, as the port writes it.
+A port reset that the trace places after a fragment still reaches that
+fragment's reply when the reply carries PORT_RESET, because the values of
+the fragment can retire after the reset.
 
 The same target runs ``tb_sequencer_xcheck`` in Icarus. It holds the engine
 idle, offers one data page in the first clock after reset and fails on any

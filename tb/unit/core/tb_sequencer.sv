@@ -5,6 +5,7 @@
 module tb_sequencer;
 
   import hythe_pkg::*;
+  import hy_core_pkg::KIND_COLUMN_RESET;
 
   // ===========================================================================
   // Clock, reset and DUT
@@ -238,8 +239,19 @@ module tb_sequencer;
   } record_t;
 
   record_t build_model [2];
-  int      column_pending [2][$];
   record_t active_model [2];
+
+  // Column and port resets wait here, by trace position, until the record
+  // model reaches the request or swap that the trace places after them.
+  typedef struct {
+    longint position;
+    bit     column;
+  } reset_event_t;
+
+  reset_event_t pending_resets [2][$];
+  longint       trace_position = 0;
+  longint       dispatch_position [int];
+  longint       swap_position [2][$];
 
   function automatic bit complete(input record_t record);
     return record.last_seen && record.received == record.dict_size;
@@ -249,6 +261,14 @@ module tb_sequencer;
     if (build_model[port].valid && build_model[port].status == STATUS_OK) begin
       build_model[port].status = code;
       expect_failed[port]++;
+    end
+  endfunction
+
+  function automatic void apply_resets(input int port, input longint limit);
+    while (pending_resets[port].size() != 0 && pending_resets[port][0].position < limit) begin
+      if (!complete(build_model[port]))
+        fail_build(port, pending_resets[port][0].column ? STATUS_COLUMN_RESET : STATUS_PORT_RESET);
+      void'(pending_resets[port].pop_front());
     end
   endfunction
 
@@ -278,7 +298,7 @@ module tb_sequencer;
     logic [31:0] info;
     logic [15:0] codes [$];
     int          request_length;
-    int          number_limit;
+    int          number;
     string       name;
 
     if (expected[port].size() == 0) begin
@@ -290,16 +310,14 @@ module tb_sequencer;
                      request.row_group, request.index);
     request_length = 24 + 8 * request.values.size() + 2 * request.codes.size() + request.length_change;
 
-    // A column reset of the other port reaches this port's record before the
-    // first fragment dispatched after it. Data pages take every reset already
-    // answered, so tests never run them beside a column reset.
-    number_limit = 32'h7FFF_FFFF;
+    // resets traced up to this dispatch
     if (request.page_type inside {PAGE_DICT, PAGE_COLUMN_RESET} &&
-        !bad_request(request, request_length))
-      number_limit = int'(reply_header[port][3]);
-    while (column_pending[port].size() != 0 && column_pending[port][0] < number_limit) begin
-      if (!complete(build_model[port])) fail_build(port, STATUS_COLUMN_RESET);
-      void'(column_pending[port].pop_front());
+        !bad_request(request, request_length)) begin
+      number = int'(reply_header[port][3]);
+      if (dispatch_position.exists(number))
+        apply_resets(port, dispatch_position[number] + longint'(request.page_type == PAGE_COLUMN_RESET));
+      else
+        fail($sformatf("%s has no DISPATCH word for number %0d", name, number));
     end
     status_code = STATUS_OK;
     info = 0;
@@ -309,8 +327,6 @@ module tb_sequencer;
       expect_bad[port]++;
     end else if (request.page_type == PAGE_COLUMN_RESET) begin
       info = reply_header[port][3];
-      if (!complete(build_model[port])) fail_build(port, STATUS_COLUMN_RESET);
-      column_pending[1 - port].push_back(int'(info));
       dispatch_replies++;
     end else if (request.page_type == PAGE_DICT) begin
       bit follows;
@@ -371,9 +387,19 @@ module tb_sequencer;
         endcase
       end
       status_code = build_model[port].status;
+
+      // A port reset traced after this fragment still reaches its reply when
+      // the fragment's values retire after the reset.
+      if (reply_header[port][0][7:0] == STATUS_PORT_RESET && status_code == STATUS_OK &&
+          pending_resets[port].size() != 0 && !pending_resets[port][0].column) begin
+        apply_resets(port, pending_resets[port][0].position + 1);
+        status_code = build_model[port].status;
+      end
     end else begin
       int misses;
       if (build_model[port].valid && build_model[port].row_group == request.row_group) begin
+        if (swap_position[port].size() == 0) fail({name, " swap has no ROW_GROUP word"});
+        else                                 apply_resets(port, swap_position[port].pop_front());
         active_model[port] = build_model[port];
         build_model[port].valid = 0;
         if (active_model[port].status == STATUS_OK && !complete(active_model[port])) begin
@@ -454,6 +480,8 @@ module tb_sequencer;
   // ===========================================================================
   logic [31:0] trace_data [2][$];
   logic [31:0] trace_group [2][$];
+  logic [1:0]  reset_request_last = '0;
+  logic [1:0]  reset_word_due     = '0;
 
   always @(posedge clk)
     if (reset_n) begin
@@ -480,19 +508,41 @@ module tb_sequencer;
       retire_seen = retire_valid;
       retire_last = retire;
       if (trace_insert.valid) insert_traces++;
-      if (trace_dispatch.valid) dispatch_words[int'(trace_dispatch.payload[15:0])] = trace_dispatch.payload;
+
+      // Words of one clock are placed as the host trace merge takes them:
+      // DISPATCH, INSERT, page word, then the port reset words. A port
+      // writes its port reset word one clock after port_reset_request rises.
       if (trace_dispatch.valid) begin
+        dispatch_words[int'(trace_dispatch.payload[15:0])] = trace_dispatch.payload;
+        dispatch_position[int'(trace_dispatch.payload[15:0])] = trace_position;
+        if (trace_dispatch.payload[30:28] == KIND_COLUMN_RESET)
+          for (int port = 0; port < 2; port++)
+            pending_resets[port].push_back('{position: trace_position, column: 1'b1});
         if (dispatch_traces != 0 && trace_dispatch.payload[31] != last_dispatch_port)
           dispatch_switches++;
         last_dispatch_port = trace_dispatch.payload[31];
         dispatch_traces++;
+        trace_position++;
       end
+      if (trace_insert.valid) trace_position++;
       if (trace_page.valid && trace_page.kind == TRACE_DATA_PAGE)
         trace_data[trace_page.payload[31]].push_back(trace_page.payload);
-      if (trace_page.valid && trace_page.kind == TRACE_ROW_GROUP)
+      if (trace_page.valid && trace_page.kind == TRACE_ROW_GROUP) begin
         trace_group[trace_page.payload[31]].push_back(trace_page.payload);
+        swap_position[trace_page.payload[31]].push_back(trace_position);
+      end
+      if (trace_page.valid) trace_position++;
+      for (int port = 0; port < 2; port++)
+        if (reset_word_due[port]) begin
+          pending_resets[port].push_back('{position: trace_position, column: 1'b0});
+          trace_position++;
+        end
+      reset_word_due     = port_reset_request & ~reset_request_last;
+      reset_request_last = port_reset_request;
     end else begin
-      retire_seen = 0;
+      retire_seen        = 0;
+      reset_word_due     = '0;
+      reset_request_last = port_reset_request;
     end
 
   // ===========================================================================
@@ -594,6 +644,7 @@ module tb_sequencer;
   // ===========================================================================
   task automatic check_counts();
     for (int port = 0; port < 2; port++) begin
+      apply_resets(port, trace_position);
       if (status.pages_bad[port] != 32'(expect_bad[port]))
         fail($sformatf("port %0d pages_bad %0d, expected %0d", port, status.pages_bad[port], expect_bad[port]));
       if (status.row_groups_failed[port] != 32'(expect_failed[port]))
@@ -626,13 +677,15 @@ module tb_sequencer;
       expect_group_trace[port].delete();
       build_model[port].valid  = 0;
       active_model[port].valid = 0;
-      column_pending[port].delete();
+      pending_resets[port].delete();
+      swap_position[port].delete();
       expect_bad[port]    = 0;
       expect_failed[port] = 0;
       last_number[port]   = -1;
     end
     number_seen.delete();
     dispatch_words.delete();
+    dispatch_position.delete();
     dispatch_replies = 0;
     dispatch_traces  = 0;
   endtask
@@ -797,8 +850,6 @@ module tb_sequencer;
       send(1, fragment(32'h801, 0, 0, 20, values[0:19], 1));
       settle();
       port_reset_request = 2'b11;
-      for (int port = 0; port < 2; port++)
-        if (!complete(build_model[port])) fail_build(port, STATUS_PORT_RESET);
       send(0, fragment(32'h800, 1, 20, 40, values[20:39], 1));
       send_data(0, 32'h800, 0, 30, 40, 0);
       send_data(1, 32'h801, 0, 30, 20, 0);
