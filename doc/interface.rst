@@ -1151,6 +1151,12 @@ merge queue or SRAM ring full                           The word is dropped and 
 several events in one core clock                        Written in the order DISPATCH, INSERT, ROW_GROUP or
                                                         DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
                                                         TIMESTAMP, after any OVERFLOW word that is due.
+a remap swap or port reset close to a grant             The ROW_GROUP word of a swap and the port reset
+                                                        ERROR word (source 4, request) of a port reset are
+                                                        written ahead of the DISPATCH word of every later
+                                                        grant, and a swap's word ahead of the word of a
+                                                        later port reset of its port. A grant in the clock
+                                                        of a swap counts as earlier.
 capture and readout on the SRAM                         A word is never read before its write reaches the
                                                         SRAM. Words are read out once each, in the order
                                                         written. How capture and readout share the SRAM

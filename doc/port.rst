@@ -272,9 +272,12 @@ HOLD   in reset                     both sides in reset           16 clocks have
 =====  ===========================  ============================  ==========================
 
 port_reset_request and STATUS.rx_in_reset are high outside RUN. The trace
-receives a port reset word with bit 26 set on leaving RUN and one with bit 26
-clear on entering RUN. After the release the MAC waits for DV to be low, so
-it accepts the first frame that starts after the release.
+receives a port reset word with bit 26 set one clock after the port leaves
+RUN, which is one clock after port_reset_request rises, and one with bit 26
+clear one clock after it enters RUN. The sequencer relies on this delay to
+keep the port reset word in order with its DISPATCH words. After the release
+the MAC waits for DV to be low, so it accepts the first frame that starts
+after the release.
 
 The reset of the receive write side is asserted from clk_core without a
 receive clock and released through a synchronizer in clk_rx. The reader

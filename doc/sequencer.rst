@@ -119,9 +119,9 @@ retirement order.
 
 The build record follows the fragment rules of the specification (section
 4.1). A fragment joins the record when the dispatcher grants it, so the
-record holds exactly the fragments dispatched so far. A column reset or port
-reset that reaches the record in the clock of a grant is applied first,
-because the granted fragment is dispatched after it. A data page of the
+record holds exactly the fragments dispatched so far. A column reset that
+reaches the record in the clock of a grant is applied first, because the
+granted fragment is dispatched after it. A data page of the
 build row group waits until the dispatched and retired counts of the record
 are equal and then swaps the records, failing an incomplete dictionary with
 DICT_INCOMPLETE and writing a ROW_GROUP word. A row group keeps its first
@@ -164,6 +164,34 @@ dispatcher stays held.
 A rising edge of port_reset_request fails the build record of that port with
 PORT_RESET unless its dictionary is complete. The frames that the port still
 delivers are handled as usual.
+
+3.9 Trace order
+---------------
+
+The replay of the reference model counts the DISPATCH words ahead of a
+ROW_GROUP word or a port reset word to place that swap or port reset among
+the dispatches, so these words must leave in the order in which their events
+took effect. Their delays differ, as the table below gives.
+
+==================  ====================  ==========================================
+Word                Event                 Written
+==================  ====================  ==========================================
+DISPATCH            grant                 one clock later, on trace_dispatch
+ROW_GROUP           record swap           two clocks later, through the trace
+                                          register of the page unit and the page
+                                          trace merge
+port reset ERROR    port_reset_request    one clock later, by the port (RGMII Port:
+                    rises                 Unit Datasheet, section 7.2)
+==================  ====================  ==========================================
+
+To keep the order, the dispatcher makes no grant while a page unit holds a
+ROW_GROUP word or in a clock in which port_reset_request of either port
+rises. The page trace merge takes a ROW_GROUP word ahead of the other port's
+word, and port 1 does not swap in a clock in which port 0 swaps, so a
+ROW_GROUP word is never delayed beyond two clocks. A swap and a grant in the
+same clock never touch the same record, and the DISPATCH word is then
+written first. A port reset that rises in the clock of a swap of its port
+fails the record before the swap, and its word comes first.
 
 4 Rates
 =======
@@ -222,7 +250,10 @@ and the clear. The testbench drives both receive streams with random gaps
 and checks every reply word against its own record model, every dispatched
 value against its request, the dispatch numbers, the counters and the
 DISPATCH, INSERT, DATA_PAGE and ROW_GROUP words. It requires every status
-code of the specification (section 3.4) to be replied at least once.
+code of the specification (section 3.4) to be replied at least once. Each
+sweep phase also fails when it misses the clock alignment that it is written
+for, or when its replies do not fall on both sides of the event swept
+against.
 
 The phases of the testbench are listed below in the order in which they
 run.
@@ -235,6 +266,10 @@ run.
 * port reset with one dictionary open and one complete
 * column reset in the middle of a row group, and column resets beside
   dictionary traffic of the other port
+* a record swap swept in one-clock steps against a column reset of the other
+  port, and a port reset swept against a fragment of its own port
+* a port reset in the clock after a swap, with a page word or a swap of the
+  other port due at the same time
 * both ports interleaving 500-value dictionaries
 * core reset in mid-traffic, with the next page offered in the first clock
   after the reset

@@ -55,8 +55,11 @@ module hy_sequencer
   logic [1:0]                 value_last;
   logic [1:0]                 value_ready;
   logic [1:0]                 column_done;
+  logic                       column_grant;
   logic                       column_fail;
   logic                       column_pending;
+  logic [1:0]                 swap_ready;
+  logic [1:0]                 swap_hold;
   logic [1:0]                 port_retire_valid;
   logic [1:0]                 retire_busy;
   logic [1:0]                 trace_valid;
@@ -136,7 +139,8 @@ module hy_sequencer
       .value_ready        (value_ready[port]),
       .column_done        (column_done[port]),
       .column_fail        (column_fail),
-      .column_pending     (column_pending),
+      .swap_ready         (swap_ready[port]),
+      .swap_hold          (swap_hold[port]),
       .retire_valid       (port_retire_valid[port]),
       .retire_local       (retire_q_local),
       .retire_code        (retire_q_code),
@@ -169,12 +173,29 @@ module hy_sequencer
   logic [1:0]      request_rise;
   logic            grant_any;
   logic            grant_port;
+  logic            grant_hold;
+  logic [1:0]      reset_seen;
+  logic [1:0]      reset_rise;
+  logic [1:0]      group_word;
   logic            stream_take;
   logic            dispatch_free;
 
-  assign request_rise = request_valid & ~request_seen;
-  assign grant_any    = dispatch_state == D_IDLE && request_valid != 2'b00;
-  assign grant_port   = request_valid == 2'b11 ? first_port : request_valid[1];
+  // Grants wait while a page unit holds a ROW_GROUP word and in the clock in
+  // which a port reset request rises. A DISPATCH word trails its grant by one
+  // clock, a ROW_GROUP word its swap by two and the port's reset word its
+  // request by one, and the hold keeps the earlier event first in the trace.
+  assign reset_rise    = port_reset_request & ~reset_seen;
+  assign group_word[0] = trace_valid[0] && trace_word[0].kind == TRACE_ROW_GROUP;
+  assign group_word[1] = trace_valid[1] && trace_word[1].kind == TRACE_ROW_GROUP;
+  assign grant_hold    = group_word != 2'b00 || reset_rise != 2'b00;
+
+  assign request_rise  = request_valid & ~request_seen;
+  assign grant_any     = dispatch_state == D_IDLE && request_valid != 2'b00 && !grant_hold;
+  assign grant_port    = request_valid == 2'b11 ? first_port : request_valid[1];
+
+  always_ff @(posedge clk_core or negedge reset_n)
+    if (!reset_n) reset_seen <= '0;
+    else          reset_seen <= port_reset_request;
 
   // The other port's pending request is served next, whoever asks later.
   always_ff @(posedge clk_core or negedge reset_n)
@@ -193,8 +214,12 @@ module hy_sequencer
 
   // A record swap waits from the grant of a column reset to its reopen, so a
   // data page never swaps in a record that the column reset is about to fail.
-  assign column_pending = (grant_any && request_kind[grant_port] == KIND_COLUMN_RESET) ||
-                          (dispatch_state != D_IDLE && dispatch_state != D_STREAM);
+  // Port 1 also waits in a clock in which port 0 swaps, so the two ROW_GROUP
+  // words never meet at the trace merge.
+  assign column_grant   = grant_any && request_kind[grant_port] == KIND_COLUMN_RESET;
+  assign column_pending = column_grant || (dispatch_state != D_IDLE && dispatch_state != D_STREAM);
+  assign swap_hold[0]   = column_pending;
+  assign swap_hold[1]   = column_pending || swap_ready[0];
 
   assign request_grant[0] = grant_any && !grant_port;
   assign request_grant[1] = grant_any &&  grant_port;
@@ -281,10 +306,14 @@ module hy_sequencer
   // ===========================================================================
   // Page trace merge
   // ===========================================================================
+  // A ROW_GROUP word goes ahead of the other port's word, so it always
+  // leaves two clocks after its swap. Other words take turns.
   logic trace_turn;
 
-  assign trace_grant[0] = trace_valid[0] && (!trace_valid[1] || !trace_turn);
-  assign trace_grant[1] = trace_valid[1] && (!trace_valid[0] ||  trace_turn);
+  assign trace_grant[0] = trace_valid[0] &&
+                          (group_word[0] || !trace_valid[1] || (!group_word[1] && !trace_turn));
+  assign trace_grant[1] = trace_valid[1] && !group_word[0] &&
+                          (group_word[1] || !trace_valid[0] || trace_turn);
 
   always_ff @(posedge clk_core or negedge reset_n)
     if (!reset_n) begin

@@ -41,7 +41,8 @@ module hy_sequencer_port
 
   input  logic                  column_done,
   input  logic                  column_fail,
-  input  logic                  column_pending,
+  output logic                  swap_ready,
+  input  logic                  swap_hold,
 
   input  logic                  retire_valid,
   input  logic [LOCAL_BITS-1:0] retire_local,
@@ -207,7 +208,8 @@ module hy_sequencer_port
   assign lookup_valid[1] = state == S_DATA_FEED && rx_valid && codes_left >= 10'd2;
   assign lookup_code[0]  = code_half ? rx_word.data[31:16] : rx_word.data[63:48];
   assign lookup_code[1]  = code_half ? rx_word.data[15:0]  : rx_word.data[47:32];
-  assign lane_swap       = state == S_DATA_SWAP && !trace_valid && !column_pending;
+  assign swap_ready      = state == S_DATA_SWAP && !trace_valid;
+  assign lane_swap       = swap_ready && !swap_hold;
   assign remap_write     = retire_valid;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

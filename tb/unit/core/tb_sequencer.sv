@@ -6,6 +6,7 @@ module tb_sequencer;
 
   import hythe_pkg::*;
   import hy_core_pkg::KIND_COLUMN_RESET;
+  import hy_core_pkg::KIND_FRAGMENT;
 
   // ===========================================================================
   // Clock, reset and DUT
@@ -136,6 +137,8 @@ module tb_sequencer;
   int     insert_traces = 0;
   int     dispatch_traces = 0;
   int     status_seen [int];
+  logic [7:0] last_status [2];
+  bit     outcomes [logic [7:0]];
   bit     dispatch_rate = 0;
   int     dispatch_gaps = 0;
   longint last_dispatch = 0;
@@ -470,6 +473,7 @@ module tb_sequencer;
         if (got != codes[i])
           fail($sformatf("%s code %0d is %h, expected %h", name, i, got, codes[i]));
       end
+    last_status[port] = reply_header[port][0][7:0];
     if (status_seen.exists(int'(status_code))) status_seen[int'(status_code)]++;
     else                                        status_seen[int'(status_code)] = 1;
     replies[port]++;
@@ -544,6 +548,55 @@ module tb_sequencer;
       reset_word_due     = '0;
       reset_request_last = port_reset_request;
     end
+
+  // ===========================================================================
+  // Alignments that the grant phases must reach
+  // ===========================================================================
+  logic [1:0] lane_swaps;
+  logic [1:0] swaps_last       = '0;
+  logic [1:0] swaps_before     = '0;
+  logic [1:0] resets_last      = '0;
+  logic [1:0] reset_after_swap = '0;
+  logic [1:0] reset_next       = '0;
+  logic [1:0] reset_rise;
+  logic       column_request;
+  int         swap_then_column  = 0;
+  int         reset_at_fragment = 0;
+  int         swap_beside_word [2][2] = '{'{0, 0}, '{0, 0}};
+
+  assign lane_swaps     = {dut.g_port[1].page.lane_swap, dut.g_port[0].page.lane_swap};
+  assign reset_rise     = port_reset_request & ~resets_last;
+  assign column_request = dut.request_valid[1] && dut.request_kind[1] == KIND_COLUMN_RESET;
+
+  always @(posedge clk)
+    if (reset_n) begin
+      if (swaps_last[0] && column_request) swap_then_column++;
+      if (reset_rise[0] && dut.request_valid[0] && dut.request_kind[0] == KIND_FRAGMENT)
+        reset_at_fragment++;
+      for (int port = 0; port < 2; port++)
+        if (swaps_last[port] && reset_rise[port]) begin
+          if (dut.trace_valid[1 - port]) swap_beside_word[port][0]++;
+          if (swaps_last[1 - port] || swaps_before[1 - port]) swap_beside_word[port][1]++;
+        end
+      swaps_before = swaps_last;
+      swaps_last   = lane_swaps;
+      resets_last  = port_reset_request;
+    end else begin
+      swaps_before = '0;
+      swaps_last   = '0;
+      resets_last  = port_reset_request;
+    end
+
+  // port reset in the clock after the next swap of its port
+  always @(negedge clk)
+    for (int port = 0; port < 2; port++)
+      if (reset_next[port]) begin
+        port_reset_request[port] = 1'b1;
+        reset_next[port]         = 1'b0;
+      end else if (reset_after_swap[port] && lane_swaps[port]) begin
+        reset_after_swap[port] = 1'b0;
+        reset_next[port]       = 1'b1;
+      end
 
   // ===========================================================================
   // Page builders
@@ -896,6 +949,96 @@ module tb_sequencer;
         send_data(1 - requester, 32'hD00 + 16 * round + group, 0, 100, 400, 0);
       settle();
     end
+
+    // remap swap of port 0 swept against a column reset of port 1
+    $display("phase: swap beside a column reset");
+    gap_percent   = 0;
+    stall_percent = 0;
+    latency_max   = 4;
+    for (int offset = -6; offset <= 9; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd3);
+      send(0, fragment(32'hE00 + 32'(offset + 6), 0, 0, 12, values, 0));
+      settle();
+      @(negedge clk);
+      if (offset >= 0) send(0, data_page(32'hE00 + 32'(offset + 6), 0, codes));
+      else             send(1, column_reset());
+      repeat (offset < 0 ? -offset : offset) @(negedge clk);
+      if (offset >= 0) send(1, column_reset());
+      else             send(0, data_page(32'hE00 + 32'(offset + 6), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (swap_then_column == 0) fail("no column reset request met the clock after a swap");
+    if (!(outcomes.exists(STATUS_DICT_INCOMPLETE) && outcomes.exists(STATUS_COLUMN_RESET)))
+      fail("the swap sweep did not end on both sides of the column reset");
+    outcomes.delete();
+
+    // port reset of port 0 swept against a fragment of its own
+    $display("phase: port reset beside a fragment");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd2);
+      @(negedge clk);
+      send(0, fragment(32'hE60 + 32'(offset), 0, 0, 12, values, 0));
+      repeat (offset) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat (20) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE60 + 32'(offset), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (reset_at_fragment == 0) fail("no port reset rose beside a fragment request of its port");
+    if (!(outcomes.exists(STATUS_PORT_RESET) && outcomes.exists(STATUS_DICT_INCOMPLETE)))
+      fail("the fragment sweep did not end on both sides of the port reset");
+    outcomes.delete();
+
+    // port reset one clock after a swap, with a page word or a swap of the
+    // other port in the way
+    $display("phase: port reset after a swap");
+    for (int subject = 0; subject < 2; subject++)
+      for (int other_swaps = 0; other_swaps < 2; other_swaps++)
+        for (int offset = -8; offset < 16; offset++) begin
+          logic [63:0] values [$];
+          logic [15:0] codes [$];
+          logic [31:0] group;
+          values.delete();
+          codes.delete();
+          for (int i = 0; i < 12; i++) values.push_back(fresh_value());
+          codes.push_back(16'd5);
+          group = 32'hE80 + 32'(subject * 64 + other_swaps * 32 + offset + 8);
+          send(subject, fragment(group, 0, 0, 12, values[0:9], 0));
+          if (other_swaps) send(1 - subject, fragment(group, 0, 0, 12, values, 1));
+          settle();
+          @(negedge clk);
+          reset_after_swap[subject] = 1'b1;
+          if (offset < 0) send(subject, data_page(group, 0, codes));
+          send(1 - subject, data_page(other_swaps ? group : 32'hEFF, 0, codes));
+          repeat (offset < 0 ? -offset : offset) @(negedge clk);
+          if (offset >= 0) send(subject, data_page(group, 0, codes));
+          wait (port_reset_request[subject]);
+          repeat (20) @(negedge clk);
+          port_reset_request[subject] = 1'b0;
+          settle();
+        end
+    for (int subject = 0; subject < 2; subject++)
+      for (int other_swaps = 0; other_swaps < 2; other_swaps++)
+        if (swap_beside_word[subject][other_swaps] == 0)
+          fail($sformatf("port %0d swap and port reset never met a %s of the other port", subject,
+                         other_swaps ? "swap" : "page word"));
+    gap_percent   = 20;
+    stall_percent = 10;
+    latency_max   = 30;
 
     // both ports busy together, dictionaries interleaved
     $display("phase: interleaved ports");
