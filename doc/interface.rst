@@ -1097,6 +1097,11 @@ a port reset while frames are committed                   The receive MAC stops 
                                                           open row group fails with PORT_RESET unless its
                                                           dictionary is complete, and an earlier failure is
                                                           kept.
+a port reset while a column reset clears                  A record that the column reset failed at its
+                                                          dispatch keeps COLUMN_RESET, and the port reset
+                                                          changes no record. A port reset that rises before
+                                                          the dispatch fails the open record with PORT_RESET
+                                                          first.
 a tx reset while a reply is on the wire                   The frame is cut short, both transmit buffers are
                                                           emptied, and replies built during the reset are
                                                           discarded and counted. Receive and insertion run on.

@@ -119,14 +119,14 @@ retirement order.
 
 The build record follows the fragment rules of the specification (section
 4.1). A fragment joins the record when the dispatcher grants it, so the
-record holds exactly the fragments dispatched so far. A column reset that
-reaches the record in the clock of a grant is applied first, because the
-granted fragment is dispatched after it. A data page of the
-build row group waits until the dispatched and retired counts of the record
-are equal and then swaps the records, failing an incomplete dictionary with
-DICT_INCOMPLETE and writing a ROW_GROUP word. A row group keeps its first
-failure. ROW_GROUPS_FAILED counts each record once, when its status first
-leaves OK.
+record holds exactly the fragments dispatched so far. The COLUMN_RESET
+status that a column reset writes at the reopen is applied ahead of a
+fragment granted in that clock, because that fragment is dispatched after
+the column reset. A data page of the build row group waits until the
+dispatched and retired counts of the record are equal and then swaps the
+records, failing an incomplete dictionary with DICT_INCOMPLETE and writing a
+ROW_GROUP word. A row group keeps its first failure. ROW_GROUPS_FAILED
+counts each record once, when its status first leaves OK.
 
 3.5 Translation
 ---------------
@@ -149,21 +149,22 @@ DATA_PAGE word with the commit.
 3.7 Column reset
 ----------------
 
-A granted column reset holds the dispatcher. It waits until the output
-register is empty, the engine is idle and no retirement is in the pipeline,
-pulses clear_start, and waits for clear_busy to rise and fall. It then fails
-every incomplete build record on both ports with COLUMN_RESET, and the
-requesting port writes its reply with the dispatch number in the info field.
-From the grant to the reopen a data page that needs a record swap waits.
-The engine must raise clear_busy in some clock after the pulse, or the
-dispatcher stays held.
+A granted column reset holds the dispatcher and cuts every build record, on
+both ports, whose dictionary is incomplete and whose status is still OK. It
+waits until the output register is empty, the engine is idle and no
+retirement is in the pipeline, pulses clear_start, and waits for clear_busy
+to rise and fall. Dispatch then reopens, every cut record that is still OK
+is failed with COLUMN_RESET, and the requesting port writes its reply with
+the dispatch number in the info field. From the grant to the reopen a data
+page that needs a record swap waits. The engine must raise clear_busy in
+some clock after the pulse, or the dispatcher stays held.
 
 3.8 Port reset
 --------------
 
 A rising edge of port_reset_request fails the build record of that port with
-PORT_RESET unless its dictionary is complete. The frames that the port still
-delivers are handled as usual.
+PORT_RESET unless its dictionary is complete or a column reset has cut it.
+The frames that the port still delivers are handled as usual.
 
 3.9 Trace order
 ---------------
@@ -230,11 +231,14 @@ The rules below fill places where the specification is silent.
 * A DATA_PAGE word is written for every data page, including BAD_PAGE
   replies. A dropped page writes an ERROR word (source 3, reason 3) on
   trace_page.
-* The failure of a column reset is applied to the build records when
-  dispatch reopens. No record is swapped in from the grant of a column reset
-  to its reopen, so the result is the same as failing the records at the
-  grant, while every fragment dispatched earlier still replies with the
-  status it had before the column reset.
+* A column reset takes effect on the build records at its grant, as a cut,
+  and writes COLUMN_RESET into them only at the reopen. Until then the
+  status of a cut record stays OK, so a fragment dispatched earlier still
+  replies with the status it had before the column reset, and a value of
+  that fragment that fails during the drain sets its own status first. A
+  cut record counts as failed, so a port reset between the grant and the
+  reopen never replaces its COLUMN_RESET. No record is swapped in while it
+  is cut, and ROW_GROUPS_FAILED counts a cut record at the reopen.
 * INSERT words of failed values carry code 0.
 * The reply words are big-endian, the first byte in bits 31:24 of tx_data.
 
@@ -246,14 +250,15 @@ The rules below fill places where the specification is silent.
 (``hy_engine_standin``) takes values in dispatch order, gives each a random
 latency of up to 30 clocks, retires in order, allocates codes in order of
 first occurrence and models a full table, ECC_ERROR and WALK_LIMIT values
-and the clear. The testbench drives both receive streams with random gaps
-and checks every reply word against its own record model, every dispatched
-value against its request, the dispatch numbers, the counters and the
-DISPATCH, INSERT, DATA_PAGE and ROW_GROUP words. It requires every status
-code of the specification (section 3.4) to be replied at least once. Each
-sweep phase also fails when it misses the clock alignment that it is written
-for, or when its replies do not fall on both sides of the event swept
-against.
+and the clear, which lasts 64 clocks unless a phase sets it longer. The
+testbench drives both receive streams with random gaps and checks every
+reply word against its own record model, every dispatched value against its
+request, the dispatch numbers, the counters and the DISPATCH, INSERT,
+DATA_PAGE and ROW_GROUP words. It requires every status code of the
+specification (section 3.4) to be replied at least once. Each sweep phase
+also fails when it misses the clock alignment that it is written for, and a
+sweep against a column reset or a fragment fails when its replies do not
+fall on both sides of that event.
 
 The phases of the testbench are listed below in the order in which they
 run.
@@ -268,6 +273,9 @@ run.
   dictionary traffic of the other port
 * a record swap swept in one-clock steps against a column reset of the other
   port, and a port reset swept against a fragment of its own port
+* a port reset swept against a column reset of the other port, and a port
+  reset 1 to 4 us into a clear of 1,024 clocks, after a column reset of
+  either port
 * a port reset in the clock after a swap, with a page word or a swap of the
   other port due at the same time
 * both ports interleaving 500-value dictionaries

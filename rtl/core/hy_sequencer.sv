@@ -138,6 +138,7 @@ module hy_sequencer
       .value_last         (value_last[port]),
       .value_ready        (value_ready[port]),
       .column_done        (column_done[port]),
+      .column_grant       (column_grant),
       .column_fail        (column_fail),
       .swap_ready         (swap_ready[port]),
       .swap_hold          (swap_hold[port]),

@@ -40,6 +40,7 @@ module hy_sequencer_port
   input  logic                  value_ready,
 
   input  logic                  column_done,
+  input  logic                  column_grant,
   input  logic                  column_fail,
   output logic                  swap_ready,
   input  logic                  swap_hold,
@@ -147,6 +148,7 @@ module hy_sequencer_port
   logic [2:0]           flush_count;
   logic [1:0]           header_count;
   logic                 reset_request_seen;
+  logic                 column_cut;
   page_status_e         swap_status;
 
   // ===========================================================================
@@ -472,7 +474,7 @@ module hy_sequencer_port
   // ===========================================================================
   always_comb begin
     swap_status = build.status;
-    if (column_fail && !build_complete && swap_status == STATUS_OK)
+    if (column_cut && swap_status == STATUS_OK)
       swap_status = STATUS_COLUMN_RESET;
     if (port_reset_request && !reset_request_seen && !build_complete && swap_status == STATUS_OK)
       swap_status = STATUS_PORT_RESET;
@@ -491,15 +493,15 @@ module hy_sequencer_port
     open_record = 1'b0;
     open_status = STATUS_OK;
 
-    // Resets are applied ahead of a fragment granted in the same clock,
-    // because that fragment is dispatched after them.
-    if (column_fail && next_build.valid && !next_build.complete &&
-        next_build.status == STATUS_OK) begin
+    // A record cut by a column reset counts as failed from the grant, so a
+    // port reset during the clear leaves it alone. Its status is written at
+    // the reopen, ahead of a fragment granted in that clock.
+    if (column_fail && column_cut && next_build.valid && next_build.status == STATUS_OK) begin
       next_build.status = STATUS_COLUMN_RESET;
       failures          = failures + 2'd1;
     end
 
-    if (port_reset_request && !reset_request_seen && next_build.valid &&
+    if (port_reset_request && !reset_request_seen && !column_cut && next_build.valid &&
         !next_build.complete && next_build.status == STATUS_OK) begin
       next_build.status = STATUS_PORT_RESET;
       failures          = failures + 2'd1;
@@ -566,12 +568,21 @@ module hy_sequencer_port
       build              <= '0;
       active             <= '0;
       reset_request_seen <= 1'b0;
+      column_cut         <= 1'b0;
       codes_appended     <= '0;
       row_groups_failed  <= '0;
     end else begin
       build              <= next_build;
       reset_request_seen <= port_reset_request;
       row_groups_failed  <= row_groups_failed + 32'(failures);
+
+      // The cut is taken after the retirements of this clock, because their
+      // values were dispatched before the column reset.
+      if (column_grant && next_build.valid && !next_build.complete &&
+          next_build.status == STATUS_OK)
+        column_cut <= 1'b1;
+      else if (column_fail)
+        column_cut <= 1'b0;
 
       if (state == S_REQUEST && request_grant && is_dict) codes_appended <= '0;
       else if (done_valid)                                 codes_appended <= codes_appended + 16'd1;

@@ -20,7 +20,8 @@ module hy_engine_standin
 
   input  int             capacity,
   input  int             latency_max,
-  input  int             stall_percent
+  input  int             stall_percent,
+  input  int             clear_clocks
 );
 
   // ===========================================================================
@@ -123,7 +124,7 @@ module hy_engine_standin
 
       if (clear_start) begin
         if (flight.size() != 0 || clear_left != 0) $fatal(1, "clear_start while not idle");
-        clear_left = 64;
+        clear_left = clear_clocks;
       end else if (clear_left != 0) begin
         clear_left = clear_left - 1;
         if (clear_left == 0) begin

@@ -46,6 +46,7 @@ module tb_sequencer;
   int stall_percent = 10;
   int gap_percent   = 20;
   int tx_percent    = 0;
+  int clear_clocks  = 64;
 
   hy_sequencer dut (
     .clk_core           (clk),
@@ -88,7 +89,8 @@ module tb_sequencer;
     .status         (engine_status),
     .capacity       (capacity),
     .latency_max    (latency_max),
-    .stall_percent  (stall_percent)
+    .stall_percent  (stall_percent),
+    .clear_clocks   (clear_clocks)
   );
 
   // ===========================================================================
@@ -562,6 +564,8 @@ module tb_sequencer;
   logic       column_request;
   int         swap_then_column  = 0;
   int         reset_at_fragment = 0;
+  int         reset_at_column   = 0;
+  int         reset_in_clear    = 0;
   int         swap_beside_word [2][2] = '{'{0, 0}, '{0, 0}};
 
   assign lane_swaps     = {dut.g_port[1].page.lane_swap, dut.g_port[0].page.lane_swap};
@@ -573,6 +577,8 @@ module tb_sequencer;
       if (swaps_last[0] && column_request) swap_then_column++;
       if (reset_rise[0] && dut.request_valid[0] && dut.request_kind[0] == KIND_FRAGMENT)
         reset_at_fragment++;
+      if (reset_rise[0] && column_request) reset_at_column++;
+      if (reset_rise[0] && dut.column_pending && engine_status.clear_busy) reset_in_clear++;
       for (int port = 0; port < 2; port++)
         if (swaps_last[port] && reset_rise[port]) begin
           if (dut.trace_valid[1 - port]) swap_beside_word[port][0]++;
@@ -1002,6 +1008,61 @@ module tb_sequencer;
     if (!(outcomes.exists(STATUS_PORT_RESET) && outcomes.exists(STATUS_DICT_INCOMPLETE)))
       fail("the fragment sweep did not end on both sides of the port reset");
     outcomes.delete();
+
+    // port reset of port 0 swept against a column reset of port 1
+    $display("phase: port reset beside a column reset");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd3);
+      send(0, fragment(32'hE20 + 32'(offset), 0, 0, 12, values, 0));
+      settle();
+      @(negedge clk);
+      send(1, column_reset());
+      repeat (offset) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat (20) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE20 + 32'(offset), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (reset_at_column == 0) fail("no port reset rose beside a column reset request");
+    if (!(outcomes.exists(STATUS_PORT_RESET) && outcomes.exists(STATUS_COLUMN_RESET)))
+      fail("the port reset sweep did not end on both sides of the column reset");
+    outcomes.delete();
+
+    // port reset while a column reset clears, from either port
+    $display("phase: port reset during a clear");
+    clear_clocks   = 1024;
+    reset_in_clear = 0;
+    for (int requester = 1; requester >= 0; requester--) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 30; i++) values.push_back(fresh_value());
+      codes.push_back(16'd7);
+      send(0, fragment(32'hE40 + 32'(requester), 0, 0, 31, values, 0));
+      settle();
+      @(negedge clk);
+      send(requester, column_reset());
+      repeat ($urandom_range(200, 50)) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat ($urandom_range(200, 100)) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE40 + 32'(requester), 0, codes));
+      settle();
+      if (last_status[0] != STATUS_COLUMN_RESET)
+        fail($sformatf("port reset during the clear left status %h, not COLUMN_RESET", last_status[0]));
+    end
+    if (reset_in_clear != 2) fail($sformatf("%0d of 2 port resets fell in a clear", reset_in_clear));
+    clear_clocks = 64;
 
     // port reset one clock after a swap, with a page word or a swap of the
     // other port in the way
