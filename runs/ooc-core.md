@@ -47,10 +47,32 @@ The spread of 70.7 to 87.5 MHz between runs of nearly equal logic comes mostly f
 | 2 | 83.34 MHz | 82.53 MHz |
 | 3 | 84.07 MHz | 79.99 MHz |
 
+## Run 7, trace order and column cut
+
+The grant hold, the ROW_GROUP priority of the page trace merge and the column cut of the build records add about 120 LUT4. The RTL of d3bcafe was synthesized again with the same tools (Yosys 0.69, nextpnr 0.11.1) to give the figures beside them, because its seed 1 result no longer matches run 6.
+
+| Seed | d3bcafe | Run 7 |
+|---|---|---|
+| 1 | 85.14 MHz | 82.41 MHz |
+| 2 | 84.36 MHz | 81.02 MHz |
+| 3 | 73.54 MHz | 84.52 MHz |
+| LUT4, FF, DP16KD | 2,920, 1,538, 32 | 3,041, 1,540, 32 |
+
+On seed 1 the path of run 7 runs from a build record flop of port 0 through the record update into a flop of the status output.
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].page.build_TRELLIS_FF_Q_36.Q
+Info:      setup  0.00  12.14 Source status_TRELLIS_FF_Q_1.DI
+Info: 4.03 ns logic, 8.11 ns routing
+Info: Max frequency for clock 'clk_core': 82.41 MHz (PASS at 67.00 MHz)
+```
+
+Every seed stays above the 67 MHz target. The unit testbench passes on seeds 1 to 3.
+
 ## Check of the target
 
 With `CORE_FREQ=90` on the run 3 RTL, nextpnr stopped after routing with `ERROR: Max frequency for clock 'clk_core': 73.50 MHz (FAIL at 90.00 MHz)` and the make target failed. The final awk step was also run on a log without a frequency line, and it exited with status 1.
 
 ## Not checked
 
-Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 6 at 87.53 MHz on seed 1 is the committed figure, and its worst seed of the three reached 79.99 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
+Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 7 at 82.41 MHz on seed 1 is the committed figure, and its worst seed of the three reached 81.02 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
