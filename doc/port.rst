@@ -325,7 +325,9 @@ receive clock stopped mid-frame        request within 80 core clocks, three comm
                                        frame never delivered, traffic after release
 CSR reset held for 200 core clocks     drain, no release while set, traffic after release
 transmit reset alone                   tx_ready low, a reply sent correctly afterwards
-trace words                            one ERROR word for each counted drop
+trace words                            one ERROR word for each counted drop, and the port
+                                       reset word exactly one clock after
+                                       port_reset_request rises
 =====================================  =================================================
 
 A third run spoils one expected byte with ``+wrong_expected`` and must fail.

@@ -293,6 +293,26 @@ module tb_rgmii_port;
       endcase
     end
 
+  // The sequencer holds its grants on this delay, so the port reset word
+  // must come exactly one clock after port_reset_request rises.
+  logic request_last = 1'b0;
+  logic request_rose = 1'b0;
+  logic request_word;
+
+  assign request_word = trace_drop.valid && trace_drop.payload[31:28] == 4'h4 && trace_drop.payload[26];
+
+  always @(posedge clk_core)
+    if (!core_reset_n) begin
+      request_last = port_reset_request;
+      request_rose = 1'b0;
+    end else begin
+      if (request_word != request_rose)
+        fail(request_word ? "port reset word without a request rising one clock before"
+                          : "no port reset word one clock after the request rose");
+      request_rose = port_reset_request && !request_last;
+      request_last = port_reset_request;
+    end
+
   // ===========================================================================
   // Transmit monitor
   // ===========================================================================
