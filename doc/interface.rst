@@ -1110,6 +1110,11 @@ a port reset while frames are committed                   The receive MAC stops 
                                                           open row group fails with PORT_RESET unless its
                                                           dictionary is complete, and an earlier failure is
                                                           kept.
+a port reset while a column reset clears                  A record that the column reset failed at its
+                                                          dispatch keeps COLUMN_RESET, and the port reset
+                                                          changes no record. A port reset that rises before
+                                                          the dispatch fails the open record with PORT_RESET
+                                                          first.
 a tx reset while a reply is on the wire                   The frame is cut short, both transmit buffers are
                                                           emptied, and replies built during the reset are
                                                           discarded and counted. Receive and insertion run on.
@@ -1166,6 +1171,12 @@ several events in one core clock                        Written in the order DIS
                                                         DATA_PAGE, ECC ERROR, port 0 drop, port 1 drop,
                                                         after any OVERFLOW word that is due. A TIMESTAMP
                                                         word loaded beside them is dropped (section 5.4).
+a remap swap or port reset close to a grant             The ROW_GROUP word of a swap and the port reset
+                                                        ERROR word (source 4, request) of a port reset are
+                                                        written ahead of the DISPATCH word of every later
+                                                        grant, and a swap's word ahead of the word of a
+                                                        later port reset of its port. A grant in the clock
+                                                        of a swap counts as earlier.
 capture and readout on the SRAM                         A word is never read before its write reaches the
                                                         SRAM. Words are read out once each, in the order
                                                         written. How capture and readout share the SRAM

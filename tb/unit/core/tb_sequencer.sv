@@ -5,6 +5,8 @@
 module tb_sequencer;
 
   import hythe_pkg::*;
+  import hy_core_pkg::KIND_COLUMN_RESET;
+  import hy_core_pkg::KIND_FRAGMENT;
 
   // ===========================================================================
   // Clock, reset and DUT
@@ -44,6 +46,7 @@ module tb_sequencer;
   int stall_percent = 10;
   int gap_percent   = 20;
   int tx_percent    = 0;
+  int clear_clocks  = 64;
 
   hy_sequencer dut (
     .clk_core           (clk),
@@ -86,7 +89,8 @@ module tb_sequencer;
     .status         (engine_status),
     .capacity       (capacity),
     .latency_max    (latency_max),
-    .stall_percent  (stall_percent)
+    .stall_percent  (stall_percent),
+    .clear_clocks   (clear_clocks)
   );
 
   // ===========================================================================
@@ -136,6 +140,8 @@ module tb_sequencer;
   int     insert_traces = 0;
   int     dispatch_traces = 0;
   int     status_seen [int];
+  logic [7:0] last_status [2];
+  bit     outcomes [logic [7:0]];
   bit     dispatch_rate = 0;
   int     dispatch_gaps = 0;
   longint last_dispatch = 0;
@@ -239,8 +245,19 @@ module tb_sequencer;
   } record_t;
 
   record_t build_model [2];
-  int      column_pending [2][$];
   record_t active_model [2];
+
+  // Column and port resets wait here, by trace position, until the record
+  // model reaches the request or swap that the trace places after them.
+  typedef struct {
+    longint position;
+    bit     column;
+  } reset_event_t;
+
+  reset_event_t pending_resets [2][$];
+  longint       trace_position = 0;
+  longint       dispatch_position [int];
+  longint       swap_position [2][$];
 
   function automatic bit complete(input record_t record);
     return record.last_seen && record.received == record.dict_size;
@@ -250,6 +267,14 @@ module tb_sequencer;
     if (build_model[port].valid && build_model[port].status == STATUS_OK) begin
       build_model[port].status = code;
       expect_failed[port]++;
+    end
+  endfunction
+
+  function automatic void apply_resets(input int port, input longint limit);
+    while (pending_resets[port].size() != 0 && pending_resets[port][0].position < limit) begin
+      if (!complete(build_model[port]))
+        fail_build(port, pending_resets[port][0].column ? STATUS_COLUMN_RESET : STATUS_PORT_RESET);
+      void'(pending_resets[port].pop_front());
     end
   endfunction
 
@@ -279,7 +304,7 @@ module tb_sequencer;
     logic [31:0] info;
     logic [15:0] codes [$];
     int          request_length;
-    int          number_limit;
+    int          number;
     string       name;
 
     if (expected[port].size() == 0) begin
@@ -291,16 +316,14 @@ module tb_sequencer;
                      request.row_group, request.index);
     request_length = 24 + 8 * request.values.size() + 2 * request.codes.size() + request.length_change;
 
-    // A column reset of the other port reaches this port's record before the
-    // first fragment dispatched after it. Data pages take every reset already
-    // answered, so tests never run them beside a column reset.
-    number_limit = 32'h7FFF_FFFF;
+    // resets traced up to this dispatch
     if (request.page_type inside {PAGE_DICT, PAGE_COLUMN_RESET} &&
-        !bad_request(request, request_length))
-      number_limit = int'(reply_header[port][3]);
-    while (column_pending[port].size() != 0 && column_pending[port][0] < number_limit) begin
-      if (!complete(build_model[port])) fail_build(port, STATUS_COLUMN_RESET);
-      void'(column_pending[port].pop_front());
+        !bad_request(request, request_length)) begin
+      number = int'(reply_header[port][3]);
+      if (dispatch_position.exists(number))
+        apply_resets(port, dispatch_position[number] + longint'(request.page_type == PAGE_COLUMN_RESET));
+      else
+        fail($sformatf("%s has no DISPATCH word for number %0d", name, number));
     end
     status_code = STATUS_OK;
     info = 0;
@@ -310,8 +333,6 @@ module tb_sequencer;
       expect_bad[port]++;
     end else if (request.page_type == PAGE_COLUMN_RESET) begin
       info = reply_header[port][3];
-      if (!complete(build_model[port])) fail_build(port, STATUS_COLUMN_RESET);
-      column_pending[1 - port].push_back(int'(info));
       dispatch_replies++;
     end else if (request.page_type == PAGE_DICT) begin
       bit follows;
@@ -372,9 +393,19 @@ module tb_sequencer;
         endcase
       end
       status_code = build_model[port].status;
+
+      // A port reset traced after this fragment still reaches its reply when
+      // the fragment's values retire after the reset.
+      if (reply_header[port][0][7:0] == STATUS_PORT_RESET && status_code == STATUS_OK &&
+          pending_resets[port].size() != 0 && !pending_resets[port][0].column) begin
+        apply_resets(port, pending_resets[port][0].position + 1);
+        status_code = build_model[port].status;
+      end
     end else begin
       int misses;
       if (build_model[port].valid && build_model[port].row_group == request.row_group) begin
+        if (swap_position[port].size() == 0) fail({name, " swap has no ROW_GROUP word"});
+        else                                 apply_resets(port, swap_position[port].pop_front());
         active_model[port] = build_model[port];
         build_model[port].valid = 0;
         if (active_model[port].status == STATUS_OK && !complete(active_model[port])) begin
@@ -445,6 +476,7 @@ module tb_sequencer;
         if (got != codes[i])
           fail($sformatf("%s code %0d is %h, expected %h", name, i, got, codes[i]));
       end
+    last_status[port] = reply_header[port][0][7:0];
     if (status_seen.exists(int'(status_code))) status_seen[int'(status_code)]++;
     else                                        status_seen[int'(status_code)] = 1;
     replies[port]++;
@@ -455,6 +487,8 @@ module tb_sequencer;
   // ===========================================================================
   logic [31:0] trace_data [2][$];
   logic [31:0] trace_group [2][$];
+  logic [1:0]  reset_request_last = '0;
+  logic [1:0]  reset_word_due     = '0;
 
   always @(posedge clk)
     if (reset_n) begin
@@ -481,20 +515,95 @@ module tb_sequencer;
       retire_seen = retire_valid;
       retire_last = retire;
       if (trace_insert.valid) insert_traces++;
-      if (trace_dispatch.valid) dispatch_words[int'(trace_dispatch.payload[15:0])] = trace_dispatch.payload;
+
+      // Words of one clock are placed as the host trace merge takes them:
+      // DISPATCH, INSERT, page word, then the port reset words. A port
+      // writes its port reset word one clock after port_reset_request rises.
       if (trace_dispatch.valid) begin
+        dispatch_words[int'(trace_dispatch.payload[15:0])] = trace_dispatch.payload;
+        dispatch_position[int'(trace_dispatch.payload[15:0])] = trace_position;
+        if (trace_dispatch.payload[30:28] == KIND_COLUMN_RESET)
+          for (int port = 0; port < 2; port++)
+            pending_resets[port].push_back('{position: trace_position, column: 1'b1});
         if (dispatch_traces != 0 && trace_dispatch.payload[31] != last_dispatch_port)
           dispatch_switches++;
         last_dispatch_port = trace_dispatch.payload[31];
         dispatch_traces++;
+        trace_position++;
       end
+      if (trace_insert.valid) trace_position++;
       if (trace_page.valid && trace_page.kind == TRACE_DATA_PAGE)
         trace_data[trace_page.payload[31]].push_back(trace_page.payload);
-      if (trace_page.valid && trace_page.kind == TRACE_ROW_GROUP)
+      if (trace_page.valid && trace_page.kind == TRACE_ROW_GROUP) begin
         trace_group[trace_page.payload[31]].push_back(trace_page.payload);
+        swap_position[trace_page.payload[31]].push_back(trace_position);
+      end
+      if (trace_page.valid) trace_position++;
+      for (int port = 0; port < 2; port++)
+        if (reset_word_due[port]) begin
+          pending_resets[port].push_back('{position: trace_position, column: 1'b0});
+          trace_position++;
+        end
+      reset_word_due     = port_reset_request & ~reset_request_last;
+      reset_request_last = port_reset_request;
     end else begin
-      retire_seen = 0;
+      retire_seen        = 0;
+      reset_word_due     = '0;
+      reset_request_last = port_reset_request;
     end
+
+  // ===========================================================================
+  // Alignments that the grant phases must reach
+  // ===========================================================================
+  logic [1:0] lane_swaps;
+  logic [1:0] swaps_last       = '0;
+  logic [1:0] swaps_before     = '0;
+  logic [1:0] resets_last      = '0;
+  logic [1:0] reset_after_swap = '0;
+  logic [1:0] reset_next       = '0;
+  logic [1:0] reset_rise;
+  logic       column_request;
+  int         swap_then_column  = 0;
+  int         reset_at_fragment = 0;
+  int         reset_at_column   = 0;
+  int         reset_in_clear    = 0;
+  int         swap_beside_word [2][2] = '{'{0, 0}, '{0, 0}};
+
+  assign lane_swaps     = {dut.g_port[1].page.lane_swap, dut.g_port[0].page.lane_swap};
+  assign reset_rise     = port_reset_request & ~resets_last;
+  assign column_request = dut.request_valid[1] && dut.request_kind[1] == KIND_COLUMN_RESET;
+
+  always @(posedge clk)
+    if (reset_n) begin
+      if (swaps_last[0] && column_request) swap_then_column++;
+      if (reset_rise[0] && dut.request_valid[0] && dut.request_kind[0] == KIND_FRAGMENT)
+        reset_at_fragment++;
+      if (reset_rise[0] && column_request) reset_at_column++;
+      if (reset_rise[0] && dut.column_pending && engine_status.clear_busy) reset_in_clear++;
+      for (int port = 0; port < 2; port++)
+        if (swaps_last[port] && reset_rise[port]) begin
+          if (dut.trace_valid[1 - port]) swap_beside_word[port][0]++;
+          if (swaps_last[1 - port] || swaps_before[1 - port]) swap_beside_word[port][1]++;
+        end
+      swaps_before = swaps_last;
+      swaps_last   = lane_swaps;
+      resets_last  = port_reset_request;
+    end else begin
+      swaps_before = '0;
+      swaps_last   = '0;
+      resets_last  = port_reset_request;
+    end
+
+  // port reset in the clock after the next swap of its port
+  always @(negedge clk)
+    for (int port = 0; port < 2; port++)
+      if (reset_next[port]) begin
+        port_reset_request[port] = 1'b1;
+        reset_next[port]         = 1'b0;
+      end else if (reset_after_swap[port] && lane_swaps[port]) begin
+        reset_after_swap[port] = 1'b0;
+        reset_next[port]       = 1'b1;
+      end
 
   // ===========================================================================
   // Page builders
@@ -601,6 +710,7 @@ module tb_sequencer;
   // ===========================================================================
   task automatic check_counts();
     for (int port = 0; port < 2; port++) begin
+      apply_resets(port, trace_position);
       if (status.pages_bad[port] != 32'(expect_bad[port]))
         fail($sformatf("port %0d pages_bad %0d, expected %0d", port, status.pages_bad[port], expect_bad[port]));
       if (status.row_groups_failed[port] != 32'(expect_failed[port]))
@@ -633,13 +743,15 @@ module tb_sequencer;
       expect_group_trace[port].delete();
       build_model[port].valid  = 0;
       active_model[port].valid = 0;
-      column_pending[port].delete();
+      pending_resets[port].delete();
+      swap_position[port].delete();
       expect_bad[port]    = 0;
       expect_failed[port] = 0;
       last_number[port]   = -1;
     end
     number_seen.delete();
     dispatch_words.delete();
+    dispatch_position.delete();
     dispatch_replies = 0;
     dispatch_traces  = 0;
   endtask
@@ -818,8 +930,6 @@ module tb_sequencer;
       send(1, fragment(32'h801, 0, 0, 20, values[0:19], 1));
       settle();
       port_reset_request = 2'b11;
-      for (int port = 0; port < 2; port++)
-        if (!complete(build_model[port])) fail_build(port, STATUS_PORT_RESET);
       send(0, fragment(32'h800, 1, 20, 40, values[20:39], 1));
       send_data(0, 32'h800, 0, 30, 40, 0);
       send_data(1, 32'h801, 0, 30, 20, 0);
@@ -866,6 +976,151 @@ module tb_sequencer;
         send_data(1 - requester, 32'hD00 + 16 * round + group, 0, 100, 400, 0);
       settle();
     end
+
+    // remap swap of port 0 swept against a column reset of port 1
+    $display("phase: swap beside a column reset");
+    gap_percent   = 0;
+    stall_percent = 0;
+    latency_max   = 4;
+    for (int offset = -6; offset <= 9; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd3);
+      send(0, fragment(32'hE00 + 32'(offset + 6), 0, 0, 12, values, 0));
+      settle();
+      @(negedge clk);
+      if (offset >= 0) send(0, data_page(32'hE00 + 32'(offset + 6), 0, codes));
+      else             send(1, column_reset());
+      repeat (offset < 0 ? -offset : offset) @(negedge clk);
+      if (offset >= 0) send(1, column_reset());
+      else             send(0, data_page(32'hE00 + 32'(offset + 6), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (swap_then_column == 0) fail("no column reset request met the clock after a swap");
+    if (!(outcomes.exists(STATUS_DICT_INCOMPLETE) && outcomes.exists(STATUS_COLUMN_RESET)))
+      fail("the swap sweep did not end on both sides of the column reset");
+    outcomes.delete();
+
+    // port reset of port 0 swept against a fragment of its own
+    $display("phase: port reset beside a fragment");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd2);
+      @(negedge clk);
+      send(0, fragment(32'hE60 + 32'(offset), 0, 0, 12, values, 0));
+      repeat (offset) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat (20) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE60 + 32'(offset), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (reset_at_fragment == 0) fail("no port reset rose beside a fragment request of its port");
+    if (!(outcomes.exists(STATUS_PORT_RESET) && outcomes.exists(STATUS_DICT_INCOMPLETE)))
+      fail("the fragment sweep did not end on both sides of the port reset");
+    outcomes.delete();
+
+    // port reset of port 0 swept against a column reset of port 1
+    $display("phase: port reset beside a column reset");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 10; i++) values.push_back(fresh_value());
+      codes.push_back(16'd3);
+      send(0, fragment(32'hE20 + 32'(offset), 0, 0, 12, values, 0));
+      settle();
+      @(negedge clk);
+      send(1, column_reset());
+      repeat (offset) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat (20) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE20 + 32'(offset), 0, codes));
+      settle();
+      outcomes[last_status[0]] = 1;
+    end
+    if (reset_at_column == 0) fail("no port reset rose beside a column reset request");
+    if (!(outcomes.exists(STATUS_PORT_RESET) && outcomes.exists(STATUS_COLUMN_RESET)))
+      fail("the port reset sweep did not end on both sides of the column reset");
+    outcomes.delete();
+
+    // port reset while a column reset clears, from either port
+    $display("phase: port reset during a clear");
+    clear_clocks   = 1024;
+    reset_in_clear = 0;
+    for (int requester = 1; requester >= 0; requester--) begin
+      logic [63:0] values [$];
+      logic [15:0] codes [$];
+      values.delete();
+      codes.delete();
+      for (int i = 0; i < 30; i++) values.push_back(fresh_value());
+      codes.push_back(16'd7);
+      send(0, fragment(32'hE40 + 32'(requester), 0, 0, 31, values, 0));
+      settle();
+      @(negedge clk);
+      send(requester, column_reset());
+      repeat ($urandom_range(200, 50)) @(negedge clk);
+      port_reset_request[0] = 1'b1;
+      repeat ($urandom_range(200, 100)) @(negedge clk);
+      port_reset_request[0] = 1'b0;
+      settle();
+      send(0, data_page(32'hE40 + 32'(requester), 0, codes));
+      settle();
+      if (last_status[0] != STATUS_COLUMN_RESET)
+        fail($sformatf("port reset during the clear left status %h, not COLUMN_RESET", last_status[0]));
+    end
+    if (reset_in_clear != 2) fail($sformatf("%0d of 2 port resets fell in a clear", reset_in_clear));
+    clear_clocks = 64;
+
+    // port reset one clock after a swap, with a page word or a swap of the
+    // other port in the way
+    $display("phase: port reset after a swap");
+    for (int subject = 0; subject < 2; subject++)
+      for (int other_swaps = 0; other_swaps < 2; other_swaps++)
+        for (int offset = -8; offset < 16; offset++) begin
+          logic [63:0] values [$];
+          logic [15:0] codes [$];
+          logic [31:0] group;
+          values.delete();
+          codes.delete();
+          for (int i = 0; i < 12; i++) values.push_back(fresh_value());
+          codes.push_back(16'd5);
+          group = 32'hE80 + 32'(subject * 64 + other_swaps * 32 + offset + 8);
+          send(subject, fragment(group, 0, 0, 12, values[0:9], 0));
+          if (other_swaps) send(1 - subject, fragment(group, 0, 0, 12, values, 1));
+          settle();
+          @(negedge clk);
+          reset_after_swap[subject] = 1'b1;
+          if (offset < 0) send(subject, data_page(group, 0, codes));
+          send(1 - subject, data_page(other_swaps ? group : 32'hEFF, 0, codes));
+          repeat (offset < 0 ? -offset : offset) @(negedge clk);
+          if (offset >= 0) send(subject, data_page(group, 0, codes));
+          wait (port_reset_request[subject]);
+          repeat (20) @(negedge clk);
+          port_reset_request[subject] = 1'b0;
+          settle();
+        end
+    for (int subject = 0; subject < 2; subject++)
+      for (int other_swaps = 0; other_swaps < 2; other_swaps++)
+        if (swap_beside_word[subject][other_swaps] == 0)
+          fail($sformatf("port %0d swap and port reset never met a %s of the other port", subject,
+                         other_swaps ? "swap" : "page word"));
+    gap_percent   = 20;
+    stall_percent = 10;
+    latency_max   = 30;
 
     // both ports busy together, dictionaries interleaved
     $display("phase: interleaved ports");

@@ -66,6 +66,28 @@ Info: 4.24 ns logic, 7.83 ns routing
 Info: Max frequency for clock 'clk_core': 82.91 MHz (PASS at 67.00 MHz)
 ```
 
+## Trace order and column cut
+
+Run 8 adds the grant hold, the ROW_GROUP priority of the page trace merge and the column cut of the build records to the RTL of release 1.3 (commit d3bcafe), without the change of run 7. They add about 120 LUT4. The release 1.3 figures beside them are those of the placement made again for run 7 with the same tools (Yosys 0.69, nextpnr 0.11.1).
+
+| Seed | d3bcafe | Run 8 |
+|---|---|---|
+| 1 | 85.14 MHz | 82.41 MHz |
+| 2 | 84.36 MHz | 81.02 MHz |
+| 3 | 73.54 MHz | 84.52 MHz |
+| LUT4, FF, DP16KD | 2,920, 1,538, 32 | 3,041, 1,540, 32 |
+
+On seed 1 the path of run 8 runs from a build record flop of port 0 through the record update into a flop of the status output.
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[0].page.build_TRELLIS_FF_Q_36.Q      (run 8, seed 1)
+Info:      setup  0.00  12.14 Source status_TRELLIS_FF_Q_1.DI
+Info: 4.03 ns logic, 8.11 ns routing
+Info: Max frequency for clock 'clk_core': 82.41 MHz (PASS at 67.00 MHz)
+```
+
+Every seed stays above the 67 MHz target. The unit testbench passes on seeds 1 to 3.
+
 ## Check of the target
 
 With `CORE_FREQ=90` on the run 3 RTL, nextpnr stopped after routing with `ERROR: Max frequency for clock 'clk_core': 73.50 MHz (FAIL at 90.00 MHz)` and the make target failed. The final awk step was also run on a log without a frequency line, and it exited with status 1.
