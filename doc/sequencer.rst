@@ -319,5 +319,5 @@ lane figures come from a separate synthesis of ``hy_translate_lane``.
 Block                                  LUT4        Flip-flop  DP16KD
 =====================================  ==========  =========  =======
 one translation lane                   35          38         8
-sequencer with four lanes              3,041       1,540      32
+sequencer with four lanes              3,004       1,540      32
 =====================================  ==========  =========  =======

@@ -88,10 +88,28 @@ Info: Max frequency for clock 'clk_core': 82.41 MHz (PASS at 67.00 MHz)
 
 Every seed stays above the 67 MHz target. The unit testbench passes on seeds 1 to 3.
 
+## Both changes
+
+Run 9 places the sequencer with the changes of runs 7 and 8 together, as they are merged for release 1.3.1.
+
+| Seed | Release 1.3 | Run 9 |
+|---|---|---|
+| 1 | 85.14 MHz | 82.75 MHz |
+| 2 | 84.36 MHz | 82.23 MHz |
+| 3 | 73.54 MHz | 86.48 MHz |
+| LUT4, FF, DP16KD | 2,920, 1,538, 32 | 3,004, 1,540, 32 |
+
+On seed 1 the path runs from a page unit register through a carry chain into the enable of the stage register of translation lane 0. Every seed keeps 22 % or more above the 67 MHz target.
+
+```
+Info: 3.48 ns logic, 8.60 ns routing
+Info: Max frequency for clock 'clk_core': 82.75 MHz (PASS at 67.00 MHz)
+```
+
 ## Check of the target
 
 With `CORE_FREQ=90` on the run 3 RTL, nextpnr stopped after routing with `ERROR: Max frequency for clock 'clk_core': 73.50 MHz (FAIL at 90.00 MHz)` and the make target failed. The final awk step was also run on a log without a frequency line, and it exited with status 1.
 
 ## Not checked
 
-Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 7 at 82.91 MHz on seed 1 is the committed figure, and its worst seed of the three reached 82.77 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
+Hold time inside the unit is not reported by this flow. The unit has no I/O constraints out of context, so paths to and from its ports are timed only against the clock, not against the port and engine logic that will drive them in the full chip. Run 9 at 82.75 MHz on seed 1 is the committed figure, and its worst seed of the three reached 82.23 MHz. These figures say nothing of the placement that the unit will get among the lanes and banks of the chip.
