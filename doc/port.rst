@@ -48,6 +48,7 @@ Port                                              Dir   Meaning
 clk_rx, clk_tx, clk_tx90, clk_core                in    clocks
 board_reset_n                                     in    raw board reset, reaches the watchdog divider
 tx_reset_n, core_reset_n                          in    synchronized domain resets
+tx_reset_request                                  in    DOMAIN_RESET.tx, clk_core
 rgmii_rxd[3:0], rgmii_rx_ctl                      in    receive pins
 rgmii_txc, rgmii_txd[3:0], rgmii_tx_ctl           out   transmit pins
 port_config                                       in    port_config_t, clk_core
@@ -208,7 +209,10 @@ receive drop counts (4 x 4)      clk_rx      clk_core    Gray, one step an event
 receive buffer, lengths          clk_rx      clk_core    RAM, read only after the count crossed
 clock toggle                     clk_rx      clk_core    two-flop synchronizer
 receive write side released      clk_rx      clk_core    two-flop synchronizer
-MAC and buffer reset             clk_core    clk_rx      reset synchronizers
+MAC stop (run)                   clk_core    clk_rx      two-flop synchronizer, returned
+                                             and back    into clk_core by another
+MAC and buffer reset             clk_core    clk_rx      reset synchronizers, the MAC reset
+                                                         only after the stop is seen
 enable                           clk_core    clk_rx,     two-flop synchronizer
                                              clk_tx
 other configuration              clk_core    clk_rx,     none, static while enable is set
@@ -219,7 +223,8 @@ transmit read pointer (11)       clk_tx      clk_core    Gray, one step a word
 transmit replies sent (6)        clk_tx      clk_core    Gray, one step a reply
 transmit sent counts (2 x 4)     clk_tx      clk_core    Gray, one step a frame
 transmit buffer, lengths         clk_core    clk_tx      RAM, read only after the count crossed
-transmit reset, each side        both        both        reset synchronizer and two-flop copy
+transmit line reset              clk_tx      clk_core    two-flop synchronizer
+transmit core side up            clk_core    clk_tx      two-flop synchronizer
 ===============================  ==========  ==========  ======================================
 
 The Gray decode of every crossing takes the parity of each group of four bits
@@ -263,9 +268,10 @@ State  Receive MAC                  Receive buffer                Leaves when
 =====  ===========================  ============================  ==========================
 RUN    running                      running                       the clock is lost or
                                                                   CONTROL.reset is set
-DRAIN  in reset, partial frame      running, core drains the      16 clocks have passed and
-       discarded                    committed frames              every committed frame has
-                                                                  been read
+DRAIN  stopped at a clk_rx edge,    running, core drains the      16 clocks have passed, the
+       then in reset, partial       committed frames              MAC is in reset and every
+       frame discarded                                            committed frame has been
+                                                                  read
 HOLD   in reset                     both sides in reset           16 clocks have passed, the
                                                                   clock is alive and
                                                                   CONTROL.reset is clear
@@ -276,8 +282,15 @@ receives a port reset word with bit 26 set on leaving RUN and one with bit 26
 clear on entering RUN. After the release the MAC waits for DV to be low, so
 it accepts the first frame that starts after the release.
 
-The reset of the receive write side is asserted from clk_core without a
-receive clock and released through a synchronizer in clk_rx. The reader
+The MAC reset is asserted from clk_core without a receive clock, so the MAC
+is stopped first. On leaving RUN, mac_run falls and is synchronized into
+clk_rx as rx_run, which gates every MAC output that the buffer side takes
+(buffer write, commit, length write, drop events and the words of the open
+frame in the fill). rx_run is returned into clk_core, and the MAC reset
+asserts once it is seen low there, or at once when the clock is lost. A
+frame is therefore committed whole or not at all. The reset of the receive
+write side is asserted from clk_core after the MAC reset and released
+through a synchronizer in clk_rx. The reader
 moves only when its own side is out of reset and the released write side has
 been seen in clk_core, so both sides read as empty and full until both are
 released.
@@ -285,10 +298,16 @@ released.
 7.3 Transmit and core resets
 ----------------------------
 
-Both sides of the transmit buffer are reset by the union of tx_reset_n and
-core_reset_n, each through its own synchronizer. Each side waits for a
-synchronized copy of the other side's release before it moves a pointer, and
-tx_ready is that condition in clk_core. A transmit reset alone cuts a frame
+The line side of the transmit buffer is reset by the union of tx_reset_n
+and core_reset_n through a synchronizer in clk_tx. The core side has
+core_reset_n as its only asynchronous reset. It is cleared at clk_core edges
+from the clock after tx_reset_request rises, and also while a synchronized
+copy of the line reset shows it asserted, which covers a line reset of any
+other source. That copy is used again only three clocks after the request
+falls, when it shows the reset that the request caused. The line side waits
+for a synchronized copy of the core side's release before it moves a
+pointer, and tx_ready is the core side's release in clk_core, so it falls
+at a clk_core edge. A transmit reset alone cuts a frame
 on the wire short, empties the buffer and discards the open reply, while the
 receive path runs on. A core reset also empties the receive buffer through
 HOLD. The status counters are cleared only by a core reset.
@@ -321,7 +340,11 @@ receive clock stopped mid-frame        request within 80 core clocks, three comm
                                        frames drained, no release while stopped, partial
                                        frame never delivered, traffic after release
 CSR reset held for 200 core clocks     drain, no release while set, traffic after release
-transmit reset alone                   tx_ready low, a reply sent correctly afterwards
+port reset at a buffer write           no MAC output into the buffer side changes between
+                                       clk_rx edges while the receive clock runs (checked
+                                       in every case), traffic after release
+transmit reset alone                   tx_ready low from DOMAIN_RESET.tx, a reply sent
+                                       correctly afterwards
 trace words                            one ERROR word for each counted drop
 =====================================  =================================================
 

@@ -72,8 +72,11 @@ boundary.
 ----------
 
 Every domain has its own active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in that domain. The sources of each
-reset are given below.
+released through a two-flop synchronizer in that domain. Where the reset of
+one domain also empties logic on another clock (the core side of the
+transmit buffers), that logic keeps the reset of its own domain and is
+cleared synchronously at edges of its own clock. The sources of each reset
+are given below.
 
 ==========  ==========================================================================
 Reset       Sources
@@ -119,9 +122,11 @@ reset of that same domain. The bit is synchronized into clk_core, and the
 clock is declared lost when it has not changed for 64 core clocks. The clock
 is declared alive again after the bit has toggled throughout 256 core clocks.
 
-The port reset is requested by a lost clock or by PORTn_CONTROL.reset. While
-it is requested the receive MAC is held in reset and its partial frame is
-discarded. The receive buffer keeps its committed frames and the core keeps
+The port reset is requested by a lost clock or by PORTn_CONTROL.reset. The
+receive MAC first stops taking commits and drop events at a receive clock
+edge, so a frame is committed whole or not at all, and is then held in reset
+while the request lasts. Its partial frame is discarded. When the clock is
+lost, no edge can take a commit, and the MAC reset asserts at once. The receive buffer keeps its committed frames and the core keeps
 reading them until the committed count is exhausted. Only then are both sides
 of the receive buffer reset. The port leaves reset when the clock is alive,
 the control bit is clear and the drain has finished, and it accepts the next
@@ -387,6 +392,7 @@ clk_tx, clk_tx90                                             in    transmit cloc
 clk_core                                                     in
 board_reset_n                                                in    raw board reset, asynchronous
 tx_reset_n, core_reset_n                                     in    synchronized resets of clk_tx and clk_core
+tx_reset_request                                             in    clk_core, DOMAIN_RESET.tx
 rgmii_rxd[3:0], rgmii_rx_ctl                                 in    pins
 rgmii_txc, rgmii_txd[3:0], rgmii_tx_ctl                      out   pins
 port_config                                                  in    port_config_t, clk_core, static while enable is

@@ -143,6 +143,7 @@ module hy_host_csr
   hy_sync2 #(.WIDTH(2)) mdio_sync (
     .clk     (clk),
     .reset_n (reset_n),
+    .clear   (1'b0),
     .in      (mdio_in),
     .out     (mdio_in_synced)
   );
@@ -235,6 +236,7 @@ module hy_host_csr
   hy_sync2 #(.WIDTH(2)) pll_sync (
     .clk     (clk),
     .reset_n (reset_n),
+    .clear   (1'b0),
     .in      (pll_lock),
     .out     (pll_lock_synced)
   );

@@ -65,6 +65,7 @@ module hy_host_reg_cross
   hy_sync2 acknowledge_sync (
     .clk     (clk_usb),
     .reset_n (link_usb_n),
+    .clear   (1'b0),
     .in      (acknowledge_toggle),
     .out     (acknowledge_synced)
   );
@@ -129,6 +130,7 @@ module hy_host_reg_cross
   hy_sync2 request_sync (
     .clk     (clk_core),
     .reset_n (link_core_n),
+    .clear   (1'b0),
     .in      (request_toggle),
     .out     (request_synced)
   );

@@ -27,6 +27,7 @@ module hy_host_snapshot #(
   hy_sync2 #(.RESET_VALUE(1'b1)) acknowledge_sync (
     .clk     (source_clk),
     .reset_n (source_reset_n),
+    .clear   (1'b0),
     .in      (acknowledge),
     .out     (acknowledge_synced)
   );
@@ -48,6 +49,7 @@ module hy_host_snapshot #(
   hy_sync2 request_sync (
     .clk     (dest_clk),
     .reset_n (dest_reset_n),
+    .clear   (1'b0),
     .in      (request),
     .out     (request_synced)
   );

@@ -67,6 +67,7 @@ module hy_async_fifo #(
   hy_sync2 write_peer_sync (
     .clk     (write_clk),
     .reset_n (write_side_n),
+    .clear   (1'b0),
     .in      (read_side_n),
     .out     (write_peer_up)
   );
@@ -74,6 +75,7 @@ module hy_async_fifo #(
   hy_sync2 read_peer_sync (
     .clk     (read_clk),
     .reset_n (read_side_n),
+    .clear   (1'b0),
     .in      (write_side_n),
     .out     (read_peer_up)
   );
@@ -92,6 +94,7 @@ module hy_async_fifo #(
   hy_sync2 #(.WIDTH(PTR_BITS)) read_pointer_sync (
     .clk     (write_clk),
     .reset_n (write_side_n),
+    .clear   (1'b0),
     .in      (read_gray),
     .out     (read_gray_synced)
   );
@@ -137,6 +140,7 @@ module hy_async_fifo #(
   hy_sync2 #(.WIDTH(PTR_BITS)) write_pointer_sync (
     .clk     (read_clk),
     .reset_n (read_side_n),
+    .clear   (1'b0),
     .in      (write_gray),
     .out     (write_gray_synced)
   );

@@ -12,6 +12,7 @@ module hy_port_event_cross #(
 
   input  logic              dest_clk,
   input  logic              dest_reset_n,
+  input  logic              dest_clear,
   input  logic              dest_enable,
   output logic [EVENTS-1:0] dest_event
 );
@@ -36,6 +37,7 @@ module hy_port_event_cross #(
       .source_value   (source_count[e]),
       .dest_clk       (dest_clk),
       .dest_reset_n   (dest_reset_n),
+      .dest_clear     (dest_clear),
       .dest_value     (dest_count[e])
     );
 
@@ -54,7 +56,8 @@ module hy_port_event_cross #(
   end
 
   always_ff @(posedge dest_clk or negedge dest_reset_n)
-    if (!dest_reset_n) taken_count <= '0;
+    if (!dest_reset_n)     taken_count <= '0;
+    else if (dest_clear)   taken_count <= '0;
     else if (!dest_enable) taken_count <= dest_count;
     else
       for (int e = 0; e < EVENTS; e++)

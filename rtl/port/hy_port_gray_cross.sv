@@ -15,6 +15,7 @@ module hy_port_gray_cross #(
 
   input  logic             dest_clk,
   input  logic             dest_reset_n,
+  input  logic             dest_clear,
   output logic [WIDTH-1:0] dest_value
 );
 
@@ -37,6 +38,7 @@ module hy_port_gray_cross #(
   hy_sync2 #(.WIDTH(WIDTH)) gray_sync (
     .clk     (dest_clk),
     .reset_n (dest_reset_n),
+    .clear   (dest_clear),
     .in      (source_gray),
     .out     (dest_gray)
   );
@@ -61,8 +63,9 @@ module hy_port_gray_cross #(
 
   if (DECODE_REG) begin : g_decode_reg
     always_ff @(posedge dest_clk or negedge dest_reset_n)
-      if (!dest_reset_n) dest_value <= '0;
-      else               dest_value <= dest_decoded;
+      if (!dest_reset_n)   dest_value <= '0;
+      else if (dest_clear) dest_value <= '0;
+      else                 dest_value <= dest_decoded;
   end else begin : g_decode_comb
     assign dest_value = dest_decoded;
   end

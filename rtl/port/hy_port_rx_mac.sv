@@ -7,6 +7,7 @@ module hy_port_rx_mac (
   input  logic        mac_reset_n,
   input  logic        buffer_reset_n,
   input  logic        enable,
+  input  logic        run,
 
   input  logic [47:0] local_mac,
   input  logic [31:0] local_ip,
@@ -112,6 +113,7 @@ module hy_port_rx_mac (
   logic [10:0] frame_words;
 
   logic [10:0] commit_pointer;
+  logic [10:0] open_words;
   logic [10:0] fill;
   logic        full;
   logic [6:0]  frames_pending;
@@ -147,14 +149,14 @@ module hy_port_rx_mac (
   // ===========================================================================
   // The checks are registered when the frame ends, judged in FINISH and
   // acted on in COMMIT, so each step stays a few gates deep.
-  logic frame_end;
-  logic crc_fail;
-  logic filter_fail;
-  logic commit_ok;
-  logic commit;
+  logic       frame_end;
+  logic       crc_fail;
+  logic       filter_fail;
+  logic       commit_ok;
+  logic       commit;
+  logic [3:0] drop_flags;
 
   assign frame_end = state == BODY && !in_dv;
-  assign commit    = state == COMMIT && commit_ok;
 
   always_ff @(posedge clk or negedge mac_reset_n)
     if (!mac_reset_n) commit_ok <= 1'b0;
@@ -173,16 +175,16 @@ module hy_port_rx_mac (
     end
 
   always_ff @(posedge clk or negedge mac_reset_n)
-    if (!mac_reset_n) drop_event <= '0;
+    if (!mac_reset_n) drop_flags <= '0;
     else begin
-      drop_event <= '0;
+      drop_flags <= '0;
       if (state == FINISH) begin
-        if (crc_fail)                    drop_event[DROP_CRC]      <= 1'b1;
-        else if (filter_fail)            drop_event[DROP_FILTER]   <= 1'b1;
-        else if (short_bad || magic_bad) drop_event[DROP_SHORT]    <= 1'b1;
-        else if (overflow || queue_full) drop_event[DROP_OVERFLOW] <= 1'b1;
+        if (crc_fail)                    drop_flags[DROP_CRC]      <= 1'b1;
+        else if (filter_fail)            drop_flags[DROP_FILTER]   <= 1'b1;
+        else if (short_bad || magic_bad) drop_flags[DROP_SHORT]    <= 1'b1;
+        else if (overflow || queue_full) drop_flags[DROP_OVERFLOW] <= 1'b1;
       end
-      if (state == DISCARD && !in_dv && header_bad) drop_event[DROP_FILTER] <= 1'b1;
+      if (state == DISCARD && !in_dv && header_bad) drop_flags[DROP_FILTER] <= 1'b1;
     end
 
   // ===========================================================================
@@ -429,9 +431,20 @@ module hy_port_rx_mac (
       else      frame_words <= frame_words + 1'b1;
     end
 
-  assign write_enable  = word_ready && !full && state == BODY;
   assign write_address = 10'(commit_pointer + frame_words);
   assign write_data    = pack;
+
+  // ===========================================================================
+  // Stop gate
+  // ===========================================================================
+  // The MAC reset asserts without a clk_rx edge. Every MAC register that
+  // reaches the buffer side therefore passes an AND with run, which falls at
+  // a clk_rx edge before the MAC reset may assert, so a frame is committed
+  // whole or not at all and no drop is counted half.
+  assign write_enable = run && word_ready && !full && state == BODY;
+  assign commit       = run && state == COMMIT && commit_ok;
+  assign open_words   = run ? frame_words : '0;
+  assign drop_event   = run ? drop_flags : '0;
 
   // ===========================================================================
   // Commit
@@ -470,7 +483,7 @@ module hy_port_rx_mac (
       fill_peak      <= '0;
       peak_above     <= 11'd1;
     end else begin
-      fill           <= commit_pointer + frame_words - read_pointer;
+      fill           <= commit_pointer + open_words - read_pointer;
       full           <= fill >= 11'd1022;
       frames_pending <= frames_written - frames_read;
       queue_full     <= frames_pending >= 7'(QUEUE_DEPTH);

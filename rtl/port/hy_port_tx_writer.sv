@@ -5,6 +5,7 @@
 module hy_port_tx_writer (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        clear,
   input  logic        ready,
 
   input  logic        tx_write,
@@ -75,6 +76,10 @@ module hy_port_tx_writer (
       open_base        <= '0;
       payload_words    <= '0;
       frames_committed <= '0;
+    end else if (clear) begin
+      open_base        <= '0;
+      payload_words    <= '0;
+      frames_committed <= '0;
     end else if (ready) begin
       if (tx_write && !tx_header_write) payload_words <= payload_words + 1'b1;
       if (tx_commit) begin
@@ -92,6 +97,10 @@ module hy_port_tx_writer (
       fill      <= '0;
       tx_space  <= 1'b0;
       fill_peak <= '0;
+    end else if (clear) begin
+      fill      <= '0;
+      tx_space  <= 1'b0;
+      fill_peak <= '0;
     end else begin
       fill      <= open_base + 11'(HEADER_WORDS) + 11'(payload_words) - read_pointer;
       tx_space  <= ready && !tx_commit
@@ -105,7 +114,7 @@ module hy_port_tx_writer (
   // ===========================================================================
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (reset_n && ready) begin
+    if (reset_n && !clear && ready) begin
       assert (!(tx_write && tx_header_write))
         else $error("%m: tx_write and tx_header_write in one clock");
       if (tx_commit)

@@ -14,6 +14,7 @@ module hy_rgmii_port
   input  logic         clk_core,
   input  logic         board_reset_n,
   input  logic         tx_reset_n,
+  input  logic         tx_reset_request,
   input  logic         core_reset_n,
 
   input  logic [3:0]   rgmii_rxd,
@@ -87,6 +88,7 @@ module hy_rgmii_port
   hy_sync2 toggle_sync (
     .clk     (clk_core),
     .reset_n (core_reset_n),
+    .clear   (1'b0),
     .in      (rx_divider[4]),
     .out     (rx_toggle_core)
   );
@@ -119,6 +121,8 @@ module hy_rgmii_port
   port_state_e port_state;
   logic [3:0]  settle_count;
   logic        mac_run;
+  logic        mac_stopped;
+  logic        mac_run_seen;
   logic        buffer_run;
   logic        reader_drained;
   logic        reader_active;
@@ -130,6 +134,7 @@ module hy_rgmii_port
       port_state    <= PORT_HOLD;
       settle_count  <= '0;
       mac_run       <= 1'b0;
+      mac_stopped   <= 1'b1;
       buffer_run    <= 1'b0;
       trace_request <= 1'b0;
       trace_release <= 1'b0;
@@ -147,18 +152,23 @@ module hy_rgmii_port
             trace_request <= 1'b1;
           end
 
-        // Wait for the last commit to cross before judging the drain.
-        PORT_DRAIN:
-          if (settle_count == 4'hF && (reader_drained || !reader_active)) begin
+        // The MAC reset waits until the stop has been seen in clk_rx, or the
+        // clock is lost and no edge can take a commit. The drain is judged
+        // once the last commit has crossed.
+        PORT_DRAIN: begin
+          if (!mac_run_seen || rx_lost) mac_stopped <= 1'b1;
+          if (settle_count == 4'hF && mac_stopped && (reader_drained || !reader_active)) begin
             port_state   <= PORT_HOLD;
             buffer_run   <= 1'b0;
             settle_count <= '0;
           end
+        end
 
         PORT_HOLD:
           if (settle_count == 4'hF && rx_alive && !port_config.reset) begin
             port_state    <= PORT_RUN;
             mac_run       <= 1'b1;
+            mac_stopped   <= 1'b0;
             buffer_run    <= 1'b1;
             trace_release <= 1'b1;
           end
@@ -176,10 +186,11 @@ module hy_rgmii_port
   logic rx_mac_reset_n;
   logic rx_buffer_reset_n;
   logic rx_buffer_ready_core;
+  logic rx_run;
 
   hy_reset_sync rx_mac_reset (
     .clk         (clk_rx),
-    .reset_in_n  (board_reset_n & mac_run),
+    .reset_in_n  (board_reset_n & !mac_stopped),
     .reset_out_n (rx_mac_reset_n)
   );
 
@@ -192,8 +203,26 @@ module hy_rgmii_port
   hy_sync2 rx_buffer_ready_sync (
     .clk     (clk_core),
     .reset_n (core_reset_n),
+    .clear   (1'b0),
     .in      (rx_buffer_reset_n),
     .out     (rx_buffer_ready_core)
+  );
+
+  // stop of the MAC, taken in clk_rx and returned
+  hy_sync2 rx_run_sync (
+    .clk     (clk_rx),
+    .reset_n (rx_buffer_reset_n),
+    .clear   (1'b0),
+    .in      (mac_run),
+    .out     (rx_run)
+  );
+
+  hy_sync2 rx_run_seen_sync (
+    .clk     (clk_core),
+    .reset_n (core_reset_n),
+    .clear   (1'b0),
+    .in      (rx_run),
+    .out     (mac_run_seen)
   );
 
   assign reader_active = buffer_run && rx_buffer_ready_core;
@@ -207,6 +236,7 @@ module hy_rgmii_port
   hy_sync2 rx_enable_sync (
     .clk     (clk_rx),
     .reset_n (rx_mac_reset_n),
+    .clear   (1'b0),
     .in      (port_config.enable),
     .out     (rx_enable)
   );
@@ -232,6 +262,7 @@ module hy_rgmii_port
     .mac_reset_n     (rx_mac_reset_n),
     .buffer_reset_n  (rx_buffer_reset_n),
     .enable          (rx_enable),
+    .run             (rx_run),
     .local_mac       (port_config.local_mac),
     .local_ip        (port_config.local_ip),
     .local_udp       (port_config.local_udp),
@@ -301,6 +332,7 @@ module hy_rgmii_port
     .source_value   (rx_frames_written),
     .dest_clk       (clk_core),
     .dest_reset_n   (core_reset_n),
+    .dest_clear     (1'b0),
     .dest_value     (rx_frames_committed_core)
   );
 
@@ -311,6 +343,7 @@ module hy_rgmii_port
     .source_value   (rx_read_pointer_core),
     .dest_clk       (clk_rx),
     .dest_reset_n   (rx_buffer_reset_n),
+    .dest_clear     (1'b0),
     .dest_value     (rx_read_pointer_line)
   );
 
@@ -321,6 +354,7 @@ module hy_rgmii_port
     .source_value   (rx_frames_read_core),
     .dest_clk       (clk_rx),
     .dest_reset_n   (rx_buffer_reset_n),
+    .dest_clear     (1'b0),
     .dest_value     (rx_frames_read_line)
   );
 
@@ -331,6 +365,7 @@ module hy_rgmii_port
     .source_value   (rx_fill_peak_line),
     .dest_clk       (clk_core),
     .dest_reset_n   (core_reset_n),
+    .dest_clear     (1'b0),
     .dest_value     (rx_fill_peak_core)
   );
 
@@ -359,15 +394,23 @@ module hy_rgmii_port
   // ===========================================================================
   // Transmit buffer resets
   // ===========================================================================
-  // Both sides of the buffer take the union of the two resets, and each side
-  // waits for the other to leave reset before it moves a pointer.
-  logic tx_union_n;
-  logic tx_line_reset_n;
-  logic tx_core_reset_n;
-  logic tx_core_seen_line;
-  logic tx_line_seen_core;
-  logic tx_line_ready;
-  logic tx_core_ready;
+  // The line side is reset by both domain resets. The core side keeps the
+  // core reset as its only asynchronous reset and is cleared at clk_core
+  // edges instead, from tx_reset_request at once and from a line reset of
+  // any other source once it has been seen, because an asynchronous clear
+  // would reach the sequencer through tx_ready untimed. The copy of the line
+  // reset is trusted again three clocks after the request ends, by when it
+  // shows the reset that the request caused. The line side waits for the
+  // core side in turn.
+  logic       tx_union_n;
+  logic       tx_line_reset_n;
+  logic       tx_line_up_core;
+  logic [2:0] tx_request_history;
+  logic       tx_core_up;
+  logic       tx_core_clear;
+  logic       tx_core_seen_line;
+  logic       tx_line_ready;
+  logic       tx_core_ready;
 
   assign tx_union_n = tx_reset_n & core_reset_n;
 
@@ -377,28 +420,35 @@ module hy_rgmii_port
     .reset_out_n (tx_line_reset_n)
   );
 
-  hy_reset_sync tx_core_reset (
-    .clk         (clk_core),
-    .reset_in_n  (tx_union_n),
-    .reset_out_n (tx_core_reset_n)
+  hy_sync2 tx_line_up_sync (
+    .clk     (clk_core),
+    .reset_n (core_reset_n),
+    .clear   (1'b0),
+    .in      (tx_line_reset_n),
+    .out     (tx_line_up_core)
   );
+
+  always_ff @(posedge clk_core or negedge core_reset_n)
+    if (!core_reset_n) begin
+      tx_request_history <= '0;
+      tx_core_up         <= 1'b0;
+    end else begin
+      tx_request_history <= {tx_request_history[1:0], tx_reset_request};
+      tx_core_up         <= !tx_reset_request && tx_request_history == '0 && tx_line_up_core;
+    end
+
+  assign tx_core_clear = tx_reset_request || !tx_core_up;
 
   hy_sync2 tx_core_seen_sync (
     .clk     (clk_tx),
     .reset_n (tx_line_reset_n),
-    .in      (tx_core_reset_n),
+    .clear   (1'b0),
+    .in      (tx_core_up),
     .out     (tx_core_seen_line)
   );
 
-  hy_sync2 tx_line_seen_sync (
-    .clk     (clk_core),
-    .reset_n (tx_core_reset_n),
-    .in      (tx_line_reset_n),
-    .out     (tx_line_seen_core)
-  );
-
   assign tx_line_ready = tx_core_seen_line;
-  assign tx_core_ready = tx_line_seen_core;
+  assign tx_core_ready = tx_core_up;
   assign tx_ready      = tx_core_ready;
 
   // ===========================================================================
@@ -417,7 +467,8 @@ module hy_rgmii_port
 
   hy_port_tx_writer tx_writer (
     .clk              (clk_core),
-    .reset_n          (tx_core_reset_n),
+    .reset_n          (core_reset_n),
+    .clear            (tx_core_clear),
     .ready            (tx_core_ready),
     .tx_write         (tx_write),
     .tx_data          (tx_data),
@@ -483,11 +534,12 @@ module hy_rgmii_port
 
   hy_port_gray_cross #(.WIDTH(6)) tx_commit_cross (
     .source_clk     (clk_core),
-    .source_reset_n (tx_core_reset_n),
-    .source_clear   (1'b0),
+    .source_reset_n (core_reset_n),
+    .source_clear   (tx_core_clear),
     .source_value   (tx_frames_committed_core),
     .dest_clk       (clk_tx),
     .dest_reset_n   (tx_line_reset_n),
+    .dest_clear     (1'b0),
     .dest_value     (tx_frames_committed_line)
   );
 
@@ -497,7 +549,8 @@ module hy_rgmii_port
     .source_clear   (1'b0),
     .source_value   (tx_read_pointer_line),
     .dest_clk       (clk_core),
-    .dest_reset_n   (tx_core_reset_n),
+    .dest_reset_n   (core_reset_n),
+    .dest_clear     (tx_core_clear),
     .dest_value     (tx_read_pointer_core)
   );
 
@@ -507,13 +560,15 @@ module hy_rgmii_port
     .source_clear   (1'b0),
     .source_value   (tx_frames_sent_line),
     .dest_clk       (clk_core),
-    .dest_reset_n   (tx_core_reset_n),
+    .dest_reset_n   (core_reset_n),
+    .dest_clear     (tx_core_clear),
     .dest_value     (tx_frames_sent_core)
   );
 
   hy_sync2 tx_pause_sync (
     .clk     (clk_tx),
     .reset_n (tx_line_reset_n),
+    .clear   (1'b0),
     .in      (rx_pause_request),
     .out     (tx_pause_request)
   );
@@ -521,6 +576,7 @@ module hy_rgmii_port
   hy_sync2 tx_enable_cross (
     .clk     (clk_tx),
     .reset_n (tx_line_reset_n),
+    .clear   (1'b0),
     .in      (port_config.enable),
     .out     (tx_enable_sync)
   );
@@ -600,6 +656,7 @@ module hy_rgmii_port
     .source_event   (rx_drop_event),
     .dest_clk       (clk_core),
     .dest_reset_n   (core_reset_n),
+    .dest_clear     (1'b0),
     .dest_enable    (drop_enable),
     .dest_event     (rx_event_core)
   );
@@ -609,7 +666,8 @@ module hy_rgmii_port
     .source_reset_n (tx_line_reset_n),
     .source_event   ({tx_pause_done, tx_frame_done}),
     .dest_clk       (clk_core),
-    .dest_reset_n   (tx_core_reset_n),
+    .dest_reset_n   (core_reset_n),
+    .dest_clear     (tx_core_clear),
     .dest_enable    (1'b1),
     .dest_event     (tx_event_core)
   );

@@ -130,6 +130,7 @@ module hythe_top
       .clk_core           (clk_core),
       .board_reset_n      (board_reset_n),
       .tx_reset_n         (tx_reset_n),
+      .tx_reset_request   (domain_reset.tx),
       .core_reset_n       (core_reset_n),
       .rgmii_rxd          (rx_data_pins[n]),
       .rgmii_rx_ctl       (rx_control_pins[n]),

@@ -68,6 +68,7 @@ module tb_rgmii_port;
   // ===========================================================================
   logic         board_reset_n;
   logic         tx_reset_n;
+  logic         tx_reset_request;
   logic         core_reset_n;
   logic [3:0]   rgmii_rxd;
   logic         rgmii_rx_ctl;
@@ -294,6 +295,20 @@ module tb_rgmii_port;
     end
 
   // ===========================================================================
+  // Receive MAC outputs into the buffer side
+  // ===========================================================================
+  // The buffer side takes these outputs at clk_rx edges, so while the receive
+  // clock runs they may change only at a rising edge. A port reset that
+  // cleared them between edges could give a commit to part of the buffer side.
+  realtime rx_edge_time;
+
+  always @(posedge clk_rx) rx_edge_time = $realtime;
+
+  always @(dut.rx_write_enable or dut.rx_length_write or dut.rx_drop_event)
+    if (board_reset_n && rx_clock_run && dut.rx_buffer_reset_n && $realtime != rx_edge_time)
+      fail("receive MAC output into the buffer changed between clk_rx edges");
+
+  // ===========================================================================
   // Transmit monitor
   // ===========================================================================
   // TXC is centred on the data, so the PHY-side view samples the low nibble
@@ -475,6 +490,7 @@ module tb_rgmii_port;
   int lengths [$];
   byte_queue_t partial;
   bit          partial_done;
+  realtime     core_edge_gap;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -496,6 +512,7 @@ module tb_rgmii_port;
     tx_header_data  = '0;
     tx_commit       = 1'b0;
     tx_length       = '0;
+    tx_reset_request = 1'b0;
 
     port_config              = '0;
     port_config.enable       = 1'b1;
@@ -656,11 +673,42 @@ module tb_rgmii_port;
     wait_drained(4000);
 
     // -------------------------------------------------------------------------
+    $display("port reset in the clock of a buffer write");
+    partial = make_frame(make_payload(1000, tag++, 1'b0), FAULT_NONE);
+    partial_done = 1'b0;
+    fork
+      begin
+        send_frame(partial, FAULT_NONE);
+        partial_done = 1'b1;
+      end
+    join_none
+    // The CSR bit is set just after a clk_rx edge that starts a buffer write,
+    // and the clk_core edge that takes it falls inside that same write clock.
+    do begin
+      @(posedge clk_rx);
+      core_edge_gap = 20.0 - ($realtime - 10.0 - 20.0 * $floor(($realtime - 10.0) / 20.0));
+      #0.1;
+    end while (!partial_done
+               && !(dut.rx_write_enable && core_edge_gap > 1.0
+                    && core_edge_gap < 2.0 * rx_half_period - 1.0));
+    if (partial_done) fail("no buffer write found with a core edge in its clock");
+    port_config.reset = 1'b1;
+    wait_core(100);
+    if (!port_reset_request) fail("no port reset request from the CSR bit");
+    wait (partial_done);
+    port_config.reset = 1'b0;
+    wait_release(400);
+    send_good(100);
+    wait_drained(4000);
+
+    // -------------------------------------------------------------------------
     $display("transmit reset alone");
-    tx_reset_n = 1'b0;
+    @(posedge clk_core) tx_reset_request <= 1'b1;
+    #3.0 tx_reset_n = 1'b0;
     wait_core(2);
     if (tx_ready) fail("tx_ready high while tx is in reset");
     wait_core(20);
+    @(posedge clk_core) tx_reset_request <= 1'b0;
     @(negedge clk_tx) tx_reset_n = 1'b1;
     send_reply(64);
     wait (expected_reply.size() == 0);
