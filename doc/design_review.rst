@@ -42,11 +42,11 @@ R4    A data page reply header was queued about 362       low       Reply commit
 R5    The band between the two middle EBR rows holds      medium    Lane and crossbar region from the upper DSP row to  ``make release``: clk_core met on all four seeds, 58.06 to
       about 21,600 LUTs, so lanes and crossbar filled 92            the lowest EBR row, set by the pre-place            60.84 MHz (runs/release-1.0.md).
       % of it before the SECDED logic.                              floorplan.
-R6    A reset of one side of an asynchronous FIFO left    high      Every asynchronous FIFO reset from the union of     ``make tb-short`` cases top_reset_core, top_reset_sram,
-      the other side's pointer stale, so old frames were            both sides, reading empty and full until both are   top_reset_tx, top_reset_usb, top_reset_rx0, top_reset_rx1
-      read again and stale trace words were sent.                   released. Flushed trace words counted into the      and the top_first cases, with the exact trace loss count,
-                                                                    OVERFLOW word.                                      and ``make test-port``, ``make test-host``: pass at
-                                                                                                                        release 1.0.
+R6    A reset of one side of an asynchronous FIFO left    high      Either side's reset clears both sides of every      ``make tb-short`` cases top_reset_core, top_reset_sram,
+      the other side's pointer stale, so old frames were            asynchronous FIFO, each at edges of its own clock,  top_reset_tx, top_reset_usb, top_reset_rx0, top_reset_rx1
+      read again and stale trace words were sent.                   reading empty and full until both are released.     and the top_first cases, with the exact trace loss count,
+                                                                    Flushed trace words counted into the OVERFLOW       and ``make test-port``, ``make test-host``: pass at
+                                                                    word.                                               release 1.0.
 R7    The commit pointer jumped a whole frame in one      high      Commit crosses as a frame count stepping by one     Gray step assertions in ``make test-port``, ``make
       clock, so a sampled Gray value decoded past the               with lengths in a side queue. Gray skew bounded     test-host`` and ``make tb-short``: pass. Gray skew from
       committed end.                                                from routed delays.                                 the routed delays of ``make release``: within the smaller

@@ -428,10 +428,28 @@ count.
 ===================
 
 ``hy_async_fifo`` is a Gray-pointer FIFO through ``hy_sram_2clk`` with a
-first-word fall-through output. Either side's reset clears both sides through
-a reset synchronizer in each clock, and each side reports itself active only
-when the other side has also left reset. Until then it reads as empty and as
-full. The synchronized pointer is decoded into a register before the level
+first-word fall-through output. Either side's reset clears both sides. Each
+side keeps its own domain reset as its only asynchronous reset and is cleared
+at edges of its own clock through ``hy_reset_handshake``, one instance in
+each clock, wired crosswise. The handshake signals below are levels, each
+seen by the other side through a two-flop synchronizer.
+
+=============  =========================================================
+Level          Meaning
+=============  =========================================================
+request        set by the side's own reset, dropped when the acknowledge
+               is seen
+acknowledge    copy of the other side's request
+up             the side was not cleared in the clock before
+=============  =========================================================
+
+A side is cleared while its own request is up or while it sees the other
+side's request or acknowledge. A reset of one side therefore clears the
+other side two or three clocks later, and the reset side leaves its clear
+only after the other side has dropped its acknowledge, however short the
+reset was. A side reports itself active when it is not cleared and sees the
+other side up. Until then it reads as empty and as full. The words that the
+other side takes in the clocks before its clear are lost with the rest. The synchronized pointer is decoded into a register before the level
 arithmetic, and the full flag is registered from the level and the write of
 the same clock, so the block RAM write enable sees no compare. Full and empty
 therefore come later than the pointers, and never early. Under simulation an

@@ -74,8 +74,9 @@ boundary.
 Every domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer in that domain. Where the reset of
 one domain also empties logic on another clock (the core side of the
-transmit buffers), that logic keeps the reset of its own domain and is
-cleared synchronously at edges of its own clock. The sources of each reset
+transmit buffers, the other side of an asynchronous FIFO), that logic keeps
+the reset of its own domain and is cleared synchronously at edges of its own
+clock. The sources of each reset
 are given below.
 
 ==========  ==========================================================================

@@ -528,7 +528,7 @@ even when the engine reports the retirement after its writes.
 ------------------
 
 ``tb_gray_check`` is bound into every ``hy_port_gray_cross`` and onto both
-pointers of every ``hy_async_fifo`` (with the union reset of its side). It
+pointers of every ``hy_async_fifo`` (with the reset and clear of its side). It
 decodes the source-side Gray value at each source clock and fails any step
 other than 0 or +1, except in clocks where the crossing is cleared or its
 source is in reset.

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 HOST_BUILD := $(BUILD)/host
-HOST_RTL   := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv \
+HOST_RTL   := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv rtl/lib/hy_reset_handshake.sv \
               rtl/lib/hy_sram_2clk.sv $(sort $(wildcard rtl/lib/hy_io_*.sv)) \
               rtl/lib/hy_keep_reg_preset.sv \
               rtl/lib/hy_async_fifo.sv rtl/lib/hy_skid_buffer.sv $(sort $(wildcard rtl/host/*.sv))
@@ -36,7 +36,7 @@ test-host: lint-host $(HOST_BUILD)/sim/Vtb_host
 # =============================================================================
 # The pins are not pads out of context, so the I/O cell wrappers are replaced
 # by fabric models. Targets are a third above the real clocks.
-HOST_OOC_RTL  := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv \
+HOST_OOC_RTL  := $(RTL_PKG) rtl/lib/hy_sync2.sv rtl/lib/hy_reset_sync.sv rtl/lib/hy_reset_handshake.sv \
                  rtl/lib/hy_sram_2clk.sv rtl/host/ooc/hy_io_cells_ooc.sv \
                  rtl/lib/hy_keep_reg_preset.sv \
                  rtl/lib/hy_async_fifo.sv rtl/lib/hy_skid_buffer.sv $(sort $(wildcard rtl/host/*.sv))

@@ -40,48 +40,45 @@ module hy_async_fifo #(
   logic [PTR_BITS-1:0] read_gray;
 
   // ===========================================================================
-  // Union reset
+  // Reset handshake
   // ===========================================================================
-  // Either side's reset clears both sides, so neither keeps a pointer that the
-  // other has forgotten. Each side then waits for the other to leave reset.
-  logic both_reset_n;
-  logic write_side_n;
-  logic read_side_n;
-  logic write_peer_up;
-  logic read_peer_up;
+  // Each side keeps its own domain reset and is cleared at its own clock
+  // edges while the other side is in reset, so neither keeps a pointer that
+  // the other has forgotten and no register is cleared from another clock.
+  logic write_clear;
+  logic write_request;
+  logic write_acknowledge;
+  logic write_up;
+  logic read_clear;
+  logic read_request;
+  logic read_acknowledge;
+  logic read_up;
 
-  assign both_reset_n = write_reset_n & read_reset_n;
-
-  hy_reset_sync write_reset_sync (
-    .clk         (write_clk),
-    .reset_in_n  (both_reset_n),
-    .reset_out_n (write_side_n)
+  hy_reset_handshake write_handshake (
+    .clk              (write_clk),
+    .reset_n          (write_reset_n),
+    .request          (write_request),
+    .acknowledge      (write_acknowledge),
+    .up               (write_up),
+    .peer_request     (read_request),
+    .peer_acknowledge (read_acknowledge),
+    .peer_up          (read_up),
+    .clear            (write_clear),
+    .active           (write_active)
   );
 
-  hy_reset_sync read_reset_sync (
-    .clk         (read_clk),
-    .reset_in_n  (both_reset_n),
-    .reset_out_n (read_side_n)
+  hy_reset_handshake read_handshake (
+    .clk              (read_clk),
+    .reset_n          (read_reset_n),
+    .request          (read_request),
+    .acknowledge      (read_acknowledge),
+    .up               (read_up),
+    .peer_request     (write_request),
+    .peer_acknowledge (write_acknowledge),
+    .peer_up          (write_up),
+    .clear            (read_clear),
+    .active           (read_active)
   );
-
-  hy_sync2 write_peer_sync (
-    .clk     (write_clk),
-    .reset_n (write_side_n),
-    .clear   (1'b0),
-    .in      (read_side_n),
-    .out     (write_peer_up)
-  );
-
-  hy_sync2 read_peer_sync (
-    .clk     (read_clk),
-    .reset_n (read_side_n),
-    .clear   (1'b0),
-    .in      (write_side_n),
-    .out     (read_peer_up)
-  );
-
-  assign write_active = write_peer_up;
-  assign read_active  = read_peer_up;
 
   // ===========================================================================
   // Write side
@@ -93,17 +90,18 @@ module hy_async_fifo #(
 
   hy_sync2 #(.WIDTH(PTR_BITS)) read_pointer_sync (
     .clk     (write_clk),
-    .reset_n (write_side_n),
-    .clear   (1'b0),
+    .reset_n (write_reset_n),
+    .clear   (write_clear),
     .in      (read_gray),
     .out     (read_gray_synced)
   );
 
   // The decoded pointer is registered to keep the Gray decode out of the
   // level arithmetic. The extra clock only makes full and empty later.
-  always_ff @(posedge write_clk or negedge write_side_n)
-    if (!write_side_n) read_binary_synced <= '0;
-    else               read_binary_synced <= from_gray(read_gray_synced);
+  always_ff @(posedge write_clk or negedge write_reset_n)
+    if (!write_reset_n)   read_binary_synced <= '0;
+    else if (write_clear) read_binary_synced <= '0;
+    else                  read_binary_synced <= from_gray(read_gray_synced);
 
   // Full is registered from the level and the write of this clock, so the
   // write enable of the block RAM sees no compare. It still takes the read
@@ -114,8 +112,12 @@ module hy_async_fifo #(
   assign write_ready = write_active && !write_full;
   assign write_fire  = write_valid && write_ready;
 
-  always_ff @(posedge write_clk or negedge write_side_n)
-    if (!write_side_n) begin
+  always_ff @(posedge write_clk or negedge write_reset_n)
+    if (!write_reset_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+      write_full   <= 1'b0;
+    end else if (write_clear) begin
       write_binary <= '0;
       write_gray   <= '0;
       write_full   <= 1'b0;
@@ -139,15 +141,16 @@ module hy_async_fifo #(
 
   hy_sync2 #(.WIDTH(PTR_BITS)) write_pointer_sync (
     .clk     (read_clk),
-    .reset_n (read_side_n),
-    .clear   (1'b0),
+    .reset_n (read_reset_n),
+    .clear   (read_clear),
     .in      (write_gray),
     .out     (write_gray_synced)
   );
 
-  always_ff @(posedge read_clk or negedge read_side_n)
-    if (!read_side_n) write_binary_synced <= '0;
-    else              write_binary_synced <= from_gray(write_gray_synced);
+  always_ff @(posedge read_clk or negedge read_reset_n)
+    if (!read_reset_n)   write_binary_synced <= '0;
+    else if (read_clear) write_binary_synced <= '0;
+    else                 write_binary_synced <= from_gray(write_gray_synced);
 
   // A flag for a stored word is registered from the pointers of the next
   // clock, so the read enable sees no compare. Equal Gray codes mean equal
@@ -157,8 +160,12 @@ module hy_async_fifo #(
 
   assign read_gray_step = to_gray(read_binary + 1'b1);
 
-  always_ff @(posedge read_clk or negedge read_side_n)
-    if (!read_side_n) begin
+  always_ff @(posedge read_clk or negedge read_reset_n)
+    if (!read_reset_n) begin
+      read_binary <= '0;
+      read_gray   <= '0;
+      stored_any  <= 1'b0;
+    end else if (read_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
       stored_any  <= 1'b0;
@@ -204,8 +211,16 @@ module hy_async_fifo #(
   assign count_kept  = slot_count + 3'(fetch_stage[1]);
   assign count_taken = count_kept - 3'd1;
 
-  always_ff @(posedge read_clk or negedge read_side_n)
-    if (!read_side_n) begin
+  always_ff @(posedge read_clk or negedge read_reset_n)
+    if (!read_reset_n) begin
+      fetch_stage <= '0;
+      held        <= '0;
+      slot_count  <= '0;
+      slot_valid  <= 1'b0;
+      slot_room   <= 1'b1;
+      slot_write  <= '0;
+      slot_read   <= '0;
+    end else if (read_clear) begin
       fetch_stage <= '0;
       held        <= '0;
       slot_count  <= '0;
@@ -254,27 +269,28 @@ module hy_async_fifo #(
     read_previous_valid  = 1'b0;
   end
 
-  // A reset may clear several bits at once, so the cycle after it is exempt.
+  // A reset or clear may move several bits at once, so the cycle after it is
+  // exempt.
   always_ff @(posedge write_clk) begin
-    if (write_previous_valid && write_side_n)
+    if (write_previous_valid && write_reset_n && !write_clear)
       assert ($countones(write_gray ^ write_gray_previous) <= 1)
         else $error("%m: write Gray pointer moved from %h to %h in one clock",
                     write_gray_previous, write_gray);
     write_gray_previous  <= write_gray;
-    write_previous_valid <= write_side_n;
+    write_previous_valid <= write_reset_n && !write_clear;
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_previous_valid && read_side_n)
+    if (read_previous_valid && read_reset_n && !read_clear)
       assert ($countones(read_gray ^ read_gray_previous) <= 1)
         else $error("%m: read Gray pointer moved from %h to %h in one clock",
                     read_gray_previous, read_gray);
     read_gray_previous  <= read_gray;
-    read_previous_valid <= read_side_n;
+    read_previous_valid <= read_reset_n && !read_clear;
   end
 
   always_ff @(posedge read_clk)
-    if (read_side_n)
+    if (read_reset_n && !read_clear)
       assert (slot_valid == (slot_count != '0) && held <= 3'(SLOTS) &&
               held == slot_count + 3'(fetch_stage[0]) + 3'(fetch_stage[1]) &&
               slot_room == (held != 3'(SLOTS)) &&

@@ -11,14 +11,14 @@ bind hy_port_gray_cross tb_gray_check #(.WIDTH(WIDTH)) gray_check (
 
 bind hy_async_fifo tb_gray_check #(.WIDTH(PTR_BITS)) write_gray_check (
   .clk     (write_clk),
-  .reset_n (write_side_n),
-  .clear   (1'b0),
+  .reset_n (write_reset_n),
+  .clear   (write_clear),
   .gray    (write_gray)
 );
 
 bind hy_async_fifo tb_gray_check #(.WIDTH(PTR_BITS)) read_gray_check (
   .clk     (read_clk),
-  .reset_n (read_side_n),
-  .clear   (1'b0),
+  .reset_n (read_reset_n),
+  .clear   (read_clear),
   .gray    (read_gray)
 );
