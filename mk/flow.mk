@@ -180,6 +180,12 @@ flow-tools-check:
 	    echo "FAIL: timing_report accepted $$nets"; exit 1; \
 	  else echo "ok: timing_report rejects $$nets"; fi; \
 	done
+	@for held in $(FLOW_CASES)/held_*.txt; do \
+	  if $(PYTHON) tools/timing_report.py $(FLOW_CASES)/good_nextpnr.txt --nets $(FLOW_CASES)/good_nets.json \
+	      --held $$held > /dev/null 2>&1; then \
+	    echo "FAIL: timing_report accepted $$held"; exit 1; \
+	  else echo "ok: timing_report rejects $$held"; fi; \
+	done
 	@if $(PYTHON) tools/placement_picture.py $(FLOW_CASES)/placed_unplaced.json /dev/null > /dev/null 2>&1; then \
 	  echo "FAIL: placement_picture accepted an unplaced netlist"; exit 1; \
 	else echo "ok: placement_picture rejects an unplaced netlist"; fi

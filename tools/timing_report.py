@@ -125,19 +125,20 @@ def crossing_nets(path):
 HELD_LIST = Path(__file__).resolve().parent.parent / "flow" / "held_crossings.txt"
 
 
-def held_crossings():
-    """Buses held stable by a handshake, each with the delay it is allowed."""
-    if not HELD_LIST.is_file():
-        raise ReportError(f"{HELD_LIST.name} not found")
+def held_crossings(path=HELD_LIST):
+    """Buses held stable by a handshake, each with the delay it is allowed and
+    the time for which its source holds each level."""
+    if not path.is_file():
+        raise ReportError(f"{path.name} not found")
     held = []
-    for number, line in enumerate(HELD_LIST.read_text().splitlines(), 1):
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
         try:
-            held.append((fields[0], float(fields[1])))
+            held.append((fields[0], float(fields[1]), float(fields[2])))
         except (IndexError, ValueError):
-            raise ReportError(f"{HELD_LIST.name}:{number}: unparsed line") from None
+            raise ReportError(f"{path.name}:{number}: unparsed line") from None
     return held
 
 
@@ -148,10 +149,11 @@ def held_match(pattern, name):
     return name.startswith(pattern)
 
 
-def render_nets(buses, periods):
+def render_nets(buses, periods, held_path=HELD_LIST):
     """Gray buses are checked for skew and other buses for delay, both against
-    the smaller period, except held buses, which have their own bound."""
-    held = held_crossings()
+    the smaller period, except held buses, which have their own bound. That
+    bound may not exceed the hold time less one period of the sink clock."""
+    held = held_crossings(held_path)
     out = ["From             To               Bits  Max ns  Skew ns  Bound ns  Check  Bus"]
     over = []
     for (source, sink, name), bus in sorted(buses.items()):
@@ -160,7 +162,12 @@ def render_nets(buses, periods):
                      if periods.get(clock_name(edge))), default=None)
         skew = bus["high"] - bus["low"]
         check, mark = "delay", "-"
-        limit = next((limit for pattern, limit in held if held_match(pattern, name)), None)
+        limit, hold = next(((limit, hold) for pattern, limit, hold in held
+                            if held_match(pattern, name)), (None, None))
+        sink_period = periods.get(clock_name(sink))
+        if limit is not None and sink_period and limit > hold - sink_period + 1e-6:
+            over.append(f"{name} ({source} -> {sink}) bound {limit:.2f} ns above "
+                        f"{hold:.2f} ns less one {clock_name(sink)} period")
         if bound is None:
             check = "async"
         elif gray:
@@ -280,6 +287,8 @@ def main():
                         help="tabulate several runs side by side, the first being the committed seed")
     parser.add_argument("--nets", help="nextpnr --report JSON with detailed net timings, "
                         "for the crossing nets and the Gray bus skew check")
+    parser.add_argument("--held", type=Path, default=HELD_LIST,
+                        help="list of held crossings, flow/held_crossings.txt by default")
     parser.add_argument("--output", help="also write the report here")
     args = parser.parse_args()
 
@@ -309,7 +318,7 @@ def main():
             if not any("gray" in name.lower() for _, _, name in buses):
                 raise ReportError(f"no Gray bus among the crossing nets of {args.nets}")
             periods = {name: 1000.0 / clock["target"] for name, clock in clocks.items()}
-            table, skewed = render_nets(buses, periods)
+            table, skewed = render_nets(buses, periods, args.held)
             out += ["", "Crossing nets: Gray buses checked for skew, held buses against their",
                     "handshake bound, and other buses for delay, against the smaller period"] + table
     except (ReportError, OSError) as error:
