@@ -440,22 +440,26 @@ Level          Meaning
 request        set by the side's own reset, dropped when the acknowledge
                is seen
 acknowledge    copy of the other side's request
-up             the side was not cleared in the clock before
+up             the side is not cleared
 =============  =========================================================
 
-A side is cleared while its own request is up or while it sees the other
-side's request or acknowledge. A reset of one side therefore clears the
-other side two or three clocks later, and the reset side leaves its clear
-only after the other side has dropped its acknowledge, however short the
-reset was. A side reports itself active when it is not cleared and sees the
-other side up. Until then it reads as empty and as full. The words that the
-other side takes in the clocks before its clear are lost with the rest. The synchronized pointer is decoded into a register before the level
+A side is cleared during its own reset, and from the clock after it has its
+own request up or sees the other side's request or acknowledge. clear and
+active are registers, because they reach every pointer and flag of the side.
+A reset of one side therefore clears the other side three or four clocks
+later, and the reset side leaves its clear only after the other side has
+dropped its acknowledge, however short the reset was. A side reports itself
+active when it is not cleared and sees the other side up. Until then it
+reads as empty and as full. The words that the other side takes in the
+clocks before its clear are lost with the rest.
+
+The synchronized pointer is decoded into a register before the level
 arithmetic, and the full flag is registered from the level and the write of
 the same clock, so the block RAM write enable sees no compare. Full and empty
 therefore come later than the pointers, and never early. Under simulation an
 assertion checks that each Gray pointer changes by at most one bit a clock
-outside reset. The write and read levels are outputs, so a user can count
-what a reset discards.
+outside reset and clear. The write and read levels are outputs, so a user
+can count what a reset discards.
 
 The block RAM is read through its own output register (the ``OUTPUT_REG``
 option of ``hy_sram_2clk``), which cannot hold a word while the next one is

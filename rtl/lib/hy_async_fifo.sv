@@ -164,19 +164,37 @@ module hy_async_fifo #(
     if (!read_reset_n) begin
       read_binary <= '0;
       read_gray   <= '0;
-      stored_any  <= 1'b0;
     end else if (read_clear) begin
       read_binary <= '0;
       read_gray   <= '0;
-      stored_any  <= 1'b0;
-    end else begin
-      if (memory_read) begin
-        read_binary <= read_binary + 1'b1;
-        read_gray   <= read_gray_step;
-      end
-      stored_any <= memory_read ? (read_gray_step != write_gray_synced) :
-                                  (read_gray != write_gray_synced);
+    end else if (memory_read) begin
+      read_binary <= read_binary + 1'b1;
+      read_gray   <= read_gray_step;
     end
+
+  // Each compare is taken over groups of four bits first and those nets are
+  // kept, because the mapper otherwise folds the compare into one long chain
+  // behind the pointer increment. The flag is left out of the clear. A clear
+  // lasts two clocks at least and no read is made during it, so the flag is
+  // recomputed from the cleared pointers before the clear ends.
+  localparam int GROUPS = (PTR_BITS + 3) / 4;
+
+  (* keep *) logic [GROUPS-1:0] step_differs;
+  (* keep *) logic [GROUPS-1:0] gray_differs;
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      step_differs[g] = 1'b0;
+      gray_differs[g] = 1'b0;
+      for (int b = 4 * g; b < PTR_BITS && b < 4 * g + 4; b++) begin
+        step_differs[g] |= read_gray_step[b] != write_gray_synced[b];
+        gray_differs[g] |= read_gray[b] != write_gray_synced[b];
+      end
+    end
+
+  always_ff @(posedge read_clk or negedge read_reset_n)
+    if (!read_reset_n) stored_any <= 1'b0;
+    else               stored_any <= memory_read ? |step_differs : |gray_differs;
 
   // The block RAM is read through its output register, which cannot hold a
   // word while the next one is read, so words are read ahead into four

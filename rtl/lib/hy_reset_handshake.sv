@@ -39,18 +39,25 @@ module hy_reset_handshake (
   // ===========================================================================
   // Own levels
   // ===========================================================================
+  // clear and active are registered, because they fan out to every pointer
+  // and flag of the side. up rises in the clock in which clear falls.
+  logic held;
+
+  assign held = request || peer_request_seen || peer_acknowledge_seen;
+
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       request     <= 1'b1;
       acknowledge <= 1'b0;
       up          <= 1'b0;
+      clear       <= 1'b1;
+      active      <= 1'b0;
     end else begin
       if (peer_acknowledge_seen) request <= 1'b0;
       acknowledge <= peer_request_seen;
-      up          <= !clear;
+      up          <= !held;
+      clear       <= held;
+      active      <= !held && peer_up_seen;
     end
-
-  assign clear  = request || peer_request_seen || peer_acknowledge_seen;
-  assign active = !clear && peer_up_seen;
 
 endmodule
