@@ -149,12 +149,22 @@ A request toggles a bit in clk_usb with its address and data held in
 registers. The core side sees the toggle through two flops, performs the
 access in one clock, registers the response and toggles its acknowledge. The
 parser takes the response when the synchronized acknowledge matches, at least
-two clk_usb clocks after the response was registered. Both ends of the
-handshake are reset by the union of the usb and core resets, synchronized into
-each clock. A request made while that union is in reset is answered at once
-with status 1, and a request in flight when the core is reset is answered
-with status 1 when the union reset reaches the usb side. A request is never
-replayed to a core that has just left reset.
+three clk_usb clocks after the response was registered. Both ends of the
+handshake are cleared by a reset of either domain, and each end keeps its
+own domain reset as its only asynchronous reset. The usb end sees the core
+reset through two flops, clears its toggle and held request while the core
+is down and raises usb_link_up one clock later. The core end sees
+usb_link_up through two flops and is cleared while it is low, so it samples
+the toggle only after the usb end has cleared it. The toggle and the held
+request have no asynchronous reset, so a usb reset never changes them under
+the core end. link_up, the condition for a new request, is usb_link_up and
+the synchronized core reset both high. A request made while link_up is low
+is answered at once with status 1, and a request in flight when the core is
+reset is answered with status 1 when the core reset has passed the two
+flops. The acknowledge passes a third flop in clk_usb, because the core
+reset also clears the acknowledge toggle, and that change must not be taken
+for an answer before link_up has fallen. A request is never replayed to a
+core that has just left reset.
 
 A counter read (addresses 0x200 to 0x3FF) is not answered in the clock of
 the request. The CSRs pass it to the counter block through a register, the

@@ -29,31 +29,45 @@ module hy_host_reg_cross
   // ===========================================================================
   // Both ends of the handshake are cleared by a reset of either domain, so a
   // request in flight is never replayed to a core that has just left reset.
-  logic link_reset_n;
-  logic link_usb_n;
-  logic link_core_n;
+  // Each end keeps its own domain reset and is cleared at its own clock
+  // edges while it sees the other end down. The core end follows usb_link_up,
+  // which rises only after the usb end has cleared its toggle.
+  logic core_up_usb;
+  logic usb_link_up;
+  logic usb_up_core;
+  logic usb_link_clear;
+  logic core_link_clear;
 
-  assign link_reset_n = usb_reset_n & core_reset_n;
-
-  hy_reset_sync usb_link_sync (
-    .clk         (clk_usb),
-    .reset_in_n  (link_reset_n),
-    .reset_out_n (link_usb_n)
+  hy_sync2 core_up_sync (
+    .clk     (clk_usb),
+    .reset_n (usb_reset_n),
+    .clear   (1'b0),
+    .in      (core_reset_n),
+    .out     (core_up_usb)
   );
 
-  hy_reset_sync core_link_sync (
-    .clk         (clk_core),
-    .reset_in_n  (link_reset_n),
-    .reset_out_n (link_core_n)
+  always_ff @(posedge clk_usb or negedge usb_reset_n)
+    if (!usb_reset_n) usb_link_up <= 1'b0;
+    else              usb_link_up <= core_up_usb;
+
+  hy_sync2 usb_up_sync (
+    .clk     (clk_core),
+    .reset_n (core_reset_n),
+    .clear   (1'b0),
+    .in      (usb_link_up),
+    .out     (usb_up_core)
   );
 
-  assign link_up = link_usb_n;
+  assign usb_link_clear  = !usb_link_up;
+  assign core_link_clear = !usb_up_core;
+  assign link_up         = usb_link_up && core_up_usb;
 
   // ===========================================================================
   // Usb side
   // ===========================================================================
   logic        request_toggle;
   logic        acknowledge_toggle;
+  logic        acknowledge_stage;
   logic        acknowledge_synced;
   logic        pending;
   logic        held_write;
@@ -64,14 +78,24 @@ module hy_host_reg_cross
 
   hy_sync2 acknowledge_sync (
     .clk     (clk_usb),
-    .reset_n (link_usb_n),
+    .reset_n (usb_reset_n),
     .clear   (1'b0),
     .in      (acknowledge_toggle),
-    .out     (acknowledge_synced)
+    .out     (acknowledge_stage)
   );
 
-  always_ff @(posedge clk_usb or negedge link_usb_n)
-    if (!link_usb_n) begin
+  // A core reset clears acknowledge_toggle, which can look like an answer.
+  // The copy therefore passes a third flop, so the core reset has always
+  // taken link_up down by the time that change is compared.
+  always_ff @(posedge clk_usb or negedge usb_reset_n)
+    if (!usb_reset_n) acknowledge_synced <= 1'b0;
+    else              acknowledge_synced <= acknowledge_stage;
+
+  // The toggle and the held request have no asynchronous reset, because a
+  // usb reset would otherwise change them under the core end before it has
+  // seen the reset. They are cleared while the link is down instead.
+  always_ff @(posedge clk_usb)
+    if (usb_link_clear) begin
       request_toggle <= 1'b0;
       held_write     <= 1'b0;
       held_address   <= '0;
@@ -98,7 +122,7 @@ module hy_host_reg_cross
   always_ff @(posedge clk_usb) begin
     pending_before <= pending;
     held_before    <= {held_write, held_address, held_data};
-    if (link_usb_n && pending && pending_before)
+    if (usb_link_up && pending && pending_before)
       assert ({held_write, held_address, held_data} == held_before)
         else $error("%m: held request changed while a request is pending");
   end
@@ -129,8 +153,8 @@ module hy_host_reg_cross
 
   hy_sync2 request_sync (
     .clk     (clk_core),
-    .reset_n (link_core_n),
-    .clear   (1'b0),
+    .reset_n (core_reset_n),
+    .clear   (core_link_clear),
     .in      (request_toggle),
     .out     (request_synced)
   );
@@ -155,8 +179,14 @@ module hy_host_reg_cross
     else if (response.valid) answer_waited <= 1'b0;
     else if (request.valid)  answer_waited <= 1'b1;
 
-  always_ff @(posedge clk_core or negedge link_core_n)
-    if (!link_core_n) begin
+  always_ff @(posedge clk_core or negedge core_reset_n)
+    if (!core_reset_n) begin
+      request_issued     <= 1'b0;
+      acknowledge_toggle <= 1'b0;
+      answer_due         <= 1'b0;
+      response_error     <= 1'b0;
+      response_data      <= '0;
+    end else if (core_link_clear) begin
       request_issued     <= 1'b0;
       acknowledge_toggle <= 1'b0;
       answer_due         <= 1'b0;
