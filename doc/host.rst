@@ -151,20 +151,32 @@ access in one clock, registers the response and toggles its acknowledge. The
 parser takes the response when the synchronized acknowledge matches, at least
 three clk_usb clocks after the response was registered. Both ends of the
 handshake are cleared by a reset of either domain, and each end keeps its
-own domain reset as its only asynchronous reset. The usb end sees the core
-reset through two flops, clears its toggle and held request while the core
-is down and raises usb_link_up one clock later. The core end sees
-usb_link_up through two flops and is cleared while it is low, so it samples
-the toggle only after the usb end has cleared it. The toggle and the held
-request have no asynchronous reset, so a usb reset never changes them under
-the core end. link_up, the condition for a new request, is usb_link_up and
-the synchronized core reset both high. A request made while link_up is low
-is answered at once with status 1, and a request in flight when the core is
-reset is answered with status 1 when the core reset has passed the two
-flops. The acknowledge passes a third flop in clk_usb, because the core
-reset also clears the acknowledge toggle, and that change must not be taken
-for an answer before link_up has fallen. A request is never replayed to a
-core that has just left reset.
+own domain reset as its only asynchronous reset. The levels that the two
+ends exchange for this are given below, each seen through two flops.
+
+==============  ========  ====================================================
+Level           Clock     Meaning
+==============  ========  ====================================================
+core_reset_n    core      the core is out of reset
+core_link_down  core      set by a core reset and while the core end sees
+                          usb_link_up low, when the core end is cleared
+usb_link_up     usb       falls with a usb reset or when the core reset is
+                          seen, rises when the core is up and core_link_down
+                          has been seen
+==============  ========  ====================================================
+
+The usb end clears its toggle and held request only while usb_link_up is low
+and core_link_down is seen, so the core end is already cleared, and
+usb_link_up may rise in the same clock. The toggle and the held request have no
+asynchronous reset, so a usb reset never changes them under a core end that
+takes requests. link_up, the condition for a new request and for a toggle,
+is usb_link_up and the synchronized core_reset_n both high. A request made
+while link_up is low is answered at once with status 1, and a request in
+flight when the core is reset is answered with status 1 when the core reset
+has passed the two flops. The acknowledge passes a third flop in clk_usb,
+because the core reset also clears the acknowledge toggle, and that change
+must not be taken for an answer before link_up has fallen. A request is
+never replayed to a core that has just left reset.
 
 A counter read (addresses 0x200 to 0x3FF) is not answered in the clock of
 the request. The CSRs pass it to the counter block through a register, the

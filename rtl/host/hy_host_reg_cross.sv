@@ -30,25 +30,29 @@ module hy_host_reg_cross
   // Both ends of the handshake are cleared by a reset of either domain, so a
   // request in flight is never replayed to a core that has just left reset.
   // Each end keeps its own domain reset and is cleared at its own clock
-  // edges while it sees the other end down. The core end follows usb_link_up,
-  // which rises only after the usb end has cleared its toggle.
+  // edges. The core end is cleared and raises core_link_down while it sees
+  // usb_link_up low. The usb end clears its toggle only while it sees
+  // core_link_down, and raises usb_link_up only after that, so the toggle
+  // never changes under a core end that takes requests.
   logic core_up_usb;
+  logic core_down_usb;
   logic usb_link_up;
   logic usb_up_core;
+  logic core_link_down;
   logic usb_link_clear;
   logic core_link_clear;
 
-  hy_sync2 core_up_sync (
+  hy_sync2 #(.WIDTH(2)) core_state_sync (
     .clk     (clk_usb),
     .reset_n (usb_reset_n),
     .clear   (1'b0),
-    .in      (core_reset_n),
-    .out     (core_up_usb)
+    .in      ({core_reset_n, core_link_down}),
+    .out     ({core_up_usb, core_down_usb})
   );
 
   always_ff @(posedge clk_usb or negedge usb_reset_n)
     if (!usb_reset_n) usb_link_up <= 1'b0;
-    else              usb_link_up <= core_up_usb;
+    else              usb_link_up <= core_up_usb && (usb_link_up || core_down_usb);
 
   hy_sync2 usb_up_sync (
     .clk     (clk_core),
@@ -58,7 +62,11 @@ module hy_host_reg_cross
     .out     (usb_up_core)
   );
 
-  assign usb_link_clear  = !usb_link_up;
+  always_ff @(posedge clk_core or negedge core_reset_n)
+    if (!core_reset_n) core_link_down <= 1'b1;
+    else               core_link_down <= !usb_up_core;
+
+  assign usb_link_clear  = !usb_link_up && core_down_usb;
   assign core_link_clear = !usb_up_core;
   assign link_up         = usb_link_up && core_up_usb;
 
@@ -93,14 +101,14 @@ module hy_host_reg_cross
 
   // The toggle and the held request have no asynchronous reset, because a
   // usb reset would otherwise change them under the core end before it has
-  // seen the reset. They are cleared while the link is down instead.
+  // seen the reset.
   always_ff @(posedge clk_usb)
     if (usb_link_clear) begin
       request_toggle <= 1'b0;
       held_write     <= 1'b0;
       held_address   <= '0;
       held_data      <= '0;
-    end else if (start && !pending) begin
+    end else if (start && !pending && link_up) begin
       request_toggle <= ~request_toggle;
       held_write     <= write;
       held_address   <= address;
