@@ -431,3 +431,44 @@ The placed design of attempt 2 uses 4,864 LUTs (4,873 before), 2,788 flip-flops 
 ### Not met or not checked
 
 The full design was not placed and routed with this RTL, so the figures of the routed design are not confirmed. The clk_usb margin on seed 1 rests on a path of mostly routing inside the parser, and placement alone moved it by 16 MHz between the two attempts. Hold time and the cross-clock paths are not reported by this flow. The four-state Icarus run and the netlist smoke test were not run.
+
+## Reset handshake of the asynchronous FIFOs
+
+Both FIFOs of the unit were reset from the union of their two domain resets,
+so a reset of one side cleared the registers of the other side without an
+edge of its clock. Each side now keeps its own reset and is cleared through
+`hy_reset_handshake`, and the register crossing clears each end from a
+synchronized copy of the other end's reset. The first run of the handshake
+had combinational clear and active outputs in front of the read enables and
+missed both fast clocks.
+
+```
+ERROR: Max frequency for clock 'clk_sram': 129.32 MHz (FAIL at 133.01 MHz)
+ERROR: Max frequency for clock  'clk_usb': 88.25 MHz (FAIL at 133.01 MHz)
+```
+
+With registered outputs the clocks reached 116.13 MHz (clk_sram) and
+109.08 MHz (clk_usb). The worst path of both ran from the read pointer
+through the increment into `stored_any`, which the mapper had built as a
+chain of twelve LUTs against three before. Leaving the flag out of the clear
+did not help (96.85 and 109.58 MHz). Forming the compare from kept groups of
+four bits closed both clocks. The register crossing was then changed once
+more (core_link_down), and the figures of that final netlist and of the
+netlist of d3bcafe, placed again on the same seeds, are given below.
+
+| Seed | clk_sram d3bcafe | clk_sram now | clk_usb d3bcafe | clk_usb now | clk_core d3bcafe | clk_core now |
+|---|---|---|---|---|---|---|
+| 1 | 162.42 MHz | 146.71 MHz | 142.98 MHz | 146.63 MHz | 80.93 MHz | 81.35 MHz |
+| 2 | 162.18 MHz | 138.27 MHz | 153.56 MHz | 166.75 MHz | 82.35 MHz | 77.78 MHz |
+| 3 | 165.65 MHz | 143.84 MHz | 146.52 MHz | 151.54 MHz | 82.93 MHz | 81.52 MHz |
+
+Every clock passes on every seed. The smallest margin is now clk_sram on
+seed 2, 4.0 % above its target, where d3bcafe had 7.5 % (clk_usb, seed 1).
+The worst clk_sram path on seed 3 is still the read pointer of the trace
+FIFO into `stored_any` (2.49 ns logic, 4.46 ns routing). The placed design
+uses 5,027 LUTs (4,864 before) and 2,821 flip-flops (2,788).
+
+The full design was not placed and routed with this RTL, and the clk_sram
+margin of seed 2 was not traced to its path. clk_sram lost 16 to 24 MHz
+against d3bcafe on every seed, which this record does not explain beyond
+the stored-word path.

@@ -101,6 +101,9 @@ Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
 | 17  | peak fill by an equality compare                              | 195.66 | 206.95 | 123.46   |
 | 17  | same netlist, seed 2                                          | 195.05 | 197.04 | 123.20   |
 | 17  | same netlist, seed 3                                          | 201.98 | 203.71 | 133.17   |
+| 18  | MAC stop gate, synchronous clear of the transmit core side    | 180.02 | 212.95 | 132.73   |
+| 18  | same netlist, seed 2                                          | 192.01 | 207.17 | 139.94   |
+| 18  | same netlist, seed 3                                          | 199.72 | 203.29 | 130.40   |
 
 ## Output register of the transmit buffer
 
@@ -232,6 +235,43 @@ The worst figures over the three seeds moved as below.
 Run 17 uses 2,934 TRELLIS_COMB, 1,872 TRELLIS_FF, 18 TRELLIS_RAMW and 6
 DP16KD, which is 23 TRELLIS_COMB and 61 flip-flops more than run 12.
 
+## Reset-domain mend
+
+Run 18 takes the port through the mend of two reset-domain crossings. The
+receive MAC reset was asserted from clk_core at any phase of clk_rx while the
+buffer-side commit registers took the MAC outputs at the next clk_rx edge.
+Every MAC output into the buffer side now passes an AND with rx_run, the
+stop request synchronized into clk_rx, and the MAC reset waits until rx_run
+has been seen low in clk_core. The core side of the transmit buffer was
+cleared by a clk_core reset synchronizer fed from the tx reset, and it now
+keeps core_reset_n as its only asynchronous reset and takes
+tx_reset_request and the synchronized line reset as a synchronous clear.
+
+The netlist of run 17 (commit d3bcafe) was placed again on seed 1 before
+the change and gave its recorded figures. The worst clk_rx path of run 18 on seed 1 runs from
+the MAC state through four LUTs into a clock enable of the parser registers
+(line 291 of the MAC), not through the new gate, and seeds 2 and 3 give
+192.01 and 199.72 MHz on clk_rx.
+
+```
+Info:   clk-to-q  0.46  0.46 Source rx_mac.state_TRELLIS_FF_Q.Q              (seed 1)
+Info: 1.29 ns logic, 4.26 ns routing
+Info: Max frequency for clock   'clk_tx': 212.95 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 180.02 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 132.73 MHz (PASS at 67.00 MHz)
+```
+
+The worst figures over the three seeds moved as below.
+
+| Clock    | Target | Run 17 | Run 18 |
+|----------|-------:|-------:|-------:|
+| clk_rx   | 167    | 195.05 | 180.02 |
+| clk_tx   | 167    | 197.04 | 203.29 |
+| clk_core | 67     | 123.20 | 130.40 |
+
+Run 18 uses 3,056 TRELLIS_COMB, 1,879 TRELLIS_FF, 18 TRELLIS_RAMW and 6
+DP16KD, which is 122 TRELLIS_COMB and 7 flip-flops more than run 17.
+
 ## Not checked
 
 The I/O cells, the DELAYG setting and the pin paths were not timed, and
@@ -239,5 +279,7 @@ belong to the receive and transmit budgets of the interface document. The
 skew between the bits of each Gray bus was not extracted from the routed
 delays. The RTL changed between the numbered runs, and `make test-port`
 passed before each run from run 2 on. The full design was not placed again
-with the RTL of runs 13 to 17. The clock-by-clock comparison of the MACs
-is not part of the project's checks.
+with the RTL of runs 13 to 18. The stop gate of run 18 is shown in zero-delay
+simulation only, by the check of the port testbench that no MAC output into
+the buffer side changes between clk_rx edges. The clock-by-clock comparison
+of the MACs is not part of the project's checks.
