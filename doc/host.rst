@@ -149,12 +149,34 @@ A request toggles a bit in clk_usb with its address and data held in
 registers. The core side sees the toggle through two flops, performs the
 access in one clock, registers the response and toggles its acknowledge. The
 parser takes the response when the synchronized acknowledge matches, at least
-two clk_usb clocks after the response was registered. Both ends of the
-handshake are reset by the union of the usb and core resets, synchronized into
-each clock. A request made while that union is in reset is answered at once
-with status 1, and a request in flight when the core is reset is answered
-with status 1 when the union reset reaches the usb side. A request is never
-replayed to a core that has just left reset.
+three clk_usb clocks after the response was registered. Both ends of the
+handshake are cleared by a reset of either domain, and each end keeps its
+own domain reset as its only asynchronous reset. The levels that the two
+ends exchange for this are given below, each seen through two flops.
+
+==============  ========  ====================================================
+Level           Clock     Meaning
+==============  ========  ====================================================
+core_reset_n    core      the core is out of reset
+core_link_down  core      set by a core reset and while the core end sees
+                          usb_link_up low, when the core end is cleared
+usb_link_up     usb       falls with a usb reset or when the core reset is
+                          seen, rises when the core is up and core_link_down
+                          has been seen
+==============  ========  ====================================================
+
+The usb end clears its toggle and held request only while usb_link_up is low
+and core_link_down is seen, so the core end is already cleared, and
+usb_link_up may rise in the same clock. The toggle and the held request have no
+asynchronous reset, so a usb reset never changes them under a core end that
+takes requests. link_up, the condition for a new request and for a toggle,
+is usb_link_up and the synchronized core_reset_n both high. A request made
+while link_up is low is answered at once with status 1, and a request in
+flight when the core is reset is answered with status 1 when the core reset
+has passed the two flops. The acknowledge passes a third flop in clk_usb,
+because the core reset also clears the acknowledge toggle, and that change
+must not be taken for an answer before link_up has fallen. A request is
+never replayed to a core that has just left reset.
 
 A counter read (addresses 0x200 to 0x3FF) is not answered in the clock of
 the request. The CSRs pass it to the counter block through a register, the
@@ -434,16 +456,38 @@ count.
 ===================
 
 ``hy_async_fifo`` is a Gray-pointer FIFO through ``hy_sram_2clk`` with a
-first-word fall-through output. Either side's reset clears both sides through
-a reset synchronizer in each clock, and each side reports itself active only
-when the other side has also left reset. Until then it reads as empty and as
-full. The synchronized pointer is decoded into a register before the level
+first-word fall-through output. Either side's reset clears both sides. Each
+side keeps its own domain reset as its only asynchronous reset and is cleared
+at edges of its own clock through ``hy_reset_handshake``, one instance in
+each clock, wired crosswise. The handshake signals below are levels, each
+seen by the other side through a two-flop synchronizer.
+
+=============  =========================================================
+Level          Meaning
+=============  =========================================================
+request        set by the side's own reset, dropped when the acknowledge
+               is seen
+acknowledge    copy of the other side's request
+up             the side is not cleared
+=============  =========================================================
+
+A side is cleared during its own reset, and from the clock after it has its
+own request up or sees the other side's request or acknowledge. clear and
+active are registers, because they reach every pointer and flag of the side.
+A reset of one side therefore clears the other side three or four clocks
+later, and the reset side leaves its clear only after the other side has
+dropped its acknowledge, however short the reset was. A side reports itself
+active when it is not cleared and sees the other side up. Until then it
+reads as empty and as full. The words that the other side takes in the
+clocks before its clear are lost with the rest.
+
+The synchronized pointer is decoded into a register before the level
 arithmetic, and the full flag is registered from the level and the write of
 the same clock, so the block RAM write enable sees no compare. Full and empty
 therefore come later than the pointers, and never early. Under simulation an
 assertion checks that each Gray pointer changes by at most one bit a clock
-outside reset. The write and read levels are outputs, so a user can count
-what a reset discards.
+outside reset and clear. The write and read levels are outputs, so a user
+can count what a reset discards.
 
 The block RAM is read through its own output register (the ``OUTPUT_REG``
 option of ``hy_sram_2clk``), which cannot hold a word while the next one is
