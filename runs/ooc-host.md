@@ -519,3 +519,21 @@ The full design was not placed and routed with this RTL, and the clk_sram
 margin of seed 2 was not traced to its path. clk_sram lost 16 to 24 MHz
 against d3bcafe on every seed, which this record does not explain beyond
 the stored-word path.
+
+## Both changes
+
+The idle-clock TIMESTAMP and the reset handshake were placed together, as
+they are merged for release 1.3.1, with VERSION 0x00010301, each seed in its
+own build folder.
+
+| Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|
+| 1 | 148.19 MHz | 142.76 MHz | 74.85 MHz |
+| 2 | 154.18 MHz | 139.66 MHz | 80.88 MHz |
+| 3 | 164.28 MHz | 143.99 MHz | 79.20 MHz |
+
+Every clock passes its target of 133.01 MHz (clk_sram, clk_usb) or 67 MHz
+(clk_core) on every seed. The smallest margin is clk_usb on seed 2, 5.0 %
+above its target, and clk_core keeps 11.7 % or more. The placed design uses
+4,819 LUT4 and 2,804 flip-flops. The full design was placed and routed with
+this RTL only in the release run of release 1.3.1 (runs/release-1.3.1.md).

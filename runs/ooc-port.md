@@ -107,6 +107,9 @@ Routed Fmax in MHz against 167 MHz for the line clocks, seed 1 unless noted.
 | 19  | MAC stop gate, synchronous clear of the transmit core side    | 180.02 | 212.95 | 132.73   |
 | 19  | same netlist, seed 2                                          | 192.01 | 207.17 | 139.94   |
 | 19  | same netlist, seed 3                                          | 199.72 | 203.29 | 130.40   |
+| 20  | runs 18 and 19 merged                                         | 186.46 | 176.58 | 134.17   |
+| 20  | same netlist, seed 2                                          | 191.94 | 169.58 | 138.37   |
+| 20  | same netlist, seed 3                                          | 189.18 | 176.55 | 131.11   |
 
 ## Output register of the transmit buffer
 
@@ -309,6 +312,24 @@ The worst figures over the three seeds moved as below.
 Run 19 uses 3,056 TRELLIS_COMB, 1,879 TRELLIS_FF, 18 TRELLIS_RAMW and 6
 DP16KD, which is 122 TRELLIS_COMB and 7 flip-flops more than run 17.
 
+## Both changes
+
+Run 20 places the port with the changes of runs 18 and 19 together, as
+they are merged for release 1.3.1. Every clock passes on every seed. The
+worst clk_tx figure, 169.58 MHz on seed 2, is 1.5 % above the out-of-context
+target of 167 MHz. Its path runs inside the Gray decode of the transmit
+commit crossing (1.71 ns logic, 4.19 ns routing), which neither change
+touches, so the loss against runs 18 and 19 comes from placement.
+
+| Clock    | Target | Run 17 | Run 20 |
+|----------|-------:|-------:|-------:|
+| clk_rx   | 167    | 195.05 | 186.46 |
+| clk_tx   | 167    | 197.04 | 169.58 |
+| clk_core | 67     | 123.20 | 131.11 |
+
+Run 20 uses 3,053 TRELLIS_COMB, 1,879 TRELLIS_FF, 18 TRELLIS_RAMW and 6
+DP16KD. `make test-port` passed on its RTL.
+
 ## Not checked
 
 The I/O cells, the DELAYG setting and the pin paths were not timed, and
@@ -316,7 +337,7 @@ belong to the receive and transmit budgets of the interface document. The
 skew between the bits of each Gray bus was not extracted from the routed
 delays. The RTL changed between the numbered runs, and `make test-port`
 passed before each run from run 2 on. The full design was not placed again
-with the RTL of runs 13 to 19. The stop gate of run 19 is shown in zero-delay
+with the RTL of runs 13 to 20 before release 1.3.1. The stop gate of runs 19 and 20 is shown in zero-delay
 simulation only, by the check of the port testbench that no MAC output into
 the buffer side changes between clk_rx edges. The clock-by-clock comparison
 of the MACs is not part of the project's checks.
