@@ -79,7 +79,8 @@ budgeted.
 
 Pages travel in Ethernet II frames with an IPv4 header of 20 bytes and no
 options, and a UDP header. A receive frame is accepted only when the checks
-below pass, in this order. Any other frame is counted and dropped.
+below pass, in this order. Any other frame is counted and dropped. A frame
+that starts while PORTn_CONTROL.enable is clear is ignored and not counted.
 
 =================  ============================================================
 Check              Condition
@@ -217,8 +218,8 @@ all others  unknown      one word                 header with status 3
 
 The response header holds the opcode in bits 31:28 and a status in bits
 27:24 (0 done, 1 domain in reset, 2 no such register, 3 unknown opcode).
-Bits 15:0 hold the address, or for TRACE_READ the number of groups that
-follow. A group carries eight trace words. Words 0 to 7 are their payloads
+Bits 15:0 hold the address, for TRACE_READ the number of groups that
+follow, and for an unknown opcode bits 15:0 of the command word. A group carries eight trace words. Words 0 to 7 are their payloads
 and word 8 holds their types, type k in bits 4k+3:4k. A group with fewer
 than eight words waiting is completed with PAD words. A TRACE_READ response
 carries at most 64 groups, however many groups the command asks for and

@@ -26,15 +26,16 @@ K9    Protocol models are small                     unchecked   The Murphi model
                                                                 buckets and a queue of two. They leave out five contexts a lane, the real
                                                                 read latency, the walk limit, and more than one uncorrectable read, and they
                                                                 do not check arbiter starvation (doc/protocol_models.rst).
-K13   Bounds of the held crossings                  unchecked   The register request crossing from clk_usb into clk_core now ends on the
-                                                                capture registers of hy_host_reg_cross and has 1.95 ns of routed delay on
-                                                                the committed seed and up to 2.92 ns on the others (runs/release-1.1.md).
-                                                                It is checked against a bound of 20 ns that is derived by hand from the
-                                                                two-flop handshake in flow/held_crossings.txt, and a simulation assertion
-                                                                checks that the request is held. The DOMAIN_RESET routes into the tx and sram reset synchronizers
-                                                                are bounded by 32 ns from the two core clocks for which each bit keeps its
-                                                                level, which an assertion in hy_host_csr checks. No tool derives these
-                                                                bounds.
+K13   Bounds of the held crossings                  unchecked   The register request crossing from clk_usb into clk_core ends on the capture
+                                                                registers of hy_host_reg_cross and is checked against a bound of 20 ns,
+                                                                derived by hand from the two-flop handshake in flow/held_crossings.txt, and
+                                                                a simulation assertion checks that the request is held. The DOMAIN_RESET
+                                                                routes into the tx and sram reset synchronizers are bounded by 32 ns and 30
+                                                                ns, 40 ns less one period of the synchronizer's clock, from the two core
+                                                                clocks for which each bit keeps its level, which an assertion in hy_host_csr
+                                                                checks. tools/timing_report.py checks every bound against the hold time less
+                                                                one period of the sink clock, but the hold times of 40 ns are typed by hand,
+                                                                and no tool derives them.
 K14   Hold checks                                   unchecked   nextpnr prints hold results only for violations, so the figure of zero hold
                                                                 violations rests on the absence of such lines.
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per
@@ -169,14 +170,20 @@ K55   Window and round trip on a board              unchecked   The default wind
 K56   What the line-rate emulator leaves out        note        The emulator models no ECC error, WALK_LIMIT, port address or framing check,
                                                                 receive clock loss, domain reset other than the bridge's, PAUSE frame, walk
                                                                 context, retirement queue or 16-word inbound bridge queue. It sends every
-                                                                snapshot whole and does not model the TIMESTAMP hold or the snapshot word
-                                                                that takes a TIMESTAMP's place, so timestamp periods below 2 are not
+                                                                snapshot whole and does not model the idle-clock rule of TIMESTAMP words or
+                                                                the snapshot word that takes a TIMESTAMP's place, and its TIMESTAMP values
+                                                                fall on every multiple of the period, where the device's values under load
+                                                                carry the clock that loaded them, so timestamp periods below 2 are not
                                                                 faithful. Its lane counters, CONFLICTS, READS_SERVED and LOCK_WAITS follow
                                                                 its own rules (doc/user_guide.rst section 9), and its replies leave after a
                                                                 fixed latency without waiting for their walks, so on a column of one bucket
                                                                 its dispatch can run far behind its replies. A walk longer than about 5,400
                                                                 reads can alias in its conflict booking table. Its threads poll a whole core
-                                                                each while a host holds the bridge.
+                                                                each while a host holds the bridge. It counts a short page or a wrong magic
+                                                                in FRAMES_COMMITTED and PAGES_BAD, where the device counts it in
+                                                                FRAMES_FILTERED, its FIFO_PEAK transmit field reads 0 where the device reads
+                                                                4 or more, and its answer to a write to a read-only register was not
+                                                                compared with the device's. It answers VERSION as release 1.3 (0x00010300).
 K57   A lost reply of a dispatched page             weakness    A dictionary page whose request was dispatched but whose reply was lost
                                                                 looks to the pump like a lost request. Its dispatch number is then missing
                                                                 from the reply log, and the replay places the page at that number, trying
@@ -191,16 +198,14 @@ K58   Memory of the report and trace capture        weakness    The report holds
                                                                 document, is parsed whole. hythe pages peaked at 239 Mbyte on the two-second
                                                                 column against 213 Mbyte on a tenth of it, which is bounded by the row group
                                                                 of one million rows, not by the run.
-K59   Reach of the TIMESTAMP hold tests             weakness    Case top_trace_overflow no longer fills the merge queue, because the hold
-                                                                keeps it from filling, so its OVERFLOW word now comes from the SRAM reset
-                                                                alone and no top-level case reaches a full merge queue. The unit tests still
-                                                                do. +mask_fault=period no longer fails at period 0, because periods 0 and 1
-                                                                now replace the same number of TIMESTAMP words. The drain bound of 120 words
-                                                                and the snapshot send time of about 1,860 clocks at periods 0 and 1 at line
-                                                                rate are derived (doc/specification.rst section 11.4), and the tests reached
-                                                                97 words at most, with no line-rate run at those periods. The monitors read
-                                                                internal merge signals, and the cap tests wait for the parser's plan state
-                                                                by its number.
+K59   Reach of the TIMESTAMP tests                  weakness    Case top_trace_overflow does not fill the merge queue, because TIMESTAMP
+                                                                words enter it only in idle clocks, so its OVERFLOW word comes from the SRAM
+                                                                reset alone and no top-level case reaches a full merge queue on the RTL of
+                                                                this release. The unit tests still do. The drain bound of 119 words and the
+                                                                snapshot send time of 746 clocks at line rate are derived
+                                                                (doc/specification.rst section 11.4), and the unit tests reached 94 words at
+                                                                most. The monitors read internal merge signals (row pointers and unsent head
+                                                                slots), and the cap tests wait for the parser's plan state by its number.
 K60   Blind spots of the table check                note        tools/doc_check.py cannot see a wrapped first cell after a line that ends in
                                                                 a full stop, or one whose continuation begins in upper case. A scan of the
                                                                 documents found only whole rows left, but other wraps of that kind may
@@ -235,6 +240,68 @@ K64   End of a run at a short snapshot period       weakness    hythe run --snap
                                                                 response at a time can empty the ring. The runs of this project use the
                                                                 default period of 2^16 clocks. Found by the pump and emulator tests, not by
                                                                 a test of its own.
+K66   PAUSE refresh at small PAUSE_QUANTA           weakness    A PAUSE refresh that falls due right after a PAUSE frame gives way to one
+                                                                waiting reply (doc/port.rst section 4.2), so replies leave at every
+                                                                PAUSE_QUANTA. At quanta 1 and 2 the refresh falls due within the PAUSE frame
+                                                                itself, so PAUSE frames alternate with replies while replies wait, which
+                                                                cuts the reply rate, and with no reply waiting they follow each other every
+                                                                696 ns while the request stays up. Below quanta 48 a reply of 1,530 byte
+                                                                times between two refreshes outlasts the pause time of 64 byte times a
+                                                                quantum, so the link partner can resume before the next refresh, as in
+                                                                release 1.3 whenever a reply was already on the wire. Case top_pause_short
+                                                                uses a chain of 60 values, not 150, so that the ports stop within 0.5 ms,
+                                                                and its check allows at most two PAUSE frames in a row while a reply waits,
+                                                                which is exactly what the RTL reaches. The port testbench allows 5 to 6
+                                                                clk_tx clocks for the start decision. Quanta above 24 with replies waiting
+                                                                are covered only by top_pause (0x0080).
+K67   TIMESTAMP words under load                    weakness    A TIMESTAMP word enters the merge queue only in an idle clock
+                                                                (doc/interface.rst section 5.4), so it never delays or drops an event word.
+                                                                While the merge has no idle clock, under a load of one word a clock or with
+                                                                the trace FIFO full, no TIMESTAMP word is written, and the periods that fall
+                                                                due meanwhile give no word of their own. A TIMESTAMP held through a busy
+                                                                spell carries the cycle count of the clock that loaded it, so its value need
+                                                                not be a multiple of 2^p. Cases top_stamp_period_0_1 and
+                                                                top_stamp_period_2_4 cover periods 0, 1, 2 and 4 at line rate. The loss of
+                                                                release 1.3 at period 4 depended on the seed (three of six seeds lost no
+                                                                word), and periods 3, 5 and 6 are covered only by the line-rate test of make
+                                                                test-host. +mask_fault=backlog now fails on any TIMESTAMP that falls due
+                                                                while one is pending, which happens at period 0 even in an idle trace.
+K68   Trace order of swaps and port resets          weakness    The ROW_GROUP word of a swap and the port reset ERROR word stay ahead of the
+                                                                DISPATCH word of a later grant because a grant waits while a page unit holds
+                                                                a ROW_GROUP word and in the clock in which a port reset request rises
+                                                                (doc/sequencer.rst section 3.9). This holds only while a DISPATCH word
+                                                                trails its grant by one clock, a ROW_GROUP word its swap by two and a port
+                                                                reset word its request by one, with no register added before the trace
+                                                                merge. make test-port checks the port's delay, and any other change would be
+                                                                caught only by the order cases of make tb-short. A grant can wait up to two
+                                                                clocks after a swap, and a ROW_GROUP word can delay the other port's
+                                                                DATA_PAGE or drop word, and so the start of its next page, by one clock.
+                                                                ROW_GROUPS_FAILED counts a record failed by a column reset when dispatch
+                                                                reopens, so a register read during the clear shows the count from before.
+                                                                The unit testbench, like the replay, accepts PORT_RESET on a fragment whose
+                                                                values were still retiring when a port reset came. ROW_GROUPS_FAILED is not
+                                                                compared with the model by tools/check_run.py, and only top_port_reset_clear
+                                                                checks it. top_swap_order moves frames in 8 ns byte steps at two phases 4 ns
+                                                                apart and never makes the other port's page word hold the ROW_GROUP word at
+                                                                the merge, which only the unit testbench covers. Both order sweeps stop the
+                                                                receive clock drift.
+K69   Reach of the reset-domain mends               weakness    The receive MAC stops at a clk_rx edge before its reset asserts, but when
+                                                                the watchdog declares the receive clock lost the MAC reset still asserts at
+                                                                once, so a clock that returns at that instant could commit a frame in part.
+                                                                The core side of the transmit buffer trusts the synchronized line reset
+                                                                again three core clocks after DOMAIN_RESET.tx falls, which assumes that the
+                                                                line reset asserts within about 60 ns, and only the 32 ns route into tx_sync
+                                                                is bounded. The register crossing assumes that a core reset stays low for at
+                                                                least one clk_core period. A response register cleared by a core reset in
+                                                                the clock in which the usb end captures it is still possible, and a request
+                                                                in flight at a reset of the usb domain alone is still performed by the core
+                                                                with its answer lost. A side reset of an asynchronous FIFO a few clocks
+                                                                after an earlier reset handshake ends can drop its request on the earlier
+                                                                acknowledge, a case that was not analysed. hy_host_snapshot clears its held
+                                                                data with the source reset while the core may be capturing it, a cross-clock
+                                                                hazard outside the same-clock reset crossing check. The stop gate is shown
+                                                                in zero-delay simulation only. The reset handshake and the new register
+                                                                crossing were not given a design review of their own.
 ====  ============================================  ==========  ============================================================================
 
 
@@ -247,15 +314,16 @@ release 1.3, and were settled by the test or run that is named beside each.
 ====  ============================================  ==========  ============================================================================
 ID    Item                                          Kind        Settled by
 ====  ============================================  ==========  ============================================================================
-K39   Backlog at a TIMESTAMP every clock            weakness    The merge loads no TIMESTAMP while an earlier one, or the snapshot word that
-                                                                took its place, still waits in it (doc/interface.rst section 5.4), so the
-                                                                queue drains once traffic stops at every period. Case top_snapshot_backlog,
-                                                                twelve data pages a port at period 0, sends its idle snapshots in 297
-                                                                consecutive clocks with no other word inside, and the queue drains within
-                                                                the 120 words derived in doc/specification.rst section 11.4. The unit
-                                                                testbench checks the drain at periods 0, 1 and 2 (97, 97 and 96 words). Both
-                                                                fail on the merge of release 1.2.1, which reproduces the 889-clock send of
-                                                                this item (doc/verification.rst section 5.5).
+K39   Backlog at a TIMESTAMP every clock            weakness    The merge lets a TIMESTAMP word into its queue only in an idle clock, as the
+                                                                only word of its row (doc/interface.rst section 5.4), so the queue drains
+                                                                once traffic stops at every period. Case top_snapshot_backlog, twelve data
+                                                                pages a port at period 0, sends its idle snapshots in 297 consecutive clocks
+                                                                with no other word inside, and the queue drains within the 119 words derived
+                                                                in doc/specification.rst section 11.4. The unit testbench checks the drain
+                                                                at periods 0, 1 and 2 (94 words each), and its line-rate test loses and
+                                                                moves no event word at periods 0 to 6. At release 1.3 both checks failed on
+                                                                the merge of release 1.2.1, which reproduced the 889-clock send of this item
+                                                                (doc/verification.rst section 5.5).
 K51   Reach of the mask scenario checks             weakness    The switch +mask_fault=stamp holds the design's take of a TIMESTAMP off, an
                                                                 RTL fault of the take rule, and the count of replaced TIMESTAMP words then
                                                                 fails with 0 against 444 to 447 at both periods (doc/verification.rst
@@ -295,10 +363,11 @@ K1    Out-of-context margin of the port clocks      target      The transmit sta
                                                                 a registered zero flag, the receive pack lanes step by a one-hot select, the
                                                                 peak fill is tracked by an equality compare, and the Gray crossings decode
                                                                 through four-bit group parities, with the decoded read pointer registered.
-                                                                The port alone reaches 197.04 to 206.95 MHz on clk_tx, 195.05 to 201.98 MHz
-                                                                on clk_rx and 123.20 to 133.17 MHz on clk_core over seeds 1 to 3, against
-                                                                167 and 67 MHz (runs/ooc-port.md, run 17). In release 1.2.1 every port clock
-                                                                is 11.3 % or more above 125 MHz on all four seeds (runs/release-1.2.1.md).
+                                                                The port of release 1.3.1 alone reaches 169.58 to 176.58 MHz on clk_tx,
+                                                                186.46 to 191.94 MHz on clk_rx and 131.11 to 138.37 MHz on clk_core over
+                                                                seeds 1 to 3, against 167 and 67 MHz (runs/ooc-port.md, run 20). In release
+                                                                1.2.1 every port clock is 11.3 % or more above 125 MHz on all four seeds
+                                                                (runs/release-1.2.1.md).
 K38   Virtual board NIC checks not seen to fail     unchecked   make test-virtual-frames, in CI, links the board's socket code into a C
                                                                 harness without Verilator and sends five good frames, each delivered with
                                                                 its payload, and sixteen frames bad in one field each: length (63 and 1,519
@@ -325,7 +394,7 @@ K43   Host trace tests not seen to fail             unchecked   +check_fault=spa
                                                                 word after a core reset (doc/verification.rst section 5.5). The fault runs
                                                                 were run by hand and are not part of CI. K49 lists what these checks do not
                                                                 show.
-K47   CI time                                       weakness    The top-level testbench is built as six Verilator models, one for each
+K47   CI time                                       weakness    The top-level testbench is built as eight Verilator models, one for each
                                                                 scenario group and one without directed scenarios, side by side, and the
                                                                 MDIO frames run in one process of their own instead of being inlined at
                                                                 every call (doc/verification.rst sections 1 and 7.2). The largest model
@@ -366,11 +435,11 @@ K31   Seed 23 misses rgmii0_rxc                     target      Regions for each
 K32   Thin clk_usb margin on seed 11                weakness    Regions for the command parser and the readout FIFO by the bridge pins. Seed
                                                                 11 reaches 119.01 MHz on clk_usb in release 1.2, 19 % above its target
                                                                 (runs/release-1.2.md).
-K33   Snapshot send without idle slots              weakness    A waiting snapshot word takes the place of a lone TIMESTAMP (design review
-                                                                H4). make test-host sends every snapshot in 297 consecutive clocks at
-                                                                timestamp periods 0, 1, 2 and 5, and case top_snapshot_timestamp of make tb-
-                                                                short does so at periods 0 and 1 (doc/verification.rst sections 5.5 and
-                                                                5.6). K39 lists the backlog that a period of one clock keeps after traffic.
+K33   Snapshot send without idle slots              weakness    A waiting snapshot word is taken in every idle clock of the merge, in place
+                                                                of the TIMESTAMP word if one is in the input stage (design review H4). make
+                                                                test-host sends every snapshot in 297 consecutive clocks at timestamp
+                                                                periods 0, 1, 2 and 5, and case top_snapshot_timestamp of make tb-short does
+                                                                so at periods 0 and 1 (doc/verification.rst sections 5.5 and 5.6).
 K34   Tap sum stage warnings                        note        The tap sums are computed in a combinational block ahead of the reset
                                                                 register. The synthesis of release 1.2 reports no warning from read_slang,
                                                                 and make test-counters and make tb-short pass.

@@ -1159,7 +1159,7 @@ the RTL of commit d3bcafe. Each was run by hand with ``tools/run_case.py``,
 with the results given below. The wall times are those of the simulation
 alone.
 
-=====================  =========================================================
+=====================  ================================================================
 Case                   Lines of the failed checks
 =====================  ================================================================
 top_pause_short        ``port 0 sent 3 PAUSE frames in a row while a reply waited``
@@ -1181,7 +1181,7 @@ chain of 150 values needed more than 2 ms of simulated time. Three of six
 seeds of top_stamp_period_2_4 lost no word at period 4 on that RTL, so the
 case uses one that did (seed 907). Two periods share one case, because the
 new values of four periods would fill the table.
-=======
+
 The three cases of the order group were seen to fail on the RTL of release
 1.3 (commit d3bcafe), each run once with ``tools/run_case.py``, as given
 below.
