@@ -14,7 +14,8 @@ names the test or run that covers each finding and its result at release 1.0
 (commit 5e8ea67, runs/release-1.0.md) or, for the counters, at release 1.1
 (commit 5f6200b, runs/release-1.1.md). Sections 5 and 6 hold the reviews of
 the host software and of the host at line rate, with their results at
-releases 1.2 and 1.3.
+releases 1.2 and 1.3, and section 7 the faults found at the top level of
+release 1.3.
 
 2 First Review
 ==============
@@ -225,4 +226,56 @@ L3    The bank chain counters of each snapshot            medium    Only the tot
       to 30 values in flight, and an emulator that                  reference, and the emulator ends each walk after a  emulator ends walks after a delay that grows with chain
       ends walks in dispatch order would hide it.                   delay that grows with its chain length.             length (``make test-emulator-model``, which also compares
                                                                                                                         its chain counters with the model): pass in CI.
+====  ==================================================  ========  ==================================================  ==========================================================
+
+
+7 Top-Level Faults of Release 1.3
+=================================
+
+The faults below were found in the image of release 1.3 by working concrete
+cases through its top level. Each is a fault of the RTL or of a bound, not of
+the documents, and each was mended in release 1.3.1 with a test that fails
+on release 1.3. The last column gives the result at release 1.3.1.
+
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.3.1
+====  ==================================================  ========  ==================================================  ==========================================================
+T1    PAUSE_QUANTA 1 with 40 one-value fragments behind   high      A refresh that falls due right after a PAUSE frame  ``make test-port`` (quanta 1, 2, 3, 24 and 0 with replies
+      a chain of 150 values on one port: the refresh                gives way to one waiting reply, and a rise or fall  waiting) and case top_pause_short (quanta 1 and 2, every
+      fell due within each PAUSE frame and went ahead of            of the request still goes first (RGMII port         request answered): both fail on release 1.3 and pass in CI
+      every reply, so the port sent a PAUSE every 696 ns            datasheet, section 4.2).                            at release 1.3.1 (K66).
+      and answered none of the 40 requests.
+T2    TRACE_CONTROL 0x003F0000 + p with four              high      A TIMESTAMP word enters the queue only in an idle   The line-rate test of ``make test-host`` (periods 0 to 6)
+      dictionaries of 724 values on each port at line               clock, as the only word of its row, and a snapshot  and cases top_stamp_period_0_1 and top_stamp_period_2_4:
+      rate: one TIMESTAMP entered the merge queue for               word is taken in every idle clock (External         all fail on release 1.3 and pass in CI at release 1.3.1
+      every transit of it, and 101, 146, 83 and 27 event            Interface, section 5.4).                            (K67).
+      words were lost at periods 0, 1, 2 and 4.
+T3    PORTn_CONTROL.reset written while good frames       high      The stop is synchronized into clk_rx and gates      ``make reset-crossings`` lists the crossing on release
+      arrive: the receive MAC reset asserted at any                 every MAC output into the buffer side, and the MAC  1.3, and the port testbench checks that no MAC output into
+      clk_rx phase while the buffer side took a commit,             reset asserts only after the gate is seen closed    the buffer side changes between clk_rx edges: both fail on
+      so a frame count could step without its length                in clk_core (RGMII port datasheet, section 7.2).    release 1.3 and pass in CI at release 1.3.1 (K69).
+      entry, or the reverse.
+T4    DOMAIN_RESET.tx written 1 while a page waits at     high      The clk_core side of each domain reset is a         ``make reset-crossings``: fails on release 1.3 and passes
+      the head of a receive stream: the clk_core side of            synchronous clear from the clk_core request, and    in CI at release 1.3.1 (K69).
+      the transmit buffer and the trace FIFO's write                each side of an asynchronous FIFO and of the
+      side were cleared through untimed asynchronous                register crossing is cleared at its own clock
+      resets, so the sequencer and the receive reader               edges through a handshake.
+      could see tx_ready fall in different clocks.
+T5    A data page whose swap came one clock before a      medium    A grant waits while a page unit holds a ROW_GROUP   ``make test-core`` and cases top_swap_order and
+      column reset grant of the other port: the swap's              word and in the clock in which a port reset         top_port_reset_grant: all fail on release 1.3 and pass in
+      ROW_GROUP word reached the trace after the column             request rises, so these words stay ahead of the     CI at release 1.3.1 (K68).
+      reset's DISPATCH word, so the replay expected                 DISPATCH word of every later grant (sequencer
+      COLUMN_RESET where DICT_INCOMPLETE was answered.              datasheet, section 3.9).
+T6    A data page of count 1 with 0xFF bytes after its    medium    A lane counts a range miss only with its lookup.    ``make test-core`` and case odd_count_tail: both fail on
+      last code: lane 1 counted a range miss for the                                                                    release 1.3 and pass in CI at release 1.3.1.
+      slot after the last code, so the page was answered
+      OUT_OF_RANGE with info 1.
+T7    A port reset set while a column reset clears the    medium    A column reset marks every incomplete build record  ``make test-core`` and case top_port_reset_clear: both
+      heads: the record of 30 of 31 values was failed               at its grant, and a port reset leaves a marked      fail on release 1.3 and pass in CI at release 1.3.1 (K68).
+      with PORT_RESET, because the column reset's                   record alone (sequencer datasheet, sections 3.7
+      failure was applied only when dispatch reopened.              and 3.8).
+T8    The bound of the DOMAIN_RESET.sram route was 32     low       The bound is 30 ns, and tools/timing_report.py      ``make flow-tools-check`` refuses the bounds of release
+      ns, 40 ns less one clk_tx period, where the                   checks every held bound against the hold time less  1.3 (tests/cases/flow/held_sram_bound.txt): pass in CI at
+      synchronizer runs on clk_sram, whose period is 10             one period of the sink clock.                       release 1.3.1.
+      ns.
 ====  ==================================================  ========  ==================================================  ==========================================================
