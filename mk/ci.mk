@@ -7,7 +7,7 @@ CI_CHECKS := tables-check doc-check io-budget-check lint flow-pins flow-tools-ch
 CI_UNITS  := test-port test-engine test-core test-host test-counters tb-short tb-faults \
              synth mutants test-software virtual-ci test-virtual-frames \
              test-emulator-model test-pump test-emulator test-host-faults emulator-ci \
-             emulator-loss
+             emulator-loss reset-crossings
 CI_IMAGE  := pack
 CI_JOBS   ?= 6
 

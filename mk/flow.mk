@@ -25,7 +25,8 @@ flow_hash       = $(shell (sha256sum $(1) && echo '$(2)') | sha256sum | cut -c1-
 FLOW_YOSYS     := $(shell yosys -V 2>/dev/null)
 FLOW_NEXTPNR   := $(shell nextpnr-ecp5 --version 2>&1 | head -n 1)
 
-.PHONY: lint synth pack pnr seeds ooc flow-pins flow-tools-check
+.PHONY: lint synth pack pnr seeds ooc flow-pins flow-tools-check reset-crossings \
+        reset-crossings-cases
 
 # =============================================================================
 # Lint
@@ -204,3 +205,57 @@ flow-tools-check:
 	    esac; \
 	  fi; \
 	done
+
+# =============================================================================
+# Reset-domain crossings
+# =============================================================================
+# The check must first accept every case of tests/cases/reset_crossing whose
+# expected.txt says pass, and reject the others with the line given there. A
+# case holds a design.sv, read with the two synchronizer cells, or a
+# netlist.json, and may hold its own waivers.txt.
+RDC_CASES      := tests/cases/reset_crossing
+RDC_CELLS      := rtl/lib/hy_reset_sync.sv rtl/lib/hy_sync2.sv
+RDC_CHECK      := $(BUILD)/reset-crossings-check
+RDC_KEY        := $(call flow_hash,$(FLOW_RTL) flow/reset_crossings.tcl flow/dp16kd_declaration.tcl,$(FLOW_YOSYS) $(FLOW_TOP))
+RDC_DIR        := $(FLOW_BUILD)/reset-crossings/$(RDC_KEY)
+RDC_JSON       := $(RDC_DIR)/$(FLOW_TOP).json
+
+$(RDC_JSON):
+	rm -rf $(RDC_DIR).partial && mkdir -p $(RDC_DIR).partial
+	printf '%s\n' $(FLOW_RTL) > $(RDC_DIR).partial/files.txt
+	FLOW_TOP=$(FLOW_TOP) FLOW_OUTPUT=$(RDC_DIR).partial \
+	  FLOW_FILELIST=$(RDC_DIR).partial/files.txt \
+	  yosys -q -l $(RDC_DIR).partial/yosys.log -c flow/reset_crossings.tcl
+	rm -rf $(RDC_DIR) && mv $(RDC_DIR).partial $(RDC_DIR)
+
+reset-crossings-cases:
+	@rm -rf $(RDC_CHECK) && mkdir -p $(RDC_CHECK)
+	@test -n "$$(ls -d $(RDC_CASES)/*/ 2>/dev/null)" || { echo "FAIL: no cases in $(RDC_CASES)"; exit 1; }
+	@for case_dir in $(RDC_CASES)/*/; do \
+	  name=$$(basename $$case_dir); out=$(RDC_CHECK)/$$name; mkdir -p $$out; \
+	  expected=$$(grep -v '^#' $$case_dir/expected.txt) \
+	    || { echo "FAIL: $$name has no expected line"; exit 1; }; \
+	  netlist=$$case_dir/netlist.json; \
+	  if [ ! -f $$netlist ]; then \
+	    printf '%s\n' $(RDC_CELLS) $$case_dir/design.sv > $$out/files.txt; \
+	    FLOW_TOP=crossing_case FLOW_OUTPUT=$$out FLOW_FILELIST=$$out/files.txt \
+	      yosys -q -l $$out/yosys.log -c flow/reset_crossings.tcl > /dev/null 2>&1 \
+	      || { echo "FAIL: yosys failed on $$name, see $$out/yosys.log"; exit 1; }; \
+	    netlist=$$out/crossing_case.json; \
+	  fi; \
+	  waivers=; if [ -f $$case_dir/waivers.txt ]; then waivers="--waivers $$case_dir/waivers.txt"; fi; \
+	  if $(PYTHON) tools/reset_crossings.py $$netlist --top crossing_case $$waivers \
+	      > $$out/report.txt 2>&1; then \
+	    [ "$$expected" = pass ] \
+	      || { echo "FAIL: reset_crossings accepted $$name, see $$out/report.txt"; exit 1; }; \
+	    echo "ok: reset_crossings accepts $$name"; \
+	  else \
+	    [ "$$expected" != pass ] && grep -qF -- "$$expected" $$out/report.txt \
+	      || { echo "FAIL: reset_crossings rejected $$name for another reason, see $$out/report.txt"; exit 1; }; \
+	    echo "ok: reset_crossings rejects $$name"; \
+	  fi; \
+	done
+
+reset-crossings: reset-crossings-cases $(RDC_JSON)
+	$(PYTHON) tools/reset_crossings.py $(RDC_JSON) --top $(FLOW_TOP) \
+	  --waivers flow/reset_crossings.txt --output $(RDC_DIR)/report.txt

@@ -1,0 +1,83 @@
+// -----------------------------------------------------------------------------
+// design.sv : reset domains without a crossing
+// -----------------------------------------------------------------------------
+
+module crossing_case (
+  input  logic       clk,
+  input  logic       clk_other,
+  input  logic       board_reset_n,
+  input  logic       stop,
+  input  logic       frame_end,
+  output logic [3:0] frames,
+  output logic [3:0] seen,
+  output logic [3:0] stored,
+  output logic       other_frame
+);
+
+  // ===========================================================================
+  // Run request and its reset
+  // ===========================================================================
+  logic run;
+  logic mac_reset_n;
+
+  always_ff @(posedge clk or negedge board_reset_n)
+    if (!board_reset_n) run <= 1'b0;
+    else                run <= !stop;
+
+  hy_reset_sync mac_reset (
+    .clk         (clk),
+    .reset_in_n  (board_reset_n & run),
+    .reset_out_n (mac_reset_n)
+  );
+
+  // ===========================================================================
+  // Commit in the run domain
+  // ===========================================================================
+  logic commit;
+
+  always_ff @(posedge clk or negedge mac_reset_n)
+    if (!mac_reset_n) commit <= 1'b0;
+    else              commit <= frame_end;
+
+  always_ff @(posedge clk or negedge mac_reset_n)
+    if (!mac_reset_n) frames <= '0;
+    else if (commit)  frames <= frames + 1'b1;
+
+  // ===========================================================================
+  // Board domain into the run domain
+  // ===========================================================================
+  // Every source of the board reset also clears the run domain.
+  logic [3:0] offered;
+
+  always_ff @(posedge clk or negedge board_reset_n)
+    if (!board_reset_n) offered <= '0;
+    else if (frame_end) offered <= offered + 1'b1;
+
+  always_ff @(posedge clk or negedge mac_reset_n)
+    if (!mac_reset_n) seen <= '0;
+    else              seen <= offered;
+
+  // ===========================================================================
+  // Sinks that are only reported
+  // ===========================================================================
+  logic [3:0] history [4];
+  logic [3:0] unreset;
+
+  always_ff @(posedge clk) begin
+    unreset             <= frames;
+    history[frames[1:0]] <= unreset;
+  end
+
+  assign stored = history[offered[1:0]];
+
+  // ===========================================================================
+  // Other clock
+  // ===========================================================================
+  hy_sync2 frame_sync (
+    .clk     (clk_other),
+    .reset_n (board_reset_n),
+    .in      (commit),
+    .out     (other_frame)
+  );
+
+endmodule

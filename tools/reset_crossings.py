@@ -1,0 +1,595 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# reset_crossings.py : reset-domain crossings in the gate-level netlist
+# -----------------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CROSSING_FOUND = 1
+CANNOT_RUN = 2
+EXAMPLES = 3
+
+
+class CheckError(Exception):
+    pass
+
+
+# =============================================================================
+# Cell library
+# =============================================================================
+# Yosys gates after techmap. Every pin of a gate other than Y is an input.
+GATES = {"$_BUF_", "$_NOT_", "$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "$_XNOR_",
+         "$_ANDNOT_", "$_ORNOT_", "$_MUX_", "$_NMUX_", "$_AOI3_", "$_OAI3_", "$_AOI4_",
+         "$_OAI4_", "$_MUX4_", "$_MUX8_", "$_MUX16_"}
+
+# ECP5 flip-flops that the I/O wrappers instantiate: clock, asynchronous
+# preset or clear, and enable pins.
+PRIMITIVE_FLOPS = {
+    "FD1P3BX":  ("CK", "PD", "SP"),
+    "FD1P3DX":  ("CK", "CD", "SP"),
+    "IFS1P3BX": ("SCLK", "PD", "SP"),
+    "IFS1P3DX": ("SCLK", "CD", "SP"),
+    "OFS1P3BX": ("SCLK", "PD", "SP"),
+    "OFS1P3DX": ("SCLK", "CD", "SP"),
+}
+PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "LOCK", "INTLOCK", "REFCLK", "CLKINTFB")
+OTHER_CELLS = {"$mem_v2", "DP16KD", "EHXPLLL", "BB", "DELAYG", "IDDRX1F", "ODDRX1F",
+               "$scopeinfo"}
+
+
+def flop_pins(kind):
+    """Clock, asynchronous reset pins and other inputs of a Yosys flop gate."""
+    if kind.startswith("$_DFF_"):
+        return "C", ("R",) if len(kind) == 10 else (), ("D",)
+    if kind.startswith("$_DFFE_"):
+        return "C", ("R",) if len(kind) == 12 else (), ("D", "E")
+    if kind.startswith(("$_SDFF_", "$_SDFFE_", "$_SDFFCE_")):
+        return "C", (), ("D", "E", "R")
+    if kind.startswith(("$_DFFSR_", "$_DFFSRE_")):
+        return "C", ("S", "R"), ("D", "E")
+    return None
+
+
+def known(kind):
+    return kind in GATES or kind in PRIMITIVE_FLOPS or kind in OTHER_CELLS or \
+        flop_pins(kind) is not None
+
+
+# Flattening names an internal net after its instance, as in
+# $port[0].rgmii.rx_mac.byte_count$450.
+INTERNAL = re.compile(r"^\$([^$:]+)\$\d+$")
+
+
+def scope_of(name):
+    return re.sub(r"\[\d+\]$", "", name).rpartition(".")[0]
+
+
+def is_reset_name(name):
+    base = name.split("[")[0]
+    return "reset" in base or base.endswith("_n")
+
+
+def parameter_bits(cell, name, count):
+    value = str(cell["parameters"].get(name, "0")).strip()
+    return [value[-1 - index] == "1" if index < len(value) else False for index in range(count)]
+
+
+def number(cell, name):
+    return int(str(cell["parameters"][name]), 2)
+
+
+def pins(cell, name):
+    return cell["connections"].get(name, [])
+
+
+def single(cell, name):
+    bits = pins(cell, name)
+    return bits[0] if bits else "0"
+
+
+def constant(bit):
+    return isinstance(bit, str)
+
+
+# =============================================================================
+# Netlist
+# =============================================================================
+class Flop:
+    def __init__(self, cell, clock, q_bits, data_bits, resets=(), memory=False):
+        self.cell = cell
+        self.clock = clock
+        self.q_bits = q_bits
+        self.data_bits = data_bits
+        self.resets = tuple(bit for bit in resets if not constant(bit))
+        self.memory = memory
+        self.stage = False
+        self.d_bit = None
+        self.d_input = data_bits[0] if data_bits else "0"
+        self.name = cell
+
+
+class Netlist:
+    def __init__(self, path, top):
+        try:
+            document = json.loads(Path(path).read_text())
+        except (OSError, ValueError) as error:
+            raise CheckError(f"cannot read netlist {path}: {error}")
+        modules = document.get("modules", {})
+        if top not in modules:
+            raise CheckError(f"netlist {path} has no module {top}")
+        module = modules[top]
+        self.cells = module.get("cells", {})
+        if not self.cells:
+            raise CheckError(f"module {top} of {path} has no cells")
+        unknown = sorted({cell["type"] for cell in self.cells.values() if not known(cell["type"])})
+        if unknown:
+            raise CheckError("unknown cell types: " + ", ".join(unknown))
+
+        self.names = defaultdict(list)
+        self.scopes = defaultdict(set)
+        for name, net in module.get("netnames", {}).items():
+            hidden = 1 if net.get("hide_name") or "$" in name else 0
+            match = INTERNAL.match(name)
+            scope = scope_of(match[1] if match else name) if match or not hidden else None
+            width = len(net["bits"])
+            for index, bit in enumerate(net["bits"]):
+                if constant(bit):
+                    continue
+                self.names[bit].append((hidden, name if width == 1 else f"{name}[{index}]"))
+                if scope is not None:
+                    self.scopes[bit].add(scope)
+
+        self.inputs = {}
+        for name, port in module.get("ports", {}).items():
+            width = len(port["bits"])
+            for index, bit in enumerate(port["bits"]):
+                if port["direction"] in ("input", "inout") and not constant(bit):
+                    self.inputs[bit] = name if width == 1 else f"{name}[{index}]"
+
+        self.flops = []
+        self.q_flop = {}
+        self.comb = {}
+        self.fanout = defaultdict(list)
+        self.hard = {}
+        self.buffers = {}
+        for name, cell in self.cells.items():
+            self.add_cell(name, cell)
+        if not [flop for flop in self.flops if not flop.memory]:
+            raise CheckError(f"module {top} of {path} has no flip-flops")
+        for flop in self.flops:
+            for bit in flop.q_bits:
+                if bit in self.q_flop or bit in self.comb:
+                    raise CheckError(f"net {self.net_name(bit)} has more than one driver")
+                self.q_flop[bit] = flop
+            flop.name = self.flop_name(flop)
+
+    # -------------------------------------------------------------------------
+    # Cells
+    # -------------------------------------------------------------------------
+    def connect(self, output, inputs):
+        if constant(output):
+            return
+        if output in self.comb:
+            raise CheckError(f"net {self.net_name(output)} has more than one driver")
+        inputs = [bit for bit in inputs if not constant(bit)]
+        self.comb[output] = inputs
+        for bit in inputs:
+            self.fanout[bit].append(output)
+
+    def add_cell(self, name, cell):
+        kind = cell["type"]
+        connections = cell["connections"]
+        if kind in GATES:
+            inputs = [bit for pin, bits in connections.items() if pin != "Y" for bit in bits]
+            self.connect(single(cell, "Y"), inputs)
+            if kind in ("$_BUF_", "$_NOT_"):
+                self.buffers[single(cell, "Y")] = single(cell, "A")
+        elif flop_pins(kind) is not None:
+            clock, resets, others = flop_pins(kind)
+            self.add_flop(name, single(cell, clock), pins(cell, "Q"),
+                          [bit for pin in others for bit in pins(cell, pin)],
+                          [single(cell, pin) for pin in resets], single(cell, "D"),
+                          "E" not in connections)
+        elif kind in PRIMITIVE_FLOPS:
+            clock, reset, enable = PRIMITIVE_FLOPS[kind]
+            enabled = single(cell, enable) == "1"
+            self.add_flop(name, single(cell, clock), pins(cell, "Q"),
+                          pins(cell, "D") + ([] if enabled else pins(cell, enable)),
+                          [single(cell, reset)], single(cell, "D"), enabled)
+        elif kind in ("IDDRX1F", "ODDRX1F"):
+            if single(cell, "RST") != "0":
+                raise CheckError(f"{kind} {name} has a reset, which the check does not handle")
+            outputs = pins(cell, "Q0") + pins(cell, "Q1") if kind == "IDDRX1F" else pins(cell, "Q")
+            data = pins(cell, "D") if kind == "IDDRX1F" else pins(cell, "D0") + pins(cell, "D1")
+            self.flops.append(Flop(name, single(cell, "SCLK"), outputs, data))
+        elif kind == "BB":
+            self.connect(single(cell, "O"), [single(cell, "B")])
+            self.buffers[single(cell, "O")] = single(cell, "B")
+        elif kind == "DELAYG":
+            self.connect(single(cell, "Z"), [single(cell, "A")])
+            self.buffers[single(cell, "Z")] = single(cell, "A")
+        elif kind == "EHXPLLL":
+            for pin in PLL_OUTPUTS:
+                for bit in pins(cell, pin):
+                    self.hard[bit] = f"{name}.{pin}"
+        elif kind == "DP16KD":
+            self.add_block_ram(name, cell)
+        elif kind == "$mem_v2":
+            self.add_memory(name, cell)
+
+    def add_flop(self, name, clock, q_bits, data, resets, d_bit, enabled):
+        flop = Flop(name, clock, q_bits, data, resets)
+        flop.d_input = d_bit
+        flop.d_bit = d_bit if enabled else None
+        self.flops.append(flop)
+
+    def add_block_ram(self, name, cell):
+        asynchronous = str(cell["parameters"].get("RESETMODE", "SYNC")).strip() == "ASYNC"
+        for side in ("A", "B"):
+            if asynchronous and single(cell, f"RST{side}") != "0":
+                raise CheckError(f"DP16KD {name} has an asynchronous reset on port {side}, "
+                                 "which the check does not handle")
+            sinks = [bit for pin, bits in cell["connections"].items()
+                     if pin.startswith(("AD" + side, "DI" + side, "CE" + side, "OCE" + side,
+                                        "WE" + side, "CS" + side, "RST" + side))
+                     for bit in bits]
+            outputs = [bit for pin, bits in cell["connections"].items()
+                       if pin.startswith("DO" + side) for bit in bits]
+            self.flops.append(Flop(f"{name}.{side}", single(cell, f"CLK{side}"), outputs, sinks,
+                                   memory=True))
+
+    def add_memory(self, name, cell):
+        width = number(cell, "WIDTH")
+        address = number(cell, "ABITS")
+        reads = number(cell, "RD_PORTS")
+        writes = number(cell, "WR_PORTS")
+        clocked = parameter_bits(cell, "RD_CLK_ENABLE", reads)
+        for port in range(reads):
+            data = pins(cell, "RD_DATA")[port * width:(port + 1) * width]
+            addresses = pins(cell, "RD_ADDR")[port * address:(port + 1) * address]
+            if pins(cell, "RD_ARST")[port] != "0":
+                raise CheckError(f"memory {name} has an asynchronous read reset, "
+                                 "which the check does not handle")
+            if clocked[port]:
+                sinks = addresses + [pins(cell, "RD_EN")[port], pins(cell, "RD_SRST")[port]]
+                self.flops.append(Flop(f"{name}.read{port}", pins(cell, "RD_CLK")[port], data,
+                                       sinks, memory=True))
+            else:
+                for bit in data:
+                    self.connect(bit, addresses)
+        for port in range(writes):
+            sinks = pins(cell, "WR_EN")[port * width:(port + 1) * width] + \
+                pins(cell, "WR_ADDR")[port * address:(port + 1) * address] + \
+                pins(cell, "WR_DATA")[port * width:(port + 1) * width]
+            self.flops.append(Flop(f"{name}.write{port}", pins(cell, "WR_CLK")[port], [], sinks,
+                                   memory=True))
+
+    # -------------------------------------------------------------------------
+    # Names
+    # -------------------------------------------------------------------------
+    def net_name(self, bit, reset=True):
+        if constant(bit):
+            return f"constant {bit}"
+        if bit in self.inputs:
+            return self.inputs[bit]
+        names = self.names.get(bit)
+        if not names:
+            return f"net {bit}"
+        return min(names, key=lambda entry: (entry[0], reset and not is_reset_name(entry[1]),
+                                             entry[1].count("."), len(entry[1]), entry[1]))[1]
+
+    # The output of a register also carries the names of the ports that it
+    # drives, so the name is taken from the instance that holds its D logic.
+    def flop_name(self, flop):
+        if flop.memory or not flop.q_bits:
+            return flop.cell
+        names = self.names.get(flop.q_bits[0])
+        if not names:
+            return flop.cell
+        scopes = set()
+        if not constant(flop.d_input):
+            scopes = set(self.scopes.get(flop.d_input, ()))
+            if not scopes:
+                for bit in self.comb.get(flop.d_input, ()):
+                    scopes |= self.scopes.get(bit, set())
+        return min(names, key=lambda entry: (entry[0], scope_of(entry[1]) not in scopes,
+                                             -entry[1].count("."), len(entry[1]), entry[1]))[1]
+
+    def root(self, bit):
+        seen = set()
+        while bit in self.buffers and bit not in seen:
+            seen.add(bit)
+            bit = self.buffers[bit]
+        return bit
+
+
+# =============================================================================
+# Reset sources
+# =============================================================================
+class Resets:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.cache = {}
+        for flop in netlist.flops:
+            flop.reset_key = tuple(sorted({netlist.root(bit) for bit in flop.resets}))
+        self.find_stages()
+
+    def find_stages(self):
+        netlist = self.netlist
+        candidates = [flop for flop in netlist.flops if flop.resets and flop.d_bit is not None]
+        changed = True
+        while changed:
+            changed = False
+            for flop in candidates:
+                if flop.stage:
+                    continue
+                previous = netlist.q_flop.get(flop.d_bit)
+                if constant(flop.d_bit) or (
+                        previous is not None and previous.stage
+                        and previous.reset_key == flop.reset_key
+                        and netlist.root(previous.clock) == netlist.root(flop.clock)):
+                    flop.stage = True
+                    changed = True
+
+    def of_flop(self, flop):
+        found = frozenset()
+        for bit in flop.resets:
+            found |= self.of_net(bit)
+        return found
+
+    def of_key(self, key):
+        found = frozenset()
+        for bit in key:
+            found |= self.of_net(bit)
+        return found
+
+    def of_net(self, bit):
+        if bit in self.cache:
+            return self.cache[bit]
+        self.cache[bit] = frozenset()
+        netlist = self.netlist
+        found = set()
+        stack = [bit]
+        seen = {bit}
+        while stack:
+            net = stack.pop()
+            if net in netlist.inputs:
+                found.add(f"input {netlist.inputs[net]}")
+            elif net in netlist.hard:
+                found.add(f"hard cell {netlist.hard[net]}")
+            elif net in netlist.q_flop:
+                flop = netlist.q_flop[net]
+                if not flop.stage:
+                    found.add(("memory " if flop.memory else "register ") + flop.name)
+                found |= self.of_flop(flop)
+            elif net in netlist.comb:
+                for driver in netlist.comb[net]:
+                    if driver not in seen:
+                        seen.add(driver)
+                        stack.append(driver)
+            else:
+                raise CheckError(f"reset net {netlist.net_name(net)} has no driver")
+        self.cache[bit] = frozenset(found)
+        return self.cache[bit]
+
+
+# =============================================================================
+# Crossings
+# =============================================================================
+class Group:
+    def __init__(self):
+        self.sinks = {}
+        self.sources = set()
+        self.key = None
+        self.sink_key = None
+
+
+def propagate(netlist):
+    labels = defaultdict(dict)
+    work = []
+    for flop in netlist.flops:
+        if not flop.resets:
+            continue
+        label = (netlist.root(flop.clock), flop.reset_key)
+        for bit in flop.q_bits:
+            if not constant(bit) and label not in labels[bit]:
+                labels[bit][label] = flop
+                work.append(bit)
+    while work:
+        bit = work.pop()
+        here = labels[bit]
+        for output in netlist.fanout.get(bit, ()):
+            there = labels[output]
+            grown = False
+            for label, example in here.items():
+                if label not in there:
+                    there[label] = example
+                    grown = True
+            if grown:
+                work.append(output)
+    return labels
+
+
+def find_crossings(netlist, resets):
+    labels = propagate(netlist)
+    crossings = defaultdict(Group)
+    unreset = defaultdict(Group)
+    memories = defaultdict(Group)
+    for sink in netlist.flops:
+        clock = netlist.root(sink.clock)
+        sink_sources = resets.of_flop(sink)
+        for bit in sink.data_bits:
+            for (source_clock, source_key), source in labels.get(bit, {}).items():
+                if source_clock != clock or source_key == sink.reset_key:
+                    continue
+                names = (key_name(netlist, source_key), netlist.net_name(clock, reset=False))
+                if sink.memory:
+                    group = memories[names]
+                elif not sink.resets:
+                    group = unreset[names]
+                elif resets.of_key(source_key) <= sink_sources:
+                    continue
+                else:
+                    group = crossings[(names[0], key_name(netlist, sink.reset_key), names[1])]
+                    group.sink_key = sink.reset_key
+                group.key = (source_clock, source_key)
+                group.sinks.setdefault(sink.name, (source.name, bit))
+    for group in crossings.values():
+        group.sources = source_flops(netlist, group)
+    return crossings, unreset, memories
+
+
+def key_name(netlist, key):
+    return " & ".join(netlist.net_name(bit) for bit in key)
+
+
+def source_flops(netlist, group):
+    found = set()
+    stack = [bit for _, bit in group.sinks.values()]
+    seen = set(stack)
+    while stack:
+        bit = stack.pop()
+        flop = netlist.q_flop.get(bit)
+        if flop is not None:
+            if (netlist.root(flop.clock), flop.reset_key) == group.key:
+                found.add(flop.name)
+            continue
+        for driver in netlist.comb.get(bit, ()):
+            if driver not in seen:
+                seen.add(driver)
+                stack.append(driver)
+    return found
+
+
+# =============================================================================
+# Waivers
+# =============================================================================
+def read_waivers(path):
+    waivers = []
+    if path is None:
+        return waivers
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read waivers {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split(None, 3)
+        if len(fields) < 4:
+            raise CheckError(f"{path}:{number}: a waiver needs a source reset, a sink reset, "
+                             f"a clock and a reason: {line.strip()}")
+        waivers.append({"where": f"{path}:{number}", "patterns": fields[:3],
+                        "reason": fields[3], "used": 0})
+    return waivers
+
+
+# Only * is special in a pattern, because the names hold brackets.
+def matches(name, pattern):
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
+def waiver_for(waivers, key):
+    for waiver in waivers:
+        if all(matches(name, pattern) for name, pattern in zip(key, waiver["patterns"])):
+            waiver["used"] += 1
+            return waiver
+    return None
+
+
+# =============================================================================
+# Report
+# =============================================================================
+def report(netlist, resets, crossings, unreset, memories, waivers):
+    lines = []
+    flops = [flop for flop in netlist.flops if not flop.memory]
+    reset_flops = [flop for flop in flops if flop.resets]
+    keys = defaultdict(int)
+    for flop in reset_flops:
+        keys[flop.reset_key] += 1
+    lines.append(f"{len(flops)} flip-flops, {len(reset_flops)} with an asynchronous reset, "
+                 f"{sum(flop.stage for flop in flops)} of them reset synchronizer stages, "
+                 f"{len(keys)} asynchronous resets")
+    lines.append("")
+
+    lines.append("Asynchronous resets and their assertion sources")
+    for key in sorted(keys, key=lambda key: key_name(netlist, key)):
+        lines.append(f"  {key_name(netlist, key)} ({keys[key]} flops)")
+        for source in sorted(resets.of_key(key)):
+            lines.append(f"      {source}")
+    lines.append("")
+
+    lines.append("Crossings (source reset -> sink reset, clock)")
+    unwaived = 0
+    for key in sorted(crossings):
+        group = crossings[key]
+        waiver = waiver_for(waivers, key)
+        if waiver:
+            status = f"waived by {waiver['where']}"
+        else:
+            status = "CROSSING"
+            unwaived += 1
+        lines.append(f"  {status}: {key[0]} -> {key[1]}, clock {key[2]}, "
+                     f"{len(group.sources)} source flops, {len(group.sinks)} sink flops")
+        missing = resets.of_key(group.key[1]) - resets.of_key(group.sink_key)
+        lines.append(f"      sources not in the sink reset: {', '.join(sorted(missing))}")
+        for sink, (source, _) in sorted(group.sinks.items())[:EXAMPLES]:
+            lines.append(f"      {source} -> {sink}")
+    if not crossings:
+        lines.append("  none")
+    lines.append("")
+
+    for title, groups in (("Sinks without a reset (not failed)", unreset),
+                          ("Memory inputs (not failed)", memories)):
+        lines.append(f"{title}, by source reset and clock")
+        for key in sorted(groups):
+            group = groups[key]
+            sink, (source, _) = sorted(group.sinks.items())[0]
+            lines.append(f"  {key[0]}, clock {key[1]}: {len(group.sinks)} sinks, "
+                         f"e.g. {source} -> {sink}")
+        if not groups:
+            lines.append("  none")
+        lines.append("")
+
+    stale = [waiver for waiver in waivers if not waiver["used"]]
+    for waiver in stale:
+        lines.append(f"STALE: waiver {waiver['where']} matches no crossing: "
+                     f"{' '.join(waiver['patterns'])}")
+    verdict = "fail" if unwaived or stale else "pass"
+    lines.append(f"reset_crossings: {verdict}, {len(crossings)} crossing groups, "
+                 f"{len(crossings) - unwaived} waived, {unwaived} not waived, "
+                 f"{len(stale)} stale waivers, {len(unreset)} groups of sinks without a reset, "
+                 f"{len(memories)} groups of memory inputs")
+    return lines, bool(unwaived or stale)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", help="flattened Yosys JSON netlist at gate level")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--waivers")
+    parser.add_argument("--output")
+    args = parser.parse_args()
+    try:
+        netlist = Netlist(args.netlist, args.top)
+        resets = Resets(netlist)
+        crossings, unreset, memories = find_crossings(netlist, resets)
+        waivers = read_waivers(args.waivers)
+        lines, failed = report(netlist, resets, crossings, unreset, memories, waivers)
+    except CheckError as error:
+        print(f"reset_crossings: cannot run: {error}")
+        return CANNOT_RUN
+    text = "\n".join(lines) + "\n"
+    if args.output:
+        Path(args.output).write_text(text)
+    print(text, end="")
+    return CROSSING_FOUND if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
