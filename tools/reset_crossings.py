@@ -60,13 +60,17 @@ def known(kind):
         flop_pins(kind) is not None
 
 
-# Flattening names an internal net after its instance, as in
-# $port[0].rgmii.rx_mac.byte_count$450.
-INTERNAL = re.compile(r"^\$([^$:]+)\$\d+$")
-
-
 def scope_of(name):
     return re.sub(r"\[\d+\]$", "", name).rpartition(".")[0]
+
+
+# Flattening names an internal net after its instance, as in
+# $port[0].rgmii.rx_mac.byte_count$450 or $flatten\host.$csr.port_config$425.
+def internal_scope(name):
+    if name.startswith("$flatten\\"):
+        return name.removeprefix("$flatten\\").split(".$")[0].replace("\\", "")
+    match = re.match(r"^\$([^$:]+)\$\d+$", name)
+    return scope_of(match[1]) if match else None
 
 
 def is_reset_name(name):
@@ -134,8 +138,7 @@ class Netlist:
         self.scopes = defaultdict(set)
         for name, net in module.get("netnames", {}).items():
             hidden = 1 if net.get("hide_name") or "$" in name else 0
-            match = INTERNAL.match(name)
-            scope = scope_of(match[1] if match else name) if match or not hidden else None
+            scope = internal_scope(name) if hidden else scope_of(name)
             width = len(net["bits"])
             for index, bit in enumerate(net["bits"]):
                 if constant(bit):
