@@ -8,6 +8,7 @@ import json
 import re
 import sys
 from collections import defaultdict
+from itertools import combinations
 from pathlib import Path
 
 CROSSING_FOUND = 1
@@ -25,7 +26,7 @@ class CheckError(Exception):
 # Yosys gates after techmap. Every pin of a gate other than Y is an input.
 GATES = {"$_BUF_", "$_NOT_", "$_AND_", "$_NAND_", "$_OR_", "$_NOR_", "$_XOR_", "$_XNOR_",
          "$_ANDNOT_", "$_ORNOT_", "$_MUX_", "$_NMUX_", "$_AOI3_", "$_OAI3_", "$_AOI4_",
-         "$_OAI4_", "$_MUX4_", "$_MUX8_", "$_MUX16_"}
+         "$_OAI4_"}
 
 # ECP5 flip-flops that the I/O wrappers instantiate: clock, asynchronous
 # preset or clear, and enable pins.
@@ -37,21 +38,46 @@ PRIMITIVE_FLOPS = {
     "OFS1P3BX": ("SCLK", "PD", "SP"),
     "OFS1P3DX": ("SCLK", "CD", "SP"),
 }
+
+# Gate functions on truth tables held as integers, one bit per state.
+GATE_FUNCTIONS = {
+    "$_BUF_":    lambda p, full: p["A"],
+    "$_NOT_":    lambda p, full: full ^ p["A"],
+    "$_AND_":    lambda p, full: p["A"] & p["B"],
+    "$_NAND_":   lambda p, full: full ^ (p["A"] & p["B"]),
+    "$_OR_":     lambda p, full: p["A"] | p["B"],
+    "$_NOR_":    lambda p, full: full ^ (p["A"] | p["B"]),
+    "$_XOR_":    lambda p, full: p["A"] ^ p["B"],
+    "$_XNOR_":   lambda p, full: full ^ p["A"] ^ p["B"],
+    "$_ANDNOT_": lambda p, full: p["A"] & (full ^ p["B"]),
+    "$_ORNOT_":  lambda p, full: p["A"] | (full ^ p["B"]),
+    "$_MUX_":    lambda p, full: (p["A"] & (full ^ p["S"])) | (p["B"] & p["S"]),
+    "$_NMUX_":   lambda p, full: full ^ ((p["A"] & (full ^ p["S"])) | (p["B"] & p["S"])),
+    "$_AOI3_":   lambda p, full: full ^ ((p["A"] & p["B"]) | p["C"]),
+    "$_OAI3_":   lambda p, full: full ^ ((p["A"] | p["B"]) & p["C"]),
+    "$_AOI4_":   lambda p, full: full ^ ((p["A"] & p["B"]) | (p["C"] & p["D"])),
+    "$_OAI4_":   lambda p, full: full ^ ((p["A"] | p["B"]) & (p["C"] | p["D"])),
+}
 PLL_OUTPUTS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "LOCK", "INTLOCK", "REFCLK", "CLKINTFB")
 OTHER_CELLS = {"$mem_v2", "DP16KD", "EHXPLLL", "BB", "DELAYG", "IDDRX1F", "ODDRX1F",
                "$scopeinfo"}
 
 
+# Clock, asynchronous set or reset pins as (pin, active level, value), and the
+# other inputs of a Yosys flop gate. The letters after the name give the
+# polarities, as in $_DFFE_PN0P_.
 def flop_pins(kind):
-    """Clock, asynchronous reset pins and other inputs of a Yosys flop gate."""
+    letters = kind.strip("_").split("_")[-1]
     if kind.startswith("$_DFF_"):
-        return "C", ("R",) if len(kind) == 10 else (), ("D",)
+        resets = (("R", letters[1] == "P", letters[2] == "1"),) if len(letters) == 3 else ()
+        return "C", resets, ("D",)
     if kind.startswith("$_DFFE_"):
-        return "C", ("R",) if len(kind) == 12 else (), ("D", "E")
+        resets = (("R", letters[1] == "P", letters[2] == "1"),) if len(letters) == 4 else ()
+        return "C", resets, ("D", "E")
     if kind.startswith(("$_SDFF_", "$_SDFFE_", "$_SDFFCE_")):
         return "C", (), ("D", "E", "R")
     if kind.startswith(("$_DFFSR_", "$_DFFSRE_")):
-        return "C", ("S", "R"), ("D", "E")
+        return "C", (("R", letters[2] == "P", False), ("S", letters[1] == "P", True)), ("D", "E")
     return None
 
 
@@ -109,7 +135,11 @@ class Flop:
         self.clock = clock
         self.q_bits = q_bits
         self.data_bits = data_bits
-        self.resets = tuple(bit for bit in resets if not constant(bit))
+        for bit, active_high, _ in resets:
+            if constant(bit) and (bit == "1") == active_high:
+                raise CheckError(f"flop {cell} is held in reset by a constant")
+        self.reset_pins = tuple(pin for pin in resets if not constant(pin[0]))
+        self.resets = tuple(bit for bit, _, _ in self.reset_pins)
         self.memory = memory
         self.stage = False
         self.d_bit = None
@@ -160,6 +190,7 @@ class Netlist:
         self.fanout = defaultdict(list)
         self.hard = {}
         self.buffers = {}
+        self.gates = {}
         for name, cell in self.cells.items():
             self.add_cell(name, cell)
         if not [flop for flop in self.flops if not flop.memory]:
@@ -190,20 +221,22 @@ class Netlist:
         if kind in GATES:
             inputs = [bit for pin, bits in connections.items() if pin != "Y" for bit in bits]
             self.connect(single(cell, "Y"), inputs)
+            self.gates[single(cell, "Y")] = (kind, {pin: bits[0] for pin, bits in connections.items()
+                                                     if pin != "Y"})
             if kind in ("$_BUF_", "$_NOT_"):
                 self.buffers[single(cell, "Y")] = single(cell, "A")
         elif flop_pins(kind) is not None:
             clock, resets, others = flop_pins(kind)
             self.add_flop(name, single(cell, clock), pins(cell, "Q"),
                           [bit for pin in others for bit in pins(cell, pin)],
-                          [single(cell, pin) for pin in resets], single(cell, "D"),
-                          "E" not in connections)
+                          [(single(cell, pin), active, value) for pin, active, value in resets],
+                          single(cell, "D"), "E" not in connections)
         elif kind in PRIMITIVE_FLOPS:
             clock, reset, enable = PRIMITIVE_FLOPS[kind]
             enabled = single(cell, enable) == "1"
             self.add_flop(name, single(cell, clock), pins(cell, "Q"),
                           pins(cell, "D") + ([] if enabled else pins(cell, enable)),
-                          [single(cell, reset)], single(cell, "D"), enabled)
+                          [(single(cell, reset), True, reset == "PD")], single(cell, "D"), enabled)
         elif kind in ("IDDRX1F", "ODDRX1F"):
             if single(cell, "RST") != "0":
                 raise CheckError(f"{kind} {name} has a reset, which the check does not handle")
@@ -213,9 +246,11 @@ class Netlist:
         elif kind == "BB":
             self.connect(single(cell, "O"), [single(cell, "B")])
             self.buffers[single(cell, "O")] = single(cell, "B")
+            self.gates[single(cell, "O")] = ("$_BUF_", {"A": single(cell, "B")})
         elif kind == "DELAYG":
             self.connect(single(cell, "Z"), [single(cell, "A")])
             self.buffers[single(cell, "Z")] = single(cell, "A")
+            self.gates[single(cell, "Z")] = ("$_BUF_", {"A": single(cell, "A")})
         elif kind == "EHXPLLL":
             for pin in PLL_OUTPUTS:
                 for bit in pins(cell, pin):
@@ -314,6 +349,14 @@ class Netlist:
 # =============================================================================
 # Reset sources
 # =============================================================================
+# The assertion sources of a reset are found by tracing its logic back to
+# inputs, PLL outputs and registers, and through synchronizer stages to their
+# own resets. Each reset is then evaluated over every state of all those
+# sources, so that resets combined with OR, which assert only together, are
+# judged by their function and not by their wiring.
+MAXIMUM_SOURCES = 22
+
+
 class Resets:
     def __init__(self, netlist):
         self.netlist = netlist
@@ -321,6 +364,13 @@ class Resets:
         for flop in netlist.flops:
             flop.reset_key = tuple(sorted({netlist.root(bit) for bit in flop.resets}))
         self.find_stages()
+        self.keys = sorted({flop.reset_key for flop in netlist.flops if flop.resets})
+        self.variables = sorted(set().union(*[self.of_key(key) for key in self.keys]) if self.keys
+                                else set())
+        if len(self.variables) > MAXIMUM_SOURCES:
+            raise CheckError(f"{len(self.variables)} reset sources, more than the "
+                             f"{MAXIMUM_SOURCES} whose states can be enumerated")
+        self.evaluate()
 
     def find_stages(self):
         netlist = self.netlist
@@ -339,11 +389,22 @@ class Resets:
                     flop.stage = True
                     changed = True
 
-    def of_flop(self, flop):
-        found = frozenset()
-        for bit in flop.resets:
-            found |= self.of_net(bit)
-        return found
+    # -------------------------------------------------------------------------
+    # Sources by wiring
+    # -------------------------------------------------------------------------
+    def source_name(self, net):
+        netlist = self.netlist
+        if net in netlist.inputs:
+            return f"input {netlist.inputs[net]}"
+        if net in netlist.hard:
+            return f"hard cell {netlist.hard[net]}"
+        if net in netlist.q_flop:
+            flop = netlist.q_flop[net]
+            if not flop.stage:
+                return ("memory " if flop.memory else "register ") + flop.name
+        if net in netlist.comb and net not in netlist.gates:
+            return f"memory read {netlist.net_name(net)}"
+        return None
 
     def of_key(self, key):
         found = frozenset()
@@ -361,24 +422,129 @@ class Resets:
         seen = {bit}
         while stack:
             net = stack.pop()
-            if net in netlist.inputs:
-                found.add(f"input {netlist.inputs[net]}")
-            elif net in netlist.hard:
-                found.add(f"hard cell {netlist.hard[net]}")
-            elif net in netlist.q_flop:
-                flop = netlist.q_flop[net]
-                if not flop.stage:
-                    found.add(("memory " if flop.memory else "register ") + flop.name)
-                found |= self.of_flop(flop)
-            elif net in netlist.comb:
+            name = self.source_name(net)
+            if name:
+                found.add(name)
+            if net in netlist.q_flop:
+                found |= self.of_key(netlist.q_flop[net].resets)
+            elif net in netlist.gates:
                 for driver in netlist.comb[net]:
                     if driver not in seen:
                         seen.add(driver)
                         stack.append(driver)
-            else:
+            elif not name:
                 raise CheckError(f"reset net {netlist.net_name(net)} has no driver")
         self.cache[bit] = frozenset(found)
         return self.cache[bit]
+
+    # -------------------------------------------------------------------------
+    # Reset functions
+    # -------------------------------------------------------------------------
+    def evaluate(self):
+        count = len(self.variables)
+        self.full = (1 << (1 << count)) - 1
+        self.columns = {}
+        for index, name in enumerate(self.variables):
+            block = (1 << (1 << index)) - 1
+            pattern = 0
+            for start in range(1 << index, 1 << count, 2 << index):
+                pattern |= block << start
+            self.columns[name] = pattern
+        self.values = {}
+        self.asserted = {key: self.key_asserted(key) for key in self.keys}
+        released = self.full
+        for mask in self.asserted.values():
+            released &= self.full ^ mask
+        if not released:
+            raise CheckError("no state of the reset sources releases every reset")
+        self.idle = (released & -released).bit_length() - 1
+
+    def key_asserted(self, key):
+        flop = next(flop for flop in self.netlist.flops if flop.reset_key == key)
+        return self.flop_asserted(flop)
+
+    def flop_asserted(self, flop):
+        mask = 0
+        for bit, active_high, _ in flop.reset_pins:
+            value = self.value(bit)
+            mask |= value if active_high else self.full ^ value
+        return mask
+
+    def value(self, bit):
+        if constant(bit):
+            return self.full if bit == "1" else 0
+        if bit in self.values:
+            return self.values[bit]
+        self.values[bit] = None
+        netlist = self.netlist
+        name = self.source_name(bit)
+        if bit in netlist.q_flop:
+            flop = netlist.q_flop[bit]
+            result = self.columns[name] if name else self.released_value(flop)
+            for pin_bit, active_high, reset_value in flop.reset_pins:
+                asserted = self.value(pin_bit)
+                asserted = asserted if active_high else self.full ^ asserted
+                result = (result & (self.full ^ asserted)) | (self.full & asserted if reset_value
+                                                             else 0)
+        elif name:
+            result = self.columns[name]
+        else:
+            kind, pins = netlist.gates[bit]
+            inputs = {pin: self.value(driver) for pin, driver in pins.items()}
+            if any(value is None for value in inputs.values()):
+                raise CheckError(f"reset logic at {netlist.net_name(bit)} is a loop")
+            result = GATE_FUNCTIONS[kind](inputs, self.full)
+        self.values[bit] = result
+        return result
+
+    def released_value(self, flop):
+        while not constant(flop.d_bit):
+            flop = self.netlist.q_flop[flop.d_bit]
+        return self.full if flop.d_bit == "1" else 0
+
+    # -------------------------------------------------------------------------
+    # Questions
+    # -------------------------------------------------------------------------
+    # A PLL that has lost lock gives no trustworthy edges, so the states in
+    # which the PLL of the shared clock is unlocked are left out.
+    def clock_valid(self, clock):
+        source = self.netlist.hard.get(clock)
+        lock = f"hard cell {source.rsplit('.', 1)[0]}.LOCK" if source else None
+        if lock not in self.columns:
+            return self.full
+        column = self.columns[lock]
+        return column if self.idle >> self.variables.index(lock) & 1 else self.full ^ column
+
+    def crossing_states(self, source_key, sink_key, clock):
+        return self.asserted[source_key] & (self.full ^ self.asserted[sink_key]) & \
+            self.clock_valid(clock)
+
+    def crosses(self, source_key, sink_key, clock):
+        return bool(self.crossing_states(source_key, sink_key, clock))
+
+    def flipped(self, names):
+        state = self.idle
+        for name in names:
+            state ^= 1 << self.variables.index(name)
+        return state
+
+    def smallest_sets(self, mask, limit=3):
+        found = []
+        for size in range(1, limit + 1):
+            for names in combinations(self.variables, size):
+                if any(set(known) <= set(names) for known in found):
+                    continue
+                if mask >> self.flipped(names) & 1:
+                    found.append(names)
+        return found
+
+    def describe(self, key):
+        sets = self.smallest_sets(self.asserted[key])
+        return ["  and ".join(names) for names in sets]
+
+    def witnesses(self, source_key, sink_key, clock):
+        states = self.crossing_states(source_key, sink_key, clock)
+        return self.smallest_sets(states) or self.smallest_sets(states, len(self.variables))[:1]
 
 
 # =============================================================================
@@ -425,7 +591,6 @@ def find_crossings(netlist, resets):
     memories = defaultdict(Group)
     for sink in netlist.flops:
         clock = netlist.root(sink.clock)
-        sink_sources = resets.of_flop(sink)
         for bit in sink.data_bits:
             for (source_clock, source_key), source in labels.get(bit, {}).items():
                 if source_clock != clock or source_key == sink.reset_key:
@@ -435,7 +600,7 @@ def find_crossings(netlist, resets):
                     group = memories[names]
                 elif not sink.resets:
                     group = unreset[names]
-                elif resets.of_key(source_key) <= sink_sources:
+                elif not resets.crosses(source_key, sink.reset_key, clock):
                     continue
                 else:
                     group = crossings[(names[0], key_name(netlist, sink.reset_key), names[1])]
@@ -520,11 +685,11 @@ def report(netlist, resets, crossings, unreset, memories, waivers):
                  f"{len(keys)} asynchronous resets")
     lines.append("")
 
-    lines.append("Asynchronous resets and their assertion sources")
+    lines.append("Asynchronous resets and the sources that assert them, alone or together")
     for key in sorted(keys, key=lambda key: key_name(netlist, key)):
         lines.append(f"  {key_name(netlist, key)} ({keys[key]} flops)")
-        for source in sorted(resets.of_key(key)):
-            lines.append(f"      {source}")
+        for sources in resets.describe(key):
+            lines.append(f"      {sources}")
     lines.append("")
 
     lines.append("Crossings (source reset -> sink reset, clock)")
@@ -539,8 +704,9 @@ def report(netlist, resets, crossings, unreset, memories, waivers):
             unwaived += 1
         lines.append(f"  {status}: {key[0]} -> {key[1]}, clock {key[2]}, "
                      f"{len(group.sources)} source flops, {len(group.sinks)} sink flops")
-        missing = resets.of_key(group.key[1]) - resets.of_key(group.sink_key)
-        lines.append(f"      sources not in the sink reset: {', '.join(sorted(missing))}")
+        witnesses = resets.witnesses(group.key[1], group.sink_key, group.key[0])
+        lines.append("      asserted without the sink reset by: " +
+                     "; ".join("  and ".join(names) for names in witnesses))
         for sink, (source, _) in sorted(group.sinks.items())[:EXAMPLES]:
             lines.append(f"      {source} -> {sink}")
     if not crossings:

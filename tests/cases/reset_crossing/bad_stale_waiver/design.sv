@@ -11,6 +11,7 @@ module crossing_case (
   output logic [3:0] frames,
   output logic [3:0] seen,
   output logic [3:0] stored,
+  output logic [3:0] kept_count,
   output logic       other_frame
 );
 
@@ -56,6 +57,24 @@ module crossing_case (
   always_ff @(posedge clk or negedge mac_reset_n)
     if (!mac_reset_n) seen <= '0;
     else              seen <= offered;
+
+  // ===========================================================================
+  // Reset inside the board reset
+  // ===========================================================================
+  // both_down_n asserts only while board_reset_n is asserted, so the count in
+  // the board domain is already held when kept clears.
+  logic both_down_n;
+  logic kept;
+
+  assign both_down_n = board_reset_n | run;
+
+  always_ff @(posedge clk or negedge both_down_n)
+    if (!both_down_n) kept <= 1'b0;
+    else              kept <= frame_end;
+
+  always_ff @(posedge clk or negedge board_reset_n)
+    if (!board_reset_n) kept_count <= '0;
+    else if (kept)      kept_count <= kept_count + 1'b1;
 
   // ===========================================================================
   // Sinks that are only reported
