@@ -915,6 +915,87 @@ TIMESTAMP every clock (444 replaced against 891). With the hold both idle
 periods replace every second TIMESTAMP, so raising period 0 to 1 no longer
 changes the count, and only the second period fails.
 
+5.7 Reset-domain crossings
+--------------------------
+
+``make reset-crossings`` finds registers that can be cleared asynchronously
+while a register that samples them on the same clock keeps running. Such a
+clear arrives at any phase of the clock, so the sampling register can take
+part of a change, as a commit count without its length entry. The check
+reads the synthesis file list of ``hythe_top`` with ``read_slang`` and lowers
+it to Yosys gates (``flow/reset_crossings.tcl``), and
+``tools/reset_crossings.py`` then follows the netlist bit by bit. It runs in
+CI in about 65 s.
+
+The clock of a flop is its clock net traced back through buffers,
+inverters, I/O buffers and delay cells to a primary input or a PLL output.
+Both edges of one clock count as the same clock. The asynchronous reset of a
+flop is its set or clear pin, traced back in the same way. The assertion
+sources of a reset are found by tracing its logic back to primary inputs,
+PLL outputs, memory outputs and registers. A reset synchronizer stage is a
+flop with an asynchronous reset whose D input is a constant or the previous
+stage of its chain. It is transparent, and its sources are those of its own
+reset. Any other register is a source itself, and the sources of its own
+asynchronous reset are added. Each reset is then evaluated over every state
+of all the sources, so a reset formed as an OR of two resets asserts only
+when both do.
+
+A crossing is a path through logic from the output of a flop X to the D,
+enable or synchronous reset input of a flop Y, where X and Y are on the same
+clock and both have an asynchronous reset, and some state of the sources
+asserts the reset of X while the reset of Y is released. States in which the
+PLL of the shared clock has lost lock are not counted, because no register
+on that clock can be trusted then. The report groups the crossings by source
+reset, sink reset and clock. For each group it gives the numbers of source
+and sink flops, the sources that assert the source reset without the sink
+reset, and three example pairs, and it ends with a summary line. The check
+fails when a group is not covered by a line of ``flow/reset_crossings.txt``
+and when a line there matches no group. A line holds patterns for the
+source reset, the sink reset and the clock, in which ``*`` matches any text,
+and the reason. The reason must name the mechanism that makes the crossing
+safe, because the check cannot see the order in time in which resets
+assert.
+
+The check stops and fails when a netlist has no cells or no flops, holds a
+cell type that it does not know (a latch among them), or holds an I/O DDR
+cell or a block RAM with a reset. It also fails on a reset net without a
+driver, on a loop in reset logic, on more than 22 reset sources and when no
+state of the sources releases every reset. The target fails when Yosys
+cannot read the design. The parts that the check leaves out are listed
+below.
+
+==========================  ==================================================
+Left out                    Treatment
+==========================  ==================================================
+sinks without a reset       counted by source reset and clock, not failed
+memory inputs               write ports and clocked read ports, counted by
+                            source reset and clock, not failed
+paths between two clocks    left to the Gray checks and to the bounds of the
+                            routed crossings
+order in time of resets     not seen, so a safe order needs a waiver
+==========================  ==================================================
+
+Before the design, the target runs the tool on every case of
+``tests/cases/reset_crossing``. A case holds a ``design.sv``, which is read
+with ``hy_reset_sync`` and ``hy_sync2``, or a ``netlist.json``, and may hold
+its own ``waivers.txt``. A case whose ``expected.txt`` says pass must pass,
+and any other case must fail and print the line in its ``expected.txt``. The
+cases are listed below.
+
+================  ===========================================================  ==================
+Case              Design                                                       Expected
+================  ===========================================================  ==================
+good              commit and count in one run reset, a board-domain register   pass
+                  feeding the run domain, a reset asserted only inside the
+                  board reset, an unreset sink, a memory and a synchronizer
+bad_commit        commit register in the run reset feeding a count in the      CROSSING line
+                  board reset
+waived            bad_commit with a waiver of its crossing                     pass
+bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
+bad_unknown_cell  netlist with a latch                                         unknown cell types
+bad_no_flops      one AND gate                                                 no flip-flops
+================  ===========================================================  ==================
+
 6 Cases and Scenarios
 =====================
 
@@ -1361,8 +1442,8 @@ clocks). The eight cases of ``tools/gen_cases.py rate`` have not been run on
 them.
 
 ``make ci-test`` runs ``tb-short`` in its second stage (``ci-units``) beside
-the five unit testbenches, synthesis, the planted faults and the host
-command's tests, six targets at once, and runs its own cases eight at a time
+the five unit testbenches, synthesis, the reset crossing check (section
+5.7), the planted faults and the host command's tests, six targets at once, and runs its own cases eight at a time
 among them. ``tb-faults`` and ``virtual-ci`` (section 7.4) run in the same
 stage, on the phy model and the model without scenarios that ``tb-short``
 builds as well. Whichever target starts a build first makes it, and the other
@@ -1771,6 +1852,13 @@ seed 1 in 46 s with its build, and by hand on seeds 2 to 4. ``make
 tb-short`` passed all 41 cases on commit 5e6d056, three at a time in 525 s,
 after the models had been built one after another with three jobs in 37 to
 76 s each. ``make lint`` and ``make cases-check`` passed.
+
+On commit d3bcafe, the RTL of release 1.3, ``make reset-crossings`` took its
+six cases as expected and failed on ``hythe_top`` in 64 s, with 15 of its 17
+crossing groups not waived. They are the receive MAC reset of each port into
+the commit registers and drop counts of its buffer side, DOMAIN_RESET.tx into
+clk_core through ``tx_core_reset_n``, the union resets of the trace and
+readout FIFOs, and the link reset of ``hy_host_reg_cross``.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
