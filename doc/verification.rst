@@ -990,6 +990,9 @@ good              commit and count in one run reset, a board-domain register   p
                   board reset, an unreset sink, a memory and a synchronizer
 bad_commit        commit register in the run reset feeding a count in the      CROSSING line
                   board reset
+good_pll_lock     commit register in a reset that the lock of the PLL of its   pass
+                  clock adds, feeding a count in the board reset
+bad_other_pll     as good_pll_lock, with the lock of another PLL               CROSSING line
 waived            bad_commit with a waiver of its crossing                     pass
 bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
 bad_unknown_cell  netlist with a latch                                         unknown cell types
@@ -1854,7 +1857,7 @@ after the models had been built one after another with three jobs in 37 to
 76 s each. ``make lint`` and ``make cases-check`` passed.
 
 On commit d3bcafe, the RTL of release 1.3, ``make reset-crossings`` took its
-six cases as expected and failed on ``hythe_top`` in 64 s, with 15 of its 17
+eight cases as expected and failed on ``hythe_top`` in 64 s, with 15 of its 17
 crossing groups not waived. They are the receive MAC reset of each port into
 the commit registers and drop counts of its buffer side, DOMAIN_RESET.tx into
 clk_core through ``tx_core_reset_n``, the union resets of the trace and
