@@ -1856,12 +1856,13 @@ tb-short`` passed all 41 cases on commit 5e6d056, three at a time in 525 s,
 after the models had been built one after another with three jobs in 37 to
 76 s each. ``make lint`` and ``make cases-check`` passed.
 
-On commit d3bcafe, the RTL of release 1.3, ``make reset-crossings`` took its
-eight cases as expected and failed on ``hythe_top`` in 64 s, with 15 of its 17
-crossing groups not waived. They are the receive MAC reset of each port into
-the commit registers and drop counts of its buffer side, DOMAIN_RESET.tx into
-clk_core through ``tx_core_reset_n``, the union resets of the trace and
-readout FIFOs, and the link reset of ``hy_host_reg_cross``.
+On commit d3bcafe, the RTL of release 1.3, ``make reset-crossings`` took every
+case as expected and failed on ``hythe_top``, with 15 of its 17 crossing
+groups not waived. They are the receive MAC reset of each port into the commit
+registers and drop counts of its buffer side, DOMAIN_RESET.tx into clk_core
+through ``tx_core_reset_n``, the union resets of the trace and readout FIFOs,
+and the link reset of ``hy_host_reg_cross``. Two runs from an empty build
+folder took 64 s and 78 s.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
