@@ -77,7 +77,7 @@ def flop_pins(kind):
     if kind.startswith(("$_SDFF_", "$_SDFFE_", "$_SDFFCE_")):
         return "C", (), ("D", "E", "R")
     if kind.startswith(("$_DFFSR_", "$_DFFSRE_")):
-        return "C", (("R", letters[2] == "P", False), ("S", letters[1] == "P", True)), ("D", "E")
+        return "C", (("S", letters[1] == "P", True), ("R", letters[2] == "P", False)), ("D", "E")
     return None
 
 
@@ -481,8 +481,11 @@ class Resets:
         if bit in netlist.q_flop:
             flop = netlist.q_flop[bit]
             result = self.columns[name] if name else self.released_value(flop)
+            # Pins are applied in order, so a clear listed last wins over a set.
             for pin_bit, active_high, reset_value in flop.reset_pins:
                 asserted = self.value(pin_bit)
+                if asserted is None:
+                    raise CheckError(f"reset logic at {netlist.net_name(pin_bit)} is a loop")
                 asserted = asserted if active_high else self.full ^ asserted
                 result = (result & (self.full ^ asserted)) | (self.full & asserted if reset_value
                                                              else 0)
@@ -744,6 +747,7 @@ def main():
     parser.add_argument("--waivers")
     parser.add_argument("--output")
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
     try:
         netlist = Netlist(args.netlist, args.top)
         resets = Resets(netlist)
