@@ -100,7 +100,7 @@ def internal_scope(name):
 
 
 def is_reset_name(name):
-    base = name.split("[")[0]
+    base = re.sub(r"\[\d+\]$", "", name).rpartition(".")[2]
     return "reset" in base or base.endswith("_n")
 
 
