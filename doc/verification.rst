@@ -924,8 +924,7 @@ clear arrives at any phase of the clock, so the sampling register can take
 part of a change, as a commit count without its length entry. The check
 reads the synthesis file list of ``hythe_top`` with ``read_slang`` and lowers
 it to Yosys gates (``flow/reset_crossings.tcl``), and
-``tools/reset_crossings.py`` then follows the netlist bit by bit. It runs in
-CI in about 65 s.
+``tools/reset_crossings.py`` then follows the netlist bit by bit.
 
 The clock of a flop is its clock net traced back through buffers,
 inverters, I/O buffers and delay cells to a primary input or a PLL output.
@@ -937,24 +936,25 @@ flop with an asynchronous reset whose D input is a constant or the previous
 stage of its chain. It is transparent, and its sources are those of its own
 reset. Any other register is a source itself, and the sources of its own
 asynchronous reset are added. Each reset is then evaluated over every state
-of all the sources, so a reset formed as an OR of two resets asserts only
-when both do.
+of all the sources, so a reset formed as the OR of two active-low resets
+asserts only when both do.
 
 A crossing is a path through logic from the output of a flop X to the D,
 enable or synchronous reset input of a flop Y, where X and Y are on the same
 clock and both have an asynchronous reset, and some state of the sources
-asserts the reset of X while the reset of Y is released. States in which the
-PLL of the shared clock has lost lock are not counted, because no register
-on that clock can be trusted then. The report groups the crossings by source
-reset, sink reset and clock. For each group it gives the numbers of source
-and sink flops, the sources that assert the source reset without the sink
-reset, and three example pairs, and it ends with a summary line. The check
-fails when a group is not covered by a line of ``flow/reset_crossings.txt``
-and when a line there matches no group. A line holds patterns for the
-source reset, the sink reset and the clock, in which ``*`` matches any text,
-and the reason. The reason must name the mechanism that makes the crossing
-safe, because the check cannot see the order in time in which resets
-assert.
+asserts the reset of X while the reset of Y is released. A path counts as soon
+as it passes a gate, even where other inputs of the logic mask it. States in
+which the PLL of the shared clock has lost lock are not counted, because no
+register on that clock can be trusted then. The report groups the crossings by
+source reset, sink reset and clock. For each group it gives the numbers of
+source and sink flops, the sources that assert the source reset without the
+sink reset, and three example pairs, and it ends with a summary line. The
+check fails when a group is not covered by a line of
+``flow/reset_crossings.txt`` and when a line there matches no group. A line
+holds patterns for the source reset, the sink reset and the clock, in which
+``*`` matches any text, and the reason. The reason must name the mechanism
+that makes the crossing safe, because the check cannot see the order in time
+in which resets assert.
 
 The check stops and fails when a netlist has no cells or no flops, holds a
 cell type that it does not know (a latch among them), or holds an I/O DDR
@@ -973,6 +973,8 @@ memory inputs               write ports and clocked read ports, counted by
 paths between two clocks    left to the Gray checks and to the bounds of the
                             routed crossings
 order in time of resets     not seen, so a safe order needs a waiver
+clock through other logic   a clock of its own, so its paths to the clock
+                            that it came from are not seen
 ==========================  ==================================================
 
 Before the design, the target runs the tool on every case of
