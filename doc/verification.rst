@@ -998,6 +998,7 @@ bad_other_pll     as good_pll_lock, with the lock of another PLL               C
 waived            bad_commit with a waiver of its crossing                     pass
 bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
 bad_unknown_cell  netlist with a latch                                         unknown cell types
+bad_cut_netlist   netlist cut off in the middle                                cannot read netlist
 bad_no_flops      one AND gate                                                 no flip-flops
 ================  ===========================================================  ==================
 
