@@ -981,8 +981,9 @@ Before the design, the target runs the tool on every case of
 ``tests/cases/reset_crossing``. A case holds a ``design.sv``, which is read
 with ``hy_reset_sync`` and ``hy_sync2``, or a ``netlist.json``, and may hold
 its own ``waivers.txt``. A case whose ``expected.txt`` says pass must pass,
-and any other case must fail and print the line in its ``expected.txt``. The
-cases are listed below.
+one that says ``yosys fails`` must be refused by the reader, and any other
+case must fail and print the line in its ``expected.txt``. The cases are
+listed below.
 
 ================  ===========================================================  ==================
 Case              Design                                                       Expected
@@ -999,6 +1000,8 @@ waived            bad_commit with a waiver of its crossing                     p
 bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
 bad_unknown_cell  netlist with a latch                                         unknown cell types
 bad_cut_netlist   netlist cut off in the middle                                cannot read netlist
+bad_no_cells      top module without cells                                     no cells
+bad_syntax        always block without a semicolon                             Yosys fails
 bad_no_flops      one AND gate                                                 no flip-flops
 ================  ===========================================================  ==================
 
@@ -1865,8 +1868,7 @@ groups not waived. They are the receive MAC reset of each port into the commit
 registers and drop counts of its buffer side, DOMAIN_RESET.tx into clk_core
 through ``tx_core_reset_n``, the union resets of the trace and readout FIFOs,
 and the link reset of ``hy_host_reg_cross``. Three runs from an empty build
-folder on a shared machine took 64 to 78 s, the last of them with all nine
-cases in 69 s.
+folder on a shared machine took 64 to 78 s.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to

@@ -212,7 +212,8 @@ flow-tools-check:
 # The check must first accept every case of tests/cases/reset_crossing whose
 # expected.txt says pass, and reject the others with the line given there. A
 # case holds a design.sv, read with the two synchronizer cells, or a
-# netlist.json, and may hold its own waivers.txt.
+# netlist.json, and may hold its own waivers.txt. A case that expects
+# "yosys fails" must not get past the reader.
 RDC_CASES      := tests/cases/reset_crossing
 RDC_CELLS      := rtl/lib/hy_reset_sync.sv rtl/lib/hy_sync2.sv
 RDC_CHECK      := $(BUILD)/reset-crossings-check
@@ -238,11 +239,15 @@ reset-crossings-cases:
 	  netlist=$$case_dir/netlist.json; \
 	  if [ ! -f $$netlist ]; then \
 	    printf '%s\n' $(RDC_CELLS) $$case_dir/design.sv > $$out/files.txt; \
-	    FLOW_TOP=crossing_case FLOW_OUTPUT=$$out FLOW_FILELIST=$$out/files.txt \
-	      yosys -q -l $$out/yosys.log -c flow/reset_crossings.tcl > /dev/null 2>&1 \
-	      || { echo "FAIL: yosys failed on $$name, see $$out/yosys.log"; exit 1; }; \
+	    if ! FLOW_TOP=crossing_case FLOW_OUTPUT=$$out FLOW_FILELIST=$$out/files.txt \
+	        yosys -q -l $$out/yosys.log -c flow/reset_crossings.tcl > /dev/null 2>&1; then \
+	      [ "$$expected" = "yosys fails" ] \
+	        || { echo "FAIL: yosys failed on $$name, see $$out/yosys.log"; exit 1; }; \
+	      echo "ok: yosys rejects $$name"; continue; \
+	    fi; \
 	    netlist=$$out/crossing_case.json; \
 	  fi; \
+	  [ "$$expected" != "yosys fails" ] || { echo "FAIL: yosys accepted $$name"; exit 1; }; \
 	  waivers=; if [ -f $$case_dir/waivers.txt ]; then waivers="--waivers $$case_dir/waivers.txt"; fi; \
 	  if $(PYTHON) tools/reset_crossings.py $$netlist --top crossing_case $$waivers \
 	      > $$out/report.txt 2>&1; then \
