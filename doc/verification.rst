@@ -979,7 +979,7 @@ clock through other logic   a clock of its own, so its paths to the clock
 
 Before the design, the target runs the tool on every case of
 ``tests/cases/reset_crossing``. A case holds a ``design.sv``, which is read
-with ``hy_reset_sync`` and ``hy_sync2``, or a ``netlist.json``, and may hold
+with ``hy_reset_sync``, or a ``netlist.json``, and may hold
 its own ``waivers.txt``. A case whose ``expected.txt`` says pass must pass,
 one that says ``yosys fails`` must be refused by the reader, and any other
 case must fail and print the line in its ``expected.txt``. The cases are

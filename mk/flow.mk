@@ -211,11 +211,11 @@ flow-tools-check:
 # =============================================================================
 # The check must first accept every case of tests/cases/reset_crossing whose
 # expected.txt says pass, and reject the others with the line given there. A
-# case holds a design.sv, read with the two synchronizer cells, or a
+# case holds a design.sv, read with the reset synchronizer cell, or a
 # netlist.json, and may hold its own waivers.txt. A case that expects
 # "yosys fails" must not get past the reader.
 RDC_CASES      := tests/cases/reset_crossing
-RDC_CELLS      := rtl/lib/hy_reset_sync.sv rtl/lib/hy_sync2.sv
+RDC_CELLS      := rtl/lib/hy_reset_sync.sv
 RDC_CHECK      := $(BUILD)/reset-crossings-check
 RDC_KEY        := $(call flow_hash,$(FLOW_RTL) flow/reset_crossings.tcl flow/dp16kd_declaration.tcl,$(FLOW_YOSYS) $(FLOW_TOP))
 RDC_DIR        := $(FLOW_BUILD)/reset-crossings/$(RDC_KEY)

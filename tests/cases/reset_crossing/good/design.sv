@@ -92,11 +92,15 @@ module crossing_case (
   // ===========================================================================
   // Other clock
   // ===========================================================================
-  hy_sync2 frame_sync (
-    .clk     (clk_other),
-    .reset_n (board_reset_n),
-    .in      (commit),
-    .out     (other_frame)
-  );
+  logic frame_stage;
+
+  always_ff @(posedge clk_other or negedge board_reset_n)
+    if (!board_reset_n) begin
+      frame_stage <= 1'b0;
+      other_frame <= 1'b0;
+    end else begin
+      frame_stage <= commit;
+      other_frame <= frame_stage;
+    end
 
 endmodule
