@@ -957,8 +957,8 @@ that makes the crossing safe, because the check cannot see the order in time
 in which resets assert.
 
 The check stops and fails when a netlist has no cells or no flops, holds a
-cell type that it does not know (a latch among them), or holds an I/O DDR
-cell or a block RAM with a reset. It also fails on a reset net without a
+cell type that it does not know (a latch among them), holds an I/O DDR cell
+with a reset, or holds a block RAM or memory with an asynchronous reset. It also fails on a reset net without a
 driver, on a loop in reset logic, on more than 22 reset sources and when no
 state of the sources releases every reset. The target fails when Yosys
 cannot read the design. The parts that the check leaves out are listed
