@@ -954,7 +954,11 @@ check fails when a group is not covered by a line of
 holds patterns for the source reset, the sink reset and the clock, in which
 ``*`` matches any text, and the reason. The reason must name the mechanism
 that makes the crossing safe, because the check cannot see the order in time
-in which resets assert.
+in which resets assert. Where the mechanism is a gate, the line names the
+gate net after the clock (``gate=NET``). The check then holds that net low,
+carries the constants through the logic, drops every sink whose enable is
+then held off, and reports the group as GATE OPEN, which fails, when a source
+flop of the group still reaches a sink.
 
 The check stops and fails when a netlist has no cells or no flops, holds a
 cell type that it does not know (a latch among them), holds an I/O DDR cell
@@ -997,6 +1001,10 @@ good_pll_lock     commit register in a reset that the lock of the PLL of its   p
                   clock adds, feeding a count in the board reset
 bad_other_pll     as good_pll_lock, with the lock of another PLL               CROSSING line
 waived            bad_commit with a waiver of its crossing                     pass
+good_gated        commit and drop registers in the run reset, each taken by    pass
+                  a board-domain count through an AND with run, and a waiver
+                  with ``gate=run``
+bad_gate_open     as good_gated, with the drop count not gated                 GATE OPEN line
 bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
 bad_unknown_cell  netlist with a latch                                         unknown cell types
 bad_cut_netlist   netlist cut off in the middle                                cannot read netlist

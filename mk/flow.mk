@@ -233,7 +233,8 @@ reset-crossings-cases:
 	@rm -rf $(RDC_CHECK) && mkdir -p $(RDC_CHECK)
 	@test -n "$$(ls -d $(RDC_CASES)/*/ 2>/dev/null)" || { echo "FAIL: no cases in $(RDC_CASES)"; exit 1; }
 	@for case_dir in $(RDC_CASES)/*/; do \
-	  name=$$(basename $$case_dir); out=$(RDC_CHECK)/$$name; mkdir -p $$out; \
+	  case_dir=$${case_dir%/}; name=$$(basename $$case_dir); out=$(RDC_CHECK)/$$name; \
+	  mkdir -p $$out; \
 	  expected=$$(grep -v '^#' $$case_dir/expected.txt) \
 	    || { echo "FAIL: $$name has no expected line"; exit 1; }; \
 	  netlist=$$case_dir/netlist.json; \

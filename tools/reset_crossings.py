@@ -144,6 +144,7 @@ class Flop:
         self.stage = False
         self.d_bit = None
         self.d_input = data_bits[0] if data_bits else "0"
+        self.enable = None
         self.name = cell
 
 
@@ -231,12 +232,16 @@ class Netlist:
                           [bit for pin in others for bit in pins(cell, pin)],
                           [(single(cell, pin), active, value) for pin, active, value in resets],
                           single(cell, "D"), "E" not in connections)
+            if "E" in connections:
+                self.flops[-1].enable = (single(cell, "E"), kind.strip("_")[-1] == "P")
         elif kind in PRIMITIVE_FLOPS:
             clock, reset, enable = PRIMITIVE_FLOPS[kind]
             enabled = single(cell, enable) == "1"
             self.add_flop(name, single(cell, clock), pins(cell, "Q"),
                           pins(cell, "D") + ([] if enabled else pins(cell, enable)),
                           [(single(cell, reset), True, reset == "PD")], single(cell, "D"), enabled)
+            if not enabled:
+                self.flops[-1].enable = (single(cell, enable), True)
         elif kind in ("IDDRX1F", "ODDRX1F"):
             if single(cell, "RST") != "0":
                 raise CheckError(f"{kind} {name} has a reset, which the check does not handle")
@@ -306,6 +311,72 @@ class Netlist:
                 pins(cell, "WR_DATA")[port * width:(port + 1) * width]
             self.flops.append(Flop(f"{name}.write{port}", pins(cell, "WR_CLK")[port], [], sinks,
                                    memory=True))
+
+    # -------------------------------------------------------------------------
+    # Paths with one net held
+    # -------------------------------------------------------------------------
+    def held_values(self, bit, value):
+        held = {bit: value}
+        work = [bit]
+        while work:
+            net = work.pop()
+            for output in self.fanout.get(net, ()):
+                if output in held or output not in self.gates:
+                    continue
+                results = {result for result, _ in self.gate_table(output, held)}
+                if len(results) == 1:
+                    held[output] = results.pop()
+                    work.append(output)
+        return held
+
+    # Every value of a gate over the nets that are not held, with the values
+    # of those nets. A net on two pins of a gate is one variable.
+    def gate_table(self, output, held):
+        kind, pins = self.gates[output]
+        free = sorted({bit for bit in pins.values() if not constant(bit) and bit not in held},
+                      key=str)
+        rows = []
+        for state in range(1 << len(free)):
+            values = {bit: state >> index & 1 for index, bit in enumerate(free)}
+            inputs = {}
+            for pin, bit in pins.items():
+                if constant(bit):
+                    inputs[pin] = 1 if bit == "1" else 0
+                else:
+                    inputs[pin] = held[bit] if bit in held else values[bit]
+            rows.append((GATE_FUNCTIONS[kind](inputs, 1), values))
+        return rows
+
+    def effective(self, output, bit, held):
+        rows = {tuple(sorted(values.items(), key=lambda item: str(item[0]))): result
+                for result, values in self.gate_table(output, held)}
+        for row, result in rows.items():
+            flipped = tuple((net, value ^ 1 if net == bit else value) for net, value in row)
+            if rows[flipped] != result:
+                return True
+        return False
+
+    def reached(self, starts, held):
+        seen = set(starts)
+        work = list(starts)
+        while work:
+            bit = work.pop()
+            for output in self.fanout.get(bit, ()):
+                if output in seen or output in held:
+                    continue
+                if output in self.gates and not self.effective(output, bit, held):
+                    continue
+                seen.add(output)
+                work.append(output)
+        return seen
+
+    def bit_named(self, name):
+        if not hasattr(self, "by_name"):
+            self.by_name = {entry[1]: bit for bit, entries in self.names.items()
+                            for entry in entries}
+        if name not in self.by_name:
+            raise CheckError(f"no net is named {name}")
+        return self.by_name[name]
 
     # -------------------------------------------------------------------------
     # Names
@@ -556,6 +627,7 @@ class Resets:
 class Group:
     def __init__(self):
         self.sinks = {}
+        self.sink_flops = set()
         self.sources = set()
         self.key = None
         self.sink_key = None
@@ -610,6 +682,7 @@ def find_crossings(netlist, resets):
                     group.sink_key = sink.reset_key
                 group.key = (source_clock, source_key)
                 group.sinks.setdefault(sink.name, (source.name, bit))
+                group.sink_flops.add(sink)
     for group in crossings.values():
         group.sources = source_flops(netlist, group)
     return crossings, unreset, memories
@@ -637,6 +710,24 @@ def source_flops(netlist, group):
     return found
 
 
+# A waiver may name a gate net. With that net held low, no source flop of the
+# group may reach a sink through logic, and a sink whose enable is then held
+# off does not count.
+def open_paths(netlist, group, gate):
+    held = netlist.held_values(netlist.bit_named(gate), 0)
+    starts = [bit for flop in netlist.flops if not flop.memory and flop.resets
+              and (netlist.root(flop.clock), flop.reset_key) == group.key for bit in flop.q_bits]
+    reached = netlist.reached(starts, held)
+    found = []
+    for sink in sorted(group.sink_flops, key=lambda flop: flop.name):
+        if sink.enable is not None and sink.enable[0] in held \
+                and held[sink.enable[0]] != sink.enable[1]:
+            continue
+        if any(bit in reached for bit in sink.data_bits):
+            found.append(sink.name)
+    return found
+
+
 # =============================================================================
 # Waivers
 # =============================================================================
@@ -652,10 +743,15 @@ def read_waivers(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         fields = line.split(None, 3)
+        gate = None
+        if len(fields) == 4 and fields[3].startswith("gate="):
+            gate, _, reason = fields[3].partition(" ")
+            fields[3:] = [reason.strip()] if reason.strip() else []
+            gate = gate.removeprefix("gate=")
         if len(fields) < 4:
             raise CheckError(f"{path}:{number}: a waiver needs a source reset, a sink reset, "
                              f"a clock and a reason: {line.strip()}")
-        waivers.append({"where": f"{path}:{number}", "patterns": fields[:3],
+        waivers.append({"where": f"{path}:{number}", "patterns": fields[:3], "gate": gate,
                         "reason": fields[3], "used": 0})
     return waivers
 
@@ -700,13 +796,21 @@ def report(netlist, resets, crossings, unreset, memories, waivers):
     for key in sorted(crossings):
         group = crossings[key]
         waiver = waiver_for(waivers, key)
-        if waiver:
+        opened = open_paths(netlist, group, waiver["gate"]) if waiver and waiver["gate"] else []
+        if waiver and opened:
+            status = f"GATE OPEN ({waiver['where']}, {waiver['gate']} held low)"
+            unwaived += 1
+        elif waiver and waiver["gate"]:
+            status = f"waived by {waiver['where']}, cut by {waiver['gate']} low"
+        elif waiver:
             status = f"waived by {waiver['where']}"
         else:
             status = "CROSSING"
             unwaived += 1
         lines.append(f"  {status}: {key[0]} -> {key[1]}, clock {key[2]}, "
                      f"{len(group.sources)} source flops, {len(group.sinks)} sink flops")
+        if opened:
+            lines.append(f"      still reached with the gate low: {', '.join(opened[:EXAMPLES])}")
         witnesses = resets.witnesses(group.key[1], group.sink_key, group.key[0])
         lines.append("      asserted without the sink reset by: " +
                      "; ".join("  and ".join(names) for names in witnesses))
