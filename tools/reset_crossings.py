@@ -145,6 +145,7 @@ class Flop:
         self.d_bit = None
         self.d_input = data_bits[0] if data_bits else "0"
         self.enable = None
+        self.unenabled = []
         self.name = cell
 
 
@@ -234,6 +235,9 @@ class Netlist:
                           single(cell, "D"), "E" not in connections)
             if "E" in connections:
                 self.flops[-1].enable = (single(cell, "E"), kind.strip("_")[-1] == "P")
+            # The synchronous reset of $_SDFFE_ acts without its enable.
+            if kind.startswith("$_SDFFE_"):
+                self.flops[-1].unenabled = pins(cell, "R")
         elif kind in PRIMITIVE_FLOPS:
             clock, reset, enable = PRIMITIVE_FLOPS[kind]
             enabled = single(cell, enable) == "1"
@@ -720,10 +724,11 @@ def open_paths(netlist, group, gate):
     reached = netlist.reached(starts, held)
     found = []
     for sink in sorted(group.sink_flops, key=lambda flop: flop.name):
+        bits = sink.data_bits
         if sink.enable is not None and sink.enable[0] in held \
                 and held[sink.enable[0]] != sink.enable[1]:
-            continue
-        if any(bit in reached for bit in sink.data_bits):
+            bits = sink.unenabled
+        if any(bit in reached for bit in bits):
             found.append(sink.name)
     return found
 
