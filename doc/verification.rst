@@ -945,28 +945,31 @@ clock and both have an asynchronous reset, and some state of the sources
 asserts the reset of X while the reset of Y is released. A path counts as soon
 as it passes a gate, even where other inputs of the logic mask it. States in
 which the PLL of the shared clock has lost lock are not counted, because no
-register on that clock can be trusted then. The report groups the crossings by
-source reset, sink reset and clock. For each group it gives the numbers of
-source and sink flops, the sources that assert the source reset without the
-sink reset, and three example pairs, and it ends with a summary line. The
-check fails when a group is not covered by a line of
+register on that clock can be trusted then.
+
+The report groups the crossings by source reset, sink reset and clock. For
+each group it gives the numbers of source and sink flops, the sources that
+assert the source reset without the sink reset, and three example pairs, and
+it ends with a summary line.
+
+The check fails when a group is not covered by a line of
 ``flow/reset_crossings.txt`` and when a line there matches no group. A line
 holds patterns for the source reset, the sink reset and the clock, in which
 ``*`` matches any text, and the reason. The reason must name the mechanism
 that makes the crossing safe, because the check cannot see the order in time
-in which resets assert. Where the mechanism is a gate, the line names the
-gate net after the clock (``gate=NET``). The check then holds that net low,
-carries the constants through the logic, drops every sink whose enable is
-then held off, and reports the group as GATE OPEN, which fails, when a source
-flop of the group still reaches a sink.
+in which resets assert. Where the mechanism is a gate, the line names the gate
+net after the clock (``gate=NET``). The check then holds that net low, carries
+the constants through the logic, drops every sink whose enable is then held
+off, and reports the group as GATE OPEN, which fails, when a source flop of
+the group still reaches a sink.
 
 The check stops and fails when a netlist has no cells or no flops, holds a
 cell type that it does not know (a latch among them), holds an I/O DDR cell
-with a reset, or holds a block RAM or memory with an asynchronous reset. It also fails on a reset net without a
-driver, on a loop in reset logic, on more than 22 reset sources and when no
-state of the sources releases every reset. The target fails when Yosys
-cannot read the design. The parts that the check leaves out are listed
-below.
+with a reset, or holds a block RAM or memory with an asynchronous reset. It
+also fails on a reset net without a driver, on a loop in reset logic, on more
+than 22 reset sources and when no state of the sources releases every reset.
+The target fails when Yosys cannot read the design. The parts that the check
+leaves out are listed below.
 
 ==========================  ==================================================
 Left out                    Treatment
@@ -983,11 +986,10 @@ clock through other logic   a clock of its own, so its paths to the clock
 
 Before the design, the target runs the tool on every case of
 ``tests/cases/reset_crossing``. A case holds a ``design.sv``, which is read
-with ``hy_reset_sync``, or a ``netlist.json``, and may hold
-its own ``waivers.txt``. A case whose ``expected.txt`` says pass must pass,
-one that says ``yosys fails`` must be refused by the reader, and any other
-case must fail and print the line in its ``expected.txt``. The cases are
-listed below.
+with ``hy_reset_sync``, or a ``netlist.json``, and may hold its own
+``waivers.txt``. A case whose ``expected.txt`` says pass must pass, one that
+says ``yosys fails`` must be refused by the reader, and any other case must
+fail and print the line in its ``expected.txt``. The cases are listed below.
 
 ================  ===========================================================  ==================
 Case              Design                                                       Expected
