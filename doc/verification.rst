@@ -1877,9 +1877,9 @@ case as expected and failed on ``hythe_top``, with 15 of its 17 crossing
 groups not waived. They are the receive MAC reset of each port into the commit
 registers and drop counts of its buffer side, DOMAIN_RESET.tx into clk_core
 through ``tx_core_reset_n``, the union resets of the trace and readout FIFOs,
-and the link reset of ``hy_host_reg_cross``. Four runs from an empty build
-folder on a shared machine took 64 to 83 s, the last of them with all 13
-cases.
+and the link reset of ``hy_host_reg_cross`` (runs/reset-crossings.md). Four
+runs from an empty build folder on a shared machine took 64 to 83 s, the last
+of them with all 13 cases.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
