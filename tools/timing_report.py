@@ -94,10 +94,14 @@ def clock_name(edge):
 # Crossing nets
 # =============================================================================
 BIT = re.compile(r"\[\d+\]$")
+HELD_LIST = Path(__file__).resolve().parent.parent / "flow" / "held_crossings.txt"
 
 
-def crossing_nets(path):
-    """Group every net that leaves one clock domain for another by bus."""
+def crossing_nets(path, held_path=HELD_LIST):
+    """Group every net that leaves one clock domain for another by bus. A
+    held net is kept even when nextpnr gives it no source clock, because the
+    reset nets into the synchronizers also take the board reset pad and the
+    PLL lock."""
     try:
         report = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
@@ -106,12 +110,16 @@ def crossing_nets(path):
     if nets is None:
         raise ReportError(f"{path} has no detailed_net_timings, run nextpnr "
                           "with --detailed-timing-report")
+    patterns = [pattern for pattern, _, _ in held_crossings(held_path)]
     buses = {}
     for net in nets:
         source = short(net.get("event", ""))
+        held = any(held_match(pattern, BIT.sub("", net["net"])) for pattern in patterns)
         for endpoint in net.get("endpoints", []):
             sink = short(endpoint.get("event", ""))
-            if not source or not sink or source == sink or "<async>" in (source, sink):
+            if not source or not sink or source == sink or sink == "<async>":
+                continue
+            if source == "<async>" and not held:
                 continue
             low, high = endpoint["delay"]
             key = (source, sink, BIT.sub("", net["net"]))
@@ -120,9 +128,6 @@ def crossing_nets(path):
             bus["low"] = min(bus["low"], low)
             bus["high"] = max(bus["high"], high)
     return buses
-
-
-HELD_LIST = Path(__file__).resolve().parent.parent / "flow" / "held_crossings.txt"
 
 
 def held_crossings(path=HELD_LIST):
@@ -155,7 +160,8 @@ def render_nets(buses, periods, held_path=HELD_LIST):
     bound may not exceed the hold time less one period of the sink clock."""
     held = held_crossings(held_path)
     out = ["From             To               Bits  Max ns  Skew ns  Bound ns  Check  Bus"]
-    over = []
+    over = [f"held bus {pattern} not found among the crossing nets" for pattern, _, _ in held
+            if not any(held_match(pattern, name) for _, _, name in buses)]
     for (source, sink, name), bus in sorted(buses.items()):
         gray = "gray" in name.lower()
         bound = min((periods.get(clock_name(edge)) for edge in (source, sink)
@@ -314,7 +320,7 @@ def main():
         out, failed, missing, over = render(clocks, crossings, idle, hold_count, holds, args.expect)
         skewed = []
         if args.nets:
-            buses = crossing_nets(args.nets)
+            buses = crossing_nets(args.nets, args.held)
             if not any("gray" in name.lower() for _, _, name in buses):
                 raise ReportError(f"no Gray bus among the crossing nets of {args.nets}")
             periods = {name: 1000.0 / clock["target"] for name, clock in clocks.items()}
