@@ -34,8 +34,12 @@ K13   Bounds of the held crossings                  unchecked   The register req
                                                                 ns, 40 ns less one period of the synchronizer's clock, from the two core
                                                                 clocks for which each bit keeps its level, which an assertion in hy_host_csr
                                                                 checks. tools/timing_report.py checks every bound against the hold time less
-                                                                one period of the sink clock, but the hold times of 40 ns are typed by hand,
-                                                                and no tool derives them.
+                                                                one period of the sink clock and fails a held line that matches no net, but
+                                                                the hold times of 40 ns are typed by hand, and the delay checked is that of
+                                                                the last net into the reset pins, without the LUT and the net before it. The
+                                                                report skipped the DOMAIN_RESET.sram net, which nextpnr gives no source
+                                                                clock, in the first release run of release 1.3.1 (runs/release-1.3.1.md),
+                                                                and the reports of earlier releases were not read again for it.
 K14   Hold checks                                   unchecked   nextpnr prints hold results only for violations, so the figure of zero hold
                                                                 violations rests on the absence of such lines.
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per
@@ -299,9 +303,26 @@ K69   Reach of the reset-domain mends               weakness    The receive MAC 
                                                                 after an earlier reset handshake ends can drop its request on the earlier
                                                                 acknowledge, a case that was not analysed. hy_host_snapshot clears its held
                                                                 data with the source reset while the core may be capturing it, a cross-clock
-                                                                hazard outside the same-clock reset crossing check. The stop gate is shown
-                                                                in zero-delay simulation only. The reset handshake and the new register
-                                                                crossing were not given a design review of their own.
+                                                                hazard outside the same-clock reset crossing check. A stop that comes before
+                                                                the release has been seen back in clk_core, within about 100 ns of it, stops
+                                                                the MAC at once, which is safe only because no frame can commit in the first
+                                                                576 ns after the MAC leaves reset. The stop gate is shown in zero-delay
+                                                                simulation only. The reset handshake and the new register crossing were not
+                                                                given a design review of their own.
+K70   Reach of the reset crossing check             weakness    make reset-crossings follows paths structurally through gates, so logic that
+                                                                masks a path is still reported, and it cannot see the order in which resets
+                                                                assert. Both waivers of each port rest on that order: the buffer side is
+                                                                cleared only once the MAC is in reset, and the MAC outputs are gated by
+                                                                rx_run before the MAC reset asserts, and no simulation assertion checks the
+                                                                first. States in which the PLL of the shared clock is unlocked are left out.
+                                                                A clock through logic other than a buffer counts as a clock of its own.
+                                                                Sinks without a reset and memory inputs, the receive length queue and buffer
+                                                                write ports among them, are counted but not failed. The check stops above 22
+                                                                reset sources, on a latch, and on a DDR cell or memory with an asynchronous
+                                                                reset. Report names come from a naming rule and sometimes show a port alias,
+                                                                and Yosys merges the identical tx_core_reset chains of both ports, so such a
+                                                                group is named after port 0. Crossings between clocks are outside it
+                                                                (hy_host_snapshot, K69).
 ====  ============================================  ==========  ============================================================================
 
 
