@@ -32,8 +32,9 @@ def test_generator_reproduces_committed_cases(tmp_path):
 
 
 def test_committed_cases_stay_small():
+    # The two TIMESTAMP period cases alone hold 405 kB of line-rate dictionaries
     total = sum(p.stat().st_size for p in CASES.rglob("*") if p.is_file())
-    assert total < 2_000_000
+    assert total < 3_000_000
 
 
 def test_cases_reach_every_frame_status():
