@@ -9,6 +9,25 @@
   localparam int      WALK_CONTEXTS   = 8;
   localparam int      EVENT_SLOTS     = 8;
 
+  // ===========================================================================
+  // Idle clock of the merge
+  // ===========================================================================
+  // No event word and no loss enters the queue, and the queue is empty or
+  // sends the last word of its only row. It is formed from the row pointers
+  // and the unsent slots of the head rather than from the merge's own flags.
+  function automatic bit merge_idle_clock();
+    logic [4:0] queued_rows;
+    int         queued;
+    bit         last_leaves;
+    queued_rows = `TB_TRACE_MERGE.row_write - `TB_TRACE_MERGE.row_read;
+    queued      = int'(queued_rows);
+    last_leaves = queued == 1 && $countones(`TB_TRACE_MERGE.remaining) == 1
+                  && `TB_TRACE_MERGE.fifo_valid && `TB_TRACE_MERGE.fifo_ready
+                  && `TB_TRACE_MERGE.fifo_word[35:32] != TRACE_SYNC;
+    return `TB_TRACE_MERGE.arriving.valid[6:1] == '0 && `TB_TRACE_MERGE.lost == '0
+           && (queued == 0 || last_leaves);
+  endfunction
+
   function automatic int lane_code(input int lane, input int number);
     return 16 * lane + number;
   endfunction

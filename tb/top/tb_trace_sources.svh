@@ -68,25 +68,6 @@
                                      trace_clock, trace_events_made, mask));
   endfunction
 
-  // ===========================================================================
-  // Idle clock of the merge
-  // ===========================================================================
-  // No event word and no loss enters the queue, and the queue is empty or
-  // sends the last word of its only row. It is formed from the row pointers
-  // and the unsent slots of the head rather than from the merge's own flags.
-  function automatic bit merge_idle_clock();
-    logic [4:0] queued_rows;
-    int         queued;
-    bit         last_leaves;
-    queued_rows = `TB_TRACE_MERGE.row_write - `TB_TRACE_MERGE.row_read;
-    queued      = int'(queued_rows);
-    last_leaves = queued == 1 && $countones(`TB_TRACE_MERGE.remaining) == 1
-                  && `TB_TRACE_MERGE.fifo_valid && `TB_TRACE_MERGE.fifo_ready
-                  && `TB_TRACE_MERGE.fifo_word[35:32] != TRACE_SYNC;
-    return `TB_TRACE_MERGE.arriving.valid[6:1] == '0 && `TB_TRACE_MERGE.lost == '0
-           && (queued == 0 || last_leaves);
-  endfunction
-
   // A TIMESTAMP is pending from the clock in which it falls due until a copy
   // of it enters the queue, or a snapshot word takes its place, in an idle
   // clock. A copy is loaded in every pending clock except the one that uses
