@@ -1590,8 +1590,11 @@ generator check, 39 cases six at once  246 s
 tb-short in all                        366 s
 =====================================  ==========
 
-The model of the order group came later and was not part of that run. Built
-alone with ``TB_JOBS=3`` it took 25 s, and its cases top_swap_order,
+The models of the periods and order groups came later and were not part of
+that run. The periods model built in 31 to 55 s, and its cases
+top_pause_short, top_stamp_period_0_1 and top_stamp_period_2_4 ran in 28 to
+33 s, 20 to 22 s and 22 s of wall time on one core. The order model built
+alone with ``TB_JOBS=3`` in 25 s, and its cases top_swap_order,
 top_port_reset_clear and top_port_reset_grant ran in 35 s, 8 s and 31 s of
 wall time on one core.
 
@@ -2029,6 +2032,13 @@ through ``tx_core_reset_n``, the union resets of the trace and readout FIFOs,
 and the link reset of ``hy_host_reg_cross`` (runs/reset-crossings.md). Four
 runs from an empty build folder on a shared machine took 64 to 83 s, the last
 of them with all 13 cases.
+
+The RTL of release 1.3.1, with VERSION 0x00010301, had its release run on
+commit c74691a (runs/release-1.3.1.md), with every image part passing. On
+the same RTL ``make reset-crossings`` passed with 4 crossing groups, each
+waived, and ``make tb-short`` passed all 48 cases, and so did every other
+step of ``.ci/run`` on commit 8ffb66d, in 294 s with the release run beside
+it.
 
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
