@@ -175,8 +175,8 @@ H3    The trace drain ignored the 512-word limit of one   medium    The specific
 H4    With a TIMESTAMP every clock or every second        medium    A waiting snapshot word takes the place of a lone   ``make test-host`` (snapshots whole in 297 consecutive
       clock the merge queue was never empty in a clock              TIMESTAMP in the input stage whenever the queue     clocks at timestamp periods 0, 1, 2 and 5, every other
       without an arriving word, so a snapshot waited                has room, and an idle clock includes one in which   word in the same clock as without the snapshot) and case
-      for ever.                                                     the queue sends its last word.                      top_snapshot_timestamp of ``make tb-short`` at periods 0
-                                                                                                                        and 1: pass at release 1.2. K33 is closed.
+      for ever.                                                     the queue sends its last word. Finding T2           top_snapshot_timestamp of ``make tb-short`` at periods 0
+                                                                    (section 7) replaces this rule at release 1.3.1.    and 1: pass at release 1.2. K33 is closed.
 H5    CI could not take the new cases within twenty       medium    The long snapshot-only case and the virtual-board   The CI cases use a snapshot period of 2^10,
       minutes, because release 1.1 already took 19.6                run of the generated Parquet column go into the     rate_error_only and ``make virtual-run`` run in ``make
       minutes and a snapshot-only run of ten default                release target, the CI cases use a snapshot         release``, and the README records the CI time of the
