@@ -208,8 +208,9 @@ DOMAIN_RESET bits 1:0            read as zero
 INJECT                           a write in the same clock as inject_taken wins
 STATUS, PLL lock and MDIO input  synchronized into clk_core
 TRACE_WRITTEN, TRACE_LEVEL       copied from clk_sram by a held-data snapshot,
-                                 a few clocks old when read, and cleared by a
-                                 reset of the sram domain
+                                 a few clocks old when read. A reset of the sram
+                                 domain clears the counts at their source, and
+                                 the copy follows section 3.4
 TRACE_DROPPED                    copied from clk_usb by a held-data snapshot, and
                                  cleared only by a reset of all three domains
 TRACE_CONTROL[21:16]             the source mask, sent to the merge without a
@@ -226,8 +227,43 @@ Because ``counter_control`` leaves the CSRs through a register, the counter
 block clears and copies in the clock after the CSRs perform the write. The
 clock of the copy is the snapshot clock of External Interface, section 5.4.
 
+3.4 Held-data snapshots
+-----------------------
+
+``hy_host_snapshot`` copies a bus from a source clock into clk_core. The
+source loads its held register and toggles a request, and clk_core takes the
+held register two clocks after the request reaches it, then returns the
+toggle as the acknowledge. The held register changes only while no copy is
+pending, so the core never samples it as it changes.
+
+A source reset clears the held register without a source clock edge. For
+the SRAM counts that reset is ordered by DOMAIN_RESET.sram, and the copy is
+closed around it, as listed below.
+
+=====================================  ==============================================
+Step                                   Timing
+=====================================  ==============================================
+DOMAIN_RESET.sram is written to 1      the CSR bit rises at core edge E
+copy closed                            no copy is taken at edge E+1 or later
+reset request leaves ``hy_host``       at edge E+1, from a register that follows the
+                                       CSR bit, to the sram reset synchronizer
+copy kept closed                       until the sram reset has been seen asserted
+                                       and then released in clk_core, through a
+                                       two-flop synchronizer of ``sram_reset_n``
+first copy after the release           the cleared counts, zero
+=====================================  ==============================================
+
+The last copy before the reset is therefore taken at edge E at the latest,
+one core clock before the clear can start, and TRACE_WRITTEN and TRACE_LEVEL
+read that copy until the cleared counts arrive. The copy does not depend on
+how long the bit stays set or how long the clear takes to arrive.
+
+The TRACE_DROPPED copy has no such notice. Its source is reset without the
+core only when the bridge clock is lost, which is outside the rated clocks,
+and a copy in flight at that reset may then take a partly cleared bus (K69).
+
 4 Trace Capture
-===============
+================
 
 4.1 Merge
 ---------

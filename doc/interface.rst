@@ -236,7 +236,7 @@ an unmapped address is answered with status 2.
 Address  Name               Access  Reset         Contents
 =======  =================  ======  ============  ==============================================
 0x000    ID                 RO      0x48595448
-0x001    VERSION            RO      0x00010301    release 1.3.1, [23:16] major, [15:8] minor,
+0x001    VERSION            RO      0x00010302    release 1.3.2, [23:16] major, [15:8] minor,
                                                   [7:0] patch
 0x002    CONTROL            RW      0x00000001    [0] trace enable
 0x003    DOMAIN_RESET       RW      0x00000000    [2] tx, [3] sram, held while set

@@ -706,7 +706,7 @@ the words that the design sends, each with its clock.
 Test                         Stimulus                                                  Checks besides the model
 ===========================  ========================================================  ====================================================
 TRACE_CONTROL and VERSION    reset values, all ones, unused bits, a mixed value,       0x003F1010 at reset and after a core reset,
-                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010301
+                             core reset                                                0x003F1F1F for all ones, VERSION 0x00010302
 TIMESTAMP hold               periods 0, 1 and 2, every input for 30 clocks, then 700   the burst fills all 16 rows, at most 119 words sent
                              quiet clocks                                              from the last event row until one row is left,
                                                                                        TIMESTAMP values 2 or more apart, exactly 2 or 2^p

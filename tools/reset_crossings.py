@@ -593,12 +593,16 @@ class Resets:
         column = self.columns[lock]
         return column if self.idle >> self.variables.index(lock) & 1 else self.full ^ column
 
-    def crossing_states(self, source_key, sink_key, clock):
-        return self.asserted[source_key] & (self.full ^ self.asserted[sink_key]) & \
-            self.clock_valid(clock)
+    def crossing_states(self, source_key, sink_key, clock, source_clock=None):
+        states = self.asserted[source_key] & self.clock_valid(clock)
+        if sink_key:
+            states &= self.full ^ self.asserted[sink_key]
+        if source_clock is not None:
+            states &= self.clock_valid(source_clock)
+        return states
 
-    def crosses(self, source_key, sink_key, clock):
-        return bool(self.crossing_states(source_key, sink_key, clock))
+    def crosses(self, source_key, sink_key, clock, source_clock=None):
+        return bool(self.crossing_states(source_key, sink_key, clock, source_clock))
 
     def flipped(self, names):
         state = self.idle
@@ -620,8 +624,8 @@ class Resets:
         sets = self.smallest_sets(self.asserted[key])
         return ["  and ".join(names) for names in sets]
 
-    def witnesses(self, source_key, sink_key, clock):
-        states = self.crossing_states(source_key, sink_key, clock)
+    def witnesses(self, source_key, sink_key, clock, source_clock=None):
+        states = self.crossing_states(source_key, sink_key, clock, source_clock)
         return self.smallest_sets(states) or self.smallest_sets(states, len(self.variables))[:1]
 
 
@@ -635,6 +639,7 @@ class Group:
         self.sources = set()
         self.key = None
         self.sink_key = None
+        self.sink_clock = None
 
 
 def propagate(netlist):
@@ -685,11 +690,97 @@ def find_crossings(netlist, resets):
                     group = crossings[(names[0], key_name(netlist, sink.reset_key), names[1])]
                     group.sink_key = sink.reset_key
                 group.key = (source_clock, source_key)
+                group.sink_clock = clock
                 group.sinks.setdefault(sink.name, (source.name, bit))
                 group.sink_flops.add(sink)
     for group in crossings.values():
         group.sources = source_flops(netlist, group)
     return crossings, unreset, memories
+
+
+# =============================================================================
+# Crossings between clocks
+# =============================================================================
+# A sink without an enable that takes exactly one bit from other clocks is a
+# synchronizer stage, which tolerates a change at any time. Every other sink
+# that takes bits of another clock holds data whose source must not change
+# while it may be taken, so a source reset that can assert without the sink
+# reset, with the PLLs of both clocks locked, is a crossing.
+def clock_reach(netlist):
+    reach = defaultdict(set)
+    work = []
+    for flop in netlist.flops:
+        clock = netlist.root(flop.clock)
+        for bit in flop.q_bits:
+            if not constant(bit) and clock not in reach[bit]:
+                reach[bit].add(clock)
+                work.append(bit)
+    while work:
+        bit = work.pop()
+        for output in netlist.fanout.get(bit, ()):
+            if not reach[bit] <= reach[output]:
+                reach[output] |= reach[bit]
+                work.append(output)
+    return reach
+
+
+def foreign_bits(netlist, sink, clock):
+    found = set()
+    stack = [bit for bit in sink.data_bits if not constant(bit)]
+    seen = set(stack)
+    while stack:
+        bit = stack.pop()
+        flop = netlist.q_flop.get(bit)
+        if flop is not None:
+            if netlist.root(flop.clock) != clock:
+                found.add(bit)
+            continue
+        for driver in netlist.comb.get(bit, ()):
+            if driver not in seen:
+                seen.add(driver)
+                stack.append(driver)
+    return found
+
+
+def find_clock_crossings(netlist, resets):
+    reach = clock_reach(netlist)
+    crossings = defaultdict(Group)
+    unreset = defaultdict(Group)
+    memories = defaultdict(Group)
+    stages = 0
+    for sink in netlist.flops:
+        clock = netlist.root(sink.clock)
+        if not any(reach.get(bit, set()) - {clock} for bit in sink.data_bits):
+            continue
+        bits = foreign_bits(netlist, sink, clock)
+        if not bits:
+            continue
+        if len(bits) == 1 and sink.enable is None and not sink.memory:
+            stages += 1
+            continue
+        for bit in sorted(bits, key=str):
+            source = netlist.q_flop[bit]
+            source_clock = netlist.root(source.clock)
+            if not source.resets or source.reset_key == sink.reset_key:
+                continue
+            if not resets.crosses(source.reset_key, sink.reset_key, clock, source_clock):
+                continue
+            clocks = (f"{netlist.net_name(source_clock, reset=False)}->"
+                      f"{netlist.net_name(clock, reset=False)}")
+            names = (key_name(netlist, source.reset_key), clocks)
+            if sink.memory:
+                group = memories[names]
+            elif not sink.resets:
+                group = unreset[names]
+            else:
+                group = crossings[(names[0], key_name(netlist, sink.reset_key), clocks)]
+                group.sink_key = sink.reset_key
+            group.key = (source_clock, source.reset_key)
+            group.sink_clock = clock
+            group.sinks.setdefault(sink.name, (source.name, bit))
+            group.sink_flops.add(sink)
+            group.sources.add(source.name)
+    return crossings, unreset, memories, stages
 
 
 def key_name(netlist, key):
@@ -777,7 +868,7 @@ def waiver_for(waivers, key):
 # =============================================================================
 # Report
 # =============================================================================
-def report(netlist, resets, crossings, unreset, memories, waivers):
+def report(netlist, resets, crossings, between, unreset, memories, stages, waivers):
     lines = []
     flops = [flop for flop in netlist.flops if not flop.memory]
     reset_flops = [flop for flop in flops if flop.resets]
@@ -796,33 +887,41 @@ def report(netlist, resets, crossings, unreset, memories, waivers):
             lines.append(f"      {sources}")
     lines.append("")
 
-    lines.append("Crossings (source reset -> sink reset, clock)")
     unwaived = 0
-    for key in sorted(crossings):
-        group = crossings[key]
-        waiver = waiver_for(waivers, key)
-        opened = open_paths(netlist, group, waiver["gate"]) if waiver and waiver["gate"] else []
-        if waiver and opened:
-            status = f"GATE OPEN ({waiver['where']}, {waiver['gate']} held low)"
-            unwaived += 1
-        elif waiver and waiver["gate"]:
-            status = f"waived by {waiver['where']}, cut by {waiver['gate']} low"
-        elif waiver:
-            status = f"waived by {waiver['where']}"
-        else:
-            status = "CROSSING"
-            unwaived += 1
-        lines.append(f"  {status}: {key[0]} -> {key[1]}, clock {key[2]}, "
-                     f"{len(group.sources)} source flops, {len(group.sinks)} sink flops")
-        if opened:
-            lines.append(f"      still reached with the gate low: {', '.join(opened[:EXAMPLES])}")
-        witnesses = resets.witnesses(group.key[1], group.sink_key, group.key[0])
-        lines.append("      asserted without the sink reset by: " +
-                     "; ".join("  and ".join(names) for names in witnesses))
-        for sink, (source, _) in sorted(group.sinks.items())[:EXAMPLES]:
-            lines.append(f"      {source} -> {sink}")
-    if not crossings:
-        lines.append("  none")
+    for title, groups in (("Crossings (source reset -> sink reset, clock)", crossings),
+                          ("Crossings between clocks (source reset -> sink reset, "
+                           "source clock->sink clock)", between)):
+        lines.append(title)
+        for key in sorted(groups):
+            group = groups[key]
+            waiver = waiver_for(waivers, key)
+            opened = open_paths(netlist, group, waiver["gate"]) if waiver and waiver["gate"] \
+                else []
+            if waiver and opened:
+                status = f"GATE OPEN ({waiver['where']}, {waiver['gate']} held low)"
+                unwaived += 1
+            elif waiver and waiver["gate"]:
+                status = f"waived by {waiver['where']}, cut by {waiver['gate']} low"
+            elif waiver:
+                status = f"waived by {waiver['where']}"
+            else:
+                status = "CROSSING"
+                unwaived += 1
+            lines.append(f"  {status}: {key[0]} -> {key[1]}, clock {key[2]}, "
+                         f"{len(group.sources)} source flops, {len(group.sinks)} sink flops")
+            if opened:
+                lines.append(f"      still reached with the gate low: "
+                             f"{', '.join(opened[:EXAMPLES])}")
+            witnesses = resets.witnesses(group.key[1], group.sink_key, group.sink_clock,
+                                         group.key[0])
+            lines.append("      asserted without the sink reset by: " +
+                         "; ".join("  and ".join(names) for names in witnesses))
+            for sink, (source, _) in sorted(group.sinks.items())[:EXAMPLES]:
+                lines.append(f"      {source} -> {sink}")
+        if not groups:
+            lines.append("  none")
+        lines.append("")
+    lines.append(f"Synchronizer stages between clocks (not followed): {stages}")
     lines.append("")
 
     for title, groups in (("Sinks without a reset (not failed)", unreset),
@@ -842,8 +941,10 @@ def report(netlist, resets, crossings, unreset, memories, waivers):
         lines.append(f"STALE: waiver {waiver['where']} matches no crossing: "
                      f"{' '.join(waiver['patterns'])}")
     verdict = "fail" if unwaived or stale else "pass"
-    lines.append(f"reset_crossings: {verdict}, {len(crossings)} crossing groups, "
-                 f"{len(crossings) - unwaived} waived, {unwaived} not waived, "
+    total = len(crossings) + len(between)
+    lines.append(f"reset_crossings: {verdict}, {total} crossing groups "
+                 f"({len(between)} between clocks), "
+                 f"{total - unwaived} waived, {unwaived} not waived, "
                  f"{len(stale)} stale waivers, {len(unreset)} groups of sinks without a reset, "
                  f"{len(memories)} groups of memory inputs")
     return lines, bool(unwaived or stale)
@@ -861,8 +962,13 @@ def main():
         netlist = Netlist(args.netlist, args.top)
         resets = Resets(netlist)
         crossings, unreset, memories = find_crossings(netlist, resets)
+        between, unreset_between, memories_between, stages = find_clock_crossings(netlist,
+                                                                                  resets)
+        unreset.update(unreset_between)
+        memories.update(memories_between)
         waivers = read_waivers(args.waivers)
-        lines, failed = report(netlist, resets, crossings, unreset, memories, waivers)
+        lines, failed = report(netlist, resets, crossings, between, unreset, memories, stages,
+                               waivers)
     except CheckError as error:
         print(f"reset_crossings: cannot run: {error}")
         return CANNOT_RUN

@@ -190,6 +190,7 @@ module hy_host
     .response     (register_response)
   );
 
+  domain_reset_t domain_register;
   logic [63:0]  sram_counts;
   logic [63:0]  sram_counts_core;
   logic [31:0]  trace_dropped_core;
@@ -199,6 +200,22 @@ module hy_host
   always_ff @(posedge clk_core or negedge core_reset_n)
     if (!core_reset_n) cycle_count <= '0;
     else               cycle_count <= cycle_count + 1'b1;
+
+  // ===========================================================================
+  // Domain reset requests
+  // ===========================================================================
+  // The sram bit leaves one clock after the register, because the SRAM count
+  // copy must close before the clear of its held bus can start.
+  logic sram_reset_request;
+
+  always_ff @(posedge clk_core or negedge core_reset_n)
+    if (!core_reset_n) sram_reset_request <= 1'b0;
+    else               sram_reset_request <= domain_register.sram;
+
+  always_comb begin
+    domain_reset      = domain_register;
+    domain_reset.sram = sram_reset_request;
+  end
 
   hy_host_csr csr (
     .clk              (clk_core),
@@ -217,7 +234,7 @@ module hy_host
     .trace_level      (sram_counts_core[31:0]),
     .port_config      (port_config),
     .mdio_control     (mdio_control),
-    .domain_reset     (domain_reset),
+    .domain_reset     (domain_register),
     .inject           (inject),
     .trace_enable     (trace_enable),
     .trace_period     (trace_period),
@@ -345,13 +362,14 @@ module hy_host
     .ring_level    (sram_counts[31:0])
   );
 
-  hy_host_snapshot #(.WIDTH(64)) count_cross (
-    .source_clk     (clk_sram),
-    .source_reset_n (sram_reset_n),
-    .source_value   (sram_counts),
-    .dest_clk       (clk_core),
-    .dest_reset_n   (core_reset_n),
-    .dest_value     (sram_counts_core)
+  hy_host_snapshot #(.WIDTH(64), .NOTICE(1'b1)) count_cross (
+    .source_clk          (clk_sram),
+    .source_reset_n      (sram_reset_n),
+    .source_value        (sram_counts),
+    .dest_clk            (clk_core),
+    .dest_reset_n        (core_reset_n),
+    .source_reset_notice (domain_register.sram),
+    .dest_value          (sram_counts_core)
   );
 
   // ===========================================================================
@@ -375,12 +393,13 @@ module hy_host
   );
 
   hy_host_snapshot #(.WIDTH(32)) dropped_cross (
-    .source_clk     (clk_usb),
-    .source_reset_n (usb_reset_n),
-    .source_value   (trace_dropped),
-    .dest_clk       (clk_core),
-    .dest_reset_n   (core_reset_n),
-    .dest_value     (trace_dropped_core)
+    .source_clk          (clk_usb),
+    .source_reset_n      (usb_reset_n),
+    .source_value        (trace_dropped),
+    .dest_clk            (clk_core),
+    .dest_reset_n        (core_reset_n),
+    .source_reset_notice (1'b0),
+    .dest_value          (trace_dropped_core)
   );
 
 endmodule

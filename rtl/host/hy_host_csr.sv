@@ -81,7 +81,7 @@ module hy_host_csr
   localparam logic [4:0] PORT_ROW_GROUPS_FAILED = 5'h18;
 
   localparam logic [31:0] ID_VALUE      = 32'h48595448;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010301;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010302;
 
   // ===========================================================================
   // Decode

@@ -24,7 +24,7 @@
     // Global registers
     // =========================================================================
     expect_read(16'h000, 32'h48595448);
-    expect_read(16'h001, 32'h00010301);
+    expect_read(16'h001, 32'h00010302);
     expect_read(16'h002, 32'h00000001);
     expect_read(16'h003, 32'h00000000);
     expect_read(16'h004, 32'h00000067);
@@ -170,7 +170,7 @@
     receive(data);
     repeat (4) @(posedge clk_core);
     core_reset_raw_n = 1'b1;
-    expect_read(16'h001, 32'h00010301);
+    expect_read(16'h001, 32'h00010302);
     write_ok(16'h080, 32'h003F_001F);
 
     drain_trace();

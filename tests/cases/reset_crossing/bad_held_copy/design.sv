@@ -1,0 +1,80 @@
+// -----------------------------------------------------------------------------
+// design.sv : held bus copied while its source resets alone
+// -----------------------------------------------------------------------------
+
+module crossing_case (
+  input  logic       clk_a,
+  input  logic       clk_b,
+  input  logic       board_reset_n,
+  input  logic       flush,
+  input  logic       load,
+  input  logic [7:0] load_data,
+  output logic [7:0] copy
+);
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  // A flush in clk_b resets the clk_a side while the copy side runs on.
+  logic dst_reset_n;
+  logic src_reset_n;
+  logic reset_request;
+
+  hy_reset_sync dst_reset (
+    .clk         (clk_b),
+    .reset_in_n  (board_reset_n),
+    .reset_out_n (dst_reset_n)
+  );
+
+  always_ff @(posedge clk_b or negedge dst_reset_n)
+    if (!dst_reset_n) reset_request <= 1'b0;
+    else              reset_request <= flush;
+
+  hy_reset_sync src_reset (
+    .clk         (clk_a),
+    .reset_in_n  (board_reset_n & !reset_request),
+    .reset_out_n (src_reset_n)
+  );
+
+  // ===========================================================================
+  // Held bus and request toggle
+  // ===========================================================================
+  logic [7:0] held;
+  logic       request;
+  logic       acknowledge;
+  logic [1:0] acknowledge_seen;
+
+  always_ff @(posedge clk_a or negedge src_reset_n)
+    if (!src_reset_n) begin
+      held             <= '0;
+      request          <= 1'b0;
+      acknowledge_seen <= '0;
+    end else begin
+      acknowledge_seen <= {acknowledge_seen[0], acknowledge};
+      if (load && request == acknowledge_seen[1]) begin
+        held    <= load_data;
+        request <= !request;
+      end
+    end
+
+  // ===========================================================================
+  // Copy
+  // ===========================================================================
+  // Nothing holds the capture off while the source is in reset, so held can
+  // clear at any phase of clk_b while copy loads it.
+  logic [1:0] request_seen;
+
+  always_ff @(posedge clk_b or negedge dst_reset_n)
+    if (!dst_reset_n) begin
+      request_seen <= '0;
+      acknowledge  <= 1'b0;
+      copy         <= '0;
+    end else begin
+      request_seen <= {request_seen[0], request};
+      if (request_seen[1] != acknowledge) begin
+        copy        <= held;
+        acknowledge <= request_seen[1];
+      end
+    end
+
+endmodule
