@@ -574,7 +574,13 @@ the phase. The previous design, which took reset counts from the last FIFO
 levels seen across each crossing, failed this check on seed 1 with 6 errors
 (303 words counted for 309 lost at an sram reset, 171 for 179 at a core
 reset, 341 for 343 at a usb reset, and TRACE_DROPPED cleared by the sram
-reset). The tests are listed below.
+reset).
+
+The sram reset source is built as at the top level, from a board reset and
+the ``domain_reset.sram`` output of the unit, and reaches its synchronizer
+through a transport delay that a test can set. A reset of the sram domain
+alone is therefore always ordered through DOMAIN_RESET. The tests are listed
+below.
 
 ====================================  ====================================================
 Test                                  Checks
@@ -591,10 +597,36 @@ merge overload (1.24 words a clock)   every run of OVERFLOW words equal to the w
                                       missing, TRACE_DROPPED equal to the total
 ring full                             ring level 4,096, one OVERFLOW word with the exact
                                       count, TRACE_DROPPED equal to the total
-sram, core and usb resets             OVERFLOW counts equal to the words missing,
-in mid-traffic                        TRACE_DROPPED equal to the total, traffic resumes
+sram, core and usb resets in traffic  sram reset by DOMAIN_RESET, OVERFLOW counts equal
+                                      to the words missing, TRACE_DROPPED equal to the
+                                      total, traffic resumes
+SRAM reset during the count copy      no copy from the CSR bit to the release, reset
+                                      request one core clock after the bit, counts held
+                                      through the reset, then restarted from zero,
+                                      OVERFLOW counts exact, a copy pending at the write
+                                      in at least one round
 timestamps                            TIMESTAMP every 16 core clocks at period 4
 ====================================  ====================================================
+
+The count copy test runs 32 sram resets under traffic of one word a clock.
+The reset path is 0 ns, 1 to 9 ns, 20 to 60 ns or 300 to 600 ns, and the
+write is sent 0 to 7 core clocks later from one round to the next, so that it
+meets every phase of the copy handshake. On the shorter paths
+DOMAIN_RESET.sram stays set while TRACE_WRITTEN and TRACE_LEVEL are read
+three times each. On the longest path the bit is written to 1 and 0 back to
+back and stays set for about 150 ns, so the reset arrives after the bit has
+fallen, and the reads are queued behind the writes. Every read performed
+before the release must return the same pair, and that pair must have been
+held at the source at a clk_sram edge before the write. After the release
+each register must read a value below its value before the reset and no
+larger than the clk_sram clocks since the release.
+
+Each of three faults in the copy window fails this test on seed 1 (directed
+faults D013 to D015 of ``tests/directed_faults.tsv``): a copy taken regardless
+of the window, a notice that is not held until the release, and a reset
+request taken straight from the CSR bit. The last one leaves the copied values
+correct in simulation, and it is found only by the request timing check and by
+the snapshot assertions.
 
 9 Open Points
 =============

@@ -301,14 +301,15 @@ K69   Reach of the reset-domain mends               weakness    The receive MAC 
                                                                 in flight at a reset of the usb domain alone is still performed by the core
                                                                 with its answer lost. A side reset of an asynchronous FIFO a few clocks
                                                                 after an earlier reset handshake ends can drop its request on the earlier
-                                                                acknowledge, a case that was not analysed. hy_host_snapshot clears its held
-                                                                data with the source reset while the core may be capturing it, a cross-clock
-                                                                hazard outside the same-clock reset crossing check. A stop that comes before
-                                                                the release has been seen back in clk_core, within about 100 ns of it, stops
-                                                                the MAC at once, which is safe only because no frame can commit in the first
-                                                                576 ns after the MAC leaves reset. The stop gate is shown in zero-delay
-                                                                simulation only. The reset handshake and the new register crossing were not
-                                                                given a design review of their own.
+                                                                acknowledge, a case that was not analysed. The TRACE_DROPPED copy takes its
+                                                                held bus without regard to a reset of the usb domain, which asserts without
+                                                                the core only when the bridge clock is lost, so a copy in flight then can
+                                                                read a partly cleared count. A stop that comes before the release has been
+                                                                seen back in clk_core, within about 100 ns of it, stops the MAC at once,
+                                                                which is safe only because no frame can commit in the first 576 ns after the
+                                                                MAC leaves reset. The stop gate is shown in zero-delay simulation only. The
+                                                                reset handshake and the new register crossing were not given a design review
+                                                                of their own.
 K70   Reach of the reset crossing check             weakness    make reset-crossings follows paths structurally through gates, so logic that
                                                                 masks a path is still reported, and it cannot see the order in which resets
                                                                 assert. Both waivers of each port rest on that order: the buffer side is
@@ -321,8 +322,13 @@ K70   Reach of the reset crossing check             weakness    make reset-cross
                                                                 reset sources, on a latch, and on a DDR cell or memory with an asynchronous
                                                                 reset. Report names come from a naming rule and sometimes show a port alias,
                                                                 and Yosys merges the identical tx_core_reset chains of both ports, so such a
-                                                                group is named after port 0. Crossings between clocks are outside it
-                                                                (hy_host_snapshot, K69).
+                                                                group is named after port 0. Between clocks it follows only sinks that take
+                                                                more than one bit of another clock, or one through an enable. A synchronizer
+                                                                stage is not followed, so a Gray count that its source reset moves by
+                                                                several bits at once is not seen by it. States in which the PLL of either
+                                                                clock is unlocked are left out, which leaves the TRACE_DROPPED copy and the
+                                                                register response out (K69). The order on which the waiver of the SRAM count
+                                                                copy rests is checked by simulation assertions, not by the check.
 ====  ============================================  ==========  ============================================================================
 
 

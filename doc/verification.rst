@@ -977,6 +977,22 @@ as it passes a gate, even where other inputs of the logic mask it. States in
 which the PLL of the shared clock has lost lock are not counted, because no
 register on that clock can be trusted then.
 
+The check also follows data from one clock into another. A flop on clock B
+whose D, enable or synchronous reset logic holds flops of another clock A is
+a synchronizer stage when it has no enable and takes exactly one bit of other
+clocks, and such a stage tolerates a change at any time, so it is not
+followed. Every other such flop holds data, as the register that takes a
+held bus when a synchronized request toggles. For each of its sources with an
+asynchronous reset, the pair is a crossing between clocks when some state of
+the sources asserts the reset of the source while the reset of the sink is
+released and the PLLs of both clocks are locked. A held bus that its source
+reset clears while the other clock may take it is such a crossing, as the
+SRAM count copy of release 1.3.1, which the check reports on the netlist of
+that release as sram_reset_n into core_reset_n from clk_sram to clk_core,
+asserted by the DOMAIN_RESET.sram register. These groups are reported in a
+section of their own, with the clock field written as ``A->B``, and are
+waived or gated in the same way.
+
 The report groups the crossings by source reset, sink reset and clock. For
 each group it gives the numbers of source and sink flops, the sources that
 assert the source reset without the sink reset, and three example pairs, and
@@ -1007,8 +1023,12 @@ Left out                    Treatment
 sinks without a reset       counted by source reset and clock, not failed
 memory inputs               write ports and clocked read ports, counted by
                             source reset and clock, not failed
-paths between two clocks    left to the Gray checks and to the bounds of the
-                            routed crossings
+synchronizer stages         one bit from another clock without an enable, not
+                            followed, so a Gray bus is left to the Gray checks
+                            and to the bounds of the routed crossings
+unlocked PLLs               states in which the PLL of the shared clock, or of
+                            either clock of a crossing between clocks, has lost
+                            lock are not counted
 order in time of resets     not seen, so a safe order needs a waiver
 clock through other logic   a clock of its own, so its paths to the clock
                             that it came from are not seen
@@ -1021,29 +1041,40 @@ with ``hy_reset_sync``, or a ``netlist.json``, and may hold its own
 says ``yosys fails`` must be refused by the reader, and any other case must
 fail and print the line in its ``expected.txt``. The cases are listed below.
 
-================  ===========================================================  ==================
-Case              Design                                                       Expected
-================  ===========================================================  ==================
-good              commit and count in one run reset, a board-domain register   pass
-                  feeding the run domain, a reset asserted only inside the
-                  board reset, an unreset sink, a memory and a synchronizer
-bad_commit        commit register in the run reset feeding a count in the      CROSSING line
-                  board reset
-good_pll_lock     commit register in a reset that the lock of the PLL of its   pass
-                  clock adds, feeding a count in the board reset
-bad_other_pll     as good_pll_lock, with the lock of another PLL               CROSSING line
-waived            bad_commit with a waiver of its crossing                     pass
-good_gated        commit and drop registers in the run reset, each taken by    pass
-                  a board-domain count through an AND with run, and a waiver
-                  with ``gate=run``
-bad_gate_open     as good_gated, with the drop count not gated                 GATE OPEN line
-bad_stale_waiver  good with a waiver that matches no crossing                  STALE line
-bad_unknown_cell  netlist with a latch                                         unknown cell types
-bad_cut_netlist   netlist cut off in the middle                                cannot read netlist
-bad_no_cells      top module without cells                                     no cells
-bad_syntax        always block without a semicolon                             Yosys fails
-bad_no_flops      one AND gate                                                 no flip-flops
-================  ===========================================================  ==================
+====================  ===========================================================  ===================
+Case                  Design                                                       Expected
+====================  ===========================================================  ===================
+good                  commit and count in one run reset, a board-domain register   pass
+                      feeding the run domain, a reset asserted only inside the
+                      board reset, an unreset sink, a memory and a synchronizer
+bad_commit            commit register in the run reset feeding a count in the      CROSSING line
+                      board reset
+good_pll_lock         commit register in a reset that the lock of the PLL of its   pass
+                      clock adds, feeding a count in the board reset
+bad_other_pll         as good_pll_lock, with the lock of another PLL               CROSSING line
+waived                bad_commit with a waiver of its crossing                     pass
+good_gated            commit and drop registers in the run reset, each taken by    pass
+                      a board-domain count through an AND with run, and a waiver
+                      with ``gate=run``
+bad_gate_open         as good_gated, with the drop count not gated                 GATE OPEN line
+bad_stale_waiver      good with a waiver that matches no crossing                  STALE line
+bad_unknown_cell      netlist with a latch                                         unknown cell types
+bad_cut_netlist       netlist cut off in the middle                                cannot read netlist
+bad_no_cells          top module without cells                                     no cells
+bad_syntax            always block without a semicolon                             Yosys fails
+bad_no_flops          one AND gate                                                 no flip-flops
+bad_held_copy         held bus in clk_a, reset by a clk_b register through a       CROSSING line
+                      synchronizer, taken in clk_b when a synchronized request
+                      toggles
+good_held_copy_gated  as bad_held_copy, with the take gated by ``copy_open``       pass
+                      until the source reset is seen, and a waiver with the gate
+bad_held_gate_open    as good_held_copy_gated, with the gate on the acknowledge    GATE OPEN line
+                      only
+good_sync_stage       single bits into two-flop synchronizers, one with a          pass
+                      synchronous clear, reset by the clk_b register
+good_source_pll       held copy whose source reset is the board reset or the       pass
+                      lock of the PLL of its own clock
+====================  ===========================================================  ===================
 
 6 Cases and Scenarios
 =====================

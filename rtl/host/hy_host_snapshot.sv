@@ -100,7 +100,8 @@ module hy_host_snapshot #(
   // Checks
   // ===========================================================================
   // With a notice, no copy may be taken while the source is in reset, nor
-  // within half a destination period before its reset asserts.
+  // within half a destination period before its reset asserts. A copy is
+  // seen by the toggle of its acknowledge.
 `ifndef SYNTHESIS
   realtime dest_period;
   realtime last_edge;
@@ -115,12 +116,14 @@ module hy_host_snapshot #(
   always @(posedge dest_clk) begin
     if (last_edge >= 0.0) dest_period <= $realtime - last_edge;
     last_edge <= $realtime;
-    if (NOTICE && dest_reset_n === 1'b1 && request_synced != acknowledge && dest_open) begin
+  end
+
+  always @(acknowledge)
+    if (NOTICE && dest_reset_n === 1'b1) begin
       assert (source_reset_n === 1'b1)
         else $error("%m: copy taken while the source is in reset");
-      last_copy <= $realtime;
+      last_copy = $realtime;
     end
-  end
 
   always @(negedge source_reset_n)
     if (NOTICE && dest_reset_n === 1'b1)

@@ -11,15 +11,16 @@ module tb_host;
   // ===========================================================================
   // Clocks and resets
   // ===========================================================================
-  logic clk_core = 1'b0;
-  logic clk_sram = 1'b0;
-  logic clk_usb  = 1'b0;
-  logic core_reset_raw_n = 1'b0;
-  logic sram_reset_raw_n = 1'b0;
-  logic usb_reset_raw_n  = 1'b0;
-  logic core_reset_n;
-  logic sram_reset_n;
-  logic usb_reset_n;
+  logic          clk_core = 1'b0;
+  logic          clk_sram = 1'b0;
+  logic          clk_usb  = 1'b0;
+  logic          core_reset_raw_n = 1'b0;
+  logic          sram_reset_raw_n = 1'b0;
+  logic          usb_reset_raw_n  = 1'b0;
+  logic          core_reset_n;
+  logic          sram_reset_n;
+  logic          usb_reset_n;
+  domain_reset_t domain_reset;
 
   always #10 clk_core = ~clk_core;
   always #5  clk_sram = ~clk_sram;
@@ -28,9 +29,29 @@ module tb_host;
     forever #5.05 clk_usb = ~clk_usb;
   end
 
-  hy_reset_sync core_sync (.clk(clk_core), .reset_in_n(core_reset_raw_n), .reset_out_n(core_reset_n));
-  hy_reset_sync sram_sync (.clk(clk_sram), .reset_in_n(sram_reset_raw_n), .reset_out_n(sram_reset_n));
-  hy_reset_sync usb_sync  (.clk(clk_usb),  .reset_in_n(usb_reset_raw_n),  .reset_out_n(usb_reset_n));
+  // The sram reset source is that of hy_clock_reset, passed through a path
+  // delay that a test sets. Verilator holds an intra-assignment delay inside
+  // the process and would drop a pulse shorter than the delay, so each edge
+  // is carried by a process of its own.
+  realtime sram_reset_delay = 0.0;
+  logic    sram_reset_source_n;
+  logic    sram_reset_delayed_n = 1'b0;
+
+  assign sram_reset_source_n = sram_reset_raw_n & ~domain_reset.sram;
+
+  // verilator lint_off ZERODLY
+  initial forever begin
+    @(sram_reset_source_n);
+    fork
+      automatic logic level = sram_reset_source_n;
+      #(sram_reset_delay) sram_reset_delayed_n = level;
+    join_none
+  end
+  // verilator lint_on ZERODLY
+
+  hy_reset_sync core_sync (.clk(clk_core), .reset_in_n(core_reset_raw_n),     .reset_out_n(core_reset_n));
+  hy_reset_sync sram_sync (.clk(clk_sram), .reset_in_n(sram_reset_delayed_n), .reset_out_n(sram_reset_n));
+  hy_reset_sync usb_sync  (.clk(clk_usb),  .reset_in_n(usb_reset_raw_n),      .reset_out_n(usb_reset_n));
 
   // ===========================================================================
   // DUT and models
@@ -55,7 +76,6 @@ module tb_host;
   port_status_t      port_status [2];
   mdio_control_t     mdio_control [2];
   logic [1:0]        mdio_in = 2'b10;
-  domain_reset_t     domain_reset;
   engine_status_t    engine_status;
   inject_config_t    inject;
   logic              inject_taken = 1'b0;
@@ -490,6 +510,7 @@ module tb_host;
   // Test sequence
   // ===========================================================================
   `include "tb_host_trace_tests.svh"
+  `include "tb_host_reset_tests.svh"
   `include "tb_host_tests.svh"
 
 endmodule

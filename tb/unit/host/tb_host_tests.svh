@@ -302,9 +302,8 @@
       sources_on     = 1'b1;
       repeat (300) @(posedge clk_core);
       trace_read(8, sent);
-      sram_reset_raw_n = 1'b0;
-      repeat (20) @(posedge clk_sram);
-      sram_reset_raw_n = 1'b1;
+      write_ok(16'h003, 32'h8);
+      write_ok(16'h003, 32'h0);
       trace_read(8, sent);
       repeat (300) @(posedge clk_core);
       trace_read(8, sent);
@@ -368,6 +367,11 @@
       repeat (100) @(posedge clk_core);
       expect_read(16'h082, overflow_total);
     end
+
+    // =========================================================================
+    // SRAM reset during the count copy
+    // =========================================================================
+    test_sram_reset_copy(32);
 
     // =========================================================================
     // Timestamps
