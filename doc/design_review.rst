@@ -14,8 +14,8 @@ names the test or run that covers each finding and its result at release 1.0
 (commit 5e8ea67, runs/release-1.0.md) or, for the counters, at release 1.1
 (commit 5f6200b, runs/release-1.1.md). Sections 5 and 6 hold the reviews of
 the host software and of the host at line rate, with their results at
-releases 1.2 and 1.3, and section 7 the faults found at the top level of
-release 1.3.
+releases 1.2 and 1.3, and sections 7 and 8 the faults found at the top
+level of releases 1.3 and 1.3.1.
 
 2 First Review
 ==============
@@ -278,4 +278,24 @@ T8    The bound of the DOMAIN_RESET.sram route was 32     low       The bound is
       ns, 40 ns less one clk_tx period, where the                   checks every held bound against the hold time less  1.3 (tests/cases/flow/held_sram_bound.txt): pass in CI at
       synchronizer runs on clk_sram, whose period is 10             one period of the sink clock.                       release 1.3.1.
       ns.
+====  ==================================================  ========  ==================================================  ==========================================================
+
+8 Top-Level Fault of Release 1.3.1
+==================================
+
+The fault below was found in the image of release 1.3.1 by working a
+concrete case through its top level. It is a fault of the RTL under a legal
+host command with every clock at its rate, and it was mended in release 1.3.2
+with checks that fail on release 1.3.1.
+
+====  ==================================================  ========  ==================================================  ==========================================================
+ID    Failing case                                        Severity  Fix                                                 Covered by, and result at release 1.3.2
+====  ==================================================  ========  ==================================================  ==========================================================
+T9    DOMAIN_RESET.sram written 1 while trace is written  medium    The reset request leaves the host unit one clock    ``make reset-crossings``, which now follows held data
+      to the SRAM: the clear reached the held bus of the            after the register bit, and the copy takes no       between clocks, lists the crossing on release 1.3.1, and
+      SRAM count copy without a clk_sram edge at any                value from the clock after the write until the      the count copy phase of ``make test-host`` fails on its
+      point of a copy, so on a build where it arrived               release has been seen in clk_core (host datasheet,  host unit (copies taken 60 ns after the write) and on
+      within the setup and hold window of the copying               section 3.4).                                       directed faults D013 to D015: both pass in CI at release
+      clk_core edge, TRACE_WRITTEN and TRACE_LEVEL read                                                                 1.3.2.
+      a mix of old counts and zeros until the release.
 ====  ==================================================  ========  ==================================================  ==========================================================

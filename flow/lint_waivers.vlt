@@ -17,3 +17,7 @@ lint_off -rule UNUSEDSIGNAL -file "*" -match "Bits of signal are not used: *"
 // Host byte enables are all ones by the bridge rule, and they are sampled
 // only so that every bridge pin is registered in its I/O cell.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/host/hy_host_bridge.sv" -match "*be_sampled*"
+
+// A snapshot without NOTICE has no copy window, so its notice input is tied
+// off and unused.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/host/hy_host_snapshot.sv" -match "*source_reset_notice*"

@@ -537,3 +537,22 @@ Every clock passes its target of 133.01 MHz (clk_sram, clk_usb) or 67 MHz
 above its target, and clk_core keeps 11.7 % or more. The placed design uses
 4,819 LUT4 and 2,804 flip-flops. The full design was placed and routed with
 this RTL only in the release run of release 1.3.1 (runs/release-1.3.1.md).
+
+## Count copy window
+
+The copy window of the SRAM count copy (release 1.3.2, commit fa70925) adds
+the register of the DOMAIN_RESET.sram request, a two-flop synchronizer of
+sram_reset_n, one wait flop and one more term in the enable of the 65 copy
+flops. `make ooc-host` was run on seeds 1 to 3, each in its own build
+folder, beside the release run of the same commit.
+
+| Seed | clk_sram | clk_usb | clk_core |
+|---|---|---|---|
+| 1 | 156.40 MHz | 139.22 MHz | 77.65 MHz |
+| 2 | 152.21 MHz | 139.59 MHz | 84.62 MHz |
+| 3 | 143.14 MHz | 148.57 MHz | 80.55 MHz |
+
+Every clock passes its target on every seed. The smallest margin is clk_usb
+on seed 1, 4.7 % above its target of 133.01 MHz, against 5.0 % (clk_usb,
+seed 2) before the change, which did not touch clk_usb logic. clk_core keeps
+15.9 % or more.
