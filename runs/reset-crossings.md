@@ -61,9 +61,39 @@ waiver with `gate=port[n].rgmii.rx_run` cuts both groups, while
 open. The gate waivers were tried in a copy of the waiver file and are not
 part of this record's commit.
 
+## Between clocks
+
+The check was extended to held data between clocks: a sink that takes more
+than one bit of another clock, or one through an enable, is followed back to
+its sources, and a source reset that can assert without the sink reset while
+both PLLs are locked fails. It was run on the netlists of commit 206a80a
+(release 1.3.1) and commit fa70925, which closes the SRAM count copy around
+DOMAIN_RESET.sram.
+
+```
+206a80a  CROSSING: sram_reset_n -> core_reset_n, clock clk_sram->clk_core, 52 source flops, 52 sink flops
+             asserted without the sink reset by: register host.csr.domain_reset[0]
+             host.count_cross.held[0] -> host.count_cross.dest_value[0]
+fa70925  waived by flow/reset_crossings.txt:28, cut by host.count_cross.dest_open low: sram_reset_n -> core_reset_n, clock clk_sram->clk_core
+```
+
+| RTL     | Groups | Between clocks | Waived | Not waived | Synchronizer stages not followed |
+|---------|-------:|---------------:|-------:|-----------:|---------------------------------:|
+| 206a80a |      5 |              1 |      4 |          1 |                              277 |
+| fa70925 |      5 |              1 |      5 |          0 |                              278 |
+
+No other held-data sink between clocks has a source reset that asserts
+without its own reset while both PLLs are locked. The TRACE_DROPPED copy and
+the register response are left out by the rule on unlocked PLLs, because
+their source resets assert alone only with a lost clock. The new stage on
+fa70925 is the synchronizer of sram_reset_n into clk_core. Unreset sinks
+between clocks are counted with the others, among them the port
+configuration taken by clk_tx.
+
 ## Not checked
 
 The order in time of the MAC stop and its reset, on which both waivers rest,
 is not seen by the check. Sinks without a reset and memory inputs are only
 counted, among them the length queue and the receive buffer write ports of
-each MAC.
+each MAC. Between clocks, synchronizer stages are not followed, so a Gray bus moved by
+several bits at once by its source reset is not seen.
