@@ -39,7 +39,12 @@ K13   Bounds of the held crossings                  unchecked   The register req
                                                                 the last net into the reset pins, without the LUT and the net before it. The
                                                                 report skipped the DOMAIN_RESET.sram net, which nextpnr gives no source
                                                                 clock, in the first release run of release 1.3.1 (runs/release-1.3.1.md),
-                                                                and the reports of earlier releases were not read again for it.
+                                                                and the reports of earlier releases were not read again for it. A held line
+                                                                names its net as the routed report does, and that name follows the logic in
+                                                                front of the net: the request register added to the DOMAIN_RESET.sram route
+                                                                in release 1.3.2 renamed it, and the first release run of that release
+                                                                failed on the unmatched line until the list was changed
+                                                                (runs/release-1.3.2.md).
 K14   Hold checks                                   unchecked   nextpnr prints hold results only for violations, so the figure of zero hold
                                                                 violations rests on the absence of such lines.
 K15   Drop reasons in the trace                     unchecked   The checker compares ERROR words for dropped frames only as a count per

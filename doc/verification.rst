@@ -2071,6 +2071,16 @@ waived, and ``make tb-short`` passed all 48 cases, and so did every other
 step of ``.ci/run`` on commit 8ffb66d, in 294 s with the release run beside
 it.
 
+The RTL of release 1.3.2, with VERSION 0x00010302, had its release run on
+commit 028e93c (runs/release-1.3.2.md), with every image part passing. On
+the netlist of release 1.3.1, ``make reset-crossings`` fails on the SRAM
+count copy as a crossing between clocks, and on release 1.3.2 it passes with
+5 crossing groups, each waived (runs/reset-crossings.md). The count copy
+phase of ``make test-host`` fails on the host unit of release 1.3.1 with 231
+errors and on each of the directed faults D013 to D015, and passes on
+release 1.3.2, as does every step of ``.ci/run`` on commit 1c0e84e, in 406 s
+with a release run beside it.
+
 The short cases passed again with the virtual board code compiled into the
 model, four at a time in 6.1 minutes. The virtual board checks were shown to
 fail by hand (runs/virtual-board.md, section 4). A reply sent to a wrong host
